@@ -1,0 +1,620 @@
+.. ----------------------------------------------------------------------
+.. interface.rst
+.. Ports, formats and registers of rtr_core
+.. ----------------------------------------------------------------------
+
+==========================================
+rtr_core Interface Specification
+==========================================
+
+1 Overview
+==========
+
+``rtr_core`` is the routing switch core of an eight-port SpaceFibre router.
+It sits between eight lane controllers and moves 36-bit words from any
+receive port to any transmit port, over virtual channels with credit flow
+control. Configuration, routing tables and error counters are reached over
+a daisy-chained 16-bit register ring that runs on its own clock.
+
+Every figure that a testbench needs is given in this document. Where two
+requests can meet on one resource, the outcome is stated, or the order is
+stated to be free.
+
+The core is built with the parameter ``NUM_VC`` (virtual channels per
+port, 2 to 6). The delivered netlist uses the value given in the README.
+Every rule below is written for any legal value.
+
+.. list-table:: Table 1. Derived sizes
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - At ``NUM_VC`` = 4
+   * - VC depth (words)
+     - ``256 / NUM_VC``, rounded down
+     - 64
+   * - Head buffer per VC (words)
+     - 4
+     - 4
+   * - Input channels seen by one output
+     - ``8 * NUM_VC``
+     - 32
+
+2 Ports
+=======
+
+2.1 Port groups
+---------------
+
+Each of the eight ports ``n`` (0 to 7) has the signals of Table 2, named
+with the prefix ``p<n>_``. Every signal is sampled or driven on the rising
+edge of ``clk``.
+
+.. list-table:: Table 2. Signals of one port
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Function
+   * - ``rx_valid``
+     - 1
+     - in
+     - a word is present; at most every second cycle
+   * - ``rx_data``
+     - 36
+     - in
+     - bits 31:0 data, bits 35:32 flags of bytes 3 to 0
+   * - ``rx_vc``
+     - 3
+     - in
+     - virtual channel of the word
+   * - ``rx_bcast``
+     - 1
+     - in
+     - the word belongs to a broadcast frame
+   * - ``rx_credit``
+     - 1
+     - out
+     - one word was freed in VC ``rx_credit_vc``
+   * - ``rx_credit_vc``
+     - 3
+     - out
+     - VC of the credit pulse
+   * - ``tx_valid``
+     - 1
+     - out
+     - a word is present; at most every second cycle
+   * - ``tx_data``
+     - 36
+     - out
+     - as ``rx_data``
+   * - ``tx_vc``
+     - 3
+     - out
+     - virtual channel of the word
+   * - ``tx_bcast``
+     - 1
+     - out
+     - the word belongs to a broadcast frame
+   * - ``tx_credit``
+     - 1
+     - in
+     - one word was freed downstream in VC ``tx_credit_vc``
+   * - ``tx_credit_vc``
+     - 3
+     - in
+     - VC of the credit pulse
+   * - ``ready``
+     - 1
+     - out
+     - the port is out of reset and accepts words
+
+The clock, reset, ring and test signals of Table 3 are on the west edge.
+
+.. list-table:: Table 3. Clock, reset, ring and test signals
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, low active, asynchronous assertion
+   * - ``ring_clk``
+     - 1
+     - in
+     - ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - ring reset, low active, asynchronous assertion
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ring word from the previous node
+   * - ``ring_in_data``
+     - 16
+     - in
+     - ring word
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ring word to the next node
+   * - ``ring_out_data``
+     - 16
+     - out
+     - ring word
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable, 0 in functional operation
+   * - ``scan_mode``
+     - 1
+     - in
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - 8
+     - in
+     - scan chain inputs
+   * - ``scan_out``
+     - 8
+     - out
+     - scan chain outputs
+
+2.2 Words and packets
+---------------------
+
+A word carries four bytes (``data[31:0]``, byte 0 in bits 7:0) and one flag
+per byte (``data[32+k]`` for byte ``k``). A set flag marks a control
+character. A word with any flag set is the last word of its packet. The
+lane controller codes a normal end as the byte 0xFD (EOP) and an error end
+as 0xFE (EEP) in the flagged byte. The core forwards both unchanged and
+never inspects the marker.
+
+The first word of a packet is its header. Byte 0 of the header is the
+destination address.
+
+.. list-table:: Table 4. Destination addresses
+   :header-rows: 1
+
+   * - Address
+     - Kind
+     - Output
+   * - 0
+     - unused
+     - none, the packet is discarded
+   * - 1 to 8
+     - path address
+     - port ``address - 1``
+   * - 9 to 31
+     - unused
+     - none, the packet is discarded
+   * - 32 to 255
+     - logical address
+     - from the routing table row ``address``
+
+A packet keeps its virtual channel number from input to output
+(``tx_vc`` equals ``rx_vc``). The VC number also selects the virtual
+network in a table row.
+
+2.3 Header deletion
+-------------------
+
+A path-addressed header is always deleted. A logical-addressed header is
+deleted when the deletion bit of its table field is set. A deleted header
+is not sent, and the second word of the packet becomes its first word at
+the output. A header that also ends its packet is never deleted, so a
+one-word packet always leaves whole.
+
+2.4 Routing table
+-----------------
+
+Each table row holds six 10-bit fields, one per virtual network ``v`` in
+bits ``10v+9`` to ``10v``. Bits 63:60 are unused. A row has no reset value.
+Software writes every row that a logical address will use.
+
+.. list-table:: Table 5. Table field of one virtual network
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Function
+   * - 7:0
+     - ``mask``
+     - one bit per output port
+   * - 8
+     - ``delete``
+     - delete the header
+   * - 9
+     - ``group``
+     - the mask is an adaptive port group
+
+The base revision sends the packet to the lowest-numbered port in
+``mask``, whether or not ``group`` is set. The final revision, for a field
+with ``group`` set, takes the lowest-numbered member whose output VC is
+free or already held by the same input channel, holds credit and is
+scheduled in the current slot. It waits while no member qualifies, and
+chooses again in every cycle.
+
+2.5 Unroutable packets
+----------------------
+
+A packet is discarded at its input, word by word up to and including its
+last word, when any of the following holds at the time its route is
+decided:
+
+- the address is unused (Table 4);
+- the table field's ``mask`` is zero;
+- the chosen output is disabled (``OUT_CTRL.enable`` = 0).
+
+Each discarded packet adds one to that input's ``UNROUTABLE`` counter.
+Each discarded word returns its credit.
+
+A word whose ``rx_vc`` is ``NUM_VC`` or above, and not part of a broadcast
+frame, is dropped on arrival, adds one to ``BAD_VC`` and returns no credit.
+Words of the same VC number that follow are dropped alike.
+
+3 Flow control
+==============
+
+3.1 Receive side
+----------------
+
+Each VC of each input holds ``256 / NUM_VC`` words. After ``p<n>_ready``
+rises, every VC of the port is empty, and the lane controller starts with
+that many credits for each VC. It sends a word only with a credit for its
+VC and while ``p<n>_ready`` is high.
+
+A word is freed when it leaves its input, which is when it is sent
+towards its output, deleted as a header, or discarded. For each freed word
+the core asserts ``p<n>_rx_credit`` for one cycle with ``p<n>_rx_credit_vc``
+set to its VC. Pulses of one VC keep the order of the freed words. Freed
+words of several VCs can wait for their pulse, since at most one pulse is
+sent per cycle. The pulses of one port are served by round robin over the
+VCs.
+
+3.2 Transmit side
+-----------------
+
+Each output VC has a credit counter that starts at zero when ``rst_n`` is
+released. Each ``p<n>_tx_credit`` pulse adds one to the counter of VC
+``p<n>_tx_credit_vc``, and each data word sent on that VC takes one. The
+counter saturates at 255. A pulse for a VC at or above ``NUM_VC`` is
+ignored.
+
+The lane controller sends no credit pulse while ``p<n>_ready`` is low.
+When ``p<n>_ready`` rises, it sends one pulse for every word of space then
+free downstream in each VC, and then one pulse for each word freed later.
+Broadcast words take no credit.
+
+3.3 Rates
+---------
+
+An input accepts one word every second cycle (``rx_valid`` is never high
+in two consecutive cycles). An output sends at most one word every second
+cycle. For packets that keep one output, every input can receive and
+every output can send at this rate at once, which is 4,000 words per
+1,000 cycles for the core.
+
+4 Switching
+===========
+
+4.1 Wormhole locking
+--------------------
+
+An output VC is locked to one input channel (input port and VC) when the
+first word of a packet is sent on it, and released when its last word is
+sent. While it is locked, no other channel's words are sent on it.
+
+4.2 Output arbitration
+----------------------
+
+Each output sends at most one word every second cycle, chosen in this
+order of precedence:
+
+1. a broadcast word waiting for this output (Section 5);
+2. an error end word owed by a cut packet (Section 4.4);
+3. a data word, chosen as below.
+
+Data words compete per output VC. An output VC takes part when it is
+scheduled in the current slot (its ``SCHED`` bit), holds at least one
+credit, and has a word waiting from the channel that holds its lock, or a
+first word waiting from any channel when it is free. Among those VCs the
+one with the highest ``QOS.priority`` wins. At equal priority a VC whose
+reservation balance is positive wins over one whose balance is zero or
+negative. Remaining ties are broken by round robin over the VCs, starting
+after the VC that sent last. Within a free output VC, the waiting first
+words are served by round robin over the input ports, starting after the
+port that took it last.
+
+The reservation balance of each output VC is a signed counter that
+starts at zero and saturates at -64 and +63. Each data word sent on the
+output adds ``QOS.reserve`` to the balance of every VC of that output, and
+subtracts 16 from the balance of the VC that sent it.
+
+4.3 Time slots and schedule
+---------------------------
+
+The slot number (0 to 63) is set by time broadcasts (Section 5.2) and is
+0 after reset. Output VC ``v`` of output ``n`` is scheduled in slot ``s``
+when bit ``s`` of its 64-bit schedule is set. A new slot number or
+schedule takes effect in the arbiters no more than 4 cycles after it is
+set. After reset every schedule bit is set.
+
+4.4 Output disable and cut packets
+----------------------------------
+
+Writing 0 to ``OUT_CTRL.enable`` of an output releases every lock of that
+output. Each input channel whose packet was going there discards the rest
+of that packet, up to and including its last word. New packets routed to a
+disabled output are unroutable (Section 2.5).
+
+Each output VC whose packet was cut this way owes its link an error end.
+It sends one word with ``tx_data`` = 0x1_000000FE (flag 0 set, byte 0 =
+EEP) on that VC as soon as it holds a credit, whether the output is
+enabled or not, and debits one credit. Until that word is sent, the VC
+takes no first word of a packet.
+
+4.5 Latency
+-----------
+
+A header word of a packet whose output VC is free and holds credit, with
+no other traffic at that output, leaves on ``tx_valid`` 10 cycles after
+its ``rx_valid`` cycle when it uses a path address or has the table to
+itself. Four headers of one table group (ports 0 to 3, or 4 to 7) that
+need the table in one cycle are served in turn, each waiting at most 3
+cycles, so the latest leaves after 13 cycles. A register access to the
+table that has waited 16 cycles takes the next table cycle, which can add
+one cycle to one header (14 cycles at most).
+
+For a deleted header, the figure applies to the word that leaves in its
+place.
+
+5 Broadcast
+===========
+
+5.1 Frames
+----------
+
+A broadcast frame is two consecutive words on one port with
+``rx_bcast`` high. Byte 0 of the first word is the broadcast type. The
+frame uses no VC and no credit, and ``rx_vc`` is ignored.
+
+Each input keeps up to two frames. A frame that arrives while both places
+are taken is dropped and adds one to ``BCAST_DROP`` of that input.
+
+The core sends each frame to every enabled output except the one of its
+own port, as two words with ``tx_bcast`` high and ``tx_vc`` = 0. A frame
+is sent whole to all its outputs before the next frame starts. Frames
+from several inputs are taken in round-robin order over the input ports.
+The two words of a frame leave each output in order, and never between
+the two words of an earlier frame. Any number of data words can leave
+between them.
+
+5.2 Time broadcast
+------------------
+
+A broadcast frame of type 0x01 is a time broadcast. When it is taken for
+sending, bits 13:8 of its first word become the slot number. It is also
+forwarded like any other frame.
+
+6 Register ring
+===============
+
+6.1 Frames
+----------
+
+The ring carries frames of four 16-bit words in four consecutive cycles
+of ``ring_clk`` with ``ring_in_valid`` high, followed by at least one
+cycle with it low.
+
+.. list-table:: Table 6. Ring frame
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 15:12
+     - command: 0x1 read, 0x2 write, 0x9 read reply, 0xA write reply
+   * - 0
+     - 11:8
+     - status in a reply: 0 done, 1 no such register; 0 in a request
+   * - 0
+     - 7:0
+     - node address
+   * - 1
+     - 15:0
+     - register address
+   * - 2
+     - 15:0
+     - data bits 31:16
+   * - 3
+     - 15:0
+     - data bits 15:0
+
+The core's node address is 0x01. A request frame with that node address
+is taken off the ring and served. When the access is done the core sends a
+reply frame with the same node address and register address, the reply
+command, the status, and the read data (a write reply carries the written
+data). Every other frame is forwarded unchanged, two ``ring_clk`` cycles
+after it arrives.
+
+Only one request may be outstanding on the ring. The ring master sends the
+next frame after the reply has come back. A reply follows its request
+within 64 ``ring_clk`` cycles while ``rst_n`` is high.
+
+6.2 Register map
+----------------
+
+Registers are 32 bits wide. Unused bits read 0 and ignore writes. Counters
+count up, saturate at 0xFFFF, and are cleared by any write. Table 7 lists
+the registers.
+
+.. list-table:: Table 7. Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ``ID``
+     - read
+     - 0x5254_0100 + ``NUM_VC``
+     - identity and VC count
+   * - 0x0001
+     - ``SLOT``
+     - read
+     - 0
+     - bits 5:0, current slot number
+   * - 0x0100 + 0x10 n + 0
+     - ``ECC_CORR``
+     - read, clear
+     - 0
+     - port ``n``: corrected single-bit errors
+   * - 0x0100 + 0x10 n + 1
+     - ``ECC_UNCORR``
+     - read, clear
+     - 0
+     - port ``n``: detected double-bit errors
+   * - 0x0100 + 0x10 n + 2
+     - ``UNROUTABLE``
+     - read, clear
+     - 0
+     - port ``n``: packets discarded as unroutable
+   * - 0x0100 + 0x10 n + 3
+     - ``BAD_VC``
+     - read, clear
+     - 0
+     - port ``n``: words dropped for a VC at or above ``NUM_VC``
+   * - 0x0100 + 0x10 n + 4
+     - ``BCAST_DROP``
+     - read, clear
+     - 0
+     - port ``n``: broadcast frames dropped
+   * - 0x0100 + 0x10 n + 5
+     - ``INJECT_LO``
+     - read, write
+     - 0
+     - port ``n``: code word bits 31:0 to invert
+   * - 0x0100 + 0x10 n + 6
+     - ``INJECT_HI``
+     - read, write
+     - 0
+     - port ``n``: bits 15:0, code word bits 47:32 to invert; bit 16,
+       arm
+   * - 0x0200 + 0x20 n
+     - ``OUT_CTRL``
+     - read, write
+     - 1
+     - output ``n``: bit 0, enable
+   * - 0x0200 + 0x20 n + 4 v + 1
+     - ``QOS``
+     - read, write
+     - 0
+     - output ``n``, VC ``v``: bits 1:0 priority, bits 7:4 reserve
+   * - 0x0200 + 0x20 n + 4 v + 2
+     - ``SCHED_LO``
+     - read, write
+     - 0xFFFF_FFFF
+     - output ``n``, VC ``v``: schedule bits 31:0
+   * - 0x0200 + 0x20 n + 4 v + 3
+     - ``SCHED_HI``
+     - read, write
+     - 0xFFFF_FFFF
+     - output ``n``, VC ``v``: schedule bits 63:32
+   * - 0x1000 + 2 r
+     - ``TABLE_LO``
+     - read, write
+     - none
+     - row ``r``: bits 31:0
+   * - 0x1000 + 2 r + 1
+     - ``TABLE_HI``
+     - read, write
+     - none
+     - row ``r``: bits 63:32
+
+A write to ``TABLE_LO`` is held in a staging register and a write to
+``TABLE_HI`` writes the whole row, with the staged low half, into both
+table copies. A read of either half reads the row from the copy of ports 0
+to 3. The registers lie in four blocks: 0x0000 to 0x0001, 0x0100 to
+0x017F, 0x0200 to 0x02FF and 0x1000 to 0x11FF. An address inside a block
+that Table 7 does not name reads 0 and ignores writes, with status 0. An
+address outside the blocks reads 0 and ignores writes, with status 1.
+
+6.3 Error injection
+-------------------
+
+Each word stored in an input's SRAM is a 48-bit code word with a SEC-DED
+code over 41 bits. When ``INJECT_HI.arm`` is set, the next code word that
+the port writes into its SRAM is written with the bits given in
+``INJECT_HI`` and ``INJECT_LO`` inverted, and the arm bit then clears
+itself. A word goes to the SRAM only when its VC already holds 4 words
+that wait to be sent (its head buffer is full) or older words in the SRAM.
+A bench that holds an output without credit therefore knows which word is
+hit.
+
+When the word is read, a single inverted bit is corrected and adds one to
+``ECC_CORR``. Two inverted bits add one to ``ECC_UNCORR`` and the word is
+forwarded as read, so its data can be wrong. Bits 6:0 of the code word are
+the check bits, and bits 47:7 the protected bits, with the word's 36 bits
+in 42:7.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_n`` low clears the whole core-clock domain: every VC, head buffer,
+lock, credit counter, broadcast buffer, counter and configuration register
+(the routing table rows excepted). While it is low and for a few cycles
+after it rises, every ``p<n>_ready`` is low, no ``rx_credit`` pulse is
+sent and ``tx_valid`` is low. The first cycle with ``p<n>_ready`` high is
+the first in which port ``n`` accepts a word. A word offered while
+``p<n>_ready`` is low is ignored. Packets cut by the reset are ended by the
+lane controllers, which own the links.
+
+The ring side keeps forwarding frames during a core reset. A request to
+the core is answered after the core leaves reset, within the time of
+Section 6.1 counted from then.
+
+``rst_n`` must stay low for at least 4 ``clk`` cycles. The reset is
+released through a two-stage synchronizer, so ``p<n>_ready`` rises at most
+4 cycles after ``rst_n`` rises.
+
+7.2 Ring reset
+--------------
+
+``ring_rst_n`` low clears the ring node and the ring side of the bridge
+to the core clock. Switching goes on. A register access cut by the ring
+reset may or may not have been carried out, and sends no reply. After the
+ring reset the core side finishes any access it had started, and the
+first request after the reset is served normally.
+
+``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
+
+7.3 Both resets
+---------------
+
+The two resets may be asserted and released in any order, together or
+apart. Each domain leaves reset on its own synchronizer.
+
+8 Test mode
+===========
+
+With ``scan_mode`` high the reset synchronizers are bypassed, so
+``rst_n`` and ``ring_rst_n`` reach the registers directly, and every clock
+gate is open. With ``scan_en`` high the flip-flops shift along eight chains
+from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds the ring-clock
+registers, chains 1 to 7 the core-clock registers. Both inputs are 0 in
+functional operation.

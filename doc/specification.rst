@@ -1,0 +1,407 @@
+.. ----------------------------------------------------------------------
+.. specification.rst
+.. Design specification of rtr_core
+.. ----------------------------------------------------------------------
+
+==========================================
+rtr_core Design Specification
+==========================================
+
+1 Design
+========
+
+``rtr_core`` is the switching core of an eight-port SpaceFibre router in
+IHP SG13G2. It is one flat block with ten single-port SRAM macros, closed
+at 140 MHz (7.14 ns) at the slow corner (1.08 V, 125 C) with 5% OCV, and
+for hold at the fast corner too. Its ports, formats and registers are
+given in the interface specification. This document gives the structure,
+the pipeline, the floorplan and the clocking.
+
+Two revisions share one outline and one pin placement. The base revision
+sends a packet whose table field marks a port group to the group's
+lowest-numbered port. The final revision adds adaptive group routing and
+is built from the frozen base RTL with a patch.
+
+2 Units
+=======
+
+2.1 Unit list
+-------------
+
+The RTL has one module per file. Table 1 lists the units.
+
+.. list-table:: Table 1. Units
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Contents
+   * - ``in_port``
+     - 8
+     - rx register, VC store in one SRAM with SEC-DED, head buffers,
+       header parser, route lookup, header deletion, discard, target
+       choice, request, crossbar launch register, credit return,
+       broadcast frame buffer, counters
+   * - ``route_table``
+     - 2
+     - 256x64 table SRAM, lookup arbiter for four ports and register
+       accesses, row register, field select
+   * - ``out_arbiter``
+     - 8
+     - request registers, output VC locks, credit counters, priority,
+       reservation balance, schedule, one-cycle grant and debit, status
+       vector, output enable
+   * - ``out_port``
+     - 8
+     - crossbar multiplexer, broadcast and error-end insertion, tx
+       register
+   * - ``bcast_unit``
+     - 1
+     - broadcast frame choice and replication, slot register, ``ID`` and
+       ``SLOT`` registers
+   * - ``ring_node``
+     - 1
+     - ring framing, pass-through and reply, in the ring clock domain
+   * - ``cfg_bridge``
+     - 1
+     - request and acknowledge crossing between the ring and core clocks
+   * - ``cfg_node``
+     - one per unit with registers
+     - node of the core-clock register chain
+   * - ``secded_enc``, ``secded_dec``
+     - 8 each
+     - SEC-DED (48,41) encoder and decoder
+   * - wrappers
+     -
+     - ``sram_256x48``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+
+Table A (``u_table_a``) serves ports 0 to 3, table B (``u_table_b``)
+ports 4 to 7. A register write to a row updates both copies.
+
+2.2 Sizing parameter
+--------------------
+
+``NUM_VC`` sets the VCs per port, 2 to 6, and is chosen from the first
+synthesis so that the base netlist comes nearest 30,000 cells. Each VC
+owns ``256 / NUM_VC`` words of its port's SRAM (``VC_DEPTH``). Port-level
+VC fields stay 3 bits wide whatever the value.
+
+3 Data path and pipeline
+========================
+
+3.1 Input port
+--------------
+
+A word is registered at the rx pins. It is dropped if its VC is out of
+range. Otherwise it is SEC-DED encoded and goes to its VC's head buffer
+when the VC has no words in the SRAM and its head buffer has room, and to
+the SRAM otherwise. Each VC keeps a write and a read pointer in its
+``VC_DEPTH``-word region. The SRAM takes at most one write and one read
+every two cycles. A read goes first, and a write that meets it waits one
+cycle in a holding register.
+
+Each VC has a head buffer of 4 words. Whenever a VC has words in the SRAM
+and room in its head buffer, the oldest is read, corrected and appended.
+Each head-buffer word carries its 36 bits and a first-word mark. Words are
+sent, deleted and discarded only from the head buffer, so the packet end
+and the route of every waiting packet's first word are known before any of
+its words is requested. This removes the need to store routes of queued
+packets.
+
+A VC whose oldest head word is a header with no route yet requests a
+lookup. The port sends one lookup at a time to its table, chosen by round
+robin over its VCs. Path addresses are decoded in the port, at the same
+latency as a table lookup. The returned field decides the target port,
+deletion or discard. A deleted header and the words of a discarded packet
+are removed at one word per cycle and free their credit.
+
+3.2 Requests and grants
+-----------------------
+
+An input channel is ready when its packet has a route, it has at least
+one word in the head buffer that is not yet granted, and the status
+vector shows its output VC as usable by it: scheduled in the current slot,
+holding credit, enabled, and free or locked to this channel. The status
+vector is one cycle old.
+
+Each input port requests one output at a time, its target. The target is
+chosen by round robin among the outputs for which the port has a ready
+channel, and is kept while that channel stays ready, except that after 16
+cycles without a grant it moves on when another output has a ready
+channel. After a target is dropped, the port sends no new request for 3
+cycles, which is the time a grant from the old target needs to come back.
+So an input never holds grants from two outputs, and a header is never
+granted by two outputs.
+
+The request names the target and, for each VC bound there, the number of
+words it can still send (0 to 3, saturating), whether the last of them
+ends the packet, and whether the first of them is a first word. It never
+counts words beyond the end of the current packet.
+
+The arbiter sees its own grants of the last three cycles only after they
+reach the request. It therefore grants a channel only when its count
+exceeds the grants it gave that channel in the last three cycles, so a
+grant never names a word that is not in the head buffer.
+
+3.3 Pipeline of a header
+------------------------
+
+Table 2 gives the cycles of a path-addressed or uncontended header. Every
+transport stage crosses at most 3.6 mm and is registered at its
+destination.
+
+.. list-table:: Table 2. Header pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - header word at the rx pins
+     - port gap
+   * - 1
+     - rx register, VC and address decoded, word to the head buffer
+     - input port
+   * - 2
+     - lookup register, lookup crosses to the table and is captured by the
+       SRAM
+     - input port, table
+   * - 3
+     - table read, row registered at the macro
+     - table
+   * - 4
+     - field selected, crosses back, target chosen, request registered
+     - input port
+   * - 5
+     - request crosses, registered at the arbiter
+     - channel
+   * - 6
+     - grant, debit and lock, grant registered
+     - output
+   * - 7
+     - grant crosses back and is registered at the input
+     - input port
+   * - 8
+     - head word read, crossbar launch register
+     - input port
+   * - 9
+     - crossbar transport and output multiplexer, tx register
+     - output
+   * - 10
+     - header word at the tx pins
+     - port gap
+
+The table serves one lookup a cycle by round robin over its four ports,
+so a header waits up to 3 cycles for it (13 cycles in all). A register
+access takes the table only when no port asks, or after it has waited 16
+cycles, which adds at most one cycle to one header (14 in all).
+
+3.4 Output side
+---------------
+
+Each output arbiter registers the requests of all eight inputs, grants at
+most one channel every second cycle, debits the credit and sets or clears
+the lock in the same cycle, with no multicycle path. Precedence, priority,
+reservation and round robin are as the interface specification gives
+them. The arbiter registers the schedule bit of each VC for the current
+slot, and registers it again when the slot or the schedule changes.
+
+Three cycles after a grant the output multiplexer takes the word from the
+granted input's crossbar bus into the tx register. For a broadcast or an
+error end, the arbiter grants its own slot and the multiplexer takes the
+broadcast bus or the constant error-end word.
+
+The SRAM read path binds timing. The macro's access time is 5.3 to 5.5 ns
+at the slow corner, which leaves about 1.2 ns for the wire and setup of
+the register that captures the data. That register is placed against the
+macro's pin edge.
+
+4 Unit interfaces
+=================
+
+4.1 Conventions
+---------------
+
+Every unit runs on ``clk`` and ``rst_n`` (synchronized) unless stated.
+Signals that cross between columns leave a register at the source and are
+registered again at the destination. Buses of several ports are packed
+with port 0 in the low bits.
+
+4.2 Input port to table
+-----------------------
+
+.. list-table:: Table 3. Lookup interface, per port
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Function
+   * - ``lk_valid``
+     - 1
+     - in_port register
+     - lookup wanted; held until the reply
+   * - ``lk_addr``
+     - 8
+     - in_port register
+     - logical address (table row)
+   * - ``lk_vc``
+     - 3
+     - in_port register
+     - virtual network
+   * - ``lk_rsp_valid``
+     - 1
+     - route_table register
+     - reply, two cycles after the SRAM captured the lookup
+   * - ``lk_rsp_field``
+     - 10
+     - route_table register
+     - ``{group, delete, mask[7:0]}``
+
+The table takes a lookup in the cycle it arrives, and ignores that port's
+``lk_valid`` for the next two cycles. The port drops or changes
+``lk_valid`` in the cycle after it registers the reply.
+
+4.3 Input port to output arbiter
+--------------------------------
+
+.. list-table:: Table 4. Request, grant and status
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Function
+   * - ``req_valid``
+     - 1
+     - in_port register
+     - a request to ``req_target``
+   * - ``req_target``
+     - 3
+     - in_port register
+     - output port
+   * - ``req_count``
+     - 2 per VC
+     - in_port register
+     - words ready to send, saturating at 3
+   * - ``req_end``
+     - 1 per VC
+     - in_port register
+     - the last counted word ends the packet
+   * - ``req_first``
+     - 1 per VC
+     - in_port register
+     - the first counted word is a packet's first word
+   * - ``gnt_valid``
+     - 1
+     - out_arbiter register
+     - a grant
+   * - ``gnt_port``
+     - 3
+     - out_arbiter register
+     - granted input port
+   * - ``gnt_vc``
+     - 3
+     - out_arbiter register
+     - granted VC
+   * - ``st_credit``
+     - 1 per VC
+     - out_arbiter register
+     - output VC holds at least one credit
+   * - ``st_sched``
+     - 1 per VC
+     - out_arbiter register
+     - output VC is scheduled in the current slot
+   * - ``st_locked``
+     - 1 per VC
+     - out_arbiter register
+     - output VC is locked
+   * - ``st_owner``
+     - 3 per VC
+     - out_arbiter register
+     - input port that holds the lock
+   * - ``st_enable``
+     - 1
+     - out_arbiter register
+     - output enabled
+
+An input port treats ``st_locked`` with ``st_owner`` equal to its own
+number as free for that VC, since the output VC keeps its VC number.
+
+4.4 Crossbar
+------------
+
+Each input drives ``xb_valid``, ``xb_data[35:0]`` and ``xb_vc[2:0]`` from
+its crossbar launch register, in the cycle after it registers a grant.
+The output that gave the grant takes the word into its tx register in
+that cycle. The broadcast unit drives ``bc_data[35:0]`` and ``bc_seq``
+(see 4.5) to every output.
+
+4.5 Broadcast
+-------------
+
+Each input offers its oldest complete frame on ``bf_valid`` and
+``bf_data[71:0]`` (first word in the low half) and removes it on
+``bf_pop``. The broadcast unit takes one frame at a time. For each word it
+sets ``bc_req`` of every enabled output except the source, drives the word
+on ``bc_data``, and holds both until every such output has answered with
+``bc_ack`` (a one-cycle pulse). An arbiter answers in the cycle in which
+it gives the broadcast word its grant slot. The output port has captured
+``bc_data`` into a local register before that.
+
+4.6 Register chain
+------------------
+
+``cfg_bridge`` starts each register access on a chain of ``cfg_node``
+instances in the core clock domain, one per unit with registers, each
+hop registered. The chain signals are ``cc_valid``, ``cc_write``,
+``cc_done``, ``cc_addr[15:0]`` and ``cc_data[31:0]``. A node
+whose address range holds the address and sees ``cc_done`` low takes the
+access off the chain, performs it on its unit through ``reg_req``,
+``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack`` and ``reg_rdata``,
+and puts the reply back on the chain with ``cc_done`` high. Every other
+node passes the chain on. Only one access is on the chain at a time. An
+access that comes back with ``cc_done`` low is answered with status 1.
+
+A table row write is performed by both table nodes. Table A's node
+performs it and passes the access on, and table B's node performs it and
+replies.
+
+5 Floorplan
+===========
+
+The outline is a rectangle about four times as long as tall, with the
+north and south edges long. Two SRAM strips lie flush with the north and
+south core edges. The north strip holds, west to east, the SRAMs of ports
+0 and 1, table A, and ports 2 and 3, placed R0 so that their pins on the
+bottom edge face the rows. The south strip holds ports 4, 5, table B, 6
+and 7, mirrored (MX). The gaps between macros carry each port's pins
+beside its own SRAM. Nothing but Metal5 crosses a strip.
+
+Between the strips, port ``n`` and port ``n+4`` share a column. North
+ports' logic fills the north half and south ports' logic the south half.
+The crossbar buses, the broadcast bus and the request and grant lines run
+east to west in the middle of the rows. Each output's multiplexer and
+arbiter sit at its own column next to its pins. The clock, reset, ring and
+scan pins are on the west edge.
+
+6 Clocks, resets and test
+=========================
+
+``clk`` enters at mid-height on the west edge and runs on one repeated
+wire to the centre of the core, then through a balanced tree of equal
+branches to eight taps on the centre line, so both ends of the block see
+the same insertion delay. ``ring_clk`` drives a local tree at the west
+end. The two clocks are asynchronous. The only signals that cross are the
+request and acknowledge of ``cfg_bridge``, each through ``sync_2ff``, and
+the request and reply fields that they qualify, which are held stable
+while they cross.
+
+Each reset is asserted asynchronously and released through
+``reset_sync`` in its own domain. In test mode the synchronizers are
+bypassed and every clock gate is open. Explicit clock gates (``clock_gate``
+around the kit's gate with a test enable) cover the configuration
+register banks and the head buffers. Every flip-flop is a scan flip-flop,
+stitched by location into eight chains, one for the ring domain and seven
+for the core domain.

@@ -1,0 +1,91 @@
+// ----------------------------------------------------------------------
+// cfg_node.sv
+// Node of the core-clock register chain
+// ----------------------------------------------------------------------
+
+module cfg_node #(
+  parameter logic [15:0] BASE        = 16'h0000,
+  parameter logic [15:0] MASK        = 16'hFFFF,
+  parameter bit          PASS_WRITES = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        cc_in_valid,
+  input  logic        cc_in_write,
+  input  logic        cc_in_done,
+  input  logic [15:0] cc_in_addr,
+  input  logic [31:0] cc_in_data,
+
+  output logic        cc_out_valid,
+  output logic        cc_out_write,
+  output logic        cc_out_done,
+  output logic [15:0] cc_out_addr,
+  output logic [31:0] cc_out_data,
+
+  output logic        reg_req,
+  output logic        reg_write,
+  output logic [15:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_ack,
+  input  logic [31:0] reg_rdata
+);
+
+  logic hit;
+  logic busy;
+
+  assign hit = cc_in_valid && !cc_in_done && ((cc_in_addr & MASK) == BASE);
+
+  // ----------------------------------------------------------------------
+  // Access to the unit
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_req   <= 1'b0;
+      reg_write <= 1'b0;
+      reg_addr  <= 16'h0000;
+      reg_wdata <= 32'h0000_0000;
+      busy      <= 1'b0;
+    end else begin
+      reg_req <= hit;
+      if (hit) begin
+        reg_write <= cc_in_write;
+        reg_addr  <= cc_in_addr;
+        reg_wdata <= cc_in_data;
+        busy      <= 1'b1;
+      end else if (reg_ack) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Chain output
+  // ----------------------------------------------------------------------
+
+  // A node that passes writes on (the first table copy) replies with done
+  // low, so the next copy performs the same write and closes the access.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cc_out_valid <= 1'b0;
+      cc_out_write <= 1'b0;
+      cc_out_done  <= 1'b0;
+      cc_out_addr  <= 16'h0000;
+      cc_out_data  <= 32'h0000_0000;
+    end else if (busy && reg_ack) begin
+      cc_out_valid <= 1'b1;
+      cc_out_write <= reg_write;
+      cc_out_done  <= !(PASS_WRITES && reg_write);
+      cc_out_addr  <= reg_addr;
+      cc_out_data  <= reg_write ? reg_wdata : reg_rdata;
+    end else begin
+      cc_out_valid <= cc_in_valid && !hit;
+      cc_out_write <= cc_in_write;
+      cc_out_done  <= cc_in_done;
+      cc_out_addr  <= cc_in_addr;
+      cc_out_data  <= cc_in_data;
+    end
+  end
+
+endmodule
