@@ -354,7 +354,10 @@ set. After reset every schedule bit is set.
 Writing 0 to ``OUT_CTRL.enable`` of an output releases every lock of that
 output. Each input channel whose packet was going there discards the rest
 of that packet, up to and including its last word. New packets routed to a
-disabled output are unroutable (Section 2.5).
+disabled output are unroutable (Section 2.5). A packet that was routed to
+the output but had sent no word yet when it was disabled is discarded
+without being counted. Broadcast frames taken before the disable are
+still sent whole on that output.
 
 Each output VC whose packet was cut this way owes its link an error end.
 It sends one word with ``tx_data`` = 0x1_000000FE (flag 0 set, byte 0 =
@@ -455,7 +458,8 @@ within 64 ``ring_clk`` cycles while ``rst_n`` is high.
 ----------------
 
 Registers are 32 bits wide. Unused bits read 0 and ignore writes. Counters
-count up, saturate at 0xFFFF, and are cleared by any write. Table 7 lists
+count up, saturate at 0xFFFF, and are cleared by any write. An event in
+the cycle of the clearing write can be lost. Table 7 lists
 the registers.
 
 .. list-table:: Table 7. Register map

@@ -103,7 +103,8 @@ cycle in a holding register.
 
 Each VC has a head buffer of 4 words. Whenever a VC has words in the SRAM
 and room in its head buffer, the oldest is read, corrected and appended.
-Each head-buffer word carries its 36 bits and a first-word mark. Words are
+Each head-buffer word carries its 36 bits and an end mark, and each VC
+keeps its own packet-start state. Words are
 sent, deleted and discarded only from the head buffer, so the packet end
 and the route of every waiting packet's first word are known before any of
 its words is requested. This removes the need to store routes of queued
@@ -135,14 +136,22 @@ So an input never holds grants from two outputs, and a header is never
 granted by two outputs.
 
 The request names the target and, for each VC bound there, the number of
-words it can still send (0 to 3, saturating), whether the last of them
-ends the packet, and whether the first of them is a first word. It never
-counts words beyond the end of the current packet.
+words of the current packet it can still send (0 to 3, saturating),
+whether the last of them ends the packet, and whether the first of them
+is a first word. It never counts words beyond the end of the current
+packet. A fourth bit says that the next packet of that VC is bound for the
+same target with its first word in the head buffer, so the arbiter can
+take it right after the end without waiting for the request to catch up.
+Each VC keeps the route of its current packet and looks up the route of
+the next one as soon as that header is in the head buffer.
 
 The arbiter sees its own grants of the last three cycles only after they
-reach the request. It therefore grants a channel only when its count
-exceeds the grants it gave that channel in the last three cycles, so a
-grant never names a word that is not in the head buffer.
+reach the request. With ``g`` such grants to a channel, the word it may
+grant next is word ``g`` of the request's sequence: one of the counted
+words while ``g`` is below the count, or the next packet's first word when
+``g`` equals the count, the end mark is set and the next bit is set. So a
+grant never names a word that is not in the head buffer. A disabled
+output gives no data grant.
 
 3.3 Pipeline of a header
 ------------------------
@@ -260,8 +269,8 @@ with port 0 in the low bits.
      - ``{group, delete, mask[7:0]}``
 
 The table takes a lookup in the cycle it arrives, and ignores that port's
-``lk_valid`` for the next two cycles. The port drops or changes
-``lk_valid`` in the cycle after it registers the reply.
+``lk_valid`` for the next two cycles. The port updates ``lk_*`` at the end
+of the cycle in which ``lk_rsp_valid`` is high.
 
 4.3 Input port to output arbiter
 --------------------------------
@@ -293,6 +302,11 @@ The table takes a lookup in the cycle it arrives, and ignores that port's
      - 1 per VC
      - in_port register
      - the first counted word is a packet's first word
+   * - ``req_next``
+     - 1 per VC
+     - in_port register
+     - after the counted end, the next packet's first word waits for the
+       same target
    * - ``gnt_valid``
      - 1
      - out_arbiter register
@@ -326,17 +340,21 @@ The table takes a lookup in the cycle it arrives, and ignores that port's
      - out_arbiter register
      - output enabled
 
-An input port treats ``st_locked`` with ``st_owner`` equal to its own
-number as free for that VC, since the output VC keeps its VC number.
+An input port reduces the status of each output VC on arrival to one
+usable bit (credit, scheduled, enabled, and free or locked by this port,
+since the output VC keeps its VC number) and keeps ``st_enable`` apart for
+the discard of cut packets.
 
 4.4 Crossbar
 ------------
 
 Each input drives ``xb_valid``, ``xb_data[35:0]`` and ``xb_vc[2:0]`` from
-its crossbar launch register, in the cycle after it registers a grant.
-The output that gave the grant takes the word into its tx register in
-that cycle. The broadcast unit drives ``bc_data[35:0]`` and ``bc_seq``
-(see 4.5) to every output.
+its crossbar launch register. An input registers a grant one cycle after
+the arbiter's grant register and writes its launch register in the cycle
+after that, so ``xb_*`` are valid in the third cycle after the arbiter's
+grant register. The output that gave the grant takes the word into its tx
+register in that cycle. The broadcast unit drives ``bc_data[35:0]`` and
+``bc_seq`` (see 4.5) to every output.
 
 4.5 Broadcast
 -------------
@@ -345,10 +363,16 @@ Each input offers its oldest complete frame on ``bf_valid`` and
 ``bf_data[71:0]`` (first word in the low half) and removes it on
 ``bf_pop``. The broadcast unit takes one frame at a time. For each word it
 sets ``bc_req`` of every enabled output except the source, drives the word
-on ``bc_data``, and holds both until every such output has answered with
-``bc_ack`` (a one-cycle pulse). An arbiter answers in the cycle in which
-it gives the broadcast word its grant slot. The output port has captured
-``bc_data`` into a local register before that.
+on ``bc_data``, toggles ``bc_seq``, and holds all three until every such
+output has answered with ``bc_ack`` (a one-cycle pulse). An arbiter serves
+a word when ``bc_req`` is high and ``bc_seq`` differs from the last
+sequence it served or saw with ``bc_req`` low, and answers in the cycle in
+which it gives the word its grant slot. ``bc_data`` stays stable for at
+least two cycles after the last ``bc_ack``, and the output port registers
+it every cycle. The target set of a frame is fixed when the frame is
+taken, so an arbiter also serves broadcast words while its output is
+disabled. When several VCs of one output owe an error end, the
+lowest-numbered VC sends first.
 
 4.6 Register chain
 ------------------

@@ -36,24 +36,24 @@ module cfg_node #(
 
   assign hit = cc_in_valid && !cc_in_done && ((cc_in_addr & MASK) == BASE);
 
+  // Only one access is on the chain at a time, so a node that takes one
+  // parks it in its own output register and serves the unit from there.
+  assign reg_write = cc_out_write;
+  assign reg_addr  = cc_out_addr;
+  assign reg_wdata = cc_out_data;
+
   // ----------------------------------------------------------------------
-  // Access to the unit
+  // Access state
   // ----------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_req   <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr  <= 16'h0000;
-      reg_wdata <= 32'h0000_0000;
-      busy      <= 1'b0;
+      reg_req <= 1'b0;
+      busy    <= 1'b0;
     end else begin
-      reg_req <= hit;
-      if (hit) begin
-        reg_write <= cc_in_write;
-        reg_addr  <= cc_in_addr;
-        reg_wdata <= cc_in_data;
-        busy      <= 1'b1;
+      reg_req <= hit && !busy;
+      if (hit && !busy) begin
+        busy <= 1'b1;
       end else if (reg_ack) begin
         busy <= 1'b0;
       end
@@ -73,12 +73,14 @@ module cfg_node #(
       cc_out_done  <= 1'b0;
       cc_out_addr  <= 16'h0000;
       cc_out_data  <= 32'h0000_0000;
-    end else if (busy && reg_ack) begin
-      cc_out_valid <= 1'b1;
-      cc_out_write <= reg_write;
-      cc_out_done  <= !(PASS_WRITES && reg_write);
-      cc_out_addr  <= reg_addr;
-      cc_out_data  <= reg_write ? reg_wdata : reg_rdata;
+    end else if (busy) begin
+      if (reg_ack) begin
+        cc_out_valid <= 1'b1;
+        cc_out_done  <= !(PASS_WRITES && cc_out_write);
+        if (!cc_out_write) begin
+          cc_out_data <= reg_rdata;
+        end
+      end
     end else begin
       cc_out_valid <= cc_in_valid && !hit;
       cc_out_write <= cc_in_write;

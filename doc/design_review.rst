@@ -1,0 +1,186 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the plan and their cover
+.. ----------------------------------------------------------------------
+
+==========================================
+rtr_core Design Review Findings
+==========================================
+
+1 Scope
+=======
+
+The plan was read against the customer's requirements by working
+concrete cases step by step through the data path, the limits, the resets
+and mode changes, and the budgets. Each finding below came with a failing
+case, and the plan was changed as the table states before the RTL was
+written. A second reading of the plan added findings S1 to S6.
+
+Tests are named after the testbench runs (``test=NAME``). A run of the
+physical flow is named after its stage.
+
+2 Findings
+==========
+
+Table 1 lists the findings of the first reading.
+
+.. list-table:: Table 1. Findings of the first reading
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A header deleted at the output had already been granted and
+       debited. Its credit never came back, and after 64 such packets the
+       output VC stopped.
+     - serious
+     - Deletion happens on the input's read side before the word
+       requests, so every granted word leaves and debits one credit.
+     - ``test=deletion``, more deleted packets than the credit depth
+   * - R2
+     - At full rate a broadcast word took the tx slot of a data word that
+       was granted four cycles before.
+     - serious
+     - The broadcast is a requester above every data channel, so the
+       arbiter leaves the slot free and debits nothing.
+     - ``test=broadcast``, broadcasts during full-rate traffic
+   * - R3
+     - An input kept its target while the VC bound there was empty
+       mid-packet, and 64 words for an idle output waited behind it.
+     - serious
+     - An input targets only outputs for which it has a ready channel and
+       keeps the target only while that channel is ready.
+     - ``test=two_vc``, one source paused
+   * - R4
+     - Four headers of one group and a register access waited up to four
+       cycles for the table, giving 15 or 16 cycles of header latency.
+     - serious
+     - Lookups leave from a register one cycle after the rx register, the
+       fixed path is 10 cycles, ports take the table by round robin (3
+       cycles of wait at most), and register accesses yield to ports for
+       up to 16 cycles.
+     - ``test=latency``, four ports of a group in one cycle
+   * - R5
+     - In the final revision a header that lost a race for one group
+       member waited for a whole packet while another member was free.
+     - serious
+     - The loser keeps the group mask and chooses again from the status
+       vector in every cycle.
+     - final revision, not built yet
+   * - R6
+     - A core reset in mid-packet shrank the lane controller's credit for
+       good, and a word arriving in the first cycle after reset was taken
+       as a header.
+     - serious
+     - ``p<n>_ready`` is low in reset. The lane controller starts from
+       full credit when it rises, and the core's downstream counters
+       start at zero.
+     - ``test=resets``, reset in mid-traffic and an access in the first
+       cycle after it
+   * - R7
+     - A packet with no route, or one whose output was disabled, filled
+       its VC and stopped it.
+     - serious
+     - Unroutable packets are read, freed and counted at the input.
+       Disabling an output releases its locks, and the holding channels
+       discard the rest of their packets.
+     - ``test=errors``, bad addresses and an output disabled mid-packet
+   * - R8
+     - A clock trunk fed from the west end put the end ports 0.6 to
+       0.8 ns from the mean, against a 500 ps bound.
+     - serious
+     - ``clk`` runs on one repeated wire to the core centre, then a
+       balanced tree of equal branches feeds eight taps.
+     - clock tree stage, port skew at both corners (not run yet)
+   * - R9
+     - At more than four VCs a VC holds fewer words than a frame, and a
+       word for a VC at or above ``NUM_VC`` wrote into another VC.
+     - moderate
+     - Credits are per word, so small VCs still work. Out-of-range words
+       are dropped and counted.
+     - ``test=errors``, out-of-range VC
+   * - R10
+     - A leaf net with the SRAM clock pin and 48 to 64 read registers broke
+       the fanout limit of 8.
+     - moderate
+     - A local clock buffer per SRAM drives the leaf buffers of its read
+       registers.
+     - clock tree stage, fanout and skew (not run yet)
+   * - R11
+     - Utilization was not defined against growth from the tree and
+       repairs.
+     - moderate
+     - Utilization is defined on the synthesized scan netlist plus
+       macros, and the routed figures expected are stated.
+     - floorplan check, utilization
+   * - R12
+     - The shared slot register's long crossing and a 64-to-1 schedule
+       select sat in front of the one-cycle arbiter.
+     - moderate
+     - Each arbiter registers its current slot's schedule bits when the
+       slot changes, so a new slot takes effect a cycle later.
+     - placed timing of the arbiter at the slow corner
+
+Table 2 lists the findings of the second reading.
+
+.. list-table:: Table 2. Findings of the second reading
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Routes and packet ends of queued packets were only in the SRAM. An
+       arbiter saw a locked, non-empty VC and granted the next packet's
+       header to the same output.
+     - serious
+     - Each VC reads ahead into a 4-word head buffer. Route lookups and
+       packet ends come from it, and requests never count words beyond
+       the current packet's end.
+     - ``test=workload`` and ``test=latency`` with one-word packets
+   * - S2
+     - After a core reset alone the downstream credit counters restart at
+       zero, and a lane controller that frees nothing sends no pulse, so
+       no data word is ever sent again.
+     - serious
+     - The lane controller sends no credit while ``p<n>_ready`` is low,
+       and sends one pulse per free downstream word when it rises.
+     - ``test=resets``
+   * - S3
+     - An input kept a target whose VC was not scheduled in the current
+       slot, while another VC waited for an idle output.
+     - serious
+     - The status vector carries the schedule bit, and a target that has
+       not granted for 16 cycles is dropped when another output is ready.
+     - ``test=qos``, ``test=two_vc``
+   * - S4
+     - A header request withdrawn from one output was still granted by it
+       while a new request went to another, so two outputs locked to one
+       packet.
+     - serious
+     - After dropping a target an input sends no request for 3 cycles,
+       the time in which a grant of the old target can still arrive.
+       Assertions check that an input never receives two grants in one
+       cycle.
+     - assertions in every run; final revision race not built yet
+   * - S5
+     - Disabling an output in mid-packet cut a packet without an end, and
+       the next packet on that VC joined it at the far end.
+     - serious
+     - Each output VC whose packet was cut sends an error end word before
+       it takes another first word.
+     - ``test=errors``
+   * - S6
+     - Two-word packets that change output every packet are granted two
+       and three cycles apart, not every second cycle, because a new
+       target's request waits for the last grant to return.
+     - moderate
+     - None yet. Packets that keep their output run at full rate.
+     - open, measured by ``test=workload`` with changing outputs
