@@ -11,7 +11,7 @@ package rtr_pkg;
 
   localparam int NUM_PORTS  = 8;
   localparam int PORT_BITS  = 3;
-  localparam int NUM_VC     = 4;
+  localparam int NUM_VC     = 2;
   localparam int VC_BITS    = 3;
   localparam int VC_DEPTH   = 256 / NUM_VC;
   localparam int HEAD_DEPTH = 4;

@@ -1,0 +1,1108 @@
+// ----------------------------------------------------------------------
+// in_port.sv
+// Input port of the routing switch core
+// ----------------------------------------------------------------------
+
+module in_port
+  import rtr_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+  input  logic                                  scan_en,
+
+  input  logic                                  rx_valid,
+  input  logic [WORD_BITS-1:0]                  rx_data,
+  input  logic [VC_BITS-1:0]                    rx_vc,
+  input  logic                                  rx_bcast,
+  output logic                                  rx_credit,
+  output logic [VC_BITS-1:0]                    rx_credit_vc,
+  output logic                                  ready,
+
+  output logic                                  lk_valid,
+  output logic [7:0]                            lk_addr,
+  output logic [VC_BITS-1:0]                    lk_vc,
+  input  logic                                  lk_rsp_valid,
+  input  logic [FIELD_BITS-1:0]                 lk_rsp_field,
+
+  output logic                                  req_valid,
+  output logic [PORT_BITS-1:0]                  req_target,
+  output logic [2*NUM_VC-1:0]                   req_count,
+  output logic [NUM_VC-1:0]                     req_end,
+  output logic [NUM_VC-1:0]                     req_first,
+  output logic [NUM_VC-1:0]                     req_next,
+
+  input  logic [NUM_PORTS-1:0]                  gnt_valid,
+  input  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port,
+  input  logic [NUM_PORTS*VC_BITS-1:0]          gnt_vc,
+
+  input  logic [NUM_PORTS*NUM_VC-1:0]           st_credit,
+  input  logic [NUM_PORTS*NUM_VC-1:0]           st_sched,
+  input  logic [NUM_PORTS*NUM_VC-1:0]           st_locked,
+  input  logic [NUM_PORTS*NUM_VC*PORT_BITS-1:0] st_owner,
+  input  logic [NUM_PORTS-1:0]                  st_enable,
+
+  output logic                                  xb_valid,
+  output logic [WORD_BITS-1:0]                  xb_data,
+  output logic [VC_BITS-1:0]                    xb_vc,
+
+  output logic                                  bf_valid,
+  output logic [2*WORD_BITS-1:0]                bf_data,
+  input  logic                                  bf_pop,
+
+  input  logic                                  cc_in_valid,
+  input  logic                                  cc_in_write,
+  input  logic                                  cc_in_done,
+  input  logic [15:0]                           cc_in_addr,
+  input  logic [31:0]                           cc_in_data,
+  output logic                                  cc_out_valid,
+  output logic                                  cc_out_write,
+  output logic                                  cc_out_done,
+  output logic [15:0]                           cc_out_addr,
+  output logic [31:0]                           cc_out_data
+);
+
+  localparam int HEAD_BITS    = $clog2(HEAD_DEPTH);
+  localparam int COUNT_BITS   = $clog2(HEAD_DEPTH + 1);
+  localparam int PENDING_BITS = $clog2(VC_DEPTH + 1);
+  localparam int WAIT_LIMIT   = 16;
+  localparam int HOLDOFF      = 2;
+
+  localparam logic [PORT_BITS-1:0] PORT_ID  = PORT_BITS'(PORT);
+  localparam logic [15:0]          REG_BASE = 16'h0100 + 16'(16 * PORT);
+
+  // Register offsets
+  localparam logic [3:0] REG_ECC_CORR   = 4'd0;
+  localparam logic [3:0] REG_ECC_UNCORR = 4'd1;
+  localparam logic [3:0] REG_UNROUTABLE = 4'd2;
+  localparam logic [3:0] REG_BAD_VC     = 4'd3;
+  localparam logic [3:0] REG_BCAST_DROP = 4'd4;
+  localparam logic [3:0] REG_INJECT_LO  = 4'd5;
+  localparam logic [3:0] REG_INJECT_HI  = 4'd6;
+
+  typedef enum logic [1:0] {
+    ROUTE_IDLE    = 2'd0,
+    ROUTE_WAIT    = 2'd1,
+    ROUTE_SEND    = 2'd2,
+    ROUTE_DISCARD = 2'd3
+  } route_state_t;
+
+  function automatic logic [7:0] region_next(input logic [7:0] pointer, input int vc);
+    logic [7:0] first;
+    logic [7:0] last;
+    first       = 8'(vc * VC_DEPTH);
+    last        = 8'(vc * VC_DEPTH + VC_DEPTH - 1);
+    region_next = (pointer == last) ? first : pointer + 8'd1;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Receive register
+  // ----------------------------------------------------------------------
+
+  logic                 rx_valid_q;
+  logic [WORD_BITS-1:0] rx_data_q;
+  logic [VC_BITS-1:0]   rx_vc_q;
+  logic                 rx_bcast_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready      <= 1'b0;
+      rx_valid_q <= 1'b0;
+      rx_data_q  <= '0;
+      rx_vc_q    <= '0;
+      rx_bcast_q <= 1'b0;
+    end else begin
+      ready      <= 1'b1;
+      rx_valid_q <= rx_valid && ready;
+      rx_data_q  <= rx_data;
+      rx_vc_q    <= rx_vc;
+      rx_bcast_q <= rx_bcast;
+    end
+  end
+
+  // Word classification
+  logic              rx_word;
+  logic              rx_bad_vc;
+  logic              rx_frame_word;
+  logic              rx_end;
+  logic [NUM_VC-1:0] rx_vc_hot;
+
+  assign rx_word       = rx_valid_q && !rx_bcast_q && (rx_vc_q < VC_BITS'(NUM_VC));
+  assign rx_bad_vc     = rx_valid_q && !rx_bcast_q && (rx_vc_q >= VC_BITS'(NUM_VC));
+  assign rx_frame_word = rx_valid_q && rx_bcast_q;
+  assign rx_end        = |rx_data_q[WORD_BITS-1:32];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      rx_vc_hot[v] = rx_word && (rx_vc_q == VC_BITS'(v));
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Status and grants from the outputs
+  // ----------------------------------------------------------------------
+
+  logic [NUM_PORTS*NUM_VC-1:0]           st_credit_q;
+  logic [NUM_PORTS*NUM_VC-1:0]           st_sched_q;
+  logic [NUM_PORTS*NUM_VC-1:0]           st_locked_q;
+  logic [NUM_PORTS*NUM_VC*PORT_BITS-1:0] st_owner_q;
+  logic [NUM_PORTS-1:0]                  st_enable_q;
+  logic [NUM_PORTS-1:0]                  gnt_valid_q;
+  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port_q;
+  logic [NUM_PORTS*VC_BITS-1:0]          gnt_vc_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      st_credit_q <= '0;
+      st_sched_q  <= '0;
+      st_locked_q <= '0;
+      st_owner_q  <= '0;
+      st_enable_q <= '0;
+      gnt_valid_q <= '0;
+      gnt_port_q  <= '0;
+      gnt_vc_q    <= '0;
+    end else begin
+      st_credit_q <= st_credit;
+      st_sched_q  <= st_sched;
+      st_locked_q <= st_locked;
+      st_owner_q  <= st_owner;
+      st_enable_q <= st_enable;
+      gnt_valid_q <= gnt_valid;
+      gnt_port_q  <= gnt_port;
+      gnt_vc_q    <= gnt_vc;
+    end
+  end
+
+  // Usable output VCs
+  logic [NUM_VC-1:0] usable [NUM_PORTS];
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        usable[o][v] = st_sched_q[o*NUM_VC + v] && st_credit_q[o*NUM_VC + v] && st_enable_q[o]
+                       && (!st_locked_q[o*NUM_VC + v]
+                           || st_owner_q[(o*NUM_VC + v)*PORT_BITS +: PORT_BITS] == PORT_ID);
+      end
+    end
+  end
+
+  // Grant decode
+  logic [NUM_PORTS-1:0] grant_hit;
+  logic                 grant;
+  logic [VC_BITS-1:0]   grant_vc;
+  logic [NUM_VC-1:0]    grant_pop;
+
+  always_comb begin
+    grant_vc = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      grant_hit[o] = gnt_valid_q[o] && gnt_port_q[o*PORT_BITS +: PORT_BITS] == PORT_ID;
+      if (grant_hit[o]) begin
+        grant_vc = grant_vc | gnt_vc_q[o*VC_BITS +: VC_BITS];
+      end
+    end
+    grant = |grant_hit;
+    for (int v = 0; v < NUM_VC; v++) begin
+      grant_pop[v] = grant && grant_vc == VC_BITS'(v);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // VC store
+  // ----------------------------------------------------------------------
+
+  logic [7:0]            sram_rd_ptr [NUM_VC];
+  logic [7:0]            sram_wr_ptr [NUM_VC];
+  logic [COUNT_BITS-1:0] head_count  [NUM_VC];
+  logic [HEAD_BITS-1:0]  head_rd_ptr [NUM_VC];
+  logic [HEAD_BITS-1:0]  head_wr_ptr [NUM_VC];
+  logic [NUM_VC-1:0]     write_first;
+
+  logic                  read1_valid;
+  logic [VC_BITS-1:0]    read1_vc;
+  logic                  read2_valid;
+  logic [VC_BITS-1:0]    read2_vc;
+
+  // Bypass or SRAM
+  logic [NUM_VC-1:0] sram_empty;
+  logic [NUM_VC-1:0] in_flight;
+  logic [NUM_VC-1:0] bypass_open;
+  logic [NUM_VC-1:0] read_want;
+  logic [NUM_VC-1:0] push_bypass;
+  logic [NUM_VC-1:0] push_sram;
+  logic              rx_to_sram;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      sram_empty[v]  = sram_wr_ptr[v] == sram_rd_ptr[v];
+      in_flight[v]   = (read1_valid && read1_vc == VC_BITS'(v)) || (read2_valid && read2_vc == VC_BITS'(v));
+      bypass_open[v] = sram_empty[v] && !in_flight[v] && head_count[v] < COUNT_BITS'(HEAD_DEPTH);
+      read_want[v]   = !sram_empty[v] && (head_count[v] + COUNT_BITS'(in_flight[v])) < COUNT_BITS'(HEAD_DEPTH);
+      push_bypass[v] = rx_vc_hot[v] && bypass_open[v];
+      push_sram[v]   = rx_vc_hot[v] && !bypass_open[v];
+    end
+  end
+
+  assign rx_to_sram = |push_sram;
+
+  // Encoding and error injection
+  logic [31:0]          inject_low;
+  logic [15:0]          inject_high;
+  logic                 inject_arm;
+  logic [CODE_BITS-1:0] rx_code_clean;
+  logic [CODE_BITS-1:0] rx_code;
+
+  secded_enc u_encoder (
+    .data ({rx_vc_q, |(write_first & rx_vc_hot), rx_end, rx_data_q}),
+    .code (rx_code_clean)
+  );
+
+  assign rx_code = inject_arm ? rx_code_clean ^ {inject_high, inject_low} : rx_code_clean;
+
+  // Read choice
+  logic               read_any;
+  logic [VC_BITS-1:0] read_vc;
+  logic [VC_BITS-1:0] read_last;
+  logic               read_go;
+
+  in_port_round_robin #(
+    .WIDTH      (NUM_VC),
+    .INDEX_BITS (VC_BITS)
+  ) u_read_choice (
+    .request (read_want),
+    .last    (read_last),
+    .any     (read_any),
+    .winner  (read_vc)
+  );
+
+  // One read every second cycle leaves the next cycle for a held write.
+  assign read_go = read_any && !read1_valid;
+
+  // SRAM port
+  logic                 hold_valid;
+  logic [7:0]           hold_addr;
+  logic [CODE_BITS-1:0] hold_code;
+  logic [7:0]           read_addr;
+  logic [7:0]           write_addr;
+  logic                 sram_read;
+  logic                 sram_write;
+  logic [7:0]           sram_addr;
+  logic [CODE_BITS-1:0] sram_write_data;
+  logic [CODE_BITS-1:0] sram_read_data;
+
+  always_comb begin
+    read_addr  = '0;
+    write_addr = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (read_vc == VC_BITS'(v)) begin
+        read_addr = sram_rd_ptr[v];
+      end
+      if (rx_vc_hot[v]) begin
+        write_addr = sram_wr_ptr[v];
+      end
+    end
+  end
+
+  assign sram_read       = read_go;
+  assign sram_write      = !read_go && (hold_valid || rx_to_sram);
+  assign sram_addr       = read_go ? read_addr : (hold_valid ? hold_addr : write_addr);
+  assign sram_write_data = hold_valid ? hold_code : rx_code;
+
+  sram_256x48 u_sram (
+    .clk        (clk),
+    .read       (sram_read),
+    .write      (sram_write),
+    .addr       (sram_addr),
+    .write_data (sram_write_data),
+    .read_data  (sram_read_data)
+  );
+
+  // Store pointers and read pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        sram_rd_ptr[v] <= 8'(v * VC_DEPTH);
+        sram_wr_ptr[v] <= 8'(v * VC_DEPTH);
+      end
+      write_first <= '1;
+      read_last   <= '0;
+      read1_valid <= 1'b0;
+      read1_vc    <= '0;
+      read2_valid <= 1'b0;
+      read2_vc    <= '0;
+      hold_valid  <= 1'b0;
+      hold_addr   <= '0;
+      hold_code   <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (push_sram[v]) begin
+          sram_wr_ptr[v] <= region_next(sram_wr_ptr[v], v);
+        end
+        if (read_go && read_vc == VC_BITS'(v)) begin
+          sram_rd_ptr[v] <= region_next(sram_rd_ptr[v], v);
+        end
+        if (rx_vc_hot[v]) begin
+          write_first[v] <= rx_end;
+        end
+      end
+      if (read_go) begin
+        read_last <= read_vc;
+      end
+      read1_valid <= read_go;
+      read1_vc    <= read_vc;
+      read2_valid <= read1_valid;
+      read2_vc    <= read1_vc;
+      hold_valid  <= read_go && rx_to_sram;
+      if (read_go && rx_to_sram) begin
+        hold_addr <= write_addr;
+        hold_code <= rx_code;
+      end
+    end
+  end
+
+  // Correction
+  logic [40:0]          read_fixed;
+  logic                 read_corrected;
+  logic                 read_uncorrectable;
+  logic [WORD_BITS-1:0] read_word;
+  logic [NUM_VC-1:0]    append;
+
+  secded_dec u_decoder (
+    .code          (sram_read_data),
+    .data          (read_fixed),
+    .corrected     (read_corrected),
+    .uncorrectable (read_uncorrectable)
+  );
+
+  assign read_word = read_fixed[WORD_BITS-1:0];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      append[v] = read2_valid && read2_vc == VC_BITS'(v);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Head buffers
+  // ----------------------------------------------------------------------
+
+  // Entry bit WORD_BITS is the end mark, taken from the byte flags.
+  logic [WORD_BITS:0] head_entry [NUM_VC][HEAD_DEPTH];
+  logic [WORD_BITS:0] entry_data [NUM_VC];
+  logic [WORD_BITS:0] head_word  [NUM_VC];
+  logic [NUM_VC-1:0]  head_end;
+  logic [NUM_VC-1:0]  head_busy;
+  logic [NUM_VC-1:0]  push;
+  logic [NUM_VC-1:0]  pop;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      push[v]       = push_bypass[v] || append[v];
+      entry_data[v] = append[v] ? {|read_word[WORD_BITS-1:32], read_word} : {rx_end, rx_data_q};
+      head_word[v]  = head_entry[v][head_rd_ptr[v]];
+      head_end[v]   = head_word[v][WORD_BITS];
+      head_busy[v]  = head_count[v] != '0;
+    end
+  end
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_head
+    for (genvar e = 0; e < HEAD_DEPTH; e++) begin : g_entry
+      logic               entry_clk;
+      logic [WORD_BITS:0] entry;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (push[v] && head_wr_ptr[v] == HEAD_BITS'(e)),
+        .test_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry <= '0;
+        end else begin
+          entry <= entry_data[v];
+        end
+      end
+
+      assign head_entry[v][e] = entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        head_count[v]  <= '0;
+        head_rd_ptr[v] <= '0;
+        head_wr_ptr[v] <= '0;
+      end
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        head_count[v] <= head_count[v] + COUNT_BITS'(push[v]) - COUNT_BITS'(pop[v]);
+        if (push[v]) begin
+          head_wr_ptr[v] <= head_wr_ptr[v] + 1'b1;
+        end
+        if (pop[v]) begin
+          head_rd_ptr[v] <= head_rd_ptr[v] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // Sendable words of the current packet, from the head and after it
+  logic [1:0]        count_head [NUM_VC];
+  logic [1:0]        count_next [NUM_VC];
+  logic [NUM_VC-1:0] end_head;
+  logic [NUM_VC-1:0] end_next;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic [HEAD_DEPTH-1:0] valid_at;
+      logic [HEAD_DEPTH-1:0] end_at;
+      logic                  open;
+
+      for (int k = 0; k < HEAD_DEPTH; k++) begin
+        valid_at[k] = head_count[v] > COUNT_BITS'(k);
+        end_at[k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
+      end
+
+      count_head[v] = '0;
+      end_head[v]   = 1'b0;
+      open          = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        if (open && valid_at[k]) begin
+          count_head[v] = count_head[v] + 2'd1;
+          if (end_at[k]) begin
+            end_head[v] = 1'b1;
+            open        = 1'b0;
+          end
+        end else begin
+          open = 1'b0;
+        end
+      end
+
+      count_next[v] = '0;
+      end_next[v]   = 1'b0;
+      open          = !end_at[0];
+      for (int k = 1; k < 4; k++) begin
+        if (open && valid_at[k]) begin
+          count_next[v] = count_next[v] + 2'd1;
+          if (end_at[k]) begin
+            end_next[v] = 1'b1;
+            open        = 1'b0;
+          end
+        end else begin
+          open = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Route lookup
+  // ----------------------------------------------------------------------
+
+  route_state_t         route_state  [NUM_VC];
+  logic [PORT_BITS-1:0] route_target [NUM_VC];
+
+  // A VC at a packet start with a word at its head, or with the word that
+  // enters the empty head buffer now, needs a route.
+  logic [NUM_VC-1:0] route_needed;
+  logic [7:0]        route_address [NUM_VC];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      route_needed[v]  = route_state[v] == ROUTE_IDLE && (head_busy[v] || push_bypass[v]);
+      route_address[v] = head_busy[v] ? head_word[v][7:0] : rx_data_q[7:0];
+    end
+  end
+
+  logic               lookup_any;
+  logic [VC_BITS-1:0] lookup_vc;
+  logic [VC_BITS-1:0] lookup_last;
+  logic               lookup_start;
+  logic [7:0]         lookup_address;
+  logic               lookup_logical;
+  logic               lookup_path;
+
+  in_port_round_robin #(
+    .WIDTH      (NUM_VC),
+    .INDEX_BITS (VC_BITS)
+  ) u_lookup_choice (
+    .request (route_needed),
+    .last    (lookup_last),
+    .any     (lookup_any),
+    .winner  (lookup_vc)
+  );
+
+  always_comb begin
+    lookup_address = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (lookup_vc == VC_BITS'(v)) begin
+        lookup_address = route_address[v];
+      end
+    end
+  end
+
+  // A table lookup holds the slot until its reply. Path and unused
+  // addresses leave it at once and take the delay line below.
+  assign lookup_start   = lookup_any && (!lk_valid || lk_rsp_valid);
+  assign lookup_logical = lookup_address >= 8'd32;
+  assign lookup_path    = lookup_address >= 8'd1 && lookup_address <= 8'd8;
+
+  // Path delay line, matched to the table round trip
+  logic [2:0]           path_valid;
+  logic [2:0]           path_hit;
+  logic [PORT_BITS-1:0] path_port [3];
+  logic [VC_BITS-1:0]   path_vc   [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lk_valid    <= 1'b0;
+      lk_addr     <= '0;
+      lk_vc       <= '0;
+      lookup_last <= '0;
+      path_valid  <= '0;
+      path_hit    <= '0;
+      for (int stage = 0; stage < 3; stage++) begin
+        path_port[stage] <= '0;
+        path_vc[stage]   <= '0;
+      end
+    end else begin
+      if (lookup_start && lookup_logical) begin
+        lk_valid <= 1'b1;
+        lk_addr  <= lookup_address;
+        lk_vc    <= lookup_vc;
+      end else if (lk_rsp_valid) begin
+        lk_valid <= 1'b0;
+      end
+      if (lookup_start) begin
+        lookup_last <= lookup_vc;
+      end
+      path_valid[0] <= lookup_start && !lookup_logical;
+      path_hit[0]   <= lookup_path;
+      path_port[0]  <= PORT_BITS'(lookup_address - 8'd1);
+      path_vc[0]    <= lookup_vc;
+      for (int stage = 1; stage < 3; stage++) begin
+        path_valid[stage] <= path_valid[stage-1];
+        path_hit[stage]   <= path_hit[stage-1];
+        path_port[stage]  <= path_port[stage-1];
+        path_vc[stage]    <= path_vc[stage-1];
+      end
+    end
+  end
+
+  // Route result
+  logic                 result_valid;
+  logic [VC_BITS-1:0]   result_vc;
+  logic [NUM_PORTS-1:0] result_mask;
+  logic                 result_delete;
+  logic [NUM_PORTS-1:0] result_hot;
+  logic [PORT_BITS-1:0] result_port;
+  logic                 result_routable;
+  logic [NUM_VC-1:0]    result_vc_hot;
+  logic [NUM_PORTS-1:0] result_usable_at;
+  logic                 result_usable;
+
+  // The table field arrives late in the cycle. Only the lowest-bit search
+  // and a few gates lie between it and the route and request registers.
+  assign result_valid  = path_valid[2] || (lk_valid && lk_rsp_valid);
+  assign result_vc     = path_valid[2] ? path_vc[2] : lk_vc;
+  assign result_mask   = path_valid[2] ? (NUM_PORTS'(path_hit[2]) << path_port[2]) : lk_rsp_field[7:0];
+  assign result_delete = path_valid[2] || lk_rsp_field[8];
+
+  always_comb begin
+    logic found;
+    found       = 1'b0;
+    result_hot  = '0;
+    result_port = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (result_mask[o] && !found) begin
+        result_hot[o] = 1'b1;
+        result_port   = PORT_BITS'(o);
+        found         = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      result_usable_at[o] = 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (path_valid[2] ? path_vc[2] == VC_BITS'(v) : lk_vc == VC_BITS'(v)) begin
+          result_usable_at[o] = usable[o][v];
+        end
+      end
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      result_vc_hot[v] = result_valid && result_vc == VC_BITS'(v);
+    end
+  end
+
+  assign result_routable = |(result_hot & st_enable_q);
+  assign result_usable   = |(result_hot & result_usable_at);
+
+  // ----------------------------------------------------------------------
+  // Removal from the head buffers
+  // ----------------------------------------------------------------------
+
+  logic [NUM_VC-1:0] delete_pop;
+  logic [NUM_VC-1:0] discard_pop;
+  logic [NUM_VC-1:0] pop_end;
+  logic [NUM_VC-1:0] sent_any;
+
+  // A discard waits while a grant of the same VC is being served, so the
+  // granted word leaves before the rest of the packet is dropped.
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      delete_pop[v]  = result_vc_hot[v] && result_routable && result_delete && !head_end[v];
+      discard_pop[v] = route_state[v] == ROUTE_DISCARD && head_busy[v] && !grant_pop[v];
+      pop[v]         = grant_pop[v] || discard_pop[v] || delete_pop[v];
+      pop_end[v]     = pop[v] && head_end[v];
+    end
+  end
+
+  // Route state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        route_state[v]  <= ROUTE_IDLE;
+        route_target[v] <= '0;
+      end
+      sent_any <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (pop_end[v]) begin
+          route_state[v] <= ROUTE_IDLE;
+        end else if (result_vc_hot[v]) begin
+          route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
+          route_target[v] <= result_port;
+        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]]) begin
+          route_state[v] <= ROUTE_DISCARD;
+        end else if (lookup_start && lookup_vc == VC_BITS'(v)) begin
+          route_state[v] <= ROUTE_WAIT;
+        end
+        if (pop_end[v]) begin
+          sent_any[v] <= 1'b0;
+        end else if (grant_pop[v]) begin
+          sent_any[v] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Target choice and request
+  // ----------------------------------------------------------------------
+
+  logic [1:0]           count_left [NUM_VC];
+  logic [NUM_VC-1:0]    end_left;
+  logic [NUM_VC-1:0]    first_left;
+  logic [NUM_VC-1:0]    channel_ready;
+  logic [NUM_PORTS-1:0] output_ready;
+
+  always_comb begin
+    output_ready = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      count_left[v]    = (grant_pop[v] || delete_pop[v]) ? count_next[v] : count_head[v];
+      end_left[v]      = (grant_pop[v] || delete_pop[v]) ? end_next[v] : end_head[v];
+      first_left[v]    = !sent_any[v] && !grant_pop[v];
+      channel_ready[v] = route_state[v] == ROUTE_SEND && head_busy[v] && usable[route_target[v]][v];
+      if (channel_ready[v]) begin
+        output_ready[route_target[v]] = 1'b1;
+      end
+    end
+  end
+
+  logic                    target_valid;
+  logic [PORT_BITS-1:0]    target;
+  logic [PORT_BITS-1:0]    target_last;
+  logic [4:0]              target_wait;
+  logic [1:0]              holdoff;
+  logic                    choice_any;
+  logic [PORT_BITS-1:0]    choice;
+  logic                    target_keep;
+  logic                    fast_take;
+  logic                    next_valid;
+  logic [PORT_BITS-1:0]    next_target;
+  logic [1:0]              result_count;
+
+  in_port_round_robin #(
+    .WIDTH      (NUM_PORTS),
+    .INDEX_BITS (PORT_BITS)
+  ) u_target_choice (
+    .request (output_ready),
+    .last    (target_last),
+    .any     (choice_any),
+    .winner  (choice)
+  );
+
+  always_comb begin
+    result_count = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (result_vc_hot[v]) begin
+        result_count = count_left[v];
+      end
+    end
+  end
+
+  // A route that arrives now is taken at once only by an idle port, so the
+  // late table field reaches the request through a short path.
+  assign target_keep = target_valid && output_ready[target]
+                       && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0);
+  assign fast_take   = !target_valid && holdoff == '0 && !choice_any && result_valid && result_routable
+                       && result_usable && result_count != '0;
+
+  always_comb begin
+    next_valid  = 1'b0;
+    next_target = target;
+    if (target_keep) begin
+      next_valid = 1'b1;
+    end else if (!target_valid && holdoff == '0 && choice_any) begin
+      next_valid  = 1'b1;
+      next_target = choice;
+    end else if (fast_take) begin
+      next_valid  = 1'b1;
+      next_target = result_port;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_valid <= 1'b0;
+      target       <= '0;
+      target_last  <= '0;
+      target_wait  <= '0;
+      holdoff      <= '0;
+    end else begin
+      target_valid <= next_valid;
+      target       <= next_target;
+      if (next_valid && !target_valid) begin
+        target_last <= next_target;
+      end
+      if (!next_valid || !target_valid || grant) begin
+        target_wait <= '0;
+      end else if (target_wait != 5'(WAIT_LIMIT)) begin
+        target_wait <= target_wait + 5'd1;
+      end
+      if (target_valid && !target_keep) begin
+        holdoff <= 2'(HOLDOFF);
+      end else if (holdoff != '0) begin
+        holdoff <= holdoff - 2'd1;
+      end
+    end
+  end
+
+  // Request register
+  logic [NUM_VC-1:0] bound;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (fast_take) begin
+        bound[v] = result_vc_hot[v];
+      end else begin
+        bound[v] = next_valid && route_state[v] == ROUTE_SEND && route_target[v] == next_target;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid  <= 1'b0;
+      req_target <= '0;
+      req_count  <= '0;
+      req_end    <= '0;
+      req_first  <= '0;
+      req_next   <= '0;
+    end else begin
+      req_valid  <= next_valid;
+      req_target <= next_target;
+      for (int v = 0; v < NUM_VC; v++) begin
+        req_count[2*v +: 2] <= bound[v] ? count_left[v] : 2'd0;
+        req_end[v]          <= bound[v] && end_left[v];
+        req_first[v]        <= bound[v] && first_left[v] && count_left[v] != 2'd0;
+        req_next[v]         <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Crossbar launch
+  // ----------------------------------------------------------------------
+
+  logic [WORD_BITS-1:0] grant_word;
+
+  always_comb begin
+    grant_word = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (grant_pop[v]) begin
+        grant_word = head_word[v][WORD_BITS-1:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xb_valid <= 1'b0;
+      xb_data  <= '0;
+      xb_vc    <= '0;
+    end else begin
+      xb_valid <= grant;
+      if (grant) begin
+        xb_data <= grant_word;
+        xb_vc   <= grant_vc;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Credit return
+  // ----------------------------------------------------------------------
+
+  logic [PENDING_BITS-1:0] credit_pending [NUM_VC];
+  logic [NUM_VC-1:0]       credit_want;
+  logic                    credit_any;
+  logic [VC_BITS-1:0]      credit_vc;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      credit_want[v] = credit_pending[v] != '0;
+    end
+  end
+
+  in_port_round_robin #(
+    .WIDTH      (NUM_VC),
+    .INDEX_BITS (VC_BITS)
+  ) u_credit_choice (
+    .request (credit_want),
+    .last    (rx_credit_vc),
+    .any     (credit_any),
+    .winner  (credit_vc)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        credit_pending[v] <= '0;
+      end
+      rx_credit    <= 1'b0;
+      rx_credit_vc <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        credit_pending[v] <= credit_pending[v] + PENDING_BITS'(pop[v])
+                             - PENDING_BITS'(credit_any && credit_vc == VC_BITS'(v));
+      end
+      rx_credit <= credit_any;
+      if (credit_any) begin
+        rx_credit_vc <= credit_vc;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Broadcast frames
+  // ----------------------------------------------------------------------
+
+  // Slot 0 drives bf_data directly. A pop moves slot 1 down, together with
+  // a frame that is half written there.
+  logic [2*WORD_BITS-1:0] frame_data [2];
+  logic [1:0]             frame_done;
+  logic                   frame_open;
+  logic                   frame_keep;
+  logic                   frame_slot;
+
+  logic [2*WORD_BITS-1:0] frame_data_next [2];
+  logic [1:0]             frame_done_next;
+  logic                   frame_first;
+  logic                   frame_second;
+  logic                   frame_accept;
+  logic                   open_slot;
+  logic                   new_slot;
+  logic                   frame_drop;
+
+  assign frame_first  = rx_frame_word && !frame_open;
+  assign frame_second = rx_frame_word && frame_open;
+  assign open_slot    = frame_slot && !bf_pop;
+
+  always_comb begin
+    frame_data_next[0] = bf_pop ? frame_data[1] : frame_data[0];
+    frame_data_next[1] = frame_data[1];
+    frame_done_next[0] = bf_pop ? frame_done[1] : frame_done[0];
+    frame_done_next[1] = bf_pop ? 1'b0 : frame_done[1];
+    frame_accept       = !frame_done_next[1];
+    new_slot           = frame_done_next[0];
+    if (frame_first && frame_accept) begin
+      frame_data_next[new_slot][WORD_BITS-1:0] = rx_data_q;
+    end
+    if (frame_second && frame_keep) begin
+      frame_data_next[open_slot][2*WORD_BITS-1:WORD_BITS] = rx_data_q;
+      frame_done_next[open_slot]                          = 1'b1;
+    end
+  end
+
+  assign frame_drop = frame_first && !frame_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_data[0] <= '0;
+      frame_data[1] <= '0;
+      frame_done    <= '0;
+      frame_open    <= 1'b0;
+      frame_keep    <= 1'b0;
+      frame_slot    <= 1'b0;
+    end else begin
+      frame_data[0] <= frame_data_next[0];
+      frame_data[1] <= frame_data_next[1];
+      frame_done    <= frame_done_next;
+      if (frame_first) begin
+        frame_open <= 1'b1;
+        frame_keep <= frame_accept;
+        frame_slot <= new_slot;
+      end else begin
+        frame_open <= frame_open && !frame_second;
+        frame_slot <= open_slot;
+      end
+    end
+  end
+
+  assign bf_valid = frame_done[0];
+  assign bf_data  = frame_data[0];
+
+  // ----------------------------------------------------------------------
+  // Registers and counters
+  // ----------------------------------------------------------------------
+
+  logic        reg_req;
+  logic        reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+
+  cfg_node #(
+    .BASE        (REG_BASE),
+    .MASK        (16'hFFF0),
+    .PASS_WRITES (1'b0)
+  ) u_cfg_node (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cc_in_valid  (cc_in_valid),
+    .cc_in_write  (cc_in_write),
+    .cc_in_done   (cc_in_done),
+    .cc_in_addr   (cc_in_addr),
+    .cc_in_data   (cc_in_data),
+    .cc_out_valid (cc_out_valid),
+    .cc_out_write (cc_out_write),
+    .cc_out_done  (cc_out_done),
+    .cc_out_addr  (cc_out_addr),
+    .cc_out_data  (cc_out_data),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_req),
+    .reg_rdata    (reg_rdata)
+  );
+
+  // Error counters, in register order
+  logic [4:0]  count_event;
+  logic [15:0] counter [5];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_event <= '0;
+      for (int index = 0; index < 5; index++) begin
+        counter[index] <= '0;
+      end
+    end else begin
+      count_event <= {frame_drop,
+                      rx_bad_vc,
+                      result_valid && !result_routable,
+                      read2_valid && read_uncorrectable,
+                      read2_valid && read_corrected};
+      for (int index = 0; index < 5; index++) begin
+        if (reg_req && reg_write && reg_addr[3:0] == 4'(index)) begin
+          counter[index] <= '0;
+        end else if (count_event[index] && counter[index] != 16'hFFFF) begin
+          counter[index] <= counter[index] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // Injection masks
+  logic inject_low_clk;
+  logic inject_high_clk;
+  logic inject_low_load;
+  logic inject_high_load;
+
+  assign inject_low_load  = reg_req && reg_write && reg_addr[3:0] == REG_INJECT_LO;
+  assign inject_high_load = reg_req && reg_write && reg_addr[3:0] == REG_INJECT_HI;
+
+  clock_gate u_inject_low_gate (
+    .clk       (clk),
+    .enable    (inject_low_load),
+    .test_en   (scan_en),
+    .gated_clk (inject_low_clk)
+  );
+
+  clock_gate u_inject_high_gate (
+    .clk       (clk),
+    .enable    (inject_high_load),
+    .test_en   (scan_en),
+    .gated_clk (inject_high_clk)
+  );
+
+  always_ff @(posedge inject_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_low <= '0;
+    end else begin
+      inject_low <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge inject_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_high <= '0;
+    end else begin
+      inject_high <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_arm <= 1'b0;
+    end else if (inject_high_load) begin
+      inject_arm <= reg_wdata[16];
+    end else if (rx_to_sram) begin
+      inject_arm <= 1'b0;
+    end
+  end
+
+  // Read data
+  always_comb begin
+    case (reg_addr[3:0])
+      REG_ECC_CORR:   reg_rdata = {16'h0000, counter[0]};
+      REG_ECC_UNCORR: reg_rdata = {16'h0000, counter[1]};
+      REG_UNROUTABLE: reg_rdata = {16'h0000, counter[2]};
+      REG_BAD_VC:     reg_rdata = {16'h0000, counter[3]};
+      REG_BCAST_DROP: reg_rdata = {16'h0000, counter[4]};
+      REG_INJECT_LO:  reg_rdata = inject_low;
+      REG_INJECT_HI:  reg_rdata = {15'h0000, inject_arm, inject_high};
+      default:        reg_rdata = '0;
+    endcase
+  end
+
+  // ----------------------------------------------------------------------
+  // Assertions
+  // ----------------------------------------------------------------------
+
+  // Words arrive at most every second cycle once ready is high.
+  rx_spacing : assert property (@(posedge clk) disable iff (!rst_n) !(rx_valid && rx_valid_q));
+
+  one_grant : assert property (@(posedge clk) disable iff (!rst_n) (grant_hit & (grant_hit - 1'b1)) == '0);
+
+  grant_has_word : assert property (@(posedge clk) disable iff (!rst_n) !grant || (grant_pop & head_busy) != '0);
+
+  hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
+
+endmodule

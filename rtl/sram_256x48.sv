@@ -1,0 +1,46 @@
+// ----------------------------------------------------------------------
+// sram_256x48.sv
+// 256x48 single-port SRAM with registered read data
+// ----------------------------------------------------------------------
+
+module sram_256x48 (
+  input  logic        clk,
+  input  logic        read,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data
+);
+
+  logic [47:0] macro_data;
+  logic [47:0] read_data_reg;
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read || write),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (addr),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'h00),
+    .A_BIST_DIN  ({48{1'b0}}),
+    .A_BIST_BM   ({48{1'b0}})
+  );
+
+  // The macro output holds until the next read, so the register loads
+  // every cycle. An enable mux here would sit in the access-time path.
+  always_ff @(posedge clk) begin
+    read_data_reg <= macro_data;
+  end
+
+  assign read_data = read_data_reg;
+
+endmodule
