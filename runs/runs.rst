@@ -1,0 +1,34 @@
+.. ----------------------------------------------------------------------
+.. runs.rst
+.. Table of implementation runs
+.. ----------------------------------------------------------------------
+
+========
+Runs
+========
+
+Each run that decided something has a record of its own in this folder.
+Timing figures are at the slow corner (1.08 V, 125 C) in mode ``func``
+unless the record says otherwise. A dash means the stage was not reached.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - r01
+     - d0bfdf2
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0.985
