@@ -165,11 +165,15 @@ Table 2 lists the findings of the second reading.
        while a new request went to another, so two outputs locked to one
        packet.
      - serious
-     - After dropping a target an input sends no request for 3 cycles,
-       the time in which a grant of the old target can still arrive.
-       Assertions check that an input never receives two grants in one
-       cycle.
-     - assertions in every run; final revision race not built yet
+     - In the base revision a VC keeps one target for its whole packet,
+       so a header is requested at one output only. A new target is
+       requested when the old one is dropped, and the old target's grant
+       returns at least one cycle before the new one's can. The assertion
+       ``one_grant`` checks in every run that an input never receives two
+       grants in one cycle. The final revision's group routes choose again
+       in every cycle, so the adaptive change must keep a VC out of any new
+       request for 3 cycles after it leaves a target.
+     - assertion ``one_grant`` in every run; final revision not built yet
    * - S5
      - Disabling an output in mid-packet cut a packet without an end, and
        the next packet on that VC joined it at the far end.
@@ -178,9 +182,11 @@ Table 2 lists the findings of the second reading.
        it takes another first word.
      - ``test=errors``
    * - S6
-     - Two-word packets that change output every packet are granted two
+     - Two-word packets that change output every packet were granted two
        and three cycles apart, not every second cycle, because a new
-       target's request waits for the last grant to return.
+       target's request waited for the last grant to return.
      - moderate
-     - None yet. Packets that keep their output run at full rate.
-     - open, measured by ``test=workload`` with changing outputs
+     - A channel whose last word is granted stops counting as ready in
+       the same cycle, and the next target is requested at once. The
+       rotating workload then carries 4,000 words per 1,000 cycles.
+     - ``test=workload``, ``FIGURE words_per_kcycle_rotating``

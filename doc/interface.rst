@@ -378,7 +378,9 @@ table that has waited 16 cycles takes the next table cycle, which can add
 one cycle to one header (14 cycles at most).
 
 For a deleted header, the figure applies to the word that leaves in its
-place.
+place. It counts from the header's ``rx_valid`` cycle when that word
+follows the header two cycles later, and otherwise from two cycles before
+that word's own ``rx_valid`` cycle.
 
 5 Broadcast
 ===========
@@ -605,7 +607,10 @@ reset may or may not have been carried out, and sends no reply. After the
 ring reset the core side finishes any access it had started, and the
 first request after the reset is served normally.
 
-``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
+``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles. The ring
+node takes frames from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, so the previous node starts no frame in the first
+3 ``ring_clk`` cycles after the release.
 
 7.3 Both resets
 ---------------

@@ -130,27 +130,31 @@ Each input port requests one output at a time, its target. The target is
 chosen by round robin among the outputs for which the port has a ready
 channel, and is kept while that channel stays ready, except that after 16
 cycles without a grant it moves on when another output has a ready
-channel. After a target is dropped, the port sends no new request for 3
-cycles, which is the time a grant from the old target needs to come back.
-So an input never holds grants from two outputs, and a header is never
-granted by two outputs.
+channel. A channel whose last word is granted in this cycle no longer
+counts as ready, so the port names its next target in the same cycle. The
+new target is requested in the cycle in which the old one is dropped. A
+grant of the old target reaches the input at most three cycles after that
+cycle and a grant of the new target at least four cycles after it, so an
+input never receives two grants in one cycle. A VC keeps one target for
+its whole packet, so a header is never granted by two outputs. In the
+final revision a header with a group route can choose another member
+while it waits. A VC that leaves a target for that reason must send no
+request for 3 cycles, the time in which a grant of the old target can
+still arrive.
 
 The request names the target and, for each VC bound there, the number of
 words of the current packet it can still send (0 to 3, saturating),
 whether the last of them ends the packet, and whether the first of them
 is a first word. It never counts words beyond the end of the current
-packet. A fourth bit says that the next packet of that VC is bound for the
-same target with its first word in the head buffer, so the arbiter can
-take it right after the end without waiting for the request to catch up.
-Each VC keeps the route of its current packet and looks up the route of
-the next one as soon as that header is in the head buffer.
+packet. Each VC holds the route of its current packet only. The route of
+the next packet is looked up when the last word of the current one has
+left the head buffer.
 
 The arbiter sees its own grants of the last three cycles only after they
 reach the request. With ``g`` such grants to a channel, the word it may
-grant next is word ``g`` of the request's sequence: one of the counted
-words while ``g`` is below the count, or the next packet's first word when
-``g`` equals the count, the end mark is set and the next bit is set. So a
-grant never names a word that is not in the head buffer. A disabled
+grant next is word ``g`` of the request's sequence, and it grants only
+while ``g`` is below the count. So a grant never names a word that is not
+in the head buffer. A disabled
 output gives no data grant.
 
 3.3 Pipeline of a header
@@ -302,11 +306,6 @@ of the cycle in which ``lk_rsp_valid`` is high.
      - 1 per VC
      - in_port register
      - the first counted word is a packet's first word
-   * - ``req_next``
-     - 1 per VC
-     - in_port register
-     - after the counted end, the next packet's first word waits for the
-       same target
    * - ``gnt_valid``
      - 1
      - out_arbiter register

@@ -76,20 +76,21 @@ module bcast_unit
   // Arrival registers
   // ----------------------------------------------------------------------
 
-  logic [NUM_PORTS-1:0]             frame_valid;
-  logic [NUM_PORTS*2*WORD_BITS-1:0] frame_data;
-  logic [NUM_PORTS-1:0]             enable_q;
-  logic [NUM_PORTS-1:0]             ack_q;
+  // The frames are not registered on arrival. A source changes bf_data
+  // only on a pop, which takes effect there three cycles after the take,
+  // so bf_data is stable whenever frame_valid shows it. Only the chosen
+  // frame is registered, in bc_data and second_word.
+  logic [NUM_PORTS-1:0] frame_valid;
+  logic [NUM_PORTS-1:0] enable_q;
+  logic [NUM_PORTS-1:0] ack_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= '0;
-      frame_data  <= '0;
       enable_q    <= '0;
       ack_q       <= '0;
     end else begin
       frame_valid <= bf_valid;
-      frame_data  <= bf_data;
       enable_q    <= out_enable;
       ack_q       <= bc_ack;
     end
@@ -115,21 +116,37 @@ module bcast_unit
   logic                   take;
   logic                   all_acked;
 
+  // The source is chosen from bf_valid, which frame_valid repeats a cycle
+  // later, so a register selects the frame. The choice is used only at a
+  // take, and the cycle before a take holds none that could move
+  // source_after.
+  logic [NUM_PORTS-1:0] pick_next;
+
   always_comb begin
     logic [NUM_PORTS-1:0] pool;
     logic                 found;
 
-    pool = (frame_valid & source_after) != '0 ? frame_valid & source_after : frame_valid;
+    pool = (bf_valid & source_after) != '0 ? bf_valid & source_after : bf_valid;
     found = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      source_pick[p] = pool[p] && !found;
-      found          = found || pool[p];
+      pick_next[p] = pool[p] && !found;
+      found        = found || pool[p];
     end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_pick <= '0;
+    end else begin
+      source_pick <= pick_next;
+    end
+  end
+
+  always_comb begin
     picked_frame = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (source_pick[p]) begin
-        picked_frame = picked_frame | frame_data[p*2*WORD_BITS +: 2*WORD_BITS];
+        picked_frame = picked_frame | bf_data[p*2*WORD_BITS +: 2*WORD_BITS];
       end
     end
   end

@@ -31,7 +31,6 @@ module in_port
   output logic [2*NUM_VC-1:0]                   req_count,
   output logic [NUM_VC-1:0]                     req_end,
   output logic [NUM_VC-1:0]                     req_first,
-  output logic [NUM_VC-1:0]                     req_next,
 
   input  logic [NUM_PORTS-1:0]                  gnt_valid,
   input  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port,
@@ -67,7 +66,6 @@ module in_port
   localparam int COUNT_BITS   = $clog2(HEAD_DEPTH + 1);
   localparam int PENDING_BITS = $clog2(VC_DEPTH + 1);
   localparam int WAIT_LIMIT   = 16;
-  localparam int HOLDOFF      = 2;
 
   localparam logic [PORT_BITS-1:0] PORT_ID  = PORT_BITS'(PORT);
   localparam logic [15:0]          REG_BASE = 16'h0100 + 16'(16 * PORT);
@@ -143,67 +141,55 @@ module in_port
   // Status and grants from the outputs
   // ----------------------------------------------------------------------
 
-  logic [NUM_PORTS*NUM_VC-1:0]           st_credit_q;
-  logic [NUM_PORTS*NUM_VC-1:0]           st_sched_q;
-  logic [NUM_PORTS*NUM_VC-1:0]           st_locked_q;
-  logic [NUM_PORTS*NUM_VC*PORT_BITS-1:0] st_owner_q;
-  logic [NUM_PORTS-1:0]                  st_enable_q;
-  logic [NUM_PORTS-1:0]                  gnt_valid_q;
-  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port_q;
-  logic [NUM_PORTS*VC_BITS-1:0]          gnt_vc_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      st_credit_q <= '0;
-      st_sched_q  <= '0;
-      st_locked_q <= '0;
-      st_owner_q  <= '0;
-      st_enable_q <= '0;
-      gnt_valid_q <= '0;
-      gnt_port_q  <= '0;
-      gnt_vc_q    <= '0;
-    end else begin
-      st_credit_q <= st_credit;
-      st_sched_q  <= st_sched;
-      st_locked_q <= st_locked;
-      st_owner_q  <= st_owner;
-      st_enable_q <= st_enable;
-      gnt_valid_q <= gnt_valid;
-      gnt_port_q  <= gnt_port;
-      gnt_vc_q    <= gnt_vc;
-    end
-  end
-
-  // Usable output VCs
-  logic [NUM_VC-1:0] usable [NUM_PORTS];
+  // Both are reduced to what this port uses before they are registered,
+  // so only one usable bit per output VC and the own grant cross into the
+  // port's logic.
+  logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
+  logic [NUM_PORTS-1:0] grant_hit;
+  logic [VC_BITS-1:0]   grant_vc_in;
+  logic [NUM_VC-1:0]    grant_pop_in;
 
   always_comb begin
+    grant_vc_in = '0;
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        usable[o][v] = st_sched_q[o*NUM_VC + v] && st_credit_q[o*NUM_VC + v] && st_enable_q[o]
-                       && (!st_locked_q[o*NUM_VC + v]
-                           || st_owner_q[(o*NUM_VC + v)*PORT_BITS +: PORT_BITS] == PORT_ID);
+        usable_in[o][v] = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o]
+                          && (!st_locked[o*NUM_VC + v]
+                              || st_owner[(o*NUM_VC + v)*PORT_BITS +: PORT_BITS] == PORT_ID);
       end
+      grant_hit[o] = gnt_valid[o] && gnt_port[o*PORT_BITS +: PORT_BITS] == PORT_ID;
+      if (grant_hit[o]) begin
+        grant_vc_in = grant_vc_in | gnt_vc[o*VC_BITS +: VC_BITS];
+      end
+    end
+    for (int v = 0; v < NUM_VC; v++) begin
+      grant_pop_in[v] = (|grant_hit) && grant_vc_in == VC_BITS'(v);
     end
   end
 
-  // Grant decode
-  logic [NUM_PORTS-1:0] grant_hit;
+  logic [NUM_VC-1:0]    usable [NUM_PORTS];
+  logic [NUM_PORTS-1:0] st_enable_q;
   logic                 grant;
   logic [VC_BITS-1:0]   grant_vc;
   logic [NUM_VC-1:0]    grant_pop;
 
-  always_comb begin
-    grant_vc = '0;
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      grant_hit[o] = gnt_valid_q[o] && gnt_port_q[o*PORT_BITS +: PORT_BITS] == PORT_ID;
-      if (grant_hit[o]) begin
-        grant_vc = grant_vc | gnt_vc_q[o*VC_BITS +: VC_BITS];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        usable[o] <= '0;
       end
-    end
-    grant = |grant_hit;
-    for (int v = 0; v < NUM_VC; v++) begin
-      grant_pop[v] = grant && grant_vc == VC_BITS'(v);
+      st_enable_q <= '0;
+      grant       <= 1'b0;
+      grant_vc    <= '0;
+      grant_pop   <= '0;
+    end else begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        usable[o] <= usable_in[o];
+      end
+      st_enable_q <= st_enable;
+      grant       <= |grant_hit;
+      grant_vc    <= grant_vc_in;
+      grant_pop   <= grant_pop_in;
     end
   end
 
@@ -318,6 +304,8 @@ module in_port
   );
 
   // Store pointers and read pipeline
+  // The held write is used only in the cycle after it is taken, so its
+  // address and code load in every cycle and need no enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
@@ -353,10 +341,8 @@ module in_port
       read2_valid <= read1_valid;
       read2_vc    <= read1_vc;
       hold_valid  <= read_go && rx_to_sram;
-      if (read_go && rx_to_sram) begin
-        hold_addr <= write_addr;
-        hold_code <= rx_code;
-      end
+      hold_addr   <= write_addr;
+      hold_code   <= rx_code;
     end
   end
 
@@ -429,6 +415,20 @@ module in_port
     end
   end
 
+  // A pop can follow from the route result late in the cycle, so both
+  // counts are formed from registers and the pop only selects.
+  // A pop can follow from the route result late in the cycle, so both
+  // counts are formed from registers and the pop only selects.
+  logic [COUNT_BITS-1:0] count_kept   [NUM_VC];
+  logic [COUNT_BITS-1:0] count_popped [NUM_VC];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      count_kept[v]   = head_count[v] + COUNT_BITS'(push[v]);
+      count_popped[v] = head_count[v] - COUNT_BITS'(!push[v]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
@@ -438,7 +438,7 @@ module in_port
       end
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
-        head_count[v] <= head_count[v] + COUNT_BITS'(push[v]) - COUNT_BITS'(pop[v]);
+        head_count[v] <= pop[v] ? count_popped[v] : count_kept[v];
         if (push[v]) begin
           head_wr_ptr[v] <= head_wr_ptr[v] + 1'b1;
         end
@@ -602,7 +602,7 @@ module in_port
   logic                 result_routable;
   logic [NUM_VC-1:0]    result_vc_hot;
   logic [NUM_PORTS-1:0] result_usable_at;
-  logic                 result_usable;
+  logic                 result_takeable;
 
   // The table field arrives late in the cycle. Only the lowest-bit search
   // and a few gates lie between it and the route and request registers.
@@ -640,7 +640,7 @@ module in_port
   end
 
   assign result_routable = |(result_hot & st_enable_q);
-  assign result_usable   = |(result_hot & result_usable_at);
+  assign result_takeable = |(result_hot & st_enable_q & result_usable_at);
 
   // ----------------------------------------------------------------------
   // Removal from the head buffers
@@ -695,19 +695,34 @@ module in_port
   // Target choice and request
   // ----------------------------------------------------------------------
 
+  // A VC whose route is decided now has no grant in flight, so for the
+  // request only the table's deletion bit shifts its words. Every other
+  // VC is shifted by its grant alone. The two cases are kept apart so that
+  // the late table field passes through few gates.
   logic [1:0]           count_left [NUM_VC];
   logic [NUM_VC-1:0]    end_left;
+  logic [1:0]           count_routed [NUM_VC];
+  logic [NUM_VC-1:0]    end_routed;
+  logic [NUM_VC-1:0]    head_deleted;
+  logic [NUM_VC-1:0]    routed_words;
   logic [NUM_VC-1:0]    first_left;
   logic [NUM_VC-1:0]    channel_ready;
   logic [NUM_PORTS-1:0] output_ready;
 
+  // A channel whose last word is granted now counts as not ready, so the
+  // port can move to its next output in the same cycle.
   always_comb begin
     output_ready = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      count_left[v]    = (grant_pop[v] || delete_pop[v]) ? count_next[v] : count_head[v];
-      end_left[v]      = (grant_pop[v] || delete_pop[v]) ? end_next[v] : end_head[v];
+      count_left[v]    = grant_pop[v] ? count_next[v] : count_head[v];
+      end_left[v]      = grant_pop[v] ? end_next[v] : end_head[v];
+      head_deleted[v]  = result_delete && !head_end[v];
+      count_routed[v]  = head_deleted[v] ? count_next[v] : count_head[v];
+      end_routed[v]    = head_deleted[v] ? end_next[v] : end_head[v];
+      routed_words[v]  = result_vc_hot[v] && count_routed[v] != 2'd0;
       first_left[v]    = !sent_any[v] && !grant_pop[v];
-      channel_ready[v] = route_state[v] == ROUTE_SEND && head_busy[v] && usable[route_target[v]][v];
+      channel_ready[v] = route_state[v] == ROUTE_SEND && head_busy[v] && usable[route_target[v]][v]
+                         && !(grant_pop[v] && head_end[v]);
       if (channel_ready[v]) begin
         output_ready[route_target[v]] = 1'b1;
       end
@@ -718,14 +733,14 @@ module in_port
   logic [PORT_BITS-1:0]    target;
   logic [PORT_BITS-1:0]    target_last;
   logic [4:0]              target_wait;
-  logic [1:0]              holdoff;
   logic                    choice_any;
   logic [PORT_BITS-1:0]    choice;
   logic                    target_keep;
+  logic                    early_valid;
+  logic [PORT_BITS-1:0]    early_target;
   logic                    fast_take;
   logic                    next_valid;
   logic [PORT_BITS-1:0]    next_target;
-  logic [1:0]              result_count;
 
   in_port_round_robin #(
     .WIDTH      (NUM_PORTS),
@@ -737,35 +752,18 @@ module in_port
     .winner  (choice)
   );
 
-  always_comb begin
-    result_count = '0;
-    for (int v = 0; v < NUM_VC; v++) begin
-      if (result_vc_hot[v]) begin
-        result_count = count_left[v];
-      end
-    end
-  end
-
-  // A route that arrives now is taken at once only by an idle port, so the
-  // late table field reaches the request through a short path.
-  assign target_keep = target_valid && output_ready[target]
-                       && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0);
-  assign fast_take   = !target_valid && holdoff == '0 && !choice_any && result_valid && result_routable
-                       && result_usable && result_count != '0;
-
-  always_comb begin
-    next_valid  = 1'b0;
-    next_target = target;
-    if (target_keep) begin
-      next_valid = 1'b1;
-    end else if (!target_valid && holdoff == '0 && choice_any) begin
-      next_valid  = 1'b1;
-      next_target = choice;
-    end else if (fast_take) begin
-      next_valid  = 1'b1;
-      next_target = result_port;
-    end
-  end
+  // A new target is requested in the cycle the old one is dropped. The old
+  // target's last grant reaches grant_pop three cycles after that cycle at
+  // the latest, and the new target's first grant four cycles after at the
+  // earliest, so the two never meet. A route that arrives now is taken at
+  // once only when no other output is ready.
+  assign target_keep  = target_valid && output_ready[target]
+                        && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0);
+  assign early_valid  = target_keep || choice_any;
+  assign early_target = target_keep ? target : choice;
+  assign fast_take    = !early_valid && result_valid && result_takeable && routed_words != '0;
+  assign next_valid   = early_valid || fast_take;
+  assign next_target  = fast_take ? result_port : (early_valid ? early_target : target);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -773,22 +771,16 @@ module in_port
       target       <= '0;
       target_last  <= '0;
       target_wait  <= '0;
-      holdoff      <= '0;
     end else begin
       target_valid <= next_valid;
       target       <= next_target;
-      if (next_valid && !target_valid) begin
+      if (next_valid && !target_keep) begin
         target_last <= next_target;
       end
-      if (!next_valid || !target_valid || grant) begin
+      if (!target_keep || grant) begin
         target_wait <= '0;
       end else if (target_wait != 5'(WAIT_LIMIT)) begin
         target_wait <= target_wait + 5'd1;
-      end
-      if (target_valid && !target_keep) begin
-        holdoff <= 2'(HOLDOFF);
-      end else if (holdoff != '0) begin
-        holdoff <= holdoff - 2'd1;
       end
     end
   end
@@ -798,11 +790,7 @@ module in_port
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      if (fast_take) begin
-        bound[v] = result_vc_hot[v];
-      end else begin
-        bound[v] = next_valid && route_state[v] == ROUTE_SEND && route_target[v] == next_target;
-      end
+      bound[v] = early_valid && route_state[v] == ROUTE_SEND && route_target[v] == early_target;
     end
   end
 
@@ -813,15 +801,19 @@ module in_port
       req_count  <= '0;
       req_end    <= '0;
       req_first  <= '0;
-      req_next   <= '0;
     end else begin
       req_valid  <= next_valid;
       req_target <= next_target;
       for (int v = 0; v < NUM_VC; v++) begin
-        req_count[2*v +: 2] <= bound[v] ? count_left[v] : 2'd0;
-        req_end[v]          <= bound[v] && end_left[v];
-        req_first[v]        <= bound[v] && first_left[v] && count_left[v] != 2'd0;
-        req_next[v]         <= 1'b0;
+        if (fast_take) begin
+          req_count[2*v +: 2] <= result_vc_hot[v] ? count_routed[v] : 2'd0;
+          req_end[v]          <= result_vc_hot[v] && end_routed[v];
+          req_first[v]        <= routed_words[v];
+        end else begin
+          req_count[2*v +: 2] <= bound[v] ? count_left[v] : 2'd0;
+          req_end[v]          <= bound[v] && end_left[v];
+          req_first[v]        <= bound[v] && first_left[v] && count_left[v] != 2'd0;
+        end
       end
     end
   end
@@ -859,6 +851,9 @@ module in_port
   // Credit return
   // ----------------------------------------------------------------------
 
+  // A pop can follow from the table field late in the cycle, so freed
+  // words are counted one cycle later, from a register.
+  logic [NUM_VC-1:0]       freed;
   logic [PENDING_BITS-1:0] credit_pending [NUM_VC];
   logic [NUM_VC-1:0]       credit_want;
   logic                    credit_any;
@@ -882,14 +877,16 @@ module in_port
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      freed <= '0;
       for (int v = 0; v < NUM_VC; v++) begin
         credit_pending[v] <= '0;
       end
       rx_credit    <= 1'b0;
       rx_credit_vc <= '0;
     end else begin
+      freed <= pop;
       for (int v = 0; v < NUM_VC; v++) begin
-        credit_pending[v] <= credit_pending[v] + PENDING_BITS'(pop[v])
+        credit_pending[v] <= credit_pending[v] + PENDING_BITS'(freed[v])
                              - PENDING_BITS'(credit_any && credit_vc == VC_BITS'(v));
       end
       rx_credit <= credit_any;
@@ -905,6 +902,7 @@ module in_port
 
   // Slot 0 drives bf_data directly. A pop moves slot 1 down, together with
   // a frame that is half written there.
+  logic                   pop_frame;
   logic [2*WORD_BITS-1:0] frame_data [2];
   logic [1:0]             frame_done;
   logic                   frame_open;
@@ -922,13 +920,13 @@ module in_port
 
   assign frame_first  = rx_frame_word && !frame_open;
   assign frame_second = rx_frame_word && frame_open;
-  assign open_slot    = frame_slot && !bf_pop;
+  assign open_slot    = frame_slot && !pop_frame;
 
   always_comb begin
-    frame_data_next[0] = bf_pop ? frame_data[1] : frame_data[0];
+    frame_data_next[0] = pop_frame ? frame_data[1] : frame_data[0];
     frame_data_next[1] = frame_data[1];
-    frame_done_next[0] = bf_pop ? frame_done[1] : frame_done[0];
-    frame_done_next[1] = bf_pop ? 1'b0 : frame_done[1];
+    frame_done_next[0] = pop_frame ? frame_done[1] : frame_done[0];
+    frame_done_next[1] = pop_frame ? 1'b0 : frame_done[1];
     frame_accept       = !frame_done_next[1];
     new_slot           = frame_done_next[0];
     if (frame_first && frame_accept) begin
@@ -944,6 +942,7 @@ module in_port
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pop_frame     <= 1'b0;
       frame_data[0] <= '0;
       frame_data[1] <= '0;
       frame_done    <= '0;
@@ -951,6 +950,7 @@ module in_port
       frame_keep    <= 1'b0;
       frame_slot    <= 1'b0;
     end else begin
+      pop_frame     <= bf_pop;
       frame_data[0] <= frame_data_next[0];
       frame_data[1] <= frame_data_next[1];
       frame_done    <= frame_done_next;
@@ -1102,6 +1102,8 @@ module in_port
   one_grant : assert property (@(posedge clk) disable iff (!rst_n) (grant_hit & (grant_hit - 1'b1)) == '0);
 
   grant_has_word : assert property (@(posedge clk) disable iff (!rst_n) !grant || (grant_pop & head_busy) != '0);
+
+  route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & grant_pop) == '0);
 
   hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
 

@@ -237,8 +237,9 @@ module out_arbiter
   // Arrival registers
   // ----------------------------------------------------------------------
 
-  logic [NUM_PORTS-1:0]           req_valid_q;
-  logic [NUM_PORTS*PORT_BITS-1:0] req_target_q;
+  // A request for another output is registered as empty. Flat synthesis
+  // would otherwise merge these registers across the eight arbiters and
+  // put a chip-long wire in front of the grant.
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_count_q;
   logic [NUM_PORTS*NUM_VC-1:0]    req_end_q;
   logic [NUM_PORTS*NUM_VC-1:0]    req_first_q;
@@ -250,8 +251,6 @@ module out_arbiter
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid_q  <= '0;
-      req_target_q <= '0;
       req_count_q  <= '0;
       req_end_q    <= '0;
       req_first_q  <= '0;
@@ -261,11 +260,17 @@ module out_arbiter
       bc_req_q     <= 1'b0;
       bc_seq_q     <= 1'b0;
     end else begin
-      req_valid_q  <= req_valid;
-      req_target_q <= req_target;
-      req_count_q  <= req_count;
-      req_end_q    <= req_end;
-      req_first_q  <= req_first;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (req_valid[p] && req_target[p*PORT_BITS +: PORT_BITS] == PORT_BITS'(PORT)) begin
+          req_count_q[p*2*NUM_VC +: 2*NUM_VC] <= req_count[p*2*NUM_VC +: 2*NUM_VC];
+          req_end_q[p*NUM_VC +: NUM_VC]       <= req_end[p*NUM_VC +: NUM_VC];
+          req_first_q[p*NUM_VC +: NUM_VC]     <= req_first[p*NUM_VC +: NUM_VC];
+        end else begin
+          req_count_q[p*2*NUM_VC +: 2*NUM_VC] <= '0;
+          req_end_q[p*NUM_VC +: NUM_VC]       <= '0;
+          req_first_q[p*NUM_VC +: NUM_VC]     <= '0;
+        end
+      end
       credit_pulse <= tx_credit;
       credit_vc    <= tx_credit_vc;
       slot_q       <= slot;
@@ -303,18 +308,16 @@ module out_arbiter
   // A channel granted two or three cycles ago is not yet reflected in its
   // request. The grant of the previous cycle needs no term, since the slot
   // after any grant is closed.
-  logic [NUM_PORTS-1:0]             port_hit;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_next;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_first;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] next_is_last;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      port_hit[p] = req_valid_q[p] && req_target_q[p*PORT_BITS +: PORT_BITS] == PORT_BITS'(PORT);
       for (int v = 0; v < NUM_VC; v++) begin
-        has_next[v][p]     = port_hit[p] && (recent[p*NUM_VC+v] ? req_count_q[(p*NUM_VC+v)*2+1]
-                                                                : req_count_q[(p*NUM_VC+v)*2 +: 2] != 2'd0);
-        has_first[v][p]    = port_hit[p] && req_first_q[p*NUM_VC+v] && !recent[p*NUM_VC+v]
+        has_next[v][p]     = recent[p*NUM_VC+v] ? req_count_q[(p*NUM_VC+v)*2+1]
+                                                : req_count_q[(p*NUM_VC+v)*2 +: 2] != 2'd0;
+        has_first[v][p]    = req_first_q[p*NUM_VC+v] && !recent[p*NUM_VC+v]
                              && req_count_q[(p*NUM_VC+v)*2 +: 2] != 2'd0;
         next_is_last[v][p] = req_end_q[p*NUM_VC+v]
                              && req_count_q[(p*NUM_VC+v)*2 +: 2] == (recent[p*NUM_VC+v] ? 2'd2 : 2'd1);

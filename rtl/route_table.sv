@@ -193,9 +193,11 @@ module route_table
   // Reply
   // ----------------------------------------------------------------------
 
+  // The reply VC is held one-hot, so the field select after the row
+  // register is a single and-or level on the way to the ports.
   logic [3:0]         lookup_hot1;
   logic [VC_BITS-1:0] lookup_vc1;
-  logic [VC_BITS-1:0] reply_vc;
+  logic [NUM_VC-1:0]  reply_vc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +211,9 @@ module route_table
       end
       lookup_vc1    <= lk_vc[chosen_port*VC_BITS +: VC_BITS];
       lk_rsp_valid  <= lookup_hot1;
-      reply_vc      <= lookup_vc1;
+      for (int v = 0; v < NUM_VC; v++) begin
+        reply_vc[v] <= lookup_vc1 == VC_BITS'(v);
+      end
     end
   end
 
@@ -217,14 +221,15 @@ module route_table
   always_comb begin
     lk_rsp_field = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      if (reply_vc == VC_BITS'(v)) begin
-        lk_rsp_field = row[FIELD_BITS*v +: FIELD_BITS];
+      if (reply_vc[v]) begin
+        lk_rsp_field = lk_rsp_field | row[FIELD_BITS*v +: FIELD_BITS];
       end
     end
   end
 
-  // Acknowledge
+  // Acknowledge and read data
   // Only the first copy ever sees a read, since its reply closes the access.
+  // Row bits 63:60 are stored but read as 0.
   if (SERVES_READS) begin : g_reads
     logic access_read1;
     logic access_read2;
@@ -240,7 +245,7 @@ module route_table
     end
 
     assign reg_ack   = (reg_req && !access_needed) || (access_go && reg_write) || access_read2;
-    assign reg_rdata = reg_addr[0] ? row[63:32] : row[31:0];
+    assign reg_rdata = reg_addr[0] ? {4'h0, row[59:32]} : row[31:0];
   end else begin : g_no_reads
     assign reg_ack   = (reg_req && !access_needed) || (access_go && reg_write);
     assign reg_rdata = '0;
