@@ -1,0 +1,2197 @@
+// ----------------------------------------------------------------------
+// rtr_core_tb.sv
+// Self-checking testbench of the switch core
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module rtr_core_tb;
+
+  import rtr_pkg::*;
+
+  // ----------------------------------------------------------------------
+  // Sizes
+  // ----------------------------------------------------------------------
+
+  localparam int  PORTS          = NUM_PORTS;
+  localparam int  DS_DEPTH       = 64;
+  localparam int  RING_REPLY_MAX = 64;
+  localparam real RING_PERIOD_NS = 50.0;
+  localparam int  RING_SETTLE    = 2;
+  localparam logic [15:0] REG_SLOT = 16'h0001;
+
+  // ----------------------------------------------------------------------
+  // Run options
+  // ----------------------------------------------------------------------
+
+  string  test_name = "";
+  int     seed = 1;
+  real    period_ns = 7.14;
+  longint watchdog_cycles = 0;
+
+  // ----------------------------------------------------------------------
+  // Design signals
+  // ----------------------------------------------------------------------
+
+  logic        clk            = 1'b0;
+  logic        rst_n          = 1'b1;
+  logic        ring_clk       = 1'b0;
+  logic        ring_rst_n     = 1'b1;
+  logic        ring_in_valid  = 1'b0;
+  logic [15:0] ring_in_data   = '0;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        scan_en        = 1'b0;
+  logic        scan_mode      = 1'b0;
+  logic [7:0]  scan_in        = '0;
+  logic [7:0]  scan_out;
+
+  logic        rx_valid     [PORTS] = '{default: '0};
+  logic [35:0] rx_data      [PORTS] = '{default: '0};
+  logic [2:0]  rx_vc        [PORTS] = '{default: '0};
+  logic        rx_bcast     [PORTS] = '{default: '0};
+  logic        rx_credit    [PORTS];
+  logic [2:0]  rx_credit_vc [PORTS];
+  logic        tx_valid     [PORTS];
+  logic [35:0] tx_data      [PORTS];
+  logic [2:0]  tx_vc        [PORTS];
+  logic        tx_bcast     [PORTS];
+  logic        tx_credit    [PORTS] = '{default: '0};
+  logic [2:0]  tx_credit_vc [PORTS] = '{default: '0};
+  logic        ready        [PORTS];
+
+`define RTR_PORT(n) \
+    .p``n``_rx_valid     (rx_valid[n]),     \
+    .p``n``_rx_data      (rx_data[n]),      \
+    .p``n``_rx_vc        (rx_vc[n]),        \
+    .p``n``_rx_bcast     (rx_bcast[n]),     \
+    .p``n``_rx_credit    (rx_credit[n]),    \
+    .p``n``_rx_credit_vc (rx_credit_vc[n]), \
+    .p``n``_tx_valid     (tx_valid[n]),     \
+    .p``n``_tx_data      (tx_data[n]),      \
+    .p``n``_tx_vc        (tx_vc[n]),        \
+    .p``n``_tx_bcast     (tx_bcast[n]),     \
+    .p``n``_tx_credit    (tx_credit[n]),    \
+    .p``n``_tx_credit_vc (tx_credit_vc[n]), \
+    .p``n``_ready        (ready[n]),
+
+  rtr_core dut (
+    `RTR_PORT(0)
+    `RTR_PORT(1)
+    `RTR_PORT(2)
+    `RTR_PORT(3)
+    `RTR_PORT(4)
+    `RTR_PORT(5)
+    `RTR_PORT(6)
+    `RTR_PORT(7)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+`undef RTR_PORT
+
+  // ----------------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------------
+
+  rtr_ref_model model;
+
+  longint cycle               = 0;
+  longint ring_cycle          = 0;
+  longint ring_up_cycles      = 0;
+  longint tx_words            = 0;
+  real    ready_deadline      = 0.0;
+  bit     ready_late_reported = 0;
+  bit     first_reset_done    = 0;
+
+  // Lane controllers, receive side of the core
+  rtr_packet   lane_packets [PORTS][8][$];
+  int          lane_index   [PORTS][8] = '{default: '{default: 0}};
+  int          lane_credit  [PORTS][8] = '{default: '{default: 0}};
+  bit          lane_pause   [PORTS][8] = '{default: '{default: 0}};
+  rtr_frame    lane_frames  [PORTS][$];
+  rtr_frame    lane_second  [PORTS];
+  logic [38:0] lane_raw     [PORTS][$];
+  bit          lane_gap     [PORTS] = '{default: 0};
+  int          lane_rate    [PORTS] = '{default: 100};
+  int          lane_rr      [PORTS] = '{default: 0};
+  longint      lane_release [PORTS] = '{default: 0};
+  int          sequence_number [PORTS][8] = '{default: '{default: 0}};
+  int          frame_number    = 0;
+  bit          table_reader_on = 0;
+  bit          junk_offers     = 0;
+
+  // Lane controllers, transmit side of the core
+  typedef struct packed {
+    longint     due;
+    logic [2:0] vc;
+  } free_entry_t;
+
+  free_entry_t ds_free      [PORTS][$];
+  int          ds_owed      [PORTS][8] = '{default: '{default: 0}};
+  int          ds_occupied  [PORTS][8] = '{default: '{default: 0}};
+  bit          ds_hold      [PORTS][8] = '{default: '{default: 0}};
+  int          ds_allow     [PORTS][8] = '{default: '{default: 0}};
+  int          ds_delay     [PORTS] = '{default: 2};
+  int          ds_jitter    [PORTS] = '{default: 0};
+  int          ds_rr        [PORTS] = '{default: 0};
+  logic [2:0]  ds_bogus     [PORTS][$];
+  int          tx_balance   [PORTS][8] = '{default: '{default: 0}};
+
+  // Previous-cycle values
+  bit          ready_prev   [PORTS] = '{default: 0};
+  bit          tx_prev      [PORTS] = '{default: 0};
+
+  // Ring master
+  typedef struct packed {
+    logic [63:0] words;
+    longint      start_cycle;
+    longint      start_up;
+  } ring_frame_t;
+
+  ring_frame_t ring_replies [$];
+  ring_frame_t ring_forward [$];
+  bit          ring_expect_reply   = 0;
+  bit          ring_stale_check    = 0;
+  int          ring_count          = 0;
+  logic [15:0] ring_buffer [4]     = '{default: '0};
+  longint      ring_frame_start    = 0;
+  longint      ring_frame_start_up = 0;
+  longint      ring_request_cycle  = 0;
+  longint      ring_request_end_up = 0;
+  bit          ring_cut            = 0;
+  int          ring_latency_max    = 0;
+
+  // ----------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------
+
+  // Each clock reads its own options to avoid depending on the order in
+  // which initial blocks start.
+  initial begin
+    real half;
+    half = 7.14 / 2.0;
+    if ($value$plusargs("period_ns=%f", half))
+      half = half / 2.0;
+    forever #(half) clk = ~clk;
+  end
+
+  initial begin
+    int  phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(3.3 + 2.0 * (phase_seed % 23) + 0.37 * (phase_seed % 7));
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_cycle <= ring_cycle + 1;
+
+  // ----------------------------------------------------------------------
+  // Mismatch reporting
+  // ----------------------------------------------------------------------
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Receive side lane controller
+  // ----------------------------------------------------------------------
+
+  function automatic bit lane_can_send(int port, int vc);
+    rtr_packet packet;
+    if (lane_packets[port][vc].size() == 0 || lane_pause[port][vc] || lane_credit[port][vc] <= 0)
+      return 0;
+    packet = lane_packets[port][vc][0];
+    return packet.pause_at < 0 || lane_index[port][vc] < packet.pause_at;
+  endfunction
+
+  function automatic void lane_drive(int port, logic [35:0] data, logic [2:0] vc, logic bcast);
+    rx_valid[port] = 1'b1;
+    rx_data[port]  = data;
+    rx_vc[port]    = vc;
+    rx_bcast[port] = bcast;
+    lane_gap[port] = 1;
+  endfunction
+
+  function automatic void lane_send_word(int port, int vc);
+    rtr_packet packet;
+    packet = lane_packets[port][vc][0];
+    // A deleted header is timed by the word that leaves in its place, as
+    // if that word had followed the header at full rate
+    if (lane_index[port][vc] == 0)
+      packet.header_cycle = cycle;
+    else if (lane_index[port][vc] == 1 && packet.deleted && cycle - 2 > packet.header_cycle)
+      packet.header_cycle = cycle - 2;
+    lane_drive(port, packet.words[lane_index[port][vc]], 3'(vc), 1'b0);
+    lane_credit[port][vc]--;
+    lane_index[port][vc]++;
+    if (lane_index[port][vc] == packet.words.size()) begin
+      void'(lane_packets[port][vc].pop_front());
+      lane_index[port][vc] = 0;
+    end
+  endfunction
+
+  function automatic void lane_step(int port);
+    int       source;
+    rtr_frame frame;
+    rx_valid[port] = 1'b0;
+    rx_bcast[port] = 1'b0;
+    rx_data[port]  = {$urandom, $urandom};
+    rx_vc[port]    = 3'($urandom);
+    // Words offered while ready is low must be ignored. The gap after one
+    // keeps rx_valid from rising in two consecutive cycles at ready.
+    if (!rst_n || !ready[port]) begin
+      lane_gap[port] = 0;
+      if (junk_offers && cycle[0]) begin
+        rx_valid[port] = 1'b1;
+        rx_bcast[port] = 1'($urandom);
+        lane_gap[port] = 1;
+      end
+      return;
+    end
+    if (lane_gap[port]) begin
+      lane_gap[port] = 0;
+      return;
+    end
+
+    // Second word of a broadcast frame follows the first at once
+    if (lane_second[port] != null) begin
+      lane_drive(port, lane_second[port].words[1], 3'(lane_second[port].id), 1'b1);
+      lane_second[port] = null;
+      return;
+    end
+
+    if (cycle < lane_release[port] || $urandom_range(99) >= lane_rate[port])
+      return;
+
+    for (int k = 1; k <= NUM_VC + 2; k++) begin
+      source = (lane_rr[port] + k) % (NUM_VC + 2);
+      if (source < NUM_VC && lane_can_send(port, source)) begin
+        lane_send_word(port, source);
+        lane_rr[port] = source;
+        return;
+      end
+      if (source == NUM_VC && lane_frames[port].size() > 0) begin
+        frame = lane_frames[port].pop_front();
+        lane_drive(port, frame.words[0], 3'(frame.id), 1'b1);
+        lane_second[port] = frame;
+        lane_rr[port]     = source;
+        return;
+      end
+      if (source == NUM_VC + 1 && lane_raw[port].size() > 0) begin
+        lane_drive(port, lane_raw[port][0][35:0], lane_raw[port][0][38:36], 1'b0);
+        void'(lane_raw[port].pop_front());
+        lane_rr[port] = source;
+        return;
+      end
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Transmit side lane controller
+  // ----------------------------------------------------------------------
+
+  function automatic void downstream_step(int port);
+    int v;
+    tx_credit[port]    = 1'b0;
+    tx_credit_vc[port] = 3'($urandom);
+    // Words freed while ready is low are announced with the free space
+    // when it rises
+    while (ds_free[port].size() > 0 && ds_free[port][0].due <= cycle) begin
+      v = ds_free[port][0].vc;
+      ds_occupied[port][v]--;
+      if (rst_n && ready[port])
+        ds_owed[port][v]++;
+      void'(ds_free[port].pop_front());
+    end
+    if (!rst_n || !ready[port])
+      return;
+    if (ds_bogus[port].size() > 0) begin
+      tx_credit[port]    = 1'b1;
+      tx_credit_vc[port] = ds_bogus[port].pop_front();
+      return;
+    end
+    for (int k = 1; k <= NUM_VC; k++) begin
+      v = (ds_rr[port] + k) % NUM_VC;
+      if (ds_owed[port][v] > 0 && (!ds_hold[port][v] || ds_allow[port][v] > 0)) begin
+        tx_credit[port]    = 1'b1;
+        tx_credit_vc[port] = 3'(v);
+        ds_owed[port][v]--;
+        if (ds_hold[port][v])
+          ds_allow[port][v]--;
+        tx_balance[port][v]++;
+        ds_rr[port] = v;
+        return;
+      end
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Port monitor
+  // ----------------------------------------------------------------------
+
+  function automatic void ready_rise(int port);
+    for (int v = 0; v < NUM_VC; v++) begin
+      lane_credit[port][v] = VC_DEPTH;
+      ds_owed[port][v]     = ds_occupied[port][v] < DS_DEPTH ? DS_DEPTH - ds_occupied[port][v] : 0;
+    end
+  endfunction
+
+  function automatic void monitor_step(int port);
+    int vc;
+    if (!rst_n) begin
+      if (ready[port] !== 1'b0 || tx_valid[port] !== 1'b0 || rx_credit[port] !== 1'b0)
+        fail($sformatf("port %0d: ready %b tx_valid %b rx_credit %b while rst_n is low", port,
+                       ready[port], tx_valid[port], rx_credit[port]));
+      ready_prev[port] = 0;
+      tx_prev[port]    = 0;
+      return;
+    end
+    if (!first_reset_done)
+      return;
+    if ($isunknown({ready[port], tx_valid[port], rx_credit[port]})) begin
+      fail($sformatf("port %0d: X on ready, tx_valid or rx_credit", port));
+      return;
+    end
+
+    // Ready
+    if (ready[port] && !ready_prev[port])
+      ready_rise(port);
+    if (!ready[port] && ready_prev[port])
+      fail($sformatf("port %0d: ready fell while rst_n is high", port));
+    if (!ready[port] && $realtime >= ready_deadline && !ready_late_reported) begin
+      fail($sformatf("port %0d: ready still low 4 cycles after rst_n rose", port));
+      ready_late_reported = 1;
+    end
+    ready_prev[port] = ready[port];
+    if (!ready[port]) begin
+      if (tx_valid[port] || rx_credit[port])
+        fail($sformatf("port %0d: tx_valid %b rx_credit %b before ready", port, tx_valid[port],
+                       rx_credit[port]));
+      tx_prev[port] = 0;
+      return;
+    end
+
+    // Credit returned to the lane controller
+    if (rx_credit[port]) begin
+      vc = rx_credit_vc[port];
+      if ($isunknown(rx_credit_vc[port]) || vc >= NUM_VC)
+        fail($sformatf("port %0d: rx_credit with vc %b", port, rx_credit_vc[port]));
+      else begin
+        lane_credit[port][vc]++;
+        if (lane_credit[port][vc] > VC_DEPTH)
+          fail($sformatf("port %0d vc %0d: rx_credit beyond the words sent", port, vc));
+      end
+    end
+
+    // Transmitted word
+    if (tx_valid[port]) begin
+      tx_words++;
+      if (tx_prev[port])
+        fail($sformatf("port %0d: tx_valid in two consecutive cycles", port));
+      if ($isunknown({tx_data[port], tx_vc[port], tx_bcast[port]}))
+        fail($sformatf("port %0d: X on tx_data %09h tx_vc %b tx_bcast %b", port, tx_data[port],
+                       tx_vc[port], tx_bcast[port]));
+      vc = tx_vc[port];
+      if (!tx_bcast[port] && vc < NUM_VC) begin
+        if (tx_balance[port][vc] <= 0)
+          fail($sformatf("port %0d vc %0d: word %09h sent without credit", port, vc, tx_data[port]));
+        tx_balance[port][vc]--;
+        ds_occupied[port][vc]++;
+        ds_free[port].push_back('{due: cycle + ds_delay[port] + $urandom_range(ds_jitter[port]),
+                                  vc: 3'(vc)});
+      end
+      model.observe_tx(port, tx_vc[port], tx_data[port], tx_bcast[port]);
+    end
+    tx_prev[port] = tx_valid[port];
+  endfunction
+
+  always @(negedge clk) begin
+    model.cycle = cycle;
+    if (first_reset_done && rst_n && $isunknown({scan_out, ring_out_valid}))
+      fail("X on scan_out or ring_out_valid");
+    for (int p = 0; p < PORTS; p++) begin
+      monitor_step(p);
+      lane_step(p);
+      downstream_step(p);
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Ring monitor
+  // ----------------------------------------------------------------------
+
+  function automatic void ring_dispatch();
+    ring_frame_t frame;
+    ring_frame_t expected;
+    logic [3:0]  command;
+    frame.words       = {ring_buffer[0], ring_buffer[1], ring_buffer[2], ring_buffer[3]};
+    frame.start_cycle = ring_frame_start;
+    frame.start_up    = ring_frame_start_up;
+    command           = ring_buffer[0][15:12];
+    if (ring_buffer[0][7:0] == RING_NODE && (command == RING_READ_REPLY || command == RING_WRITE_REPLY)
+        && ring_expect_reply) begin
+      ring_replies.push_back(frame);
+      return;
+    end
+    if (ring_forward.size() == 0) begin
+      fail($sformatf("unexpected ring frame %016h%s", frame.words,
+                     ring_stale_check ? " after a ring reset" : ""));
+      return;
+    end
+    expected = ring_forward.pop_front();
+    if (frame.words !== expected.words)
+      fail($sformatf("ring forwarded %016h, expected %016h", frame.words, expected.words));
+    if (frame.start_cycle != expected.start_cycle + 2)
+      fail($sformatf("ring forwarded frame %016h after %0d cycles, expected 2", frame.words,
+                     frame.start_cycle - expected.start_cycle));
+  endfunction
+
+  always @(negedge ring_clk) begin
+    if (rst_n)
+      ring_up_cycles++;
+    if (!ring_rst_n) begin
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid high while ring_rst_n is low");
+      ring_count        = 0;
+      ring_expect_reply = 0;
+      ring_stale_check  = 1;
+    end else if (first_reset_done) begin
+      if ($isunknown(ring_out_valid))
+        fail("X on ring_out_valid");
+      else if (ring_out_valid) begin
+        if (ring_count == 4)
+          fail("ring frame longer than four words");
+        else begin
+          if (ring_count == 0) begin
+            ring_frame_start    = ring_cycle;
+            ring_frame_start_up = ring_up_cycles;
+          end
+          if ($isunknown(ring_out_data))
+            fail("X on ring_out_data");
+          ring_buffer[ring_count] = ring_out_data;
+          ring_count++;
+          if (ring_count == 4)
+            ring_dispatch();
+        end
+      end else begin
+        if (ring_count > 0 && ring_count < 4)
+          fail($sformatf("ring frame of %0d words", ring_count));
+        ring_count = 0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Ring master
+  // ----------------------------------------------------------------------
+
+  function automatic logic [63:0] ring_request(logic [3:0] command, logic [15:0] address,
+                                               logic [31:0] data);
+    return {command, 4'h0, RING_NODE, address, data};
+  endfunction
+
+  // Stops driving when the ring reset cuts the frame, since a frame that
+  // resumes after the reset would start in the middle.
+  task automatic ring_send(logic [63:0] frame);
+    ring_cut = 0;
+    @(negedge ring_clk);
+    ring_request_cycle = ring_cycle;
+    for (int k = 0; k < 4; k++) begin
+      if (!ring_rst_n)
+        ring_cut = 1;
+      ring_in_valid = !ring_cut;
+      ring_in_data  = frame[63 - 16 * k -: 16];
+      @(negedge ring_clk);
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data  = 16'($urandom);
+    ring_request_end_up = ring_up_cycles;
+  endtask
+
+  task automatic ring_wait_reply(bit write, logic [15:0] address, logic [31:0] wdata,
+                                 output logic [31:0] rdata, output logic [3:0] status);
+    ring_frame_t reply;
+    status = 4'hF;
+    rdata  = '0;
+    while (ring_replies.size() == 0) begin
+      @(negedge ring_clk);
+      if (ring_up_cycles - ring_request_end_up > RING_REPLY_MAX + 4) begin
+        fail($sformatf("no ring reply to %s of %04h", write ? "write" : "read", address));
+        ring_expect_reply = 0;
+        return;
+      end
+    end
+    reply = ring_replies.pop_front();
+    ring_expect_reply = 0;
+    if (reply.start_up - ring_request_end_up > RING_REPLY_MAX)
+      fail($sformatf("ring reply to %04h after %0d cycles", address, reply.start_up - ring_request_end_up));
+    if (reply.start_up - ring_request_end_up > ring_latency_max)
+      ring_latency_max = int'(reply.start_up - ring_request_end_up);
+    if (reply.words[63:60] != (write ? RING_WRITE_REPLY : RING_READ_REPLY) || reply.words[55:48] != RING_NODE)
+      fail($sformatf("ring reply %016h to %s of %04h has the wrong command or node", reply.words,
+                     write ? "write" : "read", address));
+    if (reply.words[47:32] != address)
+      fail($sformatf("ring reply %016h carries register %04h, expected %04h", reply.words,
+                     reply.words[47:32], address));
+    if (write && reply.words[31:0] != wdata)
+      fail($sformatf("ring write reply to %04h carries %08h, expected %08h", address, reply.words[31:0], wdata));
+    status = reply.words[59:56];
+    rdata  = reply.words[31:0];
+  endtask
+
+  task automatic ring_access(bit write, logic [15:0] address, logic [31:0] wdata,
+                             output logic [31:0] rdata, output logic [3:0] status);
+    ring_replies.delete();
+    ring_expect_reply = 1;
+    ring_stale_check  = 0;
+    ring_send(ring_request(write ? RING_WRITE : RING_READ, address, write ? wdata : 32'h0));
+    ring_wait_reply(write, address, wdata, rdata, status);
+  endtask
+
+  function automatic logic [3:0] block_status(logic [15:0] address);
+    if (address <= 16'h0001 || (address >= 16'h0100 && address <= 16'h017F) ||
+        (address >= 16'h0200 && address <= 16'h02FF) || (address >= 16'h1000 && address <= 16'h11FF))
+      return 4'h0;
+    return 4'h1;
+  endfunction
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [31:0] rdata;
+    logic [3:0]  status;
+    model.write_pending   = 1;
+    model.pending_address = address;
+    model.pending_data    = data;
+    ring_access(1, address, data, rdata, status);
+    model.write_pending = 0;
+    if (status != block_status(address))
+      fail($sformatf("write of %04h: status %0d, expected %0d", address, status, block_status(address)));
+    if (status == 4'h0)
+      model.register_write(address, data);
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    logic [31:0] expected;
+    logic [3:0]  status;
+    bit          known;
+    ring_access(0, address, 32'h0, data, status);
+    if (status != block_status(address))
+      fail($sformatf("read of %04h: status %0d, expected %0d", address, status, block_status(address)));
+    void'(model.register_read(address, expected, known));
+    if (known && status != 4'hF && data !== expected)
+      fail($sformatf("read of %04h: %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic reg_check(logic [15:0] address);
+    logic [31:0] data;
+    reg_read(address, data);
+  endtask
+
+  function automatic logic [15:0] counter_address(int port, int offset);
+    return 16'h0100 + 16'(16 * port + offset);
+  endfunction
+
+  function automatic logic [15:0] out_address(int port, int vc, int offset);
+    return offset == 0 ? 16'h0200 + 16'(32 * port) : 16'h0200 + 16'(32 * port + 4 * vc + offset);
+  endfunction
+
+  function automatic logic [15:0] row_address(int row);
+    return 16'h1000 + 16'(2 * row);
+  endfunction
+
+  task automatic write_row(int row, logic [63:0] value);
+    reg_write(row_address(row), value[31:0]);
+    reg_write(row_address(row) + 1, value[63:32]);
+  endtask
+
+  task automatic check_counters();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 5; k++)
+        reg_check(counter_address(p, k));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Traffic
+  // ----------------------------------------------------------------------
+
+  function automatic logic [63:0] field_row(logic [9:0] field);
+    logic [63:0] row;
+    row = '0;
+    for (int v = 0; v < 6; v++)
+      row[10 * v +: 10] = field;
+    return row;
+  endfunction
+
+  function automatic logic [35:0] tag(int source, int vc, int index, logic [7:0] low);
+    return {4'b0, 3'(source), 3'(vc), 10'(sequence_number[source][vc]), 8'(index), low};
+  endfunction
+
+  // The tag in every word names the channel, the packet and the index, so
+  // no two waiting packets share a word. The end mark is put in byte 0 or
+  // byte 1, never over the tag in bytes 3 and 2. A one-word packet keeps
+  // its address in byte 0 and its end in byte 1.
+  function automatic rtr_packet make_packet(int source, int vc, int address, int length);
+    logic [35:0] words[$];
+    logic [35:0] last;
+    int          ending;
+    if (length == 1) begin
+      last = tag(source, vc, 0, 8'(address));
+      words.push_back({4'b0010, last[31:16], 8'hFD, 8'(address)});
+    end else begin
+      words.push_back(tag(source, vc, 0, 8'(address)));
+      for (int k = 1; k < length - 1; k++)
+        words.push_back(tag(source, vc, k, 8'($urandom)));
+      last   = tag(source, vc, length - 1, 8'hFD);
+      ending = $urandom_range(9);
+      if (ending < 7)
+        last[32] = 1'b1;
+      else if (ending < 9) begin
+        last[32]  = 1'b1;
+        last[7:0] = 8'hFE;
+      end else begin
+        last[33]   = 1'b1;
+        last[7:0]  = last[15:8];
+        last[15:8] = 8'hFD;
+      end
+      words.push_back(last);
+    end
+    sequence_number[source][vc]++;
+    return model.add_packet(source, vc, words);
+  endfunction
+
+  function automatic rtr_packet send_packet(int source, int vc, int address, int length);
+    rtr_packet packet;
+    packet = make_packet(source, vc, address, length);
+    lane_packets[source][vc].push_back(packet);
+    return packet;
+  endfunction
+
+  function automatic rtr_frame send_frame(int source, logic [7:0] kind, int slot_number, bit must_deliver);
+    logic [35:0] first;
+    logic [35:0] second;
+    rtr_frame    frame;
+    frame_number++;
+    first  = {4'($urandom), 15'(frame_number), 3'(source), 6'(slot_number), kind};
+    second = {$urandom, $urandom};
+    frame  = model.add_frame(source, first, second, must_deliver);
+    lane_frames[source].push_back(frame);
+    return frame;
+  endfunction
+
+  function automatic void send_bad_vc(int source, int vc);
+    lane_raw[source].push_back({3'(vc), 4'b0, 3'(source), 3'(vc), 10'(frame_number++), 16'($urandom)});
+    model.bad_vc[source] = model.bump(model.bad_vc[source]);
+  endfunction
+
+  function automatic int lane_backlog(int port, int vc);
+    return lane_packets[port][vc].size();
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int p = 0; p < PORTS; p++) begin
+      if (lane_frames[p].size() > 0 || lane_second[p] != null || lane_raw[p].size() > 0)
+        return 0;
+      for (int v = 0; v < NUM_VC; v++)
+        if (lane_packets[p][v].size() > 0)
+          return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit credits_home();
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        if (lane_credit[p][v] != VC_DEPTH)
+          return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic release_all_holds();
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < 8; v++)
+        ds_hold[p][v] = 0;
+  endtask
+
+  // Waits for every packet and frame to leave and every credit to come
+  // home. Frames still waiting after a quiet spell were dropped.
+  task automatic wait_idle(int limit);
+    longint start;
+    longint quiet_from;
+    longint words_seen;
+    start = cycle;
+    while (!(lanes_empty() && model.idle() && credits_home())) begin
+      wait_cycles(1);
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles", limit));
+        report_stuck();
+        return;
+      end
+    end
+    quiet_from = cycle;
+    words_seen = tx_words;
+    while (cycle - quiet_from < 64) begin
+      wait_cycles(1);
+      if (tx_words != words_seen) begin
+        quiet_from = cycle;
+        words_seen = tx_words;
+      end
+    end
+    model.settle_frames();
+  endtask
+
+  function automatic void report_stuck();
+    model.report_outstanding();
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (lane_packets[p][v].size() > 0)
+          fail($sformatf("input %0d vc %0d: %0d packets not sent, word %0d of %s next, credit %0d", p, v,
+                         lane_packets[p][v].size(), lane_index[p][v], lane_packets[p][v][0].describe(),
+                         lane_credit[p][v]));
+        if (lane_credit[p][v] != VC_DEPTH)
+          fail($sformatf("input %0d vc %0d: %0d of %0d credits home", p, v, lane_credit[p][v], VC_DEPTH));
+      end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Resets
+  // ----------------------------------------------------------------------
+
+  // The lane controllers own the links, so every packet and frame that a
+  // reset cuts is forgotten along with the core's state. Words already
+  // downstream stay there until their own time to be freed.
+  function automatic void flush_core();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < 8; v++) begin
+        lane_packets[p][v].delete();
+        lane_index[p][v]  = 0;
+        lane_pause[p][v]  = 0;
+        lane_credit[p][v] = 0;
+        ds_owed[p][v]     = 0;
+        tx_balance[p][v]  = 0;
+      end
+      lane_frames[p].delete();
+      lane_raw[p].delete();
+      lane_second[p] = null;
+      ds_bogus[p].delete();
+      tx_prev[p] = 0;
+    end
+    model.core_reset();
+  endfunction
+
+  task automatic core_reset_assert();
+    rst_n = 1'b0;
+    flush_core();
+  endtask
+
+  task automatic core_reset_release();
+    rst_n               = 1'b1;
+    ready_deadline      = $realtime + 4.0 * period_ns;
+    ready_late_reported = 0;
+  endtask
+
+  // Held for exactly four periods from an arbitrary point in the cycle
+  task automatic core_reset_pulse(real offset_ns);
+    #(offset_ns);
+    core_reset_assert();
+    #(4.0 * period_ns);
+    core_reset_release();
+  endtask
+
+  task automatic ring_reset_pulse(real offset_ns);
+    #(offset_ns);
+    ring_rst_n = 1'b0;
+    #(4.0 * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    bit all;
+    all = 0;
+    while (!all) begin
+      wait_cycles(1);
+      all = 1;
+      for (int p = 0; p < PORTS; p++)
+        all = all && ready[p] === 1'b1;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Common configuration
+  // ----------------------------------------------------------------------
+
+  // Links that must start without credit are held before the first ready
+  function automatic void initial_holds();
+    case (test_name)
+      "two_vc": begin
+        ds_hold[0][0] = 1;
+        ds_hold[7][1] = 1;
+      end
+      "errors": begin
+        ds_hold[3][NUM_VC - 1] = 1;
+        ds_hold[4][0]          = 1;
+        ds_hold[5][2 % NUM_VC] = 1;
+        ds_hold[5][1]          = 1;
+      end
+      "ecc":
+        for (int p = 0; p < PORTS; p++)
+          ds_hold[p][1 % NUM_VC] = 1;
+      default: ;
+    endcase
+  endfunction
+
+  // Row 32 + k sends every VC to output k
+  task automatic write_direct_rows(bit delete);
+    for (int k = 0; k < PORTS; k++)
+      write_row(32 + k, field_row({1'b0, delete, 8'(1 << k)}));
+  endtask
+
+  function automatic void set_downstream(int delay, int jitter);
+    for (int p = 0; p < PORTS; p++) begin
+      ds_delay[p]  = delay;
+      ds_jitter[p] = jitter;
+    end
+  endfunction
+
+  function automatic void set_rate(int rate);
+    for (int p = 0; p < PORTS; p++)
+      lane_rate[p] = rate;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Test: sustained workload
+  // ----------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint window_start;
+    longint words_start;
+    longint words;
+    int     warmup;
+    int     window;
+    real    start_ns;
+    write_direct_rows(0);
+    set_rate(100);
+    set_downstream(2, 2);
+    warmup = 600;
+    window = 2000;
+    for (int step = 0; step < (warmup + window) / 16 + 1; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < NUM_VC; v++)
+          if (lane_backlog(p, v) < 2)
+            void'(send_packet(p, v, 32 + (p + 4) % PORTS, $urandom_range(80, 160)));
+      if (step == warmup / 16) begin
+        window_start = cycle;
+        words_start  = tx_words;
+        start_ns     = $realtime;
+      end
+      wait_cycles(16);
+    end
+    words = tx_words - words_start;
+    $display("FIGURE words_per_kcycle %0d", words * 1000 / (cycle - window_start));
+    $display("FIGURE steady_start_ns %0d", longint'(start_ns));
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
+    wait_idle(20000);
+    rotating_packets();
+    blocked_short_packets();
+  endtask
+
+  // Two-word path-addressed packets, packet k of input i to output
+  // (i + k) mod 8. The header is deleted, so the figure counts two words
+  // for each word sent.
+  task automatic rotating_packets();
+    int     sent [PORTS];
+    longint tx_start;
+    longint start;
+    int     window;
+    window = 1000;
+    for (int p = 0; p < PORTS; p++)
+      sent[p] = 0;
+    for (int step = 0; step < (200 + window) / 16 + 1; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        while (lane_backlog(p, 0) + lane_backlog(p, 1 % NUM_VC) < 8) begin
+          void'(send_packet(p, sent[p] % NUM_VC, 1 + (p + sent[p]) % PORTS, 2));
+          sent[p]++;
+        end
+      if (step == 200 / 16) begin
+        start    = cycle;
+        tx_start = tx_words;
+      end
+      wait_cycles(16);
+    end
+    $display("FIGURE words_per_kcycle_rotating %0d", 2 * (tx_words - tx_start) * 1000 / (cycle - start));
+    wait_idle(8000);
+  endtask
+
+  // Short packets, most of them one word long, queue in one VC of every
+  // input behind a packet whose output VC is locked by a paused packet of
+  // another input. Each must leave whole on its own output, in order, and
+  // none after the blocked one may pass it.
+  task automatic blocked_short_packets();
+    int lengths[$];
+    lengths = '{1, 1, 3, 1, 4, 2, 1, 1, 5, 1, 3, 2};
+    for (int round = 0; round < 2 * NUM_VC; round++) begin
+      rtr_packet packets [PORTS][$];
+      rtr_packet holder;
+      int        holder_port;
+      int        blocked;
+      int        vc;
+      holder_port = round % 2 == 0 ? 4 : 0;
+      blocked     = round % 2 == 0 ? 7 : 3;
+      vc          = round / 2;
+      holder = send_packet(holder_port, vc, blocked + 1, 20);
+      holder.pause_at = 4;
+      wait_cycles(60);
+      if (holder.received != 3)
+        fail($sformatf("%s should hold output %0d with 3 words sent", holder.describe(), blocked));
+      for (int t = 0; t < PORTS; t++) begin
+        if (t == holder_port)
+          continue;
+        for (int k = 0; k < 24; k++) begin
+          int target;
+          target = k == 5 ? blocked : (t + 3 * k) % PORTS;
+          packets[t].push_back(send_packet(t, vc, k % 3 == 0 ? 1 + target : 32 + target,
+                                           lengths[(k + t) % lengths.size()]));
+        end
+      end
+      wait_cycles(600);
+      for (int t = 0; t < PORTS; t++) begin
+        int first_blocked;
+        int moved;
+        first_blocked = -1;
+        moved         = 0;
+        foreach (packets[t][k]) begin
+          if (first_blocked < 0 && packets[t][k].target == blocked)
+            first_blocked = k;
+          if (packets[t][k].started)
+            moved++;
+        end
+        if (first_blocked >= 0 && moved != first_blocked)
+          fail($sformatf("input %0d: %0d packets left before the blocked one, expected %0d", t, moved,
+                         first_blocked));
+      end
+      holder.pause_at = -1;
+      wait_idle(8000);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: header latency
+  // ----------------------------------------------------------------------
+
+  task automatic burst(int ports[$], int targets[$], bit logical, int limit);
+    rtr_packet packet;
+    longint    start;
+    start = cycle + 4;
+    foreach (ports[k]) begin
+      lane_release[ports[k]] = start;
+      packet = send_packet(ports[k], $urandom_range(NUM_VC - 1),
+                           logical ? 32 + targets[k] : 1 + targets[k], $urandom_range(1, 6));
+      packet.latency_limit = limit;
+    end
+    wait_idle(2000);
+  endtask
+
+  task automatic ring_table_reader();
+    int row;
+    while (table_reader_on) begin
+      row = 32 + $urandom_range(7);
+      reg_check(row_address(row) + ($urandom_range(1)));
+    end
+  endtask
+
+  task automatic test_latency();
+    rtr_packet packet;
+    write_direct_rows(0);
+    write_row(40, field_row({2'b01, 8'h10}));
+    set_rate(100);
+    set_downstream(2, 0);
+    wait_cycles(300);
+
+    // Each header alone, path and logical
+    for (int p = 0; p < PORTS; p++) begin
+      burst('{p}, '{(p + 3) % PORTS}, 0, 10);
+      burst('{p}, '{(p + 5) % PORTS}, 1, 10);
+    end
+    lane_release[2] = cycle + 4;
+    packet = send_packet(2, 1 % NUM_VC, 40, 5);
+    packet.latency_limit = 10;
+    wait_idle(2000);
+
+    // Four headers of one table group in one cycle
+    for (int round = 0; round < 4; round++) begin
+      burst('{0, 1, 2, 3}, '{4, 5, 6, 7}, 1, 13);
+      burst('{4, 5, 6, 7}, '{(round + 0) % 4, (round + 1) % 4, (round + 2) % 4, (round + 3) % 4}, 1, 13);
+      burst('{0, 1, 2, 3, 4, 5, 6, 7}, '{5, 6, 7, 4, 2, 3, 0, 1}, 1, 13);
+    end
+
+    // Every output's VC 0 is off the schedule in slot 5. A header for it
+    // must not hold up the header of the input's other VC that follows two
+    // cycles later. The ports of a table group start one cycle apart, so
+    // their lookups do not wait.
+    for (int p = 0; p < PORTS; p++)
+      reg_write(out_address(p, 0, 2), 32'hFFFF_FFDF);
+    for (int round = 0; round < PORTS; round++) begin
+      rtr_packet held [PORTS];
+      longint    start;
+      time_frame(5);
+      start = cycle + 4;
+      for (int p = 0; p < PORTS; p++) begin
+        lane_release[p] = start + p % 4;
+        void'(send_packet(p, 0, 32 + (p + round) % PORTS, 4));
+        held[p] = send_packet(p, 1 % NUM_VC, 1 + (p + round + 3) % PORTS, 4);
+        held[p].pause_at      = 0;
+        held[p].latency_limit = 10;
+      end
+      for (int step = 0; step < 4; step++) begin
+        while (cycle < start + step + 1)
+          wait_cycles(1);
+        for (int p = 0; p < PORTS; p++)
+          if (p % 4 == step)
+            held[p].pause_at = -1;
+      end
+      wait_cycles(100);
+      time_frame(0);
+      wait_idle(2000);
+    end
+    for (int p = 0; p < PORTS; p++)
+      reg_write(out_address(p, 0, 2), 32'hFFFF_FFFF);
+
+    // The same with register reads of the table in flight, then a lookup
+    // storm on both tables
+    table_reader_on = 1;
+    fork
+      ring_table_reader();
+      begin
+        for (int round = 0; round < 12; round++) begin
+          burst('{0, 1, 2, 3}, '{7, 6, 5, 4}, 1, 14);
+          burst('{4, 5, 6, 7}, '{3, 2, 1, 0}, 1, 14);
+          wait_cycles($urandom_range(40));
+        end
+        for (int p = 0; p < PORTS; p++)
+          for (int v = 0; v < NUM_VC; v++)
+            for (int k = 0; k < 12; k++)
+              void'(send_packet(p, v, 32 + (p + 1 + v) % PORTS, 1));
+        wait_idle(8000);
+        table_reader_on = 0;
+      end
+    join
+    $display("FIGURE header_cycles %0d", model.max_latency);
+    if (model.latency_count == 0)
+      fail("no header latency was measured");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: priority, reservation and schedule
+  // ----------------------------------------------------------------------
+
+  task automatic time_frame(int slot_number);
+    longint start;
+    start = cycle;
+    void'(send_frame(0, BCAST_TIME, slot_number, 1));
+    while (model.slot != slot_number) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) begin
+        fail($sformatf("time broadcast of slot %0d never arrived", slot_number));
+        return;
+      end
+    end
+  endtask
+
+  task automatic preload(int output_port, int length);
+    for (int v = 0; v < NUM_VC && v < 4; v++)
+      void'(send_packet(4 + v, v, output_port + 1, length));
+    wait_cycles(2 * length + 100);
+  endtask
+
+  function automatic void order_start(int output_port, int length);
+    model.order_check[output_port] = 1;
+    for (int v = 0; v < NUM_VC; v++)
+      model.order_remaining[output_port][v] = v < 4 ? length - 1 : 0;
+  endfunction
+
+  task automatic test_qos();
+    localparam int OUT = 2;
+    logic [31:0] data;
+    rtr_packet   packets[$];
+    int          rr_inputs[$];
+    int          active;
+    int          used;
+    used = NUM_VC < 4 ? NUM_VC : 4;
+    set_rate(100);
+    set_downstream(2, 2);
+
+    // Priority and reservation on every output in turn. Slots 1, 3, 5, 7
+    // and 63 schedule every VC of an output under test, slots 9 and 10
+    // alternate pairs, slot 40 holds only VC 3. Each other output goes
+    // back to its reset settings after its turn.
+    model.schedule_check = 1;
+    for (int k = 0; k < PORTS; k++) begin
+      int o;
+      o = (OUT + k) % PORTS;
+      time_frame(2);
+      for (int v = 0; v < NUM_VC; v++) begin
+        reg_write(out_address(o, v, 1), {24'h0, 4'(v == 0 ? 15 : 0), 2'b0, 2'(v)});
+        reg_write(out_address(o, v, 2), v % 2 == 0 ? 32'h0000_02AA : 32'h0000_04AA);
+        reg_write(out_address(o, v, 3), v == 3 ? 32'h8000_0100 : 32'h8000_0000);
+      end
+
+      // Priority
+      preload(o, 48);
+      order_start(o, 48);
+      time_frame(1);
+      wait_idle(4000);
+      model.order_check[o] = 0;
+
+      // Reservation at equal priority
+      time_frame(2);
+      for (int v = 0; v < NUM_VC; v++)
+        reg_write(out_address(o, v, 1), {24'h0, 4'(v == 0 ? 6 : v == 3 ? 2 : 4), 4'h0});
+      preload(o, 48);
+      order_start(o, 48);
+      time_frame(3);
+      wait_idle(4000);
+      model.order_check[o] = 0;
+
+      if (o != OUT)
+        for (int v = 0; v < NUM_VC; v++) begin
+          reg_write(out_address(o, v, 1), 32'h0);
+          reg_write(out_address(o, v, 2), 32'hFFFF_FFFF);
+          reg_write(out_address(o, v, 3), 32'hFFFF_FFFF);
+        end
+    end
+
+    // Round robin over inputs within one output VC
+    time_frame(4);
+    for (int round = 0; round < 2; round++) begin
+      rr_inputs = round == 0 ? '{1, 3, 5, 6} : '{0, 3, 6, 7};
+      foreach (rr_inputs[k])
+        void'(send_packet(rr_inputs[k], 1 % NUM_VC, OUT + 1, 6));
+      wait_cycles(200);
+      model.port_check[OUT] = 1;
+      time_frame(round == 0 ? 5 : 7);
+      wait_idle(3000);
+      model.port_check[OUT] = 0;
+      time_frame(round == 0 ? 6 : 8);
+    end
+
+    // Schedule per slot
+    for (int v = 0; v < used; v++)
+      packets.push_back(send_packet(4 + v, v, OUT + 1, 60));
+    wait_cycles(200);
+    foreach (packets[k])
+      if (packets[k].received != 0)
+        fail($sformatf("output %0d sent vc %0d in slot 8, which schedules no VC", OUT, k));
+    time_frame(9);
+    wait_cycles(120);
+    for (int v = 0; v < used; v += 2)
+      if (packets[v].received == 0)
+        fail($sformatf("output %0d vc %0d sent nothing in slot 9", OUT, v));
+    time_frame(10);
+    active = used > 3 ? packets[3].received : 0;
+    wait_cycles(120);
+    if (used > 3 && packets[3].received == active)
+      fail($sformatf("output %0d vc 3 sent nothing in slot 10", OUT));
+    time_frame(40);
+    wait_cycles(100);
+    reg_read(REG_SLOT, data);
+    time_frame(63);
+    wait_idle(4000);
+
+    // A schedule written through the ring while the output is busy
+    packets.delete();
+    for (int v = 0; v < used; v++)
+      packets.push_back(send_packet(4 + v, v, OUT + 1, 150));
+    wait_cycles(60);
+    reg_write(out_address(OUT, 1, 3), 32'h0);
+    active = packets[0].received;
+    wait_cycles(100);
+    if (packets[0].received == active)
+      fail($sformatf("output %0d vc 0 stopped when vc 1 was taken off the schedule", OUT));
+    reg_write(out_address(OUT, 1, 3), 32'h8000_0000);
+    wait_idle(4000);
+    held_by_schedule(OUT);
+    model.schedule_check = 0;
+  endtask
+
+  // Input 0 has VC 0 words for an output that is off the schedule in
+  // slot 8 and VC 1 words for the idle output 5. VC 1 must pass at once,
+  // and when VC 0 streams and then loses its slot, within the schedule
+  // delay (4 cycles), the target wait (16) and request to tx (6), so 26
+  // cycles after the slot change.
+  task automatic held_by_schedule(int output_port);
+    localparam int BOUND = 4 + 16 + 6;
+    rtr_packet stalled;
+    rtr_packet passing;
+    longint    change;
+    time_frame(8);
+    stalled = send_packet(0, 0, output_port + 1, 200);
+    wait_cycles(100);
+    passing = send_packet(0, 1, 6, 6);
+    passing.latency_limit = 10;
+    passing = send_packet(0, 1, 6, 6);
+    passing.pause_at = 0;
+    wait_cycles(300);
+    if (stalled.received != 0)
+      fail($sformatf("%s moved in slot 8", stalled.describe()));
+
+    time_frame(63);
+    wait_cycles(20);
+    passing.pause_at = -1;
+    wait_cycles(40);
+    if (passing.started)
+      fail($sformatf("%s passed while its input's other VC held the target", passing.describe()));
+    time_frame(8);
+    change = model.slot_cycle;
+    while (!passing.started && cycle - change <= BOUND)
+      wait_cycles(1);
+    $display("FIGURE schedule_pass_cycles %0d", cycle - change);
+    if (!passing.started)
+      fail($sformatf("%s still waits %0d cycles after its input's other VC lost its slot", passing.describe(),
+                     BOUND));
+    time_frame(63);
+    wait_idle(4000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: broadcast under full-rate traffic
+  // ----------------------------------------------------------------------
+
+  task automatic workload_top_up(int length_low, int length_high);
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        if (lane_backlog(p, v) < 2)
+          void'(send_packet(p, v, 32 + (p + 4) % PORTS, $urandom_range(length_low, length_high)));
+  endtask
+
+  task automatic test_bcast();
+    int dropped;
+    write_direct_rows(0);
+    set_rate(100);
+    set_downstream(2, 2);
+
+    // Sparse frames, some of them time broadcasts
+    for (int step = 0; step < 100; step++) begin
+      workload_top_up(20, 60);
+      if (step % 8 == 0)
+        void'(send_frame($urandom_range(PORTS - 1), step % 16 == 0 ? BCAST_TIME : 8'h40 + 8'(step),
+                         $urandom_range(63), 1));
+      wait_cycles(16);
+    end
+
+    // Bursts that overrun the two frame places of every input
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 5; k++)
+          void'(send_frame(p, k == 2 ? BCAST_TIME : 8'h80 + 8'(k), $urandom_range(63), 0));
+      for (int step = 0; step < 20; step++) begin
+        workload_top_up(20, 60);
+        wait_cycles(16);
+      end
+    end
+    wait_idle(20000);
+    dropped = 0;
+    for (int p = 0; p < PORTS; p++)
+      dropped += model.bcast_drop[p];
+    if (dropped == 0)
+      fail("no broadcast frame was dropped by the bursts");
+    $display("FIGURE bcast_frames_dropped %0d", dropped);
+    reg_check(REG_SLOT);
+
+    // Two frames at every input in one cycle are taken in round robin
+    model.frame_order_check = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      lane_release[p] = cycle + 4;
+      void'(send_frame(p, 8'h24, 0, 1));
+      void'(send_frame(p, 8'h25, 0, 1));
+    end
+    wait_idle(4000);
+    model.frame_order_check = 0;
+
+    // A disabled output receives no frame
+    reg_write(out_address(6, 0, 0), 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      void'(send_frame(p, 8'h22, 0, 1));
+      wait_cycles(30);
+    end
+    wait_idle(4000);
+    reg_write(out_address(6, 0, 0), 32'h1);
+    for (int p = 0; p < PORTS; p++)
+      void'(send_frame(p, 8'h23, 0, 1));
+    wait_idle(4000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: header deletion
+  // ----------------------------------------------------------------------
+
+  task automatic test_delete();
+    write_row(50, field_row({2'b01, 8'h20}));
+    write_row(51, field_row({2'b00, 8'h10}));
+    write_row(52, field_row({2'b11, 8'h08}));
+    set_rate(100);
+    set_downstream(1, 20);
+    for (int k = 0; k < 150; k++) begin
+      void'(send_packet(2, 1 % NUM_VC, 7, 2));
+      void'(send_packet(2, 2 % NUM_VC, 50, 2));
+      void'(send_packet(5, 0, 52, $urandom_range(2, 3)));
+      if (k % 4 == 0) begin
+        void'(send_packet(2, 0, 2, 1));
+        void'(send_packet(2, 3 % NUM_VC, 51, 3));
+        void'(send_packet(5, 1, 8, $urandom_range(1, 4)));
+      end
+    end
+    wait_idle(30000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: one VC paused, the other keeps flowing
+  // ----------------------------------------------------------------------
+
+  task automatic expect_flow(rtr_packet packet, int window, int minimum);
+    int start_count;
+    start_count = packet.received;
+    wait_cycles(window);
+    if (packet.received - start_count < minimum)
+      fail($sformatf("%s moved %0d words in %0d cycles, expected at least %0d", packet.describe(),
+                     packet.received - start_count, window, minimum));
+  endtask
+
+  // The link is shared by both VCs until the lane has sent the whole held
+  // packet, so the flow is measured only after that.
+  task automatic wait_lane_sent(rtr_packet packet);
+    longint start;
+    start = cycle;
+    while (lane_packets[packet.source][packet.vc].size() > 0 &&
+           lane_packets[packet.source][packet.vc][0] == packet) begin
+      wait_cycles(1);
+      if (cycle - start > 2000) begin
+        fail($sformatf("lane never sent all of %s", packet.describe()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_two_vc();
+    rtr_packet held;
+    rtr_packet flowing;
+    set_rate(100);
+    set_downstream(2, 2);
+
+    // The lane pauses one VC in the middle of a packet
+    held    = send_packet(1, 0, 4, 60);
+    flowing = send_packet(1, 1, 7, 400);
+    held.pause_at = 10;
+    wait_cycles(100);
+    expect_flow(flowing, 400, 150);
+    held.pause_at = -1;
+    wait_idle(4000);
+
+    // The same the other way round
+    held    = send_packet(1, 1, 7, 60);
+    flowing = send_packet(1, 0, 4, 400);
+    held.pause_at = 7;
+    wait_cycles(100);
+    expect_flow(flowing, 400, 150);
+    held.pause_at = -1;
+    wait_idle(4000);
+
+    // The downstream link of one output gives no credit
+    held    = send_packet(1, 0, 1, 120);
+    flowing = send_packet(1, 1, 7, 400);
+    wait_lane_sent(held);
+    expect_flow(flowing, 400, 150);
+    ds_hold[0][0] = 0;
+    wait_idle(4000);
+
+    // Two inputs share the blocked output while their other VCs flow
+    held    = send_packet(1, 1, 8, 120);
+    flowing = send_packet(1, 0, 4, 400);
+    void'(send_packet(5, 1, 8, 100));
+    void'(send_packet(5, 2 % NUM_VC, 1, 300));
+    wait_lane_sent(held);
+    expect_flow(flowing, 400, 150);
+    ds_hold[7][1] = 0;
+    wait_idle(4000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: unroutable packets, bad VCs and output disable
+  // ----------------------------------------------------------------------
+
+  task automatic test_errors();
+    rtr_packet cut_a;
+    rtr_packet cut_b;
+    rtr_packet routed;
+    rtr_packet waiting;
+    rtr_packet packets[$];
+    int        bad_addresses[$];
+    int        last;
+    int        received;
+    set_rate(100);
+    set_downstream(2, 2);
+    write_row(40, 64'h0);
+    write_row(41, field_row({2'b00, 8'h24}));
+    write_row(43, field_row({2'b00, 8'h20}));
+
+    // Unused addresses and an empty mask, each followed by a good packet
+    bad_addresses = '{0, 9, 20, 31, 40};
+    foreach (bad_addresses[k]) begin
+      void'(send_packet(1, 0, bad_addresses[k], k == 1 ? 1 : 2 + k));
+      void'(send_packet(1, 0, 4, 3));
+    end
+    void'(send_packet(6, 1, 40, 2));
+    void'(send_packet(6, 1, 32 + 9, 3));
+    wait_idle(4000);
+    reg_check(counter_address(1, 2));
+    reg_check(counter_address(6, 2));
+
+    // The lowest port of a mask is disabled
+    reg_write(out_address(2, 0, 0), 32'h0);
+    void'(send_packet(3, 0, 41, 4));
+    void'(send_packet(3, 0, 7, 2));
+    wait_idle(4000);
+    reg_write(out_address(2, 0, 0), 32'h1);
+    void'(send_packet(3, 0, 41, 4));
+    wait_idle(4000);
+
+    // VCs at or above NUM_VC, interleaved with good words and frames
+    for (int k = 0; k < 6; k++) begin
+      send_bad_vc(3, NUM_VC + k % (8 - NUM_VC));
+      if (k == 2)
+        void'(send_frame(3, 8'h31, 0, 1));
+    end
+    void'(send_packet(3, 1, 5, 10));
+    wait_idle(4000);
+    reg_check(counter_address(3, 3));
+
+    // Credit pulses for VCs at or above NUM_VC are ignored
+    waiting = send_packet(0, 0, 5, 4);
+    for (int k = 0; k < 12; k++)
+      ds_bogus[4].push_back(3'(NUM_VC + k % (8 - NUM_VC)));
+    wait_cycles(200);
+    if (waiting.received != 0)
+      fail($sformatf("output 4 vc 0 sent %0d words on credit pulses of VCs above NUM_VC", waiting.received));
+    ds_hold[4][0] = 0;
+    wait_idle(4000);
+
+    // The credit counter saturates at 255
+    last = NUM_VC - 1;
+    ds_owed[3][last]  += 300 - DS_DEPTH;
+    ds_allow[3][last]  = 260;
+    while (ds_allow[3][last] > 0)
+      wait_cycles(1);
+    for (int k = 0; k < 3; k++)
+      packets.push_back(send_packet(6, last, 4, 87));
+    wait_cycles(1200);
+    received = 0;
+    foreach (packets[k])
+      received += packets[k].received;
+    if (received != 255)
+      fail($sformatf("output 3 vc %0d sent %0d words on 260 credit pulses, expected 255", last, received));
+    ds_allow[3][last] = 3;
+    wait_cycles(100);
+    ds_hold[3][last] = 0;
+    wait_idle(4000);
+
+    // Disable an output with two packets part way through it
+    cut_a = send_packet(0, 2 % NUM_VC, 6, 12);
+    cut_b = send_packet(7, 1, 43, 10);
+    cut_a.pause_at = 8;
+    cut_b.pause_at = 6;
+    ds_allow[5][2 % NUM_VC] = 3;
+    ds_allow[5][1]          = 2;
+    wait_cycles(200);
+    if (cut_a.received != 3 || cut_b.received != 2)
+      fail($sformatf("before the disable %s and %s", cut_a.describe(), cut_b.describe()));
+
+    // A packet routed to the output but not started is dropped uncounted
+    routed = send_packet(1, 2 % NUM_VC, 6, 4);
+    wait_cycles(60);
+    reg_write(out_address(5, 0, 0), 32'h0);
+    model.cut_output(5);
+    void'(send_packet(4, 0, 6, 5));
+    cut_a.pause_at = -1;
+    cut_b.pause_at = -1;
+    wait_cycles(200);
+    ds_allow[5][2 % NUM_VC] = 1;
+    wait_cycles(100);
+    reg_check(counter_address(0, 2));
+    reg_check(counter_address(1, 2));
+    reg_check(counter_address(4, 2));
+    reg_write(out_address(5, 0, 0), 32'h1);
+
+    // The error end goes first once the output is back
+    waiting = send_packet(2, 1, 6, 5);
+    wait_cycles(200);
+    if (waiting.received != 0)
+      fail("output 5 vc 1 took a new packet before its error end");
+    ds_hold[5][2 % NUM_VC] = 0;
+    ds_hold[5][1]          = 0;
+    wait_idle(4000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: error injection
+  // ----------------------------------------------------------------------
+
+  // Input port sends 10 words to output port + 3 on VC 1, which has no
+  // credit, so word 4 is the first to reach the SRAM and takes the error.
+  task automatic ecc_case(int port, logic [31:0] low, logic [15:0] high, bit double);
+    rtr_packet   packet;
+    logic [47:0] code;
+    int          out;
+    out = (port + 3) % PORTS;
+    reg_write(counter_address(port, 5), low);
+    reg_write(counter_address(port, 6), {15'h0, 1'b1, high});
+    reg_check(counter_address(port, 6));
+    ds_allow[out][1 % NUM_VC] = 0;
+    packet = send_packet(port, 1 % NUM_VC, 32 + out, 10);
+    code   = {high, low};
+    if (double)
+      packet.expected[4] = packet.expected[4] ^ code[42:7];
+    wait_cycles(120);
+    if (packet.received != 0)
+      fail($sformatf("%s left while its output had no credit", packet.describe()));
+    model.inject_hi[port][16] = 1'b0;
+    reg_check(counter_address(port, 6));
+    if (double)
+      model.ecc_uncorr[port] = model.bump(model.ecc_uncorr[port]);
+    else
+      model.ecc_corr[port] = model.bump(model.ecc_corr[port]);
+    ds_allow[out][1 % NUM_VC] = 10;
+    wait_idle(3000);
+    reg_check(counter_address(port, 0));
+    reg_check(counter_address(port, 1));
+  endtask
+
+  task automatic test_ecc();
+    set_rate(100);
+    set_downstream(2, 2);
+    write_direct_rows(0);
+    ecc_case(0, 32'h1 << 20, 16'h0, 0);
+    ecc_case(1, (32'h1 << 9) | (32'h1 << 27), 16'h0, 1);
+    ecc_case(2, 32'h1 << 3, 16'h0, 0);
+    ecc_case(3, 32'h0, 16'h1 << 6, 0);
+    ecc_case(4, 32'h0, 16'h1 << 13, 0);
+    ecc_case(5, (32'h1 << 1) | (32'h1 << 12), 16'h0, 1);
+    ecc_case(6, 32'h0, 16'h1 << 9, 0);
+    ecc_case(7, 32'h0, (16'h1 << 1) | (16'h1 << 6), 1);
+    ecc_case(3, 32'h1 << 31, 16'h0, 0);
+    ecc_case(3, 32'h1 << 0, 16'h1 << 15, 1);
+
+    // Counters clear on a write
+    reg_write(counter_address(3, 0), 32'h1234_5678);
+    reg_check(counter_address(3, 0));
+    reg_check(counter_address(3, 1));
+    release_all_holds();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: registers and tables
+  // ----------------------------------------------------------------------
+
+  task automatic ring_forward_frame(logic [63:0] frame);
+    ring_frame_t expected;
+    ring_expect_reply = 0;
+    @(negedge ring_clk);
+    expected.words       = frame;
+    expected.start_cycle = ring_cycle + 1;
+    expected.start_up    = 0;
+    ring_forward.push_back(expected);
+    ring_send(frame);
+    repeat (8) @(negedge ring_clk);
+    if (ring_forward.size() != 0) begin
+      fail($sformatf("ring frame %016h was not forwarded", frame));
+      ring_forward.delete();
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [15:0] unnamed[$];
+    logic [15:0] outside[$];
+    rtr_packet   packet;
+    set_rate(100);
+    set_downstream(2, 2);
+
+    // Reset values
+    reg_check(16'h0000);
+    reg_check(REG_SLOT);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(out_address(p, 0, 0));
+      reg_check(counter_address(p, 5));
+      reg_check(counter_address(p, 6));
+    end
+    for (int v = 0; v < NUM_VC; v++)
+      for (int k = 1; k < 4; k++) begin
+        reg_check(out_address(0, v, k));
+        reg_check(out_address(7, v, k));
+      end
+
+    // Writable bits
+    reg_write(out_address(3, 0, 0), 32'hFFFF_FFFE);
+    reg_check(out_address(3, 0, 0));
+    reg_write(out_address(3, 0, 0), 32'hFFFF_FFFF);
+    reg_check(out_address(3, 0, 0));
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_write(out_address(5, v, 1), 32'hFFFF_FFFF);
+      reg_write(out_address(5, v, 2), 32'h1234_5678 ^ 32'(v));
+      reg_write(out_address(5, v, 3), 32'h9ABC_DEF0 ^ 32'(v));
+    end
+    for (int v = 0; v < NUM_VC; v++)
+      for (int k = 1; k < 4; k++)
+        reg_check(out_address(5, v, k));
+    for (int v = 0; v < NUM_VC; v++) begin
+      reg_write(out_address(5, v, 1), 32'h0);
+      reg_write(out_address(5, v, 2), 32'hFFFF_FFFF);
+      reg_write(out_address(5, v, 3), 32'hFFFF_FFFF);
+    end
+    reg_write(counter_address(6, 5), 32'hFFFF_FFFF);
+    reg_write(counter_address(6, 6), 32'hFFFE_FFFF);
+    reg_check(counter_address(6, 5));
+    reg_check(counter_address(6, 6));
+    reg_write(counter_address(6, 5), 32'h0);
+    reg_write(counter_address(6, 6), 32'h0);
+    reg_check(counter_address(6, 6));
+
+    // Unnamed addresses inside and outside the blocks
+    unnamed = '{16'h0107, 16'h010F, 16'h017F, 16'h0204, 16'h0208, 16'h02FC, 16'h021F};
+    if (NUM_VC < 8)
+      unnamed.push_back(out_address(1, NUM_VC, 1));
+    outside = '{16'h0002, 16'h00FF, 16'h0180, 16'h01FF, 16'h0300, 16'h0FFF, 16'h1200, 16'h8000, 16'hFFFF};
+    foreach (unnamed[k]) begin
+      reg_write(unnamed[k], 32'hFFFF_FFFF);
+      reg_check(unnamed[k]);
+    end
+    foreach (outside[k]) begin
+      reg_write(outside[k], 32'hFFFF_FFFF);
+      reg_check(outside[k]);
+    end
+    reg_check(out_address(0, 1, 1));
+    reg_check(out_address(7, 0, 0));
+
+    // Table rows, staging and the unused top bits
+    write_row(60, 64'hFFFF_FFFF_FFFF_FFFF);
+    reg_check(row_address(60));
+    reg_check(row_address(60) + 1);
+    write_row(61, 64'h0123_4567_89AB_CDEF);
+    reg_write(row_address(61), 32'h5555_AAAA);
+    reg_check(row_address(61));
+    reg_write(row_address(62) + 1, 32'h0000_0000);
+    reg_check(row_address(62));
+    reg_check(row_address(62) + 1);
+    write_row(255, 64'hA5A5_5A5A_0F0F_F0F0);
+    write_row(0, 64'h1111_2222_3333_4444);
+    reg_check(row_address(255) + 1);
+    reg_check(row_address(0));
+
+    // A row written once routes both table groups
+    write_row(70, {4'h0, 10'h020, 10'h010, 10'h108, 10'h080, 10'h102, 10'h040});
+    write_row(71, field_row({2'b10, 8'hA0}));
+    for (int v = 0; v < NUM_VC; v++) begin
+      void'(send_packet(1, v, 70, 4));
+      void'(send_packet(5, v, 70, 4));
+    end
+    void'(send_packet(2, 0, 71, 3));
+    void'(send_packet(6, 1, 71, 3));
+    wait_idle(4000);
+    write_row(70, {4'h0, 10'h001, 10'h102, 10'h004, 10'h108, 10'h010, 10'h120});
+    for (int v = 0; v < NUM_VC; v++) begin
+      void'(send_packet(3, v, 70, 4));
+      void'(send_packet(4, v, 70, 4));
+    end
+    wait_idle(4000);
+    reg_check(row_address(70));
+    reg_check(row_address(70) + 1);
+
+    // Counters clear on a write, and the write reply echoes the data
+    void'(send_packet(2, 0, 0, 3));
+    void'(send_packet(2, 1, 25, 2));
+    wait_idle(2000);
+    reg_check(counter_address(2, 2));
+    reg_write(counter_address(2, 2), 32'h0000_1234);
+    reg_check(counter_address(2, 2));
+
+    // Frames for other nodes, and replies, pass the core
+    ring_forward_frame({RING_READ, 4'h0, 8'h05, 16'h0000, 32'h0});
+    ring_forward_frame({RING_WRITE, 4'h0, 8'h00, 16'h0200, 32'hDEAD_BEEF});
+    ring_forward_frame({RING_WRITE, 4'h0, 8'hFF, 16'h1001, 32'h0000_0001});
+    ring_forward_frame({RING_READ_REPLY, 4'h0, RING_NODE, 16'h0000, 32'h1234_5678});
+    ring_forward_frame({RING_WRITE_REPLY, 4'h1, RING_NODE, 16'h0300, 32'h0});
+    reg_check(16'h0000);
+    $display("FIGURE ring_reply_cycles %0d", ring_latency_max);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Random traffic
+  // ----------------------------------------------------------------------
+
+  function automatic int random_address();
+    int kind;
+    kind = $urandom_range(99);
+    if (kind < 45)
+      return $urandom_range(1, 8);
+    if (kind < 95)
+      return 32 + $urandom_range(15);
+    if (kind < 97)
+      return 0;
+    return $urandom_range(9, 31);
+  endfunction
+
+  task automatic random_rows();
+    logic [63:0] row;
+    logic [7:0]  mask;
+    for (int r = 32; r < 48; r++) begin
+      row = '0;
+      for (int v = 0; v < 6; v++) begin
+        mask = $urandom_range(9) == 0 ? 8'h0 : 8'(1 << $urandom_range(7));
+        if ($urandom_range(3) == 0)
+          mask = mask | 8'($urandom);
+        row[10 * v +: 10] = {1'b0, 1'($urandom), mask};
+      end
+      write_row(r, row);
+    end
+  endtask
+
+  task automatic random_traffic(int steps, bit frames, bit bad_vcs);
+    for (int step = 0; step < steps; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < NUM_VC; v++)
+          if (lane_backlog(p, v) < 2 && $urandom_range(3) == 0)
+            void'(send_packet(p, v, random_address(), $urandom_range(3) == 0 ? $urandom_range(1, 3)
+                                                      : $urandom_range(4, 40)));
+      if (frames && $urandom_range(5) == 0)
+        void'(send_frame($urandom_range(PORTS - 1), 8'h50, $urandom_range(63), 0));
+      if (bad_vcs && $urandom_range(30) == 0)
+        send_bad_vc($urandom_range(PORTS - 1), $urandom_range(NUM_VC, 7));
+      wait_cycles(16);
+    end
+  endtask
+
+  task automatic test_random();
+    random_rows();
+    for (int p = 0; p < PORTS; p++) begin
+      lane_rate[p]  = $urandom_range(30, 100);
+      ds_delay[p]   = $urandom_range(0, 10);
+      ds_jitter[p]  = $urandom_range(0, 30);
+      for (int v = 0; v < NUM_VC; v++)
+        reg_write(out_address(p, v, 1), $urandom);
+    end
+
+    // Schedules leave slots 0 and 63 open to every VC
+    for (int k = 0; k < 6; k++) begin
+      int p;
+      int v;
+      p = $urandom_range(PORTS - 1);
+      v = $urandom_range(NUM_VC - 1);
+      reg_write(out_address(p, v, 2), $urandom | 32'h1);
+      reg_write(out_address(p, v, 3), $urandom | 32'h8000_0000);
+    end
+    model.schedule_check = 1;
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int k = 0; k < 6; k++) begin
+        int p;
+        int v;
+        p = $urandom_range(PORTS - 1);
+        v = $urandom_range(NUM_VC - 1);
+        ds_hold[p][v]  = $urandom_range(1);
+        ds_allow[p][v] = 0;
+      end
+      if (phase % 2 == 1)
+        void'(send_frame($urandom_range(PORTS - 1), BCAST_TIME, $urandom_range(62), 0));
+      random_traffic(60, 1, 1);
+      release_all_holds();
+    end
+    void'(send_frame(0, BCAST_TIME, 63, 1));
+    wait_idle(30000);
+    model.schedule_check = 0;
+    for (int p = 0; p < PORTS; p++)
+      reg_check(out_address(p, $urandom_range(NUM_VC - 1), 1));
+    reg_check(REG_SLOT);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: core reset
+  // ----------------------------------------------------------------------
+
+  bit rows_ready = 0;
+
+  task automatic random_start_state();
+    if (!rows_ready)
+      random_rows();
+    rows_ready = 1;
+    set_rate(100);
+    set_downstream(1, 10);
+    reg_write(out_address(1, 0, 1), 32'h31);
+    reg_write(out_address(3, 1, 3), 32'hFFFF_0000);
+    reg_write(counter_address(2, 5), 32'h0000_0100);
+    fork
+      random_traffic(30, 1, 1);
+    join_none
+  endtask
+
+  task automatic check_reset_values();
+    reg_check(16'h0000);
+    reg_check(REG_SLOT);
+    reg_check(out_address(1, 0, 1));
+    reg_check(out_address(3, 1, 3));
+    reg_check(counter_address(2, 5));
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(out_address(p, 0, 0));
+      reg_check(counter_address(p, 2));
+      reg_check(counter_address(p, 3));
+      reg_check(counter_address(p, 4));
+    end
+    reg_check(row_address(33));
+    reg_check(row_address(40) + 1);
+  endtask
+
+  // Sends a header on every port in the first cycle of ready
+  task automatic first_cycle_traffic();
+    for (int p = 0; p < PORTS; p++)
+      void'(send_packet(p, $urandom_range(NUM_VC - 1), 1 + (p + 2) % PORTS, $urandom_range(1, 8)));
+    for (int p = 0; p < PORTS; p++)
+      void'(send_frame(p, 8'h60, 0, 0));
+  endtask
+
+  // The write may land before the reset clears it or after, so either
+  // value is accepted and taken into the model.
+  task automatic check_either(logic [15:0] address, logic [31:0] first, logic [31:0] second);
+    logic [31:0] data;
+    logic [3:0]  status;
+    ring_access(0, address, 32'h0, data, status);
+    if (status != 4'h0 || (data !== first && data !== second))
+      fail($sformatf("read of %04h after a cut write: %08h status %0d, expected %08h or %08h", address,
+                     data, status, first, second));
+    model.register_write(address, data);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [3:0]  status;
+    int          crossing;
+    longint      start;
+
+    // Mid-traffic reset with a ring write in flight
+    random_start_state();
+    wait_cycles(300);
+    fork
+      begin
+        ring_access(1, out_address(1, 1, 1), 32'h0000_0052, data, status);
+        if (status != 4'h0)
+          fail("ring write across a core reset: status not 0");
+      end
+      begin
+        wait_cycles(20 + $urandom_range(40));
+        core_reset_pulse(period_ns * ($urandom_range(99) / 100.0));
+        first_cycle_traffic();
+      end
+    join
+    wait_idle(8000);
+    check_either(out_address(1, 1, 1), 32'h0, 32'h0000_0052);
+    check_reset_values();
+
+    // The ring forwards during a long core reset, and a request sent
+    // during it is answered after it
+    fork
+      begin
+        core_reset_assert();
+        repeat (60) @(negedge ring_clk);
+        core_reset_release();
+      end
+      begin
+        repeat (3) @(negedge ring_clk);
+        ring_forward_frame({RING_READ, 4'h0, 8'h07, 16'h0001, 32'h0});
+        ring_access(0, 16'h0000, 32'h0, data, status);
+        if (status != 4'h0 || data !== CORE_ID)
+          fail($sformatf("ID read during a core reset: %08h status %0d", data, status));
+      end
+    join
+    wait_ready();
+    junk_offers = 1;
+
+    // Measure one access, then start the reset in each core cycle of it
+    @(negedge ring_clk);
+    start = cycle;
+    ring_access(0, 16'h0000, 32'h0, data, status);
+    crossing = int'(cycle - start) + 8;
+    for (int offset = 0; offset < crossing; offset++) begin
+      logic [31:0] value;
+      logic [31:0] read_data;
+      logic [3:0]  read_status;
+      value = 32'h10 + 32'(offset % 64);
+      fork
+        if (offset % 3 == 0) begin
+          ring_access(0, 16'h0000, 32'h0, read_data, read_status);
+          if (read_status != 4'h0 || read_data !== CORE_ID)
+            fail($sformatf("ID read across a core reset at cycle %0d: %08h status %0d", offset,
+                           read_data, read_status));
+        end else begin
+          ring_access(1, out_address(6, 2 % NUM_VC, 1), value, read_data, read_status);
+          if (read_status != 4'h0)
+            fail($sformatf("write across a core reset at cycle %0d: status %0d", offset, read_status));
+        end
+        begin
+          @(negedge ring_clk);
+          wait_cycles(offset);
+          core_reset_pulse(period_ns * ($urandom_range(99) / 100.0));
+        end
+      join
+      wait_ready();
+      if (offset % 3 != 0)
+        check_either(out_address(6, 2 % NUM_VC, 1), 32'h0, value & 32'hF3);
+    end
+
+    // Traffic after the sweep, then a reset with the links idle and the
+    // far-end buffers empty. Only the credits announced at ready let the
+    // outputs send again.
+    junk_offers = 0;
+    first_cycle_traffic();
+    wait_idle(4000);
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        if (ds_occupied[p][v] != 0 || ds_owed[p][v] != 0)
+          fail($sformatf("output %0d vc %0d: far end not empty before the idle reset", p, v));
+    core_reset_pulse(0.0);
+    first_cycle_traffic();
+    for (int p = 0; p < PORTS; p++)
+      void'(send_packet((p + 5) % PORTS, p % NUM_VC, 1 + p, DS_DEPTH + 20));
+    wait_idle(4000);
+    check_reset_values();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test: ring reset and both resets
+  // ----------------------------------------------------------------------
+
+  // A reply that turns up after the reset is caught by the ring monitor,
+  // while one that came before it leaves the access done.
+  task automatic cut_ring_access(int offset, logic [15:0] address, logic [31:0] value);
+    ring_replies.delete();
+    ring_expect_reply = 1;
+    ring_stale_check  = 0;
+    fork
+      ring_send(ring_request(RING_WRITE, address, value));
+      begin
+        repeat (offset + 1) @(negedge ring_clk);
+        ring_reset_pulse(RING_PERIOD_NS * ($urandom_range(99) / 100.0));
+      end
+    join
+    ring_replies.delete();
+  endtask
+
+  task automatic sweep_ring_reset(int offset);
+    logic [15:0] address;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [3:0]  status;
+    bit          known;
+    address = out_address(2, 0, 2);
+    void'(model.register_read(address, previous, known));
+    value = 32'hC000_0000 | 32'(offset);
+    cut_ring_access(offset, address, value);
+    repeat (RING_SETTLE) @(negedge ring_clk);
+    ring_access(0, address, 32'h0, data, status);
+    if (status != 4'h0 || (data !== previous && data !== value))
+      fail($sformatf("read after a ring reset at cycle %0d of a write: %08h status %0d, expected %08h or %08h",
+                     offset, data, status, previous, value));
+    model.register_write(address, data);
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] data;
+    logic [3:0]  status;
+    longint      start;
+    int          crossing;
+
+    // Mid-traffic ring reset, with the next frame in the first ring cycle
+    // after the release. Switching goes on.
+    write_direct_rows(0);
+    set_rate(100);
+    set_downstream(1, 4);
+    fork
+      for (int step = 0; step < 120; step++) begin
+        workload_top_up(10, 40);
+        wait_cycles(16);
+      end
+      begin
+        wait_cycles(200);
+        cut_ring_access(1 + $urandom_range(8), out_address(4, 1, 1), 32'h0000_00A1);
+
+        // The next frame is driven from the third falling edge after the
+        // release, so the node samples its first word at the third or
+        // fourth rising edge, the earliest it takes frames.
+        repeat (RING_SETTLE) @(negedge ring_clk);
+        ring_access(0, 16'h0000, 32'h0, data, status);
+        if (status != 4'h0 || data !== CORE_ID)
+          fail($sformatf("first read after a ring reset: %08h status %0d", data, status));
+        check_either(out_address(4, 1, 1), 32'h0, 32'h0000_00A1);
+      end
+    join
+    wait_idle(8000);
+
+    // Sweep the reset start over one access
+    start = ring_cycle;
+    ring_access(0, 16'h0000, 32'h0, data, status);
+    crossing = int'(ring_cycle - start) + 4;
+    for (int offset = 0; offset < crossing; offset++)
+      sweep_ring_reset(offset);
+
+    // Both resets from a random start state
+    junk_offers = 1;
+    for (int order = 0; order < 4; order++) begin
+      random_start_state();
+      wait_cycles(200);
+      ring_replies.delete();
+      ring_expect_reply = 1;
+      ring_stale_check  = 0;
+      fork
+        ring_send(ring_request(RING_WRITE, out_address(0, 0, 1), 32'h0000_0013));
+        begin
+          repeat ($urandom_range(2, 10)) @(negedge ring_clk);
+          case (order)
+            0: fork
+                 core_reset_pulse(0.0);
+                 ring_reset_pulse(0.0);
+               join
+            1: fork
+                 core_reset_pulse(0.0);
+                 ring_reset_pulse(3.0 * period_ns);
+               join
+            2: fork
+                 ring_reset_pulse(0.0);
+                 core_reset_pulse(RING_PERIOD_NS);
+               join
+            default: fork
+                 ring_reset_pulse(0.0);
+                 core_reset_pulse(RING_PERIOD_NS * 6.0);
+               join
+          endcase
+        end
+      join
+      ring_replies.delete();
+      first_cycle_traffic();
+      repeat (RING_SETTLE) @(negedge ring_clk);
+      ring_access(0, 16'h0000, 32'h0, data, status);
+      if (status != 4'h0 || data !== CORE_ID)
+        fail($sformatf("first read after both resets (order %0d): %08h status %0d", order, data, status));
+      check_either(out_address(0, 0, 1), 32'h0, 32'h0000_0013);
+      wait_idle(8000);
+      check_reset_values();
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 7.14;
+    void'($urandom(seed));
+    model = new();
+    case (test_name)
+      "regs", "qos":        watchdog_cycles = 60000;
+      "resets", "ring_resets": watchdog_cycles = 100000;
+      "random":             watchdog_cycles = 50000;
+      default:              watchdog_cycles = 30000;
+    endcase
+
+    // Inputs at rest
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      rx_valid[p]     = 1'b0;
+      rx_data[p]      = '0;
+      rx_vc[p]        = '0;
+      rx_bcast[p]     = 1'b0;
+      tx_credit[p]    = 1'b0;
+      tx_credit_vc[p] = '0;
+      lane_rate[p]    = 100;
+      ds_delay[p]     = 2;
+    end
+    initial_holds();
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    #1;
+
+    // Power-on reset of both domains
+    ring_rst_n = 1'b0;
+    core_reset_assert();
+    wait_cycles(8);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge clk);
+    first_reset_done = 1;
+    core_reset_release();
+    wait_ready();
+    @(negedge ring_clk);
+
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "qos":        test_qos();
+      "broadcast":  test_bcast();
+      "deletion":   test_delete();
+      "two_vc":     test_two_vc();
+      "errors":     test_errors();
+      "ecc":        test_ecc();
+      "regs":       test_regs();
+      "resets":     test_reset_core();
+      "ring_resets": test_reset_ring();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Closing checks
+    release_all_holds();
+    wait_idle(20000);
+    check_counters();
+    model.report_outstanding();
+    $display("BENCH RESULT test %s: %0d packets, %0d frames, %0d cycles", test_name, model.packets_done,
+             model.frames_done, cycle);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches", model.errors);
+    $finish;
+  end
+
+  // ----------------------------------------------------------------------
+  // Watchdog
+  // ----------------------------------------------------------------------
+
+  initial begin
+    #1;
+    #(period_ns * watchdog_cycles);
+    $display("BENCH FAIL watchdog after %0d cycles, test %s", cycle, test_name);
+    $finish;
+  end
+
+endmodule

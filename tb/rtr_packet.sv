@@ -1,0 +1,37 @@
+// ----------------------------------------------------------------------
+// rtr_packet.sv
+// One data packet as offered and as expected
+// ----------------------------------------------------------------------
+
+class rtr_packet;
+
+  int          id;
+  int          source;
+  int          vc;
+  int          target        = -1;
+  bit          deleted       = 0;
+  bit          started       = 0;
+  int          received      = 0;
+  logic [35:0] words[$];
+  logic [35:0] expected[$];
+
+  // Lane controller state
+  int          pause_at      = -1;
+  longint      header_cycle  = -1;
+
+  // Latency bound in cycles, 0 when the packet is not measured
+  int          latency_limit = 0;
+
+  function new(int id, int source, int vc);
+    this.id     = id;
+    this.source = source;
+    this.vc     = vc;
+    target      = -1;
+  endfunction
+
+  function string describe();
+    return $sformatf("packet %0d (input %0d vc %0d -> output %0d, %0d words, %0d received)",
+                     id, source, vc, target, expected.size(), received);
+  endfunction
+
+endclass

@@ -1,0 +1,696 @@
+// ----------------------------------------------------------------------
+// rtr_ref_model.sv
+// Reference model and scoreboard of the switch core
+// ----------------------------------------------------------------------
+
+class rtr_ref_model;
+
+  // ----------------------------------------------------------------------
+  // Sizes and codes
+  // ----------------------------------------------------------------------
+
+  localparam int          PORTS      = rtr_pkg::NUM_PORTS;
+  localparam int          VCS        = rtr_pkg::NUM_VC;
+  localparam int          COUNT_MAX  = 16'hFFFF;
+  localparam int          BALANCE_LO = -64;
+  localparam int          BALANCE_HI = 63;
+  localparam int          SLOT_SETTLE = 8;
+  localparam logic [35:0] EEP_WORD   = rtr_pkg::EEP_WORD;
+
+  // ----------------------------------------------------------------------
+  // Configuration shadow
+  // ----------------------------------------------------------------------
+
+  logic [63:0] table_row [256];
+  bit          row_written [256];
+  logic [31:0] table_stage;
+  bit          out_enable [PORTS];
+  logic [1:0]  qos_priority [PORTS][VCS];
+  logic [3:0]  qos_reserve [PORTS][VCS];
+  logic [63:0] schedule [PORTS][VCS];
+  logic [31:0] inject_lo [PORTS];
+  logic [16:0] inject_hi [PORTS];
+
+  // Slot history, so words granted around a change are judged fairly
+  int          slot;
+  int          previous_slot;
+  longint      slot_cycle;
+  int          pending_slots [$];
+
+  // A register write on its way through the ring may already be in force
+  bit          write_pending;
+  logic [15:0] pending_address;
+  logic [31:0] pending_data;
+
+  // ----------------------------------------------------------------------
+  // Expected counters
+  // ----------------------------------------------------------------------
+
+  int          unroutable [PORTS];
+  int          bad_vc [PORTS];
+  int          bcast_drop [PORTS];
+  int          ecc_corr [PORTS];
+  int          ecc_uncorr [PORTS];
+
+  // ----------------------------------------------------------------------
+  // Scoreboard state
+  // ----------------------------------------------------------------------
+
+  rtr_packet   channel [PORTS][8][$];
+  rtr_packet   current [PORTS][8];
+  bit          eep_owed [PORTS][8];
+  int          next_id;
+
+  rtr_frame    waiting_frames [PORTS][$];
+  rtr_frame    taken_frames [$];
+  rtr_frame    partial_frame [PORTS];
+  int          last_frame_source;
+  bit          frame_order_check;
+
+  // Arbitration state
+  int          balance [PORTS][VCS];
+  int          last_vc [PORTS];
+  int          last_port [PORTS][VCS];
+  bit          order_check [PORTS];
+  int          order_remaining [PORTS][VCS];
+  bit          port_check [PORTS];
+  bit          schedule_check;
+
+  // ----------------------------------------------------------------------
+  // Results
+  // ----------------------------------------------------------------------
+
+  longint      cycle;
+  int          errors;
+  int          packets_done;
+  int          frames_done;
+  int          max_latency;
+  int          latency_count;
+
+  function new();
+    cycle         = 0;
+    errors        = 0;
+    next_id       = 0;
+    packets_done  = 0;
+    frames_done   = 0;
+    max_latency   = 0;
+    latency_count = 0;
+    frame_order_check = 0;
+    for (int r = 0; r < 256; r++) begin
+      table_row[r]   = '0;
+      row_written[r] = 0;
+    end
+    core_reset();
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Reporting
+  // ----------------------------------------------------------------------
+
+  // The run ends at the twentieth mismatch to keep broken runs short
+  function void fail(string message);
+    errors++;
+    $display("BENCH MISMATCH cycle %0d: %s", cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %0d mismatches, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Reset
+  // ----------------------------------------------------------------------
+
+  function void core_reset();
+    table_stage = '0;
+    slot          = 0;
+    previous_slot = 0;
+    slot_cycle    = cycle;
+    pending_slots.delete();
+    write_pending  = 0;
+    schedule_check = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      out_enable[p]  = 1;
+      inject_lo[p]   = '0;
+      inject_hi[p]   = '0;
+      unroutable[p]  = 0;
+      bad_vc[p]      = 0;
+      bcast_drop[p]  = 0;
+      ecc_corr[p]    = 0;
+      ecc_uncorr[p]  = 0;
+      last_vc[p]     = -1;
+      order_check[p] = 0;
+      port_check[p]  = 0;
+      partial_frame[p] = null;
+      waiting_frames[p].delete();
+      for (int v = 0; v < VCS; v++) begin
+        qos_priority[p][v]    = '0;
+        qos_reserve[p][v]     = '0;
+        schedule[p][v]        = '1;
+        balance[p][v]         = 0;
+        last_port[p][v]       = -1;
+        order_remaining[p][v] = 0;
+      end
+      for (int v = 0; v < 8; v++) begin
+        channel[p][v].delete();
+        current[p][v]  = null;
+        eep_owed[p][v] = 0;
+      end
+    end
+    taken_frames.delete();
+    last_frame_source = -1;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Register shadow
+  // ----------------------------------------------------------------------
+
+  function void register_write(logic [15:0] address, logic [31:0] data);
+    int n;
+    int offset;
+    int v;
+    if (address >= 16'h0100 && address <= 16'h017F) begin
+      n      = (address >> 4) & 7;
+      offset = address & 16'h000F;
+      case (offset)
+        0: ecc_corr[n]   = 0;
+        1: ecc_uncorr[n] = 0;
+        2: unroutable[n] = 0;
+        3: bad_vc[n]     = 0;
+        4: bcast_drop[n] = 0;
+        5: inject_lo[n]  = data;
+        6: inject_hi[n]  = data[16:0];
+        default: ;
+      endcase
+    end else if (address >= 16'h0200 && address <= 16'h02FF) begin
+      n      = (address >> 5) & 7;
+      offset = address & 16'h001F;
+      v      = offset / 4;
+      if (offset == 0)
+        out_enable[n] = data[0];
+      else if (v < VCS && offset % 4 == 1) begin
+        qos_priority[n][v] = data[1:0];
+        qos_reserve[n][v]  = data[7:4];
+      end else if (v < VCS && offset % 4 == 2)
+        schedule[n][v][31:0] = data;
+      else if (v < VCS && offset % 4 == 3)
+        schedule[n][v][63:32] = data;
+    end else if (address >= 16'h1000 && address <= 16'h11FF) begin
+      if (address[0] == 1'b0)
+        table_stage = data;
+      else begin
+        table_row[address[8:1]]   = {data, table_stage};
+        row_written[address[8:1]] = 1;
+      end
+    end
+  endfunction
+
+  // Returns 0 for an address outside the blocks. A value that the bench
+  // cannot know (a row never written) clears known.
+  function bit register_read(logic [15:0] address, output logic [31:0] data, output bit known);
+    int n;
+    int offset;
+    int v;
+    data  = '0;
+    known = 1;
+    if (address <= 16'h0001) begin
+      data = address[0] ? 32'(slot) : rtr_pkg::CORE_ID;
+      return 1;
+    end
+    if (address >= 16'h0100 && address <= 16'h017F) begin
+      n      = (address >> 4) & 7;
+      offset = address & 16'h000F;
+      case (offset)
+        0: data = 32'(ecc_corr[n]);
+        1: data = 32'(ecc_uncorr[n]);
+        2: data = 32'(unroutable[n]);
+        3: data = 32'(bad_vc[n]);
+        4: data = 32'(bcast_drop[n]);
+        5: data = inject_lo[n];
+        6: data = {15'b0, inject_hi[n]};
+        default: ;
+      endcase
+      return 1;
+    end
+    if (address >= 16'h0200 && address <= 16'h02FF) begin
+      n      = (address >> 5) & 7;
+      offset = address & 16'h001F;
+      v      = offset / 4;
+      if (offset == 0)
+        data = {31'b0, out_enable[n]};
+      else if (v < VCS && offset % 4 == 1)
+        data = {24'b0, qos_reserve[n][v], 2'b0, qos_priority[n][v]};
+      else if (v < VCS && offset % 4 == 2)
+        data = schedule[n][v][31:0];
+      else if (v < VCS && offset % 4 == 3)
+        data = schedule[n][v][63:32];
+      return 1;
+    end
+    if (address >= 16'h1000 && address <= 16'h11FF) begin
+      known = row_written[address[8:1]];
+      if (address[0] == 1'b0)
+        data = table_row[address[8:1]][31:0];
+      else
+        data = {4'b0, table_row[address[8:1]][59:32]};
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function int bump(int counter);
+    return counter < COUNT_MAX ? counter + 1 : counter;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Routing
+  // ----------------------------------------------------------------------
+
+  function int route(int vc, logic [35:0] header, output bit drop_header);
+    logic [7:0] address;
+    logic [9:0] field;
+    int         target;
+    bit         one_word;
+    address  = header[7:0];
+    one_word = |header[35:32];
+    drop_header = 0;
+    target   = -1;
+    if (address >= 1 && address <= 8) begin
+      target = address - 1;
+      drop_header = !one_word;
+    end else if (address >= 32) begin
+      if (!row_written[address])
+        fail($sformatf("bench uses row %0d before writing it", address));
+      field = table_row[address][10 * vc +: 10];
+      for (int k = 7; k >= 0; k--)
+        if (field[k])
+          target = k;
+      drop_header = field[8] && !one_word;
+    end
+    if (target >= 0 && !out_enable[target])
+      target = -1;
+    return target;
+  endfunction
+
+  function rtr_packet add_packet(int source, int vc, logic [35:0] words[$]);
+    rtr_packet packet;
+    bit        drop_header;
+    packet       = new(next_id++, source, vc);
+    packet.words = words;
+    packet.target  = route(vc, words[0], drop_header);
+    packet.deleted = drop_header;
+    if (packet.target < 0) begin
+      unroutable[source] = bump(unroutable[source]);
+      return packet;
+    end
+    for (int k = drop_header ? 1 : 0; k < words.size(); k++)
+      packet.expected.push_back(words[k]);
+    channel[source][vc].push_back(packet);
+    return packet;
+  endfunction
+
+  function rtr_frame add_frame(int source, logic [35:0] first, logic [35:0] second, bit must_deliver);
+    rtr_frame frame;
+    frame = new(next_id++, source, first, second);
+    frame.must_deliver = must_deliver;
+    for (int p = 0; p < PORTS; p++)
+      frame.targets[p] = out_enable[p] && p != source;
+    waiting_frames[source].push_back(frame);
+    if (frame.is_time())
+      pending_slots.push_back(first[13:8]);
+    return frame;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Output disable
+  // ----------------------------------------------------------------------
+
+  // Called once the disable write has been acknowledged. Every packet that
+  // is part way through the output is cut there and owes an error end. A
+  // packet at the head of its channel that was routed there but has not
+  // started is dropped without a count. The bench makes sure that every
+  // such head has its route.
+  function void cut_output(int port);
+    rtr_packet packet;
+    for (int s = 0; s < PORTS; s++)
+      for (int v = 0; v < VCS; v++)
+        if (channel[s][v].size() > 0 && channel[s][v][0].target == port && !channel[s][v][0].started)
+          void'(channel[s][v].pop_front());
+    for (int v = 0; v < VCS; v++) begin
+      packet = current[port][v];
+      if (packet == null)
+        continue;
+      if (channel[packet.source][v].size() == 0 || channel[packet.source][v][0] != packet)
+        fail($sformatf("cut %s is not at the head of its channel", packet.describe()));
+      else
+        void'(channel[packet.source][v].pop_front());
+      current[port][v]  = null;
+      eep_owed[port][v] = 1;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Schedule and arbitration
+  // ----------------------------------------------------------------------
+
+  function bit in_slot(int port, int vc, int slot_number);
+    logic [15:0] base;
+    base = 16'h0200 + 16'(32 * port + 4 * vc);
+    if (write_pending && pending_address == base + 16'd2 && slot_number < 32)
+      return schedule[port][vc][slot_number] || pending_data[slot_number];
+    if (write_pending && pending_address == base + 16'd3 && slot_number >= 32)
+      return schedule[port][vc][slot_number] || pending_data[slot_number - 32];
+    return schedule[port][vc][slot_number];
+  endfunction
+
+  // A word granted close to a slot change may follow either schedule.
+  function bit scheduled_now(int port, int vc);
+    if (in_slot(port, vc, slot))
+      return 1;
+    if (cycle <= slot_cycle + SLOT_SETTLE && in_slot(port, vc, previous_slot))
+      return 1;
+    foreach (pending_slots[k])
+      if (in_slot(port, vc, pending_slots[k]))
+        return 1;
+    return 0;
+  endfunction
+
+  // Returns the winner, and in any the VCs that may win when round robin
+  // has no start point yet.
+  function int expected_winner(int port, output bit [7:0] any);
+    bit eligible [VCS];
+    int best;
+    bit positive;
+    int winner;
+    best     = -1;
+    positive = 0;
+    any      = 0;
+    for (int v = 0; v < VCS; v++) begin
+      eligible[v] = order_remaining[port][v] > 0 && scheduled_now(port, v);
+      if (eligible[v] && int'(qos_priority[port][v]) > best)
+        best = qos_priority[port][v];
+    end
+    for (int v = 0; v < VCS; v++) begin
+      eligible[v] = eligible[v] && int'(qos_priority[port][v]) == best;
+      if (eligible[v] && balance[port][v] > 0)
+        positive = 1;
+    end
+    if (positive)
+      for (int v = 0; v < VCS; v++)
+        eligible[v] = eligible[v] && balance[port][v] > 0;
+    winner = -1;
+    for (int k = 1; k <= VCS; k++) begin
+      int v;
+      v = (last_vc[port] + k + VCS) % VCS;
+      if (eligible[v] && winner < 0)
+        winner = v;
+    end
+    if (last_vc[port] < 0)
+      for (int v = 0; v < VCS; v++)
+        any[v] = eligible[v];
+    return winner;
+  endfunction
+
+  function void data_word_sent(int port, int vc);
+    int       winner;
+    bit [7:0] any;
+    int       next;
+    if (schedule_check && !scheduled_now(port, vc))
+      fail($sformatf("output %0d sent vc %0d, which is not scheduled in slot %0d", port, vc, slot));
+    if (order_check[port]) begin
+      winner = expected_winner(port, any);
+      if (winner < 0)
+        fail($sformatf("output %0d sent vc %0d while the bench expected no eligible vc", port, vc));
+      else if (any != 0 ? !any[vc] : winner != vc)
+        fail($sformatf("output %0d sent vc %0d, expected vc %0d (priority %p, balance %p, last vc %0d)",
+                       port, vc, winner, qos_priority[port], balance[port], last_vc[port]));
+      if (order_remaining[port][vc] > 0)
+        order_remaining[port][vc]--;
+    end
+    for (int v = 0; v < VCS; v++) begin
+      next = balance[port][v] + int'(qos_reserve[port][v]) - (v == vc ? 16 : 0);
+      if (next < BALANCE_LO)
+        next = BALANCE_LO;
+      if (next > BALANCE_HI)
+        next = BALANCE_HI;
+      balance[port][v] = next;
+    end
+    last_vc[port] = vc;
+  endfunction
+
+  function void check_port_order(int port, int vc, int source);
+    int expected;
+    rtr_packet head;
+    expected = -1;
+    if (last_port[port][vc] >= 0) begin
+      for (int k = 1; k <= PORTS && expected < 0; k++) begin
+        int s;
+        s = (last_port[port][vc] + k) % PORTS;
+        if (channel[s][vc].size() > 0) begin
+          head = channel[s][vc][0];
+          if (!head.started && head.target == port)
+            expected = s;
+        end
+      end
+    end
+    if (expected >= 0 && expected != source)
+      fail($sformatf("output %0d vc %0d took a packet from input %0d, round robin after input %0d expects input %0d",
+                     port, vc, source, last_port[port][vc], expected));
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Transmit side
+  // ----------------------------------------------------------------------
+
+  function void observe_tx(int port, logic [2:0] vc, logic [35:0] data, logic bcast);
+    rtr_packet packet;
+    rtr_packet head;
+    int        latency;
+    if (bcast) begin
+      observe_bcast(port, vc, data);
+      return;
+    end
+    if (vc >= VCS) begin
+      fail($sformatf("output %0d sent word %09h on vc %0d", port, data, vc));
+      return;
+    end
+
+    // Error end of a cut packet
+    if (eep_owed[port][vc]) begin
+      if (data !== EEP_WORD)
+        fail($sformatf("output %0d vc %0d owes an error end but sent %09h", port, vc, data));
+      eep_owed[port][vc] = 0;
+      return;
+    end
+
+    if (!out_enable[port])
+      fail($sformatf("disabled output %0d sent data word %09h on vc %0d", port, data, vc));
+    data_word_sent(port, vc);
+
+    // First word of a packet
+    if (current[port][vc] == null) begin
+      packet = null;
+      for (int s = 0; s < PORTS && packet == null; s++) begin
+        if (channel[s][vc].size() == 0)
+          continue;
+        head = channel[s][vc][0];
+        if (!head.started && head.target == port && head.expected[0] === data)
+          packet = head;
+      end
+      if (packet == null) begin
+        string heads;
+        heads = "";
+        for (int s = 0; s < PORTS; s++)
+          if (channel[s][vc].size() > 0)
+            heads = {heads, $sformatf(" [%s, next word %09h]", channel[s][vc][0].describe(),
+                                      channel[s][vc][0].expected[channel[s][vc][0].received])};
+        fail($sformatf("output %0d vc %0d sent unexpected first word %09h; channel heads:%s",
+                       port, vc, data, heads));
+        return;
+      end
+      if (port_check[port])
+        check_port_order(port, vc, packet.source);
+      last_port[port][vc] = packet.source;
+      packet.started      = 1;
+      current[port][vc]   = packet;
+      if (packet.latency_limit > 0) begin
+        latency = int'(cycle - packet.header_cycle);
+        latency_count++;
+        if (latency > max_latency)
+          max_latency = latency;
+        if (latency > packet.latency_limit)
+          fail($sformatf("%s left after %0d cycles, limit %0d", packet.describe(), latency,
+                         packet.latency_limit));
+      end
+    end
+
+    // Following words
+    packet = current[port][vc];
+    if (packet.received >= packet.expected.size()) begin
+      fail($sformatf("output %0d vc %0d sent %09h beyond the end of %s", port, vc, data, packet.describe()));
+      return;
+    end
+    if (data !== packet.expected[packet.received])
+      fail($sformatf("output %0d vc %0d word %0d of %s: expected %09h, got %09h", port, vc,
+                     packet.received, packet.describe(), packet.expected[packet.received], data));
+    packet.received++;
+    if (packet.received == packet.expected.size()) begin
+      current[port][vc] = null;
+      void'(channel[packet.source][vc].pop_front());
+      packets_done++;
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Broadcast
+  // ----------------------------------------------------------------------
+
+  function void observe_bcast(int port, logic [2:0] vc, logic [35:0] data);
+    rtr_frame frame;
+    rtr_frame oldest;
+    int       index;
+    int       source;
+    if (vc != 0)
+      fail($sformatf("output %0d sent a broadcast word on vc %0d", port, vc));
+
+    // Second word
+    if (partial_frame[port] != null) begin
+      frame = partial_frame[port];
+      if (data !== frame.words[1])
+        fail($sformatf("output %0d second word of %s: expected %09h, got %09h", port, frame.describe(),
+                       frame.words[1], data));
+      frame.finished[port] = 1;
+      partial_frame[port]  = null;
+      while (taken_frames.size() > 0 && taken_frames[0].finished == taken_frames[0].targets) begin
+        void'(taken_frames.pop_front());
+        frames_done++;
+      end
+      return;
+    end
+
+    // First word of a frame already taken
+    oldest = null;
+    foreach (taken_frames[k])
+      if (oldest == null && taken_frames[k].targets[port] && !taken_frames[k].started[port])
+        oldest = taken_frames[k];
+    if (oldest != null && oldest.words[0] === data) begin
+      oldest.started[port] = 1;
+      partial_frame[port]  = oldest;
+      return;
+    end
+
+    // First word of a newly taken frame
+    frame  = null;
+    source = -1;
+    index  = -1;
+    for (int s = 0; s < PORTS && frame == null; s++)
+      foreach (waiting_frames[s][k])
+        if (frame == null && waiting_frames[s][k].words[0] === data) begin
+          frame  = waiting_frames[s][k];
+          source = s;
+          index  = k;
+        end
+    if (frame == null) begin
+      fail($sformatf("output %0d sent unexpected broadcast word %09h%s", port, data,
+                     oldest == null ? "" : $sformatf(", expected %s", oldest.describe())));
+      return;
+    end
+    if (oldest != null)
+      fail($sformatf("output %0d started %s before %s", port, frame.describe(), oldest.describe()));
+    if (!frame.targets[port])
+      fail($sformatf("output %0d received %s, which excludes it", port, frame.describe()));
+    foreach (taken_frames[k])
+      if (taken_frames[k].finished != taken_frames[k].targets)
+        fail($sformatf("%s started before %s was sent to all its outputs", frame.describe(),
+                       taken_frames[k].describe()));
+
+    if (frame_order_check && last_frame_source >= 0)
+      for (int k = 1; k <= PORTS; k++) begin
+        int s;
+        s = (last_frame_source + k) % PORTS;
+        if (s == source)
+          break;
+        if (waiting_frames[s].size() > 0) begin
+          fail($sformatf("%s taken while input %0d, next in round robin after input %0d, waits with %s",
+                         frame.describe(), s, last_frame_source, waiting_frames[s][0].describe()));
+          break;
+        end
+      end
+    last_frame_source = source;
+
+    // Frames of the same input that were passed over were dropped
+    for (int k = 0; k < index; k++) begin
+      rtr_frame dropped;
+      dropped = waiting_frames[source].pop_front();
+      bcast_drop[source] = bump(bcast_drop[source]);
+      if (dropped.must_deliver)
+        fail($sformatf("%s was dropped", dropped.describe()));
+      if (dropped.is_time())
+        forget_slot(dropped.words[0][13:8]);
+    end
+    void'(waiting_frames[source].pop_front());
+    taken_frames.push_back(frame);
+    frame.started[port] = 1;
+    partial_frame[port] = frame;
+    if (frame.is_time()) begin
+      forget_slot(data[13:8]);
+      previous_slot = slot;
+      slot          = data[13:8];
+      slot_cycle    = cycle;
+    end
+  endfunction
+
+  function void forget_slot(int slot_number);
+    foreach (pending_slots[k])
+      if (pending_slots[k] == slot_number) begin
+        pending_slots.delete(k);
+        return;
+      end
+  endfunction
+
+  // Frames still waiting once the inputs are idle were dropped.
+  function void settle_frames();
+    rtr_frame frame;
+    for (int s = 0; s < PORTS; s++)
+      while (waiting_frames[s].size() > 0) begin
+        frame = waiting_frames[s].pop_front();
+        bcast_drop[s] = bump(bcast_drop[s]);
+        if (frame.must_deliver)
+          fail($sformatf("%s was never sent", frame.describe()));
+        if (frame.is_time())
+          forget_slot(frame.words[0][13:8]);
+      end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Idle state
+  // ----------------------------------------------------------------------
+
+  function bit idle();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < 8; v++)
+        if (channel[p][v].size() > 0 || eep_owed[p][v])
+          return 0;
+      if (partial_frame[p] != null)
+        return 0;
+    end
+    return taken_frames.size() == 0;
+  endfunction
+
+  function void report_outstanding();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int v = 0; v < 8; v++) begin
+        if (channel[p][v].size() > 0)
+          fail($sformatf("never delivered: %s and %0d more on input %0d vc %0d",
+                         channel[p][v][0].describe(), channel[p][v].size() - 1, p, v));
+        if (eep_owed[p][v])
+          fail($sformatf("output %0d vc %0d never sent its error end", p, v));
+      end
+      if (partial_frame[p] != null)
+        fail($sformatf("output %0d never sent the second word of %s", p, partial_frame[p].describe()));
+    end
+    foreach (taken_frames[k])
+      if (taken_frames[k].finished != taken_frames[k].targets)
+        fail($sformatf("never finished: %s", taken_frames[k].describe()));
+  endfunction
+
+endclass
