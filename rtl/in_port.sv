@@ -163,7 +163,12 @@ module in_port
       end
     end
     for (int v = 0; v < NUM_VC; v++) begin
-      grant_pop_in[v] = (|grant_hit) && grant_vc_in == VC_BITS'(v);
+      grant_pop_in[v] = 1'b0;
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (grant_hit[o] && gnt_vc[o*VC_BITS +: VC_BITS] == VC_BITS'(v)) begin
+          grant_pop_in[v] = 1'b1;
+        end
+      end
     end
   end
 
@@ -652,10 +657,13 @@ module in_port
   logic [NUM_VC-1:0] sent_any;
 
   // A discard waits while a grant of the same VC is being served, so the
-  // granted word leaves before the rest of the packet is dropped.
+  // granted word leaves before the rest of the packet is dropped. A header
+  // with the deletion bit is removed when its route arrives even if the
+  // packet turns out unroutable, since the discard would remove it next,
+  // so the late port search stays out of the pop.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      delete_pop[v]  = result_vc_hot[v] && result_routable && result_delete && !head_end[v];
+      delete_pop[v]  = result_vc_hot[v] && result_delete && !head_end[v];
       discard_pop[v] = route_state[v] == ROUTE_DISCARD && head_busy[v] && !grant_pop[v];
       pop[v]         = grant_pop[v] || discard_pop[v] || delete_pop[v];
       pop_end[v]     = pop[v] && head_end[v];
