@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build and sign-off flow of rtr_core
+# ----------------------------------------------------------------------
+
+REVISION ?= base
+THREADS  ?= 8
+
+BUILD  := build/$(REVISION)
+STAMPS := $(BUILD)/stamps
+LOGS   := $(BUILD)/logs
+CONFIG := signoff/rtr_core.toml
+
+export REVISION THREADS
+export BUILD_DIR := $(CURDIR)/$(BUILD)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place check early image bench ci signoff xcheck clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------
+
+# A stage is redone when the content of one of these changes. Dates are
+# not compared, so a touched file or an unchanged rebuild stops here.
+synth_inputs     := design.json flow/synth.tcl $(RTL_FILES)
+floorplan_inputs := $(BUILD)/1_synth.v flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl
+pdn_inputs       := $(BUILD)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl
+place_inputs     := $(BUILD)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+                    constraints/rtr_core.func.sdc
+
+$(STAMPS)/%.hash: FORCE | $(LOGS)
+	@flow/stamp.sh $@ $($*_inputs)
+
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v
+$(STAMPS)/pdn.hash:       $(BUILD)/2_floorplan.odb
+$(STAMPS)/place.hash:     $(BUILD)/3_pdn.odb
+
+# build/ is a link to a cache on a work machine and missing in a clean
+# checkout, where a plain folder is made.
+$(LOGS):
+	@if [ ! -d build ]; then rm -f build && mkdir build; fi
+	@mkdir -p $(LOGS)
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash
+	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/3_pdn.log flow/pdn.tcl
+
+$(BUILD)/4_place.odb: $(STAMPS)/place.hash
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/4_place.log flow/place.tcl
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_place.odb
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+check: $(BUILD)/4_place.odb
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+
+early: $(BUILD)/4_place.odb
+	signoff run $(CONFIG) -D revision=$(REVISION) --early $(BUILD)/4_place.odb
+
+image: $(BUILD)/4_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/image.log flow/image.tcl
+
+bench:
+	signoff run $(CONFIG) -D revision=$(REVISION) --only lock,design,bench,mutants
+
+ci: bench xcheck check early
+
+signoff: check
+	signoff run $(CONFIG) -D revision=$(REVISION)
+
+# Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
+# such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.
+xcheck:
+	tests/xcheck/run.sh $(XCHECK_ARGS)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------
+# rtr_core.toml
+# Sign-off configuration of rtr_core
+# ----------------------------------------------------------------------
+
+include = ["signoff/rtr_core.limits.toml", "signoff/$revision.toml"]
+name    = "rtr_core-$revision"
+design  = "design.json"
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/$revision/1_synth.v"
+odb   = "build/$revision/6_final.odb"
+gds   = "build/$revision/6_final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rtr_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rtr_core.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan flip-flops at the floorplan and are stitched into chains after global placement"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.req", "u_bridge.ack"]
+reason = "four-phase request and acknowledge of cfg_bridge, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_req_write", "ring_req_addr", "ring_req_wdata", "u_bridge.reply_error", "u_bridge.reply_data"]
+reason = "request fields are held while req is high and reply fields while ack is high, and each side samples them only after its synchronised strobe"
