@@ -22,7 +22,7 @@ unless the record says otherwise. A dash means the stage was not reached.
      - Hold WNS (ns)
      - Overflow
      - DRC
-     - Cell area (mm2)
+     - Area with macros (mm2)
    * - r01
      - d0bfdf2
      - synthesis
@@ -31,4 +31,13 @@ unless the record says otherwise. A dash means the stage was not reached.
      - \-
      - \-
      - \-
-     - 0.985
+     - 1.738
+   * - r02
+     - eec6c24
+     - placement
+     - +0.64
+     - 0.00
+     - -0.70 (ideal clocks)
+     - 0
+     - \-
+     - 1.983

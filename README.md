@@ -1,0 +1,103 @@
+# rtr_core: eight-port SpaceFibre routing switch core
+
+`rtr_core` is the switching core of an eight-port SpaceFibre router chip
+in IHP SG13G2. It sits between the chip's eight lane controllers and
+switches 36-bit words between them through a wormhole crossbar, with two
+virtual channels per port (`NUM_VC` = 2) held in one SEC-DED protected
+256x48 SRAM per port, two shared 256x64 routing tables, one output
+arbiter per port with priority, bandwidth reservation and a 64-slot
+schedule, broadcast and time broadcast, and a 20 MHz register ring. It
+is one flat block with ten SRAM macros, timed at 140 MHz at the slow
+corner (1.08 V, 125 C). Two revisions share one outline and pin
+placement: `base`, built here, and `final`, which adds adaptive group
+routing and is not built yet.
+
+![Placed base revision, run r02](runs/r02_placement.png)
+
+The design is not signed off. The table gives the specification's
+targets against the figures measured so far and the run that gave each.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Placed setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= -0.36 ns | +0.64 ns, ideal clocks | r02 |
+| Routed setup, slow corner | WNS >= 0 | not run | |
+| Hold at the fast corner, 50 ps | WNS >= 0 | not run (no clock tree yet) | |
+| Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
+| Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
+| Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
+| Cells less buffers and ties | about 30,000, at most 60,000 | 54,620 | r02 |
+| Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r02 |
+| Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r02 |
+| Scan chains | 8, about 1,000 flip-flops each | 8: 134 ring clock, 7 x 1,676 core clock | r02 |
+| Static IR drop | <= 3% per rail | not run | |
+| DRC and LVS | clean | not run | |
+
+Run records are in `runs/` (`runs.rst` holds the table). Bench figures
+come from the sign-off command's bench check on the committed RTL.
+
+## Build and test
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks, the flow
+through placement with the project's own floorplan and scan checks, the
+four-state reset check, and the sign-off command's early check on the
+placed database. The stages can be run alone:
+
+| Target | Result |
+|---|---|
+| `make synth` | `build/base/1_synth.v`, flat Yosys synthesis |
+| `make floorplan` | `build/base/2_floorplan.odb`, outline, macros, pins, scan flip-flops |
+| `make pdn` | `build/base/3_pdn.odb`, power grid |
+| `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
+| `make check` | floorplan and scan targets of the placed design |
+| `make xcheck` | four-state reset simulation in Icarus |
+| `make early` | `signoff run --early` on the placed database |
+| `make bench` | `signoff run --only lock,design,bench` |
+
+A stage is redone when the content of one of its inputs changes, not its
+date. `THREADS` sets the thread count of every OpenROAD stage (8 by
+default, and in CI).
+
+## Tools
+
+The sign-off is the installed `signoff` command, configured in
+`signoff/rtr_core.toml` with the specification's limits in
+`signoff/rtr_core.limits.toml`. Only its SIGNOFF PASS signs the design
+off. The flow needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus
+Verilog, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+Icarus Verilog 13 cannot read two constructs of the RTL (a variable outer
+index into a multi-dimensional packed array, and a conditional between
+two enumeration literals), so the four-state check simulates the RTL as
+elaborated by the synthesis front end and written as plain Verilog.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | RTL, one module per file |
+| `tb/` | testbench and reference model |
+| `tests/` | the project's own checks |
+| `constraints/` | SDC of the modes `func` and `shift` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `signoff/` | sign-off configuration and open items |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records, layout pictures |
+
+## Open items
+
+The design is not signed off: no clock tree, routing or whole sign-off
+run has been made yet. Known misses, each also listed where it is
+checked:
+
+- Seven core-clock scan chains of 1,676 flip-flops, against about 1,000.
+  The 11,734 core-clock flip-flops would need twelve chains, and the
+  interface has eight scan ports (`signoff/pending`).
+- The netlist is 54,620 cells against the estimate of 30,000, at the
+  smallest allowed `NUM_VC` of 2 (run r01).
+- Hold at the SRAM inputs misses by up to 0.70 ns with ideal clocks and
+  is left to the clock-tree stage (run r02).
+- The final revision with adaptive group routing is not built.
