@@ -81,7 +81,7 @@ image: $(BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/image.log flow/image.tcl
 
 bench:
-	signoff run $(CONFIG) -D revision=$(REVISION) --only lock,design,bench,mutants
+	signoff run $(CONFIG) -D revision=$(REVISION) --only lock,design,bench,mutants,goals
 
 ci: bench xcheck check early
 

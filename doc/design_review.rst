@@ -173,7 +173,10 @@ Table 2 lists the findings of the second reading.
        grants in one cycle. The final revision's group routes choose again
        in every cycle, so the adaptive change must keep a VC out of any new
        request for 3 cycles after it leaves a target.
-     - assertion ``one_grant`` in every run; final revision not built yet
+     - assertion ``one_grant`` in every run; for the final revision, a
+       run in which a group header loses its output VC's last credit to
+       another input and chooses another member while the old grant can
+       still arrive (not built yet)
    * - S5
      - Disabling an output in mid-packet cut a packet without an end, and
        the next packet on that VC joined it at the far end.
@@ -190,3 +193,25 @@ Table 2 lists the findings of the second reading.
        the same cycle, and the next target is requested at once. The
        rotating workload then carries 4,000 words per 1,000 cycles.
      - ``test=workload``, ``FIGURE words_per_kcycle_rotating``
+
+Table 3 lists what the runs of the design found beyond the reviews.
+
+.. list-table:: Table 3. Findings of the runs
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Two-word packets on one VC that keep their output are carried at
+       1,605 words per 1,000 cycles instead of 4,000, because a VC looks
+       up the route of its next packet only after the last word of the
+       current one has left the head buffer.
+     - serious
+     - None yet. A second route per VC, looked up as soon as the next
+       header is in the head buffer, would remove the wait. That changes
+       the request and the arbiter's word accounting and needs a review.
+     - ``test=workload``, ``FIGURE words_per_kcycle_short``, open

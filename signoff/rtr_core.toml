@@ -66,3 +66,30 @@ reason = "four-phase request and acknowledge of cfg_bridge, each through sync_2f
 scheme = "qualified"
 from   = ["ring_req_write", "ring_req_addr", "ring_req_wdata", "u_bridge.reply_error", "u_bridge.reply_data"]
 reason = "request fields are held while req is high and reply fields while ack is high, and each side samples them only after its synchronised strobe"
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The steady window of the sustained workload, before its short-packet
+# phases
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"
+
+# ----------------------------------------------------------------------
+# Throughput of short packets
+# ----------------------------------------------------------------------
+
+# FIGURE words_per_kcycle_rotating: two-word packets that change output
+# with every packet, on both VCs
+[[goal]]
+figure = "bench_words_per_kcycle_rotating"
+min    = 3960
+
+# FIGURE words_per_kcycle_short: two-word packets on one VC that keep
+# their output
+[[goal]]
+figure = "bench_words_per_kcycle_short"
+min    = 3960

@@ -910,7 +910,30 @@ module rtr_core_tb;
     $display("FIGURE steady_end_ns %0d", longint'($realtime));
     wait_idle(20000);
     rotating_packets();
+    short_packets();
     blocked_short_packets();
+  endtask
+
+  // Two-word logical-address packets on VC 0 alone, each input to the
+  // output of the fixed pairing above. The interface promises full rate
+  // for packets that keep one output, so this is measured against 4,000.
+  task automatic short_packets();
+    longint tx_start;
+    longint start;
+    int     window;
+    window = 1000;
+    for (int step = 0; step < (200 + window) / 16 + 1; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        while (lane_backlog(p, 0) < 8)
+          void'(send_packet(p, 0, 32 + (p + 4) % PORTS, 2));
+      if (step == 200 / 16) begin
+        start    = cycle;
+        tx_start = tx_words;
+      end
+      wait_cycles(16);
+    end
+    $display("FIGURE words_per_kcycle_short %0d", (tx_words - tx_start) * 1000 / (cycle - start));
+    wait_idle(8000);
   endtask
 
   // Two-word path-addressed packets, packet k of input i to output
@@ -1133,6 +1156,7 @@ module rtr_core_tb;
     rtr_packet   packets[$];
     int          rr_inputs[$];
     int          active;
+    int          worst;
     int          used;
     used = NUM_VC < 4 ? NUM_VC : 4;
     set_rate(100);
@@ -1160,15 +1184,29 @@ module rtr_core_tb;
       wait_idle(4000);
       model.order_check[o] = 0;
 
-      // Reservation at equal priority
-      time_frame(2);
-      for (int v = 0; v < NUM_VC; v++)
-        reg_write(out_address(o, v, 1), {24'h0, 4'(v == 0 ? 6 : v == 3 ? 2 : 4), 4'h0});
-      preload(o, 48);
-      order_start(o, 48);
-      time_frame(3);
-      wait_idle(4000);
-      model.order_check[o] = 0;
+      // Reservation at equal priority, with near and with far reserves
+      for (int setting = 0; setting < 2; setting++) begin
+        time_frame(2);
+        for (int v = 0; v < NUM_VC; v++)
+          reg_write(out_address(o, v, 1), {24'h0, 4'(setting == 0 ? (v == 0 ? 6 : v == 3 ? 2 : 4)
+                                                                  : (v == 0 ? 14 : 2)), 4'h0});
+        preload(o, 48);
+        order_start(o, 48);
+        time_frame(3);
+        wait_idle(4000);
+        model.order_check[o] = 0;
+      end
+
+      // Round robin over inputs within each output VC, both VCs at once
+      time_frame(4);
+      for (int k = 0; k < 4; k++)
+        for (int v = 0; v < NUM_VC; v++)
+          void'(send_packet((o + 1 + k + k / 2) % PORTS, v, o + 1, 6));
+      wait_cycles(100);
+      model.port_check[o] = 1;
+      time_frame(5);
+      wait_idle(3000);
+      model.port_check[o] = 0;
 
       if (o != OUT)
         for (int v = 0; v < NUM_VC; v++) begin
@@ -1227,26 +1265,34 @@ module rtr_core_tb;
       fail($sformatf("output %0d vc 0 stopped when vc 1 was taken off the schedule", OUT));
     reg_write(out_address(OUT, 1, 3), 32'h8000_0000);
     wait_idle(4000);
-    held_by_schedule(OUT);
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      held_by_schedule(p, OUT, active);
+      if (active > worst)
+        worst = active;
+    end
+    $display("FIGURE schedule_pass_cycles %0d", worst);
     model.schedule_check = 0;
   endtask
 
-  // Input 0 has VC 0 words for an output that is off the schedule in
-  // slot 8 and VC 1 words for the idle output 5. VC 1 must pass at once,
-  // and when VC 0 streams and then loses its slot, within the schedule
-  // delay (4 cycles), the target wait (16) and request to tx (6), so 26
-  // cycles after the slot change.
-  task automatic held_by_schedule(int output_port);
+  // The input has VC 0 words for an output that is off the schedule in
+  // slot 8 and VC 1 words for an idle output. VC 1 must pass at once, and
+  // when VC 0 streams and then loses its slot, within the schedule delay
+  // (4 cycles), the target wait (16) and request to tx (6), so 26 cycles
+  // after the slot change.
+  task automatic held_by_schedule(int input_port, int output_port, output int pass_cycles);
     localparam int BOUND = 4 + 16 + 6;
     rtr_packet stalled;
     rtr_packet passing;
     longint    change;
+    int        idle;
+    idle = (input_port + 3) % PORTS == output_port ? (input_port + 4) % PORTS : (input_port + 3) % PORTS;
     time_frame(8);
-    stalled = send_packet(0, 0, output_port + 1, 200);
+    stalled = send_packet(input_port, 0, output_port + 1, 200);
     wait_cycles(100);
-    passing = send_packet(0, 1, 6, 6);
+    passing = send_packet(input_port, 1, idle + 1, 6);
     passing.latency_limit = 10;
-    passing = send_packet(0, 1, 6, 6);
+    passing = send_packet(input_port, 1, idle + 1, 6);
     passing.pause_at = 0;
     wait_cycles(300);
     if (stalled.received != 0)
@@ -1262,7 +1308,7 @@ module rtr_core_tb;
     change = model.slot_cycle;
     while (!passing.started && cycle - change <= BOUND)
       wait_cycles(1);
-    $display("FIGURE schedule_pass_cycles %0d", cycle - change);
+    pass_cycles = int'(cycle - change);
     if (!passing.started)
       fail($sformatf("%s still waits %0d cycles after its input's other VC lost its slot", passing.describe(),
                      BOUND));
@@ -1546,6 +1592,53 @@ module rtr_core_tb;
     ds_hold[5][2 % NUM_VC] = 0;
     ds_hold[5][1]          = 0;
     wait_idle(4000);
+    disable_while_streaming();
+  endtask
+
+  // The count of a port whose packets may have been dropped either way is
+  // read back and taken into the model.
+  task automatic resync_unroutable(int port, int extra);
+    logic [31:0] data;
+    logic [3:0]  status;
+    ring_access(0, counter_address(port, 2), 32'h0, data, status);
+    if (status != 4'h0 || data < model.unroutable[port] || data > model.unroutable[port] + extra)
+      fail($sformatf("input %0d UNROUTABLE %0d, expected %0d to %0d", port, data, model.unroutable[port],
+                     model.unroutable[port] + extra));
+    model.unroutable[port] = int'(data);
+  endtask
+
+  // Each output in turn is disabled while one input streams a long packet
+  // to it on VC 0 and another sends one-word packets on VC 1. No data word
+  // may follow the error end. A one-word packet that had not started when
+  // the disable landed is dropped, and counted when its route came after.
+  task automatic disable_while_streaming();
+    for (int o = 0; o < PORTS; o++) begin
+      rtr_packet long_packet;
+      rtr_packet short_packets [$];
+      int        other;
+      int        dropped;
+      other       = (o + 5) % PORTS;
+      long_packet = send_packet((o + 3) % PORTS, 0, o + 1, 120);
+      for (int k = 0; k < 40; k++) begin
+        short_packets.push_back(send_packet(other, 1 % NUM_VC, o + 1, 1));
+        short_packets[k].optional = 1;
+      end
+      wait_cycles(30);
+      reg_write(out_address(o, 0, 0), 32'h0);
+      model.cut_output(o);
+      wait_cycles(300);
+      if (long_packet.received == 0 || long_packet.received >= long_packet.expected.size())
+        fail($sformatf("%s was not cut by the disable", long_packet.describe()));
+      dropped = 0;
+      foreach (short_packets[k])
+        if (!short_packets[k].started)
+          dropped++;
+      if (dropped == 0)
+        fail($sformatf("input %0d had no packet left for output %0d at the disable", other, o));
+      resync_unroutable(other, dropped);
+      reg_write(out_address(o, 0, 0), 32'h1);
+      wait_idle(4000);
+    end
   endtask
 
   // ----------------------------------------------------------------------
@@ -1651,19 +1744,25 @@ module rtr_core_tb;
     reg_check(out_address(3, 0, 0));
     reg_write(out_address(3, 0, 0), 32'hFFFF_FFFF);
     reg_check(out_address(3, 0, 0));
-    for (int v = 0; v < NUM_VC; v++) begin
-      reg_write(out_address(5, v, 1), 32'hFFFF_FFFF);
-      reg_write(out_address(5, v, 2), 32'h1234_5678 ^ 32'(v));
-      reg_write(out_address(5, v, 3), 32'h9ABC_DEF0 ^ 32'(v));
-    end
-    for (int v = 0; v < NUM_VC; v++)
-      for (int k = 1; k < 4; k++)
-        reg_check(out_address(5, v, k));
-    for (int v = 0; v < NUM_VC; v++) begin
-      reg_write(out_address(5, v, 1), 32'h0);
-      reg_write(out_address(5, v, 2), 32'hFFFF_FFFF);
-      reg_write(out_address(5, v, 3), 32'hFFFF_FFFF);
-    end
+
+    // A value of its own in every output register, read back once all are
+    // written, then the reset values again
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++) begin
+        reg_write(out_address(p, v, 1), 32'hFFFF_FF00 | 32'(16 * p + 4 * v + 1));
+        reg_write(out_address(p, v, 2), 32'h1234_5678 ^ 32'(p << (4 * v)));
+        reg_write(out_address(p, v, 3), 32'h9ABC_DEF0 ^ 32'(p << (16 + 4 * v)));
+      end
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        for (int k = 1; k < 4; k++)
+          reg_check(out_address(p, v, k));
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++) begin
+        reg_write(out_address(p, v, 1), 32'h0);
+        reg_write(out_address(p, v, 2), 32'hFFFF_FFFF);
+        reg_write(out_address(p, v, 3), 32'hFFFF_FFFF);
+      end
     reg_write(counter_address(6, 5), 32'hFFFF_FFFF);
     reg_write(counter_address(6, 6), 32'hFFFE_FFFF);
     reg_check(counter_address(6, 5));
@@ -2114,7 +2213,7 @@ module rtr_core_tb;
     void'($urandom(seed));
     model = new();
     case (test_name)
-      "regs", "qos":        watchdog_cycles = 60000;
+      "regs", "qos":        watchdog_cycles = 80000;
       "resets", "ring_resets": watchdog_cycles = 100000;
       "random":             watchdog_cycles = 50000;
       default:              watchdog_cycles = 30000;

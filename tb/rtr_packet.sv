@@ -11,6 +11,7 @@ class rtr_packet;
   int          target        = -1;
   bit          deleted       = 0;
   bit          started       = 0;
+  bit          optional      = 0;
   int          received      = 0;
   logic [35:0] words[$];
   logic [35:0] expected[$];

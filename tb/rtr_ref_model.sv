@@ -331,10 +331,17 @@ class rtr_ref_model;
   // such head has its route.
   function void cut_output(int port);
     rtr_packet packet;
+    rtr_packet kept [$];
     for (int s = 0; s < PORTS; s++)
-      for (int v = 0; v < VCS; v++)
+      for (int v = 0; v < VCS; v++) begin
         if (channel[s][v].size() > 0 && channel[s][v][0].target == port && !channel[s][v][0].started)
           void'(channel[s][v].pop_front());
+        kept.delete();
+        foreach (channel[s][v][k])
+          if (!(channel[s][v][k].optional && channel[s][v][k].target == port && !channel[s][v][k].started))
+            kept.push_back(channel[s][v][k]);
+        channel[s][v] = kept;
+      end
     for (int v = 0; v < VCS; v++) begin
       packet = current[port][v];
       if (packet == null)
@@ -346,6 +353,10 @@ class rtr_ref_model;
       current[port][v]  = null;
       eep_owed[port][v] = 1;
     end
+  endfunction
+
+  function bit disable_pending(int port);
+    return write_pending && pending_address == 16'h0200 + 16'(32 * port) && !pending_data[0];
   endfunction
 
   // ----------------------------------------------------------------------
@@ -472,6 +483,13 @@ class rtr_ref_model;
     if (vc >= VCS) begin
       fail($sformatf("output %0d sent word %09h on vc %0d", port, data, vc));
       return;
+    end
+
+    // An output being disabled can send its first error end before the
+    // write is acknowledged, and that word marks the cut
+    if (data === EEP_WORD && out_enable[port] && disable_pending(port)) begin
+      cut_output(port);
+      out_enable[port] = 0;
     end
 
     // Error end of a cut packet

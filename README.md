@@ -24,6 +24,7 @@ targets against the figures measured so far and the run that gave each.
 | Hold at the fast corner, 50 ps | WNS >= 0 | not run (no clock tree yet) | |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
+| Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 1,605 (open) | bench `test=workload` |
 | Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
 | Cells less buffers and ties | about 30,000, at most 60,000 | 54,620 | r02 |
 | Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r02 |
@@ -41,7 +42,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, the flow
+It runs the sign-off command's lock, design, bench, mutant and goal checks, the flow
 through placement with the project's own floorplan and scan checks, the
 four-state reset check, and the sign-off command's early check on the
 placed database. The stages can be run alone:
@@ -55,7 +56,7 @@ placed database. The stages can be run alone:
 | `make check` | floorplan and scan targets of the placed design |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff run --early` on the placed database |
-| `make bench` | `signoff run --only lock,design,bench` |
+| `make bench` | `signoff run --only lock,design,bench,mutants,goals` |
 
 A stage is redone when the content of one of its inputs changes, not its
 date. `THREADS` sets the thread count of every OpenROAD stage (8 by
@@ -100,4 +101,14 @@ checked:
   smallest allowed `NUM_VC` of 2 (run r01).
 - Hold at the SRAM inputs misses by up to 0.70 ns with ideal clocks and
   is left to the clock-tree stage (run r02).
+- Two-word packets on one VC that keep their output run at 1,605 words
+  per 1,000 cycles, not at full rate, because a VC looks up the next
+  packet's route only after the current packet's last word has left.
+  Packets of 80 words and more, and two-word packets that alternate VCs,
+  run at full rate (`signoff/pending`, goal `bench_words_per_kcycle_short`).
+- Two mutants of the default draw survive the bench (28 of 30 caught, 20
+  of 20 in control logic): an inverted condition in the head-buffer count
+  of `in_port` for a count above 2, which the arbiter does not appear to
+  use, and a usable bit of a table result stuck at 1, which changes only
+  the input's round-robin order among outputs. Neither has a test yet.
 - The final revision with adaptive group routing is not built.
