@@ -17,7 +17,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place check early image bench ci signoff xcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish check scan early image bench ci signoff xcheck clean FORCE
 
 all: place
 
@@ -32,6 +32,11 @@ floorplan_inputs := $(BUILD)/1_synth.v flow/settings.tcl flow/floorplan.tcl flow
 pdn_inputs       := $(BUILD)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl
 place_inputs     := $(BUILD)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
                     constraints/rtr_core.func.sdc
+cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/corner_report.tcl \
+                    constraints/rtr_core.func.sdc
+route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/corner_report.tcl \
+                    constraints/rtr_core.func.sdc
+finish_inputs    := $(BUILD)/6_route.odb flow/settings.tcl flow/finish.tcl flow/stream.py
 
 $(STAMPS)/%.hash: FORCE | $(LOGS)
 	@flow/stamp.sh $@ $($*_inputs)
@@ -39,6 +44,9 @@ $(STAMPS)/%.hash: FORCE | $(LOGS)
 $(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v
 $(STAMPS)/pdn.hash:       $(BUILD)/2_floorplan.odb
 $(STAMPS)/place.hash:     $(BUILD)/3_pdn.odb
+$(STAMPS)/cts.hash:       $(BUILD)/4_place.odb
+$(STAMPS)/route.hash:     $(BUILD)/5_cts.odb
+$(STAMPS)/finish.hash:    $(BUILD)/6_route.odb
 
 # build/ is a link to a cache on a work machine and missing in a clean
 # checkout, where a plain folder is made.
@@ -62,10 +70,22 @@ $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
 $(BUILD)/4_place.odb: $(STAMPS)/place.hash
 	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/4_place.log flow/place.tcl
 
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/5_cts.log flow/cts.tcl
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.hash
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_route.log flow/route.tcl
+
+$(BUILD)/6_final.odb: $(STAMPS)/finish.hash
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_finish.log flow/finish.tcl
+
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
+cts:       $(BUILD)/5_cts.odb
+route:     $(BUILD)/6_route.odb
+finish:    $(BUILD)/6_final.odb
 
 # ----------------------------------------------------------------------
 # Checks
@@ -83,15 +103,20 @@ image: $(BUILD)/4_place.odb
 bench:
 	signoff run $(CONFIG) -D revision=$(REVISION) --only lock,design,bench,mutants,goals
 
-ci: bench xcheck check early
+ci: bench xcheck check scan early
 
-signoff: check
+signoff: check xcheck scan $(BUILD)/6_final.odb
 	signoff run $(CONFIG) -D revision=$(REVISION)
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
 # such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.
 xcheck:
 	tests/xcheck/run.sh $(XCHECK_ARGS)
+
+# Scan shift through every chain of the placed netlist, outputs in
+# build/scan. SCAN_ARGS="--plant skip" spoils one input as a self-test.
+scan: $(BUILD)/4_place.odb
+	tests/scan/run.sh $(SCAN_ARGS)
 
 clean:
 	rm -rf $(BUILD)

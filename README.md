@@ -44,8 +44,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, mutant and goal checks, the flow
 through placement with the project's own floorplan and scan checks, the
-four-state reset check, and the sign-off command's early check on the
-placed database. The stages can be run alone:
+four-state reset check, a scan shift simulation through every chain of
+the placed netlist, and the sign-off command's early check on the placed
+database. The stages can be run alone:
 
 | Target | Result |
 |---|---|
@@ -53,10 +54,15 @@ placed database. The stages can be run alone:
 | `make floorplan` | `build/base/2_floorplan.odb`, outline, macros, pins, scan flip-flops |
 | `make pdn` | `build/base/3_pdn.odb`, power grid |
 | `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
+| `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
+| `make route` | `build/base/6_route.odb`, global and detailed routing |
+| `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS |
 | `make check` | floorplan and scan targets of the placed design |
+| `make scan` | scan shift simulation through every chain, in Verilator |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,mutants,goals` |
+| `make signoff` | every stage to GDS, the project's checks and the whole sign-off run |
 
 A stage is redone when the content of one of its inputs changes, not its
 date. `THREADS` sets the thread count of every OpenROAD stage (8 by
