@@ -41,3 +41,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - \-
      - 1.983
+   * - r03
+     - between 26181c8 and 4e44439
+     - detailed route, GDS
+     - -0.562 (sign-off)
+     - \-
+     - +0.056 (fast, flow)
+     - 0
+     - 0 (router), DRC not finished
+     - \-

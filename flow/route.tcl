@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------
+# route.tcl
+# Global route, antenna repair, detailed route
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corner_report.tcl]
+
+read_views {slow fast}
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_parasitics_model
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+# TopMetal1 and TopMetal2 carry supply only.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+dict for {layer adjustment} $route_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+global_route -verbose \
+  -guide_file $build_dir/route.guide \
+  -congestion_iterations 50 \
+  -congestion_report_file $reports/6_route_congestion.rpt
+
+estimate_parasitics -global_routing
+set summary [report_corners "global route" {slow fast}]
+
+# Repair on the global route's parasitics, with scan_en free so that the
+# shift paths keep their hold repair too. Moved cells are then rerouted.
+# Extraction after detailed routing took up to 0.1 ns of hold from the
+# SRAM data inputs, whose hold time is 0.92 ns at the slow corner, and
+# put a few nets 0.05 pF over the 0.3 pF limit. The margins cover both.
+set hold_margin 0.15
+set cap_margin  20
+
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -global_routing
+append summary "\n" [report_corners "repaired" {slow fast}]
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+
+set diode_cell sg13g2_antennanp
+
+repair_antennas $diode_cell -iterations 5 -ratio_margin 10
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+detailed_route \
+  -output_drc $reports/6_route_drc.rpt \
+  -verbose 1
+
+# Wires that the router detoured can break the antenna rules again, so
+# repair and route once more while check_antennas still finds any.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas $diode_cell -iterations 1
+  detailed_route \
+    -output_drc $reports/6_route_drc.rpt \
+    -verbose 1
+  incr antenna_rounds
+}
+
+write_db $build_dir/6_route.odb
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+check_antennas -report_file $reports/6_route_antenna.rpt
+
+set drc_count 0
+if {[file exists $reports/6_route_drc.rpt]} {
+  set input [open $reports/6_route_drc.rpt]
+  set drc_count [regexp -all -line {^\s*violation type:} [read $input]]
+  close $input
+}
+puts "route: $drc_count router violations"
+
+# Parasitics from the kit's extraction rules; after write_db because the
+# extractor drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_route.spef
+read_spef -corner slow $build_dir/6_route.spef
+read_spef -corner fast $build_dir/6_route.spef
+append summary "\n" [report_corners "route" {slow fast}]
+append summary "\n" [report_port_registers clk]
+append summary "\n" [report_port_registers ring_clk]
+append summary "\nrouter violations $drc_count"
+set output [open $reports/6_route_summary.rpt w]
+puts $output $summary
+close $output
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_route_summary.rpt

@@ -20,8 +20,8 @@ targets against the figures measured so far and the run that gave each.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Placed setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= -0.36 ns | +0.64 ns, ideal clocks | r02 |
-| Routed setup, slow corner | WNS >= 0 | not run | |
-| Hold at the fast corner, 50 ps | WNS >= 0 | not run (no clock tree yet) | |
+| Routed setup, slow corner | WNS >= 0 | -0.562 ns on 3 endpoints, older netlist | r03 |
+| Hold at every corner, 50 ps | WNS >= 0 | met in sign-off, older netlist | r03 |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
 | Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 1,605 (open) | bench `test=workload` |
@@ -30,8 +30,8 @@ targets against the figures measured so far and the run that gave each.
 | Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r02 |
 | Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r02 |
 | Scan chains | 8, about 1,000 flip-flops each | 8: 134 ring clock, 7 x 1,676 core clock | r02 |
-| Static IR drop | <= 3% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| Static IR drop | <= 3% per rail | sign-off ir check passed, older netlist | r03 |
+| DRC and LVS | clean | LVS passed on an earlier route of r03, DRC not finished | r03 |
 
 Run records are in `runs/` (`runs.rst` holds the table). Bench figures
 come from the sign-off command's bench check on the committed RTL.
@@ -96,17 +96,19 @@ elaborated by the synthesis front end and written as plain Verilog.
 
 ## Open items
 
-The design is not signed off: no clock tree, routing or whole sign-off
-run has been made yet. Known misses, each also listed where it is
-checked:
+The design is not signed off. Run r03 took an older netlist of this RTL
+through the clock tree, routing and GDS and ran most of the sign-off
+checks on it; no whole sign-off run of the committed RTL exists yet. Its
+misses stand in `signoff/pending`: setup at the slow corner (-0.562 ns on
+3 endpoints), load and slew on 16 pins, `ring_clk` clock-pin slew, the
+stale netlist against the RTL, and an unfinished DRC. Other known misses,
+each also listed where it is checked:
 
 - Seven core-clock scan chains of 1,676 flip-flops, against about 1,000.
   The 11,734 core-clock flip-flops would need twelve chains, and the
   interface has eight scan ports (`signoff/pending`).
 - The netlist is 54,620 cells against the estimate of 30,000, at the
   smallest allowed `NUM_VC` of 2 (run r01).
-- Hold at the SRAM inputs misses by up to 0.70 ns with ideal clocks and
-  is left to the clock-tree stage (run r02).
 - Two-word packets on one VC that keep their output run at 1,605 words
   per 1,000 cycles, not at full rate, because a VC looks up the next
   packet's route only after the current packet's last word has left.
