@@ -17,7 +17,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish check scan early image bench ci signoff xcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish check scan early image bench ci signoff xcheck clean FORCE
 
 all: place
 
@@ -36,7 +36,9 @@ cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/cor
                     constraints/rtr_core.func.sdc
 route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/corner_report.tcl \
                     constraints/rtr_core.func.sdc
-finish_inputs    := $(BUILD)/6_route.odb flow/settings.tcl flow/finish.tcl flow/stream.py
+eco_inputs       := $(BUILD)/6_route.odb flow/settings.tcl flow/eco.tcl flow/corner_report.tcl \
+                    constraints/rtr_core.func.sdc
+finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/stream.py
 
 $(STAMPS)/%.hash: FORCE | $(LOGS)
 	@flow/stamp.sh $@ $($*_inputs)
@@ -46,7 +48,8 @@ $(STAMPS)/pdn.hash:       $(BUILD)/2_floorplan.odb
 $(STAMPS)/place.hash:     $(BUILD)/3_pdn.odb
 $(STAMPS)/cts.hash:       $(BUILD)/4_place.odb
 $(STAMPS)/route.hash:     $(BUILD)/5_cts.odb
-$(STAMPS)/finish.hash:    $(BUILD)/6_route.odb
+$(STAMPS)/eco.hash:       $(BUILD)/6_route.odb
+$(STAMPS)/finish.hash:    $(BUILD)/6_eco.odb
 
 # build/ is a link to a cache on a work machine and missing in a clean
 # checkout, where a plain folder is made.
@@ -76,6 +79,9 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
 $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_route.log flow/route.tcl
 
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_eco.log flow/eco.tcl
+
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_finish.log flow/finish.tcl
 
@@ -85,6 +91,7 @@ pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
+eco:       $(BUILD)/6_eco.odb
 finish:    $(BUILD)/6_final.odb
 
 # ----------------------------------------------------------------------

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] corner_report.tcl]
 read_views {slow fast}
 read_db $build_dir/4_place.odb
 read_sdc $sdc_file
-set_parasitics_model
+set_parasitics_model {slow fast}
 
 # Cells that synthesis keeps out stay out of every repair too
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}

@@ -145,6 +145,43 @@ foreach flop $read_flops {
 }
 
 # ----------------------------------------------------------------------
+# Ring clock flops
+# ----------------------------------------------------------------------
+
+# Left free, the placer spread the ring clock's flops over 1.3 mm of the
+# west half, and its tree broke the clock slew limit. They are moved into
+# a box beside the ring pins at the west end, where ring_clk gets a local
+# tree, and legalized there. A fence would be the usual means, but the
+# global placer found no free area in one (GPL-0304) and the detailed
+# placer left 78 of its members outside (DPL-0008).
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+set ring_flops {}
+set ring_area  0
+foreach inst [$block getInsts] {
+  set clock_net [pin_net $inst CLK]
+  if {$clock_net ne "" && [source_port $clock_net] eq "ring_clk"} {
+    lappend ring_flops $inst
+    set ring_area [expr {$ring_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+}
+
+set ring_width  [expr {round($ring_region_width * $dbu)}]
+set ring_height [expr {(round($ring_area / $ring_region_fill / $ring_width / ($row_height * $dbu)) + 1) * round($row_height * $dbu)}]
+set ring_ly     [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / 2 / round($row_height * $dbu) + 2) * round($row_height * $dbu)}]
+set ring_columns [expr {max(1, int(sqrt([llength $ring_flops] * double($ring_width) / $ring_height)))}]
+set ring_rows    [expr {([llength $ring_flops] + $ring_columns - 1) / $ring_columns}]
+set index 0
+foreach inst $ring_flops {
+  set x [expr {[$core xMin] + ($index % $ring_columns) * $ring_width / $ring_columns}]
+  set y [expr {$ring_ly + ($index / $ring_columns) * $ring_height / $ring_rows}]
+  $inst setLocation $x $y
+  incr index
+}
+puts [format "ring clock: %d flops in %.1f x %.1f um at the west end" [llength $ring_flops] \
+  [expr {double($ring_width) / $dbu}] [expr {double($ring_height) / $dbu}]]
+
+# ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 

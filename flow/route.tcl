@@ -10,7 +10,7 @@ read_views {slow fast}
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-set_parasitics_model
+set_parasitics_model {slow fast}
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 
 set reports $build_dir/reports
@@ -104,8 +104,7 @@ puts "route: $drc_count router violations"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_route.spef
-read_spef -corner slow $build_dir/6_route.spef
-read_spef -corner fast $build_dir/6_route.spef
+read_corner_spefs $build_dir/6_route.spef
 append summary "\n" [report_corners "route" {slow fast}]
 append summary "\n" [report_port_registers clk]
 append summary "\n" [report_port_registers ring_clk]

@@ -49,7 +49,7 @@ proc runtime_liberty {lib} {
   if {![string match RM_IHPSG13_* [file tail $lib]]} {
     return $lib
   }
-  set folder $::build_dir/views
+  set folder $::build_dir/libs
   file mkdir $folder
   set copy $folder/[file tail $lib]
   set input [open $lib]
@@ -86,20 +86,64 @@ proc read_views {corners} {
 # Parasitics
 # ----------------------------------------------------------------------
 
-# Per-um values of the platform's correlation. Metal1 capacitance is a
-# token positive value because the fit gave a negative one.
-proc set_parasitics_model {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576e-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.69121e-04
-  set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.82832e-04
-  set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.66454e-04
-  set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 8.57431e-05
-  set_layer_rc -via Via1 -resistance 2.0e-3
-  set_layer_rc -via Via2 -resistance 2.0e-3
-  set_layer_rc -via Via3 -resistance 2.0e-3
-  set_layer_rc -via Via4 -resistance 2.0e-3
-  set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.73072e-04
-  set_wire_rc -clock  -resistance 2.48603e-03 -capacitance 1.44812e-04
+# Per-um resistance and capacitance of Metal2 to Metal5, fitted by
+# flow/rc_correlate.py to the kit's extraction of the routed database of
+# run r04, over 6,720 nets of 200 um and more. The platform's figures gave
+# those nets 1.29 times too little capacitance, and nets over 1 mm 1.65
+# times, almost all of it on Metal5, where the buses run. The signal
+# figures are the fit's average over the routed length per layer. Metal1
+# carries no signal wire, and it and the clock keep the platform's values.
+set layer_rc [dict create \
+  Metal1 {8.54576e-03 1e-10} \
+  Metal2 {2.247e-03 1.301e-04} \
+  Metal3 {1.248e-03 1.501e-04} \
+  Metal4 {1.093e-03 1.653e-04} \
+  Metal5 {0.821e-03 1.829e-04}]
+set signal_rc {1.07e-03 1.68e-04}
+set clock_rc  {2.48603e-03 1.44812e-04}
+set via_resistance 2.0e-3
+
+# Capacitance of each corner against the nominal figures above. Sign-off
+# extracts the slow corner with maximum and the fast corner with minimum
+# RC, which it takes as 12% more and 12% less capacitance than the
+# kit's nominal rules.
+set corner_cap_scale [dict create slow 1.12 fast 0.88]
+
+proc set_parasitics_model {{corners slow}} {
+  foreach corner $corners {
+    set scale  [dict get $::corner_cap_scale $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    dict for {layer rc} $::layer_rc {
+      lassign $rc resistance capacitance
+      set_layer_rc {*}$option -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc {*}$option -via $via -resistance $::via_resistance
+    }
+    lassign $::signal_rc resistance capacitance
+    set_wire_rc {*}$option -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    lassign $::clock_rc resistance capacitance
+    set_wire_rc {*}$option -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+}
+
+# Reads the extractor's nominal SPEF at each corner's capacitance, from
+# a copy with the capacitance unit scaled
+proc read_corner_spefs {spef} {
+  set input [open $spef]
+  set text  [read $input]
+  close $input
+  foreach corner {slow fast} {
+    set scale [dict get $::corner_cap_scale $corner]
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "read_corner_spefs: $spef has no capacitance unit of 1 PF"
+    }
+    set copy   [file rootname $spef]_$corner.spef
+    set output [open $copy w]
+    puts -nonewline $output $scaled
+    close $output
+    read_spef -corner $corner $copy
+  }
 }
 
 # ----------------------------------------------------------------------
@@ -303,6 +347,11 @@ set scan_buffer       sg13g2_buf_2
 # ----------------------------------------------------------------------
 
 set place_density      0.55
+
+# Box of the ring clock's flops at the west end: its width, and the
+# share of its area that the flops fill
+set ring_region_width 120.00
+set ring_region_fill   0.35
 
 # Setup is repaired to this slack at placement, which is about what the
 # clock tree and global routing are expected to take back
