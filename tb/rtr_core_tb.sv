@@ -1476,6 +1476,82 @@ module rtr_core_tb;
     expect_flow(flowing, 400, 150);
     ds_hold[7][1] = 0;
     wait_idle(4000);
+
+    target_round_robin();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Target choice among the outputs of one input
+  // ----------------------------------------------------------------------
+
+  // An input chooses its target by round robin among the outputs for which
+  // it has a ready channel, so an output whose VC is not usable is never a
+  // candidate and cannot become the point the next choice starts after.
+  // Every output VC is taken off the schedule in slot 5. Two headers of
+  // one input route there, and the return to slot 0 makes both usable in
+  // the same cycle.
+  task automatic target_round_robin();
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        reg_write(out_address(p, v, 2), 32'hFFFF_FFDF);
+    for (int input_port = 0; input_port < PORTS; input_port++)
+      for (int output_port = 0; output_port < PORTS; output_port++)
+        target_race(input_port, output_port);
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        reg_write(out_address(p, v, 2), 32'hFFFF_FFFF);
+  endtask
+
+  // The last target is the output before output_port, so output_port must
+  // win over the output after it. A header for output_port that moved the
+  // round-robin point while its VC was unusable lets the other one win.
+  task automatic target_race(int input_port, int output_port);
+    rtr_packet previous;
+    rtr_packet wanted;
+    rtr_packet other;
+    rtr_packet first;
+    int        vc;
+    int        other_vc;
+    longint    start;
+    vc       = (input_port + output_port) % NUM_VC;
+    other_vc = (vc + 1) % NUM_VC;
+
+    // Last target
+    previous = send_packet(input_port, vc, 1 + (output_port + PORTS - 1) % PORTS, 1);
+    start    = cycle;
+    while (previous.received == 0 && cycle - start < 200)
+      wait_cycles(1);
+    if (previous.received == 0)
+      fail($sformatf("%s did not leave within 200 cycles", previous.describe()));
+
+    // Both headers route while no output VC is scheduled
+    time_frame(5);
+    wait_cycles(8);
+    other  = send_packet(input_port, other_vc, 1 + (output_port + 1) % PORTS, 1);
+    wanted = send_packet(input_port, vc, 1 + output_port, 1);
+    wait_cycles(40);
+    if (other.started || wanted.started)
+      fail($sformatf("input %0d: a header left in slot 5, where no output VC is scheduled", input_port));
+
+    first = null;
+    fork
+      begin
+        start = cycle;
+        while (!other.started && !wanted.started && cycle - start < 400)
+          wait_cycles(1);
+        if (wanted.started)
+          first = wanted;
+        else if (other.started)
+          first = other;
+      end
+      time_frame(0);
+    join
+    if (first == null)
+      fail($sformatf("input %0d: neither header left after the return to slot 0", input_port));
+    else if (first != wanted)
+      fail($sformatf("input %0d: output %0d was taken before output %0d, round robin after output %0d",
+                     input_port, (output_port + 1) % PORTS, output_port, (output_port + PORTS - 1) % PORTS));
+    wait_idle(2000);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2215,7 +2291,7 @@ module rtr_core_tb;
     case (test_name)
       "regs", "qos":        watchdog_cycles = 80000;
       "resets", "ring_resets": watchdog_cycles = 100000;
-      "random":             watchdog_cycles = 50000;
+      "random", "two_vc":   watchdog_cycles = 50000;
       default:              watchdog_cycles = 30000;
     endcase
 
