@@ -101,7 +101,7 @@ image: $(BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/image.log flow/image.tcl
 
 bench:
-	signoff run $(CONFIG) -D revision=$(REVISION) --only lock,design,bench,mutants,goals
+	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals
 
 ci: bench xcheck check scan early
 

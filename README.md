@@ -42,11 +42,11 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and goal checks, the flow
-through placement with the project's own floorplan and scan checks, the
-four-state reset check, a scan shift simulation through every chain of
-the placed netlist, and the sign-off command's early check on the placed
-database. The stages can be run alone:
+It runs the sign-off command's lock, design, bench, coverage, mutant and
+goal checks, the flow through placement with the project's own floorplan
+and scan checks, the four-state reset check, a scan shift simulation
+through every chain of the placed netlist, and the sign-off command's
+early check on the placed database. The stages can be run alone:
 
 | Target | Result |
 |---|---|
@@ -61,12 +61,14 @@ database. The stages can be run alone:
 | `make scan` | scan shift simulation through every chain, in Verilator |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff run --early` on the placed database |
-| `make bench` | `signoff run --only lock,design,bench,mutants,goals` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants,goals` |
 | `make signoff` | every stage to GDS, the project's checks and the whole sign-off run |
 
 A stage is redone when the content of one of its inputs changes, not its
-date. `THREADS` sets the thread count of every OpenROAD stage (8 by
-default, and in CI).
+date. `THREADS` sets the thread count of every OpenROAD stage and the cores
+of `make bench` (8 by default, and in CI). With `THREADS=2`, `make bench`
+took 9 minutes 27 seconds, most of it in the Verilator builds of the
+bench, coverage and mutant checks, which run side by side.
 
 ## Tools
 
@@ -114,9 +116,14 @@ each also listed where it is checked:
   packet's route only after the current packet's last word has left.
   Packets of 80 words and more, and two-word packets that alternate VCs,
   run at full rate (`signoff/pending`, goal `bench_words_per_kcycle_short`).
-- Two mutants of the default draw survive the bench (28 of 30 caught, 20
-  of 20 in control logic): an inverted condition in the head-buffer count
-  of `in_port` for a count above 2, which the arbiter does not appear to
-  use, and a usable bit of a table result stuck at 1, which changes only
-  the input's round-robin order among outputs. Neither has a test yet.
+- One mutant of the default draw survives the bench (29 of 30 caught, 20
+  of 20 in control logic). It inverts the condition of the second word in
+  the head-buffer count of `in_port` where it opens the third, so the
+  request counts at most 2 sendable words instead of 3 and never marks a
+  third word as the end. It is equivalent at the ports of the present
+  arbiter. An output grants at most every second cycle, so at the time of
+  a grant the request lacks at most one earlier grant. The arbiter reads
+  the count only as nonzero, as at least 2, and as exactly 1 or 2 together
+  with the end mark, and these give the same grants for 2 and 3. A test
+  can reach the mutant only once the arbiter uses a count of 3.
 - The final revision with adaptive group routing is not built.
