@@ -17,7 +17,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route finish check scan early image bench ci signoff xcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts route finish views check scan early image bench ci signoff xcheck clean FORCE
 
 all: place
 
@@ -37,6 +37,8 @@ cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/cor
 route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/corner_report.tcl \
                     constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_route.odb flow/settings.tcl flow/finish.tcl flow/stream.py
+views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl flow/views.tcl \
+                    flow/views_corner.tcl constraints/rtr_core.func.sdc
 
 $(STAMPS)/%.hash: FORCE | $(LOGS)
 	@flow/stamp.sh $@ $($*_inputs)
@@ -47,6 +49,7 @@ $(STAMPS)/place.hash:     $(BUILD)/3_pdn.odb
 $(STAMPS)/cts.hash:       $(BUILD)/4_place.odb
 $(STAMPS)/route.hash:     $(BUILD)/5_cts.odb
 $(STAMPS)/finish.hash:    $(BUILD)/6_route.odb
+$(STAMPS)/views.hash:     $(BUILD)/6_final.odb
 
 # build/ is a link to a cache on a work machine and missing in a clean
 # checkout, where a plain folder is made.
@@ -79,6 +82,18 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_finish.log flow/finish.tcl
 
+# Hand-off views, one session per corner for the SPEF and timing model
+VIEWS      := $(BUILD)/views
+view_files := $(VIEWS)/rtr_core.gds $(VIEWS)/rtr_core.lef $(VIEWS)/rtr_core.v $(VIEWS)/rtr_core.func.sdc \
+              $(foreach corner,slow fast,$(VIEWS)/rtr_core_$(corner).spef $(VIEWS)/rtr_core_$(corner).lib)
+
+$(view_files) &: $(STAMPS)/views.hash
+	@mkdir -p $(VIEWS)
+	cp $(BUILD)/6_final.gds $(VIEWS)/rtr_core.gds
+	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/7_views.log flow/views.tcl
+	CORNER=slow openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/7_views_slow.log flow/views_corner.tcl
+	CORNER=fast openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/7_views_fast.log flow/views_corner.tcl
+
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
@@ -86,6 +101,7 @@ place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
 finish:    $(BUILD)/6_final.odb
+views:     $(view_files)
 
 # ----------------------------------------------------------------------
 # Checks
