@@ -121,7 +121,7 @@ bench:
 
 ci: bench xcheck check scan early
 
-signoff: check xcheck scan $(BUILD)/6_final.odb
+signoff: check xcheck scan $(BUILD)/6_final.odb views
 	signoff run $(CONFIG) -D revision=$(REVISION)
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg

@@ -35,8 +35,8 @@ proc elapsed {start} {
 
 # The model is timed with the integration SDC less its port drivers and
 # loads. A driving cell adds the driver's delay to every arc from an
-# input (tens of ns on the clock ports before the tree is built), and a
-# load on an output is added to the model's own load axis.
+# input (0.09 ns of clock insertion at the slow corner), and a load on an
+# output is added on top of the model's own load axis.
 set model_sdc $build_dir/views_model_$corner.sdc
 set kept {}
 foreach line [split [read_text $views_dir/$top.func.sdc] \n] {
