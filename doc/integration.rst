@@ -18,6 +18,51 @@ on its west edge. Both revisions have the same outline and pin placement,
 so the chip floorplan does not change when the final revision replaces the
 base one.
 
+1.1 Views
+---------
+
+The views are written by ``make views`` from the final database of a
+revision into ``build/<revision>/views``. Table 1 lists them.
+
+.. list-table:: Table 1. Hand-off views
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``rtr_core.gds``
+     - GDS of the block with its fill
+   * - Abstract
+     - ``rtr_core.lef``
+     - Signal pins on their layers at the edges, ``VDD`` and ``VSS`` on the
+       TopMetal1 straps, obstruction of the whole outline on Metal1 to Metal5
+   * - Timing model
+     - ``rtr_core_slow.lib``, ``rtr_core_fast.lib``
+     - Functional mode at the slow corner (1.08 V, 125 C) and the fast
+       corner (1.32 V, -40 C)
+   * - Netlist
+     - ``rtr_core.v``
+     - Verilog of the routed block without fill cells
+   * - Parasitics
+     - ``rtr_core_slow.spef``, ``rtr_core_fast.spef``
+     - Maximum and minimum RC
+   * - Constraints
+     - ``rtr_core.func.sdc``
+     - Functional mode with the port budgets of Table 2
+
+The obstruction covers the pin shapes as well, so the chip router must
+reach every pin from outside the outline. The timing models are written
+without the SDC's driving cells and port loads, because both would be
+counted again by the chip's own drivers and loads. Their arcs carry
+neither the block's clock uncertainty nor its derating, which the chip's
+constraints must apply. In the SDC the port budgets refer to the clock
+pin of one port register near the mean arrival of the built tree.
+
+Both SPEF files come from the kit's nominal OpenRCX rules with the
+capacitance scaled by 1.12 for maximum and by 0.88 for minimum RC.
+Resistance is nominal in both. Scan shift has no timing model.
+
 2 Lane controller obligations
 =============================
 
@@ -41,7 +86,7 @@ The port budgets below are counted from the mean arrival of ``clk`` at the
 port registers. The south ports have the larger budget because their
 neighbour sits beyond the spine channel.
 
-.. list-table:: Table 1. Port budgets in functional mode
+.. list-table:: Table 2. Port budgets in functional mode
    :header-rows: 1
 
    * - Ports

@@ -57,12 +57,18 @@ database. The stages can be run alone:
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
 | `make route` | `build/base/6_route.odb`, global and detailed routing |
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS |
+| `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
+| | `build/base/views/rtr_core.lef`, abstract with edge pins, supply straps and obstructions |
+| | `build/base/views/rtr_core_slow.lib`, `rtr_core_fast.lib`, timing model per corner |
+| | `build/base/views/rtr_core.v`, netlist without fill cells |
+| | `build/base/views/rtr_core_slow.spef`, `rtr_core_fast.spef`, parasitics per corner |
+| | `build/base/views/rtr_core.func.sdc`, functional constraints as written by the timer |
 | `make check` | floorplan and scan targets of the placed design |
 | `make scan` | scan shift simulation through every chain, in Verilator |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,mutants,goals` |
-| `make signoff` | every stage to GDS, the project's checks and the whole sign-off run |
+| `make signoff` | every stage to GDS, the hand-off views, the project's checks and the whole sign-off run |
 
 A stage is redone when the content of one of its inputs changes, not its
 date. `THREADS` sets the thread count of every OpenROAD stage (8 by
