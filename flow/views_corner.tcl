@@ -48,7 +48,12 @@ set output [open $model_sdc w]
 puts -nonewline $output [join $kept \n]
 close $output
 
+utl::teeStringBegin
 read_sdc $model_sdc
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $sdc_messages]} {
+  error "views_corner: [file tail $model_sdc] does not read clean"
+}
 
 # ----------------------------------------------------------------------
 # SPEF
