@@ -91,13 +91,19 @@ dict for {name net} $dirty {
 puts [format "eco: %d cells edited or new, %d nets routed again" [llength $edited] [dict size $dirty]]
 
 global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+# New long wires of the repair got antenna violations in the first try,
+# and each round of repair after detailed routing costs a full pass of
+# the router, so diodes go in on the global route first.
+set diode_cell sg13g2_antennanp
+
+repair_antennas $diode_cell -iterations 5 -ratio_margin 10
+check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
-
-set diode_cell sg13g2_antennanp
 
 detailed_route \
   -output_drc $reports/6_eco_drc.rpt \
