@@ -17,7 +17,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco finish views check scan early image bench ci signoff xcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish views feeds check scan early image bench ci signoff xcheck clean FORCE
 
 all: place
 
@@ -109,6 +109,10 @@ route:     $(BUILD)/6_route.odb
 eco:       $(BUILD)/6_eco.odb
 finish:    $(BUILD)/6_final.odb
 views:     $(view_files)
+
+# Feed points of the IR drop check, from the power grid
+feeds: $(BUILD)/3_pdn.odb
+	openroad -no_init -exit -threads 1 -log $(LOGS)/feeds.log flow/feeds.tcl
 
 # ----------------------------------------------------------------------
 # Checks

@@ -128,10 +128,13 @@ alone.
 
 The block's supply pins are its TopMetal1 straps, which run north to
 south. The chip feeds them where its own TopMetal2 straps cross them.
-TopMetal2 is not used inside the block. The static IR drop bound of 3% per
-rail holds for the block's own grid with the feed points at those
-crossings, so the chip's grid above must stay within its own share of the
-chip's budget.
+TopMetal2 is not used inside the block. The chip's TopMetal2 straps must
+run east to west with one VDD and one VSS strap in every 200 um of the
+block's height, VDD 50 um and VSS 150 um above the south edge of the core
+and every 200 um from there. The static IR drop bound of 3% per rail holds
+for the block's own grid with the feed points at those crossings
+(``signoff/feeds.toml``, written by ``make feeds``), so the chip's grid
+above must stay within its own share of the chip's budget.
 
 6 Test
 ======

@@ -292,6 +292,13 @@ set top_strap_width    2.20
 set top_strap_pitch   75.60
 set top_strap_offset  63.84
 
+# The chip's TopMetal2 straps run east to west across the block, a VDD
+# and a VSS strap in every pitch, and feed it where they cross its
+# TopMetal1 straps. These are the figures that the integration notes ask
+# of the chip, and the feed points of the IR drop check.
+set chip_strap_pitch  200.00
+set chip_strap_offset  50.00
+
 # Metal5 straps east to west, sparse over the rows
 set row_strap_width    1.60
 set row_strap_pitch   90.72
