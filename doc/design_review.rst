@@ -211,7 +211,14 @@ Table 3 lists what the runs of the design found beyond the reviews.
        up the route of its next packet only after the last word of the
        current one has left the head buffer.
      - serious
-     - None yet. A second route per VC, looked up as soon as the next
-       header is in the head buffer, would remove the wait. That changes
-       the request and the arbiter's word accounting and needs a review.
+     - None in the frozen RTL. A second route per VC alone, looked up
+       while the current packet is still sent, was tried and reached
+       2,667, for about 1,800 more cells. Two further limits remain. An
+       arbiter grants a first word only to a channel that had no grant in
+       the last three cycles, and at full rate a word waits in the 4-word
+       head buffer about 4 cycles, against the 8 that a lookup and a
+       request take. Full rate needs a request that carries both a packet
+       end and the next first word, and a longer look-ahead (a 6-word
+       head buffer, or a lookup when the header is written). That changes
+       the arbiter and needs a review.
      - ``test=workload``, ``FIGURE words_per_kcycle_short``, open
