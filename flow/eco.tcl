@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
 
 read_views {slow fast}
 read_db $build_dir/6_route.odb
@@ -171,18 +172,7 @@ global_connect
 # Detailed route
 # ----------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $reports/6_eco_drc.rpt \
-  -verbose 1
-
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas $diode_cell -iterations 1
-  detailed_route \
-    -output_drc $reports/6_eco_drc.rpt \
-    -verbose 1
-  incr antenna_rounds
-}
+route_with_antenna_rounds $reports/6_eco_drc.rpt $diode_cell
 
 check_placement -verbose
 write_db $build_dir/6_eco.odb
@@ -193,26 +183,10 @@ write_db $build_dir/6_eco.odb
 
 check_antennas -report_file $reports/6_eco_antenna.rpt
 
-set drc_count 0
-if {[file exists $reports/6_eco_drc.rpt]} {
-  set input [open $reports/6_eco_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $input]]
-  close $input
-}
+set drc_count [router_violations $reports/6_eco_drc.rpt]
 puts "eco: $drc_count router violations"
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-read_corner_spefs $build_dir/6_eco.spef
-append summary "\n" [report_corners "eco" {slow fast}]
-append summary "\n" [report_port_registers clk]
-append summary "\n" [report_port_registers ring_clk]
-append summary "\nrouter violations $drc_count"
-set output [open $reports/6_eco_summary.rpt w]
-puts $output $summary
-close $output
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_eco_summary.rpt
+report_routed eco $build_dir/6_eco.spef $summary $reports/6_eco_summary.rpt $drc_count
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/6_eco_endpoints.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $reports/6_eco_endpoints.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 3 \

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
+source [file join [file dirname [info script]] detail_route.tcl]
 
 read_views {slow fast}
 read_db $build_dir/5_cts.odb
@@ -68,20 +69,7 @@ global_connect
 # Detailed route
 # ----------------------------------------------------------------------
 
-detailed_route \
-  -output_drc $reports/6_route_drc.rpt \
-  -verbose 1
-
-# Wires that the router detoured can break the antenna rules again, so
-# repair and route once more while check_antennas still finds any.
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas $diode_cell -iterations 1
-  detailed_route \
-    -output_drc $reports/6_route_drc.rpt \
-    -verbose 1
-  incr antenna_rounds
-}
+route_with_antenna_rounds $reports/6_route_drc.rpt $diode_cell
 
 write_db $build_dir/6_route.odb
 
@@ -91,25 +79,7 @@ write_db $build_dir/6_route.odb
 
 check_antennas -report_file $reports/6_route_antenna.rpt
 
-set drc_count 0
-if {[file exists $reports/6_route_drc.rpt]} {
-  set input [open $reports/6_route_drc.rpt]
-  set drc_count [regexp -all -line {^\s*violation type:} [read $input]]
-  close $input
-}
+set drc_count [router_violations $reports/6_route_drc.rpt]
 puts "route: $drc_count router violations"
 
-# Parasitics from the kit's extraction rules; after write_db because the
-# extractor drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
-read_corner_spefs $build_dir/6_route.spef
-append summary "\n" [report_corners "route" {slow fast}]
-append summary "\n" [report_port_registers clk]
-append summary "\n" [report_port_registers ring_clk]
-append summary "\nrouter violations $drc_count"
-set output [open $reports/6_route_summary.rpt w]
-puts $output $summary
-close $output
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_route_summary.rpt
+report_routed route $build_dir/6_route.spef $summary $reports/6_route_summary.rpt $drc_count

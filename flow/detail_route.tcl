@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# detail_route.tcl
+# Detailed routing with antenna rounds, and its reports
+# ----------------------------------------------------------------------
+
+# Routes, then repairs and routes once more while check_antennas still
+# finds a net, since wires that the router detoured can break the antenna
+# rules again.
+proc route_with_antenna_rounds {drc_report diode_cell} {
+  detailed_route \
+    -output_drc $drc_report \
+    -verbose 1
+
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas $diode_cell -iterations 1
+    detailed_route \
+      -output_drc $drc_report \
+      -verbose 1
+    incr rounds
+  }
+}
+
+# Violations left in the router's report
+proc router_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    return 0
+  }
+  set input [open $drc_report]
+  set count [regexp -all -line {^\s*violation type:} [read $input]]
+  close $input
+  return $count
+}
+
+# Extracts the routed database with the kit's rules, reads it at each
+# corner and writes the stage's summary. Called after write_db, because
+# the extractor drops the router's patches.
+proc report_routed {stage spef summary summary_file drc_count} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_corner_spefs $spef
+  append summary "\n" [report_corners $stage {slow fast}]
+  append summary "\n" [report_port_registers clk]
+  append summary "\n" [report_port_registers ring_clk]
+  append summary "\nrouter violations $drc_count"
+  set output [open $summary_file w]
+  puts $output $summary
+  close $output
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary_file
+}

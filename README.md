@@ -56,6 +56,7 @@ early check on the placed database. The stages can be run alone:
 | `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
 | `make route` | `build/base/6_route.odb`, global and detailed routing |
+| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, edits routed |
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
 | | `build/base/views/rtr_core.lef`, abstract with edge pins, supply straps and obstructions |
@@ -63,6 +64,7 @@ early check on the placed database. The stages can be run alone:
 | | `build/base/views/rtr_core.v`, netlist without fill cells |
 | | `build/base/views/rtr_core_slow.spef`, `rtr_core_fast.spef`, parasitics per corner |
 | | `build/base/views/rtr_core.func.sdc`, functional constraints as written by the timer |
+| `make feeds` | `signoff/feeds.toml`, feed points of the IR drop check |
 | `make check` | floorplan and scan targets of the placed design |
 | `make scan` | scan shift simulation through every chain, in Verilator |
 | `make xcheck` | four-state reset simulation in Icarus |
