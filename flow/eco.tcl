@@ -54,7 +54,6 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # passed every repair (0.731 ns against 0.595 at an address pin of table
 # B in run r04). A macro input with a slow edge gets a buffer at its
 # driver, which then drives only the short wire to the pin.
-set dbu             [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_slew_limit 0.45
 set sram_buffer     sg13g2_buf_2
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
@@ -68,52 +67,12 @@ foreach pin $sram_pins {
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
   set iterm  [sta::sta_to_db_pin $driver]
   lassign [$iterm getAvgXY] - x y
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $sram_buffer -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name eco_sram_$sram_buffered -net_name eco_sram_$sram_buffered
   incr sram_buffered
 }
 puts "eco: $sram_buffered SRAM inputs over $sram_slew_limit ns buffered"
-
-# In its small box the ring clock's H-tree collapsed, and the tree
-# builder left one buffer with 32 loads, against Liberty's fanout limit of
-# 8, which binds clock nets too. The loads of such a net are split by
-# location into groups of 8, each behind a buffer at the group's centre.
-set clock_fanout_limit 8
-set clock_buffer       sg13g2_buf_8
-set clock_groups       0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] - x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  if {[llength $loads] <= $clock_fanout_limit} {
-    continue
-  }
-  set loads [lsort -integer -index 1 [lsort -integer -index 0 $loads]]
-  for {set first 0} {$first < [llength $loads]} {incr first $clock_fanout_limit} {
-    set group [lrange $loads $first [expr {$first + $clock_fanout_limit - 1}]]
-    set pins  {}
-    set sum_x 0
-    set sum_y 0
-    foreach load $group {
-      lassign $load x y iterm
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set centre [list [expr {double($sum_x) / [llength $group] / $dbu}] [expr {double($sum_y) / [llength $group] / $dbu}]]
-    insert_buffer -buffer_cell $clock_buffer -load_pins $pins -location $centre \
-      -buffer_name eco_clock_$clock_groups -net_name eco_clock_$clock_groups
-    incr clock_groups
-  }
-  puts "eco: [$net getName] split into groups of $clock_fanout_limit"
-}
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
