@@ -48,31 +48,6 @@ set eco_slew_margin  10
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-
-# The SRAM views read a slew about a third above the one that the driver
-# sees, and the resizer judges the driver, so slow edges into the macros
-# passed every repair (0.731 ns against 0.595 at an address pin of table
-# B in run r04). A macro input with a slow edge gets a buffer at its
-# driver, which then drives only the short wire to the pin.
-set sram_slew_limit 0.45
-set sram_buffer     sg13g2_buf_2
-set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
-set sram_buffered 0
-foreach pin $sram_pins {
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= $sram_slew_limit} {
-    continue
-  }
-  set net    [get_nets -of_objects $pin]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  set iterm  [sta::sta_to_db_pin $driver]
-  lassign [$iterm getAvgXY] - x y
-  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $sram_buffer -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_sram_$sram_buffered -net_name eco_sram_$sram_buffered
-  incr sram_buffered
-}
-puts "eco: $sram_buffered SRAM inputs over $sram_slew_limit ns buffered"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
