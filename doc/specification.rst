@@ -395,7 +395,24 @@ replies.
 ===========
 
 The outline is a rectangle about four times as long as tall, with the
-north and south edges long. Two SRAM strips lie flush with the north and
+north and south edges long. It was fixed at RTL freeze, where the
+synthesized base netlist with scan flip-flops and the ten SRAMs reads
+44% of the core. Table 5 gives it.
+
+.. list-table:: Table 5. Outline
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - die
+     - 4,229.76
+     - 1,054.62
+   * - core
+     - 4,209.60
+     - 1,031.94
+
+Two SRAM strips lie flush with the north and
 south core edges. The north strip holds, west to east, the SRAMs of ports
 0 and 1, table A, and ports 2 and 3, placed R0 so that their pins on the
 bottom edge face the rows. The south strip holds ports 4, 5, table B, 6
@@ -416,7 +433,7 @@ scan pins are on the west edge.
 wire to the centre of the core, then through a balanced tree of equal
 branches to eight taps on the centre line, so both ends of the block see
 the same insertion delay. ``ring_clk`` drives a local tree at the west
-end. The two clocks are asynchronous. The only signals that cross are the
+end, where its flip-flops are placed in a box beside the ring pins. The two clocks are asynchronous. The only signals that cross are the
 request and acknowledge of ``cfg_bridge``, each through ``sync_2ff``, and
 the request and reply fields that they qualify, which are held stable
 while they cross.

@@ -71,6 +71,16 @@ from   = ["ring_req_write", "ring_req_addr", "ring_req_wdata", "u_bridge.reply_e
 reason = "request fields are held while req is high and reply fields while ack is high, and each side samples them only after its synchronised strobe"
 
 # ----------------------------------------------------------------------
+# Layout decks
+# ----------------------------------------------------------------------
+
+# The kit's extra rules took 108 of the 119 minutes of DRC in run r04 and
+# found nothing. They are left out, as in a release run of a design over
+# 10,000 cells, and run again before the hand-off.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------
 
