@@ -50,3 +50,21 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (router), DRC not finished
      - \-
+   * - r04
+     - eec6c24
+     - GDS, whole sign-off run
+     - -0.290 (sign-off)
+     - -0.94 (sign-off)
+     - +0.017 (sign-off)
+     - 0
+     - 0 (main and extra rules)
+     - 2.098
+   * - r05
+     - eec6c24
+     - GDS, whole sign-off run without the extra DRC rules
+     - +0.060 (sign-off)
+     - 0.00
+     - +0.060 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 2.108

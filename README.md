@@ -12,26 +12,28 @@ corner (1.08 V, 125 C). Two revisions share one outline and pin
 placement: `base`, built here, and `final`, which adds adaptive group
 routing and is not built yet.
 
-![Placed base revision, run r02](runs/r02_placement.png)
+![Routed base revision, run r05](runs/r05_route.png)
 
-The design is not signed off. The table gives the specification's
-targets against the figures measured so far and the run that gave each.
+The design is not signed off. The RTL is frozen (section RTL freeze
+below). The table gives the specification's targets against the figures
+of the last whole sign-off run, r05, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= -0.36 ns | +0.64 ns, ideal clocks | r02 |
-| Routed setup, slow corner | WNS >= 0 | -0.562 ns on 3 endpoints, older netlist | r03 |
-| Hold at every corner, 50 ps | WNS >= 0 | met in sign-off, older netlist | r03 |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.060 ns | r05 sign-off |
+| Hold at every corner, 50 ps | WNS >= 0 | +0.060 ns | r05 sign-off |
+| Slew, capacitance, fanout | Liberty limits | 1 pin at 325 fF, 1 clock buffer with 32 loads (open) | r05 sign-off |
+| Clock-pin slew at typical | <= 150 ps | met | r05 sign-off |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
 | Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 1,605 (open) | bench `test=workload` |
 | Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
 | Cells less buffers and ties | about 30,000, at most 60,000 | 54,620 | r02 |
-| Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r02 |
-| Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r02 |
-| Scan chains | 8, about 1,000 flip-flops each | 8: 134 ring clock, 7 x 1,676 core clock | r02 |
-| Static IR drop | <= 3% per rail | sign-off ir check passed, older netlist | r03 |
-| DRC and LVS | clean | LVS passed on an earlier route of r03, DRC not finished | r03 |
+| Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r05 floorplan check |
+| Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
+| Scan chains | 8, about 1,000 flip-flops each | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock (open) | r05 |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% | r05 sign-off |
+| DRC and LVS | clean | clean | r05 sign-off; extra DRC rules clean in r04 |
 
 Run records are in `runs/` (`runs.rst` holds the table). Bench figures
 come from the sign-off command's bench check on the committed RTL.
@@ -56,7 +58,7 @@ early check on the placed database. The stages can be run alone:
 | `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
 | `make route` | `build/base/6_route.odb`, global and detailed routing |
-| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, edits routed |
+| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, edits routed; run by hand, feeds nothing yet (open items) |
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
 | | `build/base/views/rtr_core.lef`, abstract with edge pins, supply straps and obstructions |
@@ -104,26 +106,46 @@ elaborated by the synthesis front end and written as plain Verilog.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures |
 
+## RTL freeze
+
+The RTL is frozen as it stands since commit eec6c24, on which runs r04 and
+r05 were built. The outline is fixed with it: die 4,229.76 x 1,054.62 um
+and core 4,209.60 x 1,031.94 um, where the synthesized base netlist with
+scan flip-flops and the ten SRAMs reads 43.9% of the core against the
+specification's 44%. The final revision must fit the same outline and
+pins. Later RTL changes need a reason from a report, a review or a
+failing test, and the short-packet throughput below is the first such
+reason.
+
 ## Open items
 
-The design is not signed off. Run r03 took an older netlist of this RTL
-through the clock tree, routing and GDS and ran most of the sign-off
-checks on it; no whole sign-off run of the committed RTL exists yet. Its
-misses stand in `signoff/pending`: setup at the slow corner (-0.562 ns on
-3 endpoints), load and slew on 16 pins, `ring_clk` clock-pin slew, the
-stale netlist against the RTL, and an unfinished DRC. Other known misses,
-each also listed where it is checked:
+The design is not signed off. Run r05 is the last whole sign-off run, on
+the routed database of the committed flow, with the kit's extra DRC rules
+left out (`[decks]` in `signoff/rtr_core.toml`). Run r04 ran every check
+with the extra rules, which found nothing. Its misses stand in
+`signoff/pending` and in the list below.
 
-- Seven core-clock scan chains of 1,676 flip-flops, against about 1,000.
+- At the slow corner the crossbar launch register
+  `gen_port[0].u_out_port.xb_data[152]` drives 325 fF against 300, and
+  the root buffer of the `ring_clk` tree drives 32 loads against 8, 29 of
+  them the tree builder's own dummy loads, because its H-tree collapsed
+  in the small box of the ring clock's flip-flops (`signoff/pending`).
+- The ECO stage (`make eco`) feeds nothing. On run r05 its router pass
+  opened 11 nets of the clock trunk, which carry a non-default rule
+  (run record r05).
+- Seven core-clock scan chains of 1,676 or 1,677 flip-flops, against about 1,000.
   The 11,734 core-clock flip-flops would need twelve chains, and the
   interface has eight scan ports (`signoff/pending`).
 - The netlist is 54,620 cells against the estimate of 30,000, at the
   smallest allowed `NUM_VC` of 2 (run r01).
 - Two-word packets on one VC that keep their output run at 1,605 words
   per 1,000 cycles, not at full rate, because a VC looks up the next
-  packet's route only after the current packet's last word has left.
-  Packets of 80 words and more, and two-word packets that alternate VCs,
-  run at full rate (`signoff/pending`, goal `bench_words_per_kcycle_short`).
+  packet's route only after the current packet's last word has left, and
+  an arbiter grants a first word only to a channel that had no grant in
+  the last three cycles. Packets of 80 words and more, and two-word
+  packets that alternate VCs, run at full rate. The fix changes the
+  arbiter and the request and needs a review (design review, Table 3,
+  W1; `signoff/pending`, goal `bench_words_per_kcycle_short`).
 - One mutant of the default draw survives the bench (29 of 30 caught, 20
   of 20 in control logic). It inverts the condition of the second word in
   the head-buffer count of `in_port` where it opens the third, so the
