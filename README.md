@@ -157,3 +157,14 @@ with the extra rules, which found nothing. Its misses stand in
   with the end mark, and these give the same grants for 2 and 3. A test
   can reach the mutant only once the arbiter uses a count of 3.
 - The final revision with adaptive group routing is not built.
+- The hand-off SPEF files scale only the capacitance per corner, as the
+  sign-off corners do. The kit's maximum and minimum rule sets also move
+  resistance by about 17%, so the slow SPEF is somewhat optimistic. The
+  timing models cover the functional mode only, and neither they nor the
+  abstract (one obstruction of the whole outline on Metal1 to Metal5) have
+  been used in a chip-level run.
+- The bench check of round robin among outputs after an unusable route
+  was seen to fail on the mutant that it was written for, through one of
+  its three messages only. It takes the round robin to start after the
+  output taken last, which the design specification (section 3.2) does
+  not state in those words.
