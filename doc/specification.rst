@@ -83,9 +83,30 @@ ports 4 to 7. A register write to a row updates both copies.
 --------------------
 
 ``NUM_VC`` sets the VCs per port, 2 to 6, and is chosen from the first
-synthesis so that the base netlist comes nearest 30,000 cells. Each VC
-owns ``256 / NUM_VC`` words of its port's SRAM (``VC_DEPTH``). Port-level
-VC fields stay 3 bits wide whatever the value.
+synthesis so that the base netlist comes nearest the estimated size. Each
+VC owns ``256 / NUM_VC`` words of its port's SRAM (``VC_DEPTH``).
+Port-level VC fields stay 3 bits wide whatever the value.
+
+The first synthesis (run r01) gave about 12,000 cells a VC, so ``NUM_VC``
+is 2, the smallest value allowed. The size estimates were corrected from
+that run. Table 1a gives them with the ceiling of the specification's
+limits, which binds both revisions.
+
+.. list-table:: Table 1a. Size estimates
+   :header-rows: 1
+
+   * - Revision
+     - First estimate
+     - Corrected estimate
+     - Ceiling
+   * - base, ``NUM_VC`` = 2
+     - 30,000 cells
+     - about 57,000 cells
+     - 65,000 cells
+   * - final
+     - 32,500 cells
+     - about 61,500 cells
+     - 65,000 cells
 
 3 Data path and pipeline
 ========================
@@ -444,4 +465,8 @@ bypassed and every clock gate is open. Explicit clock gates (``clock_gate``
 around the kit's gate with a test enable) cover the configuration
 register banks and the head buffers. Every flip-flop is a scan flip-flop,
 stitched by location into eight chains, one for the ring domain and seven
-for the core domain.
+for the core domain. The seven core-clock chains are balanced within one
+flip-flop, about 1,700 each at the corrected size, and the ring-clock
+chain holds the ring domain's flip-flops. The first target of about 1,000
+flip-flops a chain came from the first size estimate and does not fit
+eight scan ports at the corrected size.

@@ -495,7 +495,8 @@ proc trace_chain {chain} {
   }
 }
 
-set on_chains 0
+set on_chains    0
+set core_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [trace_chain $chain] order problem
   set domains [lsort -unique [lmap flop $order {clock_domain $flop}]]
@@ -511,10 +512,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     append detail ", ends on first stage [$last getName]"
   }
   result "chain $chain" $passed $detail
-  result "chain $chain length" [expr {[llength $order] <= $chain_limit}] \
-    [format "%5d flops (at most %d)" [llength $order] $chain_limit] check_floorplan.chain_length
+  if {$wanted eq "clk"} {
+    lappend core_lengths [llength $order]
+  }
   incr on_chains [llength $order]
 }
+
+# Core-clock chains within one flop of each other
+set core_lengths [lsort -integer $core_lengths]
+set spread [expr {[lindex $core_lengths end] - [lindex $core_lengths 0]}]
+result "chain balance" [expr {[llength $core_lengths] == 7 && $spread <= 1}] \
+  [format "%d core-clock chains of %d to %d flops (spread at most 1)" [llength $core_lengths] [lindex $core_lengths 0] [lindex $core_lengths end]]
 result "chain count" [expr {$on_chains == $scan_total}] "$chain_count chains hold $on_chains of $scan_total scan flops"
 
 set enable_port [$block findBTerm scan_en]

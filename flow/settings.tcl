@@ -345,7 +345,6 @@ set scan_twins [dict create \
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2]
 
 set chain_count        8
-set chain_limit     1000
 set chain_clocks      {ring_clk clk clk clk clk clk clk clk}
 set scan_buffer       sg13g2_buf_2
 

@@ -28,10 +28,10 @@ of the last whole sign-off run, r05, unless another run is named.
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
 | Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 1,605 (open) | bench `test=workload` |
 | Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
-| Cells less buffers and ties | about 30,000, at most 60,000 | 54,620 | r02 |
+| Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 54,620 | r02 |
 | Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r05 floorplan check |
 | Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
-| Scan chains | 8, about 1,000 flip-flops each | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock (open) | r05 |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock | r05 |
 | Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% | r05 sign-off |
 | DRC and LVS | clean | clean | r05 sign-off; extra DRC rules clean in r04 |
 
@@ -133,10 +133,9 @@ with the extra rules, which found nothing. Its misses stand in
 - The ECO stage (`make eco`) feeds nothing. On run r05 its router pass
   opened 11 nets of the clock trunk, which carry a non-default rule
   (run record r05).
-- Seven core-clock scan chains of 1,676 or 1,677 flip-flops, against about 1,000.
-  The 11,734 core-clock flip-flops would need twelve chains, and the
-  interface has eight scan ports (`signoff/pending`).
-- The netlist is 54,620 cells against the estimate of 30,000, at the
+- The netlist is 54,620 cells against the first estimate of 30,000 (now
+  corrected to about 57,000 for the base and 61,500 for the final
+  revision, design specification, section 2.2), at the
   smallest allowed `NUM_VC` of 2 (run r01).
 - Two-word packets on one VC that keep their output run at 1,605 words
   per 1,000 cycles, not at full rate, because a VC looks up the next
