@@ -40,7 +40,8 @@ eco_inputs       := $(BUILD)/6_route.odb flow/settings.tcl flow/eco.tcl flow/det
                     constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_route.odb flow/settings.tcl flow/finish.tcl flow/stream.py
 views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl flow/views.tcl \
-                    flow/views_corner.tcl constraints/rtr_core.func.sdc
+                    flow/views_sdc.tcl flow/views_spef.tcl flow/views_model.tcl \
+                    constraints/rtr_core.func.sdc constraints/rtr_core.shift.sdc
 
 $(STAMPS)/%.hash: FORCE | $(LOGS)
 	@flow/stamp.sh $@ $($*_inputs)
@@ -91,17 +92,27 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_finish.log flow/finish.tcl
 
-# Hand-off views, one session per corner for the SPEF and timing model
+# Hand-off views. The SDC of each mode is written with both corners
+# loaded, and each SPEF and timing model in a session of its own.
 VIEWS      := $(BUILD)/views
-view_files := $(VIEWS)/rtr_core.gds $(VIEWS)/rtr_core.lef $(VIEWS)/rtr_core.v $(VIEWS)/rtr_core.func.sdc \
-              $(foreach corner,slow fast,$(VIEWS)/rtr_core_$(corner).spef $(VIEWS)/rtr_core_$(corner).lib)
+view_files := $(VIEWS)/rtr_core.gds $(VIEWS)/rtr_core.lef $(VIEWS)/rtr_core.v \
+              $(VIEWS)/rtr_core.func.sdc $(VIEWS)/rtr_core.shift.sdc \
+              $(foreach corner,slow fast,$(VIEWS)/rtr_core_$(corner).spef \
+                $(VIEWS)/rtr_core_func_$(corner).lib $(VIEWS)/rtr_core_shift_$(corner).lib)
+VIEWS_RUN  := openroad -no_init -exit -threads $(THREADS) -log $(LOGS)
 
 $(view_files) &: $(STAMPS)/views.hash
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.gds $(VIEWS)/rtr_core.gds
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/7_views.log flow/views.tcl
-	CORNER=slow openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/7_views_slow.log flow/views_corner.tcl
-	CORNER=fast openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/7_views_fast.log flow/views_corner.tcl
+	$(VIEWS_RUN)/7_views.log flow/views.tcl
+	MODE=func  $(VIEWS_RUN)/7_views_sdc_func.log flow/views_sdc.tcl
+	MODE=shift $(VIEWS_RUN)/7_views_sdc_shift.log flow/views_sdc.tcl
+	CORNER=slow $(VIEWS_RUN)/7_views_spef_slow.log flow/views_spef.tcl
+	CORNER=fast $(VIEWS_RUN)/7_views_spef_fast.log flow/views_spef.tcl
+	CORNER=slow MODE=func  $(VIEWS_RUN)/7_views_func_slow.log flow/views_model.tcl
+	CORNER=fast MODE=func  $(VIEWS_RUN)/7_views_func_fast.log flow/views_model.tcl
+	CORNER=slow MODE=shift $(VIEWS_RUN)/7_views_shift_slow.log flow/views_model.tcl
+	CORNER=fast MODE=shift $(VIEWS_RUN)/7_views_shift_fast.log flow/views_model.tcl
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb

@@ -1,13 +1,12 @@
 # ----------------------------------------------------------------------
 # views.tcl
-# Abstract LEF, netlist and integration SDC
+# Abstract LEF and netlist of the block
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_views {slow fast}
+read_views slow
 read_db $build_dir/6_final.odb
-set ::clock_tree_built 1
 
 set block     [ord::get_db_block]
 set dbu       [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -172,43 +171,3 @@ if {$fill_count > 0 || $written_count != $expected_count} {
   error "views: netlist of $top has $written_count instances with $fill_count fill, expected $expected_count without fill"
 }
 puts "views: netlist $written_count instances, [elapsed $start]"
-
-# ----------------------------------------------------------------------
-# Integration SDC
-# ----------------------------------------------------------------------
-
-set start [clock milliseconds]
-
-# The committed file sources procedures of the sign-off installation to
-# refer the port budgets to the built clock tree, so the timer writes the
-# resolved constraints out instead of a copy.
-utl::teeStringBegin
-read_sdc $sdc_file
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $sdc_messages]} {
-  error "views: [file tail $sdc_file] does not read clean"
-}
-
-file delete $views_dir/$top.func.sdc
-write_sdc -no_timestamp $views_dir/$top.func.sdc
-
-# SDC check
-# Every clock is defined and propagated in the written file.
-set sdc    [read_text $views_dir/$top.func.sdc]
-set clocks [lmap clock [all_clocks] {get_full_name $clock}]
-set sdc_errors {}
-if {![llength $clocks]} {
-  lappend sdc_errors "no clock"
-}
-foreach clock $clocks {
-  if {![regexp -line "^create_clock -name $clock " $sdc]} {
-    lappend sdc_errors "clock $clock not defined"
-  }
-  if {![regexp -line "^set_propagated_clock \\\[get_clocks \\{$clock\\}\\\]" $sdc]} {
-    lappend sdc_errors "clock $clock not propagated"
-  }
-}
-if {[llength $sdc_errors]} {
-  error "views: [file tail $views_dir/$top.func.sdc] fails its check\n[join $sdc_errors \n]"
-}
-puts "views: SDC [llength $clocks] clocks, [elapsed $start]"

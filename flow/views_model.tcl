@@ -1,15 +1,20 @@
 # ----------------------------------------------------------------------
-# views_corner.tcl
-# SPEF and Liberty timing model of one corner
+# views_model.tcl
+# Liberty timing model of one corner and mode
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 
 # One corner per session. With both corners loaded the fast model takes
 # its clock-to-output arcs from the slow corner.
+set modes  {func shift}
 set corner [env_or CORNER ""]
+set mode   [env_or MODE ""]
 if {$corner ni [dict keys $corner_libs]} {
-  error "views_corner: CORNER must be one of [dict keys $corner_libs], not \"$corner\""
+  error "views_model: CORNER must be one of [dict keys $corner_libs], not \"$corner\""
+}
+if {$mode ni $modes} {
+  error "views_model: MODE must be one of $modes, not \"$mode\""
 }
 
 read_views $corner
@@ -17,6 +22,13 @@ read_db $build_dir/6_final.odb
 
 set block     [ord::get_db_block]
 set views_dir $build_dir/views
+set spef_file $views_dir/${top}_$corner.spef
+set sdc_file  $views_dir/$top.$mode.sdc
+foreach view [list $spef_file $sdc_file] {
+  if {![file exists $view]} {
+    error "views_model: [file tail $view] is missing"
+  }
+}
 
 proc read_text {path} {
   set input [open $path]
@@ -37,9 +49,9 @@ proc elapsed {start} {
 # loads. A driving cell adds the driver's delay to every arc from an
 # input (0.09 ns of clock insertion at the slow corner), and a load on an
 # output is added on top of the model's own load axis.
-set model_sdc $build_dir/views_model_$corner.sdc
+set model_sdc $build_dir/views_model_${corner}_$mode.sdc
 set kept {}
-foreach line [split [read_text $views_dir/$top.func.sdc] \n] {
+foreach line [split [read_text $sdc_file] \n] {
   if {![regexp {^(set_driving_cell|set_load) } $line]} {
     lappend kept $line
   }
@@ -52,48 +64,33 @@ utl::teeStringBegin
 read_sdc $model_sdc
 set sdc_messages [utl::teeStringEnd]
 if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $sdc_messages]} {
-  error "views_corner: [file tail $model_sdc] does not read clean"
+  error "views_model: [file tail $model_sdc] does not read clean"
 }
 
-# ----------------------------------------------------------------------
-# SPEF
-# ----------------------------------------------------------------------
+read_spef $spef_file
 
-set start [clock milliseconds]
+# Block slack at the hand-off parasitics, without the port drivers and loads
+set setup_slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set hold_slack  [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts "views_model: $corner $mode block setup slack $setup_slack ns, hold slack $hold_slack ns"
 
-# The kit gives OpenRCX one nominal rule set. Its max and min sets lie
-# about 12% above and below the nominal capacitance, so ground and
-# coupling capacitance are scaled by 1.12 for the slow corner (maximum
-# RC) and by 0.88 for the fast corner (minimum RC). Resistance stays
-# nominal, although those sets also move it by about 17%.
-set capacitance_scale [dict create slow 1.12 fast 0.88]
-set scale             [dict get $capacitance_scale $corner]
-
-set spef_file $views_dir/${top}_$corner.spef
-file delete $spef_file
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -cc_factor $scale -gndc_factor $scale
-write_spef $spef_file
-
-# SPEF check
-# Every routed signal net of the database has its own parasitics.
-set routed_count 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    incr routed_count
+# Port register insertion, late at the slow corner and early at the fast
+# one, as the flow's stage reports give it. The report labels late
+# arrival slow and early arrival fast whatever the session's corner, so
+# only the line of this corner is kept.
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] corner_report.tcl]
+  foreach clock {clk ring_clk} {
+    utl::redirectStringBegin
+    set report [report_port_registers $clock]
+    utl::redirectStringEnd
+    foreach line [split $report \n] {
+      if {[lindex $line 3] eq $corner} {
+        puts "views_model: $line"
+      }
+    }
   }
 }
-if {![file exists $spef_file]} {
-  error "views_corner: no SPEF written for the $corner corner"
-}
-lassign [exec awk {/^\*D_NET/ {count++; total += $3} END {printf "%d %.3f", count, total}} \
-  $spef_file] spef_count spef_total
-if {$routed_count == 0 || $spef_count < $routed_count} {
-  error "views_corner: [file tail $spef_file] holds $spef_count nets, the database $routed_count routed nets"
-}
-puts "views_corner: $corner SPEF $spef_count nets, capacitance scale $scale, total $spef_total in SPEF units, [elapsed $start]"
 
 # ----------------------------------------------------------------------
 # Timing model
@@ -101,11 +98,11 @@ puts "views_corner: $corner SPEF $spef_count nets, capacitance scale $scale, tot
 
 set start [clock milliseconds]
 
-set liberty_file $views_dir/${top}_$corner.lib
+set library_name ${top}_${mode}_$corner
+set liberty_file $views_dir/$library_name.lib
 file delete $liberty_file
 
-read_spef $spef_file
-write_timing_model -library_name ${top}_$corner -cell_name $top $liberty_file
+write_timing_model -library_name $library_name -cell_name $top $liberty_file
 
 # Timing model check
 # Every signal port is a pin, every clock port has its insertion delay,
@@ -140,8 +137,8 @@ foreach type {setup_rising hold_rising rising_edge} {
   }
 }
 if {[llength $model_errors]} {
-  error "views_corner: [file tail $liberty_file] fails its check\n[join [lrange $model_errors 0 19] \n]"
+  error "views_model: [file tail $liberty_file] fails its check\n[join [lrange $model_errors 0 19] \n]"
 }
-puts "views_corner: $corner timing model [llength $model_pins] pins, [join $arc_counts {, }], [elapsed $start]"
+puts "views_model: $corner $mode timing model [llength $model_pins] pins, [join $arc_counts {, }], [elapsed $start]"
 
 file delete $model_sdc
