@@ -17,7 +17,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco finish views feeds check scan early image bench ci signoff xcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci signoff xcheck clean FORCE
 
 all: place
 
@@ -146,7 +146,7 @@ bench:
 
 ci: bench xcheck check scan early
 
-signoff: check xcheck scan $(BUILD)/6_final.odb views
+signoff: check xcheck scan $(BUILD)/6_final.odb views readviews
 	signoff run $(CONFIG) -D revision=$(REVISION)
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
@@ -158,6 +158,12 @@ xcheck:
 # build/scan. SCAN_ARGS="--plant skip" spoils one input as a self-test.
 scan: $(BUILD)/4_place.odb
 	tests/scan/run.sh $(SCAN_ARGS)
+
+# Chip-level read of the hand-off views at each corner and mode, outputs
+# in build/readviews. READVIEWS_ARGS="--plant missing" spoils one input
+# as a self-test.
+readviews: $(view_files)
+	tests/views/run.sh $(READVIEWS_ARGS)
 
 clean:
 	rm -rf $(BUILD)
