@@ -36,7 +36,9 @@ esac
 # Inputs
 # ----------------------------------------------------------------------
 
-command -v openroad > /dev/null || fail "openroad not found"
+for tool in openroad sta timeout; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
 revision=${REVISION:-base}
@@ -63,7 +65,8 @@ tcl_plant=""
 # ----------------------------------------------------------------------
 
 # One session per corner and mode, since both modes' models define the
-# same cell and the fast model must not see slow arcs.
+# same cell and the fast model must not see slow arcs. A flat session on
+# the netlist and SPEF follows each.
 failed=0
 for mode in func shift; do
   for corner in slow fast; do
@@ -84,8 +87,24 @@ for mode in func shift; do
       continue
     fi
     grep -h "^read_views:" "$log" | grep -v "PASS"
+
+    # Same paths on the block's netlist and SPEF, at the chip registers'
+    # latency of the model session. The figures are shown, not judged.
+    latency=$(sed -n 's/^read_views: .* chip registers at \([0-9.]*\) ns$/\1/p' "$log")
+    log=$out/${mode}_${corner}_flat.log
+    CORNER=$corner MODE=$mode VIEWS_DIR=$(realpath "$views") OUT_DIR=$(realpath "$out") \
+      CHIP_LATENCY=$latency timeout 600 sta -no_init -exit tests/views/read_flat.tcl > "$log" 2>&1
+    status=$?
+    if [ $status -ne 0 ] || ! grep -q "^read_flat: PASS $corner $mode" "$log"; then
+      grep -h "^read_flat:" "$log"
+      grep -A 20 "^Error" "$log" | head -20
+      echo "readviews: flat $mode $corner failed, status $status, log $log"
+      failed=$((failed + 1))
+      continue
+    fi
+    grep -h "^read_flat:" "$log" | grep -v "PASS"
   done
 done
 
-[ $failed -eq 0 ] || fail "$failed of 4 sessions failed"
-echo "READVIEWS PASS: 4 sessions, reports in $out"
+[ $failed -eq 0 ] || fail "$failed of 8 sessions failed"
+echo "READVIEWS PASS: 8 sessions, reports in $out"
