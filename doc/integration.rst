@@ -10,19 +10,26 @@ rtr_core Integration Notes
 1 Block
 =======
 
-``rtr_core`` is delivered as a hard block with its GDS, LEF abstract,
-Liberty timing model per corner, netlist, SPEF and SDC. It sits between
-the north and south rows of lane controllers, ports 0 to 3 facing north
-and ports 4 to 7 facing south, with the clocks, resets, ring and scan pins
-on its west edge. Both revisions have the same outline and pin placement,
-so the chip floorplan does not change when the final revision replaces the
-base one.
+``rtr_core`` is delivered as a hard block of 4,229.76 x 1,054.62 um. It
+sits between the north and south rows of lane controllers, with ports 0 to
+3 on its north edge, ports 4 to 7 on its south edge, and the clocks,
+resets, ring and scan pins on its west edge. North and south pins lie on
+Metal2 and Metal4, west pins on Metal3. Routing inside the block uses
+Metal2 to Metal5, its supply pins are on TopMetal1, and TopMetal2 is left
+to the chip. The base and final revisions have the same outline and pin
+placement, so the chip floorplan does not change when the final revision
+replaces the base one.
+
+Unless another run is named, the figures of these notes come from run
+r05 (the routed and finished base revision) and from ``make views`` and
+``make readviews`` on its final database.
 
 1.1 Views
 ---------
 
-The views are written by ``make views`` from the final database of a
-revision into ``build/<revision>/views``. Table 1 lists them.
+``make views`` writes the views from the final database of a revision
+into ``build/<revision>/views`` (``REVISION=base`` or ``final``). Table 1
+lists them.
 
 .. list-table:: Table 1. Hand-off views
    :header-rows: 1
@@ -37,31 +44,167 @@ revision into ``build/<revision>/views``. Table 1 lists them.
      - ``rtr_core.lef``
      - Signal pins on their layers at the edges, ``VDD`` and ``VSS`` on the
        TopMetal1 straps, obstruction of the whole outline on Metal1 to Metal5
-   * - Timing model
-     - ``rtr_core_slow.lib``, ``rtr_core_fast.lib``
-     - Functional mode at the slow corner (1.08 V, 125 C) and the fast
-       corner (1.32 V, -40 C)
+   * - Timing models
+     - ``rtr_core_func_slow.lib``, ``rtr_core_func_fast.lib``,
+       ``rtr_core_shift_slow.lib``, ``rtr_core_shift_fast.lib``
+     - Functional and scan shift mode at the slow corner (1.08 V, 125 C)
+       and the fast corner (1.32 V, -40 C)
    * - Netlist
      - ``rtr_core.v``
      - Verilog of the routed block without fill cells
    * - Parasitics
      - ``rtr_core_slow.spef``, ``rtr_core_fast.spef``
-     - Maximum and minimum RC
+     - Maximum and minimum RC (Section 1.4)
    * - Constraints
-     - ``rtr_core.func.sdc``
-     - Functional mode with the port budgets of Table 2
+     - ``rtr_core.func.sdc``, ``rtr_core.shift.sdc``
+     - Block constraints of each mode as resolved by the timer
 
-The obstruction covers the pin shapes as well, so the chip router must
-reach every pin from outside the outline. The timing models are written
-without the SDC's driving cells and port loads, because both would be
-counted again by the chip's own drivers and loads. Their arcs carry
-neither the block's clock uncertainty nor its derating, which the chip's
-constraints must apply. In the SDC the port budgets refer to the clock
-pin of one port register near the mean arrival of the built tree.
+No view is written for the typical corner. The obstruction covers the pin
+shapes as well, so the chip router must reach every pin from outside the
+outline.
 
-Both SPEF files come from the kit's nominal OpenRCX rules with the
-capacitance scaled by 1.12 for maximum and by 0.88 for minimum RC.
-Resistance is nominal in both. Scan shift has no timing model.
+1.2 Timing models
+-----------------
+
+Each model is written by OpenROAD's ``write_timing_model`` in a session
+that holds one corner, one mode and the hand-off SPEF of that corner. A
+session with both corners loaded gives the fast model the slow corner's
+clock-to-output arcs. The block's SDC is read without its driving cells
+and port loads, since the chip's own drivers and loads take their place.
+Table 2 gives the arcs of each model.
+
+.. list-table:: Table 2. Arcs of the timing models
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - Setup arcs
+     - Hold arcs
+     - Clock-to-output arcs
+   * - ``func``
+     - 786
+     - 379
+     - 377
+     - 361
+   * - ``shift``
+     - 786
+     - 387
+     - 387
+     - 361
+
+The setup and hold arcs contain the block's clock insertion and were
+made with its 5% derating. The clock-to-output arcs contain the insertion
+but no derating, so the chip must apply its own 5% derating to cell
+delays, and its own clock uncertainty to every check. The flat read of
+Section 8, which derates the block's cells, agrees with these rules to
+within 34 ps on the outputs. The chip must also time the block with
+propagated clocks. With an ideal clock OpenSTA subtracts the models'
+clock tree paths (Section 4.1) from arcs that already contain them. In a
+trial of the chip-level read with ideal clocks at the slow corner, the
+block's output arrived 2.70 ns early and its input showed 2.70 ns more
+hold slack than with propagated clocks. The models list ``VDD``
+and ``VSS`` as plain inputs without arcs. The shift models hold
+``scan_en`` and ``scan_mode`` at 1, and no model covers scan capture.
+
+1.3 Constraints
+---------------
+
+The SDC of each mode is the committed one (``constraints/``) read on the
+routed block with both corners loaded and written back by the timer. The
+committed files place the port budgets against the mean clock arrival at
+the block's registers, and the timer resolves this to a ``-reference_pin``
+on the clock pin of one port register near the mean at both corners. The
+written files therefore apply only to the block's own netlist. They are
+the constraints under which the models were made, less the drivers and
+loads.
+
+1.4 Parasitics
+--------------
+
+Both SPEF files are extracted by OpenRCX from the routed database. The
+kit holds the nominal pattern rules, which the sign-off extraction uses,
+and a maximum and a minimum rule set derived from Magic. The derived sets
+put 0.46 fF/um of coupling between Metal2 wires at minimum spacing, four
+times the nominal set's 0.117 fF/um, and in a trial extraction of the r05
+database they gave the block 2.8 times the nominal capacitance. Their capacitance is therefore not used.
+Resistance is taken from them, layer by layer, and capacitance follows
+the sign-off corners, which scale the nominal rules by 1.12 for maximum
+and by 0.88 for minimum RC. Via resistance stays at the technology LEF's
+values (20 ohm a cut from Via1 to Via4) in both files. Table 3 gives the
+resistance scale of each layer against the nominal rules.
+
+.. list-table:: Table 3. Resistance of the hand-off SPEF against nominal
+   :header-rows: 1
+
+   * - Layer
+     - Slow SPEF (kit maximum set)
+     - Fast SPEF (kit minimum set)
+   * - Metal1
+     - 1.240
+     - 0.781
+   * - Metal2 to Metal5
+     - 1.182
+     - 0.838
+   * - TopMetal1
+     - 1.178
+     - 0.842
+   * - TopMetal2
+     - 1.377
+     - 0.643
+
+Table 4 compares the five nets of most resistance in the slow SPEF with
+the sign-off extraction of run r05, which keeps nominal resistance, and
+with an extraction by the kit's maximum set as it stands. The figures were
+computed by ``flow/spef_nets.py`` as the sum of each net's segment
+resistances and its total capacitance.
+
+.. list-table:: Table 4. Long nets at the slow corner
+   :header-rows: 1
+
+   * - Net
+     - Sign-off R (ohm)
+     - Hand-off R (ohm)
+     - Kit maximum set R (ohm)
+     - Hand-off and sign-off C (fF)
+     - Kit maximum set C (fF)
+   * - ``net20875``
+     - 2,255
+     - 2,531
+     - 2,531
+     - 672.9
+     - 2,013.5
+   * - ``net22919``
+     - 2,201
+     - 2,416
+     - 2,416
+     - 486.1
+     - 1,410.5
+   * - ``net21653``
+     - 2,194
+     - 2,383
+     - 2,383
+     - 521.7
+     - 1,668.0
+   * - ``_05551_``
+     - 2,185
+     - 2,416
+     - 2,416
+     - 559.0
+     - 1,692.5
+   * - ``net24215``
+     - 2,097
+     - 2,256
+     - 2,257
+     - 473.4
+     - 1,528.5
+
+On these nets the sign-off extraction has 7.6% to 12.2% less resistance
+than the kit's maximum set at the slow corner, and at the fast corner
+6.8% to 10.9% more than its minimum set. The difference stays under the
+18% of the wires alone because the vias are not scaled. With the hand-off
+SPEF and without the port drivers and loads, the block's own setup slack
+at the slow corner is +0.059 ns, against +0.060 ns at sign-off, and its
+functional hold slack at the fast corner is +0.096 ns, against +0.097 ns.
 
 2 Lane controller obligations
 =============================
@@ -70,23 +213,24 @@ Each lane controller must keep the rules below, which the core relies on
 and does not check.
 
 - It sends a word only while ``p<n>_ready`` is high, at most every second
-  cycle, and only with a credit for the word's VC. It starts with
-  ``256 / NUM_VC`` credits per VC each time ``p<n>_ready`` rises.
-- It sends no ``p<n>_tx_credit`` pulse while ``p<n>_ready`` is low. When
-  ``p<n>_ready`` rises it sends one pulse for each word of space then free
-  downstream in each VC.
+  cycle, and only with a credit for the word's VC.
+- It sends no ``p<n>_tx_credit`` pulse while ``p<n>_ready`` is low.
 - It ends any packet that a core reset cut, on the link, since the core
   keeps no state of it.
 - A broadcast frame is exactly two words.
 
+The credit rules after a reset are given in Section 5.
+
 3 Timing budgets
 ================
 
-The port budgets below are counted from the mean arrival of ``clk`` at the
-port registers. The south ports have the larger budget because their
-neighbour sits beyond the spine channel.
+The port budgets are counted from the mean clock arrival at the block's
+port registers (Section 4.1). The south ports have the larger budget
+because their neighbour sits beyond the spine channel. Table 5 gives the
+budgets of the functional mode with the driver and load that the block
+was timed with.
 
-.. list-table:: Table 2. Port budgets in functional mode
+.. list-table:: Table 5. Port budgets in functional mode
    :header-rows: 1
 
    * - Ports
@@ -109,36 +253,337 @@ neighbour sits beyond the spine channel.
      - 20 of 50
      - ``sg13g2_buf_2``
      - 20
+   * - ``scan_out*``
+     - none
+     - none
+     - none
+     - 20
 
-In scan shift every port has 16 ns of the 40 ns period. ``rst_n`` and
-``ring_rst_n`` are asynchronous; their release is synchronized inside the
-block.
+Every minimum delay is 0, so data may change at the mean arrival and not
+before. The scan ports carry no functional data and are cut in this mode.
+``rst_n`` and ``ring_rst_n`` reach their synchronizers within one core
+clock period (7.14 ns), counted without clock latency, and have no hold
+check. In the shift mode every port has 16 ns of the 40 ns period, both
+ways, against the same mean arrival, with the drivers and loads of the
+functional mode.
 
-4 Clocks and resets
-===================
+4 Clocks
+========
 
 ``clk`` (140 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
-other. In scan shift both run at 25 MHz with ``scan_en`` and ``scan_mode``
-high. ``rst_n`` must be low for at least 4 ``clk`` cycles and
-``ring_rst_n`` for at least 4 ``ring_clk`` cycles. Either can be asserted
-alone.
+other. In the shift mode both run at 25 MHz. ``clk`` enters at mid-height
+on the west edge and reaches both ends of the block through a balanced
+trunk, so every port register sees about the same insertion.
 
-5 Power
+4.1 Insertion delay
+-------------------
+
+Table 6 gives the insertion delay from the block's clock pin to its port
+registers, which are the registers that capture from an input port or
+launch to an output port. Late arrival is given at the slow corner and
+early arrival at the fast corner, with the block's 5% derating. The r05
+flow figures include the ``sg13g2_buf_2`` that drives the clock in the
+block's SDC and nominal wire resistance. The views figures are measured in
+the model sessions, from the pin without a driver and on the hand-off
+SPEF, and are the ones to balance against.
+
+.. list-table:: Table 6. Insertion delay at the port registers
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - r05 flow mean (ns)
+     - Views mean (ns)
+     - Views spread (ns)
+   * - ``clk``
+     - slow
+     - 689
+     - 2.569
+     - 2.495
+     - 2.333 to 2.548
+   * - ``clk``
+     - fast
+     - 689
+     - 1.005
+     - 0.961
+     - 0.902 to 0.984
+   * - ``ring_clk``
+     - slow
+     - 38
+     - 0.671
+     - 0.536
+     - 0.528 to 0.545
+   * - ``ring_clk``
+     - fast
+     - 38
+     - not reported
+     - 0.208
+     - 0.202 to 0.214
+
+The clock tree paths of the models cover every register of the block.
+For ``clk`` they run from 1.820 to 2.701 ns at the slow corner and from
+0.777 to 1.131 ns at the fast corner, so their middle (2.260 and 0.954 ns)
+is not the port register mean.
+
+4.2 Balancing the lane controllers
+----------------------------------
+
+The budgets hold as stated when the clock reaches a lane controller's
+port register at the time it reaches the block's port registers, that is
+at the arrival at the block's ``clk`` pin plus the views mean of Table 6.
+The chip's tree must therefore treat the ``clk`` pin as a sink with 2.495
+ns of insertion at the slow corner and 0.961 ns at the fast corner. A
+tree that balances to the middle of the models' clock tree paths places
+the lane controllers 0.235 ns early at the slow corner, which costs that
+much setup on every path into a lane controller and hold on every path
+into the block. A lane controller that is not balanced at all loses its
+whole insertion from the block's input hold, which at the fast corner is
+more than the slack of Table 11.
+
+5 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Either can be asserted alone, and the two
+may be asserted and released in any order. Table 7 gives the rules.
+
+.. list-table:: Table 7. Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - After release
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - every ``p<n>_ready`` rises at most 4 ``clk`` cycles after ``rst_n``
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the ring node takes frames from the third rising edge of
+       ``ring_clk``, so the previous node starts no frame in the first 3
+       cycles
+
+While ``rst_n`` is low and until ``p<n>_ready`` rises, the port sends no
+``rx_credit`` pulse, ``tx_valid`` is low, and words offered to it are
+ignored. Each time ``p<n>_ready`` rises every VC of the port is empty,
+and the lane controller starts with 128 credits for each VC (``256 /
+NUM_VC`` with ``NUM_VC`` = 2). In the other direction each output VC's
+credit counter starts at zero when ``rst_n`` is released. When
+``p<n>_ready`` rises the lane controller sends one ``tx_credit`` pulse for
+every word of space then free downstream in each VC, and one for each word
+freed later. The counter saturates at 255. The ring keeps forwarding
+frames during a core reset, and a ring reset does not stop switching.
+
+6 Power
 =======
 
 The block's supply pins are its TopMetal1 straps, which run north to
-south. The chip feeds them where its own TopMetal2 straps cross them.
-TopMetal2 is not used inside the block. The chip's TopMetal2 straps must
-run east to west with one VDD and one VSS strap in every 200 um of the
-block's height, VDD 50 um and VSS 150 um above the south edge of the core
-and every 200 um from there. The static IR drop bound of 3% per rail holds
-for the block's own grid with the feed points at those crossings
-(``signoff/feeds.toml``, written by ``make feeds``), so the chip's grid
-above must stay within its own share of the chip's budget.
+south. The chip feeds them where its own TopMetal2 straps cross them, and
+TopMetal2 is not used inside the block. Table 8 gives the strap plan that
+the block's IR drop check assumes.
 
-6 Test
+.. list-table:: Table 8. Supply straps and feed points
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Block TopMetal1 straps
+     - 2.20 um wide, 55 per net, 75.60 um pitch per net, VSS from x =
+       73.92 um and VDD from x = 111.72 um
+   * - Chip TopMetal2 straps
+     - east to west, one VDD and one VSS strap in every 200 um of the
+       block's height
+   * - Chip strap positions
+     - VDD at 50 um and VSS at 150 um above the south edge of the core
+       (y = 11.34 um), and every 200 um from there
+   * - Feed points
+     - 275 per net, 5 rows of 55 crossings (``signoff/feeds.toml``,
+       written by ``make feeds``)
+
+The static IR drop inside the block, fed at those points, was 0.117% of
+the supply (1.4 mV) in the r05 sign-off, with the 117.6 mW of the bench's
+sustained workload. The 3% limit of the specification applies from the
+chip's supply to the cells, so the chip's grid, pads and bumps may drop at
+most 2.88% (34.6 mV at 1.2 V) up to the feed points. The drop inside the
+block is valid only while the chip's straps keep the plan of Table 8. A
+wider pitch or fewer crossings raises it.
+
+7 Test
 ======
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain 0 holds
-the ring-clock flip-flops and chains 1 to 7 the core-clock flip-flops.
-The SRAMs' BIST ports are tied inactive inside the block.
+With ``scan_mode`` high the reset synchronizers are bypassed and every
+clock gate is open. With ``scan_en`` high as well, the flip-flops shift
+from ``scan_in[k]`` to ``scan_out[k]`` on eight chains, each on one clock.
+Both inputs must be 0 in functional operation. Table 9 gives the chains
+of run r05.
+
+.. list-table:: Table 9. Scan chains in run r05
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0
+     - ``ring_clk``
+     - 134
+   * - 1 and 5
+     - ``clk``
+     - 1,677
+   * - 2, 3, 4, 6 and 7
+     - ``clk``
+     - 1,676
+
+Shift runs at 25 MHz on both clocks, so one load of the longest chain
+takes 1,677 cycles (67.1 us). Every scan port has 16 ns of the 40 ns period
+on each side (Section 3), and the shift models time this. No chain crosses
+between the clocks.
+
+The ten SRAMs have no test access at the block's pins. Inside the block
+every BIST input of each macro (``A_BIST_EN``, ``A_BIST_CLK``,
+``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR``,
+``A_BIST_DIN`` and ``A_BIST_BM``) is tied to 0, ``A_BM`` is tied to all
+ones and ``A_DLY`` to 1, as the macro's datasheet asks. The arrays can
+therefore be tested only through the functional ports and the register
+ring.
+
+8 Chip-level read
+=================
+
+``make readviews`` reads the views as the chip would, in one OpenROAD
+session for each corner and mode. A stand-in top (``tests/views``)
+instantiates ``rtr_core`` and four registers of the chip, which are
+clocked with propagated clocks, the chip's uncertainty and 5% derating,
+and a latency at the middle of the model's clock tree paths. The session
+reads the flow's technology and cell LEF, the block's abstract, the cell
+Liberty and the block's model of that corner and mode, and links the top.
+It fails when a view is missing or does not begin as its format does, when
+the abstract and the model name different pins, and when a reported path
+has no check. A missing fast functional model and a model without the
+arcs of ``p0_rx_data[0]`` (plants ``missing`` and ``unconstrained``) both
+failed the run. Table 10 lists what is read.
+
+.. list-table:: Table 10. Views in the chip-level read
+   :header-rows: 1
+
+   * - View
+     - Read
+   * - Abstract
+     - by OpenROAD, macro size and pin names checked against the model
+   * - Timing models
+     - by OpenROAD, all four, each in its own session
+   * - Netlist and SPEF
+     - by OpenSTA, flat with the stand-in top, each corner
+   * - GDS
+     - header only
+   * - SDC
+     - header only, since the chip writes its own constraints
+
+A second session in OpenSTA times the same paths on the block's netlist
+and SPEF, at the same chip latency. It shows its figures without judging
+them. Table 11 gives the slack of both reads.
+
+.. list-table:: Table 11. Chip-level slack, model and flat read (ns)
+   :header-rows: 1
+
+   * - Corner and mode
+     - Path
+     - Setup, model
+     - Setup, flat
+     - Hold, model
+     - Hold, flat
+   * - slow, func
+     - lane register to ``p0_rx_data[0]``
+     - 5.536
+     - 5.474
+     - 1.201
+     - 0.953
+   * - slow, func
+     - ``p4_tx_data[0]`` to lane register
+     - 4.929
+     - 4.963
+     - 1.313
+     - 1.286
+   * - fast, func
+     - lane register to ``p0_rx_data[0]``
+     - 6.384
+     - 6.351
+     - 0.444
+     - 0.348
+   * - fast, func
+     - ``p4_tx_data[0]`` to lane register
+     - 6.195
+     - 6.208
+     - 0.445
+     - 0.434
+   * - slow, shift
+     - test register to ``scan_in[1]``
+     - 38.831
+     - 38.690
+     - 0.737
+     - 0.615
+   * - slow, shift
+     - ``scan_out[1]`` to test register
+     - 38.017
+     - 38.031
+     - 1.124
+     - 1.113
+   * - fast, shift
+     - test register to ``scan_in[1]``
+     - 39.446
+     - 39.388
+     - 0.232
+     - 0.181
+   * - fast, shift
+     - ``scan_out[1]`` to test register
+     - 39.129
+     - 39.135
+     - 0.380
+     - 0.375
+
+The two reads agree within 34 ps on the outputs and within 0.15 ns in
+setup at the inputs. In hold at the inputs the model reads up to 0.248 ns
+more slack than the flat read. Part of this is a fault of the flat read,
+which leaves the block's port nets without parasitics on the chip's side
+(733 drivers unannotated and 784 partly), so the lane register drives 1
+fF in place of the 27 fF of the ``p0_rx_data[0]`` pin and is 0.10 ns
+faster at the slow corner. The rest, about 0.15 ns at the slow corner, is not
+explained, so the chip should keep that much hold margin at the block's
+inputs until it is.
+
+9 Revisions
+===========
+
+The final revision adds adaptive group routing. For a table field with
+its ``group`` bit set, it chooses among the ports of the mask by their
+state in every cycle, where the base revision always takes the
+lowest-numbered port. The lane controller obligations, the register map,
+the ports, their placement and the outline are the same. The final
+revision is not built yet. Its netlist is estimated at about 61,500
+cells against 57,000 for the base, so its insertion delay, port register
+spread, slack and IR drop will differ from the figures here. Its views
+are written by ``make views REVISION=final`` with the same scripts into
+``build/final/views``, and the chip must take Table 6 again from them and
+run ``make readviews REVISION=final``.
+
+10 Estimates and open points
+============================
+
+The figures below rest on estimates or assumptions rather than on a
+measurement of the chip.
+
+- The port budgets, drivers and loads of Table 5 are the specification's
+  assumptions about the chip floorplan.
+- The IR drop and power figures rest on the activity of the bench's
+  sustained workload and on the strap plan of Table 8.
+- The capacitance of both SPEF files is the nominal extraction scaled by
+  12%, not an extraction with corner rules, and via resistance is
+  nominal.
+- Every figure is of the base revision, and the final revision's size
+  is an estimate.
+- The insertion delays exclude the chip's own clock driver and wire up to
+  the ``clk`` pin.
+
+The unexplained part of the input hold difference in Section 8 is open.
+The views have not been placed or routed in a chip, so the abstract has
+not been used by a chip router, and the GDS has not been merged into a
+chip layout.

@@ -62,17 +62,18 @@ early check on the placed database. The stages can be run alone:
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
 | | `build/base/views/rtr_core.lef`, abstract with edge pins, supply straps and obstructions |
-| | `build/base/views/rtr_core_slow.lib`, `rtr_core_fast.lib`, timing model per corner |
+| | `build/base/views/rtr_core_func_slow.lib`, `rtr_core_func_fast.lib`, `rtr_core_shift_slow.lib`, `rtr_core_shift_fast.lib`, timing model per mode and corner |
 | | `build/base/views/rtr_core.v`, netlist without fill cells |
-| | `build/base/views/rtr_core_slow.spef`, `rtr_core_fast.spef`, parasitics per corner |
-| | `build/base/views/rtr_core.func.sdc`, functional constraints as written by the timer |
+| | `build/base/views/rtr_core_slow.spef`, `rtr_core_fast.spef`, parasitics per corner, resistance from the kit's maximum and minimum rules |
+| | `build/base/views/rtr_core.func.sdc`, `rtr_core.shift.sdc`, constraints per mode as written by the timer |
+| `make readviews` | the views read by a stand-in chip top at each corner and mode, outputs in `build/readviews` |
 | `make feeds` | `signoff/feeds.toml`, feed points of the IR drop check |
 | `make check` | floorplan and scan targets of the placed design |
 | `make scan` | scan shift simulation through every chain, in Verilator |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants,goals` |
-| `make signoff` | every stage to GDS, the hand-off views, the project's checks and the whole sign-off run |
+| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run |
 
 A stage is redone when the content of one of its inputs changes, not its
 date. `THREADS` sets the thread count of every OpenROAD stage and the cores
@@ -156,12 +157,18 @@ with the extra rules, which found nothing. Its misses stand in
   with the end mark, and these give the same grants for 2 and 3. A test
   can reach the mutant only once the arbiter uses a count of 3.
 - The final revision with adaptive group routing is not built.
-- The hand-off SPEF files scale only the capacitance per corner, as the
-  sign-off corners do. The kit's maximum and minimum rule sets also move
-  resistance by about 17%, so the slow SPEF is somewhat optimistic. The
-  timing models cover the functional mode only, and neither they nor the
-  abstract (one obstruction of the whole outline on Metal1 to Metal5) have
-  been used in a chip-level run.
+- The hand-off SPEF files take their resistance from the kit's maximum
+  and minimum rule sets (Metal2 to Metal5 at 1.182 and 0.838 of nominal)
+  and their capacitance from the nominal rules scaled by 1.12 and 0.88,
+  because the kit's derived sets carry four times the nominal coupling
+  capacitance. Sign-off itself keeps nominal resistance. On the block's
+  longest nets that is 7.6% to 12.2% less resistance than the maximum set.
+- In the chip-level read (`make readviews`) the timing models show up to
+  0.248 ns more hold slack at the block's inputs than the flat read of the
+  netlist and SPEF, of which about 0.15 ns is not explained. The flat read
+  leaves the block's port nets without parasitics on the chip's side. The
+  abstract has not been used by a chip router, nor the GDS in a chip
+  layout (integration notes, section 8).
 - The bench check of round robin among outputs after an unusable route
   was seen to fail on the mutant that it was written for, through one of
   its three messages only. It takes the round robin to start after the
