@@ -92,12 +92,20 @@ Table 2 gives the arcs of each model.
      - 387
      - 361
 
-The setup and hold arcs contain the block's clock insertion and were
-made with its 5% derating. The clock-to-output arcs contain the insertion
-but no derating, so the chip must apply its own 5% derating to cell
-delays, and its own clock uncertainty to every check. The flat read of
-Section 8, which derates the block's cells, agrees with these rules to
-within 34 ps on the outputs. The chip must also time the block with
+Every arc contains the block's clock insertion, and no arc contains the
+block's 5% derating or its clock uncertainty, which ``write_timing_model``
+leaves out although the session sets them. The chip's own derating of cell
+delays covers the clock-to-output arcs, and the flat read of Section 8
+agrees with the model to within 34 ps on the outputs. It does not reach
+setup and hold arcs, so at the block's inputs the derating of the block's
+clock tree and input paths is lost. For ``p0_rx_data[0]``, a session of
+the block with the hand-off SPEF and the model's constraints, run by hand,
+gave a hold requirement at the pin of 1.490 ns at the slow corner with the
+derating and 1.331 ns without, which is the model's arc, and 0.654 ns
+against 0.583 ns at the fast corner. The chip must therefore add 0.16 ns
+at the slow corner and 0.07 ns at the fast corner to the setup and hold
+margin of every path into the block, or time those paths flat, besides
+its own clock uncertainty. The chip must also time the block with
 propagated clocks. With an ideal clock OpenSTA subtracts the models'
 clock tree paths (Section 4.1) from arcs that already contain them. In a
 trial of the chip-level read with ideal clocks at the slow corner, the
@@ -542,13 +550,14 @@ them. Table 11 gives the slack of both reads.
 
 The two reads agree within 34 ps on the outputs and within 0.15 ns in
 setup at the inputs. In hold at the inputs the model reads up to 0.248 ns
-more slack than the flat read. Part of this is a fault of the flat read,
-which leaves the block's port nets without parasitics on the chip's side
-(733 drivers unannotated and 784 partly), so the lane register drives 1
-fF in place of the 27 fF of the ``p0_rx_data[0]`` pin and is 0.10 ns
-faster at the slow corner. The rest, about 0.15 ns at the slow corner, is not
-explained, so the chip should keep that much hold margin at the block's
-inputs until it is.
+more slack than the flat read. Of this, 0.10 ns at the slow corner is a
+fault of the flat read, which leaves the block's port nets without
+parasitics on the chip's side (733 drivers unannotated and 784 partly),
+so the lane register drives 1 fF in place of the 27 fF of the
+``p0_rx_data[0]`` pin. The other 0.15 ns is the block's derating that the
+model's hold arc lacks (Section 1.2). The flat read's setup at the inputs
+gains from the same missing parasitics, which hides most of the model's
+setup error there.
 
 9 Revisions
 ===========
@@ -583,7 +592,9 @@ measurement of the chip.
 - The insertion delays exclude the chip's own clock driver and wire up to
   the ``clk`` pin.
 
-The unexplained part of the input hold difference in Section 8 is open.
+The models lack the block's derating on their setup and hold arcs
+(Section 1.2), and the chip must add the margin given there. The flat
+read leaves the block's port nets without parasitics on the chip's side.
 The views have not been placed or routed in a chip, so the abstract has
 not been used by a chip router, and the GDS has not been merged into a
 chip layout.
