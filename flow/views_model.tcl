@@ -93,16 +93,107 @@ if {$mode eq "func"} {
 }
 
 # ----------------------------------------------------------------------
-# Timing model
+# Derating of the input checks
 # ----------------------------------------------------------------------
 
+# write_timing_model leaves the session's derating out of every arc. The
+# chip's own derating covers the clock-to-output arcs but never a setup
+# or hold arc, so each input's checks are moved by what the derating
+# costs its worst path inside the block. The input delay counts from a
+# reference pin whose own arrival moves with the derating, and that part
+# is taken off again.
 set start [clock milliseconds]
+
+set reference_pins [dict create]
+set derates        {}
+foreach line [split [read_text $model_sdc] \n] {
+  if {[regexp {^set_input_delay .* -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} $line -> pin port]} {
+    dict set reference_pins $port $pin
+  } elseif {[regexp {^set_timing_derate } $line]} {
+    lappend derates $line
+  }
+}
+if {![llength $derates]} {
+  error "views_model: [file tail $model_sdc] sets no derating"
+}
+
+proc input_slacks {reference_pins} {
+  set slacks [dict create]
+  dict for {port pin} $reference_pins {
+    foreach {check property} {max arrival_max_rise min arrival_min_rise} {
+      set ends [find_timing_paths -from [get_ports $port] -path_delay $check]
+      if {[llength $ends]} {
+        dict set slacks $port $check [list [get_property [lindex $ends 0] slack] \
+          [get_property [get_pins $pin] $property]]
+      }
+    }
+  }
+  return $slacks
+}
+
+set derated [input_slacks $reference_pins]
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set plain   [input_slacks $reference_pins]
+foreach line $derates {
+  eval $line
+}
+
+set corrections [dict create]
+dict for {port checks} $derated {
+  dict for {check figures} $checks {
+    lassign $figures derated_slack derated_reference
+    lassign [dict get $plain $port $check] plain_slack plain_reference
+    set shift [expr {$plain_slack - $derated_slack}]
+    if {$check eq "max"} {
+      set shift [expr {$shift - ($derated_reference - $plain_reference)}]
+    } else {
+      set shift [expr {$shift + ($derated_reference - $plain_reference)}]
+    }
+    dict set corrections $port $check [expr {max(0.0, $shift)}]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------
 
 set library_name ${top}_${mode}_$corner
 set liberty_file $views_dir/$library_name.lib
 file delete $liberty_file
 
 write_timing_model -library_name $library_name -cell_name $top $liberty_file
+
+# Every constraint value of a corrected pin's setup or hold arcs is moved
+set lines     {}
+set pin       ""
+set check     ""
+set moved     [dict create max 0 min 0]
+set largest   [dict create max 0.0 min 0.0]
+foreach line [split [read_text $liberty_file] \n] {
+  if {[regexp {^\s*pin\("(.+)"\) \{$} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+    set check ""
+  } elseif {[regexp {^\s*timing_type : (setup|hold)_(rising|falling);$} $line -> type]} {
+    set check [expr {$type eq "setup" ? "max" : "min"}]
+    if {[dict exists $corrections $pin $check]} {
+      dict incr moved $check
+      dict set largest $check [expr {max([dict get $largest $check], [dict get $corrections $pin $check])}]
+    }
+  } elseif {$check ne "" && [dict exists $corrections $pin $check]
+            && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    set shift  [dict get $corrections $pin $check]
+    set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+    set line   $head[join $values ,]$tail
+  }
+  lappend lines $line
+}
+set output [open $liberty_file w]
+puts -nonewline $output [join $lines \n]
+close $output
+puts [format "views_model: %s %s derating added to %d setup and %d hold arcs, at most %.3f and %.3f ns" \
+  $corner $mode [dict get $moved max] [dict get $moved min] [dict get $largest max] [dict get $largest min]]
 
 # Timing model check
 # Every signal port is a pin, every clock port has its insertion delay,
