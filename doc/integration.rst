@@ -92,27 +92,62 @@ Table 2 gives the arcs of each model.
      - 387
      - 361
 
-Every arc contains the block's clock insertion, and no arc contains the
-block's 5% derating or its clock uncertainty, which ``write_timing_model``
-leaves out although the session sets them. The chip's own derating of cell
-delays covers the clock-to-output arcs, and the flat read of Section 8
-agrees with the model to within 34 ps on the outputs. It does not reach
-setup and hold arcs, so at the block's inputs the derating of the block's
-clock tree and input paths is lost. For ``p0_rx_data[0]``, a session of
-the block with the hand-off SPEF and the model's constraints, run by hand,
-gave a hold requirement at the pin of 1.490 ns at the slow corner with the
-derating and 1.331 ns without, which is the model's arc, and 0.654 ns
-against 0.583 ns at the fast corner. The chip must therefore add 0.16 ns
-at the slow corner and 0.07 ns at the fast corner to the setup and hold
-margin of every path into the block, or time those paths flat, besides
-its own clock uncertainty. The chip must also time the block with
-propagated clocks. With an ideal clock OpenSTA subtracts the models'
-clock tree paths (Section 4.1) from arcs that already contain them. In a
-trial of the chip-level read with ideal clocks at the slow corner, the
-block's output arrived 2.70 ns early and its input showed 2.70 ns more
-hold slack than with propagated clocks. The models list ``VDD``
-and ``VSS`` as plain inputs without arcs. The shift models hold
-``scan_en`` and ``scan_mode`` at 1, and no model covers scan capture.
+Every arc contains the block's clock insertion, and none contains the
+block's clock uncertainty, which the chip replaces by its own.
+``write_timing_model`` also leaves the block's 5% derating out of every
+arc, although the session sets it. The chip's own derating of cell delays
+covers the clock-to-output arcs, and the flat read of Section 8 agrees
+with the model to within 34 ps on the outputs. It never reaches a setup
+or hold arc, so the views stage adds the derating to them itself. For
+each input, the session times the worst path into the block with the
+derating on and off, and moves the input's setup and hold arcs by the
+difference, less the move of the register that its budget refers to.
+Table 3 gives the largest moves.
+
+.. list-table:: Table 3. Derating added to the input checks
+   :header-rows: 1
+
+   * - Model
+     - Setup arcs
+     - Largest setup move (ns)
+     - Hold arcs
+     - Largest hold move (ns)
+   * - ``func``, slow
+     - 377
+     - 0.184
+     - 377
+     - 0.180
+   * - ``func``, fast
+     - 377
+     - 0.076
+     - 377
+     - 0.074
+   * - ``shift``, slow
+     - 387
+     - 0.324
+     - 387
+     - 0.180
+   * - ``shift``, fast
+     - 387
+     - 0.119
+     - 387
+     - 0.074
+
+The two functional setup arcs of ``rst_n`` and ``ring_rst_n``, which are
+bounded by a maximum delay and not by a budget, are not moved. For
+``p0_rx_data[0]`` the moved hold arc at the slow corner is 1.490 ns
+against 1.331 ns as written, and a session of the block on the hand-off
+SPEF with the model's constraints, run by hand, gave the same 1.490 ns as
+the hold requirement at the pin with the derating.
+
+The chip must time the block with propagated clocks. With an ideal clock
+OpenSTA subtracts the models' clock tree paths (Section 4.1) from arcs
+that already contain them. In a trial of the chip-level read with ideal
+clocks at the slow corner, the block's output arrived 2.70 ns early and
+its input showed 2.70 ns more hold slack than with propagated clocks. The
+models list ``VDD`` and ``VSS`` as plain inputs without arcs. The shift
+models hold ``scan_en`` and ``scan_mode`` at 1, and no model covers scan
+capture.
 
 1.3 Constraints
 ---------------
@@ -138,10 +173,10 @@ database they gave the block 2.8 times the nominal capacitance. Their capacitanc
 Resistance is taken from them, layer by layer, and capacitance follows
 the sign-off corners, which scale the nominal rules by 1.12 for maximum
 and by 0.88 for minimum RC. Via resistance stays at the technology LEF's
-values (20 ohm a cut from Via1 to Via4) in both files. Table 3 gives the
+values (20 ohm a cut from Via1 to Via4) in both files. Table 4 gives the
 resistance scale of each layer against the nominal rules.
 
-.. list-table:: Table 3. Resistance of the hand-off SPEF against nominal
+.. list-table:: Table 4. Resistance of the hand-off SPEF against nominal
    :header-rows: 1
 
    * - Layer
@@ -160,13 +195,13 @@ resistance scale of each layer against the nominal rules.
      - 1.377
      - 0.643
 
-Table 4 compares the five nets of most resistance in the slow SPEF with
+Table 5 compares the five nets of most resistance in the slow SPEF with
 the sign-off extraction of run r05, which keeps nominal resistance, and
 with an extraction by the kit's maximum set as it stands. The figures were
 computed by ``flow/spef_nets.py`` as the sum of each net's segment
 resistances and its total capacitance.
 
-.. list-table:: Table 4. Long nets at the slow corner
+.. list-table:: Table 5. Long nets at the slow corner
    :header-rows: 1
 
    * - Net
@@ -234,11 +269,11 @@ The credit rules after a reset are given in Section 5.
 
 The port budgets are counted from the mean clock arrival at the block's
 port registers (Section 4.1). The south ports have the larger budget
-because their neighbour sits beyond the spine channel. Table 5 gives the
+because their neighbour sits beyond the spine channel. Table 6 gives the
 budgets of the functional mode with the driver and load that the block
 was timed with.
 
-.. list-table:: Table 5. Port budgets in functional mode
+.. list-table:: Table 6. Port budgets in functional mode
    :header-rows: 1
 
    * - Ports
@@ -286,7 +321,7 @@ trunk, so every port register sees about the same insertion.
 4.1 Insertion delay
 -------------------
 
-Table 6 gives the insertion delay from the block's clock pin to its port
+Table 7 gives the insertion delay from the block's clock pin to its port
 registers, which are the registers that capture from an input port or
 launch to an output port. Late arrival is given at the slow corner and
 early arrival at the fast corner, with the block's 5% derating. The r05
@@ -295,7 +330,7 @@ block's SDC and nominal wire resistance. The views figures are measured in
 the model sessions, from the pin without a driver and on the hand-off
 SPEF, and are the ones to balance against.
 
-.. list-table:: Table 6. Insertion delay at the port registers
+.. list-table:: Table 7. Insertion delay at the port registers
    :header-rows: 1
 
    * - Clock
@@ -339,7 +374,7 @@ is not the port register mean.
 
 The budgets hold as stated when the clock reaches a lane controller's
 port register at the time it reaches the block's port registers, that is
-at the arrival at the block's ``clk`` pin plus the views mean of Table 6.
+at the arrival at the block's ``clk`` pin plus the views mean of Table 7.
 The chip's tree must therefore treat the ``clk`` pin as a sink with 2.495
 ns of insertion at the slow corner and 0.961 ns at the fast corner. A
 tree that balances to the middle of the models' clock tree paths places
@@ -347,16 +382,16 @@ the lane controllers 0.235 ns early at the slow corner, which costs that
 much setup on every path into a lane controller and hold on every path
 into the block. A lane controller that is not balanced at all loses its
 whole insertion from the block's input hold, which at the fast corner is
-more than the slack of Table 11.
+more than the slack of Table 12.
 
 5 Resets
 ========
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Either can be asserted alone, and the two
-may be asserted and released in any order. Table 7 gives the rules.
+may be asserted and released in any order. Table 8 gives the rules.
 
-.. list-table:: Table 7. Resets
+.. list-table:: Table 8. Resets
    :header-rows: 1
 
    * - Reset
@@ -387,10 +422,10 @@ frames during a core reset, and a ring reset does not stop switching.
 
 The block's supply pins are its TopMetal1 straps, which run north to
 south. The chip feeds them where its own TopMetal2 straps cross them, and
-TopMetal2 is not used inside the block. Table 8 gives the strap plan that
+TopMetal2 is not used inside the block. Table 9 gives the strap plan that
 the block's IR drop check assumes.
 
-.. list-table:: Table 8. Supply straps and feed points
+.. list-table:: Table 9. Supply straps and feed points
    :header-rows: 1
 
    * - Item
@@ -413,7 +448,7 @@ the supply (1.4 mV) in the r05 sign-off, with the 117.6 mW of the bench's
 sustained workload. The 3% limit of the specification applies from the
 chip's supply to the cells, so the chip's grid, pads and bumps may drop at
 most 2.88% (34.6 mV at 1.2 V) up to the feed points. The drop inside the
-block is valid only while the chip's straps keep the plan of Table 8. A
+block is valid only while the chip's straps keep the plan of Table 9. A
 wider pitch or fewer crossings raises it.
 
 7 Test
@@ -422,10 +457,10 @@ wider pitch or fewer crossings raises it.
 With ``scan_mode`` high the reset synchronizers are bypassed and every
 clock gate is open. With ``scan_en`` high as well, the flip-flops shift
 from ``scan_in[k]`` to ``scan_out[k]`` on eight chains, each on one clock.
-Both inputs must be 0 in functional operation. Table 9 gives the chains
+Both inputs must be 0 in functional operation. Table 10 gives the chains
 of run r05.
 
-.. list-table:: Table 9. Scan chains in run r05
+.. list-table:: Table 10. Scan chains in run r05
    :header-rows: 1
 
    * - Chain
@@ -468,9 +503,9 @@ It fails when a view is missing or does not begin as its format does, when
 the abstract and the model name different pins, and when a reported path
 has no check. A missing fast functional model and a model without the
 arcs of ``p0_rx_data[0]`` (plants ``missing`` and ``unconstrained``) both
-failed the run. Table 10 lists what is read.
+failed the run. Table 11 lists what is read.
 
-.. list-table:: Table 10. Views in the chip-level read
+.. list-table:: Table 11. Views in the chip-level read
    :header-rows: 1
 
    * - View
@@ -488,9 +523,9 @@ failed the run. Table 10 lists what is read.
 
 A second session in OpenSTA times the same paths on the block's netlist
 and SPEF, at the same chip latency. It shows its figures without judging
-them. Table 11 gives the slack of both reads.
+them. Table 12 gives the slack of both reads.
 
-.. list-table:: Table 11. Chip-level slack, model and flat read (ns)
+.. list-table:: Table 12. Chip-level slack, model and flat read (ns)
    :header-rows: 1
 
    * - Corner and mode
@@ -501,9 +536,9 @@ them. Table 11 gives the slack of both reads.
      - Hold, flat
    * - slow, func
      - lane register to ``p0_rx_data[0]``
-     - 5.536
+     - 5.376
      - 5.474
-     - 1.201
+     - 1.042
      - 0.953
    * - slow, func
      - ``p4_tx_data[0]`` to lane register
@@ -513,9 +548,9 @@ them. Table 11 gives the slack of both reads.
      - 1.286
    * - fast, func
      - lane register to ``p0_rx_data[0]``
-     - 6.384
+     - 6.317
      - 6.351
-     - 0.444
+     - 0.377
      - 0.348
    * - fast, func
      - ``p4_tx_data[0]`` to lane register
@@ -525,9 +560,9 @@ them. Table 11 gives the slack of both reads.
      - 0.434
    * - slow, shift
      - test register to ``scan_in[1]``
-     - 38.831
+     - 38.700
      - 38.690
-     - 0.737
+     - 0.608
      - 0.615
    * - slow, shift
      - ``scan_out[1]`` to test register
@@ -537,9 +572,9 @@ them. Table 11 gives the slack of both reads.
      - 1.113
    * - fast, shift
      - test register to ``scan_in[1]``
-     - 39.446
+     - 39.391
      - 39.388
-     - 0.232
+     - 0.178
      - 0.181
    * - fast, shift
      - ``scan_out[1]`` to test register
@@ -548,16 +583,14 @@ them. Table 11 gives the slack of both reads.
      - 0.380
      - 0.375
 
-The two reads agree within 34 ps on the outputs and within 0.15 ns in
-setup at the inputs. In hold at the inputs the model reads up to 0.248 ns
-more slack than the flat read. Of this, 0.10 ns at the slow corner is a
-fault of the flat read, which leaves the block's port nets without
-parasitics on the chip's side (733 drivers unannotated and 784 partly),
-so the lane register drives 1 fF in place of the 27 fF of the
-``p0_rx_data[0]`` pin. The other 0.15 ns is the block's derating that the
-model's hold arc lacks (Section 1.2). The flat read's setup at the inputs
-gains from the same missing parasitics, which hides most of the model's
-setup error there.
+The two reads agree within 34 ps on the outputs and within 0.1 ns at the
+inputs. At the inputs the flat read is the less accurate one, since it
+leaves the block's port nets without parasitics on the chip's side (733
+drivers unannotated and 784 partly). At ``p0_rx_data[0]`` the lane
+register then drives 1 fF in place of the 27 fF of the pin and is 0.10 ns
+faster at the slow corner, which accounts for the difference in hold. Before the
+derating was added to the models' input checks, the model read 0.248 ns
+more hold slack there than the flat read.
 
 9 Revisions
 ===========
@@ -571,7 +604,7 @@ revision is not built yet. Its netlist is estimated at about 61,500
 cells against 57,000 for the base, so its insertion delay, port register
 spread, slack and IR drop will differ from the figures here. Its views
 are written by ``make views REVISION=final`` with the same scripts into
-``build/final/views``, and the chip must take Table 6 again from them and
+``build/final/views``, and the chip must take Table 7 again from them and
 run ``make readviews REVISION=final``.
 
 10 Estimates and open points
@@ -580,10 +613,10 @@ run ``make readviews REVISION=final``.
 The figures below rest on estimates or assumptions rather than on a
 measurement of the chip.
 
-- The port budgets, drivers and loads of Table 5 are the specification's
+- The port budgets, drivers and loads of Table 6 are the specification's
   assumptions about the chip floorplan.
 - The IR drop and power figures rest on the activity of the bench's
-  sustained workload and on the strap plan of Table 8.
+  sustained workload and on the strap plan of Table 9.
 - The capacitance of both SPEF files is the nominal extraction scaled by
   12%, not an extraction with corner rules, and via resistance is
   nominal.
@@ -592,9 +625,9 @@ measurement of the chip.
 - The insertion delays exclude the chip's own clock driver and wire up to
   the ``clk`` pin.
 
-The models lack the block's derating on their setup and hold arcs
-(Section 1.2), and the chip must add the margin given there. The flat
-read leaves the block's port nets without parasitics on the chip's side.
+The derating added to the models' input checks was compared with the
+block's own timing on one pin only (Section 1.2). The flat read leaves the
+block's port nets without parasitics on the chip's side.
 The views have not been placed or routed in a chip, so the abstract has
 not been used by a chip router, and the GDS has not been merged into a
 chip layout.

@@ -163,14 +163,14 @@ with the extra rules, which found nothing. Its misses stand in
   because the kit's derived sets carry four times the nominal coupling
   capacitance. Sign-off itself keeps nominal resistance. On the block's
   longest nets that is 7.6% to 12.2% less resistance than the maximum set.
-- The timing models carry neither the block's 5% derating nor its clock
-  uncertainty. The chip's derating covers their clock-to-output arcs but
-  not their setup and hold arcs, which are about 0.16 ns optimistic at the
-  slow corner and 0.07 ns at the fast corner at the block's inputs
-  (integration notes, section 1.2). In the chip-level read (`make
-  readviews`) the flat read of the netlist and SPEF leaves the block's
-  port nets without parasitics on the chip's side. The abstract has not
-  been used by a chip router, nor the GDS in a chip layout.
+- The timing models are written without the block's 5% derating, which
+  the views stage adds to the setup and hold arcs of every budgeted input
+  (at most 0.184 ns at the slow corner in the functional mode). That
+  correction was compared with the block's own timing on one pin. In the
+  chip-level read (`make readviews`) the flat read of the netlist and SPEF
+  leaves the block's port nets without parasitics on the chip's side. The
+  abstract has not been used by a chip router, nor the GDS in a chip
+  layout.
 - The bench check of round robin among outputs after an unusable route
   was seen to fail on the mutant that it was written for, through one of
   its three messages only. It takes the round robin to start after the
