@@ -164,17 +164,18 @@ loads.
 1.4 Parasitics
 --------------
 
-Both SPEF files are extracted by OpenRCX from the routed database. The
-kit holds the nominal pattern rules, which the sign-off extraction uses,
-and a maximum and a minimum rule set derived from Magic. The derived sets
-put 0.46 fF/um of coupling between Metal2 wires at minimum spacing, four
-times the nominal set's 0.117 fF/um, and in a trial extraction of the r05
-database they gave the block 2.8 times the nominal capacitance. Their capacitance is therefore not used.
-Resistance is taken from them, layer by layer, and capacitance follows
-the sign-off corners, which scale the nominal rules by 1.12 for maximum
-and by 0.88 for minimum RC. Via resistance stays at the technology LEF's
-values (20 ohm a cut from Via1 to Via4) in both files. Table 4 gives the
-resistance scale of each layer against the nominal rules.
+Both SPEF files are extracted by OpenRCX from the routed database. The kit
+holds the nominal pattern rules, which the sign-off extraction uses, and a
+maximum and a minimum rule set derived from Magic. The derived sets put
+0.46 fF/um of coupling between Metal2 wires at minimum spacing, four times
+the nominal set's 0.117 fF/um, and in a trial extraction of the r05
+database they gave the block 2.8 times the nominal capacitance. Their
+capacitance is therefore not used. Resistance is taken from them, layer by
+layer, and capacitance follows the sign-off corners, which scale the
+nominal rules by 1.12 for maximum and by 0.88 for minimum RC. Via
+resistance stays at the technology LEF's values (20 ohm a cut from Via1 to
+Via4) in both files. Table 4 gives the resistance scale of each layer
+against the nominal rules.
 
 .. list-table:: Table 4. Resistance of the hand-off SPEF against nominal
    :header-rows: 1
@@ -588,9 +589,9 @@ inputs. At the inputs the flat read is the less accurate one, since it
 leaves the block's port nets without parasitics on the chip's side (733
 drivers unannotated and 784 partly). At ``p0_rx_data[0]`` the lane
 register then drives 1 fF in place of the 27 fF of the pin and is 0.10 ns
-faster at the slow corner, which accounts for the difference in hold. Before the
-derating was added to the models' input checks, the model read 0.248 ns
-more hold slack there than the flat read.
+faster at the slow corner, which accounts for the difference in hold.
+Before the derating was added to the models' input checks, the model read
+0.248 ns more hold slack there than the flat read.
 
 9 Revisions
 ===========
