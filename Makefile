@@ -17,7 +17,7 @@ export BUILD_DIR := $(CURDIR)/$(BUILD)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco finish views feeds check scan early image bench ci signoff xcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish views feeds check scan early image bench ci-bench ci signoff xcheck clean FORCE
 
 all: place
 
@@ -131,9 +131,15 @@ image: $(BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/image.log flow/image.tcl
 
 bench:
-	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals
+	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
-ci: bench xcheck check scan early
+# The goals hold bench figures and the outline, so CI judges them with
+# the placement of the placed database.
+ci-bench: $(BUILD)/4_place.odb
+	signoff run $(CONFIG) -D revision=$(REVISION) -D layout=4_place -j $(THREADS) \
+	  --only lock,design,bench,coverage,mutants,placement,goals
+
+ci: ci-bench xcheck check scan early
 
 signoff: check xcheck scan $(BUILD)/6_final.odb views
 	signoff run $(CONFIG) -D revision=$(REVISION)

@@ -10,12 +10,14 @@ design  = "design.json"
 # DRC of the whole layout runs for more than the default 90 minutes.
 patience = 2
 
+# CI judges the outline on the placed database (layout = "4_place")
 [vars]
 revision = "base"
+layout   = "6_final"
 
 [files]
 synth = "build/$revision/1_synth.v"
-odb   = "build/$revision/6_final.odb"
+odb   = "build/$revision/$layout.odb"
 gds   = "build/$revision/6_final.gds"
 
 # ----------------------------------------------------------------------

@@ -71,7 +71,8 @@ early check on the placed database. The stages can be run alone:
 | `make scan` | scan shift simulation through every chain, in Verilator |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make early` | `signoff run --early` on the placed database |
-| `make bench` | `signoff run --only lock,design,bench,coverage,mutants,goals` |
+| `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make ci-bench` | the same with the placement check and the goals, on the placed database |
 | `make signoff` | every stage to GDS, the hand-off views, the project's checks and the whole sign-off run |
 
 A stage is redone when the content of one of its inputs changes, not its
