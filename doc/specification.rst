@@ -418,7 +418,10 @@ replies.
 The outline is a rectangle about four times as long as tall, with the
 north and south edges long. It was fixed at RTL freeze, where the
 synthesized base netlist with scan flip-flops and the ten SRAMs reads
-44% of the core. Table 5 gives it.
+44% of the core. Table 5 gives it. Both revisions keep it. The clock
+tree, hold buffers and repairs add about 4 points, so the routed base is
+expected near 48% and the final revision near 50%. The floorplan check
+accepts 42% to 48% on the scan netlist of either revision.
 
 .. list-table:: Table 5. Outline
    :header-rows: 1

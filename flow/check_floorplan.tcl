@@ -98,8 +98,8 @@ if {$property eq "NULL"} {
   set scan_area [$property getValue]
   set util      [expr {($scan_area + $macro_area) / $core_area}]
   set placed    [expr {($cell_area + $macro_area) / $core_area}]
-  result utilization [expr {abs($util - $util_target) <= $util_tolerance}] \
-    [format "%.3f (target %.2f +- %.2f), %.3f as placed" $util $util_target $util_tolerance $placed]
+  result utilization [expr {$util >= $util_floor && $util <= $util_ceiling}] \
+    [format "%.3f (%.2f to %.2f), %.3f as placed" $util $util_floor $util_ceiling $placed]
 }
 
 # ----------------------------------------------------------------------

@@ -154,8 +154,8 @@ proc read_corner_spefs {spef} {
 # the margins are whole multiples of both the site and the track grid.
 # Sized on a scan netlist of 1,158,172 um2 of standard cells and 753,160
 # um2 of SRAM, for which 44% needs a core of 4.344 mm2. At a die aspect of
-# 4 that is 273 rows by 8,770 sites. Until the RTL is frozen the check
-# allows the utilization to drift by the tolerance below.
+# 4 that is 273 rows by 8,770 sites. The outline is frozen since RTL
+# freeze. Later RTL fills it further, up to the ceiling below.
 set core_width      4209.60
 set core_height     1031.94
 set core_margin_x     10.08
@@ -176,9 +176,11 @@ set die_box [list 0 0 \
   [format %.3f [expr {[lindex $core_box 2] + $core_margin_x}]] \
   [format %.3f [expr {[lindex $core_box 3] + $core_margin_y}]]]
 
-# Utilization: standard cells of the scan netlist plus macros over core
-set util_target       0.44
-set util_tolerance    0.02
+# Utilization: standard cells of the scan netlist plus macros over core.
+# The floor is the figure at RTL freeze less 2 points. The tree, hold
+# buffers and repairs add about 4 points to what the ceiling admits.
+set util_floor        0.42
+set util_ceiling      0.48
 set aspect_range      {3.5 4.5}
 
 # Strips, west to east. A number is the in_port whose SRAM sits there,
