@@ -137,8 +137,8 @@ The two functional setup arcs of ``rst_n`` and ``ring_rst_n``, which are
 bounded by a maximum delay and not by a budget, are not moved. For
 ``p0_rx_data[0]`` the moved hold arc at the slow corner is 1.490 ns
 against 1.331 ns as written, and a session of the block on the hand-off
-SPEF with the model's constraints, run by hand, gave the same 1.490 ns as
-the hold requirement at the pin with the derating.
+SPEF with the model's constraints, outside the flow, gave the same 1.490
+ns as the hold requirement at the pin with the derating.
 
 The chip must time the block with propagated clocks. With an ideal clock
 OpenSTA subtracts the models' clock tree paths (Section 4.1) from arcs
