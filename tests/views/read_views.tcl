@@ -226,7 +226,6 @@ set checked [dict create \
 set report_file $out_dir/${mode}_$corner.rpt
 file delete $report_file
 set path_errors {}
-set lines {}
 foreach {label pin} [dict get $checked $mode] {
   set line [format "read_views: %-5s %-5s %-24s" $corner $mode $label]
   foreach check {max min} {
@@ -242,7 +241,6 @@ foreach {label pin} [dict get $checked $mode] {
       -fields {slew cap input_pins} -digits 3 >> $report_file
   }
   puts $line
-  lappend lines $line
 }
 if {[llength $path_errors]} {
   error "read_views: $corner $mode paths unconstrained\n[join $path_errors \n]"
