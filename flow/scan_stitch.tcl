@@ -95,7 +95,7 @@ proc serpentine {units} {
 }
 
 # Chain 0 takes the ring clock flops. The core clock flops are cut into
-# slices of equal count from west to east, one slice a chain.
+# slices of equal flop count from west to east, one slice a chain.
 set chains [dict create]
 set core_chains [lsearch -all -exact $chain_clocks clk]
 set ring_chains [lsearch -all -exact $chain_clocks ring_clk]
@@ -104,13 +104,37 @@ set core_units  [expr {[dict exists $units clk] ? [dict get $units clk] : {}}]
 
 dict set chains [lindex $ring_chains 0] [serpentine $ring_units]
 
-set by_x  [lsort -integer -index 0 [lmap unit $core_units {concat [unit_location $unit] [list $unit]}]]
-set count [llength $core_chains]
-set total [llength $by_x]
+set pending [lmap item [lsort -integer -index 0 [lmap unit $core_units {concat [unit_location $unit] [list $unit]}]] {
+  lindex $item 2
+}]
+set count   [llength $core_chains]
+set total   0
+foreach unit $pending {
+  incr total [llength $unit]
+}
+
+# A synchronizer pair is one unit of two flops. Where it would overfill a
+# slice by one, the nearest single flop to the east is taken instead, so
+# the slices differ by one flop at most.
 for {set index 0} {$index < $count} {incr index} {
-  set first [expr {$index * $total / $count}]
-  set last  [expr {($index + 1) * $total / $count - 1}]
-  set slice [lmap item [lrange $by_x $first $last] {lindex $item 2}]
+  set wanted [expr {($index + 1) * $total / $count - $index * $total / $count}]
+  set slice  {}
+  set length 0
+  while {$length < $wanted && [llength $pending]} {
+    set pick 0
+    if {$length + [llength [lindex $pending 0]] > $wanted} {
+      set pick [lsearch -exact [lmap unit $pending {llength $unit}] 1]
+      if {$pick < 0} {
+        set pick 0
+      }
+    }
+    lappend slice [lindex $pending $pick]
+    incr length [llength [lindex $pending $pick]]
+    set pending [lreplace $pending $pick $pick]
+  }
+  if {$index == $count - 1} {
+    lappend slice {*}$pending
+  }
   dict set chains [lindex $core_chains $index] [serpentine $slice]
 }
 
