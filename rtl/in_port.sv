@@ -29,8 +29,8 @@ module in_port
   output logic                                  req_valid,
   output logic [PORT_BITS-1:0]                  req_target,
   output logic [2*NUM_VC-1:0]                   req_count,
-  output logic [NUM_VC-1:0]                     req_end,
-  output logic [NUM_VC-1:0]                     req_first,
+  output logic [2*NUM_VC-1:0]                   req_end,
+  output logic [2*NUM_VC-1:0]                   req_first,
 
   input  logic [NUM_PORTS-1:0]                  gnt_valid,
   input  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port,
@@ -66,6 +66,7 @@ module in_port
   localparam int COUNT_BITS   = $clog2(HEAD_DEPTH + 1);
   localparam int PENDING_BITS = $clog2(VC_DEPTH + 1);
   localparam int WAIT_LIMIT   = 16;
+  localparam int ROUTE_DEPTH  = 4;
 
   localparam logic [PORT_BITS-1:0] PORT_ID  = PORT_BITS'(PORT);
   localparam logic [15:0]          REG_BASE = 16'h0100 + 16'(16 * PORT);
@@ -78,13 +79,6 @@ module in_port
   localparam logic [3:0] REG_BCAST_DROP = 4'd4;
   localparam logic [3:0] REG_INJECT_LO  = 4'd5;
   localparam logic [3:0] REG_INJECT_HI  = 4'd6;
-
-  typedef enum logic [1:0] {
-    ROUTE_IDLE    = 2'd0,
-    ROUTE_WAIT    = 2'd1,
-    ROUTE_SEND    = 2'd2,
-    ROUTE_DISCARD = 2'd3
-  } route_state_t;
 
   function automatic logic [7:0] region_next(input logic [7:0] pointer, input int vc);
     logic [7:0] first;
@@ -142,8 +136,10 @@ module in_port
   // ----------------------------------------------------------------------
 
   // Both are reduced to what this port uses before they are registered,
-  // so only one usable bit per output VC and the own grant cross into the
-  // port's logic.
+  // so only two bits per output VC and the own grant cross into the
+  // port's logic. An open output VC is scheduled, holds credit and is
+  // enabled; a usable one is also free or locked by this port.
+  logic [NUM_VC-1:0]    open_in   [NUM_PORTS];
   logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_hit;
   logic [VC_BITS-1:0]   grant_vc_in;
@@ -153,7 +149,8 @@ module in_port
     grant_vc_in = '0;
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        usable_in[o][v] = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o]
+        open_in[o][v]   = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o];
+        usable_in[o][v] = open_in[o][v]
                           && (!st_locked[o*NUM_VC + v]
                               || st_owner[(o*NUM_VC + v)*PORT_BITS +: PORT_BITS] == PORT_ID);
       end
@@ -172,6 +169,7 @@ module in_port
     end
   end
 
+  logic [NUM_VC-1:0]    open_q [NUM_PORTS];
   logic [NUM_VC-1:0]    usable [NUM_PORTS];
   logic [NUM_PORTS-1:0] st_enable_q;
   logic                 grant;
@@ -181,6 +179,7 @@ module in_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
+        open_q[o] <= '0;
         usable[o] <= '0;
       end
       st_enable_q <= '0;
@@ -189,6 +188,7 @@ module in_port
       grant_pop   <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
+        open_q[o] <= open_in[o];
         usable[o] <= usable_in[o];
       end
       st_enable_q <= st_enable;
@@ -227,7 +227,7 @@ module in_port
     for (int v = 0; v < NUM_VC; v++) begin
       sram_empty[v]  = sram_wr_ptr[v] == sram_rd_ptr[v];
       in_flight[v]   = (read1_valid && read1_vc == VC_BITS'(v)) || (read2_valid && read2_vc == VC_BITS'(v));
-      bypass_open[v] = sram_empty[v] && !in_flight[v] && head_count[v] < COUNT_BITS'(HEAD_DEPTH);
+      bypass_open[v] = sram_empty[v] && !in_flight[v] && head_count[v] < COUNT_BITS'(BYPASS_MAX);
       read_want[v]   = !sram_empty[v] && (head_count[v] + COUNT_BITS'(in_flight[v])) < COUNT_BITS'(HEAD_DEPTH);
       push_bypass[v] = rx_vc_hot[v] && bypass_open[v];
       push_sram[v]   = rx_vc_hot[v] && !bypass_open[v];
@@ -422,8 +422,6 @@ module in_port
 
   // A pop can follow from the route result late in the cycle, so both
   // counts are formed from registers and the pop only selects.
-  // A pop can follow from the route result late in the cycle, so both
-  // counts are formed from registers and the pop only selects.
   logic [COUNT_BITS-1:0] count_kept   [NUM_VC];
   logic [COUNT_BITS-1:0] count_popped [NUM_VC];
 
@@ -454,81 +452,63 @@ module in_port
     end
   end
 
-  // Sendable words of the current packet, from the head and after it
-  logic [1:0]        count_head [NUM_VC];
-  logic [1:0]        count_next [NUM_VC];
-  logic [NUM_VC-1:0] end_head;
-  logic [NUM_VC-1:0] end_next;
+  // Three oldest words
+  logic [2:0] valid_at [NUM_VC];
+  logic [2:0] end_at   [NUM_VC];
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      logic [HEAD_DEPTH-1:0] valid_at;
-      logic [HEAD_DEPTH-1:0] end_at;
-      logic                  open;
-
-      for (int k = 0; k < HEAD_DEPTH; k++) begin
-        valid_at[k] = head_count[v] > COUNT_BITS'(k);
-        end_at[k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
-      end
-
-      count_head[v] = '0;
-      end_head[v]   = 1'b0;
-      open          = 1'b1;
       for (int k = 0; k < 3; k++) begin
-        if (open && valid_at[k]) begin
-          count_head[v] = count_head[v] + 2'd1;
-          if (end_at[k]) begin
-            end_head[v] = 1'b1;
-            open        = 1'b0;
-          end
-        end else begin
-          open = 1'b0;
-        end
-      end
-
-      count_next[v] = '0;
-      end_next[v]   = 1'b0;
-      open          = !end_at[0];
-      for (int k = 1; k < 4; k++) begin
-        if (open && valid_at[k]) begin
-          count_next[v] = count_next[v] + 2'd1;
-          if (end_at[k]) begin
-            end_next[v] = 1'b1;
-            open        = 1'b0;
-          end
-        end else begin
-          open = 1'b0;
-        end
+        valid_at[v][k] = head_count[v] > COUNT_BITS'(k);
+        end_at[v][k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
       end
     end
   end
 
   // ----------------------------------------------------------------------
-  // Route lookup
+  // Header scan and route lookup
   // ----------------------------------------------------------------------
 
-  route_state_t         route_state  [NUM_VC];
-  logic [PORT_BITS-1:0] route_target [NUM_VC];
+  // Each VC walks its head buffer in order and looks up every header it
+  // meets. A word that bypasses into the first unscanned place is seen in
+  // the rx register, one cycle before it is written. The scan passes a
+  // header when its lookup starts, so the next header of the VC can start
+  // its lookup in the cycle the reply arrives.
+  logic [HEAD_BITS-1:0]  scan_ptr     [NUM_VC];
+  logic [COUNT_BITS-1:0] scan_left    [NUM_VC];
+  logic [NUM_VC-1:0]     scan_start;
+  logic [WORD_BITS:0]    scan_word    [NUM_VC];
+  logic [NUM_VC-1:0]     scan_valid;
+  logic [NUM_VC-1:0]     scan_end;
+  logic [7:0]            scan_address [NUM_VC];
+  logic [NUM_VC-1:0]     scan_step;
 
-  // A VC at a packet start with a word at its head, or with the word that
-  // enters the empty head buffer now, needs a route.
-  logic [NUM_VC-1:0] route_needed;
-  logic [7:0]        route_address [NUM_VC];
+  logic [NUM_VC-1:0]     look_busy;
+  logic [2:0]            route_count [NUM_VC];
+  logic [NUM_VC-1:0]     result_vc_hot;
+  logic [NUM_VC-1:0]     route_needed;
 
+  logic                  lookup_any;
+  logic [VC_BITS-1:0]    lookup_vc;
+  logic [VC_BITS-1:0]    lookup_last;
+  logic                  lookup_start;
+  logic [7:0]            lookup_address;
+  logic                  lookup_logical;
+  logic                  lookup_path;
+
+  // A VC starts at most one lookup at a time and keeps room in its route
+  // queue for the route it waits for.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      route_needed[v]  = route_state[v] == ROUTE_IDLE && (head_busy[v] || push_bypass[v]);
-      route_address[v] = head_busy[v] ? head_word[v][7:0] : rx_data_q[7:0];
+      scan_word[v]       = head_entry[v][scan_ptr[v]];
+      scan_valid[v]      = scan_left[v] != '0 || push_bypass[v];
+      scan_end[v]        = scan_left[v] != '0 ? scan_word[v][WORD_BITS] : rx_end;
+      scan_address[v]    = scan_left[v] != '0 ? scan_word[v][7:0] : rx_data_q[7:0];
+      route_needed[v]    = scan_valid[v] && scan_start[v] && (!look_busy[v] || result_vc_hot[v])
+                           && route_count[v] + 3'(result_vc_hot[v]) < 3'(ROUTE_DEPTH);
+      scan_step[v]       = scan_valid[v] && (!scan_start[v] || (lookup_start && lookup_vc == VC_BITS'(v)));
     end
   end
-
-  logic               lookup_any;
-  logic [VC_BITS-1:0] lookup_vc;
-  logic [VC_BITS-1:0] lookup_last;
-  logic               lookup_start;
-  logic [7:0]         lookup_address;
-  logic               lookup_logical;
-  logic               lookup_path;
 
   in_port_round_robin #(
     .WIDTH      (NUM_VC),
@@ -544,7 +524,7 @@ module in_port
     lookup_address = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       if (lookup_vc == VC_BITS'(v)) begin
-        lookup_address = route_address[v];
+        lookup_address = scan_address[v];
       end
     end
   end
@@ -554,6 +534,30 @@ module in_port
   assign lookup_start   = lookup_any && (!lk_valid || lk_rsp_valid);
   assign lookup_logical = lookup_address >= 8'd32;
   assign lookup_path    = lookup_address >= 8'd1 && lookup_address <= 8'd8;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        scan_ptr[v]  <= '0;
+        scan_left[v] <= '0;
+      end
+      scan_start <= '1;
+      look_busy  <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        scan_left[v] <= scan_left[v] + COUNT_BITS'(push[v]) - COUNT_BITS'(scan_step[v]);
+        if (scan_step[v]) begin
+          scan_ptr[v]   <= scan_ptr[v] + 1'b1;
+          scan_start[v] <= scan_end[v];
+        end
+        if (lookup_start && lookup_vc == VC_BITS'(v)) begin
+          look_busy[v] <= 1'b1;
+        end else if (result_vc_hot[v]) begin
+          look_busy[v] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // Path delay line, matched to the table round trip
   logic [2:0]           path_valid;
@@ -605,7 +609,6 @@ module in_port
   logic [NUM_PORTS-1:0] result_hot;
   logic [PORT_BITS-1:0] result_port;
   logic                 result_routable;
-  logic [NUM_VC-1:0]    result_vc_hot;
   logic [NUM_PORTS-1:0] result_usable_at;
   logic                 result_takeable;
 
@@ -648,47 +651,94 @@ module in_port
   assign result_takeable = |(result_hot & st_enable_q & result_usable_at);
 
   // ----------------------------------------------------------------------
+  // Route queue
+  // ----------------------------------------------------------------------
+
+  // Routes of the head packet and of the packets behind it, in order. An
+  // entry whose output is disabled turns to discard, whether its packet
+  // has started or not.
+  logic [PORT_BITS-1:0]   route_port    [NUM_VC][ROUTE_DEPTH];
+  logic [ROUTE_DEPTH-1:0] route_discard [NUM_VC];
+  logic [ROUTE_DEPTH-1:0] route_delete  [NUM_VC];
+  logic [1:0]             route_rd      [NUM_VC];
+  logic [1:0]             route_wr      [NUM_VC];
+
+  // Head packet, next packet, the one after
+  logic [PORT_BITS-1:0]   port_at    [NUM_VC][3];
+  logic [2:0]             send_at    [NUM_VC];
+  logic [2:0]             discard_at [NUM_VC];
+  logic [2:0]             delete_at  [NUM_VC];
+  logic [NUM_VC-1:0]      head_unrouted;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      for (int k = 0; k < 3; k++) begin
+        port_at[v][k]    = route_port[v][route_rd[v] + 2'(k)];
+        send_at[v][k]    = route_count[v] > 3'(k) && !route_discard[v][route_rd[v] + 2'(k)];
+        discard_at[v][k] = route_count[v] > 3'(k) && route_discard[v][route_rd[v] + 2'(k)];
+        delete_at[v][k]  = route_delete[v][route_rd[v] + 2'(k)];
+      end
+      route_wr[v]      = route_rd[v] + route_count[v][1:0];
+      head_unrouted[v] = route_count[v] == '0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Removal from the head buffers
   // ----------------------------------------------------------------------
 
+  logic [NUM_VC-1:0] head_start;
   logic [NUM_VC-1:0] delete_pop;
   logic [NUM_VC-1:0] discard_pop;
   logic [NUM_VC-1:0] pop_end;
   logic [NUM_VC-1:0] sent_any;
 
-  // A discard waits while a grant of the same VC is being served, so the
-  // granted word leaves before the rest of the packet is dropped. A header
-  // with the deletion bit is removed when its route arrives even if the
-  // packet turns out unroutable, since the discard would remove it next,
-  // so the late port search stays out of the pop.
+  // A header whose route arrives while it is at the head is deleted in
+  // that cycle, even if the packet turns out unroutable, since the discard
+  // would remove it next, so the late port search stays out of the pop. A
+  // header routed earlier is deleted when it reaches the head. A discard
+  // waits while a grant of the same VC is being served, so the granted
+  // word leaves before the rest of the packet is dropped.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      delete_pop[v]  = result_vc_hot[v] && result_delete && !head_end[v];
-      discard_pop[v] = route_state[v] == ROUTE_DISCARD && head_busy[v] && !grant_pop[v];
+      delete_pop[v]  = (result_vc_hot[v] && head_unrouted[v] && result_delete && !head_end[v])
+                       || (send_at[v][0] && delete_at[v][0] && head_start[v] && head_busy[v] && !head_end[v]);
+      discard_pop[v] = discard_at[v][0] && head_busy[v] && !grant_pop[v];
       pop[v]         = grant_pop[v] || discard_pop[v] || delete_pop[v];
       pop_end[v]     = pop[v] && head_end[v];
     end
   end
 
-  // Route state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        route_state[v]  <= ROUTE_IDLE;
-        route_target[v] <= '0;
+        route_rd[v]    <= '0;
+        route_count[v] <= '0;
+        for (int e = 0; e < ROUTE_DEPTH; e++) begin
+          route_port[v][e] <= '0;
+        end
+        route_discard[v] <= '0;
+        route_delete[v]  <= '0;
       end
-      sent_any <= '0;
+      head_start <= '1;
+      sent_any   <= '0;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
+        route_count[v] <= route_count[v] + 3'(result_vc_hot[v]) - 3'(pop_end[v]);
         if (pop_end[v]) begin
-          route_state[v] <= ROUTE_IDLE;
-        end else if (result_vc_hot[v]) begin
-          route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
-          route_target[v] <= result_port;
-        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]]) begin
-          route_state[v] <= ROUTE_DISCARD;
-        end else if (lookup_start && lookup_vc == VC_BITS'(v)) begin
-          route_state[v] <= ROUTE_WAIT;
+          route_rd[v] <= route_rd[v] + 2'd1;
+        end
+        for (int e = 0; e < ROUTE_DEPTH; e++) begin
+          if (result_vc_hot[v] && route_wr[v] == 2'(e)) begin
+            route_port[v][e]    <= result_port;
+            route_discard[v][e] <= !result_routable;
+            route_delete[v][e]  <= result_delete;
+          end else if (!st_enable_q[route_port[v][e]]) begin
+            route_discard[v][e] <= 1'b1;
+          end
+        end
+        if (pop[v]) begin
+          head_start[v] <= head_end[v];
         end
         if (pop_end[v]) begin
           sent_any[v] <= 1'b0;
@@ -703,37 +753,108 @@ module in_port
   // Target choice and request
   // ----------------------------------------------------------------------
 
-  // A VC whose route is decided now has no grant in flight, so for the
-  // request only the table's deletion bit shifts its words. Every other
-  // VC is shifted by its grant alone. The two cases are kept apart so that
-  // the late table field passes through few gates.
-  logic [1:0]           count_left [NUM_VC];
-  logic [NUM_VC-1:0]    end_left;
-  logic [1:0]           count_routed [NUM_VC];
-  logic [NUM_VC-1:0]    end_routed;
-  logic [NUM_VC-1:0]    head_deleted;
-  logic [NUM_VC-1:0]    routed_words;
-  logic [NUM_VC-1:0]    first_left;
+  // The request covers the next two unsent words of each VC after this
+  // cycle's grant. Word 1 may be the header of the next packet when that
+  // packet keeps the output and the port has nothing for another output,
+  // so a header can follow an end word in the next grant slot. A VC that
+  // has put such a header into a request stays ready when the end word's
+  // grant arrives, so the port keeps the target for that header.
+  logic [NUM_VC-1:0]    cur_end;
+  logic [PORT_BITS-1:0] word_target [NUM_VC];
+  logic [NUM_VC-1:0]    word_ok;
+  logic [NUM_VC-1:0]    word_end;
+  logic [NUM_VC-1:0]    word_first;
+  logic [NUM_VC-1:0]    second_here;
+  logic [NUM_VC-1:0]    second_end;
+  logic [NUM_VC-1:0]    next_same;
+  logic [NUM_VC-1:0]    next_taken;
   logic [NUM_VC-1:0]    channel_ready;
+  logic [NUM_VC-1:0]    channel_wait;
   logic [NUM_PORTS-1:0] output_ready;
+  logic [NUM_PORTS-1:0] output_wait;
+  logic [NUM_VC-1:0]    others_busy;
+  logic [1:0]           count_left [NUM_VC];
+  logic [1:0]           end_left   [NUM_VC];
+  logic [1:0]           first_left [NUM_VC];
 
-  // A channel whose last word is granted now counts as not ready, so the
-  // port can move to its next output in the same cycle.
   always_comb begin
     output_ready = '0;
+    output_wait  = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      count_left[v]    = grant_pop[v] ? count_next[v] : count_head[v];
-      end_left[v]      = grant_pop[v] ? end_next[v] : end_head[v];
-      head_deleted[v]  = result_delete && !head_end[v];
-      count_routed[v]  = head_deleted[v] ? count_next[v] : count_head[v];
-      end_routed[v]    = head_deleted[v] ? end_next[v] : end_head[v];
-      routed_words[v]  = result_vc_hot[v] && count_routed[v] != 2'd0;
-      first_left[v]    = !sent_any[v] && !grant_pop[v];
-      channel_ready[v] = route_state[v] == ROUTE_SEND && head_busy[v] && usable[route_target[v]][v]
-                         && !(grant_pop[v] && head_end[v]);
+      logic                 shift;
+      logic                 own_send;
+      logic                 own_delete;
+      logic                 word_here;
+      logic                 word_header;
+      logic                 next_send;
+      logic                 next_delete;
+      logic [PORT_BITS-1:0] next_port;
+      logic                 live;
+
+      // Head packet, or the next one when its end word is granted now
+      shift          = grant_pop[v];
+      cur_end[v]     = grant_pop[v] && head_end[v];
+      own_send       = cur_end[v] ? send_at[v][1] : send_at[v][0];
+      own_delete     = cur_end[v] ? delete_at[v][1] : delete_at[v][0];
+      word_target[v] = cur_end[v] ? port_at[v][1] : port_at[v][0];
+      next_send      = cur_end[v] ? send_at[v][2] : send_at[v][1];
+      next_delete    = cur_end[v] ? delete_at[v][2] : delete_at[v][1];
+      next_port      = cur_end[v] ? port_at[v][2] : port_at[v][1];
+
+      // Words 0 and 1
+
+      word_here      = shift ? valid_at[v][1] : valid_at[v][0];
+      word_end[v]    = shift ? end_at[v][1] : end_at[v][0];
+      second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
+      second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
+      word_header    = cur_end[v] || (!shift && head_start[v]);
+      word_first[v]  = cur_end[v] || (!shift && !sent_any[v]);
+
+      // A header that waits for deletion is never counted.
+      word_ok[v]   = own_send && word_here && !(word_header && own_delete && !word_end[v]);
+      next_same[v] = next_send && next_port == word_target[v] && !(next_delete && !second_end[v]);
+
+      live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
+      channel_ready[v] = live && usable[word_target[v]][v];
+      channel_wait[v]  = live && word_first[v] && open_q[word_target[v]][v] && !usable[word_target[v]][v];
       if (channel_ready[v]) begin
-        output_ready[route_target[v]] = 1'b1;
+        output_ready[word_target[v]] = 1'b1;
       end
+      if (channel_wait[v]) begin
+        output_wait[word_target[v]] = 1'b1;
+      end
+    end
+
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic second_ok;
+      others_busy[v] = ((output_ready | output_wait) & ~(NUM_PORTS'(1) << word_target[v])) != '0;
+      second_ok      = word_ok[v] && second_here[v] && (!word_end[v] || (next_same[v] && !others_busy[v]));
+      count_left[v]  = {second_ok, word_ok[v]};
+      end_left[v]    = {second_ok && second_end[v], word_ok[v] && word_end[v]};
+      first_left[v]  = {second_ok && word_end[v], word_ok[v] && word_first[v]};
+    end
+  end
+
+  // A VC whose route is decided now has no grant in flight, so for the
+  // fast request only the table's deletion bit shifts its words. The late
+  // table field passes through few gates here.
+  logic [1:0]           count_routed [NUM_VC];
+  logic [1:0]           end_routed   [NUM_VC];
+  logic [NUM_VC-1:0]    routed_words;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic deleted;
+      logic here;
+      logic ends;
+      logic second;
+      deleted         = result_delete && !head_end[v];
+      here            = deleted ? valid_at[v][1] : valid_at[v][0];
+      ends            = deleted ? end_at[v][1] : end_at[v][0];
+      second          = here && !ends && (deleted ? valid_at[v][2] : valid_at[v][1]);
+      count_routed[v] = {second, here};
+      end_routed[v]   = {second && (deleted ? end_at[v][2] : end_at[v][1]), here && ends};
+      routed_words[v] = result_vc_hot[v] && head_unrouted[v] && here;
     end
   end
 
@@ -741,6 +862,7 @@ module in_port
   logic [PORT_BITS-1:0]    target;
   logic [PORT_BITS-1:0]    target_last;
   logic [4:0]              target_wait;
+  logic [NUM_PORTS-1:0]    choice_pool;
   logic                    choice_any;
   logic [PORT_BITS-1:0]    choice;
   logic                    target_keep;
@@ -750,11 +872,16 @@ module in_port
   logic                    next_valid;
   logic [PORT_BITS-1:0]    next_target;
 
+  // Outputs where a first word waits behind another input's lock are
+  // chosen like ready ones, so the arbiter sees the waiting word, but such
+  // a target is dropped as soon as any output has a ready channel.
+  assign choice_pool = output_ready | output_wait;
+
   in_port_round_robin #(
     .WIDTH      (NUM_PORTS),
     .INDEX_BITS (PORT_BITS)
   ) u_target_choice (
-    .request (output_ready),
+    .request (choice_pool),
     .last    (target_last),
     .any     (choice_any),
     .winner  (choice)
@@ -765,8 +892,10 @@ module in_port
   // the latest, and the new target's first grant four cycles after at the
   // earliest, so the two never meet. A route that arrives now is taken at
   // once only when no other output is ready.
-  assign target_keep  = target_valid && output_ready[target]
-                        && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0);
+  assign target_keep  = target_valid
+                        && ((output_ready[target]
+                             && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0))
+                            || (output_wait[target] && output_ready == '0));
   assign early_valid  = target_keep || choice_any;
   assign early_target = target_keep ? target : choice;
   assign fast_take    = !early_valid && result_valid && result_takeable && routed_words != '0;
@@ -798,7 +927,7 @@ module in_port
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      bound[v] = early_valid && route_state[v] == ROUTE_SEND && route_target[v] == early_target;
+      bound[v] = early_valid && word_ok[v] && word_target[v] == early_target;
     end
   end
 
@@ -809,18 +938,24 @@ module in_port
       req_count  <= '0;
       req_end    <= '0;
       req_first  <= '0;
+      next_taken <= '0;
     end else begin
       req_valid  <= next_valid;
       req_target <= next_target;
       for (int v = 0; v < NUM_VC; v++) begin
         if (fast_take) begin
           req_count[2*v +: 2] <= result_vc_hot[v] ? count_routed[v] : 2'd0;
-          req_end[v]          <= result_vc_hot[v] && end_routed[v];
-          req_first[v]        <= routed_words[v];
+          req_end[2*v +: 2]   <= result_vc_hot[v] ? end_routed[v] : 2'd0;
+          req_first[2*v +: 2] <= {1'b0, routed_words[v]};
         end else begin
           req_count[2*v +: 2] <= bound[v] ? count_left[v] : 2'd0;
-          req_end[v]          <= bound[v] && end_left[v];
-          req_first[v]        <= bound[v] && first_left[v] && count_left[v] != 2'd0;
+          req_end[2*v +: 2]   <= bound[v] ? end_left[v] : 2'd0;
+          req_first[2*v +: 2] <= bound[v] ? first_left[v] : 2'd0;
+        end
+        if (!fast_take && bound[v] && first_left[v][1]) begin
+          next_taken[v] <= 1'b1;
+        end else if (pop_end[v]) begin
+          next_taken[v] <= 1'b0;
         end
       end
     end
@@ -1111,7 +1246,27 @@ module in_port
 
   grant_has_word : assert property (@(posedge clk) disable iff (!rst_n) !grant || (grant_pop & head_busy) != '0);
 
-  route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & grant_pop) == '0);
+  route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & head_unrouted & grant_pop) == '0);
+
+  grant_routed : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & head_unrouted) == '0);
+
+  // A word leaves before it is scanned only as a continuation word, which
+  // the scan passes in the same cycle.
+  logic [NUM_VC-1:0] head_unscanned;
+  logic [NUM_VC-1:0] route_full;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      head_unscanned[v] = head_busy[v] && scan_left[v] == head_count[v];
+      route_full[v]     = route_count[v] == 3'(ROUTE_DEPTH);
+    end
+  end
+
+  scan_behind_head : assert property (@(posedge clk) disable iff (!rst_n) (pop & head_unscanned & ~scan_step) == '0);
+
+  scan_inside : assert property (@(posedge clk) disable iff (!rst_n) scan_left[0] <= head_count[0] && scan_left[NUM_VC-1] <= head_count[NUM_VC-1]);
+
+  route_room : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & route_full) == '0);
 
   hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
 

@@ -15,8 +15,8 @@ module out_arbiter
   input  logic [NUM_PORTS-1:0]           req_valid,
   input  logic [NUM_PORTS*PORT_BITS-1:0] req_target,
   input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_count,
-  input  logic [NUM_PORTS*NUM_VC-1:0]    req_end,
-  input  logic [NUM_PORTS*NUM_VC-1:0]    req_first,
+  input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_end,
+  input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_first,
 
   output logic                           gnt_valid,
   output logic [PORT_BITS-1:0]           gnt_port,
@@ -239,10 +239,14 @@ module out_arbiter
 
   // A request for another output is registered as empty. Flat synthesis
   // would otherwise merge these registers across the eight arbiters and
-  // put a chip-long wire in front of the grant.
+  // put a chip-long wire in front of the grant. First words of a port
+  // other than a claimer are masked here, from the claim register, so the
+  // claim stays off the grant path.
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_count_q;
-  logic [NUM_PORTS*NUM_VC-1:0]    req_end_q;
-  logic [NUM_PORTS*NUM_VC-1:0]    req_first_q;
+  logic [NUM_PORTS*2*NUM_VC-1:0]  req_end_q;
+  logic [NUM_PORTS*2*NUM_VC-1:0]  req_first_q;
+  logic [NUM_VC-1:0]              claim_valid;
+  logic [NUM_VC-1:0][PORT_BITS-1:0] claim_port;
   logic                           credit_pulse;
   logic [VC_BITS-1:0]             credit_vc;
   logic [SLOT_BITS-1:0]           slot_q;
@@ -263,12 +267,15 @@ module out_arbiter
       for (int p = 0; p < NUM_PORTS; p++) begin
         if (req_valid[p] && req_target[p*PORT_BITS +: PORT_BITS] == PORT_BITS'(PORT)) begin
           req_count_q[p*2*NUM_VC +: 2*NUM_VC] <= req_count[p*2*NUM_VC +: 2*NUM_VC];
-          req_end_q[p*NUM_VC +: NUM_VC]       <= req_end[p*NUM_VC +: NUM_VC];
-          req_first_q[p*NUM_VC +: NUM_VC]     <= req_first[p*NUM_VC +: NUM_VC];
+          req_end_q[p*2*NUM_VC +: 2*NUM_VC]   <= req_end[p*2*NUM_VC +: 2*NUM_VC];
+          for (int v = 0; v < NUM_VC; v++) begin
+            req_first_q[(p*NUM_VC+v)*2 +: 2] <= req_first[(p*NUM_VC+v)*2 +: 2]
+                                                & {2{!claim_valid[v] || claim_port[v] == PORT_BITS'(p)}};
+          end
         end else begin
           req_count_q[p*2*NUM_VC +: 2*NUM_VC] <= '0;
-          req_end_q[p*NUM_VC +: NUM_VC]       <= '0;
-          req_first_q[p*NUM_VC +: NUM_VC]     <= '0;
+          req_end_q[p*2*NUM_VC +: 2*NUM_VC]   <= '0;
+          req_first_q[p*2*NUM_VC +: 2*NUM_VC] <= '0;
         end
       end
       credit_pulse <= tx_credit;
@@ -306,8 +313,9 @@ module out_arbiter
   // ----------------------------------------------------------------------
 
   // A channel granted two or three cycles ago is not yet reflected in its
-  // request. The grant of the previous cycle needs no term, since the slot
-  // after any grant is closed.
+  // request, so the word it may take next is word 1 of the request. The
+  // grant of the previous cycle needs no term, since the slot after any
+  // grant is closed, so at most one grant is unseen.
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_next;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_first;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] next_is_last;
@@ -315,12 +323,9 @@ module out_arbiter
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        has_next[v][p]     = recent[p*NUM_VC+v] ? req_count_q[(p*NUM_VC+v)*2+1]
-                                                : req_count_q[(p*NUM_VC+v)*2 +: 2] != 2'd0;
-        has_first[v][p]    = req_first_q[p*NUM_VC+v] && !recent[p*NUM_VC+v]
-                             && req_count_q[(p*NUM_VC+v)*2 +: 2] != 2'd0;
-        next_is_last[v][p] = req_end_q[p*NUM_VC+v]
-                             && req_count_q[(p*NUM_VC+v)*2 +: 2] == (recent[p*NUM_VC+v] ? 2'd2 : 2'd1);
+        has_next[v][p]     = req_count_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
+        has_first[v][p]    = req_first_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
+        next_is_last[v][p] = req_end_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
       end
     end
   end
@@ -515,6 +520,44 @@ module out_arbiter
           owes_eep[v] <= 1'b1;
         end else if (take_eep && eep_pick[v]) begin
           owes_eep[v] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Claims
+  // ----------------------------------------------------------------------
+
+  // A first word of another port that meets a locked VC claims it, in
+  // round robin after the port that took it last. The claim ends when a
+  // first word is granted on the VC, which the mask leaves to the
+  // claimer, or when the output is disabled.
+  logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pool;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pick;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      claim_pool[v] = has_first[v] & ~(NUM_PORTS'(1) << owner[v]);
+      if ((claim_pool[v] & port_after[v]) != '0) begin
+        claim_pick[v] = lowest_port(claim_pool[v] & port_after[v]);
+      end else begin
+        claim_pick[v] = lowest_port(claim_pool[v]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_valid <= '0;
+      claim_port  <= '0;
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (!enable || (data_vc[v] && !locked[v])) begin
+          claim_valid[v] <= 1'b0;
+        end else if (locked[v] && !claim_valid[v] && claim_pool[v] != '0) begin
+          claim_valid[v] <= 1'b1;
+          claim_port[v]  <= port_index(claim_pick[v]);
         end
       end
     end

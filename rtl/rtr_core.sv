@@ -204,8 +204,8 @@ module rtr_core
   logic [NUM_PORTS-1:0]                  req_valid;
   logic [NUM_PORTS*PORT_BITS-1:0]        req_target;
   logic [NUM_PORTS*2*NUM_VC-1:0]         req_count;
-  logic [NUM_PORTS*NUM_VC-1:0]           req_end;
-  logic [NUM_PORTS*NUM_VC-1:0]           req_first;
+  logic [NUM_PORTS*2*NUM_VC-1:0]         req_end;
+  logic [NUM_PORTS*2*NUM_VC-1:0]         req_first;
 
   logic [NUM_PORTS-1:0]                  gnt_valid;
   logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port;
@@ -412,8 +412,8 @@ module rtr_core
       .req_valid    (req_valid[n]),
       .req_target   (req_target[n*PORT_BITS +: PORT_BITS]),
       .req_count    (req_count[n*2*NUM_VC +: 2*NUM_VC]),
-      .req_end      (req_end[n*NUM_VC +: NUM_VC]),
-      .req_first    (req_first[n*NUM_VC +: NUM_VC]),
+      .req_end      (req_end[n*2*NUM_VC +: 2*NUM_VC]),
+      .req_first    (req_first[n*2*NUM_VC +: 2*NUM_VC]),
       .gnt_valid    (gnt_valid),
       .gnt_port     (gnt_port),
       .gnt_vc       (gnt_vc),
