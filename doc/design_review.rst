@@ -211,14 +211,91 @@ Table 3 lists what the runs of the design found beyond the reviews.
        up the route of its next packet only after the last word of the
        current one has left the head buffer.
      - serious
-     - None in the frozen RTL. A second route per VC alone, looked up
-       while the current packet is still sent, was tried and reached
-       2,667, for about 1,800 more cells. Two further limits remain. An
-       arbiter grants a first word only to a channel that had no grant in
-       the last three cycles, and at full rate a word waits in the 4-word
-       head buffer about 4 cycles, against the 8 that a lookup and a
-       request take. Full rate needs a request that carries both a packet
-       end and the next first word, and a longer look-ahead (a 6-word
-       head buffer, or a lookup when the header is written). That changes
-       the arbiter and needs a review.
-     - ``test=workload``, ``FIGURE words_per_kcycle_short``, open
+     - Each VC keeps the address byte with the route of its current
+       packet, and a next packet with the same address continues on that
+       route without a lookup. The request carries two words per VC with
+       an end and a first mark for each, so word 1 can be the next
+       packet's header, and the arbiter takes word 1 when one of its
+       grants to the channel is not yet in the request. A header then
+       follows an end word in the next grant slot. Packets that change
+       address still look up at the head. Two other designs were run and
+       not kept. A second route per VC alone reached 2,667 for about
+       1,800 more cells. An 8-word head buffer scanned into a 4-entry
+       route queue per VC reached 4,000 for any address, but synthesized
+       to 69,820 cells, past the ceiling of 65,000, and with the 4-word
+       head buffer the same scan reached 2,667. Table 4 lists the review
+       of the change.
+     - ``test=workload``, ``FIGURE words_per_kcycle_short``
+
+3 Review of the short-packet change
+===================================
+
+The change for W1 was read as a proposal before the RTL was written.
+Table 4 lists the findings and what was changed. Findings on the
+adaptive change of the final revision that do not touch W1 are not
+listed here.
+
+.. list-table:: Table 4. Findings of the short-packet change
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W2
+     - A port streams two-word packets on VC 0 to output A while VC 1
+       holds a packet for output B. When the request counted the next
+       header on VC 0 and the port then moved to B, A granted the header
+       and its VC stayed locked behind it for the length of VC 1's
+       packet. When VC 0 instead stayed ready across the packet end, the
+       port never left A and VC 1 waited as long as VC 0 had packets.
+     - serious
+     - Word 1 may be the next packet's header only when the port has no
+       ready or waiting channel for another output in that cycle. A VC
+       that has requested such a header stays ready when the grant of
+       its end word arrives, so the port keeps the target for the header,
+       and otherwise drops out for that cycle and the round robin moves
+       on.
+     - ``test=two_vc``, short packets on one VC while the other VC holds
+       a packet for another output (to be added)
+   * - W3
+     - The first fairness rule made a port whose channel had waited 64
+       cycles request only waiting outputs. Two inputs that each held an
+       output VC the other waited for then stopped requesting their own
+       locked channels, and neither lock was ever released.
+     - serious
+     - The rule was dropped. A first word of another port that reaches a
+       locked output VC claims it in the arbiter, and while the claim
+       stands the VC grants no other port's first word, which also stops
+       the holder's next header. Waiting outputs take part in the input's
+       target round robin and are left as soon as any output has a ready
+       channel, so a port always returns to its locked channels.
+     - ``test=fairness``, one input streaming two-word packets to an
+       output VC while another waits for it, against the bound of the
+       design specification, section 3.2, and two inputs that each wait
+       for the other's output VC (to be added)
+   * - W4
+     - The kept route also routed a header that repeated the previous
+       address of an idle VC at once, so it left after 7 cycles against
+       the 10 of the interface specification, section 4.5.
+     - moderate
+     - A kept route is used only by a header that follows the previous
+       packet of its VC. A header at an idle VC is looked up, so the
+       figures for lone headers are unchanged, and the interface
+       specification, section 4.5, states that a following header is
+       timed by the packet ahead of it.
+     - ``test=latency``, ``FIGURE header_cycles``
+   * - A3
+     - With the kept route, a packet with a group field took the
+       cached member without a new choice and was discarded when that
+       member had been disabled while another was free. The area of this
+       change and of the adaptive change had not been budgeted together.
+     - serious
+     - No route is kept for a group field, so every group header is
+       looked up and chooses its member. The adaptive change has to be
+       built on the two-word request of this change, and the two are sized
+       together from the base cell count after this change.
+     - final revision, not built yet
+

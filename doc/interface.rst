@@ -332,7 +332,11 @@ reservation balance is positive wins over one whose balance is zero or
 negative. Remaining ties are broken by round robin over the VCs, starting
 after the VC that sent last. Within a free output VC, the waiting first
 words are served by round robin over the input ports, starting after the
-port that took it last.
+port that took it last. A first word that has waited while the output VC
+was locked to another channel goes ahead of the other first words, so a
+channel that sends packets back to back on one output VC keeps the lock
+for at most one more packet once such a word waits (design
+specification, section 3.2, which gives the bound at the ports).
 
 The reservation balance of each output VC is a signed counter that
 starts at zero and saturates at -64 and +63. Each data word sent on the
@@ -381,6 +385,10 @@ For a deleted header, the figure applies to the word that leaves in its
 place. It counts from the header's ``rx_valid`` cycle when that word
 follows the header two cycles later, and otherwise from two cycles before
 that word's own ``rx_valid`` cycle.
+
+A header that follows the previous packet of its VC to the same output
+without a gap (design specification, section 3.1) is timed by that
+packet, not by these figures, and can leave earlier.
 
 5 Broadcast
 ===========

@@ -39,18 +39,18 @@ The RTL has one module per file. Table 1 lists the units.
    * - ``in_port``
      - 8
      - rx register, VC store in one SRAM with SEC-DED, head buffers,
-       header parser, route lookup, header deletion, discard, target
-       choice, request, crossbar launch register, credit return,
+       header parser, route lookup, kept route, header deletion, discard,
+       target choice, request, crossbar launch register, credit return,
        broadcast frame buffer, counters
    * - ``route_table``
      - 2
      - 256x64 table SRAM, lookup arbiter for four ports and register
-       accesses, row register, field select
+       accesses, row register, field select, row write pulse
    * - ``out_arbiter``
      - 8
-     - request registers, output VC locks, credit counters, priority,
-       reservation balance, schedule, one-cycle grant and debit, status
-       vector, output enable
+     - request registers, output VC locks and claims, credit counters,
+       priority, reservation balance, schedule, one-cycle grant and
+       debit, status vector, output enable
    * - ``out_port``
      - 8
      - crossbar multiplexer, broadcast and error-end insertion, tx
@@ -125,11 +125,10 @@ cycle in a holding register.
 Each VC has a head buffer of 4 words. Whenever a VC has words in the SRAM
 and room in its head buffer, the oldest is read, corrected and appended.
 Each head-buffer word carries its 36 bits and an end mark, and each VC
-keeps its own packet-start state. Words are
-sent, deleted and discarded only from the head buffer, so the packet end
-and the route of every waiting packet's first word are known before any of
-its words is requested. This removes the need to store routes of queued
-packets.
+keeps its own packet-start state. Words are sent, deleted and discarded
+only from the head buffer, so the packet end and the route of every
+waiting packet's first word are known before any of its words is
+requested.
 
 A VC whose oldest head word is a header with no route yet requests a
 lookup. The port sends one lookup at a time to its table, chosen by round
@@ -138,45 +137,84 @@ latency as a table lookup. The returned field decides the target port,
 deletion or discard. A deleted header and the words of a discarded packet
 are removed at one word per cycle and free their credit.
 
+Each VC holds the route of its current packet. When that route comes
+from a table lookup, names a port, does not delete the header and is not
+a group, the VC also keeps the header's address byte. A next packet whose
+header carries the same address continues on that route without a
+lookup. The VC stays routed when the current packet's end word leaves if
+that header is then the next word in the head buffer and the output is
+enabled, and it always stays routed when it has already requested that
+header (section 3.2). Otherwise the next header is looked up at the head
+as above. A table row write clears the kept addresses of the four ports
+that the table serves. The clear reaches them two cycles after the
+table's SRAM write, after the last reply that read the old row.
+
 3.2 Requests and grants
 -----------------------
 
 An input channel is ready when its packet has a route, it has at least
 one word in the head buffer that is not yet granted, and the status
-vector shows its output VC as usable by it: scheduled in the current slot,
-holding credit, enabled, and free or locked to this channel. The status
-vector is one cycle old.
+vector shows its output VC as usable by it:
+scheduled in the current slot, holding credit, enabled, and free or
+locked to this channel. A channel is waiting when its next word is a
+first word and its output VC is open (scheduled, holding credit and
+enabled) but locked to another input. The status vector is one cycle
+old.
 
 Each input port requests one output at a time, its target. The target is
-chosen by round robin among the outputs for which the port has a ready
-channel, and is kept while that channel stays ready, except that after 16
-cycles without a grant it moves on when another output has a ready
-channel. A channel whose last word is granted in this cycle no longer
-counts as ready, so the port names its next target in the same cycle. The
-new target is requested in the cycle in which the old one is dropped. A
-grant of the old target reaches the input at most three cycles after that
-cycle and a grant of the new target at least four cycles after it, so an
-input never receives two grants in one cycle. A VC keeps one target for
-its whole packet, so a header is never granted by two outputs. In the
-final revision a header with a group route can choose another member
-while it waits. A VC that leaves a target for that reason must send no
-request for 3 cycles, the time in which a grant of the old target can
-still arrive.
+chosen by round robin among the outputs for which the port has a ready or
+a waiting channel. A target with a ready channel is kept while that
+channel stays ready, except that after 16 cycles without a grant it moves
+on when another output has a ready channel. A target with only a waiting
+channel is kept only while no output has a ready channel. A channel whose
+last word is granted in this cycle no longer counts as ready, unless it
+has already requested the header of its next packet (below), so the port
+names its next target in the same cycle. The new target is requested in
+the cycle in which the old one is dropped. A grant of the old target
+reaches the input at most three cycles after that cycle and a grant of
+the new target at least four cycles after it, so an input never receives
+two grants in one cycle. A VC keeps one target for its whole packet, so a
+header is never granted by two outputs. In the final revision a header
+with a group route can choose another member while it waits. A VC that
+leaves a target for that reason must send no request for 3 cycles, the
+time in which a grant of the old target can still arrive.
 
-The request names the target and, for each VC bound there, the number of
-words of the current packet it can still send (0 to 3, saturating),
-whether the last of them ends the packet, and whether the first of them
-is a first word. It never counts words beyond the end of the current
-packet. Each VC holds the route of its current packet only. The route of
-the next packet is looked up when the last word of the current one has
-left the head buffer.
+The request names the target and, for each VC bound there, its next two
+words that are not yet granted (word 0 and word 1): whether each can be
+sent, whether each ends its packet, and whether each is the first word of
+its packet. Word 1 lies beyond the end of the current packet only when it
+is the header of the next packet and carries the kept address of the
+current route (section 3.1), the output is enabled, and the port has no
+ready or waiting channel for another output in that cycle. Word 1 is a
+first word exactly when word 0 ends its packet. A channel that has requested such a
+header stays ready when the grant of its end word arrives, so the port
+keeps the target for that header.
 
 The arbiter sees its own grants of the last three cycles only after they
-reach the request. With ``g`` such grants to a channel, the word it may
-grant next is word ``g`` of the request's sequence, and it grants only
-while ``g`` is below the count. So a grant never names a word that is not
-in the head buffer. A disabled
-output gives no data grant.
+reach the request. Since a grant closes the next slot, at most one of
+them is not yet seen. With ``g`` = 1 for a channel that had a grant two
+or three cycles ago and ``g`` = 0 otherwise, the arbiter may grant word
+``g`` of the channel's request when that word can be sent. A locked output
+VC takes its owner's word ``g``, and a free one a word ``g`` that is a
+first word. So a grant never names a word that is not in the head buffer,
+and a header can follow an end word in the next grant slot of an output.
+A disabled output gives no data grant.
+
+A first word of another input port that reaches a locked output VC claims
+it. When several do, the claim goes to the first of them in round-robin
+order after the port that took the VC last. While the claim stands, the
+output VC grants no first word but the claimer's, which also keeps the
+holder from taking its next header at the end of its packet. The claim
+ends when a first word is granted on the output VC or when the output is
+disabled. So once a waiting first word has reached the arbiter, the
+holding channel starts no further packet on that output VC ahead of it,
+and claimers take the output VC one packet each, in turn. The testbench
+can check the bound at the ports. An input has one packet waiting for an
+output VC that another input channel holds, it has nothing else to send,
+and no third input sends to that output VC. Then no packet of the other
+input whose first word leaves that output VC more than 16 cycles after
+the waiting header's ``rx_valid`` cycle is sent there ahead of the
+waiting packet.
 
 3.3 Pipeline of a header
 ------------------------
@@ -292,6 +330,11 @@ with port 0 in the low bits.
      - 10
      - route_table register
      - ``{group, delete, mask[7:0]}``
+   * - ``lk_flush``
+     - 1
+     - route_table register
+     - a row was written in the cycle before; one per table, to its four
+       ports
 
 The table takes a lookup in the cycle it arrives, and ignores that port's
 ``lk_valid`` for the next two cycles. The port updates ``lk_*`` at the end
@@ -318,15 +361,15 @@ of the cycle in which ``lk_rsp_valid`` is high.
    * - ``req_count``
      - 2 per VC
      - in_port register
-     - words ready to send, saturating at 3
+     - bit ``k``: word ``k`` can be sent (bit 1 only with bit 0)
    * - ``req_end``
-     - 1 per VC
+     - 2 per VC
      - in_port register
-     - the last counted word ends the packet
+     - bit ``k``: word ``k`` can be sent and ends its packet
    * - ``req_first``
-     - 1 per VC
+     - 2 per VC
      - in_port register
-     - the first counted word is a packet's first word
+     - bit ``k``: word ``k`` can be sent and is its packet's first word
    * - ``gnt_valid``
      - 1
      - out_arbiter register

@@ -25,6 +25,7 @@ module in_port
   output logic [VC_BITS-1:0]                    lk_vc,
   input  logic                                  lk_rsp_valid,
   input  logic [FIELD_BITS-1:0]                 lk_rsp_field,
+  input  logic                                  lk_flush,
 
   output logic                                  req_valid,
   output logic [PORT_BITS-1:0]                  req_target,
@@ -66,7 +67,6 @@ module in_port
   localparam int COUNT_BITS   = $clog2(HEAD_DEPTH + 1);
   localparam int PENDING_BITS = $clog2(VC_DEPTH + 1);
   localparam int WAIT_LIMIT   = 16;
-  localparam int ROUTE_DEPTH  = 4;
 
   localparam logic [PORT_BITS-1:0] PORT_ID  = PORT_BITS'(PORT);
   localparam logic [15:0]          REG_BASE = 16'h0100 + 16'(16 * PORT);
@@ -79,6 +79,13 @@ module in_port
   localparam logic [3:0] REG_BCAST_DROP = 4'd4;
   localparam logic [3:0] REG_INJECT_LO  = 4'd5;
   localparam logic [3:0] REG_INJECT_HI  = 4'd6;
+
+  typedef enum logic [1:0] {
+    ROUTE_IDLE    = 2'd0,
+    ROUTE_WAIT    = 2'd1,
+    ROUTE_SEND    = 2'd2,
+    ROUTE_DISCARD = 2'd3
+  } route_state_t;
 
   function automatic logic [7:0] region_next(input logic [7:0] pointer, input int vc);
     logic [7:0] first;
@@ -138,7 +145,7 @@ module in_port
   // Both are reduced to what this port uses before they are registered,
   // so only two bits per output VC and the own grant cross into the
   // port's logic. An open output VC is scheduled, holds credit and is
-  // enabled; a usable one is also free or locked by this port.
+  // enabled, and a usable one is also free or locked to this port.
   logic [NUM_VC-1:0]    open_in   [NUM_PORTS];
   logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_hit;
@@ -227,7 +234,7 @@ module in_port
     for (int v = 0; v < NUM_VC; v++) begin
       sram_empty[v]  = sram_wr_ptr[v] == sram_rd_ptr[v];
       in_flight[v]   = (read1_valid && read1_vc == VC_BITS'(v)) || (read2_valid && read2_vc == VC_BITS'(v));
-      bypass_open[v] = sram_empty[v] && !in_flight[v] && head_count[v] < COUNT_BITS'(BYPASS_MAX);
+      bypass_open[v] = sram_empty[v] && !in_flight[v] && head_count[v] < COUNT_BITS'(HEAD_DEPTH);
       read_want[v]   = !sram_empty[v] && (head_count[v] + COUNT_BITS'(in_flight[v])) < COUNT_BITS'(HEAD_DEPTH);
       push_bypass[v] = rx_vc_hot[v] && bypass_open[v];
       push_sram[v]   = rx_vc_hot[v] && !bypass_open[v];
@@ -452,9 +459,14 @@ module in_port
     end
   end
 
-  // Three oldest words
-  logic [2:0] valid_at [NUM_VC];
-  logic [2:0] end_at   [NUM_VC];
+  // Three oldest words, and whether the second and third carry the
+  // address of the kept route
+  logic [2:0]        valid_at [NUM_VC];
+  logic [2:0]        end_at   [NUM_VC];
+  logic [NUM_VC-1:0] same_at1;
+  logic [NUM_VC-1:0] same_at2;
+  logic [7:0]        route_address_q [NUM_VC];
+  logic [NUM_VC-1:0] route_known;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
@@ -462,53 +474,37 @@ module in_port
         valid_at[v][k] = head_count[v] > COUNT_BITS'(k);
         end_at[v][k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
       end
+      same_at1[v] = route_known[v] && head_entry[v][head_rd_ptr[v] + HEAD_BITS'(1)][7:0] == route_address_q[v];
+      same_at2[v] = route_known[v] && head_entry[v][head_rd_ptr[v] + HEAD_BITS'(2)][7:0] == route_address_q[v];
     end
   end
 
   // ----------------------------------------------------------------------
-  // Header scan and route lookup
+  // Route lookup
   // ----------------------------------------------------------------------
 
-  // Each VC walks its head buffer in order and looks up every header it
-  // meets. A word that bypasses into the first unscanned place is seen in
-  // the rx register, one cycle before it is written. The scan passes a
-  // header when its lookup starts, so the next header of the VC can start
-  // its lookup in the cycle the reply arrives.
-  logic [HEAD_BITS-1:0]  scan_ptr     [NUM_VC];
-  logic [COUNT_BITS-1:0] scan_left    [NUM_VC];
-  logic [NUM_VC-1:0]     scan_start;
-  logic [WORD_BITS:0]    scan_word    [NUM_VC];
-  logic [NUM_VC-1:0]     scan_valid;
-  logic [NUM_VC-1:0]     scan_end;
-  logic [7:0]            scan_address [NUM_VC];
-  logic [NUM_VC-1:0]     scan_step;
+  route_state_t         route_state  [NUM_VC];
+  logic [PORT_BITS-1:0] route_target [NUM_VC];
 
-  logic [NUM_VC-1:0]     look_busy;
-  logic [2:0]            route_count [NUM_VC];
-  logic [NUM_VC-1:0]     result_vc_hot;
-  logic [NUM_VC-1:0]     route_needed;
+  // A VC at a packet start with a word at its head, or with the word that
+  // enters the empty head buffer now, needs a route.
+  logic [NUM_VC-1:0] route_needed;
+  logic [7:0]        route_address [NUM_VC];
 
-  logic                  lookup_any;
-  logic [VC_BITS-1:0]    lookup_vc;
-  logic [VC_BITS-1:0]    lookup_last;
-  logic                  lookup_start;
-  logic [7:0]            lookup_address;
-  logic                  lookup_logical;
-  logic                  lookup_path;
-
-  // A VC starts at most one lookup at a time and keeps room in its route
-  // queue for the route it waits for.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      scan_word[v]       = head_entry[v][scan_ptr[v]];
-      scan_valid[v]      = scan_left[v] != '0 || push_bypass[v];
-      scan_end[v]        = scan_left[v] != '0 ? scan_word[v][WORD_BITS] : rx_end;
-      scan_address[v]    = scan_left[v] != '0 ? scan_word[v][7:0] : rx_data_q[7:0];
-      route_needed[v]    = scan_valid[v] && scan_start[v] && (!look_busy[v] || result_vc_hot[v])
-                           && route_count[v] + 3'(result_vc_hot[v]) < 3'(ROUTE_DEPTH);
-      scan_step[v]       = scan_valid[v] && (!scan_start[v] || (lookup_start && lookup_vc == VC_BITS'(v)));
+      route_needed[v]  = route_state[v] == ROUTE_IDLE && (head_busy[v] || push_bypass[v]);
+      route_address[v] = head_busy[v] ? head_word[v][7:0] : rx_data_q[7:0];
     end
   end
+
+  logic               lookup_any;
+  logic [VC_BITS-1:0] lookup_vc;
+  logic [VC_BITS-1:0] lookup_last;
+  logic               lookup_start;
+  logic [7:0]         lookup_address;
+  logic               lookup_logical;
+  logic               lookup_path;
 
   in_port_round_robin #(
     .WIDTH      (NUM_VC),
@@ -524,7 +520,7 @@ module in_port
     lookup_address = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       if (lookup_vc == VC_BITS'(v)) begin
-        lookup_address = scan_address[v];
+        lookup_address = route_address[v];
       end
     end
   end
@@ -534,30 +530,6 @@ module in_port
   assign lookup_start   = lookup_any && (!lk_valid || lk_rsp_valid);
   assign lookup_logical = lookup_address >= 8'd32;
   assign lookup_path    = lookup_address >= 8'd1 && lookup_address <= 8'd8;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int v = 0; v < NUM_VC; v++) begin
-        scan_ptr[v]  <= '0;
-        scan_left[v] <= '0;
-      end
-      scan_start <= '1;
-      look_busy  <= '0;
-    end else begin
-      for (int v = 0; v < NUM_VC; v++) begin
-        scan_left[v] <= scan_left[v] + COUNT_BITS'(push[v]) - COUNT_BITS'(scan_step[v]);
-        if (scan_step[v]) begin
-          scan_ptr[v]   <= scan_ptr[v] + 1'b1;
-          scan_start[v] <= scan_end[v];
-        end
-        if (lookup_start && lookup_vc == VC_BITS'(v)) begin
-          look_busy[v] <= 1'b1;
-        end else if (result_vc_hot[v]) begin
-          look_busy[v] <= 1'b0;
-        end
-      end
-    end
-  end
 
   // Path delay line, matched to the table round trip
   logic [2:0]           path_valid;
@@ -609,6 +581,7 @@ module in_port
   logic [NUM_PORTS-1:0] result_hot;
   logic [PORT_BITS-1:0] result_port;
   logic                 result_routable;
+  logic [NUM_VC-1:0]    result_vc_hot;
   logic [NUM_PORTS-1:0] result_usable_at;
   logic                 result_takeable;
 
@@ -651,94 +624,75 @@ module in_port
   assign result_takeable = |(result_hot & st_enable_q & result_usable_at);
 
   // ----------------------------------------------------------------------
-  // Route queue
-  // ----------------------------------------------------------------------
-
-  // Routes of the head packet and of the packets behind it, in order. An
-  // entry whose output is disabled turns to discard, whether its packet
-  // has started or not.
-  logic [PORT_BITS-1:0]   route_port    [NUM_VC][ROUTE_DEPTH];
-  logic [ROUTE_DEPTH-1:0] route_discard [NUM_VC];
-  logic [ROUTE_DEPTH-1:0] route_delete  [NUM_VC];
-  logic [1:0]             route_rd      [NUM_VC];
-  logic [1:0]             route_wr      [NUM_VC];
-
-  // Head packet, next packet, the one after
-  logic [PORT_BITS-1:0]   port_at    [NUM_VC][3];
-  logic [2:0]             send_at    [NUM_VC];
-  logic [2:0]             discard_at [NUM_VC];
-  logic [2:0]             delete_at  [NUM_VC];
-  logic [NUM_VC-1:0]      head_unrouted;
-
-  always_comb begin
-    for (int v = 0; v < NUM_VC; v++) begin
-      for (int k = 0; k < 3; k++) begin
-        port_at[v][k]    = route_port[v][route_rd[v] + 2'(k)];
-        send_at[v][k]    = route_count[v] > 3'(k) && !route_discard[v][route_rd[v] + 2'(k)];
-        discard_at[v][k] = route_count[v] > 3'(k) && route_discard[v][route_rd[v] + 2'(k)];
-        delete_at[v][k]  = route_delete[v][route_rd[v] + 2'(k)];
-      end
-      route_wr[v]      = route_rd[v] + route_count[v][1:0];
-      head_unrouted[v] = route_count[v] == '0;
-    end
-  end
-
-  // ----------------------------------------------------------------------
   // Removal from the head buffers
   // ----------------------------------------------------------------------
 
-  logic [NUM_VC-1:0] head_start;
   logic [NUM_VC-1:0] delete_pop;
   logic [NUM_VC-1:0] discard_pop;
   logic [NUM_VC-1:0] pop_end;
   logic [NUM_VC-1:0] sent_any;
 
-  // A header whose route arrives while it is at the head is deleted in
-  // that cycle, even if the packet turns out unroutable, since the discard
-  // would remove it next, so the late port search stays out of the pop. A
-  // header routed earlier is deleted when it reaches the head. A discard
-  // waits while a grant of the same VC is being served, so the granted
-  // word leaves before the rest of the packet is dropped.
+  // A discard waits while a grant of the same VC is being served, so the
+  // granted word leaves before the rest of the packet is dropped. A header
+  // with the deletion bit is removed when its route arrives even if the
+  // packet turns out unroutable, since the discard would remove it next,
+  // so the late port search stays out of the pop.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      delete_pop[v]  = (result_vc_hot[v] && head_unrouted[v] && result_delete && !head_end[v])
-                       || (send_at[v][0] && delete_at[v][0] && head_start[v] && head_busy[v] && !head_end[v]);
-      discard_pop[v] = discard_at[v][0] && head_busy[v] && !grant_pop[v];
+      delete_pop[v]  = result_vc_hot[v] && result_delete && !head_end[v];
+      discard_pop[v] = route_state[v] == ROUTE_DISCARD && head_busy[v] && !grant_pop[v];
       pop[v]         = grant_pop[v] || discard_pop[v] || delete_pop[v];
       pop_end[v]     = pop[v] && head_end[v];
+    end
+  end
+
+  // Route state
+  // The route of a table lookup is kept with its address when it names a
+  // port, does not delete the header and is not a group. A next packet
+  // whose header carries the same address continues on that route when
+  // the current packet's end word leaves, and needs no lookup. A table
+  // write clears the kept routes of the ports that the table serves.
+  logic [NUM_VC-1:0] continue_now;
+  logic [NUM_VC-1:0] next_taken;
+  logic              table_written;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      continue_now[v] = route_state[v] == ROUTE_SEND
+                        && (next_taken[v] || (same_at1[v] && valid_at[v][1] && st_enable_q[route_target[v]]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        route_rd[v]    <= '0;
-        route_count[v] <= '0;
-        for (int e = 0; e < ROUTE_DEPTH; e++) begin
-          route_port[v][e] <= '0;
-        end
-        route_discard[v] <= '0;
-        route_delete[v]  <= '0;
+        route_state[v]     <= ROUTE_IDLE;
+        route_target[v]    <= '0;
+        route_address_q[v] <= '0;
       end
-      head_start <= '1;
-      sent_any   <= '0;
+      route_known   <= '0;
+      sent_any      <= '0;
+      table_written <= 1'b0;
     end else begin
+      table_written <= lk_flush;
       for (int v = 0; v < NUM_VC; v++) begin
-        route_count[v] <= route_count[v] + 3'(result_vc_hot[v]) - 3'(pop_end[v]);
         if (pop_end[v]) begin
-          route_rd[v] <= route_rd[v] + 2'd1;
+          route_state[v] <= continue_now[v] ? ROUTE_SEND : ROUTE_IDLE;
+        end else if (result_vc_hot[v]) begin
+          route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
+          route_target[v] <= result_port;
+        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]]) begin
+          route_state[v] <= ROUTE_DISCARD;
+        end else if (lookup_start && lookup_vc == VC_BITS'(v)) begin
+          route_state[v] <= ROUTE_WAIT;
         end
-        for (int e = 0; e < ROUTE_DEPTH; e++) begin
-          if (result_vc_hot[v] && route_wr[v] == 2'(e)) begin
-            route_port[v][e]    <= result_port;
-            route_discard[v][e] <= !result_routable;
-            route_delete[v][e]  <= result_delete;
-          end else if (!st_enable_q[route_port[v][e]]) begin
-            route_discard[v][e] <= 1'b1;
-          end
+        if (table_written) begin
+          route_known[v] <= 1'b0;
+        end else if (result_vc_hot[v]) begin
+          route_known[v] <= !path_valid[2] && result_mask != '0 && !lk_rsp_field[9] && !lk_rsp_field[8];
         end
-        if (pop[v]) begin
-          head_start[v] <= head_end[v];
+        if (result_vc_hot[v]) begin
+          route_address_q[v] <= lk_addr;
         end
         if (pop_end[v]) begin
           sent_any[v] <= 1'b0;
@@ -755,19 +709,18 @@ module in_port
 
   // The request covers the next two unsent words of each VC after this
   // cycle's grant. Word 1 may be the header of the next packet when that
-  // packet keeps the output and the port has nothing for another output,
-  // so a header can follow an end word in the next grant slot. A VC that
-  // has put such a header into a request stays ready when the end word's
-  // grant arrives, so the port keeps the target for that header.
+  // packet continues on the current route and the port has nothing for
+  // another output, so a header can follow an end word in the next grant
+  // slot. A VC that has put such a header into a request continues and
+  // stays ready when the end word's grant arrives, so the port keeps the
+  // target for that header.
   logic [NUM_VC-1:0]    cur_end;
-  logic [PORT_BITS-1:0] word_target [NUM_VC];
   logic [NUM_VC-1:0]    word_ok;
   logic [NUM_VC-1:0]    word_end;
   logic [NUM_VC-1:0]    word_first;
   logic [NUM_VC-1:0]    second_here;
   logic [NUM_VC-1:0]    second_end;
   logic [NUM_VC-1:0]    next_same;
-  logic [NUM_VC-1:0]    next_taken;
   logic [NUM_VC-1:0]    channel_ready;
   logic [NUM_VC-1:0]    channel_wait;
   logic [NUM_PORTS-1:0] output_ready;
@@ -781,53 +734,37 @@ module in_port
     output_ready = '0;
     output_wait  = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      logic                 shift;
-      logic                 own_send;
-      logic                 own_delete;
-      logic                 word_here;
-      logic                 word_header;
-      logic                 next_send;
-      logic                 next_delete;
-      logic [PORT_BITS-1:0] next_port;
-      logic                 live;
+      logic shift;
+      logic own_send;
+      logic live;
 
       // Head packet, or the next one when its end word is granted now
-      shift          = grant_pop[v];
-      cur_end[v]     = grant_pop[v] && head_end[v];
-      own_send       = cur_end[v] ? send_at[v][1] : send_at[v][0];
-      own_delete     = cur_end[v] ? delete_at[v][1] : delete_at[v][0];
-      word_target[v] = cur_end[v] ? port_at[v][1] : port_at[v][0];
-      next_send      = cur_end[v] ? send_at[v][2] : send_at[v][1];
-      next_delete    = cur_end[v] ? delete_at[v][2] : delete_at[v][1];
-      next_port      = cur_end[v] ? port_at[v][2] : port_at[v][1];
+      shift      = grant_pop[v];
+      cur_end[v] = grant_pop[v] && head_end[v];
+      own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
 
       // Words 0 and 1
-
-      word_here      = shift ? valid_at[v][1] : valid_at[v][0];
+      word_ok[v]     = own_send && (shift ? valid_at[v][1] : valid_at[v][0]);
       word_end[v]    = shift ? end_at[v][1] : end_at[v][0];
       second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
       second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
-      word_header    = cur_end[v] || (!shift && head_start[v]);
       word_first[v]  = cur_end[v] || (!shift && !sent_any[v]);
-
-      // A header that waits for deletion is never counted.
-      word_ok[v]   = own_send && word_here && !(word_header && own_delete && !word_end[v]);
-      next_same[v] = next_send && next_port == word_target[v] && !(next_delete && !second_end[v]);
+      next_same[v]   = (shift ? same_at2[v] : same_at1[v]) && st_enable_q[route_target[v]];
 
       live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
-      channel_ready[v] = live && usable[word_target[v]][v];
-      channel_wait[v]  = live && word_first[v] && open_q[word_target[v]][v] && !usable[word_target[v]][v];
+      channel_ready[v] = live && usable[route_target[v]][v];
+      channel_wait[v]  = live && word_first[v] && open_q[route_target[v]][v] && !usable[route_target[v]][v];
       if (channel_ready[v]) begin
-        output_ready[word_target[v]] = 1'b1;
+        output_ready[route_target[v]] = 1'b1;
       end
       if (channel_wait[v]) begin
-        output_wait[word_target[v]] = 1'b1;
+        output_wait[route_target[v]] = 1'b1;
       end
     end
 
     for (int v = 0; v < NUM_VC; v++) begin
       logic second_ok;
-      others_busy[v] = ((output_ready | output_wait) & ~(NUM_PORTS'(1) << word_target[v])) != '0;
+      others_busy[v] = ((output_ready | output_wait) & ~(NUM_PORTS'(1) << route_target[v])) != '0;
       second_ok      = word_ok[v] && second_here[v] && (!word_end[v] || (next_same[v] && !others_busy[v]));
       count_left[v]  = {second_ok, word_ok[v]};
       end_left[v]    = {second_ok && second_end[v], word_ok[v] && word_end[v]};
@@ -838,9 +775,9 @@ module in_port
   // A VC whose route is decided now has no grant in flight, so for the
   // fast request only the table's deletion bit shifts its words. The late
   // table field passes through few gates here.
-  logic [1:0]           count_routed [NUM_VC];
-  logic [1:0]           end_routed   [NUM_VC];
-  logic [NUM_VC-1:0]    routed_words;
+  logic [1:0]        count_routed [NUM_VC];
+  logic [1:0]        end_routed   [NUM_VC];
+  logic [NUM_VC-1:0] routed_words;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
@@ -848,33 +785,34 @@ module in_port
       logic here;
       logic ends;
       logic second;
+
       deleted         = result_delete && !head_end[v];
       here            = deleted ? valid_at[v][1] : valid_at[v][0];
       ends            = deleted ? end_at[v][1] : end_at[v][0];
       second          = here && !ends && (deleted ? valid_at[v][2] : valid_at[v][1]);
       count_routed[v] = {second, here};
       end_routed[v]   = {second && (deleted ? end_at[v][2] : end_at[v][1]), here && ends};
-      routed_words[v] = result_vc_hot[v] && head_unrouted[v] && here;
+      routed_words[v] = result_vc_hot[v] && here;
     end
   end
 
-  logic                    target_valid;
-  logic [PORT_BITS-1:0]    target;
-  logic [PORT_BITS-1:0]    target_last;
-  logic [4:0]              target_wait;
-  logic [NUM_PORTS-1:0]    choice_pool;
-  logic                    choice_any;
-  logic [PORT_BITS-1:0]    choice;
-  logic                    target_keep;
-  logic                    early_valid;
-  logic [PORT_BITS-1:0]    early_target;
-  logic                    fast_take;
-  logic                    next_valid;
-  logic [PORT_BITS-1:0]    next_target;
+  logic                 target_valid;
+  logic [PORT_BITS-1:0] target;
+  logic [PORT_BITS-1:0] target_last;
+  logic [4:0]           target_wait;
+  logic [NUM_PORTS-1:0] choice_pool;
+  logic                 choice_any;
+  logic [PORT_BITS-1:0] choice;
+  logic                 target_keep;
+  logic                 early_valid;
+  logic [PORT_BITS-1:0] early_target;
+  logic                 fast_take;
+  logic                 next_valid;
+  logic [PORT_BITS-1:0] next_target;
 
   // Outputs where a first word waits behind another input's lock are
   // chosen like ready ones, so the arbiter sees the waiting word, but such
-  // a target is dropped as soon as any output has a ready channel.
+  // a target is left as soon as any output has a ready channel.
   assign choice_pool = output_ready | output_wait;
 
   in_port_round_robin #(
@@ -927,7 +865,7 @@ module in_port
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      bound[v] = early_valid && word_ok[v] && word_target[v] == early_target;
+      bound[v] = early_valid && word_ok[v] && route_target[v] == early_target;
     end
   end
 
@@ -1246,27 +1184,18 @@ module in_port
 
   grant_has_word : assert property (@(posedge clk) disable iff (!rst_n) !grant || (grant_pop & head_busy) != '0);
 
-  route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & head_unrouted & grant_pop) == '0);
+  route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & grant_pop) == '0);
 
-  grant_routed : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & head_unrouted) == '0);
-
-  // A word leaves before it is scanned only as a continuation word, which
-  // the scan passes in the same cycle.
-  logic [NUM_VC-1:0] head_unscanned;
-  logic [NUM_VC-1:0] route_full;
+  // A grant finds its VC routed to send, a continued header included.
+  logic [NUM_VC-1:0] sending;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      head_unscanned[v] = head_busy[v] && scan_left[v] == head_count[v];
-      route_full[v]     = route_count[v] == 3'(ROUTE_DEPTH);
+      sending[v] = route_state[v] == ROUTE_SEND;
     end
   end
 
-  scan_behind_head : assert property (@(posedge clk) disable iff (!rst_n) (pop & head_unscanned & ~scan_step) == '0);
-
-  scan_inside : assert property (@(posedge clk) disable iff (!rst_n) scan_left[0] <= head_count[0] && scan_left[NUM_VC-1] <= head_count[NUM_VC-1]);
-
-  route_room : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & route_full) == '0);
+  grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
 
   hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
 

@@ -17,6 +17,7 @@ module route_table
   input  logic [4*VC_BITS-1:0]    lk_vc,
   output logic [3:0]              lk_rsp_valid,
   output logic [FIELD_BITS-1:0]   lk_rsp_field,
+  output logic                    lk_flush,
 
   input  logic                    cc_in_valid,
   input  logic                    cc_in_write,
@@ -204,8 +205,10 @@ module route_table
       lookup_hot1   <= '0;
       lookup_vc1    <= '0;
       lk_rsp_valid  <= '0;
+      lk_flush      <= 1'b0;
       reply_vc      <= '0;
     end else begin
+      lk_flush      <= sram_write;
       for (int port = 0; port < 4; port++) begin
         lookup_hot1[port] <= lookup_go && chosen_port == 2'(port);
       end

@@ -200,6 +200,7 @@ module rtr_core
   logic [NUM_PORTS*VC_BITS-1:0]          lk_vc;
   logic [NUM_PORTS-1:0]                  lk_rsp_valid;
   logic [1:0][FIELD_BITS-1:0]            lk_rsp_field;
+  logic [1:0]                            lk_flush;
 
   logic [NUM_PORTS-1:0]                  req_valid;
   logic [NUM_PORTS*PORT_BITS-1:0]        req_target;
@@ -340,6 +341,7 @@ module rtr_core
     .lk_vc        (lk_vc[11:0]),
     .lk_rsp_valid (lk_rsp_valid[3:0]),
     .lk_rsp_field (lk_rsp_field[0]),
+    .lk_flush     (lk_flush[0]),
     .cc_in_valid  (chain_valid[9]),
     .cc_in_write  (chain_write[9]),
     .cc_in_done   (chain_done[9]),
@@ -363,6 +365,7 @@ module rtr_core
     .lk_vc        (lk_vc[23:12]),
     .lk_rsp_valid (lk_rsp_valid[7:4]),
     .lk_rsp_field (lk_rsp_field[1]),
+    .lk_flush     (lk_flush[1]),
     .cc_in_valid  (chain_valid[10]),
     .cc_in_write  (chain_write[10]),
     .cc_in_done   (chain_done[10]),
@@ -409,6 +412,7 @@ module rtr_core
       .lk_vc        (lk_vc[n*VC_BITS +: VC_BITS]),
       .lk_rsp_valid (lk_rsp_valid[n]),
       .lk_rsp_field (lk_rsp_field[n / 4]),
+      .lk_flush     (lk_flush[n / 4]),
       .req_valid    (req_valid[n]),
       .req_target   (req_target[n*PORT_BITS +: PORT_BITS]),
       .req_count    (req_count[n*2*NUM_VC +: 2*NUM_VC]),
