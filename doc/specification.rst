@@ -274,7 +274,9 @@ cycles, which adds at most one cycle to one header (14 in all).
 
 Each output arbiter registers the requests of all eight inputs, grants at
 most one channel every second cycle, debits the credit and sets or clears
-the lock in the same cycle, with no multicycle path. Precedence, priority,
+the lock in the same cycle, with no multicycle path. The claims of
+section 3.2 mask first words in the request registers, so they add no
+logic between those registers and the grant. Precedence, priority,
 reservation and round robin are as the interface specification gives
 them. The arbiter registers the schedule bit of each VC for the current
 slot, and registers it again when the slot or the schedule changes.

@@ -26,10 +26,10 @@ of the last whole sign-off run, r05, unless another run is named.
 | Clock-pin slew at typical | <= 150 ps | met | r05 sign-off |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
-| Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 1,605 (open) | bench `test=workload` |
+| Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 4,000, one address per input (1,605 before the short-packet change) | bench `test=workload` |
 | Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
-| Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 54,620 | r02 |
-| Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r05 floorplan check |
+| Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 61,339 (54,620 in r02) | `make synth` after the short-packet change |
+| Utilization, scan netlist and macros | 44% at RTL freeze | 45.9% (43.9% in r05), 47.9% as placed | `make check` after the short-packet change |
 | Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock | r05 |
 | Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% | r05 sign-off |
@@ -108,14 +108,20 @@ elaborated by the synthesis front end and written as plain Verilog.
 
 ## RTL freeze
 
-The RTL is frozen as it stands since commit eec6c24, on which runs r04 and
-r05 were built. The outline is fixed with it: die 4,229.76 x 1,054.62 um
+The RTL was frozen at commit eec6c24, on which runs r04 and r05 were
+built. The outline is fixed with it: die 4,229.76 x 1,054.62 um
 and core 4,209.60 x 1,031.94 um, where the synthesized base netlist with
 scan flip-flops and the ten SRAMs reads 43.9% of the core against the
 specification's 44%. The final revision must fit the same outline and
 pins. Later RTL changes need a reason from a report, a review or a
-failing test, and the short-packet throughput below is the first such
-reason.
+failing test. The first such change carries two-word packets on one VC
+at full rate (design review, Tables 3 and 4). It was built through
+placement only, with 3 threads, and no sign-off run has been made on it.
+After placement the worst setup slack at the slow corner is +0.59 ns, at
+head-buffer entries fed by the SRAM read path and at the arbiters' request
+registers, and the arbiters' credit registers, the end of the one-cycle
+grant path, have +0.72 ns. The r05 figures in the table above are for
+the RTL before the change.
 
 ## Open items
 
@@ -137,24 +143,32 @@ with the extra rules, which found nothing. Its misses stand in
   corrected to about 57,000 for the base and 61,500 for the final
   revision, design specification, section 2.2), at the
   smallest allowed `NUM_VC` of 2 (run r01).
-- Two-word packets on one VC that keep their output run at 1,605 words
-  per 1,000 cycles, not at full rate, because a VC looks up the next
-  packet's route only after the current packet's last word has left, and
-  an arbiter grants a first word only to a channel that had no grant in
-  the last three cycles. Packets of 80 words and more, and two-word
-  packets that alternate VCs, run at full rate. The fix changes the
-  arbiter and the request and needs a review (design review, Table 3,
-  W1; `signoff/pending`, goal `bench_words_per_kcycle_short`).
-- One mutant of the default draw survives the bench (29 of 30 caught, 20
-  of 20 in control logic). It inverts the condition of the second word in
-  the head-buffer count of `in_port` where it opens the third, so the
-  request counts at most 2 sendable words instead of 3 and never marks a
-  third word as the end. It is equivalent at the ports of the present
-  arbiter. An output grants at most every second cycle, so at the time of
-  a grant the request lacks at most one earlier grant. The arbiter reads
-  the count only as nonzero, as at least 2, and as exactly 1 or 2 together
-  with the end mark, and these give the same grants for 2 and 3. A test
-  can reach the mutant only once the arbiter uses a count of 3.
+- Two-word packets on one VC that keep their output run at full rate
+  only when each header repeats the address byte of the packet ahead of
+  it on that VC, so that the packet continues on the kept route (design
+  specification, section 3.1). A packet that changes address is looked
+  up at the head, as every packet was before the change, and the bench
+  does not measure that case.
+  Full rate for any address needs a deeper look-ahead. An 8-word head
+  buffer scanned into a 4-entry route queue per VC reached 4,000 on the
+  bench but synthesized to 69,820 cells, past the ceiling of 65,000, and
+  a 4-word one with the same scan reached 2,667, because once a VC has
+  words in the SRAM at full rate the SRAM never drains and the head
+  buffer is the only look-ahead.
+- The fairness of claims (design specification, section 3.2) has no
+  bench test yet (design review, Table 4, W3). The one mutant of the
+  default draw that survives the bench (29 of 30 caught, 20 of 20 in
+  control logic) holds the claim mask open in `out_arbiter`
+  (`rtl/out_arbiter.sv`, line 273), which only a test with an input
+  waiting for a locked output VC can catch.
+- The RTL assertions (`one_grant` and the others in `in_port` and
+  `out_arbiter`) are not compiled into the sign-off bench, whose
+  Verilator build has no `--assert`. A build of the same bench with
+  `--assert` passed all 12 runs on the committed RTL. The new assertion
+  `grant_sends` was seen to fail in that build on a copy of `in_port`
+  whose VC did not continue after requesting the next header.
+- `make bench` ends in an error of the goal check, since the die area
+  goal has no figure without a layout.
 - The final revision with adaptive group routing is not built.
 - The hand-off SPEF files scale only the capacitance per corner, as the
   sign-off corners do. The kit's maximum and minimum rule sets also move
