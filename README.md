@@ -116,7 +116,7 @@ specification's 44%. The final revision must fit the same outline and
 pins. Later RTL changes need a reason from a report, a review or a
 failing test. The first such change carries two-word packets on one VC
 at full rate (design review, Tables 3 and 4). It was built through
-placement only, with 3 threads, and no sign-off run has been made on it.
+placement only, with 1 thread, and no sign-off run has been made on it.
 After placement the worst setup slack at the slow corner is +0.59 ns, at
 head-buffer entries fed by the SRAM read path and at the arbiters' request
 registers, and the arbiters' credit registers, the end of the one-cycle
@@ -147,8 +147,9 @@ with the extra rules, which found nothing. Its misses stand in
   only when each header repeats the address byte of the packet ahead of
   it on that VC, so that the packet continues on the kept route (design
   specification, section 3.1). A packet that changes address is looked
-  up at the head, as every packet was before the change, and the bench
-  does not measure that case.
+  up at the head, as every packet was before the change. The bench does
+  not measure that case. A copy of its short-packet case that alternated
+  two addresses for the same output, run outside the bench, gave 1,605.
   Full rate for any address needs a deeper look-ahead. An 8-word head
   buffer scanned into a 4-entry route queue per VC reached 4,000 on the
   bench but synthesized to 69,820 cells, past the ceiling of 65,000, and
