@@ -532,13 +532,18 @@ module out_arbiter
   // A first word of another port that meets a locked VC claims it, in
   // round robin after the port that took it last. The claim ends when a
   // first word is granted on the VC, which the mask leaves to the
-  // claimer, or when the output is disabled.
+  // claimer, or when the output is disabled. Both the claim and its end
+  // are taken from registers, off the grant path. The end is seen one
+  // cycle late, while the claimer holds the lock, so the extra cycle of
+  // masking has no effect.
   logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pool;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pick;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      claim_pool[v] = has_first[v] & ~(NUM_PORTS'(1) << owner[v]);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        claim_pool[v][p] = req_first_q[(p*NUM_VC+v)*2] && owner[v] != PORT_BITS'(p);
+      end
       if ((claim_pool[v] & port_after[v]) != '0) begin
         claim_pick[v] = lowest_port(claim_pool[v] & port_after[v]);
       end else begin
@@ -553,7 +558,7 @@ module out_arbiter
       claim_port  <= '0;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
-        if (!enable || (data_vc[v] && !locked[v])) begin
+        if (!enable || (gnt_valid && gnt_first && gnt_vc == VC_BITS'(v))) begin
           claim_valid[v] <= 1'b0;
         end else if (locked[v] && !claim_valid[v] && claim_pool[v] != '0) begin
           claim_valid[v] <= 1'b1;
