@@ -28,7 +28,7 @@ of the last whole sign-off run, r05, unless another run is named.
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
 | Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 4,000, one address per input (1,605 before the short-packet change) | bench `test=workload` |
 | Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
-| Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 61,339 (54,620 in r02) | `make synth` after the short-packet change |
+| Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 61,473 (54,620 in r02) | `make synth` after the short-packet change |
 | Utilization, scan netlist and macros | 44% at RTL freeze | 45.9% (43.9% in r05), 47.9% as placed | `make check` after the short-packet change |
 | Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock | r05 |
@@ -116,11 +116,29 @@ specification's 44%. The final revision must fit the same outline and
 pins. Later RTL changes need a reason from a report, a review or a
 failing test. The first such change carries two-word packets on one VC
 at full rate (design review, Tables 3 and 4). It was built through
-placement only, with 1 thread, and no sign-off run has been made on it.
-After placement the worst setup slack at the slow corner is +0.59 ns, at
-head-buffer entries fed by the SRAM read path and at the arbiters' request
-registers, and the arbiters' credit registers, the end of the one-cycle
-grant path, have +0.72 ns. The r05 figures in the table above are for
+placement only, with 3 threads, and no sign-off run has been made on it.
+Table A compares the placed figures at the slow corner with a placement
+of the RTL before the change, made with the same flow and 2 threads.
+
+Table A. Setup slack after placement, slow corner
+
+| Endpoints | Before the change | After the change |
+|---|---|---|
+| Whole design | +0.65 ns | +0.62 ns |
+| Arbiter credit registers, end of the one-cycle grant path | +1.01 ns | +1.07 ns |
+| Arbiter request registers, after the crossing | +3.12 ns | +2.65 ns |
+| Input request registers | +0.99 ns | +0.65 ns |
+
+The grant path kept its margin. The two-word request made the input's
+request logic deeper, so its request registers lost about 0.35 ns and
+now hold the worst endpoints of the placed design. Flat synthesis names
+most of them after the arbiters' input nets (for example
+`gen_port[0].u_out_arbiter.req_first[31]`, the register of input 7).
+Whether they close after routing at the sign-off corners is not known. The floorplan check of this placement fails on
+scan chain balance: the stitcher cuts the core-clock flip-flops into
+slices of equal unit count, where a unit is one flip-flop or a
+synchronizer pair, so two pairs in one slice gave chains of 1,752 to
+1,754 flip-flops. The r05 figures in the table above are for
 the RTL before the change.
 
 ## Open items
