@@ -430,6 +430,7 @@ module rtr_core_tb;
       lane_step(p);
       downstream_step(p);
     end
+    model.check_waits();
   end
 
   // ----------------------------------------------------------------------
@@ -850,6 +851,7 @@ module rtr_core_tb;
         ds_hold[4][0]          = 1;
         ds_hold[5][2 % NUM_VC] = 1;
         ds_hold[5][1]          = 1;
+        ds_hold[6][0]          = 1;
       end
       "ecc":
         for (int p = 0; p < PORTS; p++)
@@ -911,6 +913,9 @@ module rtr_core_tb;
     wait_idle(20000);
     rotating_packets();
     short_packets();
+    alternating_packets();
+    waiting_headers();
+    three_word_bursts();
     blocked_short_packets();
   endtask
 
@@ -934,6 +939,92 @@ module rtr_core_tb;
     end
     $display("FIGURE words_per_kcycle_short %0d", (tx_words - tx_start) * 1000 / (cycle - start));
     wait_idle(8000);
+  endtask
+
+  // Two-word logical-address packets on VC 0, each input sending its
+  // packets in turn to the outputs 4 and 5 ports on. Every output takes
+  // the packets of two inputs. The figure is not a goal.
+  task automatic alternating_packets();
+    int     sent [PORTS];
+    longint tx_start;
+    longint start;
+    int     window;
+    window = 1000;
+    for (int p = 0; p < PORTS; p++)
+      sent[p] = 0;
+    for (int step = 0; step < (200 + window) / 16 + 1; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        while (lane_backlog(p, 0) < 8) begin
+          void'(send_packet(p, 0, 32 + (p + 4 + sent[p] % 2) % PORTS, 2));
+          sent[p]++;
+        end
+      if (step == 200 / 16) begin
+        start    = cycle;
+        tx_start = tx_words;
+      end
+      wait_cycles(16);
+    end
+    $display("FIGURE words_per_kcycle_alternating %0d", (tx_words - tx_start) * 1000 / (cycle - start));
+    wait_idle(8000);
+  endtask
+
+  // Inputs 0 to 3 stream short packets on VC 0 to outputs 4 to 7, and
+  // one of inputs 4 to 7 waits at each of those outputs with one packet
+  // at a time. The waiting header must leave within HEADER_WAIT cycles
+  // of a packet end of the streaming input. The interface states no such
+  // bound yet, so HEADER_WAIT is the figure that the base RTL meets.
+  task automatic waiting_headers();
+    localparam int HEADER_WAIT = 6;
+    model.wait_limit = HEADER_WAIT;
+    for (int o = 4; o < PORTS; o++)
+      model.wait_check[o] = 1;
+    for (int step = 0; step < 80; step++) begin
+      for (int k = 0; k < 4; k++) begin
+        int waiter;
+        waiter = 4 + (k + 1) % 4;
+        while (lane_backlog(k, 0) < 6)
+          void'(send_packet(k, 0, 32 + 4 + k, step < 40 ? 2 : $urandom_range(2, 5)));
+        if (lane_backlog(waiter, 0) == 0 && $urandom_range(2) == 0)
+          void'(send_packet(waiter, 0, 32 + 4 + k, $urandom_range(1, 6)));
+      end
+      wait_cycles(16);
+    end
+    wait_idle(8000);
+    for (int o = 4; o < PORTS; o++)
+      model.wait_check[o] = 0;
+    $display("FIGURE header_wait_cycles %0d", model.max_wait);
+    if (model.wait_count == 0)
+      fail("no header waited at a packet end");
+  endtask
+
+  // A holder packet of another input keeps the output VC locked while
+  // each burst packet waits routed with its first three words in the head
+  // buffer. Once the holder ends, the words of every burst packet must
+  // leave every second cycle.
+  task automatic three_word_bursts();
+    int lengths[$];
+    lengths = '{3, 3, 4, 5, 3};
+    for (int o = 0; o < PORTS; o++) begin
+      rtr_packet holder;
+      rtr_packet bursts [$];
+      int        burst_port;
+      holder     = send_packet((o + 1) % PORTS, 1, o + 1, 12);
+      burst_port = (o + 2) % PORTS;
+      holder.pause_at = 4;
+      wait_cycles(60);
+      if (holder.received != 3)
+        fail($sformatf("%s should hold output %0d with 3 words sent", holder.describe(), o));
+      foreach (lengths[k]) begin
+        bursts.push_back(send_packet(burst_port, 1, 32 + o, lengths[k]));
+        bursts[k].burst_check = 1;
+      end
+      wait_cycles(100);
+      foreach (bursts[k])
+        if (bursts[k].started)
+          fail($sformatf("%s passed the lock of %s", bursts[k].describe(), holder.describe()));
+      holder.pause_at = -1;
+      wait_idle(4000);
+    end
   endtask
 
   // Two-word path-addressed packets, packet k of input i to output
@@ -1382,6 +1473,38 @@ module rtr_core_tb;
     for (int p = 0; p < PORTS; p++)
       void'(send_frame(p, 8'h23, 0, 1));
     wait_idle(4000);
+    frames_between_packets();
+  endtask
+
+  // Input 3 puts a frame on its link between two packets of VC 0 for
+  // output 7. Then two-word packets on both VCs of every input run with a
+  // frame from some input every 32 cycles.
+  task automatic frames_between_packets();
+    rtr_packet next;
+    longint    start;
+    for (int k = 0; k < 12; k++) begin
+      void'(send_packet(3, 0, 32 + 7, 2));
+      next = send_packet(3, 0, 32 + 7, 2);
+      next.pause_at = 0;
+      start = cycle;
+      while (lane_packets[3][0][0] != next && cycle - start < 200)
+        wait_cycles(1);
+      void'(send_frame(3, 8'h70 + 8'(k), 0, 1));
+      while ((lane_frames[3].size() > 0 || lane_second[3] != null) && cycle - start < 200)
+        wait_cycles(1);
+      if (cycle - start >= 200)
+        fail("input 3 did not send its packet and frame");
+      next.pause_at = -1;
+      wait_cycles(2 * k % 7);
+    end
+    wait_idle(4000);
+    for (int step = 0; step < 60; step++) begin
+      workload_top_up(2, 2);
+      if (step % 2 == 0)
+        void'(send_frame($urandom_range(PORTS - 1), 8'h78, 0, 1));
+      wait_cycles(16);
+    end
+    wait_idle(8000);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1405,6 +1528,24 @@ module rtr_core_tb;
       end
     end
     wait_idle(30000);
+    deletion_pairs();
+  endtask
+
+  // Back-to-back packets of input 0 VC 1 to output 6, in pairs with the
+  // header of neither, the second, the first or both deleted. Deleted
+  // headers alternate between a path address and a table field.
+  task automatic deletion_pairs();
+    int kept;
+    int deleted;
+    write_row(53, field_row({2'b00, 8'h40}));
+    write_row(54, field_row({2'b01, 8'h40}));
+    kept = 53;
+    for (int round = 0; round < 48; round++) begin
+      deleted = round % 3 == 0 ? 7 : 54;
+      void'(send_packet(0, 1, round % 4 >= 2 ? deleted : kept, 2));
+      void'(send_packet(0, 1, round % 2 == 1 ? deleted : kept, round < 40 ? 2 : $urandom_range(1, 3)));
+    end
+    wait_idle(8000);
   endtask
 
   // ----------------------------------------------------------------------
@@ -1569,9 +1710,11 @@ module rtr_core_tb;
     int        received;
     set_rate(100);
     set_downstream(2, 2);
+    write_row(38, field_row({2'b00, 8'h40}));
     write_row(40, 64'h0);
     write_row(41, field_row({2'b00, 8'h24}));
     write_row(43, field_row({2'b00, 8'h20}));
+    packet_boundaries();
 
     // Unused addresses and an empty mask, each followed by a good packet
     bad_addresses = '{0, 9, 20, 31, 40};
@@ -1669,6 +1812,52 @@ module rtr_core_tb;
     ds_hold[5][1]          = 0;
     wait_idle(4000);
     disable_while_streaming();
+  endtask
+
+  // Output 6 VC 0 starts without credit, so the bench gives exactly the
+  // words of one packet while the next waits behind it on the same VC.
+  task automatic packet_boundaries();
+    rtr_packet first;
+    rtr_packet second;
+    rtr_packet later;
+
+    // Credit runs out between two packets
+    for (int round = 0; round < 4; round++) begin
+      first  = send_packet(1, 0, 38, 2);
+      second = send_packet(1, 0, 38, round % 2 == 0 ? 2 : 3);
+      ds_allow[6][0] += 2;
+      wait_cycles(150);
+      if (first.received != 2 || second.started)
+        fail($sformatf("on the credit of one packet: %s and %s", first.describe(), second.describe()));
+      ds_allow[6][0] += second.expected.size();
+      wait_cycles(150);
+      if (second.received != second.expected.size())
+        fail($sformatf("%s did not finish on its credit", second.describe()));
+    end
+
+    // The output is disabled between two packets. The routed second packet
+    // is dropped uncounted, a packet routed after the disable is counted,
+    // and no error end is owed once credit is back.
+    first  = send_packet(1, 0, 38, 2);
+    second = send_packet(1, 0, 38, 3);
+    ds_allow[6][0] += 2;
+    wait_cycles(150);
+    if (first.received != 2 || second.started)
+      fail($sformatf("before the disable: %s and %s", first.describe(), second.describe()));
+    reg_write(out_address(6, 0, 0), 32'h0);
+    model.cut_output(6);
+    wait_cycles(40);
+    later = send_packet(1, 0, 38, 2);
+    wait_cycles(100);
+    reg_check(counter_address(1, 2));
+    reg_write(out_address(6, 0, 0), 32'h1);
+    ds_allow[6][0] += 4;
+    later = send_packet(1, 0, 38, 2);
+    wait_cycles(150);
+    if (later.received != 2)
+      fail($sformatf("after the output came back: %s", later.describe()));
+    ds_hold[6][0] = 0;
+    wait_idle(4000);
   endtask
 
   // The count of a port whose packets may have been dropped either way is
@@ -2151,6 +2340,62 @@ module rtr_core_tb;
       void'(send_packet((p + 5) % PORTS, p % NUM_VC, 1 + p, DS_DEPTH + 20));
     wait_idle(4000);
     check_reset_values();
+    reset_end_in_flight();
+  endtask
+
+  // A core reset lands while the end of a packet has its grant but has
+  // not reached tx. Each run starts from a clean reset with the same
+  // traffic, so the first run, which is not cut, gives the cycle of that
+  // end. Ports offer words in the first cycle of ready after the cut.
+  task automatic reset_end_in_flight();
+    rtr_packet packet;
+    longint    release_cycle;
+    longint    end_offset;
+    longint    header_offset;
+    write_row(48, field_row({2'b00, 8'h40}));
+    set_rate(100);
+    set_downstream(1, 0);
+    end_offset    = -1;
+    header_offset = -1;
+    for (int run = 0; run < 4; run++) begin
+      // The round-robin points of the links are set while the reset holds
+      // them still, so that the credit pulses repeat.
+      wait_idle(4000);
+      #1;
+      core_reset_assert();
+      for (int p = 0; p < PORTS; p++) begin
+        lane_rr[p] = 0;
+        ds_rr[p]   = 0;
+      end
+      #(4.0 * period_ns);
+      core_reset_release();
+      release_cycle = cycle;
+      packet = send_packet(2, 0, 48, 2);
+      if (run == 0) begin
+        while (packet.received < 2 && cycle - release_cycle < 200)
+          wait_cycles(1);
+        end_offset    = packet.last_cycle - release_cycle;
+        header_offset = packet.first_cycle - release_cycle;
+        if (packet.received < 2)
+          fail($sformatf("%s did not leave after a clean reset", packet.describe()));
+        continue;
+      end
+
+      // Cut 1 to 3 cycles before the end would be at tx, the end granted.
+      // The cut comes 1 ns after the falling edge, once the monitor has
+      // seen the words of that cycle.
+      while (cycle < release_cycle + end_offset - run)
+        wait_cycles(1);
+      #1;
+      if (packet.received != (cycle - release_cycle >= header_offset ? 1 : 0)
+          || (packet.received == 1 && packet.first_cycle - release_cycle != header_offset))
+        fail($sformatf("%s, header after %0d cycles, does not repeat the first run (%0d and %0d), the reset cannot be placed",
+                       packet.describe(), packet.first_cycle - release_cycle, header_offset, end_offset));
+      core_reset_pulse(0.0);
+      first_cycle_traffic();
+      void'(send_packet(5, 0, 48, 3));
+    end
+    wait_idle(4000);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2292,6 +2537,7 @@ module rtr_core_tb;
       "regs", "qos":        watchdog_cycles = 80000;
       "resets", "ring_resets": watchdog_cycles = 100000;
       "random", "two_vc":   watchdog_cycles = 50000;
+      "workload":           watchdog_cycles = 40000;
       default:              watchdog_cycles = 30000;
     endcase
 

@@ -23,6 +23,14 @@ class rtr_packet;
   // Latency bound in cycles, 0 when the packet is not measured
   int          latency_limit = 0;
 
+  // Output timing, in cycles of the first and the latest word at tx
+  longint      first_cycle   = -1;
+  longint      last_cycle    = -1;
+  bit          burst_check   = 0;
+
+  // Header waiting behind another channel's packet end, -1 when not
+  longint      wait_start    = -1;
+
   function new(int id, int source, int vc);
     this.id     = id;
     this.source = source;

@@ -15,6 +15,7 @@ class rtr_ref_model;
   localparam int          BALANCE_LO = -64;
   localparam int          BALANCE_HI = 63;
   localparam int          SLOT_SETTLE = 8;
+  localparam int          WAIT_SETTLE = 14;
   localparam logic [35:0] EEP_WORD   = rtr_pkg::EEP_WORD;
 
   // ----------------------------------------------------------------------
@@ -76,6 +77,9 @@ class rtr_ref_model;
   bit          port_check [PORTS];
   bit          schedule_check;
 
+  // Headers waiting for an output VC that another channel releases
+  bit          wait_check [PORTS];
+  int          wait_limit;
   // ----------------------------------------------------------------------
   // Results
   // ----------------------------------------------------------------------
@@ -86,6 +90,8 @@ class rtr_ref_model;
   int          frames_done;
   int          max_latency;
   int          latency_count;
+  int          max_wait;
+  int          wait_count;
 
   function new();
     cycle         = 0;
@@ -95,6 +101,9 @@ class rtr_ref_model;
     frames_done   = 0;
     max_latency   = 0;
     latency_count = 0;
+    max_wait      = 0;
+    wait_count    = 0;
+    wait_limit    = 0;
     frame_order_check = 0;
     for (int r = 0; r < 256; r++) begin
       table_row[r]   = '0;
@@ -141,6 +150,7 @@ class rtr_ref_model;
       last_vc[p]     = -1;
       order_check[p] = 0;
       port_check[p]  = 0;
+      wait_check[p]  = 0;
       partial_frame[p] = null;
       waiting_frames[p].delete();
       for (int v = 0; v < VCS; v++) begin
@@ -529,7 +539,14 @@ class rtr_ref_model;
         check_port_order(port, vc, packet.source);
       last_port[port][vc] = packet.source;
       packet.started      = 1;
+      packet.first_cycle  = cycle;
       current[port][vc]   = packet;
+      if (packet.wait_start >= 0) begin
+        wait_count++;
+        if (cycle - packet.wait_start > max_wait)
+          max_wait = int'(cycle - packet.wait_start);
+        packet.wait_start = -1;
+      end
       if (packet.latency_limit > 0) begin
         latency = int'(cycle - packet.header_cycle);
         latency_count++;
@@ -550,12 +567,52 @@ class rtr_ref_model;
     if (data !== packet.expected[packet.received])
       fail($sformatf("output %0d vc %0d word %0d of %s: expected %09h, got %09h", port, vc,
                      packet.received, packet.describe(), packet.expected[packet.received], data));
+    if (packet.burst_check && packet.received > 0 && cycle - packet.last_cycle != 2)
+      fail($sformatf("output %0d vc %0d word %0d of %s left %0d cycles after the one before, expected 2",
+                     port, vc, packet.received, packet.describe(), cycle - packet.last_cycle));
+    packet.last_cycle = cycle;
     packet.received++;
     if (packet.received == packet.expected.size()) begin
       current[port][vc] = null;
       void'(channel[packet.source][vc].pop_front());
       packets_done++;
+      if (wait_check[port])
+        arm_waits(port, vc, packet.source);
     end
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Headers waiting at a packet end
+  // ----------------------------------------------------------------------
+
+  // A header that has been in its input long enough to have its route
+  // waits from the end of another input's packet on its output VC, and
+  // must leave within wait_limit cycles of that end.
+  function void arm_waits(int port, int vc, int source);
+    rtr_packet head;
+    for (int s = 0; s < PORTS; s++) begin
+      if (s == source || channel[s][vc].size() == 0)
+        continue;
+      head = channel[s][vc][0];
+      if (!head.started && head.target == port && head.wait_start < 0 && head.header_cycle >= 0
+          && cycle - head.header_cycle >= WAIT_SETTLE)
+        head.wait_start = cycle;
+    end
+  endfunction
+
+  function void check_waits();
+    rtr_packet head;
+    for (int s = 0; s < PORTS; s++)
+      for (int v = 0; v < VCS; v++) begin
+        if (channel[s][v].size() == 0)
+          continue;
+        head = channel[s][v][0];
+        if (head.wait_start >= 0 && !head.started && cycle - head.wait_start > wait_limit) begin
+          fail($sformatf("%s waits more than %0d cycles after a packet end on its output vc", head.describe(),
+                         wait_limit));
+          head.wait_start = -1;
+        end
+      end
   endfunction
 
   // ----------------------------------------------------------------------
