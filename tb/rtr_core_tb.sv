@@ -233,8 +233,10 @@ module rtr_core_tb;
     packet = lane_packets[port][vc][0];
     // A deleted header is timed by the word that leaves in its place, as
     // if that word had followed the header at full rate
-    if (lane_index[port][vc] == 0)
-      packet.header_cycle = cycle;
+    if (lane_index[port][vc] == 0) begin
+      packet.header_cycle  = cycle;
+      packet.arrival_cycle = cycle;
+    end
     else if (lane_index[port][vc] == 1 && packet.deleted && cycle - 2 > packet.header_cycle)
       packet.header_cycle = cycle - 2;
     lane_drive(port, packet.words[lane_index[port][vc]], 3'(vc), 1'b0);
@@ -431,6 +433,9 @@ module rtr_core_tb;
       downstream_step(p);
     end
     model.check_waits();
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        model.note_status(p, v, tx_balance[p][v]);
   end
 
   // ----------------------------------------------------------------------

@@ -9,6 +9,7 @@ class rtr_packet;
   int          source;
   int          vc;
   int          target        = -1;
+  logic [7:0]  group         = '0;
   bit          deleted       = 0;
   bit          started       = 0;
   bit          optional      = 0;
@@ -19,6 +20,7 @@ class rtr_packet;
   // Lane controller state
   int          pause_at      = -1;
   longint      header_cycle  = -1;
+  longint      arrival_cycle = -1;
 
   // Latency bound in cycles, 0 when the packet is not measured
   int          latency_limit = 0;
@@ -36,6 +38,14 @@ class rtr_packet;
     this.source = source;
     this.vc     = vc;
     target      = -1;
+  endfunction
+
+  // An adaptive group route leaves on any member until its first word
+  // has left, and on that output after it.
+  function bit routes_to(int port);
+    if (group != '0 && !started)
+      return group[port];
+    return target == port;
   endfunction
 
   function string describe();

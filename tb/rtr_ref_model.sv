@@ -16,7 +16,15 @@ class rtr_ref_model;
   localparam int          BALANCE_HI = 63;
   localparam int          SLOT_SETTLE = 8;
   localparam int          WAIT_SETTLE = 14;
+  localparam int          GROUP_SETTLE = 10;
   localparam logic [35:0] EEP_WORD   = rtr_pkg::EEP_WORD;
+
+  // ----------------------------------------------------------------------
+  // Revision, base or final (+revision=final)
+  // ----------------------------------------------------------------------
+
+  bit          final_revision;
+  string       revision;
 
   // ----------------------------------------------------------------------
   // Configuration shadow
@@ -80,6 +88,12 @@ class rtr_ref_model;
   // Headers waiting for an output VC that another channel releases
   bit          wait_check [PORTS];
   int          wait_limit;
+
+  // Last cycle in which each output VC did not qualify as a group member,
+  // for every input port and for one port alone (a lock of another port)
+  longint      unusable_cycle [PORTS][VCS];
+  longint      foreign_lock_cycle [PORTS][VCS][PORTS];
+  bit          group_order_check;
   // ----------------------------------------------------------------------
   // Results
   // ----------------------------------------------------------------------
@@ -105,6 +119,11 @@ class rtr_ref_model;
     wait_count    = 0;
     wait_limit    = 0;
     frame_order_check = 0;
+    revision = "base";
+    void'($value$plusargs("revision=%s", revision));
+    final_revision = revision == "final";
+    if (revision != "base" && revision != "final")
+      fail($sformatf("unknown revision %s", revision));
     for (int r = 0; r < 256; r++) begin
       table_row[r]   = '0;
       row_written[r] = 0;
@@ -138,6 +157,7 @@ class rtr_ref_model;
     pending_slots.delete();
     write_pending  = 0;
     schedule_check = 0;
+    group_order_check = 0;
     for (int p = 0; p < PORTS; p++) begin
       out_enable[p]  = 1;
       inject_lo[p]   = '0;
@@ -160,6 +180,9 @@ class rtr_ref_model;
         balance[p][v]         = 0;
         last_port[p][v]       = -1;
         order_remaining[p][v] = 0;
+        unusable_cycle[p][v]  = cycle;
+        for (int s = 0; s < PORTS; s++)
+          foreign_lock_cycle[p][v][s] = cycle;
       end
       for (int v = 0; v < 8; v++) begin
         channel[p][v].delete();
@@ -275,7 +298,10 @@ class rtr_ref_model;
   // Routing
   // ----------------------------------------------------------------------
 
-  function int route(int vc, logic [35:0] header, output bit drop_header);
+  // The final revision takes a field with the group bit as an adaptive
+  // group. The target is then the lowest enabled member, and the member
+  // taken is judged when the first word leaves.
+  function int route(int vc, logic [35:0] header, output bit drop_header, output logic [7:0] group);
     logic [7:0] address;
     logic [9:0] field;
     int         target;
@@ -283,6 +309,7 @@ class rtr_ref_model;
     address  = header[7:0];
     one_word = |header[35:32];
     drop_header = 0;
+    group    = '0;
     target   = -1;
     if (address >= 1 && address <= 8) begin
       target = address - 1;
@@ -291,10 +318,17 @@ class rtr_ref_model;
       if (!row_written[address])
         fail($sformatf("bench uses row %0d before writing it", address));
       field = table_row[address][10 * vc +: 10];
+      drop_header = field[8] && !one_word;
+      if (final_revision && field[9]) begin
+        for (int k = 7; k >= 0; k--)
+          if (field[k] && out_enable[k])
+            target = k;
+        group = target >= 0 ? field[7:0] : '0;
+        return target;
+      end
       for (int k = 7; k >= 0; k--)
         if (field[k])
           target = k;
-      drop_header = field[8] && !one_word;
     end
     if (target >= 0 && !out_enable[target])
       target = -1;
@@ -302,11 +336,13 @@ class rtr_ref_model;
   endfunction
 
   function rtr_packet add_packet(int source, int vc, logic [35:0] words[$]);
-    rtr_packet packet;
-    bit        drop_header;
+    rtr_packet  packet;
+    bit         drop_header;
+    logic [7:0] group;
     packet       = new(next_id++, source, vc);
     packet.words = words;
-    packet.target  = route(vc, words[0], drop_header);
+    packet.target  = route(vc, words[0], drop_header, group);
+    packet.group   = group;
     packet.deleted = drop_header;
     if (packet.target < 0) begin
       unroutable[source] = bump(unroutable[source]);
@@ -339,16 +375,18 @@ class rtr_ref_model;
   // packet at the head of its channel that was routed there but has not
   // started is dropped without a count. The bench makes sure that every
   // such head has its route.
+  // A group packet that has not started is dropped only when the disable
+  // leaves no enabled member, and otherwise moves to another member.
   function void cut_output(int port);
     rtr_packet packet;
     rtr_packet kept [$];
     for (int s = 0; s < PORTS; s++)
       for (int v = 0; v < VCS; v++) begin
-        if (channel[s][v].size() > 0 && channel[s][v][0].target == port && !channel[s][v][0].started)
+        if (channel[s][v].size() > 0 && cut_drops(channel[s][v][0], port))
           void'(channel[s][v].pop_front());
         kept.delete();
         foreach (channel[s][v][k])
-          if (!(channel[s][v][k].optional && channel[s][v][k].target == port && !channel[s][v][k].started))
+          if (!(channel[s][v][k].optional && cut_drops(channel[s][v][k], port)))
             kept.push_back(channel[s][v][k]);
         channel[s][v] = kept;
       end
@@ -363,6 +401,19 @@ class rtr_ref_model;
       current[port][v]  = null;
       eep_owed[port][v] = 1;
     end
+  endfunction
+
+  function bit cut_drops(rtr_packet packet, int port);
+    logic [7:0] left;
+    if (packet.started || !packet.routes_to(port))
+      return 0;
+    if (packet.group == '0)
+      return 1;
+    left = packet.group & ~(8'b1 << port);
+    for (int o = 0; o < PORTS; o++)
+      if (!out_enable[o])
+        left[o] = 1'b0;
+    return left == '0;
   endfunction
 
   function bit disable_pending(int port);
@@ -468,7 +519,7 @@ class rtr_ref_model;
         s = (last_port[port][vc] + k) % PORTS;
         if (channel[s][vc].size() > 0) begin
           head = channel[s][vc][0];
-          if (!head.started && head.target == port)
+          if (!head.started && head.group == '0 && head.target == port)
             expected = s;
         end
       end
@@ -476,6 +527,57 @@ class rtr_ref_model;
     if (expected >= 0 && expected != source)
       fail($sformatf("output %0d vc %0d took a packet from input %0d, round robin after input %0d expects input %0d",
                      port, vc, source, last_port[port][vc], expected));
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Adaptive group members
+  // ----------------------------------------------------------------------
+
+  // Scheduled under the old and the new value of a slot or schedule that
+  // is changing, so the arbiter surely sees the bit set
+  function bit surely_in_slot(int port, int vc, int slot_number);
+    logic [15:0] base;
+    base = 16'h0200 + 16'(32 * port + 4 * vc);
+    if (!schedule[port][vc][slot_number])
+      return 0;
+    if (write_pending && pending_address == base + 16'd2 && slot_number < 32)
+      return pending_data[slot_number];
+    if (write_pending && pending_address == base + 16'd3 && slot_number >= 32)
+      return pending_data[slot_number - 32];
+    return 1;
+  endfunction
+
+  // Called every cycle with the credit that the far end has given and the
+  // output has not yet used. A lock is seen when the first word leaves,
+  // three cycles after the arbiter set it, which the window of
+  // check_member covers.
+  function void note_status(int port, int vc, int credit);
+    bit scheduled;
+    scheduled = surely_in_slot(port, vc, slot)
+                && (cycle > slot_cycle + SLOT_SETTLE || surely_in_slot(port, vc, previous_slot));
+    foreach (pending_slots[k])
+      scheduled = scheduled && surely_in_slot(port, vc, pending_slots[k]);
+    if (!scheduled || credit <= 0 || !out_enable[port] || disable_pending(port) || eep_owed[port][vc])
+      unusable_cycle[port][vc] = cycle;
+    if (current[port][vc] != null)
+      for (int s = 0; s < PORTS; s++)
+        if (s != current[port][vc].source)
+          foreign_lock_cycle[port][vc][s] = cycle;
+  endfunction
+
+  // The member taken is fixed by the first word. With the order check on,
+  // no lower member may have qualified in every cycle from GROUP_SETTLE
+  // cycles before the header arrived until now.
+  function void check_member(int port, int vc, rtr_packet packet);
+    longint from;
+    packet.target = port;
+    if (!group_order_check)
+      return;
+    from = packet.arrival_cycle - GROUP_SETTLE;
+    for (int m = 0; m < port; m++)
+      if (packet.group[m] && unusable_cycle[m][vc] < from && foreign_lock_cycle[m][vc][packet.source] < from)
+        fail($sformatf("%s took output %0d while member %0d qualified since cycle %0d", packet.describe(), port,
+                       m, from));
   endfunction
 
   // ----------------------------------------------------------------------
@@ -521,7 +623,7 @@ class rtr_ref_model;
         if (channel[s][vc].size() == 0)
           continue;
         head = channel[s][vc][0];
-        if (!head.started && head.target == port && head.expected[0] === data)
+        if (!head.started && head.routes_to(port) && head.expected[0] === data)
           packet = head;
       end
       if (packet == null) begin
@@ -537,6 +639,8 @@ class rtr_ref_model;
       end
       if (port_check[port])
         check_port_order(port, vc, packet.source);
+      if (packet.group != '0)
+        check_member(port, vc, packet);
       last_port[port][vc] = packet.source;
       packet.started      = 1;
       packet.first_cycle  = cycle;
@@ -587,14 +691,14 @@ class rtr_ref_model;
 
   // A header that has been in its input long enough to have its route
   // waits from the end of another input's packet on its output VC, and
-  // must leave within wait_limit cycles of that end.
+  // must be at tx at most wait_limit cycles after that end.
   function void arm_waits(int port, int vc, int source);
     rtr_packet head;
     for (int s = 0; s < PORTS; s++) begin
       if (s == source || channel[s][vc].size() == 0)
         continue;
       head = channel[s][vc][0];
-      if (!head.started && head.target == port && head.wait_start < 0 && head.header_cycle >= 0
+      if (!head.started && head.group == '0 && head.target == port && head.wait_start < 0 && head.header_cycle >= 0
           && cycle - head.header_cycle >= WAIT_SETTLE)
         head.wait_start = cycle;
     end
@@ -607,7 +711,7 @@ class rtr_ref_model;
         if (channel[s][v].size() == 0)
           continue;
         head = channel[s][v][0];
-        if (head.wait_start >= 0 && !head.started && cycle - head.wait_start > wait_limit) begin
+        if (head.wait_start >= 0 && !head.started && cycle - head.wait_start >= wait_limit) begin
           fail($sformatf("%s waits more than %0d cycles after a packet end on its output vc", head.describe(),
                          wait_limit));
           head.wait_start = -1;
