@@ -435,7 +435,7 @@ module rtr_core_tb;
     model.check_waits();
     for (int p = 0; p < PORTS; p++)
       for (int v = 0; v < NUM_VC; v++)
-        model.note_status(p, v, tx_balance[p][v]);
+        model.note_status(p, v, tx_balance[p][v], tx_credit[p] && tx_credit_vc[p] == 3'(v));
   end
 
   // ----------------------------------------------------------------------

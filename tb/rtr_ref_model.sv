@@ -93,6 +93,7 @@ class rtr_ref_model;
   // for every input port and for one port alone (a lock of another port)
   longint      unusable_cycle [PORTS][VCS];
   longint      foreign_lock_cycle [PORTS][VCS][PORTS];
+  bit [3:0]    recent_pulses [PORTS][VCS];
   bit          group_order_check;
   // ----------------------------------------------------------------------
   // Results
@@ -181,6 +182,7 @@ class rtr_ref_model;
         last_port[p][v]       = -1;
         order_remaining[p][v] = 0;
         unusable_cycle[p][v]  = cycle;
+        recent_pulses[p][v]   = '0;
         for (int s = 0; s < PORTS; s++)
           foreign_lock_cycle[p][v][s] = cycle;
       end
@@ -548,16 +550,21 @@ class rtr_ref_model;
   endfunction
 
   // Called every cycle with the credit that the far end has given and the
-  // output has not yet used. A lock is seen when the first word leaves,
+  // output has not yet used at tx, and with this cycle's credit pulse.
+  // Words granted in the last three cycles and pulses of the last four
+  // may not have reached the arbiter's count, so the credit is taken as
+  // sure only above those. A lock is seen when the first word leaves,
   // three cycles after the arbiter set it, which the window of
   // check_member covers.
-  function void note_status(int port, int vc, int credit);
+  function void note_status(int port, int vc, int credit, bit pulse);
     bit scheduled;
+    recent_pulses[port][vc] = {recent_pulses[port][vc][2:0], pulse};
     scheduled = surely_in_slot(port, vc, slot)
                 && (cycle > slot_cycle + SLOT_SETTLE || surely_in_slot(port, vc, previous_slot));
     foreach (pending_slots[k])
       scheduled = scheduled && surely_in_slot(port, vc, pending_slots[k]);
-    if (!scheduled || credit <= 0 || !out_enable[port] || disable_pending(port) || eep_owed[port][vc])
+    if (!scheduled || credit - 2 - $countones(recent_pulses[port][vc]) <= 0 || !out_enable[port]
+        || disable_pending(port) || eep_owed[port][vc])
       unusable_cycle[port][vc] = cycle;
     if (current[port][vc] != null)
       for (int s = 0; s < PORTS; s++)

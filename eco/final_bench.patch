@@ -1,0 +1,510 @@
+# ----------------------------------------------------------------------
+# final_bench.patch
+# Bench additions of the final revision, on a copy of tb/
+# ----------------------------------------------------------------------
+
+diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
+--- a/tb/rtr_core_tb.sv
++++ b/tb/rtr_core_tb.sv
+@@ -2525,6 +2525,448 @@
+     end
+   endtask
+ 
++
++  // ----------------------------------------------------------------------
++  // Test: adaptive port groups, final revision
++  // ----------------------------------------------------------------------
++
++  // Group rows, the same field in every virtual network
++  localparam int ROW_LOW_THREE  = 80;
++  localparam int ROW_LOW_DELETE = 81;
++  localparam int ROW_HIGH_PAIR  = 82;
++  localparam int ROW_MID_PAIR   = 83;
++  localparam int ROW_SPREAD     = 84;
++  localparam int ROW_FOUR       = 85;
++  localparam int ROW_LATENCY    = 86;
++  localparam int ROW_WORKLOAD   = 100;
++
++  // Groups whose lowest members differ within each table group: 4, 5,
++  // 6 and 1 for inputs 0 to 3, and 0, 1, 2 and 3 for inputs 4 to 7
++  localparam logic [7:0] LATENCY_MASKS [8] = '{8'h30, 8'h60, 8'hC0, 8'h82, 8'h03, 8'h06, 8'h0C, 8'h28};
++  localparam int         ROW_PAIR_LOW_HIGH = 110;
++
++  task automatic write_group_rows();
++    write_row(ROW_LOW_THREE,  field_row({2'b10, 8'h0E}));
++    write_row(ROW_LOW_DELETE, field_row({2'b11, 8'h0E}));
++    write_row(ROW_HIGH_PAIR,  field_row({2'b10, 8'h30}));
++    write_row(ROW_MID_PAIR,   field_row({2'b10, 8'h0C}));
++    write_row(ROW_SPREAD,     field_row({2'b10, 8'h4C}));
++    write_row(ROW_FOUR,       field_row({2'b10, 8'h4E}));
++    foreach (LATENCY_MASKS[k])
++      write_row(ROW_LATENCY + k, field_row({2'b10, LATENCY_MASKS[k]}));
++    for (int p = 0; p < PORTS; p++)
++      write_row(ROW_WORKLOAD + p, field_row({2'b10, 8'(1 << (p + 4) % PORTS) | 8'(1 << (p + 5) % PORTS)}));
++    write_row(ROW_PAIR_LOW_HIGH, field_row({2'b10, 8'h24}));
++  endtask
++
++  // Locks output VC (port, vc) with a path packet that pauses after its
++  // fourth word, so three words have left
++  function automatic rtr_packet hold_output(int source, int port, int vc);
++    rtr_packet holder;
++    holder = send_packet(source, vc, port + 1, 40);
++    holder.pause_at = 4;
++    return holder;
++  endfunction
++
++  task automatic check_holders(rtr_packet holders[$]);
++    foreach (holders[k])
++      if (holders[k].received != 3)
++        fail($sformatf("%s should hold its output with 3 words sent", holders[k].describe()));
++  endtask
++
++  task automatic expect_member(rtr_packet packet, int port, int limit);
++    longint start;
++    start = cycle;
++    while (!packet.started && cycle - start < limit)
++      wait_cycles(1);
++    if (!packet.started)
++      fail($sformatf("%s did not leave within %0d cycles", packet.describe(), limit));
++    else if (packet.target != port)
++      fail($sformatf("%s left on output %0d, expected output %0d", packet.describe(), packet.target, port));
++  endtask
++
++  task automatic wait_started(rtr_packet packets[$], int limit);
++    longint start;
++    bit     all;
++    start = cycle;
++    all   = 0;
++    while (!all && cycle - start < limit) begin
++      wait_cycles(1);
++      all = 1;
++      foreach (packets[k])
++        all = all && packets[k].started;
++    end
++    if (!all)
++      fail($sformatf("group packets did not all leave within %0d cycles", limit));
++  endtask
++
++  // Stops the far end's credit of output VC (port, vc), then uses up all
++  // but 'leave' of the credit that the output holds with a path packet
++  task automatic drain_credit(int source, int port, int vc, int leave);
++    rtr_packet filler;
++    longint    start;
++    ds_hold[port][vc]  = 1;
++    ds_allow[port][vc] = 0;
++    wait_cycles(4);
++    if (tx_balance[port][vc] > leave) begin
++      filler = send_packet(source, vc, port + 1, tx_balance[port][vc] - leave + 1);
++      start  = cycle;
++      while (filler.received < filler.expected.size() && cycle - start < 1000)
++        wait_cycles(1);
++    end
++    wait_cycles(20);
++    if (tx_balance[port][vc] != leave)
++      fail($sformatf("output %0d vc %0d holds %0d credits, expected %0d", port, vc, tx_balance[port][vc], leave));
++  endtask
++
++  // Members 1 to 3 of one group, each free or locked by another input
++  task automatic group_free_and_busy();
++    for (int pattern = 0; pattern < 7; pattern++) begin
++      rtr_packet holders [$];
++      rtr_packet packet;
++      int        expected;
++      expected = -1;
++      for (int k = 0; k < 3; k++)
++        if ((pattern >> k) & 1)
++          holders.push_back(hold_output(5 + k, 1 + k, 0));
++        else if (expected < 0)
++          expected = 1 + k;
++      wait_cycles(60);
++      check_holders(holders);
++      packet = send_packet(0, 0, ROW_LOW_THREE, 4);
++      packet.latency_limit = 10;
++      expect_member(packet, expected, 100);
++      foreach (holders[k])
++        holders[k].pause_at = -1;
++      wait_idle(4000);
++    end
++  endtask
++
++  // Every member locked, then the holder of one member ends
++  task automatic group_all_busy();
++    for (int freed = 1; freed <= 3; freed++) begin
++      rtr_packet holders [$];
++      rtr_packet packet;
++      for (int k = 0; k < 3; k++)
++        holders.push_back(hold_output(5 + k, 1 + k, 0));
++      wait_cycles(60);
++      check_holders(holders);
++      packet = send_packet(0, 0, ROW_LOW_THREE, 4);
++      wait_cycles(100);
++      if (packet.started)
++        fail($sformatf("%s left while every member was locked", packet.describe()));
++      holders[freed - 1].pause_at = -1;
++      expect_member(packet, freed, 200);
++      foreach (holders[k])
++        holders[k].pause_at = -1;
++      wait_idle(4000);
++    end
++  endtask
++
++  // Output 4 VC 1 without credit, then both members without credit and
++  // credit coming back to member 5 alone
++  task automatic group_without_credit();
++    rtr_packet packet;
++    drain_credit(6, 4, 1, 0);
++    packet = send_packet(1, 1, ROW_HIGH_PAIR, 5);
++    packet.latency_limit = 10;
++    expect_member(packet, 5, 100);
++    wait_idle(4000);
++    drain_credit(6, 5, 1, 0);
++    packet = send_packet(1, 1, ROW_HIGH_PAIR, 5);
++    wait_cycles(100);
++    if (packet.started)
++      fail($sformatf("%s left while no member had credit", packet.describe()));
++    ds_allow[5][1] = 20;
++    expect_member(packet, 5, 100);
++    ds_hold[4][1] = 0;
++    ds_hold[5][1] = 0;
++    wait_idle(4000);
++    packet = send_packet(1, 1, ROW_HIGH_PAIR, 5);
++    expect_member(packet, 4, 100);
++    wait_idle(4000);
++  endtask
++
++  // Inputs of both table groups route to one free member in the same
++  // cycle. The packets are long, so the loser must take another member.
++  task automatic group_same_cycle();
++    for (int round = 0; round < 4; round++) begin
++      rtr_packet packets [$];
++      longint    start;
++      start = cycle + 4;
++      lane_release[0] = start;
++      lane_release[4] = start;
++      packets.push_back(send_packet(0, round % NUM_VC, ROW_MID_PAIR, 20));
++      packets.push_back(send_packet(4, round % NUM_VC, ROW_MID_PAIR, 20));
++      wait_started(packets, 200);
++      if (packets[0].target == packets[1].target)
++        fail($sformatf("%s and %s took one member", packets[0].describe(), packets[1].describe()));
++      wait_idle(4000);
++    end
++
++    // Four inputs, two in each cycle, over four members
++    for (int round = 0; round < 2; round++) begin
++      rtr_packet packets [$];
++      longint    start;
++      int        sources [4];
++      sources = '{0, 4, 1, 5};
++      start   = cycle + 4;
++      foreach (sources[k]) begin
++        lane_release[sources[k]] = start + k / 2;
++        packets.push_back(send_packet(sources[k], round, ROW_FOUR, 20));
++      end
++      wait_started(packets, 300);
++      for (int a = 0; a < 4; a++)
++        for (int b = a + 1; b < 4; b++)
++          if (packets[a].target == packets[b].target)
++            fail($sformatf("%s and %s took one member", packets[a].describe(), packets[b].describe()));
++      wait_idle(4000);
++    end
++  endtask
++
++  // Output 4 VC 1 keeps one credit. A one-word packet of input 6 for
++  // output 4 and a group header of input 2 for members 4 and 5 arrive
++  // close together, and one more credit comes back to output 4 at a
++  // swept cycle. The group header can lose the last credit, move to
++  // member 5, and still see a grant of output 4 that was on its way.
++  task automatic group_lost_credit();
++    int moved;
++    int kept;
++    moved = 0;
++    kept  = 0;
++    for (int offset = -2; offset <= 2; offset++)
++      for (int back = 0; back < 12; back++) begin
++        rtr_packet rival;
++        rtr_packet packet;
++        longint    start;
++        drain_credit(7, 4, 1, 1);
++        start = cycle + 4;
++        lane_release[6] = start + (offset > 0 ? offset : 0);
++        lane_release[2] = start + (offset < 0 ? -offset : 0);
++        rival  = send_packet(6, 1, 5, 1);
++        packet = send_packet(2, 1, ROW_HIGH_PAIR, 3);
++        while (cycle < start + 8 + back)
++          wait_cycles(1);
++        ds_allow[4][1] = 1;
++        wait_cycles(100);
++        if (packet.started && packet.target == 5 && rival.started)
++          moved++;
++        else if (packet.started && packet.target == 4)
++          kept++;
++        ds_allow[4][1] = 8;
++        wait_idle(4000);
++      end
++    ds_hold[4][1] = 0;
++    $display("BENCH NOTE group header moved after losing the last credit in %0d rounds, kept member 4 in %0d",
++             moved, kept);
++    if (moved == 0)
++      fail("no group header moved after losing the last credit");
++  endtask
++
++  // Member 2 disabled, then every enabled member locked and disabled
++  // under a waiting group packet, then a packet with no enabled member
++  task automatic group_disabled_member();
++    rtr_packet packet;
++    rtr_packet holders [$];
++    reg_write(out_address(2, 0, 0), 32'h0);
++    packet = send_packet(0, 0, ROW_SPREAD, 4);
++    expect_member(packet, 3, 100);
++    wait_idle(4000);
++
++    holders.push_back(hold_output(5, 3, 0));
++    holders.push_back(hold_output(7, 6, 0));
++    wait_cycles(60);
++    check_holders(holders);
++    packet = send_packet(0, 0, ROW_SPREAD, 4);
++    wait_cycles(60);
++    if (packet.started)
++      fail($sformatf("%s left while every enabled member was locked", packet.describe()));
++    reg_write(out_address(3, 0, 0), 32'h0);
++    model.cut_output(3);
++    wait_cycles(60);
++    if (packet.started)
++      fail($sformatf("%s left on output %0d after member 3 was disabled", packet.describe(), packet.target));
++    reg_write(out_address(6, 0, 0), 32'h0);
++    model.cut_output(6);
++    foreach (holders[k])
++      holders[k].pause_at = -1;
++    wait_cycles(200);
++    reg_check(counter_address(0, 2));
++    packet = send_packet(0, 0, ROW_SPREAD, 3);
++    wait_cycles(100);
++    reg_check(counter_address(0, 2));
++    reg_write(out_address(2, 0, 0), 32'h1);
++    reg_write(out_address(3, 0, 0), 32'h1);
++    reg_write(out_address(6, 0, 0), 32'h1);
++    wait_idle(4000);
++  endtask
++
++  // Members 2 and 5 on VC 0. Member 2 is disabled while member 5 is
++  // locked for a while, so the header waits uncounted and takes member 5
++  // once it frees. Then back-to-back packets of one input, first with
++  // member 2 disabled and then with it locked. Queued headers that see
++  // member 2 free up may take either member, a later one takes member 2.
++  // Last, member 2 frees close to the cycle in which a header takes
++  // member 5.
++  task automatic group_low_member_out();
++    rtr_packet holder;
++    rtr_packet packet;
++    rtr_packet stream [$];
++    longint    freed;
++    reg_write(out_address(2, 0, 0), 32'h0);
++    holder = hold_output(6, 5, 0);
++    wait_cycles(60);
++    check_holders('{holder});
++    packet = send_packet(0, 0, ROW_PAIR_LOW_HIGH, 4);
++    wait_cycles(150);
++    if (packet.started)
++      fail($sformatf("%s left while member 2 was disabled and member 5 locked", packet.describe()));
++    reg_check(counter_address(0, 2));
++    holder.pause_at = -1;
++    expect_member(packet, 5, 200);
++    wait_idle(4000);
++
++    for (int k = 0; k < 6; k++)
++      stream.push_back(send_packet(0, 0, ROW_PAIR_LOW_HIGH, 2));
++    foreach (stream[k])
++      expect_member(stream[k], 5, 200);
++    wait_idle(4000);
++    reg_write(out_address(2, 0, 0), 32'h1);
++
++    stream.delete();
++    holder = hold_output(6, 2, 0);
++    wait_cycles(60);
++    check_holders('{holder});
++    for (int k = 0; k < 12; k++)
++      stream.push_back(send_packet(0, 0, ROW_PAIR_LOW_HIGH, 2));
++    wait_cycles(40);
++    holder.pause_at = -1;
++    while (holder.received < holder.expected.size())
++      wait_cycles(1);
++    freed = cycle;
++    wait_idle(4000);
++    foreach (stream[k])
++      if (stream[k].first_cycle < freed && stream[k].target != 5)
++        fail($sformatf("%s took member %0d while member 2 was locked", stream[k].describe(), stream[k].target));
++    packet = send_packet(0, 0, ROW_PAIR_LOW_HIGH, 2);
++    expect_member(packet, 2, 100);
++    wait_idle(4000);
++
++    for (int offset = 0; offset < 12; offset++) begin
++      rtr_packet passing;
++      longint    start;
++      start = cycle + 4;
++      lane_release[6] = start;
++      lane_release[0] = start + offset;
++      passing = send_packet(6, 0, 3, 3);
++      packet  = send_packet(0, 0, ROW_PAIR_LOW_HIGH, 3);
++      wait_idle(4000);
++    end
++  endtask
++
++  // Headers of one table group in one cycle, the lowest member of each
++  // group free, then with the lowest member locked
++  task automatic group_latency();
++    for (int round = 0; round < 4; round++) begin
++      longint start;
++      start = cycle + 4;
++      for (int k = 0; k < 4; k++) begin
++        rtr_packet packet;
++        int        source;
++        source = (round % 2 == 0 ? 0 : 4) + k;
++        lane_release[source] = start;
++        packet = send_packet(source, round / 2, ROW_LATENCY + source, $urandom_range(1, 6));
++        packet.latency_limit = 13;
++      end
++      wait_idle(2000);
++    end
++    for (int round = 0; round < 2; round++) begin
++      rtr_packet holders [$];
++      rtr_packet packets [$];
++      longint    start;
++      holders.push_back(hold_output(5, 4, round));
++      holders.push_back(hold_output(7, 6, round));
++      wait_cycles(60);
++      check_holders(holders);
++      start = cycle + 4;
++      lane_release[0] = start;
++      lane_release[2] = start;
++      packets.push_back(send_packet(0, round, ROW_LATENCY, 4));
++      packets.push_back(send_packet(2, round, ROW_LATENCY + 2, 4));
++      foreach (packets[k])
++        packets[k].latency_limit = 13;
++      expect_member(packets[0], 5, 100);
++      expect_member(packets[1], 7, 100);
++      foreach (holders[k])
++        holders[k].pause_at = -1;
++      wait_idle(4000);
++    end
++  endtask
++
++  // Group, deleted-header group and path packets of random lengths on
++  // both VCs of every input, with broadcast frames
++  task automatic group_traffic();
++    int addresses[$];
++    addresses = '{ROW_LOW_THREE, ROW_LOW_DELETE, ROW_SPREAD, ROW_FOUR, ROW_HIGH_PAIR, ROW_MID_PAIR, 0, 0};
++    for (int step = 0; step < 120; step++) begin
++      for (int p = 0; p < PORTS; p++)
++        for (int v = 0; v < NUM_VC; v++)
++          if (lane_backlog(p, v) < 2 && $urandom_range(2) == 0) begin
++            int address;
++            address = addresses[$urandom_range(addresses.size() - 1)];
++            if (address == 0)
++              address = 1 + $urandom_range(PORTS - 1);
++            void'(send_packet(p, v, address, $urandom_range(1, 12)));
++          end
++      if (step % 2 == 0)
++        void'(send_frame($urandom_range(PORTS - 1), 8'h5A, 0, 0));
++      wait_cycles(16);
++    end
++    wait_idle(20000);
++  endtask
++
++  // Long packets of every input to its two-member group, both VCs
++  task automatic group_workload();
++    longint words_start;
++    longint window_start;
++    for (int step = 0; step < 120; step++) begin
++      for (int p = 0; p < PORTS; p++)
++        for (int v = 0; v < NUM_VC; v++)
++          if (lane_backlog(p, v) < 2)
++            void'(send_packet(p, v, ROW_WORKLOAD + p, $urandom_range(80, 160)));
++      if (step == 30) begin
++        window_start = cycle;
++        words_start  = tx_words;
++      end
++      wait_cycles(16);
++    end
++    $display("FIGURE words_per_kcycle_group %0d", (tx_words - words_start) * 1000 / (cycle - window_start));
++    wait_idle(20000);
++  endtask
++
++  task automatic test_groups();
++    if (!model.final_revision) begin
++      fail("test groups needs +revision=final");
++      return;
++    end
++    set_rate(100);
++    set_downstream(2, 2);
++    write_group_rows();
++    model.group_order_check = 1;
++    group_free_and_busy();
++    group_all_busy();
++    group_without_credit();
++    group_same_cycle();
++    group_lost_credit();
++    group_disabled_member();
++    group_low_member_out();
++    group_latency();
++    group_traffic();
++    group_workload();
++    model.group_order_check = 0;
++    $display("FIGURE group_header_cycles %0d", model.max_latency);
++  endtask
++
+   // ----------------------------------------------------------------------
+   // Run
+   // ----------------------------------------------------------------------
+@@ -2538,11 +2980,13 @@
+       period_ns = 7.14;
+     void'($urandom(seed));
+     model = new();
++
+     case (test_name)
+       "regs", "qos":        watchdog_cycles = 80000;
+       "resets", "ring_resets": watchdog_cycles = 100000;
+       "random", "two_vc":   watchdog_cycles = 50000;
+       "workload":           watchdog_cycles = 40000;
++      "deletion", "groups": watchdog_cycles = 80000;
+       default:              watchdog_cycles = 30000;
+     endcase
+ 
+@@ -2579,12 +3023,17 @@
+     wait_ready();
+     @(negedge ring_clk);
+ 
++    // The bench has twelve runs at most, so the final revision runs its
++    // group cases after the deletion test
+     case (test_name)
+       "workload":   test_workload();
+       "latency":    test_latency();
+       "qos":        test_qos();
+       "broadcast":  test_bcast();
+-      "deletion":   test_delete();
++      "deletion": begin
++        test_delete();
++        test_groups();
++      end
+       "two_vc":     test_two_vc();
+       "errors":     test_errors();
+       "ecc":        test_ecc();
+@@ -2592,6 +3041,7 @@
+       "resets":     test_reset_core();
+       "ring_resets": test_reset_ring();
+       "random":     test_random();
++      "groups":     test_groups();
+       default:      fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
+diff -ruN a/tb/rtr_ref_model.sv b/tb/rtr_ref_model.sv
+--- a/tb/rtr_ref_model.sv
++++ b/tb/rtr_ref_model.sv
+@@ -120,7 +120,7 @@
+     wait_count    = 0;
+     wait_limit    = 0;
+     frame_order_check = 0;
+-    revision = "base";
++    revision = "final";
+     void'($value$plusargs("revision=%s", revision));
+     final_revision = revision == "final";
+     if (revision != "base" && revision != "final")
