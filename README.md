@@ -154,7 +154,18 @@ with the extra rules, which found nothing. Its misses stand in
   a grant the request lacks at most one earlier grant. The arbiter reads
   the count only as nonzero, as at least 2, and as exactly 1 or 2 together
   with the end mark, and these give the same grants for 2 and 3. A test
-  can reach the mutant only once the arbiter uses a count of 3.
+  can reach the mutant only once the arbiter uses a count of 3. The
+  three-word bursts of `test=workload` check that a packet waiting with
+  three words in its head buffer sends them every second cycle. They pass
+  on the mutant with the present arbiter, and failed on it, at the third
+  word of each three-word packet, with a trial arbiter that registers the
+  request once more and so needs the count of 3. That arbiter is not part
+  of the design.
+- `test=workload` checks that a header waiting behind another input's
+  packet end on its output VC is at tx within 6 cycles of that end. The
+  interface specification states no bound for this wait. 6 cycles is what
+  the base RTL gives, so the bound must be written into the specification
+  before it judges a changed arbiter.
 - The final revision with adaptive group routing is not built.
 - The hand-off SPEF files scale only the capacitance per corner, as the
   sign-off corners do. The kit's maximum and minimum rule sets also move
