@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2525,6 +2525,448 @@
+@@ -2525,6 +2525,452 @@
      end
    endtask
  
@@ -214,13 +214,17 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +  // close together, and one more credit comes back to output 4 at a
 +  // swept cycle. The group header can lose the last credit, move to
 +  // member 5, and still see a grant of output 4 that was on its way.
++  // The header that arrives 1 to 4 cycles after the one-word packet is
++  // granted by output 4 in the last cycle of its hold-off when the credit
++  // comes back in a window of one to three cycles, so that window is swept
++  // with margin on both sides.
 +  task automatic group_lost_credit();
 +    int moved;
 +    int kept;
 +    moved = 0;
 +    kept  = 0;
-+    for (int offset = -2; offset <= 2; offset++)
-+      for (int back = 0; back < 12; back++) begin
++    for (int offset = -5; offset <= 2; offset++)
++      for (int back = offset < 0 ? -3 : 0; back <= (offset < 0 ? 3 : 4); back++) begin
 +        rtr_packet rival;
 +        rtr_packet packet;
 +        longint    start;
@@ -455,7 +459,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2538,11 +2980,13 @@
+@@ -2538,11 +2984,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -469,7 +473,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2579,12 +3023,17 @@
+@@ -2579,12 +3027,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -488,7 +492,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2592,6 +3041,7 @@
+@@ -2592,6 +3045,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
