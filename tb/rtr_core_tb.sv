@@ -979,7 +979,7 @@ module rtr_core_tb;
   // of a packet end of the streaming input. The interface states no such
   // bound yet, so HEADER_WAIT is the figure that the base RTL meets.
   task automatic waiting_headers();
-    localparam int HEADER_WAIT = 6;
+    localparam int HEADER_WAIT = 5;
     model.wait_limit = HEADER_WAIT;
     for (int o = 4; o < PORTS; o++)
       model.wait_check[o] = 1;

@@ -30,7 +30,9 @@ class rtr_packet;
   longint      last_cycle    = -1;
   bit          burst_check   = 0;
 
-  // Header waiting behind another channel's packet end, -1 when not
+  // Cycle in which the packet before it on its channel ended at tx, and
+  // the packet end of another channel that its header waits behind
+  longint      head_cycle    = -1;
   longint      wait_start    = -1;
 
   function new(int id, int source, int vc);

@@ -686,6 +686,8 @@ class rtr_ref_model;
     if (packet.received == packet.expected.size()) begin
       current[port][vc] = null;
       void'(channel[packet.source][vc].pop_front());
+      if (channel[packet.source][vc].size() > 0)
+        channel[packet.source][vc][0].head_cycle = cycle;
       packets_done++;
       if (wait_check[port])
         arm_waits(port, vc, packet.source);
@@ -696,9 +698,10 @@ class rtr_ref_model;
   // Headers waiting at a packet end
   // ----------------------------------------------------------------------
 
-  // A header that has been in its input long enough to have its route
-  // waits from the end of another input's packet on its output VC, and
-  // must be at tx at most wait_limit cycles after that end.
+  // A header that has been in its input, and at the head of its channel,
+  // long enough to have its route waits from the end of another input's
+  // packet on its output VC, and must be at tx at most wait_limit cycles
+  // after that end.
   function void arm_waits(int port, int vc, int source);
     rtr_packet head;
     for (int s = 0; s < PORTS; s++) begin
@@ -706,7 +709,7 @@ class rtr_ref_model;
         continue;
       head = channel[s][vc][0];
       if (!head.started && head.group == '0 && head.target == port && head.wait_start < 0 && head.header_cycle >= 0
-          && cycle - head.header_cycle >= WAIT_SETTLE)
+          && cycle - head.header_cycle >= WAIT_SETTLE && (head.head_cycle < 0 || cycle - head.head_cycle >= WAIT_SETTLE))
         head.wait_start = cycle;
     end
   endfunction

@@ -162,8 +162,8 @@ with the extra rules, which found nothing. Its misses stand in
   request once more and so needs the count of 3. That arbiter is not part
   of the design.
 - `test=workload` checks that a header waiting behind another input's
-  packet end on its output VC is at tx within 6 cycles of that end. The
-  interface specification states no bound for this wait. 6 cycles is what
+  packet end on its output VC is at tx within 5 cycles of that end. The
+  interface specification states no bound for this wait. 5 cycles is what
   the base RTL gives, so the bound must be written into the specification
   before it judges a changed arbiter.
 - The final revision with adaptive group routing is not built.
