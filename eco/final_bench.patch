@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2525,6 +2525,452 @@
+@@ -2526,6 +2526,452 @@
      end
    endtask
  
@@ -459,7 +459,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2538,11 +2984,13 @@
+@@ -2539,11 +2985,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -473,7 +473,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2579,12 +3027,17 @@
+@@ -2580,12 +3028,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -492,7 +492,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2592,6 +3045,7 @@
+@@ -2593,6 +3046,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
@@ -503,7 +503,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 diff -ruN a/tb/rtr_ref_model.sv b/tb/rtr_ref_model.sv
 --- a/tb/rtr_ref_model.sv
 +++ b/tb/rtr_ref_model.sv
-@@ -120,7 +120,7 @@
+@@ -121,7 +121,7 @@
      wait_count    = 0;
      wait_limit    = 0;
      frame_order_check = 0;

@@ -975,9 +975,10 @@ module rtr_core_tb;
 
   // Inputs 0 to 3 stream short packets on VC 0 to outputs 4 to 7, and
   // one of inputs 4 to 7 waits at each of those outputs with one packet
-  // at a time. The waiting header must leave within HEADER_WAIT cycles
-  // of a packet end of the streaming input. The interface states no such
-  // bound yet, so HEADER_WAIT is the figure that the base RTL meets.
+  // at a time. A routed header that waits there must be at tx within
+  // HEADER_WAIT cycles of the other input's packet end. The interface
+  // states no such bound yet, so HEADER_WAIT is the figure that the base
+  // RTL meets.
   task automatic waiting_headers();
     localparam int HEADER_WAIT = 5;
     model.wait_limit = HEADER_WAIT;

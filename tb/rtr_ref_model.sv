@@ -95,6 +95,7 @@ class rtr_ref_model;
   longint      foreign_lock_cycle [PORTS][VCS][PORTS];
   bit [3:0]    recent_pulses [PORTS][VCS];
   bit          group_order_check;
+
   // ----------------------------------------------------------------------
   // Results
   // ----------------------------------------------------------------------
