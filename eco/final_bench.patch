@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2526,6 +2526,452 @@
+@@ -2526,6 +2526,469 @@
      end
    endtask
  
@@ -19,6 +19,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +  localparam int ROW_LOW_THREE  = 80;
 +  localparam int ROW_LOW_DELETE = 81;
 +  localparam int ROW_HIGH_PAIR  = 82;
++  localparam int ROW_LOW_PAIR   = 111;
 +  localparam int ROW_MID_PAIR   = 83;
 +  localparam int ROW_SPREAD     = 84;
 +  localparam int ROW_FOUR       = 85;
@@ -42,6 +43,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    for (int p = 0; p < PORTS; p++)
 +      write_row(ROW_WORKLOAD + p, field_row({2'b10, 8'(1 << (p + 4) % PORTS) | 8'(1 << (p + 5) % PORTS)}));
 +    write_row(ROW_PAIR_LOW_HIGH, field_row({2'b10, 8'h24}));
++    write_row(ROW_LOW_PAIR, field_row({2'b10, 8'h03}));
 +  endtask
 +
 +  // Locks output VC (port, vc) with a path packet that pauses after its
@@ -209,44 +211,59 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    end
 +  endtask
 +
-+  // Output 4 VC 1 keeps one credit. A one-word packet of input 6 for
-+  // output 4 and a group header of input 2 for members 4 and 5 arrive
-+  // close together, and one more credit comes back to output 4 at a
-+  // swept cycle. The group header can lose the last credit, move to
-+  // member 5, and still see a grant of output 4 that was on its way.
-+  // The header that arrives 1 to 4 cycles after the one-word packet is
-+  // granted by output 4 in the last cycle of its hold-off when the credit
-+  // comes back in a window of one to three cycles, so that window is swept
-+  // with margin on both sides.
++  // One output VC keeps one credit. A one-word packet of another input
++  // for it and a group header whose lower member it is arrive close
++  // together, and one more credit comes back to that output at a swept
++  // cycle. The group header can lose the last credit, move to its other
++  // member, and still see a grant of the first member that was on its way.
++  // A header that arrives 1 to 4 cycles after the one-word packet is
++  // granted by the first member in the last cycle of its hold-off when the
++  // credit comes back in a window of one to three cycles, so that window
++  // is swept with margin on both sides, for a group header of every input.
++  task automatic lost_credit_round(int source, int offset, int back, ref int moved, ref int kept);
++    rtr_packet rival;
++    rtr_packet packet;
++    longint    start;
++    int        low;
++    int        rival_port;
++    int        filler_port;
++    low         = source < 4 ? 4 : 0;
++    rival_port  = (source & 4) + (source + 1) % 4;
++    filler_port = (source & 4) + (source + 2) % 4;
++    drain_credit(filler_port, low, 1, 1);
++    start = cycle + 4;
++    lane_release[rival_port] = start + (offset > 0 ? offset : 0);
++    lane_release[source]     = start + (offset < 0 ? -offset : 0);
++    rival  = send_packet(rival_port, 1, low + 1, 1);
++    packet = send_packet(source, 1, source < 4 ? ROW_HIGH_PAIR : ROW_LOW_PAIR, 3);
++    while (cycle < start + 8 + back)
++      wait_cycles(1);
++    ds_allow[low][1] = 1;
++    wait_cycles(100);
++    if (packet.started && packet.target == low + 1 && rival.started)
++      moved++;
++    else if (packet.started && packet.target == low)
++      kept++;
++    ds_allow[low][1] = 8;
++    wait_idle(4000);
++  endtask
++
 +  task automatic group_lost_credit();
 +    int moved;
 +    int kept;
 +    moved = 0;
 +    kept  = 0;
-+    for (int offset = -5; offset <= 2; offset++)
-+      for (int back = offset < 0 ? -3 : 0; back <= (offset < 0 ? 3 : 4); back++) begin
-+        rtr_packet rival;
-+        rtr_packet packet;
-+        longint    start;
-+        drain_credit(7, 4, 1, 1);
-+        start = cycle + 4;
-+        lane_release[6] = start + (offset > 0 ? offset : 0);
-+        lane_release[2] = start + (offset < 0 ? -offset : 0);
-+        rival  = send_packet(6, 1, 5, 1);
-+        packet = send_packet(2, 1, ROW_HIGH_PAIR, 3);
-+        while (cycle < start + 8 + back)
-+          wait_cycles(1);
-+        ds_allow[4][1] = 1;
-+        wait_cycles(100);
-+        if (packet.started && packet.target == 5 && rival.started)
-+          moved++;
-+        else if (packet.started && packet.target == 4)
-+          kept++;
-+        ds_allow[4][1] = 8;
-+        wait_idle(4000);
-+      end
++    for (int source = 0; source < PORTS; source++) begin
++      for (int offset = -4; offset < 0; offset++)
++        for (int back = -2; back <= 2; back++)
++          lost_credit_round(source, offset, back, moved, kept);
++      ds_hold[source < 4 ? 4 : 0][1] = 0;
++    end
++    for (int offset = 0; offset <= 2; offset++)
++      for (int back = 0; back <= 4; back++)
++        lost_credit_round(2, offset, back, moved, kept);
 +    ds_hold[4][1] = 0;
-+    $display("BENCH NOTE group header moved after losing the last credit in %0d rounds, kept member 4 in %0d",
++    $display("BENCH NOTE group header moved after losing the last credit in %0d rounds, kept its first member in %0d",
 +             moved, kept);
 +    if (moved == 0)
 +      fail("no group header moved after losing the last credit");
@@ -459,7 +476,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2539,11 +2985,13 @@
+@@ -2539,11 +3002,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -473,7 +490,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2580,12 +3028,17 @@
+@@ -2580,12 +3045,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -492,7 +509,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2593,6 +3046,7 @@
+@@ -2593,6 +3063,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
