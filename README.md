@@ -190,6 +190,11 @@ with the extra rules, which found nothing. Its misses stand in
   whose VC did not continue after requesting the next header.
 - `make bench` ends in an error of the goal check, since the die area
   goal has no figure without a layout.
+- The bench's header wait check (`test=workload`) holds a header that
+  waits behind another input's packet end on its output VC to 5 cycles
+  after that end, the figure of the RTL before the short-packet change.
+  It is not the bound of the design specification (section 3.2), which
+  no bench test checks yet.
 - The final revision with adaptive group routing is not built.
 - The hand-off SPEF files take their resistance from the kit's maximum
   and minimum rule sets (Metal2 to Metal5 at 1.182 and 0.838 of nominal)
