@@ -169,6 +169,72 @@ foreach iterm $sinks {
 }
 puts "clock: tap loads $tap_loads"
 
+# ----------------------------------------------------------------------
+# Ring clock tree
+# ----------------------------------------------------------------------
+
+# The tree builder's H-tree collapsed in the ring flops' small box and
+# left its root with 32 loads, 29 of them its own dummy loads. The tree
+# is built here instead: the flops are cut into columns across the box,
+# each column into leaves of 8 flops along its height, and each column
+# buffer drives its leaves from their mean position.
+# Liberty limits every net to a fanout of 8, clock nets included, so
+# every leaf holds 8 sinks at most.
+set cluster_size 8
+
+set ring_net   [$block findNet ring_clk]
+set ring_sinks [$ring_net getITerms]
+foreach iterm $ring_sinks {
+  $iterm disconnect
+}
+
+set ring_leaf_count [expr {([llength $ring_sinks] + $cluster_size - 1) / $cluster_size}]
+set ring_points [lmap iterm $ring_sinks {
+  lassign [$iterm getAvgXY] - x y
+  list $x $y $iterm
+}]
+set ring_xs [lmap point $ring_points {lindex $point 0}]
+set ring_ys [lmap point $ring_points {lindex $point 1}]
+set ring_width  [expr {max(1, [tcl::mathfunc::max {*}$ring_xs] - [tcl::mathfunc::min {*}$ring_xs])}]
+set ring_height [expr {max(1, [tcl::mathfunc::max {*}$ring_ys] - [tcl::mathfunc::min {*}$ring_ys])}]
+set ring_columns [expr {max(1, round(sqrt($ring_leaf_count * double($ring_width) / $ring_height)))}]
+set ring_columns [expr {max($ring_columns, ($ring_leaf_count + $cluster_size - 1) / $cluster_size)}]
+if {$ring_columns > $cluster_size} {
+  error "cts: ring_clk needs $ring_columns columns, more than the root can drive"
+}
+
+proc mean_point {points} {
+  set count [llength $points]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+  return [list $x $y]
+}
+
+set ring_root [clock_buffer clock_ring_root sg13g2_buf_8 {*}[mean_point $ring_points] $ring_net]
+set ring_points [lsort -integer -index 0 $ring_points]
+set per_column  [expr {([llength $ring_points] + $ring_columns - 1) / $ring_columns}]
+set ring_leaves 0
+for {set column 0} {$column < $ring_columns} {incr column} {
+  set members [lsort -integer -index 1 [lrange $ring_points [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+  if {![llength $members]} {
+    continue
+  }
+  set clusters {}
+  for {set first 0} {$first < [llength $members]} {incr first $cluster_size} {
+    lappend clusters [lrange $members $first [expr {$first + $cluster_size - 1}]]
+  }
+  set column_net [clock_buffer clock_ring_column_$column sg13g2_buf_8 \
+    {*}[mean_point [lmap cluster $clusters {mean_point $cluster}]] $ring_root]
+  foreach cluster $clusters {
+    set leaf_net [clock_buffer clock_ring_leaf_$ring_leaves sg13g2_buf_4 {*}[mean_point $cluster] $column_net]
+    foreach point $cluster {
+      [lindex $point 2] connect $leaf_net
+    }
+    incr ring_leaves
+  }
+  puts [format "clock: ring_clk column %d, %d flops on %d leaves" $column [llength $members] [llength $clusters]]
+}
+
 detailed_placement
 
 # ----------------------------------------------------------------------
@@ -183,17 +249,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Liberty limits every net to a fanout of 8, clock nets included, so the
-# leaf clusters hold 8 sinks at most.
 set clock_buffers    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cluster_size     8
 set cluster_diameter 60
 set buffer_distance  150
 
 # The names go over as one plain string, since a Tcl list would brace
 # the escaped brackets in the gated nets' names.
 set leaf_nets [lmap net [concat $tap_nets $local_nets $gated_nets] {$net getName}]
-lappend leaf_nets ring_clk
 
 estimate_parasitics -placement
 clock_tree_synthesis \
