@@ -95,3 +95,39 @@ proc report_port_registers {clock} {
   }
   return [join $lines "\n"]
 }
+
+# Pins at or above the given share of their slew, capacitance or fanout
+# limit at one corner, worst first. Thousands of drivers sit at exactly
+# the fanout limit of 8 by design, so only those over it are listed.
+proc report_near_limits {corner share {count 10000}} {
+  set lines {}
+  foreach check {max_slew max_capacitance max_fanout} {
+    set_cmd_units -capacitance fF -time ps
+    sta::redirect_string_begin
+    report_check_types -$check -scenes $corner -max_count $count
+    set text [sta::redirect_string_end]
+    set_cmd_units -capacitance pF -time ns
+    set near    {}
+    set counted 0
+    set over    0
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)} $line -> pin limit value]} {
+        continue
+      }
+      if {$limit <= 0 || $value < $share * $limit} {
+        continue
+      }
+      incr counted
+      if {$value > $limit} {
+        incr over
+      } elseif {$check eq "max_fanout"} {
+        continue
+      }
+      lappend near [format "  %-64s %10.4g %10.4g  %5.1f%%" $pin $value $limit [expr {100.0 * $value / $limit}]]
+    }
+    lappend lines [format "near limits %-16s %-5s %5d pins at %d%% or more of the limit, %d over" \
+      $check $corner $counted [expr {round(100 * $share)}] $over]
+    lappend lines {*}$near
+  }
+  return [join $lines "\n"]
+}

@@ -48,4 +48,9 @@ proc report_routed {stage spef summary summary_file drc_count} {
   puts $output $summary
   close $output
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $summary_file
+
+  set output [open [regsub {_summary\.rpt$} $summary_file _limits.rpt] w]
+  puts $output [report_near_limits slow 0.9]
+  puts $output [report_near_limits fast 0.9]
+  close $output
 }
