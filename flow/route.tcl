@@ -38,10 +38,14 @@ set summary [report_corners "global route" {slow fast}]
 # Repair on the global route's parasitics, with scan_en free so that the
 # shift paths keep their hold repair too. Moved cells are then rerouted.
 # Extraction after detailed routing took up to 0.1 ns of hold from the
-# SRAM data inputs, whose hold time is 0.92 ns at the slow corner, and
-# put a few nets 0.05 pF over the 0.3 pF limit. The margins cover both.
+# SRAM data inputs, whose hold time is 0.92 ns at the slow corner, which
+# the hold margin covers. No repair follows detailed routing, so the
+# capacitance margin must cover the estimate's error. On the long
+# crossbar and ring nets of run r05 the extraction read 1.2 to 1.7 times
+# the global route's estimate (median 1.37 over the nets above 80% of
+# the 0.3 pF limit), so the estimate is held to half the limit.
 set hold_margin 0.15
-set cap_margin  20
+set cap_margin  50
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -54,6 +58,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -global_routing
 append summary "\n" [report_corners "repaired" {slow fast}]
+set output [open $reports/6_route_global_limits.rpt w]
+puts $output [report_near_limits slow 0.5]
+close $output
 
 # ----------------------------------------------------------------------
 # Antennas
