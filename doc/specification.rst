@@ -454,7 +454,55 @@ scan pins are on the west edge.
 wire to the centre of the core, then through a balanced tree of equal
 branches to eight taps on the centre line, so both ends of the block see
 the same insertion delay. ``ring_clk`` drives a local tree at the west
-end, where its flip-flops are placed in a box beside the ring pins. The two clocks are asynchronous. The only signals that cross are the
+end, where its flip-flops are placed in a box beside the ring pins. The
+tree is built by the flow, not by the tree builder: a root buffer drives
+one buffer per column of the box, and each of these drives leaves of at
+most 8 flip-flops.
+
+Each SRAM and the flip-flops that capture its read data hang on a local
+clock buffer placed off the SRAM's clock pin. The read registers are
+clocked through the leaf buffers of a small tree below it, while the
+clock pin stays on the local buffer's own net. The SRAM is therefore
+clocked 0.31 to 0.41 ns ahead of the mean of its read registers at the
+slow corner, and 0.06 to 0.16 ns ahead at the fast corner (0.16 and 0.06
+ns for table B, whose 18 read registers need a shallower tree). This is
+kept in place of a clock pin on the middle leaf, because the early edge
+gives the SRAM inputs the hold margin that their long hold time needs
+(0.92 ns at the slow corner), and the read path has time to spare. Table
+6 gives the worst slacks over the ten SRAMs in run r05, read from its
+routed database with the sign-off parasitics.
+
+.. list-table:: Table 6. SRAM path slacks, run r05 (ns)
+   :header-rows: 1
+
+   * - Path
+     - Slow, setup
+     - Slow, hold
+     - Fast, setup
+     - Fast, hold
+   * - read data to read registers
+     - 1.276
+     - 4.558
+     - 4.858
+     - 1.625
+   * - address
+     - 0.777
+     - 0.410
+     - 4.650
+     - 0.123
+   * - write data, bit mask and controls
+     - 1.026
+     - 0.330
+     - 4.672
+     - 0.097
+
+On the middle leaf, the clock pin would move later by about its lead
+above. The read slack would fall to about 0.98 ns and the input setup
+slacks would rise by as much, but the worst input hold slack would fall
+to about -0.08 ns at the slow corner and -0.02 ns at the fast corner,
+which hold repair would have to buy back with buffers on the SRAM inputs.
+
+The two clocks are asynchronous. The only signals that cross are the
 request and acknowledge of ``cfg_bridge``, each through ``sync_2ff``, and
 the request and reply fields that they qualify, which are held stable
 while they cross.
