@@ -41,8 +41,8 @@ set summary [report_corners "global route" {slow fast}]
 # SRAM data inputs, whose hold time is 0.92 ns at the slow corner, which
 # the hold margin covers. No repair follows detailed routing, so the
 # capacitance margin must cover the estimate's error. On the long
-# crossbar and ring nets of run r05 the extraction read 1.2 to 1.7 times
-# the global route's estimate (median 1.37 over the nets above 80% of
+# crossbar nets of run r05 the extraction read 1.2 to 1.7 times the
+# global route's estimate (median 1.37 over the nets above 80% of
 # the 0.3 pF limit), so the estimate is held to half the limit.
 set hold_margin 0.15
 set cap_margin  50
