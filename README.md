@@ -20,10 +20,10 @@ of the last whole sign-off run, r05, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.060 ns | r05 sign-off |
-| Hold at every corner, 50 ps | WNS >= 0 | +0.060 ns | r05 sign-off |
-| Slew, capacitance, fanout | Liberty limits | 1 pin at 325 fF, 1 clock buffer with 32 loads (open) | r05 sign-off |
-| Clock-pin slew at typical | <= 150 ps | met | r05 sign-off |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.195 ns | r06 sign-off, timing checks only |
+| Hold at every corner, 50 ps | WNS >= 0 | +0.060 ns | r06 sign-off, timing checks only |
+| Slew, capacitance, fanout | Liberty limits | met | r06 sign-off, timing checks only |
+| Clock-pin slew at typical | <= 150 ps | met, 66.2 ps | r06 sign-off, timing checks only |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
 | Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 1,605 (open) | bench `test=workload` |
@@ -125,11 +125,10 @@ left out (`[decks]` in `signoff/rtr_core.toml`). Run r04 ran every check
 with the extra rules, which found nothing. Its misses stand in
 `signoff/pending` and in the list below.
 
-- At the slow corner the crossbar launch register
-  `gen_port[0].u_out_port.xb_data[152]` drives 325 fF against 300, and
-  the root buffer of the `ring_clk` tree drives 32 loads against 8, 29 of
-  them the tree builder's own dummy loads, because its H-tree collapsed
-  in the small box of the ring clock's flip-flops (`signoff/pending`).
+- Run r06 closed the load and fanout misses of r05 (run record r06), but
+  only the timing, clocks and electrical checks of the sign-off ran on
+  its layout. The flow's antenna check left one net, `p4_rx_data[32]`,
+  over the rule after its three rounds.
 - The ECO stage (`make eco`) feeds nothing. On run r05 its router pass
   opened 11 nets of the clock trunk, which carry a non-default rule
   (run record r05).
