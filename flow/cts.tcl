@@ -178,6 +178,7 @@ puts "clock: tap loads $tap_loads"
 # is built here instead: the flops are cut into columns across the box,
 # each column into leaves of 8 flops along its height, and each column
 # buffer drives its leaves from their mean position.
+
 # Liberty limits every net to a fanout of 8, clock nets included, so
 # every leaf holds 8 sinks at most.
 set cluster_size 8
