@@ -202,13 +202,22 @@ Table 2 compares the runs.
      - 1,491
      - 1,509
 
-4 Not checked
-=============
+4 Antenna miss and checks not run
+=================================
 
-The routing, antenna, LVS, DRC and the other sign-off checks were not
-run on this layout. The flow's own antenna check after the last of its
-three rounds still reported one net, ``p4_rx_data[32]`` at
-``hold27432/A``, with a cumulative Metal2 ratio of 367 against 200
-(r05 had none), so the antenna check of the sign-off is expected to fail
-on it until the stage gets a further round or a diode there. The figures
-of the whole run stay those of r05 in ``runs/signoff.csv``.
+The flow's own antenna check after the last of its three rounds still
+reported one net, where r05 had none. ``signoff run
+signoff/rtr_core.toml --only antenna --out build/sig-ant -j 5`` failed on
+the same net:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 62 s
+           fail nets: 1 nets break an antenna rule: p4_rx_data[32] on Metal2 at
+           hold27432/A (ratio 367.20, at most 200.00)
+
+The net runs from input port ``p4_rx_data[32]`` to a hold buffer, and it
+stays open until the route stage gets a further round or a diode at that
+pin. The routing, LVS, DRC and the other sign-off checks were not run on
+this layout, and the figures of the whole run stay those of r05 in
+``runs/signoff.csv``.

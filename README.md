@@ -127,8 +127,9 @@ with the extra rules, which found nothing. Its misses stand in
 
 - Run r06 closed the load and fanout misses of r05 (run record r06), but
   only the timing, clocks and electrical checks of the sign-off ran on
-  its layout. The flow's antenna check left one net, `p4_rx_data[32]`,
-  over the rule after its three rounds.
+  its layout, and the antenna check. That check fails on one net,
+  `p4_rx_data[32]` at a hold buffer (ratio 367 against 200), which the
+  route stage's three antenna rounds left over the rule.
 - The ECO stage (`make eco`) feeds nothing. On run r05 its router pass
   opened 11 nets of the clock trunk, which carry a non-default rule
   (run record r05).
