@@ -68,7 +68,7 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.108
-   * - r06
+   * - r07
      - eec6c24
      - GDS from the r05 placement; sign-off timing, clocks and electrical only
      - +0.195 (sign-off)

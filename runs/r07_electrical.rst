@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. r06_electrical.rst
+.. r07_electrical.rst
 .. Run record: load margin at global route, ring clock tree
 .. ----------------------------------------------------------------------
 
 ==================================================
-r06 Load margin at global route, ring clock tree
+r07 Load margin at global route, ring clock tree
 ==================================================
 
 The clock tree and routing stages were run again on a copy of the placed
@@ -146,19 +146,19 @@ at the fast corner, and the worst clock-pin slew at typical was 66.2 ps,
 on a ``clk`` pin.
 
 Table 1 gives the pins at 90% or more of a limit. The r05 figures were
-read from its routed database with its sign-off parasitics, the r06
+read from its routed database with its sign-off parasitics, the r07
 figures from the route stage's extraction, which read the r05 net at 0.33
 pF like the sign-off. Fanout counts include antenna diodes there, which
 the sign-off leaves out. Apart from ``clkbuf_0_ring_clk``, the drivers
 over 8 drive diodes, and the sign-off counted 7 and 3 loads on the two
-worst of r06.
+worst of r07.
 
 .. list-table:: Table 1. Pins near their limits, slow corner
    :header-rows: 1
 
    * - Figure
      - r05
-     - r06
+     - r07
    * - pins at 90% or more of their capacitance limit
      - 17
      - 0
@@ -179,7 +179,7 @@ Table 2 compares the runs.
 
    * - Figure
      - r05
-     - r06
+     - r07
    * - setup WNS, slow corner, sign-off (ns)
      - +0.060
      - +0.195

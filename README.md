@@ -20,10 +20,10 @@ of the last whole sign-off run, r05, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.195 ns | r06 sign-off, timing checks only |
-| Hold at every corner, 50 ps | WNS >= 0 | +0.060 ns | r06 sign-off, timing checks only |
-| Slew, capacitance, fanout | Liberty limits | met | r06 sign-off, timing checks only |
-| Clock-pin slew at typical | <= 150 ps | met, 66.2 ps | r06 sign-off, timing checks only |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.195 ns | r07 sign-off, timing checks only |
+| Hold at every corner, 50 ps | WNS >= 0 | +0.060 ns | r07 sign-off, timing checks only |
+| Slew, capacitance, fanout | Liberty limits | met | r07 sign-off, timing checks only |
+| Clock-pin slew at typical | <= 150 ps | met, 66.2 ps | r07 sign-off, timing checks only |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
 | Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
 | Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 4,000, one address per input (1,605 before the short-packet change) | bench `test=workload` |
@@ -151,7 +151,7 @@ left out (`[decks]` in `signoff/rtr_core.toml`). Run r04 ran every check
 with the extra rules, which found nothing. Its misses stand in
 `signoff/pending` and in the list below.
 
-- Run r06 closed the load and fanout misses of r05 (run record r06), but
+- Run r07 closed the load and fanout misses of r05 (run record r07), but
   only the timing, clocks and electrical checks of the sign-off ran on
   its layout, and the antenna check. That check fails on one net,
   `p4_rx_data[32]` at a hold buffer (ratio 367 against 200), which the
