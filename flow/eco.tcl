@@ -317,32 +317,19 @@ global_connect
 
 # Diodes put nets on the dirty list too, so it is taken again here.
 set dirty [dirty_nets $block $cells_before $pins_before]
-set held  [hold_nets $block $dirty]
-puts [format "eco: %d nets held, %d nets routed" [dict size $held] [dict size $dirty]]
-
-# The router cannot move a held wire, so it stops a few violations short
-# next to them, and on r05's base its iterations after the eighth changed
-# nothing. The first pass ends there, and the held nets next to what is
-# left go back to the router for a second, full pass with antenna rounds.
-set first_pass_iterations 8
-set violation_margin [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-
-detailed_route \
-  -output_drc $reports/6_eco_drc.rpt \
-  -droute_end_iter $first_pass_iterations \
-  -verbose 1
-
-set first_pass_violations [router_violations $reports/6_eco_drc.rpt]
-if {$first_pass_violations > 0} {
-  set near [held_near_violations $held $reports/6_eco_drc.rpt $violation_margin]
-  puts [format "eco: %d router violations after the first pass, %d held nets near them released" \
-    $first_pass_violations [dict size $near]]
-  release_nets $near
-  set held [dict remove $held {*}[dict keys $near]]
+# Only the non-default-rule nets are held. With every untouched net held,
+# the router was left with violations at the pins of edited cells that
+# it could not clear.
+set routed $dirty
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    dict set routed [$net getName] $net
+  }
 }
-if {$first_pass_violations > 0 || [check_antennas] > 0} {
-  route_with_antenna_rounds $reports/6_eco_drc.rpt $diode_cell
-}
+set held [hold_nets $block $routed]
+puts [format "eco: %d non-default-rule nets held, %d changed nets" [dict size $held] [dict size $dirty]]
+
+route_with_antenna_rounds $reports/6_eco_drc.rpt $diode_cell
 
 release_nets $held
 check_placement -verbose

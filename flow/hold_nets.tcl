@@ -5,8 +5,8 @@
 
 # A detailed_route on a routed database rips up and reroutes every
 # regular net, and the router's pass on run r05 left 11 nets of the clock
-# trunk open. A special net is kept as fixed shapes, so every net that
-# an edit did not touch is made special for the pass and restored after.
+# trunk open. A special net is kept as fixed shapes, so the nets to hold
+# are made special for the pass and restored after.
 
 # Special wire with the shapes of a net's routed wire. Segments and vias
 # come from the path iterator. It skips the router's patches, so those
@@ -14,8 +14,6 @@
 proc wire_to_swire {net layers vias} {
   set wire  [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  set xs {}
-  set ys {}
 
   set paths [odb::dbWirePathItr]
   set path  [odb::dbWirePath]
@@ -34,8 +32,6 @@ proc wire_to_swire {net layers vias} {
       } else {
         odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
       }
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
     }
   }
 
@@ -67,8 +63,6 @@ proc wire_to_swire {net layers vias} {
         set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
         set y2 [expr {$y + [$wire getData [expr {$index + 3}]]}]
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-        lappend xs $x1 $x2
-        lappend ys $y1 $y2
         incr index 3
       }
       1 - 2 - 7 - 13 {
@@ -76,16 +70,15 @@ proc wire_to_swire {net layers vias} {
       }
     }
   }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
-# Makes every routed signal net outside the dirty set special, with its
-# wire set aside. Returns a dict of name to {net wire length count box
+# Makes every routed signal net outside the given set special, with its
+# wire set aside. Returns a dict of name to {net wire length count
 # guides}. The router stops on the guides of a special net (DRT-0218),
 # so they are set aside too. The pins of a special net get no access
 # point from the router, and one left from the route stage stops it when
 # it writes its own back (DRT-0300), so those are cleared.
-proc hold_nets {block dirty} {
+proc hold_nets {block routed} {
   set tech   [$block getTech]
   set layers [dict create]
   foreach layer [$tech getLayers] {
@@ -100,17 +93,17 @@ proc hold_nets {block dirty} {
   foreach net [$block getNets] {
     set name [$net getName]
     set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $dirty $name]} {
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $routed $name]} {
       continue
     }
-    set box [wire_to_swire $net $layers $vias]
+    wire_to_swire $net $layers $vias
     set guides {}
     foreach guide [$net getGuides] {
       set rect [$guide getBox]
       lappend guides [list [$guide getLayer] [$guide getViaLayer] \
         [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$guide isCongested]]
     }
-    dict set held $name [list $net $wire [$wire length] [$wire count] $box $guides]
+    dict set held $name [list $net $wire [$wire length] [$wire count] $guides]
     $wire detach
     $net clearGuides
     $net setSpecial
@@ -126,7 +119,7 @@ proc hold_nets {block dirty} {
 proc release_nets {held} {
   set changed {}
   dict for {name entry} $held {
-    lassign $entry net wire length count box guides
+    lassign $entry net wire length count guides
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -150,40 +143,3 @@ proc release_nets {held} {
   }
 }
 
-# Held nets without a non-default rule that have a shape within margin
-# (in database units) of a violation in the router's report. The router
-# cannot move a held wire, so these go back to it when it is stuck.
-proc held_near_violations {held drc_report margin} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set input [open $drc_report]
-  set text  [read $input]
-  close $input
-  set boxes {}
-  foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-    lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
-                        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
-  }
-
-  set near [dict create]
-  dict for {name entry} $held {
-    lassign $entry net wire length count box
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      continue
-    }
-    lassign $box net_x1 net_y1 net_x2 net_y2
-    foreach violation $boxes {
-      lassign $violation x1 y1 x2 y2
-      if {$net_x2 < $x1 || $net_x1 > $x2 || $net_y2 < $y1 || $net_y1 > $y2} {
-        continue
-      }
-      foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-          if {[$sbox xMax] >= $x1 && [$sbox xMin] <= $x2 && [$sbox yMax] >= $y1 && [$sbox yMin] <= $y2} {
-            dict set near $name $entry
-          }
-        }
-      }
-    }
-  }
-  return $near
-}
