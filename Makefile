@@ -39,7 +39,7 @@ route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/det
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
                     flow/eco.tcl flow/hold_nets.tcl flow/detail_route.tcl flow/corner_report.tcl \
                     constraints/rtr_core.func.sdc
-finish_inputs    := $(BUILD)/6_route.odb flow/settings.tcl flow/finish.tcl flow/stream.py
+finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/stream.py
 views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl flow/views.tcl \
                     flow/views_corner.tcl constraints/rtr_core.func.sdc
 
@@ -52,7 +52,7 @@ $(STAMPS)/place.hash:     $(BUILD)/3_pdn.odb
 $(STAMPS)/cts.hash:       $(BUILD)/4_place.odb
 $(STAMPS)/route.hash:     $(BUILD)/5_cts.odb
 $(STAMPS)/eco.hash:       $(BUILD)/6_route.odb
-$(STAMPS)/finish.hash:    $(BUILD)/6_route.odb
+$(STAMPS)/finish.hash:    $(BUILD)/6_eco.odb
 $(STAMPS)/views.hash:     $(BUILD)/6_final.odb
 
 # build/ is a link to a cache on a work machine and missing in a clean
@@ -83,9 +83,6 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
 $(BUILD)/6_route.odb: $(STAMPS)/route.hash
 	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_route.log flow/route.tcl
 
-# The ECO stage is run by hand and feeds nothing yet. Its router pass on
-# run r05 opened 11 nets of the clock trunk, which carry a non-default
-# rule, so finish reads the routed database.
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
 	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_eco.log flow/eco.tcl
 

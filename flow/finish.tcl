@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 read_views slow
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco.odb
 
 # ----------------------------------------------------------------------
 # Fill
