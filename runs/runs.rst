@@ -68,3 +68,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.108
+   * - r06
+     - eec6c24
+     - ECO stage on the routed database of r05, router pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1 (router, not finished)
+     - \-

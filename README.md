@@ -58,8 +58,8 @@ early check on the placed database. The stages can be run alone:
 | `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
 | `make route` | `build/base/6_route.odb`, global and detailed routing |
-| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, edits routed; run by hand, feeds nothing yet (open items) |
-| `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS |
+| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, rerouted with the non-default-rule nets held |
+| `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS from the ECO database |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
 | | `build/base/views/rtr_core.lef`, abstract with edge pins, supply straps and obstructions |
 | | `build/base/views/rtr_core_slow.lib`, `rtr_core_fast.lib`, timing model per corner |
@@ -127,12 +127,17 @@ with the extra rules, which found nothing. Its misses stand in
 
 - At the slow corner the crossbar launch register
   `gen_port[0].u_out_port.xb_data[152]` drives 325 fF against 300, and
-  the root buffer of the `ring_clk` tree drives 32 loads against 8, 29 of
-  them the tree builder's own dummy loads, because its H-tree collapsed
-  in the small box of the ring clock's flip-flops (`signoff/pending`).
-- The ECO stage (`make eco`) feeds nothing. On run r05 its router pass
-  opened 11 nets of the clock trunk, which carry a non-default rule
-  (run record r05).
+  the root buffer of the `ring_clk` tree drives 32 leaf buffers against
+  8, because its H-tree collapsed in the small box of the ring clock's
+  flip-flops (`signoff/pending`). The ECO stage sizes the register up
+  and splits the root net over 4 buffers, but no sign-off run has
+  checked its database yet (run record r06).
+- The ECO stage holds the non-default-rule nets out of its router pass,
+  but the router still rips up and reroutes every other net of the
+  routed database. Holding every untouched net left violations at the
+  pins of new cells that the router could not clear. The stage feeds
+  finish now, and no run has yet taken its database through finish and
+  sign-off (run record r06).
 - The netlist is 54,620 cells against the first estimate of 30,000 (now
   corrected to about 57,000 for the base and 61,500 for the final
   revision, design specification, section 2.2), at the
