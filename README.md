@@ -58,8 +58,8 @@ early check on the placed database. The stages can be run alone:
 | `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
 | `make route` | `build/base/6_route.odb`, global and detailed routing |
-| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, edits routed; run by hand, feeds nothing yet (open items) |
-| `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS |
+| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, rerouted with the non-default-rule nets held |
+| `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS from the ECO database |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
 | | `build/base/views/rtr_core.lef`, abstract with edge pins, supply straps and obstructions |
 | | `build/base/views/rtr_core_func_slow.lib`, `rtr_core_func_fast.lib`, `rtr_core_shift_slow.lib`, `rtr_core_shift_fast.lib`, timing model per mode and corner |
@@ -159,6 +159,13 @@ with the extra rules, which found nothing. Its misses stand in
 - The ECO stage (`make eco`) feeds nothing. On run r05 its router pass
   opened 11 nets of the clock trunk, which carry a non-default rule
   (run record r05).
+- The ECO stage holds the non-default-rule nets out of its router pass,
+  but the router still rips up and reroutes every other net of the
+  routed database. On run r05's database its edits left 1 router
+  violation after 60 iterations (run record r08). The stage passes the
+  routed database on unchanged when there is nothing to repair, and also
+  when its router pass ends with violations, so that finish never takes a
+  worse database.
 - The netlist is 54,620 cells against the first estimate of 30,000 (now
   corrected to about 57,000 for the base and 61,500 for the final
   revision, design specification, section 2.2), at the
