@@ -25,12 +25,13 @@ module in_port
   output logic [VC_BITS-1:0]                    lk_vc,
   input  logic                                  lk_rsp_valid,
   input  logic [FIELD_BITS-1:0]                 lk_rsp_field,
+  input  logic                                  lk_flush,
 
   output logic                                  req_valid,
   output logic [PORT_BITS-1:0]                  req_target,
   output logic [2*NUM_VC-1:0]                   req_count,
-  output logic [NUM_VC-1:0]                     req_end,
-  output logic [NUM_VC-1:0]                     req_first,
+  output logic [2*NUM_VC-1:0]                   req_end,
+  output logic [2*NUM_VC-1:0]                   req_first,
 
   input  logic [NUM_PORTS-1:0]                  gnt_valid,
   input  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port,
@@ -142,8 +143,10 @@ module in_port
   // ----------------------------------------------------------------------
 
   // Both are reduced to what this port uses before they are registered,
-  // so only one usable bit per output VC and the own grant cross into the
-  // port's logic.
+  // so only two bits per output VC and the own grant cross into the
+  // port's logic. An open output VC is scheduled, holds credit and is
+  // enabled, and a usable one is also free or locked to this port.
+  logic [NUM_VC-1:0]    open_in   [NUM_PORTS];
   logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_hit;
   logic [VC_BITS-1:0]   grant_vc_in;
@@ -153,7 +156,8 @@ module in_port
     grant_vc_in = '0;
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        usable_in[o][v] = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o]
+        open_in[o][v]   = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o];
+        usable_in[o][v] = open_in[o][v]
                           && (!st_locked[o*NUM_VC + v]
                               || st_owner[(o*NUM_VC + v)*PORT_BITS +: PORT_BITS] == PORT_ID);
       end
@@ -172,6 +176,7 @@ module in_port
     end
   end
 
+  logic [NUM_VC-1:0]    open_q [NUM_PORTS];
   logic [NUM_VC-1:0]    usable [NUM_PORTS];
   logic [NUM_PORTS-1:0] st_enable_q;
   logic                 grant;
@@ -181,6 +186,7 @@ module in_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
+        open_q[o] <= '0;
         usable[o] <= '0;
       end
       st_enable_q <= '0;
@@ -189,6 +195,7 @@ module in_port
       grant_pop   <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
+        open_q[o] <= open_in[o];
         usable[o] <= usable_in[o];
       end
       st_enable_q <= st_enable;
@@ -422,8 +429,6 @@ module in_port
 
   // A pop can follow from the route result late in the cycle, so both
   // counts are formed from registers and the pop only selects.
-  // A pop can follow from the route result late in the cycle, so both
-  // counts are formed from registers and the pop only selects.
   logic [COUNT_BITS-1:0] count_kept   [NUM_VC];
   logic [COUNT_BITS-1:0] count_popped [NUM_VC];
 
@@ -454,52 +459,23 @@ module in_port
     end
   end
 
-  // Sendable words of the current packet, from the head and after it
-  logic [1:0]        count_head [NUM_VC];
-  logic [1:0]        count_next [NUM_VC];
-  logic [NUM_VC-1:0] end_head;
-  logic [NUM_VC-1:0] end_next;
+  // Three oldest words, and whether the second and third carry the
+  // address of the kept route
+  logic [2:0]        valid_at [NUM_VC];
+  logic [2:0]        end_at   [NUM_VC];
+  logic [NUM_VC-1:0] same_at1;
+  logic [NUM_VC-1:0] same_at2;
+  logic [7:0]        route_address_q [NUM_VC];
+  logic [NUM_VC-1:0] route_known;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      logic [HEAD_DEPTH-1:0] valid_at;
-      logic [HEAD_DEPTH-1:0] end_at;
-      logic                  open;
-
-      for (int k = 0; k < HEAD_DEPTH; k++) begin
-        valid_at[k] = head_count[v] > COUNT_BITS'(k);
-        end_at[k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
-      end
-
-      count_head[v] = '0;
-      end_head[v]   = 1'b0;
-      open          = 1'b1;
       for (int k = 0; k < 3; k++) begin
-        if (open && valid_at[k]) begin
-          count_head[v] = count_head[v] + 2'd1;
-          if (end_at[k]) begin
-            end_head[v] = 1'b1;
-            open        = 1'b0;
-          end
-        end else begin
-          open = 1'b0;
-        end
+        valid_at[v][k] = head_count[v] > COUNT_BITS'(k);
+        end_at[v][k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
       end
-
-      count_next[v] = '0;
-      end_next[v]   = 1'b0;
-      open          = !end_at[0];
-      for (int k = 1; k < 4; k++) begin
-        if (open && valid_at[k]) begin
-          count_next[v] = count_next[v] + 2'd1;
-          if (end_at[k]) begin
-            end_next[v] = 1'b1;
-            open        = 1'b0;
-          end
-        end else begin
-          open = 1'b0;
-        end
-      end
+      same_at1[v] = route_known[v] && head_entry[v][head_rd_ptr[v] + HEAD_BITS'(1)][7:0] == route_address_q[v];
+      same_at2[v] = route_known[v] && head_entry[v][head_rd_ptr[v] + HEAD_BITS'(2)][7:0] == route_address_q[v];
     end
   end
 
@@ -671,17 +647,37 @@ module in_port
   end
 
   // Route state
+  // The route of a table lookup is kept with its address when it names a
+  // port, does not delete the header and is not a group. A next packet
+  // whose header carries the same address continues on that route when
+  // the current packet's end word leaves, and needs no lookup. A table
+  // write clears the kept routes of the ports that the table serves.
+  logic [NUM_VC-1:0] continue_now;
+  logic [NUM_VC-1:0] next_taken;
+  logic              table_written;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      continue_now[v] = route_state[v] == ROUTE_SEND
+                        && (next_taken[v] || (same_at1[v] && valid_at[v][1] && st_enable_q[route_target[v]]));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        route_state[v]  <= ROUTE_IDLE;
-        route_target[v] <= '0;
+        route_state[v]     <= ROUTE_IDLE;
+        route_target[v]    <= '0;
+        route_address_q[v] <= '0;
       end
-      sent_any <= '0;
+      route_known   <= '0;
+      sent_any      <= '0;
+      table_written <= 1'b0;
     end else begin
+      table_written <= lk_flush;
       for (int v = 0; v < NUM_VC; v++) begin
         if (pop_end[v]) begin
-          route_state[v] <= ROUTE_IDLE;
+          route_state[v] <= continue_now[v] ? ROUTE_SEND : ROUTE_IDLE;
         end else if (result_vc_hot[v]) begin
           route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
           route_target[v] <= result_port;
@@ -689,6 +685,14 @@ module in_port
           route_state[v] <= ROUTE_DISCARD;
         end else if (lookup_start && lookup_vc == VC_BITS'(v)) begin
           route_state[v] <= ROUTE_WAIT;
+        end
+        if (table_written) begin
+          route_known[v] <= 1'b0;
+        end else if (result_vc_hot[v]) begin
+          route_known[v] <= !path_valid[2] && result_mask != '0 && !lk_rsp_field[9] && !lk_rsp_field[8];
+        end
+        if (result_vc_hot[v]) begin
+          route_address_q[v] <= lk_addr;
         end
         if (pop_end[v]) begin
           sent_any[v] <= 1'b0;
@@ -703,58 +707,119 @@ module in_port
   // Target choice and request
   // ----------------------------------------------------------------------
 
-  // A VC whose route is decided now has no grant in flight, so for the
-  // request only the table's deletion bit shifts its words. Every other
-  // VC is shifted by its grant alone. The two cases are kept apart so that
-  // the late table field passes through few gates.
-  logic [1:0]           count_left [NUM_VC];
-  logic [NUM_VC-1:0]    end_left;
-  logic [1:0]           count_routed [NUM_VC];
-  logic [NUM_VC-1:0]    end_routed;
-  logic [NUM_VC-1:0]    head_deleted;
-  logic [NUM_VC-1:0]    routed_words;
-  logic [NUM_VC-1:0]    first_left;
+  // The request covers the next two unsent words of each VC after this
+  // cycle's grant. Word 1 may be the header of the next packet when that
+  // packet continues on the current route and the port has nothing for
+  // another output, so a header can follow an end word in the next grant
+  // slot. A VC that has put such a header into a request continues and
+  // stays ready when the end word's grant arrives, so the port keeps the
+  // target for that header.
+  logic [NUM_VC-1:0]    cur_end;
+  logic [NUM_VC-1:0]    word_ok;
+  logic [NUM_VC-1:0]    word_end;
+  logic [NUM_VC-1:0]    word_first;
+  logic [NUM_VC-1:0]    second_here;
+  logic [NUM_VC-1:0]    second_end;
+  logic [NUM_VC-1:0]    next_same;
   logic [NUM_VC-1:0]    channel_ready;
+  logic [NUM_VC-1:0]    channel_wait;
   logic [NUM_PORTS-1:0] output_ready;
+  logic [NUM_PORTS-1:0] output_wait;
+  logic [NUM_VC-1:0]    others_busy;
+  logic [1:0]           count_left [NUM_VC];
+  logic [1:0]           end_left   [NUM_VC];
+  logic [1:0]           first_left [NUM_VC];
 
-  // A channel whose last word is granted now counts as not ready, so the
-  // port can move to its next output in the same cycle.
   always_comb begin
     output_ready = '0;
+    output_wait  = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      count_left[v]    = grant_pop[v] ? count_next[v] : count_head[v];
-      end_left[v]      = grant_pop[v] ? end_next[v] : end_head[v];
-      head_deleted[v]  = result_delete && !head_end[v];
-      count_routed[v]  = head_deleted[v] ? count_next[v] : count_head[v];
-      end_routed[v]    = head_deleted[v] ? end_next[v] : end_head[v];
-      routed_words[v]  = result_vc_hot[v] && count_routed[v] != 2'd0;
-      first_left[v]    = !sent_any[v] && !grant_pop[v];
-      channel_ready[v] = route_state[v] == ROUTE_SEND && head_busy[v] && usable[route_target[v]][v]
-                         && !(grant_pop[v] && head_end[v]);
+      logic shift;
+      logic own_send;
+      logic live;
+
+      // Head packet, or the next one when its end word is granted now
+      shift      = grant_pop[v];
+      cur_end[v] = grant_pop[v] && head_end[v];
+      own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
+
+      // Words 0 and 1
+      word_ok[v]     = own_send && (shift ? valid_at[v][1] : valid_at[v][0]);
+      word_end[v]    = shift ? end_at[v][1] : end_at[v][0];
+      second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
+      second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
+      word_first[v]  = cur_end[v] || (!shift && !sent_any[v]);
+      next_same[v]   = (shift ? same_at2[v] : same_at1[v]) && st_enable_q[route_target[v]];
+
+      live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
+      channel_ready[v] = live && usable[route_target[v]][v];
+      channel_wait[v]  = live && word_first[v] && open_q[route_target[v]][v] && !usable[route_target[v]][v];
       if (channel_ready[v]) begin
         output_ready[route_target[v]] = 1'b1;
       end
+      if (channel_wait[v]) begin
+        output_wait[route_target[v]] = 1'b1;
+      end
+    end
+
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic second_ok;
+      others_busy[v] = ((output_ready | output_wait) & ~(NUM_PORTS'(1) << route_target[v])) != '0;
+      second_ok      = word_ok[v] && second_here[v] && (!word_end[v] || (next_same[v] && !others_busy[v]));
+      count_left[v]  = {second_ok, word_ok[v]};
+      end_left[v]    = {second_ok && second_end[v], word_ok[v] && word_end[v]};
+      first_left[v]  = {second_ok && word_end[v], word_ok[v] && word_first[v]};
     end
   end
 
-  logic                    target_valid;
-  logic [PORT_BITS-1:0]    target;
-  logic [PORT_BITS-1:0]    target_last;
-  logic [4:0]              target_wait;
-  logic                    choice_any;
-  logic [PORT_BITS-1:0]    choice;
-  logic                    target_keep;
-  logic                    early_valid;
-  logic [PORT_BITS-1:0]    early_target;
-  logic                    fast_take;
-  logic                    next_valid;
-  logic [PORT_BITS-1:0]    next_target;
+  // A VC whose route is decided now has no grant in flight, so for the
+  // fast request only the table's deletion bit shifts its words. The late
+  // table field passes through few gates here.
+  logic [1:0]        count_routed [NUM_VC];
+  logic [1:0]        end_routed   [NUM_VC];
+  logic [NUM_VC-1:0] routed_words;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic deleted;
+      logic here;
+      logic ends;
+      logic second;
+
+      deleted         = result_delete && !head_end[v];
+      here            = deleted ? valid_at[v][1] : valid_at[v][0];
+      ends            = deleted ? end_at[v][1] : end_at[v][0];
+      second          = here && !ends && (deleted ? valid_at[v][2] : valid_at[v][1]);
+      count_routed[v] = {second, here};
+      end_routed[v]   = {second && (deleted ? end_at[v][2] : end_at[v][1]), here && ends};
+      routed_words[v] = result_vc_hot[v] && here;
+    end
+  end
+
+  logic                 target_valid;
+  logic [PORT_BITS-1:0] target;
+  logic [PORT_BITS-1:0] target_last;
+  logic [4:0]           target_wait;
+  logic [NUM_PORTS-1:0] choice_pool;
+  logic                 choice_any;
+  logic [PORT_BITS-1:0] choice;
+  logic                 target_keep;
+  logic                 early_valid;
+  logic [PORT_BITS-1:0] early_target;
+  logic                 fast_take;
+  logic                 next_valid;
+  logic [PORT_BITS-1:0] next_target;
+
+  // Outputs where a first word waits behind another input's lock are
+  // chosen like ready ones, so the arbiter sees the waiting word, but such
+  // a target is left as soon as any output has a ready channel.
+  assign choice_pool = output_ready | output_wait;
 
   in_port_round_robin #(
     .WIDTH      (NUM_PORTS),
     .INDEX_BITS (PORT_BITS)
   ) u_target_choice (
-    .request (output_ready),
+    .request (choice_pool),
     .last    (target_last),
     .any     (choice_any),
     .winner  (choice)
@@ -765,8 +830,10 @@ module in_port
   // the latest, and the new target's first grant four cycles after at the
   // earliest, so the two never meet. A route that arrives now is taken at
   // once only when no other output is ready.
-  assign target_keep  = target_valid && output_ready[target]
-                        && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0);
+  assign target_keep  = target_valid
+                        && ((output_ready[target]
+                             && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0))
+                            || (output_wait[target] && output_ready == '0));
   assign early_valid  = target_keep || choice_any;
   assign early_target = target_keep ? target : choice;
   assign fast_take    = !early_valid && result_valid && result_takeable && routed_words != '0;
@@ -798,7 +865,7 @@ module in_port
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      bound[v] = early_valid && route_state[v] == ROUTE_SEND && route_target[v] == early_target;
+      bound[v] = early_valid && word_ok[v] && route_target[v] == early_target;
     end
   end
 
@@ -809,18 +876,24 @@ module in_port
       req_count  <= '0;
       req_end    <= '0;
       req_first  <= '0;
+      next_taken <= '0;
     end else begin
       req_valid  <= next_valid;
       req_target <= next_target;
       for (int v = 0; v < NUM_VC; v++) begin
         if (fast_take) begin
           req_count[2*v +: 2] <= result_vc_hot[v] ? count_routed[v] : 2'd0;
-          req_end[v]          <= result_vc_hot[v] && end_routed[v];
-          req_first[v]        <= routed_words[v];
+          req_end[2*v +: 2]   <= result_vc_hot[v] ? end_routed[v] : 2'd0;
+          req_first[2*v +: 2] <= {1'b0, routed_words[v]};
         end else begin
           req_count[2*v +: 2] <= bound[v] ? count_left[v] : 2'd0;
-          req_end[v]          <= bound[v] && end_left[v];
-          req_first[v]        <= bound[v] && first_left[v] && count_left[v] != 2'd0;
+          req_end[2*v +: 2]   <= bound[v] ? end_left[v] : 2'd0;
+          req_first[2*v +: 2] <= bound[v] ? first_left[v] : 2'd0;
+        end
+        if (!fast_take && bound[v] && first_left[v][1]) begin
+          next_taken[v] <= 1'b1;
+        end else if (pop_end[v]) begin
+          next_taken[v] <= 1'b0;
         end
       end
     end
@@ -1112,6 +1185,17 @@ module in_port
   grant_has_word : assert property (@(posedge clk) disable iff (!rst_n) !grant || (grant_pop & head_busy) != '0);
 
   route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & grant_pop) == '0);
+
+  // A grant finds its VC routed to send, a continued header included.
+  logic [NUM_VC-1:0] sending;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      sending[v] = route_state[v] == ROUTE_SEND;
+    end
+  end
+
+  grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
 
   hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
 
