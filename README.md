@@ -170,8 +170,6 @@ with the extra rules, which found nothing. Its misses stand in
   `--assert` passed all 12 runs on the committed RTL. The new assertion
   `grant_sends` was seen to fail in that build on a copy of `in_port`
   whose VC did not continue after requesting the next header.
-- `make bench` ends in an error of the goal check, since the die area
-  goal has no figure without a layout.
 - The final revision with adaptive group routing is not built.
 - The hand-off SPEF files take their resistance from the kit's maximum
   and minimum rule sets (Metal2 to Metal5 at 1.182 and 0.838 of nominal)
