@@ -154,7 +154,7 @@ ci-bench: $(BUILD)/4_place.odb
 ci: ci-bench xcheck check scan early
 
 signoff: check xcheck scan $(BUILD)/6_final.odb views readviews
-	signoff run $(CONFIG) -D revision=$(REVISION)
+	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --record
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
 # such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.
