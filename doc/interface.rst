@@ -237,11 +237,10 @@ Software writes every row that a logical address will use.
      - the mask is an adaptive port group
 
 The base revision sends the packet to the lowest-numbered port in
-``mask``, whether or not ``group`` is set. The final revision, for a field
-with ``group`` set, takes the lowest-numbered member whose output VC is
-free or already held by the same input channel, holds credit and is
-scheduled in the current slot. It waits while no member qualifies, and
-chooses again in every cycle.
+``mask``, whether or not ``group`` is set. In the final revision a field
+with ``group`` set makes the ports of ``mask`` an adaptive port group,
+and the packet leaves on one member chosen as Section 4.6 gives. A field
+with ``group`` clear routes as in the base revision in both revisions.
 
 2.5 Unroutable packets
 ----------------------
@@ -252,7 +251,9 @@ decided:
 
 - the address is unused (Table 4);
 - the table field's ``mask`` is zero;
-- the chosen output is disabled (``OUT_CTRL.enable`` = 0).
+- the chosen output is disabled (``OUT_CTRL.enable`` = 0);
+- in the final revision, for a field with ``group`` set, every member
+  of the group is disabled.
 
 Each discarded packet adds one to that input's ``UNROUTABLE`` counter.
 Each discarded word returns its credit.
@@ -381,6 +382,52 @@ For a deleted header, the figure applies to the word that leaves in its
 place. It counts from the header's ``rx_valid`` cycle when that word
 follows the header two cycles later, and otherwise from two cycles before
 that word's own ``rx_valid`` cycle.
+
+4.6 Adaptive port groups (final revision)
+-----------------------------------------
+
+This section applies to the final revision only. The base revision
+routes a field with ``group`` set to the lowest-numbered port of its
+mask.
+
+A member of a group qualifies for an input channel (input port and VC)
+when its output VC of the same number is scheduled in the current slot,
+holds at least one credit, belongs to an enabled output, and is free or
+locked to the same input port. The packet's output is chosen by these
+rules:
+
+1. When the route is decided, the packet takes the lowest-numbered
+   member that qualifies.
+2. When no member qualifies, the packet waits at its input. It takes the
+   lowest-numbered member among the first that qualify.
+3. A member that was taken is kept while it qualifies. While no word of
+   the packet has left its input, a packet whose member stops qualifying
+   moves to the lowest-numbered member that qualifies, if there is one,
+   and otherwise keeps its member and waits.
+4. Once a word of the packet has left its input, the packet stays on that
+   output to its end, and Section 4.4 applies to it unchanged.
+5. A disabled member never qualifies. A waiting packet whose group has
+   no enabled member left is discarded without being counted, as in
+   Section 4.4.
+6. The deletion bit of the field applies to the packet whatever member
+   is taken. A deleted header is removed when the route is decided.
+7. Broadcast frames are not routed by the table and are unchanged.
+
+A packet is sent whole on exactly one output. Two inputs whose packets
+take the same free output VC in one cycle are served by that output VC's
+round robin over the input ports (Section 4.2). The order is otherwise
+free. The losing packet then moves to another qualifying member by rule
+3, if there is one.
+
+The input sees the state of an output some cycles late. The outcome of
+rules 1 to 3 is definite when the state of every member (credit, lock,
+schedule bit, slot, enable) has been steady for at least 8 cycles before
+the header's ``rx_valid`` cycle and stays so until the header has left.
+A change inside that window can be seen in either state. A move by rule
+2 or 3 holds the packet back by at least 3 cycles.
+
+A header whose lowest-numbered qualifying member qualifies when its route
+is decided meets the latency of Section 4.5.
 
 5 Broadcast
 ===========

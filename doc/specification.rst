@@ -158,10 +158,9 @@ grant of the old target reaches the input at most three cycles after that
 cycle and a grant of the new target at least four cycles after it, so an
 input never receives two grants in one cycle. A VC keeps one target for
 its whole packet, so a header is never granted by two outputs. In the
-final revision a header with a group route can choose another member
-while it waits. A VC that leaves a target for that reason must send no
-request for 3 cycles, the time in which a grant of the old target can
-still arrive.
+final revision a VC with a group route can move to another member while
+no word of its packet is granted, and it is then held out of the request
+for 3 cycles (Section 3.5).
 
 The request names the target and, for each VC bound there, the number of
 words of the current packet it can still send (0 to 3, saturating),
@@ -205,7 +204,8 @@ destination.
      - table read, row registered at the macro
      - table
    * - 4
-     - field selected, crosses back, target chosen, request registered
+     - field selected, crosses back, target (final revision: group
+       member) chosen, request registered
      - input port
    * - 5
      - request crosses, registered at the arbiter
@@ -250,6 +250,99 @@ The SRAM read path binds timing. The macro's access time is 5.3 to 5.5 ns
 at the slow corner, which leaves about 1.2 ns for the wire and setup of
 the register that captures the data. That register is placed against the
 macro's pin edge.
+
+3.5 Adaptive group routing (final revision)
+-------------------------------------------
+
+This section applies to the final revision only. The rules seen at the
+ports are those of the interface specification, section 4.6. The change
+lies in ``in_port`` alone, in the route result, the route state and the
+target choice. The tables, arbiters and crossbar are those of the base
+revision.
+
+A member qualifies for VC ``v`` of the port when its usable bit for
+``v`` is set. That is the status-vector bit of Section 3.2 (scheduled,
+credit, enabled, free or locked by this port), registered in the port
+and one cycle old. Every choice takes the lowest-numbered qualifying
+member.
+
+The first choice is made in cycle 4 of Table 2, from the returned field
+and the usable bits of the result's VC. For a group field the port
+searches the mask ANDed with those bits, and takes the plain lowest
+member of the mask when nothing qualifies. A qualifying member is
+requested in the same cycle as in the base revision, so an uncontended
+header keeps the latency of Section 3.3. A group whose mask holds no
+enabled port is unroutable and counted. Each VC stores the group mask of
+its current packet (zero for a field without ``group`` and for a path
+address).
+
+Later choices use registers only. In every cycle a VC moves when all of
+the following hold:
+
+- its route is a group in the send state, and no word of its packet has
+  been granted;
+- its hold-off counter is zero and it receives no grant in this cycle;
+- its current member does not qualify, and another member does.
+
+It then takes the lowest-numbered qualifying member and loads its
+hold-off counter with 2. The counter counts down to zero, and a grant to
+the VC clears it. Table 2a gives the cycles of a move in cycle ``c``.
+
+.. list-table:: Table 2a. Hold-off after a move in cycle c
+   :header-rows: 1
+
+   * - Cycle
+     - Request registered at the end of the cycle
+     - Grant of the old member
+   * - c - 1
+     - may name the VC at the old member
+     - none yet
+   * - c
+     - VC left out, new member stored
+     - a grant in this cycle stops the move
+   * - c + 1
+     - VC left out, counter 2
+     - can arrive
+   * - c + 2
+     - VC left out, counter 1
+     - can arrive
+   * - c + 3
+     - VC may be counted at the new member
+     - last cycle in which it can arrive
+
+The last request that can name the VC at the old member is registered at
+the end of cycle ``c - 1``, and its grant reaches the port's grant
+register in cycle ``c + 3`` at the latest (Section 3.2). A grant that
+arrives in cycles ``c + 1`` to ``c + 3`` wins. The port registers the
+output of every grant with the grant, and a VC whose first word is
+granted takes that output as its route. The request registered in cycle
+``c + 3`` already counts a grant of that cycle, so it marks no first word
+at the new member. A free output VC grants only a first word and a
+locked one only its owner, so the new member cannot grant the packet.
+The assertion ``one_output`` checks in every run that each later grant
+of a packet comes from the output of its first grant. The assertion
+``one_grant`` stays.
+
+A VC in its hold-off neither moves nor counts as ready. A disabled member
+has no usable bit, so a waiting VC leaves it like any member that does
+not qualify. A waiting group VC is discarded without a count only when
+every member of its mask is disabled, and never during its hold-off,
+because a grant of the old member can still arrive then. Once a word is
+granted the route is fixed and the base rules of Section 3.2 apply.
+
+Two ports that take one free output VC in the same cycle are both
+requested there. The arbiter grants one by its round robin. The other
+sees the lock three cycles after the grant (arbiter state, status
+register, port register) and moves if another member qualifies.
+
+The added logic per VC is an 8-bit mask register, a 2-bit counter, the
+qualify AND, a priority search and the move condition, and per port a
+3-bit register of the granting output and the search on the result path.
+The table field gains one AND level ahead of the priority search and one
+2:1 select after it on its way to the route and request registers. The
+other inputs of these gates are registered in the port. This path needs
+the placed timing of the final revision at the slow corner, since a
+choice one cycle later would make the worst uncontended header 15 cycles.
 
 4 Unit interfaces
 =================
