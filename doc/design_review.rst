@@ -70,7 +70,8 @@ Table 1 lists the findings of the first reading.
      - serious
      - The loser keeps the group mask and chooses again from the status
        vector in every cycle.
-     - final revision, not built yet
+     - ``test=groups``, two inputs racing for one member of a group
+       (final revision)
    * - R6
      - A core reset in mid-packet shrank the lane controller's credit for
        good, and a word arriving in the first cycle after reset was taken
@@ -173,10 +174,10 @@ Table 2 lists the findings of the second reading.
        grants in one cycle. The final revision's group routes choose again
        in every cycle, so the adaptive change must keep a VC out of any new
        request for 3 cycles after it leaves a target.
-     - assertion ``one_grant`` in every run; for the final revision, a
-       run in which a group header loses its output VC's last credit to
-       another input and chooses another member while the old grant can
-       still arrive (not built yet)
+     - assertion ``one_grant`` in every run; for the final revision,
+       assertion ``one_output`` in every run and ``test=groups``, a group
+       header that loses its output VC's last credit to another input and
+       moves while the old grant can still arrive
    * - S5
      - Disabling an output in mid-packet cut a packet without an end, and
        the next packet on that VC joined it at the far end.
@@ -222,3 +223,56 @@ Table 3 lists what the runs of the design found beyond the reviews.
        head buffer, or a lookup when the header is written). That changes
        the arbiter and needs a review.
      - ``test=workload``, ``FIGURE words_per_kcycle_short``, open
+
+Table 5 lists the findings of the review of the final revision's
+adaptive group routing. They were worked on the proposal, and the
+specification was changed as the table states before the patch was
+written.
+
+.. list-table:: Table 5. Findings of the review of the final revision
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Group {2, 5} on VC 0 with output 2 disabled and output 5's VC 0
+       locked by another input. No member qualified, the placeholder was
+       the plain lowest member 2, and the test on the chosen output's
+       enable discarded and counted the packet while member 5 was about
+       to free.
+     - moderate
+     - The placeholder is the lowest enabled member. A group is
+       unroutable only when no member is enabled, and a waiting group
+       header is discarded as cut only when every member is disabled.
+     - ``test=groups``, a group whose lowest member is disabled and whose
+       other member is locked for a while
+   * - A2
+     - Group {2, 5} with output 2 held by a one-word packet. The header
+       took 5, and 2 was free two cycles later. The interface said that
+       the input chooses the lowest qualifying member again in every
+       cycle, which gives 2, while the design keeps 5.
+     - moderate
+     - The interface specification (section 4.6) states that a member is
+       kept while it qualifies, that a move holds the packet back for at
+       least 3 cycles, that disabled members never qualify, and that a
+       change inside the status delay can be seen either way.
+     - ``test=groups``, a member that frees after the header took the
+       next one
+   * - A3
+     - With the base change for short packets, a group field stored in a
+       per-VC route memory routed the next packet with the same address
+       to member 2 after 2 was disabled, with no member choice, so it was
+       discarded while member 5 was free. A continued group header was
+       counted at its member whatever the member's state.
+     - serious
+     - A group route is decided afresh for every packet. It is never
+       taken from a route kept from an earlier packet, and a group header
+       enters no request before its member is chosen. The patch is
+       rebased on the new request format, and the size of both changes
+       is counted together.
+     - ``test=groups``, back-to-back packets with one group address while
+       a member is disabled and while it is locked

@@ -268,13 +268,19 @@ member.
 
 The first choice is made in cycle 4 of Table 2, from the returned field
 and the usable bits of the result's VC. For a group field the port
-searches the mask ANDed with those bits, and takes the plain lowest
-member of the mask when nothing qualifies. A qualifying member is
-requested in the same cycle as in the base revision, so an uncontended
-header keeps the latency of Section 3.3. A group whose mask holds no
-enabled port is unroutable and counted. Each VC stores the group mask of
-its current packet (zero for a field without ``group`` and for a path
-address).
+searches the mask ANDed with those bits. When nothing qualifies it takes
+the lowest enabled member of the mask as a placeholder and waits. A
+qualifying member is requested in the same cycle as in the base
+revision, so an uncontended header keeps the latency of Section 3.3. A
+group whose mask holds no enabled port is unroutable and counted. Each
+VC stores the group mask of its current packet (zero for a field without
+``group`` and for a path address). The mask, the hold-off counter below
+and the register of the granting output are cleared by ``rst_n``.
+
+A group route is decided afresh for every packet. It is never taken from
+a route kept from an earlier packet, and a group header is never counted
+in a request before its member is chosen, so the only requests that name
+it are those of its own member.
 
 Later choices use registers only. In every cycle a VC moves when all of
 the following hold:
@@ -341,8 +347,14 @@ qualify AND, a priority search and the move condition, and per port a
 The table field gains one AND level ahead of the priority search and one
 2:1 select after it on its way to the route and request registers. The
 other inputs of these gates are registered in the port. This path needs
-the placed timing of the final revision at the slow corner, since a
-choice one cycle later would make the worst uncontended header 15 cycles.
+the placed timing of the final revision at the slow corner. A choice one
+cycle later would make the worst uncontended header 15 cycles. If the
+path does not close, the first choice keeps only the search over the
+mask ANDed with the enables, which the unroutable test needs in any case,
+and a placeholder that does not qualify is left by the move logic in a
+later cycle. The uncontended header then keeps 14 cycles, and a header
+whose lowest enabled member is busy waits one cycle and the hold-off
+longer.
 
 4 Unit interfaces
 =================
