@@ -15,9 +15,24 @@ export REVISION THREADS
 export BUILD_DIR := $(CURDIR)/$(BUILD)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN    := design.json
+
+# The final revision is built from copies of rtl/ and tb/ under
+# build/final with the patches of eco/, and from a design description
+# that names the copies.
+FINAL        := build/final
+FINAL_DESIGN := $(FINAL)/design.json
+BENCH_PATCH  := $(wildcard eco/final_bench.patch)
+
+ifeq ($(REVISION),final)
+RTL_FILES := $(patsubst rtl/%,$(FINAL)/rtl/%,$(RTL_FILES))
+DESIGN    := $(FINAL_DESIGN)
+export DESIGN_JSON := $(CURDIR)/$(FINAL_DESIGN)
+endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench ci signoff xcheck clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench \
+        benches bench-base bench-final ci signoff xcheck clean FORCE
 
 all: place
 
@@ -27,7 +42,7 @@ all: place
 
 # A stage is redone when the content of one of these changes. Dates are
 # not compared, so a touched file or an unchanged rebuild stops here.
-synth_inputs     := design.json flow/synth.tcl $(RTL_FILES)
+synth_inputs     := $(DESIGN) flow/synth.tcl $(RTL_FILES)
 floorplan_inputs := $(BUILD)/1_synth.v flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl
 pdn_inputs       := $(BUILD)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl
 place_inputs     := $(BUILD)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
@@ -46,6 +61,7 @@ views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl 
 $(STAMPS)/%.hash: FORCE | $(LOGS)
 	@flow/stamp.sh $@ $($*_inputs)
 
+$(STAMPS)/synth.hash:     $(filter $(FINAL)/%,$(DESIGN))
 $(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v
 $(STAMPS)/pdn.hash:       $(BUILD)/2_floorplan.odb
 $(STAMPS)/place.hash:     $(BUILD)/3_pdn.odb
@@ -60,6 +76,21 @@ $(STAMPS)/views.hash:     $(BUILD)/6_final.odb
 $(LOGS):
 	@if [ ! -d build ]; then rm -f build && mkdir build; fi
 	@mkdir -p $(LOGS)
+
+# ----------------------------------------------------------------------
+# Final revision sources
+# ----------------------------------------------------------------------
+
+# A patch that does not apply exactly, with offsets but no fuzz, stops
+# here and leaves its rejects beside the copy.
+$(FINAL_DESIGN): design.json eco/final_design.py eco/final_rtl.patch $(BENCH_PATCH) $(wildcard rtl/*.sv tb/*.sv)
+	@if [ ! -d build ]; then rm -f build && mkdir build; fi
+	rm -rf $(FINAL)/rtl $(FINAL)/tb
+	mkdir -p $(FINAL)
+	cp -r rtl tb $(FINAL)/
+	patch -d $(FINAL) -p1 -F 0 -s --no-backup-if-mismatch < eco/final_rtl.patch
+	$(if $(BENCH_PATCH),patch -d $(FINAL) -p1 -F 0 -s --no-backup-if-mismatch < $(BENCH_PATCH))
+	python3 eco/final_design.py design.json $(FINAL) > $@
 
 # ----------------------------------------------------------------------
 # Stages
@@ -141,19 +172,37 @@ early: $(BUILD)/4_place.odb
 image: $(BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/image.log flow/image.tcl
 
-bench:
+bench: $(filter $(FINAL)/%,$(DESIGN))
 	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # The goals hold bench figures and the outline, so CI judges them with
 # the placement of the placed database.
-ci-bench: $(BUILD)/4_place.odb
+ci-bench: $(BUILD)/4_place.odb $(filter $(FINAL)/%,$(DESIGN))
 	signoff run $(CONFIG) -D revision=$(REVISION) -D layout=4_place -j $(THREADS) \
 	  --only lock,design,bench,coverage,mutants,placement,goals
 
-ci: ci-bench xcheck check scan early
+# Both revisions' benches side by side, on half the threads each
+BENCH_THREADS := $(shell expr \( $(THREADS) + 1 \) / 2)
 
+benches:
+	$(MAKE) -j 2 -O bench-base bench-final THREADS=$(BENCH_THREADS)
+
+bench-base bench-final:
+	$(MAKE) bench REVISION=$(@:bench-%=%)
+
+# Once the base revision is placed, its checks run beside the final
+# revision's bench, on half the threads each.
+ci: $(BUILD)/4_place.odb
+	$(MAKE) -j 2 -O ci-bench bench-final THREADS=$(BENCH_THREADS)
+	$(MAKE) xcheck check scan early
+
+# The final revision is signed off after the base, whose routed database
+# is the start of its frozen pins and outline.
 signoff: check xcheck scan $(BUILD)/6_final.odb views readviews
 	signoff run $(CONFIG) -D revision=$(REVISION)
+ifeq ($(REVISION),base)
+	$(MAKE) signoff REVISION=final
+endif
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
 # such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.

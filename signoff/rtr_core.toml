@@ -5,7 +5,6 @@
 
 include = ["signoff/rtr_core.limits.toml", "signoff/$revision.toml", "signoff/feeds.toml"]
 name    = "rtr_core-$revision"
-design  = "design.json"
 
 # DRC of the whole layout runs for more than the default 90 minutes.
 patience = 2

@@ -46,10 +46,12 @@ for file in "$stdcell_lib" "$sram_lib_48" "$sram_lib_64" "${models[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])') \
-  || fail "cannot read design.json"
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read design.json"
+# make names the final revision's description in DESIGN_JSON.
+design=${DESIGN_JSON:-design.json}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design") \
+  || fail "cannot read $design"
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read $design"
 bench=tests/xcheck/rtr_core_xcheck_tb.sv
 
 # build/ is a link to a cache on a work machine and missing in a clean
