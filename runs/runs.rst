@@ -68,3 +68,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.108
+   * - r06
+     - 0d8f5ca, final revision
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.760

@@ -10,7 +10,7 @@ schedule, broadcast and time broadcast, and a 20 MHz register ring. It
 is one flat block with ten SRAM macros, timed at 140 MHz at the slow
 corner (1.08 V, 125 C). Two revisions share one outline and pin
 placement: `base`, built here, and `final`, which adds adaptive group
-routing and is not built yet.
+routing and has been synthesized and run on the bench, but not laid out.
 
 ![Routed base revision, run r05](runs/r05_route.png)
 
@@ -29,6 +29,7 @@ of the last whole sign-off run, r05, unless another run is named.
 | Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 1,605 (open) | bench `test=workload` |
 | Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
 | Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 54,620 | r02 |
+| Cells less buffers and ties, final revision | about 61,500, at most 65,000 | 56,783 | r06 |
 | Utilization, scan netlist and macros | 44% at RTL freeze | 43.9% | r05 floorplan check |
 | Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock | r05 |
@@ -44,11 +45,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage, mutant and
-goal checks, the flow through placement with the project's own floorplan
-and scan checks, the four-state reset check, a scan shift simulation
-through every chain of the placed netlist, and the sign-off command's
-early check on the placed database. The stages can be run alone:
+It runs the flow of the base revision through placement, then the
+sign-off command's lock, design, bench, coverage, mutant, placement and
+goal checks of the base revision on the placed database beside the lock,
+design, bench, coverage and mutant checks of the final revision, on half
+the threads each. The project's own floorplan and scan checks, the
+four-state reset check, a scan shift simulation through every chain of
+the placed netlist, and the sign-off command's early check on the placed
+database follow. The stages can be run alone:
 
 | Target | Result |
 |---|---|
@@ -74,13 +78,27 @@ early check on the placed database. The stages can be run alone:
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-bench` | the same with the placement check and the goals, on the placed database |
-| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run |
+| `make benches` | `make bench` of both revisions side by side |
+| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run, of the base and then of the final revision |
+
+`REVISION=final` builds the final revision with the same targets, in
+`build/final`. Make copies `rtl/` and `tb/` there, applies
+`eco/final_rtl.patch` and, when it exists, `eco/final_bench.patch`, and
+stops on any hunk that does not apply without fuzz. It writes
+`build/final/design.json`, which names the copies, with
+`eco/final_design.py`. The sign-off variant is `rtr_core-final`
+(`signoff/final.toml`), with the same limits and a frozen table that
+holds the pins, their order and the outline to the base revision's final
+layout. `make` with the base revision reads and builds exactly what it
+did before.
 
 A stage is redone when the content of one of its inputs changes, not its
 date. `THREADS` sets the thread count of every OpenROAD stage and the cores
 of `make bench` (8 by default, and in CI). With `THREADS=2`, `make bench`
 took 9 minutes 27 seconds, most of it in the Verilator builds of the
-bench, coverage and mutant checks, which run side by side.
+bench, coverage and mutant checks, which run side by side, and `make bench
+REVISION=final` took 9 minutes 45 seconds. `make benches` at `THREADS=8`
+has not been timed.
 
 ## Tools
 
@@ -105,6 +123,7 @@ elaborated by the synthesis front end and written as plain Verilog.
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration and open items |
+| `eco/` | patches of the final revision and the generator of its design description |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures |
 
@@ -157,7 +176,15 @@ with the extra rules, which found nothing. Its misses stand in
   the count only as nonzero, as at least 2, and as exactly 1 or 2 together
   with the end mark, and these give the same grants for 2 and 3. A test
   can reach the mutant only once the arbiter uses a count of 3.
-- The final revision with adaptive group routing is not built.
+- The final revision with adaptive group routing is synthesized only
+  (run r06, 56,783 cells less buffers and ties, 3.96% over the base's
+  54,620). Its path from the table field through the group search to the
+  route and request registers has not been timed. It passes every run of
+  the base bench (`make bench REVISION=final`: 28 of 30 mutants and 20 of
+  20 in control logic caught, 99.4% of lines and 98.8% of branches), but
+  no run yet routes a packet to a group of more than one member, so the
+  moves between members and their hold-off are not reached by any test.
+  One mutant there survives (the grant that clears the hold-off).
 - The hand-off SPEF files take their resistance from the kit's maximum
   and minimum rule sets (Metal2 to Metal5 at 1.182 and 0.838 of nominal)
   and their capacitance from the nominal rules scaled by 1.12 and 0.88,
