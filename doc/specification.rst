@@ -325,9 +325,11 @@ granted takes that output as its route. The request registered in cycle
 ``c + 3`` already counts a grant of that cycle, so it marks no first word
 at the new member. A free output VC grants only a first word and a
 locked one only its owner, so the new member cannot grant the packet.
-The assertion ``one_output`` checks in every run that each later grant
-of a packet comes from the output of its first grant. The assertion
-``one_grant`` stays.
+The assertion ``one_output`` checks in every run that every grant meets
+a VC with a route, and that each later grant of a packet comes from the
+output of its first grant. A grant that outlived its packet would
+otherwise take the next packet's header to the wrong output. The
+assertion ``one_grant`` stays.
 
 A VC in its hold-off neither moves nor counts as ready. A disabled member
 has no usable bit, so a waiting VC leaves it like any member that does

@@ -223,13 +223,16 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
      end
    end
  
-@@ -1113,6 +1207,11 @@
+@@ -1113,6 +1207,14 @@
  
    route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & grant_pop) == '0);
  
++  // A grant that outlives its packet's route would send the next packet's
++  // words to the wrong output, so every grant must meet a routed packet.
 +  for (genvar v = 0; v < NUM_VC; v++) begin : g_one_output
 +    one_output : assert property (@(posedge clk) disable iff (!rst_n)
-+                                  !(grant_pop[v] && sent_any[v]) || grant_from == route_target[v]);
++                                  !grant_pop[v] || (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD)
++                                  && (!sent_any[v] || grant_from == route_target[v]));
 +  end
 +
    hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
