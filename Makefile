@@ -206,7 +206,7 @@ endif
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
 # such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.
-xcheck:
+xcheck: $(filter $(FINAL)/%,$(DESIGN))
 	tests/xcheck/run.sh $(XCHECK_ARGS)
 
 # Scan shift through every chain of the placed netlist, outputs in
