@@ -12,7 +12,9 @@ The final revision of commit 0d8f5ca (the frozen base RTL with
 THREADS=2``, and the base revision of the same commit with ``make synth
 THREADS=2`` in the same session, with the same Yosys and Liberty. The
 counts are read from ``synth_cells.txt`` and the areas from
-``synth_stat.txt`` of each build. Table 1 compares them.
+``synth_stat.txt`` of each build. The final revision of commit a737a2e,
+which changes an assertion only, gave the same count. Table 1 compares
+them.
 
 .. list-table:: Table 1. Cell counts of base and final
    :header-rows: 1
