@@ -98,8 +98,8 @@ of `make bench` (8 by default, and in CI). With `THREADS=2`, `make bench`
 took 9 minutes 27 seconds, most of it in the Verilator builds of the
 bench, coverage and mutant checks, which run side by side, and `make bench
 REVISION=final` took 9 minutes 45 seconds. `make benches THREADS=2`, one
-core per revision, took 18 minutes 17 seconds. `make benches` at
-`THREADS=8`, the setting of CI, has not been timed.
+core per revision, took 18 minutes 17 seconds. `make ci` with the final
+revision's bench at `THREADS=8`, the setting of CI, has not been timed.
 
 ## Tools
 
@@ -177,10 +177,6 @@ with the extra rules, which found nothing. Its misses stand in
   the count only as nonzero, as at least 2, and as exactly 1 or 2 together
   with the end mark, and these give the same grants for 2 and 3. A test
   can reach the mutant only once the arbiter uses a count of 3.
-- `make bench` stops at the goals check of both revisions, because the
-  locked goal `die_area_um2` has no figure in a run without layout
-  checks. Lock, design, bench, coverage and mutants pass before it, and
-  `make ci` stops there too.
 - The final revision with adaptive group routing is synthesized only
   (run r06, 56,783 cells less buffers and ties, 3.96% over the base's
   54,620). Its path from the table field through the group search to the
