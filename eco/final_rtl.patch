@@ -1,7 +1,12 @@
+# ----------------------------------------------------------------------
+# final_rtl.patch
+# Adaptive group routing of the final revision, on a copy of rtl/
+# ----------------------------------------------------------------------
+
 diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 --- a/rtl/in_port.sv
 +++ b/rtl/in_port.sv
-@@ -147,10 +147,12 @@
+@@ -150,10 +150,12 @@
    logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
    logic [NUM_PORTS-1:0] grant_hit;
    logic [VC_BITS-1:0]   grant_vc_in;
@@ -14,8 +19,8 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +    grant_from_in = '0;
      for (int o = 0; o < NUM_PORTS; o++) begin
        for (int v = 0; v < NUM_VC; v++) begin
-         usable_in[o][v] = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o]
-@@ -159,7 +161,8 @@
+         open_in[o][v]   = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o];
+@@ -163,7 +165,8 @@
        end
        grant_hit[o] = gnt_valid[o] && gnt_port[o*PORT_BITS +: PORT_BITS] == PORT_ID;
        if (grant_hit[o]) begin
@@ -25,7 +30,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        end
      end
      for (int v = 0; v < NUM_VC; v++) begin
-@@ -176,6 +179,7 @@
+@@ -181,6 +184,7 @@
    logic [NUM_PORTS-1:0] st_enable_q;
    logic                 grant;
    logic [VC_BITS-1:0]   grant_vc;
@@ -33,7 +38,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [NUM_VC-1:0]    grant_pop;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -186,6 +190,7 @@
+@@ -192,6 +196,7 @@
        st_enable_q <= '0;
        grant       <= 1'b0;
        grant_vc    <= '0;
@@ -41,7 +46,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        grant_pop   <= '0;
      end else begin
        for (int o = 0; o < NUM_PORTS; o++) begin
-@@ -194,6 +199,7 @@
+@@ -201,6 +206,7 @@
        st_enable_q <= st_enable;
        grant       <= |grant_hit;
        grant_vc    <= grant_vc_in;
@@ -49,7 +54,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        grant_pop   <= grant_pop_in;
      end
    end
-@@ -602,7 +608,13 @@
+@@ -578,7 +584,13 @@
    logic [VC_BITS-1:0]   result_vc;
    logic [NUM_PORTS-1:0] result_mask;
    logic                 result_delete;
@@ -63,7 +68,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [PORT_BITS-1:0] result_port;
    logic                 result_routable;
    logic [NUM_VC-1:0]    result_vc_hot;
-@@ -611,25 +623,47 @@
+@@ -587,25 +599,47 @@
  
    // The table field arrives late in the cycle. Only the lowest-bit search
    // and a few gates lie between it and the route and request registers.
@@ -115,7 +120,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    always_comb begin
      for (int o = 0; o < NUM_PORTS; o++) begin
        result_usable_at[o] = 1'b0;
-@@ -644,8 +678,8 @@
+@@ -620,8 +654,8 @@
      end
    end
  
@@ -126,20 +131,23 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    // ----------------------------------------------------------------------
    // Removal from the head buffers
-@@ -670,6 +704,62 @@
+@@ -646,6 +680,66 @@
      end
    end
  
 +  // Group moves
-+  logic [NUM_PORTS-1:0] group_mask   [NUM_VC];
-+  logic [1:0]           hold_count   [NUM_VC];
-+  logic [NUM_PORTS-1:0] member_fit   [NUM_VC];
-+  logic [PORT_BITS-1:0] member_port  [NUM_VC];
++  logic [NUM_PORTS-1:0] group_mask  [NUM_VC];
++  logic [1:0]           hold_count  [NUM_VC];
++  logic [NUM_PORTS-1:0] member_fit  [NUM_VC];
++  logic [PORT_BITS-1:0] member_port [NUM_VC];
 +  logic [NUM_VC-1:0]    group_open;
 +  logic [NUM_VC-1:0]    move;
 +  logic [NUM_VC-1:0]    withheld;
++  logic [NUM_VC-1:0]    held;
 +  logic [NUM_VC-1:0]    cut;
 +
++  // A group header whose member does not qualify stays out of the request.
++  // Its first word would otherwise claim an output VC that it may leave.
 +  always_comb begin
 +    for (int v = 0; v < NUM_VC; v++) begin
 +      logic found;
@@ -156,6 +164,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +      move[v]       = route_state[v] == ROUTE_SEND && group_open[v] && hold_count[v] == 2'd0 && !grant_pop[v]
 +                      && !usable[route_target[v]][v] && member_fit[v] != '0;
 +      withheld[v]   = move[v] || hold_count[v] != 2'd0;
++      held[v]       = withheld[v] || (group_open[v] && !usable[route_target[v]][v]);
 +      cut[v]        = group_open[v] ? hold_count[v] == 2'd0 && (group_mask[v] & st_enable_q) == '0
 +                                    : !st_enable_q[route_target[v]];
 +    end
@@ -187,9 +196,9 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +  end
 +
    // Route state
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-@@ -685,10 +775,14 @@
+   // The route of a table lookup is kept with its address when it names a
+   // port, does not delete the header and is not a group. A next packet
+@@ -681,10 +775,14 @@
          end else if (result_vc_hot[v]) begin
            route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
            route_target[v] <= result_port;
@@ -203,38 +212,51 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +        end else if (grant_pop[v] && !sent_any[v]) begin
 +          route_target[v] <= grant_from;
          end
-         if (pop_end[v]) begin
-           sent_any[v] <= 1'b0;
-@@ -730,7 +824,7 @@
-       routed_words[v]  = result_vc_hot[v] && count_routed[v] != 2'd0;
-       first_left[v]    = !sent_any[v] && !grant_pop[v];
-       channel_ready[v] = route_state[v] == ROUTE_SEND && head_busy[v] && usable[route_target[v]][v]
--                         && !(grant_pop[v] && head_end[v]);
-+                         && !(grant_pop[v] && head_end[v]) && !withheld[v];
-       if (channel_ready[v]) begin
-         output_ready[route_target[v]] = 1'b1;
-       end
-@@ -798,7 +892,7 @@
+         if (table_written) begin
+           route_known[v] <= 1'b0;
+@@ -744,7 +842,7 @@
+       own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
  
-   always_comb begin
-     for (int v = 0; v < NUM_VC; v++) begin
--      bound[v] = early_valid && route_state[v] == ROUTE_SEND && route_target[v] == early_target;
-+      bound[v] = early_valid && route_state[v] == ROUTE_SEND && route_target[v] == early_target && !withheld[v];
-     end
-   end
+       // Words 0 and 1
+-      word_ok[v]     = own_send && (shift ? valid_at[v][1] : valid_at[v][0]);
++      word_ok[v]     = own_send && (shift ? valid_at[v][1] : valid_at[v][0]) && !held[v];
+       word_end[v]    = shift ? end_at[v][1] : end_at[v][0];
+       second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
+       second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
+@@ -1197,6 +1295,14 @@
  
-@@ -1113,6 +1207,14 @@
- 
-   route_without_grant : assert property (@(posedge clk) disable iff (!rst_n) (result_vc_hot & grant_pop) == '0);
+   grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
  
 +  // A grant that outlives its packet's route would send the next packet's
-+  // words to the wrong output, so every grant must meet a routed packet.
++  // words to the wrong output, so every later grant of a packet must come
++  // from the output of its first.
 +  for (genvar v = 0; v < NUM_VC; v++) begin : g_one_output
 +    one_output : assert property (@(posedge clk) disable iff (!rst_n)
-+                                  !grant_pop[v] || (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD)
-+                                  && (!sent_any[v] || grant_from == route_target[v]));
++                                  !grant_pop[v] || !sent_any[v] || grant_from == route_target[v]);
 +  end
 +
    hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
  
  endmodule
+diff -ru a/rtl/out_arbiter.sv b/rtl/out_arbiter.sv
+--- a/rtl/out_arbiter.sv
++++ b/rtl/out_arbiter.sv
+@@ -533,6 +533,9 @@
+   // round robin after the port that took it last. The claim ends when a
+   // first word is granted on the VC, which the mask leaves to the
+   // claimer, or when the output is disabled.
++  // A group header can claim a member and then move to another, so a
++  // claim also ends when the claimer's request no longer holds a first
++  // word for the VC. Kept, it would block the VC for every other port.
+   logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pool;
+   logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pick;
+ 
+@@ -553,7 +556,7 @@
+       claim_port  <= '0;
+     end else begin
+       for (int v = 0; v < NUM_VC; v++) begin
+-        if (!enable || (data_vc[v] && !locked[v])) begin
++        if (!enable || (data_vc[v] && !locked[v]) || (claim_valid[v] && !has_first[v][claim_port[v]])) begin
+           claim_valid[v] <= 1'b0;
+         end else if (locked[v] && !claim_valid[v] && claim_pool[v] != '0) begin
+           claim_valid[v] <= 1'b1;
