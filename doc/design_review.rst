@@ -293,9 +293,12 @@ Table 5.
 ==============================
 
 Table 5 lists the findings of the review of the final revision's
-adaptive group routing. They were worked on the proposal, and the
-specification was changed as the table states before the patch was
-written.
+adaptive group routing. Findings A1 to A3 were worked on the proposal,
+and the specification was changed as the table states before the patch
+was written. Finding A4 was found by the bench on the patch rebased onto
+the short-packet change. The group cases of the final revision run in
+``test=deletion``, after the deletion cases, since the bench has twelve
+runs at most.
 
 .. list-table:: Table 5. Findings of the review of the final revision
    :header-rows: 1
@@ -316,8 +319,10 @@ written.
      - The placeholder is the lowest enabled member. A group is
        unroutable only when no member is enabled, and a waiting group
        header is discarded as cut only when every member is disabled.
-     - ``test=groups``, a group whose lowest member is disabled and whose
-       other member is locked for a while
+     - ``test=deletion`` of the final revision, a group whose lowest
+       member is disabled while its other member is locked
+       (``group_low_member_out``), and a waiting group whose enabled
+       members are disabled in turn (``group_disabled_member``)
    * - A2
      - Group {2, 5} with output 2 held by a one-word packet. The header
        took 5, and 2 was free two cycles later. The interface said that
@@ -328,8 +333,11 @@ written.
        kept while it qualifies, that a move holds the packet back for at
        least 3 cycles, that disabled members never qualify, and that a
        change inside the status delay can be seen either way.
-     - ``test=groups``, a member that frees after the header took the
-       next one
+     - ``test=deletion`` of the final revision, a member that frees while
+       headers of one input queue (``group_low_member_out``), and a header
+       that loses the last credit of its member and moves while a grant
+       of that member is on its way (``group_lost_credit``, 18 of 50
+       rounds moved)
    * - A3
      - With the base change for short packets, a group field stored in a
        per-VC route memory routed the next packet with the same address
@@ -342,5 +350,23 @@ written.
        before its member is chosen. The adaptive patch is built on the
        two-word request of the short-packet change, and the two are sized
        together.
-     - ``test=groups``, back-to-back packets with one group address while
-       a member is disabled and while it is locked
+     - ``test=deletion`` of the final revision, back-to-back two-word
+       packets with one group address while member 2 is disabled and
+       while it is locked (``group_low_member_out``)
+   * - A4
+     - Four inputs sent headers to a group of four free members within
+       two cycles. A header that lost a member to another input in the
+       same cycle had already claimed that member's output VC in the
+       arbiter (design specification, section 3.2), and then moved to
+       another member. The claim stayed, so the output VC took no first
+       word of any other port. Three headers then waited at members
+       claimed by each other's ports and were never sent.
+     - serious
+     - A claim also ends when the claimer's request no longer holds a
+       first word for the output VC. The final revision's patch carries
+       this change to ``out_arbiter``. A group header whose member does
+       not qualify also stays out of the request, so it claims no output
+       VC. The specification, sections 3.2 and 3.5, still gives the claim
+       without this end and the arbiters as those of the base revision.
+     - ``test=deletion`` of the final revision, four inputs over four
+       members (``group_same_cycle``), which failed without the change
