@@ -10,7 +10,8 @@ schedule, broadcast and time broadcast, and a 20 MHz register ring. It
 is one flat block with ten SRAM macros, timed at 140 MHz at the slow
 corner (1.08 V, 125 C). Two revisions share one outline and pin
 placement: `base`, built here, and `final`, which adds adaptive group
-routing and has been synthesized and run on the bench, but not laid out.
+routing and has been synthesized, placed and run on the bench, but not
+routed.
 
 ![Routed base revision, run r05](runs/r05_route.png)
 
@@ -30,7 +31,9 @@ of the last whole sign-off run, r05, unless another run is named.
 | Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
 | Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 61,339 (54,620 in r02) | `make synth` after the short-packet change |
 | Utilization, scan netlist and macros | 44% at RTL freeze | 45.9% (43.9% in r05), 47.9% as placed | `make check` after the short-packet change |
-| Cells less buffers and ties, final revision | about 61,500, at most 65,000 | 56,783 before the short-packet change | r06 |
+| Cells less buffers and ties, final revision | about 61,500, at most 65,000 | 63,837 (56,783 before the short-packet change) | `make synth REVISION=final THREADS=3`, r06 |
+| Utilization, final revision | 44% at RTL freeze, same outline | 46.5%, 48.7% as placed, worst setup slack +0.61 ns after placement | `make check REVISION=final THREADS=3`, r06 |
+| Header latency, final revision | <= 14 cycles | 13 cycles, 13 for group headers | `signoff run ... -D revision=final --only lock,design,bench` |
 | Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock | r05 |
 | Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% | r05 sign-off |
@@ -190,16 +193,31 @@ with the extra rules, which found nothing. Its misses stand in
   `--assert` passed all 12 runs on the committed RTL. The new assertion
   `grant_sends` was seen to fail in that build on a copy of `in_port`
   whose VC did not continue after requesting the next header.
-- The final revision with adaptive group routing is not built.
-- The final revision with adaptive group routing is synthesized only
-  (run r06, 56,783 cells less buffers and ties, 3.96% over the base's
-  54,620). Its path from the table field through the group search to the
-  route and request registers has not been timed. It passes every run of
-  the base bench (`make bench REVISION=final`: 28 of 30 mutants and 20 of
-  20 in control logic caught, 99.4% of lines and 98.8% of branches), but
-  no run yet routes a packet to a group of more than one member, so the
-  moves between members and their hold-off are not reached by any test.
-  One mutant there survives (the grant that clears the hold-off).
+- The final revision with adaptive group routing is placed only (run
+  r06, 63,837 cells less buffers and ties, 4.07% over the base's 61,339,
+  46.5% utilization). Its path from the table's row register through the
+  group search to the port's target and request registers has +0.89 ns
+  after placement. Clock tree, routing and sign-off timing have not been
+  run on it.
+- The final revision passes every run of its bench, with the group cases
+  of `eco/final_bench.patch` in `test=deletion` (`signoff run
+  signoff/rtr_core.toml -D revision=final --only
+  lock,design,bench,coverage,mutants -j 3`: 27 of 30 mutants and 20 of
+  20 in control logic caught, 100% of lines and 99.5% of branches). A
+  build of the same bench with `--assert` passed all 12 runs. Two
+  mutants of the group logic survive, the grant that clears the hold-off
+  in port 5 and a member index bit of the request hold in port 1 (VC 1).
+  The bench's case of a grant that arrives during the hold-off runs on
+  input 2 only. The third survivor holds the claim mask open, as in the
+  base revision.
+- The final revision's patch changes `out_arbiter`. A claim also ends when
+  the claimer's request no longer holds a first word for the output VC,
+  since a group header that moved away left its claim standing and the
+  output VC then took no other port's first word (design review, Table
+  5, A4). The design specification, sections 3.2 and 3.5, does not yet
+  state this. A group header never claims an output VC, so the claim
+  bound of section 3.2 does not cover a group packet whose members are
+  all held by inputs that send packets back to back.
 - The hand-off SPEF files take their resistance from the kit's maximum
   and minimum rule sets (Metal2 to Metal5 at 1.182 and 0.838 of nominal)
   and their capacitance from the nominal rules scaled by 1.12 and 0.88,
