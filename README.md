@@ -33,7 +33,7 @@ of the last whole sign-off run, r05, unless another run is named.
 | Utilization, scan netlist and macros | 44% at RTL freeze | 45.9% (43.9% in r05), 47.9% as placed | `make check` after the short-packet change |
 | Cells less buffers and ties, final revision | about 61,500, at most 65,000 | 63,837 (56,783 before the short-packet change) | `make synth REVISION=final THREADS=3`, r06 |
 | Utilization, final revision | 44% at RTL freeze, same outline | 46.5%, 48.7% as placed, worst setup slack +0.61 ns after placement | `make check REVISION=final THREADS=3`, r06 |
-| Header latency, final revision | <= 14 cycles | 13 cycles, 13 for group headers | `signoff run ... -D revision=final --only lock,design,bench` |
+| Header latency, final revision | <= 14 cycles | 13 cycles, 13 for group headers | `signoff run signoff/rtr_core.toml -D revision=final --only lock,design,bench -j 3` |
 | Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock | r05 |
 | Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% | r05 sign-off |
