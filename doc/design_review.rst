@@ -70,7 +70,8 @@ Table 1 lists the findings of the first reading.
      - serious
      - The loser keeps the group mask and chooses again from the status
        vector in every cycle.
-     - final revision, not built yet
+     - ``test=groups``, two inputs racing for one member of a group
+       (final revision)
    * - R6
      - A core reset in mid-packet shrank the lane controller's credit for
        good, and a word arriving in the first cycle after reset was taken
@@ -173,10 +174,10 @@ Table 2 lists the findings of the second reading.
        grants in one cycle. The final revision's group routes choose again
        in every cycle, so the adaptive change must keep a VC out of any new
        request for 3 cycles after it leaves a target.
-     - assertion ``one_grant`` in every run; for the final revision, a
-       run in which a group header loses its output VC's last credit to
-       another input and chooses another member while the old grant can
-       still arrive (not built yet)
+     - assertion ``one_grant`` in every run; for the final revision,
+       assertion ``one_output`` in every run and ``test=groups``, a group
+       header that loses its output VC's last credit to another input and
+       moves while the old grant can still arrive
    * - S5
      - Disabling an output in mid-packet cut a packet without an end, and
        the next packet on that VC joined it at the far end.
@@ -231,9 +232,9 @@ Table 3 lists what the runs of the design found beyond the reviews.
 ===================================
 
 The change for W1 was read as a proposal before the RTL was written.
-Table 4 lists the findings and what was changed. Findings on the
-adaptive change of the final revision that do not touch W1 are not
-listed here.
+Table 4 lists the findings and what was changed. Finding A3, which joins
+this change to the adaptive change of the final revision, is listed in
+Table 5.
 
 .. list-table:: Table 4. Findings of the short-packet change
    :header-rows: 1
@@ -287,15 +288,85 @@ listed here.
        specification, section 4.5, states that a following header is
        timed by the packet ahead of it.
      - ``test=latency``, ``FIGURE header_cycles``
-   * - A3
-     - With the kept route, a packet with a group field took the
-       cached member without a new choice and was discarded when that
-       member had been disabled while another was free. The area of this
-       change and of the adaptive change had not been budgeted together.
-     - serious
-     - No route is kept for a group field, so every group header is
-       looked up and chooses its member. The adaptive change has to be
-       built on the two-word request of this change, and the two are sized
-       together from the base cell count after this change.
-     - final revision, not built yet
 
+4 Review of the final revision
+==============================
+
+Table 5 lists the findings of the review of the final revision's
+adaptive group routing. Findings A1 to A3 were worked on the proposal,
+and the specification was changed as the table states before the patch
+was written. Finding A4 was found by the bench on the patch rebased onto
+the short-packet change. The group cases of the final revision run in
+``test=deletion``, after the deletion cases, since the bench has twelve
+runs at most.
+
+.. list-table:: Table 5. Findings of the review of the final revision
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Group {2, 5} on VC 0 with output 2 disabled and output 5's VC 0
+       locked by another input. No member qualified, the placeholder was
+       the plain lowest member 2, and the test on the chosen output's
+       enable discarded and counted the packet while member 5 was about
+       to free.
+     - moderate
+     - The placeholder is the lowest enabled member. A group is
+       unroutable only when no member is enabled, and a waiting group
+       header is discarded as cut only when every member is disabled.
+     - ``test=deletion`` of the final revision, a group whose lowest
+       member is disabled while its other member is locked
+       (``group_low_member_out``), and a waiting group whose enabled
+       members are disabled in turn (``group_disabled_member``)
+   * - A2
+     - Group {2, 5} with output 2 held by a one-word packet. The header
+       took 5, and 2 was free two cycles later. The interface said that
+       the input chooses the lowest qualifying member again in every
+       cycle, which gives 2, while the design keeps 5.
+     - moderate
+     - The interface specification (section 4.6) states that a member is
+       kept while it qualifies, that a move holds the packet back for at
+       least 3 cycles, that disabled members never qualify, and that a
+       change inside the status delay can be seen either way.
+     - ``test=deletion`` of the final revision, a member that frees while
+       headers of one input queue (``group_low_member_out``), and a header
+       that loses the last credit of its member and moves while a grant
+       of that member is on its way (``group_lost_credit``, 18 of 50
+       rounds moved)
+   * - A3
+     - With the base change for short packets, a group field stored in a
+       per-VC route memory routed the next packet with the same address
+       to member 2 after 2 was disabled, with no member choice, so it was
+       discarded while member 5 was free. A continued group header was
+       counted at its member whatever the member's state.
+     - serious
+     - No route is kept for a group field, so a group route is decided
+       afresh for every packet, and a group header enters no request
+       before its member is chosen. The adaptive patch is built on the
+       two-word request of the short-packet change, and the two are sized
+       together.
+     - ``test=deletion`` of the final revision, back-to-back two-word
+       packets with one group address while member 2 is disabled and
+       while it is locked (``group_low_member_out``)
+   * - A4
+     - Four inputs sent headers to a group of four free members within
+       two cycles. A header that lost a member to another input in the
+       same cycle had already claimed that member's output VC in the
+       arbiter (design specification, section 3.2), and then moved to
+       another member. The claim stayed, so the output VC took no first
+       word of any other port. Three headers then waited at members
+       claimed by each other's ports and were never sent.
+     - serious
+     - A claim also ends when the claimer's request no longer holds a
+       first word for the output VC. The final revision's patch carries
+       this change to ``out_arbiter``. A group header whose member does
+       not qualify also stays out of the request, so it claims no output
+       VC. The specification, sections 3.2 and 3.5, still gives the claim
+       without this end and the arbiters as those of the base revision.
+     - ``test=deletion`` of the final revision, four inputs over four
+       members (``group_same_cycle``), which failed without the change
