@@ -70,7 +70,7 @@ Table 1 lists the findings of the first reading.
      - serious
      - The loser keeps the group mask and chooses again from the status
        vector in every cycle.
-     - ``test=groups``, two inputs racing for one member of a group
+     - ``test=deletion`` of the final revision, two inputs racing for one member of a group
        (final revision)
    * - R6
      - A core reset in mid-packet shrank the lane controller's credit for
@@ -175,7 +175,7 @@ Table 2 lists the findings of the second reading.
        in every cycle, so the adaptive change must keep a VC out of any new
        request for 3 cycles after it leaves a target.
      - assertion ``one_grant`` in every run; for the final revision,
-       assertion ``one_output`` in every run and ``test=groups``, a group
+       assertion ``one_output`` in every run and ``test=deletion``, a group
        header that loses its output VC's last credit to another input and
        moves while the old grant can still arrive
    * - S5

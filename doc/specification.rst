@@ -297,9 +297,17 @@ macro's pin edge.
 
 This section applies to the final revision only. The rules seen at the
 ports are those of the interface specification, section 4.6. The change
-lies in ``in_port`` alone, in the route result, the route state and the
-target choice. The tables, arbiters and crossbar are those of the base
-revision.
+lies in ``in_port``, in the route result, the route state and the target
+choice, and in one term of ``out_arbiter``. The tables and the crossbar
+are those of the base revision.
+
+In the final revision a claim (section 3.2) also ends when the claimer's
+registered request no longer holds a first word for the output VC. A
+group header that moved to another member would otherwise leave its claim
+standing, and the output VC would take no other port's first word. A
+group header does not wait as a claimer, so the bound of section 3.2 does
+not cover a group packet whose members are all held by inputs that send
+packets back to back.
 
 A member qualifies for VC ``v`` of the port when its usable bit for
 ``v`` is set. That is the status-vector bit of Section 3.2 (scheduled,
