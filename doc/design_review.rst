@@ -70,8 +70,8 @@ Table 1 lists the findings of the first reading.
      - serious
      - The loser keeps the group mask and chooses again from the status
        vector in every cycle.
-     - ``test=deletion`` of the final revision, two inputs racing for one member of a group
-       (final revision)
+     - ``test=deletion`` of the final revision, two inputs racing for one
+       member of a group
    * - R6
      - A core reset in mid-packet shrank the lane controller's credit for
        good, and a word arriving in the first cycle after reset was taken
