@@ -212,12 +212,12 @@ with the extra rules, which found nothing. Its misses stand in
   control logic) holds the claim mask open in `out_arbiter`
   (`rtl/out_arbiter.sv`, line 273), which only a test with an input
   waiting for a locked output VC can catch.
-- The RTL assertions (`one_grant` and the others in `in_port` and
-  `out_arbiter`) are not compiled into the sign-off bench, whose
-  Verilator build has no `--assert`. A build of the same bench with
-  `--assert` passed all 12 runs on the committed RTL. The new assertion
-  `grant_sends` was seen to fail in that build on a copy of `in_port`
-  whose VC did not continue after requesting the next header.
+- The RTL assertions (`one_grant`, `one_output`, `grant_sends` and the
+  others in `in_port` and `out_arbiter`) are active in the bench runs of
+  the sign-off command, since Verilator 5.046 compiles them by default
+  (`one_output` fired there on a planted fault of the final revision).
+  The mutant runs simulate the synthesis front end's netlist, which has
+  no assertions, so a mutant is caught only by the checks at the ports.
 - The bench's header wait check (`test=workload`) holds a header that
   waits behind another input's packet end on its output VC to 5 cycles
   after that end, the figure of the RTL before the short-packet change.
