@@ -32,7 +32,7 @@ endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench \
-        benches bench-base bench-final ci signoff xcheck clean FORCE
+        benches bench-base bench-final ci signoff drc-extra xcheck clean FORCE
 
 all: place
 
@@ -201,6 +201,13 @@ signoff: check xcheck scan $(BUILD)/6_final.odb views readviews
 ifeq ($(REVISION),base)
 	$(MAKE) signoff REVISION=final
 endif
+
+# DRC of the final layout with the kit's extra rules, which the whole
+# sign-off run leaves out above 10,000 cells. It runs for about two hours.
+drc-extra: $(BUILD)/6_final.odb
+	sed 's/^extra_rules = false/extra_rules = true/' $(CONFIG) > $(BUILD)/drc_extra.toml
+	grep -q '^extra_rules = true' $(BUILD)/drc_extra.toml
+	signoff run $(BUILD)/drc_extra.toml -D revision=$(REVISION) -j $(THREADS) --only drc --out $(BUILD)/drc_extra
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
 # such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.

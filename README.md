@@ -82,6 +82,7 @@ database follow. The stages can be run alone:
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-bench` | the same with the placement check and the goals, on the placed database |
 | `make benches` | `make bench` of both revisions side by side |
+| `make drc-extra` | DRC of the final layout with the kit's extra rules, about two hours, outputs in `build/base/drc_extra` |
 | `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run, of the base and then of the final revision |
 
 `REVISION=final` builds the final revision with the same targets, in
