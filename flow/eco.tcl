@@ -235,15 +235,20 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
 
-# Nothing to repair: the routed database goes on as it is.
-if {![dict size [dirty_nets $block $cells_before $pins_before]]} {
-  file copy -force $build_dir/6_route.odb $build_dir/6_eco.odb
-  append summary "\neco: nothing to repair, 6_route.odb passed through unchanged"
-  puts "eco: nothing to repair, 6_route.odb passed through unchanged"
-  set output [open $reports/6_eco_summary.rpt w]
-  puts $output $summary
+# Ends the stage with the routed database as its result
+proc pass_through {reason} {
+  file copy -force $::build_dir/6_route.odb $::build_dir/6_eco.odb
+  set line "eco: $reason, 6_route.odb passed through unchanged"
+  puts $line
+  set output [open $::reports/6_eco_summary.rpt w]
+  puts $output "$::summary\n$line"
   close $output
   exit
+}
+
+# Nothing to repair: the routed database goes on as it is.
+if {![dict size [dirty_nets $block $cells_before $pins_before]]} {
+  pass_through "nothing to repair"
 }
 
 # Only new and resized cells move. The non-default-rule nets keep their
@@ -340,13 +345,7 @@ check_placement -verbose
 # finish never takes a database worse than the routed one.
 set drc_count [router_violations $reports/6_eco_drc.rpt]
 if {$drc_count > 0} {
-  file copy -force $build_dir/6_route.odb $build_dir/6_eco.odb
-  append summary "\neco: $drc_count router violations after the edits, 6_route.odb passed through unchanged"
-  puts "eco: $drc_count router violations after the edits, 6_route.odb passed through unchanged"
-  set output [open $reports/6_eco_summary.rpt w]
-  puts $output $summary
-  close $output
-  exit
+  pass_through "$drc_count router violations after the edits"
 }
 write_db $build_dir/6_eco.odb
 
