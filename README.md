@@ -204,8 +204,10 @@ with the extra rules, which found nothing. Its misses stand in
   signoff/rtr_core.toml -D revision=final --only
   lock,design,bench,coverage,mutants -j 3`: 27 of 30 mutants and 20 of
   20 in control logic caught, 100% of lines and 99.5% of branches). A
-  build of the same bench with `--assert` passed all 12 runs. Two
-  mutants of the group logic survive, the grant that clears the hold-off
+  build of the same bench with `--assert` passed all 12 runs. Its
+  assertion `one_output` was seen to fail in that build, at input 2 in
+  `test=deletion`, on a copy of the patched `in_port` whose move loaded
+  no hold-off. Two mutants of the group logic survive, the grant that clears the hold-off
   in port 5 and a member index bit of the request hold in port 1 (VC 1).
   The bench's case of a grant that arrives during the hold-off runs on
   input 2 only. The third survivor holds the claim mask open, as in the
