@@ -20,3 +20,13 @@ reason = "VC fields are 3 bits wide at the ports, and with NUM_VC = 2 their uppe
 [frozen]
 start = "build/base/6_final.odb"
 keep  = ["pins", "pin_order", "outline"]
+
+# ----------------------------------------------------------------------
+# Targets of the final revision
+# ----------------------------------------------------------------------
+
+# FIGURE group_header_cycles: a group header whose lowest member is free,
+# with the adaptive choice in its path, no later than any other header
+[[goal]]
+figure = "bench_max_group_header_cycles"
+max    = 14
