@@ -922,6 +922,9 @@ module rtr_core_tb;
     waiting_headers();
     three_word_bursts();
     blocked_short_packets();
+    claimed_streams();
+    busy_claimers();
+    crossed_waits();
   endtask
 
   // Two-word logical-address packets on VC 0 alone, each input to the
@@ -1109,6 +1112,160 @@ module rtr_core_tb;
       end
       holder.pause_at = -1;
       wait_idle(8000);
+    end
+  endtask
+
+  // One input streams two-word packets with one address to an output VC
+  // while a header of another input waits for it with nothing else to
+  // send. No stream packet whose first word leaves more than CLAIM_BOUND
+  // cycles after the waiting header's rx_valid cycle may go ahead of it.
+  // The header arrives at a different phase of the stream in every round.
+  task automatic claimed_streams();
+    localparam int CLAIM_BOUND = 16;
+    int worst;
+    worst = 0;
+    for (int round = 0; round < 8; round++) begin
+      rtr_packet stream [$];
+      rtr_packet waiter;
+      int        streamer;
+      int        waiting_port;
+      int        output_port;
+      int        vc;
+      int        ahead;
+      int        earlier;
+      streamer     = round;
+      output_port  = (round + 3) % PORTS;
+      waiting_port = (round + 6) % PORTS;
+      vc           = round % NUM_VC;
+
+      // Stream in steady state, then the waiting header
+      for (int step = 0; step < 10; step++) begin
+        while (lane_backlog(streamer, vc) < 8)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+        wait_cycles(4);
+      end
+      wait_cycles(round);
+      waiter = send_packet(waiting_port, vc, 32 + output_port, 2 + round % 3);
+      while (waiter.header_cycle < 0 || cycle < waiter.header_cycle + 160) begin
+        while (lane_backlog(streamer, vc) < 8)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+        wait_cycles(4);
+      end
+      wait_idle(4000);
+
+      ahead  = 0;
+      earlier = 0;
+      foreach (stream[k]) begin
+        if (stream[k].first_cycle >= 0 && stream[k].first_cycle <= waiter.header_cycle)
+          earlier++;
+        if (stream[k].first_cycle > waiter.header_cycle + CLAIM_BOUND
+            && (waiter.first_cycle < 0 || stream[k].first_cycle < waiter.first_cycle))
+          ahead++;
+      end
+      if (earlier == 0)
+        fail($sformatf("input %0d had not started its stream to output %0d vc %0d before %s arrived",
+                       streamer, output_port, vc, waiter.describe()));
+      if (ahead > 0)
+        fail($sformatf("%0d packets of input %0d left output %0d vc %0d ahead of %s more than %0d cycles after its header",
+                       ahead, streamer, output_port, vc, waiter.describe(), CLAIM_BOUND));
+      if (waiter.first_cycle >= 0 && waiter.first_cycle - waiter.header_cycle > worst)
+        worst = int'(waiter.first_cycle - waiter.header_cycle);
+    end
+    $display("FIGURE claim_wait_cycles %0d", worst);
+  endtask
+
+  // As above, but the waiting input also streams two-word packets on its
+  // other VC to a third output, so it requests the waiting output only in
+  // cycles without a ready channel. Its claim must still stop the stream,
+  // which goes on for 300 cycles after the waiting header.
+  task automatic busy_claimers();
+    int worst;
+    worst = 0;
+    for (int round = 0; round < 4; round++) begin
+      rtr_packet stream [$];
+      rtr_packet waiter;
+      int        streamer;
+      int        waiting_port;
+      int        output_port;
+      int        other_port;
+      int        vc;
+      int        later;
+      streamer     = round;
+      output_port  = (round + 3) % PORTS;
+      waiting_port = (round + 6) % PORTS;
+      other_port   = (round + 2) % PORTS;
+      vc           = round % NUM_VC;
+
+      for (int step = 0; step < 10; step++) begin
+        while (lane_backlog(streamer, vc) < 8)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+        while (lane_backlog(waiting_port, (vc + 1) % NUM_VC) < 8)
+          void'(send_packet(waiting_port, (vc + 1) % NUM_VC, 32 + other_port, 2));
+        wait_cycles(4);
+      end
+      waiter = send_packet(waiting_port, vc, 32 + output_port, 2);
+      while (waiter.header_cycle < 0 || cycle < waiter.header_cycle + 300) begin
+        while (lane_backlog(streamer, vc) < 8)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+        while (lane_backlog(waiting_port, (vc + 1) % NUM_VC) < 8)
+          void'(send_packet(waiting_port, (vc + 1) % NUM_VC, 32 + other_port, 2));
+        wait_cycles(4);
+      end
+      wait_idle(4000);
+
+      later = 0;
+      foreach (stream[k])
+        if (waiter.first_cycle >= 0 && stream[k].first_cycle > waiter.first_cycle
+            && stream[k].first_cycle <= waiter.header_cycle + 300)
+          later++;
+      if (later == 0)
+        fail($sformatf("%s waited through the stream of input %0d on output %0d vc %0d", waiter.describe(),
+                       streamer, output_port, vc));
+      if (waiter.first_cycle >= 0 && waiter.first_cycle - waiter.header_cycle > worst)
+        worst = int'(waiter.first_cycle - waiter.header_cycle);
+    end
+    $display("FIGURE busy_claim_wait_cycles %0d", worst);
+  endtask
+
+  // Two inputs each hold an output VC with a paused packet and then wait
+  // for the output VC that the other holds, on the other VC, for longer
+  // than 64 cycles. Once the paused packets go on, all four must finish.
+  task automatic crossed_waits();
+    for (int round = 0; round < 2; round++) begin
+      rtr_packet holders [2];
+      rtr_packet waiters [2];
+      int        inputs  [2];
+      int        outputs [2];
+      int        vcs     [2];
+      inputs  = '{1 + round, 6 - round};
+      outputs = '{2 + round, 5 + round};
+      vcs     = '{round % NUM_VC, (round + 1) % NUM_VC};
+      for (int k = 0; k < 2; k++) begin
+        holders[k] = send_packet(inputs[k], vcs[k], 32 + outputs[k], 16);
+        holders[k].pause_at = 4;
+      end
+      wait_cycles(60);
+      for (int k = 0; k < 2; k++)
+        if (!holders[k].started)
+          fail($sformatf("%s should hold output %0d", holders[k].describe(), outputs[k]));
+
+      for (int k = 0; k < 2; k++)
+        waiters[k] = send_packet(inputs[k], vcs[1 - k], 32 + outputs[1 - k], 3);
+      wait_cycles(120);
+      for (int k = 0; k < 2; k++)
+        if (waiters[k].started)
+          fail($sformatf("%s passed the lock of %s", waiters[k].describe(), holders[1 - k].describe()));
+
+      for (int k = 0; k < 2; k++)
+        holders[k].pause_at = -1;
+      wait_cycles(400);
+      for (int k = 0; k < 2; k++) begin
+        if (holders[k].received != holders[k].expected.size())
+          fail($sformatf("%s did not finish after the crossed wait", holders[k].describe()));
+        if (waiters[k].received != waiters[k].expected.size())
+          fail($sformatf("%s did not finish after the crossed wait", waiters[k].describe()));
+      end
+      wait_idle(4000);
     end
   endtask
 
