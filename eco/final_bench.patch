@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2526,6 +2526,469 @@
+@@ -2683,6 +2683,469 @@
      end
    endtask
  
@@ -476,7 +476,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2539,11 +3002,13 @@
+@@ -2696,11 +3159,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -490,7 +490,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2580,12 +3045,17 @@
+@@ -2737,12 +3202,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -509,7 +509,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2593,6 +3063,7 @@
+@@ -2750,6 +3220,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
