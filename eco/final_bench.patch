@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2683,6 +2683,469 @@
+@@ -2683,6 +2683,492 @@
      end
    endtask
  
@@ -127,6 +127,28 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +        holders[k].pause_at = -1;
 +      wait_idle(4000);
 +    end
++  endtask
++
++  // One member of three free and the other two locked, from inputs 0 to
++  // 4 on every VC, so that the member held out of the request is checked
++  // at every port and VC
++  task automatic group_one_free_member();
++    for (int source = 0; source < 5; source++)
++      for (int vc = 0; vc < NUM_VC; vc++)
++        for (int free_member = 1; free_member <= 3; free_member++) begin
++          rtr_packet holders [$];
++          rtr_packet packet;
++          for (int k = 0; k < 3; k++)
++            if (1 + k != free_member)
++              holders.push_back(hold_output(5 + k, 1 + k, vc));
++          wait_cycles(60);
++          check_holders(holders);
++          packet = send_packet(source, vc, ROW_LOW_THREE, 3);
++          expect_member(packet, free_member, 100);
++          foreach (holders[k])
++            holders[k].pause_at = -1;
++          wait_idle(4000);
++        end
 +  endtask
 +
 +  // Every member locked, then the holder of one member ends
@@ -460,6 +482,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    write_group_rows();
 +    model.group_order_check = 1;
 +    group_free_and_busy();
++    group_one_free_member();
 +    group_all_busy();
 +    group_without_credit();
 +    group_same_cycle();
@@ -476,7 +499,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2696,11 +3159,13 @@
+@@ -2696,11 +3182,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -490,7 +513,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2737,12 +3202,17 @@
+@@ -2737,12 +3225,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -509,7 +532,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2750,6 +3220,7 @@
+@@ -2750,6 +3243,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
