@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2683,6 +2683,492 @@
+@@ -2737,6 +2737,492 @@
      end
    endtask
  
@@ -499,7 +499,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2696,11 +3182,13 @@
+@@ -2750,11 +3236,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -513,7 +513,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2737,12 +3225,17 @@
+@@ -2791,12 +3279,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -532,7 +532,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2750,6 +3243,7 @@
+@@ -2804,6 +3297,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();

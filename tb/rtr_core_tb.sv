@@ -924,6 +924,7 @@ module rtr_core_tb;
     blocked_short_packets();
     claimed_streams();
     busy_claimers();
+    standing_claims();
     crossed_waits();
   endtask
 
@@ -1225,6 +1226,59 @@ module rtr_core_tb;
         worst = int'(waiter.first_cycle - waiter.header_cycle);
     end
     $display("FIGURE busy_claim_wait_cycles %0d", worst);
+  endtask
+
+  // The waiting input gets a 40-word packet for a third output on its
+  // other VC 3 to 6 cycles after the waiting header, and leaves the
+  // waiting output for it. In the base revision the claim stands while the
+  // claimer is away, so the stream must still not go ahead after the
+  // 16-cycle bound. The final revision ends a claim when the claimer's
+  // request drops the first word, so the case runs in the base only.
+  task automatic standing_claims();
+    localparam int CLAIM_BOUND = 16;
+    if (model.final_revision)
+      return;
+    for (int round = 0; round < 4; round++) begin
+      rtr_packet stream [$];
+      rtr_packet waiter;
+      rtr_packet away;
+      int        streamer;
+      int        waiting_port;
+      int        output_port;
+      int        other_port;
+      int        vc;
+      int        ahead;
+      streamer     = (round + 4) % PORTS;
+      output_port  = (round + 7) % PORTS;
+      waiting_port = (round + 2) % PORTS;
+      other_port   = (round + 5) % PORTS;
+      vc           = round % NUM_VC;
+
+      for (int step = 0; step < 10; step++) begin
+        while (lane_backlog(streamer, vc) < 8)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+        wait_cycles(4);
+      end
+      waiter = send_packet(waiting_port, vc, 32 + output_port, 2);
+      away   = null;
+      while (waiter.header_cycle < 0 || cycle < waiter.header_cycle + 200) begin
+        if (away == null && waiter.header_cycle >= 0 && cycle >= waiter.header_cycle + 3 + round)
+          away = send_packet(waiting_port, (vc + 1) % NUM_VC, 32 + other_port, 40);
+        while (lane_backlog(streamer, vc) < 8)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+        wait_cycles(1);
+      end
+      wait_idle(4000);
+
+      ahead = 0;
+      foreach (stream[k])
+        if (stream[k].first_cycle > waiter.header_cycle + CLAIM_BOUND
+            && (waiter.first_cycle < 0 || stream[k].first_cycle < waiter.first_cycle))
+          ahead++;
+      if (ahead > 0)
+        fail($sformatf("%0d packets of input %0d left output %0d vc %0d ahead of %s while it was away on output %0d",
+                       ahead, streamer, output_port, vc, waiter.describe(), other_port));
+    end
   endtask
 
   // Two inputs each hold an output VC with a paused packet and then wait
