@@ -273,10 +273,14 @@ Table 5.
        the holder's next header. Waiting outputs take part in the input's
        target round robin and are left as soon as any output has a ready
        channel, so a port always returns to its locked channels.
-     - ``test=fairness``, one input streaming two-word packets to an
-       output VC while another waits for it, against the bound of the
-       design specification, section 3.2, and two inputs that each wait
-       for the other's output VC (to be added)
+     - ``test=workload``, one input streaming two-word packets to an
+       output VC while another input's header waits for it, against the
+       bound of the design specification, section 3.2
+       (``claimed_streams``, ``FIGURE claim_wait_cycles``), the same with
+       the waiting input streaming on its other VC (``busy_claimers``),
+       and two inputs that each wait for the other's output VC
+       (``crossed_waits``). The mutant that holds the claim mask open
+       passes all three.
    * - W4
      - The kept route also routed a header that repeated the previous
        address of an idle VC at once, so it left after 7 cycles against

@@ -206,12 +206,27 @@ with the extra rules, which found nothing. Its misses stand in
   a 4-word one with the same scan reached 2,667, because once a VC has
   words in the SRAM at full rate the SRAM never drains and the head
   buffer is the only look-ahead.
-- The fairness of claims (design specification, section 3.2) has no
-  bench test yet (design review, Table 4, W3). The one mutant of the
-  default draw that survives the bench (29 of 30 caught, 20 of 20 in
-  control logic) holds the claim mask open in `out_arbiter`
-  (`rtl/out_arbiter.sv`, line 273), which only a test with an input
-  waiting for a locked output VC can catch.
+- The claim cases of `test=workload` check the bound of the design
+  specification, section 3.2 (`claimed_streams`, 8 rounds over every
+  input and both VCs), the same stream with the waiting input busy on
+  its other VC (`busy_claimers`), and two inputs that each wait for the
+  other's output VC (`crossed_waits`, design review, Table 4, W3). The
+  waiting header left at most 13 cycles after its `rx_valid` cycle, and
+  19 with the waiting input busy. The first two cases failed on a
+  scratch copy of the RTL with the claim mask held open and the round
+  robin of first words replaced by the lowest port (45 stream packets
+  ahead of the waiting one, 199 cycles), and `crossed_waits` failed on
+  one whose input kept a waiting target while another output had a ready
+  channel, as the first fairness rule did. With the claim mask alone held
+  open (`rtl/out_arbiter.sv`, line 273) all three pass, because a waiting
+  first word that stays in the request wins the next free slot by the
+  round robin alone. `signoff run signoff/rtr_core.toml --only
+  lock,design,bench,coverage,mutants --out build/sig-base -j 2` with
+  these three cases caught 29 of 30 mutants (20 of 20 in control logic)
+  with that mutant the survivor, at 100% of lines and 99.5% of branches.
+  A fourth case (`standing_claims`, base revision only) sends the
+  waiting input a 40-word packet for a third output 3 to 6 cycles after
+  its header, so it leaves the waiting output while its claim stands.
 - The RTL assertions (`one_grant`, `one_output`, `grant_sends` and the
   others in `in_port` and `out_arbiter`) are active in the bench runs of
   the sign-off command, since Verilator 5.046 compiles them by default
@@ -221,8 +236,8 @@ with the extra rules, which found nothing. Its misses stand in
 - The bench's header wait check (`test=workload`) holds a header that
   waits behind another input's packet end on its output VC to 5 cycles
   after that end, the figure of the RTL before the short-packet change.
-  It is not the bound of the design specification (section 3.2), which
-  no bench test checks yet.
+  The bound of the design specification (section 3.2) is checked by
+  `claimed_streams` above.
 - The final revision with adaptive group routing is placed only (run
   r06, 63,837 cells less buffers and ties, 4.07% over the base's 61,339,
   46.5% utilization). Its path from the table's row register through the
@@ -232,14 +247,22 @@ with the extra rules, which found nothing. Its misses stand in
 - The final revision passes every run of its bench, with the group cases
   of `eco/final_bench.patch` in `test=deletion` (`signoff run
   signoff/rtr_core.toml -D revision=final --only
-  lock,design,bench,coverage,mutants -j 3`: 27 of 30 mutants and 20 of
-  20 in control logic caught, 100% of lines and 99.5% of branches). A
-  build of the same bench with `--assert` passed all 12 runs. Two
-  mutants of the group logic survive, the grant that clears the hold-off
-  in port 5 and a member index bit of the request hold in port 1 (VC 1).
-  The bench's case of a grant that arrives during the hold-off runs on
-  input 2 only. The third survivor holds the claim mask open, as in the
-  base revision.
+  lock,design,bench,coverage,mutants --out build/sig-final -j 2`: 28 of
+  30 mutants and 20 of 20 in control logic caught, 100% of lines and
+  99.5% of branches, group header 13 cycles, group workload 3,970 words
+  per 1,000 cycles). A build of an earlier bench with `--assert` passed
+  all 12 runs. The grant that clears the hold-off in port 5 is now
+  caught. Two mutants survive. One holds the claim mask open
+  (`out_arbiter.sv`, line 273, port 0), as in the base revision, where
+  the claim cases of `test=workload` pass for the reason given above.
+  The other inverts bit 1 of the VC 1 member index in the request hold
+  of port 1 (`in_port.sv`, line 712, after the patch), so the VC is held
+  out of the request while member 3 does not qualify instead of member
+  1. The group case with one free member of three
+  (`group_one_free_member`, inputs 0 to 4 on both VCs) did not catch it.
+  A header whose member qualifies is requested once from the route
+  result and held only in the cycles after, so the mutant shows only
+  when that first request is not granted, which the case does not force.
 - The final revision's patch changes `out_arbiter`. A claim also ends when
   the claimer's request no longer holds a first word for the output VC,
   since a group header that moved away left its claim standing and the
