@@ -280,7 +280,8 @@ Table 5.
        the waiting input streaming on its other VC (``busy_claimers``),
        and two inputs that each wait for the other's output VC
        (``crossed_waits``). The mutant that holds the claim mask open
-       passes all three.
+       passes all three, and also the base-only case in which the
+       waiting input leaves for another output (``standing_claims``).
    * - W4
      - The kept route also routed a header that repeated the previous
        address of an idle VC at once, so it left after 7 cycles against

@@ -226,7 +226,12 @@ with the extra rules, which found nothing. Its misses stand in
   with that mutant the survivor, at 100% of lines and 99.5% of branches.
   A fourth case (`standing_claims`, base revision only) sends the
   waiting input a 40-word packet for a third output 3 to 6 cycles after
-  its header, so it leaves the waiting output while its claim stands.
+  its header, so that it leaves the waiting output while its claim
+  stands. It passes on the RTL, but the claim-mask mutant (port 0 only)
+  also survived it (`--out build/sig-base2`, 29 of 30 caught), so it has
+  not been seen to fail. Its one round on output 0 most likely lets the
+  waiting header win a free slot by round robin before the input leaves.
+  The case needs its delay swept over every output before it can count.
 - The RTL assertions (`one_grant`, `one_output`, `grant_sends` and the
   others in `in_port` and `out_arbiter`) are active in the bench runs of
   the sign-off command, since Verilator 5.046 compiles them by default
@@ -263,6 +268,8 @@ with the extra rules, which found nothing. Its misses stand in
   A header whose member qualifies is requested once from the route
   result and held only in the cycles after, so the mutant shows only
   when that first request is not granted, which the case does not force.
+  The deletion run of the final bench now takes 77,529 cycles against
+  its watchdog of 80,000.
 - The final revision's patch changes `out_arbiter`. A claim also ends when
   the claimer's request no longer holds a first word for the output VC,
   since a group header that moved away left its claim standing and the
