@@ -95,3 +95,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - \-
      - 1 (router, not finished)
      - \-
+   * - r09
+     - 64edb85, base
+     - make signoff, SIGNOFF PASS
+     - +0.141 (sign-off)
+     - 0.00
+     - +0.028 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 2.222
