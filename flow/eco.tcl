@@ -336,7 +336,11 @@ foreach net [$block getNets] {
 set held [hold_nets $block $routed]
 puts [format "eco: %d non-default-rule nets held, %d changed nets" [dict size $held] [dict size $dirty]]
 
-route_with_antenna_rounds $reports/6_eco_drc.rpt $diode_cell
+# The router can stop on a pin it finds no access to (DRT-1231 in run
+# r10), which ends the stage with the routed database as its result.
+if {[catch {route_with_antenna_rounds $reports/6_eco_drc.rpt $diode_cell} message]} {
+  pass_through "router stopped ([string trim $message])"
+}
 
 release_nets $held
 check_placement -verbose

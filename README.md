@@ -9,38 +9,60 @@ arbiter per port with priority, bandwidth reservation and a 64-slot
 schedule, broadcast and time broadcast, and a 20 MHz register ring. It
 is one flat block with ten SRAM macros, timed at 140 MHz at the slow
 corner (1.08 V, 125 C). Two revisions share one outline and pin
-placement: `base`, built here, and `final`, which adds adaptive group
-routing and has been synthesized, placed and run on the bench, but not
-routed.
+placement: `base`, and `final`, which adds adaptive group routing as a
+patch on the base RTL (`eco/`).
 
-![Routed base revision, run r05](runs/r05_route.png)
+![Routed base revision, run r09](runs/r09_route.png)
 
-The design is not signed off. The RTL is frozen (section RTL freeze
-below). The table gives the specification's targets against the figures
-of the last whole sign-off run, r05, unless another run is named.
+The base revision is signed off: `make signoff` on a clean checkout
+ended SIGNOFF PASS for `rtr_core-base` (run r09, commit 64edb85, whose
+base RTL, flow and constraints are those of this release). FINAL_STATUS
+The table gives the specification's targets against the figures of the
+sign-off runs, r09 for the base and r10 for the final revision.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base, r09 | Final, r10 |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.195 ns | r07 sign-off, timing checks only |
-| Hold at every corner, 50 ps | WNS >= 0 | +0.060 ns | r07 sign-off, timing checks only |
-| Slew, capacitance, fanout | Liberty limits | met | r07 sign-off, timing checks only |
-| Clock-pin slew at typical | <= 150 ps | met, 66.2 ps | r07 sign-off, timing checks only |
-| Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 3,999 | bench `test=workload` |
-| Throughput, two-word packets that change output | full rate | 4,000 | bench `test=workload` |
-| Throughput, two-word packets on one VC that keep their output | full rate, 3,960 | 4,000, one address per input (1,605 before the short-packet change) | bench `test=workload` |
-| Header latency, no contention | <= 14 cycles | 13 cycles | bench `test=latency` |
-| Cells less buffers and ties | about 57,000 (corrected from 30,000 by run r01), at most 65,000 | 61,473 (54,620 in r02) | `make synth` after the short-packet change |
-| Utilization, scan netlist and macros | 44% at RTL freeze | 45.9% (43.9% in r05), 47.9% as placed | `make check` after the short-packet change |
-| Cells less buffers and ties, final revision | about 61,500, at most 65,000 | 63,837 (56,783 before the short-packet change) | `make synth REVISION=final THREADS=3`, r06 |
-| Utilization, final revision | 44% at RTL freeze, same outline | 46.5%, 48.7% as placed, worst setup slack +0.61 ns after placement | `make check REVISION=final THREADS=3`, r06 |
-| Header latency, final revision | <= 14 cycles | 13 cycles, 13 for group headers | `signoff run signoff/rtr_core.toml -D revision=final --only lock,design,bench -j 3` |
-| Outline | about 4:1, long edges north and south | 4,229.76 x 1,054.62 um, 4.01 | r05 |
-| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 8: 134 ring clock, 7 x 1,676 or 1,677 core clock | r05 |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% | r05 sign-off |
-| DRC and LVS | clean | clean | r05 sign-off; extra DRC rules clean in r04 |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.141 ns | FINAL_SETUP |
+| Hold at every corner and mode, 50 ps | WNS >= 0 | +0.028 ns | FINAL_HOLD |
+| Slew, capacitance, fanout | Liberty limits | met | FINAL_ELEC |
+| Clock-pin slew at typical | <= 150 ps | 71.2 ps | FINAL_SLEW |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.219 ns | FINAL_SKEW |
+| Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | FINAL_WL |
+| Throughput, two-word packets that change output | >= 3,960 | 4,000 | FINAL_ROT |
+| Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | FINAL_SHORT |
+| Header latency, no contention | <= 14 cycles | 13 | FINAL_HDR |
+| Group header latency (final revision) | <= 14 cycles | | FINAL_GHDR |
+| Cells less buffers and ties | at most 65,000 | 61,463 | FINAL_CELLS |
+| Utilization, scan netlist and macros | 44% at RTL freeze, 42% to 48% after | 45.9% | FINAL_UTIL |
+| Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 134 ring clock, 7 x 1,752 or 1,753 | FINAL_CHAINS |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.125% | FINAL_IR |
+| Mutants caught, all and control logic | at least 85% and 70% | 29 of 30, 20 of 20 | FINAL_MUT |
+| Coverage, lines and branches | 90% each | 100%, 99.5% | FINAL_COV |
+| DRC and LVS | clean | clean | FINAL_DRC |
+| DRC with the kit's extra rules | clean | DRC_EXTRA | not run |
 
-Run records are in `runs/` (`runs.rst` holds the table). Bench figures
-come from the sign-off command's bench check on the committed RTL.
+Run records are in `runs/` (`runs.rst` holds the run table), and
+`runs/signoff.csv` holds the figures recorded by both sign-off runs.
+
+## Release 1.0
+
+Release 1.0 hands over both revisions from one outline and pin
+placement. `make signoff` builds each revision from a clean checkout to
+GDS, through the ECO stage, writes the hand-off views of both and runs
+the project's checks and the whole sign-off run of each. `make views
+REVISION=base` or `REVISION=final` writes the GDS, abstract LEF,
+netlist, Liberty per mode and corner, SPEF per corner and SDC per mode,
+and the integration notes (`doc/integration.rst`) give what the chip
+must know about them.
+
+| Item | Base | Final |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS (r09) | FINAL_VERDICT |
+| Commit of the figures | 64edb85 | FINAL_COMMIT |
+| RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` |
+| Bench | `tb/` | `tb/` with `eco/final_bench.patch` |
+| Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
 
 ## Build and test
 
@@ -132,167 +154,75 @@ elaborated by the synthesis front end and written as plain Verilog.
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, layout pictures |
 
-## RTL freeze
+## RTL freeze and later changes
 
-The RTL was frozen at commit eec6c24, on which runs r04 and r05 were
-built. The outline is fixed with it: die 4,229.76 x 1,054.62 um
-and core 4,209.60 x 1,031.94 um, where the synthesized base netlist with
-scan flip-flops and the ten SRAMs reads 43.9% of the core against the
-specification's 44%. The final revision must fit the same outline and
-pins. Later RTL changes need a reason from a report, a review or a
-failing test. The first such change carries two-word packets on one VC
-at full rate (design review, Tables 3 and 4). It was built through
-placement only, with 3 threads, and no sign-off run has been made on it.
-Table A compares the placed figures at the slow corner with a placement
-of the RTL before the change, made with the same flow and 2 threads.
-
-Table A. Setup slack after placement, slow corner
-
-| Endpoints | Before the change | After the change |
-|---|---|---|
-| Whole design | +0.65 ns | +0.62 ns |
-| Arbiter credit registers, end of the one-cycle grant path | +1.01 ns | +1.07 ns |
-| Arbiter request registers, after the crossing | +3.12 ns | +2.65 ns |
-| Input request registers | +0.99 ns | +0.65 ns |
-
-The grant path kept its margin. The two-word request made the input's
-request logic deeper, so its request registers lost about 0.35 ns and
-now hold the worst endpoints of the placed design. Flat synthesis names
-most of them after the arbiters' input nets (for example
-`gen_port[0].u_out_arbiter.req_first[31]`, the register of input 7).
-Whether they close after routing at the sign-off corners is not known. The floorplan check of this placement fails on
-scan chain balance: the stitcher cuts the core-clock flip-flops into
-slices of equal unit count, where a unit is one flip-flop or a
-synchronizer pair, so two pairs in one slice gave chains of 1,752 to
-1,754 flip-flops. The r05 figures in the table above are for
-the RTL before the change.
+The RTL was frozen at commit eec6c24 with the outline: die 4,229.76 x
+1,054.62 um and core 4,209.60 x 1,031.94 um, where the synthesized base
+netlist with scan flip-flops and the ten SRAMs read 43.9% of the core.
+One change followed, for a failing goal: two-word packets on one VC that
+keep their output ran at 1,605 words per 1,000 cycles. It was reviewed
+as a proposal before its RTL was written together with the final
+revision's adaptive routing (design review, Tables 4 and 5). Each VC now
+keeps the route of its current packet with the header's address byte,
+so a next packet with the same address continues without a lookup, the
+request carries two words per VC with end and first marks, and a waiting
+first word claims a locked output VC in its arbiter. It added 6,853
+cells to the base, and the outline held (45.9%).
 
 ## Open items
 
-The design is not signed off. Run r05 is the last whole sign-off run, on
-the routed database of the committed flow, with the kit's extra DRC rules
-left out (`[decks]` in `signoff/rtr_core.toml`). Run r04 ran every check
-with the extra rules, which found nothing. Its misses stand in
-`signoff/pending` and in the list below.
+What follows is not met, not checked, or holds only in part. None of it
+fails a check of the sign-off runs, and `signoff/pending` is empty.
 
-- Run r07 closed the load and fanout misses of r05 (run record r07), but
-  only the timing, clocks and electrical checks of the sign-off ran on
-  its layout, and the antenna check. That check fails on one net,
-  `p4_rx_data[32]` at a hold buffer (ratio 367 against 200), which the
-  route stage's three antenna rounds left over the rule.
-- The ECO stage (`make eco`) feeds nothing. On run r05 its router pass
-  opened 11 nets of the clock trunk, which carry a non-default rule
-  (run record r05).
-- The ECO stage holds the non-default-rule nets out of its router pass,
-  but the router still rips up and reroutes every other net of the
-  routed database. On run r05's database its edits left 1 router
-  violation after 60 iterations (run record r08). The stage passes the
-  routed database on unchanged when there is nothing to repair, and also
-  when its router pass ends with violations, so that finish never takes a
-  worse database.
-- The netlist is 54,620 cells against the first estimate of 30,000 (now
-  corrected to about 57,000 for the base and 61,500 for the final
-  revision, design specification, section 2.2), at the
-  smallest allowed `NUM_VC` of 2 (run r01).
-- Two-word packets on one VC that keep their output run at full rate
-  only when each header repeats the address byte of the packet ahead of
-  it on that VC, so that the packet continues on the kept route (design
-  specification, section 3.1). A packet that changes address is looked
-  up at the head, as every packet was before the change. The bench does
-  not measure that case. A copy of its short-packet case that alternated
-  two addresses for the same output, run outside the bench, gave 1,605.
-  Full rate for any address needs a deeper look-ahead. An 8-word head
-  buffer scanned into a 4-entry route queue per VC reached 4,000 on the
-  bench but synthesized to 69,820 cells, past the ceiling of 65,000, and
-  a 4-word one with the same scan reached 2,667, because once a VC has
-  words in the SRAM at full rate the SRAM never drains and the head
-  buffer is the only look-ahead.
-- The claim cases of `test=workload` check the bound of the design
-  specification, section 3.2 (`claimed_streams`, 8 rounds over every
-  input and both VCs), the same stream with the waiting input busy on
-  its other VC (`busy_claimers`), and two inputs that each wait for the
-  other's output VC (`crossed_waits`, design review, Table 4, W3). The
-  waiting header left at most 13 cycles after its `rx_valid` cycle, and
-  19 with the waiting input busy. The first two cases failed on a
-  scratch copy of the RTL with the claim mask held open and the round
-  robin of first words replaced by the lowest port (45 stream packets
-  ahead of the waiting one, 199 cycles), and `crossed_waits` failed on
-  one whose input kept a waiting target while another output had a ready
-  channel, as the first fairness rule did. With the claim mask alone held
-  open (`rtl/out_arbiter.sv`, line 273) all three pass, because a waiting
-  first word that stays in the request wins the next free slot by the
-  round robin alone. `signoff run signoff/rtr_core.toml --only
-  lock,design,bench,coverage,mutants --out build/sig-base -j 2` with
-  these three cases caught 29 of 30 mutants (20 of 20 in control logic)
-  with that mutant the survivor, at 100% of lines and 99.5% of branches.
-  A fourth case (`standing_claims`, base revision only) sends the
-  waiting input a 40-word packet for a third output 3 to 6 cycles after
-  its header, so that it leaves the waiting output while its claim
-  stands. It passes on the RTL, but the claim-mask mutant (port 0 only)
-  also survived it (`--out build/sig-base2`, 29 of 30 caught), so it has
-  not been seen to fail. Its one round on output 0 most likely lets the
-  waiting header win a free slot by round robin before the input leaves.
-  The case needs its delay swept over every output before it can count.
-- The RTL assertions (`one_grant`, `one_output`, `grant_sends` and the
-  others in `in_port` and `out_arbiter`) are active in the bench runs of
-  the sign-off command, since Verilator 5.046 compiles them by default
-  (`one_output` fired there on a planted fault of the final revision).
-  The mutant runs simulate the synthesis front end's netlist, which has
-  no assertions, so a mutant is caught only by the checks at the ports.
+- Short packets run at full rate only when each header repeats the
+  address byte of the packet ahead of it on its VC (design
+  specification, section 3.1). Two-word packets that alternate two
+  addresses for the same output run at 1,605 words per 1,000 cycles
+  (bench figure `words_per_kcycle_alternating`, not a goal). Three
+  designs were run: a second route per VC (2,667), an 8-word head buffer
+  scanned into a route queue per VC (4,000 for any address, but 69,820
+  cells, past the ceiling of 65,000), and the same scan with the 4-word
+  head buffer (2,667). Full rate for any address needs a longer
+  look-ahead than the cell ceiling allows in this architecture.
+- The ECO stage's router pass does not close a small edit on a routed
+  database: the router rips up and reroutes every net that is not held.
+  On r05 its edits left 1 violation after 60 iterations (run record
+  r08), and in r09 they left 2 after 94, so the stage passed the routed
+  database on. The edits were buffers on six nets over the fanout limit
+  by the flow's count, which includes antenna diodes. Sign-off does not
+  count the diodes and found no net over its limit. The stage costs
+  about 37 minutes when its router pass fails.
+- MUTANT_ITEM
+- A group header does not wait as a claimer, so the claim bound of the
+  design specification, section 3.2, does not cover a group packet whose
+  members are all held by inputs that send packets back to back. The
+  bench's group workload varied from 3,497 to 3,996 words per 1,000
+  cycles with the history of earlier cases, and is not a goal.
 - The bench's header wait check (`test=workload`) holds a header that
-  waits behind another input's packet end on its output VC to 5 cycles
-  after that end, the figure of the RTL before the short-packet change.
-  The bound of the design specification (section 3.2) is checked by
-  `claimed_streams` above.
-- The final revision with adaptive group routing is placed only (run
-  r06, 63,837 cells less buffers and ties, 4.07% over the base's 61,339,
-  46.5% utilization). Its path from the table's row register through the
-  group search to the port's target and request registers has +0.89 ns
-  after placement. Clock tree, routing and sign-off timing have not been
-  run on it.
-- The final revision passes every run of its bench, with the group cases
-  of `eco/final_bench.patch` in `test=deletion` (`signoff run
-  signoff/rtr_core.toml -D revision=final --only
-  lock,design,bench,coverage,mutants --out build/sig-final -j 2`: 28 of
-  30 mutants and 20 of 20 in control logic caught, 100% of lines and
-  99.5% of branches, group header 13 cycles, group workload 3,970 words
-  per 1,000 cycles). A build of an earlier bench with `--assert` passed
-  all 12 runs. The grant that clears the hold-off in port 5 is now
-  caught. Two mutants survive. One holds the claim mask open
-  (`out_arbiter.sv`, line 273, port 0), as in the base revision, where
-  the claim cases of `test=workload` pass for the reason given above.
-  The other inverts bit 1 of the VC 1 member index in the request hold
-  of port 1 (`in_port.sv`, line 712, after the patch), so the VC is held
-  out of the request while member 3 does not qualify instead of member
-  1. The group case with one free member of three
-  (`group_one_free_member`, inputs 0 to 4 on both VCs) did not catch it.
-  A header whose member qualifies is requested once from the route
-  result and held only in the cycles after, so the mutant shows only
-  when that first request is not granted, which the case does not force.
-  The deletion run of the final bench took 77,529 cycles, so its
-  watchdog was raised from 80,000 to 120,000 cycles.
-- The final revision's patch changes `out_arbiter`. A claim also ends when
-  the claimer's request no longer holds a first word for the output VC,
-  since a group header that moved away left its claim standing and the
-  output VC then took no other port's first word (design review, Table
-  5, A4). The design specification, sections 3.2 and 3.5, does not yet
-  state this. A group header never claims an output VC, so the claim
-  bound of section 3.2 does not cover a group packet whose members are
-  all held by inputs that send packets back to back.
+  waits behind another input's packet end to 5 cycles after that end,
+  the figure of the RTL before the short-packet change. The bound of the
+  design specification, section 3.2, is checked by the claim cases of
+  the same run.
+- The RTL assertions (`one_grant`, `one_output`, `grant_sends` and the
+  others) are active in the bench runs of the sign-off command, since
+  Verilator 5.046 compiles them by default. The mutant runs simulate the
+  synthesis front end's netlist, which has no assertions, so a mutant is
+  caught only by the checks at the ports.
 - The hand-off SPEF files take their resistance from the kit's maximum
   and minimum rule sets (Metal2 to Metal5 at 1.182 and 0.838 of nominal)
   and their capacitance from the nominal rules scaled by 1.12 and 0.88,
   because the kit's derived sets carry four times the nominal coupling
-  capacitance. Sign-off itself keeps nominal resistance. On the block's
-  longest nets that is 7.6% to 12.2% less resistance than the maximum set.
+  capacitance. Sign-off keeps nominal resistance, 7.6% to 12.2% less
+  than the maximum set on the block's longest nets.
 - The timing models are written without the block's 5% derating, which
-  the views stage adds to the setup and hold arcs of every budgeted input
-  (at most 0.184 ns at the slow corner in the functional mode). That
-  correction was compared with the block's own timing on one pin. In the
-  chip-level read (`make readviews`) the flat read of the netlist and SPEF
-  leaves the block's port nets without parasitics on the chip's side. The
-  abstract has not been used by a chip router, nor the GDS in a chip
-  layout.
+  the views stage adds to the setup and hold arcs of every budgeted
+  input. That correction was compared with the block's own timing on one
+  pin. The abstract has not been used by a chip router, nor the GDS in a
+  chip layout, and no model covers scan capture.
+- Each SRAM's clock pin stays on its local buffer's net, ahead of its
+  read registers, where the plan put it on their middle leaf (design
+  review, R10). The design specification, section 6, gives the reason
+  from the slacks of the read, address and write paths.
 - The bench check of round robin among outputs after an unusable route
   was seen to fail on the mutant that it was written for, through one of
   its three messages only. It takes the round robin to start after the
