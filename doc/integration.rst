@@ -21,8 +21,8 @@ placement, so the chip floorplan does not change when the final revision
 replaces the base one.
 
 Unless another run is named, the figures of these notes come from run
-r05 (the routed and finished base revision) and from ``make views`` and
-``make readviews`` on its final database.
+r09 (the signed-off base revision) and from ``make views`` and ``make
+readviews`` on its final database.
 
 1.1 Views
 ---------
@@ -71,7 +71,7 @@ that holds one corner, one mode and the hand-off SPEF of that corner. A
 session with both corners loaded gives the fast model the slow corner's
 clock-to-output arcs. The block's SDC is read without its driving cells
 and port loads, since the chip's own drivers and loads take their place.
-Table 2 gives the arcs of each model.
+Table 2 gives the arcs of each model in run r09.
 
 .. list-table:: Table 2. Arcs of the timing models
    :header-rows: 1
@@ -97,12 +97,12 @@ block's clock uncertainty, which the chip replaces by its own.
 ``write_timing_model`` also leaves the block's 5% derating out of every
 arc, although the session sets it. The chip's own derating of cell delays
 covers the clock-to-output arcs, and the flat read of Section 8 agrees
-with the model to within 34 ps on the outputs. It never reaches a setup
+with the model to within 22 ps on the outputs. It never reaches a setup
 or hold arc, so the views stage adds the derating to them itself. For
 each input, the session times the worst path into the block with the
 derating on and off, and moves the input's setup and hold arcs by the
 difference, less the move of the register that its budget refers to.
-Table 3 gives the largest moves.
+Table 3 gives the largest moves in run r09.
 
 .. list-table:: Table 3. Derating added to the input checks
    :header-rows: 1
@@ -114,40 +114,42 @@ Table 3 gives the largest moves.
      - Largest hold move (ns)
    * - ``func``, slow
      - 377
-     - 0.184
+     - 0.178
      - 377
-     - 0.180
+     - 0.176
    * - ``func``, fast
      - 377
-     - 0.076
+     - 0.073
      - 377
-     - 0.074
+     - 0.072
    * - ``shift``, slow
      - 387
-     - 0.324
+     - 0.293
      - 387
-     - 0.180
+     - 0.176
    * - ``shift``, fast
      - 387
      - 0.119
      - 387
-     - 0.074
+     - 0.072
 
 The two functional setup arcs of ``rst_n`` and ``ring_rst_n``, which are
-bounded by a maximum delay and not by a budget, are not moved. For
-``p0_rx_data[0]`` the moved hold arc at the slow corner is 1.490 ns
-against 1.331 ns as written, and a session of the block on the hand-off
-SPEF with the model's constraints, outside the flow, gave the same 1.490
-ns as the hold requirement at the pin with the derating.
+bounded by a maximum delay and not by a budget, are not moved. In run
+r05 the moved hold arc of ``p0_rx_data[0]`` at the slow corner was 1.490
+ns against 1.331 ns as written, and a session of the block on the
+hand-off SPEF with the model's constraints, outside the flow, gave the
+same 1.490 ns as the hold requirement at the pin with the derating. That
+comparison has not been repeated on run r09, whose moved arc is 1.510 ns
+(rising data) and 1.507 ns (falling data).
 
 The chip must time the block with propagated clocks. With an ideal clock
 OpenSTA subtracts the models' clock tree paths (Section 4.1) from arcs
-that already contain them. In a trial of the chip-level read with ideal
-clocks at the slow corner, the block's output arrived 2.70 ns early and
-its input showed 2.70 ns more hold slack than with propagated clocks. The
-models list ``VDD`` and ``VSS`` as plain inputs without arcs. The shift
-models hold ``scan_en`` and ``scan_mode`` at 1, and no model covers scan
-capture.
+that already contain them. In a trial of the chip-level read of run r05
+with ideal clocks at the slow corner, the block's output arrived 2.70 ns
+early and its input showed 2.70 ns more hold slack than with propagated
+clocks. The models list ``VDD`` and ``VSS`` as plain inputs without
+arcs. The shift models hold ``scan_en`` and ``scan_mode`` at 1, and no
+model covers scan capture.
 
 1.3 Constraints
 ---------------
@@ -196,13 +198,15 @@ against the nominal rules.
      - 1.377
      - 0.643
 
-Table 5 compares the five nets of most resistance in the slow SPEF with
-the sign-off extraction of run r05, which keeps nominal resistance, and
-with an extraction by the kit's maximum set as it stands. The figures were
-computed by ``flow/spef_nets.py`` as the sum of each net's segment
-resistances and its total capacitance.
+Table 5 compares the five nets of most resistance in the slow SPEF of
+run r05 with the sign-off extraction of that run, which keeps nominal
+resistance, and with an extraction by the kit's maximum set as it
+stands. The figures were computed by ``flow/spef_nets.py`` as the sum
+of each net's segment resistances and its total capacitance. The
+comparison has not been repeated on run r09, since it needs an
+extraction by the kit's maximum set.
 
-.. list-table:: Table 5. Long nets at the slow corner
+.. list-table:: Table 5. Long nets at the slow corner in run r05
    :header-rows: 1
 
    * - Net
@@ -247,8 +251,9 @@ than the kit's maximum set at the slow corner, and at the fast corner
 6.8% to 10.9% more than its minimum set. The difference stays under the
 18% of the wires alone because the vias are not scaled. With the hand-off
 SPEF and without the port drivers and loads, the block's own setup slack
-at the slow corner is +0.059 ns, against +0.060 ns at sign-off, and its
-functional hold slack at the fast corner is +0.096 ns, against +0.097 ns.
+in run r09 at the slow corner is +0.129 ns, against +0.141 ns at
+sign-off, and its functional hold slack at the fast corner is +0.089 ns,
+the same as at sign-off.
 
 2 Lane controller obligations
 =============================
@@ -322,53 +327,85 @@ trunk, so every port register sees about the same insertion.
 4.1 Insertion delay
 -------------------
 
-Table 7 gives the insertion delay from the block's clock pin to its port
-registers, which are the registers that capture from an input port or
-launch to an output port. Late arrival is given at the slow corner and
-early arrival at the fast corner, with the block's 5% derating. The r05
-flow figures include the ``sg13g2_buf_2`` that drives the clock in the
-block's SDC and nominal wire resistance. The views figures are measured in
-the model sessions, from the pin without a driver and on the hand-off
-SPEF, and are the ones to balance against.
+Table 7 gives the insertion delay in run r09 from the block's clock pin to
+its port registers, which are the registers that capture from an input
+port or launch to an output port. The flow and views figures give late
+arrival at the slow corner and early arrival at the fast corner, with the
+block's 5% derating. The flow figures include the ``sg13g2_buf_2`` that
+drives the clock in the block's SDC and nominal wire resistance. The
+sign-off figures are sign-off's own mean arrival at the same registers,
+and its port skew is the largest distance of a port register from that
+mean. The views
+figures are measured in the model sessions, from the pin without a driver
+and on the hand-off SPEF, and are the ones to balance against. No views
+are written for the typical corner.
 
-.. list-table:: Table 7. Insertion delay at the port registers
+.. list-table:: Table 7. Insertion delay at the port registers in run r09
    :header-rows: 1
 
    * - Clock
      - Corner
      - Registers
-     - r05 flow mean (ns)
+     - Flow mean (ns)
+     - Sign-off mean (ns)
+     - Sign-off port skew (ns)
      - Views mean (ns)
      - Views spread (ns)
    * - ``clk``
      - slow
      - 689
-     - 2.569
-     - 2.495
-     - 2.333 to 2.548
+     - 2.567
+     - 2.469
+     - 0.219
+     - 2.492
+     - 2.288 to 2.579
+   * - ``clk``
+     - typical
+     - 689
+     - not reported
+     - 1.564
+     - 0.136
+     - none
+     - none
    * - ``clk``
      - fast
      - 689
-     - 1.005
-     - 0.961
-     - 0.902 to 0.984
+     - 1.002
+     - 1.062
+     - 0.088
+     - 0.958
+     - 0.881 to 0.987
    * - ``ring_clk``
      - slow
      - 38
-     - 0.671
-     - 0.536
-     - 0.528 to 0.545
+     - 0.563
+     - 0.539
+     - 0.019
+     - 0.428
+     - 0.411 to 0.436
+   * - ``ring_clk``
+     - typical
+     - 38
+     - not reported
+     - 0.331
+     - 0.012
+     - none
+     - none
    * - ``ring_clk``
      - fast
      - 38
-     - not reported
-     - 0.208
-     - 0.202 to 0.214
+     - 0.204
+     - 0.215
+     - 0.008
+     - 0.165
+     - 0.158 to 0.168
 
-The clock tree paths of the models cover every register of the block.
-For ``clk`` they run from 1.820 to 2.701 ns at the slow corner and from
-0.777 to 1.131 ns at the fast corner, so their middle (2.260 and 0.954 ns)
-is not the port register mean.
+Sign-off allows a port skew of at most 0.5 ns for ``clk`` and 1.5 ns for
+``ring_clk`` in the functional mode. The clock tree paths of the models
+cover every register of the block. For ``clk`` they run from
+2.034 to 2.660 ns at the slow corner and from 0.867 to 1.109 ns at the
+fast corner, so their middle (2.347 and 0.988 ns) is not the port
+register mean.
 
 4.2 Balancing the lane controllers
 ----------------------------------
@@ -376,14 +413,16 @@ is not the port register mean.
 The budgets hold as stated when the clock reaches a lane controller's
 port register at the time it reaches the block's port registers, that is
 at the arrival at the block's ``clk`` pin plus the views mean of Table 7.
-The chip's tree must therefore treat the ``clk`` pin as a sink with 2.495
-ns of insertion at the slow corner and 0.961 ns at the fast corner. A
+The chip's tree must therefore treat the ``clk`` pin as a sink with 2.492
+ns of insertion at the slow corner and 0.958 ns at the fast corner. A
 tree that balances to the middle of the models' clock tree paths places
-the lane controllers 0.235 ns early at the slow corner, which costs that
+the lane controllers 0.145 ns early at the slow corner, which costs that
 much setup on every path into a lane controller and hold on every path
-into the block. A lane controller that is not balanced at all loses its
-whole insertion from the block's input hold, which at the fast corner is
-more than the slack of Table 12.
+into the block. At the fast corner it places them 0.030 ns late, which
+costs that much hold on every path into a lane controller. A lane
+controller that is not balanced at all loses its whole insertion from
+the block's input hold, which at the fast corner is more than the slack
+of Table 12.
 
 5 Resets
 ========
@@ -444,13 +483,14 @@ the block's IR drop check assumes.
      - 275 per net, 5 rows of 55 crossings (``signoff/feeds.toml``,
        written by ``make feeds``)
 
-The static IR drop inside the block, fed at those points, was 0.117% of
-the supply (1.4 mV) in the r05 sign-off, with the 117.6 mW of the bench's
-sustained workload. The 3% limit of the specification applies from the
-chip's supply to the cells, so the chip's grid, pads and bumps may drop at
-most 2.88% (34.6 mV at 1.2 V) up to the feed points. The drop inside the
-block is valid only while the chip's straps keep the plan of Table 9. A
-wider pitch or fewer crossings raises it.
+The static IR drop inside the block, fed at those points, was 0.125% of
+the supply (1.5 mV) on ``VDD`` and 0.119% (1.4 mV) on ``VSS`` in the r09
+sign-off, with the 124.5 mW that the block draws at the typical corner on
+the bench's sustained workload. The 3% limit of the specification applies
+from the chip's supply to the cells, so the chip's grid, pads and bumps
+may drop at most 2.875% (34.5 mV at 1.2 V) up to the feed points. The
+drop inside the block is valid only while the chip's straps keep the
+plan of Table 9. A wider pitch or fewer crossings raises it.
 
 7 Test
 ======
@@ -459,9 +499,9 @@ With ``scan_mode`` high the reset synchronizers are bypassed and every
 clock gate is open. With ``scan_en`` high as well, the flip-flops shift
 from ``scan_in[k]`` to ``scan_out[k]`` on eight chains, each on one clock.
 Both inputs must be 0 in functional operation. Table 10 gives the chains
-of run r05.
+of run r09.
 
-.. list-table:: Table 10. Scan chains in run r05
+.. list-table:: Table 10. Scan chains in run r09
    :header-rows: 1
 
    * - Chain
@@ -470,15 +510,15 @@ of run r05.
    * - 0
      - ``ring_clk``
      - 134
-   * - 1 and 5
+   * - 1, 3 and 5
      - ``clk``
-     - 1,677
-   * - 2, 3, 4, 6 and 7
+     - 1,752
+   * - 2, 4, 6 and 7
      - ``clk``
-     - 1,676
+     - 1,753
 
 Shift runs at 25 MHz on both clocks, so one load of the longest chain
-takes 1,677 cycles (67.1 us). Every scan port has 16 ns of the 40 ns period
+takes 1,753 cycles (70.1 us). Every scan port has 16 ns of the 40 ns period
 on each side (Section 3), and the shift models time this. No chain crosses
 between the clocks.
 
@@ -524,7 +564,7 @@ failed the run. Table 11 lists what is read.
 
 A second session in OpenSTA times the same paths on the block's netlist
 and SPEF, at the same chip latency. It shows its figures without judging
-them. Table 12 gives the slack of both reads.
+them. Table 12 gives the slack of both reads in run r09.
 
 .. list-table:: Table 12. Chip-level slack, model and flat read (ns)
    :header-rows: 1
@@ -537,61 +577,62 @@ them. Table 12 gives the slack of both reads.
      - Hold, flat
    * - slow, func
      - lane register to ``p0_rx_data[0]``
-     - 5.376
-     - 5.474
-     - 1.042
-     - 0.953
+     - 5.274
+     - 5.404
+     - 1.145
+     - 1.026
    * - slow, func
      - ``p4_tx_data[0]`` to lane register
-     - 4.929
-     - 4.963
-     - 1.313
-     - 1.286
+     - 5.405
+     - 5.427
+     - 0.902
+     - 0.885
    * - fast, func
      - lane register to ``p0_rx_data[0]``
-     - 6.317
-     - 6.351
-     - 0.377
-     - 0.348
+     - 6.278
+     - 6.326
+     - 0.412
+     - 0.374
    * - fast, func
      - ``p4_tx_data[0]`` to lane register
-     - 6.195
-     - 6.208
-     - 0.445
-     - 0.434
+     - 6.381
+     - 6.392
+     - 0.283
+     - 0.274
    * - slow, shift
      - test register to ``scan_in[1]``
-     - 38.700
-     - 38.690
-     - 0.608
-     - 0.615
+     - 38.626
+     - 38.618
+     - 0.678
+     - 0.684
    * - slow, shift
      - ``scan_out[1]`` to test register
-     - 38.017
-     - 38.031
-     - 1.124
-     - 1.113
+     - 38.273
+     - 38.285
+     - 0.911
+     - 0.901
    * - fast, shift
      - test register to ``scan_in[1]``
-     - 39.391
-     - 39.388
-     - 0.178
-     - 0.181
+     - 39.359
+     - 39.357
+     - 0.209
+     - 0.211
    * - fast, shift
      - ``scan_out[1]`` to test register
-     - 39.129
-     - 39.135
-     - 0.380
-     - 0.375
+     - 39.218
+     - 39.223
+     - 0.305
+     - 0.300
 
-The two reads agree within 34 ps on the outputs and within 0.1 ns at the
+The two reads agree within 22 ps on the outputs and within 0.13 ns at the
 inputs. At the inputs the flat read is the less accurate one, since it
-leaves the block's port nets without parasitics on the chip's side (733
+leaves the block's port nets without parasitics on the chip's side (756
 drivers unannotated and 784 partly). At ``p0_rx_data[0]`` the lane
-register then drives 1 fF in place of the 27 fF of the pin and is 0.10 ns
-faster at the slow corner, which accounts for the difference in hold.
-Before the derating was added to the models' input checks, the model read
-0.248 ns more hold slack there than the flat read.
+register then drives 3 fF in place of the 38 fF of the pin, and at the
+slow corner its output is 0.144 ns earlier on the setup path and 0.129
+ns earlier on the hold path, which accounts for the difference. In run
+r05, before the derating was added to the models' input checks, the
+model read 0.248 ns more hold slack there than the flat read.
 
 9 Revisions
 ===========
@@ -600,11 +641,16 @@ The final revision adds adaptive group routing. For a table field with
 its ``group`` bit set, it chooses among the ports of the mask by their
 state in every cycle, where the base revision always takes the
 lowest-numbered port. The lane controller obligations, the register map,
-the ports, their placement and the outline are the same. The final
-revision is not built yet. Its netlist is estimated at about 61,500
-cells against 57,000 for the base, so its insertion delay, port register
-spread, slack and IR drop will differ from the figures here. Its views
-are written by ``make views REVISION=final`` with the same scripts into
+the ports, their placement and the outline are the same, since both
+revisions are built from the same floorplan and pin placement.
+
+Synthesis of the final revision in run r10 gave 63,998 cells less
+buffers and ties (51,272 combinational, 12,586 flip-flops, 130 clock
+gates), against 61,473 for the base in run r09. Its insertion delay,
+port skew, slack and IR drop therefore differ from the figures here.
+They will come from run r10, which has not reached sign-off, and are not
+given in these notes. The views of the final revision are written by
+``make views REVISION=final`` with the same scripts into
 ``build/final/views``, and the chip must take Table 7 again from them and
 run ``make readviews REVISION=final``.
 
@@ -621,13 +667,14 @@ measurement of the chip.
 - The capacitance of both SPEF files is the nominal extraction scaled by
   12%, not an extraction with corner rules, and via resistance is
   nominal.
-- Every figure is of the base revision, and the final revision's size
-  is an estimate.
-- The insertion delays exclude the chip's own clock driver and wire up to
-  the ``clk`` pin.
+- Every figure is of the base revision, except the final revision's cell
+  count in Section 9.
+- The views and sign-off insertion delays exclude the chip's own clock
+  driver and wire up to the ``clk`` pin.
 
 The derating added to the models' input checks was compared with the
-block's own timing on one pin only (Section 1.2). The flat read leaves the
+block's own timing on one pin only, in run r05 (Section 1.2). The long
+nets of Table 5 were compared in run r05 only. The flat read leaves the
 block's port nets without parasitics on the chip's side.
 The views have not been placed or routed in a chip, so the abstract has
 not been used by a chip router, and the GDS has not been merged into a
