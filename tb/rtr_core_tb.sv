@@ -1228,17 +1228,33 @@ module rtr_core_tb;
     $display("FIGURE busy_claim_wait_cycles %0d", worst);
   endtask
 
-  // The waiting input gets a 40-word packet for a third output on its
-  // other VC 3 to 6 cycles after the waiting header, and leaves the
-  // waiting output for it. In the base revision the claim stands while the
-  // claimer is away, so the stream must still not go ahead after the
-  // 16-cycle bound. The final revision ends a claim when the claimer's
-  // request drops the first word, so the case runs in the base only.
+  function automatic int unstarted(rtr_packet packets[$]);
+    int count;
+    count = 0;
+    foreach (packets[k])
+      if (!packets[k].started)
+        count++;
+    return count;
+  endfunction
+
+  // A holder input sends 16-word packets to an output VC while a header
+  // of another input waits for it. The waiting input gets a 40-word packet
+  // for a third output on its other VC a few cycles after the waiting
+  // header and leaves the waiting output for it, so the waiting first word
+  // is out of the request when the holder's packet ends. In the base
+  // revision its claim stands meanwhile, so no holder packet whose first
+  // word leaves more than CLAIM_BOUND cycles after the waiting header's
+  // rx_valid cycle may go ahead of it. Every output is swept on both VCs,
+  // with the waiting header at two phases of the holder's packet and two
+  // delays of the other packet. The final revision ends a claim when the claimer's request drops the
+  // first word, so the case runs in the base only.
   task automatic standing_claims();
     localparam int CLAIM_BOUND = 16;
+    int away_first;
+    away_first = 0;
     if (model.final_revision)
       return;
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2 * PORTS; round++) begin
       rtr_packet stream [$];
       rtr_packet waiter;
       rtr_packet away;
@@ -1247,29 +1263,35 @@ module rtr_core_tb;
       int        output_port;
       int        other_port;
       int        vc;
+      int        phase;
       int        ahead;
-      streamer     = (round + 4) % PORTS;
-      output_port  = (round + 7) % PORTS;
-      waiting_port = (round + 2) % PORTS;
-      other_port   = (round + 5) % PORTS;
-      vc           = round % NUM_VC;
+      output_port  = round % PORTS;
+      phase        = round / PORTS;
+      streamer     = (output_port + 4) % PORTS;
+      waiting_port = (output_port + 3 + 2 * phase) % PORTS;
+      other_port   = (output_port + 6) % PORTS;
+      vc           = (round + phase) % NUM_VC;
 
-      for (int step = 0; step < 10; step++) begin
-        while (lane_backlog(streamer, vc) < 8)
-          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+      // Holder in steady state, then the waiting header at its phase
+      for (int step = 0; step < 12; step++) begin
+        while (unstarted(stream) < 2)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 16));
         wait_cycles(4);
       end
+      wait_cycles(12 * phase);
       waiter = send_packet(waiting_port, vc, 32 + output_port, 2);
       away   = null;
-      while (waiter.header_cycle < 0 || cycle < waiter.header_cycle + 200) begin
-        if (away == null && waiter.header_cycle >= 0 && cycle >= waiter.header_cycle + 3 + round)
+      while (waiter.header_cycle < 0 || cycle < waiter.header_cycle + 150) begin
+        if (away == null && waiter.header_cycle >= 0 && cycle >= waiter.header_cycle + 2 + 2 * phase)
           away = send_packet(waiting_port, (vc + 1) % NUM_VC, 32 + other_port, 40);
-        while (lane_backlog(streamer, vc) < 8)
-          stream.push_back(send_packet(streamer, vc, 32 + output_port, 2));
+        while (unstarted(stream) < 2)
+          stream.push_back(send_packet(streamer, vc, 32 + output_port, 16));
         wait_cycles(1);
       end
       wait_idle(4000);
 
+      if (waiter.first_cycle > away.first_cycle)
+        away_first++;
       ahead = 0;
       foreach (stream[k])
         if (stream[k].first_cycle > waiter.header_cycle + CLAIM_BOUND
@@ -1279,6 +1301,10 @@ module rtr_core_tb;
         fail($sformatf("%0d packets of input %0d left output %0d vc %0d ahead of %s while it was away on output %0d",
                        ahead, streamer, output_port, vc, waiter.describe(), other_port));
     end
+    $display("BENCH NOTE standing claims: the waiting header left after its input's other packet in %0d of %0d rounds",
+             away_first, 2 * PORTS);
+    if (away_first == 0)
+      fail("no waiting header stood its claim while its input was away");
   endtask
 
   // Two inputs each hold an output VC with a paused packet and then wait
