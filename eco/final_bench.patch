@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2737,6 +2737,492 @@
+@@ -2763,6 +2763,535 @@
      end
    endtask
  
@@ -30,6 +30,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +  // 6 and 1 for inputs 0 to 3, and 0, 1, 2 and 3 for inputs 4 to 7
 +  localparam logic [7:0] LATENCY_MASKS [8] = '{8'h30, 8'h60, 8'hC0, 8'h82, 8'h03, 8'h06, 8'h0C, 8'h28};
 +  localparam int         ROW_PAIR_LOW_HIGH = 110;
++  localparam int         ROW_ODD_PAIR      = 112;
 +
 +  task automatic write_group_rows();
 +    write_row(ROW_LOW_THREE,  field_row({2'b10, 8'h0E}));
@@ -44,6 +45,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +      write_row(ROW_WORKLOAD + p, field_row({2'b10, 8'(1 << (p + 4) % PORTS) | 8'(1 << (p + 5) % PORTS)}));
 +    write_row(ROW_PAIR_LOW_HIGH, field_row({2'b10, 8'h24}));
 +    write_row(ROW_LOW_PAIR, field_row({2'b10, 8'h03}));
++    write_row(ROW_ODD_PAIR, field_row({2'b10, 8'h0A}));
 +  endtask
 +
 +  // Locks output VC (port, vc) with a path packet that pauses after its
@@ -149,6 +151,46 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +            holders[k].pause_at = -1;
 +          wait_idle(4000);
 +        end
++  endtask
++
++  // Members 1 and 3 on one VC, member 3 locked throughout. A path packet
++  // of input 6 takes member 1 at a swept offset to the group header, from
++  // well before its lookup to just after it, so the header finds member 1
++  // locked or loses its first request for it. Either way it is held out of
++  // the request until the path packet ends, and must then take member 1.
++  task automatic group_held_member();
++    int lost;
++    lost = 0;
++    for (int vc = 0; vc < NUM_VC; vc++) begin
++      rtr_packet holder;
++      holder = hold_output(7, 3, vc);
++      wait_cycles(60);
++      check_holders('{holder});
++      for (int source = 0; source < 6; source++)
++        for (int offset = -3; offset <= 6; offset++) begin
++          rtr_packet rival;
++          rtr_packet packet;
++          longint    start;
++          start = cycle + 4;
++          lane_release[6]      = start + (offset < 0 ? -offset : 0);
++          lane_release[source] = start + (offset > 0 ? offset : 0);
++          rival  = send_packet(6, vc, 2, 6);
++          packet = send_packet(source, vc, ROW_ODD_PAIR, 3);
++          expect_member(packet, 1, 100);
++          if (rival.started && rival.first_cycle < packet.first_cycle)
++            lost++;
++          start = cycle;
++          while ((packet.received < packet.expected.size() || rival.received < rival.expected.size())
++                 && cycle - start < 200)
++            wait_cycles(1);
++        end
++      holder.pause_at = -1;
++      wait_idle(4000);
++    end
++    $display("BENCH NOTE group header waited behind the path packet on member 1 in %0d of %0d rounds",
++             lost, NUM_VC * 6 * 10);
++    if (lost == 0)
++      fail("no group header waited for member 1");
 +  endtask
 +
 +  // Every member locked, then the holder of one member ends
@@ -483,6 +525,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    model.group_order_check = 1;
 +    group_free_and_busy();
 +    group_one_free_member();
++    group_held_member();
 +    group_all_busy();
 +    group_without_credit();
 +    group_same_cycle();
@@ -499,7 +542,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2750,11 +3236,13 @@
+@@ -2776,11 +3305,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -513,7 +556,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2791,12 +3279,17 @@
+@@ -2817,12 +3348,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -532,7 +575,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2804,6 +3297,7 @@
+@@ -2830,6 +3366,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
