@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2763,6 +2763,535 @@
+@@ -2781,6 +2781,535 @@
      end
    endtask
  
@@ -542,7 +542,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2776,11 +3305,13 @@
+@@ -2794,11 +3323,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -556,7 +556,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2817,12 +3348,17 @@
+@@ -2835,12 +3366,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -575,7 +575,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2830,6 +3366,7 @@
+@@ -2848,6 +3384,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();

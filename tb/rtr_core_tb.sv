@@ -1244,67 +1244,84 @@ module rtr_core_tb;
   // is out of the request when the holder's packet ends. In the base
   // revision its claim stands meanwhile, so no holder packet whose first
   // word leaves more than CLAIM_BOUND cycles after the waiting header's
-  // rx_valid cycle may go ahead of it. Every output is swept on both VCs,
-  // with the waiting header at two phases of the holder's packet and two
-  // delays of the other packet. The final revision ends a claim when the claimer's request drops the
-  // first word, so the case runs in the base only.
-  task automatic standing_claims();
+  // rx_valid cycle may go ahead of it. The final revision ends a claim when
+  // the claimer's request drops the first word, so the case runs in the
+  // base only.
+  task automatic standing_claim(int output_port, int streamer, int waiting_port, int other_port, int vc,
+                                int phase, ref int away_first);
     localparam int CLAIM_BOUND = 16;
+    rtr_packet stream [$];
+    rtr_packet waiter;
+    rtr_packet away;
+    int        ahead;
+
+    // Holder in steady state, then the waiting header at its phase
+    for (int step = 0; step < 12; step++) begin
+      while (unstarted(stream) < 2)
+        stream.push_back(send_packet(streamer, vc, 32 + output_port, 16));
+      wait_cycles(4);
+    end
+    wait_cycles(12 * phase);
+    waiter = send_packet(waiting_port, vc, 32 + output_port, 2);
+    away   = null;
+    while (waiter.header_cycle < 0 || cycle < waiter.header_cycle + 150) begin
+      if (away == null && waiter.header_cycle >= 0 && cycle >= waiter.header_cycle + 2 + 2 * phase)
+        away = send_packet(waiting_port, (vc + 1) % NUM_VC, 32 + other_port, 40);
+      while (unstarted(stream) < 2)
+        stream.push_back(send_packet(streamer, vc, 32 + output_port, 16));
+      wait_cycles(1);
+    end
+    wait_idle(4000);
+
+    if (waiter.first_cycle > away.first_cycle)
+      away_first++;
+    ahead = 0;
+    foreach (stream[k])
+      if (stream[k].first_cycle > waiter.header_cycle + CLAIM_BOUND
+          && (waiter.first_cycle < 0 || stream[k].first_cycle < waiter.first_cycle))
+        ahead++;
+    if (ahead > 0)
+      fail($sformatf("%0d packets of input %0d left output %0d vc %0d ahead of %s while it was away on output %0d",
+                     ahead, streamer, output_port, vc, waiter.describe(), other_port));
+  endtask
+
+  // Every output on both VCs, two phases of the holder's packet
+  task automatic standing_claims();
     int away_first;
     away_first = 0;
     if (model.final_revision)
       return;
     for (int round = 0; round < 2 * PORTS; round++) begin
-      rtr_packet stream [$];
-      rtr_packet waiter;
-      rtr_packet away;
-      int        streamer;
-      int        waiting_port;
-      int        output_port;
-      int        other_port;
-      int        vc;
-      int        phase;
-      int        ahead;
-      output_port  = round % PORTS;
-      phase        = round / PORTS;
-      streamer     = (output_port + 4) % PORTS;
-      waiting_port = (output_port + 3 + 2 * phase) % PORTS;
-      other_port   = (output_port + 6) % PORTS;
-      vc           = (round + phase) % NUM_VC;
-
-      // Holder in steady state, then the waiting header at its phase
-      for (int step = 0; step < 12; step++) begin
-        while (unstarted(stream) < 2)
-          stream.push_back(send_packet(streamer, vc, 32 + output_port, 16));
-        wait_cycles(4);
-      end
-      wait_cycles(12 * phase);
-      waiter = send_packet(waiting_port, vc, 32 + output_port, 2);
-      away   = null;
-      while (waiter.header_cycle < 0 || cycle < waiter.header_cycle + 150) begin
-        if (away == null && waiter.header_cycle >= 0 && cycle >= waiter.header_cycle + 2 + 2 * phase)
-          away = send_packet(waiting_port, (vc + 1) % NUM_VC, 32 + other_port, 40);
-        while (unstarted(stream) < 2)
-          stream.push_back(send_packet(streamer, vc, 32 + output_port, 16));
-        wait_cycles(1);
-      end
-      wait_idle(4000);
-
-      if (waiter.first_cycle > away.first_cycle)
-        away_first++;
-      ahead = 0;
-      foreach (stream[k])
-        if (stream[k].first_cycle > waiter.header_cycle + CLAIM_BOUND
-            && (waiter.first_cycle < 0 || stream[k].first_cycle < waiter.first_cycle))
-          ahead++;
-      if (ahead > 0)
-        fail($sformatf("%0d packets of input %0d left output %0d vc %0d ahead of %s while it was away on output %0d",
-                       ahead, streamer, output_port, vc, waiter.describe(), other_port));
+      int output_port;
+      int phase;
+      output_port = round % PORTS;
+      phase       = round / PORTS;
+      standing_claim(output_port, (output_port + 4) % PORTS, (output_port + 3 + 2 * phase) % PORTS,
+                     (output_port + 6) % PORTS, (round + phase) % NUM_VC, phase, away_first);
     end
     $display("BENCH NOTE standing claims: the waiting header left after its input's other packet in %0d of %0d rounds",
              away_first, 2 * PORTS);
     if (away_first == 0)
       fail("no waiting header stood its claim while its input was away");
+  endtask
+
+  // Output 0 with every input as the holder on both VCs. The claim mask is
+  // formed per input, so one output is swept over all of them.
+  task automatic standing_claim_holders();
+    int away_first;
+    away_first = 0;
+    if (model.final_revision)
+      return;
+    write_direct_rows(0);
+    set_downstream(2, 2);
+    for (int holder = 0; holder < PORTS; holder++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        standing_claim(0, holder, (holder + 3) % PORTS, 1 + holder % (PORTS - 1), vc, (holder + vc) % 2,
+                       away_first);
+    $display("BENCH NOTE standing claims at output 0: the waiting header left after its input's other packet in %0d of %0d rounds",
+             away_first, NUM_VC * PORTS);
+    if (away_first == 0)
+      fail("no waiting header stood its claim at output 0 while its input was away");
   endtask
 
   // Two inputs each hold an output VC with a paused packet and then wait
@@ -1772,6 +1789,7 @@ module rtr_core_tb;
     end
     wait_idle(30000);
     deletion_pairs();
+    standing_claim_holders();
   endtask
 
   // Back-to-back packets of input 0 VC 1 to output 6, in pairs with the
