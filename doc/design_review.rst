@@ -279,9 +279,12 @@ Table 5.
        (``claimed_streams``, ``FIGURE claim_wait_cycles``), the same with
        the waiting input streaming on its other VC (``busy_claimers``),
        and two inputs that each wait for the other's output VC
-       (``crossed_waits``). The mutant that holds the claim mask open
-       passes all three, and also the base-only case in which the
-       waiting input leaves for another output (``standing_claims``).
+       (``crossed_waits``). In the base revision the waiting input
+       also leaves for a 40-word packet to another output while its claim
+       stands and the holder's 16-word packet ends, over every output on
+       both VCs (``standing_claims``) and over every holder input at
+       output 0 in ``test=deletion`` (``standing_claim_holders``). The
+       mutant that holds the claim mask open passes the first three.
    * - W4
      - The kept route also routed a header that repeated the previous
        address of an idle VC at once, so it left after 7 cycles against
@@ -374,4 +377,6 @@ runs at most.
        VC. The specification, sections 3.2 and 3.5, still gives the claim
        without this end and the arbiters as those of the base revision.
      - ``test=deletion`` of the final revision, four inputs over four
-       members (``group_same_cycle``), which failed without the change
+       members (``group_same_cycle``), which failed without the change, and a group header that loses member 1 of
+       members 1 and 3 to a path packet while member 3 is locked and must
+       return to member 1 (``group_held_member``)

@@ -225,14 +225,29 @@ with the extra rules, which found nothing. Its misses stand in
   lock,design,bench,coverage,mutants --out build/sig-base -j 2` with
   these three cases caught 29 of 30 mutants (20 of 20 in control logic)
   with that mutant the survivor, at 100% of lines and 99.5% of branches.
-  A fourth case (`standing_claims`, base revision only) sends the
-  waiting input a 40-word packet for a third output 3 to 6 cycles after
-  its header, so that it leaves the waiting output while its claim
-  stands. It passes on the RTL, but the claim-mask mutant (port 0 only)
-  also survived it (`--out build/sig-base2`, 29 of 30 caught), so it has
-  not been seen to fail. Its one round on output 0 most likely lets the
-  waiting header win a free slot by round robin before the input leaves.
-  The case needs its delay swept over every output before it can count.
+  Two standing-claim cases (base revision only) let the waiting input
+  leave for a 40-word packet to a third output 2 to 4 cycles after its
+  header, while the holder sends 16-word packets, so the holder's packet
+  ends while the claim stands and the claimer is out of the request. No
+  holder packet whose first word leaves more than 16 cycles after the
+  waiting header's `rx_valid` cycle may go ahead of it.
+  `standing_claims` in `test=workload` sweeps every output on both VCs
+  at two phases, and `standing_claim_holders` in `test=deletion` sweeps
+  every holder input on both VCs at output 0. In each, the waiting
+  header left after its input's other packet in 8 of 16 rounds. A
+  scratch copy of the RTL with the claim mask of output 0 held open for
+  every input failed `standing_claims` in all of its output-0 rounds,
+  with 2 or 3 holder packets ahead. The sign-off mutant, planted in the
+  synthesized netlist, survived `standing_claims` alone (the same
+  command on commit 239a749, 29 of 30 caught), most likely because it
+  opens the mask for fewer inputs than the scratch copy, which was not
+  examined further. It is caught by
+  `standing_claim_holders` (`signoff run signoff/rtr_core.toml --only
+  lock,design,bench,coverage,mutants --out build/sig-base2 -j 3`: 30 of
+  30 mutants and 20 of 20 in control logic caught, no survivor, 100% of
+  lines and 99.5% of branches). The workload run took 35,113 cycles of
+  its 40,000-cycle watchdog (12% margin) and the base deletion run
+  17,368 of 30,000 (9,609 before `standing_claim_holders`).
 - The RTL assertions (`one_grant`, `one_output`, `grant_sends` and the
   others in `in_port` and `out_arbiter`) are active in the bench runs of
   the sign-off command, since Verilator 5.046 compiles them by default
@@ -253,24 +268,28 @@ with the extra rules, which found nothing. Its misses stand in
 - The final revision passes every run of its bench, with the group cases
   of `eco/final_bench.patch` in `test=deletion` (`signoff run
   signoff/rtr_core.toml -D revision=final --only
-  lock,design,bench,coverage,mutants --out build/sig-final -j 2`: 28 of
-  30 mutants and 20 of 20 in control logic caught, 100% of lines and
-  99.5% of branches, group header 13 cycles, group workload 3,970 words
-  per 1,000 cycles). A build of an earlier bench with `--assert` passed
-  all 12 runs. The grant that clears the hold-off in port 5 is now
-  caught. Two mutants survive. One holds the claim mask open
-  (`out_arbiter.sv`, line 273, port 0), as in the base revision, where
-  the claim cases of `test=workload` pass for the reason given above.
-  The other inverts bit 1 of the VC 1 member index in the request hold
-  of port 1 (`in_port.sv`, line 712, after the patch), so the VC is held
-  out of the request while member 3 does not qualify instead of member
-  1. The group case with one free member of three
-  (`group_one_free_member`, inputs 0 to 4 on both VCs) did not catch it.
-  A header whose member qualifies is requested once from the route
-  result and held only in the cycles after, so the mutant shows only
-  when that first request is not granted, which the case does not force.
-  The deletion run of the final bench took 77,529 cycles, so its
-  watchdog was raised from 80,000 to 120,000 cycles.
+  lock,design,bench,coverage,mutants --out build/sig-final -j 3`, bench
+  of commit e1c9625: 29 of 30 mutants and 20 of 20 in control logic
+  caught, 100% of lines and 99.5% of branches, group header 13 cycles,
+  group workload 3,968 words per 1,000 cycles). The later bench change
+  adds only base-revision rounds, which the final revision skips. A
+  build of an earlier bench with `--assert` passed all 12 runs. The
+  mutant that inverts bit 1 of the VC 1 member index in the request hold
+  of port 1 (`in_port.sv`, line 712, after the patch) is now caught in
+  `test=deletion` by `group_held_member`. That case uses a group of
+  members 1 and 3 with member 3 locked, and a path packet of input 6
+  takes member 1 at offsets from 3 cycles after to 6 cycles before the
+  group header, from inputs 0 to 5 on both VCs. The header finds member
+  1 locked or loses its first request for it, and must take member 1
+  within 100 cycles once the path packet ends. It waited behind the path
+  packet in 72 of 120 rounds. A scratch copy of the patched RTL with the
+  bit inverted failed it 6 times, all on input 1 VC 1. One mutant
+  survives, the claim mask held open in port 0 (`out_arbiter.sv`, line
+  273). In the final revision a claim ends when the claimer's request
+  drops its first word, so the standing-claim cases do not apply, and
+  the other claim cases pass for the reason given above. The deletion
+  run of the final bench took 82,095 cycles of its 120,000-cycle
+  watchdog (77,529 before `group_held_member`).
 - The final revision's patch changes `out_arbiter`. A claim also ends when
   the claimer's request no longer holds a first word for the output VC,
   since a group header that moved away left its claim standing and the
