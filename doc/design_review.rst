@@ -374,9 +374,9 @@ runs at most.
        first word for the output VC. The final revision's patch carries
        this change to ``out_arbiter``. A group header whose member does
        not qualify also stays out of the request, so it claims no output
-       VC. The specification, sections 3.2 and 3.5, still gives the claim
-       without this end and the arbiters as those of the base revision.
+       VC. The design specification, section 3.5, states this end.
      - ``test=deletion`` of the final revision, four inputs over four
-       members (``group_same_cycle``), which failed without the change, and a group header that loses member 1 of
-       members 1 and 3 to a path packet while member 3 is locked and must
-       return to member 1 (``group_held_member``)
+       members (``group_same_cycle``), which failed without the change,
+       and a group header that loses member 1 of members 1 and 3 to a
+       path packet while member 3 is locked and must return to member 1
+       (``group_held_member``)

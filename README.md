@@ -192,7 +192,17 @@ fails a check of the sign-off runs, and `signoff/pending` is empty.
   by the flow's count, which includes antenna diodes. Sign-off does not
   count the diodes and found no net over its limit. The stage costs
   about 37 minutes when its router pass fails.
-- MUTANT_ITEM
+- One mutant of the final revision's draw survives its bench (29 of 30
+  caught, 20 of 20 in control logic): it holds the claim mask of
+  `out_arbiter` open (`rtl/out_arbiter.sv`, line 273, port 0). In the
+  base revision the standing-claim cases of `test=workload` and
+  `test=deletion` catch it (30 of 30 in a bench run of the base), but in
+  the final revision a claim ends when the claimer leaves the request,
+  so those cases do not reach it, and no final-only case has been built.
+  In each standing-claim sweep the waiting header left before its input
+  went away in 8 of 16 rounds, so only half the rounds test a standing
+  claim. The base workload run takes 35,113 cycles against its watchdog
+  of 40,000.
 - A group header does not wait as a claimer, so the claim bound of the
   design specification, section 3.2, does not cover a group packet whose
   members are all held by inputs that send packets back to back. The
