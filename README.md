@@ -124,8 +124,10 @@ of `make bench` (8 by default, and in CI). With `THREADS=2`, `make bench`
 took 9 minutes 27 seconds, most of it in the Verilator builds of the
 bench, coverage and mutant checks, which run side by side, and `make bench
 REVISION=final` took 9 minutes 45 seconds. `make benches THREADS=2`, one
-core per revision, took 18 minutes 17 seconds. `make ci` with the final
-revision's bench at `THREADS=8`, the setting of CI, has not been timed.
+core per revision, took 18 minutes 17 seconds. `.ci/run` on a clean
+clone of commit 63310bd, with `CI=true` and an empty home folder, took 18
+minutes 31 seconds at `THREADS=8`, beside two routing runs on the same
+machine.
 
 ## Tools
 
