@@ -159,16 +159,34 @@ whole run before the changes.
      - clean
      - clean
 
-The mutant that survives holds the claim mask of ``out_arbiter`` open
+In this run the mutant that survives holds the claim mask of ``out_arbiter`` open
 (``rtl/out_arbiter.sv``, line 273). The claim cases of the bench pass on
 it (README, open items).
 
-4 Not checked
+4 Second sign-off run
+=====================
+
+The bench then gained the claim cases that catch the claim-mask mutant.
+The whole sign-off run was repeated on the same layout with the bench
+and configuration of commit fd93ae0 (``signoff run signoff/rtr_core.toml
+-D revision=base -j 6 --record``), since no input of a layout stage had
+changed but the ECO stage's handling of a router that stops, which r09
+did not meet. It ended SIGNOFF PASS again, with 30 of 30 mutants caught
+(20 of 20 in control logic), 100% of lines and 99.5% of branches, and
+the same slack. Its figures are the base rows of ``signoff.csv``.
+
+5 Not checked
 =============
 
 The kit's extra DRC rules were left out of the sign-off run, as it does
-above 10,000 cells. They were run afterwards with ``make drc-extra`` on
-the same GDS, and the README gives the result. The SRAMs are black boxes
+above 10,000 cells. They were run afterwards on the same GDS, as
+``make drc-extra`` does, and passed after 5,486 seconds:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5486 s
+
+The SRAMs are black boxes
 to DRC and LVS. The layout has not been used in a chip layout.
 
 The picture ``r09_route.png`` shows the routed block.

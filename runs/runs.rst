@@ -104,3 +104,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.222
+   * - r10
+     - 4c4144a, final
+     - make signoff, SIGNOFF PASS
+     - +0.323 (sign-off)
+     - 0.00
+     - +0.048 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 2.254

@@ -14,33 +14,40 @@ patch on the base RTL (`eco/`).
 
 ![Routed base revision, run r09](runs/r09_route.png)
 
+The routed final revision is in `runs/r10_route.png`.
+
 The base revision is signed off: `make signoff` on a clean checkout
-ended SIGNOFF PASS for `rtr_core-base` (run r09, commit 64edb85, whose
-base RTL, flow and constraints are those of this release). FINAL_STATUS
+ended SIGNOFF PASS for `rtr_core-base` (run r09, layout of commit
+64edb85, whose base RTL and constraints are those of this release, and a
+second whole sign-off run of that layout with the bench of commit
+fd93ae0). The final revision, built in the same outline and pins with
+`eco/final_rtl.patch`, ended SIGNOFF PASS for `rtr_core-final` (run
+r10, commit 4c4144a), with its frozen check of pins, pin order and
+outline against the base revision's layout.
 The table gives the specification's targets against the figures of the
 sign-off runs, r09 for the base and r10 for the final revision.
 
 | Target | Specification | Base, r09 | Final, r10 |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.141 ns | FINAL_SETUP |
-| Hold at every corner and mode, 50 ps | WNS >= 0 | +0.028 ns | FINAL_HOLD |
-| Slew, capacitance, fanout | Liberty limits | met | FINAL_ELEC |
-| Clock-pin slew at typical | <= 150 ps | 71.2 ps | FINAL_SLEW |
-| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.219 ns | FINAL_SKEW |
-| Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | FINAL_WL |
-| Throughput, two-word packets that change output | >= 3,960 | 4,000 | FINAL_ROT |
-| Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | FINAL_SHORT |
-| Header latency, no contention | <= 14 cycles | 13 | FINAL_HDR |
-| Group header latency (final revision) | <= 14 cycles | | FINAL_GHDR |
-| Cells less buffers and ties | at most 65,000 | 61,463 | FINAL_CELLS |
-| Utilization, scan netlist and macros | 44% at RTL freeze, 42% to 48% after | 45.9% | FINAL_UTIL |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.141 ns | +0.323 ns |
+| Hold at every corner and mode, 50 ps | WNS >= 0 | +0.028 ns | +0.048 ns |
+| Slew, capacitance, fanout | Liberty limits | met | met |
+| Clock-pin slew at typical | <= 150 ps | 71.2 ps | 73.5 ps |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.219 ns | 0.151 ns |
+| Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 |
+| Throughput, two-word packets that change output | >= 3,960 | 4,000 | 4,000 |
+| Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 |
+| Header latency, no contention | <= 14 cycles | 13 | 13 |
+| Group header latency (final revision) | <= 14 cycles | \- | 13 |
+| Cells less buffers and ties | at most 65,000 | 61,463 | 63,988 |
+| Utilization, scan netlist and macros | 44% at RTL freeze, 42% to 48% after | 45.9% | 46.6% |
 | Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) |
-| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 134 ring clock, 7 x 1,752 or 1,753 | FINAL_CHAINS |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.125% | FINAL_IR |
-| Mutants caught, all and control logic | at least 85% and 70% | 29 of 30, 20 of 20 | FINAL_MUT |
-| Coverage, lines and branches | 90% each | 100%, 99.5% | FINAL_COV |
-| DRC and LVS | clean | clean | FINAL_DRC |
-| DRC with the kit's extra rules | clean | DRC_EXTRA | not run |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 134 ring clock, 7 x 1,752 or 1,753 | 134 ring clock, 7 x 1,778 or 1,779 |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.125% | 0.158% |
+| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 99.5% | 100%, 99.5% |
+| DRC and LVS | clean | clean | clean |
+| DRC with the kit's extra rules | clean | clean (`make drc-extra` on the r09 GDS, 91 minutes) | not run |
 
 Run records are in `runs/` (`runs.rst` holds the run table), and
 `runs/signoff.csv` holds the figures recorded by both sign-off runs.
@@ -58,8 +65,8 @@ must know about them.
 
 | Item | Base | Final |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS (r09) | FINAL_VERDICT |
-| Commit of the figures | 64edb85 | FINAL_COMMIT |
+| Sign-off verdict | SIGNOFF PASS (r09) | SIGNOFF PASS (r10) |
+| Commit of the figures | 64edb85 | 4c4144a |
 | RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` |
 | Bench | `tb/` | `tb/` with `eco/final_bench.patch` |
 | Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
@@ -189,8 +196,9 @@ fails a check of the sign-off runs, and `signoff/pending` is empty.
 - The ECO stage's router pass does not close a small edit on a routed
   database: the router rips up and reroutes every net that is not held.
   On r05 its edits left 1 violation after 60 iterations (run record
-  r08), and in r09 they left 2 after 94, so the stage passed the routed
-  database on. The edits were buffers on six nets over the fanout limit
+  r08), in r09 they left 2 after 94, and in r10 the router stopped on a
+  pin without access (DRT-1231), so in both sign-off runs the stage
+  passed the routed database on. The edits were buffers on six nets over the fanout limit
   by the flow's count, which includes antenna diodes. Sign-off does not
   count the diodes and found no net over its limit. The stage costs
   about 37 minutes when its router pass fails.
@@ -198,7 +206,7 @@ fails a check of the sign-off runs, and `signoff/pending` is empty.
   caught, 20 of 20 in control logic): it holds the claim mask of
   `out_arbiter` open (`rtl/out_arbiter.sv`, line 273, port 0). In the
   base revision the standing-claim cases of `test=workload` and
-  `test=deletion` catch it (30 of 30 in a bench run of the base), but in
+  `test=deletion` catch it (30 of 30 in the second sign-off run of r09), but in
   the final revision a claim ends when the claimer leaves the request,
   so those cases do not reach it, and no final-only case has been built.
   In each standing-claim sweep the waiting header left before its input
