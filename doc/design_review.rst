@@ -259,8 +259,8 @@ Table 5.
        its end word arrives, so the port keeps the target for the header,
        and otherwise drops out for that cycle and the round robin moves
        on.
-     - ``test=two_vc``, short packets on one VC while the other VC holds
-       a packet for another output (to be added)
+     - none; a run with short packets on one VC while the other VC holds
+       a packet for another output was not built (README, open items)
    * - W3
      - The first fairness rule made a port whose channel had waited 64
        cycles request only waiting outputs. Two inputs that each held an

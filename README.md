@@ -66,7 +66,7 @@ must know about them.
 | Item | Base | Final |
 |---|---|---|
 | Sign-off verdict | SIGNOFF PASS (r09) | SIGNOFF PASS (r10) |
-| Commit of the figures | 64edb85 | 4c4144a |
+| Commit of the figures | 64edb85 (layout), fd93ae0 (bench and sign-off) | 4c4144a |
 | RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` |
 | Bench | `tb/` | `tb/` with `eco/final_bench.patch` |
 | Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
@@ -213,6 +213,10 @@ fails a check of the sign-off runs, and `signoff/pending` is empty.
   went away in 8 of 16 rounds, so only half the rounds test a standing
   claim. The base workload run takes 35,113 cycles against its watchdog
   of 40,000.
+- Finding W2 of the design review (a port that streams short packets on
+  one VC while its other VC holds a packet for another output) has its
+  fix in the RTL but no bench run of its own. The claim cases with the
+  waiting input busy on its other VC come nearest to it.
 - A group header does not wait as a claimer, so the claim bound of the
   design specification, section 3.2, does not cover a group packet whose
   members are all held by inputs that send packets back to back. The
