@@ -55,7 +55,7 @@ Run records are in `runs/` (`runs.rst` holds the run table), and
 ## Release 1.0
 
 Release 1.0 hands over both revisions from one outline and pin
-placement. `make signoff` builds each revision from a clean checkout to
+placement, with the figures of runs r09 and r10. `make signoff` builds each revision from a clean checkout to
 GDS, through the ECO stage, writes the hand-off views of both and runs
 the project's checks and the whole sign-off run of each. `make views
 REVISION=base` or `REVISION=final` writes the GDS, abstract LEF,
