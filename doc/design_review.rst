@@ -380,3 +380,124 @@ runs at most.
        and a group header that loses member 1 of members 1 and 3 to a
        path packet while member 3 is locked and must return to member 1
        (``group_held_member``)
+
+5 Review of the route lookup at receive
+=======================================
+
+Release 1.0 carried two-word packets on one VC at full rate only when
+every header repeated the address of the packet ahead of it. Headers that
+alternated two addresses of one output ran at 1,605 words per 1,000
+cycles, because a VC looked up its next route only when that header
+reached the front of its head buffer. The change looks up each header as
+it is received and keeps the routes of the waiting packets of a VC in a
+route queue in packet order. In the final revision it also lets a group
+header wait as a claimer. It was read as a proposal, with the design and
+interface specifications and Tables 4 and 5, before its RTL was written.
+Table 6 lists the findings and what was changed.
+
+.. list-table:: Table 6. Findings of the review of the route lookup at receive
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Output 4 VC 0 has no credit for 200 cycles while input 0 streams
+       two-word packets to it on VC 0 with alternating addresses. Packets
+       0 to 3 take the four queue entries and packets 4 to 63 none. When
+       credit returns, each entry freed went to the newest header, so
+       packets 4 to 63 were looked up at the head and the VC never
+       drained.
+     - serious
+     - Entries are taken in packet order. A header takes one only when
+       no packet without an entry waits ahead of it on its VC, which a
+       counter per VC tracks. Headers without an entry are looked up at
+       the head. After a backlog a VC runs at the rate of release 1.0
+       until its source pauses, and the design specification, section
+       3.1, states this limit.
+     - COVER_L1
+   * - L2
+     - The reply that filled the entry of the next packet came while the
+       VC was still sending the packet ahead, and no rule applied the
+       entry afterwards. A deleted header looked up at the head also
+       left its entry in the queue, which then misrouted a later packet.
+     - serious
+     - The rules are conditions of every cycle. A VC at a packet start
+       applies its oldest entry when that entry is filled, looks up at
+       the head only while it has no entry and a packet without one
+       waits, and every entry is removed when its route is applied.
+     - COVER_L2
+   * - L3
+     - A table reply for one VC and a path address of the other VC left
+       the delay line in the same cycle, and the port has one route
+       result a cycle.
+     - serious
+     - Path and unused addresses take the port's lookup start in order
+       with table lookups, as before, so one result at most arrives in a
+       cycle. Queued routes are applied from registers, not through the
+       result path.
+     - COVER_L3
+   * - L4
+     - In the final revision a queue entry that kept only the member
+       chosen at the reply continued the next packet on member 2 while
+       member 5 was free, and discarded it when member 2 was disabled.
+     - serious
+     - A group entry keeps the group mask. It never continues at an end
+       word and is never word 1 of a request, and its member is chosen
+       at the packet start from the registered usable bits.
+     - COVER_L4
+   * - L5
+     - The final revision was not sized, and near 65,000 cells it would
+       have passed the ceiling of release 1.0 and the floorplan check's
+       48%.
+     - serious
+     - With entries in packet order the sequence numbers are dropped.
+       Both revisions are sized from their synthesis before the layout
+       runs.
+     - synthesis of both revisions (runs/)
+   * - L6
+     - With all eight inputs at full rate and every header looked up,
+       each table answers one lookup every cycle. A register access then
+       takes a cycle that is never given back, and each further access
+       adds one.
+     - moderate
+     - The kept address moves to the receive side, so a header that
+       repeats the last looked-up address of its VC takes no table
+       cycle. The design specification, section 3.3, states the cost of
+       a register access at full table load.
+     - COVER_L6
+   * - L7
+     - VC 1 of a port streams packets with a repeated address. Each of
+       them would hold the port's lookup slot, and a lone header on VC 0
+       left after 17 cycles.
+     - moderate
+     - As for L6, a repeated address takes no lookup.
+     - ``test=latency``, ``FIGURE header_cycles``
+   * - L8
+     - A table write reached the table while a header that arrived before
+       it still waited in the port's lookup queue, so the header took
+       the new row.
+     - moderate
+     - The interface specification, section 2.4, states that a packet
+       whose header arrives after the write's reply takes the new row
+       and that any other packet may take either.
+     - COVER_L8
+   * - L9
+     - A group header that waited at member 1 moved to member 3 and then
+       counted as waiting at 3 during its hold-off. Output 3 granted it
+       after output 1 had already sent its header.
+     - moderate
+     - A VC in its hold-off counts neither as ready nor as waiting.
+     - COVER_L9
+   * - L10
+     - Group {2, 5} with output 2 VC 0 out of credit and output 5 held by
+       a stream. The placeholder 2 was not open, so the header never
+       claimed 5.
+     - moderate
+     - The placeholder is the lowest open member when there is one, and
+       a VC at a member that is neither usable nor open moves to an open
+       one.
+     - COVER_L10
