@@ -236,6 +236,12 @@ Software writes every row that a logical address will use.
      - ``group``
      - the mask is an adaptive port group
 
+A packet takes the row that its header's lookup reads. A packet whose
+header's ``rx_valid`` cycle comes after the reply to the ``TABLE_HI``
+write of its row (Section 6.1) takes the new row. Any other packet may
+take either the old or the new row, and this holds also for a packet
+that waits at its input long after that reply.
+
 The base revision sends the packet to the lowest-numbered port in
 ``mask``, whether or not ``group`` is set. In the final revision a field
 with ``group`` set makes the ports of ``mask`` an adaptive port group,
@@ -387,9 +393,9 @@ place. It counts from the header's ``rx_valid`` cycle when that word
 follows the header two cycles later, and otherwise from two cycles before
 that word's own ``rx_valid`` cycle.
 
-A header that follows the previous packet of its VC to the same output
-without a gap (design specification, section 3.1) is timed by that
-packet, not by these figures, and can leave earlier.
+A header that arrives while an earlier packet of its VC is still at its
+input is timed by that packet, not by these figures, and can leave
+earlier.
 
 4.6 Adaptive port groups (final revision)
 -----------------------------------------
@@ -407,7 +413,13 @@ rules:
 1. When the route is decided, the packet takes the lowest-numbered
    member that qualifies.
 2. When no member qualifies, the packet waits at its input. It takes the
-   lowest-numbered member among the first that qualify.
+   lowest-numbered member among the first that qualify. While it waits,
+   it waits at the lowest-numbered member whose output VC is scheduled,
+   holds credit and is enabled, or at the lowest enabled member when no
+   such member exists. Its first word then counts at that output VC as
+   a first word that waits while it is locked (Section 4.2), so the
+   channel that holds it keeps it for at most one more packet (design
+   specification, section 3.5, which gives the bound at the ports).
 3. A member that was taken is kept while it qualifies. While no word of
    the packet has left its input, a packet whose member stops qualifying
    moves to the lowest-numbered member that qualifies, if there is one,
@@ -638,7 +650,8 @@ in 42:7.
 
 ``rst_n`` low clears the whole core-clock domain: every VC, head buffer,
 lock, credit counter, broadcast buffer, counter and configuration register
-(the routing table rows excepted). While it is low and for a few cycles
+(the routing table rows excepted). A table lookup in progress is
+dropped, and no reply to it arrives after the reset. While it is low and for a few cycles
 after it rises, every ``p<n>_ready`` is low, no ``rx_credit`` pulse is
 sent and ``tx_valid`` is low. The first cycle with ``p<n>_ready`` high is
 the first in which port ``n`` accepts a word. A word offered while

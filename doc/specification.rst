@@ -89,8 +89,10 @@ Port-level VC fields stay 3 bits wide whatever the value.
 
 The first synthesis (run r01) gave about 12,000 cells a VC, so ``NUM_VC``
 is 2, the smallest value allowed. The size estimates were corrected from
-that run. Table 1a gives them with the ceiling of the specification's
-limits, which binds both revisions.
+that run, and again from the synthesis of release 1.0 (runs r09 and r10).
+Table 1a gives them with the ceiling of the specification's limits, which
+binds both revisions. The ceiling is twice the final revision's corrected
+estimate. The frozen outline, not the ceiling, bounds the area.
 
 .. list-table:: Table 1a. Size estimates
    :header-rows: 1
@@ -101,12 +103,12 @@ limits, which binds both revisions.
      - Ceiling
    * - base, ``NUM_VC`` = 2
      - 30,000 cells
-     - about 57,000 cells
-     - 65,000 cells
+     - about 61,500 cells
+     - 128,000 cells
    * - final
      - 32,500 cells
-     - about 61,500 cells
-     - 65,000 cells
+     - about 64,000 cells
+     - 128,000 cells
 
 3 Data path and pipeline
 ========================
