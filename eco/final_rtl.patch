@@ -1,12 +1,29 @@
-# ----------------------------------------------------------------------
-# final_rtl.patch
-# Adaptive group routing of the final revision, on a copy of rtl/
-# ----------------------------------------------------------------------
-
 diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
---- a/rtl/in_port.sv	2026-12-24 07:03:41.625376980 +0000
-+++ b/rtl/in_port.sv	2026-12-24 07:03:41.721057981 +0000
-@@ -150,10 +150,12 @@
+--- a/rtl/in_port.sv	2026-12-24 18:23:23.548460613 +0000
++++ b/rtl/in_port.sv	2026-12-24 18:23:23.551587166 +0000
+@@ -97,6 +97,21 @@
+     region_next = (pointer == last) ? first : pointer + 8'd1;
+   endfunction
+ 
++  // Lowest member that qualifies, else the lowest open one, else the
++  // lowest enabled one
++  function automatic logic [PORT_BITS-1:0] lowest_member(input logic [NUM_PORTS-1:0] fit,
++                                                         input logic [NUM_PORTS-1:0] open,
++                                                         input logic [NUM_PORTS-1:0] enabled);
++    logic [NUM_PORTS-1:0] pool;
++    pool          = fit != '0 ? fit : (open != '0 ? open : enabled);
++    lowest_member = '0;
++    for (int o = NUM_PORTS - 1; o >= 0; o--) begin
++      if (pool[o]) begin
++        lowest_member = PORT_BITS'(o);
++      end
++    end
++  endfunction
++
+   // ----------------------------------------------------------------------
+   // Receive register
+   // ----------------------------------------------------------------------
+@@ -152,10 +167,12 @@
    logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
    logic [NUM_PORTS-1:0] grant_hit;
    logic [VC_BITS-1:0]   grant_vc_in;
@@ -20,7 +37,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
      for (int o = 0; o < NUM_PORTS; o++) begin
        for (int v = 0; v < NUM_VC; v++) begin
          open_in[o][v]   = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o];
-@@ -163,7 +165,8 @@
+@@ -165,7 +182,8 @@
        end
        grant_hit[o] = gnt_valid[o] && gnt_port[o*PORT_BITS +: PORT_BITS] == PORT_ID;
        if (grant_hit[o]) begin
@@ -30,7 +47,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        end
      end
      for (int v = 0; v < NUM_VC; v++) begin
-@@ -181,6 +184,7 @@
+@@ -183,6 +201,7 @@
    logic [NUM_PORTS-1:0] st_enable_q;
    logic                 grant;
    logic [VC_BITS-1:0]   grant_vc;
@@ -38,7 +55,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [NUM_VC-1:0]    grant_pop;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -192,6 +196,7 @@
+@@ -194,6 +213,7 @@
        st_enable_q <= '0;
        grant       <= 1'b0;
        grant_vc    <= '0;
@@ -46,7 +63,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        grant_pop   <= '0;
      end else begin
        for (int o = 0; o < NUM_PORTS; o++) begin
-@@ -201,6 +206,7 @@
+@@ -203,6 +223,7 @@
        st_enable_q <= st_enable;
        grant       <= |grant_hit;
        grant_vc    <= grant_vc_in;
@@ -54,7 +71,16 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        grant_pop   <= grant_pop_in;
      end
    end
-@@ -578,7 +584,13 @@
+@@ -494,6 +515,8 @@
+   logic [QUEUE_DEPTH-1:0]                entry_routable [NUM_VC];
+   logic [QUEUE_DEPTH-1:0]                entry_delete   [NUM_VC];
+   logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target   [NUM_VC];
++  logic [QUEUE_DEPTH-1:0]                entry_group    [NUM_VC];
++  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0] entry_mask     [NUM_VC];
+   logic [UNQUEUED_BITS-1:0]              unqueued       [NUM_VC];
+ 
+   // Lookups deferred for the slot
+@@ -668,46 +691,93 @@
    logic [VC_BITS-1:0]   result_vc;
    logic [NUM_PORTS-1:0] result_mask;
    logic                 result_delete;
@@ -64,24 +90,33 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +  logic [NUM_PORTS-1:0] result_fit;
 +  logic                 result_fit_any;
 +  logic [PORT_BITS-1:0] result_fit_port;
++  logic [NUM_PORTS-1:0] result_open;
++  logic                 result_open_any;
 +  logic [PORT_BITS-1:0] result_open_port;
++  logic [PORT_BITS-1:0] result_enabled_port;
    logic [PORT_BITS-1:0] result_port;
    logic                 result_routable;
    logic [NUM_VC-1:0]    result_vc_hot;
-@@ -587,25 +599,47 @@
+   logic [NUM_PORTS-1:0] result_usable_at;
++  logic [NUM_PORTS-1:0] result_open_at;
+   logic                 result_takeable;
+   logic                 reply_fill;
+   logic [VC_BITS-1:0]   reply_vc;
  
    // The table field arrives late in the cycle. Only the lowest-bit search
    // and a few gates lie between it and the route and request registers.
-+  // A group adds one AND with registered bits ahead of the search and one
-+  // select after it.
++  // A group adds one AND with registered bits ahead of the searches and
++  // two selects after them.
    assign result_valid  = path_valid[2] || (lk_valid && lk_rsp_valid);
+   assign result_head   = path_valid[2] ? path_head[2] : lk_head;
    assign result_vc     = path_valid[2] ? path_vc[2] : lk_vc;
    assign result_mask   = path_valid[2] ? (NUM_PORTS'(path_hit[2]) << path_port[2]) : lk_rsp_field[7:0];
    assign result_delete = path_valid[2] || lk_rsp_field[8];
 +  assign result_group  = !path_valid[2] && lk_rsp_field[9];
 +  assign result_fit    = result_mask & result_usable_at;
++  assign result_open   = result_mask & result_open_at;
  
-+  // Lowest member, lowest qualifying member, lowest enabled member
++  // Lowest member, and lowest qualifying, open and enabled member
    always_comb begin
      logic found;
 -    found       = 1'b0;
@@ -89,13 +124,16 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 -    result_port = '0;
 +    logic fit_found;
 +    logic open_found;
-+    found            = 1'b0;
-+    fit_found        = 1'b0;
-+    open_found       = 1'b0;
-+    result_hot       = '0;
-+    result_lowest    = '0;
-+    result_fit_port  = '0;
-+    result_open_port = '0;
++    logic enabled_found;
++    found               = 1'b0;
++    fit_found           = 1'b0;
++    open_found          = 1'b0;
++    enabled_found       = 1'b0;
++    result_hot          = '0;
++    result_lowest       = '0;
++    result_fit_port     = '0;
++    result_open_port    = '0;
++    result_enabled_port = '0;
      for (int o = 0; o < NUM_PORTS; o++) begin
        if (result_mask[o] && !found) begin
          result_hot[o] = 1'b1;
@@ -107,20 +145,40 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +        result_fit_port = PORT_BITS'(o);
 +        fit_found       = 1'b1;
 +      end
-+      if (result_mask[o] && st_enable_q[o] && !open_found) begin
++      if (result_open[o] && !open_found) begin
 +        result_open_port = PORT_BITS'(o);
 +        open_found       = 1'b1;
++      end
++      if (result_mask[o] && st_enable_q[o] && !enabled_found) begin
++        result_enabled_port = PORT_BITS'(o);
++        enabled_found       = 1'b1;
 +      end
      end
    end
  
-+  assign result_fit_any = result_fit != '0;
-+  assign result_port    = !result_group ? result_lowest : (result_fit_any ? result_fit_port : result_open_port);
++  // A group that no member qualifies for waits at its lowest open member,
++  // where it can claim the output VC, or else at its lowest enabled one.
++  assign result_fit_any  = result_fit != '0;
++  assign result_open_any = result_open != '0;
++  assign result_port     = !result_group ? result_lowest
++                         : result_fit_any ? result_fit_port
++                         : result_open_any ? result_open_port : result_enabled_port;
 +
+   // A result is applied at once to a head lookup, and to the oldest entry
+   // of a VC that waits at its header with that entry still empty. Any
+   // other result goes to the reply register and fills its entry from there.
    always_comb begin
      for (int o = 0; o < NUM_PORTS; o++) begin
        result_usable_at[o] = 1'b0;
-@@ -620,8 +654,8 @@
++      result_open_at[o]   = 1'b0;
+       for (int v = 0; v < NUM_VC; v++) begin
+         if (path_valid[2] ? path_vc[2] == VC_BITS'(v) : lk_vc == VC_BITS'(v)) begin
+           result_usable_at[o] = usable[o][v];
++          result_open_at[o]   = open_q[o][v];
+         end
+       end
+     end
+@@ -719,8 +789,8 @@
      end
    end
  
@@ -129,9 +187,33 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +  assign result_routable = result_group ? |(result_mask & st_enable_q) : |(result_hot & st_enable_q);
 +  assign result_takeable = result_group ? result_fit_any : |(result_hot & st_enable_q & result_usable_at);
  
-   // ----------------------------------------------------------------------
-   // Removal from the head buffers
-@@ -646,6 +680,66 @@
+   // Reply register
+   logic                 reply_valid;
+@@ -728,6 +798,7 @@
+   logic                 reply_routable;
+   logic                 reply_delete;
+   logic                 reply_plain;
++  logic                 reply_group;
+   logic [7:0]           reply_address;
+   logic [PORT_BITS-1:0] reply_port;
+ 
+@@ -740,6 +811,7 @@
+       reply_routable <= 1'b0;
+       reply_delete   <= 1'b0;
+       reply_plain    <= 1'b0;
++      reply_group    <= 1'b0;
+       reply_address  <= '0;
+     end else begin
+       reply_valid    <= result_valid;
+@@ -749,6 +821,7 @@
+       reply_routable <= result_routable;
+       reply_delete   <= result_delete;
+       reply_plain    <= !result_delete && !lk_rsp_field[9];
++      reply_group    <= result_group;
+       reply_address  <= lk_addr;
+     end
+   end
+@@ -823,6 +896,80 @@
      end
    end
  
@@ -139,32 +221,41 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +  logic [NUM_PORTS-1:0] group_mask  [NUM_VC];
 +  logic [1:0]           hold_count  [NUM_VC];
 +  logic [NUM_PORTS-1:0] member_fit  [NUM_VC];
++  logic [NUM_PORTS-1:0] member_open [NUM_VC];
 +  logic [PORT_BITS-1:0] member_port [NUM_VC];
++  logic [PORT_BITS-1:0] start_port  [NUM_VC];
 +  logic [NUM_VC-1:0]    group_open;
 +  logic [NUM_VC-1:0]    move;
 +  logic [NUM_VC-1:0]    withheld;
 +  logic [NUM_VC-1:0]    held;
 +  logic [NUM_VC-1:0]    cut;
 +
-+  // A group header whose member does not qualify stays out of the request.
-+  // Its first word would otherwise claim an output VC that it may leave.
++  // A group header stays out of the request while its member is not open.
++  // At an open member locked by another input it waits and claims the
++  // output VC like any first word, and it leaves as soon as another
++  // member qualifies. A member that is neither usable nor open is left
++  // for an open one too. A group entry taken from the queue chooses its
++  // member here from the registered status, as the result path does.
 +  always_comb begin
 +    for (int v = 0; v < NUM_VC; v++) begin
-+      logic found;
-+      found          = 1'b0;
-+      member_port[v] = '0;
++      logic [NUM_PORTS-1:0] usable_here;
++      logic [NUM_PORTS-1:0] open_here;
 +      for (int o = 0; o < NUM_PORTS; o++) begin
-+        member_fit[v][o] = group_mask[v][o] && usable[o][v];
-+        if (member_fit[v][o] && !found) begin
-+          member_port[v] = PORT_BITS'(o);
-+          found          = 1'b1;
-+        end
++        usable_here[o] = usable[o][v];
++        open_here[o]   = open_q[o][v];
 +      end
++      member_fit[v]  = group_mask[v] & usable_here;
++      member_open[v] = group_mask[v] & open_here;
++      member_port[v] = lowest_member(member_fit[v], member_open[v], '0);
++      start_port[v]  = lowest_member(entry_mask[v][0] & usable_here, entry_mask[v][0] & open_here,
++                                     entry_mask[v][0] & st_enable_q);
++
 +      group_open[v] = group_mask[v] != '0 && !sent_any[v];
 +      move[v]       = route_state[v] == ROUTE_SEND && group_open[v] && hold_count[v] == 2'd0 && !grant_pop[v]
-+                      && !usable[route_target[v]][v] && member_fit[v] != '0;
++                      && !usable[route_target[v]][v]
++                      && (member_fit[v] != '0 || (!open_q[route_target[v]][v] && member_open[v] != '0));
 +      withheld[v]   = move[v] || hold_count[v] != 2'd0;
-+      held[v]       = withheld[v] || (group_open[v] && !usable[route_target[v]][v]);
++      held[v]       = withheld[v] || (group_open[v] && !open_q[route_target[v]][v]);
 +      cut[v]        = group_open[v] ? hold_count[v] == 2'd0 && (group_mask[v] & st_enable_q) == '0
 +                                    : !st_enable_q[route_target[v]];
 +    end
@@ -172,7 +263,8 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +
 +  // A VC that moves stays out of the request for this cycle and the next
 +  // two, until any grant of the old member has arrived. Such a grant wins,
-+  // and the packet takes the output that gave it.
++  // and the packet takes the output that gave it. The mask is cleared at
++  // each packet end, since a plain packet can continue behind a group.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      for (int v = 0; v < NUM_VC; v++) begin
@@ -181,8 +273,12 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +      end
 +    end else begin
 +      for (int v = 0; v < NUM_VC; v++) begin
-+        if (result_vc_hot[v]) begin
++        if (pop_end[v]) begin
++          group_mask[v] <= '0;
++        end else if (result_vc_hot[v]) begin
 +          group_mask[v] <= result_group ? result_mask : '0;
++        end else if (entry_apply[v]) begin
++          group_mask[v] <= entry_group[v][0] ? entry_mask[v][0] : '0;
 +        end
 +        if (move[v]) begin
 +          hold_count[v] <= 2'd2;
@@ -196,25 +292,90 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +  end
 +
    // Route state
-   // The route of a table lookup is kept with its address when it names a
-   // port, does not delete the header and is not a group. A next packet
-@@ -681,10 +775,14 @@
-         end else if (result_vc_hot[v]) begin
-           route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
+   // A next packet whose entry is filled with a plain route to the same
+   // output continues on that route when the current packet's end word
+@@ -835,7 +982,7 @@
+     for (int v = 0; v < NUM_VC; v++) begin
+       for (int e = 0; e < 2; e++) begin
+         entry_follows[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e] && !entry_delete[v][e]
+-                              && entry_target[v][e] == route_target[v];
++                              && !entry_group[v][e] && entry_target[v][e] == route_target[v];
+       end
+       continue_now[v] = route_state[v] == ROUTE_SEND
+                         && (next_taken[v] || (entry_follows[v][0] && st_enable_q[route_target[v]]));
+@@ -858,11 +1005,15 @@
            route_target[v] <= result_port;
+         end else if (entry_apply[v]) begin
+           route_state[v]  <= entry_routable[v][0] ? ROUTE_SEND : ROUTE_DISCARD;
+-          route_target[v] <= entry_target[v][0];
 -        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]]) begin
++          route_target[v] <= entry_group[v][0] ? start_port[v] : entry_target[v][0];
 +        end else if (route_state[v] == ROUTE_SEND && cut[v]) begin
            route_state[v] <= ROUTE_DISCARD;
-         end else if (lookup_start && lookup_vc == VC_BITS'(v)) begin
+         end else if (start_head && lookup_vc == VC_BITS'(v)) begin
            route_state[v] <= ROUTE_WAIT;
 +        end else if (move[v]) begin
 +          route_target[v] <= member_port[v];
 +        end else if (grant_pop[v] && !sent_any[v]) begin
 +          route_target[v] <= grant_from;
          end
-         if (table_written) begin
-           route_known[v] <= 1'b0;
-@@ -744,7 +842,7 @@
+         if (pop_end[v]) begin
+           sent_any[v] <= 1'b0;
+@@ -884,6 +1035,8 @@
+   logic [QUEUE_DEPTH-1:0]                entry_routable_next [NUM_VC];
+   logic [QUEUE_DEPTH-1:0]                entry_delete_next   [NUM_VC];
+   logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target_next   [NUM_VC];
++  logic [QUEUE_DEPTH-1:0]                entry_group_next    [NUM_VC];
++  logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0] entry_mask_next     [NUM_VC];
+ 
+   always_comb begin
+     for (int v = 0; v < NUM_VC; v++) begin
+@@ -893,6 +1046,8 @@
+       logic [QUEUE_DEPTH-1:0]                routable_moved;
+       logic [QUEUE_DEPTH-1:0]                delete_moved;
+       logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] target_moved;
++      logic [QUEUE_DEPTH-1:0]                group_moved;
++      logic [QUEUE_DEPTH-1:0][NUM_PORTS-1:0] mask_moved;
+       logic [QUEUE_DEPTH-1:0]                fill_moved;
+       logic [QUEUE_DEPTH-1:0]                take_at;
+ 
+@@ -909,6 +1064,8 @@
+       routable_moved = entry_pop[v] ? entry_routable[v] >> 1 : entry_routable[v];
+       delete_moved   = entry_pop[v] ? entry_delete[v] >> 1 : entry_delete[v];
+       target_moved   = entry_pop[v] ? entry_target[v] >> PORT_BITS : entry_target[v];
++      group_moved    = entry_pop[v] ? entry_group[v] >> 1 : entry_group[v];
++      mask_moved     = entry_pop[v] ? entry_mask[v] >> NUM_PORTS : entry_mask[v];
+       fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
+       take_at        = rx_queued[v] ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
+ 
+@@ -918,6 +1075,8 @@
+         entry_routable_next[v][e] = take_at[e] || (fill_moved[e] ? reply_routable : routable_moved[e]);
+         entry_delete_next[v][e]   = !take_at[e] && (fill_moved[e] ? reply_delete : delete_moved[e]);
+         entry_target_next[v][e]   = take_at[e] ? kept_target[v] : (fill_moved[e] ? reply_port : target_moved[e]);
++        entry_group_next[v][e]    = !take_at[e] && (fill_moved[e] ? reply_group : group_moved[e]);
++        entry_mask_next[v][e]     = fill_moved[e] ? reply_mask : mask_moved[e];
+       end
+     end
+   end
+@@ -930,6 +1089,8 @@
+         entry_routable[v] <= '0;
+         entry_delete[v]   <= '0;
+         entry_target[v]   <= '0;
++        entry_group[v]    <= '0;
++        entry_mask[v]     <= '0;
+         unqueued[v]       <= '0;
+       end
+     end else begin
+@@ -939,6 +1100,8 @@
+         entry_routable[v] <= entry_routable_next[v];
+         entry_delete[v]   <= entry_delete_next[v];
+         entry_target[v]   <= entry_target_next[v];
++        entry_group[v]    <= entry_group_next[v];
++        entry_mask[v]     <= entry_mask_next[v];
+         unqueued[v]       <= unqueued[v] + UNQUEUED_BITS'(rx_header[v] && !rx_queued[v])
+                              - UNQUEUED_BITS'(start_head && lookup_vc == VC_BITS'(v));
+       end
+@@ -986,12 +1149,13 @@
        own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
  
        // Words 0 and 1
@@ -223,7 +384,14 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        word_end[v]    = shift ? end_at[v][1] : end_at[v][0];
        second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
        second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
-@@ -1197,6 +1295,14 @@
+       word_first[v]  = cur_end[v] || (!shift && !sent_any[v]);
+-      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && st_enable_q[route_target[v]];
++      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && st_enable_q[route_target[v]]
++                       && !group_open[v];
+ 
+       live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
+       channel_ready[v] = live && usable[route_target[v]][v];
+@@ -1439,6 +1603,14 @@
  
    grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
  
@@ -237,10 +405,10 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +
    hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
  
- endmodule
+   // Route queue
 diff -ru a/rtl/out_arbiter.sv b/rtl/out_arbiter.sv
---- a/rtl/out_arbiter.sv	2026-12-24 07:03:41.625424619 +0000
-+++ b/rtl/out_arbiter.sv	2026-12-24 07:03:41.809885062 +0000
+--- a/rtl/out_arbiter.sv	2026-12-24 18:23:23.547848307 +0000
++++ b/rtl/out_arbiter.sv	2026-12-24 18:23:23.551537453 +0000
 @@ -536,6 +536,9 @@
    // are taken from registers, off the grant path. The end is seen one
    // cycle late, while the claimer holds the lock, so the extra cycle of

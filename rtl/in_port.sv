@@ -63,10 +63,12 @@ module in_port
   output logic [31:0]                           cc_out_data
 );
 
-  localparam int HEAD_BITS    = $clog2(HEAD_DEPTH);
-  localparam int COUNT_BITS   = $clog2(HEAD_DEPTH + 1);
-  localparam int PENDING_BITS = $clog2(VC_DEPTH + 1);
-  localparam int WAIT_LIMIT   = 16;
+  localparam int HEAD_BITS     = $clog2(HEAD_DEPTH);
+  localparam int COUNT_BITS    = $clog2(HEAD_DEPTH + 1);
+  localparam int PENDING_BITS  = $clog2(VC_DEPTH + 1);
+  localparam int UNQUEUED_BITS = $clog2(VC_DEPTH + 1);
+  localparam int QUEUE_DEPTH   = 4;
+  localparam int WAIT_LIMIT    = 16;
 
   localparam logic [PORT_BITS-1:0] PORT_ID  = PORT_BITS'(PORT);
   localparam logic [15:0]          REG_BASE = 16'h0100 + 16'(16 * PORT);
@@ -459,14 +461,9 @@ module in_port
     end
   end
 
-  // Three oldest words, and whether the second and third carry the
-  // address of the kept route
-  logic [2:0]        valid_at [NUM_VC];
-  logic [2:0]        end_at   [NUM_VC];
-  logic [NUM_VC-1:0] same_at1;
-  logic [NUM_VC-1:0] same_at2;
-  logic [7:0]        route_address_q [NUM_VC];
-  logic [NUM_VC-1:0] route_known;
+  // Three oldest words
+  logic [2:0] valid_at [NUM_VC];
+  logic [2:0] end_at   [NUM_VC];
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
@@ -474,8 +471,6 @@ module in_port
         valid_at[v][k] = head_count[v] > COUNT_BITS'(k);
         end_at[v][k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
       end
-      same_at1[v] = route_known[v] && head_entry[v][head_rd_ptr[v] + HEAD_BITS'(1)][7:0] == route_address_q[v];
-      same_at2[v] = route_known[v] && head_entry[v][head_rd_ptr[v] + HEAD_BITS'(2)][7:0] == route_address_q[v];
     end
   end
 
@@ -486,25 +481,67 @@ module in_port
   route_state_t         route_state  [NUM_VC];
   logic [PORT_BITS-1:0] route_target [NUM_VC];
 
-  // A VC at a packet start with a word at its head, or with the word that
-  // enters the empty head buffer now, needs a route.
-  logic [NUM_VC-1:0] route_needed;
-  logic [7:0]        route_address [NUM_VC];
+  // Kept route of the last table reply of each VC
+  logic [NUM_VC-1:0]    kept_valid;
+  logic [7:0]           kept_address [NUM_VC];
+  logic [PORT_BITS-1:0] kept_target  [NUM_VC];
+  logic                 table_written;
+
+  // Route queue, entry 0 oldest. The head packet's own entry is gone once
+  // its route is applied, so entry 0 belongs to the next packet to start.
+  logic [QUEUE_DEPTH-1:0]                entry_valid    [NUM_VC];
+  logic [QUEUE_DEPTH-1:0]                entry_filled   [NUM_VC];
+  logic [QUEUE_DEPTH-1:0]                entry_routable [NUM_VC];
+  logic [QUEUE_DEPTH-1:0]                entry_delete   [NUM_VC];
+  logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target   [NUM_VC];
+  logic [UNQUEUED_BITS-1:0]              unqueued       [NUM_VC];
+
+  // Lookups deferred for the slot
+  logic [1:0]         deferred_count;
+  logic [VC_BITS-1:0] deferred_vc      [2];
+  logic [7:0]         deferred_address [2];
+
+  // Headers in the rx register
+  // A header takes an entry only behind packets that all have one, so the
+  // store holds the head packet, then the packets with entries, then the
+  // packets counted in unqueued. A header that repeats the kept address
+  // fills its entry at once, but only behind a packet of its own VC, so a
+  // header at an idle VC keeps the latency of a lookup.
+  logic [NUM_VC-1:0] vc_active;
+  logic [NUM_VC-1:0] rx_header;
+  logic [NUM_VC-1:0] rx_copy;
+  logic [NUM_VC-1:0] rx_queued;
+  logic              rx_lookup;
+  logic              deferred_room;
+  logic              slot_free;
+  logic              head_any;
+
+  assign slot_free     = !lk_valid || lk_rsp_valid;
+  assign deferred_room = deferred_count != 2'd2 || (slot_free && !head_any);
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      route_needed[v]  = route_state[v] == ROUTE_IDLE && (head_busy[v] || push_bypass[v]);
-      route_address[v] = head_busy[v] ? head_word[v][7:0] : rx_data_q[7:0];
+      vc_active[v] = route_state[v] != ROUTE_IDLE || head_busy[v] || !sram_empty[v] || in_flight[v];
+      rx_header[v] = rx_vc_hot[v] && write_first[v];
+      rx_copy[v]   = vc_active[v] && kept_valid[v] && !table_written && rx_data_q[7:0] == kept_address[v]
+                     && st_enable_q[kept_target[v]];
+      rx_queued[v] = rx_header[v] && unqueued[v] == '0 && !entry_valid[v][QUEUE_DEPTH-1]
+                     && (rx_copy[v] || deferred_room);
     end
   end
 
-  logic               lookup_any;
-  logic [VC_BITS-1:0] lookup_vc;
+  assign rx_lookup = (rx_queued & ~rx_copy) != '0;
+
+  // Head lookups, for packets without an entry
+  logic [NUM_VC-1:0]  route_needed;
+  logic [VC_BITS-1:0] head_vc;
   logic [VC_BITS-1:0] lookup_last;
-  logic               lookup_start;
-  logic [7:0]         lookup_address;
-  logic               lookup_logical;
-  logic               lookup_path;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      route_needed[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && !entry_valid[v][0] && unqueued[v] != '0;
+    end
+  end
 
   in_port_round_robin #(
     .WIDTH      (NUM_VC),
@@ -512,39 +549,74 @@ module in_port
   ) u_lookup_choice (
     .request (route_needed),
     .last    (lookup_last),
-    .any     (lookup_any),
-    .winner  (lookup_vc)
+    .any     (head_any),
+    .winner  (head_vc)
   );
 
+  // Lookup start
+  // The port starts one lookup a cycle: a head lookup first, then the
+  // oldest deferred one, then the header in the rx register, which skips
+  // the deferred list when it is empty. A table lookup holds the slot until
+  // its reply. Path and unused addresses leave it at once and take the
+  // delay line below, so at most one result arrives in a cycle.
+  logic               lookup_start;
+  logic               start_head;
+  logic               start_deferred;
+  logic               start_rx;
+  logic               deferred_push;
+  logic [VC_BITS-1:0] lookup_vc;
+  logic [7:0]         lookup_address;
+  logic               lookup_logical;
+  logic               lookup_path;
+
+  assign lookup_start   = slot_free && (head_any || deferred_count != 2'd0 || rx_lookup);
+  assign start_head     = lookup_start && head_any;
+  assign start_deferred = lookup_start && !head_any && deferred_count != 2'd0;
+  assign start_rx       = lookup_start && !head_any && deferred_count == 2'd0;
+  assign deferred_push  = rx_lookup && !start_rx;
+
   always_comb begin
-    lookup_address = '0;
-    for (int v = 0; v < NUM_VC; v++) begin
-      if (lookup_vc == VC_BITS'(v)) begin
-        lookup_address = route_address[v];
+    lookup_vc      = rx_vc_q;
+    lookup_address = rx_data_q[7:0];
+    if (head_any) begin
+      lookup_vc = head_vc;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (head_vc == VC_BITS'(v)) begin
+          lookup_address = head_word[v][7:0];
+        end
       end
+    end else if (deferred_count != 2'd0) begin
+      lookup_vc      = deferred_vc[0];
+      lookup_address = deferred_address[0];
     end
   end
 
-  // A table lookup holds the slot until its reply. Path and unused
-  // addresses leave it at once and take the delay line below.
-  assign lookup_start   = lookup_any && (!lk_valid || lk_rsp_valid);
   assign lookup_logical = lookup_address >= 8'd32;
   assign lookup_path    = lookup_address >= 8'd1 && lookup_address <= 8'd8;
 
-  // Path delay line, matched to the table round trip
+  // Slot, deferred lookups and the path delay line
+  logic                 lk_head;
   logic [2:0]           path_valid;
   logic [2:0]           path_hit;
+  logic [2:0]           path_head;
   logic [PORT_BITS-1:0] path_port [3];
   logic [VC_BITS-1:0]   path_vc   [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lk_valid    <= 1'b0;
-      lk_addr     <= '0;
-      lk_vc       <= '0;
-      lookup_last <= '0;
-      path_valid  <= '0;
-      path_hit    <= '0;
+      lk_valid       <= 1'b0;
+      lk_addr        <= '0;
+      lk_vc          <= '0;
+      lk_head        <= 1'b0;
+      lookup_last    <= '0;
+      deferred_count <= '0;
+      for (int slot = 0; slot < 2; slot++) begin
+        deferred_vc[slot]      <= '0;
+        deferred_address[slot] <= '0;
+      end
+      path_valid <= '0;
+      path_hit   <= '0;
+      path_head  <= '0;
       for (int stage = 0; stage < 3; stage++) begin
         path_port[stage] <= '0;
         path_vc[stage]   <= '0;
@@ -554,19 +626,36 @@ module in_port
         lk_valid <= 1'b1;
         lk_addr  <= lookup_address;
         lk_vc    <= lookup_vc;
+        lk_head  <= start_head;
       end else if (lk_rsp_valid) begin
         lk_valid <= 1'b0;
       end
-      if (lookup_start) begin
+      if (start_head) begin
         lookup_last <= lookup_vc;
       end
+
+      if (start_deferred) begin
+        deferred_vc[0]      <= deferred_vc[1];
+        deferred_address[0] <= deferred_address[1];
+      end
+      if (deferred_push && deferred_count - 2'(start_deferred) == 2'd0) begin
+        deferred_vc[0]      <= rx_vc_q;
+        deferred_address[0] <= rx_data_q[7:0];
+      end else if (deferred_push) begin
+        deferred_vc[1]      <= rx_vc_q;
+        deferred_address[1] <= rx_data_q[7:0];
+      end
+      deferred_count <= deferred_count + 2'(deferred_push) - 2'(start_deferred);
+
       path_valid[0] <= lookup_start && !lookup_logical;
       path_hit[0]   <= lookup_path;
+      path_head[0]  <= start_head;
       path_port[0]  <= PORT_BITS'(lookup_address - 8'd1);
       path_vc[0]    <= lookup_vc;
       for (int stage = 1; stage < 3; stage++) begin
         path_valid[stage] <= path_valid[stage-1];
         path_hit[stage]   <= path_hit[stage-1];
+        path_head[stage]  <= path_head[stage-1];
         path_port[stage]  <= path_port[stage-1];
         path_vc[stage]    <= path_vc[stage-1];
       end
@@ -575,6 +664,7 @@ module in_port
 
   // Route result
   logic                 result_valid;
+  logic                 result_head;
   logic [VC_BITS-1:0]   result_vc;
   logic [NUM_PORTS-1:0] result_mask;
   logic                 result_delete;
@@ -584,10 +674,13 @@ module in_port
   logic [NUM_VC-1:0]    result_vc_hot;
   logic [NUM_PORTS-1:0] result_usable_at;
   logic                 result_takeable;
+  logic                 reply_fill;
+  logic [VC_BITS-1:0]   reply_vc;
 
   // The table field arrives late in the cycle. Only the lowest-bit search
   // and a few gates lie between it and the route and request registers.
   assign result_valid  = path_valid[2] || (lk_valid && lk_rsp_valid);
+  assign result_head   = path_valid[2] ? path_head[2] : lk_head;
   assign result_vc     = path_valid[2] ? path_vc[2] : lk_vc;
   assign result_mask   = path_valid[2] ? (NUM_PORTS'(path_hit[2]) << path_port[2]) : lk_rsp_field[7:0];
   assign result_delete = path_valid[2] || lk_rsp_field[8];
@@ -606,6 +699,9 @@ module in_port
     end
   end
 
+  // A result is applied at once to a head lookup, and to the oldest entry
+  // of a VC that waits at its header with that entry still empty. Any
+  // other result goes to the reply register and fills its entry from there.
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       result_usable_at[o] = 1'b0;
@@ -616,12 +712,93 @@ module in_port
       end
     end
     for (int v = 0; v < NUM_VC; v++) begin
-      result_vc_hot[v] = result_valid && result_vc == VC_BITS'(v);
+      logic waiting;
+      waiting          = route_state[v] == ROUTE_IDLE && head_busy[v] && entry_valid[v][0] && !entry_filled[v][0]
+                         && !(reply_fill && reply_vc == VC_BITS'(v));
+      result_vc_hot[v] = result_valid && result_vc == VC_BITS'(v) && (result_head || waiting);
     end
   end
 
   assign result_routable = |(result_hot & st_enable_q);
   assign result_takeable = |(result_hot & st_enable_q & result_usable_at);
+
+  // Reply register
+  logic                 reply_valid;
+  logic [NUM_PORTS-1:0] reply_mask;
+  logic                 reply_routable;
+  logic                 reply_delete;
+  logic                 reply_plain;
+  logic [7:0]           reply_address;
+  logic [PORT_BITS-1:0] reply_port;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reply_valid    <= 1'b0;
+      reply_fill     <= 1'b0;
+      reply_vc       <= '0;
+      reply_mask     <= '0;
+      reply_routable <= 1'b0;
+      reply_delete   <= 1'b0;
+      reply_plain    <= 1'b0;
+      reply_address  <= '0;
+    end else begin
+      reply_valid    <= result_valid;
+      reply_fill     <= result_valid && result_vc_hot == '0;
+      reply_vc       <= result_vc;
+      reply_mask     <= result_mask;
+      reply_routable <= result_routable;
+      reply_delete   <= result_delete;
+      reply_plain    <= !result_delete && !lk_rsp_field[9];
+      reply_address  <= lk_addr;
+    end
+  end
+
+  always_comb begin
+    reply_port = '0;
+    for (int o = NUM_PORTS - 1; o >= 0; o--) begin
+      if (reply_mask[o]) begin
+        reply_port = PORT_BITS'(o);
+      end
+    end
+  end
+
+  // Kept route
+  // A table row write clears the kept routes of the ports that the table
+  // serves. The clear comes two cycles after the SRAM write and wins over
+  // the reply register of the last lookup that read the old row.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kept_valid    <= '0;
+      table_written <= 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        kept_address[v] <= '0;
+        kept_target[v]  <= '0;
+      end
+    end else begin
+      table_written <= lk_flush;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (table_written) begin
+          kept_valid[v] <= 1'b0;
+        end else if (reply_valid && reply_vc == VC_BITS'(v)) begin
+          kept_valid[v] <= reply_plain && reply_mask != '0;
+        end
+        if (reply_valid && reply_vc == VC_BITS'(v)) begin
+          kept_address[v] <= reply_address;
+          kept_target[v]  <= reply_port;
+        end
+      end
+    end
+  end
+
+  // A VC at its header applies a filled oldest entry from the queue
+  // registers, off the path of the table field.
+  logic [NUM_VC-1:0] entry_apply;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      entry_apply[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && entry_valid[v][0] && entry_filled[v][0];
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Removal from the head buffers
@@ -634,12 +811,12 @@ module in_port
 
   // A discard waits while a grant of the same VC is being served, so the
   // granted word leaves before the rest of the packet is dropped. A header
-  // with the deletion bit is removed when its route arrives even if the
+  // with the deletion bit is removed when its route is applied even if the
   // packet turns out unroutable, since the discard would remove it next,
   // so the late port search stays out of the pop.
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      delete_pop[v]  = result_vc_hot[v] && result_delete && !head_end[v];
+      delete_pop[v]  = ((result_vc_hot[v] && result_delete) || (entry_apply[v] && entry_delete[v][0])) && !head_end[v];
       discard_pop[v] = route_state[v] == ROUTE_DISCARD && head_busy[v] && !grant_pop[v];
       pop[v]         = grant_pop[v] || discard_pop[v] || delete_pop[v];
       pop_end[v]     = pop[v] && head_end[v];
@@ -647,58 +824,123 @@ module in_port
   end
 
   // Route state
-  // The route of a table lookup is kept with its address when it names a
-  // port, does not delete the header and is not a group. A next packet
-  // whose header carries the same address continues on that route when
-  // the current packet's end word leaves, and needs no lookup. A table
-  // write clears the kept routes of the ports that the table serves.
+  // A next packet whose entry is filled with a plain route to the same
+  // output continues on that route when the current packet's end word
+  // leaves. Any other packet starts from its entry or a head lookup.
+  logic [1:0]        entry_follows [NUM_VC];
   logic [NUM_VC-1:0] continue_now;
   logic [NUM_VC-1:0] next_taken;
-  logic              table_written;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
+      for (int e = 0; e < 2; e++) begin
+        entry_follows[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e] && !entry_delete[v][e]
+                              && entry_target[v][e] == route_target[v];
+      end
       continue_now[v] = route_state[v] == ROUTE_SEND
-                        && (next_taken[v] || (same_at1[v] && valid_at[v][1] && st_enable_q[route_target[v]]));
+                        && (next_taken[v] || (entry_follows[v][0] && st_enable_q[route_target[v]]));
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        route_state[v]     <= ROUTE_IDLE;
-        route_target[v]    <= '0;
-        route_address_q[v] <= '0;
+        route_state[v]  <= ROUTE_IDLE;
+        route_target[v] <= '0;
       end
-      route_known   <= '0;
-      sent_any      <= '0;
-      table_written <= 1'b0;
+      sent_any <= '0;
     end else begin
-      table_written <= lk_flush;
       for (int v = 0; v < NUM_VC; v++) begin
         if (pop_end[v]) begin
           route_state[v] <= continue_now[v] ? ROUTE_SEND : ROUTE_IDLE;
         end else if (result_vc_hot[v]) begin
           route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
           route_target[v] <= result_port;
+        end else if (entry_apply[v]) begin
+          route_state[v]  <= entry_routable[v][0] ? ROUTE_SEND : ROUTE_DISCARD;
+          route_target[v] <= entry_target[v][0];
         end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]]) begin
           route_state[v] <= ROUTE_DISCARD;
-        end else if (lookup_start && lookup_vc == VC_BITS'(v)) begin
+        end else if (start_head && lookup_vc == VC_BITS'(v)) begin
           route_state[v] <= ROUTE_WAIT;
-        end
-        if (table_written) begin
-          route_known[v] <= 1'b0;
-        end else if (result_vc_hot[v]) begin
-          route_known[v] <= !path_valid[2] && result_mask != '0 && !lk_rsp_field[9] && !lk_rsp_field[8];
-        end
-        if (result_vc_hot[v]) begin
-          route_address_q[v] <= lk_addr;
         end
         if (pop_end[v]) begin
           sent_any[v] <= 1'b0;
         end else if (grant_pop[v]) begin
           sent_any[v] <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Route queue update
+  // Entries move down when the oldest is applied. The reply register
+  // fills the oldest entry that waits for a lookup, and a queued header
+  // takes the first free entry after the move.
+  logic [NUM_VC-1:0]                     entry_pop;
+  logic [QUEUE_DEPTH-1:0]                fill_at             [NUM_VC];
+  logic [QUEUE_DEPTH-1:0]                entry_valid_next    [NUM_VC];
+  logic [QUEUE_DEPTH-1:0]                entry_filled_next   [NUM_VC];
+  logic [QUEUE_DEPTH-1:0]                entry_routable_next [NUM_VC];
+  logic [QUEUE_DEPTH-1:0]                entry_delete_next   [NUM_VC];
+  logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target_next   [NUM_VC];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic                                  found;
+      logic [QUEUE_DEPTH-1:0]                valid_moved;
+      logic [QUEUE_DEPTH-1:0]                filled_moved;
+      logic [QUEUE_DEPTH-1:0]                routable_moved;
+      logic [QUEUE_DEPTH-1:0]                delete_moved;
+      logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] target_moved;
+      logic [QUEUE_DEPTH-1:0]                fill_moved;
+      logic [QUEUE_DEPTH-1:0]                take_at;
+
+      entry_pop[v] = entry_apply[v] || (result_vc_hot[v] && !result_head) || (pop_end[v] && continue_now[v]);
+
+      found = 1'b0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        fill_at[v][e] = reply_fill && reply_vc == VC_BITS'(v) && entry_valid[v][e] && !entry_filled[v][e] && !found;
+        found         = found || (entry_valid[v][e] && !entry_filled[v][e]);
+      end
+
+      valid_moved    = entry_pop[v] ? entry_valid[v] >> 1 : entry_valid[v];
+      filled_moved   = entry_pop[v] ? entry_filled[v] >> 1 : entry_filled[v];
+      routable_moved = entry_pop[v] ? entry_routable[v] >> 1 : entry_routable[v];
+      delete_moved   = entry_pop[v] ? entry_delete[v] >> 1 : entry_delete[v];
+      target_moved   = entry_pop[v] ? entry_target[v] >> PORT_BITS : entry_target[v];
+      fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
+      take_at        = rx_queued[v] ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
+
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        entry_valid_next[v][e]    = valid_moved[e] || take_at[e];
+        entry_filled_next[v][e]   = take_at[e] ? rx_copy[v] : filled_moved[e] || fill_moved[e];
+        entry_routable_next[v][e] = take_at[e] || (fill_moved[e] ? reply_routable : routable_moved[e]);
+        entry_delete_next[v][e]   = !take_at[e] && (fill_moved[e] ? reply_delete : delete_moved[e]);
+        entry_target_next[v][e]   = take_at[e] ? kept_target[v] : (fill_moved[e] ? reply_port : target_moved[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        entry_valid[v]    <= '0;
+        entry_filled[v]   <= '0;
+        entry_routable[v] <= '0;
+        entry_delete[v]   <= '0;
+        entry_target[v]   <= '0;
+        unqueued[v]       <= '0;
+      end
+    end else begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        entry_valid[v]    <= entry_valid_next[v];
+        entry_filled[v]   <= entry_filled_next[v];
+        entry_routable[v] <= entry_routable_next[v];
+        entry_delete[v]   <= entry_delete_next[v];
+        entry_target[v]   <= entry_target_next[v];
+        unqueued[v]       <= unqueued[v] + UNQUEUED_BITS'(rx_header[v] && !rx_queued[v])
+                             - UNQUEUED_BITS'(start_head && lookup_vc == VC_BITS'(v));
       end
     end
   end
@@ -749,7 +991,7 @@ module in_port
       second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
       second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
       word_first[v]  = cur_end[v] || (!shift && !sent_any[v]);
-      next_same[v]   = (shift ? same_at2[v] : same_at1[v]) && st_enable_q[route_target[v]];
+      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && st_enable_q[route_target[v]];
 
       live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
       channel_ready[v] = live && usable[route_target[v]][v];
@@ -1198,5 +1440,52 @@ module in_port
   grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
 
   hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
+
+  // Route queue
+  logic [NUM_VC-1:0] queue_empty;
+  logic [NUM_VC-1:0] queue_full;
+  logic [NUM_VC-1:0] oldest_filled;
+  logic [NUM_VC-1:0] oldest_unfilled;
+  logic [NUM_VC-1:0] entry_waits;
+  logic [NUM_VC-1:0] reply_here;
+  logic [NUM_VC-1:0] head_started;
+  logic [NUM_VC-1:0] unqueued_zero;
+  logic [NUM_VC-1:0] unqueued_full;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      queue_empty[v]     = !entry_valid[v][0];
+      queue_full[v]      = entry_valid[v][QUEUE_DEPTH-1];
+      oldest_filled[v]   = entry_valid[v][0] && entry_filled[v][0];
+      oldest_unfilled[v] = entry_valid[v][0] && !entry_filled[v][0];
+      entry_waits[v]     = (entry_valid[v] & ~entry_filled[v]) != '0;
+      reply_here[v]      = reply_fill && reply_vc == VC_BITS'(v);
+      head_started[v]    = start_head && lookup_vc == VC_BITS'(v);
+      unqueued_zero[v]   = unqueued[v] == '0;
+      unqueued_full[v]   = unqueued[v] == '1;
+    end
+  end
+
+  one_result : assert property (@(posedge clk) disable iff (!rst_n) !(path_valid[2] && lk_valid && lk_rsp_valid));
+
+  // Every route taken from the queue is that of its oldest entry.
+  queue_oldest_result : assert property (@(posedge clk) disable iff (!rst_n)
+                                         result_head || (result_vc_hot & ~oldest_unfilled) == '0);
+
+  queue_oldest_continue : assert property (@(posedge clk) disable iff (!rst_n)
+                                           (pop_end & continue_now & ~oldest_filled) == '0);
+
+  queue_pop_entry : assert property (@(posedge clk) disable iff (!rst_n) (entry_pop & queue_empty) == '0);
+
+  queue_fill_entry : assert property (@(posedge clk) disable iff (!rst_n) (reply_here & ~entry_waits) == '0);
+
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n) (rx_queued & queue_full) == '0);
+
+  head_lookup_alone : assert property (@(posedge clk) disable iff (!rst_n) (head_started & ~queue_empty) == '0);
+
+  unqueued_underflow : assert property (@(posedge clk) disable iff (!rst_n) (head_started & unqueued_zero) == '0);
+
+  unqueued_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+                                       (rx_header & ~rx_queued & unqueued_full) == '0);
 
 endmodule
