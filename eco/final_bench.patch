@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2781,6 +2781,535 @@
+@@ -2771,6 +2771,535 @@
      end
    endtask
  
@@ -542,7 +542,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2794,11 +3323,13 @@
+@@ -2784,11 +3313,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -551,12 +551,12 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "regs", "qos":        watchdog_cycles = 80000;
        "resets", "ring_resets": watchdog_cycles = 100000;
        "random", "two_vc":   watchdog_cycles = 50000;
-       "workload":           watchdog_cycles = 40000;
+       "workload":           watchdog_cycles = 60000;
 +      "deletion", "groups": watchdog_cycles = 120000;
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2835,12 +3366,17 @@
+@@ -2825,12 +3356,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -575,7 +575,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2848,6 +3384,7 @@
+@@ -2838,6 +3374,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();

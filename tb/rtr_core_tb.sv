@@ -865,10 +865,10 @@ module rtr_core_tb;
     endcase
   endfunction
 
-  // Row 32 + k sends every VC to output k
-  task automatic write_direct_rows(bit delete);
+  // Row first + k sends every VC to output k
+  task automatic write_direct_rows(bit delete, int first = 32);
     for (int k = 0; k < PORTS; k++)
-      write_row(32 + k, field_row({1'b0, delete, 8'(1 << k)}));
+      write_row(first + k, field_row({1'b0, delete, 8'(1 << k)}));
   endtask
 
   function automatic void set_downstream(int delay, int jitter);
@@ -917,7 +917,7 @@ module rtr_core_tb;
     $display("FIGURE steady_end_ns %0d", longint'($realtime));
     wait_idle(20000);
     rotating_packets();
-    short_packets();
+    short_packets(1, "words_per_kcycle_short");
     alternating_packets();
     waiting_headers();
     three_word_bursts();
@@ -929,31 +929,13 @@ module rtr_core_tb;
   endtask
 
   // Two-word logical-address packets on VC 0 alone, each input to the
-  // output of the fixed pairing above. The interface promises full rate
-  // for packets that keep one output, so this is measured against 4,000.
-  task automatic short_packets();
-    longint tx_start;
-    longint start;
-    int     window;
-    window = 1000;
-    for (int step = 0; step < (200 + window) / 16 + 1; step++) begin
-      for (int p = 0; p < PORTS; p++)
-        while (lane_backlog(p, 0) < 8)
-          void'(send_packet(p, 0, 32 + (p + 4) % PORTS, 2));
-      if (step == 200 / 16) begin
-        start    = cycle;
-        tx_start = tx_words;
-      end
-      wait_cycles(16);
-    end
-    $display("FIGURE words_per_kcycle_short %0d", (tx_words - tx_start) * 1000 / (cycle - start));
-    wait_idle(8000);
-  endtask
+  // output of the fixed pairing above. The headers of one input rotate
+  // over the first 'addresses' of ALIAS_ROWS, all of which route to that
+  // output. The interface promises full rate for packets that keep one
+  // output, so the figure is measured against 4,000.
+  localparam int ALIAS_ROWS [4] = '{32, 160, 176, 192};
 
-  // Two-word logical-address packets on VC 0, each input sending its
-  // packets in turn to the outputs 4 and 5 ports on. Every output takes
-  // the packets of two inputs. The figure is not a goal.
-  task automatic alternating_packets();
+  task automatic short_packets(int addresses, string figure);
     int     sent [PORTS];
     longint tx_start;
     longint start;
@@ -964,7 +946,7 @@ module rtr_core_tb;
     for (int step = 0; step < (200 + window) / 16 + 1; step++) begin
       for (int p = 0; p < PORTS; p++)
         while (lane_backlog(p, 0) < 8) begin
-          void'(send_packet(p, 0, 32 + (p + 4 + sent[p] % 2) % PORTS, 2));
+          void'(send_packet(p, 0, ALIAS_ROWS[sent[p] % addresses] + (p + 4) % PORTS, 2));
           sent[p]++;
         end
       if (step == 200 / 16) begin
@@ -973,8 +955,16 @@ module rtr_core_tb;
       end
       wait_cycles(16);
     end
-    $display("FIGURE words_per_kcycle_alternating %0d", (tx_words - tx_start) * 1000 / (cycle - start));
+    $display("FIGURE %s %0d", figure, (tx_words - tx_start) * 1000 / (cycle - start));
     wait_idle(8000);
+  endtask
+
+  // Headers that alternate two rows of one output, then rotate over four
+  task automatic alternating_packets();
+    for (int k = 1; k < 4; k++)
+      write_direct_rows(0, ALIAS_ROWS[k]);
+    short_packets(2, "words_per_kcycle_alternating");
+    short_packets(4, "words_per_kcycle_four_addresses");
   endtask
 
   // Inputs 0 to 3 stream short packets on VC 0 to outputs 4 to 7, and
@@ -2798,7 +2788,7 @@ module rtr_core_tb;
       "regs", "qos":        watchdog_cycles = 80000;
       "resets", "ring_resets": watchdog_cycles = 100000;
       "random", "two_vc":   watchdog_cycles = 50000;
-      "workload":           watchdog_cycles = 40000;
+      "workload":           watchdog_cycles = 60000;
       default:              watchdog_cycles = 30000;
     endcase
 
