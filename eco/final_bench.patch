@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -2771,6 +2771,535 @@
+@@ -3062,6 +3062,643 @@
      end
    endtask
  
@@ -514,6 +514,112 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    wait_idle(20000);
 +  endtask
 +
++  // A paused packet of the holder input locks VC v of output 0. A header
++  // of the input three ports after the holder reaches it and claims it,
++  // and 30 cycles later a header of the input next after the holder waits
++  // there too. Round robin after the holder would take that one first,
++  // but the claim stands while the claimer requests, so the claimer's
++  // packet must leave first. The claim mask is formed per input, so
++  // every holder is swept, on both VCs.
++  task automatic claim_before_round_robin();
++    for (int holder_port = 0; holder_port < PORTS; holder_port++)
++      for (int vc = 0; vc < NUM_VC; vc++) begin
++        rtr_packet holder;
++        rtr_packet claimer;
++        rtr_packet later;
++        holder = hold_output(holder_port, 0, vc);
++        wait_cycles(60);
++        check_holders('{holder});
++        claimer = send_packet((holder_port + 3) % PORTS, vc, 1, 3);
++        wait_cycles(30);
++        later = send_packet((holder_port + 1) % PORTS, vc, 1, 3);
++        wait_cycles(30);
++        if (claimer.started || later.started)
++          fail($sformatf("%s or %s passed the lock of %s", claimer.describe(), later.describe(), holder.describe()));
++        holder.pause_at = -1;
++        wait_idle(4000);
++        if (claimer.first_cycle < 0 || later.first_cycle < claimer.first_cycle)
++          fail($sformatf("%s left output 0 ahead of %s, which claimed the vc first", later.describe(),
++                         claimer.describe()));
++      end
++  endtask
++
++  // Members 2 and 5 of a group on one VC, each held by an input that sends
++  // packets of 2 to 6 words back to back. Each streamer first queues behind a
++  // paused packet of another input, so it keeps a backlog in its input and
++  // the next header is always there when an end word leaves. Input 0 then
++  // has one group packet and nothing else, and waits at the placeholder,
++  // member 2, the lowest enabled member, to which no third input sends.
++  // No packet of another input whose first word leaves output 2 more than
++  // GROUP_BOUND cycles after the group header's rx_valid cycle may go there
++  // ahead of the group packet. The streams go on for 300 cycles after the
++  // group header.
++  task automatic group_wait_bound();
++    localparam int GROUP_BOUND = 16;
++    int streamers [2];
++    int members   [2];
++    int lengths   [4];
++    int worst;
++    streamers = '{6, 7};
++    lengths   = '{2, 3, 4, 6};
++    members   = '{2, 5};
++    worst     = 0;
++    foreach (members[m])
++      write_row(32 + members[m], field_row({2'b00, 8'(1 << members[m])}));
++    for (int round = 0; round < 8; round++) begin
++      rtr_packet streams [2][$];
++      rtr_packet holders [$];
++      rtr_packet group_packet;
++      int        vc;
++      int        length;
++      int        ahead;
++      vc     = round / 4 % NUM_VC;
++      length = lengths[round % 4];
++
++      // Backlog behind the holders, then the streams alone
++      foreach (members[m])
++        holders.push_back(hold_output(4 + m, members[m], vc));
++      wait_cycles(60);
++      check_holders(holders);
++      foreach (streamers[m])
++        for (int k = 0; k < 24 / length; k++)
++          streams[m].push_back(send_packet(streamers[m], vc, 32 + members[m], length));
++      wait_cycles(60);
++      foreach (holders[m])
++        holders[m].pause_at = -1;
++      for (int step = 0; step < 40 + round; step++) begin
++        foreach (streamers[m])
++          while (lane_backlog(streamers[m], vc) < 8)
++            streams[m].push_back(send_packet(streamers[m], vc, 32 + members[m], length));
++        wait_cycles(4);
++      end
++      foreach (holders[m])
++        if (holders[m].received != holders[m].expected.size())
++          fail($sformatf("%s did not end before the group header", holders[m].describe()));
++
++      group_packet = send_packet(0, vc, ROW_PAIR_LOW_HIGH, 3);
++      while (group_packet.header_cycle < 0 || cycle < group_packet.header_cycle + 300) begin
++        foreach (streamers[m])
++          while (lane_backlog(streamers[m], vc) < 8)
++            streams[m].push_back(send_packet(streamers[m], vc, 32 + members[m], length));
++        wait_cycles(4);
++      end
++      wait_idle(4000);
++
++      ahead = 0;
++      foreach (streams[0][k])
++        if (streams[0][k].first_cycle > group_packet.header_cycle + GROUP_BOUND
++            && (group_packet.first_cycle < 0 || streams[0][k].first_cycle < group_packet.first_cycle))
++          ahead++;
++      if (ahead > 0)
++        fail($sformatf("%0d packets of input %0d (%0d words each) left output 2 vc %0d ahead of %s more than %0d cycles after its header",
++                       ahead, streamers[0], length, vc, group_packet.describe(), GROUP_BOUND));
++      if (group_packet.first_cycle - group_packet.header_cycle > worst)
++        worst = int'(group_packet.first_cycle - group_packet.header_cycle);
++    end
++    $display("FIGURE group_wait_cycles %0d", worst);
++  endtask
++
 +  task automatic test_groups();
 +    if (!model.final_revision) begin
 +      fail("test groups needs +revision=final");
@@ -535,6 +641,8 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    group_latency();
 +    group_traffic();
 +    group_workload();
++    claim_before_round_robin();
++    group_wait_bound();
 +    model.group_order_check = 0;
 +    $display("FIGURE group_header_cycles %0d", model.max_latency);
 +  endtask
@@ -542,7 +650,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -2784,11 +3313,13 @@
+@@ -3075,11 +3712,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -552,11 +660,11 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "resets", "ring_resets": watchdog_cycles = 100000;
        "random", "two_vc":   watchdog_cycles = 50000;
        "workload":           watchdog_cycles = 60000;
-+      "deletion", "groups": watchdog_cycles = 120000;
++      "deletion", "groups": watchdog_cycles = 150000;
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -2825,12 +3356,17 @@
+@@ -3116,12 +3755,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -575,7 +683,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -2838,6 +3374,7 @@
+@@ -3129,6 +3773,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
@@ -586,9 +694,9 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 diff -ruN a/tb/rtr_ref_model.sv b/tb/rtr_ref_model.sv
 --- a/tb/rtr_ref_model.sv
 +++ b/tb/rtr_ref_model.sv
-@@ -121,7 +121,7 @@
-     wait_count    = 0;
-     wait_limit    = 0;
+@@ -134,7 +134,7 @@
+     rows_either_new = 0;
+     rows_moved      = 0;
      frame_order_check = 0;
 -    revision = "base";
 +    revision = "final";

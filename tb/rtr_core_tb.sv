@@ -236,6 +236,7 @@ module rtr_core_tb;
     if (lane_index[port][vc] == 0) begin
       packet.header_cycle  = cycle;
       packet.arrival_cycle = cycle;
+      packet.ahead         = model.packets_ahead(packet);
     end
     else if (lane_index[port][vc] == 1 && packet.deleted && cycle - 2 > packet.header_cycle)
       packet.header_cycle = cycle - 2;
@@ -243,6 +244,7 @@ module rtr_core_tb;
     lane_credit[port][vc]--;
     lane_index[port][vc]++;
     if (lane_index[port][vc] == packet.words.size()) begin
+      packet.end_rx_cycle = cycle;
       void'(lane_packets[port][vc].pop_front());
       lane_index[port][vc] = 0;
     end
@@ -518,6 +520,8 @@ module rtr_core_tb;
     ring_cut = 0;
     @(negedge ring_clk);
     ring_request_cycle = ring_cycle;
+    if (model.write_pending)
+      model.pending_cycle = cycle;
     for (int k = 0; k < 4; k++) begin
       if (!ring_rst_n)
         ring_cut = 1;
@@ -922,49 +926,110 @@ module rtr_core_tb;
     waiting_headers();
     three_word_bursts();
     blocked_short_packets();
+    queued_addresses();
     claimed_streams();
     busy_claimers();
     standing_claims();
     crossed_waits();
   endtask
 
-  // Two-word logical-address packets on VC 0 alone, each input to the
-  // output of the fixed pairing above. The headers of one input rotate
-  // over the first 'addresses' of ALIAS_ROWS, all of which route to that
-  // output. The interface promises full rate for packets that keep one
-  // output, so the figure is measured against 4,000.
+  // Two-word logical-address packets, each input to the output of the
+  // fixed pairing above, on VC 0 alone or on every VC. The headers of
+  // one channel rotate over the first 'addresses' of ALIAS_ROWS, all of
+  // which route to that output. The interface promises full rate for
+  // packets that keep one output, so the figure is measured against 4,000.
   localparam int ALIAS_ROWS [4] = '{32, 160, 176, 192};
+  localparam int SPARE_ROW      = 208;
 
-  task automatic short_packets(int addresses, string figure);
-    int     sent [PORTS];
+  bit table_writes_done = 0;
+
+  function automatic void rotating_top_up(int addresses, int vcs, int backlog, int first = 0, int offset = 4);
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < vcs; v++)
+        while (lane_backlog(p, v) < backlog)
+          void'(send_packet(p, v, ALIAS_ROWS[first + sequence_number[p][v] % addresses] + (p + offset) % PORTS, 2));
+  endfunction
+
+  task automatic short_packets(int addresses, string figure, int vcs = 1, bit row_writes = 0);
     longint tx_start;
     longint start;
     int     window;
     window = 1000;
-    for (int p = 0; p < PORTS; p++)
-      sent[p] = 0;
+    table_writes_done = !row_writes;
     for (int step = 0; step < (200 + window) / 16 + 1; step++) begin
-      for (int p = 0; p < PORTS; p++)
-        while (lane_backlog(p, 0) < 8) begin
-          void'(send_packet(p, 0, ALIAS_ROWS[sent[p] % addresses] + (p + 4) % PORTS, 2));
-          sent[p]++;
-        end
+      rotating_top_up(addresses, vcs, 8);
       if (step == 200 / 16) begin
         start    = cycle;
         tx_start = tx_words;
       end
+      if (row_writes && step == 400 / 16)
+        fork
+          table_writes_under_load();
+        join_none
       wait_cycles(16);
     end
     $display("FIGURE %s %0d", figure, (tx_words - tx_start) * 1000 / (cycle - start));
+    while (!table_writes_done)
+      wait_cycles(1);
     wait_idle(8000);
   endtask
 
-  // Headers that alternate two rows of one output, then rotate over four
+  // A row in use is written with its own value, and a spare row with a
+  // new one that is read back, while every table serves a lookup in
+  // almost every cycle. A lookup that met a write and read the wrong row
+  // sends its packet astray.
+  task automatic table_writes_under_load();
+    write_row(ALIAS_ROWS[2] + 5, field_row({2'b00, 8'h20}));
+    write_row(SPARE_ROW, field_row({2'b01, 8'h08}));
+    reg_check(row_address(SPARE_ROW) + 1);
+    reg_check(row_address(ALIAS_ROWS[1] + 2));
+    table_writes_done = 1;
+  endtask
+
+  // Headers that alternate two rows of one output, rotate over four, do
+  // both on every VC, and rotate over four under table writes
   task automatic alternating_packets();
     for (int k = 1; k < 4; k++)
       write_direct_rows(0, ALIAS_ROWS[k]);
     short_packets(2, "words_per_kcycle_alternating");
     short_packets(4, "words_per_kcycle_four_addresses");
+    short_packets(2, "words_per_kcycle_two_vc_alternating", NUM_VC);
+    short_packets(4, "words_per_kcycle_row_writes", 1, 1);
+  endtask
+
+  // A paused packet of another input holds an output VC. One input sends
+  // a packet for it and then eight two-word packets with eight other
+  // addresses on the same VC, more than a route queue holds, so the last
+  // ones are looked up at the head. None may leave before the holder
+  // ends, and all then leave in order, each on its own output.
+  task automatic queued_addresses();
+    for (int round = 0; round < 2 * NUM_VC; round++) begin
+      rtr_packet holder;
+      rtr_packet blocked;
+      rtr_packet queued [$];
+      int        source;
+      int        holder_port;
+      int        output_port;
+      int        vc;
+      vc          = round % NUM_VC;
+      source      = 1 + 2 * round;
+      holder_port = (source + 5) % PORTS;
+      output_port = (source + 3) % PORTS;
+      holder = send_packet(holder_port, vc, output_port + 1, 20);
+      holder.pause_at = 4;
+      wait_cycles(60);
+      if (holder.received != 3)
+        fail($sformatf("%s should hold output %0d with 3 words sent", holder.describe(), output_port));
+      blocked = send_packet(source, vc, ALIAS_ROWS[round % 4] + output_port, 2);
+      for (int k = 0; k < 8; k++)
+        queued.push_back(send_packet(source, vc, ALIAS_ROWS[k % 4] + (output_port + 1 + k / 4 + 2 * (k % 4)) % PORTS,
+                                     k == 5 ? 1 : 2));
+      wait_cycles(150);
+      if (blocked.started)
+        fail($sformatf("%s passed the lock of %s", blocked.describe(), holder.describe()));
+      holder.pause_at = -1;
+      wait_idle(4000);
+    end
   endtask
 
   // Inputs 0 to 3 stream short packets on VC 0 to outputs 4 to 7, and
@@ -1732,9 +1797,10 @@ module rtr_core_tb;
   task automatic frames_between_packets();
     rtr_packet next;
     longint    start;
-    for (int k = 0; k < 12; k++) begin
+    write_direct_rows(0, ALIAS_ROWS[1]);
+    for (int k = 0; k < 24; k++) begin
       void'(send_packet(3, 0, 32 + 7, 2));
-      next = send_packet(3, 0, 32 + 7, 2);
+      next = send_packet(3, 0, (k < 12 ? 32 : ALIAS_ROWS[1]) + 7, 2);
       next.pause_at = 0;
       start = cycle;
       while (lane_packets[3][0][0] != next && cycle - start < 200)
@@ -1752,6 +1818,15 @@ module rtr_core_tb;
       workload_top_up(2, 2);
       if (step % 2 == 0)
         void'(send_frame($urandom_range(PORTS - 1), 8'h78, 0, 1));
+      wait_cycles(16);
+    end
+    wait_idle(8000);
+
+    // Headers alternating two rows on every VC
+    for (int step = 0; step < 60; step++) begin
+      rotating_top_up(2, NUM_VC, 2);
+      if (step % 2 == 0)
+        void'(send_frame($urandom_range(PORTS - 1), 8'h79, 0, 1));
       wait_cycles(16);
     end
     wait_idle(8000);
@@ -1779,7 +1854,39 @@ module rtr_core_tb;
     end
     wait_idle(30000);
     deletion_pairs();
+    deleted_among_short();
     standing_claim_holders();
+  endtask
+
+  // Two-word packets of every input on VC 0 at full rate to its paired
+  // output. Every fifth header reads a row with the deletion bit, and
+  // every seventh packet is unroutable, by an unused address or an empty
+  // mask, so deletions and discards meet queued lookups of the same VC.
+  task automatic deleted_among_short();
+    localparam int DELETE_ROWS = 224;
+    localparam int EMPTY_ROW   = 240;
+    write_direct_rows(0);
+    write_direct_rows(1, DELETE_ROWS);
+    write_row(EMPTY_ROW, 64'h0);
+    set_downstream(2, 2);
+    for (int step = 0; step < 80; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        while (lane_backlog(p, 0) < 8) begin
+          int count;
+          int address;
+          count   = sequence_number[p][0];
+          address = 32 + (p + 4) % PORTS;
+          if (count % 7 == 3)
+            address = count % 14 == 3 ? 20 : EMPTY_ROW;
+          else if (count % 5 == 1)
+            address = DELETE_ROWS + (p + 4) % PORTS;
+          void'(send_packet(p, 0, address, 2));
+        end
+      wait_cycles(16);
+    end
+    wait_idle(8000);
+    for (int p = 0; p < PORTS; p++)
+      reg_check(counter_address(p, 2));
   endtask
 
   // Back-to-back packets of input 0 VC 1 to output 6, in pairs with the
@@ -1870,6 +1977,109 @@ module rtr_core_tb;
     wait_idle(4000);
 
     target_round_robin();
+    stream_beside_other_vc();
+  endtask
+
+  // An input streams two-word packets with one address on VC 0 to output
+  // A while a packet of its VC 1 waits for output B. While VC 1 is ready
+  // or waiting, the VC 0 channel may not request the header of its next
+  // packet, so at the next end word of VC 0 the target round robin moves
+  // to B. The rounds of stream_round, first with B free, then with B held
+  // by a paused packet of another input until the VC 1 packet and a
+  // backlog of the stream are in the input.
+  task automatic stream_beside_other_vc();
+    int worst [2];
+    int waited;
+    int checked;
+    write_direct_rows(0);
+    worst   = '{0, 0};
+    checked = 0;
+    for (int round = 0; round < 2 * PORTS; round++) begin
+      stream_round(round % PORTS, round / PORTS, 3 + round % 4, round % 4, waited, checked);
+      if (waited > worst[round / PORTS])
+        worst[round / PORTS] = waited;
+    end
+    $display("FIGURE other_vc_wait_cycles %0d", worst[0]);
+    $display("FIGURE other_vc_release_cycles %0d", worst[1]);
+    if (checked == 0)
+      fail("no stream packet had its end word in the input before its header left");
+  endtask
+
+  // With B free, the VC 1 header must leave within OTHER_VC_BOUND cycles
+  // of its rx_valid cycle: the 10 cycles of a lone header, two stream
+  // packets that the request may already hold (8) and the first grant of
+  // a new target (4). With B held, it must leave within RELEASE_BOUND
+  // cycles of the holder's end word at B: the release reaches the input's
+  // status when that word leaves, and then two stream packets (8), the
+  // first grant of the new target (4) and grant to tx (3) follow. A stream
+  // packet whose end word reached the input at least 10 cycles before its
+  // header left must not be split at A by a gap of more than SPLIT_LIMIT
+  // cycles.
+  task automatic stream_round(int source, bit held, int length, int phase, output int waited, ref int checked);
+    localparam int OTHER_VC_BOUND = 22;
+    localparam int RELEASE_BOUND  = 16;
+    localparam int SPLIT_LIMIT    = 4;
+    rtr_packet stream [$];
+    rtr_packet other;
+    rtr_packet holder;
+    int        output_a;
+    int        output_b;
+    longint    start;
+    output_a = (source + 4) % PORTS;
+    output_b = (source + 2 + held) % PORTS;
+    holder   = null;
+    if (held) begin
+      holder = send_packet((source + 5) % PORTS, 1, output_b + 1, 20);
+      holder.pause_at = 4;
+      wait_cycles(60);
+      if (holder.received != 3)
+        fail($sformatf("%s should hold output %0d with 3 words sent", holder.describe(), output_b));
+    end
+
+    // Stream in steady state, then the VC 1 packet
+    for (int step = 0; step < 10; step++) begin
+      while (lane_backlog(source, 0) < 8)
+        stream.push_back(send_packet(source, 0, 32 + output_a, 2));
+      wait_cycles(4);
+    end
+    wait_cycles(phase);
+    other = send_packet(source, 1, 32 + output_b, length);
+    start = cycle;
+    while (other.end_rx_cycle < 0 || cycle < start + 80) begin
+      while (lane_backlog(source, 0) < 8)
+        stream.push_back(send_packet(source, 0, 32 + output_a, 2));
+      wait_cycles(4);
+      if (held && cycle >= start + 60)
+        holder.pause_at = -1;
+    end
+    if (held)
+      while (holder.received < holder.expected.size() && cycle < start + 400) begin
+        while (lane_backlog(source, 0) < 8)
+          stream.push_back(send_packet(source, 0, 32 + output_a, 2));
+        wait_cycles(2);
+      end
+    start = cycle;
+    while (cycle < start + 150) begin
+      while (lane_backlog(source, 0) < 8)
+        stream.push_back(send_packet(source, 0, 32 + output_a, 2));
+      wait_cycles(4);
+    end
+    wait_idle(4000);
+
+    if (held)
+      waited = int'(other.first_cycle - holder.last_cycle);
+    else
+      waited = int'(other.first_cycle - other.header_cycle);
+    if (other.first_cycle < 0 || waited > (held ? RELEASE_BOUND : OTHER_VC_BOUND))
+      fail($sformatf("%s left %0d cycles after %s while vc 0 streamed to output %0d, bound %0d", other.describe(),
+                     waited, held ? "the holder's end" : "its header", output_a, held ? RELEASE_BOUND : OTHER_VC_BOUND));
+    foreach (stream[k])
+      if (stream[k].end_rx_cycle >= 0 && stream[k].end_rx_cycle + 10 <= stream[k].first_cycle) begin
+        checked++;
+        if (stream[k].last_cycle - stream[k].first_cycle > SPLIT_LIMIT)
+          fail($sformatf("%s was split by %0d cycles at output %0d while %s waited", stream[k].describe(),
+                         stream[k].last_cycle - stream[k].first_cycle, output_a, other.describe()));
+      end
   endtask
 
   // ----------------------------------------------------------------------
@@ -2353,6 +2563,59 @@ module rtr_core_tb;
     ring_forward_frame({RING_WRITE_REPLY, 4'h1, RING_NODE, 16'h0300, 32'h0});
     reg_check(16'h0000);
     $display("FIGURE ring_reply_cycles %0d", ring_latency_max);
+    row_write_in_flight();
+  endtask
+
+  // Packets of input 1 queue on one VC behind a packet for an output VC
+  // that a paused packet of input 5 holds, and their row is rewritten
+  // while they wait, from output 6 to output 2 with the header deleted.
+  // Input 1 goes on sending by that row during the write and after it.
+  // The model judges which row each packet may take from its header's
+  // arrival and the packets ahead of it (rtr_ref_model, retarget).
+  task automatic row_write_in_flight();
+    int kept;
+    int either;
+    int moved;
+    for (int vc = 0; vc < NUM_VC; vc++) begin
+      rtr_packet holder;
+      int        row;
+      bit        written;
+      row = 72 + vc;
+      write_row(row, field_row({2'b00, 8'h40}));
+      holder = send_packet(5, vc, 7, 20);
+      holder.pause_at = 4;
+      wait_cycles(60);
+      if (holder.received != 3)
+        fail($sformatf("%s should hold output 6 with 3 words sent", holder.describe()));
+      kept   = model.rows_kept;
+      either = model.rows_either;
+      moved  = model.rows_moved;
+      for (int k = 0; k < 6; k++)
+        void'(send_packet(1, vc, row, 2));
+      wait_cycles(40);
+
+      written = 0;
+      fork
+        begin
+          write_row(row, field_row({2'b01, 8'h04}));
+          written = 1;
+        end
+        while (!written) begin
+          void'(send_packet(1, vc, row, 2));
+          wait_cycles(8 + $urandom_range(8));
+        end
+      join
+      for (int k = 0; k < 4; k++)
+        void'(send_packet(1, vc, row, 2));
+      wait_cycles(60);
+      holder.pause_at = -1;
+      wait_idle(4000);
+      if (model.rows_kept - kept < 4 || model.rows_either == either || model.rows_moved - moved < 4)
+        fail($sformatf("row %0d written under %0d packets that keep the old row, %0d that take either, %0d the new",
+                       row, model.rows_kept - kept, model.rows_either - either, model.rows_moved - moved));
+    end
+    $display("BENCH NOTE row writes in flight: %0d packets kept the old row, %0d of %0d free to choose took the new one, %0d took it as due",
+             model.rows_kept, model.rows_either_new, model.rows_either, model.rows_moved);
   endtask
 
   // ----------------------------------------------------------------------
@@ -2592,6 +2855,34 @@ module rtr_core_tb;
     wait_idle(4000);
     check_reset_values();
     reset_end_in_flight();
+    reset_during_lookups();
+  endtask
+
+  // Two-word packets on every VC of every input at full rate, headers
+  // alternating two rows of the paired output, so lookups are in flight
+  // in every cycle when the core reset lands. From the first cycle of
+  // ready the inputs send by rows of another output, so a lookup reply
+  // that outlived the reset would send a packet astray. Rows 32 to 47
+  // hold random fields in this run, so the alias rows are used.
+  task automatic reset_during_lookups();
+    write_direct_rows(0, ALIAS_ROWS[1]);
+    write_direct_rows(0, ALIAS_ROWS[2]);
+    set_rate(100);
+    set_downstream(2, 2);
+    for (int round = 0; round < 8; round++) begin
+      for (int step = 0; step < 12; step++) begin
+        rotating_top_up(2, NUM_VC, 4, 1, 4);
+        wait_cycles(16);
+      end
+      wait_cycles(round % 4);
+      core_reset_pulse(period_ns * (0.1 * round));
+      rotating_top_up(2, NUM_VC, 3, 1, 2);
+      for (int step = 0; step < 6; step++) begin
+        wait_cycles(16);
+        rotating_top_up(2, NUM_VC, 3, 1, 2);
+      end
+      wait_idle(4000);
+    end
   endtask
 
   // A core reset lands while the end of a packet has its grant but has

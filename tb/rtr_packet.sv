@@ -21,6 +21,14 @@ class rtr_packet;
   int          pause_at      = -1;
   longint      header_cycle  = -1;
   longint      arrival_cycle = -1;
+  longint      end_rx_cycle  = -1;
+  int          ahead         = -1;
+
+  // Route by the new value of a table row written while the packet waits
+  bit          either_row    = 0;
+  int          new_target    = -1;
+  bit          new_deleted   = 0;
+  logic [35:0] new_expected[$];
 
   // Latency bound in cycles, 0 when the packet is not measured
   int          latency_limit = 0;
@@ -47,6 +55,8 @@ class rtr_packet;
   function bit routes_to(int port);
     if (group != '0 && !started)
       return group[port];
+    if (either_row && !started && new_target == port)
+      return 1;
     return target == port;
   endfunction
 

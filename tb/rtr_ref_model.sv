@@ -46,10 +46,18 @@ class rtr_ref_model;
   longint      slot_cycle;
   int          pending_slots [$];
 
-  // A register write on its way through the ring may already be in force
+  // A register write on its way through the ring may already be in force.
+  // pending_cycle is the core cycle in which its request frame started.
   bit          write_pending;
   logic [15:0] pending_address;
   logic [31:0] pending_data;
+  longint      pending_cycle;
+
+  // Packets that a table row write reached while they waited
+  int          rows_kept;
+  int          rows_either;
+  int          rows_either_new;
+  int          rows_moved;
 
   // ----------------------------------------------------------------------
   // Expected counters
@@ -120,6 +128,11 @@ class rtr_ref_model;
     max_wait      = 0;
     wait_count    = 0;
     wait_limit    = 0;
+    pending_cycle = 0;
+    rows_kept       = 0;
+    rows_either     = 0;
+    rows_either_new = 0;
+    rows_moved      = 0;
     frame_order_check = 0;
     revision = "base";
     void'($value$plusargs("revision=%s", revision));
@@ -235,6 +248,8 @@ class rtr_ref_model;
       if (address[0] == 1'b0)
         table_stage = data;
       else begin
+        if (row_written[address[8:1]])
+          retarget(address[8:1], {data, table_stage});
         table_row[address[8:1]]   = {data, table_stage};
         row_written[address[8:1]] = 1;
       end
@@ -355,6 +370,75 @@ class rtr_ref_model;
       packet.expected.push_back(words[k]);
     channel[source][vc].push_back(packet);
     return packet;
+  endfunction
+
+  // Packets ahead of this one on its channel that have not yet left at tx
+  function int packets_ahead(rtr_packet packet);
+    foreach (channel[packet.source][packet.vc][k])
+      if (channel[packet.source][packet.vc][k] == packet)
+        return k;
+    return -1;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Table row written under traffic
+  // ----------------------------------------------------------------------
+
+  // A packet takes the row that its lookup reads. Called once the write's
+  // reply is back, so a header not yet received arrives after it and
+  // takes the new row. A header that arrived before the request, with
+  // fewer than ROUTE_QUEUE packets ahead on its channel, found room in the
+  // route queue and was looked up at once, so it keeps the old row. Any
+  // other waiting packet may take either. Rows that the bench rewrites
+  // under traffic route every packet, by the old and by the new value,
+  // and hold no group.
+  localparam int ROUTE_QUEUE = 4;
+
+  function void retarget(int row, logic [63:0] value);
+    logic [63:0] old_value;
+    rtr_packet   packet;
+    bit          drop_header;
+    logic [7:0]  group;
+    int          target;
+    old_value      = table_row[row];
+    table_row[row] = value;
+    for (int s = 0; s < PORTS; s++)
+      for (int v = 0; v < VCS; v++)
+        foreach (channel[s][v][k]) begin
+          packet = channel[s][v][k];
+          if (packet.started || packet.words[0][7:0] != 8'(row) || packet.words[0][7:0] < 32)
+            continue;
+          target = route(v, packet.words[0], drop_header, group);
+          if (target < 0 || group != '0 || packet.group != '0) begin
+            fail($sformatf("bench rewrites row %0d under %s to a value it cannot judge", row, packet.describe()));
+            continue;
+          end
+          if (packet.arrival_cycle >= 0 && packet.arrival_cycle < pending_cycle && packet.ahead >= 0
+              && packet.ahead < ROUTE_QUEUE) begin
+            rows_kept++;
+            continue;
+          end
+          packet.new_target  = target;
+          packet.new_deleted = drop_header;
+          packet.new_expected.delete();
+          for (int w = drop_header ? 1 : 0; w < packet.words.size(); w++)
+            packet.new_expected.push_back(packet.words[w]);
+          if (packet.arrival_cycle < 0) begin
+            take_new_row(packet);
+            rows_moved++;
+          end else begin
+            packet.either_row = 1;
+            rows_either++;
+          end
+        end
+    table_row[row] = old_value;
+  endfunction
+
+  function void take_new_row(rtr_packet packet);
+    packet.target     = packet.new_target;
+    packet.deleted    = packet.new_deleted;
+    packet.expected   = packet.new_expected;
+    packet.either_row = 0;
   endfunction
 
   function rtr_frame add_frame(int source, logic [35:0] first, logic [35:0] second, bit must_deliver);
@@ -633,6 +717,11 @@ class rtr_ref_model;
         head = channel[s][vc][0];
         if (!head.started && head.routes_to(port) && head.expected[0] === data)
           packet = head;
+        else if (!head.started && head.either_row && head.new_target == port && head.new_expected[0] === data) begin
+          take_new_row(head);
+          rows_either_new++;
+          packet = head;
+        end
       end
       if (packet == null) begin
         string heads;
@@ -650,6 +739,7 @@ class rtr_ref_model;
       if (packet.group != '0)
         check_member(port, vc, packet);
       last_port[port][vc] = packet.source;
+      packet.either_row   = 0;
       packet.started      = 1;
       packet.first_cycle  = cycle;
       current[port][vc]   = packet;
