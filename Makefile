@@ -45,7 +45,8 @@ all: place
 synth_inputs     := $(DESIGN) flow/synth.tcl $(RTL_FILES)
 floorplan_inputs := $(BUILD)/1_synth.v flow/settings.tcl flow/floorplan.tcl flow/scan_replace.tcl
 pdn_inputs       := $(BUILD)/2_floorplan.odb flow/settings.tcl flow/pdn.tcl
-place_inputs     := $(BUILD)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+place_inputs     := $(BUILD)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/spares.tcl flow/spare_check.tcl \
+                    flow/scan_stitch.tcl flow/scan_trace.tcl \
                     constraints/rtr_core.func.sdc
 cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/corner_report.tcl \
                     constraints/rtr_core.func.sdc

@@ -182,6 +182,12 @@ puts [format "ring clock: %d flops in %.1f x %.1f um at the west end" [llength $
   [expr {double($ring_width) / $dbu}] [expr {double($ring_height) / $dbu}]]
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]
+
+# ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
 
@@ -257,6 +263,13 @@ foreach line $setup_lines {
 set unchecked [lsort -unique $unchecked]
 if {[llength $unchecked]} {
   error "place: [llength $unchecked] unconstrained or unclocked: [lrange $unchecked 0 9]"
+}
+
+# Spares as placed, listed with their locations
+source [file join [file dirname [info script]] spare_check.tcl]
+set spare_problems [spare_faults $block $build_dir/reports/4_place_spares.rpt]
+if {[llength $spare_problems]} {
+  error "place: [llength $spare_problems] spare cell faults: [lrange $spare_problems 0 9]"
 }
 
 write_db $build_dir/4_place.odb

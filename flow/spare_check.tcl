@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------
+# spare_check.tcl
+# Spare cells intact, with their locations
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+# Faults of the spares against the record that placement stored. A gate
+# or tie must be dont_touch, a gate must have every input on a spare tie
+# and its output free, and a flop must be clocked with D and RESET_B on
+# spare ties. The report lists every spare with its location.
+proc spare_faults {block report} {
+  set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+  set faults {}
+  set counts [dict create]
+  set lines  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set flop   [$master isSequential]
+    set tie    [string match sg13g2_tie* [$master getName]]
+
+    # Flops are counted as one kind, since timing repair may size a spare
+    # flop on its shift path.
+    dict incr counts [expr {$flop ? "flops" : [$master getName]}]
+    if {$flop && ![is_scan_flop $inst]} {
+      lappend faults "$name is no scan flop"
+    }
+    if {!$flop && ![$inst isDoNotTouch]} {
+      lappend faults "$name not dont_touch"
+    }
+
+    set clock ""
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {$tie} {
+          foreach load [$net getITerms] {
+            set load_inst [$load getInst]
+            if {![string match spare_* [$load_inst getName]] && [[$load_inst getMaster] getName] ne "sg13g2_antennanp"} {
+              lappend faults "$name/$pin ties [$load_inst getName]"
+            }
+          }
+        } elseif {!$flop && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend faults "$name/$pin is in use"
+        }
+        continue
+      }
+      if {$flop && $pin in {SCD SCE}} {
+        continue
+      }
+      if {$flop && $pin eq "CLK"} {
+        set clock [expr {$net eq "NULL" ? "" : [source_port $net]}]
+        if {$clock ni {clk ring_clk}} {
+          lappend faults "$name/CLK on no clock"
+        }
+        continue
+      }
+      set wanted [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+      set driver [expr {$net eq "NULL" ? "" : [net_driver $net]}]
+      if {$driver eq "" || ![string match spare_* [[$driver getInst] getName]] || [[[$driver getInst] getMaster] getName] ne $wanted} {
+        lappend faults "$name/$pin not on a spare $wanted"
+      }
+    }
+
+    set box [$inst getBBox]
+    lappend lines [format "%-20s %-18s %9.2f %8.2f  %-6s %s" $name [$master getName] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient] $clock]
+  }
+
+  set property [odb::dbStringProperty_find $block spare_cells]
+  if {$property eq "NULL"} {
+    lappend faults "no spare record stored by placement"
+  } elseif {[$property getValue] ne [lsort -stride 2 -index 0 $counts]} {
+    lappend faults "spares [lsort -stride 2 -index 0 $counts], placed as [$property getValue]"
+  }
+
+  if {$report ne ""} {
+    file mkdir [file dirname $report]
+    set output [open $report w]
+    puts $output [format "%-20s %-18s %9s %8s  %-6s %s" cell master "x (um)" "y (um)" orient clock]
+    puts $output [join [lsort $lines] "\n"]
+    close $output
+  }
+  return $faults
+}
