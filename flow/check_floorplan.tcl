@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
+source [file join [file dirname [info script]] spare_check.tcl]
 
 # Liberty marks the flops as sequential for the chain trace
 read_views slow
@@ -79,8 +80,11 @@ lassign $aspect_range aspect_low aspect_high
 result aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
   [format "%.2f (%.1f to %.1f)" $aspect $aspect_low $aspect_high]
 
+# Spares are added at placement, so the scan netlist's area leaves them
+# out and they are counted here.
 set macro_area 0.0
 set cell_area  0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set box  [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
@@ -88,6 +92,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[[$inst getMaster] isCore]} {
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
   }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
@@ -96,10 +103,12 @@ if {$property eq "NULL"} {
   result utilization 0 "no scan netlist cell area stored by the floorplan"
 } else {
   set scan_area [$property getValue]
-  set util      [expr {($scan_area + $macro_area) / $core_area}]
+  set util      [expr {($scan_area + $spare_area + $macro_area) / $core_area}]
+  set bare      [expr {($scan_area + $macro_area) / $core_area}]
   set placed    [expr {($cell_area + $macro_area) / $core_area}]
   result utilization [expr {$util >= $util_floor && $util <= $util_ceiling}] \
-    [format "%.3f (%.2f to %.2f), %.3f as placed" $util $util_floor $util_ceiling $placed]
+    [format "%.3f (%.2f to %.2f) with %.0f um2 of spares, %.3f without, %.3f as placed" \
+      $util $util_floor $util_ceiling $spare_area $bare $placed]
 }
 
 # ----------------------------------------------------------------------
@@ -497,6 +506,7 @@ proc trace_chain {chain} {
 
 set on_chains    0
 set core_lengths {}
+set spares_on    0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [trace_chain $chain] order problem
   set domains [lsort -unique [lmap flop $order {clock_domain $flop}]]
@@ -516,6 +526,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend core_lengths [llength $order]
   }
   incr on_chains [llength $order]
+  foreach flop $order {
+    if {[string match spare_* [$flop getName]]} {
+      incr spares_on
+    }
+  }
 }
 
 # Core-clock chains within one flop of each other
@@ -536,6 +551,31 @@ foreach inst [$block getInsts] {
   }
 }
 result "scan enable" [expr {$enable_port ne "NULL" && $stray == 0}] "$stray scan flops not enabled from scan_en"
+
+# ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+set spare_count [dict create gates 0 ties 0 flops 0]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isSequential]} {
+    dict incr spare_count flops
+  } elseif {[string match sg13g2_tie* [$master getName]]} {
+    dict incr spare_count ties
+  } else {
+    dict incr spare_count gates
+  }
+}
+set spare_problems [spare_faults $block ""]
+set spare_flops    [dict get $spare_count flops]
+result "spare cells" [expr {[llength $spare_problems] == 0 && $spare_flops > 0 && $spares_on == $spare_flops}] \
+  [format "%d gates, %d ties, %d flops, %d of them on chains%s" [dict get $spare_count gates] \
+    [dict get $spare_count ties] $spare_flops $spares_on \
+    [expr {[llength $spare_problems] ? ", [llength $spare_problems] faults [lrange $spare_problems 0 4]" : ""}]]
 
 # ----------------------------------------------------------------------
 # Verdict
