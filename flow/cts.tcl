@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
+source [file join [file dirname [info script]] spare_check.tcl]
 
 read_views {slow fast}
 read_db $build_dir/4_place.odb
@@ -298,6 +299,8 @@ global_connect
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+
+require_spares 5_cts
 
 write_db $build_dir/5_cts.odb
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] spare_check.tcl]
 
 read_views slow
 read_db $build_dir/6_eco.odb
@@ -19,6 +20,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Spares as the ECO stage left them, listed for later metal-only changes
+require_spares 6_final
 
 # ----------------------------------------------------------------------
 # Outputs

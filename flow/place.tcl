@@ -267,10 +267,7 @@ if {[llength $unchecked]} {
 
 # Spares as placed, listed with their locations
 source [file join [file dirname [info script]] spare_check.tcl]
-set spare_problems [spare_faults $block $build_dir/reports/4_place_spares.rpt]
-if {[llength $spare_problems]} {
-  error "place: [llength $spare_problems] spare cell faults: [lrange $spare_problems 0 9]"
-}
+require_spares 4_place
 
 write_db $build_dir/4_place.odb
 

@@ -78,8 +78,18 @@ proc spare_faults {block report} {
   set property [odb::dbStringProperty_find $block spare_cells]
   if {$property eq "NULL"} {
     lappend faults "no spare record stored by placement"
-  } elseif {[$property getValue] ne [lsort -stride 2 -index 0 $counts]} {
-    lappend faults "spares [lsort -stride 2 -index 0 $counts], placed as [$property getValue]"
+  } else {
+    dict for {kind placed} [$property getValue] {
+      set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+      if {$found != $placed} {
+        lappend faults "$found of $placed spare $kind"
+      }
+    }
+    foreach kind [dict keys $counts] {
+      if {![dict exists [$property getValue] $kind]} {
+        lappend faults "spare $kind, which placement did not add"
+      }
+    }
   }
 
   if {$report ne ""} {
@@ -90,4 +100,12 @@ proc spare_faults {block report} {
     close $output
   }
   return $faults
+}
+
+# Stops a stage whose spares have a fault, and writes its report
+proc require_spares {stage} {
+  set faults [spare_faults [ord::get_db_block] $::build_dir/reports/${stage}_spares.rpt]
+  if {[llength $faults]} {
+    error "$stage: [llength $faults] spare cell faults: [lrange $faults 0 9]"
+  }
 }
