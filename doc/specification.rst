@@ -582,7 +582,8 @@ synthesized base netlist with scan flip-flops and the ten SRAMs reads
 44% of the core. Table 5 gives it. Both revisions keep it. The clock
 tree, hold buffers and repairs add about 4 points, so the routed base is
 expected near 48% and the final revision near 50%. The floorplan check
-accepts 42% to 48% on the scan netlist of either revision.
+accepts 42% to 48% on the scan netlist and the spare cells of section
+5.1, for either revision.
 
 .. list-table:: Table 5. Outline
    :header-rows: 1
@@ -610,6 +611,124 @@ The crossbar buses, the broadcast bus and the request and grant lines run
 east to west in the middle of the rows. Each output's multiplexer and
 arbiter sit at its own column next to its pins. The clock, reset, ring and
 scan pins are on the west edge.
+
+5.1 Spare cells
+---------------
+
+Groups of spare gates and flip-flops are placed over the rows between
+the SRAM strips, so that a functional fix found late can be made in the
+metal layers alone. They are added after global placement and legalized
+with the other cells. Table 5a gives the content of one group, with the
+count of each cell in the synthesized base netlist.
+
+.. list-table:: Table 5a. Spare cell group
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - In 84 groups
+     - In the synthesized base netlist
+   * - ``sg13g2_inv_1``
+     - 2
+     - 168
+     - 7,130
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 168
+     - 7,763
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 168
+     - 6,269
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - 168
+     - 7,807
+   * - ``sg13g2_a21oi_1``
+     - 2
+     - 168
+     - 5,515
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 84
+     - 2,867
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 84
+     - 864
+   * - ``sg13g2_buf_4``
+     - 1
+     - 84
+     - none, buffers come from repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 168
+     - 12,402 as ``sg13g2_dfrbpq_1``, scan cells from the floorplan on
+   * - ``sg13g2_tielo``
+     - 4
+     - 336
+     - 1,194
+   * - ``sg13g2_tiehi``
+     - 1
+     - 84
+     - 1,071
+
+The five gates held twice are the five most common cells of the
+synthesized base netlist, 70% of its logic cells. A typical late fix
+changes a condition, such as a term of an enable or a request, which
+takes one or two AND-OR stages and an inverter. A compare of a field
+adds an XNOR, and a new state bit adds a flip-flop with a multiplexer
+that holds it. One group holds about two such fixes. The netlist has one
+flip-flop to four logic cells, and a group has fewer because a fix is
+mostly logic. At the slow corner a ``_1`` gate that drives 200 um of
+wire (about 0.04 pF) is about 0.25 ns slower than with a local load, and
+an ``sg13g2_buf_4`` about 0.05 ns, so each group holds one for a fix on a
+path with less slack.
+
+Every spare input is tied low by an ``sg13g2_tielo`` and the flip-flops'
+``RESET_B`` high by an ``sg13g2_tiehi``, with at most 8 loads on a tie
+for the Liberty fanout limit. Outputs are left open. The gates and ties
+are dont_touch, so that no repair sizes, buffers or removes them. The
+flip-flops are not, because the tree builder stops on a dont_touch sink
+(ODB-0370) and scan stitching must connect them.
+
+The groups stand on a grid of 21 columns by 4 tiers, given in Table 5b,
+so that every row position lies within 100 um in x and 97 um in y of a
+group. The 84 groups add 1,680 cells and 24,081 um2, which is 1.9% of
+the scan netlist's cell area. In the base revision they take the
+utilization from 45.9% to 46.4%.
+
+.. list-table:: Table 5b. Spare group grid
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - columns
+     - 21, centres at x = 110.31 + 200.46 n um (n = 0 to 20)
+   * - tiers
+     - 4, centres at y = 236.72, 430.45, 624.17 and 817.90 um
+   * - group number
+     - 4 x column + tier, 00 to 83, from the west end and the south tier
+   * - cell names
+     - ``spare_<group>_<cell>_<n>``, such as ``spare_37_nand2_1``
+   * - tie nets
+     - ``spare_<group>_low_<n>`` and ``spare_<group>_high_0``
+
+Each spare flip-flop is a scan flip-flop, stitched into the chains by
+location like every other flip-flop, and clocked from the tree. A
+flip-flop taken by a fix is then already on a chain with its scan enable
+and on a balanced clock leaf, so the fix changes neither the chains nor
+the tree. The floorplan check admits no plain flip-flop, and the scan
+shift simulation passes through the spares. Group 02 lies in the ring
+clock's box, so its flip-flops are clocked by ``ring_clk`` and sit on
+chain 0.
+
+The flow lists every spare with its master, location and clock in
+``build/<revision>/reports/4_place_spares.rpt``, ``5_cts_spares.rpt``
+and ``6_final_spares.rpt``. It stops a stage in which a spare gate or
+tie is missing, resized or connected to other logic, or a spare
+flip-flop has lost its clock, its ties or its scan cell. A spare
+flip-flop may be resized by timing repair on its shift path.
 
 6 Clocks, resets and test
 =========================
@@ -675,10 +794,11 @@ Each reset is asserted asynchronously and released through
 ``reset_sync`` in its own domain. In test mode the synchronizers are
 bypassed and every clock gate is open. Explicit clock gates (``clock_gate``
 around the kit's gate with a test enable) cover the configuration
-register banks and the head buffers. Every flip-flop is a scan flip-flop,
-stitched by location into eight chains, one for the ring domain and seven
-for the core domain. The seven core-clock chains are balanced within one
-flip-flop, about 1,700 each at the corrected size, and the ring-clock
-chain holds the ring domain's flip-flops. The first target of about 1,000
+register banks and the head buffers. Every flip-flop is a scan flip-flop, the
+spares of section 5.1 included, stitched by location into eight chains,
+one for the ring domain and seven for the core domain. The seven
+core-clock chains are balanced within one flip-flop, about 1,780 each in
+the base revision, and the ring-clock chain holds the ring domain's
+flip-flops. The first target of about 1,000
 flip-flops a chain came from the first size estimate and does not fit
 eight scan ports at the corrected size.

@@ -91,7 +91,7 @@ database follow. The stages can be run alone:
 | `make synth` | `build/base/1_synth.v`, flat Yosys synthesis |
 | `make floorplan` | `build/base/2_floorplan.odb`, outline, macros, pins, scan flip-flops |
 | `make pdn` | `build/base/3_pdn.odb`, power grid |
-| `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
+| `make place` | `build/base/4_place.odb`, placement, spare cells, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
 | `make route` | `build/base/6_route.odb`, global and detailed routing |
 | `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, rerouted with the non-default-rule nets held |
