@@ -113,3 +113,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.254
+   * - r11
+     - 64edb85, base, with spare cells
+     - clock tree
+     - +0.605 (flow)
+     - 0.00
+     - +0.038 (fast, flow)
+     - 0 (estimate at placement)
+     - \-
+     - 2.202
