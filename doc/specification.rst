@@ -581,11 +581,13 @@ replies.
 The outline is a rectangle about four times as long as tall, with the
 north and south edges long. It was fixed at RTL freeze, where the
 synthesized base netlist with scan flip-flops and the ten SRAMs reads
-44% of the core. Table 5 gives it. Both revisions keep it. The clock
-tree, hold buffers and repairs add about 4 points, so the routed base is
-expected near 48% and the final revision near 50%. The floorplan check
-accepts 42% to 48% on the scan netlist and the spare cells of section
-5.1, for either revision.
+44% of the core. Table 5 gives it. Both revisions keep it. The route
+queue of release 1.1 (section 3.1) and the spare cells of section 5.1
+take the scan netlist to 48.9% of the core in the base revision and
+51.3% in the final revision. The clock tree, hold buffers and repairs add
+about 3 points to these. The floorplan check accepts 42% to 53% on the
+scan netlist and the spare cells, for either revision, which leaves 2
+points above the final revision.
 
 .. list-table:: Table 5. Outline
    :header-rows: 1
