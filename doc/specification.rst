@@ -132,24 +132,59 @@ only from the head buffer, so the packet end and the route of every
 waiting packet's first word are known before any of its words is
 requested.
 
-A VC whose oldest head word is a header with no route yet requests a
-lookup. The port sends one lookup at a time to its table, chosen by round
-robin over its VCs. Path addresses are decoded in the port, at the same
-latency as a table lookup. The returned field decides the target port,
-deletion or discard. A deleted header and the words of a discarded packet
-are removed at one word per cycle and free their credit.
+Each header is looked up when it is in the rx register, and the routes of
+the packets that wait behind the head packet of a VC are kept in a route
+queue of 4 entries per VC, in packet order. A header takes the next free
+entry only when every packet ahead of it on its VC has one, the queue has
+room, and its lookup can start at once or wait in the port's list of two
+deferred lookups. Otherwise a counter of the VC (``unqueued``, 8 bits)
+counts it. The store of a VC therefore always holds the head packet, then
+the packets with entries, then the packets that the counter counts. The
+head packet's entry is removed when its route is applied, so entry 0
+always belongs to the next packet to start.
 
-Each VC holds the route of its current packet. When that route comes
-from a table lookup, names a port, does not delete the header and is not
-a group, the VC also keeps the header's address byte. A next packet whose
-header carries the same address continues on that route without a
-lookup. The VC stays routed when the current packet's end word leaves if
-that header is then the next word in the head buffer and the output is
-enabled, and it always stays routed when it has already requested that
-header (section 3.2). Otherwise the next header is looked up at the head
-as above. A table row write clears the kept addresses of the four ports
-that the table serves. The clear reaches them two cycles after the
-table's SRAM write, after the last reply that read the old row.
+Each port starts at most one lookup a cycle, in this order: a head lookup
+of a packet without an entry, the older deferred lookup, and the header in
+the rx register, which starts in its own cycle when nothing is deferred
+and the port's table slot is free. A table lookup holds the slot until its
+reply. Path and unused addresses are decoded in the port and take a delay
+line matched to the table round trip, so at most one result arrives in a
+cycle. A result is applied at once when it answers a head lookup or when
+its VC waits at its header with an empty oldest entry. Any other result
+fills its entry one cycle later from a reply register.
+
+Each VC keeps the address and output of its last table reply that names
+a port, does not delete the header and is not a group. A header that
+carries this kept address fills its entry at once, without a lookup, when
+its VC is active (a packet in progress, or words in the head buffer, the
+SRAM or the read pipeline) and the kept output is enabled. A header at an
+idle VC is always looked up, so a lone header keeps the latency of section
+3.3. A table row write clears the kept addresses of the four ports that
+the table serves, two cycles after the SRAM write, after the last reply
+that read the old row. Entries already filled keep the row they read.
+
+The rules below are checked in every cycle.
+
+1. A VC at its header whose oldest entry is filled applies it. A routable
+   entry sets the route to send, a deleting entry removes the header, and
+   an unroutable entry sets discard.
+2. When the end word of a packet leaves, the VC stays routed to send when
+   its oldest entry is filled, routable, not deleting and names the same
+   output, and that output is enabled, or when it has already requested
+   that header (section 3.2). Otherwise rule 1 or rule 3 applies next.
+3. A VC at its header starts a head lookup only while its queue is empty
+   and its ``unqueued`` count is not zero. The start decrements the count.
+4. Every entry is removed when its route is applied.
+
+The returned field decides the target port, deletion or discard. A
+deleted header and the words of a discarded packet are removed at one
+word per cycle and free their credit. An unroutable packet is counted
+once, when its lookup result arrives.
+
+After a backlog the headers counted in ``unqueued`` are looked up at the
+head, and the VC runs at the rate of a lookup per packet until the count
+returns to zero. That needs a pause of the source, because the lane
+controller refills the VC as fast as it drains.
 
 3.2 Requests and grants
 -----------------------
@@ -185,9 +220,9 @@ The request names the target and, for each VC bound there, its next two
 words that are not yet granted (word 0 and word 1): whether each can be
 sent, whether each ends its packet, and whether each is the first word of
 its packet. Word 1 lies beyond the end of the current packet only when it
-is the header of the next packet and carries the kept address of the
-current route (section 3.1), the output is enabled, and the port has no
-ready or waiting channel for another output in that cycle. Word 1 is a
+is the header of the next packet, whose route queue entry meets rule 2 of
+section 3.1, and the port has no ready or waiting channel for another
+output in that cycle. Word 1 is a
 first word exactly when word 0 ends its packet. A channel that has requested such a
 header stays ready when the grant of its end word arrives, so the port
 keeps the target for that header.
@@ -270,7 +305,20 @@ destination.
 The table serves one lookup a cycle by round robin over its four ports,
 so a header waits up to 3 cycles for it (13 cycles in all). A register
 access takes the table only when no port asks, or after it has waited 16
-cycles, which adds at most one cycle to one header (14 in all).
+cycles, which adds at most one cycle to one header (14 in all). A lookup
+of the port's other VC that holds the port's slot delays a lone header
+by up to its own round trip, as in release 1.0.
+
+Two-word packets at full rate bring a header to each input every 4
+cycles. A port starts at most one table lookup every 3 cycles, and with
+its four ports asking, the table's round robin serves each of them every
+4 cycles, so the table answers one lookup every cycle. Headers that
+repeat the kept address of their VC take no table cycle. When four
+inputs send changing addresses at full rate the table is fully loaded,
+and each register access then delays every later lookup of its ports by
+one cycle until a table cycle goes unused. The deferred lookups and the
+route queue absorb a few such cycles, and beyond that headers are looked
+up at the head (section 3.1).
 
 3.4 Output side
 ---------------
@@ -306,10 +354,18 @@ are those of the base revision.
 In the final revision a claim (section 3.2) also ends when the claimer's
 registered request no longer holds a first word for the output VC. A
 group header that moved to another member would otherwise leave its claim
-standing, and the output VC would take no other port's first word. A
-group header does not wait as a claimer, so the bound of section 3.2 does
-not cover a group packet whose members are all held by inputs that send
-packets back to back.
+standing, and the output VC would take no other port's first word.
+
+A group header that finds no usable member waits at an open member
+(scheduled, holding credit, enabled) that another input holds, and its
+first word enters the request there, so it claims that output VC as a
+single-port header does. The bound of section 3.2 then holds at that
+member. An input has one group packet waiting, every member of its group
+is locked by another input, it has nothing else to send, and no third
+input sends to the lowest open member's output VC. Then no packet of
+another input whose first word leaves that member's output VC more than
+16 cycles after the group header's ``rx_valid`` cycle is sent there ahead
+of the group packet.
 
 A member qualifies for VC ``v`` of the port when its usable bit for
 ``v`` is set. That is the status-vector bit of Section 3.2 (scheduled,
@@ -318,9 +374,15 @@ and one cycle old. Every choice takes the lowest-numbered qualifying
 member.
 
 The first choice is made in cycle 4 of Table 2, from the returned field
-and the usable bits of the result's VC. For a group field the port
-searches the mask ANDed with those bits. When nothing qualifies it takes
-the lowest enabled member of the mask as a placeholder and waits. A
+and the usable bits of the result's VC, when the result is applied at
+once (section 3.1). For a group field the port searches the mask ANDed
+with those bits. When nothing qualifies it takes the lowest open member
+of the mask as a placeholder, or the lowest enabled member when none is
+open, and waits. A group route that waits in the route queue keeps the
+group bit and mask in its entry. It never continues at an end word and
+is never word 1 of a request. When it is applied at its packet start,
+the VC loads the mask and takes its member from the registered usable
+and open bits in the same order. A
 qualifying member is requested in the same cycle as in the base
 revision, so an uncontended header keeps the latency of Section 3.3. A
 group whose mask holds no enabled port is unroutable and counted. Each
@@ -331,7 +393,11 @@ and the register of the granting output are cleared by ``rst_n``.
 A group route is decided afresh for every packet. It is never taken from
 a route kept from an earlier packet, and a group header is never counted
 in a request before its member is chosen, so the only requests that name
-it are those of its own member.
+it are those of its own member. The group mask of a VC is cleared when
+the end word of its packet leaves, and word 1 of a request is not counted
+while the head packet is a group packet with no word granted. A plain
+header counted at the group's member could otherwise continue on another
+member that granted the group header after a move.
 
 Later choices use registers only. In every cycle a VC moves when all of
 the following hold:
@@ -339,10 +405,11 @@ the following hold:
 - its route is a group in the send state, and no word of its packet has
   been granted;
 - its hold-off counter is zero and it receives no grant in this cycle;
-- its current member does not qualify, and another member does.
+- its current member does not qualify and another member does, or its
+  current member is not open either and another member is open.
 
-It then takes the lowest-numbered qualifying member and loads its
-hold-off counter with 2. The counter counts down to zero, and a grant to
+It then takes the lowest-numbered qualifying member, or the lowest open
+one when none qualifies, and loads its hold-off counter with 2. The counter counts down to zero, and a grant to
 the VC clears it. Table 2a gives the cycles of a move in cycle ``c``.
 
 .. list-table:: Table 2a. Hold-off after a move in cycle c
@@ -382,7 +449,9 @@ output of its first grant. A grant that outlived its packet would
 otherwise take the next packet's header to the wrong output. The
 assertion ``one_grant`` stays.
 
-A VC in its hold-off neither moves nor counts as ready. A disabled member
+A VC in its hold-off neither moves nor counts as ready or waiting. Out
+of its hold-off, a group VC whose member is open but locked by another
+input counts as waiting (section 3.2). A disabled member
 has no usable bit, so a waiting VC leaves it like any member that does
 not qualify. A waiting group VC is discarded without a count only when
 every member of its mask is disabled, and never during its hold-off,
@@ -395,8 +464,9 @@ sees the lock three cycles after the grant (arbiter state, status
 register, port register) and moves if another member qualifies.
 
 The added logic per VC is an 8-bit mask register, a 2-bit counter, the
-qualify AND, a priority search and the move condition, and per port a
-3-bit register of the granting output and the search on the result path.
+qualify AND, a priority search and the move condition, a group bit and an
+8-bit mask in each route queue entry, and per port a 3-bit register of
+the granting output and the searches on the result path.
 The table field gains one AND level ahead of the priority search and one
 2:1 select after it on its way to the route and request registers. The
 other inputs of these gates are registered in the port. This path needs
