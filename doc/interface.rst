@@ -308,7 +308,13 @@ An input accepts one word every second cycle (``rx_valid`` is never high
 in two consecutive cycles). An output sends at most one word every second
 cycle. For packets that keep one output, every input can receive and
 every output can send at this rate at once, which is 4,000 words per
-1,000 cycles for the core.
+1,000 cycles for the core. This holds for packets of two words or more
+whatever their addresses, and for path-addressed packets. Logical-address
+packets of one word run at half rate, because a table serves one lookup
+a cycle for four inputs. A VC whose input has filled it while its output
+was blocked looks up each waiting packet in turn after the block ends,
+and returns to full rate once its source pauses and the VC drains
+(design specification, section 3.1).
 
 4 Switching
 ===========
