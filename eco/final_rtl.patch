@@ -1,6 +1,6 @@
 diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
---- a/rtl/in_port.sv	2026-12-24 18:23:23.548460613 +0000
-+++ b/rtl/in_port.sv	2026-12-24 18:23:23.551587166 +0000
+--- a/rtl/in_port.sv	2026-12-24 19:07:03.000469137 +0000
++++ b/rtl/in_port.sv	2026-12-24 19:07:03.002297951 +0000
 @@ -97,6 +97,21 @@
      region_next = (pointer == last) ? first : pointer + 8'd1;
    endfunction
@@ -80,7 +80,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [UNQUEUED_BITS-1:0]              unqueued       [NUM_VC];
  
    // Lookups deferred for the slot
-@@ -668,46 +691,93 @@
+@@ -666,46 +689,93 @@
    logic [VC_BITS-1:0]   result_vc;
    logic [NUM_PORTS-1:0] result_mask;
    logic                 result_delete;
@@ -178,7 +178,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          end
        end
      end
-@@ -719,8 +789,8 @@
+@@ -717,8 +787,8 @@
      end
    end
  
@@ -189,7 +189,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    // Reply register
    logic                 reply_valid;
-@@ -728,6 +798,7 @@
+@@ -726,6 +796,7 @@
    logic                 reply_routable;
    logic                 reply_delete;
    logic                 reply_plain;
@@ -197,7 +197,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [7:0]           reply_address;
    logic [PORT_BITS-1:0] reply_port;
  
-@@ -740,6 +811,7 @@
+@@ -738,6 +809,7 @@
        reply_routable <= 1'b0;
        reply_delete   <= 1'b0;
        reply_plain    <= 1'b0;
@@ -205,7 +205,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        reply_address  <= '0;
      end else begin
        reply_valid    <= result_valid;
-@@ -749,6 +821,7 @@
+@@ -747,6 +819,7 @@
        reply_routable <= result_routable;
        reply_delete   <= result_delete;
        reply_plain    <= !result_delete && !lk_rsp_field[9];
@@ -213,7 +213,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        reply_address  <= lk_addr;
      end
    end
-@@ -823,6 +896,80 @@
+@@ -820,6 +893,80 @@
      end
    end
  
@@ -294,7 +294,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    // Route state
    // A next packet whose entry is filled with a plain route to the same
    // output continues on that route when the current packet's end word
-@@ -835,7 +982,7 @@
+@@ -832,7 +979,7 @@
      for (int v = 0; v < NUM_VC; v++) begin
        for (int e = 0; e < 2; e++) begin
          entry_follows[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e] && !entry_delete[v][e]
@@ -303,7 +303,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        end
        continue_now[v] = route_state[v] == ROUTE_SEND
                          && (next_taken[v] || (entry_follows[v][0] && st_enable_q[route_target[v]]));
-@@ -858,11 +1005,15 @@
+@@ -855,11 +1002,15 @@
            route_target[v] <= result_port;
          end else if (entry_apply[v]) begin
            route_state[v]  <= entry_routable[v][0] ? ROUTE_SEND : ROUTE_DISCARD;
@@ -321,7 +321,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          end
          if (pop_end[v]) begin
            sent_any[v] <= 1'b0;
-@@ -884,6 +1035,8 @@
+@@ -878,6 +1029,8 @@
    logic [QUEUE_DEPTH-1:0]                entry_routable_next [NUM_VC];
    logic [QUEUE_DEPTH-1:0]                entry_delete_next   [NUM_VC];
    logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target_next   [NUM_VC];
@@ -330,7 +330,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    always_comb begin
      for (int v = 0; v < NUM_VC; v++) begin
-@@ -893,6 +1046,8 @@
+@@ -887,6 +1040,8 @@
        logic [QUEUE_DEPTH-1:0]                routable_moved;
        logic [QUEUE_DEPTH-1:0]                delete_moved;
        logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] target_moved;
@@ -339,7 +339,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        logic [QUEUE_DEPTH-1:0]                fill_moved;
        logic [QUEUE_DEPTH-1:0]                take_at;
  
-@@ -909,6 +1064,8 @@
+@@ -903,6 +1058,8 @@
        routable_moved = entry_pop[v] ? entry_routable[v] >> 1 : entry_routable[v];
        delete_moved   = entry_pop[v] ? entry_delete[v] >> 1 : entry_delete[v];
        target_moved   = entry_pop[v] ? entry_target[v] >> PORT_BITS : entry_target[v];
@@ -348,7 +348,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
        take_at        = rx_queued[v] ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
  
-@@ -918,6 +1075,8 @@
+@@ -912,6 +1069,8 @@
          entry_routable_next[v][e] = take_at[e] || (fill_moved[e] ? reply_routable : routable_moved[e]);
          entry_delete_next[v][e]   = !take_at[e] && (fill_moved[e] ? reply_delete : delete_moved[e]);
          entry_target_next[v][e]   = take_at[e] ? kept_target[v] : (fill_moved[e] ? reply_port : target_moved[e]);
@@ -357,7 +357,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        end
      end
    end
-@@ -930,6 +1089,8 @@
+@@ -924,6 +1083,8 @@
          entry_routable[v] <= '0;
          entry_delete[v]   <= '0;
          entry_target[v]   <= '0;
@@ -366,7 +366,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          unqueued[v]       <= '0;
        end
      end else begin
-@@ -939,6 +1100,8 @@
+@@ -933,6 +1094,8 @@
          entry_routable[v] <= entry_routable_next[v];
          entry_delete[v]   <= entry_delete_next[v];
          entry_target[v]   <= entry_target_next[v];
@@ -375,7 +375,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          unqueued[v]       <= unqueued[v] + UNQUEUED_BITS'(rx_header[v] && !rx_queued[v])
                               - UNQUEUED_BITS'(start_head && lookup_vc == VC_BITS'(v));
        end
-@@ -986,12 +1149,13 @@
+@@ -980,12 +1143,13 @@
        own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
  
        // Words 0 and 1
@@ -391,7 +391,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
        live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
        channel_ready[v] = live && usable[route_target[v]][v];
-@@ -1439,6 +1603,14 @@
+@@ -1433,6 +1597,14 @@
  
    grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
  
@@ -407,8 +407,8 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    // Route queue
 diff -ru a/rtl/out_arbiter.sv b/rtl/out_arbiter.sv
---- a/rtl/out_arbiter.sv	2026-12-24 18:23:23.547848307 +0000
-+++ b/rtl/out_arbiter.sv	2026-12-24 18:23:23.551537453 +0000
+--- a/rtl/out_arbiter.sv	2026-12-24 19:07:03.000027871 +0000
++++ b/rtl/out_arbiter.sv	2026-12-24 19:07:03.002268395 +0000
 @@ -536,6 +536,9 @@
    // are taken from registers, off the grant path. The end is seen one
    // cycle late, while the claimer holds the lock, so the extra cycle of

@@ -487,7 +487,7 @@ module in_port
   logic [PORT_BITS-1:0] kept_target  [NUM_VC];
   logic                 table_written;
 
-  // Route queue, entry 0 oldest. The head packet's own entry is gone once
+  // Route queue, entry 0 oldest. The head packet's entry is removed when
   // its route is applied, so entry 0 belongs to the next packet to start.
   logic [QUEUE_DEPTH-1:0]                entry_valid    [NUM_VC];
   logic [QUEUE_DEPTH-1:0]                entry_filled   [NUM_VC];
@@ -554,11 +554,9 @@ module in_port
   );
 
   // Lookup start
-  // The port starts one lookup a cycle: a head lookup first, then the
-  // oldest deferred one, then the header in the rx register, which skips
-  // the deferred list when it is empty. A table lookup holds the slot until
-  // its reply. Path and unused addresses leave it at once and take the
-  // delay line below, so at most one result arrives in a cycle.
+  // A table lookup holds the slot until its reply. Path and unused
+  // addresses leave it at once for the delay line below, so at most one
+  // result arrives in a cycle.
   logic               lookup_start;
   logic               start_head;
   logic               start_deferred;
@@ -790,8 +788,7 @@ module in_port
     end
   end
 
-  // A VC at its header applies a filled oldest entry from the queue
-  // registers, off the path of the table field.
+  // Start from the queue
   logic [NUM_VC-1:0] entry_apply;
 
   always_comb begin
@@ -874,9 +871,6 @@ module in_port
   end
 
   // Route queue update
-  // Entries move down when the oldest is applied. The reply register
-  // fills the oldest entry that waits for a lookup, and a queued header
-  // takes the first free entry after the move.
   logic [NUM_VC-1:0]                     entry_pop;
   logic [QUEUE_DEPTH-1:0]                fill_at             [NUM_VC];
   logic [QUEUE_DEPTH-1:0]                entry_valid_next    [NUM_VC];
