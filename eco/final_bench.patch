@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -3062,6 +3062,643 @@
+@@ -3074,6 +3074,643 @@
      end
    endtask
  
@@ -650,7 +650,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -3075,11 +3712,13 @@
+@@ -3087,11 +3724,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -664,7 +664,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -3116,12 +3755,17 @@
+@@ -3128,12 +3767,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -683,7 +683,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -3129,6 +3773,7 @@
+@@ -3141,6 +3785,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
@@ -694,7 +694,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 diff -ruN a/tb/rtr_ref_model.sv b/tb/rtr_ref_model.sv
 --- a/tb/rtr_ref_model.sv
 +++ b/tb/rtr_ref_model.sv
-@@ -134,7 +134,7 @@
+@@ -137,7 +137,7 @@
      rows_either_new = 0;
      rows_moved      = 0;
      frame_order_check = 0;

@@ -2569,15 +2569,18 @@ module rtr_core_tb;
   // Packets of input 1 queue on one VC behind a packet for an output VC
   // that a paused packet of input 5 holds, and their row is rewritten
   // while they wait, from output 6 to output 2 with the header deleted.
-  // Input 1 goes on sending by that row during the write and after it.
-  // The model judges which row each packet may take from its header's
-  // arrival and the packets ahead of it (rtr_ref_model, retarget).
+  // Input 1 goes on sending by that row until the request of the write's
+  // second access starts, and then queues four packets on its link that
+  // it holds until the reply is back. Packets whose headers arrive after
+  // the reply must take the new row, and the others may take either
+  // (rtr_ref_model, retarget).
   task automatic row_write_in_flight();
-    int kept;
+    int early;
     int either;
     int moved;
     for (int vc = 0; vc < NUM_VC; vc++) begin
       rtr_packet holder;
+      rtr_packet late;
       int        row;
       bit        written;
       row = 72 + vc;
@@ -2587,7 +2590,7 @@ module rtr_core_tb;
       wait_cycles(60);
       if (holder.received != 3)
         fail($sformatf("%s should hold output 6 with 3 words sent", holder.describe()));
-      kept   = model.rows_kept;
+      early  = model.rows_early;
       either = model.rows_either;
       moved  = model.rows_moved;
       for (int k = 0; k < 6; k++)
@@ -2595,27 +2598,36 @@ module rtr_core_tb;
       wait_cycles(40);
 
       written = 0;
+      late    = null;
       fork
         begin
           write_row(row, field_row({2'b01, 8'h04}));
           written = 1;
         end
         while (!written) begin
-          void'(send_packet(1, vc, row, 2));
+          if (late == null && model.write_pending && model.pending_address == row_address(row) + 1) begin
+            late = send_packet(1, vc, row, 2);
+            late.pause_at = 0;
+            for (int k = 0; k < 3; k++)
+              void'(send_packet(1, vc, row, 2));
+          end else if (late == null)
+            void'(send_packet(1, vc, row, 2));
           wait_cycles(8 + $urandom_range(8));
         end
       join
+      late.pause_at = -1;
       for (int k = 0; k < 4; k++)
         void'(send_packet(1, vc, row, 2));
       wait_cycles(60);
       holder.pause_at = -1;
       wait_idle(4000);
-      if (model.rows_kept - kept < 4 || model.rows_either == either || model.rows_moved - moved < 4)
-        fail($sformatf("row %0d written under %0d packets that keep the old row, %0d that take either, %0d the new",
-                       row, model.rows_kept - kept, model.rows_either - either, model.rows_moved - moved));
+      if (model.rows_early - early < 3 || model.rows_either - either < 6 || model.rows_moved - moved < 4)
+        fail($sformatf("row %0d written under %0d early packets, %0d free to take either row and %0d due for the new one",
+                       row, model.rows_early - early, model.rows_either - either, model.rows_moved - moved));
     end
-    $display("BENCH NOTE row writes in flight: %0d packets kept the old row, %0d of %0d free to choose took the new one, %0d took it as due",
-             model.rows_kept, model.rows_either_new, model.rows_either, model.rows_moved);
+    $display("BENCH NOTE row writes in flight: %0d of %0d packets free to choose took the new row, %0d of them early",
+             model.rows_either_new, model.rows_either, model.rows_early_new);
+    $display("FIGURE early_headers_on_new_row %0d", model.rows_early_new);
   endtask
 
   // ----------------------------------------------------------------------

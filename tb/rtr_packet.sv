@@ -26,6 +26,7 @@ class rtr_packet;
 
   // Route by the new value of a table row written while the packet waits
   bit          either_row    = 0;
+  bit          early         = 0;
   int          new_target    = -1;
   bit          new_deleted   = 0;
   logic [35:0] new_expected[$];

@@ -53,8 +53,10 @@ class rtr_ref_model;
   logic [31:0] pending_data;
   longint      pending_cycle;
 
-  // Packets that a table row write reached while they waited
-  int          rows_kept;
+  // Packets that a table row write reached while they waited. Early ones
+  // arrived before the request with a route queue entry free for them.
+  int          rows_early;
+  int          rows_early_new;
   int          rows_either;
   int          rows_either_new;
   int          rows_moved;
@@ -129,7 +131,8 @@ class rtr_ref_model;
     wait_count    = 0;
     wait_limit    = 0;
     pending_cycle = 0;
-    rows_kept       = 0;
+    rows_early      = 0;
+    rows_early_new  = 0;
     rows_either     = 0;
     rows_either_new = 0;
     rows_moved      = 0;
@@ -384,14 +387,14 @@ class rtr_ref_model;
   // Table row written under traffic
   // ----------------------------------------------------------------------
 
-  // A packet takes the row that its lookup reads. Called once the write's
-  // reply is back, so a header not yet received arrives after it and
-  // takes the new row. A header that arrived before the request, with
-  // fewer than ROUTE_QUEUE packets ahead on its channel, found room in the
-  // route queue and was looked up at once, so it keeps the old row. Any
-  // other waiting packet may take either. Rows that the bench rewrites
-  // under traffic route every packet, by the old and by the new value,
-  // and hold no group.
+  // A packet whose header arrives after the write's reply takes the new
+  // row, and any other waiting packet may take either. Called once the
+  // reply is back, so a header not yet received arrives after it. A header
+  // that arrived before the request, with fewer than ROUTE_QUEUE packets
+  // ahead on its channel, is counted as early, since a route queue entry
+  // would have had it looked up before the write. Rows that the bench
+  // rewrites under traffic route every packet, by the old and by the new
+  // value, and hold no group.
   localparam int ROUTE_QUEUE = 4;
 
   function void retarget(int row, logic [63:0] value);
@@ -406,16 +409,11 @@ class rtr_ref_model;
       for (int v = 0; v < VCS; v++)
         foreach (channel[s][v][k]) begin
           packet = channel[s][v][k];
-          if (packet.started || packet.words[0][7:0] != 8'(row) || packet.words[0][7:0] < 32)
+          if (packet.started || row < 32 || packet.words[0][7:0] != 8'(row))
             continue;
           target = route(v, packet.words[0], drop_header, group);
           if (target < 0 || group != '0 || packet.group != '0) begin
             fail($sformatf("bench rewrites row %0d under %s to a value it cannot judge", row, packet.describe()));
-            continue;
-          end
-          if (packet.arrival_cycle >= 0 && packet.arrival_cycle < pending_cycle && packet.ahead >= 0
-              && packet.ahead < ROUTE_QUEUE) begin
-            rows_kept++;
             continue;
           end
           packet.new_target  = target;
@@ -428,7 +426,10 @@ class rtr_ref_model;
             rows_moved++;
           end else begin
             packet.either_row = 1;
+            packet.early      = packet.arrival_cycle < pending_cycle && packet.ahead >= 0
+                                && packet.ahead < ROUTE_QUEUE;
             rows_either++;
+            rows_early += packet.early;
           end
         end
     table_row[row] = old_value;
@@ -718,6 +719,7 @@ class rtr_ref_model;
         if (!head.started && head.routes_to(port) && head.expected[0] === data)
           packet = head;
         else if (!head.started && head.either_row && head.new_target == port && head.new_expected[0] === data) begin
+          rows_early_new += head.early;
           take_new_row(head);
           rows_either_new++;
           packet = head;
