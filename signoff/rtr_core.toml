@@ -107,3 +107,9 @@ min    = 3960
 [[goal]]
 figure = "bench_words_per_kcycle_short"
 min    = 3960
+
+# FIGURE words_per_kcycle_four_addresses: two-word packets on one VC whose
+# headers rotate four addresses of one output
+[[goal]]
+figure = "bench_words_per_kcycle_four_addresses"
+min    = 3960
