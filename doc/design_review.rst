@@ -259,8 +259,11 @@ Table 5.
        its end word arrives, so the port keeps the target for the header,
        and otherwise drops out for that cycle and the round robin moves
        on.
-     - none; a run with short packets on one VC while the other VC holds
-       a packet for another output was not built (README, open items)
+     - ``test=two_vc``, a port that streams two-word packets on VC 0
+       while its VC 1 holds a packet for another output, against bounds
+       on the VC 1 packet's wait and on gaps inside the stream's packets
+       (``stream_beside_other_vc``, ``FIGURE other_vc_wait_cycles`` and
+       ``FIGURE other_vc_release_cycles``)
    * - W3
      - The first fairness rule made a port whose channel had waited 64
        cycles request only waiting outputs. Two inputs that each held an
@@ -418,7 +421,10 @@ Table 6 lists the findings and what was changed.
        the head. After a backlog a VC runs at the rate of release 1.0
        until its source pauses, and the design specification, section
        3.1, states this limit.
-     - COVER_L1
+     - ``test=workload``, eight packets with eight addresses behind a
+       locked output VC, more than a route queue holds, leaving in
+       order after the lock ends (``queued_addresses``). The rate
+       after a backlog is not a bench figure.
    * - L2
      - The reply that filled the entry of the next packet came while the
        VC was still sending the packet ahead, and no rule applied the
@@ -429,7 +435,12 @@ Table 6 lists the findings and what was changed.
        applies its oldest entry when that entry is filled, looks up at
        the head only while it has no entry and a packet without one
        waits, and every entry is removed when its route is applied.
-     - COVER_L2
+     - ``test=workload``, ``queued_addresses`` and the alternating and
+       four-address cases, ``test=deletion``, deleted headers and
+       unroutable packets among full-rate short packets
+       (``deleted_among_short``), and the RTL assertions
+       ``queue_oldest_result``, ``queue_oldest_continue`` and
+       ``queue_pop_entry``
    * - L3
      - A table reply for one VC and a path address of the other VC left
        the delay line in the same cycle, and the port has one route
@@ -439,7 +450,8 @@ Table 6 lists the findings and what was changed.
        with table lookups, as before, so one result at most arrives in a
        cycle. Queued routes are applied from registers, not through the
        result path.
-     - COVER_L3
+     - ``test=deletion``, ``deleted_among_short``, which mixes path
+       and logical addresses, and the RTL assertion ``one_result``
    * - L4
      - In the final revision a queue entry that kept only the member
        chosen at the reply continued the next packet on member 2 while
@@ -448,7 +460,9 @@ Table 6 lists the findings and what was changed.
      - A group entry keeps the group mask. It never continues at an end
        word and is never word 1 of a request, and its member is chosen
        at the packet start from the registered usable bits.
-     - COVER_L4
+     - ``test=deletion`` of the final revision, back-to-back two-word
+       packets with one group address while member 2 is disabled and
+       while it is locked (``group_low_member_out``)
    * - L5
      - The final revision was not sized, and near 65,000 cells it would
        have passed the ceiling of release 1.0 and the floorplan check's
@@ -468,7 +482,9 @@ Table 6 lists the findings and what was changed.
        repeats the last looked-up address of its VC takes no table
        cycle. The design specification, section 3.3, states the cost of
        a register access at full table load.
-     - COVER_L6
+     - ``test=workload``, four rotating addresses with two row writes
+       and two row reads in the window (``FIGURE
+       words_per_kcycle_row_writes``)
    * - L7
      - VC 1 of a port streams packets with a repeated address. Each of
        them would hold the port's lookup slot, and a lone header on VC 0
@@ -484,14 +500,18 @@ Table 6 lists the findings and what was changed.
      - The interface specification, section 2.4, states that a packet
        whose header arrives after the write's reply takes the new row
        and that any other packet may take either.
-     - COVER_L8
+     - ``test=regs``, a row written while four packets received before
+       the write wait on the link and later headers follow the reply
+       (``row_write_in_flight``)
    * - L9
      - A group header that waited at member 1 moved to member 3 and then
        counted as waiting at 3 during its hold-off. Output 3 granted it
        after output 1 had already sent its header.
      - moderate
      - A VC in its hold-off counts neither as ready nor as waiting.
-     - COVER_L9
+     - the RTL assertion ``one_output`` in every run of the final
+       revision, with the moves of ``group_lost_credit`` and
+       ``group_same_cycle`` in ``test=deletion``
    * - L10
      - Group {2, 5} with output 2 VC 0 out of credit and output 5 held by
        a stream. The placeholder 2 was not open, so the header never
@@ -500,4 +520,6 @@ Table 6 lists the findings and what was changed.
      - The placeholder is the lowest open member when there is one, and
        a VC at a member that is neither usable nor open moves to an open
        one.
-     - COVER_L10
+     - ``test=deletion`` of the final revision, a member without
+       credit while the other is free (``group_without_credit``). No
+       case holds member 5 by a stream while member 2 has no credit.
