@@ -1,6 +1,11 @@
+# ----------------------------------------------------------------------
+# final_rtl.patch
+# Adaptive group routing of the final revision, on a copy of rtl/
+# ----------------------------------------------------------------------
+
 diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
---- a/rtl/in_port.sv	2026-12-24 19:07:03.000469137 +0000
-+++ b/rtl/in_port.sv	2026-12-24 19:07:03.002297951 +0000
+--- a/rtl/in_port.sv	2026-12-24 20:31:01.044591487 +0000
++++ b/rtl/in_port.sv	2026-12-24 20:31:01.242363489 +0000
 @@ -97,6 +97,21 @@
      region_next = (pointer == last) ? first : pointer + 8'd1;
    endfunction
@@ -357,7 +362,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        end
      end
    end
-@@ -924,6 +1083,8 @@
+@@ -945,6 +1104,8 @@
          entry_routable[v] <= '0;
          entry_delete[v]   <= '0;
          entry_target[v]   <= '0;
@@ -366,16 +371,16 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          unqueued[v]       <= '0;
        end
      end else begin
-@@ -933,6 +1094,8 @@
+@@ -954,6 +1115,8 @@
          entry_routable[v] <= entry_routable_next[v];
          entry_delete[v]   <= entry_delete_next[v];
          entry_target[v]   <= entry_target_next[v];
 +        entry_group[v]    <= entry_group_next[v];
 +        entry_mask[v]     <= entry_mask_next[v];
-         unqueued[v]       <= unqueued[v] + UNQUEUED_BITS'(rx_header[v] && !rx_queued[v])
-                              - UNQUEUED_BITS'(start_head && lookup_vc == VC_BITS'(v));
+         unqueued[v]       <= unqueued_next[v];
        end
-@@ -980,12 +1143,13 @@
+     end
+@@ -1000,12 +1163,13 @@
        own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
  
        // Words 0 and 1
@@ -391,7 +396,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
        live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
        channel_ready[v] = live && usable[route_target[v]][v];
-@@ -1433,6 +1597,14 @@
+@@ -1453,6 +1617,14 @@
  
    grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
  
@@ -407,8 +412,8 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    // Route queue
 diff -ru a/rtl/out_arbiter.sv b/rtl/out_arbiter.sv
---- a/rtl/out_arbiter.sv	2026-12-24 19:07:03.000027871 +0000
-+++ b/rtl/out_arbiter.sv	2026-12-24 19:07:03.002268395 +0000
+--- a/rtl/out_arbiter.sv	2026-12-24 20:31:01.044805598 +0000
++++ b/rtl/out_arbiter.sv	2026-12-24 20:31:01.042549515 +0000
 @@ -536,6 +536,9 @@
    // are taken from registers, off the grant path. The end is seen one
    // cycle late, while the claimer holds the lock, so the extra cycle of

@@ -916,6 +916,27 @@ module in_port
     end
   end
 
+  // The header's queue decision and the head lookup start come late in
+  // the cycle, through the status of other columns, so both counts are
+  // formed from the register and the late terms only select.
+  logic [UNQUEUED_BITS-1:0] unqueued_next [NUM_VC];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic counted;
+      logic started;
+      counted = rx_header[v] && !rx_queued[v];
+      started = start_head && lookup_vc == VC_BITS'(v);
+      if (counted && !started) begin
+        unqueued_next[v] = unqueued[v] + 1'b1;
+      end else if (started && !counted) begin
+        unqueued_next[v] = unqueued[v] - 1'b1;
+      end else begin
+        unqueued_next[v] = unqueued[v];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
@@ -933,8 +954,7 @@ module in_port
         entry_routable[v] <= entry_routable_next[v];
         entry_delete[v]   <= entry_delete_next[v];
         entry_target[v]   <= entry_target_next[v];
-        unqueued[v]       <= unqueued[v] + UNQUEUED_BITS'(rx_header[v] && !rx_queued[v])
-                             - UNQUEUED_BITS'(start_head && lookup_vc == VC_BITS'(v));
+        unqueued[v]       <= unqueued_next[v];
       end
     end
   end
