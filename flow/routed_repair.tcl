@@ -1,0 +1,367 @@
+# ----------------------------------------------------------------------
+# routed_repair.tcl
+# Sign-off repair on a routed database
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Diodes aside from fanout
+# ----------------------------------------------------------------------
+
+# Sign-off counts an antenna diode as capacitance and not as fanout, but
+# the timer and the resizer count every input. Run r09's ECO stage
+# buffered six nets that were over the limit of 8 only with their diodes.
+# The diode's input gets a fanout load of 0 in a run-time copy of each
+# cell library, read in place of the kit's. Called ahead of read_views.
+proc diodes_aside_from_fanout {} {
+  foreach corner [dict keys $::corner_libs] {
+    set libs {}
+    foreach lib [dict get $::corner_libs $corner] {
+      if {[string match sg13g2_stdcell_* [file tail $lib]]} {
+        set lib [diode_fanout_liberty $lib]
+      }
+      lappend libs $lib
+    }
+    dict set ::corner_libs $corner $libs
+  }
+}
+
+proc diode_fanout_liberty {lib} {
+  set input [open $lib]
+  set text  [read $input]
+  close $input
+  if {![regsub {(cell \(sg13g2_antennanp\) \{.*?pin \(A\) \{)} $text "\\1\n      fanout_load : 0;" text]} {
+    error "diode_fanout_liberty: no input pin of sg13g2_antennanp in $lib"
+  }
+  set folder $::build_dir/libs
+  file mkdir $folder
+  set copy   $folder/[file tail $lib]
+  set output [open $copy.[pid] w]
+  puts -nonewline $output $text
+  close $output
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
+# ----------------------------------------------------------------------
+# Netlist state
+# ----------------------------------------------------------------------
+
+proc cell_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# A net is routed again when its pins changed or one of its cells is new,
+# resized or moved.
+proc dirty_nets {block cells_before pins_before} {
+  set dirty [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $names]} {
+      dict set dirty $name $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+  return $dirty
+}
+
+# Checksum of each routed net's wire, opcodes and data
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set data {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+      lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set signatures [$net getName] [zlib crc32 $data]
+  }
+  return $signatures
+}
+
+# Names of nets whose wire is new, gone or different
+proc changed_wires {before after} {
+  set changed {}
+  dict for {name signature} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $signature} {
+      lappend changed $name
+    }
+  }
+  dict for {name signature} $before {
+    if {![dict exists $after $name]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# ----------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------
+
+# What sign-off would flag on the loaded parasitics: negative setup or
+# hold slack at a corner, and pins over their slew, capacitance or fanout
+# limit
+proc signoff_violations {corners} {
+  set found [dict create setup 0 hold 0]
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0} {
+      dict incr found setup
+    }
+    if {[sta::worst_slack_scene $scene min] < 0} {
+      dict incr found hold
+    }
+  }
+  foreach {kind check} {slew max_slew capacitance max_capacitance fanout max_fanout} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    dict set found $kind [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  }
+  return $found
+}
+
+# Liberty limits every net to a fanout of 8. Repair_design leaves clock
+# nets alone, so a clock net over the limit gets a level of buffers of
+# its driver's master, one for each group of loads.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set points [lmap iterm $loads {lrange [$iterm getAvgXY] 1 2}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
+  set sorted [lmap index $order {lindex $loads $index}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_nets {block tag} {
+  set limit  8
+  set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+  set count  0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver {}
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getInst] getMaster] ne $diode} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set groups [split_loads $loads $limit]
+    foreach group $groups {
+      set name  clock_split_$count
+      while {[$block findInst $name] ne "NULL"} {
+        set name clock_split_[incr count]
+      }
+      set inst  [odb::dbInst_create $block $master $name]
+      set child [odb::dbNet_create $block ${name}_net]
+      $child setSigType CLOCK
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $child
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+        $iterm connect $child
+      }
+      $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      incr count
+    }
+    puts [format "%s: %s drove %d loads, split over %d buffers" $tag [$net getName] [llength $loads] [llength $groups]]
+  }
+}
+
+# Repair_design judges the nets that it buffers by its own estimate, and
+# on run r05 it left a crossbar register at 325 fF on its 926 um bus
+# against 300. A driver still over its limit on the extracted net is
+# sized up one drive step.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  return [regexp -all -inline -line {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\))} $text]
+}
+
+proc size_up_capacitance_violators {block dont_use tag} {
+  foreach pin [capacitance_violators] {
+    regexp {^(.*)/[^/]+$} $pin -> inst_name
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+      error "$tag: no cell $inst_name for $pin"
+    }
+    set master [[$inst getMaster] getName]
+    set larger {}
+    if {[regexp {^(.*)_(\d+)$} $master -> family drive]} {
+      foreach step {2 4 8 16} {
+        set candidate [[ord::get_db] findMaster ${family}_$step]
+        if {$step > $drive && $candidate ne "NULL" && "${family}_$step" ni $dont_use} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+    if {$larger eq ""} {
+      puts "$tag: $pin over its capacitance limit, $master has no larger drive"
+      continue
+    }
+    $inst swapMaster $larger
+    puts "$tag: $pin over its capacitance limit, $master sized up to [$larger getName]"
+  }
+}
+
+# Each repair runs only when sign-off would flag its kind of violation,
+# and then repairs some way above it, because the changed nets are timed
+# with estimates until the next extraction. scan_en is free, so shift
+# paths get their hold repair too. RESIZE_CELL ("instance master") sizes
+# one named cell as well, to exercise the router pass when nothing needs
+# repair.
+set repair_setup_margin 0.10
+set repair_hold_margin  0.08
+set repair_slew_margin  10
+set repair_cap_margin   5
+
+proc repair_signoff_violations {block dont_use tag} {
+  unset_case_analysis [get_ports scan_en]
+  set found [signoff_violations {slow fast}]
+  puts "$tag: sign-off violations [join [lmap {kind count} $found {string cat $kind " " $count}] {, }]"
+
+  split_clock_nets $block $tag
+  if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    size_up_capacitance_violators $block $dont_use $tag
+  }
+  if {[dict get $found setup] > 0} {
+    repair_timing -setup -setup_margin $::repair_setup_margin
+  }
+  if {[dict get $found hold] > 0} {
+    repair_timing -hold -hold_margin $::repair_hold_margin
+  }
+
+  set resize [env_or RESIZE_CELL ""]
+  if {$resize ne ""} {
+    lassign $resize name master_name
+    set inst   [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "$tag: RESIZE_CELL names no cell or master ($resize)"
+    }
+    puts "$tag: $name sized from [[$inst getMaster] getName] to $master_name by RESIZE_CELL"
+    $inst swapMaster $master
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------
+# Legalize
+# ----------------------------------------------------------------------
+
+# Only new and resized cells move. A new cell under a non-default-rule
+# net's Metal2 wire has no access to its pins, so placement blockages
+# keep new cells out from under them. Returns the counts of added,
+# resized and removed cells.
+proc metal2_shapes {net} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc legalize_edits {block cells_before} {
+  set added   0
+  set resized 0
+  set locked  {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+
+  set blockages {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach box [metal2_shapes $net] {
+      lappend blockages [odb::dbBlockage_create $block {*}$box]
+    }
+  }
+
+  detailed_placement
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  return [list $added $resized $removed]
+}
