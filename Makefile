@@ -52,8 +52,7 @@ cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/cor
 route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/detail_route.tcl flow/corner_report.tcl \
                     constraints/rtr_core.func.sdc
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
-                    flow/eco.tcl flow/hold_nets.tcl flow/detail_route.tcl flow/routed_repair.tcl flow/corner_report.tcl \
-                    constraints/rtr_core.func.sdc
+                    flow/eco.tcl flow/routed_repair.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/stream.py
 views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl flow/views.tcl \
                     flow/views_sdc.tcl flow/views_spef.tcl flow/views_model.tcl \

@@ -155,6 +155,10 @@ proc signoff_violations {corners} {
   return $found
 }
 
+proc describe_violations {found} {
+  return [join [lmap {kind count} $found {string cat $kind " " $count}] {, }]
+}
+
 # Liberty limits every net to a fanout of 8. Repair_design leaves clock
 # nets alone, so a clock net over the limit gets a level of buffers of
 # its driver's master, one for each group of loads.
@@ -275,7 +279,7 @@ set repair_cap_margin   5
 proc repair_signoff_violations {block dont_use tag} {
   unset_case_analysis [get_ports scan_en]
   set found [signoff_violations {slow fast}]
-  puts "$tag: sign-off violations [join [lmap {kind count} $found {string cat $kind " " $count}] {, }]"
+  puts "$tag: sign-off violations [describe_violations $found]"
 
   split_clock_nets $block $tag
   if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
