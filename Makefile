@@ -49,8 +49,8 @@ place_inputs     := $(BUILD)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/sca
                     constraints/rtr_core.func.sdc
 cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/corner_report.tcl \
                     constraints/rtr_core.func.sdc
-route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/detail_route.tcl flow/corner_report.tcl \
-                    constraints/rtr_core.func.sdc
+route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/detail_route.tcl flow/routed_repair.tcl \
+                    flow/extract.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
                     flow/eco.tcl flow/routed_repair.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/stream.py

@@ -32,13 +32,18 @@ proc router_violations {drc_report} {
   return $count
 }
 
-# Extracts the routed database with the kit's rules, reads it at each
-# corner and writes the stage's summary. Called after write_db, because
-# the extractor drops the router's patches.
-proc report_routed {stage spef summary summary_file drc_count} {
+# Extracts the loaded database with the kit's rules. The extractor
+# rewrites every wire of the database and drops the router's patches, so
+# it runs only after the last write_db of a session.
+proc extract_spef {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
+}
+
+# Extracts, reads the result at each corner and writes the stage's summary
+proc report_routed {stage spef summary summary_file drc_count} {
+  extract_spef $spef
   read_corner_spefs $spef
   append summary "\n" [report_corners $stage {slow fast}]
   append summary "\n" [report_port_registers clk]

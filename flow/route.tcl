@@ -6,13 +6,16 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
 source [file join [file dirname [info script]] detail_route.tcl]
+source [file join [file dirname [info script]] routed_repair.tcl]
 
+diodes_aside_from_fanout
 read_views {slow fast}
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_parasitics_model {slow fast}
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set_dont_use $dont_use
 
 set reports $build_dir/reports
 file mkdir $reports
@@ -77,6 +80,13 @@ global_connect
 # ----------------------------------------------------------------------
 
 route_with_antenna_rounds $reports/6_route_drc.rpt $diode_cell
+
+# ----------------------------------------------------------------------
+# Repair on the extracted route
+# ----------------------------------------------------------------------
+
+repair_in_session route $build_dir/6_route_detailed.odb $build_dir/6_route_detailed.spef \
+  $reports/6_route_drc.rpt $diode_cell $dont_use
 
 write_db $build_dir/6_route.odb
 

@@ -369,3 +369,78 @@ proc legalize_edits {block cells_before} {
   check_placement -verbose
   return [list $added $resized $removed]
 }
+
+# ----------------------------------------------------------------------
+# Repair in the routing session
+# ----------------------------------------------------------------------
+
+# Extracts a checkpoint of the session's database in a session of its
+# own, because the extractor rewrites the wires of the database that it
+# reads, and reads the result at each corner
+proc extract_checkpoint {odb spef} {
+  write_db $odb
+  set ::env(ROUTED_DB)   $odb
+  set ::env(ROUTED_SPEF) $spef
+  exec openroad -no_init -exit -threads $::threads -log [file rootname $spef]_extract.log \
+    [file join $::root_dir flow extract.tcl] >@ stdout 2>@ stderr
+  read_corner_spefs $spef
+}
+
+# The router keeps its own copy of the routed design for the rest of a
+# session and takes the database's edits from it, so a detailed_route
+# after the first leaves the untouched nets as they are. A first
+# detailed_route in a new session starts from thousands of violations
+# that it does not clear (run record r11). This step therefore runs in
+# the session of the detailed route: extract, repair what sign-off would
+# flag, and route again. Returns the number of nets whose wires changed.
+proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
+  set block  [ord::get_db_block]
+  set wires  [wire_signatures $block]
+  extract_checkpoint $checkpoint $spef
+
+  set cells_before [cell_states $block]
+  set pins_before  [net_pins $block]
+  global_route -start_incremental
+  repair_signoff_violations $block $dont_use $tag
+
+  if {![dict size [dirty_nets $block $cells_before $pins_before]]} {
+    global_route -end_incremental
+    puts "$tag: nothing to repair"
+    return 0
+  }
+
+  lassign [legalize_edits $block $cells_before] added resized removed
+  set dirty [dirty_nets $block $cells_before $pins_before]
+  puts [format "%s: %d cells added, %d resized, %d removed, %d nets to route" \
+    $tag $added $resized $removed [dict size $dirty]]
+  global_route -end_incremental
+
+  repair_antennas $diode_cell -iterations 1 -ratio_margin 10
+  check_placement -verbose
+  global_connect
+  set dirty [dirty_nets $block $cells_before $pins_before]
+
+  route_with_antenna_rounds $drc_report $diode_cell
+
+  # In run r11 the router reported no violation after a resize, but left
+  # both nets of the resized cell without a wire in the database, so an
+  # edited net without a wire stops the stage.
+  set after   [wire_signatures $block]
+  set changed [changed_wires $wires $after]
+  set others  [lmap name $changed {expr {[dict exists $dirty $name] ? [continue] : $name}}]
+  set open    {}
+  dict for {name net} $dirty {
+    if {![dict exists $after $name] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open $name
+    }
+  }
+  puts [format "%s: %d nets with changed wires, %d of them untouched by the edits, %d edited nets without a wire" \
+    $tag [llength $changed] [llength $others] [llength $open]]
+  if {[llength $open]} {
+    error "$tag: [llength $open] edited nets left without a wire, first [lindex $open 0]"
+  }
+  if {[llength $others]} {
+    error "$tag: [llength $others] untouched nets were routed again, first [lindex $others 0]"
+  }
+  return [llength $changed]
+}
