@@ -113,3 +113,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.254
+   * - r11
+     - 64edb85, base
+     - route stage from the r09 clock tree with one cell sized in its repair step, GDS, sign-off timing and LVS
+     - +0.141 (flow)
+     - 0.00
+     - +0.089 (fast, flow)
+     - 0
+     - 0 (router), 2 nets without a wire
+     - \-

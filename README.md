@@ -93,8 +93,8 @@ database follow. The stages can be run alone:
 | `make pdn` | `build/base/3_pdn.odb`, power grid |
 | `make place` | `build/base/4_place.odb`, placement, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
-| `make route` | `build/base/6_route.odb`, global and detailed routing |
-| `make eco` | `build/base/6_eco.odb`, repair on the extracted parasitics of the routed database, rerouted with the non-default-rule nets held |
+| `make route` | `build/base/6_route.odb`, global and detailed routing, then repair on the extracted parasitics and routing again in the same session |
+| `make eco` | `build/base/6_eco.odb`, the routed database passed on, with what sign-off would still flag |
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS from the ECO database |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
 | | `build/base/views/rtr_core.lef`, abstract with edge pins, supply straps and obstructions |
@@ -193,15 +193,15 @@ fails a check of the sign-off runs, and `signoff/pending` is empty.
   cells, past the ceiling of 65,000), and the same scan with the 4-word
   head buffer (2,667). Full rate for any address needs a longer
   look-ahead than the cell ceiling allows in this architecture.
-- The ECO stage's router pass does not close a small edit on a routed
-  database: the router rips up and reroutes every net that is not held.
-  On r05 its edits left 1 violation after 60 iterations (run record
-  r08), in r09 they left 2 after 94, and in r10 the router stopped on a
-  pin without access (DRT-1231), so in both sign-off runs the stage
-  passed the routed database on. The edits were buffers on six nets over the fanout limit
-  by the flow's count, which includes antenna diodes. Sign-off does not
-  count the diodes and found no net over its limit. The stage costs
-  about 37 minutes when its router pass fails.
+- The repair after routing is a step of the route stage, in the session
+  of its detailed route, where the router keeps the wires of every
+  untouched net (run record r11). A router pass in a new session does
+  not close on a routed database (runs r08, r09 and r11), so the ECO
+  stage routes nothing and passes the routed database on. The step has
+  not yet closed an edit: a buffer sized in r11 routed with no router
+  violation, but both of its nets were left without a wire, and the
+  stage now stops on that. On a database that needs no repair, as in
+  both signed-off revisions, the step changes nothing.
 - One mutant of the final revision's draw survives its bench (29 of 30
   caught, 20 of 20 in control logic): it holds the claim mask of
   `out_arbiter` open (`rtl/out_arbiter.sv`, line 273, port 0). In the
