@@ -169,7 +169,7 @@ minutes in all. The whole stage took 115 minutes. No net that the edit
 did not touch changed its wire, but the two nets of the resized buffer
 (``_33606_`` and ``net19565``) were left with no wire in the database,
 although the router reported them clean. The total wire length fell by
-438 um, about the length of ``net19565``. Sign-off's timing group on the
+438 um, about the length of the two nets. Sign-off's timing group on the
 finished layout found them:
 
 .. code-block:: text
