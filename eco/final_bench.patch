@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -3074,6 +3074,643 @@
+@@ -3074,6 +3074,703 @@
      end
    endtask
  
@@ -371,6 +371,65 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    wait_idle(4000);
 +  endtask
 +
++  // One input streams two-word group packets to members 2 and 5 while a
++  // paused packet of another input holds member 2, so the packets take
++  // member 5 and queue with that member already chosen. At least four
++  // must have left on member 5 when output 5 is then disabled. The packet
++  // in progress there is cut, and every later packet must choose its
++  // member again at its start and leave whole on member 2 once the holder
++  // goes on. Every input on both VCs.
++  task automatic group_stream_member_out();
++    for (int source = 0; source < PORTS; source++)
++      for (int vc = 0; vc < NUM_VC; vc++) begin
++        rtr_packet holder;
++        rtr_packet stream [$];
++        int        kept;
++        int        moved;
++        bit        written;
++        holder = hold_output((source + 3) % PORTS, 2, vc);
++        wait_cycles(60);
++        check_holders('{holder});
++        for (int step = 0; step < 10; step++) begin
++          while (lane_backlog(source, vc) < 6)
++            stream.push_back(send_packet(source, vc, ROW_PAIR_LOW_HIGH, 2));
++          wait_cycles(4);
++        end
++
++        // The stream goes on until the disable is done
++        written = 0;
++        fork
++          begin
++            wait_cycles(20);
++            kept = 0;
++            foreach (stream[k])
++              if (stream[k].started && stream[k].target == 5)
++                kept++;
++            if (kept < 4)
++              fail($sformatf("%0d group packets of input %0d vc %0d left on member 5 while it was free, expected 4",
++                             kept, source, vc));
++            reg_write(out_address(5, 0, 0), 32'h0);
++            model.cut_output(5);
++            written = 1;
++          end
++          while (!written) begin
++            while (lane_backlog(source, vc) < 6)
++              stream.push_back(send_packet(source, vc, ROW_PAIR_LOW_HIGH, 2));
++            wait_cycles(4);
++          end
++        join
++        wait_cycles(40);
++        holder.pause_at = -1;
++        wait_idle(4000);
++        reg_write(out_address(5, 0, 0), 32'h1);
++        moved = 0;
++        foreach (stream[k])
++          if (stream[k].target == 2)
++            moved++;
++        if (moved == 0)
++          fail($sformatf("no group packet of input %0d vc %0d took member 2 after member 5 was disabled", source, vc));
++      end
++  endtask
++
 +  // Members 2 and 5 on VC 0. Member 2 is disabled while member 5 is
 +  // locked for a while, so the header waits uncounted and takes member 5
 +  // once it frees. Then back-to-back packets of one input, first with
@@ -637,6 +696,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    group_same_cycle();
 +    group_lost_credit();
 +    group_disabled_member();
++    group_stream_member_out();
 +    group_low_member_out();
 +    group_latency();
 +    group_traffic();
@@ -650,7 +710,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -3087,11 +3724,13 @@
+@@ -3087,11 +3784,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -664,7 +724,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -3128,12 +3767,17 @@
+@@ -3128,12 +3827,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -683,7 +743,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -3141,6 +3785,7 @@
+@@ -3141,6 +3845,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
