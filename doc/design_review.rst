@@ -287,7 +287,12 @@ Table 5.
        stands and the holder's 16-word packet ends, over every output on
        both VCs (``standing_claims``) and over every holder input at
        output 0 in ``test=deletion`` (``standing_claim_holders``). The
-       mutant that holds the claim mask open passes the first three.
+       mutant that holds the claim mask open passes the first three. In
+       the final revision, where a claim ends when the claimer leaves
+       the request, a claimer must go ahead of a later waiter that the
+       round robin would favour, for every holder on both VCs
+       (``claim_before_round_robin`` in ``test=deletion``), which fails
+       on that mutant.
    * - W4
      - The kept route also routed a header that repeated the previous
        address of an idle VC at once, so it left after 7 cycles against
