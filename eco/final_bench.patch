@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -3074,6 +3074,703 @@
+@@ -3074,6 +3074,786 @@
      end
    endtask
  
@@ -430,6 +430,87 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +      end
 +  endtask
 +
++  // Members 4 and 5 on one VC. Output 4 has no credit and a paused packet
++  // of another input holds output 5, so six two-word group packets of one
++  // input wait there, five of them in the route queue. Once credit comes
++  // back to output 4, all six must leave on it. Then output 4 is held
++  // instead and the same input streams group packets, which must all take
++  // member 5 at full rate. Every input on both VCs.
++  task automatic group_queued_members();
++    longint rate_worst;
++    rate_worst = 1000;
++    for (int source = 0; source < PORTS; source++)
++      for (int vc = 0; vc < NUM_VC; vc++) begin
++        rtr_packet holder;
++        rtr_packet stream [$];
++        longint    start;
++        longint    freed;
++        int        words;
++        holder = hold_output((source + 3) % PORTS, 5, vc);
++        drain_credit((source + 5) % PORTS, 4, vc, 0);
++        wait_cycles(40);
++        check_holders('{holder});
++        for (int k = 0; k < 6; k++)
++          stream.push_back(send_packet(source, vc, ROW_HIGH_PAIR, 2));
++        wait_cycles(80);
++        foreach (stream[k])
++          if (stream[k].started)
++            fail($sformatf("%s left while output 4 had no credit and output 5 was locked", stream[k].describe()));
++        ds_hold[4][vc] = 0;
++        foreach (stream[k])
++          expect_member(stream[k], 4, 200);
++        holder.pause_at = -1;
++        wait_idle(4000);
++
++        // Member 4 held, the stream on member 5
++        stream.delete();
++        holder = hold_output((source + 3) % PORTS, 4, vc);
++        wait_cycles(60);
++        check_holders('{holder});
++        for (int step = 0; step < 60; step++) begin
++          while (lane_backlog(source, vc) < 6)
++            stream.push_back(send_packet(source, vc, ROW_HIGH_PAIR, 2));
++          if (step == 20)
++            start = cycle;
++          wait_cycles(4);
++        end
++        words = 0;
++        foreach (stream[k])
++          if (stream[k].first_cycle >= start)
++            words += stream[k].received;
++        if (words * 1000 / (cycle - start) < rate_worst)
++          rate_worst = words * 1000 / (cycle - start);
++        freed = cycle;
++        holder.pause_at = -1;
++        wait_idle(4000);
++        foreach (stream[k])
++          if (stream[k].first_cycle < freed && stream[k].target != 5)
++            fail($sformatf("%s took member %0d while member 4 was locked", stream[k].describe(), stream[k].target));
++      end
++    $display("FIGURE words_per_kcycle_group_stream %0d", rate_worst);
++  endtask
++
++  // A path packet of one input takes the last credits of output 4, and a
++  // group packet for members 4 and 5 follows it on the same VC, so its
++  // route is decided while output 4 is still locked to that input. When
++  // the path packet ends, output 4 has no credit, and the group packet
++  // must take member 5. Every input on both VCs.
++  task automatic group_after_last_credit();
++    for (int source = 0; source < PORTS; source++)
++      for (int vc = 0; vc < NUM_VC; vc++) begin
++        rtr_packet first;
++        rtr_packet packet;
++        drain_credit((source + 5) % PORTS, 4, vc, 6);
++        first  = send_packet(source, vc, 5, 7);
++        packet = send_packet(source, vc, ROW_HIGH_PAIR, 3);
++        expect_member(packet, 5, 200);
++        if (first.received != 6)
++          fail($sformatf("%s sent %0d words, expected 6", first.describe(), first.received));
++        ds_hold[4][vc] = 0;
++        wait_idle(4000);
++      end
++  endtask
++
 +  // Members 2 and 5 on VC 0. Member 2 is disabled while member 5 is
 +  // locked for a while, so the header waits uncounted and takes member 5
 +  // once it frees. Then back-to-back packets of one input, first with
@@ -697,6 +778,8 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    group_lost_credit();
 +    group_disabled_member();
 +    group_stream_member_out();
++    group_queued_members();
++    group_after_last_credit();
 +    group_low_member_out();
 +    group_latency();
 +    group_traffic();
@@ -710,7 +793,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -3087,11 +3784,13 @@
+@@ -3087,11 +3867,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -724,7 +807,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -3128,12 +3827,17 @@
+@@ -3128,12 +3910,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -743,7 +826,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -3141,6 +3845,7 @@
+@@ -3141,6 +3928,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
