@@ -435,7 +435,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +  // input wait there, five of them in the route queue. Once credit comes
 +  // back to output 4, all six must leave on it. Then output 4 is held
 +  // instead and the same input streams group packets, which must all take
-+  // member 5 at full rate. Every input on both VCs.
++  // member 5. Every input on both VCs.
 +  task automatic group_queued_members();
 +    longint rate_worst;
 +    rate_worst = 1000;
