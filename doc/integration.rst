@@ -21,8 +21,11 @@ placement, so the chip floorplan does not change when the final revision
 replaces the base one.
 
 Unless another run is named, the figures of these notes come from run
-r09 (the signed-off base revision) and from ``make views`` and ``make
-readviews`` on its final database.
+r09 (the base revision of release 1.0) and from ``make views`` and
+``make readviews`` on its final database. Release 1.1 keeps the outline,
+the pins and the clock structure, and its own sign-off figures are in
+run records r14 (base) and r15 (final). The tables of these notes were
+not measured again on those runs.
 
 1.1 Views
 ---------
