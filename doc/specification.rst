@@ -92,7 +92,9 @@ is 2, the smallest value allowed. The size estimates were corrected from
 that run, and again from the synthesis of release 1.0 (runs r09 and r10).
 Table 1a gives them with the ceiling of the specification's limits, which
 binds both revisions. The ceiling is twice the final revision's corrected
-estimate. The frozen outline, not the ceiling, bounds the area.
+estimate. The frozen outline, not the ceiling, bounds the area. The
+route queue of release 1.1 took the synthesized netlists to 67,552 cells
+(base) and 74,276 cells (final) in runs r14 and r15.
 
 .. list-table:: Table 1a. Size estimates
    :header-rows: 1
@@ -653,7 +655,7 @@ north and south edges long. It was fixed at RTL freeze, where the
 synthesized base netlist with scan flip-flops and the ten SRAMs reads
 44% of the core. Table 5 gives it. Both revisions keep it. The route
 queue of release 1.1 (section 3.1) and the spare cells of section 5.1
-take the scan netlist to 48.9% of the core in the base revision and
+take the scan netlist to 49.0% of the core in the base revision and
 51.3% in the final revision. The clock tree, hold buffers and repairs add
 about 3 points to these. The floorplan check accepts 42% to 53% on the
 scan netlist and the spare cells, for either revision, which leaves 2

@@ -131,3 +131,30 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (router), 2 nets without a wire
      - \-
+   * - r13
+     - 985a574, both revisions
+     - global route, stopped in detailed route
+     - -0.086 (base, flow, repaired at global route)
+     - -0.09
+     - +0.138 (fast, flow)
+     - 0
+     - \-
+     - \-
+   * - r14
+     - 78ce5fa and f3a2e99, base
+     - make signoff, SIGNOFF FAIL (removal in mode shift, -0.0009 ns)
+     - +0.343 (sign-off)
+     - 0.00
+     - -0.0009 (sign-off, shift, fast)
+     - 0
+     - 0 (main rules)
+     - 2.378
+   * - r15
+     - 78ce5fa and f3a2e99, final
+     - make signoff, SIGNOFF PASS
+     - +0.312 (sign-off)
+     - 0.00
+     - +0.008 (sign-off, shift, fast)
+     - 0
+     - 0 (main rules)
+     - 2.495

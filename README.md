@@ -12,64 +12,101 @@ corner (1.08 V, 125 C). Two revisions share one outline and pin
 placement: `base`, and `final`, which adds adaptive group routing as a
 patch on the base RTL (`eco/`).
 
-![Routed base revision, run r09](runs/r09_route.png)
+![Routed base revision, run r14](runs/r14_route.png)
 
-The routed final revision is in `runs/r10_route.png`.
+The routed final revision is in `runs/r15_route.png`.
 
-The base revision is signed off: `make signoff` on a clean checkout
-ended SIGNOFF PASS for `rtr_core-base` (run r09, layout of commit
-64edb85, whose base RTL and constraints are those of this release, and a
-second whole sign-off run of that layout with the bench of commit
-fd93ae0). The final revision, built in the same outline and pins with
-`eco/final_rtl.patch`, ended SIGNOFF PASS for `rtr_core-final` (run
-r10, commit 4c4144a), with its frozen check of pins, pin order and
-outline against the base revision's layout.
+Release 1.1 carries short packets at full rate whatever their addresses,
+bounds the wait of a group header in the final revision, adds spare
+cells for metal-only changes, and changes the ECO stage. The final
+revision is signed off: `make signoff` ended SIGNOFF PASS for
+`rtr_core-final` (run r15). The base revision is not signed off: its
+sign-off run ended SIGNOFF FAIL on one item, removal at the fast corner
+in mode `shift`, where `rst_n` reaches the core reset synchronizer
+0.0009 ns late (run r14). Every other check of the base revision passed,
+and the miss stands in `signoff/pending`.
+
 The table gives the specification's targets against the figures of the
-sign-off runs, r09 for the base and r10 for the final revision.
+sign-off runs, r14 for the base and r15 for the final revision, both
+from one build folder on a clean checkout of commit 78ce5fa, continued
+at commit f3a2e99 from the clock tree on (run records r14 and r15).
 
-| Target | Specification | Base, r09 | Final, r10 |
+| Target | Specification | Base, r14 | Final, r15 |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.141 ns | +0.323 ns |
-| Hold at every corner and mode, 50 ps | WNS >= 0 | +0.028 ns | +0.048 ns |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.343 ns | +0.312 ns |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | -0.0009 ns (removal, `shift`, fast), +0.089 ns in `func` | +0.008 ns |
 | Slew, capacitance, fanout | Liberty limits | met | met |
-| Clock-pin slew at typical | <= 150 ps | 71.2 ps | 73.5 ps |
-| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.219 ns | 0.151 ns |
+| Clock-pin slew at typical | <= 150 ps | 76.3 ps | 70.9 ps |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.171 ns | 0.164 ns |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 |
 | Throughput, two-word packets that change output | >= 3,960 | 4,000 | 4,000 |
 | Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 |
+| Throughput, two-word packets on one VC alternating two addresses of one output | >= 3,960 | 4,000 | 4,000 |
+| Throughput, the same rotating four addresses | >= 3,960 | 4,000 | 4,000 |
 | Header latency, no contention | <= 14 cycles | 13 | 13 |
 | Group header latency (final revision) | <= 14 cycles | \- | 13 |
-| Cells less buffers and ties | at most 65,000 | 61,463 | 63,988 |
-| Utilization, scan netlist and macros | 44% at RTL freeze, 42% to 48% after | 45.9% | 46.6% |
+| Group header wait with every member held (final revision) | <= 16 cycles after the holder's packet | \- | 16 |
+| Cells less buffers and ties | at most 128,000 | 67,542 | 74,266 |
+| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 53% after | 49.0% | 51.3% |
 | Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) |
-| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 134 ring clock, 7 x 1,752 or 1,753 | 134 ring clock, 7 x 1,778 or 1,779 |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.125% | 0.158% |
-| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% each | 100%, 99.5% | 100%, 99.5% |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 1,936 or 1,937 | 136 ring clock, 7 x 2,046 or 2,047 |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.111% | 0.116% |
+| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 17 of 20 | 29 of 30, 16 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 99.6% | 100%, 99.6% |
 | DRC and LVS | clean | clean | clean |
-| DRC with the kit's extra rules | clean | clean (`make drc-extra` on the r09 GDS, 91 minutes) | not run |
+| DRC with the kit's extra rules | clean | not run on this layout | not finished (`make drc-extra REVISION=final` on the r15 GDS was still running when this release was written) |
 
 Run records are in `runs/` (`runs.rst` holds the run table), and
 `runs/signoff.csv` holds the figures recorded by both sign-off runs.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 hands over both revisions from one outline and pin
-placement, with the figures of runs r09 and r10. `make signoff` builds each revision from a clean checkout to
+The changes since release 1.0 (commit a1d6f79) are these.
+
+- Each header is looked up as it is received, and the routes of the
+  packets that wait on a VC are kept in a route queue of 4 entries in
+  packet order (design specification, section 3.1). A header that
+  repeats the last looked-up address of its VC takes no table cycle.
+  Two-word packets whose headers alternate two or rotate four addresses
+  of one output now run at 4,000 words per 1,000 cycles, against 1,605.
+  The change was reviewed as a proposal before its RTL was written
+  (design review, Table 6).
+- In the final revision a group header that finds no usable member
+  waits at an open member and claims it, so the 16-cycle bound of the
+  design specification (section 3.5) holds for group packets. The bench
+  asserts it with every member held by an input that sends packets back
+  to back.
+- 84 groups of spare gates and scan flip-flops lie over the rows, tied
+  off and kept through every stage (design specification, section 5.1).
+- The ECO stage counts fanout as sign-off does, without antenna diodes,
+  and routes nothing. A repair step in the session of the detailed route
+  exists but is kept out of layout runs (run record r12 and the open
+  items below).
+- The cell ceiling of the limits is 128,000, and the floorplan check
+  accepts up to 53% of the frozen core, since the route queue and the
+  spares take the scan netlist to 49.0% (base) and 51.3% (final).
+- New bench cases: finding W2 (`stream_beside_other_vc`), a full route
+  queue, row writes under full table load and under waiting packets, a
+  core reset with lookups in flight, deleted and unroutable headers
+  among short packets, and in the final revision the claim order that
+  catches the claim-mask mutant of release 1.0 and the group wait bound.
+
+| Item | Base | Final |
+|---|---|---|
+| Sign-off verdict | SIGNOFF FAIL, removal in mode `shift` by 0.0009 ns (r14) | SIGNOFF PASS (r15) |
+| Commit of the figures | 78ce5fa, continued at f3a2e99 | 78ce5fa, continued at f3a2e99 |
+| RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` |
+| Bench | `tb/` | `tb/` with `eco/final_bench.patch` |
+| Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
+
+Release 1.0 stays buildable from its commit a1d6f79, with its own flow
+and bench. `make signoff` builds each revision from a clean checkout to
 GDS, through the ECO stage, writes the hand-off views of both and runs
 the project's checks and the whole sign-off run of each. `make views
 REVISION=base` or `REVISION=final` writes the GDS, abstract LEF,
 netlist, Liberty per mode and corner, SPEF per corner and SDC per mode,
 and the integration notes (`doc/integration.rst`) give what the chip
 must know about them.
-
-| Item | Base | Final |
-|---|---|---|
-| Sign-off verdict | SIGNOFF PASS (r09) | SIGNOFF PASS (r10) |
-| Commit of the figures | 64edb85 (layout), fd93ae0 (bench and sign-off) | 4c4144a |
-| RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` |
-| Bench | `tb/` | `tb/` with `eco/final_bench.patch` |
-| Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
 
 ## Build and test
 
@@ -93,7 +130,7 @@ database follow. The stages can be run alone:
 | `make pdn` | `build/base/3_pdn.odb`, power grid |
 | `make place` | `build/base/4_place.odb`, placement, spare cells, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
-| `make route` | `build/base/6_route.odb`, global and detailed routing, then repair on the extracted parasitics and routing again in the same session |
+| `make route` | `build/base/6_route.odb`, global and detailed routing, and with `ROUTE_REPAIR=1` a repair on the extracted parasitics routed again in the same session |
 | `make eco` | `build/base/6_eco.odb`, the routed database passed on, with what sign-off would still flag |
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS from the ECO database |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
@@ -168,60 +205,70 @@ elaborated by the synthesis front end and written as plain Verilog.
 The RTL was frozen at commit eec6c24 with the outline: die 4,229.76 x
 1,054.62 um and core 4,209.60 x 1,031.94 um, where the synthesized base
 netlist with scan flip-flops and the ten SRAMs read 43.9% of the core.
-One change followed, for a failing goal: two-word packets on one VC that
-keep their output ran at 1,605 words per 1,000 cycles. It was reviewed
-as a proposal before its RTL was written together with the final
-revision's adaptive routing (design review, Tables 4 and 5). Each VC now
-keeps the route of its current packet with the header's address byte,
-so a next packet with the same address continues without a lookup, the
-request carries two words per VC with end and first marks, and a waiting
-first word claims a locked output VC in its arbiter. It added 6,853
-cells to the base, and the outline held (45.9%).
+Two changes followed, each reviewed as a proposal before its RTL was
+written. Release 1.0 kept the route of each VC's current packet with its
+address byte, carried two words per VC in the request, and let a waiting
+first word claim a locked output VC (design review, Tables 4 and 5).
+Release 1.1 looks every header up as it is received (Table 6). It added
+6,079 cells to the base and 10,278 to the final revision, and the
+outline held at 49.0% and 51.3% (runs r14 and r15).
 
 ## Open items
 
-What follows is not met, not checked, or holds only in part. None of it
-fails a check of the sign-off runs, and `signoff/pending` is empty.
+What follows is not met, not checked, or holds only in part. Only the
+first item fails a check of the sign-off runs, and it stands in
+`signoff/pending`.
 
-- Short packets run at full rate only when each header repeats the
-  address byte of the packet ahead of it on its VC (design
-  specification, section 3.1). Two-word packets that alternate two
-  addresses for the same output run at 1,605 words per 1,000 cycles
-  (bench figure `words_per_kcycle_alternating`, not a goal). Three
-  designs were run: a second route per VC (2,667), an 8-word head buffer
-  scanned into a route queue per VC (4,000 for any address, but 69,820
-  cells, past the ceiling of 65,000), and the same scan with the 4-word
-  head buffer (2,667). Full rate for any address needs a longer
-  look-ahead than the cell ceiling allows in this architecture.
-- The repair after routing is a step of the route stage, in the session
-  of its detailed route, where the router keeps the wires of every
-  untouched net (run record r12). A router pass in a new session does
-  not close on a routed database (runs r08, r09 and r12), so the ECO
-  stage routes nothing and passes the routed database on. The step has
-  not yet closed an edit: a buffer sized in r12 routed with no router
-  violation, but both of its nets were left without a wire, and the
-  stage now stops on that. On a database that needs no repair, as in
-  both signed-off revisions, the step changes nothing.
-- One mutant of the final revision's draw survives its bench (29 of 30
-  caught, 20 of 20 in control logic): it holds the claim mask of
-  `out_arbiter` open (`rtl/out_arbiter.sv`, line 273, port 0). In the
-  base revision the standing-claim cases of `test=workload` and
-  `test=deletion` catch it (30 of 30 in the second sign-off run of r09), but in
-  the final revision a claim ends when the claimer leaves the request,
-  so those cases do not reach it, and no final-only case has been built.
-  In each standing-claim sweep the waiting header left before its input
-  went away in 8 of 16 rounds, so only half the rounds test a standing
-  claim. The base workload run takes 35,113 cycles against its watchdog
-  of 40,000.
-- Finding W2 of the design review (a port that streams short packets on
-  one VC while its other VC holds a packet for another output) has its
-  fix in the RTL but no bench run of its own. The claim cases with the
-  waiting input busy on its other VC come nearest to it.
-- A group header does not wait as a claimer, so the claim bound of the
-  design specification, section 3.2, does not cover a group packet whose
-  members are all held by inputs that send packets back to back. The
-  bench's group workload varied from 3,497 to 3,996 words per 1,000
-  cycles with the history of earlier cases, and is not a goal.
+- The base revision misses removal in mode `shift` at the fast corner by
+  0.0009 ns on 2 endpoints (`rst_n` to `u_core_reset.meta` and `.sync`,
+  run r14). In that mode `rst_n` has an input delay of 0 at the mean
+  clock arrival, the synchronizer sits on a leaf 93 ps later at the fast
+  corner, and the flow repairs hold with the `func` constraints only,
+  where `rst_n` has no hold check. The final revision passes the same
+  path by 0.008 ns and release 1.0 passed it by 0.028 ns. A shift-mode
+  hold and removal repair of the inputs in the flow, or a delay cell on
+  `rst_n` ahead of the synchronizer, was not run. Two layout runs were
+  made in this release (r13, stopped at global route, and r14).
+
+- A VC that has filled while its output was blocked runs at the rate of
+  a lookup per packet (1,599 words per 1,000 cycles for alternating
+  addresses, measured once with a scratch bench task after a 300-cycle
+  credit stall) until its source pauses and the VC drains (design
+  specification, section 3.1). No bench figure measures it.
+- A lone header can wait behind a table lookup of its port's other VC,
+  which holds the port's lookup slot, as in release 1.0. The figures of
+  the interface specification, section 4.5, leave this case out.
+- With four inputs of a table sending changing addresses at full rate,
+  each register access to that table delays every later lookup of its
+  ports by one cycle until a table cycle goes unused (design
+  specification, section 3.3). The bench's row-write case read 3,992
+  words per 1,000 cycles.
+- The repair step of the route stage, in the session of its detailed
+  route, keeps the wires of every untouched net (run record r12), but
+  it has not closed an edit: a buffer sized in r12 routed with no router
+  violation, and both of its nets were left without a wire, so LVS found
+  two opens. The step therefore runs only with `ROUTE_REPAIR=1`, and the
+  layout runs of this release did not use it. A router pass in a new
+  session does not close on a routed database (runs r08, r09 and r12),
+  so the ECO stage routes nothing and passes the routed database on. A
+  change to a routed database therefore needs the route stage again.
+- The group wait case of the final revision meets its 16-cycle bound
+  with no margin (`FIGURE group_wait_cycles` 16). Finding L10 of the
+  design review, a group whose placeholder has no credit while its other
+  member is held by a stream, has no bench case.
+- Mutants that survive the bench of the sign-off runs: in both
+  revisions three in the kept-address copy of `in_port` (the table-write
+  term inverted, the copy condition stuck at 0, and the VC-active term
+  stuck at 1), whose effect is an extra table lookup or a lone header
+  routed without one, which the bench does not time exactly; and in the
+  final revision two in the group route queue (a usable bit stuck at 1
+  in the member choice at a packet start, and the group term of the
+  continue condition inverted). Both revisions meet the bars of the
+  mutant check.
+- The W2 case's bounds (22 cycles for the other VC's packet with its
+  output free, 16 after the holder's end) were derived for the bench
+  from the rules of the design specification, section 3.2, which does
+  not state them as figures.
 - The bench's header wait check (`test=workload`) holds a header that
   waits behind another input's packet end to 5 cycles after that end,
   the figure of the RTL before the short-packet change. The bound of the
