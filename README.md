@@ -169,9 +169,9 @@ took 9 minutes 27 seconds, most of it in the Verilator builds of the
 bench, coverage and mutant checks, which run side by side, and `make bench
 REVISION=final` took 9 minutes 45 seconds. `make benches THREADS=2`, one
 core per revision, took 18 minutes 17 seconds. `.ci/run` on a clean
-clone of commit 63310bd, with `CI=true` and an empty home folder, took 18
-minutes 31 seconds at `THREADS=8`, beside two routing runs on the same
-machine.
+clone of commit 981edeb, with `CI=true` and an empty home folder, passed
+in about 23 minutes at `THREADS=8` and a lowered priority, beside the
+layout runs of both revisions on the same machine.
 
 ## Tools
 
