@@ -109,7 +109,7 @@ in control logic. Coverage reached 100% of lines and 99.6% of branches.
 
 The kit's extra DRC rules were left out of the sign-off run, as it does
 above 10,000 cells. ``make drc-extra REVISION=final`` was started on the
-GDS of this run and had not finished after 100 minutes, when this record
+GDS of this run and had not finished after two hours, when this record
 was written, so no result of it is given. The SRAMs are black boxes to DRC and LVS. The layout
 has not been used in a chip layout.
 
