@@ -373,4 +373,39 @@ set setup_margin       0.60
 # library, and the resizer judges the driver. A 30% margin, and a second
 # pass after timing repair, keep the SRAM pins under their 0.6 ns limit.
 set slew_margin       30
-set sdc_file          [env_or SDC_FILE $root_dir/constraints/rtr_core.func.sdc]
+set func_sdc_file     [env_or SDC_FILE $root_dir/constraints/rtr_core.func.sdc]
+
+# The functional SDC gives rst_n and ring_rst_n no input delay and cuts
+# their hold paths, since each reset is released through a synchronizer.
+# In mode shift the same ports have the scan budget, an input delay of 0
+# at the mean clock arrival, and sign-off checks their removal at the
+# synchronizers' own reset pins, which run r14 missed by 0.0009 ns at the
+# fast corner. The flow reads a run-time copy of the functional SDC with
+# that budget and without the cut, so its hold repair covers the removal
+# of mode shift too. Sign-off and the hand-off views keep the SDC as it is.
+proc flow_sdc {sdc} {
+  set input [open $sdc]
+  set text  [read $input]
+  close $input
+  set cut "set_false_path -hold -from \[get_ports {rst_n ring_rst_n}\]"
+  set lines [split $text \n]
+  set found [lsearch -all -exact $lines $cut]
+  if {[llength $found] != 1} {
+    error "flow_sdc: [file tail $sdc] has [llength $found] lines '$cut', not one"
+  }
+  set lines [lreplace $lines [lindex $found 0] [lindex $found 0]]
+  lappend lines \
+    "" \
+    "# Added by flow_sdc of flow/settings.tcl: the reset budget of mode shift" \
+    "set_input_delay {*}\[at_mean_arrival clk\] -min 0.0 \[get_ports rst_n\]" \
+    "set_input_delay {*}\[at_mean_arrival ring_clk\] -min 0.0 \[get_ports ring_rst_n\]"
+  set folder $::build_dir
+  file mkdir $folder
+  set copy   $folder/flow_[file tail $sdc]
+  set output [open $copy.[pid] w]
+  puts -nonewline $output [join $lines \n]
+  close $output
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+set sdc_file          [flow_sdc $func_sdc_file]
