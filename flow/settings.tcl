@@ -375,25 +375,32 @@ set setup_margin       0.60
 set slew_margin       30
 set func_sdc_file     [env_or SDC_FILE $root_dir/constraints/rtr_core.func.sdc]
 
-# The functional SDC gives rst_n and ring_rst_n no input delay and cuts
-# their hold paths, since each reset is released through a synchronizer.
-# In mode shift the same ports have the scan budget, an input delay of 0
-# at the mean clock arrival, and sign-off checks their removal at the
-# synchronizers' own reset pins, which run r14 missed by 0.0009 ns at the
-# fast corner. The flow reads a run-time copy of the functional SDC with
-# that budget and without the cut, so its hold repair covers the removal
-# of mode shift too. Sign-off and the hand-off views keep the SDC as it is.
+# The functional SDC cuts the scan ports, and gives rst_n and ring_rst_n
+# no input delay and no hold check. In mode shift those ports have an
+# input or output delay of 0 at the mean clock arrival, and sign-off
+# checks their hold and removal. Run r14 missed the removal of rst_n at
+# the core reset synchronizer by 0.0009 ns at the fast corner, and a
+# trial sign-off run after its fix missed the hold of scan_in[1] at its
+# chain's first flop by 0.0016 ns. The flow reads a run-time copy of the
+# functional SDC in which those ports keep their hold paths and the
+# resets get the shift budget, so its hold repair covers both. Sign-off
+# and the hand-off views keep the SDC as it is.
 proc flow_sdc {sdc} {
   set input [open $sdc]
   set text  [read $input]
   close $input
-  set cut "set_false_path -hold -from \[get_ports {rst_n ring_rst_n}\]"
   set lines [split $text \n]
-  set found [lsearch -all -exact $lines $cut]
-  if {[llength $found] != 1} {
-    error "flow_sdc: [file tail $sdc] has [llength $found] lines '$cut', not one"
+  set edits [list \
+    "set_false_path -hold -from \[get_ports {rst_n ring_rst_n}\]" "" \
+    "set_false_path -from \[get_ports scan_in*\]" "set_false_path -setup -from \[get_ports scan_in*\]" \
+    "set_false_path -to   \[get_ports scan_out*\]" "set_false_path -setup -to   \[get_ports scan_out*\]"]
+  foreach {cut kept} $edits {
+    set found [lsearch -all -exact $lines $cut]
+    if {[llength $found] != 1} {
+      error "flow_sdc: [file tail $sdc] has [llength $found] lines '$cut', not one"
+    }
+    set lines [lreplace $lines [lindex $found 0] [lindex $found 0] $kept]
   }
-  set lines [lreplace $lines [lindex $found 0] [lindex $found 0]]
   lappend lines \
     "" \
     "# Added by flow_sdc of flow/settings.tcl: the reset budget of mode shift" \
