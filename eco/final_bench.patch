@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -3074,6 +3074,786 @@
+@@ -3128,6 +3128,786 @@
      end
    endtask
  
@@ -793,7 +793,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -3087,11 +3867,13 @@
+@@ -3141,11 +3921,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -807,7 +807,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -3128,12 +3910,17 @@
+@@ -3182,12 +3964,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -826,7 +826,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -3141,6 +3928,7 @@
+@@ -3195,6 +3982,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();

@@ -1446,6 +1446,56 @@ module rtr_core_tb;
     end
   endtask
 
+  // A header at an idle VC is looked up even when it repeats the kept
+  // address of its VC, so the second of two lone headers of one channel
+  // to one address takes the 10 cycles of the first
+  task automatic repeated_lone_headers();
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        repeat (2) begin
+          rtr_packet packet;
+          lane_release[p] = cycle + 4;
+          packet = send_packet(p, v, 32 + (p + 2 + v) % PORTS, $urandom_range(1, 4));
+          packet.latency_limit = 10;
+          packet.latency_exact = 1;
+          wait_idle(2000);
+        end
+  endtask
+
+  // The copier input sends a long packet and then a short one to one
+  // address, and another input of its table group sends a lone header in
+  // the cycle of the short packet's header. The copier's VC is active
+  // then, so that header takes the kept route and no table cycle, and the
+  // lone header has the table to itself. The lone input's own earlier
+  // lookup was the table's last, so a lookup of the copier in that cycle
+  // would go first and make the lone header late.
+  task automatic kept_route_beside_lone_header();
+    for (int copier = 0; copier < PORTS; copier++)
+      for (int offset = 1; offset < 4; offset++) begin
+        rtr_packet packet;
+        longint    start;
+        int        lone;
+        int        vc;
+        int        lone_vc;
+        lone    = (copier & 4) + (copier + offset) % 4;
+        vc      = (offset + 1) % NUM_VC;
+        lone_vc = offset % NUM_VC;
+        start   = cycle + 4;
+        lane_release[copier] = start;
+        lane_release[lone]   = start + 2;
+        void'(send_packet(copier, vc, 32 + (copier + 4) % PORTS, 12));
+        void'(send_packet(copier, vc, 32 + (copier + 4) % PORTS, 2));
+        void'(send_packet(lone, lone_vc, 32 + (lone + 4) % PORTS, 2));
+        while (cycle < start + 16)
+          wait_cycles(1);
+        lane_release[lone] = start + 24;
+        packet = send_packet(lone, lone_vc, 32 + (lone + 4) % PORTS, 2);
+        packet.latency_limit = 10;
+        packet.latency_exact = 1;
+        wait_idle(2000);
+      end
+  endtask
+
   task automatic test_latency();
     rtr_packet packet;
     write_direct_rows(0);
@@ -1463,6 +1513,10 @@ module rtr_core_tb;
     packet = send_packet(2, 1 % NUM_VC, 40, 5);
     packet.latency_limit = 10;
     wait_idle(2000);
+
+    // Lone headers that repeat the kept address
+    repeated_lone_headers();
+    kept_route_beside_lone_header();
 
     // Four headers of one table group in one cycle
     for (int round = 0; round < 4; round++) begin

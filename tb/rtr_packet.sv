@@ -31,8 +31,10 @@ class rtr_packet;
   bit          new_deleted   = 0;
   logic [35:0] new_expected[$];
 
-  // Latency bound in cycles, 0 when the packet is not measured
+  // Latency bound in cycles, 0 when the packet is not measured, and
+  // whether the packet must take exactly that many
   int          latency_limit = 0;
+  bit          latency_exact = 0;
 
   // Output timing, in cycles of the first and the latest word at tx
   longint      first_cycle   = -1;

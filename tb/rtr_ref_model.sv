@@ -759,6 +759,9 @@ class rtr_ref_model;
         if (latency > packet.latency_limit)
           fail($sformatf("%s left after %0d cycles, limit %0d", packet.describe(), latency,
                          packet.latency_limit));
+        else if (packet.latency_exact && latency != packet.latency_limit)
+          fail($sformatf("%s left after %0d cycles, expected exactly %0d", packet.describe(), latency,
+                         packet.latency_limit));
       end
     end
 
