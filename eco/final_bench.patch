@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -3128,6 +3128,786 @@
+@@ -3128,6 +3128,871 @@
      end
    endtask
  
@@ -31,6 +31,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +  localparam logic [7:0] LATENCY_MASKS [8] = '{8'h30, 8'h60, 8'hC0, 8'h82, 8'h03, 8'h06, 8'h0C, 8'h28};
 +  localparam int         ROW_PAIR_LOW_HIGH = 110;
 +  localparam int         ROW_ODD_PAIR      = 112;
++  localparam int         ROW_TWO_FOUR      = 113;
 +
 +  task automatic write_group_rows();
 +    write_row(ROW_LOW_THREE,  field_row({2'b10, 8'h0E}));
@@ -46,6 +47,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    write_row(ROW_PAIR_LOW_HIGH, field_row({2'b10, 8'h24}));
 +    write_row(ROW_LOW_PAIR, field_row({2'b10, 8'h03}));
 +    write_row(ROW_ODD_PAIR, field_row({2'b10, 8'h0A}));
++    write_row(ROW_TWO_FOUR, field_row({2'b10, 8'h14}));
 +  endtask
 +
 +  // Locks output VC (port, vc) with a path packet that pauses after its
@@ -511,6 +513,87 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +      end
 +  endtask
 +
++  // A path packet of another input shares output 4 on the other VC, so
++  // the words of a path packet of this input leave there every fourth
++  // cycle and use up the credit of its VC. A group packet for members 4
++  // and 5 follows on the same VC and finds member 4 qualifying when its
++  // route is decided. Output 4 has no credit once the path packet has
++  // ended, so the group packet must move to member 5. Every input on both
++  // VCs.
++  task automatic group_behind_slow_packet();
++    for (int source = 0; source < PORTS; source++)
++      for (int vc = 0; vc < NUM_VC; vc++) begin
++        rtr_packet first;
++        rtr_packet packet;
++        longint    start;
++        drain_credit((source + 5) % PORTS, 4, vc, 11);
++        start = cycle + 4;
++        lane_release[(source + 1) % PORTS] = start;
++        lane_release[source]               = start + 2;
++        void'(send_packet((source + 1) % PORTS, (vc + 1) % NUM_VC, 5, 40));
++        first  = send_packet(source, vc, 5, 12);
++        packet = send_packet(source, vc, ROW_HIGH_PAIR, 3);
++        expect_member(packet, 5, 200);
++        if (first.received != 11)
++          fail($sformatf("%s sent %0d words, expected 11", first.describe(), first.received));
++        ds_hold[4][vc] = 0;
++        wait_idle(4000);
++      end
++  endtask
++
++  // Members 2 and 4 on one VC, each locked by a paused packet of another
++  // input. A packet of the same input waits at output 6 behind a third
++  // paused packet, so the group packet waits in the route queue and
++  // chooses its member when that packet has left. It must wait at member
++  // 2, the lowest open one, and claim it. A path packet of a fourth input,
++  // which round robin after member 2's holder would serve first, reaches
++  // output 2 later and must leave there after the group packet. Every
++  // input on both VCs.
++  task automatic group_queued_claim();
++    for (int source = 0; source < PORTS; source++)
++      for (int vc = 0; vc < NUM_VC; vc++) begin
++        rtr_packet holders [$];
++        rtr_packet first;
++        rtr_packet packet;
++        rtr_packet later;
++        longint    start;
++        holders.push_back(hold_output((source + 1) % PORTS, 6, vc));
++        holders.push_back(hold_output((source + 5) % PORTS, 2, vc));
++        holders.push_back(hold_output((source + 2) % PORTS, 4, vc));
++        wait_cycles(60);
++        check_holders(holders);
++        first  = send_packet(source, vc, 7, 3);
++        packet = send_packet(source, vc, ROW_TWO_FOUR, 3);
++        wait_cycles(40);
++        if (first.started || packet.started)
++          fail($sformatf("%s or %s passed a lock", first.describe(), packet.describe()));
++
++        // Output 6 frees, then the group packet waits for member 2
++        holders[0].pause_at = -1;
++        start = cycle;
++        while (first.received < first.expected.size() && cycle - start < 400)
++          wait_cycles(1);
++        wait_cycles(30);
++        later = send_packet((source + 6) % PORTS, vc, 3, 3);
++        wait_cycles(30);
++        if (packet.started || later.started)
++          fail($sformatf("%s or %s passed the lock of %s", packet.describe(), later.describe(),
++                         holders[1].describe()));
++        holders[1].pause_at = -1;
++        expect_member(packet, 2, 200);
++        start = cycle;
++        while (!later.started && cycle - start < 200)
++          wait_cycles(1);
++        if (!later.started)
++          fail($sformatf("%s did not leave within 200 cycles", later.describe()));
++        else if (later.first_cycle < packet.first_cycle)
++          fail($sformatf("%s left output 2 ahead of %s, which waited there first", later.describe(),
++                         packet.describe()));
++        holders[2].pause_at = -1;
++        wait_idle(4000);
++      end
++  endtask
++
 +  // Members 2 and 5 on VC 0. Member 2 is disabled while member 5 is
 +  // locked for a while, so the header waits uncounted and takes member 5
 +  // once it frees. Then back-to-back packets of one input, first with
@@ -780,6 +863,8 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    group_stream_member_out();
 +    group_queued_members();
 +    group_after_last_credit();
++    group_behind_slow_packet();
++    group_queued_claim();
 +    group_low_member_out();
 +    group_latency();
 +    group_traffic();
@@ -793,7 +878,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -3141,11 +3921,13 @@
+@@ -3141,11 +4006,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -803,11 +888,11 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "resets", "ring_resets": watchdog_cycles = 100000;
        "random", "two_vc":   watchdog_cycles = 50000;
        "workload":           watchdog_cycles = 60000;
-+      "deletion", "groups": watchdog_cycles = 150000;
++      "deletion", "groups": watchdog_cycles = 180000;
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -3182,12 +3964,17 @@
+@@ -3182,12 +4049,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -826,7 +911,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -3195,6 +3982,7 @@
+@@ -3195,6 +4067,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();
