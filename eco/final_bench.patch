@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -3128,6 +3128,871 @@
+@@ -3127,6 +3127,865 @@
      end
    endtask
  
@@ -492,6 +492,29 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    $display("FIGURE words_per_kcycle_group_stream %0d", rate_worst);
 +  endtask
 +
++  // One round of the last-credit cases. With 'shared' set, a long path
++  // packet of another input takes output 4's other VC, so the first
++  // packet's words leave there every fourth cycle.
++  task automatic last_credit_round(int source, int vc, int length, bit shared);
++    rtr_packet first;
++    rtr_packet packet;
++    longint    start;
++    drain_credit((source + 5) % PORTS, 4, vc, length - 1);
++    if (shared) begin
++      start = cycle + 4;
++      lane_release[(source + 1) % PORTS] = start;
++      lane_release[source]               = start + 2;
++      void'(send_packet((source + 1) % PORTS, (vc + 1) % NUM_VC, 5, 40));
++    end
++    first  = send_packet(source, vc, 5, length);
++    packet = send_packet(source, vc, ROW_HIGH_PAIR, 3);
++    expect_member(packet, 5, 200);
++    if (first.received != length - 1)
++      fail($sformatf("%s sent %0d words, expected %0d", first.describe(), first.received, length - 1));
++    ds_hold[4][vc] = 0;
++    wait_idle(4000);
++  endtask
++
 +  // A path packet of one input takes the last credits of output 4, and a
 +  // group packet for members 4 and 5 follows it on the same VC, so its
 +  // route is decided while output 4 is still locked to that input. When
@@ -499,46 +522,17 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +  // must take member 5. Every input on both VCs.
 +  task automatic group_after_last_credit();
 +    for (int source = 0; source < PORTS; source++)
-+      for (int vc = 0; vc < NUM_VC; vc++) begin
-+        rtr_packet first;
-+        rtr_packet packet;
-+        drain_credit((source + 5) % PORTS, 4, vc, 6);
-+        first  = send_packet(source, vc, 5, 7);
-+        packet = send_packet(source, vc, ROW_HIGH_PAIR, 3);
-+        expect_member(packet, 5, 200);
-+        if (first.received != 6)
-+          fail($sformatf("%s sent %0d words, expected 6", first.describe(), first.received));
-+        ds_hold[4][vc] = 0;
-+        wait_idle(4000);
-+      end
++      for (int vc = 0; vc < NUM_VC; vc++)
++        last_credit_round(source, vc, 7, 0);
 +  endtask
 +
-+  // A path packet of another input shares output 4 on the other VC, so
-+  // the words of a path packet of this input leave there every fourth
-+  // cycle and use up the credit of its VC. A group packet for members 4
-+  // and 5 follows on the same VC and finds member 4 qualifying when its
-+  // route is decided. Output 4 has no credit once the path packet has
-+  // ended, so the group packet must move to member 5. Every input on both
-+  // VCs.
++  // The same with output 4 shared, so member 4 still qualifies when the
++  // group packet's route is decided. It must move to member 5 once the
++  // path packet has used up the credit.
 +  task automatic group_behind_slow_packet();
 +    for (int source = 0; source < PORTS; source++)
-+      for (int vc = 0; vc < NUM_VC; vc++) begin
-+        rtr_packet first;
-+        rtr_packet packet;
-+        longint    start;
-+        drain_credit((source + 5) % PORTS, 4, vc, 11);
-+        start = cycle + 4;
-+        lane_release[(source + 1) % PORTS] = start;
-+        lane_release[source]               = start + 2;
-+        void'(send_packet((source + 1) % PORTS, (vc + 1) % NUM_VC, 5, 40));
-+        first  = send_packet(source, vc, 5, 12);
-+        packet = send_packet(source, vc, ROW_HIGH_PAIR, 3);
-+        expect_member(packet, 5, 200);
-+        if (first.received != 11)
-+          fail($sformatf("%s sent %0d words, expected 11", first.describe(), first.received));
-+        ds_hold[4][vc] = 0;
-+        wait_idle(4000);
-+      end
++      for (int vc = 0; vc < NUM_VC; vc++)
++        last_credit_round(source, vc, 12, 1);
 +  endtask
 +
 +  // Members 2 and 4 on one VC, each locked by a paused packet of another
@@ -878,7 +872,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // ----------------------------------------------------------------------
    // Run
    // ----------------------------------------------------------------------
-@@ -3141,11 +4006,13 @@
+@@ -3140,11 +3999,13 @@
        period_ns = 7.14;
      void'($urandom(seed));
      model = new();
@@ -892,7 +886,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        default:              watchdog_cycles = 30000;
      endcase
  
-@@ -3182,12 +4049,17 @@
+@@ -3181,12 +4042,17 @@
      wait_ready();
      @(negedge ring_clk);
  
@@ -911,7 +905,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
-@@ -3195,6 +4067,7 @@
+@@ -3194,6 +4060,7 @@
        "resets":     test_reset_core();
        "ring_resets": test_reset_ring();
        "random":     test_random();

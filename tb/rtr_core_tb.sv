@@ -1446,20 +1446,24 @@ module rtr_core_tb;
     end
   endtask
 
+  // A header due at tx exactly 10 cycles after its rx_valid cycle
+  task automatic exact_header(int port, int vc, int address, int length, longint start);
+    rtr_packet packet;
+    lane_release[port] = start;
+    packet = send_packet(port, vc, address, length);
+    packet.latency_limit = 10;
+    packet.latency_exact = 1;
+    wait_idle(2000);
+  endtask
+
   // A header at an idle VC is looked up even when it repeats the kept
   // address of its VC, so the second of two lone headers of one channel
   // to one address takes the 10 cycles of the first
   task automatic repeated_lone_headers();
     for (int p = 0; p < PORTS; p++)
       for (int v = 0; v < NUM_VC; v++)
-        repeat (2) begin
-          rtr_packet packet;
-          lane_release[p] = cycle + 4;
-          packet = send_packet(p, v, 32 + (p + 2 + v) % PORTS, $urandom_range(1, 4));
-          packet.latency_limit = 10;
-          packet.latency_exact = 1;
-          wait_idle(2000);
-        end
+        repeat (2)
+          exact_header(p, v, 32 + (p + 2 + v) % PORTS, $urandom_range(1, 4), cycle + 4);
   endtask
 
   // The copier input sends a long packet and then a short one to one
@@ -1472,11 +1476,10 @@ module rtr_core_tb;
   task automatic kept_route_beside_lone_header();
     for (int copier = 0; copier < PORTS; copier++)
       for (int offset = 1; offset < 4; offset++) begin
-        rtr_packet packet;
-        longint    start;
-        int        lone;
-        int        vc;
-        int        lone_vc;
+        longint start;
+        int     lone;
+        int     vc;
+        int     lone_vc;
         lone    = (copier & 4) + (copier + offset) % 4;
         vc      = (offset + 1) % NUM_VC;
         lone_vc = offset % NUM_VC;
@@ -1488,11 +1491,7 @@ module rtr_core_tb;
         void'(send_packet(lone, lone_vc, 32 + (lone + 4) % PORTS, 2));
         while (cycle < start + 16)
           wait_cycles(1);
-        lane_release[lone] = start + 24;
-        packet = send_packet(lone, lone_vc, 32 + (lone + 4) % PORTS, 2);
-        packet.latency_limit = 10;
-        packet.latency_exact = 1;
-        wait_idle(2000);
+        exact_header(lone, lone_vc, 32 + (lone + 4) % PORTS, 2, start + 24);
       end
   endtask
 
