@@ -158,3 +158,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.495
+   * - r16
+     - b9ddba1, base
+     - views, sign-off run by hand, SIGNOFF FAIL (hold of ``scan_in[1]`` in mode shift, -0.0016 ns)
+     - +0.323 (sign-off)
+     - 0.00
+     - -0.0016 (sign-off, shift, fast)
+     - 0
+     - 0 (main rules)
+     - 2.378
