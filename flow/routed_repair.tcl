@@ -374,6 +374,15 @@ proc legalize_edits {block cells_before} {
 # Repair in the routing session
 # ----------------------------------------------------------------------
 
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Extracts a checkpoint of the session's database in a session of its
 # own, because the extractor rewrites the wires of the database that it
 # reads, and reads the result at each corner
@@ -413,12 +422,17 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
   set dirty [dirty_nets $block $cells_before $pins_before]
   puts [format "%s: %d cells added, %d resized, %d removed, %d nets to route" \
     $tag $added $resized $removed [dict size $dirty]]
+
+  # An edited net keeps its old wire unless it is destroyed, and in run
+  # r12 the router then left both nets of a resized cell with no wire.
+  destroy_wires $dirty
   global_route -end_incremental
 
   repair_antennas $diode_cell -iterations 1 -ratio_margin 10
   check_placement -verbose
   global_connect
   set dirty [dirty_nets $block $cells_before $pins_before]
+  destroy_wires $dirty
 
   route_with_antenna_rounds $drc_report $diode_cell
 
