@@ -167,3 +167,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.378
+   * - r17
+     - bc439cd and 492fd78, base
+     - make signoff, SIGNOFF PASS
+     - +0.079 (sign-off)
+     - 0.00
+     - +0.090 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.378
