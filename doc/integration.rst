@@ -74,7 +74,7 @@ that holds one corner, one mode and the hand-off SPEF of that corner. A
 session with both corners loaded gives the fast model the slow corner's
 clock-to-output arcs. The block's SDC is read without its driving cells
 and port loads, since the chip's own drivers and loads take their place.
-Table 2 gives the arcs of each model in run r09.
+Table 2 gives the arcs of each model in run r17.
 
 .. list-table:: Table 2. Arcs of the timing models
    :header-rows: 1
@@ -105,7 +105,7 @@ or hold arc, so the views stage adds the derating to them itself. For
 each input, the session times the worst path into the block with the
 derating on and off, and moves the input's setup and hold arcs by the
 difference, less the move of the register that its budget refers to.
-Table 3 gives the largest moves in run r09.
+Table 3 gives the largest moves in run r17.
 
 .. list-table:: Table 3. Derating added to the input checks
    :header-rows: 1
@@ -117,24 +117,24 @@ Table 3 gives the largest moves in run r09.
      - Largest hold move (ns)
    * - ``func``, slow
      - 377
-     - 0.178
+     - 0.192
      - 377
-     - 0.176
+     - 0.186
    * - ``func``, fast
      - 377
-     - 0.073
+     - 0.078
      - 377
-     - 0.072
+     - 0.076
    * - ``shift``, slow
      - 387
-     - 0.293
+     - 0.344
      - 387
-     - 0.176
+     - 0.186
    * - ``shift``, fast
      - 387
-     - 0.119
+     - 0.144
      - 387
-     - 0.072
+     - 0.078
 
 The two functional setup arcs of ``rst_n`` and ``ring_rst_n``, which are
 bounded by a maximum delay and not by a budget, are not moved. In run
@@ -142,8 +142,8 @@ r05 the moved hold arc of ``p0_rx_data[0]`` at the slow corner was 1.490
 ns against 1.331 ns as written, and a session of the block on the
 hand-off SPEF with the model's constraints, outside the flow, gave the
 same 1.490 ns as the hold requirement at the pin with the derating. That
-comparison has not been repeated on run r09, whose moved arc is 1.510 ns
-(rising data) and 1.507 ns (falling data).
+comparison has not been repeated on run r17, whose moved arc is 1.448 ns
+(rising data) and 1.444 ns (falling data).
 
 The chip must time the block with propagated clocks. With an ideal clock
 OpenSTA subtracts the models' clock tree paths (Section 4.1) from arcs
