@@ -502,9 +502,9 @@ With ``scan_mode`` high the reset synchronizers are bypassed and every
 clock gate is open. With ``scan_en`` high as well, the flip-flops shift
 from ``scan_in[k]`` to ``scan_out[k]`` on eight chains, each on one clock.
 Both inputs must be 0 in functional operation. Table 10 gives the chains
-of run r09.
+of run r17.
 
-.. list-table:: Table 10. Scan chains in run r09
+.. list-table:: Table 10. Scan chains in run r17
    :header-rows: 1
 
    * - Chain
@@ -512,16 +512,16 @@ of run r09.
      - Flip-flops
    * - 0
      - ``ring_clk``
-     - 134
-   * - 1, 3 and 5
+     - 136
+   * - 1
      - ``clk``
-     - 1,752
-   * - 2, 4, 6 and 7
+     - 1,936
+   * - 2 to 7
      - ``clk``
-     - 1,753
+     - 1,937
 
 Shift runs at 25 MHz on both clocks, so one load of the longest chain
-takes 1,753 cycles (70.1 us). Every scan port has 16 ns of the 40 ns period
+takes 1,937 cycles (77.5 us). Every scan port has 16 ns of the 40 ns period
 on each side (Section 3), and the shift models time this. No chain crosses
 between the clocks.
 
