@@ -99,9 +99,11 @@ Every arc contains the block's clock insertion, and none contains the
 block's clock uncertainty, which the chip replaces by its own.
 ``write_timing_model`` also leaves the block's 5% derating out of every
 arc, although the session sets it. The chip's own derating of cell delays
-covers the clock-to-output arcs, and the flat read of Section 8 agrees
-with the model to within 22 ps on the outputs. It never reaches a setup
-or hold arc, so the views stage adds the derating to them itself. For
+covers the clock-to-output arcs. On the outputs the flat read of Section 8
+agrees with the model within 12 ps in the shift mode, and in the
+functional mode the two differ by up to 0.133 ns with the load that the
+model gives the output pin. The chip's derating never reaches a setup or
+hold arc, so the views stage adds the derating to them itself. For
 each input, the session times the worst path into the block with the
 derating on and off, and moves the input's setup and hold arcs by the
 difference, less the move of the register that its budget refers to.
@@ -567,7 +569,7 @@ failed the run. Table 11 lists what is read.
 
 A second session in OpenSTA times the same paths on the block's netlist
 and SPEF, at the same chip latency. It shows its figures without judging
-them. Table 12 gives the slack of both reads in run r09.
+them. Table 12 gives the slack of both reads in run r17.
 
 .. list-table:: Table 12. Chip-level slack, model and flat read (ns)
    :header-rows: 1
@@ -580,62 +582,72 @@ them. Table 12 gives the slack of both reads in run r09.
      - Hold, flat
    * - slow, func
      - lane register to ``p0_rx_data[0]``
-     - 5.274
-     - 5.404
-     - 1.145
-     - 1.026
+     - 5.240
+     - 5.321
+     - 1.175
+     - 1.102
    * - slow, func
      - ``p4_tx_data[0]`` to lane register
-     - 5.405
-     - 5.427
-     - 0.902
-     - 0.885
+     - 5.429
+     - 5.562
+     - 0.881
+     - 0.778
    * - fast, func
      - lane register to ``p0_rx_data[0]``
-     - 6.278
-     - 6.326
-     - 0.412
-     - 0.374
+     - 6.266
+     - 6.293
+     - 0.428
+     - 0.405
    * - fast, func
      - ``p4_tx_data[0]`` to lane register
-     - 6.381
-     - 6.392
-     - 0.283
-     - 0.274
+     - 6.384
+     - 6.425
+     - 0.278
+     - 0.246
    * - slow, shift
      - test register to ``scan_in[1]``
-     - 38.626
-     - 38.618
-     - 0.678
-     - 0.684
+     - 38.227
+     - 38.217
+     - 1.026
+     - 1.034
    * - slow, shift
      - ``scan_out[1]`` to test register
-     - 38.273
-     - 38.285
-     - 0.911
-     - 0.901
+     - 38.058
+     - 38.070
+     - 1.103
+     - 1.093
    * - fast, shift
      - test register to ``scan_in[1]``
-     - 39.359
-     - 39.357
-     - 0.209
-     - 0.211
+     - 39.176
+     - 39.172
+     - 0.362
+     - 0.366
    * - fast, shift
      - ``scan_out[1]`` to test register
-     - 39.218
-     - 39.223
-     - 0.305
-     - 0.300
+     - 39.137
+     - 39.142
+     - 0.378
+     - 0.373
 
-The two reads agree within 22 ps on the outputs and within 0.13 ns at the
-inputs. At the inputs the flat read is the less accurate one, since it
-leaves the block's port nets without parasitics on the chip's side (756
-drivers unannotated and 784 partly). At ``p0_rx_data[0]`` the lane
-register then drives 3 fF in place of the 38 fF of the pin, and at the
-slow corner its output is 0.144 ns earlier on the setup path and 0.129
-ns earlier on the hold path, which accounts for the difference. In run
-r05, before the derating was added to the models' input checks, the
-model read 0.248 ns more hold slack there than the flat read.
+In the shift mode the two reads agree within 12 ps. In the functional
+mode they differ by up to 0.081 ns at the inputs and 0.133 ns on the
+outputs, in both cases at the slow corner. The flat read leaves the
+block's port nets without parasitics on the chip's side (1,951 drivers
+unannotated and 784 partly). At ``p0_rx_data[0]`` the lane register then
+drives 3 fF in place of the 25.5 fF of the pin, and at the slow corner its
+output is 0.096 ns earlier on the setup path and 0.087 ns earlier on the
+hold path. That is more than the difference in slack at the input (0.081
+and 0.073 ns), so the rest of the path agrees in the two reads within
+15 ps. At ``p4_tx_data[0]`` the model's arc drives 36 fF at the slow
+corner, of which 35.0 fF is the capacitance that the model gives the pin,
+while in the flat read the block's output buffer drives 19 fF. The model's
+output therefore arrives 0.088 ns later on the setup path and 0.069 ns
+later on the hold path, and its slower edge at the lane register (0.243
+against 0.137 ns on the setup path) adds 0.045 ns of setup time and takes
+0.034 ns off the hold time. The model thus gives this output 0.133 ns less
+setup slack and 0.103 ns more hold slack than the flat read. In run r05,
+before the derating was added to the models' input checks, the model read
+0.248 ns more hold slack at ``p0_rx_data[0]`` than the flat read.
 
 9 Revisions
 ===========
