@@ -332,7 +332,7 @@ trunk, so every port register sees about the same insertion.
 4.1 Insertion delay
 -------------------
 
-Table 7 gives the insertion delay in run r09 from the block's clock pin to
+Table 7 gives the insertion delay in run r17 from the block's clock pin to
 its port registers, which are the registers that capture from an input
 port or launch to an output port. The flow and views figures give late
 arrival at the slow corner and early arrival at the fast corner, with the
@@ -345,7 +345,7 @@ figures are measured in the model sessions, from the pin without a driver
 and on the hand-off SPEF, and are the ones to balance against. No views
 are written for the typical corner.
 
-.. list-table:: Table 7. Insertion delay at the port registers in run r09
+.. list-table:: Table 7. Insertion delay at the port registers in run r17
    :header-rows: 1
 
    * - Clock
@@ -359,57 +359,57 @@ are written for the typical corner.
    * - ``clk``
      - slow
      - 689
-     - 2.567
-     - 2.469
-     - 0.219
-     - 2.492
-     - 2.288 to 2.579
+     - 2.563
+     - 2.464
+     - 0.174
+     - 2.489
+     - 2.330 to 2.561
    * - ``clk``
      - typical
      - 689
      - not reported
-     - 1.564
-     - 0.136
+     - 1.559
+     - 0.111
      - none
      - none
    * - ``clk``
      - fast
      - 689
-     - 1.002
-     - 1.062
-     - 0.088
-     - 0.958
-     - 0.881 to 0.987
+     - 0.998
+     - 1.057
+     - 0.073
+     - 0.954
+     - 0.891 to 0.985
    * - ``ring_clk``
      - slow
      - 38
-     - 0.563
-     - 0.539
-     - 0.019
-     - 0.428
-     - 0.411 to 0.436
+     - 0.571
+     - 0.546
+     - 0.018
+     - 0.432
+     - 0.416 to 0.439
    * - ``ring_clk``
      - typical
      - 38
      - not reported
-     - 0.331
+     - 0.336
      - 0.012
      - none
      - none
    * - ``ring_clk``
      - fast
      - 38
-     - 0.204
-     - 0.215
+     - 0.206
+     - 0.218
      - 0.008
-     - 0.165
-     - 0.158 to 0.168
+     - 0.167
+     - 0.160 to 0.169
 
 Sign-off allows a port skew of at most 0.5 ns for ``clk`` and 1.5 ns for
 ``ring_clk`` in the functional mode. The clock tree paths of the models
 cover every register of the block. For ``clk`` they run from
-2.034 to 2.660 ns at the slow corner and from 0.867 to 1.109 ns at the
-fast corner, so their middle (2.347 and 0.988 ns) is not the port
+2.048 to 2.667 ns at the slow corner and from 0.871 to 1.113 ns at the
+fast corner, so their middle (2.358 and 0.992 ns) is not the port
 register mean.
 
 4.2 Balancing the lane controllers
@@ -418,12 +418,12 @@ register mean.
 The budgets hold as stated when the clock reaches a lane controller's
 port register at the time it reaches the block's port registers, that is
 at the arrival at the block's ``clk`` pin plus the views mean of Table 7.
-The chip's tree must therefore treat the ``clk`` pin as a sink with 2.492
-ns of insertion at the slow corner and 0.958 ns at the fast corner. A
+The chip's tree must therefore treat the ``clk`` pin as a sink with 2.489
+ns of insertion at the slow corner and 0.954 ns at the fast corner. A
 tree that balances to the middle of the models' clock tree paths places
-the lane controllers 0.145 ns early at the slow corner, which costs that
+the lane controllers 0.131 ns early at the slow corner, which costs that
 much setup on every path into a lane controller and hold on every path
-into the block. At the fast corner it places them 0.030 ns late, which
+into the block. At the fast corner it places them 0.038 ns late, which
 costs that much hold on every path into a lane controller. A lane
 controller that is not balanced at all loses its whole insertion from
 the block's input hold, which at the fast corner is more than the slack
