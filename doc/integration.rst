@@ -256,8 +256,8 @@ than the kit's maximum set at the slow corner, and at the fast corner
 6.8% to 10.9% more than its minimum set. The difference stays under the
 18% of the wires alone because the vias are not scaled. With the hand-off
 SPEF and without the port drivers and loads, the block's own setup slack
-in run r09 at the slow corner is +0.129 ns, against +0.141 ns at
-sign-off, and its functional hold slack at the fast corner is +0.089 ns,
+in run r17 at the slow corner is +0.075 ns, against +0.079 ns at
+sign-off, and its functional hold slack at the fast corner is +0.090 ns,
 the same as at sign-off.
 
 2 Lane controller obligations
@@ -488,12 +488,12 @@ the block's IR drop check assumes.
      - 275 per net, 5 rows of 55 crossings (``signoff/feeds.toml``,
        written by ``make feeds``)
 
-The static IR drop inside the block, fed at those points, was 0.125% of
-the supply (1.5 mV) on ``VDD`` and 0.119% (1.4 mV) on ``VSS`` in the r09
-sign-off, with the 124.5 mW that the block draws at the typical corner on
+The static IR drop inside the block, fed at those points, was 0.112% of
+the supply (1.3 mV) on ``VDD`` and 0.118% (1.4 mV) on ``VSS`` in the r17
+sign-off, with the 139.6 mW that the block draws at the typical corner on
 the bench's sustained workload. The 3% limit of the specification applies
 from the chip's supply to the cells, so the chip's grid, pads and bumps
-may drop at most 2.875% (34.5 mV at 1.2 V) up to the feed points. The
+may drop at most 2.882% (34.6 mV at 1.2 V) up to the feed points. The
 drop inside the block is valid only while the chip's straps keep the
 plan of Table 9. A wider pitch or fewer crossings raises it.
 
