@@ -659,33 +659,42 @@ lowest-numbered port. The lane controller obligations, the register map,
 the ports, their placement and the outline are the same, since both
 revisions are built from the same floorplan and pin placement.
 
-Synthesis of the final revision in run r10 gave 63,998 cells less
-buffers and ties (51,272 combinational, 12,586 flip-flops, 130 clock
-gates), against 61,473 for the base in run r09. Run r10 signed it off,
-and Table 13 gives the figures in which it differs from the base at the
-chip's boundary.
+Synthesis of the final revision in run r18 gave 74,276 cells less
+buffers and ties (59,842 combinational, 14,294 flip-flops, 130 clock
+gates and 10 macros), against 67,552 for the base in run r17.
+
+The sign-off run of r18 failed, so the final revision of this build is
+not signed off. One setup path in mode ``func`` at the slow corner misses
+by 0.009 ns (``gen_port[6].u_out_arbiter.gnt_valid`` to
+``gen_port[1].u_in_port.grant_pop[0]``, 1 of 29,499 endpoints), and one
+net breaks an antenna rule (``bf_data[191]`` on Metal2, ratio 244.03
+against at most 200). The other 28 checks of the run passed, among them
+the frozen pins, pin order and outline. On the hand-off SPEF and without the port
+drivers and loads, the block's own setup slack at the slow corner is
+-0.014 ns. Table 13 gives the figures of the sign-off runs in which the
+final revision differs from the base at the chip's boundary.
 
 .. list-table:: Table 13. Base and final revision at sign-off
    :header-rows: 1
 
    * - Figure
-     - base, r09
-     - final, r10
+     - base, r17
+     - final, r18
    * - ``clk`` insertion at the port registers, slow (ns)
-     - 2.469
-     - 2.484
+     - 2.464
+     - 2.498
    * - ``clk`` insertion at the port registers, fast (ns)
-     - 1.062
-     - 1.072
+     - 1.057
+     - 1.076
    * - ``clk`` port skew, slow, func (ns)
-     - 0.219
-     - 0.151
+     - 0.174
+     - 0.164
    * - static IR drop, VDD / VSS
-     - 0.125% / 0.119%
-     - 0.137% / 0.158%
+     - 0.112% / 0.118%
+     - 0.115% / 0.116%
    * - power, typical, sustained workload (mW)
-     - 124.5
-     - 126.4
+     - 139.6
+     - 146.9
 
 The views of the final revision are written by
 ``make views REVISION=final`` with the same scripts into
