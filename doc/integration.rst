@@ -21,11 +21,14 @@ placement, so the chip floorplan does not change when the final revision
 replaces the base one.
 
 Unless another run is named, the figures of these notes come from run
-r09 (the base revision of release 1.0) and from ``make views`` and
-``make readviews`` on its final database. Release 1.1 keeps the outline,
-the pins and the clock structure, and its own sign-off figures are in
-run records r14 (base) and r15 (final). The tables of these notes were
-not measured again on those runs.
+r17, the sign-off of the base revision of release 1.1, and from ``make
+views`` and ``make readviews`` on its final database. Both revisions were
+built in one build folder from a clean checkout of commit bc439cd, and
+``make signoff`` then ran the sign-off of the base revision (run r17) and
+after it that of the final revision (run r18, Section 9). The bench and
+documents of commit 492fd78 were taken in before the sign-off runs, and
+no stage input changed with them. Comparisons that were made once in
+release 1.0 and not repeated keep the run that made them.
 
 1.1 Views
 ---------
@@ -208,7 +211,7 @@ run r05 with the sign-off extraction of that run, which keeps nominal
 resistance, and with an extraction by the kit's maximum set as it
 stands. The figures were computed by ``flow/spef_nets.py`` as the sum
 of each net's segment resistances and its total capacitance. The
-comparison has not been repeated on run r09, since it needs an
+comparison has not been repeated on run r17, since it needs an
 extraction by the kit's maximum set.
 
 .. list-table:: Table 5. Long nets at the slow corner in run r05
@@ -669,10 +672,10 @@ by 0.009 ns (``gen_port[6].u_out_arbiter.gnt_valid`` to
 ``gen_port[1].u_in_port.grant_pop[0]``, 1 of 29,499 endpoints), and one
 net breaks an antenna rule (``bf_data[191]`` on Metal2, ratio 244.03
 against at most 200). The other 28 checks of the run passed, among them
-the frozen pins, pin order and outline. On the hand-off SPEF and without the port
-drivers and loads, the block's own setup slack at the slow corner is
--0.014 ns. Table 13 gives the figures of the sign-off runs in which the
-final revision differs from the base at the chip's boundary.
+the frozen pins, pin order and outline. On the hand-off SPEF and without
+the port drivers and loads, the block's own setup slack at the slow
+corner is -0.014 ns. Table 13 gives the figures of the sign-off runs in
+which the final revision differs from the base at the chip's boundary.
 
 .. list-table:: Table 13. Base and final revision at sign-off
    :header-rows: 1
@@ -714,15 +717,17 @@ measurement of the chip.
 - The capacitance of both SPEF files is the nominal extraction scaled by
   12%, not an extraction with corner rules, and via resistance is
   nominal.
-- Every figure is of the base revision, except the final revision's cell
-  count in Section 9.
+- Every figure is of the base revision, except those of Section 9.
 - The views and sign-off insertion delays exclude the chip's own clock
   driver and wire up to the ``clk`` pin.
 
 The derating added to the models' input checks was compared with the
 block's own timing on one pin only, in run r05 (Section 1.2). The long
 nets of Table 5 were compared in run r05 only. The flat read leaves the
-block's port nets without parasitics on the chip's side.
-The views have not been placed or routed in a chip, so the abstract has
-not been used by a chip router, and the GDS has not been merged into a
-chip layout.
+block's port nets without parasitics on the chip's side. At
+``p4_tx_data[0]`` the model and the flat read differ by the load of the
+output pin (Section 8), and which of the two is nearer the chip's timing
+has not been checked. The final revision's views of run r18 come from a
+layout that failed sign-off (Section 9). The views have not been placed
+or routed in a chip, so the abstract has not been used by a chip router,
+and the GDS has not been merged into a chip layout.
