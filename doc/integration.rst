@@ -21,11 +21,14 @@ placement, so the chip floorplan does not change when the final revision
 replaces the base one.
 
 Unless another run is named, the figures of these notes come from run
-r09 (the base revision of release 1.0) and from ``make views`` and
-``make readviews`` on its final database. Release 1.1 keeps the outline,
-the pins and the clock structure, and its own sign-off figures are in
-run records r14 (base) and r15 (final). The tables of these notes were
-not measured again on those runs.
+r17, the sign-off of the base revision of release 1.1, and from ``make
+views`` and ``make readviews`` on its final database. Both revisions were
+built in one build folder from a clean checkout of commit bc439cd, and
+``make signoff`` then ran the sign-off of the base revision (run r17) and
+after it that of the final revision (run r18, Section 9). The bench and
+documents of commit 492fd78 were taken in before the sign-off runs, and
+no stage input changed with them. Comparisons that were made once in
+release 1.0 and not repeated keep the run that made them.
 
 1.1 Views
 ---------
@@ -74,7 +77,7 @@ that holds one corner, one mode and the hand-off SPEF of that corner. A
 session with both corners loaded gives the fast model the slow corner's
 clock-to-output arcs. The block's SDC is read without its driving cells
 and port loads, since the chip's own drivers and loads take their place.
-Table 2 gives the arcs of each model in run r09.
+Table 2 gives the arcs of each model in run r17.
 
 .. list-table:: Table 2. Arcs of the timing models
    :header-rows: 1
@@ -99,13 +102,15 @@ Every arc contains the block's clock insertion, and none contains the
 block's clock uncertainty, which the chip replaces by its own.
 ``write_timing_model`` also leaves the block's 5% derating out of every
 arc, although the session sets it. The chip's own derating of cell delays
-covers the clock-to-output arcs, and the flat read of Section 8 agrees
-with the model to within 22 ps on the outputs. It never reaches a setup
-or hold arc, so the views stage adds the derating to them itself. For
+covers the clock-to-output arcs. On the outputs the flat read of Section 8
+agrees with the model within 12 ps in the shift mode, and in the
+functional mode the two differ by up to 0.133 ns with the load that the
+model gives the output pin. The chip's derating never reaches a setup or
+hold arc, so the views stage adds the derating to them itself. For
 each input, the session times the worst path into the block with the
 derating on and off, and moves the input's setup and hold arcs by the
 difference, less the move of the register that its budget refers to.
-Table 3 gives the largest moves in run r09.
+Table 3 gives the largest moves in run r17.
 
 .. list-table:: Table 3. Derating added to the input checks
    :header-rows: 1
@@ -117,24 +122,24 @@ Table 3 gives the largest moves in run r09.
      - Largest hold move (ns)
    * - ``func``, slow
      - 377
-     - 0.178
+     - 0.192
      - 377
-     - 0.176
+     - 0.186
    * - ``func``, fast
      - 377
-     - 0.073
+     - 0.078
      - 377
-     - 0.072
+     - 0.076
    * - ``shift``, slow
      - 387
-     - 0.293
+     - 0.344
      - 387
-     - 0.176
+     - 0.186
    * - ``shift``, fast
      - 387
-     - 0.119
+     - 0.144
      - 387
-     - 0.072
+     - 0.078
 
 The two functional setup arcs of ``rst_n`` and ``ring_rst_n``, which are
 bounded by a maximum delay and not by a budget, are not moved. In run
@@ -142,8 +147,8 @@ r05 the moved hold arc of ``p0_rx_data[0]`` at the slow corner was 1.490
 ns against 1.331 ns as written, and a session of the block on the
 hand-off SPEF with the model's constraints, outside the flow, gave the
 same 1.490 ns as the hold requirement at the pin with the derating. That
-comparison has not been repeated on run r09, whose moved arc is 1.510 ns
-(rising data) and 1.507 ns (falling data).
+comparison has not been repeated on run r17, whose moved arc is 1.448 ns
+(rising data) and 1.444 ns (falling data).
 
 The chip must time the block with propagated clocks. With an ideal clock
 OpenSTA subtracts the models' clock tree paths (Section 4.1) from arcs
@@ -206,7 +211,7 @@ run r05 with the sign-off extraction of that run, which keeps nominal
 resistance, and with an extraction by the kit's maximum set as it
 stands. The figures were computed by ``flow/spef_nets.py`` as the sum
 of each net's segment resistances and its total capacitance. The
-comparison has not been repeated on run r09, since it needs an
+comparison has not been repeated on run r17, since it needs an
 extraction by the kit's maximum set.
 
 .. list-table:: Table 5. Long nets at the slow corner in run r05
@@ -254,8 +259,8 @@ than the kit's maximum set at the slow corner, and at the fast corner
 6.8% to 10.9% more than its minimum set. The difference stays under the
 18% of the wires alone because the vias are not scaled. With the hand-off
 SPEF and without the port drivers and loads, the block's own setup slack
-in run r09 at the slow corner is +0.129 ns, against +0.141 ns at
-sign-off, and its functional hold slack at the fast corner is +0.089 ns,
+in run r17 at the slow corner is +0.075 ns, against +0.079 ns at
+sign-off, and its functional hold slack at the fast corner is +0.090 ns,
 the same as at sign-off.
 
 2 Lane controller obligations
@@ -330,7 +335,7 @@ trunk, so every port register sees about the same insertion.
 4.1 Insertion delay
 -------------------
 
-Table 7 gives the insertion delay in run r09 from the block's clock pin to
+Table 7 gives the insertion delay in run r17 from the block's clock pin to
 its port registers, which are the registers that capture from an input
 port or launch to an output port. The flow and views figures give late
 arrival at the slow corner and early arrival at the fast corner, with the
@@ -343,7 +348,7 @@ figures are measured in the model sessions, from the pin without a driver
 and on the hand-off SPEF, and are the ones to balance against. No views
 are written for the typical corner.
 
-.. list-table:: Table 7. Insertion delay at the port registers in run r09
+.. list-table:: Table 7. Insertion delay at the port registers in run r17
    :header-rows: 1
 
    * - Clock
@@ -357,57 +362,57 @@ are written for the typical corner.
    * - ``clk``
      - slow
      - 689
-     - 2.567
-     - 2.469
-     - 0.219
-     - 2.492
-     - 2.288 to 2.579
+     - 2.563
+     - 2.464
+     - 0.174
+     - 2.489
+     - 2.330 to 2.561
    * - ``clk``
      - typical
      - 689
      - not reported
-     - 1.564
-     - 0.136
+     - 1.559
+     - 0.111
      - none
      - none
    * - ``clk``
      - fast
      - 689
-     - 1.002
-     - 1.062
-     - 0.088
-     - 0.958
-     - 0.881 to 0.987
+     - 0.998
+     - 1.057
+     - 0.073
+     - 0.954
+     - 0.891 to 0.985
    * - ``ring_clk``
      - slow
      - 38
-     - 0.563
-     - 0.539
-     - 0.019
-     - 0.428
-     - 0.411 to 0.436
+     - 0.571
+     - 0.546
+     - 0.018
+     - 0.432
+     - 0.416 to 0.439
    * - ``ring_clk``
      - typical
      - 38
      - not reported
-     - 0.331
+     - 0.336
      - 0.012
      - none
      - none
    * - ``ring_clk``
      - fast
      - 38
-     - 0.204
-     - 0.215
+     - 0.206
+     - 0.218
      - 0.008
-     - 0.165
-     - 0.158 to 0.168
+     - 0.167
+     - 0.160 to 0.169
 
 Sign-off allows a port skew of at most 0.5 ns for ``clk`` and 1.5 ns for
 ``ring_clk`` in the functional mode. The clock tree paths of the models
 cover every register of the block. For ``clk`` they run from
-2.034 to 2.660 ns at the slow corner and from 0.867 to 1.109 ns at the
-fast corner, so their middle (2.347 and 0.988 ns) is not the port
+2.048 to 2.667 ns at the slow corner and from 0.871 to 1.113 ns at the
+fast corner, so their middle (2.358 and 0.992 ns) is not the port
 register mean.
 
 4.2 Balancing the lane controllers
@@ -416,12 +421,12 @@ register mean.
 The budgets hold as stated when the clock reaches a lane controller's
 port register at the time it reaches the block's port registers, that is
 at the arrival at the block's ``clk`` pin plus the views mean of Table 7.
-The chip's tree must therefore treat the ``clk`` pin as a sink with 2.492
-ns of insertion at the slow corner and 0.958 ns at the fast corner. A
+The chip's tree must therefore treat the ``clk`` pin as a sink with 2.489
+ns of insertion at the slow corner and 0.954 ns at the fast corner. A
 tree that balances to the middle of the models' clock tree paths places
-the lane controllers 0.145 ns early at the slow corner, which costs that
+the lane controllers 0.131 ns early at the slow corner, which costs that
 much setup on every path into a lane controller and hold on every path
-into the block. At the fast corner it places them 0.030 ns late, which
+into the block. At the fast corner it places them 0.038 ns late, which
 costs that much hold on every path into a lane controller. A lane
 controller that is not balanced at all loses its whole insertion from
 the block's input hold, which at the fast corner is more than the slack
@@ -486,12 +491,12 @@ the block's IR drop check assumes.
      - 275 per net, 5 rows of 55 crossings (``signoff/feeds.toml``,
        written by ``make feeds``)
 
-The static IR drop inside the block, fed at those points, was 0.125% of
-the supply (1.5 mV) on ``VDD`` and 0.119% (1.4 mV) on ``VSS`` in the r09
-sign-off, with the 124.5 mW that the block draws at the typical corner on
+The static IR drop inside the block, fed at those points, was 0.112% of
+the supply (1.3 mV) on ``VDD`` and 0.118% (1.4 mV) on ``VSS`` in the r17
+sign-off, with the 139.6 mW that the block draws at the typical corner on
 the bench's sustained workload. The 3% limit of the specification applies
 from the chip's supply to the cells, so the chip's grid, pads and bumps
-may drop at most 2.875% (34.5 mV at 1.2 V) up to the feed points. The
+may drop at most 2.882% (34.6 mV at 1.2 V) up to the feed points. The
 drop inside the block is valid only while the chip's straps keep the
 plan of Table 9. A wider pitch or fewer crossings raises it.
 
@@ -502,9 +507,9 @@ With ``scan_mode`` high the reset synchronizers are bypassed and every
 clock gate is open. With ``scan_en`` high as well, the flip-flops shift
 from ``scan_in[k]`` to ``scan_out[k]`` on eight chains, each on one clock.
 Both inputs must be 0 in functional operation. Table 10 gives the chains
-of run r09.
+of run r17.
 
-.. list-table:: Table 10. Scan chains in run r09
+.. list-table:: Table 10. Scan chains in run r17
    :header-rows: 1
 
    * - Chain
@@ -512,16 +517,16 @@ of run r09.
      - Flip-flops
    * - 0
      - ``ring_clk``
-     - 134
-   * - 1, 3 and 5
+     - 136
+   * - 1
      - ``clk``
-     - 1,752
-   * - 2, 4, 6 and 7
+     - 1,936
+   * - 2 to 7
      - ``clk``
-     - 1,753
+     - 1,937
 
 Shift runs at 25 MHz on both clocks, so one load of the longest chain
-takes 1,753 cycles (70.1 us). Every scan port has 16 ns of the 40 ns period
+takes 1,937 cycles (77.5 us). Every scan port has 16 ns of the 40 ns period
 on each side (Section 3), and the shift models time this. No chain crosses
 between the clocks.
 
@@ -567,7 +572,7 @@ failed the run. Table 11 lists what is read.
 
 A second session in OpenSTA times the same paths on the block's netlist
 and SPEF, at the same chip latency. It shows its figures without judging
-them. Table 12 gives the slack of both reads in run r09.
+them. Table 12 gives the slack of both reads in run r17.
 
 .. list-table:: Table 12. Chip-level slack, model and flat read (ns)
    :header-rows: 1
@@ -580,62 +585,72 @@ them. Table 12 gives the slack of both reads in run r09.
      - Hold, flat
    * - slow, func
      - lane register to ``p0_rx_data[0]``
-     - 5.274
-     - 5.404
-     - 1.145
-     - 1.026
+     - 5.240
+     - 5.321
+     - 1.175
+     - 1.102
    * - slow, func
      - ``p4_tx_data[0]`` to lane register
-     - 5.405
-     - 5.427
-     - 0.902
-     - 0.885
+     - 5.429
+     - 5.562
+     - 0.881
+     - 0.778
    * - fast, func
      - lane register to ``p0_rx_data[0]``
-     - 6.278
-     - 6.326
-     - 0.412
-     - 0.374
+     - 6.266
+     - 6.293
+     - 0.428
+     - 0.405
    * - fast, func
      - ``p4_tx_data[0]`` to lane register
-     - 6.381
-     - 6.392
-     - 0.283
-     - 0.274
+     - 6.384
+     - 6.425
+     - 0.278
+     - 0.246
    * - slow, shift
      - test register to ``scan_in[1]``
-     - 38.626
-     - 38.618
-     - 0.678
-     - 0.684
+     - 38.227
+     - 38.217
+     - 1.026
+     - 1.034
    * - slow, shift
      - ``scan_out[1]`` to test register
-     - 38.273
-     - 38.285
-     - 0.911
-     - 0.901
+     - 38.058
+     - 38.070
+     - 1.103
+     - 1.093
    * - fast, shift
      - test register to ``scan_in[1]``
-     - 39.359
-     - 39.357
-     - 0.209
-     - 0.211
+     - 39.176
+     - 39.172
+     - 0.362
+     - 0.366
    * - fast, shift
      - ``scan_out[1]`` to test register
-     - 39.218
-     - 39.223
-     - 0.305
-     - 0.300
+     - 39.137
+     - 39.142
+     - 0.378
+     - 0.373
 
-The two reads agree within 22 ps on the outputs and within 0.13 ns at the
-inputs. At the inputs the flat read is the less accurate one, since it
-leaves the block's port nets without parasitics on the chip's side (756
-drivers unannotated and 784 partly). At ``p0_rx_data[0]`` the lane
-register then drives 3 fF in place of the 38 fF of the pin, and at the
-slow corner its output is 0.144 ns earlier on the setup path and 0.129
-ns earlier on the hold path, which accounts for the difference. In run
-r05, before the derating was added to the models' input checks, the
-model read 0.248 ns more hold slack there than the flat read.
+In the shift mode the two reads agree within 12 ps. In the functional
+mode they differ by up to 0.081 ns at the inputs and 0.133 ns on the
+outputs, in both cases at the slow corner. The flat read leaves the
+block's port nets without parasitics on the chip's side (1,951 drivers
+unannotated and 784 partly). At ``p0_rx_data[0]`` the lane register then
+drives 3 fF in place of the 25.5 fF of the pin, and at the slow corner its
+output is 0.096 ns earlier on the setup path and 0.087 ns earlier on the
+hold path. That is more than the difference in slack at the input (0.081
+and 0.073 ns), so the rest of the path agrees in the two reads within
+15 ps. At ``p4_tx_data[0]`` the model's arc drives 36 fF at the slow
+corner, of which 35.0 fF is the capacitance that the model gives the pin,
+while in the flat read the block's output buffer drives 19 fF. The model's
+output therefore arrives 0.088 ns later on the setup path and 0.069 ns
+later on the hold path, and its slower edge at the lane register (0.243
+against 0.137 ns on the setup path) adds 0.045 ns of setup time and takes
+0.034 ns off the hold time. The model thus gives this output 0.133 ns less
+setup slack and 0.103 ns more hold slack than the flat read. In run r05,
+before the derating was added to the models' input checks, the model read
+0.248 ns more hold slack at ``p0_rx_data[0]`` than the flat read.
 
 9 Revisions
 ===========
@@ -647,33 +662,42 @@ lowest-numbered port. The lane controller obligations, the register map,
 the ports, their placement and the outline are the same, since both
 revisions are built from the same floorplan and pin placement.
 
-Synthesis of the final revision in run r10 gave 63,998 cells less
-buffers and ties (51,272 combinational, 12,586 flip-flops, 130 clock
-gates), against 61,473 for the base in run r09. Run r10 signed it off,
-and Table 13 gives the figures in which it differs from the base at the
-chip's boundary.
+Synthesis of the final revision in run r18 gave 74,276 cells less
+buffers and ties (59,842 combinational, 14,294 flip-flops, 130 clock
+gates and 10 macros), against 67,552 for the base in run r17.
+
+The sign-off run of r18 failed, so the final revision of this build is
+not signed off. One setup path in mode ``func`` at the slow corner misses
+by 0.009 ns (``gen_port[6].u_out_arbiter.gnt_valid`` to
+``gen_port[1].u_in_port.grant_pop[0]``, 1 of 29,499 endpoints), and one
+net breaks an antenna rule (``bf_data[191]`` on Metal2, ratio 244.03
+against at most 200). The other 28 checks of the run passed, among them
+the frozen pins, pin order and outline. On the hand-off SPEF and without
+the port drivers and loads, the block's own setup slack at the slow
+corner is -0.014 ns. Table 13 gives the figures of the sign-off runs in
+which the final revision differs from the base at the chip's boundary.
 
 .. list-table:: Table 13. Base and final revision at sign-off
    :header-rows: 1
 
    * - Figure
-     - base, r09
-     - final, r10
+     - base, r17
+     - final, r18
    * - ``clk`` insertion at the port registers, slow (ns)
-     - 2.469
-     - 2.484
+     - 2.464
+     - 2.498
    * - ``clk`` insertion at the port registers, fast (ns)
-     - 1.062
-     - 1.072
+     - 1.057
+     - 1.076
    * - ``clk`` port skew, slow, func (ns)
-     - 0.219
-     - 0.151
+     - 0.174
+     - 0.164
    * - static IR drop, VDD / VSS
-     - 0.125% / 0.119%
-     - 0.137% / 0.158%
+     - 0.112% / 0.118%
+     - 0.115% / 0.116%
    * - power, typical, sustained workload (mW)
-     - 124.5
-     - 126.4
+     - 139.6
+     - 146.9
 
 The views of the final revision are written by
 ``make views REVISION=final`` with the same scripts into
@@ -693,15 +717,17 @@ measurement of the chip.
 - The capacitance of both SPEF files is the nominal extraction scaled by
   12%, not an extraction with corner rules, and via resistance is
   nominal.
-- Every figure is of the base revision, except the final revision's cell
-  count in Section 9.
+- Every figure is of the base revision, except those of Section 9.
 - The views and sign-off insertion delays exclude the chip's own clock
   driver and wire up to the ``clk`` pin.
 
 The derating added to the models' input checks was compared with the
 block's own timing on one pin only, in run r05 (Section 1.2). The long
 nets of Table 5 were compared in run r05 only. The flat read leaves the
-block's port nets without parasitics on the chip's side.
-The views have not been placed or routed in a chip, so the abstract has
-not been used by a chip router, and the GDS has not been merged into a
-chip layout.
+block's port nets without parasitics on the chip's side. At
+``p4_tx_data[0]`` the model and the flat read differ by the load of the
+output pin (Section 8), and which of the two is nearer the chip's timing
+has not been checked. The final revision's views of run r18 come from a
+layout that failed sign-off (Section 9). The views have not been placed
+or routed in a chip, so the abstract has not been used by a chip router,
+and the GDS has not been merged into a chip layout.
