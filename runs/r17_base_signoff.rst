@@ -9,12 +9,12 @@ r17 Sign-off of the base revision, release 1.1
 
 ``make views REVISION=base THREADS=7`` was started on a clean checkout
 of commit bc439cd with an empty build folder, and ``make views
-REVISION=final THREADS=7`` beside it in the same folder (run r18). Once
-both were routed, the bench cases, the run records and the cleared
+REVISION=final THREADS=7`` beside it in the same folder (run r18).
+During the route stage the bench cases, the run records and the cleared
 pending list of commit 492fd78 were pulled in. That commit changes no
-stage input, so ``make signoff THREADS=7`` then ran the project's checks
-and the whole sign-off run of each revision on the same stages. The run
-ended with
+stage input. Once both views were written, ``make signoff THREADS=7``
+redid no stage but the pass-through ECO stage, and ran the project's
+checks and the whole sign-off run of each revision. The run ended with
 
 .. code-block:: text
 
@@ -24,7 +24,7 @@ ended with
 1 Stages
 ========
 
-Synthesis gave 67,542 cells less buffers and ties, as in run r14. The
+Synthesis gave 67,552 cells less buffers and ties, as in run r14. The
 floorplan check read 49.0% of the core for the scan netlist, spares and
 macros, and 51.2% as placed. The clock tree stage inserted 1,268 hold
 buffers and the route stage 1,747. Table 1 gives the slack that the flow
