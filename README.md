@@ -78,6 +78,14 @@ The changes since release 1.0 (commit a1d6f79) are these.
   to back.
 - 84 groups of spare gates and scan flip-flops lie over the rows, tied
   off and kept through every stage (design specification, section 5.1).
+- The flow's timing repair reads a run-time copy of the functional SDC
+  in which the scan ports keep their hold paths and both resets have
+  the input delay of mode `shift`, so hold and removal of mode `shift`
+  at the ports are repaired in every stage. Without it the base
+  revision missed the removal of `rst_n` at the core reset
+  synchronizer (run r14) and then the hold of `scan_in[1]` at its
+  chain's first flop (run r16). Sign-off and the hand-off views keep
+  the SDC as it is.
 - The ECO stage counts fanout as sign-off does, without antenna diodes,
   and routes nothing. A repair step in the session of the detailed route
   exists but is kept out of layout runs (run record r12 and the open
@@ -90,6 +98,13 @@ The changes since release 1.0 (commit a1d6f79) are these.
   core reset with lookups in flight, deleted and unroutable headers
   among short packets, and in the final revision the claim order that
   catches the claim-mask mutant of release 1.0 and the group wait bound.
+  Exact 10-cycle latency of lone headers that repeat their VC's address
+  or share their table with a header that takes the kept route
+  (`repeated_lone_headers`, `kept_route_beside_lone_header`, interface
+  specification, section 4.5), and in the final revision a queued group
+  packet behind a slow packet and a queued group claim
+  (`group_behind_slow_packet`, `group_queued_claim`), catch the five
+  mutants that survived the first sign-off runs of this release.
 
 | Item | Base | Final |
 |---|---|---|
