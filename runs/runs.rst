@@ -176,3 +176,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.378
+   * - r18
+     - bc439cd and 492fd78, final
+     - make signoff, SIGNOFF FAIL (setup by 0.009 ns on one path, one antenna ratio)
+     - -0.009 (sign-off)
+     - -0.01
+     - +0.109 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.495

@@ -18,19 +18,19 @@ rtr_core-base,bench_words_per_kcycle_rotating,4000
 rtr_core-base,bench_words_per_kcycle_row_writes,3992
 rtr_core-base,bench_words_per_kcycle_short,4000
 rtr_core-base,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-base,cell_area_um2,1.62515e+06
+rtr_core-base,cell_area_um2,1.6253e+06
 rtr_core-base,core_area_um2,4.34405e+06
 rtr_core-base,die_area_um2,4.46079e+06
 rtr_core-base,excepted_endpoints,364
 rtr_core-base,exceptions,16
-rtr_core-base,hold_slack_ns,-0.000853
+rtr_core-base,hold_slack_ns,0.090271
 rtr_core-base,max_delays_ns,7.14
 rtr_core-base,period_ns,7.14
-rtr_core-base,power_mw,139.594
-rtr_core-base,setup_slack_ns,0.343112
+rtr_core-base,power_mw,139.571
+rtr_core-base,setup_slack_ns,0.078588
 rtr_core-base,synth_cells,69807
 rtr_core-base,timed_endpoints,82606
-rtr_core-base,wire_length_um,6.77371e+06
+rtr_core-base,wire_length_um,6.7766e+06
 rtr_core-final,bench_bcast_frames_dropped,63
 rtr_core-final,bench_busy_claim_wait_cycles,17
 rtr_core-final,bench_claim_wait_cycles,13
@@ -48,22 +48,22 @@ rtr_core-final,bench_steady_start_ns,20378
 rtr_core-final,bench_words_per_kcycle,4000
 rtr_core-final,bench_words_per_kcycle_alternating,4000
 rtr_core-final,bench_words_per_kcycle_four_addresses,4000
-rtr_core-final,bench_words_per_kcycle_group,3997
+rtr_core-final,bench_words_per_kcycle_group,3985
 rtr_core-final,bench_words_per_kcycle_group_stream,200
 rtr_core-final,bench_words_per_kcycle_rotating,4000
 rtr_core-final,bench_words_per_kcycle_row_writes,3992
 rtr_core-final,bench_words_per_kcycle_short,4000
 rtr_core-final,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-final,cell_area_um2,1.7423e+06
+rtr_core-final,cell_area_um2,1.74242e+06
 rtr_core-final,core_area_um2,4.34405e+06
 rtr_core-final,die_area_um2,4.46079e+06
 rtr_core-final,excepted_endpoints,364
 rtr_core-final,exceptions,16
-rtr_core-final,hold_slack_ns,0.008176
+rtr_core-final,hold_slack_ns,0.108615
 rtr_core-final,max_delays_ns,7.14
 rtr_core-final,period_ns,7.14
-rtr_core-final,power_mw,146.861
-rtr_core-final,setup_slack_ns,0.31209
+rtr_core-final,power_mw,146.873
+rtr_core-final,setup_slack_ns,-0.008869
 rtr_core-final,synth_cells,76531
 rtr_core-final,timed_endpoints,87214
-rtr_core-final,wire_length_um,7.44273e+06
+rtr_core-final,wire_length_um,7.44287e+06

@@ -12,32 +12,32 @@ corner (1.08 V, 125 C). Two revisions share one outline and pin
 placement: `base`, and `final`, which adds adaptive group routing as a
 patch on the base RTL (`eco/`).
 
-![Routed base revision, run r14](runs/r14_route.png)
+![Routed base revision, run r17](runs/r17_route.png)
 
-The routed final revision is in `runs/r15_route.png`.
+The routed final revision is in `runs/r18_route.png`.
 
 Release 1.1 carries short packets at full rate whatever their addresses,
 bounds the wait of a group header in the final revision, adds spare
-cells for metal-only changes, and changes the ECO stage. The final
-revision is signed off: `make signoff` ended SIGNOFF PASS for
-`rtr_core-final` (run r15). The base revision is not signed off: its
-sign-off run ended SIGNOFF FAIL on one item, removal at the fast corner
-in mode `shift`, where `rst_n` reaches the core reset synchronizer
-0.0009 ns late (run r14). Every other check of the base revision passed,
-and the miss stands in `signoff/pending`.
+cells for metal-only changes, and changes the ECO stage and the flow's
+hold repair. The base revision is signed off: `make signoff` on a clean
+checkout ended SIGNOFF PASS for `rtr_core-base` (run r17). The final
+revision of the same build is not signed off: its sign-off run ended
+SIGNOFF FAIL on two items, one setup path 0.009 ns short and one net
+over the antenna ratio (run r18). Every other check of the final
+revision passed, and both misses stand in `signoff/pending`.
 
 The table gives the specification's targets against the figures of the
-sign-off runs, r14 for the base and r15 for the final revision, both
-from one build folder on a clean checkout of commit 78ce5fa, continued
-at commit f3a2e99 from the clock tree on (run records r14 and r15).
+sign-off runs r17 (base) and r18 (final), both from one build folder on
+a clean checkout of commit bc439cd, with the bench of commit 492fd78
+(run records r17 and r18).
 
-| Target | Specification | Base, r14 | Final, r15 |
+| Target | Specification | Base, r17 | Final, r18 |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.343 ns | +0.312 ns |
-| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | -0.0009 ns (removal, `shift`, fast), +0.089 ns in `func` | +0.008 ns |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.079 ns | -0.009 ns (one path, pending) |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.090 ns | +0.109 ns |
 | Slew, capacitance, fanout | Liberty limits | met | met |
-| Clock-pin slew at typical | <= 150 ps | 76.3 ps | 70.9 ps |
-| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.171 ns | 0.164 ns |
+| Clock-pin slew at typical | <= 150 ps | 75.2 ps | 72.0 ps |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.174 ns | 0.164 ns |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 |
 | Throughput, two-word packets that change output | >= 3,960 | 4,000 | 4,000 |
 | Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 |
@@ -50,10 +50,11 @@ at commit f3a2e99 from the clock tree on (run records r14 and r15).
 | Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 53% after | 49.0% | 51.3% |
 | Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 1,936 or 1,937 | 136 ring clock, 7 x 2,046 or 2,047 |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.111% | 0.116% |
-| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 17 of 20 | 29 of 30, 16 of 20 |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.118% | 0.116% |
+| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% each | 100%, 99.6% | 100%, 99.6% |
 | DRC and LVS | clean | clean | clean |
+| Antenna ratio, sign-off check | at most 200 | met | 244 on one net (pending) |
 | DRC with the kit's extra rules | clean | not run on this layout | not finished (`make drc-extra REVISION=final` on the r15 GDS was still running when this release was written) |
 
 Run records are in `runs/` (`runs.rst` holds the run table), and
@@ -108,8 +109,8 @@ The changes since release 1.0 (commit a1d6f79) are these.
 
 | Item | Base | Final |
 |---|---|---|
-| Sign-off verdict | SIGNOFF FAIL, removal in mode `shift` by 0.0009 ns (r14) | SIGNOFF PASS (r15) |
-| Commit of the figures | 78ce5fa, continued at f3a2e99 | 78ce5fa, continued at f3a2e99 |
+| Sign-off verdict | SIGNOFF PASS (r17) | SIGNOFF FAIL, one setup path by 0.009 ns and one antenna ratio (r18) |
+| Commit of the figures | bc439cd, bench of 492fd78 | bc439cd, bench of 492fd78 |
 | RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` |
 | Bench | `tb/` | `tb/` with `eco/final_bench.patch` |
 | Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
@@ -226,24 +227,26 @@ address byte, carried two words per VC in the request, and let a waiting
 first word claim a locked output VC (design review, Tables 4 and 5).
 Release 1.1 looks every header up as it is received (Table 6). It added
 6,079 cells to the base and 10,278 to the final revision, and the
-outline held at 49.0% and 51.3% (runs r14 and r15).
+outline held at 49.0% and 51.3% (runs r17 and r18).
 
 ## Open items
 
 What follows is not met, not checked, or holds only in part. Only the
-first item fails a check of the sign-off runs, and it stands in
+first two items fail checks of the sign-off runs, and they stand in
 `signoff/pending`.
 
-- The base revision misses removal in mode `shift` at the fast corner by
-  0.0009 ns on 2 endpoints (`rst_n` to `u_core_reset.meta` and `.sync`,
-  run r14). In that mode `rst_n` has an input delay of 0 at the mean
-  clock arrival, the synchronizer sits on a leaf 93 ps later at the fast
-  corner, and the flow repairs hold with the `func` constraints only,
-  where `rst_n` has no hold check. The final revision passes the same
-  path by 0.008 ns and release 1.0 passed it by 0.028 ns. A shift-mode
-  hold and removal repair of the inputs in the flow, or a delay cell on
-  `rst_n` ahead of the synchronizer, was not run. Two layout runs were
-  made in this release (r13, stopped at global route, and r14).
+- The final revision misses setup by 0.009 ns on one path, from the
+  grant register of output 6 to the grant pop of input 1, across the
+  block (run r18). The flow gave the same slack as run r15 up to the
+  repair at global route (+0.452 ns), and the detailed route then lost
+  0.46 ns on that path, where r15 lost 0.14 ns on its worst path. The
+  route stage repairs after detailed routing only with `ROUTE_REPAIR=1`
+  (next item but two). The base revision's margin after the same kind of
+  loss is +0.079 ns (run r17).
+- In the same layout one net (`bf_data[191]`, Metal2) has an antenna
+  ratio of 244 against 200 in sign-off's check. The route stage's three
+  antenna rounds left it, and the stage writes its database without
+  stopping on a remaining antenna violation.
 
 - A VC that has filled while its output was blocked runs at the rate of
   a lookup per packet (1,599 words per 1,000 cycles for alternating
@@ -263,7 +266,11 @@ first item fails a check of the sign-off runs, and it stands in
   it has not closed an edit: a buffer sized in r12 routed with no router
   violation, and both of its nets were left without a wire, so LVS found
   two opens. The step therefore runs only with `ROUTE_REPAIR=1`, and the
-  layout runs of this release did not use it. A router pass in a new
+  sign-off runs of this release did not use it. Commit 796a5c7 destroys
+  the old wires of every edited net before the router's pass, as the
+  incremental routing recipe does. Whether the step then closes an edit
+  is decided by run r19, which routes the final revision again with it
+  on (run record r18). A router pass in a new
   session does not close on a routed database (runs r08, r09 and r12),
   so the ECO stage routes nothing and passes the routed database on. A
   change to a routed database therefore needs the route stage again.
@@ -271,15 +278,16 @@ first item fails a check of the sign-off runs, and it stands in
   with no margin (`FIGURE group_wait_cycles` 16). Finding L10 of the
   design review, a group whose placeholder has no credit while its other
   member is held by a stream, has no bench case.
-- Mutants that survive the bench of the sign-off runs: in both
-  revisions three in the kept-address copy of `in_port` (the table-write
-  term inverted, the copy condition stuck at 0, and the VC-active term
-  stuck at 1), whose effect is an extra table lookup or a lone header
-  routed without one, which the bench does not time exactly; and in the
-  final revision two in the group route queue (a usable bit stuck at 1
-  in the member choice at a packet start, and the group term of the
-  continue condition inverted). Both revisions meet the bars of the
-  mutant check.
+- Every drawn mutant is caught in both revisions (runs r17 and r18).
+  Three of the catches rest on readings of the documents. The two
+  kept-address mutants that cost an extra table lookup are caught by a
+  lone header of another port that leaves after 11 cycles, from the
+  design specification (section 3.3: a header that takes the kept route
+  takes no table cycle) and the exact 10 cycles of the interface
+  specification (section 4.5). The group-term mutant of the final
+  revision is caught by a member change that the interface
+  specification (section 4.6, rule 3) requires once a member's state is
+  steady, while a change inside its 8-cycle window may go either way.
 - The W2 case's bounds (22 cycles for the other VC's packet with its
   output free, 16 after the holder's end) were derived for the bench
   from the rules of the design specification, section 3.2, which does
