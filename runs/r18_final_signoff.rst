@@ -71,8 +71,10 @@ the net reached sign-off at a ratio of 244 on Metal2.
 
 Commit 796a5c7 destroys the old wires of every net that the repair step
 of the route stage edits, as the incremental routing recipe does, since
-run r12's router pass left such nets without a wire. Run r19 routes the
-final revision again with that step on. A route stage that ends with an
-antenna violation should stop the flow, and it does not yet.
+run r12's router pass left such nets without a wire. Run r19 routed the
+final revision again with that step on, and the step stopped in its
+timing repair (run record r19), so the miss stands. A route stage that
+ends with an antenna violation should stop the flow, and it does not
+yet.
 
 The picture ``r18_route.png`` shows the routed block.

@@ -185,3 +185,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.495
+   * - r19
+     - 796a5c7, final
+     - route stage again with ROUTE_REPAIR=1, stopped in the repair step (EST-0104)
+     - -0.01 (flow, before repair)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-

@@ -55,7 +55,7 @@ a clean checkout of commit bc439cd, with the bench of commit 492fd78
 | Coverage, lines and branches | 90% each | 100%, 99.6% | 100%, 99.6% |
 | DRC and LVS | clean | clean | clean |
 | Antenna ratio, sign-off check | at most 200 | met | 244 on one net (pending) |
-| DRC with the kit's extra rules | clean | not run on this layout | not finished (`make drc-extra REVISION=final` on the r15 GDS was still running when this release was written) |
+| DRC with the kit's extra rules | clean | no verdict: `make drc-extra` on the r17 GDS was still running, and the logs of 5 of its 6 extra-rule parts gave 0 errors | not run on the r18 GDS |
 
 Run records are in `runs/` (`runs.rst` holds the run table), and
 `runs/signoff.csv` holds the figures recorded by both sign-off runs.
@@ -184,10 +184,12 @@ of `make bench` (8 by default, and in CI). With `THREADS=2`, `make bench`
 took 9 minutes 27 seconds, most of it in the Verilator builds of the
 bench, coverage and mutant checks, which run side by side, and `make bench
 REVISION=final` took 9 minutes 45 seconds. `make benches THREADS=2`, one
-core per revision, took 18 minutes 17 seconds. `.ci/run` on a clean
-clone of commit 981edeb, with `CI=true` and an empty home folder, passed
-in about 23 minutes at `THREADS=8` and a lowered priority, beside the
-layout runs of both revisions on the same machine.
+core per revision, took 18 minutes 17 seconds. These times were taken
+before the four bench cases that catch the mutants were added, and were
+not measured again. `.ci/run` on a clean clone of commit 8562640, with
+`CI=true` and an empty home folder, passed in about 22 minutes at
+`THREADS=8` and the lowest priority, beside a layout run and a DRC run
+on the same machine.
 
 ## Tools
 
@@ -240,9 +242,9 @@ first two items fail checks of the sign-off runs, and they stand in
   block (run r18). The flow gave the same slack as run r15 up to the
   repair at global route (+0.452 ns), and the detailed route then lost
   0.46 ns on that path, where r15 lost 0.14 ns on its worst path. The
-  route stage repairs after detailed routing only with `ROUTE_REPAIR=1`
-  (next item but two). The base revision's margin after the same kind of
-  loss is +0.079 ns (run r17).
+  route stage has no working repair after detailed routing (next item
+  but two, and run r19). The base revision's margin after the same kind
+  of loss is +0.079 ns (run r17).
 - In the same layout one net (`bf_data[191]`, Metal2) has an antenna
   ratio of 244 against 200 in sign-off's check. The route stage's three
   antenna rounds left it, and the stage writes its database without
@@ -268,9 +270,11 @@ first two items fail checks of the sign-off runs, and they stand in
   two opens. The step therefore runs only with `ROUTE_REPAIR=1`, and the
   sign-off runs of this release did not use it. Commit 796a5c7 destroys
   the old wires of every edited net before the router's pass, as the
-  incremental routing recipe does. Whether the step then closes an edit
-  is decided by run r19, which routes the final revision again with it
-  on (run record r18). A router pass in a new
+  incremental routing recipe does. Run r19 routed the final revision
+  again with the step on, and `repair_timing` stopped at once on the
+  extracted parasitics (EST-0104, inconsistent parasitics state), so the
+  step has never repaired a real violation and the router's pass over
+  destroyed wires is untried. A router pass in a new
   session does not close on a routed database (runs r08, r09 and r12),
   so the ECO stage routes nothing and passes the routed database on. A
   change to a routed database therefore needs the route stage again.
