@@ -24,7 +24,10 @@ checkout ended SIGNOFF PASS for `rtr_core-base` (run r17). The final
 revision of the same build is not signed off: its sign-off run ended
 SIGNOFF FAIL on two items, one setup path 0.009 ns short and one net
 over the antenna ratio (run r18). Every other check of the final
-revision passed, and both misses stand in `signoff/pending`.
+revision passed, and both misses stand in `signoff/pending`. The same
+final RTL signed off in run r15, laid out with the flow of commit
+f3a2e99, before the flow's shift-mode hold repair and with the bench
+of that commit.
 
 The table gives the specification's targets against the figures of the
 sign-off runs r17 (base) and r18 (final), both from one build folder on
