@@ -3,22 +3,66 @@
 # Detailed routing with antenna rounds, and its reports
 # ----------------------------------------------------------------------
 
+# Names of the nets that check_antennas finds over a ratio, from its
+# report file, which lists each such net on a line "Net: NAME"
+proc antenna_nets {report} {
+  set count [check_antennas -report_file $report]
+  set names {}
+  if {$count > 0} {
+    set input [open $report]
+    set names [regexp -all -inline -line {^Net: (\S+)$} [read $input]]
+    close $input
+    set names [lmap {- name} $names {set name}]
+    if {[llength $names] != $count} {
+      error "antenna_nets: check_antennas found $count nets, $report names [llength $names]"
+    }
+  }
+  return $names
+}
+
 # Routes, then repairs and routes once more while check_antennas still
 # finds a net, since wires that the router detoured can break the antenna
-# rules again.
-proc route_with_antenna_rounds {drc_report diode_cell} {
+# rules again. The router joins a new diode to its net wherever the net
+# is nearest: in run r18 one net got a diode in each of three rounds, all
+# joined where they protected no gate, and its ratio stayed at 244. A net
+# that is still over a ratio after a round with its diode therefore loses
+# its wire, and the router routes it anew with its diodes as pins. Each
+# such net must have a wire again afterwards. Returns the number of nets
+# still over a ratio.
+proc route_with_antenna_rounds {drc_report diode_cell {limit 5}} {
   detailed_route \
     -output_drc $drc_report \
     -verbose 1
 
-  set rounds 0
-  while {[check_antennas] > 0 && $rounds < 3} {
+  set block   [ord::get_db_block]
+  set report  [file rootname $drc_report]_antenna_round.rpt
+  set repaired {}
+  set nets    [antenna_nets $report]
+  for {set round 1} {[llength $nets] && $round <= $limit} {incr round} {
     repair_antennas $diode_cell -iterations 1
+    set rerouted {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$name in $repaired && $net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $net
+      }
+    }
+    puts [format "antenna round %d: %d nets over a ratio, %d of them routed anew" \
+      $round [llength $nets] [llength $rerouted]]
+    lappend repaired {*}$nets
     detailed_route \
       -output_drc $drc_report \
       -verbose 1
-    incr rounds
+    foreach net $rerouted {
+      if {[$net getWire] eq "NULL"} {
+        error "antenna round $round: [$net getName] left without a wire"
+      }
+    }
+    set nets [antenna_nets $report]
   }
+  puts [format "antenna rounds: %d nets over a ratio after %d rounds" [llength $nets] [expr {$round - 1}]]
+  return [llength $nets]
 }
 
 # Violations left in the router's report

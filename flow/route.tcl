@@ -85,12 +85,16 @@ route_with_antenna_rounds $reports/6_route_drc.rpt $diode_cell
 # Repair on the extracted route
 # ----------------------------------------------------------------------
 
-# The step is run only with ROUTE_REPAIR=1. Its router pass has left the
-# nets of a resized cell without a wire (run record r12), and the stage
-# then stops, so a layout run keeps the routed database unrepaired.
-if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) == 1} {
-  repair_in_session route $build_dir/6_route_detailed.odb $build_dir/6_route_detailed.spef \
-    $reports/6_route_drc.rpt $diode_cell $dont_use
+# The step is on unless ROUTE_REPAIR=0. In run r12 its router pass left
+# the nets of a resized cell without a wire, and in run r19 its
+# repair_timing stopped on EST-0104; the step now destroys the wires of
+# the nets it edits and runs the resizer ahead of its own incremental
+# global route, and it stops the stage if an edited net has no wire.
+if {[env_or ROUTE_REPAIR 1] == 1} {
+  append summary "\n" [repair_in_session route $build_dir/6_route_detailed.odb $build_dir/6_route_detailed.spef \
+    $reports/6_route_drc.rpt $diode_cell $dont_use]
+} else {
+  append summary "\nroute repair: off (ROUTE_REPAIR=0)"
 }
 
 write_db $build_dir/6_route.odb
@@ -99,7 +103,9 @@ write_db $build_dir/6_route.odb
 # Reports
 # ----------------------------------------------------------------------
 
-check_antennas -report_file $reports/6_route_antenna.rpt
+set antenna_count [check_antennas -report_file $reports/6_route_antenna.rpt]
+puts "route: $antenna_count nets over an antenna ratio"
+append summary "\nnets over an antenna ratio $antenna_count"
 
 set drc_count [router_violations $reports/6_route_drc.rpt]
 puts "route: $drc_count router violations"

@@ -268,23 +268,23 @@ proc size_up_capacitance_violators {block dont_use tag} {
 # Each repair runs only when sign-off would flag its kind of violation,
 # and then repairs some way above it, because the changed nets are timed
 # with estimates until the next extraction. scan_en is free, so shift
-# paths get their hold repair too. RESIZE_CELL ("instance master") sizes
-# one named cell as well, to exercise the router pass when nothing needs
-# repair.
+# paths get their hold repair too.
 set repair_setup_margin 0.10
 set repair_hold_margin  0.08
 set repair_slew_margin  10
 set repair_cap_margin   5
 
-proc repair_signoff_violations {block dont_use tag} {
+# The resizer's repairs. Each opens its own incremental global route for
+# the nets that it edits, and refuses to start inside one that is already
+# open: in run r19 repair_timing after global_route -start_incremental
+# stopped with EST-0104 (inconsistent parasitics state). They therefore
+# run ahead of it. Returns the violations found.
+proc resizer_repairs {tag} {
   unset_case_analysis [get_ports scan_en]
   set found [signoff_violations {slow fast}]
   puts "$tag: sign-off violations [describe_violations $found]"
-
-  split_clock_nets $block $tag
   if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
     repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
-    size_up_capacitance_violators $block $dont_use $tag
   }
   if {[dict get $found setup] > 0} {
     repair_timing -setup -setup_margin $::repair_setup_margin
@@ -292,7 +292,17 @@ proc repair_signoff_violations {block dont_use tag} {
   if {[dict get $found hold] > 0} {
     repair_timing -hold -hold_margin $::repair_hold_margin
   }
+  set_case_analysis 0 [get_ports scan_en]
+  return $found
+}
 
+# Edits made directly in the database, inside an open incremental global
+# route so that the router sees the nets they change. RESIZE_CELL
+# ("instance master") sizes one named cell as well, to exercise the
+# router pass when nothing needs repair.
+proc database_repairs {block dont_use tag} {
+  split_clock_nets $block $tag
+  size_up_capacitance_violators $block $dont_use $tag
   set resize [env_or RESIZE_CELL ""]
   if {$resize ne ""} {
     lassign $resize name master_name
@@ -304,7 +314,6 @@ proc repair_signoff_violations {block dont_use tag} {
     puts "$tag: $name sized from [[$inst getMaster] getName] to $master_name by RESIZE_CELL"
     $inst swapMaster $master
   }
-  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------
@@ -401,7 +410,7 @@ proc extract_checkpoint {odb spef} {
 # detailed_route in a new session starts from thousands of violations
 # that it does not clear (run record r11). This step therefore runs in
 # the session of the detailed route: extract, repair what sign-off would
-# flag, and route again. Returns the number of nets whose wires changed.
+# flag, and route again. Returns a line for the stage's summary.
 proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
   set block  [ord::get_db_block]
   set wires  [wire_signatures $block]
@@ -409,13 +418,14 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
 
   set cells_before [cell_states $block]
   set pins_before  [net_pins $block]
+  resizer_repairs $tag
   global_route -start_incremental
-  repair_signoff_violations $block $dont_use $tag
+  database_repairs $block $dont_use $tag
 
   if {![dict size [dirty_nets $block $cells_before $pins_before]]} {
     global_route -end_incremental
     puts "$tag: nothing to repair"
-    return 0
+    return "$tag repair: nothing to repair"
   }
 
   lassign [legalize_edits $block $cells_before] added resized removed
@@ -436,6 +446,9 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
 
   route_with_antenna_rounds $drc_report $diode_cell
 
+  # The antenna rounds may give more nets a diode, and with it a new pin.
+  set dirty [dirty_nets $block $cells_before $pins_before]
+
   # In run r11 the router reported no violation after a resize, but left
   # both nets of the resized cell without a wire in the database, so an
   # edited net without a wire stops the stage.
@@ -448,13 +461,17 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
       lappend open $name
     }
   }
-  puts [format "%s: %d nets with changed wires, %d of them untouched by the edits, %d edited nets without a wire" \
-    $tag [llength $changed] [llength $others] [llength $open]]
+  set line [format "%s repair: %d cells added, %d resized, %d removed, %d nets with changed wires, %d of them untouched by the edits, %d edited nets without a wire" \
+    $tag $added $resized $removed [llength $changed] [llength $others] [llength $open]]
+  puts $line
   if {[llength $open]} {
     error "$tag: [llength $open] edited nets left without a wire, first [lindex $open 0]"
   }
-  if {[llength $others]} {
-    error "$tag: [llength $others] untouched nets were routed again, first [lindex $others 0]"
+  # The router may move a neighbour's wire to clear a spacing rule. Such
+  # a net is extracted and checked again like any other, so it is named
+  # and counted, and does not stop the stage.
+  foreach name [lrange $others 0 19] {
+    puts "$tag: untouched net $name has a new wire"
   }
-  return [llength $changed]
+  return $line
 }
