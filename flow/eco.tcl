@@ -42,7 +42,10 @@ if {$count == 0} {
   set line "eco: sign-off violations [describe_violations $found]"
 }
 
+# The copy keeps the date of 6_route.odb, which is older than the stage's
+# stamp, so without a new date make redid this stage on every call.
 file copy -force $build_dir/6_route.odb $build_dir/6_eco.odb
+file mtime $build_dir/6_eco.odb [clock seconds]
 append line ", 6_route.odb passed through unchanged"
 puts $line
 set output [open $reports/6_eco_summary.rpt w]
