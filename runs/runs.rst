@@ -194,3 +194,30 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - \-
      - \-
+   * - r20
+     - 987c181 to 1dee817, base
+     - make signoff, SIGNOFF PASS; extra DRC rules clean
+     - +0.079 (sign-off)
+     - 0.00
+     - +0.090 (sign-off, fast)
+     - 0
+     - 0 (main and extra rules)
+     - 2.378
+   * - r21
+     - 987c181 to 1dee817, final
+     - make signoff, SIGNOFF PASS; extra DRC rules clean
+     - +0.171 (sign-off)
+     - 0.00
+     - +0.098 (sign-off, fast)
+     - 0
+     - 0 (main and extra rules)
+     - 2.496
+   * - r22
+     - 84af5c4, base
+     - route stage with one cell sized in its repair step, then layout and timing checks of sign-off, all passed
+     - +0.151 (sign-off)
+     - 0.00
+     - +0.090 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.378

@@ -54,16 +54,16 @@ rtr_core-final,bench_words_per_kcycle_rotating,4000
 rtr_core-final,bench_words_per_kcycle_row_writes,3992
 rtr_core-final,bench_words_per_kcycle_short,4000
 rtr_core-final,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-final,cell_area_um2,1.74242e+06
+rtr_core-final,cell_area_um2,1.7424e+06
 rtr_core-final,core_area_um2,4.34405e+06
 rtr_core-final,die_area_um2,4.46079e+06
 rtr_core-final,excepted_endpoints,364
 rtr_core-final,exceptions,16
-rtr_core-final,hold_slack_ns,0.108615
+rtr_core-final,hold_slack_ns,0.097866
 rtr_core-final,max_delays_ns,7.14
 rtr_core-final,period_ns,7.14
-rtr_core-final,power_mw,146.873
-rtr_core-final,setup_slack_ns,-0.008869
+rtr_core-final,power_mw,146.861
+rtr_core-final,setup_slack_ns,0.170827
 rtr_core-final,synth_cells,76531
 rtr_core-final,timed_endpoints,87214
-rtr_core-final,wire_length_um,7.44287e+06
+rtr_core-final,wire_length_um,7.44327e+06

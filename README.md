@@ -12,34 +12,29 @@ corner (1.08 V, 125 C). Two revisions share one outline and pin
 placement: `base`, and `final`, which adds adaptive group routing as a
 patch on the base RTL (`eco/`).
 
-![Routed base revision, run r17](runs/r17_route.png)
+![Routed base revision, run r20](runs/r20_route.png)
 
-The routed final revision is in `runs/r18_route.png`.
+The routed final revision is in `runs/r21_route.png`.
 
 Release 1.1 carries short packets at full rate whatever their addresses,
 bounds the wait of a group header in the final revision, adds spare
-cells for metal-only changes, and changes the ECO stage and the flow's
-hold repair. The base revision is signed off: `make signoff` on a clean
-checkout ended SIGNOFF PASS for `rtr_core-base` (run r17). The final
-revision of the same build is not signed off: its sign-off run ended
-SIGNOFF FAIL on two items, one setup path 0.009 ns short and one net
-over the antenna ratio (run r18). Every other check of the final
-revision passed, and both misses stand in `signoff/pending`. The same
-final RTL signed off in run r15, laid out with the flow of commit
-f3a2e99, before the flow's shift-mode hold repair and with the bench
-of that commit.
+cells for metal-only changes, and changes the ECO stage, the route
+stage's repair and the flow's hold repair. Both revisions are signed
+off: one build folder on a clean checkout ended SIGNOFF PASS for
+`rtr_core-base` (run r20) and `rtr_core-final` (run r21).
 
 The table gives the specification's targets against the figures of the
-sign-off runs r17 (base) and r18 (final), both from one build folder on
-a clean checkout of commit bc439cd, with the bench of commit 492fd78
-(run records r17 and r18).
+sign-off runs r20 (base) and r21 (final). Synthesis to clock tree ran on
+a clean checkout of commit 987c181, the route stage and later stages at
+commit 84af5c4, and the sign-off runs at commit 1dee817, whose changes
+after 987c181 touch no earlier stage's input (run records r20 and r21).
 
-| Target | Specification | Base, r17 | Final, r18 |
+| Target | Specification | Base, r20 | Final, r21 |
 |---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.079 ns | -0.009 ns (one path, pending) |
-| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.090 ns | +0.109 ns |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.079 ns | +0.171 ns |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.090 ns | +0.098 ns |
 | Slew, capacitance, fanout | Liberty limits | met | met |
-| Clock-pin slew at typical | <= 150 ps | 75.2 ps | 72.0 ps |
+| Clock-pin slew at typical | <= 150 ps | 75.2 ps | 70.6 ps |
 | Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.174 ns | 0.164 ns |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 |
 | Throughput, two-word packets that change output | >= 3,960 | 4,000 | 4,000 |
@@ -57,8 +52,8 @@ a clean checkout of commit bc439cd, with the bench of commit 492fd78
 | Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% each | 100%, 99.6% | 100%, 99.6% |
 | DRC and LVS | clean | clean | clean |
-| Antenna ratio, sign-off check | at most 200 | met | 244 on one net (pending) |
-| DRC with the kit's extra rules | clean | no verdict: `make drc-extra` on the r17 GDS was still running, and the logs of 5 of its 6 extra-rule parts gave 0 errors | not run on the r18 GDS |
+| Antenna ratio, sign-off check | at most 200 | met | met |
+| DRC with the kit's extra rules | clean | clean, 862 rules (`make drc-extra` on the r20 GDS) | clean, 862 rules (`make drc-extra` on the r21 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table), and
 `runs/signoff.csv` holds the figures recorded by both sign-off runs.
@@ -91,9 +86,19 @@ The changes since release 1.0 (commit a1d6f79) are these.
   chain's first flop (run r16). Sign-off and the hand-off views keep
   the SDC as it is.
 - The ECO stage counts fanout as sign-off does, without antenna diodes,
-  and routes nothing. A repair step in the session of the detailed route
-  exists but is kept out of layout runs (run record r12 and the open
-  items below).
+  and routes nothing. The route stage repairs in the session of its
+  detailed route: it extracts a checkpoint, repairs what sign-off would
+  flag, destroys the wires of the nets that it edits, and routes them
+  again in the same session, and it stops if an edited net is left
+  without a wire. The resizer's repairs run ahead of the step's own
+  incremental global route, inside which `repair_timing` stopped with
+  EST-0104 (run r19). In run r22 the step sized one cell of the base
+  revision's worst setup path and routed its 3 nets with no router
+  violation, and setup rose from +0.079 to +0.151 ns.
+- A net that is still over an antenna ratio after a round with its
+  diode is routed anew in the next round, since the router had joined
+  three diodes of one net where they protected no gate (run r18). The
+  route stage's summary counts the nets left over a ratio.
 - The cell ceiling of the limits is 128,000, and the floorplan check
   accepts up to 53% of the frozen core, since the route queue and the
   spares take the scan netlist to 49.0% (base) and 51.3% (final).
@@ -112,8 +117,8 @@ The changes since release 1.0 (commit a1d6f79) are these.
 
 | Item | Base | Final |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS (r17) | SIGNOFF FAIL, one setup path by 0.009 ns and one antenna ratio (r18) |
-| Commit of the figures | bc439cd, bench of 492fd78 | bc439cd, bench of 492fd78 |
+| Sign-off verdict | SIGNOFF PASS (r20) | SIGNOFF PASS (r21) |
+| Commit of the figures | 1dee817 (stages from 987c181 and 84af5c4) | 1dee817 (stages from 987c181 and 84af5c4) |
 | RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` |
 | Bench | `tb/` | `tb/` with `eco/final_bench.patch` |
 | Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
@@ -149,7 +154,7 @@ database follow. The stages can be run alone:
 | `make pdn` | `build/base/3_pdn.odb`, power grid |
 | `make place` | `build/base/4_place.odb`, placement, spare cells, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
-| `make route` | `build/base/6_route.odb`, global and detailed routing, and with `ROUTE_REPAIR=1` a repair on the extracted parasitics routed again in the same session |
+| `make route` | `build/base/6_route.odb`, global and detailed routing, antenna rounds, and a repair on the extracted parasitics routed again in the same session (`ROUTE_REPAIR=0` leaves it out; `RESIZE_CELL="instance master"` sizes one cell in it) |
 | `make eco` | `build/base/6_eco.odb`, the routed database passed on, with what sign-off would still flag |
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS from the ECO database |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
@@ -167,7 +172,7 @@ database follow. The stages can be run alone:
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-bench` | the same with the placement check and the goals, on the placed database |
 | `make benches` | `make bench` of both revisions side by side |
-| `make drc-extra` | DRC of the final layout with the kit's extra rules, about two hours, outputs in `build/base/drc_extra` |
+| `make drc-extra` | DRC of the final layout with the kit's extra rules, about 100 minutes at `THREADS=3`, outputs in `build/base/drc_extra` |
 | `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run, of the base and then of the final revision |
 
 `REVISION=final` builds the final revision with the same targets, in
@@ -193,6 +198,14 @@ not measured again. `.ci/run` on a clean clone of commit 8562640, with
 `CI=true` and an empty home folder, passed in about 22 minutes at
 `THREADS=8` and the lowest priority, beside a layout run and a DRC run
 on the same machine.
+
+On this machine (15 cores, 47 GB), the stages to the clock tree took 7
+minutes for each revision and the route stage about 70 minutes at
+`THREADS=7`. A whole sign-off run took 25 minutes for the base and 40
+for the final revision at `THREADS=4` to 6. The final revision's run
+was ended by the kernel for lack of memory while both extra-rule DRC
+runs and another route stage ran beside it (run r21), so it is best run
+with no more than one DRC run beside it.
 
 ## Tools
 
@@ -232,26 +245,24 @@ address byte, carried two words per VC in the request, and let a waiting
 first word claim a locked output VC (design review, Tables 4 and 5).
 Release 1.1 looks every header up as it is received (Table 6). It added
 6,079 cells to the base and 10,278 to the final revision, and the
-outline held at 49.0% and 51.3% (runs r17 and r18).
+outline held at 49.0% and 51.3% (runs r20 and r21).
 
 ## Open items
 
-What follows is not met, not checked, or holds only in part. Only the
-first two items fail checks of the sign-off runs, and they stand in
-`signoff/pending`.
+What follows is not met, not checked, or holds only in part. No item
+fails a check of the sign-off runs r20 and r21, and `signoff/pending` is
+empty.
 
-- The final revision misses setup by 0.009 ns on one path, from the
-  grant register of output 6 to the grant pop of input 1, across the
-  block (run r18). The flow gave the same slack as run r15 up to the
-  repair at global route (+0.452 ns), and the detailed route then lost
-  0.46 ns on that path, where r15 lost 0.14 ns on its worst path. The
-  route stage has no working repair after detailed routing (next item
-  but two, and run r19). The base revision's margin after the same kind
-  of loss is +0.079 ns (run r17).
-- In the same layout one net (`bf_data[191]`, Metal2) has an antenna
-  ratio of 244 against 200 in sign-off's check. The route stage's three
-  antenna rounds left it, and the stage writes its database without
-  stopping on a remaining antenna violation.
+- The final revision's worst setup path, from the grant register of
+  output 6 to the grant pop of input 1 across the block, missed by 0.009
+  ns in run r18 and met with +0.171 ns in run r21, from the same global
+  route slack (+0.452 ns). Its margin rests on how the detailed router
+  lays out a few long grant nets, and the route stage now sizes a cell
+  on such a path when it misses (run r22). The base revision's margin is
+  +0.079 ns, after a loss of 0.36 ns in detailed routing.
+- The extra DRC rules (`make drc-extra`, 862 rules on each GDS of runs
+  r20 and r21) found nothing, but the sign-off command notes that they
+  did not check density.
 
 - A VC that has filled while its output was blocked runs at the rate of
   a lookup per packet (1,599 words per 1,000 cycles for alternating
@@ -266,26 +277,21 @@ first two items fail checks of the sign-off runs, and they stand in
   ports by one cycle until a table cycle goes unused (design
   specification, section 3.3). The bench's row-write case read 3,992
   words per 1,000 cycles.
-- The repair step of the route stage, in the session of its detailed
-  route, keeps the wires of every untouched net (run record r12), but
-  it has not closed an edit: a buffer sized in r12 routed with no router
-  violation, and both of its nets were left without a wire, so LVS found
-  two opens. The step therefore runs only with `ROUTE_REPAIR=1`, and the
-  sign-off runs of this release did not use it. Commit 796a5c7 destroys
-  the old wires of every edited net before the router's pass, as the
-  incremental routing recipe does. Run r19 routed the final revision
-  again with the step on, and `repair_timing` stopped at once on the
-  extracted parasitics (EST-0104, inconsistent parasitics state), so the
-  step has never repaired a real violation and the router's pass over
-  destroyed wires is untried. A router pass in a new
-  session does not close on a routed database (runs r08, r09 and r12),
-  so the ECO stage routes nothing and passes the routed database on. A
-  change to a routed database therefore needs the route stage again.
+- The route stage's repair step has closed one edit on a routed
+  database: a cell of the base revision's worst setup path sized up, its
+  3 nets routed again with no router violation and LVS clean (run r22).
+  The router moved one untouched net's wire beside them, which the
+  stage names and counts. No buffer has been added by the step, and no
+  layout of this release needed a repair (runs r20 and r21). A router
+  pass in a new session does not close on a routed database (runs r08,
+  r09 and r12), so the ECO stage routes nothing and passes the routed
+  database on, and a change to a routed database needs the route stage
+  again.
 - The group wait case of the final revision meets its 16-cycle bound
   with no margin (`FIGURE group_wait_cycles` 16). Finding L10 of the
   design review, a group whose placeholder has no credit while its other
   member is held by a stream, has no bench case.
-- Every drawn mutant is caught in both revisions (runs r17 and r18).
+- Every drawn mutant is caught in both revisions (runs r20 and r21).
   Three of the catches rest on readings of the documents. The two
   kept-address mutants that cost an extra table lookup are caught by a
   lone header of another port that leaves after 11 cycles, from the
