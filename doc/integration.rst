@@ -21,14 +21,22 @@ placement, so the chip floorplan does not change when the final revision
 replaces the base one.
 
 Unless another run is named, the figures of these notes come from run
-r17, the sign-off of the base revision of release 1.1, and from ``make
+r20, the sign-off of the base revision of release 1.1, and from ``make
 views`` and ``make readviews`` on its final database. Both revisions were
-built in one build folder from a clean checkout of commit bc439cd, and
-``make signoff`` then ran the sign-off of the base revision (run r17) and
-after it that of the final revision (run r18, Section 9). The bench and
-documents of commit 492fd78 were taken in before the sign-off runs, and
-no stage input changed with them. Comparisons that were made once in
-release 1.0 and not repeated keep the run that made them.
+built in one build folder. Synthesis and the stages up to the clock tree
+ran on a clean checkout of commit 987c181, and the route stage and the
+stages after it at commit 84af5c4, which changes only the route stage's
+scripts. ``make signoff`` at commit 1dee817 then signed off the base
+revision (run r20), and ``make signoff REVISION=final`` the final
+revision (run r21, Section 9).
+
+Every sign-off figure of run r20 except the simulation time equals that
+of run r17, the earlier sign-off of the base revision built from commit
+bc439cd, and the flow reported the same slack at every stage. The views
+of the two runs differ only in the dates written into the GDS and SPEF
+headers, so every figure taken from the views is the same in both runs.
+Comparisons that were made once in release 1.0 and not repeated keep the
+run that made them.
 
 1.1 Views
 ---------
@@ -77,7 +85,7 @@ that holds one corner, one mode and the hand-off SPEF of that corner. A
 session with both corners loaded gives the fast model the slow corner's
 clock-to-output arcs. The block's SDC is read without its driving cells
 and port loads, since the chip's own drivers and loads take their place.
-Table 2 gives the arcs of each model in run r17.
+Table 2 gives the arcs of each model in run r20.
 
 .. list-table:: Table 2. Arcs of the timing models
    :header-rows: 1
@@ -110,7 +118,7 @@ hold arc, so the views stage adds the derating to them itself. For
 each input, the session times the worst path into the block with the
 derating on and off, and moves the input's setup and hold arcs by the
 difference, less the move of the register that its budget refers to.
-Table 3 gives the largest moves in run r17.
+Table 3 gives the largest moves in run r20.
 
 .. list-table:: Table 3. Derating added to the input checks
    :header-rows: 1
@@ -147,7 +155,7 @@ r05 the moved hold arc of ``p0_rx_data[0]`` at the slow corner was 1.490
 ns against 1.331 ns as written, and a session of the block on the
 hand-off SPEF with the model's constraints, outside the flow, gave the
 same 1.490 ns as the hold requirement at the pin with the derating. That
-comparison has not been repeated on run r17, whose moved arc is 1.448 ns
+comparison has not been repeated on run r20, whose moved arc is 1.448 ns
 (rising data) and 1.444 ns (falling data).
 
 The chip must time the block with propagated clocks. With an ideal clock
@@ -211,7 +219,7 @@ run r05 with the sign-off extraction of that run, which keeps nominal
 resistance, and with an extraction by the kit's maximum set as it
 stands. The figures were computed by ``flow/spef_nets.py`` as the sum
 of each net's segment resistances and its total capacitance. The
-comparison has not been repeated on run r17, since it needs an
+comparison has not been repeated on run r20, since it needs an
 extraction by the kit's maximum set.
 
 .. list-table:: Table 5. Long nets at the slow corner in run r05
@@ -259,7 +267,7 @@ than the kit's maximum set at the slow corner, and at the fast corner
 6.8% to 10.9% more than its minimum set. The difference stays under the
 18% of the wires alone because the vias are not scaled. With the hand-off
 SPEF and without the port drivers and loads, the block's own setup slack
-in run r17 at the slow corner is +0.075 ns, against +0.079 ns at
+in run r20 at the slow corner is +0.075 ns, against +0.079 ns at
 sign-off, and its functional hold slack at the fast corner is +0.090 ns,
 the same as at sign-off.
 
@@ -335,7 +343,7 @@ trunk, so every port register sees about the same insertion.
 4.1 Insertion delay
 -------------------
 
-Table 7 gives the insertion delay in run r17 from the block's clock pin to
+Table 7 gives the insertion delay in run r20 from the block's clock pin to
 its port registers, which are the registers that capture from an input
 port or launch to an output port. The flow and views figures give late
 arrival at the slow corner and early arrival at the fast corner, with the
@@ -348,7 +356,7 @@ figures are measured in the model sessions, from the pin without a driver
 and on the hand-off SPEF, and are the ones to balance against. No views
 are written for the typical corner.
 
-.. list-table:: Table 7. Insertion delay at the port registers in run r17
+.. list-table:: Table 7. Insertion delay at the port registers in run r20
    :header-rows: 1
 
    * - Clock
@@ -492,7 +500,7 @@ the block's IR drop check assumes.
        written by ``make feeds``)
 
 The static IR drop inside the block, fed at those points, was 0.112% of
-the supply (1.3 mV) on ``VDD`` and 0.118% (1.4 mV) on ``VSS`` in the r17
+the supply (1.3 mV) on ``VDD`` and 0.118% (1.4 mV) on ``VSS`` in the r20
 sign-off, with the 139.6 mW that the block draws at the typical corner on
 the bench's sustained workload. The 3% limit of the specification applies
 from the chip's supply to the cells, so the chip's grid, pads and bumps
@@ -507,9 +515,9 @@ With ``scan_mode`` high the reset synchronizers are bypassed and every
 clock gate is open. With ``scan_en`` high as well, the flip-flops shift
 from ``scan_in[k]`` to ``scan_out[k]`` on eight chains, each on one clock.
 Both inputs must be 0 in functional operation. Table 10 gives the chains
-of run r17.
+of run r20.
 
-.. list-table:: Table 10. Scan chains in run r17
+.. list-table:: Table 10. Scan chains in run r20
    :header-rows: 1
 
    * - Chain
@@ -572,7 +580,7 @@ failed the run. Table 11 lists what is read.
 
 A second session in OpenSTA times the same paths on the block's netlist
 and SPEF, at the same chip latency. It shows its figures without judging
-them. Table 12 gives the slack of both reads in run r17.
+them. Table 12 gives the slack of both reads in run r20.
 
 .. list-table:: Table 12. Chip-level slack, model and flat read (ns)
    :header-rows: 1
@@ -662,39 +670,39 @@ lowest-numbered port. The lane controller obligations, the register map,
 the ports, their placement and the outline are the same, since both
 revisions are built from the same floorplan and pin placement.
 
-Synthesis of the final revision in run r18 gave 74,276 cells less
+Synthesis of the final revision in run r21 gave 74,276 cells less
 buffers and ties (59,842 combinational, 14,294 flip-flops, 130 clock
-gates and 10 macros), against 67,552 for the base in run r17.
+gates and 10 macros), against 67,552 for the base in run r20.
 
-The sign-off run of r18 failed, so the final revision of this build is
-not signed off. One setup path in mode ``func`` at the slow corner misses
-by 0.009 ns (``gen_port[6].u_out_arbiter.gnt_valid`` to
-``gen_port[1].u_in_port.grant_pop[0]``, 1 of 29,499 endpoints), and one
-net breaks an antenna rule (``bf_data[191]`` on Metal2, ratio 244.03
-against at most 200). The other 28 checks of the run passed, among them
-the frozen pins, pin order and outline. On the hand-off SPEF and without
-the port drivers and loads, the block's own setup slack at the slow
-corner is -0.014 ns. Table 13 gives the figures of the sign-off runs in
-which the final revision differs from the base at the chip's boundary.
+Run r21 ended with SIGNOFF PASS, so the final revision is signed off.
+All 30 checks that apply to the block passed, among them the frozen
+pins, pin order and outline. In mode ``func`` the worst setup slack at
+the slow corner is +0.171 ns, and the worst hold slack at the fast
+corner is +0.098 ns. On the hand-off SPEF and without the port drivers
+and loads, the block's own setup slack at the slow corner is +0.167 ns,
+and its functional hold slack at the fast corner is +0.079 ns, which is
+0.019 ns less than at sign-off. Table 13 gives the figures of the
+sign-off runs in which the final revision differs from the base at the
+chip's boundary.
 
 .. list-table:: Table 13. Base and final revision at sign-off
    :header-rows: 1
 
    * - Figure
-     - base, r17
-     - final, r18
+     - base, r20
+     - final, r21
    * - ``clk`` insertion at the port registers, slow (ns)
      - 2.464
-     - 2.498
+     - 2.502
    * - ``clk`` insertion at the port registers, fast (ns)
      - 1.057
-     - 1.076
+     - 1.078
    * - ``clk`` port skew, slow, func (ns)
      - 0.174
      - 0.164
    * - static IR drop, VDD / VSS
      - 0.112% / 0.118%
-     - 0.115% / 0.116%
+     - 0.114% / 0.116%
    * - power, typical, sustained workload (mW)
      - 139.6
      - 146.9
@@ -727,7 +735,6 @@ nets of Table 5 were compared in run r05 only. The flat read leaves the
 block's port nets without parasitics on the chip's side. At
 ``p4_tx_data[0]`` the model and the flat read differ by the load of the
 output pin (Section 8), and which of the two is nearer the chip's timing
-has not been checked. The final revision's views of run r18 come from a
-layout that failed sign-off (Section 9). The views have not been placed
-or routed in a chip, so the abstract has not been used by a chip router,
-and the GDS has not been merged into a chip layout.
+has not been checked. The views have not been placed or routed in a
+chip, so the abstract has not been used by a chip router, and the GDS
+has not been merged into a chip layout.
