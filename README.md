@@ -194,10 +194,9 @@ bench, coverage and mutant checks, which run side by side, and `make bench
 REVISION=final` took 9 minutes 45 seconds. `make benches THREADS=2`, one
 core per revision, took 18 minutes 17 seconds. These times were taken
 before the four bench cases that catch the mutants were added, and were
-not measured again. `.ci/run` on a clean clone of commit 8562640, with
-`CI=true` and an empty home folder, passed in about 22 minutes at
-`THREADS=8` and the lowest priority, beside a layout run and a DRC run
-on the same machine.
+not measured again. `.ci/run` on a clean clone of commit 8ad8d0d, with
+`CI=true` and an empty home folder, passed in about 17 minutes at
+`THREADS=8` and the lowest priority.
 
 On this machine (15 cores, 47 GB), the stages to the clock tree took 7
 minutes for each revision and the route stage about 70 minutes at
