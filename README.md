@@ -256,9 +256,13 @@ empty.
   output 6 to the grant pop of input 1 across the block, missed by 0.009
   ns in run r18 and met with +0.171 ns in run r21, from the same global
   route slack (+0.452 ns). Its margin rests on how the detailed router
-  lays out a few long grant nets, and the route stage now sizes a cell
-  on such a path when it misses (run r22). The base revision's margin is
-  +0.079 ns, after a loss of 0.36 ns in detailed routing.
+  lays out a few long grant nets. The route stage's repair step would
+  now run `repair_timing` on such a miss. In that order, on run r19's
+  extracted checkpoint and in a session outside the flow, it sized one
+  cell of the path and estimated +0.342 ns, and run r22 routed a sized
+  cell in the step, but no layout run has yet repaired a real miss. The
+  base revision's margin is +0.079 ns, after a loss of 0.36 ns in
+  detailed routing.
 - The extra DRC rules (`make drc-extra`, 862 rules on each GDS of runs
   r20 and r21) found nothing, but the sign-off command notes that they
   did not check density.
