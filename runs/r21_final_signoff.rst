@@ -67,11 +67,11 @@ repair step found nothing that sign-off would flag:
 
 The path that missed by 0.009 ns in r18 is again the worst, at +0.171
 ns, so the margin depends on how the router lays out the grant nets of
-one output across the block. Had it missed, the repair step would have
-run ``repair_timing`` on it. On run r19's extracted checkpoint, in a
-session outside the flow with the step's new order, that command sized
-one cell of the path and estimated +0.342 ns. Run r22 routes a sized
-cell in the step.
+one output across the block. On run r19's extracted checkpoint, in a
+session outside the flow, ``repair_timing`` sized one cell of the path
+and estimated +0.342 ns, but in the routing session it stops with
+EST-0104 (runs r19 and r23), so the route stage cannot yet mend such a
+miss.
 
 Table 2 gives the routing use per layer.
 

@@ -221,3 +221,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules)
      - 2.378
+   * - r23
+     - 2e1150c, final (clock tree of r18)
+     - route stage; antenna rounds cleared in round 4, repair step stopped in repair_timing (EST-0104)
+     - -0.01 (flow, before repair)
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-

@@ -90,11 +90,10 @@ The changes since release 1.0 (commit a1d6f79) are these.
   detailed route: it extracts a checkpoint, repairs what sign-off would
   flag, destroys the wires of the nets that it edits, and routes them
   again in the same session, and it stops if an edited net is left
-  without a wire. The resizer's repairs run ahead of the step's own
-  incremental global route, inside which `repair_timing` stopped with
-  EST-0104 (run r19). In run r22 the step sized one cell of the base
+  without a wire. In run r22 the step sized one cell of the base
   revision's worst setup path and routed its 3 nets with no router
-  violation, and setup rose from +0.079 to +0.151 ns.
+  violation, and setup rose from +0.079 to +0.151 ns. Its timing repair
+  still stops with EST-0104 in the routing session (runs r19 and r23).
 - A net that is still over an antenna ratio after a round with its
   diode is routed anew in the next round, since the router had joined
   three diodes of one net where they protected no gate (run r18). The
@@ -256,13 +255,14 @@ empty.
   output 6 to the grant pop of input 1 across the block, missed by 0.009
   ns in run r18 and met with +0.171 ns in run r21, from the same global
   route slack (+0.452 ns). Its margin rests on how the detailed router
-  lays out a few long grant nets. The route stage's repair step would
-  now run `repair_timing` on such a miss. In that order, on run r19's
-  extracted checkpoint and in a session outside the flow, it sized one
-  cell of the path and estimated +0.342 ns, and run r22 routed a sized
-  cell in the step, but no layout run has yet repaired a real miss. The
-  base revision's margin is +0.079 ns, after a loss of 0.36 ns in
-  detailed routing.
+  lays out a few long grant nets. The route stage's repair step cannot
+  yet mend such a miss: in run r23, which routed r18's clock tree
+  database to the same miss, its `repair_timing` stopped with EST-0104
+  again, though it now runs ahead of the step's own incremental global
+  route, and the stage stopped. `ROUTE_REPAIR=0` then writes the routed
+  database unrepaired for sign-off to judge. Run r22 shows that the
+  step's database edits route. The base revision's margin is +0.079 ns,
+  after a loss of 0.36 ns in detailed routing.
 - The extra DRC rules (`make drc-extra`, 862 rules on each GDS of runs
   r20 and r21) found nothing, but the sign-off command notes that they
   did not check density.
