@@ -102,26 +102,40 @@ $(FINAL_DESIGN): design.json eco/final_design.py eco/final_rtl.patch $(BENCH_PAT
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	yosys -q -l $(LOGS)/1_synth.log -c flow/synth.tcl
 
+# Each layout stage runs on the thread count of the release runs r20 and
+# r21, whatever THREADS says, because the placer and the detailed router
+# can give another layout on another count. A metal-only change starts
+# from the final revision's layout, which a clean checkout must rebuild
+# exactly.
+floorplan_threads := 4
+pdn_threads       := 4
+place_threads     := 4
+cts_threads       := 4
+route_threads     := 7
+eco_threads       := 6
+finish_threads    := 6
+STAGE_RUN = THREADS=$($(1)_threads) openroad -no_init -exit -threads $($(1)_threads) -log $(LOGS)/$(2).log
+
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+	$(call STAGE_RUN,floorplan,2_floorplan) flow/floorplan.tcl
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.hash
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/3_pdn.log flow/pdn.tcl
+	$(call STAGE_RUN,pdn,3_pdn) flow/pdn.tcl
 
 $(BUILD)/4_place.odb: $(STAMPS)/place.hash
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/4_place.log flow/place.tcl
+	$(call STAGE_RUN,place,4_place) flow/place.tcl
 
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.hash
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/5_cts.log flow/cts.tcl
+	$(call STAGE_RUN,cts,5_cts) flow/cts.tcl
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.hash
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_route.log flow/route.tcl
+	$(call STAGE_RUN,route,6_route) flow/route.tcl
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_eco.log flow/eco.tcl
+	$(call STAGE_RUN,eco,6_eco) flow/eco.tcl
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/6_finish.log flow/finish.tcl
+	$(call STAGE_RUN,finish,6_finish) flow/finish.tcl
 
 # Hand-off views. The SDC of each mode is written with both corners
 # loaded, and each SPEF and timing model in a session of its own.

@@ -9,11 +9,23 @@ source [file join [file dirname [info script]] scan_trace.tcl]
 # or tie must be dont_touch, a gate must have every input on a spare tie
 # and its output free, and a flop must be clocked with D and RESET_B on
 # spare ties. The report lists every spare with its location.
+#
+# A metal-only change lists the spares that it takes in the property
+# spare_used. Those are counted and reported as used, and every other
+# spare is checked as before.
 proc spare_faults {block report} {
   set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
   set faults {}
   set counts [dict create]
   set lines  {}
+  set used_property [odb::dbStringProperty_find $block spare_used]
+  set used   [expr {$used_property eq "NULL" ? {} : [$used_property getValue]}]
+  foreach name $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match spare_* $name]} {
+      lappend faults "used spare $name not found"
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} {
@@ -28,6 +40,20 @@ proc spare_faults {block report} {
     dict incr counts [expr {$flop ? "flops" : [$master getName]}]
     if {$flop && ![is_scan_flop $inst]} {
       lappend faults "$name is no scan flop"
+    }
+    if {$name in $used} {
+      set box   [$inst getBBox]
+      set clock ""
+      if {$flop} {
+        set net   [[$inst findITerm CLK] getNet]
+        set clock [expr {$net eq "NULL" ? "" : [source_port $net]}]
+        if {$clock ne "clk"} {
+          lappend faults "used spare $name/CLK not on clk"
+        }
+      }
+      lappend lines [format "%-20s %-18s %9.2f %8.2f  %-6s %-8s used" $name [$master getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient] $clock]
+      continue
     }
     if {!$flop && ![$inst isDoNotTouch]} {
       lappend faults "$name not dont_touch"
@@ -71,7 +97,7 @@ proc spare_faults {block report} {
     }
 
     set box [$inst getBBox]
-    lappend lines [format "%-20s %-18s %9.2f %8.2f  %-6s %s" $name [$master getName] \
+    lappend lines [format "%-20s %-18s %9.2f %8.2f  %-6s %-8s free" $name [$master getName] \
       [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient] $clock]
   }
 
@@ -95,7 +121,7 @@ proc spare_faults {block report} {
   if {$report ne ""} {
     file mkdir [file dirname $report]
     set output [open $report w]
-    puts $output [format "%-20s %-18s %9s %8s  %-6s %s" cell master "x (um)" "y (um)" orient clock]
+    puts $output [format "%-20s %-18s %9s %8s  %-6s %-8s %s" cell master "x (um)" "y (um)" orient clock state]
     puts $output [join [lsort $lines] "\n"]
     close $output
   }
