@@ -528,3 +528,120 @@ Table 6 lists the findings and what was changed.
      - ``test=deletion`` of the final revision, a member without
        credit while the other is free (``group_without_credit``). No
        case holds member 5 by a stream while member 2 has no credit.
+
+6 Review of IN_CTRL.adaptive as a metal-only change
+===================================================
+
+Release 1.2 gives each input port a register bit that turns adaptive
+group routing off (``IN_CTRL.adaptive``, interface specification,
+sections 4.6 and 6.2), made in the metal and via layers alone on the final
+revision's finished layout with the spare cells of the design
+specification, section 5.1. The proposal was read with the design and
+interface specifications, the earlier tables, the final revision's
+netlist, placement and spare list, and the slacks of run r21, before its
+RTL was written. Findings M1 to M5 were found in the proposal itself,
+and M6 to M9 by a reader who had no part in it. Table 7 lists them.
+
+.. list-table:: Table 7. Findings of the review of IN_CTRL.adaptive
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The spare flip-flop nearest port 0's register logic lies in group
+       02, inside the ring clock's box and clocked by ``ring_clk``. The
+       bit would cross clocks without a synchronizer.
+     - serious
+     - Only spare flip-flops on ``clk`` are taken for core logic, and
+       the ECO's spare report gives each used spare's clock.
+     - the crossing and equivalence checks of ``rtr_core-final_m1``
+   * - M2
+     - The spare flip-flops reset to 0, so a bit with reset value 1
+       wired straight to a flip-flop reads 0 after every core reset and
+       turns adaptive routing off.
+     - serious
+     - The flip-flop holds the complement, and the read and the routing
+       take it inverted, as synthesis maps a register that resets to 1.
+     - ``test=in_ctrl``, reset value (``in_ctrl_reset``), and the
+       equivalence check
+   * - M3
+     - A resynthesized cone adds cells and uses masters that no spare
+       group holds, which the frozen base layers forbid.
+     - serious
+     - The RTL patch is the smallest structural change, mapped onto
+       named spares by a connection list and proved by equivalence with
+       the patched RTL's synthesis.
+     - the equivalence check and the frozen check's base layers
+   * - M4
+     - The ECO's start, the final layout, is rebuilt rather than kept,
+       and the layout stages took the caller's thread count (8 by
+       default) while the release routed at 7, so a clean rebuild need
+       not repeat the released layout. The revision's own check, scan
+       and sign-off targets would also build a new layout.
+     - serious
+     - Each stage's thread count is pinned, the start's cell digest is
+       checked against a recorded one, the start is a content-hashed
+       input of the ECO stage, and the new revision's checks take the
+       ECO's database.
+     - the digest comparison of the ECO stage, shown in the run record
+   * - M5
+     - The used spares are dont_touch, and the spare checks stop a stage
+       when a spare is connected to logic, so the ECO's finish would
+       stop.
+     - serious
+     - The ECO clears dont_touch on the used spares alone and lists them
+       in the database property ``spare_used``, which the spare checks
+       read. Every other spare is still checked and counted.
+     - the ECO stage's spare report
+   * - M6
+     - Synthesis repeated the term ``!path_valid[2] && group`` in an
+       ``a221oi`` of ports 1, 3, 4 and 6 that feeds bit 2 of the route
+       target. With the bit cleared, a header of port 4 to group {2, 5}
+       with output 2 locked would still take bit 2 from the adaptive
+       choice and be requested at output 5 or 6, if only the net
+       ``result_group`` were gated.
+     - serious
+     - The term is gated on its early input. A spare NOR2 gives
+       ``!path_valid[2] && adaptive`` to the ``a221oi``, and a spare
+       inverter gives ``path_valid[2] || !adaptive`` to the
+       ``result_group`` NOR2. The connection list names these pins, and
+       the ECO checks that each carries its port's ``path_valid[2]``.
+     - the equivalence check, and ``test=in_ctrl`` on every port with
+       the lowest member locked and a member that differs in bit 2 free
+       (``off_every_port``)
+   * - M7
+     - A 2:1 select after ``result_group`` adds 0.30 to 0.39 ns and a
+       detour to the nearest free ``mux2`` on the table field's late
+       path, whose worst slack through ``result_group`` was +0.521 ns
+       (port 7, run r21, slow corner).
+     - serious
+     - The gate of M6 leaves the table field's path as it was and adds
+       two gates on ``path_valid[2]``, which arrives early.
+     - the run record's slack through each port's group gate before and
+       after the change
+   * - M8
+     - The new flip-flop joins the port's register logic and its group
+       gate beside the table, 0.9 to 1.35 mm apart. Driven from the
+       flip-flop's Q, the long net comes near the 0.3 pF limit of
+       ``sg13g2_sdfrbpq_1``.
+     - moderate
+     - The flip-flop and the register decode lie at the register logic,
+       a spare ``buf_4`` drives the long net, and the decode reuses the
+       existing NAND of address bits 0 and 1, whose bit 0 already
+       carries 7 loads.
+     - the sign-off slew, capacitance and fanout checks, and the ECO's
+       list of new nets with their lengths
+   * - M9
+     - No diode can be added to a new net, and 2.6% of the nets of 0.8
+       to 1.4 mm in run r21 carry one. The flow's antenna repair would
+       add a diode and fail the frozen check.
+     - moderate
+     - The ECO runs no antenna repair. Its finish stops on a net over a
+       ratio, which must then be routed with a layer change next to its
+       gate.
+     - the ECO's antenna check and the sign-off antenna check of
+       ``rtr_core-final_m1``
