@@ -455,6 +455,29 @@ A change inside that window can be seen in either state. A move by rule
 A header whose lowest-numbered qualifying member qualifies when its route
 is decided meets the latency of Section 4.5.
 
+In the revision ``final_m1`` each input port has the register bit
+``IN_CTRL.adaptive`` (Section 6.2), which is 1 after a core reset. With
+the bit at 1 the port routes group headers by the rules above. With the
+bit at 0 the port routes a field with ``group`` set as the base revision
+does: the packet takes the lowest-numbered port of its mask and waits
+and claims there as a single-port packet, so the claim bound of the
+design specification, section 3.2, holds for it, and a disabled lowest
+port makes the packet unroutable (Section 2.5). The bit does not change
+broadcast frames, time broadcasts or fields without ``group``.
+
+The bit is read when a header's route is decided, which is when its
+table lookup returns. A header whose lookup returns in the cycle after
+the register write is carried out, or later, takes the new value. A
+packet whose route was decided before that keeps it, whether it waits
+in the route queue of its VC, at the head of its VC or at an arbiter: a
+group packet keeps its group and goes on by rules 1 to 5, and a packet
+routed to its lowest-numbered port stays there. A packet that had no
+route queue entry when the write was carried out is looked up when it
+reaches the head of its VC and takes the value in force then. No packet
+that holds an output VC is changed by the bit. The ring's reply to the
+write shows that it was carried out, so a header that arrives after the
+reply takes the new value.
+
 5 Broadcast
 ===========
 
@@ -591,6 +614,12 @@ the registers.
      - 0
      - port ``n``: bits 15:0, code word bits 47:32 to invert; bit 16,
        arm
+   * - 0x0100 + 0x10 n + 7
+     - ``IN_CTRL``
+     - read, write
+     - 1
+     - port ``n``, revision ``final_m1`` only: bit 0, adaptive group
+       routing (Section 4.6); bits 31:1 read 0 and ignore writes
    * - 0x0200 + 0x20 n
      - ``OUT_CTRL``
      - read, write
@@ -628,7 +657,8 @@ table copies. A read of either half reads the row from the copy of ports 0
 to 3. The registers lie in four blocks: 0x0000 to 0x0001, 0x0100 to
 0x017F, 0x0200 to 0x02FF and 0x1000 to 0x11FF. An address inside a block
 that Table 7 does not name reads 0 and ignores writes, with status 0. An
-address outside the blocks reads 0 and ignores writes, with status 1.
+address outside the blocks reads 0 and ignores writes, with status 1. In
+the base and final revisions ``IN_CTRL`` is such an address.
 
 6.3 Error injection
 -------------------
@@ -668,6 +698,11 @@ The ring side keeps forwarding frames during a core reset. A request to
 the core is answered after the core leaves reset, within the time of
 Section 6.1 counted from then.
 
+``IN_CTRL`` of the revision ``final_m1`` is a configuration register of
+the core-clock domain, so a core reset alone sets its ``adaptive`` bit
+to 1 in every port. A packet received after the reset is routed
+adaptively until the bit is written again.
+
 ``rst_n`` must stay low for at least 4 ``clk`` cycles. The reset is
 released through a two-stage synchronizer, so ``p<n>_ready`` rises at most
 4 cycles after ``rst_n`` rises.
@@ -679,7 +714,9 @@ released through a two-stage synchronizer, so ``p<n>_ready`` rises at most
 to the core clock. Switching goes on. A register access cut by the ring
 reset may or may not have been carried out, and sends no reply. After the
 ring reset the core side finishes any access it had started, and the
-first request after the reset is served normally.
+first request after the reset is served normally. A ring reset alone
+leaves ``IN_CTRL`` as it is, and a write to it cut by the ring reset
+leaves either the old or the new value.
 
 ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles. The ring
 node takes frames from the third rising edge of ``ring_clk`` after
