@@ -19,15 +19,19 @@ DESIGN    := design.json
 
 # The final revision is built from copies of rtl/ and tb/ under
 # build/final with the patches of eco/, and from a design description
-# that names the copies.
-FINAL        := build/final
-FINAL_DESIGN := $(FINAL)/design.json
-BENCH_PATCH  := $(wildcard eco/final_bench.patch)
+# that names the copies. Its metal-only change final_m1 applies its own
+# patches after those of the final revision.
+RTL_PATCHES_final      := eco/final_rtl.patch
+BENCH_PATCHES_final    := $(wildcard eco/final_bench.patch)
+RTL_PATCHES_final_m1   := $(RTL_PATCHES_final) eco/final_m1_rtl.patch
+BENCH_PATCHES_final_m1 := $(BENCH_PATCHES_final) $(wildcard eco/final_m1_bench.patch)
+PATCHES := $(RTL_PATCHES_$(REVISION)) $(BENCH_PATCHES_$(REVISION))
 
-ifeq ($(REVISION),final)
-RTL_FILES := $(patsubst rtl/%,$(FINAL)/rtl/%,$(RTL_FILES))
-DESIGN    := $(FINAL_DESIGN)
-export DESIGN_JSON := $(CURDIR)/$(FINAL_DESIGN)
+ifneq ($(PATCHES),)
+COPY      := build/$(REVISION)
+RTL_FILES := $(patsubst rtl/%,$(COPY)/rtl/%,$(RTL_FILES))
+DESIGN    := $(COPY)/design.json
+export DESIGN_JSON := $(CURDIR)/$(DESIGN)
 endif
 
 .DELETE_ON_ERROR:
@@ -56,7 +60,11 @@ route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/det
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
                     flow/eco.tcl flow/routed_repair.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/spare_check.tcl flow/scan_trace.tcl \
-                    flow/stream.py
+                    flow/stream.py flow/stream_gds.tcl
+eco_m1_inputs    := build/final/6_final.odb eco/final_m1_connections.txt eco/final_m1_start.sha256 \
+                    flow/settings.tcl flow/eco_m1.tcl flow/eco_m1_route.py flow/eco_m1_finish.tcl \
+                    flow/layout_digest.tcl flow/spare_check.tcl flow/scan_trace.tcl flow/detail_route.tcl \
+                    flow/stream.py flow/stream_gds.tcl
 views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl flow/views.tcl \
                     flow/views_sdc.tcl flow/views_spef.tcl flow/views_model.tcl \
                     constraints/rtr_core.func.sdc constraints/rtr_core.shift.sdc
@@ -64,7 +72,7 @@ views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl 
 $(STAMPS)/%.hash: FORCE | $(LOGS)
 	@flow/stamp.sh $@ $($*_inputs)
 
-$(STAMPS)/synth.hash:     $(filter $(FINAL)/%,$(DESIGN))
+$(STAMPS)/synth.hash:     $(filter build/%,$(DESIGN))
 $(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v
 $(STAMPS)/pdn.hash:       $(BUILD)/2_floorplan.odb
 $(STAMPS)/place.hash:     $(BUILD)/3_pdn.odb
@@ -81,19 +89,20 @@ $(LOGS):
 	@mkdir -p $(LOGS)
 
 # ----------------------------------------------------------------------
-# Final revision sources
+# Patched revision sources
 # ----------------------------------------------------------------------
 
 # A patch that does not apply exactly, with offsets but no fuzz, stops
 # here and leaves its rejects beside the copy.
-$(FINAL_DESIGN): design.json eco/final_design.py eco/final_rtl.patch $(BENCH_PATCH) $(wildcard rtl/*.sv tb/*.sv)
+ifneq ($(PATCHES),)
+$(DESIGN): design.json eco/final_design.py $(PATCHES) $(wildcard rtl/*.sv tb/*.sv)
 	@if [ ! -d build ]; then rm -f build && mkdir build; fi
-	rm -rf $(FINAL)/rtl $(FINAL)/tb
-	mkdir -p $(FINAL)
-	cp -r rtl tb $(FINAL)/
-	patch -d $(FINAL) -p1 -F 0 -s --no-backup-if-mismatch < eco/final_rtl.patch
-	$(if $(BENCH_PATCH),patch -d $(FINAL) -p1 -F 0 -s --no-backup-if-mismatch < $(BENCH_PATCH))
-	python3 eco/final_design.py design.json $(FINAL) > $@
+	rm -rf $(COPY)/rtl $(COPY)/tb
+	mkdir -p $(COPY)
+	cp -r rtl tb $(COPY)/
+	$(foreach patch,$(PATCHES),patch -d $(COPY) -p1 -F 0 -s --no-backup-if-mismatch < $(patch) &&) true
+	python3 eco/final_design.py design.json $(COPY) > $@
+endif
 
 # ----------------------------------------------------------------------
 # Stages
@@ -116,6 +125,7 @@ eco_threads       := 6
 finish_threads    := 6
 STAGE_RUN = THREADS=$($(1)_threads) openroad -no_init -exit -threads $($(1)_threads) -log $(LOGS)/$(2).log
 
+ifneq ($(REVISION),final_m1)
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call STAGE_RUN,floorplan,2_floorplan) flow/floorplan.tcl
 
@@ -136,6 +146,30 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	$(call STAGE_RUN,finish,6_finish) flow/finish.tcl
+
+PLACED := $(BUILD)/4_place.odb
+else
+# The metal-only change final_m1 is a stage on the final revision's
+# finished layout, never a new layout of its patched RTL. It connects
+# spares, routes the changed nets with every other wire held, and writes
+# the final database, DEF, netlist and GDS.
+eco_m1_threads := 6
+build/final/6_final.odb: FORCE
+	$(MAKE) finish REVISION=final
+
+$(STAMPS)/eco_m1.hash: build/final/6_final.odb
+
+$(BUILD)/6_final.odb: $(STAMPS)/eco_m1.hash
+	$(call STAGE_RUN,eco_m1,6_eco_m1) flow/eco_m1.tcl
+	BUILD_DIR=$(BUILD_DIR) THREADS=$(eco_m1_threads) openroad -python -no_init -exit flow/eco_m1_route.py \
+	  > $(LOGS)/6_eco_m1_route.log 2>&1 || (tail -20 $(LOGS)/6_eco_m1_route.log; false)
+	$(call STAGE_RUN,eco_m1,6_eco_m1_finish) flow/eco_m1_finish.tcl
+
+floorplan pdn place cts route eco:
+	@echo "final_m1 is a metal-only change of build/final/6_final.odb and has no stage $@" >&2; false
+
+PLACED := $(BUILD)/6_final.odb
+endif
 
 # Hand-off views. The SDC of each mode is written with both corners
 # loaded, and each SPEF and timing model in a session of its own.
@@ -160,14 +194,17 @@ $(view_files) &: $(STAMPS)/views.hash
 	CORNER=fast MODE=shift $(VIEWS_RUN)/7_views_shift_fast.log flow/views_model.tcl
 
 synth:     $(BUILD)/1_synth.v
+finish:    $(BUILD)/6_final.odb
+views:     $(view_files)
+
+ifneq ($(REVISION),final_m1)
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
 eco:       $(BUILD)/6_eco.odb
-finish:    $(BUILD)/6_final.odb
-views:     $(view_files)
+endif
 
 # Feed points of the IR drop check, from the power grid
 feeds: $(BUILD)/3_pdn.odb
@@ -177,21 +214,23 @@ feeds: $(BUILD)/3_pdn.odb
 # Checks
 # ----------------------------------------------------------------------
 
-check: $(BUILD)/4_place.odb
-	openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/check_floorplan.log flow/check_floorplan.tcl
+# final_m1 takes these checks on the metal-only change's database.
+check: $(PLACED)
+	CHECK_DB=$(CURDIR)/$(PLACED) openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/check_floorplan.log \
+	  flow/check_floorplan.tcl
 
-early: $(BUILD)/4_place.odb
-	signoff run $(CONFIG) -D revision=$(REVISION) --early $(BUILD)/4_place.odb
+early: $(PLACED)
+	signoff run $(CONFIG) -D revision=$(REVISION) --early $(PLACED)
 
-image: $(BUILD)/4_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/image.log flow/image.tcl
+image: $(PLACED)
+	IMAGE_DB=$(CURDIR)/$(PLACED) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/image.log flow/image.tcl
 
-bench: $(filter $(FINAL)/%,$(DESIGN))
+bench: $(filter build/%,$(DESIGN))
 	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --only lock,design,bench,coverage,mutants
 
 # The goals hold bench figures and the outline, so CI judges them with
 # the placement of the placed database.
-ci-bench: $(BUILD)/4_place.odb $(filter $(FINAL)/%,$(DESIGN))
+ci-bench: $(BUILD)/4_place.odb $(filter build/%,$(DESIGN))
 	signoff run $(CONFIG) -D revision=$(REVISION) -D layout=4_place -j $(THREADS) \
 	  --only lock,design,bench,coverage,mutants,placement,goals
 
@@ -211,11 +250,15 @@ ci: $(BUILD)/4_place.odb
 	$(MAKE) xcheck check scan early
 
 # The final revision is signed off after the base, whose routed database
-# is the start of its frozen pins and outline.
+# is the start of its frozen pins and outline, and its metal-only change
+# final_m1 after the final revision, whose finished database is its start.
 signoff: check xcheck scan $(BUILD)/6_final.odb views readviews
 	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --record
 ifeq ($(REVISION),base)
 	$(MAKE) signoff REVISION=final
+endif
+ifeq ($(REVISION),final)
+	$(MAKE) signoff REVISION=final_m1
 endif
 
 # DRC of the final layout with the kit's extra rules, which the whole
@@ -227,13 +270,13 @@ drc-extra: $(BUILD)/6_final.odb
 
 # Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
 # such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.
-xcheck: $(filter $(FINAL)/%,$(DESIGN))
+xcheck: $(filter build/%,$(DESIGN))
 	tests/xcheck/run.sh $(XCHECK_ARGS)
 
 # Scan shift through every chain of the placed netlist, outputs in
 # build/scan. SCAN_ARGS="--plant skip" spoils one input as a self-test.
-scan: $(BUILD)/4_place.odb
-	tests/scan/run.sh $(SCAN_ARGS)
+scan: $(PLACED)
+	SCAN_DATABASE=$(PLACED) tests/scan/run.sh $(SCAN_ARGS)
 
 # Chip-level read of the hand-off views at each corner and mode, outputs
 # in build/readviews. READVIEWS_ARGS="--plant missing" spoils one input

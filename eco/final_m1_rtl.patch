@@ -1,4 +1,7 @@
-# IN_CTRL.adaptive of each input port, on the final revision's copy of rtl/
+# ----------------------------------------------------------------------
+# final_m1_rtl.patch
+# IN_CTRL.adaptive of each input port, after final_rtl.patch
+# ----------------------------------------------------------------------
 --- a/rtl/in_port.sv
 +++ b/rtl/in_port.sv
 @@ -81,6 +81,7 @@

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] spare_check.tcl]
+source [file join [file dirname [info script]] stream_gds.tcl]
 
 read_views slow
 read_db $build_dir/6_eco.odb
@@ -32,20 +33,4 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 
-set kit_dir   $::env(PDK_ROOT)/ihp-sg13g2
-set lef_files [list $tech_lef $cell_lef]
-set cell_gds  [list $kit_dir/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds]
-foreach master $sram_masters {
-  lappend lef_files $platform_dir/lef/$master.lef
-  lappend cell_gds  $kit_dir/libs.ref/sg13g2_sram/gds/$master.gds
-}
-
-exec klayout -zz \
-  -rd top=$top \
-  -rd def_file=$build_dir/6_final.def \
-  -rd gds_file=$build_dir/6_final.gds \
-  -rd tech_file=$platform_dir/sg13g2.lyt \
-  -rd map_file=$platform_dir/sg13g2.map \
-  -rd lef_files=[join $lef_files] \
-  -rd cell_gds=[join $cell_gds] \
-  -r [file join [file dirname [info script]] stream.py] >@ stdout 2>@ stderr
+stream_gds $build_dir/6_final.def $build_dir/6_final.gds

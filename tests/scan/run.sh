@@ -50,7 +50,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 stdcell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram_lib_48=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
 sram_lib_64=$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-database=build/${REVISION:-base}/4_place.odb
+database=${SCAN_DATABASE:-build/${REVISION:-base}/4_place.odb}
 bench=tests/scan/rtr_core_scan_tb.sv
 clock_gate=tests/scan/clock_gate_model.v
 

@@ -1,0 +1,250 @@
+# ----------------------------------------------------------------------
+# eco_m1_route.py
+# Route the changed nets with every other wire held
+# ----------------------------------------------------------------------
+
+# Run as: openroad -python -no_init -exit flow/eco_m1_route.py
+#
+# A router pass in a new session on a routed database reroutes nets that
+# it did not route (runs r08, r09 and r12). Here the edited layout is
+# read from its DEF into a scratch database, where every net that keeps
+# its wire becomes a special net whose shapes the router must keep clear
+# of. Only the changed nets are routed there, and their wires are then
+# copied into the edited database, which keeps everything else as it was.
+
+import os
+import sys
+
+import odb
+import openroad
+from openroad import Design, Tech
+
+root_dir = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+build_dir = os.environ["BUILD_DIR"]
+threads = int(os.environ.get("THREADS", "6"))
+reports = os.path.join(build_dir, "reports")
+
+
+def fail(message):
+    print(f"eco_m1_route: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+with open(os.path.join(build_dir, "eco_m1_nets.txt")) as stream:
+    changed = set(line.strip() for line in stream if line.strip())
+
+tech = Tech()
+design = Design(tech)
+tcl = design.evalTclString
+tcl(f"set ::env(BUILD_DIR) {build_dir}")
+tcl(f"source {root_dir}/flow/settings.tcl")
+tcl("read_lef $tech_lef")
+tcl("read_lef $cell_lef")
+tcl("foreach master $sram_masters { read_lef $platform_dir/lef/$master.lef }")
+tcl(f"read_def {build_dir}/6_eco_m1_edit.def")
+tcl(f"set_thread_count {threads}")
+block = openroad.get_db_block()
+
+# ----------------------------------------------------------------------
+# Wire shapes
+# ----------------------------------------------------------------------
+
+
+# Opcode of a rectangle in a wire's data, followed by its four offsets.
+# The decoder's getRect cannot be called from Python, so the offsets are
+# read from the data in the order that the decoder meets the rectangles.
+RECT_OPCODE = 14
+
+
+def wire_rects(wire):
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & 0x1F == RECT_OPCODE:
+            rects.append(tuple(wire.getData(index + offset) for offset in range(4)))
+    return rects
+
+
+def wire_shapes(wire, layer_width):
+    """Segments as (layer, box) and vias as (via, x, y), decoded from a
+    regular wire. A point extends its segment by half the width unless
+    it carries its own extension."""
+    rects = iter(wire_rects(wire))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    points = {}
+    shapes = []
+    previous = None
+    half = 0
+    layer = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            half = layer_width(layer, None) // 2
+            previous = None
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            layer = decoder.getLayer()
+            half = layer_width(layer, None) // 2
+            previous = points[decoder.getJunctionValue()]
+        elif opcode == odb.dbWireDecoder.RULE:
+            half = layer_width(layer, decoder.getRule()) // 2
+        elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if opcode == odb.dbWireDecoder.POINT:
+                x, y = decoder.getPoint()
+                extension = half
+            else:
+                x, y, extension = decoder.getPoint_ext()
+            current = (x, y, extension)
+            if previous is not None:
+                px, py, pext = previous
+                if py == y:
+                    low, high = (previous, current) if px <= x else (current, previous)
+                    box = (low[0] - low[2], y - half, high[0] + high[2], y + half)
+                else:
+                    low, high = (previous, current) if py <= y else (current, previous)
+                    box = (x - half, low[1] - low[2], x + half, high[1] + high[2])
+                shapes.append((layer, box))
+            previous = current
+            points[decoder.getJunctionId()] = current
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            shapes.append((via, previous[0], previous[1]))
+            layer = decoder.getLayer()
+            half = layer_width(layer, None) // 2
+            previous = (previous[0], previous[1], half)
+            points[decoder.getJunctionId()] = previous
+        elif opcode == odb.dbWireDecoder.RECT:
+            dx1, dy1, dx2, dy2 = next(rects)
+            shapes.append((layer, (previous[0] + dx1, previous[1] + dy1, previous[0] + dx2, previous[1] + dy2)))
+        opcode = decoder.next()
+    return shapes
+
+
+def layer_width(layer, rule):
+    if rule is not None:
+        return rule.getWidth()
+    return layer.getWidth()
+
+
+# ----------------------------------------------------------------------
+# Held nets
+# ----------------------------------------------------------------------
+
+held = 0
+held_shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getName() in changed:
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    swire = odb.dbSWire.create(net, "ROUTED")
+    for shape in wire_shapes(wire, layer_width):
+        if len(shape) == 2:
+            layer, (x1, y1, x2, y2) = shape
+            odb.dbSBox.create(swire, layer, x1, y1, x2, y2, "NONE")
+        else:
+            via, x, y = shape
+            odb.dbSBox.create(swire, via, x, y, "NONE")
+        held_shapes += 1
+    odb.dbWire.destroy(wire)
+    net.setSpecial()
+    held += 1
+print(f"eco_m1_route: {held} nets held as special wiring, {held_shapes} shapes")
+
+# ----------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------
+
+tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
+tcl("dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }")
+tcl(f"global_route -allow_congestion -congestion_report_file {reports}/eco_m1_congestion.rpt")
+tcl(f"detailed_route -output_drc {reports}/eco_m1_drc.rpt -verbose 1")
+
+unrouted = [name for name in sorted(changed) if block.findNet(name) is not None
+            and block.findNet(name).getWire() is None
+            and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
+if unrouted:
+    fail(f"{len(unrouted)} changed nets without a wire: {unrouted[:10]}")
+
+# ----------------------------------------------------------------------
+# Copy into the edited database
+# ----------------------------------------------------------------------
+
+edited_db = odb.dbDatabase.create()
+odb.read_db(edited_db, os.path.join(build_dir, "6_eco_m1_edit.odb"))
+edited = edited_db.getChip().getBlock()
+edited_tech = edited_db.getTech()
+
+
+def block_via(via):
+    found = edited.findVia(via.getName())
+    if found is not None:
+        return found
+    copy = odb.dbVia.create(edited, via.getName())
+    for box in via.getBoxes():
+        odb.dbBox.create(copy, edited_tech.findLayer(box.getTechLayer().getName()),
+                         box.xMin(), box.yMin(), box.xMax(), box.yMax())
+    return copy
+
+
+def copy_wire(source, target_net):
+    rects = iter(wire_rects(source))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source)
+    wire = odb.dbWire.create(target_net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    junctions = {}
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        layer = edited_tech.findLayer(layer.getName()) if layer is not None else None
+        wire_type = decoder.getWireType()
+        if opcode == odb.dbWireDecoder.PATH:
+            encoder.newPath(layer, wire_type)
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            encoder.newPath(junctions[decoder.getJunctionValue()], wire_type)
+        elif opcode == odb.dbWireDecoder.SHORT:
+            encoder.newPathShort(junctions[decoder.getJunctionValue()], layer, wire_type)
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            encoder.newPathVirtualWire(junctions[decoder.getJunctionValue()], layer, wire_type)
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.VIA:
+            junctions[decoder.getJunctionId()] = encoder.addVia(block_via(decoder.getVia()))
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(
+                edited_tech.findVia(decoder.getTechVia().getName()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            encoder.addRect(*next(rects))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            inst = edited.findInst(iterm.getInst().getName())
+            encoder.addITerm(inst.findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(edited.findBTerm(decoder.getBTerm().getName()))
+        elif opcode == odb.dbWireDecoder.RULE:
+            fail(f"{target_net.getName()}: a non-default rule on a changed net")
+        opcode = decoder.next()
+    encoder.end()
+
+
+copied = 0
+for name in sorted(changed):
+    source = block.findNet(name)
+    target = edited.findNet(name)
+    if source is None or target is None:
+        fail(f"changed net {name} missing from a database")
+    if target.getWire() is not None:
+        fail(f"changed net {name} still has a wire in the edited database")
+    if source.getWire() is not None:
+        copy_wire(source.getWire(), target)
+        copied += 1
+
+odb.write_db(edited_db, os.path.join(build_dir, "6_eco_m1_routed.odb"))
+print(f"eco_m1_route: {copied} changed nets routed and copied")
