@@ -36,7 +36,7 @@ endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench \
-        benches bench-base bench-final ci signoff drc-extra xcheck clean FORCE
+        benches bench-base bench-final bench-final_m1 ci signoff drc-extra xcheck clean FORCE
 
 all: place
 
@@ -234,19 +234,19 @@ ci-bench: $(BUILD)/4_place.odb $(filter build/%,$(DESIGN))
 	signoff run $(CONFIG) -D revision=$(REVISION) -D layout=4_place -j $(THREADS) \
 	  --only lock,design,bench,coverage,mutants,placement,goals
 
-# Both revisions' benches side by side, on half the threads each
+# The revisions' benches side by side, on half the threads each
 BENCH_THREADS := $(shell expr \( $(THREADS) + 1 \) / 2)
 
 benches:
-	$(MAKE) -j 2 -O bench-base bench-final THREADS=$(BENCH_THREADS)
+	$(MAKE) -j 3 -O bench-base bench-final bench-final_m1 THREADS=$(BENCH_THREADS)
 
-bench-base bench-final:
+bench-base bench-final bench-final_m1:
 	$(MAKE) bench REVISION=$(@:bench-%=%)
 
-# Once the base revision is placed, its checks run beside the final
-# revision's bench, on half the threads each.
+# Once the base revision is placed, its checks run beside the benches of
+# the final revision and of final_m1, on half the threads each.
 ci: $(BUILD)/4_place.odb
-	$(MAKE) -j 2 -O ci-bench bench-final THREADS=$(BENCH_THREADS)
+	$(MAKE) -j 3 -O ci-bench bench-final bench-final_m1 THREADS=$(BENCH_THREADS)
 	$(MAKE) xcheck check scan early
 
 # The final revision is signed off after the base, whose routed database

@@ -481,6 +481,38 @@ later cycle. The uncontended header then keeps 14 cycles, and a header
 whose lowest enabled member is busy waits one cycle and the hold-off
 longer.
 
+3.6 Adaptive choice per input (revision final_m1)
+-------------------------------------------------
+
+The revision ``final_m1`` is the final revision with one register bit
+per input port, ``IN_CTRL.adaptive`` (interface specification, sections
+4.6 and 6.2). It is made in the metal and via layers alone on the final
+revision's finished layout, with the spare cells of section 5.1, so that
+one chip serves whether or not adaptive routing is approved.
+
+The bit lies in the port's register node on ``clk`` and is cleared to 1
+by ``rst_n``. It gates the port's group term, ``!path_valid[2] &&
+lk_rsp_field[9]``, where the result of a lookup is formed in cycle 4 of
+Table 2. With the bit at 0 no route of the port is a group, so the
+result takes the lowest port of the mask, the route queue entry and the
+VC's group mask hold no group, and the header waits and claims as a
+single-port header under the bound of section 3.2. The kept route of a
+repeated address still leaves out every group field, as in the base
+revision, so a group header is looked up each time. The bit is read only
+at the result, and a route decided before a write is kept (interface
+specification, section 4.6).
+
+A spare flip-flop resets to 0, so the register holds the complement of
+the bit (``adaptive_n``), and the read and the gate take it inverted.
+Synthesis maps a register that resets to 1 in the same way. The gate is
+placed on ``path_valid[2]``, which comes from a register, and not on the
+table field, which arrives late in the cycle: a NOR of ``path_valid[2]``
+and ``adaptive_n`` replaces the term's inverted input, and its inverse
+the term's plain input. The table field's path to the route and request
+registers keeps its gates. The flip-flop, the decode of offset 7 and the
+read term lie at the port's register logic, and a spare ``buf_4``
+drives the bit to the group term beside the table, up to 1.35 mm away.
+
 4 Unit interfaces
 =================
 

@@ -30,8 +30,21 @@ def fail(message):
     sys.exit(1)
 
 
-with open(os.path.join(build_dir, "eco_m1_nets.txt")) as stream:
-    changed = set(line.strip() for line in stream if line.strip())
+def read_names(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as stream:
+        return set(line.strip() for line in stream if line.strip())
+
+
+# Nets that a pass found in a violation with a changed net lose their
+# wire in the next pass and are routed again with the changed nets.
+changed = read_names(os.path.join(build_dir, "eco_m1_nets.txt"))
+moved_file = os.path.join(build_dir, "eco_m1_moved_nets.txt")
+moved = read_names(moved_file) if os.environ.get("ECO_PASS", "1") != "1" else set()
+routed = changed | moved
+route_pass = int(os.environ.get("ECO_PASS", "1"))
+last_pass = int(os.environ.get("ECO_PASSES", "3"))
 
 tech = Tech()
 design = Design(tech)
@@ -133,7 +146,7 @@ def layer_width(layer, rule):
 held = 0
 held_shapes = 0
 for net in block.getNets():
-    if net.isSpecial() or net.getName() in changed:
+    if net.isSpecial() or net.getName() in routed:
         continue
     wire = net.getWire()
     if wire is None:
@@ -159,13 +172,39 @@ print(f"eco_m1_route: {held} nets held as special wiring, {held_shapes} shapes")
 tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
 tcl("dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }")
 tcl(f"global_route -allow_congestion -congestion_report_file {reports}/eco_m1_congestion.rpt")
-tcl(f"detailed_route -output_drc {reports}/eco_m1_drc.rpt -verbose 1")
+bottom = os.environ.get("ECO_BOTTOM", "$min_routing_layer")
+tcl(f"set_routing_layers -signal {bottom}-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
+tcl(f"detailed_route -output_drc {reports}/eco_m1_drc.rpt -verbose 1 -droute_end_iter {os.environ.get('ECO_DR_ITER', '8')}")
 
-unrouted = [name for name in sorted(changed) if block.findNet(name) is not None
+unrouted = [name for name in sorted(routed) if block.findNet(name) is not None
             and block.findNet(name).getWire() is None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
-    fail(f"{len(unrouted)} changed nets without a wire: {unrouted[:10]}")
+    fail(f"{len(unrouted)} nets without a wire: {unrouted[:10]}")
+
+# Router violations, and the held nets that take part in them
+violations = 0
+blocking = set()
+with open(os.path.join(reports, "eco_m1_drc.rpt")) as stream:
+    for line in stream:
+        if line.startswith("violation type"):
+            violations += 1
+        elif line.strip().startswith("srcs:"):
+            for source in line.split()[1:]:
+                if source.startswith("net:"):
+                    name = source[4:].replace("\\", "")
+                    net = block.findNet(name) or block.findNet(source[4:])
+                    if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                        blocking.add(net.getName())
+print(f"eco_m1_route: pass {route_pass}, {len(routed)} nets routed ({len(moved)} moved), "
+      f"{violations} router violations, {len(blocking)} held nets in them")
+
+if violations and blocking and route_pass < last_pass:
+    with open(moved_file, "w") as stream:
+        stream.write("\n".join(sorted(moved | blocking)) + "\n")
+    os.environ["ECO_PASS"] = str(route_pass + 1)
+    sys.stdout.flush()
+    os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__)])
 
 # ----------------------------------------------------------------------
 # Copy into the edited database
@@ -235,16 +274,24 @@ def copy_wire(source, target_net):
 
 
 copied = 0
-for name in sorted(changed):
+for name in sorted(routed):
     source = block.findNet(name)
     target = edited.findNet(name)
     if source is None or target is None:
-        fail(f"changed net {name} missing from a database")
+        fail(f"net {name} missing from a database")
     if target.getWire() is not None:
-        fail(f"changed net {name} still has a wire in the edited database")
+        if name in changed:
+            fail(f"changed net {name} still has a wire in the edited database")
+        odb.dbWire.destroy(target.getWire())
     if source.getWire() is not None:
         copy_wire(source.getWire(), target)
         copied += 1
 
 odb.write_db(edited_db, os.path.join(build_dir, "6_eco_m1_routed.odb"))
-print(f"eco_m1_route: {copied} changed nets routed and copied")
+with open(os.path.join(reports, "eco_m1_route.rpt"), "w") as stream:
+    stream.write(f"passes {route_pass}\nchanged nets {len(changed)}\nmoved nets {len(moved)}\n"
+                 f"router violations {violations}\n")
+    stream.write("".join(f"moved {name}\n" for name in sorted(moved)))
+print(f"eco_m1_route: {copied} nets routed and copied, {len(moved)} of them moved held nets")
+if violations:
+    fail(f"{violations} router violations after {route_pass} passes, see {reports}/eco_m1_drc.rpt")
