@@ -55,14 +55,15 @@ place_inputs     := $(BUILD)/3_pdn.odb flow/settings.tcl flow/place.tcl flow/spa
 cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/corner_report.tcl \
                     flow/spare_check.tcl flow/scan_trace.tcl \
                     constraints/rtr_core.func.sdc
-route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/detail_route.tcl flow/routed_repair.tcl \
+route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/detail_route.tcl flow/routed_repair.tcl flow/route_sizing.tcl \
                     flow/extract.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
                     flow/eco.tcl flow/routed_repair.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/spare_check.tcl flow/scan_trace.tcl \
                     flow/stream.py flow/stream_gds.tcl
 eco_m1_inputs    := build/final/6_final.odb eco/final_m1_connections.txt eco/final_m1_start.sha256 \
-                    flow/settings.tcl flow/eco_m1.tcl flow/eco_m1_route.py flow/eco_m1_finish.tcl \
+                    flow/settings.tcl flow/eco_m1.tcl flow/eco_m1_access.py flow/eco_m1_route.py \
+                    flow/eco_m1_finish.tcl flow/wire_shapes.py \
                     flow/layout_digest.tcl flow/spare_check.tcl flow/scan_trace.tcl flow/detail_route.tcl \
                     flow/stream.py flow/stream_gds.tcl
 views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl flow/views.tcl \
@@ -160,6 +161,8 @@ build/final/6_final.odb: FORCE
 $(STAMPS)/eco_m1.hash: build/final/6_final.odb
 
 $(BUILD)/6_final.odb: $(STAMPS)/eco_m1.hash
+	BUILD_DIR=$(BUILD_DIR) openroad -python -no_init -exit flow/eco_m1_access.py > $(LOGS)/6_eco_m1_access.log 2>&1 \
+	  || (tail -20 $(LOGS)/6_eco_m1_access.log; false)
 	$(call STAGE_RUN,eco_m1,6_eco_m1) flow/eco_m1.tcl
 	BUILD_DIR=$(BUILD_DIR) THREADS=$(eco_m1_threads) openroad -python -no_init -exit flow/eco_m1_route.py \
 	  > $(LOGS)/6_eco_m1_route.log 2>&1 || (tail -20 $(LOGS)/6_eco_m1_route.log; false)

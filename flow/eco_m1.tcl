@@ -95,15 +95,31 @@ proc inst_centre {inst} {
 set used_property [odb::dbStringProperty_find $block spare_used]
 set used [expr {$used_property eq "NULL" ? {} : [$used_property getValue]}]
 
-# The free spare of a master nearest a point. Flip-flops must be clocked
-# by clk, since the group flops in the ring clock's box are on ring_clk.
-proc nearest_spare {master point} {
+# Spare pins that another net's wire covers, from eco_m1_access.py
+set blocked [dict create]
+foreach line [read_words $build_dir/eco_m1_blocked.txt] {
+  dict set blocked $line 1
+}
+
+# The free spare of a master nearest a point, with none of the pins that
+# it needs blocked. Flip-flops must be clocked by clk, since the group
+# flops in the ring clock's box are on ring_clk.
+proc nearest_spare {master point pins} {
   set best ""
   set best_distance 0
   lassign $point x y
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [[$inst getMaster] getName] ne $master || $name in $::used} {
+      continue
+    }
+    set covered 0
+    foreach pin $pins {
+      if {[dict exists $::blocked "$name $pin"]} {
+        set covered 1
+      }
+    }
+    if {$covered} {
       continue
     }
     if {[[$inst getMaster] isSequential] && [source_port [[$inst findITerm CLK] getNet]] ne "clk"} {
@@ -275,7 +291,7 @@ foreach port $ports {
     }
     set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-    set inst [nearest_spare $master [list $x $y]]
+    set inst [nearest_spare $master [list $x $y] [lmap pair [lrange $cell 2 end] {lindex [split $pair =] 0}]]
     dict set picked $label inst $inst
     dict set picked $label pins [lmap pair [lrange $cell 2 end] {lindex [split $pair =] 1}]
   }

@@ -278,16 +278,15 @@ set repair_cap_margin   5
 # the nets that it edits, and refuses to start inside one that is already
 # open: in run r19 repair_timing after global_route -start_incremental
 # stopped with EST-0104 (inconsistent parasitics state). They therefore
-# run ahead of it. Returns the violations found.
+# run ahead of it. Setup is repaired by sizing in a session of its own
+# (sizes_from_new_session), because repair_timing -setup stopped with
+# EST-0104 here in runs r23 and r24 as well. Returns the violations found.
 proc resizer_repairs {tag} {
   unset_case_analysis [get_ports scan_en]
   set found [signoff_violations {slow fast}]
   puts "$tag: sign-off violations [describe_violations $found]"
   if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
     repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
-  }
-  if {[dict get $found setup] > 0} {
-    repair_timing -setup -setup_margin $::repair_setup_margin
   }
   if {[dict get $found hold] > 0} {
     repair_timing -hold -hold_margin $::repair_hold_margin
@@ -296,22 +295,42 @@ proc resizer_repairs {tag} {
   return $found
 }
 
+# Cell sizes that repair_timing -setup finds on the extracted checkpoint
+# in a new session (route_sizing.tcl), one "instance master" a line
+proc sizes_from_new_session {checkpoint spef tag} {
+  set file [file rootname $checkpoint]_sizing.txt
+  file delete $file
+  set ::env(ROUTED_DB)   $checkpoint
+  set ::env(ROUTED_SPEF) $spef
+  set ::env(SIZING_FILE) $file
+  exec openroad -no_init -exit -threads $::threads -log [file rootname $checkpoint]_sizing.log \
+    [file join $::root_dir flow route_sizing.tcl] >@ stdout 2>@ stderr
+  set input [open $file]
+  set sizes [lsearch -all -inline -not [split [read $input] "\n"] {}]
+  close $input
+  puts "$tag: [llength $sizes] cells sized in a new session"
+  return $sizes
+}
+
 # Edits made directly in the database, inside an open incremental global
-# route so that the router sees the nets they change. RESIZE_CELL
-# ("instance master") sizes one named cell as well, to exercise the
-# router pass when nothing needs repair.
-proc database_repairs {block dont_use tag} {
+# route so that the router sees the nets they change: the sizes found in
+# a new session, and RESIZE_CELL ("instance master"), which sizes one
+# named cell to exercise the router pass when nothing needs repair.
+proc database_repairs {block dont_use tag {sizes {}}} {
   split_clock_nets $block $tag
   size_up_capacitance_violators $block $dont_use $tag
   set resize [env_or RESIZE_CELL ""]
   if {$resize ne ""} {
+    lappend sizes $resize
+  }
+  foreach resize $sizes {
     lassign $resize name master_name
     set inst   [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
-      error "$tag: RESIZE_CELL names no cell or master ($resize)"
+      error "$tag: no cell or master for the size '$resize'"
     }
-    puts "$tag: $name sized from [[$inst getMaster] getName] to $master_name by RESIZE_CELL"
+    puts "$tag: $name sized from [[$inst getMaster] getName] to $master_name"
     $inst swapMaster $master
   }
 }
@@ -418,9 +437,13 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
 
   set cells_before [cell_states $block]
   set pins_before  [net_pins $block]
-  resizer_repairs $tag
+  set found [resizer_repairs $tag]
+  set sizes {}
+  if {[dict get $found setup] > 0} {
+    set sizes [sizes_from_new_session $checkpoint $spef $tag]
+  }
   global_route -start_incremental
-  database_repairs $block $dont_use $tag
+  database_repairs $block $dont_use $tag $sizes
 
   if {![dict size [dirty_nets $block $cells_before $pins_before]]} {
     global_route -end_incremental
