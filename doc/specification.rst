@@ -838,6 +838,59 @@ tie is missing, resized or connected to other logic, or a spare
 flip-flop has lost its clock, its ties or its scan cell. A spare
 flip-flop may be resized by timing repair on its shift path.
 
+The revision ``final_m1`` (section 3.6) takes 14 spares in each input
+port, 112 in all, as Table 5c gives. The ECO stage lists them in the
+database property ``spare_used``, clears dont_touch on them alone, and
+the spare checks count them as used and check every other spare as
+before. Its report ``build/final_m1/reports/eco_m1_spares.rpt`` gives
+each used spare with its location, clock and function. A spare is taken
+only if none of the pins that the change needs lies under another net's
+Metal2 wire (``flow/eco_m1_access.py``), since the other wires are held.
+
+.. list-table:: Table 5c. Spares used by final_m1 and left
+   :header-rows: 1
+
+   * - Cell
+     - Used per port
+     - Used
+     - Left
+   * - ``sg13g2_inv_1``
+     - 2
+     - 16
+     - 152
+   * - ``sg13g2_nand2_1``
+     - 3
+     - 24
+     - 144
+   * - ``sg13g2_nor2_1``
+     - 5
+     - 40
+     - 128
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - 8
+     - 160
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 8
+     - 160
+   * - ``sg13g2_xnor2_1``
+     - 0
+     - 0
+     - 84
+   * - ``sg13g2_mux2_1``
+     - 0
+     - 0
+     - 84
+   * - ``sg13g2_buf_4``
+     - 1
+     - 8
+     - 76
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - 8
+     - 160, of which 2 on ``ring_clk``
+
 6 Clocks, resets and test
 =========================
 
@@ -910,3 +963,43 @@ the base revision, and the ring-clock chain holds the ring domain's
 flip-flops. The first target of about 1,000
 flip-flops a chain came from the first size estimate and does not fit
 eight scan ports at the corrected size.
+
+7 Metal-only change final_m1
+============================
+
+The revision ``final_m1`` (section 3.6) is built by one stage on the
+final revision's finished database, ``build/final/6_final.odb``, which
+make builds first with ``make finish REVISION=final``. The stage never
+places or sizes a cell. Its steps are these.
+
+1. The cells of the start are compared with the digest in
+   ``eco/final_m1_start.sha256`` (``flow/layout_digest.tcl``: every
+   cell's name, master, location, orientation and status, with the die
+   and core boxes), and the stage stops on a difference.
+2. ``flow/eco_m1_access.py`` lists the spare pins that another net's
+   Metal2 wire covers.
+3. ``flow/eco_m1.tcl`` reads ``eco/final_m1_connections.txt``. For each
+   port it checks that the named pins carry that port's
+   ``path_valid[2]`` and that the decode NAND reads address bits 0 and
+   1, moves those pins and the data register's D pin to new nets, and
+   connects each listed cell on the nearest free spare of its master.
+   Every net that gains or loses a pin loses its wire.
+4. ``flow/eco_m1_route.py`` reads the edited layout from its DEF into a
+   scratch database, makes every other signal net a special net whose
+   shapes the router must keep clear of, and routes the changed nets on
+   Metal2 to Metal5. Their wires are copied into the edited database. A
+   pass that leaves router violations is followed by one that routes
+   again every net in a violation, held nets included, with all other
+   wires held, and from the second pass on every held net with a shape
+   within 1.5 um of a violation, for at most six passes. A router pass
+   in a new session on the whole routed database routed every net
+   again (runs r08, r09 and r12), which this avoids.
+5. ``flow/eco_m1_finish.tcl`` checks that the cell digest is still that
+   of the start, that every changed net has a wire, that no net is over
+   an antenna ratio, since no diode can be added, and the spares, and
+   writes the final database, DEF, netlist and GDS.
+
+The sign-off variant ``rtr_core-final_m1`` keeps ``base_layers``,
+``pins``, ``pin_order`` and ``outline`` frozen against the start, and its
+equivalence check compares the layout's netlist with the synthesis of
+the final revision's RTL with ``eco/final_m1_rtl.patch``.

@@ -48,13 +48,13 @@ cell   decode_013    sg13g2_nor2_1     A=address_01_n B=a3 Y=decode_013
 cell   decode_7      sg13g2_nand2_1    A=decode_013 B=a2 Y=decode_7_n
 cell   write_req     sg13g2_nand2_1    A=request B=write Y=write_req_n
 cell   write_7       sg13g2_nor2_1     A=decode_7_n B=write_req_n Y=write_7
-cell   keep          sg13g2_nor2_1     A=write_7 B=adaptive_n Y=keep_n
-cell   next          sg13g2_a21oi_1    A1=write_7 A2=data0 B1=keep_n Y=adaptive_next
 cell   read_7        sg13g2_nor2_1     A=decode_7_n B=write Y=read_7
 cell   read_req      sg13g2_nand2_1    A=read_7 B=request Y=read_req_n
 cell   read_in       sg13g2_inv_1      A=read_in Y=read_in_n
 cell   read_or       sg13g2_o21ai_1    A1=read_req_n A2=adaptive_n B1=read_in_n Y=read_out
+cell   next          sg13g2_a21oi_1    A1=write_7 A2=data0 B1=keep_n Y=adaptive_next
 cell   adaptive_n    sg13g2_sdfrbpq_1  D=adaptive_next RESET_B=reset Q=adaptive_n
+cell   keep          sg13g2_nor2_1     A=write_7 B=adaptive_n Y=keep_n
 cell   drive         sg13g2_buf_4      A=adaptive_n X=adaptive_far
 cell   group_term    sg13g2_nor2_1     A=path_valid B=adaptive_far Y=group_term
 cell   group_pass    sg13g2_inv_1      A=group_term Y=group_pass

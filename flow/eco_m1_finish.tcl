@@ -40,18 +40,12 @@ set input [open $build_dir/eco_m1_nets.txt]
 set changed [split [string trim [read $input]] "\n"]
 close $input
 
-set length 0.0
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set lines {}
 foreach name $changed {
   set net [$block findNet $name]
   set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
   if {$pins > 1 && [$net getWire] eq "NULL"} {
     error "eco_m1_finish: changed net $name has no wire"
   }
-  set net_length [expr {[$net getWire] eq "NULL" ? 0.0 : double([[$net getWire] getLength]) / $dbu}]
-  set length [expr {$length + $net_length}]
-  lappend lines [format "%-48s %3d %9.1f" $name $pins $net_length]
 }
 
 set antenna_nets [antenna_nets $reports/eco_m1_antenna.rpt]
@@ -72,13 +66,8 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 stream_gds $build_dir/6_final.def $build_dir/6_final.gds
 
-set output [open $reports/eco_m1_nets.rpt w]
-puts $output [format "%-48s %3s %9s" net pins "wire (um)"]
-puts $output [join $lines "\n"]
-close $output
-
-set summary [format "eco_m1: cells unchanged (%s), %d nets routed, %.0f um of wire, no net over an antenna ratio" \
-  [lindex $found 1] [llength $changed] $length]
+set summary [format "eco_m1: cells unchanged (%s), %d changed nets routed, no net over an antenna ratio" \
+  [lindex $found 1] [llength $changed]]
 puts $summary
 set output [open $reports/eco_m1_summary.rpt w]
 puts $output $summary

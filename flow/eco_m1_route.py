@@ -40,30 +40,52 @@ def read_names(path):
         return set(line.strip() for line in stream if line.strip())
 
 
-# Nets that a pass found in a violation with a changed net lose their
-# wire in the next pass and are routed again with the changed nets.
+# The first pass routes the changed nets. A pass that leaves router
+# violations writes its result, and the next pass starts from it and
+# routes again every net that takes part in a violation, held nets
+# included, with all other wires held.
 changed = read_names(os.path.join(build_dir, "eco_m1_nets.txt"))
-moved_file = os.path.join(build_dir, "eco_m1_moved_nets.txt")
-moved = read_names(moved_file) if os.environ.get("ECO_PASS", "1") != "1" else set()
-routed = changed | moved
 route_pass = int(os.environ.get("ECO_PASS", "1"))
-last_pass = int(os.environ.get("ECO_PASSES", "3"))
+last_pass = int(os.environ.get("ECO_PASSES", "6"))
+if route_pass == 1:
+    source_name = "6_eco_m1_edit"
+    routed = set(changed)
+else:
+    source_name = f"6_eco_m1_pass{route_pass - 1}"
+    routed = read_names(os.path.join(build_dir, f"eco_m1_pass{route_pass}_nets.txt"))
+moved_file = os.path.join(build_dir, "eco_m1_moved_nets.txt")
+moved = read_names(moved_file) if route_pass > 1 else set()
 
 tech = Tech()
 design = Design(tech)
-tcl = design.evalTclString
+
+
+def tcl(command):
+    """Runs a Tcl command of the session and stops on its error."""
+    result = design.evalTclString(f"if {{[catch {{{command}}} message]}} {{ set message \"error: $message\" }}; set message")
+    if result.startswith("error: "):
+        fail(f"{command.split()[0]}: {result[7:]}")
+    return result
+
+
 tcl(f"set ::env(BUILD_DIR) {build_dir}")
 tcl(f"source {root_dir}/flow/settings.tcl")
 tcl("read_lef $tech_lef")
 tcl("read_lef $cell_lef")
 tcl("foreach master $sram_masters { read_lef $platform_dir/lef/$master.lef }")
-tcl(f"read_def {build_dir}/6_eco_m1_edit.def")
+tcl(f"read_def {build_dir}/{source_name}.def")
 tcl(f"set_thread_count {threads}")
 block = openroad.get_db_block()
 
 # ----------------------------------------------------------------------
 # Held nets
 # ----------------------------------------------------------------------
+
+# Nets routed in this pass start without a wire.
+for name in routed:
+    net = block.findNet(name)
+    if net is not None and net.getWire() is not None:
+        odb.dbWire.destroy(net.getWire())
 
 held = 0
 held_shapes = 0
@@ -93,10 +115,16 @@ print(f"eco_m1_route: {held} nets held as special wiring, {held_shapes} shapes")
 
 tcl("set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
 tcl("dict for {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }")
+if os.environ.get("ECO_HIGH_LAYERS") == "1":
+    tcl("set_global_routing_layer_adjustment Metal2 0.95")
+    tcl("set_global_routing_layer_adjustment Metal3 0.95")
+drc_report = os.path.join(reports, "eco_m1_drc.rpt")
+if os.path.exists(drc_report):
+    os.remove(drc_report)
 tcl(f"global_route -allow_congestion -congestion_report_file {reports}/eco_m1_congestion.rpt")
 bottom = os.environ.get("ECO_BOTTOM", "$min_routing_layer")
 tcl(f"set_routing_layers -signal {bottom}-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
-tcl(f"detailed_route -output_drc {reports}/eco_m1_drc.rpt -verbose 1 -droute_end_iter {os.environ.get('ECO_DR_ITER', '8')}")
+tcl(f"detailed_route -output_drc {reports}/eco_m1_drc.rpt -verbose 1 -droute_end_iter {os.environ.get('ECO_DR_ITER', '10')}")
 
 unrouted = [name for name in sorted(routed) if block.findNet(name) is not None
             and block.findNet(name).getWire() is None
@@ -104,36 +132,68 @@ unrouted = [name for name in sorted(routed) if block.findNet(name) is not None
 if unrouted:
     fail(f"{len(unrouted)} nets without a wire: {unrouted[:10]}")
 
-# Router violations, and the held nets that take part in them
+# Router violations, the nets that take part in them, and the held nets
+# with a shape near one. A violation between two routed nets that stays
+# in the next pass needs room that only a neighbour can give.
 violations = 0
-blocking = set()
-with open(os.path.join(reports, "eco_m1_drc.rpt")) as stream:
+involved = set()
+boxes = []
+with open(drc_report) as stream:
     for line in stream:
+        line = line.strip()
         if line.startswith("violation type"):
             violations += 1
-        elif line.strip().startswith("srcs:"):
+        elif line.startswith("srcs:"):
             for source in line.split()[1:]:
                 if source.startswith("net:"):
-                    name = source[4:].replace("\\", "")
-                    net = block.findNet(name) or block.findNet(source[4:])
-                    if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-                        blocking.add(net.getName())
-print(f"eco_m1_route: pass {route_pass}, {len(routed)} nets routed ({len(moved)} moved), "
-      f"{violations} router violations, {len(blocking)} held nets in them")
+                    net = block.findNet(source[4:])
+                    if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+                        involved.add(net.getName())
+        elif line.startswith("bbox"):
+            numbers = [float(value) for value in line.replace("(", " ").replace(")", " ").replace(",", " ").split()
+                       if value.replace(".", "").replace("-", "").isdigit()]
+            boxes.append([round(value * 1000) for value in numbers[:4]])
 
-if violations and blocking and route_pass < last_pass:
-    with open(moved_file, "w") as stream:
-        stream.write("\n".join(sorted(moved | blocking)) + "\n")
-    os.environ["ECO_PASS"] = str(route_pass + 1)
-    sys.stdout.flush()
-    os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__)])
+NEIGHBOURHOOD = 1500
+if boxes and route_pass > 1:
+    for net in block.getNets():
+        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        # Long nets and nets with a diode stay held, since routed again
+        # they could break an antenna ratio.
+        if any(iterm.getInst().getMaster().getName() == "sg13g2_antennanp" for iterm in net.getITerms()):
+            continue
+        span = net.getTermBBox()
+        if span.dx() + span.dy() > 300000:
+            continue
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                for x1, y1, x2, y2 in boxes:
+                    if (sbox.xMin() < x2 + NEIGHBOURHOOD and sbox.xMax() > x1 - NEIGHBOURHOOD
+                            and sbox.yMin() < y2 + NEIGHBOURHOOD and sbox.yMax() > y1 - NEIGHBOURHOOD):
+                        involved.add(net.getName())
+# No diode can be added. A routed net over an antenna ratio is routed
+# again in the next pass, whose global route holds back most of Metal2
+# and Metal3, so that long runs go up to Metal4 and Metal5 and the lower
+# layers near its gates stay short.
+antenna_report = os.path.join(reports, "eco_m1_antenna_pass.rpt")
+antenna_count = int(tcl(f"check_antennas -report_file {antenna_report}") or 0)
+over_ratio = set()
+if antenna_count:
+    with open(antenna_report) as stream:
+        over_ratio = set(line.split()[1] for line in stream if line.startswith("Net: "))
+    if len(over_ratio) != antenna_count:
+        fail(f"check_antennas found {antenna_count} nets, its report names {len(over_ratio)}")
+involved |= over_ratio & routed
+print(f"eco_m1_route: pass {route_pass}, {len(routed)} nets routed, {violations} router violations, "
+      f"{len(over_ratio)} nets over an antenna ratio, {len(involved)} nets in them")
 
 # ----------------------------------------------------------------------
 # Copy into the edited database
 # ----------------------------------------------------------------------
 
 edited_db = odb.dbDatabase.create()
-odb.read_db(edited_db, os.path.join(build_dir, "6_eco_m1_edit.odb"))
+odb.read_db(edited_db, os.path.join(build_dir, f"{source_name}.odb"))
 edited = edited_db.getChip().getBlock()
 edited_tech = edited_db.getTech()
 
@@ -195,6 +255,16 @@ def copy_wire(source, target_net):
     encoder.end()
 
 
+def wire_length(wire):
+    length = 0
+    for shape in wire_shapes(wire, layer_width):
+        if len(shape) == 2:
+            layer, (x1, y1, x2, y2) = shape
+            length += max(x2 - x1, y2 - y1) - layer.getWidth()
+    return length / 1000.0
+
+
+lengths = {}
 copied = 0
 for name in sorted(routed):
     source = block.findNet(name)
@@ -202,18 +272,45 @@ for name in sorted(routed):
     if source is None or target is None:
         fail(f"net {name} missing from a database")
     if target.getWire() is not None:
-        if name in changed:
+        if route_pass == 1:
             fail(f"changed net {name} still has a wire in the edited database")
         odb.dbWire.destroy(target.getWire())
     if source.getWire() is not None:
         copy_wire(source.getWire(), target)
+        lengths[name] = wire_length(source.getWire())
         copied += 1
+moved |= routed - changed
+
+# Lengths of this pass's wires, added to those of earlier passes
+lengths_file = os.path.join(reports, "eco_m1_nets.rpt")
+if route_pass > 1 and os.path.exists(lengths_file):
+    with open(lengths_file) as stream:
+        for line in stream.readlines()[1:]:
+            name, value = line.split()
+            lengths.setdefault(name, float(value))
+with open(lengths_file, "w") as stream:
+    stream.write(f"{'net':48s} {'wire (um)':>10s}\n")
+    for name in sorted(lengths, key=lambda key: -lengths[key]):
+        stream.write(f"{name:48s} {lengths[name]:10.1f}\n")
+print(f"eco_m1_route: pass {route_pass}, {copied} nets copied, {len(moved)} held nets moved so far")
+
+if (violations or over_ratio & routed) and route_pass < last_pass:
+    odb.write_db(edited_db, os.path.join(build_dir, f"6_eco_m1_pass{route_pass}.odb"))
+    odb.write_def(edited, os.path.join(build_dir, f"6_eco_m1_pass{route_pass}.def"))
+    with open(os.path.join(build_dir, f"eco_m1_pass{route_pass + 1}_nets.txt"), "w") as stream:
+        stream.write("\n".join(sorted(involved)) + "\n")
+    with open(moved_file, "w") as stream:
+        stream.write("\n".join(sorted(moved)) + "\n")
+    os.environ["ECO_PASS"] = str(route_pass + 1)
+    os.environ["ECO_HIGH_LAYERS"] = "1" if over_ratio & routed else "0"
+    sys.stdout.flush()
+    os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__)])
 
 odb.write_db(edited_db, os.path.join(build_dir, "6_eco_m1_routed.odb"))
 with open(os.path.join(reports, "eco_m1_route.rpt"), "w") as stream:
-    stream.write(f"passes {route_pass}\nchanged nets {len(changed)}\nmoved nets {len(moved)}\n"
+    stream.write(f"passes {route_pass}\nchanged nets {len(changed)}\nheld nets moved {len(moved)}\n"
                  f"router violations {violations}\n")
     stream.write("".join(f"moved {name}\n" for name in sorted(moved)))
-print(f"eco_m1_route: {copied} nets routed and copied, {len(moved)} of them moved held nets")
-if violations:
-    fail(f"{violations} router violations after {route_pass} passes, see {reports}/eco_m1_drc.rpt")
+if violations or over_ratio & routed:
+    fail(f"{violations} router violations and {len(over_ratio & routed)} nets over an antenna ratio "
+         f"after {route_pass} passes, see {reports}")
