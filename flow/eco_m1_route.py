@@ -134,7 +134,18 @@ if unrouted:
 
 # Router violations, the nets that take part in them, and the held nets
 # with a shape near one. A violation between two routed nets that stays
-# in the next pass needs room that only a neighbour can give.
+# in the next pass needs room that only a neighbour can give. Long held
+# nets and held nets with a diode stay held, since routed again they
+# could break an antenna ratio.
+def movable(net):
+    if not net.isSpecial():
+        return True
+    if any(iterm.getInst().getMaster().getName() == "sg13g2_antennanp" for iterm in net.getITerms()):
+        return False
+    span = net.getTermBBox()
+    return span.dx() + span.dy() <= 300000
+
+
 violations = 0
 involved = set()
 boxes = []
@@ -147,7 +158,7 @@ with open(drc_report) as stream:
             for source in line.split()[1:]:
                 if source.startswith("net:"):
                     net = block.findNet(source[4:])
-                    if net is not None and net.getSigType() not in ("POWER", "GROUND"):
+                    if net is not None and net.getSigType() not in ("POWER", "GROUND") and movable(net):
                         involved.add(net.getName())
         elif line.startswith("bbox"):
             numbers = [float(value) for value in line.replace("(", " ").replace(")", " ").replace(",", " ").split()
@@ -157,14 +168,7 @@ with open(drc_report) as stream:
 NEIGHBOURHOOD = 1500
 if boxes and route_pass > 1:
     for net in block.getNets():
-        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        # Long nets and nets with a diode stay held, since routed again
-        # they could break an antenna ratio.
-        if any(iterm.getInst().getMaster().getName() == "sg13g2_antennanp" for iterm in net.getITerms()):
-            continue
-        span = net.getTermBBox()
-        if span.dx() + span.dy() > 300000:
+        if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or not movable(net):
             continue
         for swire in net.getSWires():
             for sbox in swire.getWires():
@@ -186,7 +190,7 @@ if antenna_count:
         fail(f"check_antennas found {antenna_count} nets, its report names {len(over_ratio)}")
 involved |= over_ratio & routed
 print(f"eco_m1_route: pass {route_pass}, {len(routed)} nets routed, {violations} router violations, "
-      f"{len(over_ratio)} nets over an antenna ratio, {len(involved)} nets in them")
+      f"{len(over_ratio & routed)} of them over an antenna ratio, {len(involved)} nets for the next pass")
 
 # ----------------------------------------------------------------------
 # Copy into the edited database
