@@ -991,7 +991,8 @@ places or sizes a cell. Its steps are these.
    pass that leaves router violations is followed by one that routes
    again every net in a violation, held nets included, with all other
    wires held, and from the second pass on every held net with a shape
-   within 1.5 um of a violation, for at most six passes. A router pass
+   within 1.5 um of a violation when the pass before did not lower the
+   count of violations, for at most ten passes. A router pass
    in a new session on the whole routed database routed every net
    again (runs r08, r09 and r12), which this avoids.
 5. ``flow/eco_m1_finish.tcl`` checks that the cell digest is still that

@@ -1,10 +1,14 @@
 # ----------------------------------------------------------------------
 # final_m1_start.sha256
-# Cell digest of release 1.1's final layout
+# Cell digest of the final layout that final_m1 starts from
 # ----------------------------------------------------------------------
 
-# Written by layout_digest (flow/layout_digest.tcl) from the final
-# revision's 6_final.odb of run r21: SHA-256 of every cell's name,
-# master, location, orientation and status with the die and core
-# boxes, then the number of cells.
-86fc4d467fe26a87381e637585868d74c19d14628f8ce587f77e891d5b5d2259 258889
+# Written by layout_digest (flow/layout_digest.tcl): SHA-256 of every
+# cell's name, master, location, orientation and status with the die and
+# core boxes, then the number of cells. This is the final revision's
+# 6_final.odb of release 1.2's clean build (run r25), signed off in the
+# same run as the change. Release 1.1's final layout (run r21) gave
+# 86fc4d467fe26a87381e637585868d74c19d14628f8ce587f77e891d5b5d2259 with
+# 258,889 cells; the rebuild differs from it from the placement on (run
+# record r25).
+ec2f2bca6bd38891d6f6a6ae9c7c46a89450084c8035e25a878f3bfa5c439981 258893

@@ -46,7 +46,7 @@ def read_names(path):
 # included, with all other wires held.
 changed = read_names(os.path.join(build_dir, "eco_m1_nets.txt"))
 route_pass = int(os.environ.get("ECO_PASS", "1"))
-last_pass = int(os.environ.get("ECO_PASSES", "6"))
+last_pass = int(os.environ.get("ECO_PASSES", "10"))
 if route_pass == 1:
     source_name = "6_eco_m1_edit"
     routed = set(changed)
@@ -165,8 +165,11 @@ with open(drc_report) as stream:
                        if value.replace(".", "").replace("-", "").isdigit()]
             boxes.append([round(value * 1000) for value in numbers[:4]])
 
+# Neighbours join only when a pass has not lowered the count of
+# violations, since moving them also disturbs wires that were clean.
 NEIGHBOURHOOD = 1500
-if boxes and route_pass > 1:
+last_violations = int(os.environ.get("ECO_LAST_VIOLATIONS", "-1"))
+if boxes and route_pass > 1 and violations >= last_violations:
     for net in block.getNets():
         if not net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or not movable(net):
             continue
@@ -306,6 +309,7 @@ if (violations or over_ratio & routed) and route_pass < last_pass:
     with open(moved_file, "w") as stream:
         stream.write("\n".join(sorted(moved)) + "\n")
     os.environ["ECO_PASS"] = str(route_pass + 1)
+    os.environ["ECO_LAST_VIOLATIONS"] = str(violations)
     os.environ["ECO_HIGH_LAYERS"] = "1" if over_ratio & routed else "0"
     sys.stdout.flush()
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-exit", os.path.abspath(__file__)])
