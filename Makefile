@@ -255,7 +255,7 @@ ci: $(BUILD)/4_place.odb
 # The final revision is signed off after the base, whose routed database
 # is the start of its frozen pins and outline, and its metal-only change
 # final_m1 after the final revision, whose finished database is its start.
-signoff: check xcheck scan $(BUILD)/6_final.odb views readviews
+signoff: check xcheck scan $(BUILD)/1_synth.v $(BUILD)/6_final.odb views readviews
 	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --record
 ifeq ($(REVISION),base)
 	$(MAKE) signoff REVISION=final
