@@ -124,7 +124,10 @@ if os.path.exists(drc_report):
 tcl(f"global_route -allow_congestion -congestion_report_file {reports}/eco_m1_congestion.rpt")
 bottom = os.environ.get("ECO_BOTTOM", "$min_routing_layer")
 tcl(f"set_routing_layers -signal {bottom}-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
-tcl(f"detailed_route -output_drc {reports}/eco_m1_drc.rpt -verbose 1 -droute_end_iter {os.environ.get('ECO_DR_ITER', '10')}")
+# A pass of a few nets takes seconds an iteration, and the router's later
+# iterations widen their search.
+iterations = os.environ.get("ECO_DR_ITER", "10" if len(routed) > 50 else "40")
+tcl(f"detailed_route -output_drc {reports}/eco_m1_drc.rpt -verbose 1 -droute_end_iter {iterations}")
 
 unrouted = [name for name in sorted(routed) if block.findNet(name) is not None
             and block.findNet(name).getWire() is None
