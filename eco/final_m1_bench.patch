@@ -6,7 +6,7 @@
 diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 --- a/tb/rtr_core_tb.sv
 +++ b/tb/rtr_core_tb.sv
-@@ -3987,6 +3987,499 @@
+@@ -3987,6 +3987,518 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -269,7 +269,8 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +  // A group header waits at an arbiter while its input's bit is written.
 +  // From 1 to 0 with both members locked: it keeps its group and takes
 +  // member 5, which frees first. From 0 to 1 with member 2 locked and
-+  // member 5 free: it keeps member 2.
++  // member 5 free: it keeps member 2. Last, a group packet paused on
++  // member 5 keeps it when the bit is cleared and member 2 frees.
 +  task automatic write_while_waiting();
 +    for (int vc = 0; vc < NUM_VC; vc++) begin
 +      rtr_packet holders [$];
@@ -301,6 +302,21 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +      holders[0].pause_at = -1;
 +      expect_member(packet, 2, 200);
 +      wait_idle(4000);
++
++      // A packet that holds its output
++      holders.delete();
++      holders.push_back(hold_output(4, 2, vc));
++      wait_cycles(60);
++      check_holders(holders);
++      packet = send_packet(source, vc, ROW_PAIR_LOW_HIGH, 20);
++      packet.pause_at = 6;
++      expect_member(packet, 5, 100);
++      set_adaptive(source, 0);
++      holders[0].pause_at = -1;
++      wait_cycles(60);
++      packet.pause_at = -1;
++      wait_idle(4000);
++      set_adaptive(source, 1);
 +    end
 +  endtask
 +
@@ -418,10 +434,11 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +    end
 +  endtask
 +
-+  // Group, deleting group and path packets from every input, with frames
++  // Group, deleting group, single-port and path packets from every
++  // input, with frames
 +  task automatic group_mix(int steps);
 +    int addresses[$];
-+    addresses = '{ROW_PAIR_LOW_HIGH, ROW_PAIR_DELETE, ROW_LOW_THREE, ROW_SPREAD, ROW_HIGH_PAIR, 0};
++    addresses = '{ROW_PAIR_LOW_HIGH, ROW_PAIR_DELETE, ROW_LOW_THREE, ROW_SPREAD, ROW_HIGH_PAIR, 32, 0};
 +    for (int step = 0; step < steps; step++) begin
 +      for (int p = 0; p < PORTS; p++)
 +        for (int v = 0; v < NUM_VC; v++)
@@ -430,6 +447,8 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
 +            address = addresses[$urandom_range(addresses.size() - 1)];
 +            if (address == 0)
 +              address = 1 + $urandom_range(PORTS - 1);
++            else if (address == 32)
++              address = 32 + $urandom_range(PORTS - 1);
 +            void'(send_packet(p, v, address, $urandom_range(1, 12)));
 +          end
 +      if (step % 3 == 0)
@@ -506,7 +525,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
    // Run
    // ----------------------------------------------------------------------
  
-@@ -4001,7 +4494,8 @@
+@@ -4001,7 +4513,8 @@
      model = new();
  
      case (test_name)
@@ -516,7 +535,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
        "resets", "ring_resets": watchdog_cycles = 100000;
        "random", "two_vc":   watchdog_cycles = 50000;
        "workload":           watchdog_cycles = 60000;
-@@ -4043,7 +4537,8 @@
+@@ -4043,7 +4556,8 @@
      @(negedge ring_clk);
  
      // The bench has twelve runs at most, so the final revision runs its
@@ -526,7 +545,7 @@ diff -ruN a/tb/rtr_core_tb.sv b/tb/rtr_core_tb.sv
      case (test_name)
        "workload":   test_workload();
        "latency":    test_latency();
-@@ -4056,11 +4551,15 @@
+@@ -4056,11 +4570,15 @@
        "two_vc":     test_two_vc();
        "errors":     test_errors();
        "ecc":        test_ecc();
