@@ -566,7 +566,7 @@ and M6 to M9 by a reader who had no part in it. Table 7 lists them.
      - serious
      - The flip-flop holds the complement, and the read and the routing
        take it inverted, as synthesis maps a register that resets to 1.
-     - ``test=in_ctrl``, reset value (``in_ctrl_reset``), and the
+     - ``test=regs`` of final_m1, reset value (``in_ctrl_reset``), and the
        equivalence check
    * - M3
      - A resynthesized cone adds cells and uses masters that no spare
@@ -610,7 +610,7 @@ and M6 to M9 by a reader who had no part in it. Table 7 lists them.
        inverter gives ``path_valid[2] || !adaptive`` to the
        ``result_group`` NOR2. The connection list names these pins, and
        the ECO checks that each carries its port's ``path_valid[2]``.
-     - the equivalence check, and ``test=in_ctrl`` on every port with
+     - the equivalence check, and ``test=regs`` of final_m1 on every port with
        the lowest member locked and a member that differs in bit 2 free
        (``off_every_port``)
    * - M7

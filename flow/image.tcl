@@ -31,6 +31,25 @@ proc save_layout_image {} {
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+
+  # IMAGE_SPARES=1 shows the spares that a metal-only change took and
+  # its new nets over the cells, with the other wires hidden.
+  if {[env_or IMAGE_SPARES 0] == 1} {
+    gui::set_display_controls "Nets/*" visible false
+    set block [ord::get_db_block]
+    set used  [odb::dbStringProperty_find $block spare_used]
+    if {$used eq "NULL"} {
+      error "image: the database lists no used spares"
+    }
+    foreach name [$used getValue] {
+      gui::highlight_inst $name 0
+    }
+    foreach net [$block getNets] {
+      if {[string match eco_m1_* [$net getName]]} {
+        gui::highlight_net [$net getName] 1
+      }
+    }
+  }
   save_image -width $::drawn_width $::drawn_image
 }
 
