@@ -13,6 +13,7 @@
 # copied into the edited database, which keeps everything else as it was.
 
 import os
+import shutil
 import sys
 
 import odb
@@ -134,6 +135,8 @@ unrouted = [name for name in sorted(routed) if block.findNet(name) is not None
             and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
 if unrouted:
     fail(f"{len(unrouted)} nets without a wire: {unrouted[:10]}")
+
+shutil.copy(drc_report, os.path.join(reports, f"eco_m1_drc_pass{route_pass}.rpt"))
 
 # Router violations, the nets that take part in them, and the held nets
 # with a shape near one. A violation between two routed nets that stays
