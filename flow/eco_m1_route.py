@@ -143,13 +143,15 @@ shutil.copy(drc_report, os.path.join(reports, f"eco_m1_drc_pass{route_pass}.rpt"
 # in the next pass needs room that only a neighbour can give. Long held
 # nets and held nets with a diode stay held, since routed again they
 # could break an antenna ratio.
+# From the sixth pass on a long held net without a diode may move too,
+# and the antenna check of its pass then judges it.
 def movable(net):
     if not net.isSpecial():
         return True
     if any(iterm.getInst().getMaster().getName() == "sg13g2_antennanp" for iterm in net.getITerms()):
         return False
     span = net.getTermBBox()
-    return span.dx() + span.dy() <= 300000
+    return span.dx() + span.dy() <= 300000 or route_pass >= 5
 
 
 violations = 0
