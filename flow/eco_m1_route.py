@@ -123,7 +123,9 @@ drc_report = os.path.join(reports, "eco_m1_drc.rpt")
 if os.path.exists(drc_report):
     os.remove(drc_report)
 tcl(f"global_route -allow_congestion -congestion_report_file {reports}/eco_m1_congestion.rpt")
-bottom = os.environ.get("ECO_BOTTOM", "$min_routing_layer")
+# Two abutting spares can have pins whose Metal2 landings clash. From the
+# eighth pass on the router may leave such a pin on Metal1.
+bottom = os.environ.get("ECO_BOTTOM", "Metal1" if route_pass >= 8 else "$min_routing_layer")
 tcl(f"set_routing_layers -signal {bottom}-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
 # A pass of a few nets takes seconds an iteration, and the router's later
 # iterations widen their search.
