@@ -123,9 +123,11 @@ drc_report = os.path.join(reports, "eco_m1_drc.rpt")
 if os.path.exists(drc_report):
     os.remove(drc_report)
 tcl(f"global_route -allow_congestion -congestion_report_file {reports}/eco_m1_congestion.rpt")
-# Two abutting spares can have pins whose Metal2 landings clash. From the
-# eighth pass on the router may leave such a pin on Metal1.
-bottom = os.environ.get("ECO_BOTTOM", "Metal1" if route_pass >= 8 else "$min_routing_layer")
+# Two abutting spares can have pins whose Metal2 landings clash, and a
+# long held net may cover a pin's landings. From the sixth pass on the
+# router may leave such a pin on Metal1. In run r25 moving a long held
+# net instead put it over an antenna ratio (594 on Metal3).
+bottom = os.environ.get("ECO_BOTTOM", "Metal1" if route_pass >= 6 else "$min_routing_layer")
 tcl(f"set_routing_layers -signal {bottom}-$max_routing_layer -clock $min_routing_layer-$max_routing_layer")
 # A pass of a few nets takes seconds an iteration, and the router's later
 # iterations widen their search.
@@ -145,15 +147,13 @@ shutil.copy(drc_report, os.path.join(reports, f"eco_m1_drc_pass{route_pass}.rpt"
 # in the next pass needs room that only a neighbour can give. Long held
 # nets and held nets with a diode stay held, since routed again they
 # could break an antenna ratio.
-# From the sixth pass on a long held net without a diode may move too,
-# and the antenna check of its pass then judges it.
 def movable(net):
     if not net.isSpecial():
         return True
     if any(iterm.getInst().getMaster().getName() == "sg13g2_antennanp" for iterm in net.getITerms()):
         return False
     span = net.getTermBBox()
-    return span.dx() + span.dy() <= 300000 or route_pass >= 5
+    return span.dx() + span.dy() <= 300000
 
 
 violations = 0

@@ -10,24 +10,29 @@ schedule, broadcast and time broadcast, and a 20 MHz register ring. It
 is one flat block with ten SRAM macros, timed at 140 MHz at the slow
 corner (1.08 V, 125 C). Two revisions share one outline and pin
 placement: `base`, and `final`, which adds adaptive group routing as a
-patch on the base RTL (`eco/`).
+patch on the base RTL (`eco/`). A third, `final_m1`, is a metal-only
+change of the final revision's layout that gives each input port a
+register bit to turn adaptive routing off.
 
 ![Routed base revision, run r20](runs/r20_route.png)
 
-The routed final revision is in `runs/r21_route.png`.
+The routed final revision is in `runs/r25_final_route.png`, and the
+spares and new nets of `final_m1` in `runs/r25_final_m1_spares.png`.
 
-Release 1.1 carries short packets at full rate whatever their addresses,
-bounds the wait of a group header in the final revision, adds spare
-cells for metal-only changes, and changes the ECO stage, the route
-stage's repair and the flow's hold repair. Both revisions are signed
-off: one build folder on a clean checkout ended SIGNOFF PASS for
-`rtr_core-base` (run r20) and `rtr_core-final` (run r21).
+Release 1.2 adds `final_m1`: register `IN_CTRL` at 0x0100 + 0x10 n + 7,
+bit 0 `adaptive` (reset 1), with which a port's group headers go to the
+lowest port of their mask as in the base revision (interface
+specification, sections 4.6 and 6.2). It is made on spare cells in the
+metal and via layers alone, and its sign-off variant freezes the base
+layers, pins, pin order and outline against the final layout that it
+starts from. @@VERDICT@@
 
 The table gives the specification's targets against the figures of the
-sign-off runs r20 (base) and r21 (final). Synthesis to clock tree ran on
-a clean checkout of commit 987c181, the route stage and later stages at
-commit 84af5c4, and the sign-off runs at commit 1dee817, whose changes
-after 987c181 touch no earlier stage's input (run records r20 and r21).
+sign-off runs of run r25, one build folder on a clean clone of commit
+5bd234c into which later commits were pulled (run record r25 names the
+commit of each stage). The base figures equal those of release 1.1 (run
+r20). The final revision's layout differs from release 1.1's from the
+placement on, so its figures are new.
 
 | Target | Specification | Base, r20 | Final, r21 |
 |---|---|---|---|
