@@ -992,12 +992,15 @@ places or sizes a cell. Its steps are these.
    again every net in a violation, held nets included, with all other
    wires held, and from the second pass on every held net with a shape
    within 1.5 um of a violation when the pass before did not lower the
-   count of violations, for at most ten passes. A router pass
+   count of violations, for at most ten passes, after which what is left
+   is reported for sign-off's DRC to judge. Long held nets and nets with
+   a diode stay held, and from the sixth pass the router may use Metal1
+   at pins. A router pass
    in a new session on the whole routed database routed every net
    again (runs r08, r09 and r12), which this avoids.
 5. ``flow/eco_m1_finish.tcl`` checks that the cell digest is still that
-   of the start, that every changed net has a wire, that no net is over
-   an antenna ratio, since no diode can be added, and the spares, and
+   of the start, that every changed net has a wire, and the spares,
+   names the nets over an antenna ratio, which no diode may mend, and
    writes the final database, DEF, netlist and GDS.
 
 The sign-off variant ``rtr_core-final_m1`` keeps ``base_layers``,

@@ -63,6 +63,54 @@ placement on, so its figures are new.
 Run records are in `runs/` (`runs.rst` holds the run table), and
 `runs/signoff.csv` holds the figures recorded by both sign-off runs.
 
+## Release 1.2
+
+The changes since release 1.1 (commit 13cb6c5) are these.
+
+- Revision `final_m1`: `IN_CTRL.adaptive` in every input port, read
+  and written at 0x0100 + 0x10 n + 7, reset 1 by a core reset and left
+  by a ring reset. With the bit at 0 a group header is routed as in the
+  base revision, to the lowest port of its mask. The bit is read when a
+  header's lookup returns, so a packet routed before a write keeps its
+  route (interface specification, section 4.6). The RTL change is
+  `eco/final_m1_rtl.patch` after `eco/final_rtl.patch`, and the bench
+  cases and reference model `eco/final_m1_bench.patch` after
+  `eco/final_bench.patch`. The change was reviewed as a proposal before
+  its RTL was written (design review, Table 7).
+- The change is made in the metal and via layers alone on the final
+  revision's finished layout (design specification, sections 3.6, 5.1
+  and 7). `eco/final_m1_connections.txt` maps it onto 14 spare cells a
+  port, 112 in all. The group term is gated on its early input,
+  `path_valid[2]`, because synthesis repeated it in four ports and the
+  table field's path is late. The changed nets are routed with every
+  other wire held, in passes that route again the nets of each router
+  violation. The used spares leave the spare checks through the
+  database property `spare_used`.
+- Each layout stage runs at the thread count of runs r20 and r21 (4 to
+  the clock tree, 7 for the route, 6 after). The base revision rebuilt
+  exactly. The final revision did not: its placement mirrored one
+  instance fewer than in run r21, and the cause was not found. Its
+  rebuilt layout, signed off in run r25, is the start of `final_m1`,
+  whose cell digest is kept in `eco/final_m1_start.sha256`.
+- The route stage's repair step sizes cells found by `repair_timing` in
+  a session of its own and routes their nets again in the routing
+  session, where `repair_timing` stopped with EST-0104 (runs r19 and
+  r23). In run r25 it mended the final revision's setup miss after
+  detailed routing by sizing one cell, and setup closed at +0.329 ns.
+- CI runs the bench, coverage and mutant checks of `final_m1` beside
+  those of the final revision.
+
+| Item | Base | Final | final_m1 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS (r25) | SIGNOFF PASS (r25) | @@M1VERDICT@@ |
+| RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` | the final revision's with `eco/final_m1_rtl.patch` |
+| Bench | `tb/` | `tb/` with `eco/final_bench.patch` | the final revision's with `eco/final_m1_bench.patch` |
+| Layout | stages from the RTL | stages from the RTL | metal-only stage on the final layout |
+| Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline | `rtr_core-final_m1`, frozen base layers, pins, pin order and outline |
+
+Releases 1.0 (commit a1d6f79) and 1.1 (commit 13cb6c5) stay buildable
+from their commits, with their own flow and bench.
+
 ## Release 1.1
 
 The changes since release 1.0 (commit a1d6f79) are these.
@@ -145,8 +193,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the flow of the base revision through placement, then the
 sign-off command's lock, design, bench, coverage, mutant, placement and
 goal checks of the base revision on the placed database beside the lock,
-design, bench, coverage and mutant checks of the final revision, on half
-the threads each. The project's own floorplan and scan checks, the
+design, bench, coverage and mutant checks of the final revision and of
+`final_m1`, on half the threads each. The project's own floorplan and scan checks, the
 four-state reset check, a scan shift simulation through every chain of
 the placed netlist, and the sign-off command's early check on the placed
 database follow. The stages can be run alone:
@@ -175,9 +223,9 @@ database follow. The stages can be run alone:
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-bench` | the same with the placement check and the goals, on the placed database |
-| `make benches` | `make bench` of both revisions side by side |
+| `make benches` | `make bench` of the three revisions side by side |
 | `make drc-extra` | DRC of the final layout with the kit's extra rules, about 100 minutes at `THREADS=3`, outputs in `build/base/drc_extra` |
-| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run, of the base and then of the final revision |
+| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run, of the base revision, then of the final revision and then of `final_m1` |
 
 `REVISION=final` builds the final revision with the same targets, in
 `build/final`. Make copies `rtl/` and `tb/` there, applies
@@ -190,17 +238,33 @@ holds the pins, their order and the outline to the base revision's final
 layout. `make` with the base revision reads and builds exactly what it
 did before.
 
+`REVISION=final_m1` applies `eco/final_m1_rtl.patch` and
+`eco/final_m1_bench.patch` after the final revision's patches, in
+`build/final_m1`. `make synth` synthesizes the patched RTL, which the
+equivalence check reads. `make finish` first builds the final revision
+to `build/final/6_final.odb` and then runs the metal-only stage on it:
+`eco_m1_access.py`, `eco_m1.tcl`, `eco_m1_route.py` and
+`eco_m1_finish.tcl` (design specification, section 7). The stage stops
+when the start's cell digest differs from `eco/final_m1_start.sha256`.
+Its `check`, `scan`, `early`, `views` and `signoff` targets take the
+stage's database and netlist. The targets `floorplan` to `eco` stop, since
+`final_m1` has no layout of its own RTL. The sign-off variant is
+`rtr_core-final_m1` (`signoff/final_m1.toml`), frozen against
+`build/final/6_final.odb`.
+
 A stage is redone when the content of one of its inputs changes, not its
-date. `THREADS` sets the thread count of every OpenROAD stage and the cores
-of `make bench` (8 by default, and in CI). With `THREADS=2`, `make bench`
+date. Each layout stage runs at its own fixed thread count (4 to the
+clock tree, 7 for the route, 6 after), and `THREADS` sets the cores of the
+checks and of `make bench` (8 by default, and in CI). With `THREADS=2`, `make bench`
 took 9 minutes 27 seconds, most of it in the Verilator builds of the
 bench, coverage and mutant checks, which run side by side, and `make bench
 REVISION=final` took 9 minutes 45 seconds. `make benches THREADS=2`, one
 core per revision, took 18 minutes 17 seconds. These times were taken
 before the four bench cases that catch the mutants were added, and were
-not measured again. `.ci/run` on a clean clone of commit 8ad8d0d, with
-`CI=true` and an empty home folder, passed in about 17 minutes at
-`THREADS=8` and the lowest priority.
+not measured again. `.ci/run` on a clean clone of commit f37c239, with
+`CI=true` and an empty home folder, passed in 1,209 seconds at
+`THREADS=8` and the lowest priority, beside a metal-only stage and a
+sign-off run.
 
 On this machine (15 cores, 47 GB), the stages to the clock tree took 7
 minutes for each revision and the route stage about 70 minutes at
