@@ -16,9 +16,11 @@ set block [ord::get_db_block]
 # Chain trace
 # ----------------------------------------------------------------------
 
-# Loads behind a net through non-inverting buffers, as {kind object}
-# pairs for scan data pins and scan outputs. Buffers that repair_design
-# put on a Q net also feed functional logic, so every branch is searched.
+# Loads behind a net through non-inverting buffers and delay cells, as
+# {kind object} pairs for scan data pins and scan outputs. Buffers that
+# repair_design put on a Q net also feed functional logic, so every
+# branch is searched. Delay cells come from hold repair after the clock
+# tree, which final_m1's finished database has.
 proc scan_loads {net} {
   set found {}
   set nets  [list $net]
@@ -37,7 +39,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[string match sg13g2_buf_* $master]} {
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         set out [pin_net $inst X]
         if {$out ne ""} {
           lappend nets $out
