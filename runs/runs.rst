@@ -230,3 +230,39 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - \-
      - \-
+   * - r24
+     - e75fd6d to 87e6cf5, final_m1 on release 1.1's final layout
+     - ECO stage trials: spare connections, route passes with held wires; equivalence passed
+     - \-
+     - \-
+     - \-
+     - 0
+     - 46 to 0 router violations by trial
+     - 2.496
+   * - r25
+     - 5bd234c to ad730ed, base
+     - make signoff, SIGNOFF PASS; every figure equal to r20
+     - +0.079 (sign-off)
+     - 0.00
+     - +0.090 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.378
+   * - r25
+     - 5bd234c to 242f6c2, final
+     - make signoff, SIGNOFF PASS; route repair sized one cell in a new session
+     - +0.329 (sign-off)
+     - 0.00
+     - +0.109 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.496
+   * - r25
+     - efe4fe7 to 2c1e8f0, final_m1
+     - metal-only ECO stage and sign-off: SIGNOFF FAIL on the fanout of 4 reset nets (9 of 8), every other check passed
+     - +0.330 (sign-off)
+     - 0.00
+     - +0.110 (sign-off, fast)
+     - 0
+     - 0 (main rules), 2 router violations left
+     - 2.496

@@ -25,7 +25,10 @@ lowest port of their mask as in the base revision (interface
 specification, sections 4.6 and 6.2). It is made on spare cells in the
 metal and via layers alone, and its sign-off variant freezes the base
 layers, pins, pin order and outline against the final layout that it
-starts from. @@VERDICT@@
+starts from. The base and final revisions are signed off (SIGNOFF
+PASS in run r25). `final_m1` is not: its sign-off run failed only the
+fanout of four reset nets (9 loads against 8), which stands in
+`signoff/pending` (Open items).
 
 The table gives the specification's targets against the figures of the
 sign-off runs of run r25, one build folder on a clean clone of commit
@@ -34,34 +37,37 @@ commit of each stage). The base figures equal those of release 1.1 (run
 r20). The final revision's layout differs from release 1.1's from the
 placement on, so its figures are new.
 
-| Target | Specification | Base, r20 | Final, r21 |
-|---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.079 ns | +0.171 ns |
-| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.090 ns | +0.098 ns |
-| Slew, capacitance, fanout | Liberty limits | met | met |
-| Clock-pin slew at typical | <= 150 ps | 75.2 ps | 70.6 ps |
-| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.174 ns | 0.164 ns |
-| Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 |
-| Throughput, two-word packets that change output | >= 3,960 | 4,000 | 4,000 |
-| Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 |
-| Throughput, two-word packets on one VC alternating two addresses of one output | >= 3,960 | 4,000 | 4,000 |
-| Throughput, the same rotating four addresses | >= 3,960 | 4,000 | 4,000 |
-| Header latency, no contention | <= 14 cycles | 13 | 13 |
-| Group header latency (final revision) | <= 14 cycles | \- | 13 |
-| Group header wait with every member held (final revision) | <= 16 cycles after the holder's packet | \- | 16 |
-| Cells less buffers and ties | at most 128,000 | 67,542 | 74,266 |
-| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 53% after | 49.0% | 51.3% |
-| Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) |
-| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 1,936 or 1,937 | 136 ring clock, 7 x 2,046 or 2,047 |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.118% | 0.116% |
-| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Coverage, lines and branches | 90% each | 100%, 99.6% | 100%, 99.6% |
-| DRC and LVS | clean | clean | clean |
-| Antenna ratio, sign-off check | at most 200 | met | met |
-| DRC with the kit's extra rules | clean | clean, 862 rules (`make drc-extra` on the r20 GDS) | clean, 862 rules (`make drc-extra` on the r21 GDS) |
+| Target | Specification | Base, r25 | Final, r25 | final_m1, r25 |
+|---|---|---|---|---|
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.079 ns | +0.329 ns | +0.330 ns |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.090 ns | +0.109 ns | +0.110 ns |
+| Slew, capacitance, fanout | Liberty limits | met | met | fanout not met on 4 reset nets (9 of 8) |
+| Clock-pin slew at typical | <= 150 ps | 75.2 ps | 72.0 ps | 72.0 ps |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.174 ns | 0.164 ns | 0.164 ns |
+| Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 | 4,000 |
+| Throughput, two-word packets that change output | >= 3,960 | 4,000 | 4,000 | 4,000 |
+| Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 | 4,000 |
+| Throughput, two-word packets on one VC alternating two addresses of one output | >= 3,960 | 4,000 | 4,000 | 4,000 |
+| Throughput, the same rotating four addresses | >= 3,960 | 4,000 | 4,000 | 4,000 |
+| Header latency, no contention | <= 14 cycles | 13 | 13 | 13 |
+| Group header latency (final revision) | <= 14 cycles | \- | 13 | 13 |
+| Group header wait with every member held (final revision) | <= 16 cycles after the holder's packet | \- | 16 | 16 |
+| Cells less buffers and ties | at most 128,000 | 67,542 | 74,266 | the final revision's, none added |
+| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 53% after | 49.0% | 51.3% | 51.3% |
+| Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) | the same (frozen check) |
+| Base layers, pins and pin order (final_m1) | unchanged against the final layout | \- | \- | 0 cells added, removed, resized or moved, 295 nets rerouted |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 1,936 or 1,937 | 136 ring clock, 7 x 2,046 or 2,047 | the same as the final revision |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.118% | 0.116% | 0.116% |
+| Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 100%, 99.6% | 100%, 99.6% | 100%, 99.6% |
+| Equivalence with the synthesized RTL | proved | proved | proved | proved, against the patched RTL |
+| DRC and LVS | clean | clean | clean | clean |
+| Antenna ratio, sign-off check | at most 200 | met | met | met |
+| DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | not run on the r25 GDS (r21's was clean) | @@DRCXM1@@ |
 
-Run records are in `runs/` (`runs.rst` holds the run table), and
-`runs/signoff.csv` holds the figures recorded by both sign-off runs.
+Run records are in `runs/` (`runs.rst` holds the run table, r24 and r25
+cover this release), and `runs/signoff.csv` holds the figures recorded
+by the three sign-off runs of r25.
 
 ## Release 1.2
 
@@ -102,7 +108,7 @@ The changes since release 1.1 (commit 13cb6c5) are these.
 
 | Item | Base | Final | final_m1 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS (r25) | SIGNOFF PASS (r25) | @@M1VERDICT@@ |
+| Sign-off verdict | SIGNOFF PASS (r25) | SIGNOFF PASS (r25) | SIGNOFF FAIL (r25), fanout of 4 reset nets, pending |
 | RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` | the final revision's with `eco/final_m1_rtl.patch` |
 | Bench | `tb/` | `tb/` with `eco/final_bench.patch` | the final revision's with `eco/final_m1_bench.patch` |
 | Layout | stages from the RTL | stages from the RTL | metal-only stage on the final layout |
@@ -312,29 +318,53 @@ address byte, carried two words per VC in the request, and let a waiting
 first word claim a locked output VC (design review, Tables 4 and 5).
 Release 1.1 looks every header up as it is received (Table 6). It added
 6,079 cells to the base and 10,278 to the final revision, and the
-outline held at 49.0% and 51.3% (runs r20 and r21).
+outline held at 49.0% and 51.3% (runs r20 and r21). Release 1.2 leaves
+the RTL of both revisions as it was and adds `final_m1` as a patch on
+the final revision's RTL, made in metal on its layout (Table 7).
 
 ## Open items
 
-What follows is not met, not checked, or holds only in part. No item
-fails a check of the sign-off runs r20 and r21, and `signoff/pending` is
-empty.
+What follows is not met, not checked, or holds only in part. The base
+and final revisions passed every check of their sign-off runs in run
+r25. `rtr_core-final_m1` failed one, which stands in `signoff/pending`.
 
-- The final revision's worst setup path, from the grant register of
-  output 6 to the grant pop of input 1 across the block, missed by 0.009
-  ns in run r18 and met with +0.171 ns in run r21, from the same global
-  route slack (+0.452 ns). Its margin rests on how the detailed router
-  lays out a few long grant nets. The route stage's repair step cannot
-  yet mend such a miss: in run r23, which routed r18's clock tree
-  database to the same miss, its `repair_timing` stopped with EST-0104
-  again, though it now runs ahead of the step's own incremental global
-  route, and the stage stopped. `ROUTE_REPAIR=0` then writes the routed
-  database unrepaired for sign-off to judge. Run r22 shows that the
-  step's database edits route. The base revision's margin is +0.079 ns,
-  after a loss of 0.36 ns in detailed routing.
-- The extra DRC rules (`make drc-extra`, 862 rules on each GDS of runs
-  r20 and r21) found nothing, but the sign-off command notes that they
-  did not check density.
+- `final_m1` is not signed off. Its sign-off run ended SIGNOFF FAIL on
+  the fanout of four reset nets, 9 loads against 8: each new IN_CTRL
+  flip-flop takes its reset from its port's request register, whose
+  reset leaf already drove 8 loads in four ports. The fix, a reset leaf
+  with a free load near each flip-flop, was not made in this release.
+  Every other check passed, the frozen base layers, pins, pin order and
+  outline, equivalence, DRC and LVS among them.
+
+- The flow does not rebuild release 1.1's final layout: the placement
+  of run r25 mirrored one instance fewer than run r21's, from the same
+  floorplan and power grid and at the same thread count, and three later
+  placements agree with r25. The cause was not found. Release 1.2's
+  final layout is that of r25, and `final_m1` starts from it.
+- The ECO stage of `final_m1` ran in two parts (run record r25, section
+  3): its route passes 8 to 10 were run again from pass 7's result after
+  a change of policy, so the signed layout was not made by one
+  uninterrupted run of the stage at the release commit. The stage run once from the start with the last
+  policy, by hand in a scratch folder, ended with 3 router violations
+  after ten passes, which sign-off's DRC has not judged.
+- The ECO route leaves what its ten passes do not clear to sign-off:
+  two router violations remained at port 5's group NOR2 in run r25,
+  between changed nets and held nets over 1.4 mm long, which it does not
+  move since a moved long net went over an antenna ratio. Sign-off's DRC
+  found no error there.
+- The ECO stage's route passes move held nets that take part in a
+  violation (39 in run r25, two clock leaf nets among them), so "every
+  other wire held" holds for all but those.
+- The route stage's repair step sized one cell in run r25 and has not
+  yet added a buffer; hold repair still runs `repair_timing` in the
+  routing session, which has not been needed since the EST-0104 stops
+  were seen only on setup repair.
+- The extra DRC rules (`make drc-extra`) found nothing on the GDS of
+  runs r20 and r21. @@DRCX@@ The sign-off command notes that they do not
+  check density.
+- The final revision's setup margin rests on how the detailed router
+  lays out a few long grant nets: the same global route gave +0.171 ns
+  in run r21 and a miss that the repair step mended in run r25.
 
 - A VC that has filled while its output was blocked runs at the rate of
   a lookup per packet (1,599 words per 1,000 cycles for alternating
@@ -349,21 +379,20 @@ empty.
   ports by one cycle until a table cycle goes unused (design
   specification, section 3.3). The bench's row-write case read 3,992
   words per 1,000 cycles.
-- The route stage's repair step has closed one edit on a routed
-  database: a cell of the base revision's worst setup path sized up, its
-  3 nets routed again with no router violation and LVS clean (run r22).
-  The router moved one untouched net's wire beside them, which the
-  stage names and counts. No buffer has been added by the step, and no
-  layout of this release needed a repair (runs r20 and r21). A router
-  pass in a new session does not close on a routed database (runs r08,
-  r09 and r12), so the ECO stage routes nothing and passes the routed
-  database on, and a change to a routed database needs the route stage
-  again.
+- A router pass in a new session does not close on a whole routed
+  database (runs r08, r09 and r12), so the final revision's ECO stage
+  routes nothing and passes the routed database on. Only the metal-only
+  stage of `final_m1` routes on a finished layout, with the other wires
+  held.
 - The group wait case of the final revision meets its 16-cycle bound
   with no margin (`FIGURE group_wait_cycles` 16). Finding L10 of the
   design review, a group whose placeholder has no credit while its other
   member is held by a stream, has no bench case.
-- Every drawn mutant is caught in both revisions (runs r20 and r21).
+- Every drawn mutant is caught in the three revisions (runs r20, r21
+  and the bench runs of `final_m1` in run r25). No drawn mutant of
+  `final_m1` fell on its `IN_CTRL` lines, so the bench's cases were seen
+  to fail on 15 faults planted by hand in scratch copies of the RTL
+  instead.
   Three of the catches rest on readings of the documents. The two
   kept-address mutants that cost an extra table lookup are caught by a
   lone header of another port that leaves after 11 cycles, from the
