@@ -20,8 +20,8 @@ The routed final revision is in `runs/r25_final_route.png`, and the
 spares and new nets of `final_m1` in `runs/r25_final_m1_spares.png`.
 
 Release 1.2 adds `final_m1`: register `IN_CTRL` at 0x0100 + 0x10 n + 7,
-bit 0 `adaptive` (reset 1), with which a port's group headers go to the
-lowest port of their mask as in the base revision (interface
+bit 0 `adaptive` (reset 1). With the bit cleared, a port's group headers
+go to the lowest port of their mask as in the base revision (interface
 specification, sections 4.6 and 6.2). It is made on spare cells in the
 metal and via layers alone, and its sign-off variant freezes the base
 layers, pins, pin order and outline against the final layout that it
@@ -341,6 +341,11 @@ r25. `rtr_core-final_m1` failed one, which stands in `signoff/pending`.
   floorplan and power grid and at the same thread count, and three later
   placements agree with r25. The cause was not found. Release 1.2's
   final layout is that of r25, and `final_m1` starts from it.
+- The three sign-off runs of r25 came from one build folder on a clean
+  clone, but not from one `make signoff`: the first, which signed off
+  the base and final revisions, stopped in the scan check of `final_m1`
+  (fixed at commit 2c1e8f0), and `make signoff REVISION=final_m1` then
+  ran alone.
 - The ECO stage of `final_m1` ran in two parts (run record r25, section
   3): its route passes 8 to 10 were run again from pass 7's result after
   a change of policy, so the signed layout was not made by one
