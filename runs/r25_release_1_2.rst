@@ -249,7 +249,9 @@ from +0.329 to +0.330 ns (setup, slow) and from +0.109 to +0.110 ns
 =====================
 
 The extra DRC rules (``make drc-extra REVISION=final_m1``) were started
-on the GDS of ``final_m1`` beside its sign-off run. @@DRCXREC@@
+on the GDS of ``final_m1`` beside its sign-off run. It ran 862 rules in 90 minutes at 3
+threads and found nothing. Density was not checked, as the command
+notes.
 
 The ECO stage was also run by hand from the start of section 3 with the
 route policy of commit 87e6cf5 from the first pass, in a scratch folder,

@@ -63,7 +63,7 @@ placement on, so its figures are new.
 | Equivalence with the synthesized RTL | proved | proved | proved | proved, against the patched RTL |
 | DRC and LVS | clean | clean | clean | clean |
 | Antenna ratio, sign-off check | at most 200 | met | met | met |
-| DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | not run on the r25 GDS (r21's was clean) | @@DRCXM1@@ |
+| DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | not run on the r25 GDS (r21's was clean) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r25 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table, r24 and r25
 cover this release), and `runs/signoff.csv` holds the figures recorded
@@ -267,10 +267,9 @@ bench, coverage and mutant checks, which run side by side, and `make bench
 REVISION=final` took 9 minutes 45 seconds. `make benches THREADS=2`, one
 core per revision, took 18 minutes 17 seconds. These times were taken
 before the four bench cases that catch the mutants were added, and were
-not measured again. `.ci/run` on a clean clone of commit f37c239, with
-`CI=true` and an empty home folder, passed in 1,209 seconds at
-`THREADS=8` and the lowest priority, beside a metal-only stage and a
-sign-off run.
+not measured again. `.ci/run` on a clean clone of commit f724825, with
+`CI=true` and an empty home folder, passed in 1,227 seconds at
+`THREADS=8` and the lowest priority, beside an extra-rule DRC run.
 
 On this machine (15 cores, 47 GB), the stages to the clock tree took 7
 minutes for each revision and the route stage about 70 minutes at
@@ -365,7 +364,9 @@ r25. `rtr_core-final_m1` failed one, which stands in `signoff/pending`.
   routing session, which has not been needed since the EST-0104 stops
   were seen only on setup repair.
 - The extra DRC rules (`make drc-extra`) found nothing on the GDS of
-  runs r20 and r21. @@DRCX@@ The sign-off command notes that they do not
+  runs r20 and r21 and on that of `final_m1` in run r25 (862 rules, 90
+  minutes at `THREADS=3`). They were not run on the GDS of the final
+  revision's rebuild in r25. The sign-off command notes that they do not
   check density.
 - The final revision's setup margin rests on how the detailed router
   lays out a few long grant nets: the same global route gave +0.171 ns
