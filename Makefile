@@ -36,7 +36,8 @@ endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench \
-        benches bench-base bench-final bench-final_m1 ci signoff drc-extra xcheck clean FORCE
+        benches bench-base bench-final bench-final_m1 ci signoff signoff-one signoff-base signoff-final signoff-final_m1 \
+        layout-base layout-final drc-extra xcheck clean FORCE
 
 all: place
 
@@ -252,17 +253,35 @@ ci: $(BUILD)/4_place.odb
 	$(MAKE) -j 3 -O ci-bench bench-final bench-final_m1 THREADS=$(BENCH_THREADS)
 	$(MAKE) xcheck check scan early
 
-# The final revision is signed off after the base, whose routed database
-# is the start of its frozen pins and outline, and its metal-only change
-# final_m1 after the final revision, whose finished database is its start.
-signoff: check xcheck scan $(BUILD)/1_synth.v $(BUILD)/6_final.odb views readviews
+# make signoff builds and signs off every revision. The base and final
+# layouts are built side by side, and final_m1 starts from the final
+# layout once it is finished. Each revision's checks and sign-off run
+# start when its own database is ready, so the base and final runs share
+# the cores with final_m1's metal-only stage. Each revision's make runs
+# one job at a time, since its stages set their own thread counts.
+SIGNOFF_THREADS := 4
+
+signoff:
+	@mkdir -p build
+	$(MAKE) -j 3 signoff-base signoff-final signoff-final_m1
+
+layout-base layout-final:
+	$(MAKE) -j 1 finish REVISION=$(@:layout-%=%)
+
+# The final revision's frozen pins and outline come from the base
+# layout, and final_m1's frozen start is the final layout.
+signoff-base:     layout-base
+signoff-final:    layout-base layout-final
+signoff-final_m1: layout-base layout-final
+
+signoff-base signoff-final:
+	$(MAKE) -j 1 signoff-one REVISION=$(@:signoff-%=%) THREADS=$(SIGNOFF_THREADS)
+
+signoff-final_m1:
+	$(MAKE) -j 1 signoff-one REVISION=final_m1
+
+signoff-one: check xcheck scan $(BUILD)/1_synth.v $(BUILD)/6_final.odb views readviews
 	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --record
-ifeq ($(REVISION),base)
-	$(MAKE) signoff REVISION=final
-endif
-ifeq ($(REVISION),final)
-	$(MAKE) signoff REVISION=final_m1
-endif
 
 # DRC of the final layout with the kit's extra rules, which the whole
 # sign-off run leaves out above 10,000 cells. It runs for about two hours.
@@ -271,13 +290,15 @@ drc-extra: $(BUILD)/6_final.odb
 	grep -q '^extra_rules = true' $(BUILD)/drc_extra.toml
 	signoff run $(BUILD)/drc_extra.toml -D revision=$(REVISION) -j $(THREADS) --only drc --out $(BUILD)/drc_extra
 
-# Four-state reset check in Icarus, outputs in build/xcheck. A plusarg
-# such as XCHECK_ARGS=+plant=no_reset spoils one input as a self-test.
+# Four-state reset check in Icarus, outputs in build/xcheck/REVISION. A
+# plusarg such as XCHECK_ARGS=+plant=no_reset spoils one input as a
+# self-test.
 xcheck: $(filter build/%,$(DESIGN))
 	tests/xcheck/run.sh $(XCHECK_ARGS)
 
 # Scan shift through every chain of the placed netlist, outputs in
-# build/scan. SCAN_ARGS="--plant skip" spoils one input as a self-test.
+# build/scan/REVISION. SCAN_ARGS="--plant skip" spoils one input as a
+# self-test.
 scan: $(PLACED)
 	SCAN_DATABASE=$(PLACED) tests/scan/run.sh $(SCAN_ARGS)
 

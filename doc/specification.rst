@@ -983,7 +983,11 @@ places or sizes a cell. Its steps are these.
    ``path_valid[2]`` and that the decode NAND reads address bits 0 and
    1, moves those pins and the data register's D pin to new nets, and
    connects each listed cell on the nearest free spare of its master.
-   Every net that gains or loses a pin loses its wire.
+   The new flip-flop's ``RESET_B`` joins the net of the core reset's
+   buffer tree that has fewer than 8 loads, antenna diodes not counted,
+   and lies nearest to it, since the leaf of the port's request register
+   already drives 8 loads in some ports. Every net that gains or loses a
+   pin loses its wire.
 4. ``flow/eco_m1_route.py`` reads the edited layout from its DEF into a
    scratch database, makes every other signal net a special net whose
    shapes the router must keep clear of, and routes the changed nets on

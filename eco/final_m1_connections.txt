@@ -24,10 +24,12 @@ port   7     chain_addr[32]   chain_data[64]   gen_port[7].u_in_port.reg_req  ge
 
 # Nets of each port. a2 and a3 are the Q nets of address bits 2 and 3,
 # data0, request and write those of the other registers, address_01_n the
-# decode NAND's output, reset the request register's RESET_B net,
-# path_valid the net that leaves the result_group NOR2's pin and read_in
-# the net that leaves the data register's D pin. Every other name is a
-# new net, or a spare's scan output where that spare drives it.
+# decode NAND's output, path_valid the net that leaves the result_group
+# NOR2's pin and read_in the net that leaves the data register's D pin.
+# reset is the net of the request register's reset tree that has fewer
+# than 8 loads and lies nearest to the flip-flop, since the request
+# register's own reset net already drives 8 in some ports. Every other
+# name is a new net, or a spare's scan output where that spare drives it.
 #
 # Pins moved to new nets before the cells are connected
 #

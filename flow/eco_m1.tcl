@@ -21,8 +21,8 @@ file mkdir $reports
 # ----------------------------------------------------------------------
 
 # The start is the final revision's layout rebuilt from the release
-# checkout. Its cells must be those of release 1.1's final layout, whose
-# digest is kept beside the connection list.
+# checkout. Its cells must be those of the final layout that the change
+# was made for, whose digest is kept beside the connection list.
 proc read_words {path} {
   set input [open $path]
   set words {}
@@ -39,9 +39,9 @@ proc read_words {path} {
 set expected [lindex [read_words $root_dir/eco/final_m1_start.sha256] 0]
 set found    [layout_digest $block]
 if {$found ne $expected} {
-  error "eco_m1: $start_db has cell digest {$found}, release 1.1's final layout {$expected}"
+  error "eco_m1: $start_db has cell digest {$found}, the recorded final layout {$expected}"
 }
-puts "eco_m1: start $start_db matches release 1.1's final layout ([lindex $found 1] cells)"
+puts "eco_m1: start $start_db matches the recorded final layout ([lindex $found 1] cells)"
 
 # ----------------------------------------------------------------------
 # Connection list
@@ -140,6 +140,87 @@ proc nearest_spare {master point pins} {
 }
 
 # ----------------------------------------------------------------------
+# Reset tree
+# ----------------------------------------------------------------------
+
+# The cell libraries' default_max_fanout. Sign-off counts an antenna
+# diode as capacitance, not as fanout.
+set max_fanout 8
+
+proc fanout_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_inverter {inst} {
+  return [string match sg13g2_inv* [[$inst getMaster] getName]]
+}
+
+# The net of a reset's buffer tree, with fewer than max_fanout loads,
+# whose nearest pin lies nearest to a point. The tree is followed up from
+# a net to the first cell that is no buffer, then down through buffers.
+proc reset_tree_net {net point} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set inst [[net_driver $net] getInst]
+    if {![is_buffer $inst] || [is_inverter $inst]} {
+      break
+    }
+    set net [[lindex [signal_inputs $inst] 0] getNet]
+  }
+  set root  [$net getName]
+  set tree  {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend tree $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst] && ![is_inverter $inst]} {
+        set output [net_driver_of $inst]
+        if {$output ne ""} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+
+  lassign $point x y
+  set best ""
+  foreach net $tree {
+    if {[fanout_loads $net] >= $::max_fanout} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [inst_centre [$iterm getInst]] cx cy
+      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco_m1: no net of the reset tree of $root with a free load"
+  }
+  return $best
+}
+
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------
 
@@ -222,7 +303,6 @@ foreach port $ports {
   }
   dict set nets address_01_n [[$decode_inst findITerm Y] getNet]
   dict set refs address_01_n $decode_inst
-  dict set nets reset [[$request_reg findITerm RESET_B] getNet]
   dict set refs reset $request_reg
 
   # Pins that move: each must carry this port's path_valid[2], plain at
@@ -294,6 +374,16 @@ foreach port $ports {
     set inst [nearest_spare $master [list $x $y] [lmap pair [lrange $cell 2 end] {lindex [split $pair =] 0}]]
     dict set picked $label inst $inst
     dict set picked $label pins [lmap pair [lrange $cell 2 end] {lindex [split $pair =] 1}]
+  }
+
+  # The request register's reset net already drives 8 loads in some
+  # ports, so the flip-flop takes the net of that reset tree with a free
+  # load that lies nearest to it.
+  foreach cell $cells {
+    if {"RESET_B=reset" in [lrange $cell 2 end]} {
+      set flop [dict get $picked [lindex $cell 0] inst]
+      dict set nets reset [reset_tree_net [[$request_reg findITerm RESET_B] getNet] [inst_centre $flop]]
+    }
   }
 
   # A spare output that already has a net, the flip-flop's scan output,

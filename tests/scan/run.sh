@@ -63,7 +63,7 @@ done
 if [ ! -d build ]; then
   rm -f build && mkdir build
 fi
-out=build/scan
+out=build/scan/${REVISION:-base}
 rm -rf "$out"
 mkdir -p "$out"
 

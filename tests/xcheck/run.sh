@@ -59,7 +59,7 @@ bench=tests/xcheck/rtr_core_xcheck_tb.sv
 if [ ! -d build ]; then
   rm -f build && mkdir build
 fi
-out=build/xcheck
+out=build/xcheck/${REVISION:-base}
 mkdir -p "$out"
 rm -f "$out"/rtr_core_elab.v "$out"/xcheck.vvp "$out"/*.log
 

@@ -231,7 +231,8 @@ database follow. The stages can be run alone:
 | `make ci-bench` | the same with the placement check and the goals, on the placed database |
 | `make benches` | `make bench` of the three revisions side by side |
 | `make drc-extra` | DRC of the final layout with the kit's extra rules, about 100 minutes at `THREADS=3`, outputs in `build/base/drc_extra` |
-| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run, of the base revision, then of the final revision and then of `final_m1` |
+| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run of all three revisions: the base and final layouts side by side, then `final_m1` from the final layout, with the base and final sign-off runs at 4 cores beside it |
+| `make signoff-one` | the same for one `REVISION`; the final revision's frozen checks read the base layout, and those of `final_m1` the final layout |
 
 `REVISION=final` builds the final revision with the same targets, in
 `build/final`. Make copies `rtl/` and `tb/` there, applies
@@ -252,7 +253,7 @@ to `build/final/6_final.odb` and then runs the metal-only stage on it:
 `eco_m1_access.py`, `eco_m1.tcl`, `eco_m1_route.py` and
 `eco_m1_finish.tcl` (design specification, section 7). The stage stops
 when the start's cell digest differs from `eco/final_m1_start.sha256`.
-Its `check`, `scan`, `early`, `views` and `signoff` targets take the
+Its `check`, `scan`, `early`, `views` and `signoff-one` targets take the
 stage's database and netlist. The targets `floorplan` to `eco` stop, since
 `final_m1` has no layout of its own RTL. The sign-off variant is
 `rtr_core-final_m1` (`signoff/final_m1.toml`), frozen against
