@@ -712,22 +712,19 @@ The views of the final revision are written by
 ``build/final/views``, and the chip must take Table 7 again from them and
 run ``make readviews REVISION=final``.
 
-Release 1.2 rebuilt the final revision in run r25. Its layout differs
-from run r21's from the placement on, and its sign-off ended SIGNOFF
-PASS with +0.329 ns of setup at the slow corner and +0.109 ns of hold
-at the fast corner. The chip takes its views from that build.
+Release 1.2 rebuilt both revisions in run r27 with exactly the layouts
+of runs r20 and r21, and their sign-off figures are those given above.
 
 The revision ``final_m1`` is the final revision with ``IN_CTRL`` in every
 input port (interface specification, section 6.2), made in the metal
-and via layers of run r25's final layout. Its cells, their places, the
-pins, their order and the outline are those of the final revision (the
-frozen check of run r25), so a chip built for the final revision takes
-``final_m1`` with new metal and via masks only. Its views are written by
-``make views REVISION=final_m1`` into ``build/final_m1/views``, and
-``make readviews REVISION=final_m1`` passed in run r25. Its sign-off run did not pass: four reset nets drive 9
-loads against the limit of 8, which the README lists as open. Every
-other check passed, with +0.330 ns of setup at the slow corner and
-+0.110 ns of hold at the fast corner.
+and via layers of release 1.1's final layout. Its cells, their places,
+the pins, their order and the outline are those of the final revision
+(the frozen check of run r27), so a chip built for the final revision
+takes ``final_m1`` with new metal and via masks only. Its views are
+written by ``make views REVISION=final_m1`` into
+``build/final_m1/views``, and ``make readviews REVISION=final_m1``
+passed in run r27. Its sign-off run ended SIGNOFF PASS, with +0.170 ns
+of setup at the slow corner and +0.098 ns of hold at the fast corner.
 
 10 Estimates and open points
 ============================

@@ -266,3 +266,57 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules), 2 router violations left
      - 2.496
+   * - r26
+     - 39592ff, base
+     - make signoff, SIGNOFF PASS; every figure equal to r20
+     - +0.079 (sign-off)
+     - 0.00
+     - +0.090 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.378
+   * - r26
+     - 39592ff, final
+     - make signoff, SIGNOFF PASS; release 1.1's layout rebuilt, every figure equal to r21
+     - +0.171 (sign-off)
+     - 0.00
+     - +0.098 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.496
+   * - r26
+     - 39592ff, final_m1
+     - ECO stage stopped at its digest check (start was release 1.1's layout, r25's recorded)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r27
+     - cfdb6b9, base
+     - make signoff, SIGNOFF PASS; every figure equal to r20
+     - +0.079 (sign-off)
+     - 0.00
+     - +0.090 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.378
+   * - r27
+     - cfdb6b9, final
+     - make signoff, SIGNOFF PASS; release 1.1's layout rebuilt, every figure equal to r21
+     - +0.171 (sign-off)
+     - 0.00
+     - +0.098 (sign-off, fast)
+     - 0
+     - 0 (main rules)
+     - 2.496
+   * - r27
+     - cfdb6b9, final_m1
+     - metal-only ECO stage on release 1.1's final layout and make signoff, SIGNOFF PASS
+     - +0.170 (sign-off)
+     - 0.00
+     - +0.098 (sign-off, fast)
+     - 0
+     - 0 (main rules), 6 router violations left
+     - 2.496

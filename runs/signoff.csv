@@ -54,19 +54,19 @@ rtr_core-final,bench_words_per_kcycle_rotating,4000
 rtr_core-final,bench_words_per_kcycle_row_writes,3992
 rtr_core-final,bench_words_per_kcycle_short,4000
 rtr_core-final,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-final,cell_area_um2,1.74243e+06
+rtr_core-final,cell_area_um2,1.7424e+06
 rtr_core-final,core_area_um2,4.34405e+06
 rtr_core-final,die_area_um2,4.46079e+06
 rtr_core-final,excepted_endpoints,364
 rtr_core-final,exceptions,16
-rtr_core-final,hold_slack_ns,0.108615
+rtr_core-final,hold_slack_ns,0.097866
 rtr_core-final,max_delays_ns,7.14
 rtr_core-final,period_ns,7.14
-rtr_core-final,power_mw,146.873
-rtr_core-final,setup_slack_ns,0.328502
+rtr_core-final,power_mw,146.861
+rtr_core-final,setup_slack_ns,0.170827
 rtr_core-final,synth_cells,76531
 rtr_core-final,timed_endpoints,87214
-rtr_core-final,wire_length_um,7.44287e+06
+rtr_core-final,wire_length_um,7.44327e+06
 rtr_core-final_m1,bench_bcast_frames_dropped,63
 rtr_core-final_m1,bench_busy_claim_wait_cycles,17
 rtr_core-final_m1,bench_claim_wait_cycles,13
@@ -91,16 +91,16 @@ rtr_core-final_m1,bench_words_per_kcycle_rotating,4000
 rtr_core-final_m1,bench_words_per_kcycle_row_writes,3992
 rtr_core-final_m1,bench_words_per_kcycle_short,4000
 rtr_core-final_m1,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-final_m1,cell_area_um2,1.74243e+06
+rtr_core-final_m1,cell_area_um2,1.7424e+06
 rtr_core-final_m1,core_area_um2,4.34405e+06
 rtr_core-final_m1,die_area_um2,4.46079e+06
 rtr_core-final_m1,excepted_endpoints,364
 rtr_core-final_m1,exceptions,16
-rtr_core-final_m1,hold_slack_ns,0.110282
+rtr_core-final_m1,hold_slack_ns,0.097866
 rtr_core-final_m1,max_delays_ns,7.14
 rtr_core-final_m1,period_ns,7.14
-rtr_core-final_m1,power_mw,146.891
-rtr_core-final_m1,setup_slack_ns,0.330338
+rtr_core-final_m1,power_mw,146.884
+rtr_core-final_m1,setup_slack_ns,0.170157
 rtr_core-final_m1,synth_cells,76465
 rtr_core-final_m1,timed_endpoints,87246
-rtr_core-final_m1,wire_length_um,7.47455e+06
+rtr_core-final_m1,wire_length_um,7.47492e+06

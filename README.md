@@ -16,8 +16,8 @@ register bit to turn adaptive routing off.
 
 ![Routed base revision, run r20](runs/r20_route.png)
 
-The routed final revision is in `runs/r25_final_route.png`, and the
-spares and new nets of `final_m1` in `runs/r25_final_m1_spares.png`.
+The routed final revision is in `runs/r21_route.png`, and the spares
+and new nets of `final_m1` in `runs/r27_final_m1_spares.png`.
 
 Release 1.2 adds `final_m1`: register `IN_CTRL` at 0x0100 + 0x10 n + 7,
 bit 0 `adaptive` (reset 1). With the bit cleared, a port's group headers
@@ -25,25 +25,21 @@ go to the lowest port of their mask as in the base revision (interface
 specification, sections 4.6 and 6.2). It is made on spare cells in the
 metal and via layers alone, and its sign-off variant freezes the base
 layers, pins, pin order and outline against the final layout that it
-starts from. The base and final revisions are signed off (SIGNOFF
-PASS in run r25). `final_m1` is not: its sign-off run failed only the
-fanout of four reset nets (9 loads against 8), which stands in
-`signoff/pending` (Open items).
+starts from. All three revisions are signed off, with SIGNOFF PASS from
+one `make signoff` on a clean clone of commit cfdb6b9 (run r27).
 
 The table gives the specification's targets against the figures of the
-sign-off runs of run r25, one build folder on a clean clone of commit
-5bd234c into which later commits were pulled (run record r25 names the
-commit of each stage). The base figures equal those of release 1.1 (run
-r20). The final revision's layout differs from release 1.1's from the
-placement on, so its figures are new.
+sign-off runs of run r27. That build repeated release 1.1's base and
+final layouts exactly, and every figure of their sign-off runs equals
+that of runs r20 and r21.
 
-| Target | Specification | Base, r25 | Final, r25 | final_m1, r25 |
+| Target | Specification | Base, r27 | Final, r27 | final_m1, r27 |
 |---|---|---|---|---|
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.079 ns | +0.329 ns | +0.330 ns |
-| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.090 ns | +0.109 ns | +0.110 ns |
-| Slew, capacitance, fanout | Liberty limits | met | met | fanout not met on 4 reset nets (9 of 8) |
-| Clock-pin slew at typical | <= 150 ps | 75.2 ps | 72.0 ps | 72.0 ps |
-| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.174 ns | 0.164 ns | 0.164 ns |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.079 ns | +0.171 ns | +0.170 ns |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.090 ns | +0.098 ns | +0.098 ns |
+| Slew, capacitance, fanout | Liberty limits | met | met | met |
+| Clock-pin slew at typical | <= 150 ps | 75.2 ps | 70.6 ps | 70.7 ps |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.174 ns | 0.164 ns | 0.165 ns |
 | Throughput, packets that keep their output | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 | 4,000 |
 | Throughput, two-word packets that change output | >= 3,960 | 4,000 | 4,000 | 4,000 |
 | Throughput, two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 | 4,000 |
@@ -55,7 +51,7 @@ placement on, so its figures are new.
 | Cells less buffers and ties | at most 128,000 | 67,542 | 74,266 | the final revision's, none added |
 | Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 53% after | 49.0% | 51.3% | 51.3% |
 | Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) | the same (frozen check) |
-| Base layers, pins and pin order (final_m1) | unchanged against the final layout | \- | \- | 0 cells added, removed, resized or moved, 295 nets rerouted |
+| Base layers, pins and pin order (final_m1) | unchanged against the final layout | \- | \- | 0 cells added, removed, resized or moved, 302 nets rerouted |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 1,936 or 1,937 | 136 ring clock, 7 x 2,046 or 2,047 | the same as the final revision |
 | Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.118% | 0.116% | 0.116% |
 | Mutants caught, all and control logic | at least 85% and 70% | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
@@ -63,11 +59,11 @@ placement on, so its figures are new.
 | Equivalence with the synthesized RTL | proved | proved | proved | proved, against the patched RTL |
 | DRC and LVS | clean | clean | clean | clean |
 | Antenna ratio, sign-off check | at most 200 | met | met | met |
-| DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | not run on the r25 GDS (r21's was clean) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r25 GDS) |
+| DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | the main rules clean; the extra rules had not finished at this commit (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
-Run records are in `runs/` (`runs.rst` holds the run table, r24 and r25
+Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
 cover this release), and `runs/signoff.csv` holds the figures recorded
-by the three sign-off runs of r25.
+by the three sign-off runs of r27.
 
 ## Release 1.2
 
@@ -90,25 +86,32 @@ The changes since release 1.1 (commit 13cb6c5) are these.
   `path_valid[2]`, because synthesis repeated it in four ports and the
   table field's path is late. The changed nets are routed with every
   other wire held, in passes that route again the nets of each router
-  violation. The used spares leave the spare checks through the
-  database property `spare_used`.
+  violation. Each new flip-flop takes its reset from the net of the core
+  reset's buffer tree that has a free load and lies nearest to it. The
+  used spares leave the spare checks through the database property
+  `spare_used`.
 - Each layout stage runs at the thread count of runs r20 and r21 (4 to
-  the clock tree, 7 for the route, 6 after). The base revision rebuilt
-  exactly. The final revision did not: its placement mirrored one
-  instance fewer than in run r21, and the cause was not found. Its
-  rebuilt layout, signed off in run r25, is the start of `final_m1`,
-  whose cell digest is kept in `eco/final_m1_start.sha256`.
+  the clock tree, 7 for the route, 6 after). Run r27 rebuilt both
+  released layouts exactly, and `final_m1` starts from release 1.1's
+  final layout, whose cell digest is kept in
+  `eco/final_m1_start.sha256`. The place stage's mirroring step does not
+  always repeat itself, and a final layout that differs stops the ECO
+  stage (Open items).
+- `make signoff` builds the base and final layouts side by side and runs
+  the metal-only stage of `final_m1` beside the base and final sign-off
+  runs.
 - The route stage's repair step sizes cells found by `repair_timing` in
   a session of its own and routes their nets again in the routing
   session, where `repair_timing` stopped with EST-0104 (runs r19 and
-  r23). In run r25 it mended the final revision's setup miss after
-  detailed routing by sizing one cell, and setup closed at +0.329 ns.
+  r23). In run r25, whose final placement differed, it mended a setup
+  miss after detailed routing by sizing one cell. Release 1.1's final
+  layout needs no repair there.
 - CI runs the bench, coverage and mutant checks of `final_m1` beside
   those of the final revision.
 
 | Item | Base | Final | final_m1 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS (r25) | SIGNOFF PASS (r25) | SIGNOFF FAIL (r25), fanout of 4 reset nets, pending |
+| Sign-off verdict | SIGNOFF PASS (r27) | SIGNOFF PASS (r27) | SIGNOFF PASS (r27) |
 | RTL | `rtl/` | `rtl/` with `eco/final_rtl.patch` | the final revision's with `eco/final_m1_rtl.patch` |
 | Bench | `tb/` | `tb/` with `eco/final_bench.patch` | the final revision's with `eco/final_m1_bench.patch` |
 | Layout | stages from the RTL | stages from the RTL | metal-only stage on the final layout |
@@ -182,10 +185,11 @@ The changes since release 1.0 (commit a1d6f79) are these.
 | Sign-off configuration | `rtr_core-base` | `rtr_core-final`, frozen pins, pin order and outline |
 
 Release 1.0 stays buildable from its commit a1d6f79, with its own flow
-and bench. `make signoff` builds each revision from a clean checkout to
-GDS, through the ECO stage, writes the hand-off views of both and runs
-the project's checks and the whole sign-off run of each. `make views
-REVISION=base` or `REVISION=final` writes the GDS, abstract LEF,
+and bench. `make signoff` builds every revision from a clean checkout
+to GDS, `final_m1` through its metal-only stage, writes the hand-off
+views of each and runs the project's checks and the whole sign-off run
+of each, in about 3 hours 30 minutes (run r27). `make views
+REVISION=base`, `REVISION=final` or `REVISION=final_m1` writes the GDS, abstract LEF,
 netlist, Liberty per mode and corner, SPEF per corner and SDC per mode,
 and the integration notes (`doc/integration.rst`) give what the chip
 must know about them.
@@ -324,54 +328,44 @@ the final revision's RTL, made in metal on its layout (Table 7).
 
 ## Open items
 
-What follows is not met, not checked, or holds only in part. The base
-and final revisions passed every check of their sign-off runs in run
-r25. `rtr_core-final_m1` failed one, which stands in `signoff/pending`.
+What follows is not met, not checked, or holds only in part. All three
+revisions passed every check of their sign-off runs in run r27, and
+`signoff/pending` is empty.
 
-- `final_m1` is not signed off. Its sign-off run ended SIGNOFF FAIL on
-  the fanout of four reset nets, 9 loads against 8: each new IN_CTRL
-  flip-flop takes its reset from its port's request register, whose
-  reset leaf already drove 8 loads in four ports. The fix, a reset leaf
-  with a free load near each flip-flop, was not made in this release.
-  Every other check passed, the frozen base layers, pins, pin order and
-  outline, equivalence, DRC and LVS among them.
-
-- The flow does not rebuild release 1.1's final layout: the placement
-  of run r25 mirrored one instance fewer than run r21's, from the same
-  floorplan and power grid and at the same thread count, and three later
-  placements agree with r25. The cause was not found. Release 1.2's
-  final layout is that of r25, and `final_m1` starts from it.
-- The three sign-off runs of r25 came from one build folder on a clean
-  clone, but not from one `make signoff`: the first, which signed off
-  the base and final revisions, stopped in the scan check of `final_m1`
-  (fixed at commit 2c1e8f0), and `make signoff REVISION=final_m1` then
-  ran alone.
-- The ECO stage of `final_m1` ran in two parts (run record r25, section
-  3): its route passes 8 to 10 were run again from pass 7's result after
-  a change of policy, so the signed layout was not made by one
-  uninterrupted run of the stage at the release commit. The stage run once from the start with the last
-  policy, by hand in a scratch folder, ended with 3 router violations
-  after ten passes, which sign-off's DRC has not judged.
+- The place stage's `optimize_mirroring` does not repeat itself: from
+  the same power grid database at the same thread count, the final
+  revision's placement mirrored 39,190 instances in four runs and
+  39,189 in four others (run record r26). Run r27 gave 39,190, release
+  1.1's layout. A clean build that gives 39,189 stops the ECO stage of
+  `final_m1` at its digest check, and the place stage must then be run
+  again. The cause inside the tool was not found. In the base revision
+  the clock tree stage evens the difference out.
 - The ECO route leaves what its ten passes do not clear to sign-off:
-  two router violations remained at port 5's group NOR2 in run r25,
-  between changed nets and held nets over 1.4 mm long, which it does not
-  move since a moved long net went over an antenna ratio. Sign-off's DRC
-  found no error there.
+  six Metal2 spacing violations of the router remained in run r27, two
+  at port 5's group NOR2 between changed nets and held nets over 1.4 mm
+  long, which it does not move, and four at port 2's register logic.
+  Sign-off's DRC and the extra rules found no error there. The stage
+  keeps the last pass's result, though passes 4 and 5 had left three.
 - The ECO stage's route passes move held nets that take part in a
-  violation (39 in run r25, two clock leaf nets among them), so "every
-  other wire held" holds for all but those.
+  violation (51 in run r27, one clock leaf net among them), so "every other wire held" holds for
+  all but those.
 - The route stage's repair step sized one cell in run r25 and has not
   yet added a buffer; hold repair still runs `repair_timing` in the
   routing session, which has not been needed since the EST-0104 stops
   were seen only on setup repair.
 - The extra DRC rules (`make drc-extra`) found nothing on the GDS of
-  runs r20 and r21 and on that of `final_m1` in run r25 (862 rules, 90
-  minutes at `THREADS=3`). They were not run on the GDS of the final
-  revision's rebuild in r25. The sign-off command notes that they do not
-  check density.
+  runs r20 and r21, which run r27 rebuilt exactly. On the GDS of
+  `final_m1` from run r27 the main deck and five of its six extra decks
+  had found nothing when this was written, and the sixth had not
+  finished. The sign-off command notes that the extra rules do not check
+  density.
+- The reset nets that the ECO stage chose for the new flip-flops are
+  not named in its reports (run record r27 names them from a scratch
+  query of the finished database).
 - The final revision's setup margin rests on how the detailed router
   lays out a few long grant nets: the same global route gave +0.171 ns
-  in run r21 and a miss that the repair step mended in run r25.
+  in runs r21 and r27 and, on r25's placement, a miss that the repair
+  step mended.
 
 - A VC that has filled while its output was blocked runs at the rate of
   a lookup per packet (1,599 words per 1,000 cycles for alternating
@@ -395,8 +389,8 @@ r25. `rtr_core-final_m1` failed one, which stands in `signoff/pending`.
   with no margin (`FIGURE group_wait_cycles` 16). Finding L10 of the
   design review, a group whose placeholder has no credit while its other
   member is held by a stream, has no bench case.
-- Every drawn mutant is caught in the three revisions (runs r20, r21
-  and the bench runs of `final_m1` in run r25). No drawn mutant of
+- Every drawn mutant is caught in the three revisions (run r27, which
+  drew the same mutants of `final_m1` as run r25). No drawn mutant of
   `final_m1` fell on its `IN_CTRL` lines, so the bench's cases were seen
   to fail on 15 faults planted by hand in scratch copies of the RTL
   instead.
