@@ -216,10 +216,14 @@ revision, none of them through the change:
 =================
 
 ``make drc-extra REVISION=final_m1`` ran on this run's GDS of
-``final_m1`` at 6 threads, beside the sign-off run. The main deck's
-front and back end rules and five of the six extra decks ended with no
-marker. The sixth had run for 45 minutes and had not finished when
-this record was written, so the extra rules are not yet judged.
+``final_m1`` at 6 threads, beside the sign-off run, and found nothing
+at the six router violations or elsewhere. Density was not checked, as
+the command notes.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5414 s
+   deck | ran 862 KLayout rules
 
 6 Not run or open
 =================

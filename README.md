@@ -59,7 +59,7 @@ that of runs r20 and r21.
 | Equivalence with the synthesized RTL | proved | proved | proved | proved, against the patched RTL |
 | DRC and LVS | clean | clean | clean | clean |
 | Antenna ratio, sign-off check | at most 200 | met | met | met |
-| DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | the main rules clean; the extra rules had not finished at this commit (`make drc-extra REVISION=final_m1` on the r27 GDS) |
+| DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
 cover this release), and `runs/signoff.csv` holds the figures recorded
@@ -354,11 +354,9 @@ revisions passed every check of their sign-off runs in run r27, and
   routing session, which has not been needed since the EST-0104 stops
   were seen only on setup repair.
 - The extra DRC rules (`make drc-extra`) found nothing on the GDS of
-  runs r20 and r21, which run r27 rebuilt exactly. On the GDS of
-  `final_m1` from run r27 the main deck and five of its six extra decks
-  had found nothing when this was written, and the sixth had not
-  finished. The sign-off command notes that the extra rules do not check
-  density.
+  runs r20 and r21, which run r27 rebuilt exactly, and on that of
+  `final_m1` from run r27 (862 rules, 90 minutes at `THREADS=6`). The
+  sign-off command notes that they do not check density.
 - The reset nets that the ECO stage chose for the new flip-flops are
   not named in its reports (run record r27 names them from a scratch
   query of the finished database).
