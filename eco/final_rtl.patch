@@ -1,12 +1,20 @@
 # ----------------------------------------------------------------------
 # final_rtl.patch
-# Adaptive group routing of the final revision, on a copy of rtl/
+# Adaptive group routing and IN_CTRL of the final revision
 # ----------------------------------------------------------------------
 
 diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
---- a/rtl/in_port.sv	2026-12-24 20:31:01.044591487 +0000
-+++ b/rtl/in_port.sv	2026-12-24 20:31:01.242363489 +0000
-@@ -97,6 +97,21 @@
+--- a/rtl/in_port.sv
++++ b/rtl/in_port.sv
+@@ -83,6 +83,7 @@
+   localparam logic [3:0] REG_BCAST_DROP = 4'd4;
+   localparam logic [3:0] REG_INJECT_LO  = 4'd5;
+   localparam logic [3:0] REG_INJECT_HI  = 4'd6;
++  localparam logic [3:0] REG_IN_CTRL    = 4'd7;
+ 
+   typedef enum logic [1:0] {
+     ROUTE_IDLE    = 2'd0,
+@@ -99,6 +100,21 @@
      region_next = (pointer == last) ? first : pointer + 8'd1;
    endfunction
  
@@ -28,55 +36,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    // ----------------------------------------------------------------------
    // Receive register
    // ----------------------------------------------------------------------
-@@ -152,10 +167,12 @@
-   logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
-   logic [NUM_PORTS-1:0] grant_hit;
-   logic [VC_BITS-1:0]   grant_vc_in;
-+  logic [PORT_BITS-1:0] grant_from_in;
-   logic [NUM_VC-1:0]    grant_pop_in;
- 
-   always_comb begin
--    grant_vc_in = '0;
-+    grant_vc_in   = '0;
-+    grant_from_in = '0;
-     for (int o = 0; o < NUM_PORTS; o++) begin
-       for (int v = 0; v < NUM_VC; v++) begin
-         open_in[o][v]   = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o];
-@@ -165,7 +182,8 @@
-       end
-       grant_hit[o] = gnt_valid[o] && gnt_port[o*PORT_BITS +: PORT_BITS] == PORT_ID;
-       if (grant_hit[o]) begin
--        grant_vc_in = grant_vc_in | gnt_vc[o*VC_BITS +: VC_BITS];
-+        grant_vc_in   = grant_vc_in | gnt_vc[o*VC_BITS +: VC_BITS];
-+        grant_from_in = grant_from_in | PORT_BITS'(o);
-       end
-     end
-     for (int v = 0; v < NUM_VC; v++) begin
-@@ -183,6 +201,7 @@
-   logic [NUM_PORTS-1:0] st_enable_q;
-   logic                 grant;
-   logic [VC_BITS-1:0]   grant_vc;
-+  logic [PORT_BITS-1:0] grant_from;
-   logic [NUM_VC-1:0]    grant_pop;
- 
-   always_ff @(posedge clk or negedge rst_n) begin
-@@ -194,6 +213,7 @@
-       st_enable_q <= '0;
-       grant       <= 1'b0;
-       grant_vc    <= '0;
-+      grant_from  <= '0;
-       grant_pop   <= '0;
-     end else begin
-       for (int o = 0; o < NUM_PORTS; o++) begin
-@@ -203,6 +223,7 @@
-       st_enable_q <= st_enable;
-       grant       <= |grant_hit;
-       grant_vc    <= grant_vc_in;
-+      grant_from  <= grant_from_in;
-       grant_pop   <= grant_pop_in;
-     end
-   end
-@@ -494,6 +515,8 @@
+@@ -541,6 +557,8 @@
    logic [QUEUE_DEPTH-1:0]                entry_routable [NUM_VC];
    logic [QUEUE_DEPTH-1:0]                entry_delete   [NUM_VC];
    logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target   [NUM_VC];
@@ -85,7 +45,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [UNQUEUED_BITS-1:0]              unqueued       [NUM_VC];
  
    // Lookups deferred for the slot
-@@ -666,46 +689,93 @@
+@@ -796,46 +814,94 @@
    logic [VC_BITS-1:0]   result_vc;
    logic [NUM_PORTS-1:0] result_mask;
    logic                 result_delete;
@@ -107,17 +67,18 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic                 result_takeable;
    logic                 reply_fill;
    logic [VC_BITS-1:0]   reply_vc;
++  logic                 adaptive;
  
    // The table field arrives late in the cycle. Only the lowest-bit search
    // and a few gates lie between it and the route and request registers.
 +  // A group adds one AND with registered bits ahead of the searches and
 +  // two selects after them.
    assign result_valid  = path_valid[2] || (lk_valid && lk_rsp_valid);
-   assign result_head   = path_valid[2] ? path_head[2] : lk_head;
-   assign result_vc     = path_valid[2] ? path_vc[2] : lk_vc;
-   assign result_mask   = path_valid[2] ? (NUM_PORTS'(path_hit[2]) << path_port[2]) : lk_rsp_field[7:0];
-   assign result_delete = path_valid[2] || lk_rsp_field[8];
-+  assign result_group  = !path_valid[2] && lk_rsp_field[9];
+   assign result_head   = path_result ? path_head[2] : lk_head;
+   assign result_vc     = path_result ? path_vc[2] : lk_vc;
+   assign result_mask   = path_result ? (NUM_PORTS'(path_hit[2]) << path_port[2]) : lk_rsp_field[7:0];
+   assign result_delete = path_result || lk_rsp_field[8];
++  assign result_group  = !path_result && lk_rsp_field[9] && adaptive;
 +  assign result_fit    = result_mask & result_usable_at;
 +  assign result_open   = result_mask & result_open_at;
  
@@ -177,13 +138,13 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        result_usable_at[o] = 1'b0;
 +      result_open_at[o]   = 1'b0;
        for (int v = 0; v < NUM_VC; v++) begin
-         if (path_valid[2] ? path_vc[2] == VC_BITS'(v) : lk_vc == VC_BITS'(v)) begin
+         if (path_result ? path_vc[2] == VC_BITS'(v) : lk_vc == VC_BITS'(v)) begin
            result_usable_at[o] = usable[o][v];
 +          result_open_at[o]   = open_q[o][v];
          end
        end
      end
-@@ -717,8 +787,8 @@
+@@ -847,8 +913,8 @@
      end
    end
  
@@ -194,7 +155,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    // Reply register
    logic                 reply_valid;
-@@ -726,6 +796,7 @@
+@@ -856,6 +922,7 @@
    logic                 reply_routable;
    logic                 reply_delete;
    logic                 reply_plain;
@@ -202,7 +163,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [7:0]           reply_address;
    logic [PORT_BITS-1:0] reply_port;
  
-@@ -738,6 +809,7 @@
+@@ -868,6 +935,7 @@
        reply_routable <= 1'b0;
        reply_delete   <= 1'b0;
        reply_plain    <= 1'b0;
@@ -210,7 +171,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        reply_address  <= '0;
      end else begin
        reply_valid    <= result_valid;
-@@ -747,6 +819,7 @@
+@@ -877,6 +945,7 @@
        reply_routable <= result_routable;
        reply_delete   <= result_delete;
        reply_plain    <= !result_delete && !lk_rsp_field[9];
@@ -218,7 +179,19 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        reply_address  <= lk_addr;
      end
    end
-@@ -820,6 +893,80 @@
+@@ -932,9 +1001,9 @@
+   always_comb begin
+     for (int v = 0; v < NUM_VC; v++) begin
+       entry_apply[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && entry_valid[v][0] && entry_filled[v][0];
+-      entry_live[v]  = entry_routable[v][0] && entry_on[v];
++      entry_live[v]  = entry_group[v][0] ? (entry_mask[v][0] & st_enable_q) != '0 : entry_routable[v][0] && entry_on[v];
+       for (int e = 0; e < 2; e++) begin
+-        entry_plain[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e];
++        entry_plain[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e] && !entry_group[v][e];
+       end
+     end
+   end
+@@ -968,6 +1037,80 @@
      end
    end
  
@@ -297,25 +270,16 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 +  end
 +
    // Route state
-   // A next packet whose entry is filled with a plain route to the same
-   // output continues on that route when the current packet's end word
-@@ -832,7 +979,7 @@
-     for (int v = 0; v < NUM_VC; v++) begin
-       for (int e = 0; e < 2; e++) begin
-         entry_follows[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e] && !entry_delete[v][e]
--                              && entry_target[v][e] == route_target[v];
-+                              && !entry_group[v][e] && entry_target[v][e] == route_target[v];
-       end
-       continue_now[v] = route_state[v] == ROUTE_SEND
-                         && (next_taken[v] || (entry_follows[v][0] && st_enable_q[route_target[v]]));
-@@ -855,11 +1002,15 @@
+   // When the end word of a packet is granted, the next packet continues
+   // at once if its entry is filled with a route that is not a discard and
+@@ -1020,11 +1163,15 @@
            route_target[v] <= result_port;
          end else if (entry_apply[v]) begin
-           route_state[v]  <= entry_routable[v][0] ? ROUTE_SEND : ROUTE_DISCARD;
+           route_state[v]  <= entry_live[v] ? ROUTE_SEND : ROUTE_DISCARD;
 -          route_target[v] <= entry_target[v][0];
--        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]]) begin
+-        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]] && !committed[v]) begin
 +          route_target[v] <= entry_group[v][0] ? start_port[v] : entry_target[v][0];
-+        end else if (route_state[v] == ROUTE_SEND && cut[v]) begin
++        end else if (route_state[v] == ROUTE_SEND && cut[v] && !committed[v]) begin
            route_state[v] <= ROUTE_DISCARD;
          end else if (start_head && lookup_vc == VC_BITS'(v)) begin
            route_state[v] <= ROUTE_WAIT;
@@ -326,7 +290,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          end
          if (pop_end[v]) begin
            sent_any[v] <= 1'b0;
-@@ -878,6 +1029,8 @@
+@@ -1059,6 +1206,8 @@
    logic [QUEUE_DEPTH-1:0]                entry_routable_next [NUM_VC];
    logic [QUEUE_DEPTH-1:0]                entry_delete_next   [NUM_VC];
    logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target_next   [NUM_VC];
@@ -335,7 +299,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    always_comb begin
      for (int v = 0; v < NUM_VC; v++) begin
-@@ -887,6 +1040,8 @@
+@@ -1068,6 +1217,8 @@
        logic [QUEUE_DEPTH-1:0]                routable_moved;
        logic [QUEUE_DEPTH-1:0]                delete_moved;
        logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] target_moved;
@@ -344,7 +308,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        logic [QUEUE_DEPTH-1:0]                fill_moved;
        logic [QUEUE_DEPTH-1:0]                take_at;
  
-@@ -903,6 +1058,8 @@
+@@ -1084,6 +1235,8 @@
        routable_moved = entry_pop[v] ? entry_routable[v] >> 1 : entry_routable[v];
        delete_moved   = entry_pop[v] ? entry_delete[v] >> 1 : entry_delete[v];
        target_moved   = entry_pop[v] ? entry_target[v] >> PORT_BITS : entry_target[v];
@@ -353,7 +317,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
        take_at        = rx_queued[v] ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
  
-@@ -912,6 +1069,8 @@
+@@ -1093,6 +1246,8 @@
          entry_routable_next[v][e] = take_at[e] || (fill_moved[e] ? reply_routable : routable_moved[e]);
          entry_delete_next[v][e]   = !take_at[e] && (fill_moved[e] ? reply_delete : delete_moved[e]);
          entry_target_next[v][e]   = take_at[e] ? kept_target[v] : (fill_moved[e] ? reply_port : target_moved[e]);
@@ -362,59 +326,69 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        end
      end
    end
-@@ -945,6 +1104,8 @@
-         entry_routable[v] <= '0;
+@@ -1127,6 +1282,8 @@
          entry_delete[v]   <= '0;
          entry_target[v]   <= '0;
+         entry_on[v]       <= 1'b0;
 +        entry_group[v]    <= '0;
 +        entry_mask[v]     <= '0;
          unqueued[v]       <= '0;
        end
      end else begin
-@@ -954,6 +1115,8 @@
-         entry_routable[v] <= entry_routable_next[v];
+@@ -1137,6 +1294,8 @@
          entry_delete[v]   <= entry_delete_next[v];
          entry_target[v]   <= entry_target_next[v];
+         entry_on[v]       <= st_enable[entry_target_next[v][0]];
 +        entry_group[v]    <= entry_group_next[v];
 +        entry_mask[v]     <= entry_mask_next[v];
          unqueued[v]       <= unqueued_next[v];
        end
      end
-@@ -1000,12 +1163,13 @@
-       own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
+@@ -1219,13 +1378,13 @@
+       own_send       = route_state[v] == ROUTE_SEND && (!cur_end[v] || next_held[v] || next_ok[v]);
+       skip_header    = cur_end[v] && entry_delete[v][0] && valid_from[0] && !end_from[0];
  
-       // Words 0 and 1
--      word_ok[v]     = own_send && (shift ? valid_at[v][1] : valid_at[v][0]);
-+      word_ok[v]     = own_send && (shift ? valid_at[v][1] : valid_at[v][0]) && !held[v];
-       word_end[v]    = shift ? end_at[v][1] : end_at[v][0];
-       second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
-       second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
-       word_first[v]  = cur_end[v] || (!shift && !sent_any[v]);
--      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && st_enable_q[route_target[v]];
-+      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && st_enable_q[route_target[v]]
-+                       && !group_open[v];
+-      word_ok[v]     = own_send && (skip_header ? valid_from[1] : valid_from[0]);
++      word_ok[v]     = own_send && (skip_header ? valid_from[1] : valid_from[0]) && !(held[v] && !cur_end[v]);
+       word_end[v]    = skip_header ? end_from[1] : end_from[0];
+       second_here[v] = skip_header ? valid_from[2] : valid_from[1];
+       second_end[v]  = skip_header ? end_from[2] : end_from[1];
+       tail_end[v]    = skip_header ? valid_from[3] && end_from[3] : valid_from[2] && end_from[2];
+       word_first[v]  = cur_end[v] || (!grant_pop[v] && !sent_any[v]);
+-      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && enabled_here;
++      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && enabled_here && !group_open[v];
  
-       live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
-       channel_ready[v] = live && usable[route_target[v]][v];
-@@ -1453,6 +1617,14 @@
+       channel_ready[v] = word_ok[v] && usable_here;
+       channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
+@@ -1658,6 +1817,16 @@
+     end
+   end
  
-   grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
- 
-+  // A grant that outlives its packet's route would send the next packet's
-+  // words to the wrong output, so every later grant of a packet must come
-+  // from the output of its first.
-+  for (genvar v = 0; v < NUM_VC; v++) begin : g_one_output
-+    one_output : assert property (@(posedge clk) disable iff (!rst_n)
-+                                  !grant_pop[v] || !sent_any[v] || grant_from == route_target[v]);
++  // Adaptive choice of group headers. The bit is taken when a header's
++  // table result returns, so a packet looked up earlier keeps its route.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      adaptive <= 1'b1;
++    end else if (reg_req && reg_write && reg_addr[3:0] == REG_IN_CTRL) begin
++      adaptive <= reg_wdata[0];
++    end
 +  end
 +
-   hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
- 
-   // Route queue
+   // Read data
+   always_comb begin
+     case (reg_addr[3:0])
+@@ -1668,6 +1837,7 @@
+       REG_BCAST_DROP: reg_rdata = {16'h0000, counter[4]};
+       REG_INJECT_LO:  reg_rdata = inject_low;
+       REG_INJECT_HI:  reg_rdata = {15'h0000, inject_arm, inject_high};
++      REG_IN_CTRL:    reg_rdata = {31'h0000_0000, adaptive};
+       default:        reg_rdata = '0;
+     endcase
+   end
 diff -ru a/rtl/out_arbiter.sv b/rtl/out_arbiter.sv
---- a/rtl/out_arbiter.sv	2026-12-24 20:31:01.044805598 +0000
-+++ b/rtl/out_arbiter.sv	2026-12-24 20:31:01.042549515 +0000
-@@ -536,6 +536,9 @@
+--- a/rtl/out_arbiter.sv
++++ b/rtl/out_arbiter.sv
+@@ -609,6 +609,9 @@
    // are taken from registers, off the grant path. The end is seen one
    // cycle late, while the claimer holds the lock, so the extra cycle of
    // masking has no effect.
@@ -424,7 +398,7 @@ diff -ru a/rtl/out_arbiter.sv b/rtl/out_arbiter.sv
    logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pool;
    logic [NUM_VC-1:0][NUM_PORTS-1:0] claim_pick;
  
-@@ -558,7 +561,8 @@
+@@ -631,7 +634,8 @@
        claim_port  <= '0;
      end else begin
        for (int v = 0; v < NUM_VC; v++) begin

@@ -32,10 +32,12 @@ module in_port
   output logic [2*NUM_VC-1:0]                   req_count,
   output logic [2*NUM_VC-1:0]                   req_end,
   output logic [2*NUM_VC-1:0]                   req_first,
+  output logic [NUM_VC-1:0]                     req_tail,
 
   input  logic [NUM_PORTS-1:0]                  gnt_valid,
   input  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port,
   input  logic [NUM_PORTS*VC_BITS-1:0]          gnt_vc,
+  input  logic [NUM_PORTS-1:0]                  gnt_commit,
 
   input  logic [NUM_PORTS*NUM_VC-1:0]           st_credit,
   input  logic [NUM_PORTS*NUM_VC-1:0]           st_sched,
@@ -152,10 +154,15 @@ module in_port
   logic [NUM_VC-1:0]    usable_in [NUM_PORTS];
   logic [NUM_PORTS-1:0] grant_hit;
   logic [VC_BITS-1:0]   grant_vc_in;
+  logic [PORT_BITS-1:0] grant_from_in;
   logic [NUM_VC-1:0]    grant_pop_in;
+  logic                 grant_commit_in;
+  logic [NUM_VC-1:0]    promised_in;
+  logic [NUM_VC-1:0]    promised_end_in;
 
   always_comb begin
-    grant_vc_in = '0;
+    grant_vc_in   = '0;
+    grant_from_in = '0;
     for (int o = 0; o < NUM_PORTS; o++) begin
       for (int v = 0; v < NUM_VC; v++) begin
         open_in[o][v]   = st_sched[o*NUM_VC + v] && st_credit[o*NUM_VC + v] && st_enable[o];
@@ -165,9 +172,11 @@ module in_port
       end
       grant_hit[o] = gnt_valid[o] && gnt_port[o*PORT_BITS +: PORT_BITS] == PORT_ID;
       if (grant_hit[o]) begin
-        grant_vc_in = grant_vc_in | gnt_vc[o*VC_BITS +: VC_BITS];
+        grant_vc_in   = grant_vc_in | gnt_vc[o*VC_BITS +: VC_BITS];
+        grant_from_in = grant_from_in | PORT_BITS'(o);
       end
     end
+    grant_commit_in = (grant_hit & gnt_commit) != '0;
     for (int v = 0; v < NUM_VC; v++) begin
       grant_pop_in[v] = 1'b0;
       for (int o = 0; o < NUM_PORTS; o++) begin
@@ -176,6 +185,15 @@ module in_port
         end
       end
     end
+
+    // The arbiter keeps a commitment only while the request it sees in that
+    // slot, this port's request register of now, holds the word, so the
+    // input knows with the grant which word the slot takes.
+    for (int v = 0; v < NUM_VC; v++) begin
+      promised_in[v]     = grant_pop_in[v] && grant_commit_in && req_valid && req_target == grant_from_in
+                           && req_count[2*v+1];
+      promised_end_in[v] = promised_in[v] && req_end[2*v+1];
+    end
   end
 
   logic [NUM_VC-1:0]    open_q [NUM_PORTS];
@@ -183,7 +201,10 @@ module in_port
   logic [NUM_PORTS-1:0] st_enable_q;
   logic                 grant;
   logic [VC_BITS-1:0]   grant_vc;
+  logic [PORT_BITS-1:0] grant_from;
   logic [NUM_VC-1:0]    grant_pop;
+  logic [NUM_VC-1:0]    promised_now;
+  logic [NUM_VC-1:0]    promised_end_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,19 +212,25 @@ module in_port
         open_q[o] <= '0;
         usable[o] <= '0;
       end
-      st_enable_q <= '0;
-      grant       <= 1'b0;
-      grant_vc    <= '0;
-      grant_pop   <= '0;
+      st_enable_q      <= '0;
+      grant            <= 1'b0;
+      grant_vc         <= '0;
+      grant_from       <= '0;
+      grant_pop        <= '0;
+      promised_now     <= '0;
+      promised_end_now <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         open_q[o] <= open_in[o];
         usable[o] <= usable_in[o];
       end
-      st_enable_q <= st_enable;
-      grant       <= |grant_hit;
-      grant_vc    <= grant_vc_in;
-      grant_pop   <= grant_pop_in;
+      st_enable_q      <= st_enable;
+      grant            <= |grant_hit;
+      grant_vc         <= grant_vc_in;
+      grant_from       <= grant_from_in;
+      grant_pop        <= grant_pop_in;
+      promised_now     <= promised_in;
+      promised_end_now <= promised_end_in;
     end
   end
 
@@ -395,12 +422,16 @@ module in_port
   logic [NUM_VC-1:0]  push;
   logic [NUM_VC-1:0]  pop;
 
+  // End marks of the head words in age order, kept beside the entries so
+  // that the request logic reads them without the read pointer's select
+  logic [HEAD_DEPTH-1:0] head_ends [NUM_VC];
+
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       push[v]       = push_bypass[v] || append[v];
       entry_data[v] = append[v] ? {|read_word[WORD_BITS-1:32], read_word} : {rx_end, rx_data_q};
       head_word[v]  = head_entry[v][head_rd_ptr[v]];
-      head_end[v]   = head_word[v][WORD_BITS];
+      head_end[v]   = head_ends[v][0];
       head_busy[v]  = head_count[v] != '0;
     end
   end
@@ -441,9 +472,24 @@ module in_port
     end
   end
 
+  logic [HEAD_DEPTH-1:0] ends_kept   [NUM_VC];
+  logic [HEAD_DEPTH-1:0] ends_popped [NUM_VC];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      ends_kept[v]   = head_ends[v];
+      ends_popped[v] = head_ends[v] >> 1;
+      if (push[v]) begin
+        ends_kept[v][head_count[v][HEAD_BITS-1:0]] = entry_data[v][WORD_BITS];
+        ends_popped[v][head_count[v][HEAD_BITS-1:0] - HEAD_BITS'(1)] = entry_data[v][WORD_BITS];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int v = 0; v < NUM_VC; v++) begin
+        head_ends[v]   <= '0;
         head_count[v]  <= '0;
         head_rd_ptr[v] <= '0;
         head_wr_ptr[v] <= '0;
@@ -451,6 +497,7 @@ module in_port
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
         head_count[v] <= pop[v] ? count_popped[v] : count_kept[v];
+        head_ends[v]  <= pop[v] ? ends_popped[v] : ends_kept[v];
         if (push[v]) begin
           head_wr_ptr[v] <= head_wr_ptr[v] + 1'b1;
         end
@@ -461,15 +508,15 @@ module in_port
     end
   end
 
-  // Three oldest words
-  logic [2:0] valid_at [NUM_VC];
-  logic [2:0] end_at   [NUM_VC];
+  // Oldest words
+  logic [HEAD_DEPTH-1:0] valid_at [NUM_VC];
+  logic [HEAD_DEPTH-1:0] end_at   [NUM_VC];
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < HEAD_DEPTH; k++) begin
         valid_at[v][k] = head_count[v] > COUNT_BITS'(k);
-        end_at[v][k]   = head_entry[v][head_rd_ptr[v] + HEAD_BITS'(k)][WORD_BITS];
+        end_at[v][k]   = head_ends[v][k];
       end
     end
   end
@@ -516,9 +563,6 @@ module in_port
   logic              slot_free;
   logic              head_any;
 
-  assign slot_free     = !lk_valid || lk_rsp_valid;
-  assign deferred_room = deferred_count != 2'd2 || (slot_free && !head_any);
-
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       vc_active[v] = route_state[v] != ROUTE_IDLE || head_busy[v] || !sram_empty[v] || in_flight[v];
@@ -555,10 +599,14 @@ module in_port
 
   // Lookup start
   // A table lookup holds the slot until its reply. Path and unused
-  // addresses leave it at once for the delay line below, so at most one
-  // result arrives in a cycle.
+  // addresses take the delay line below, which matches the table's round
+  // trip, and may start while the slot holds a lookup of the other VC. A
+  // lookup can pass a waiting lookup of the other VC, never one of its own,
+  // so the results of each VC keep packet order.
   logic               lookup_start;
   logic               start_head;
+  logic               start_first;
+  logic               start_second;
   logic               start_deferred;
   logic               start_rx;
   logic               deferred_push;
@@ -567,25 +615,112 @@ module in_port
   logic               lookup_logical;
   logic               lookup_path;
 
-  assign lookup_start   = slot_free && (head_any || deferred_count != 2'd0 || rx_lookup);
-  assign start_head     = lookup_start && head_any;
-  assign start_deferred = lookup_start && !head_any && deferred_count != 2'd0;
-  assign start_rx       = lookup_start && !head_any && deferred_count == 2'd0;
+  // Slot reply and path delay line
+  logic                 lk_head;
+  logic [2:0]           path_valid;
+  logic [2:0]           path_hit;
+  logic [2:0]           path_head;
+  logic [PORT_BITS-1:0] path_port [3];
+  logic [VC_BITS-1:0]   path_vc   [3];
+  logic                 table_reply;
+  logic                 path_stall;
+  logic                 path_result;
+
+  // A table reply takes the result cycle from the line, since its field
+  // arrives late and cannot be held cheaply. The line then stands for a
+  // cycle and takes no new path lookup.
+  assign table_reply = lk_valid && lk_rsp_valid;
+  assign path_stall  = path_valid[2] && table_reply;
+  assign path_result = path_valid[2] && !table_reply;
+
+  // Start rules per VC
+  // A table lookup started while the line stands can reply in the cycle in
+  // which the result held in stage 0 leaves the line, and would go first.
+  // It waits a cycle when that result is of its own VC.
+  logic [NUM_VC-1:0] path_open;
+  logic [NUM_VC-1:0] table_open;
+
+  assign slot_free = !lk_valid || lk_rsp_valid;
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      path_open[v]  = !path_stall && (slot_free || lk_vc != VC_BITS'(v));
+      table_open[v] = slot_free && !(path_stall && path_valid[0] && path_vc[0] == VC_BITS'(v));
+    end
+  end
+
+  // Candidates
+  // The head lookup comes first, then the deferred lookups, oldest first,
+  // then the rx header.
+  logic [7:0]         head_address;
+  logic [2:0]         candidate;
+  logic [VC_BITS-1:0] candidate_vc      [3];
+  logic [7:0]         candidate_address [3];
+  logic [2:0]         candidate_go;
+  logic               rx_behind;
+  logic               rx_go;
+
+  always_comb begin
+    head_address = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (head_vc == VC_BITS'(v)) begin
+        head_address = head_word[v][7:0];
+      end
+    end
+  end
+
+  assign candidate         = {deferred_count == 2'd2, deferred_count != 2'd0, head_any};
+  assign candidate_vc      = '{head_vc, deferred_vc[0], deferred_vc[1]};
+  assign candidate_address = '{head_address, deferred_address[0], deferred_address[1]};
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      candidate_go[k] = 1'b0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (candidate_vc[k] == VC_BITS'(v)) begin
+          candidate_go[k] = candidate[k] && (candidate_address[k] >= 8'd32 ? table_open[v] : path_open[v]);
+        end
+      end
+    end
+    if (deferred_vc[1] == deferred_vc[0]) begin
+      candidate_go[2] = 1'b0;
+    end
+  end
+
+  assign rx_behind = (deferred_count != 2'd0 && deferred_vc[0] == rx_vc_q)
+                     || (deferred_count == 2'd2 && deferred_vc[1] == rx_vc_q);
+
+  always_comb begin
+    rx_go = 1'b0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (rx_vc_q == VC_BITS'(v)) begin
+        rx_go = rx_lookup && !rx_behind && (rx_data_q[7:0] >= 8'd32 ? table_open[v] : path_open[v]);
+      end
+    end
+  end
+
+  // One start a cycle, by precedence
+  assign start_head     = candidate_go[0];
+  assign start_first    = !candidate_go[0] && candidate_go[1];
+  assign start_second   = !candidate_go[0] && !candidate_go[1] && candidate_go[2];
+  assign start_deferred = start_first || start_second;
+  assign start_rx       = candidate_go == '0 && rx_go;
+  assign lookup_start   = start_head || start_deferred || start_rx;
   assign deferred_push  = rx_lookup && !start_rx;
+  assign deferred_room  = deferred_count != 2'd2 || start_deferred;
 
   always_comb begin
     lookup_vc      = rx_vc_q;
     lookup_address = rx_data_q[7:0];
-    if (head_any) begin
-      lookup_vc = head_vc;
-      for (int v = 0; v < NUM_VC; v++) begin
-        if (head_vc == VC_BITS'(v)) begin
-          lookup_address = head_word[v][7:0];
-        end
-      end
-    end else if (deferred_count != 2'd0) begin
+    if (start_head) begin
+      lookup_vc      = head_vc;
+      lookup_address = head_address;
+    end else if (start_first) begin
       lookup_vc      = deferred_vc[0];
       lookup_address = deferred_address[0];
+    end else if (start_second) begin
+      lookup_vc      = deferred_vc[1];
+      lookup_address = deferred_address[1];
     end
   end
 
@@ -593,13 +728,6 @@ module in_port
   assign lookup_path    = lookup_address >= 8'd1 && lookup_address <= 8'd8;
 
   // Slot, deferred lookups and the path delay line
-  logic                 lk_head;
-  logic [2:0]           path_valid;
-  logic [2:0]           path_hit;
-  logic [2:0]           path_head;
-  logic [PORT_BITS-1:0] path_port [3];
-  logic [VC_BITS-1:0]   path_vc   [3];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lk_valid       <= 1'b0;
@@ -632,7 +760,7 @@ module in_port
         lookup_last <= lookup_vc;
       end
 
-      if (start_deferred) begin
+      if (start_first) begin
         deferred_vc[0]      <= deferred_vc[1];
         deferred_address[0] <= deferred_address[1];
       end
@@ -645,17 +773,19 @@ module in_port
       end
       deferred_count <= deferred_count + 2'(deferred_push) - 2'(start_deferred);
 
-      path_valid[0] <= lookup_start && !lookup_logical;
-      path_hit[0]   <= lookup_path;
-      path_head[0]  <= start_head;
-      path_port[0]  <= PORT_BITS'(lookup_address - 8'd1);
-      path_vc[0]    <= lookup_vc;
-      for (int stage = 1; stage < 3; stage++) begin
-        path_valid[stage] <= path_valid[stage-1];
-        path_hit[stage]   <= path_hit[stage-1];
-        path_head[stage]  <= path_head[stage-1];
-        path_port[stage]  <= path_port[stage-1];
-        path_vc[stage]    <= path_vc[stage-1];
+      if (!path_stall) begin
+        path_valid[0] <= lookup_start && !lookup_logical;
+        path_hit[0]   <= lookup_path;
+        path_head[0]  <= start_head;
+        path_port[0]  <= PORT_BITS'(lookup_address - 8'd1);
+        path_vc[0]    <= lookup_vc;
+        for (int stage = 1; stage < 3; stage++) begin
+          path_valid[stage] <= path_valid[stage-1];
+          path_hit[stage]   <= path_hit[stage-1];
+          path_head[stage]  <= path_head[stage-1];
+          path_port[stage]  <= path_port[stage-1];
+          path_vc[stage]    <= path_vc[stage-1];
+        end
       end
     end
   end
@@ -678,10 +808,10 @@ module in_port
   // The table field arrives late in the cycle. Only the lowest-bit search
   // and a few gates lie between it and the route and request registers.
   assign result_valid  = path_valid[2] || (lk_valid && lk_rsp_valid);
-  assign result_head   = path_valid[2] ? path_head[2] : lk_head;
-  assign result_vc     = path_valid[2] ? path_vc[2] : lk_vc;
-  assign result_mask   = path_valid[2] ? (NUM_PORTS'(path_hit[2]) << path_port[2]) : lk_rsp_field[7:0];
-  assign result_delete = path_valid[2] || lk_rsp_field[8];
+  assign result_head   = path_result ? path_head[2] : lk_head;
+  assign result_vc     = path_result ? path_vc[2] : lk_vc;
+  assign result_mask   = path_result ? (NUM_PORTS'(path_hit[2]) << path_port[2]) : lk_rsp_field[7:0];
+  assign result_delete = path_result || lk_rsp_field[8];
 
   always_comb begin
     logic found;
@@ -704,7 +834,7 @@ module in_port
     for (int o = 0; o < NUM_PORTS; o++) begin
       result_usable_at[o] = 1'b0;
       for (int v = 0; v < NUM_VC; v++) begin
-        if (path_valid[2] ? path_vc[2] == VC_BITS'(v) : lk_vc == VC_BITS'(v)) begin
+        if (path_result ? path_vc[2] == VC_BITS'(v) : lk_vc == VC_BITS'(v)) begin
           result_usable_at[o] = usable[o][v];
         end
       end
@@ -789,11 +919,23 @@ module in_port
   end
 
   // Start from the queue
-  logic [NUM_VC-1:0] entry_apply;
+  // An entry's route is judged with the output enables of the cycle in
+  // which it is applied, not those of its lookup. entry_on is the status
+  // vector's enable of the oldest entry's output, registered here from
+  // the entry's next value, so that it is this port's own register; the
+  // eight ports' copies of st_enable_q are one register after synthesis.
+  logic [NUM_VC-1:0]    entry_apply;
+  logic [NUM_VC-1:0]    entry_live;
+  logic [NUM_VC-1:0]    entry_on;
+  logic [1:0]           entry_plain [NUM_VC];
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
       entry_apply[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && entry_valid[v][0] && entry_filled[v][0];
+      entry_live[v]  = entry_routable[v][0] && entry_on[v];
+      for (int e = 0; e < 2; e++) begin
+        entry_plain[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e];
+      end
     end
   end
 
@@ -805,15 +947,21 @@ module in_port
   logic [NUM_VC-1:0] discard_pop;
   logic [NUM_VC-1:0] pop_end;
   logic [NUM_VC-1:0] sent_any;
+  logic [NUM_VC-1:0] delete_due;
+  logic [NUM_VC-1:0] drop_now;
 
   // A discard waits while a grant of the same VC is being served, so the
   // granted word leaves before the rest of the packet is dropped. A header
   // with the deletion bit is removed when its route is applied even if the
   // packet turns out unroutable, since the discard would remove it next,
   // so the late port search stays out of the pop.
+  // A packet that continues behind an end word with the deletion bit has
+  // its header removed once it is at the head (delete_due).
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      delete_pop[v]  = ((result_vc_hot[v] && result_delete) || (entry_apply[v] && entry_delete[v][0])) && !head_end[v];
+      drop_now[v]    = delete_due[v] && head_busy[v] && !head_end[v];
+      delete_pop[v]  = ((result_vc_hot[v] && result_delete) || (entry_apply[v] && entry_delete[v][0])) && !head_end[v]
+                       || drop_now[v];
       discard_pop[v] = route_state[v] == ROUTE_DISCARD && head_busy[v] && !grant_pop[v];
       pop[v]         = grant_pop[v] || discard_pop[v] || delete_pop[v];
       pop_end[v]     = pop[v] && head_end[v];
@@ -821,21 +969,31 @@ module in_port
   end
 
   // Route state
-  // A next packet whose entry is filled with a plain route to the same
-  // output continues on that route when the current packet's end word
-  // leaves. Any other packet starts from its entry or a head lookup.
+  // When the end word of a packet is granted, the next packet continues
+  // at once if its entry is filled with a route that is not a discard and
+  // its output is enabled, whichever output that is, or if its header is
+  // already in a request. A word granted by commitment (committed, and
+  // committed_end when it ends the packet) counts as granted, and the
+  // packet is not discarded before that grant arrives if its output is
+  // disabled meanwhile. Any other packet starts from its entry or a head
+  // lookup.
   logic [1:0]        entry_follows [NUM_VC];
+  logic [NUM_VC-1:0] next_ok;
   logic [NUM_VC-1:0] continue_now;
   logic [NUM_VC-1:0] next_taken;
+  logic [NUM_VC-1:0] next_asked;
+  logic [NUM_VC-1:0] next_held;
+  logic [NUM_VC-1:0] committed;
+  logic [NUM_VC-1:0] committed_end;
+  logic [NUM_VC-1:0] fresh;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      for (int e = 0; e < 2; e++) begin
-        entry_follows[v][e] = entry_valid[v][e] && entry_filled[v][e] && entry_routable[v][e] && !entry_delete[v][e]
-                              && entry_target[v][e] == route_target[v];
-      end
-      continue_now[v] = route_state[v] == ROUTE_SEND
-                        && (next_taken[v] || (entry_follows[v][0] && st_enable_q[route_target[v]]));
+      entry_follows[v][0] = entry_plain[v][0] && !entry_delete[v][0] && entry_target[v][0] == route_target[v];
+      entry_follows[v][1] = entry_plain[v][1] && !entry_delete[v][1] && entry_target[v][1] == entry_target[v][0];
+      next_ok[v]          = entry_plain[v][0] && entry_on[v];
+      next_held[v]        = next_taken[v] || next_asked[v];
+      continue_now[v]     = route_state[v] == ROUTE_SEND && (next_held[v] || next_ok[v]);
     end
   end
 
@@ -845,18 +1003,25 @@ module in_port
         route_state[v]  <= ROUTE_IDLE;
         route_target[v] <= '0;
       end
-      sent_any <= '0;
+      sent_any      <= '0;
+      fresh         <= '0;
+      committed     <= '0;
+      committed_end <= '0;
+      delete_due    <= '0;
     end else begin
       for (int v = 0; v < NUM_VC; v++) begin
         if (pop_end[v]) begin
           route_state[v] <= continue_now[v] ? ROUTE_SEND : ROUTE_IDLE;
+          if (continue_now[v]) begin
+            route_target[v] <= entry_target[v][0];
+          end
         end else if (result_vc_hot[v]) begin
           route_state[v]  <= result_routable ? ROUTE_SEND : ROUTE_DISCARD;
           route_target[v] <= result_port;
         end else if (entry_apply[v]) begin
-          route_state[v]  <= entry_routable[v][0] ? ROUTE_SEND : ROUTE_DISCARD;
+          route_state[v]  <= entry_live[v] ? ROUTE_SEND : ROUTE_DISCARD;
           route_target[v] <= entry_target[v][0];
-        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]]) begin
+        end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]] && !committed[v]) begin
           route_state[v] <= ROUTE_DISCARD;
         end else if (start_head && lookup_vc == VC_BITS'(v)) begin
           route_state[v] <= ROUTE_WAIT;
@@ -865,6 +1030,22 @@ module in_port
           sent_any[v] <= 1'b0;
         end else if (grant_pop[v]) begin
           sent_any[v] <= 1'b1;
+        end
+
+        // A packet that starts at an idle VC, from a result or its entry
+        if (pop_end[v] || grant_pop[v]) begin
+          fresh[v] <= 1'b0;
+        end else if (result_vc_hot[v] || entry_apply[v]) begin
+          fresh[v] <= 1'b1;
+        end
+        if (grant_pop[v]) begin
+          committed[v]     <= promised_now[v];
+          committed_end[v] <= promised_end_now[v];
+        end
+        if (pop_end[v]) begin
+          delete_due[v] <= continue_now[v] && entry_delete[v][0];
+        end else if (head_busy[v]) begin
+          delete_due[v] <= 1'b0;
         end
       end
     end
@@ -945,6 +1126,7 @@ module in_port
         entry_routable[v] <= '0;
         entry_delete[v]   <= '0;
         entry_target[v]   <= '0;
+        entry_on[v]       <= 1'b0;
         unqueued[v]       <= '0;
       end
     end else begin
@@ -954,6 +1136,7 @@ module in_port
         entry_routable[v] <= entry_routable_next[v];
         entry_delete[v]   <= entry_delete_next[v];
         entry_target[v]   <= entry_target_next[v];
+        entry_on[v]       <= st_enable[entry_target_next[v][0]];
         unqueued[v]       <= unqueued_next[v];
       end
     end
@@ -963,68 +1146,111 @@ module in_port
   // Target choice and request
   // ----------------------------------------------------------------------
 
-  // The request covers the next two unsent words of each VC after this
-  // cycle's grant. Word 1 may be the header of the next packet when that
-  // packet continues on the current route and the port has nothing for
-  // another output, so a header can follow an end word in the next grant
-  // slot. A VC that has put such a header into a request continues and
-  // stays ready when the end word's grant arrives, so the port keeps the
-  // target for that header.
+  // The request covers the next two words of each VC that are not yet
+  // granted (word 0 and word 1), and whether the word after them ends the
+  // packet (tail). Granted words are this cycle's grant and a word
+  // granted ahead by commitment, and a deleted header removed now is
+  // skipped as well. Once the end of the head packet is granted, word 0
+  // belongs to the next packet and names its output, past its header if
+  // the header is deleted. Word 1 may be the header of the next packet
+  // when that packet continues on the same output and the port has
+  // nothing for another output.
   logic [NUM_VC-1:0]    cur_end;
   logic [NUM_VC-1:0]    word_ok;
   logic [NUM_VC-1:0]    word_end;
   logic [NUM_VC-1:0]    word_first;
   logic [NUM_VC-1:0]    second_here;
   logic [NUM_VC-1:0]    second_end;
+  logic [NUM_VC-1:0]    tail_end;
   logic [NUM_VC-1:0]    next_same;
   logic [NUM_VC-1:0]    channel_ready;
   logic [NUM_VC-1:0]    channel_wait;
   logic [NUM_PORTS-1:0] output_ready;
   logic [NUM_PORTS-1:0] output_wait;
+  logic [NUM_PORTS-1:0] output_kept;
+  logic [NUM_PORTS-1:0] output_fresh;
   logic [NUM_VC-1:0]    others_busy;
-  logic [1:0]           count_left [NUM_VC];
-  logic [1:0]           end_left   [NUM_VC];
-  logic [1:0]           first_left [NUM_VC];
+  logic [1:0]           count_left  [NUM_VC];
+  logic [1:0]           end_left    [NUM_VC];
+  logic [1:0]           first_left  [NUM_VC];
+  logic [NUM_VC-1:0]    tail_left;
+
+  function automatic logic word_at(input logic [HEAD_DEPTH-1:0] words, input logic [2:0] index);
+    word_at = !index[2] && words[index[1:0]];
+  endfunction
+
+  // A channel whose packet end is granted and whose next header is not yet
+  // requested keeps no target (output_kept), so the port chooses its next
+  // target by round robin at every packet boundary. Both outputs that a
+  // VC can name are looked at in parallel from registers, and the head
+  // words with and without a deleted header are read side by side, so
+  // the packet end only selects.
+  logic [NUM_PORTS-1:0] target_hot [NUM_VC];
+  logic [NUM_VC-1:0]    end_promised;
 
   always_comb begin
     output_ready = '0;
     output_wait  = '0;
+    output_kept  = '0;
+    output_fresh = '0;
     for (int v = 0; v < NUM_VC; v++) begin
-      logic shift;
-      logic own_send;
-      logic live;
+      logic                 promised_end;
+      logic                 own_send;
+      logic                 skip_header;
+      logic [2:0]           first;
+      logic [3:0]           valid_from;
+      logic [3:0]           end_from;
+      logic                 usable_here;
+      logic                 open_here;
+      logic                 enabled_here;
 
-      // Head packet, or the next one when its end word is granted now
-      shift      = grant_pop[v];
-      cur_end[v] = grant_pop[v] && head_end[v];
-      own_send   = cur_end[v] ? continue_now[v] : route_state[v] == ROUTE_SEND;
+      promised_end   = grant_pop[v] ? promised_end_now[v] : committed_end[v];
+      end_promised[v] = promised_end;
+      first          = {1'b0, promised_now[v], (grant_pop[v] && !promised_now[v]) || committed[v] || drop_now[v]};
+      for (int k = 0; k < 4; k++) begin
+        valid_from[k] = word_at(valid_at[v], first + 3'(k));
+        end_from[k]   = word_at(end_at[v], first + 3'(k));
+      end
+      cur_end[v]     = (grant_pop[v] && head_end[v]) || promised_end;
+      target_hot[v]  = cur_end[v] ? NUM_PORTS'(1) << entry_target[v][0] : NUM_PORTS'(1) << route_target[v];
+      usable_here    = cur_end[v] ? usable[entry_target[v][0]][v] : usable[route_target[v]][v];
+      open_here      = cur_end[v] ? open_q[entry_target[v][0]][v] : open_q[route_target[v]][v];
+      enabled_here   = cur_end[v] ? entry_on[v] : st_enable_q[route_target[v]];
+      own_send       = route_state[v] == ROUTE_SEND && (!cur_end[v] || next_held[v] || next_ok[v]);
+      skip_header    = cur_end[v] && entry_delete[v][0] && valid_from[0] && !end_from[0];
 
-      // Words 0 and 1
-      word_ok[v]     = own_send && (shift ? valid_at[v][1] : valid_at[v][0]);
-      word_end[v]    = shift ? end_at[v][1] : end_at[v][0];
-      second_here[v] = shift ? valid_at[v][2] : valid_at[v][1];
-      second_end[v]  = shift ? end_at[v][2] : end_at[v][1];
-      word_first[v]  = cur_end[v] || (!shift && !sent_any[v]);
-      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && st_enable_q[route_target[v]];
+      word_ok[v]     = own_send && (skip_header ? valid_from[1] : valid_from[0]);
+      word_end[v]    = skip_header ? end_from[1] : end_from[0];
+      second_here[v] = skip_header ? valid_from[2] : valid_from[1];
+      second_end[v]  = skip_header ? end_from[2] : end_from[1];
+      tail_end[v]    = skip_header ? valid_from[3] && end_from[3] : valid_from[2] && end_from[2];
+      word_first[v]  = cur_end[v] || (!grant_pop[v] && !sent_any[v]);
+      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && enabled_here;
 
-      live             = word_ok[v] && (!cur_end[v] || next_taken[v]);
-      channel_ready[v] = live && usable[route_target[v]][v];
-      channel_wait[v]  = live && word_first[v] && open_q[route_target[v]][v] && !usable[route_target[v]][v];
+      channel_ready[v] = word_ok[v] && usable_here;
+      channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
       if (channel_ready[v]) begin
-        output_ready[route_target[v]] = 1'b1;
+        output_ready = output_ready | target_hot[v];
+      end
+      if (channel_ready[v] && (!cur_end[v] || next_held[v])) begin
+        output_kept = output_kept | target_hot[v];
+      end
+      if (channel_ready[v] && fresh[v] && !cur_end[v]) begin
+        output_fresh = output_fresh | target_hot[v];
       end
       if (channel_wait[v]) begin
-        output_wait[route_target[v]] = 1'b1;
+        output_wait = output_wait | target_hot[v];
       end
     end
 
     for (int v = 0; v < NUM_VC; v++) begin
       logic second_ok;
-      others_busy[v] = ((output_ready | output_wait) & ~(NUM_PORTS'(1) << route_target[v])) != '0;
+      others_busy[v] = ((output_ready | output_wait) & ~target_hot[v]) != '0;
       second_ok      = word_ok[v] && second_here[v] && (!word_end[v] || (next_same[v] && !others_busy[v]));
       count_left[v]  = {second_ok, word_ok[v]};
       end_left[v]    = {second_ok && second_end[v], word_ok[v] && word_end[v]};
       first_left[v]  = {second_ok && word_end[v], word_ok[v] && word_first[v]};
+      tail_left[v]   = second_ok && !second_end[v] && tail_end[v];
     end
   end
 
@@ -1062,14 +1288,17 @@ module in_port
   logic                 target_keep;
   logic                 early_valid;
   logic [PORT_BITS-1:0] early_target;
+  logic                 others_ready;
+  logic                 fresh_other;
   logic                 fast_take;
+  logic                 took_fast;
   logic                 next_valid;
   logic [PORT_BITS-1:0] next_target;
 
   // Outputs where a first word waits behind another input's lock are
   // chosen like ready ones, so the arbiter sees the waiting word, but such
   // a target is left as soon as any output has a ready channel.
-  assign choice_pool = output_ready | output_wait;
+  assign choice_pool = fresh_other ? output_fresh : output_ready | output_wait;
 
   in_port_round_robin #(
     .WIDTH      (NUM_PORTS),
@@ -1084,15 +1313,24 @@ module in_port
   // A new target is requested in the cycle the old one is dropped. The old
   // target's last grant reaches grant_pop three cycles after that cycle at
   // the latest, and the new target's first grant four cycles after at the
-  // earliest, so the two never meet. A route that arrives now is taken at
-  // once only when no other output is ready.
-  assign target_keep  = target_valid
-                        && ((output_ready[target]
-                             && !(target_wait == 5'(WAIT_LIMIT) && (output_ready & ~(NUM_PORTS'(1) << target)) != '0))
+  // earliest, so the two never meet, and a committed slot of the old
+  // target lapses when the request has moved two cycles before it. A
+  // route that arrives now is requested at once, alone, over a kept
+  // target too, so a lone header does not wait behind the other VC's
+  // packet. For the same reason a packet that started at an idle VC
+  // (fresh) takes the target from any other output as soon as its first
+  // word is ready, when that word came after its route. A kept target gives way after 16 cycles in which
+  // another output has had a ready channel, grants or not. The table
+  // field arrives late, so a route taken at once restarts the wait count
+  // and the round robin in the next cycle, from the target register.
+  assign others_ready = (output_ready & ~(NUM_PORTS'(1) << target)) != '0;
+  assign fresh_other  = target_valid && !output_fresh[target] && (output_fresh & ~(NUM_PORTS'(1) << target)) != '0;
+  assign target_keep  = target_valid && !fresh_other
+                        && ((output_kept[target] && !(target_wait == 5'(WAIT_LIMIT) && others_ready))
                             || (output_wait[target] && output_ready == '0));
   assign early_valid  = target_keep || choice_any;
   assign early_target = target_keep ? target : choice;
-  assign fast_take    = !early_valid && result_valid && result_takeable && routed_words != '0;
+  assign fast_take    = result_valid && result_takeable && routed_words != '0;
   assign next_valid   = early_valid || fast_take;
   assign next_target  = fast_take ? result_port : (early_valid ? early_target : target);
 
@@ -1102,13 +1340,17 @@ module in_port
       target       <= '0;
       target_last  <= '0;
       target_wait  <= '0;
+      took_fast    <= 1'b0;
     end else begin
       target_valid <= next_valid;
       target       <= next_target;
-      if (next_valid && !target_keep) begin
+      took_fast <= fast_take;
+      if (took_fast) begin
+        target_last <= target;
+      end else if (next_valid && !target_keep) begin
         target_last <= next_target;
       end
-      if (!target_keep || grant) begin
+      if (took_fast || !target_keep || !others_ready) begin
         target_wait <= '0;
       end else if (target_wait != 5'(WAIT_LIMIT)) begin
         target_wait <= target_wait + 5'd1;
@@ -1121,7 +1363,7 @@ module in_port
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      bound[v] = early_valid && word_ok[v] && route_target[v] == early_target;
+      bound[v] = early_valid && word_ok[v] && target_hot[v][early_target];
     end
   end
 
@@ -1132,7 +1374,9 @@ module in_port
       req_count  <= '0;
       req_end    <= '0;
       req_first  <= '0;
+      req_tail   <= '0;
       next_taken <= '0;
+      next_asked <= '0;
     end else begin
       req_valid  <= next_valid;
       req_target <= next_target;
@@ -1141,16 +1385,20 @@ module in_port
           req_count[2*v +: 2] <= result_vc_hot[v] ? count_routed[v] : 2'd0;
           req_end[2*v +: 2]   <= result_vc_hot[v] ? end_routed[v] : 2'd0;
           req_first[2*v +: 2] <= {1'b0, routed_words[v]};
+          req_tail[v]         <= 1'b0;
         end else begin
           req_count[2*v +: 2] <= bound[v] ? count_left[v] : 2'd0;
           req_end[2*v +: 2]   <= bound[v] ? end_left[v] : 2'd0;
           req_first[2*v +: 2] <= bound[v] ? first_left[v] : 2'd0;
+          req_tail[v]         <= bound[v] && tail_left[v];
         end
-        if (!fast_take && bound[v] && first_left[v][1]) begin
-          next_taken[v] <= 1'b1;
-        end else if (pop_end[v]) begin
-          next_taken[v] <= 1'b0;
-        end
+
+        // The header of the packet behind the head packet is in a request
+        // (next_held): next_asked is this cycle's request of it, which
+        // next_taken holds until the head packet ends. Outside a packet
+        // end, word 0 is that header only behind a committed end word.
+        next_asked[v] <= !fast_take && bound[v] && (first_left[v][1] || (end_promised[v] && first_left[v][0]));
+        next_taken[v] <= !pop_end[v] && next_held[v];
       end
     end
   end
@@ -1389,20 +1637,15 @@ module in_port
     .gated_clk (inject_high_clk)
   );
 
-  always_ff @(posedge inject_low_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_low <= '0;
-    end else begin
-      inject_low <= reg_wdata;
-    end
+  // The masks have no reset, so an INJECT_HI write that the bridge
+  // launches again after a core reset arms the same mask. Only the arm
+  // bit is cleared.
+  always_ff @(posedge inject_low_clk) begin
+    inject_low <= reg_wdata;
   end
 
-  always_ff @(posedge inject_high_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inject_high <= '0;
-    end else begin
-      inject_high <= reg_wdata[15:0];
-    end
+  always_ff @(posedge inject_high_clk) begin
+    inject_high <= reg_wdata[15:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1453,6 +1696,25 @@ module in_port
 
   grant_sends : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & ~sending) == '0);
 
+  // A grant that outlives its packet's route would send the next packet's
+  // words to the wrong output, so every later grant of a packet must come
+  // from the output of its first.
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_one_output
+    one_output : assert property (@(posedge clk) disable iff (!rst_n)
+                                  !grant_pop[v] || !sent_any[v] || grant_from == route_target[v]);
+  end
+
+  // A committed word is granted alone: it commits nothing further, and no
+  // deleted header is removed in the cycle of a grant.
+  commit_single : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & committed & promised_now) == '0);
+
+  for (genvar v = 0; v < NUM_VC; v++) begin : g_head_ends
+    head_ends_match : assert property (@(posedge clk) disable iff (!rst_n)
+                                       !head_busy[v] || head_ends[v][0] == head_word[v][WORD_BITS]);
+  end
+
+  drop_alone : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & drop_now) == '0);
+
   hold_alone : assert property (@(posedge clk) disable iff (!rst_n) !hold_valid || (!read_go && !rx_to_sram));
 
   // Route queue
@@ -1480,7 +1742,31 @@ module in_port
     end
   end
 
-  one_result : assert property (@(posedge clk) disable iff (!rst_n) !(path_valid[2] && lk_valid && lk_rsp_valid));
+  // Path lookups
+  logic path_of_reply;
+
+  always_comb begin
+    path_of_reply = 1'b0;
+    for (int stage = 0; stage < 3; stage++) begin
+      path_of_reply = path_of_reply || (path_valid[stage] && path_vc[stage] == lk_vc);
+    end
+  end
+
+  // A result held for a table reply goes out alone in the next cycle.
+  one_result : assert property (@(posedge clk) disable iff (!rst_n) !(path_stall && $past(path_stall)));
+
+  line_stands : assert property (@(posedge clk) disable iff (!rst_n) !(path_stall && lookup_start && !lookup_logical));
+
+  one_start : assert property (@(posedge clk) disable iff (!rst_n)
+                               $onehot0({start_head, start_first, start_second, start_rx}));
+
+  lookup_order : assert property (@(posedge clk) disable iff (!rst_n)
+                                  !(start_second && deferred_vc[1] == deferred_vc[0]) && !(start_rx && rx_behind)
+                                  && !(lookup_start && !lookup_logical && !slot_free && lk_vc == lookup_vc));
+
+  // A path lookup of the replying VC still in the line would have to be
+  // older than the reply, so its entry would fill out of order.
+  reply_order : assert property (@(posedge clk) disable iff (!rst_n) !(table_reply && path_of_reply));
 
   // Every route taken from the queue is that of its oldest entry.
   queue_oldest_result : assert property (@(posedge clk) disable iff (!rst_n)

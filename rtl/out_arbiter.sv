@@ -17,10 +17,12 @@ module out_arbiter
   input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_count,
   input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_end,
   input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_first,
+  input  logic [NUM_PORTS*NUM_VC-1:0]    req_tail,
 
   output logic                           gnt_valid,
   output logic [PORT_BITS-1:0]           gnt_port,
   output logic [VC_BITS-1:0]             gnt_vc,
+  output logic                           gnt_commit,
 
   output logic [NUM_VC-1:0]              st_credit,
   output logic [NUM_VC-1:0]              st_sched,
@@ -245,6 +247,7 @@ module out_arbiter
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_count_q;
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_end_q;
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_first_q;
+  logic [NUM_PORTS*NUM_VC-1:0]    req_tail_q;
   logic [NUM_VC-1:0]              claim_valid;
   logic [NUM_VC-1:0][PORT_BITS-1:0] claim_port;
   logic                           credit_pulse;
@@ -258,6 +261,7 @@ module out_arbiter
       req_count_q  <= '0;
       req_end_q    <= '0;
       req_first_q  <= '0;
+      req_tail_q   <= '0;
       credit_pulse <= 1'b0;
       credit_vc    <= '0;
       slot_q       <= '0;
@@ -268,6 +272,7 @@ module out_arbiter
         if (req_valid[p] && req_target[p*PORT_BITS +: PORT_BITS] == PORT_BITS'(PORT)) begin
           req_count_q[p*2*NUM_VC +: 2*NUM_VC] <= req_count[p*2*NUM_VC +: 2*NUM_VC];
           req_end_q[p*2*NUM_VC +: 2*NUM_VC]   <= req_end[p*2*NUM_VC +: 2*NUM_VC];
+          req_tail_q[p*NUM_VC +: NUM_VC]      <= req_tail[p*NUM_VC +: NUM_VC];
           for (int v = 0; v < NUM_VC; v++) begin
             req_first_q[(p*NUM_VC+v)*2 +: 2] <= req_first[(p*NUM_VC+v)*2 +: 2]
                                                 & {2{!claim_valid[v] || claim_port[v] == PORT_BITS'(p)}};
@@ -276,6 +281,7 @@ module out_arbiter
           req_count_q[p*2*NUM_VC +: 2*NUM_VC] <= '0;
           req_end_q[p*2*NUM_VC +: 2*NUM_VC]   <= '0;
           req_first_q[p*2*NUM_VC +: 2*NUM_VC] <= '0;
+          req_tail_q[p*NUM_VC +: NUM_VC]      <= '0;
         end
       end
       credit_pulse <= tx_credit;
@@ -303,6 +309,7 @@ module out_arbiter
   logic                              gnt_first;
   logic                              gnt_eep;
   logic                              prev_data;
+  logic                              prev_promised;
   logic                              prev_bcast;
   logic                              prev_eep;
   logic [PORT_BITS-1:0]              prev_port;
@@ -315,17 +322,23 @@ module out_arbiter
   // A channel granted two or three cycles ago is not yet reflected in its
   // request, so the word it may take next is word 1 of the request. The
   // grant of the previous cycle needs no term, since the slot after any
-  // grant is closed, so at most one grant is unseen.
+  // grant is closed, so at most one grant is unseen. A committed grant is
+  // in the request from the cycle in which it is made, since the input
+  // learns of it with the grant before.
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_next;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_first;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] next_is_last;
+  logic [NUM_VC-1:0][NUM_PORTS-1:0] last_follows;
 
+  // last_follows: the word after word g is held and ends the packet
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VC; v++) begin
         has_next[v][p]     = req_count_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
         has_first[v][p]    = req_first_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
         next_is_last[v][p] = req_end_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
+        last_follows[v][p] = recent[p*NUM_VC+v] ? req_tail_q[p*NUM_VC+v]
+                                                : req_count_q[(p*NUM_VC+v)*2 + 1] && req_end_q[(p*NUM_VC+v)*2 + 1];
       end
     end
   end
@@ -337,7 +350,9 @@ module out_arbiter
   logic [NUM_VC-1:0][NUM_PORTS-1:0] first_pick;
   logic [NUM_VC-1:0][PORT_BITS-1:0] pick_port;
   logic [NUM_VC-1:0]                pick_last;
+  logic [NUM_VC-1:0]                pick_follow;
   logic [NUM_VC-1:0]                credit_ok;
+  logic [NUM_VC-1:0]                credit_two;
   logic [NUM_VC-1:0]                want;
 
   always_comb begin
@@ -348,15 +363,18 @@ module out_arbiter
         first_pick[v] = lowest_port(has_first[v]);
       end
 
-      credit_ok[v] = credit[v] != 8'd0;
+      credit_ok[v]  = credit[v] != 8'd0;
+      credit_two[v] = credit[v][7:1] != 7'd0;
 
       if (locked[v]) begin
         pick_port[v] = owner[v];
-        pick_last[v] = next_is_last[v][owner[v]];
+        pick_last[v]   = next_is_last[v][owner[v]];
+        pick_follow[v] = last_follows[v][owner[v]];
         want[v]      = enable && sched_now[v] && credit_ok[v] && has_next[v][owner[v]];
       end else begin
         pick_port[v] = port_index(first_pick[v]);
-        pick_last[v] = (first_pick[v] & next_is_last[v]) != '0;
+        pick_last[v]   = (first_pick[v] & next_is_last[v]) != '0;
+        pick_follow[v] = (first_pick[v] & last_follows[v]) != '0;
         want[v]      = enable && sched_now[v] && credit_ok[v] && !owes_eep[v] && has_first[v] != '0;
       end
     end
@@ -409,25 +427,74 @@ module out_arbiter
   logic              take_eep;
   logic              take_data;
   logic [NUM_VC-1:0] data_vc;
+  logic [NUM_VC-1:0] data_last;
+  logic [PORT_BITS-1:0] win_port;
   logic [NUM_VC-1:0] debit;
+  logic              commit_next;
+
+  // Committed words
+  // The grant of a packet's first word, or of a word whose next word ends
+  // the packet, commits the output's next grant slot, two cycles later, to
+  // the channel's next word when the VC holds credit for both. The input
+  // learns it with the grant and can name its next target as soon as the
+  // committed word ends the packet, so a packet that changes output
+  // follows without a gap. The committed word goes ahead of broadcasts,
+  // error ends, priority and the schedule, and also when the output has
+  // just been disabled, since the input no longer discards it. The slot is
+  // used only if the request of that slot holds the word; otherwise the
+  // commitment lapses, and the input sees that from its own request.
+  logic              commit_wait;
+  logic [NUM_VC-1:0] has_at_commit;
+  logic [NUM_VC-1:0] last_at_commit;
+  logic              gnt_promised;
+  logic              commit_due;
+  logic [NUM_VC-1:0] commit_vc;
+  logic [PORT_BITS-1:0] commit_port;
+  logic              take_commit;
+
+  assign take_commit = commit_due && (commit_vc & has_at_commit) != '0;
 
   assign slot_open  = !(gnt_valid || bc_ack || gnt_eep);
   assign bc_pending = bc_req_q && bc_seq_q != bc_seq_done;
   assign eep_ready  = owes_eep & credit_ok;
   assign eep_pick   = lowest_vc(eep_ready);
 
-  assign take_bcast = slot_open && bc_pending;
-  assign take_eep   = slot_open && !bc_pending && eep_ready != '0;
-  assign take_data  = slot_open && !bc_pending && eep_ready == '0 && want != '0;
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      has_at_commit[v]  = has_next[v][commit_port];
+      last_at_commit[v] = next_is_last[v][commit_port];
+    end
+  end
 
-  assign data_vc = take_data ? win : '0;
-  assign debit   = data_vc | (take_eep ? eep_pick : '0);
+  assign take_bcast = slot_open && bc_pending && !take_commit;
+  assign take_eep   = slot_open && !bc_pending && eep_ready != '0 && !take_commit;
+  assign take_data  = take_commit || (slot_open && !bc_pending && eep_ready == '0 && want != '0);
+
+  assign data_vc   = take_commit ? commit_vc : (take_data ? win : '0);
+  assign data_last = take_commit ? commit_vc & last_at_commit : pick_last;
+  assign debit     = data_vc | (take_eep ? eep_pick : '0);
+
+  assign commit_next = !take_commit && take_data && (win & ~pick_last & (~locked | pick_follow) & credit_two) != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_wait <= 1'b0;
+      commit_due  <= 1'b0;
+      commit_vc   <= '0;
+      commit_port <= '0;
+    end else begin
+      commit_wait <= commit_next;
+      commit_due  <= commit_wait;
+      if (commit_next) begin
+        commit_vc   <= win;
+        commit_port <= win_port;
+      end
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Grant registers
   // ----------------------------------------------------------------------
-
-  logic [PORT_BITS-1:0] win_port;
 
   always_comb begin
     win_port = '0;
@@ -441,6 +508,8 @@ module out_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gnt_valid <= 1'b0;
+      gnt_promised <= 1'b0;
+      gnt_commit <= 1'b0;
       gnt_first <= 1'b0;
       gnt_eep   <= 1'b0;
       bc_ack    <= 1'b0;
@@ -448,11 +517,13 @@ module out_arbiter
       gnt_vc    <= '0;
     end else begin
       gnt_valid <= take_data;
-      gnt_first <= (win & ~locked) != '0;
+      gnt_promised <= take_commit;
+      gnt_commit <= commit_next;
+      gnt_first <= !take_commit && (win & ~locked) != '0;
       gnt_eep   <= take_eep;
       bc_ack    <= take_bcast;
-      gnt_port  <= win_port;
-      gnt_vc    <= take_eep ? vc_index(eep_pick) : vc_index(win);
+      gnt_port  <= take_commit ? commit_port : win_port;
+      gnt_vc    <= take_eep ? vc_index(eep_pick) : (take_commit ? vc_index(commit_vc) : vc_index(win));
     end
   end
 
@@ -512,13 +583,15 @@ module out_arbiter
         if (!enable) begin
           locked[v] <= 1'b0;
         end else if (data_vc[v]) begin
-          locked[v] <= !pick_last[v];
-          owner[v]  <= pick_port[v];
+          locked[v] <= !data_last[v];
+          owner[v]  <= take_commit ? commit_port : pick_port[v];
         end
 
-        if (!enable && locked[v]) begin
+        // A committed end word completes its packet, so it cancels an
+        // error end owed since the disable of the cycle before.
+        if (!enable && locked[v] && !(take_commit && commit_vc[v] && last_at_commit[v])) begin
           owes_eep[v] <= 1'b1;
-        end else if (take_eep && eep_pick[v]) begin
+        end else if ((take_eep && eep_pick[v]) || (take_commit && commit_vc[v] && last_at_commit[v])) begin
           owes_eep[v] <= 1'b0;
         end
       end
@@ -575,6 +648,7 @@ module out_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prev_data   <= 1'b0;
+      prev_promised <= 1'b0;
       prev_bcast  <= 1'b0;
       prev_eep    <= 1'b0;
       prev_port   <= '0;
@@ -583,6 +657,7 @@ module out_arbiter
       bc_seq_done <= 1'b0;
     end else begin
       prev_data  <= gnt_valid;
+      prev_promised <= gnt_promised;
       prev_bcast <= bc_ack;
       prev_eep   <= gnt_eep;
       prev_port  <= gnt_port;
@@ -590,8 +665,8 @@ module out_arbiter
 
       for (int p = 0; p < NUM_PORTS; p++) begin
         for (int v = 0; v < NUM_VC; v++) begin
-          recent[p*NUM_VC+v] <= (gnt_valid && gnt_port == PORT_BITS'(p) && gnt_vc == VC_BITS'(v))
-                                || (prev_data && prev_port == PORT_BITS'(p) && prev_vc == VC_BITS'(v));
+          recent[p*NUM_VC+v] <= (gnt_valid && !gnt_promised && gnt_port == PORT_BITS'(p) && gnt_vc == VC_BITS'(v))
+                                || (prev_data && !prev_promised && prev_port == PORT_BITS'(p) && prev_vc == VC_BITS'(v));
         end
       end
 
@@ -706,5 +781,7 @@ module out_arbiter
     @(posedge clk)
     !((gnt_valid || bc_ack || gnt_eep) && (prev_data || prev_bcast || prev_eep))
   );
+
+  a_commit_slot_open : assert property (@(posedge clk) disable iff (!rst_n) !commit_due || slot_open);
 
 endmodule

@@ -86,12 +86,10 @@ module route_table
     .gated_clk (stage_clk)
   );
 
-  always_ff @(posedge stage_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_low <= '0;
-    end else begin
-      stage_low <= reg_wdata;
-    end
+  // No reset here. A core reset during a TABLE_HI write makes the bridge
+  // launch the write again, which must find the same low half.
+  always_ff @(posedge stage_clk) begin
+    stage_low <= reg_wdata;
   end
 
   // Accesses that need the SRAM

@@ -174,7 +174,12 @@ module rtr_core
   logic core_rst_n;
   logic ring_sync_rst_n;
 
-  reset_sync u_core_reset (
+  // The core reset is asserted on a clock edge too. Asynchronous assertion
+  // could change a table SRAM's enables, address or data inside its setup
+  // and hold window and write another row.
+  reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
@@ -207,10 +212,12 @@ module rtr_core
   logic [NUM_PORTS*2*NUM_VC-1:0]         req_count;
   logic [NUM_PORTS*2*NUM_VC-1:0]         req_end;
   logic [NUM_PORTS*2*NUM_VC-1:0]         req_first;
+  logic [NUM_PORTS*NUM_VC-1:0]           req_tail;
 
   logic [NUM_PORTS-1:0]                  gnt_valid;
   logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port;
   logic [NUM_PORTS*VC_BITS-1:0]          gnt_vc;
+  logic [NUM_PORTS-1:0]                  gnt_commit;
 
   logic [NUM_PORTS*NUM_VC-1:0]           st_credit;
   logic [NUM_PORTS*NUM_VC-1:0]           st_sched;
@@ -418,9 +425,11 @@ module rtr_core
       .req_count    (req_count[n*2*NUM_VC +: 2*NUM_VC]),
       .req_end      (req_end[n*2*NUM_VC +: 2*NUM_VC]),
       .req_first    (req_first[n*2*NUM_VC +: 2*NUM_VC]),
+      .req_tail     (req_tail[n*NUM_VC +: NUM_VC]),
       .gnt_valid    (gnt_valid),
       .gnt_port     (gnt_port),
       .gnt_vc       (gnt_vc),
+      .gnt_commit   (gnt_commit),
       .st_credit    (st_credit),
       .st_sched     (st_sched),
       .st_locked    (st_locked),
@@ -455,9 +464,11 @@ module rtr_core
       .req_count    (req_count),
       .req_end      (req_end),
       .req_first    (req_first),
+      .req_tail     (req_tail),
       .gnt_valid    (gnt_valid[n]),
       .gnt_port     (gnt_port[n*PORT_BITS +: PORT_BITS]),
       .gnt_vc       (gnt_vc[n*VC_BITS +: VC_BITS]),
+      .gnt_commit   (gnt_commit[n]),
       .st_credit    (st_credit[n*NUM_VC +: NUM_VC]),
       .st_sched     (st_sched[n*NUM_VC +: NUM_VC]),
       .st_locked    (st_locked[n*NUM_VC +: NUM_VC]),
