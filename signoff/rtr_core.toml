@@ -56,10 +56,16 @@ reason = "flip-flops become scan flip-flops at the floorplan and are stitched in
 # ----------------------------------------------------------------------
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "ring_rst_n"]
+scheme = "synchroniser"
+from   = ["rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through reset_sync in its own domain"
+reason = "the core reset is asserted and released through the two flip-flops of u_core_reset, with rst_n at the first one's D input only, so the core domain enters and leaves reset on clk edges"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "the ring reset is asserted asynchronously and released through u_ring_reset in the ring clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -96,10 +102,23 @@ to_ns    = "steady_end_ns"
 # Throughput of short packets
 # ----------------------------------------------------------------------
 
-# FIGURE words_per_kcycle_rotating: two-word packets that change output
-# with every packet, on both VCs
+# FIGURE words_per_kcycle_rotating: two-word logical-address packets
+# that change output with every packet, all packets of an input on one
+# VC, the lower of the words in and out
 [[goal]]
 figure = "bench_words_per_kcycle_rotating"
+min    = 3960
+
+# FIGURE words_per_kcycle_rotating_path: the same with path addresses,
+# words in
+[[goal]]
+figure = "bench_words_per_kcycle_rotating_path"
+min    = 3960
+
+# FIGURE words_per_kcycle_deleted: two-word packets on one VC with
+# deleted headers, each input to its own output, words in
+[[goal]]
+figure = "bench_words_per_kcycle_deleted"
 min    = 3960
 
 # FIGURE words_per_kcycle_short: two-word packets on one VC that keep

@@ -110,9 +110,20 @@ module rtr_core_tb;
   longint ring_cycle          = 0;
   longint ring_up_cycles      = 0;
   longint tx_words            = 0;
+  longint rx_words            = 0;
   real    ready_deadline      = 0.0;
   bit     ready_late_reported = 0;
   bit     first_reset_done    = 0;
+
+  // Core reset entry: rising edges of clk since rst_n fell, and the state
+  // of each port and of the ring when it fell
+  int     reset_edges         = 0;
+  real    last_rise_ns        = 0.0;
+  bit     ready_at_fall [PORTS] = '{default: 0};
+  longint reset_fall_ring     = -1;
+  bit     reset_early         = 0;
+  int     resets_early        = 0;
+  int     resets_seen         = 0;
 
   // Lane controllers, receive side of the core
   rtr_packet   lane_packets [PORTS][8][$];
@@ -171,6 +182,7 @@ module rtr_core_tb;
   longint      ring_request_end_up = 0;
   bit          ring_cut            = 0;
   int          ring_latency_max    = 0;
+  longint      ring_reply_start    = -1;
 
   // ----------------------------------------------------------------------
   // Clocks
@@ -194,8 +206,11 @@ module rtr_core_tb;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
-  always @(posedge clk)
-    cycle <= cycle + 1;
+  always @(posedge clk) begin
+    cycle        <= cycle + 1;
+    reset_edges  <= rst_n ? 0 : reset_edges + 1;
+    last_rise_ns  = $realtime;
+  end
 
   always @(posedge ring_clk)
     ring_cycle <= ring_cycle + 1;
@@ -241,6 +256,7 @@ module rtr_core_tb;
     else if (lane_index[port][vc] == 1 && packet.deleted && cycle - 2 > packet.header_cycle)
       packet.header_cycle = cycle - 2;
     lane_drive(port, packet.words[lane_index[port][vc]], 3'(vc), 1'b0);
+    rx_words++;
     lane_credit[port][vc]--;
     lane_index[port][vc]++;
     if (lane_index[port][vc] == packet.words.size()) begin
@@ -258,10 +274,12 @@ module rtr_core_tb;
     rx_data[port]  = {$urandom, $urandom};
     rx_vc[port]    = 3'($urandom);
     // Words offered while ready is low must be ignored. The gap after one
-    // keeps rx_valid from rising in two consecutive cycles at ready.
+    // keeps rx_valid from rising in two consecutive cycles at ready. The
+    // lane sends nothing while rst_n is low, and the core may still take
+    // words until it enters reset.
     if (!rst_n || !ready[port]) begin
       lane_gap[port] = 0;
-      if (junk_offers && cycle[0]) begin
+      if (junk_offers && cycle[0] && ready[port] === 1'b0) begin
         rx_valid[port] = 1'b1;
         rx_bcast[port] = 1'($urandom);
         lane_gap[port] = 1;
@@ -356,14 +374,38 @@ module rtr_core_tb;
     end
   endfunction
 
+  // The core enters reset at the second or third rising edge of clk
+  // after rst_n falls. Its words and credit pulses before then are not
+  // judged, since the lane controllers have forgotten their packets, but
+  // its words take room at the far end.
+  function automatic void monitor_reset(int port);
+    int vc;
+    if (reset_edges >= 3) begin
+      if (ready[port] !== 1'b0 || tx_valid[port] !== 1'b0 || rx_credit[port] !== 1'b0)
+        fail($sformatf("port %0d: ready %b tx_valid %b rx_credit %b %0d rising edges after rst_n fell", port,
+                       ready[port], tx_valid[port], rx_credit[port], reset_edges));
+    end else if (first_reset_done) begin
+      if (reset_edges <= 1 && ready_at_fall[port] && ready[port] !== 1'b1 && !reset_early) begin
+        reset_early = 1;
+        resets_early++;
+        if (resets_early == 1)
+          fail($sformatf("port %0d: ready low %0d rising edges after rst_n fell, expected up to the second or third",
+                         port, reset_edges));
+      end
+      vc = tx_vc[port];
+      if (tx_valid[port] === 1'b1 && tx_bcast[port] === 1'b0 && vc < NUM_VC) begin
+        ds_occupied[port][vc]++;
+        ds_free[port].push_back('{due: cycle + ds_delay[port], vc: 3'(vc)});
+      end
+    end
+    ready_prev[port] = 0;
+    tx_prev[port]    = 0;
+  endfunction
+
   function automatic void monitor_step(int port);
     int vc;
     if (!rst_n) begin
-      if (ready[port] !== 1'b0 || tx_valid[port] !== 1'b0 || rx_credit[port] !== 1'b0)
-        fail($sformatf("port %0d: ready %b tx_valid %b rx_credit %b while rst_n is low", port,
-                       ready[port], tx_valid[port], rx_credit[port]));
-      ready_prev[port] = 0;
-      tx_prev[port]    = 0;
+      monitor_reset(port);
       return;
     end
     if (!first_reset_done)
@@ -549,6 +591,7 @@ module rtr_core_tb;
     end
     reply = ring_replies.pop_front();
     ring_expect_reply = 0;
+    ring_reply_start  = reply.start_cycle;
     if (reply.start_up - ring_request_end_up > RING_REPLY_MAX)
       fail($sformatf("ring reply to %04h after %0d cycles", address, reply.start_up - ring_request_end_up));
     if (reply.start_up - ring_request_end_up > ring_latency_max)
@@ -593,6 +636,25 @@ module rtr_core_tb;
       fail($sformatf("write of %04h: status %0d, expected %0d", address, status, block_status(address)));
     if (status == 4'h0)
       model.register_write(address, data);
+  endtask
+
+  // A write cut by a core reset is carried out again once the core has
+  // left reset, and answered then. An access that the core finished just
+  // before it entered reset, up to three rising edges after the fall, is
+  // answered within 7 ring cycles of the fall, and the reset then clears
+  // the register. A reply more than CUT_REPLY ring cycles after the fall
+  // therefore answers a cut access, whose write must hold. A reply that
+  // started before the fall leaves the reset value, and one in between
+  // either value.
+  localparam int CUT_REPLY = 8;
+
+  task automatic check_cut_write(logic [15:0] address, logic [31:0] reset_value, logic [31:0] value);
+    if (ring_reply_start > reset_fall_ring + CUT_REPLY)
+      check_either(address, value, value);
+    else if (ring_reply_start < reset_fall_ring)
+      check_either(address, reset_value, reset_value);
+    else
+      check_either(address, reset_value, value);
   endtask
 
   task automatic reg_read(logic [15:0] address, output logic [31:0] data);
@@ -807,7 +869,18 @@ module rtr_core_tb;
     model.core_reset();
   endfunction
 
+  // A fall within 50 ps of a rising edge of clk is moved past it, so the
+  // bench and the core count the same edges.
   task automatic core_reset_assert();
+    real since;
+    since = $realtime - last_rise_ns;
+    if (since < 0.05 || since > period_ns - 0.05)
+      #(0.1);
+    for (int p = 0; p < PORTS; p++)
+      ready_at_fall[p] = first_reset_done && ready[p] === 1'b1;
+    reset_fall_ring = ring_cycle;
+    reset_early     = 0;
+    resets_seen    += first_reset_done;
     rst_n = 1'b0;
     flush_core();
   endtask
@@ -818,11 +891,11 @@ module rtr_core_tb;
     ready_late_reported = 0;
   endtask
 
-  // Held for exactly four periods from an arbitrary point in the cycle
-  task automatic core_reset_pulse(real offset_ns);
+  // Held for exactly 'length' periods from an arbitrary point in the cycle
+  task automatic core_reset_pulse(real offset_ns, int length = 4);
     #(offset_ns);
     core_reset_assert();
-    #(4.0 * period_ns);
+    #(length * period_ns);
     core_reset_release();
   endtask
 
@@ -920,7 +993,9 @@ module rtr_core_tb;
     $display("FIGURE steady_start_ns %0d", longint'(start_ns));
     $display("FIGURE steady_end_ns %0d", longint'($realtime));
     wait_idle(20000);
-    rotating_packets();
+    rotating_packets(0, "words_per_kcycle_rotating");
+    rotating_packets(1, "words_per_kcycle_rotating_path");
+    deleted_headers();
     short_packets(1, "words_per_kcycle_short");
     alternating_packets();
     waiting_headers();
@@ -1092,30 +1167,64 @@ module rtr_core_tb;
     end
   endtask
 
-  // Two-word path-addressed packets, packet k of input i to output
-  // (i + k) mod 8. The header is deleted, so the figure counts two words
-  // for each word sent.
-  task automatic rotating_packets();
+  // Two-word packets, packet k of input i to output (i + k) mod 8, every
+  // packet of input i on VC i mod NUM_VC. Logical headers are kept, so
+  // the figure is the lower of the words in and out. Path headers are
+  // deleted, so that figure counts the words in. A VC that the core
+  // drains too slowly fills in the warm-up, and the window then sees the
+  // rate at which the core frees its words.
+  localparam int RATE_WARMUP = 600;
+  localparam int RATE_WINDOW = 1000;
+
+  task automatic rotating_packets(bit path, string figure);
     int     sent [PORTS];
     longint tx_start;
+    longint rx_start;
     longint start;
-    int     window;
-    window = 1000;
+    longint words_in;
+    longint words_out;
     for (int p = 0; p < PORTS; p++)
       sent[p] = 0;
-    for (int step = 0; step < (200 + window) / 16 + 1; step++) begin
+    for (int step = 0; step < (RATE_WARMUP + RATE_WINDOW) / 16 + 1; step++) begin
       for (int p = 0; p < PORTS; p++)
-        while (lane_backlog(p, 0) + lane_backlog(p, 1 % NUM_VC) < 8) begin
-          void'(send_packet(p, sent[p] % NUM_VC, 1 + (p + sent[p]) % PORTS, 2));
+        while (lane_backlog(p, p % NUM_VC) < 8) begin
+          void'(send_packet(p, p % NUM_VC, (path ? 1 : 32) + (p + sent[p]) % PORTS, 2));
           sent[p]++;
         end
-      if (step == 200 / 16) begin
+      if (step == RATE_WARMUP / 16) begin
         start    = cycle;
         tx_start = tx_words;
+        rx_start = rx_words;
       end
       wait_cycles(16);
     end
-    $display("FIGURE words_per_kcycle_rotating %0d", 2 * (tx_words - tx_start) * 1000 / (cycle - start));
+    words_in  = (rx_words - rx_start) * 1000 / (cycle - start);
+    words_out = (tx_words - tx_start) * 1000 / (cycle - start);
+    $display("FIGURE %s %0d", figure, path || words_in < words_out ? words_in : words_out);
+    wait_idle(8000);
+  endtask
+
+  // Two-word packets on one VC whose headers are deleted, each input to
+  // the output four ports on, which no other input uses. Even inputs use
+  // path addresses, odd inputs rows whose field sets the deletion bit.
+  // The figure counts the words in.
+  localparam int DELETED_ROWS = 224;
+
+  task automatic deleted_headers();
+    longint rx_start;
+    longint start;
+    write_direct_rows(1, DELETED_ROWS);
+    for (int step = 0; step < (RATE_WARMUP + RATE_WINDOW) / 16 + 1; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        while (lane_backlog(p, p % NUM_VC) < 8)
+          void'(send_packet(p, p % NUM_VC, (p % 2 == 0 ? 1 : DELETED_ROWS) + (p + 4) % PORTS, 2));
+      if (step == RATE_WARMUP / 16) begin
+        start    = cycle;
+        rx_start = rx_words;
+      end
+      wait_cycles(16);
+    end
+    $display("FIGURE words_per_kcycle_deleted %0d", (rx_words - rx_start) * 1000 / (cycle - start));
     wait_idle(8000);
   endtask
 
@@ -1495,6 +1604,100 @@ module rtr_core_tb;
       end
   endtask
 
+  // An input streams a long packet on one VC to an output that takes it
+  // at full rate. Some 40 cycles after the stream's header the lane puts
+  // a three-word path packet on the other VC, for an idle output, between
+  // the stream's words. The word that leaves in place of its deleted
+  // header is due exactly 10 cycles after the header.
+  task automatic lone_header_beside_stream();
+    for (int round = 0; round < 4; round++) begin
+      rtr_packet stream;
+      rtr_packet lone;
+      int        source;
+      int        vc;
+      source = (5 + 3 * round) % PORTS;
+      vc     = (1 + round) % NUM_VC;
+      stream = send_packet(source, vc, 1 + (source + 6) % PORTS, 160);
+      while (stream.header_cycle < 0)
+        wait_cycles(1);
+      wait_cycles(40 + round);
+      lone = send_packet(source, (vc + 1) % NUM_VC, 1 + (source + 7) % PORTS, 3);
+      lone.latency_limit = 10;
+      lone.latency_exact = 1;
+      wait_idle(2000);
+    end
+  endtask
+
+  // The same with the long packet stopped at its output after it has
+  // started, by a stream of another input on a VC of higher priority
+  // there. The path packet follows that stream's header by 4 to 16
+  // cycles, so it arrives around the stream's first word at the output.
+  task automatic lone_header_beside_held_stream();
+    for (int round = 0; round < 4; round++) begin
+      rtr_packet held;
+      rtr_packet rival;
+      rtr_packet lone;
+      int        source;
+      int        vc;
+      int        other_vc;
+      int        busy;
+      source   = 2 + 4 * (round % 2);
+      vc       = round / 2 % NUM_VC;
+      other_vc = (vc + 1) % NUM_VC;
+      busy     = (source + 6) % PORTS;
+      reg_write(out_address(busy, other_vc, 1), 32'h3);
+      held = send_packet(source, vc, 1 + busy, 60);
+      while (held.first_cycle < 0)
+        wait_cycles(1);
+      wait_cycles(10);
+      rival = send_packet((source + 2) % PORTS, other_vc, 1 + busy, 100);
+      while (rival.header_cycle < 0)
+        wait_cycles(1);
+      wait_cycles(4 + 4 * round);
+      lone = send_packet(source, other_vc, 1 + (source + 7) % PORTS, 3);
+      lone.latency_limit = 10;
+      lone.latency_exact = 1;
+      wait_idle(2000);
+      reg_write(out_address(busy, other_vc, 1), 32'h0);
+    end
+  endtask
+
+  // Input 'port' receives a one-word logical header on one VC and two
+  // cycles later a path header on its other VC, for an idle output. The
+  // path header's route can meet the other VC's table reply in one cycle,
+  // which costs one cycle, so it leaves after 10 or 11 cycles. In the
+  // loaded rounds the three other ports of the table group each receive a
+  // logical header in the cycle of the first, so that lookup waits its
+  // turn in the table.
+  task automatic path_beside_lookup();
+    for (int round = 0; round < 8; round++) begin
+      rtr_packet packet;
+      longint    start;
+      int        port;
+      int        group;
+      int        vc;
+      bit        loaded;
+      port   = round % 2 == 0 ? 3 + 4 * (round / 2 % 2) : 4 * (round / 2 % 2);
+      group  = port & 4;
+      vc     = round / 2 % NUM_VC;
+      loaded = round >= 4;
+      start  = cycle + 4;
+      for (int k = 0; k < 4; k++) begin
+        int source;
+        source = group + k;
+        if (source != port && !loaded)
+          continue;
+        lane_release[source] = start;
+        lane_rr[source]      = (vc + NUM_VC + 1) % (NUM_VC + 2);
+        packet = send_packet(source, vc, 32 + group + (k + 1) % 4, 1);
+        packet.latency_limit = 13;
+      end
+      packet = send_packet(port, (vc + 1) % NUM_VC, 1 + (group ^ 4) + port % 4, $urandom_range(1, 4));
+      packet.latency_limit = 11;
+      wait_idle(2000);
+    end
+  endtask
+
   task automatic test_latency();
     rtr_packet packet;
     write_direct_rows(0);
@@ -1516,6 +1719,11 @@ module rtr_core_tb;
     // Lone headers that repeat the kept address
     repeated_lone_headers();
     kept_route_beside_lone_header();
+
+    // Lone headers beside the other VC of their input
+    lone_header_beside_stream();
+    lone_header_beside_held_stream();
+    path_beside_lookup();
 
     // Four headers of one table group in one cycle
     for (int round = 0; round < 4; round++) begin
@@ -1736,14 +1944,21 @@ module rtr_core_tb;
 
   // The input has VC 0 words for an output that is off the schedule in
   // slot 8 and VC 1 words for an idle output. VC 1 must pass at once, and
-  // when VC 0 streams and then loses its slot, within the schedule delay
-  // (4 cycles), the target wait (16) and request to tx (6), so 26 cycles
-  // after the slot change.
+  // also while VC 0 streams. The second VC 1 header is deleted and reaches
+  // an idle VC, so its route arrives with no packet in progress on VC 1.
+  // When the lane sends a VC 0 word between that header and the word that
+  // takes its place, that word arrives after the route and the packet is
+  // timed from two cycles before the word's rx_valid cycle. The packet
+  // takes the target from VC 0 as soon as the word is ready, which is 2
+  // cycles after its rx_valid cycle, and request to tx takes 6, so BOUND
+  // is 2 + 2 + 6 = 10 cycles, the figure of a lone header. A word that
+  // follows the header two cycles later is there when the route arrives
+  // and leaves within the same 10 cycles.
   task automatic held_by_schedule(int input_port, int output_port, output int pass_cycles);
-    localparam int BOUND = 4 + 16 + 6;
+    localparam int BOUND = 2 + 2 + 6;
     rtr_packet stalled;
     rtr_packet passing;
-    longint    change;
+    longint    start;
     int        idle;
     idle = (input_port + 3) % PORTS == output_port ? (input_port + 4) % PORTS : (input_port + 3) % PORTS;
     time_frame(8);
@@ -1757,21 +1972,25 @@ module rtr_core_tb;
     if (stalled.received != 0)
       fail($sformatf("%s moved in slot 8", stalled.describe()));
 
+    // VC 1 header beside the VC 0 stream
     time_frame(63);
     wait_cycles(20);
+    passing.latency_limit = BOUND;
     passing.pause_at = -1;
-    wait_cycles(40);
-    if (passing.started)
-      fail($sformatf("%s passed while its input's other VC held the target", passing.describe()));
-    time_frame(8);
-    change = model.slot_cycle;
-    while (!passing.started && cycle - change <= BOUND)
+    start = cycle;
+    while (!passing.started && cycle - start <= 100)
       wait_cycles(1);
-    pass_cycles = int'(cycle - change);
-    if (!passing.started)
-      fail($sformatf("%s still waits %0d cycles after its input's other VC lost its slot", passing.describe(),
-                     BOUND));
-    time_frame(63);
+    if (stalled.received == 0 || stalled.received == stalled.expected.size())
+      fail($sformatf("%s was not streaming when %s arrived", stalled.describe(), passing.describe()));
+    if (passing.started)
+      pass_cycles = int'(passing.first_cycle - passing.header_cycle);
+    else begin
+      pass_cycles = int'(cycle - start);
+      fail($sformatf("%s still waits %0d cycles after its release beside its input's other VC", passing.describe(),
+                     pass_cycles));
+    end
+    $display("BENCH NOTE schedule pass at input %0d: %0d cycles, data word %0d cycles after the header", input_port,
+             pass_cycles, passing.header_cycle + 2 - passing.arrival_cycle);
     wait_idle(4000);
   endtask
 
@@ -2058,20 +2277,26 @@ module rtr_core_tb;
       fail("no stream packet had its end word in the input before its header left");
   endtask
 
-  // With B free, the VC 1 header must leave within OTHER_VC_BOUND cycles
-  // of its rx_valid cycle: the 10 cycles of a lone header, two stream
-  // packets that the request may already hold (8) and the first grant of
-  // a new target (4). With B held, it must leave within RELEASE_BOUND
+  // With B free, the VC 1 header reaches an idle VC and has the table to
+  // itself. Its route takes the target from A in the cycle it arrives, so
+  // it must leave within the 10 cycles of a lone header of its rx_valid
+  // cycle (OTHER_VC_BOUND). With B held, it must leave within RELEASE_BOUND
   // cycles of the holder's end word at B: the release reaches the input's
   // status when that word leaves, and then two stream packets (8), the
-  // first grant of the new target (4) and grant to tx (3) follow. A stream
-  // packet whose end word reached the input at least 10 cycles before its
-  // header left must not be split at A by a gap of more than SPLIT_LIMIT
-  // cycles.
+  // first grant of the new target (4) and grant to tx (3) follow.
+  //
+  // A stream packet whose end word reached the input at least 10 cycles
+  // before its header left is split at A only when the VC 1 route takes
+  // the target between the two grants. The end word's grant slot uses the
+  // input's request of the header's grant cycle, 4 cycles before the header
+  // leaves, so that is the latest takeover that splits. B keeps the target
+  // in that cycle and at most 16 more while A stays ready, and the end word
+  // leaves 6 cycles after A is requested again. SPLIT_LIMIT is therefore
+  // -4 + 1 + 16 + 6 = 19 cycles.
   task automatic stream_round(int source, bit held, int length, int phase, output int waited, ref int checked);
-    localparam int OTHER_VC_BOUND = 22;
+    localparam int OTHER_VC_BOUND = 10;
     localparam int RELEASE_BOUND  = 16;
-    localparam int SPLIT_LIMIT    = 4;
+    localparam int SPLIT_LIMIT    = -4 + 1 + 16 + 6;
     rtr_packet stream [$];
     rtr_packet other;
     rtr_packet holder;
@@ -2326,6 +2551,7 @@ module rtr_core_tb;
     ds_hold[5][1]          = 0;
     wait_idle(4000);
     disable_while_streaming();
+    disable_at_commit();
   endtask
 
   // Output 6 VC 0 starts without credit, so the bench gives exactly the
@@ -2418,6 +2644,131 @@ module rtr_core_tb;
       reg_write(out_address(o, 0, 0), 32'h1);
       wait_idle(4000);
     end
+  endtask
+
+  // Output 1 is disabled while input 0 sends it a two-word packet on VC 1,
+  // with the header stepped one cycle at a time from +40 to +49 cycles
+  // after the start of the write's request frame. Input 2 holds VC 0 of
+  // the output with a paused packet, which the disable cuts. At the last
+  // offset whose first word is granted, the disable falls before the
+  // committed grant of the second word, which must still leave, and VC 1
+  // owes no error end. At the next offset the route came before the
+  // disable and the grant did not, so the packet is discarded uncounted.
+  // Later packets may be counted as unroutable, and once one is, every
+  // later one is.
+  //
+  // The range is set by the disable, which reached the arbiter about 50
+  // cycles after the frame start in runs of seeds 1 to 6. The step from
+  // one offset to the next holds only while the disable lands in the same
+  // cycle, so the error ends of the discarded packets, which mark it, may
+  // differ by one cycle at most.
+  task automatic disable_at_commit();
+    localparam int OUTPUT  = 1;
+    localparam int ROW     = 44;
+    localparam int FIRST   = 40;
+    localparam int OFFSETS = 10;
+    rtr_packet pair;
+    rtr_packet holder;
+    longint    start;
+    longint    last_request;
+    longint    eep_cycle;
+    longint    eep_low;
+    longint    eep_high;
+    int        counted;
+    int        outcome;
+    int        previous;
+    int        whole;
+    int        uncounted;
+    string     result;
+    write_row(ROW, field_row({2'b00, 8'(1 << OUTPUT)}));
+    previous  = 0;
+    whole     = 0;
+    uncounted = 0;
+    eep_low   = -1;
+    eep_high  = -1;
+    for (int k = 0; k < OFFSETS; k++) begin
+
+      // Holder locks VC 0 and pauses
+      holder = send_packet(2, 0, OUTPUT + 1, 12);
+      holder.pause_at = 4;
+      start = cycle;
+      while (holder.received < 3 && cycle - start < 200)
+        wait_cycles(1);
+      if (holder.received != 3)
+        fail($sformatf("%s did not reach its pause", holder.describe()));
+
+      // Disable against the packet
+      last_request = model.pending_cycle;
+      counted      = model.unroutable[0];
+      eep_cycle    = -1;
+      pair         = null;
+      fork
+        begin
+          reg_write(out_address(OUTPUT, 0, 0), 32'h0);
+          model.cut_output(OUTPUT);
+        end
+        begin
+          while (model.pending_cycle == last_request)
+            wait_cycles(1);
+          start = model.pending_cycle;
+          while ((pair == null || eep_cycle < 0) && cycle < start + 400) begin
+            if (pair == null && cycle >= start + FIRST + k) begin
+              pair = send_packet(0, 1, ROW, 2);
+              pair.latency_limit = 10;
+              pair.latency_exact = 1;
+            end
+            wait_cycles(1);
+            if (tx_valid[OUTPUT] && !tx_bcast[OUTPUT] && tx_vc[OUTPUT] == 3'd0 && tx_data[OUTPUT] === EEP_WORD)
+              eep_cycle = cycle - start;
+          end
+        end
+      join
+      holder.pause_at = -1;
+      wait_cycles(50);
+
+      // Outcome
+      if (pair.arrival_cycle < 0 || pair.end_rx_cycle != pair.arrival_cycle + 2)
+        fail($sformatf("%s: second word not received two cycles after the header", pair.describe()));
+      if (eep_cycle < 0)
+        fail($sformatf("output %0d vc 0 sent no error end for %s", OUTPUT, holder.describe()));
+      if (pair.received == 0) begin
+        resync_unroutable(0, previous == 0 ? 0 : 1);
+        outcome = model.unroutable[0] == counted ? 1 : 2;
+        uncounted += outcome == 1;
+        result = outcome == 1 ? "discarded uncounted" : "counted as unroutable";
+        if (eep_cycle >= 0 && (eep_low < 0 || eep_cycle < eep_low))
+          eep_low = eep_cycle;
+        if (eep_cycle > eep_high)
+          eep_high = eep_cycle;
+      end else if (pair.received == 2) begin
+        outcome = 0;
+        whole++;
+        if (eep_cycle >= 0 && eep_cycle + start < pair.last_cycle)
+          fail($sformatf("output %0d sent the error end of vc 0 before the second word of %s", OUTPUT,
+                         pair.describe()));
+        result = $sformatf("sent whole at +%0d and +%0d", pair.first_cycle - start, pair.last_cycle - start);
+      end else begin
+        outcome = 0;
+        fail($sformatf("%s was cut after its first word, which committed the second", pair.describe()));
+        result = "cut";
+      end
+      if (outcome < previous)
+        fail($sformatf("%s %s after a packet of an earlier offset was not sent", pair.describe(), result));
+      previous = outcome;
+      $display("BENCH NOTE disable at commit: header at +%0d, %s, error end of vc 0 at +%0d",
+               pair.arrival_cycle - start, result, eep_cycle);
+
+      reg_write(out_address(OUTPUT, 0, 0), 32'h1);
+      wait_idle(2000);
+    end
+
+    // Window reached
+    if (whole == 0 || whole == OFFSETS || uncounted == 0)
+      fail($sformatf("disable at commit: %0d of %0d packets sent whole and %0d discarded uncounted, so the scan missed the window",
+                     whole, OFFSETS, uncounted));
+    if (eep_high - eep_low > 1)
+      fail($sformatf("disable at commit: error ends at +%0d to +%0d, so the disable moved between offsets", eep_low,
+                     eep_high));
   endtask
 
   // ----------------------------------------------------------------------
@@ -2849,7 +3200,7 @@ module rtr_core_tb;
       end
     join
     wait_idle(8000);
-    check_either(out_address(1, 1, 1), 32'h0, 32'h0000_0052);
+    check_cut_write(out_address(1, 1, 1), 32'h0, 32'h0000_0052);
     check_reset_values();
 
     // The ring forwards during a long core reset, and a request sent
@@ -2900,7 +3251,7 @@ module rtr_core_tb;
       join
       wait_ready();
       if (offset % 3 != 0)
-        check_either(out_address(6, 2 % NUM_VC, 1), 32'h0, value & 32'hF3);
+        check_cut_write(out_address(6, 2 % NUM_VC, 1), 32'h0, value & 32'hF3);
     end
 
     // Traffic after the sweep, then a reset with the links idle and the
@@ -2921,6 +3272,173 @@ module rtr_core_tb;
     check_reset_values();
     reset_end_in_flight();
     reset_during_lookups();
+    inject_across_resets();
+    table_write_across_reset();
+  endtask
+
+  // INJECT_LO of a port is written, then INJECT_HI with the arm bit, and
+  // rst_n falls 'offset' core cycles after the first word of that request
+  // on the ring. The masks are kept through the reset, the arm bit is
+  // cleared, and the access is carried out again after the reset. A reset
+  // while the request is still on the ring leaves the port armed. A later
+  // one may leave it armed or not, which the read-back of INJECT_HI
+  // tells. An armed port inverts the bits of both masks in the next word
+  // that it writes into its SRAM, word 4 of a packet for an output
+  // without credit.
+  localparam int INJECT_ROW = 101;
+  localparam int RING_FRAME = 28;     // core cycles of a request frame
+
+  task automatic inject_across_reset(int port, int offset, logic [31:0] low, logic [15:0] high, bit double);
+    rtr_packet   packet;
+    logic [47:0] code;
+    logic [31:0] data;
+    logic [31:0] arm_value;
+    logic [3:0]  status;
+    bit          armed;
+    int          out;
+    int          vc;
+    out       = (port + 3) % PORTS;
+    vc        = 1 % NUM_VC;
+    arm_value = {15'h0, 1'b1, high};
+    write_row(INJECT_ROW, field_row({2'b00, 8'(1 << out)}));
+    reg_write(counter_address(port, 5), low);
+    ds_hold[out][vc]  = 1;
+    ds_allow[out][vc] = 0;
+    fork
+      begin
+        ring_access(1, counter_address(port, 6), arm_value, data, status);
+        if (status != 4'h0)
+          fail($sformatf("write of INJECT_HI of port %0d cut by a core reset: status %0d", port, status));
+      end
+      begin
+        @(negedge ring_clk);
+        wait_cycles(offset);
+        core_reset_pulse(period_ns * ($urandom_range(99) / 100.0), 4 + offset % 5);
+      end
+    join
+    wait_ready();
+    model.register_write(counter_address(port, 6), arm_value);
+
+    // Masks kept, arm bit as the access left it
+    ring_access(0, counter_address(port, 6), 32'h0, data, status);
+    armed = data[16];
+    if (status != 4'h0 || data[15:0] !== high || (offset < RING_FRAME && !armed))
+      fail($sformatf("INJECT_HI of port %0d after a core reset %0d cycles into its write: %08h status %0d, expected %08h",
+                     port, offset, data, status, arm_value));
+    model.inject_hi[port] = {armed, high};
+    reg_check(counter_address(port, 5));
+
+    packet = send_packet(port, vc, INJECT_ROW, 10);
+    code   = {high, low};
+    if (armed && double)
+      packet.expected[4] = packet.expected[4] ^ code[42:7];
+    wait_cycles(120);
+    if (packet.received != 0)
+      fail($sformatf("%s left while its output had no credit", packet.describe()));
+    if (armed) begin
+      model.inject_hi[port][16] = 1'b0;
+      if (double)
+        model.ecc_uncorr[port] = model.bump(model.ecc_uncorr[port]);
+      else
+        model.ecc_corr[port] = model.bump(model.ecc_corr[port]);
+    end
+    reg_check(counter_address(port, 6));
+    ds_hold[out][vc] = 0;
+    wait_idle(3000);
+    reg_check(counter_address(port, 0));
+    reg_check(counter_address(port, 1));
+  endtask
+
+  // Two resets while the request is on the ring, one after it
+  task automatic inject_across_resets();
+    inject_across_reset(3, 4, 32'h1 << 20, 16'h0, 0);
+    inject_across_reset(6, 18, 32'h1 << 9, 16'h1 << 6, 1);
+    inject_across_reset(1, 50, 32'h1 << 2, 16'h0, 0);
+  endtask
+
+  // Row CUT_ROW holds an old value. TABLE_LO is written and answered, and
+  // then a write of TABLE_HI is cut by a core reset of 4 to 8 cycles that
+  // falls at a swept point of the access, up to after its reply. The
+  // staged low half is kept through the reset and rows are never cleared,
+  // so whether the access was done before the reset or is carried out
+  // again after it, the reply says done and the row reads back exactly as
+  // written. A last round resets the core between the two writes, and
+  // packets to the row then take it on every VC.
+  localparam int          CUT_ROW     = 102;
+  localparam logic [63:0] CUT_ROW_OLD = 64'h0100_0802_0402_0001;
+  localparam logic [63:0] CUT_ROW_NEW = 64'h0200_2000_8802_0004;
+
+  task automatic table_write_across_reset();
+    rtr_packet   packets [$];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [3:0]  status;
+    logic [3:0]  low_status;
+    logic [3:0]  high_status;
+    longint      start;
+    int          span;
+    int          rounds;
+    int          wrong;
+    string       first;
+    write_row(CUT_ROW, CUT_ROW_OLD);
+    reg_write(row_address(CUT_ROW), CUT_ROW_NEW[31:0]);
+    @(negedge ring_clk);
+    start = cycle;
+    reg_write(row_address(CUT_ROW) + 1, CUT_ROW_NEW[63:32]);
+    span   = int'(cycle - start) + 8;
+    rounds = 0;
+    wrong  = 0;
+    first  = "";
+    for (int offset = 0; offset < span; offset += 5) begin
+      write_row(CUT_ROW, CUT_ROW_OLD);
+      reg_write(row_address(CUT_ROW), CUT_ROW_NEW[31:0]);
+      fork
+        ring_access(1, row_address(CUT_ROW) + 1, CUT_ROW_NEW[63:32], high, status);
+        begin
+          @(negedge ring_clk);
+          wait_cycles(offset);
+          core_reset_pulse(period_ns * ($urandom_range(99) / 100.0), 4 + offset % 5);
+        end
+      join
+      wait_ready();
+      model.register_write(row_address(CUT_ROW) + 1, CUT_ROW_NEW[63:32]);
+      ring_access(0, row_address(CUT_ROW), 32'h0, low, low_status);
+      ring_access(0, row_address(CUT_ROW) + 1, 32'h0, high, high_status);
+      rounds++;
+      if (status != 4'h0 || low_status != 4'h0 || high_status != 4'h0 || {high, low} !== CUT_ROW_NEW) begin
+        wrong++;
+        if (first == "")
+          first = $sformatf("with the reset %0d cycles into the access: reply status %0d, row %08h%08h", offset, status,
+                            high, low);
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("row %0d written across a core reset read back wrong in %0d of %0d rounds, first %s, expected %016h",
+                     CUT_ROW, wrong, rounds, first, CUT_ROW_NEW));
+
+    // Reset between the two halves
+    write_row(CUT_ROW, CUT_ROW_OLD);
+    reg_write(row_address(CUT_ROW), CUT_ROW_NEW[31:0]);
+    core_reset_pulse(0.0);
+    wait_ready();
+    reg_write(row_address(CUT_ROW) + 1, CUT_ROW_NEW[63:32]);
+    reg_check(row_address(CUT_ROW));
+    reg_check(row_address(CUT_ROW) + 1);
+
+    // A packet that a wrong row discards is reported once and forgotten,
+    // with its count taken from the port
+    for (int v = 0; v < NUM_VC; v++)
+      packets.push_back(send_packet(2 + v, v, CUT_ROW, 3));
+    start = cycle;
+    while (unstarted(packets) > 0 && cycle - start < 400)
+      wait_cycles(1);
+    foreach (packets[k])
+      if (!packets[k].started) begin
+        fail($sformatf("%s did not leave by row %0d", packets[k].describe(), CUT_ROW));
+        model.channel[packets[k].source][packets[k].vc].delete();
+        resync_unroutable(packets[k].source, 1);
+      end
+    wait_idle(4000);
   endtask
 
   // Two-word packets on every VC of every input at full rate, headers
@@ -2989,9 +3507,10 @@ module rtr_core_tb;
       end
 
       // Cut 1 to 3 cycles before the end would be at tx, the end granted.
-      // The cut comes 1 ns after the falling edge, once the monitor has
-      // seen the words of that cycle.
-      while (cycle < release_cycle + end_offset - run)
+      // The core enters reset two or three rising edges after the fall,
+      // so rst_n falls two cycles before that, 1 ns after the falling
+      // edge, once the monitor has seen the words of that cycle.
+      while (cycle < release_cycle + end_offset - run - 2)
         wait_cycles(1);
       #1;
       if (packet.received != (cycle - release_cycle >= header_offset ? 1 : 0)
@@ -3142,9 +3661,11 @@ module rtr_core_tb;
     model = new();
     case (test_name)
       "regs", "qos":        watchdog_cycles = 80000;
-      "resets", "ring_resets": watchdog_cycles = 100000;
+      "resets":             watchdog_cycles = 130000;
+      "ring_resets":        watchdog_cycles = 100000;
       "random", "two_vc":   watchdog_cycles = 50000;
-      "workload":           watchdog_cycles = 60000;
+      "workload":           watchdog_cycles = 80000;
+      "latency":            watchdog_cycles = 40000;
       default:              watchdog_cycles = 30000;
     endcase
 
@@ -3202,6 +3723,9 @@ module rtr_core_tb;
     wait_idle(20000);
     check_counters();
     model.report_outstanding();
+    if (resets_early > 0)
+      fail($sformatf("the core entered reset before the second rising edge after rst_n fell in %0d of %0d core resets",
+                     resets_early, resets_seen));
     $display("BENCH RESULT test %s: %0d packets, %0d frames, %0d cycles", test_name, model.packets_done,
              model.frames_done, cycle);
     if (model.errors == 0)

@@ -146,6 +146,11 @@ class rtr_ref_model;
       table_row[r]   = '0;
       row_written[r] = 0;
     end
+    table_stage = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      inject_lo[p] = '0;
+      inject_hi[p] = '0;
+    end
     core_reset();
   endfunction
 
@@ -167,8 +172,9 @@ class rtr_ref_model;
   // Reset
   // ----------------------------------------------------------------------
 
+  // The staged low half of a row and the injection masks are kept, and
+  // the arm bit is cleared.
   function void core_reset();
-    table_stage = '0;
     slot          = 0;
     previous_slot = 0;
     slot_cycle    = cycle;
@@ -178,8 +184,7 @@ class rtr_ref_model;
     group_order_check = 0;
     for (int p = 0; p < PORTS; p++) begin
       out_enable[p]  = 1;
-      inject_lo[p]   = '0;
-      inject_hi[p]   = '0;
+      inject_hi[p][16] = 1'b0;
       unroutable[p]  = 0;
       bad_vc[p]      = 0;
       bcast_drop[p]  = 0;
@@ -570,22 +575,33 @@ class rtr_ref_model;
     return winner;
   endfunction
 
+  // A word that leaves two cycles after its packet's previous word may be
+  // a committed one when it is the packet's second word, committed by the
+  // grant of the first, or its last word. A committed word skips the
+  // schedule and the VC order. Its credit and request conditions are not
+  // seen at the ports, so every such word is let through. It still moves
+  // the balance and the round robin.
   function void data_word_sent(int port, int vc);
-    int       winner;
-    bit [7:0] any;
-    int       next;
-    if (schedule_check && !scheduled_now(port, vc))
+    int        winner;
+    bit [7:0]  any;
+    int        next;
+    rtr_packet packet;
+    bit        committed;
+    packet    = current[port][vc];
+    committed = packet != null && packet.received > 0 && cycle - packet.last_cycle == 2
+                && (packet.received == 1 || packet.received == packet.expected.size() - 1);
+    if (schedule_check && !committed && !scheduled_now(port, vc))
       fail($sformatf("output %0d sent vc %0d, which is not scheduled in slot %0d", port, vc, slot));
-    if (order_check[port]) begin
+    if (order_check[port] && !committed) begin
       winner = expected_winner(port, any);
       if (winner < 0)
         fail($sformatf("output %0d sent vc %0d while the bench expected no eligible vc", port, vc));
       else if (any != 0 ? !any[vc] : winner != vc)
         fail($sformatf("output %0d sent vc %0d, expected vc %0d (priority %p, balance %p, last vc %0d)",
                        port, vc, winner, qos_priority[port], balance[port], last_vc[port]));
-      if (order_remaining[port][vc] > 0)
-        order_remaining[port][vc]--;
     end
+    if (order_check[port] && order_remaining[port][vc] > 0)
+      order_remaining[port][vc]--;
     for (int v = 0; v < VCS; v++) begin
       next = balance[port][v] + int'(qos_reserve[port][v]) - (v == vc ? 16 : 0);
       if (next < BALANCE_LO)
