@@ -19,12 +19,9 @@ DESIGN    := design.json
 
 # The final revision is built from copies of rtl/ and tb/ under
 # build/final with the patches of eco/, and from a design description
-# that names the copies. Its metal-only change final_m1 applies its own
-# patches after those of the final revision.
-RTL_PATCHES_final      := eco/final_rtl.patch
-BENCH_PATCHES_final    := $(wildcard eco/final_bench.patch)
-RTL_PATCHES_final_m1   := $(RTL_PATCHES_final) eco/final_m1_rtl.patch
-BENCH_PATCHES_final_m1 := $(BENCH_PATCHES_final) $(wildcard eco/final_m1_bench.patch)
+# that names the copies.
+RTL_PATCHES_final   := eco/final_rtl.patch
+BENCH_PATCHES_final := $(wildcard eco/final_bench.patch)
 PATCHES := $(RTL_PATCHES_$(REVISION)) $(BENCH_PATCHES_$(REVISION))
 
 ifneq ($(PATCHES),)
@@ -35,8 +32,8 @@ export DESIGN_JSON := $(CURDIR)/$(DESIGN)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench \
-        benches bench-base bench-final bench-final_m1 ci signoff signoff-one signoff-base signoff-final signoff-final_m1 \
+.PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench reset-paths \
+        benches bench-base bench-final ci signoff signoff-one signoff-base signoff-final \
         layout-base layout-final drc-extra xcheck clean FORCE
 
 all: place
@@ -61,11 +58,6 @@ route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/det
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
                     flow/eco.tcl flow/routed_repair.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/spare_check.tcl flow/scan_trace.tcl \
-                    flow/stream.py flow/stream_gds.tcl
-eco_m1_inputs    := build/final/6_final.odb eco/final_m1_connections.txt eco/final_m1_start.sha256 \
-                    flow/settings.tcl flow/eco_m1.tcl flow/eco_m1_access.py flow/eco_m1_route.py \
-                    flow/eco_m1_finish.tcl flow/wire_shapes.py \
-                    flow/layout_digest.tcl flow/spare_check.tcl flow/scan_trace.tcl flow/detail_route.tcl \
                     flow/stream.py flow/stream_gds.tcl
 views_inputs     := $(BUILD)/6_final.odb $(BUILD)/6_final.gds flow/settings.tcl flow/views.tcl \
                     flow/views_sdc.tcl flow/views_spef.tcl flow/views_model.tcl \
@@ -127,7 +119,6 @@ eco_threads       := 6
 finish_threads    := 6
 STAGE_RUN = THREADS=$($(1)_threads) openroad -no_init -exit -threads $($(1)_threads) -log $(LOGS)/$(2).log
 
-ifneq ($(REVISION),final_m1)
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call STAGE_RUN,floorplan,2_floorplan) flow/floorplan.tcl
 
@@ -150,30 +141,6 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.hash
 	$(call STAGE_RUN,finish,6_finish) flow/finish.tcl
 
 PLACED := $(BUILD)/4_place.odb
-else
-# The metal-only change final_m1 is a stage on the final revision's
-# finished layout, never a new layout of its patched RTL. It connects
-# spares, routes the changed nets with every other wire held, and writes
-# the final database, DEF, netlist and GDS.
-eco_m1_threads := 6
-build/final/6_final.odb: FORCE
-	$(MAKE) finish REVISION=final
-
-$(STAMPS)/eco_m1.hash: build/final/6_final.odb
-
-$(BUILD)/6_final.odb: $(STAMPS)/eco_m1.hash
-	BUILD_DIR=$(BUILD_DIR) openroad -python -no_init -exit flow/eco_m1_access.py > $(LOGS)/6_eco_m1_access.log 2>&1 \
-	  || (tail -20 $(LOGS)/6_eco_m1_access.log; false)
-	$(call STAGE_RUN,eco_m1,6_eco_m1) flow/eco_m1.tcl
-	BUILD_DIR=$(BUILD_DIR) THREADS=$(eco_m1_threads) openroad -python -no_init -exit flow/eco_m1_route.py \
-	  > $(LOGS)/6_eco_m1_route.log 2>&1 || (tail -20 $(LOGS)/6_eco_m1_route.log; false)
-	$(call STAGE_RUN,eco_m1,6_eco_m1_finish) flow/eco_m1_finish.tcl
-
-floorplan pdn place cts route eco:
-	@echo "final_m1 is a metal-only change of build/final/6_final.odb and has no stage $@" >&2; false
-
-PLACED := $(BUILD)/6_final.odb
-endif
 
 # Hand-off views. The SDC of each mode is written with both corners
 # loaded, and each SPEF and timing model in a session of its own.
@@ -201,14 +168,12 @@ synth:     $(BUILD)/1_synth.v
 finish:    $(BUILD)/6_final.odb
 views:     $(view_files)
 
-ifneq ($(REVISION),final_m1)
 floorplan: $(BUILD)/2_floorplan.odb
 pdn:       $(BUILD)/3_pdn.odb
 place:     $(BUILD)/4_place.odb
 cts:       $(BUILD)/5_cts.odb
 route:     $(BUILD)/6_route.odb
 eco:       $(BUILD)/6_eco.odb
-endif
 
 # Feed points of the IR drop check, from the power grid
 feeds: $(BUILD)/3_pdn.odb
@@ -218,7 +183,6 @@ feeds: $(BUILD)/3_pdn.odb
 # Checks
 # ----------------------------------------------------------------------
 
-# final_m1 takes these checks on the metal-only change's database.
 check: $(PLACED)
 	CHECK_DB=$(CURDIR)/$(PLACED) openroad -no_init -exit -threads $(THREADS) -log $(LOGS)/check_floorplan.log \
 	  flow/check_floorplan.tcl
@@ -242,45 +206,39 @@ ci-bench: $(BUILD)/4_place.odb $(filter build/%,$(DESIGN))
 BENCH_THREADS := $(shell expr \( $(THREADS) + 1 \) / 2)
 
 benches:
-	$(MAKE) -j 3 -O bench-base bench-final bench-final_m1 THREADS=$(BENCH_THREADS)
+	$(MAKE) -j 2 -O bench-base bench-final THREADS=$(BENCH_THREADS)
 
-bench-base bench-final bench-final_m1:
+bench-base bench-final:
 	$(MAKE) bench REVISION=$(@:bench-%=%)
 
-# Once the base revision is placed, its checks run beside the benches of
-# the final revision and of final_m1, on half the threads each.
+# Once the base revision is placed, its checks run beside the bench of
+# the final revision, on half the threads each.
 ci: $(BUILD)/4_place.odb
-	$(MAKE) -j 3 -O ci-bench bench-final bench-final_m1 THREADS=$(BENCH_THREADS)
-	$(MAKE) xcheck check scan early
+	$(MAKE) -j 2 -O ci-bench bench-final THREADS=$(BENCH_THREADS)
+	$(MAKE) xcheck check scan early reset-paths
 
-# make signoff builds and signs off every revision. The base and final
-# layouts are built side by side, and final_m1 starts from the final
-# layout once it is finished. Each revision's checks and sign-off run
-# start when its own database is ready, so the base and final runs share
-# the cores with final_m1's metal-only stage. Each revision's make runs
-# one job at a time, since its stages set their own thread counts.
-SIGNOFF_THREADS := 4
+# make signoff builds and signs off both revisions. The base and final
+# layouts are built side by side, and each revision's checks and sign-off
+# run start when both layouts are ready. Each revision's make runs one job
+# at a time, since its stages set their own thread counts.
+SIGNOFF_THREADS := 6
 
 signoff:
 	@mkdir -p build
-	$(MAKE) -j 3 signoff-base signoff-final signoff-final_m1
+	$(MAKE) -j 2 signoff-base signoff-final
 
 layout-base layout-final:
 	$(MAKE) -j 1 finish REVISION=$(@:layout-%=%)
 
-# The final revision's frozen pins and outline come from the base
-# layout, and final_m1's frozen start is the final layout.
-signoff-base:     layout-base
-signoff-final:    layout-base layout-final
-signoff-final_m1: layout-base layout-final
+# The final revision's frozen pins and outline come from the base layout.
+signoff-base:  layout-base
+signoff-final: layout-base layout-final
 
 signoff-base signoff-final:
 	$(MAKE) -j 1 signoff-one REVISION=$(@:signoff-%=%) THREADS=$(SIGNOFF_THREADS)
 
-signoff-final_m1:
-	$(MAKE) -j 1 signoff-one REVISION=final_m1
-
 signoff-one: check xcheck scan $(BUILD)/1_synth.v $(BUILD)/6_final.odb views readviews
+	$(MAKE) reset-paths RESET_NETLIST=$(VIEWS)/rtr_core.v
 	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --record
 
 # DRC of the final layout with the kit's extra rules, which the whole
@@ -295,6 +253,15 @@ drc-extra: $(BUILD)/6_final.odb
 # self-test.
 xcheck: $(filter build/%,$(DESIGN))
 	tests/xcheck/run.sh $(XCHECK_ARGS)
+
+# Paths from rst_n to the table SRAM pins in mode func, on the synthesized
+# netlist or the one that RESET_NETLIST names. RESET_NETLIST set to a
+# netlist of release 1.2 shows the check failing.
+RESET_NETLIST ?= $(BUILD)/1_synth.v
+
+reset-paths: $(RESET_NETLIST)
+	RESET_NETLIST=$(RESET_NETLIST) sta -no_init -exit flow/reset_paths.tcl 2>&1 | tee $(LOGS)/reset_paths.log
+	grep -q '^reset_paths: PASS' $(LOGS)/reset_paths.log
 
 # Scan shift through every chain of the placed netlist, outputs in
 # build/scan/REVISION. SCAN_ARGS="--plant skip" spoils one input as a

@@ -94,9 +94,12 @@ set_output_delay {*}$ring_clock -min 0.0  [get_ports $ring_outputs]
 # Resets
 # ----------------------------------------------------------------------
 
-# Both resets are asserted asynchronously and released through reset_sync.
-# Their path to the synchronizer is bounded to one core clock period, and
-# removal is not checked because the synchronizer handles the release.
+# Both resets come in through reset_sync and have no input delay. rst_n
+# reaches only the D input of the core synchronizer's first flip-flop, so
+# the core domain enters and leaves reset on clk edges. ring_rst_n clears
+# the ring synchronizer directly and is released through it. Each path to
+# a synchronizer is bounded to one core clock period. Hold and removal are
+# not checked because the synchronizer may take the pin at any edge.
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -204,7 +204,10 @@ repair_design -slew_margin $slew_margin
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+# Buffering is left out of this repair: its rebuffering left chains of 30
+# to 42 single-load buffers on the request paths of the input ports
+# (run r28), which repair_design and the later stages buffer instead.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_design -slew_margin $slew_margin
 detailed_placement
 optimize_mirroring

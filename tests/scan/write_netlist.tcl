@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # {kind object} pairs for scan data pins and scan outputs. Buffers that
 # repair_design put on a Q net also feed functional logic, so every
 # branch is searched. Delay cells come from hold repair after the clock
-# tree, which final_m1's finished database has.
+# tree.
 proc scan_loads {net} {
   set found {}
   set nets  [list $net]

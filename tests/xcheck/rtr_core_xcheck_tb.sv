@@ -174,8 +174,9 @@ module rtr_core_xcheck_tb;
   // Core-clock outputs
   // ----------------------------------------------------------------------
 
-  // Outputs are sampled mid-cycle on the falling edge, from the first
-  // edge after reset assertion. Data is judged only where its valid is
+  // Outputs are sampled mid-cycle on the falling edge, from the third
+  // rising clk edge after reset assertion, by which the synchronized core
+  // reset has taken effect. Data is judged only where its valid is
   // high. scan_out is left out because it only carries chain data in
   // test mode and no block samples it in functional operation.
   bit core_watch = 1'b0;
@@ -250,7 +251,7 @@ module rtr_core_xcheck_tb;
 
     fork
       begin
-        @(posedge clk);
+        repeat (3) @(posedge clk);
         core_watch = 1'b1;
       end
       begin
