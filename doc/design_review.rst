@@ -645,3 +645,92 @@ and M6 to M9 by a reader who had no part in it. Table 7 lists them.
        gate.
      - the ECO's antenna check and the sign-off antenna check of
        ``rtr_core-final_m1``
+
+7 Review of the release 1.3 mends
+=================================
+
+Release 1.3 changes four rules of the plan: an output commits its next
+grant slot to the next word of a packet it has just served (design
+specification, section 3.2, interface specification, section 4.2), a
+next packet continues at its predecessor's end on whichever output its
+route names and a lone packet takes its input's request from the other
+VC (design specification, sections 3.1 and 3.2), path-addressed lookups
+no longer wait for the port's table slot (section 3.1), and the core
+reset is asserted on ``clk`` edges (interface specification, section
+7.1). The changed sections of both specifications were read against the
+requirements by a reader who had no part in the changes, who worked each
+finding as a concrete case cycle by cycle. Table 8 lists the findings.
+Findings R13-1 to R13-3 concern the documents' wording of rules that the
+RTL already applied, and were fixed in the documents.
+
+.. list-table:: Table 8. Findings of the review of the release 1.3 mends
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13-1
+     - As first written, a grant of any first word committed the next
+       slot, so a stream of one-word packets would commit every slot of
+       its output ahead of broadcasts, error ends and other VCs.
+     - serious
+     - Only the first word of a packet that it does not end commits, and
+       a committed word is always of the same packet and never a first
+       word. The RTL makes no commitment for a word that ends its packet.
+     - ``test=qos`` (order checks with committed words exempt only as
+       interface 4.2 allows), ``test=broadcast``
+   * - R13-2
+     - As first written, a committed grant could itself commit the next
+       slot, and the slot's word index would then be off by one.
+     - serious
+     - A committed grant makes no further commitment (documents and
+       assertion ``commit_single``).
+     - ``test=workload`` and ``test=random`` with the assertion active
+   * - R13-3
+     - A grant made while the output is disabled could commit a word
+       that the input has already discarded.
+     - serious
+     - Only an enabled output commits, and only commitments made before
+       a disable survive it (interface 4.4).
+     - ``test=errors``, ``disable_at_commit``
+   * - R13-4
+     - A path result meets a table reply that waited in the table in
+       the same cycle, and one route would be lost.
+     - serious
+     - The reply takes the cycle, the path delay line holds one cycle,
+       and no path lookup starts in it (design specification, section
+       3.1). The path header then leaves after 11 cycles.
+     - assertions ``one_result``, ``line_stands``; ``test=latency``,
+       path header beside a loaded table
+   * - R13-5
+     - A path header waited behind a deferred table lookup of the other
+       VC.
+     - moderate
+     - A path lookup may start ahead of the other VC's table lookups,
+       in flight or deferred.
+     - ``test=latency``, path header two cycles after a logical header
+   * - R13-6
+     - Rule 1 discarded a packet whose output was disabled since its
+       lookup and rule 2 sent it, so a disable and re-enable gave two
+       outcomes.
+     - moderate
+     - Both rules judge the output enable of the cycle in which the
+       route is applied, and the documents say so.
+     - ``test=errors``
+   * - R13-7
+     - One-word packets whose output changes with every packet run at
+       half rate: the input learns of a grant two cycles after it and the
+       next output sees the request two cycles later.
+     - moderate
+     - None in the design; interface 3.3 states the half rate. The
+       requirement's rate is met by packets of two words or more.
+     - \-
+   * - R13-8
+     - A core and a ring reset together can cut a table write after one
+       copy is written, and the repeat is lost with the ring request.
+     - moderate
+     - Interface 7.3 states it and that software writes the row again.
+     - \-

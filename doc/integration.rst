@@ -443,9 +443,14 @@ of Table 12.
 5 Resets
 ========
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. Either can be asserted alone, and the two
-may be asserted and released in any order. Table 8 gives the rules.
+Each reset is taken through a two-stage synchronizer in its own domain.
+The core reset ``rst_n`` is sampled on ``clk`` edges for its assertion
+as well as its release, so ``clk`` must run while it is low, and the core
+enters reset at the second or third rising edge after it falls (interface
+specification, section 7.1). The ring reset is asserted asynchronously
+and released through its synchronizer. Either can be asserted alone, and
+the two may be asserted and released in any order. Table 8 gives the
+rules.
 
 .. list-table:: Table 8. Resets
    :header-rows: 1
@@ -458,13 +463,12 @@ may be asserted and released in any order. Table 8 gives the rules.
      - every ``p<n>_ready`` rises at most 4 ``clk`` cycles after ``rst_n``
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - the ring node takes frames from the third rising edge of
-       ``ring_clk``, so the previous node starts no frame in the first 3
-       cycles
+     - the first word of a frame may be sampled at the third rising edge
+       of ``ring_clk`` after the release, not earlier
 
-While ``rst_n`` is low and until ``p<n>_ready`` rises, the port sends no
-``rx_credit`` pulse, ``tx_valid`` is low, and words offered to it are
-ignored. Each time ``p<n>_ready`` rises every VC of the port is empty,
+From the edge at which the core enters reset until ``p<n>_ready`` rises,
+the port sends no ``rx_credit`` pulse, ``tx_valid`` is low, and words
+offered to it are ignored. Each time ``p<n>_ready`` rises every VC of the port is empty,
 and the lane controller starts with 128 credits for each VC (``256 /
 NUM_VC`` with ``NUM_VC`` = 2). In the other direction each output VC's
 credit counter starts at zero when ``rst_n`` is released. When
@@ -666,24 +670,26 @@ before the derating was added to the models' input checks, the model read
 The final revision adds adaptive group routing. For a table field with
 its ``group`` bit set, it chooses among the ports of the mask by their
 state in every cycle, where the base revision always takes the
-lowest-numbered port. The lane controller obligations, the register map,
-the ports, their placement and the outline are the same, since both
-revisions are built from the same floorplan and pin placement.
+lowest-numbered port. Each input port of the final revision has the
+register ``IN_CTRL``, whose bit ``adaptive`` turns the choice off for
+that port (interface specification, sections 4.6 and 6.2). The lane
+controller obligations, the rest of the register map, the ports, their
+placement and the outline are the same, since both revisions are built
+from the same floorplan and pin placement.
 
 Synthesis of the final revision in run r21 gave 74,276 cells less
 buffers and ties (59,842 combinational, 14,294 flip-flops, 130 clock
 gates and 10 macros), against 67,552 for the base in run r20.
 
-Run r21 ended with SIGNOFF PASS, so the final revision is signed off.
-All 30 checks that apply to the block passed, among them the frozen
-pins, pin order and outline. In mode ``func`` the worst setup slack at
-the slow corner is +0.171 ns, and the worst hold slack at the fast
-corner is +0.098 ns. On the hand-off SPEF and without the port drivers
-and loads, the block's own setup slack at the slow corner is +0.167 ns,
-and its functional hold slack at the fast corner is +0.079 ns, which is
-0.019 ns less than at sign-off. Table 13 gives the figures of the
-sign-off runs in which the final revision differs from the base at the
-chip's boundary.
+Run r21 ended with SIGNOFF PASS. All 30 checks that apply to the block
+passed, among them the frozen pins, pin order and outline. In mode
+``func`` the worst setup slack at the slow corner is +0.171 ns, and the
+worst hold slack at the fast corner is +0.098 ns. On the hand-off SPEF
+and without the port drivers and loads, the block's own setup slack at
+the slow corner is +0.167 ns, and its functional hold slack at the fast
+corner is +0.079 ns, which is 0.019 ns less than at sign-off. Table 13
+gives the figures of the sign-off runs in which the final revision
+differs from the base at the chip's boundary.
 
 .. list-table:: Table 13. Base and final revision at sign-off
    :header-rows: 1
@@ -715,16 +721,11 @@ run ``make readviews REVISION=final``.
 Release 1.2 rebuilt both revisions in run r27 with exactly the layouts
 of runs r20 and r21, and their sign-off figures are those given above.
 
-The revision ``final_m1`` is the final revision with ``IN_CTRL`` in every
-input port (interface specification, section 6.2), made in the metal
-and via layers of release 1.1's final layout. Its cells, their places,
-the pins, their order and the outline are those of the final revision
-(the frozen check of run r27), so a chip built for the final revision
-takes ``final_m1`` with new metal and via masks only. Its views are
-written by ``make views REVISION=final_m1`` into
-``build/final_m1/views``, and ``make readviews REVISION=final_m1``
-passed in run r27. Its sign-off run ended SIGNOFF PASS, with +0.170 ns
-of setup at the slow corner and +0.098 ns of hold at the fast corner.
+Both revisions keep the spare cells of the design specification,
+section 5.1. A fix made later in the metal and via layers alone keeps
+the cells, their places, the pins, their order and the outline of the
+revision's layout (design specification, section 7), so a chip built for
+that revision takes the fix with new metal and via masks only.
 
 10 Estimates and open points
 ============================
@@ -740,6 +741,8 @@ measurement of the chip.
   12%, not an extraction with corner rules, and via resistance is
   nominal.
 - Every figure is of the base revision, except those of Section 9.
+- The final revision's figures are of the layout of run r21, which has
+  no ``IN_CTRL``.
 - The views and sign-off insertion delays exclude the chip's own clock
   driver and wire up to the ``clk`` pin.
 

@@ -126,7 +126,7 @@ The clock, reset, ring and test signals of Table 3 are on the west edge.
    * - ``rst_n``
      - 1
      - in
-     - core reset, low active, asynchronous assertion
+     - core reset, low active, taken on ``clk`` edges (Section 7.1)
    * - ``ring_clk``
      - 1
      - in
@@ -213,6 +213,12 @@ is not sent, and the second word of the packet becomes its first word at
 the output. A header that also ends its packet is never deleted, so a
 one-word packet always leaves whole.
 
+A deleted header leaves its input when its route is applied at the head
+of its VC, which is after its route is decided and after every earlier
+packet of the VC has left the input. Until then it holds its place in
+the head buffer (Section 6.3). A header that arrives at an empty VC
+leaves in the cycle in which its route is decided.
+
 2.4 Routing table
 -----------------
 
@@ -245,8 +251,9 @@ that waits at its input long after that reply.
 The base revision sends the packet to the lowest-numbered port in
 ``mask``, whether or not ``group`` is set. In the final revision a field
 with ``group`` set makes the ports of ``mask`` an adaptive port group,
-and the packet leaves on one member chosen as Section 4.6 gives. A field
-with ``group`` clear routes as in the base revision in both revisions.
+and the packet leaves on one member chosen as Section 4.6 gives, unless
+its input's ``IN_CTRL.adaptive`` bit is 0. A field with ``group`` clear
+routes as in the base revision in both revisions.
 
 2.5 Unroutable packets
 ----------------------
@@ -285,7 +292,10 @@ the core asserts ``p<n>_rx_credit`` for one cycle with ``p<n>_rx_credit_vc``
 set to its VC. Pulses of one VC keep the order of the freed words. Freed
 words of several VCs can wait for their pulse, since at most one pulse is
 sent per cycle. The pulses of one port are served by round robin over the
-VCs.
+VCs. A pulse is sent 3 cycles after its word leaves the input, and one
+cycle later for each pulse of the port sent ahead of it. For a word sent
+to an output, that is at the earliest the cycle after its ``tx_valid``
+cycle.
 
 3.2 Transmit side
 -----------------
@@ -306,15 +316,21 @@ Broadcast words take no credit.
 
 An input accepts one word every second cycle (``rx_valid`` is never high
 in two consecutive cycles). An output sends at most one word every second
-cycle. For packets that keep one output, every input can receive and
-every output can send at this rate at once, which is 4,000 words per
-1,000 cycles for the core. This holds for packets of two words or more
-whatever their addresses, and for path-addressed packets. Logical-address
-packets of one word run at half rate, because a table serves one lookup
-a cycle for four inputs. A VC whose input has filled it while its output
-was blocked looks up each waiting packet in turn after the block ends,
-and returns to full rate once its source pauses and the VC drains
-(design specification, section 3.1).
+cycle. For traffic in which each output receives from one input at a
+time, every input can receive and every output can send at this rate at
+once, which is 4,000 words per 1,000 cycles for the core. This holds for
+packets of two words or more whatever their addresses, on one VC or on
+both, whether consecutive packets of a VC keep their output or change it
+and whether their headers are kept or deleted, and for path-addressed
+packets of one word that keep their output. One-word packets whose
+output changes from one packet to the next run at half rate, because an
+input learns of a grant two cycles after it and the next output sees its
+request two cycles after that. Logical-address packets of one word run at half
+rate, because a table serves one lookup a cycle for four inputs. A VC
+whose input has filled it while its output was blocked looks up each
+waiting packet in turn after the block ends, and returns to full rate
+once its source pauses and the VC drains (design specification, section
+3.1).
 
 4 Switching
 ===========
@@ -332,9 +348,21 @@ sent. While it is locked, no other channel's words are sent on it.
 Each output sends at most one word every second cycle, chosen in this
 order of precedence:
 
-1. a broadcast word waiting for this output (Section 5);
-2. an error end word owed by a cut packet (Section 4.4);
-3. a data word, chosen as below.
+1. the next word of a packet to which the output committed two cycles
+   before (below);
+2. a broadcast word waiting for this output (Section 5);
+3. an error end word owed by a cut packet (Section 4.4);
+4. a data word, chosen as below.
+
+When an enabled output sends, in a slot of its own choice, the first word
+of a packet of two words or more, or a word whose next word is the
+packet's last and is already waiting at its input, and the output VC
+holds at least two credits, the output commits its next slot to the
+packet's next word. A committed word makes no further commitment. It sends that word two cycles later, whatever
+the schedule, the priorities and the output enable, if the word is then
+waiting at its input and the input has not turned its requests to
+another output meanwhile (design specification, section 3.2). Otherwise
+the slot is arbitrated as usual.
 
 Data words compete per output VC. An output VC takes part when it is
 scheduled in the current slot (its ``SCHED`` bit), holds at least one
@@ -345,7 +373,8 @@ reservation balance is positive wins over one whose balance is zero or
 negative. Remaining ties are broken by round robin over the VCs, starting
 after the VC that sent last. Within a free output VC, the waiting first
 words are served by round robin over the input ports, starting after the
-port that took it last. A first word that has waited while the output VC
+port that took it last. After a core reset the two round robins start at
+VC 0 and at port 0. A first word that has waited while the output VC
 was locked to another channel goes ahead of the other first words, so a
 channel that sends packets back to back on one output VC keeps the lock
 for at most one more packet once such a word waits (design
@@ -354,16 +383,17 @@ specification, section 3.2, which gives the bound at the ports).
 The reservation balance of each output VC is a signed counter that
 starts at zero and saturates at -64 and +63. Each data word sent on the
 output adds ``QOS.reserve`` to the balance of every VC of that output, and
-subtracts 16 from the balance of the VC that sent it.
+subtracts 16 from the balance of the VC that sent it. The addition and
+the subtraction are made in one step, and only their result saturates.
 
 4.3 Time slots and schedule
 ---------------------------
 
 The slot number (0 to 63) is set by time broadcasts (Section 5.2) and is
 0 after reset. Output VC ``v`` of output ``n`` is scheduled in slot ``s``
-when bit ``s`` of its 64-bit schedule is set. A new slot number or
-schedule takes effect in the arbiters no more than 4 cycles after it is
-set. After reset every schedule bit is set.
+when bit ``s`` of its 64-bit schedule is set. A schedule written over
+the ring is in effect by the first word of the write's reply. After
+reset every schedule bit is set.
 
 4.4 Output disable and cut packets
 ----------------------------------
@@ -371,9 +401,11 @@ set. After reset every schedule bit is set.
 Writing 0 to ``OUT_CTRL.enable`` of an output releases every lock of that
 output. Each input channel whose packet was going there discards the rest
 of that packet, up to and including its last word. New packets routed to a
-disabled output are unroutable (Section 2.5). A packet that was routed to
-the output but had sent no word yet when it was disabled is discarded
-without being counted. Broadcast frames taken before the disable are
+disabled output are unroutable (Section 2.5). A word to which the output
+had committed before the disable (Section 4.2) is still sent, and a
+packet that it ends is sent whole and is not cut. A
+packet that was routed to the output but had sent no word yet when it was
+disabled is discarded without being counted. Broadcast frames taken before the disable are
 still sent whole on that output.
 
 Each output VC whose packet was cut this way owes its link an error end.
@@ -398,6 +430,13 @@ For a deleted header, the figure applies to the word that leaves in its
 place. It counts from the header's ``rx_valid`` cycle when that word
 follows the header two cycles later, and otherwise from two cycles before
 that word's own ``rx_valid`` cycle.
+
+These figures hold also while the input's other VC sends a packet to
+another output, since a new route takes the input's request at once
+(design specification, section 3.2). A path-addressed header does not
+wait for its port's table lookups: it leaves after 10 cycles, or after 11
+when its route result meets a table reply of its port's other VC in the
+same cycle, whatever that lookup waited in the table.
 
 A header that arrives while an earlier packet of its VC is still at its
 input is timed by that packet, not by these figures, and can leave
@@ -455,7 +494,7 @@ A change inside that window can be seen in either state. A move by rule
 A header whose lowest-numbered qualifying member qualifies when its route
 is decided meets the latency of Section 4.5.
 
-In the revision ``final_m1`` each input port has the register bit
+In the final revision each input port has the register bit
 ``IN_CTRL.adaptive`` (Section 6.2), which is 1 after a core reset. With
 the bit at 1 the port routes group headers by the rules above. With the
 bit at 0 the port routes a field with ``group`` set as the base revision
@@ -485,11 +524,14 @@ reply takes the new value.
 ----------
 
 A broadcast frame is two consecutive words on one port with
-``rx_bcast`` high. Byte 0 of the first word is the broadcast type. The
-frame uses no VC and no credit, and ``rx_vc`` is ignored.
+``rx_bcast`` high. Idle cycles may fall between the two words. Byte 0 of
+the first word is the broadcast type. The frame uses no VC and no credit,
+and ``rx_vc`` is ignored.
 
-Each input keeps up to two frames. A frame that arrives while both places
-are taken is dropped and adds one to ``BCAST_DROP`` of that input.
+Each input keeps up to two frames. A frame whose first word arrives while
+both places are taken is dropped and adds one to ``BCAST_DROP`` of that
+input. A place is free again for a first word that arrives in the cycle
+after its frame is taken for sending, or later.
 
 The core sends each frame to every enabled output except the one of its
 own port, as two words with ``tx_bcast`` high and ``tx_vc`` = 0. A frame
@@ -503,8 +545,11 @@ between them.
 ------------------
 
 A broadcast frame of type 0x01 is a time broadcast. When it is taken for
-sending, bits 13:8 of its first word become the slot number. It is also
-forwarded like any other frame.
+sending, bits 13:8 of its first word become the slot number. The new slot
+is in effect by the cycle in which the frame's first word leaves an
+output. Every data word that leaves an output after that cycle is
+scheduled by the new slot. The frame is also forwarded like any other
+frame.
 
 6 Register ring
 ===============
@@ -544,13 +589,14 @@ cycle with it low.
 The core's node address is 0x01. A request frame with that node address
 is taken off the ring and served. When the access is done the core sends a
 reply frame with the same node address and register address, the reply
-command, the status, and the read data (a write reply carries the written
-data). Every other frame is forwarded unchanged, two ``ring_clk`` cycles
-after it arrives.
+command, the status, and the read data (a write reply carries the
+request's data, all 32 bits). Every other frame is forwarded unchanged,
+two ``ring_clk`` cycles after it arrives.
 
 Only one request may be outstanding on the ring. The ring master sends the
-next frame after the reply has come back. A reply follows its request
-within 64 ``ring_clk`` cycles while ``rst_n`` is high.
+next frame after the reply has come back. The first word of a reply
+follows the last word of its request within 64 ``ring_clk`` cycles while
+``rst_n`` is high.
 
 6.2 Register map
 ----------------
@@ -606,20 +652,20 @@ the registers.
    * - 0x0100 + 0x10 n + 5
      - ``INJECT_LO``
      - read, write
-     - 0
+     - none
      - port ``n``: code word bits 31:0 to invert
    * - 0x0100 + 0x10 n + 6
      - ``INJECT_HI``
      - read, write
-     - 0
+     - bits 15:0 none, bit 16 0
      - port ``n``: bits 15:0, code word bits 47:32 to invert; bit 16,
        arm
    * - 0x0100 + 0x10 n + 7
      - ``IN_CTRL``
      - read, write
      - 1
-     - port ``n``, revision ``final_m1`` only: bit 0, adaptive group
-       routing (Section 4.6); bits 31:1 read 0 and ignore writes
+     - port ``n``, final revision only: bit 0, adaptive group routing
+       (Section 4.6); bits 31:1 read 0 and ignore writes
    * - 0x0200 + 0x20 n
      - ``OUT_CTRL``
      - read, write
@@ -629,17 +675,18 @@ the registers.
      - ``QOS``
      - read, write
      - 0
-     - output ``n``, VC ``v``: bits 1:0 priority, bits 7:4 reserve
+     - output ``n``, VC ``v`` (0 to ``NUM_VC`` - 1): bits 1:0 priority,
+       bits 7:4 reserve
    * - 0x0200 + 0x20 n + 4 v + 2
      - ``SCHED_LO``
      - read, write
      - 0xFFFF_FFFF
-     - output ``n``, VC ``v``: schedule bits 31:0
+     - output ``n``, VC ``v`` (0 to ``NUM_VC`` - 1): schedule bits 31:0
    * - 0x0200 + 0x20 n + 4 v + 3
      - ``SCHED_HI``
      - read, write
      - 0xFFFF_FFFF
-     - output ``n``, VC ``v``: schedule bits 63:32
+     - output ``n``, VC ``v`` (0 to ``NUM_VC`` - 1): schedule bits 63:32
    * - 0x1000 + 2 r
      - ``TABLE_LO``
      - read, write
@@ -653,12 +700,16 @@ the registers.
 
 A write to ``TABLE_LO`` is held in a staging register and a write to
 ``TABLE_HI`` writes the whole row, with the staged low half, into both
-table copies. A read of either half reads the row from the copy of ports 0
+table copies. Neither a core reset nor a ring reset changes the staged
+half, which is undefined after power-up until the first ``TABLE_LO``
+write. A read of either half reads the row from the copy of ports 0
 to 3. The registers lie in four blocks: 0x0000 to 0x0001, 0x0100 to
 0x017F, 0x0200 to 0x02FF and 0x1000 to 0x11FF. An address inside a block
-that Table 7 does not name reads 0 and ignores writes, with status 0. An
-address outside the blocks reads 0 and ignores writes, with status 1. In
-the base and final revisions ``IN_CTRL`` is such an address.
+that Table 7 does not name reads 0 and ignores writes, with status 0.
+The addresses of ``QOS``, ``SCHED_LO`` and ``SCHED_HI`` for ``v`` of
+``NUM_VC`` or above are such addresses, and so is the address of
+``IN_CTRL`` in the base revision. An address outside the blocks reads 0
+and ignores writes, with status 1.
 
 6.3 Error injection
 -------------------
@@ -684,50 +735,89 @@ in 42:7.
 7.1 Core reset
 --------------
 
-``rst_n`` low clears the whole core-clock domain: every VC, head buffer,
-lock, credit counter, broadcast buffer, counter and configuration register
-(the routing table rows excepted). A table lookup in progress is
-dropped, and no reply to it arrives after the reset. While it is low and for a few cycles
-after it rises, every ``p<n>_ready`` is low, no ``rx_credit`` pulse is
-sent and ``tx_valid`` is low. The first cycle with ``p<n>_ready`` high is
-the first in which port ``n`` accepts a word. A word offered while
+``rst_n`` is sampled on rising edges of ``clk`` through a two-stage
+synchronizer, so the core enters and leaves reset on ``clk`` edges, and
+``clk`` must run while ``rst_n`` is low. ``rst_n`` must stay low for at
+least 4 ``clk`` cycles. Table 8 gives the edges, counted from the change of
+``rst_n``.
+
+.. list-table:: Table 8. Core reset timing
+   :header-rows: 1
+
+   * - Event
+     - Rising edge of ``clk``
+   * - core enters reset, every ``p<n>_ready`` falls
+     - second or third after ``rst_n`` falls
+   * - core leaves reset
+     - second or third after ``rst_n`` rises
+   * - every ``p<n>_ready`` rises
+     - third or fourth after ``rst_n`` rises
+
+Until the core enters reset it works as before, so a word offered while
+``p<n>_ready`` is still high is taken, and ``tx_valid`` and ``rx_credit``
+pulses can still be sent. After power-up the outputs are unknown until
+then. Entering reset clears the whole core-clock
+domain: every VC, head buffer, lock, credit counter, broadcast buffer,
+counter and configuration register (the routing table rows excepted, and
+the registers named below). A table lookup in progress is
+dropped, and no reply to it arrives after the reset. From that edge until
+``p<n>_ready`` rises, every ``p<n>_ready`` is low, no ``rx_credit`` pulse
+is sent and ``tx_valid`` is low. The first cycle with ``p<n>_ready`` high
+is the first in which port ``n`` accepts a word. A word offered while
 ``p<n>_ready`` is low is ignored. Packets cut by the reset are ended by the
 lane controllers, which own the links.
 
-The ring side keeps forwarding frames during a core reset. A request to
-the core is answered after the core leaves reset, within the time of
-Section 6.1 counted from then.
+Neither a core reset nor a ring reset changes the staged ``TABLE_LO`` half
+of Section 6.2 or the injection masks (``INJECT_LO`` and bits 15:0 of
+``INJECT_HI``). These registers have no reset value and are unknown after
+power-up until they are written. ``INJECT_HI.arm`` is cleared by a core
+reset.
 
-``IN_CTRL`` of the revision ``final_m1`` is a configuration register of
+The ring side keeps forwarding frames during a core reset. A register
+access that is in flight when the core enters reset, or that arrives
+during the reset, is carried out after the core leaves reset and answered
+within the time of Section 6.1 counted from then. An access in flight may
+have been carried out before the reset, and its reply may have been sent
+then. Such an access can be carried out once more after the reset, and
+every access is answered once. A write carried out again gives the result
+of the first (a ``TABLE_HI`` write, for one, writes the row with the same
+staged low half), and an ``INJECT_HI`` write that sets the arm bit arms the
+injection again. A read answered after the reset returns the value after
+the reset.
+
+``IN_CTRL`` of the final revision is a configuration register of
 the core-clock domain, so a core reset alone sets its ``adaptive`` bit
 to 1 in every port. A packet received after the reset is routed
 adaptively until the bit is written again.
-
-``rst_n`` must stay low for at least 4 ``clk`` cycles. The reset is
-released through a two-stage synchronizer, so ``p<n>_ready`` rises at most
-4 cycles after ``rst_n`` rises.
 
 7.2 Ring reset
 --------------
 
 ``ring_rst_n`` low clears the ring node and the ring side of the bridge
-to the core clock. Switching goes on. A register access cut by the ring
-reset may or may not have been carried out, and sends no reply. After the
-ring reset the core side finishes any access it had started, and the
-first request after the reset is served normally. A ring reset alone
-leaves ``IN_CTRL`` as it is, and a write to it cut by the ring reset
-leaves either the old or the new value.
+to the core clock, and ``ring_out_valid`` is low while it is low.
+Switching goes on. A register access cut by the ring reset may or may not
+have been carried out, and sends no reply. After the ring reset the core
+side finishes any access it had started, and the first request after the
+reset is served normally. A ring reset alone leaves ``IN_CTRL`` as it is,
+and a write to it cut by the ring reset leaves either the old or the new
+value.
 
-``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles. The ring
-node takes frames from the third rising edge of ``ring_clk`` after
-``ring_rst_n`` rises, so the previous node starts no frame in the first
-3 ``ring_clk`` cycles after the release.
+``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles. The
+first word of a frame may be sampled at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, not earlier.
 
 7.3 Both resets
 ---------------
 
 The two resets may be asserted and released in any order, together or
-apart. Each domain leaves reset on its own synchronizer.
+apart. Each domain leaves reset on its own synchronizer. A ring reset
+clears the request of an access in flight, so an access cut by a core
+reset is not carried out again when a ring reset falls before the core
+leaves reset. A ``TABLE_LO`` or ``TABLE_HI`` write cut this way may have
+reached one table copy only (the copies are written one after the
+other), and reading the row back, which reads copy A, does not show it.
+After both resets software writes ``TABLE_LO`` and ``TABLE_HI`` of such
+a row again.
 
 8 Test mode
 ===========

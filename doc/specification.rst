@@ -19,8 +19,9 @@ the pipeline, the floorplan and the clocking.
 
 Two revisions share one outline and one pin placement. The base revision
 sends a packet whose table field marks a port group to the group's
-lowest-numbered port. The final revision adds adaptive group routing and
-is built from the frozen base RTL with a patch.
+lowest-numbered port. The final revision adds adaptive group routing,
+which a register bit in each input port can turn off, and is built from
+the frozen base RTL with a patch.
 
 2 Units
 =======
@@ -146,12 +147,17 @@ head packet's entry is removed when its route is applied, so entry 0
 always belongs to the next packet to start.
 
 Each port starts at most one lookup a cycle, in this order: a head lookup
-of a packet without an entry, the older deferred lookup, and the header in
-the rx register, which starts in its own cycle when nothing is deferred
-and the port's table slot is free. A table lookup holds the slot until its
-reply. Path and unused addresses are decoded in the port and take a delay
-line matched to the table round trip, so at most one result arrives in a
-cycle. A result is applied at once when it answers a head lookup or when
+of a packet without an entry, a deferred lookup, and the header in the rx
+register. A table lookup needs the port's table slot, which it holds
+until its reply. Path and unused addresses are decoded in the port and
+take a delay line of three stages, matched to an uncontended table round
+trip, without the slot. No lookup starts ahead of an older lookup of its
+own VC, but a path lookup may start ahead of the other VC's table lookup
+in flight or deferred, so results of one VC arrive in packet order. At
+most one result arrives in a cycle: when a path result meets a table
+reply that has waited in the table, the reply takes the cycle, the whole
+delay line holds for one cycle, and no path lookup starts in it. A
+result is applied at once when it answers a head lookup or when
 its VC waits at its header with an empty oldest entry. Any other result
 fills its entry one cycle later from a reply register.
 
@@ -168,12 +174,15 @@ that read the old row. Entries already filled keep the row they read.
 The rules below are checked in every cycle.
 
 1. A VC at its header whose oldest entry is filled applies it. A routable
-   entry sets the route to send, a deleting entry removes the header, and
-   an unroutable entry sets discard.
-2. When the end word of a packet leaves, the VC stays routed to send when
-   its oldest entry is filled, routable, not deleting and names the same
-   output, and that output is enabled, or when it has already requested
-   that header (section 3.2). Otherwise rule 1 or rule 3 applies next.
+   entry whose output is enabled in that cycle sets the route to send, a
+   deleting entry removes the header, and an unroutable entry, or one
+   whose output is disabled in that cycle, sets discard.
+2. When the end word of a packet leaves, the VC stays routed to send, with
+   the route of its oldest entry, when that entry is filled and routable
+   and its output is enabled, whichever output it names, or when the VC
+   has already requested that header (section 3.2). A deleting entry
+   removes the header as soon as it is at the head of the head buffer.
+   Otherwise rule 1 or rule 3 applies next.
 3. A VC at its header starts a head lookup only while its queue is empty
    and its ``unqueued`` count is not zero. The start decrements the count.
 4. Every entry is removed when its route is applied.
@@ -203,12 +212,23 @@ old.
 Each input port requests one output at a time, its target. The target is
 chosen by round robin among the outputs for which the port has a ready or
 a waiting channel. A target with a ready channel is kept while that
-channel stays ready, except that after 16 cycles without a grant it moves
-on when another output has a ready channel. A target with only a waiting
-channel is kept only while no output has a ready channel. A channel whose
-last word is granted in this cycle no longer counts as ready, unless it
-has already requested the header of its next packet (below), so the port
-names its next target in the same cycle. The new target is requested in
+channel stays ready, for at most 16 cycles in which another output has a
+ready channel, grants or not. A target with only a waiting channel is
+kept only while no output has a ready channel. A route that arrives for a
+VC with no packet in progress (a head lookup, or a VC waiting at its
+header for its oldest entry) is requested alone in the cycle it arrives
+when its output VC is usable, and then takes the target from any other
+output, so a lone header keeps the latency of section 3.3 beside the
+other VC's packet. For the same reason a packet whose route came that
+way and whose first word arrives after its route (a deleted header's
+data word, say) takes the target from any other output, unless that
+target is itself held by such a packet, as soon as its first word is
+ready. Once the last word of a channel's packet is granted, the channel
+keeps the target only if it has already requested the header of its next
+packet (below), so the port chooses its target again at every packet end.
+From that cycle the channel is ready with its next packet, on the output
+that the packet's route queue entry names (rule 2 of section 3.1), past
+its header when the header is deleted. The new target is requested in
 the cycle in which the old one is dropped. A grant of the old target
 reaches the input at most three cycles after that cycle and a grant of
 the new target at least four cycles after it, so an input never receives
@@ -221,13 +241,14 @@ granted, and it is then held out of the request for 3 cycles (Section
 The request names the target and, for each VC bound there, its next two
 words that are not yet granted (word 0 and word 1): whether each can be
 sent, whether each ends its packet, and whether each is the first word of
-its packet. Word 1 lies beyond the end of the current packet only when it
-is the header of the next packet, whose route queue entry meets rule 2 of
-section 3.1, and the port has no ready or waiting channel for another
-output in that cycle. Word 1 is a
-first word exactly when word 0 ends its packet. A channel that has requested such a
-header stays ready when the grant of its end word arrives, so the port
-keeps the target for that header.
+its packet. It also tells whether the word after word 1 is held and ends
+the packet (the tail bit). Word 1 lies beyond the end of the current
+packet only when it is the header of the next packet, whose route queue
+entry is filled, routable, not deleting and names the same output, and
+the port has no ready or waiting channel for another output in that
+cycle. Word 1 is a first word exactly when word 0 ends its packet. A
+channel that has requested such a header stays ready when the grant of
+its end word arrives, so the port keeps the target for that header.
 
 The arbiter sees its own grants of the last three cycles only after they
 reach the request. Since a grant closes the next slot, at most one of
@@ -237,7 +258,31 @@ or three cycles ago and ``g`` = 0 otherwise, the arbiter may grant word
 VC takes its owner's word ``g``, and a free one a word ``g`` that is a
 first word. So a grant never names a word that is not in the head buffer,
 and a header can follow an end word in the next grant slot of an output.
-A disabled output gives no data grant.
+A disabled output gives no data grant, except a committed one (below).
+
+A grant commits the output's next grant slot, two cycles later, to the
+channel's next word when the output is enabled, the output VC holds at
+least two credits, the grant was not itself committed, and the granted
+word is the first word of a packet that it does not end, or the word
+after it is held and ends the packet (word 1 of the request, or the tail
+bit when ``g`` = 1). The committed word is therefore always a word of
+the same packet, never a first word. In that slot the output grants the channel's word ``g`` = 1,
+ahead of a broadcast, an error end and every other VC, whatever the
+schedule and the enable, provided that slot's request, the input's
+request of two cycles before, holds it. Otherwise the commitment lapses
+and the slot is arbitrated as usual. The grant carries the commitment
+back to the input (``gnt_commit``), which checks the same condition in
+its own request history and so knows two cycles ahead which word will be
+granted in that slot and whether it ends the packet. From then on the
+input counts that word as granted, and when it ends the packet, the
+channel's packet has ended for the target choice and its next packet can
+be requested at once on another output. The arbiter takes a committed
+grant as already seen in the request, so it does not shift ``g`` for it.
+So a two-word packet needs its second word at the input only two cycles
+after its first is granted, a packet that changes output follows its
+predecessor without a gap, and an output disabled between the two grants
+still sends the committed word, which owes no error end when it ends the
+packet.
 
 A first word of another input port that reaches a locked output VC claims
 it. When several do, the claim goes to the first of them in round-robin
@@ -481,17 +526,18 @@ later cycle. The uncontended header then keeps 14 cycles, and a header
 whose lowest enabled member is busy waits one cycle and the hold-off
 longer.
 
-3.6 Adaptive choice per input (revision final_m1)
--------------------------------------------------
+3.6 Adaptive choice per input (final revision)
+----------------------------------------------
 
-The revision ``final_m1`` is the final revision with one register bit
-per input port, ``IN_CTRL.adaptive`` (interface specification, sections
-4.6 and 6.2). It is made in the metal and via layers alone on the final
-revision's finished layout, with the spare cells of section 5.1, so that
-one chip serves whether or not adaptive routing is approved.
+Each input port of the final revision has one register bit,
+``IN_CTRL.adaptive`` (interface specification, sections 4.6 and 6.2), so
+that one chip serves whether or not adaptive routing is approved. The bit
+is part of the final revision's RTL, which ``eco/final_rtl.patch`` gives
+together with the adaptive group routing of section 3.5. The base
+revision has no ``IN_CTRL``.
 
-The bit lies in the port's register node on ``clk`` and is cleared to 1
-by ``rst_n``. It gates the port's group term, ``!path_valid[2] &&
+The bit lies in the port's register node on ``clk`` and is set to 1 by
+``rst_n``. It gates the port's group term, ``!path_valid[2] &&
 lk_rsp_field[9]``, where the result of a lookup is formed in cycle 4 of
 Table 2. With the bit at 0 no route of the port is a group, so the
 result takes the lowest port of the mask, the route queue entry and the
@@ -501,17 +547,6 @@ repeated address still leaves out every group field, as in the base
 revision, so a group header is looked up each time. The bit is read only
 at the result, and a route decided before a write is kept (interface
 specification, section 4.6).
-
-A spare flip-flop resets to 0, so the register holds the complement of
-the bit (``adaptive_n``), and the read and the gate take it inverted.
-Synthesis maps a register that resets to 1 in the same way. The gate is
-placed on ``path_valid[2]``, which comes from a register, and not on the
-table field, which arrives late in the cycle: a NOR of ``path_valid[2]``
-and ``adaptive_n`` replaces the term's inverted input, and its inverse
-the term's plain input. The table field's path to the route and request
-registers keeps its gates. The flip-flop, the decode of offset 7 and the
-read term lie at the port's register logic, and a spare ``buf_4``
-drives the bit to the group term beside the table, up to 1.35 mm away.
 
 4 Unit interfaces
 =================
@@ -838,58 +873,13 @@ tie is missing, resized or connected to other logic, or a spare
 flip-flop has lost its clock, its ties or its scan cell. A spare
 flip-flop may be resized by timing repair on its shift path.
 
-The revision ``final_m1`` (section 3.6) takes 14 spares in each input
-port, 112 in all, as Table 5c gives. The ECO stage lists them in the
-database property ``spare_used``, clears dont_touch on them alone, and
-the spare checks count them as used and check every other spare as
-before. Its report ``build/final_m1/reports/eco_m1_spares.rpt`` gives
-each used spare with its location, clock and function. A spare is taken
-only if none of the pins that the change needs lies under another net's
-Metal2 wire (``flow/eco_m1_access.py``), since the other wires are held.
-
-.. list-table:: Table 5c. Spares used by final_m1 and left
-   :header-rows: 1
-
-   * - Cell
-     - Used per port
-     - Used
-     - Left
-   * - ``sg13g2_inv_1``
-     - 2
-     - 16
-     - 152
-   * - ``sg13g2_nand2_1``
-     - 3
-     - 24
-     - 144
-   * - ``sg13g2_nor2_1``
-     - 5
-     - 40
-     - 128
-   * - ``sg13g2_o21ai_1``
-     - 1
-     - 8
-     - 160
-   * - ``sg13g2_a21oi_1``
-     - 1
-     - 8
-     - 160
-   * - ``sg13g2_xnor2_1``
-     - 0
-     - 0
-     - 84
-   * - ``sg13g2_mux2_1``
-     - 0
-     - 0
-     - 84
-   * - ``sg13g2_buf_4``
-     - 1
-     - 8
-     - 76
-   * - ``sg13g2_sdfrbpq_1``
-     - 1
-     - 8
-     - 160, of which 2 on ``ring_clk``
+Every spare is unused in the layouts of both revisions. A metal-only
+change (section 7) lists the spares that it takes in the database
+property ``spare_used`` and clears dont_touch on them alone. The spare
+checks count those as used and check every other spare as before. The
+example of section 7, ``IN_CTRL.adaptive`` of section 3.6 with its
+decode, read term and gate, takes 14 spares in each input port, 112 in
+all.
 
 6 Clocks, resets and test
 =========================
@@ -951,9 +941,28 @@ request and acknowledge of ``cfg_bridge``, each through ``sync_2ff``, and
 the request and reply fields that they qualify, which are held stable
 while they cross.
 
-Each reset is asserted asynchronously and released through
-``reset_sync`` in its own domain. In test mode the synchronizers are
-bypassed and every clock gate is open. Explicit clock gates (``clock_gate``
+Each reset passes through ``reset_sync`` in its own domain. The core
+instance sets ``SYNC_ASSERT``, so ``rst_n`` reaches only the D input of its
+first flip-flop and the core-clock domain enters reset as well as leaves it
+on a ``clk`` edge. The registers that drive the table SRAMs' enables,
+address and write data (``access_pending``, the ``cfg_node`` output
+registers and ``stage_low``) therefore change only after clock edges, and
+a row write in the cycle of the reset is done whole or not at all. With an
+asynchronous assertion they could change inside the SRAM's setup or hold
+window, close to 1 ns at the slow corner, and write another row. The ring
+reset keeps its asynchronous assertion, since its domain holds no SRAM.
+
+A core reset clears the core side of ``cfg_bridge`` but not its ring
+side, whose request stays up, so the core side launches the same access
+again after the reset. The registers that a repeated write combines with
+have no reset, so the repeat gives the first result. These are
+``stage_low`` in each table copy and ``inject_low`` and ``inject_high`` in
+each input port, while ``inject_arm`` is still cleared. The bridge's reply
+registers and the ring node's request fields have no reset either, so that
+the side that samples them across the clocks never sees them change.
+
+In test mode both synchronizers are bypassed, so the reset pins clear
+the registers directly, and every clock gate is open. Explicit clock gates (``clock_gate``
 around the kit's gate with a test enable) cover the configuration
 register banks and the head buffers. Every flip-flop is a scan flip-flop, the
 spares of section 5.1 included, stitched by location into eight chains,
@@ -964,50 +973,52 @@ flip-flops. The first target of about 1,000
 flip-flops a chain came from the first size estimate and does not fit
 eight scan ports at the corrected size.
 
-7 Metal-only change final_m1
-============================
+7 Metal-only changes
+====================
 
-The revision ``final_m1`` (section 3.6) is built by one stage on the
-final revision's finished database, ``build/final/6_final.odb``, which
-make builds first with ``make finish REVISION=final``. The stage never
-places or sizes a cell. Its steps are these.
+A functional fix found after a revision's layout is finished can be made
+in the metal and via layers alone, on the spare cells of section 5.1.
+The cells, their places, the pins, their order and the outline then stay
+those of the finished layout, so the chip needs new metal and via masks
+only. Such a change is a stage of its own on the revision's finished
+database. It never places or sizes a cell.
 
-1. The cells of the start are compared with the digest in
-   ``eco/final_m1_start.sha256`` (``flow/layout_digest.tcl``: every
-   cell's name, master, location, orientation and status, with the die
-   and core boxes), and the stage stops on a difference.
-2. ``flow/eco_m1_access.py`` lists the spare pins that another net's
-   Metal2 wire covers.
-3. ``flow/eco_m1.tcl`` reads ``eco/final_m1_connections.txt``. For each
-   port it checks that the named pins carry that port's
-   ``path_valid[2]`` and that the decode NAND reads address bits 0 and
-   1, moves those pins and the data register's D pin to new nets, and
-   connects each listed cell on the nearest free spare of its master.
-   The new flip-flop's ``RESET_B`` joins the net of the core reset's
-   buffer tree that has fewer than 8 loads, antenna diodes not counted,
-   and lies nearest to it, since the leaf of the port's request register
-   already drives 8 loads in some ports. Every net that gains or loses a
-   pin loses its wire.
-4. ``flow/eco_m1_route.py`` reads the edited layout from its DEF into a
-   scratch database, makes every other signal net a special net whose
-   shapes the router must keep clear of, and routes the changed nets on
-   Metal2 to Metal5. Their wires are copied into the edited database. A
-   pass that leaves router violations is followed by one that routes
-   again every net in a violation, held nets included, with all other
-   wires held, and from the second pass on every held net with a shape
-   within 1.5 um of a violation when the pass before did not lower the
-   count of violations, for at most ten passes, after which what is left
-   is reported for sign-off's DRC to judge. Long held nets and nets with
-   a diode stay held, and from the sixth pass the router may use Metal1
-   at pins. A router pass
-   in a new session on the whole routed database routed every net
-   again (runs r08, r09 and r12), which this avoids.
-5. ``flow/eco_m1_finish.tcl`` checks that the cell digest is still that
-   of the start, that every changed net has a wire, and the spares,
-   names the nets over an antenna ratio, which no diode may mend, and
-   writes the final database, DEF, netlist and GDS.
+The change ``final_m1`` of release 1.2, which made ``IN_CTRL.adaptive``
+in this way on the final revision's layout of release 1.1, is kept in
+``eco/final_m1/`` as the example. Its scripts, patches and sign-off
+additions run at commit 68ac4a8 from their places at that commit
+(``flow/``, ``eco/`` and ``signoff/``), with ``make signoff-one
+REVISION=final_m1``, which builds its start, the final revision's layout
+at that commit, first. They are not part of the build. The method is as
+follows.
 
-The sign-off variant ``rtr_core-final_m1`` keeps ``base_layers``,
-``pins``, ``pin_order`` and ``outline`` frozen against the start, and its
-equivalence check compares the layout's netlist with the synthesis of
-the final revision's RTL with ``eco/final_m1_rtl.patch``.
+1. The cells of the start are compared with a stored digest
+   (``final_m1_start.sha256``, written by ``layout_digest.tcl``), which
+   covers every cell's name, master, location, orientation and status,
+   with the die and core boxes. The stage stops on a difference.
+2. The change is given as a connections list
+   (``final_m1_connections.txt``). It names the existing pins that move
+   to new nets, and each new cell by its master and the nets of its
+   pins. The stage checks that the named pins carry the expected nets,
+   connects each cell on the nearest free spare of its master, and
+   removes the wire of every net that gains or loses a pin.
+3. A spare is taken only if none of the pins that the change needs lies
+   under another net's Metal2 wire (``eco_m1_access.py``), because every
+   other wire is held.
+4. The changed nets are routed on Metal2 to Metal5 in a scratch database
+   in which every other signal net is a special net that the router must
+   keep clear of, and the new wires are copied back
+   (``eco_m1_route.py``). A pass that leaves router violations is
+   followed by one that reroutes every net in a violation, held nets
+   included, for at most ten passes, and what is left is judged by
+   sign-off's DRC. A router pass on the whole routed database in a new
+   session routes every net again (runs r08, r09 and r12), so it must
+   not be used.
+5. The finish checks that the cell digest is still that of the start,
+   that every changed net has a wire, and the spares (section 5.1), names
+   the nets over an antenna ratio, which no diode may mend, and writes
+   the final database, DEF, netlist and GDS.
+6. The sign-off variant keeps ``base_layers``, ``pins``, ``pin_order``
+   and ``outline`` frozen against the start, and its equivalence check
+   compares the layout's netlist with the synthesis of the RTL with the
+   change's patch.

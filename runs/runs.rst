@@ -320,3 +320,48 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (main rules), 6 router violations left
      - 2.496
+   * - r28
+     - d895d76, base
+     - trial placement of the release 1.3 RTL (record r28)
+     - -1.57 (placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r28
+     - d895d76, final
+     - trial placement of the release 1.3 RTL (record r28)
+     - -0.04 (placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r28
+     - 6d7f34a, base
+     - trial placement, setup repair without buffering (record r28)
+     - -0.00 (placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r28
+     - 6d7f34a, final
+     - trial placement, setup repair without buffering (record r28)
+     - +0.10 (placement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r29
+     - fa4c2a7, base and final
+     - bench of the release 1.3 RTL and of release 1.2's RTL (record r29)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -9,29 +9,27 @@ arbiter per port with priority, bandwidth reservation and a 64-slot
 schedule, broadcast and time broadcast, and a 20 MHz register ring. It
 is one flat block with ten SRAM macros, timed at 140 MHz at the slow
 corner (1.08 V, 125 C). Two revisions share one outline and pin
-placement: `base`, and `final`, which adds adaptive group routing as a
-patch on the base RTL (`eco/`). A third, `final_m1`, is a metal-only
-change of the final revision's layout that gives each input port a
-register bit to turn adaptive routing off.
+placement: `base`, and `final`, which adds adaptive group routing and a
+register bit per input port that turns it off (`IN_CTRL.adaptive`), as
+a patch on the base RTL (`eco/`).
 
 ![Routed base revision, run r20](runs/r20_route.png)
 
-The routed final revision is in `runs/r21_route.png`, and the spares
-and new nets of `final_m1` in `runs/r27_final_m1_spares.png`.
+The routed final revision is in `runs/r21_route.png`.
 
-Release 1.2 adds `final_m1`: register `IN_CTRL` at 0x0100 + 0x10 n + 7,
-bit 0 `adaptive` (reset 1). With the bit cleared, a port's group headers
-go to the lowest port of their mask as in the base revision (interface
-specification, sections 4.6 and 6.2). It is made on spare cells in the
-metal and via layers alone, and its sign-off variant freezes the base
-layers, pins, pin order and outline against the final layout that it
-starts from. All three revisions are signed off, with SIGNOFF PASS from
-one `make signoff` on a clean clone of commit cfdb6b9 (run r27).
+This commit carries the RTL mends of release 1.3 (below), which is not
+yet laid out or signed off. The signed-off design is release 1.2, commit
+68ac4a8, whose three revisions (base, final and the metal-only change
+`final_m1`, which added `IN_CTRL.adaptive` on the final layout) passed
+sign-off in run r27. The first table gives release 1.2's figures. At
+this commit `make signoff` lays out both revisions anew from their RTL,
+and trial placements of it (run r28) are still short of setup timing
+(Open items).
 
-The table gives the specification's targets against the figures of the
-sign-off runs of run r27. That build repeated release 1.1's base and
-final layouts exactly, and every figure of their sign-off runs equals
-that of runs r20 and r21.
+The table gives the specification's targets against the figures of
+release 1.2's sign-off runs in run r27, at commit cfdb6b9. That build
+repeated release 1.1's base and final layouts exactly, and every figure
+of their sign-off runs equals that of runs r20 and r21.
 
 | Target | Specification | Base, r27 | Final, r27 | final_m1, r27 |
 |---|---|---|---|---|
@@ -47,7 +45,7 @@ that of runs r20 and r21.
 | Throughput, the same rotating four addresses | >= 3,960 | 4,000 | 4,000 | 4,000 |
 | Header latency, no contention | <= 14 cycles | 13 | 13 | 13 |
 | Group header latency (final revision) | <= 14 cycles | \- | 13 | 13 |
-| Group header wait with every member held (final revision) | <= 16 cycles after the holder's packet | \- | 16 | 16 |
+| Group header wait with every member held (final revision) | no other input's packet leaves ahead of it later than 16 cycles after its `rx_valid` | \- | 16 | 16 |
 | Cells less buffers and ties | at most 128,000 | 67,542 | 74,266 | the final revision's, none added |
 | Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 53% after | 49.0% | 51.3% | 51.3% |
 | Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check) | the same (frozen check) |
@@ -62,8 +60,78 @@ that of runs r20 and r21.
 | DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
-cover this release), and `runs/signoff.csv` holds the figures recorded
-by the three sign-off runs of r27.
+cover release 1.2), and `runs/signoff.csv` holds the figures recorded
+by the three sign-off runs of r27. The throughput row "two-word packets
+that change output" of release 1.2 was measured with packet k of each
+input on VC k mod 2; the same packets on one VC are in the next table.
+
+The next table gives the bench figures of this commit's RTL, which the
+sign-off goals hold, against the same bench on release 1.2's RTL. Both
+columns come from run r29: the bench of this commit, built by Verilator
+from the same files as the sign-off command builds them and run with
+seed 1, on this commit's RTL and on release 1.2's.
+
+| Figure (bench, base revision) | Specification | This commit | Release 1.2 RTL |
+|---|---|---|---|
+| Two-word logical packets, output changes with every packet, all packets of an input on one VC (lower of words in and out) | >= 3,960 words per 1,000 cycles | 4,000 | 1,597 |
+| The same with path addresses (words in) | >= 3,960 | 4,000 | 2,000 |
+| Two-word packets on one VC with deleted headers, each input to its own output (words in) | >= 3,960 | 4,000 | 2,000 |
+| Two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 |
+| Two-word packets on one VC alternating two, or rotating four, addresses of one output | >= 3,960 | 4,000, 4,000 | 4,000, 4,000 |
+| Two-word packets alternating outputs on both VCs | >= 3,960 | 4,000 | 4,000 |
+| Header latency without contention, including a lone header beside its input's other VC's stream and a path header behind the other VC's lookup in a loaded table | <= 14 cycles | 13 | 292 (the lone header waits for the stream) |
+
+## Release 1.3 (in progress)
+
+The changes since release 1.2 (commit 68ac4a8) are these. They mend
+the defects seen at the ports that the design review's Table 8 lists
+with the review of the mends.
+
+- A packet whose predecessor on its VC ends continues at once on
+  whichever output its route queue entry names, past its header when the
+  header is deleted (design specification, section 3.1, rule 2), and an
+  output commits its next grant slot to the next word of a packet whose
+  first word it grants, or whose end word follows (section 3.2,
+  interface specification, section 4.2). The input learns of the
+  commitment with the grant, so a two-word packet that changes output
+  follows its predecessor without a gap. Two-word packets on one VC that
+  change output with every packet, with logical and with path addresses,
+  and two-word packets whose header is deleted, now run at 4,000 words
+  per 1,000 cycles, against 1,597, 2,000 and 2,000 (run r29).
+- A route that arrives at a VC with no packet in progress is requested
+  at once, over the input's kept target, and such a packet whose first
+  word comes after its route takes the target when that word is ready.
+  A kept target gives way after 16 cycles in which another output has a
+  ready channel, grants or not. A lone header beside its input's other
+  VC's stream leaves after 10 cycles, where it waited for the whole
+  stream.
+- A path-addressed lookup no longer waits for its port's table slot,
+  and passes the other VC's table lookups; it leaves after 10 cycles, or
+  11 when its result meets a table reply (interface specification,
+  section 4.5).
+- In the final revision, a group entry applied from the route queue is
+  judged with the output enables of that cycle, so a group whose members
+  are all disabled is discarded without being counted and never names
+  output 0.
+- The core reset is asserted on `clk` edges through its synchronizer as
+  well as released, so no register of the core-clock domain and no pin
+  of the table SRAMs moves between clock edges when `rst_n` falls
+  (interface specification, section 7.1). `make reset-paths` shows on a
+  netlist that no path from `rst_n` reaches a table SRAM pin except
+  through a clocked input, and fails on release 1.2's netlist. The
+  staged `TABLE_LO` half and the injection masks have no reset, so a
+  register access that the ring side starts again after a core reset
+  gives the first access's result.
+- `IN_CTRL.adaptive` is part of the final revision's RTL
+  (`eco/final_rtl.patch`) and is laid out with it. The metal-only stage
+  of `final_m1` and its patches are kept in `eco/final_m1/`, outside the
+  build and CI; they run at commit 68ac4a8 from their paths there.
+- The interface specification states the facts that a reader had to
+  guess: write replies, unnamed registers, the reply bound, the ring
+  reset's first frame, broadcast frame timing, the reservation step,
+  round robins after reset, when a deleted header leaves, credit pulse
+  timing, schedule and slot bounds at the ports, and the traffic for
+  which full rate holds.
 
 ## Release 1.2
 
@@ -203,11 +271,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the flow of the base revision through placement, then the
 sign-off command's lock, design, bench, coverage, mutant, placement and
 goal checks of the base revision on the placed database beside the lock,
-design, bench, coverage and mutant checks of the final revision and of
-`final_m1`, on half the threads each. The project's own floorplan and scan checks, the
+design, bench, coverage and mutant checks of the final revision, on half
+the threads each. The project's own floorplan and scan checks, the
 four-state reset check, a scan shift simulation through every chain of
-the placed netlist, and the sign-off command's early check on the placed
-database follow. The stages can be run alone:
+the placed netlist, the sign-off command's early check on the placed
+database and the reset path check of the synthesized netlist follow. The stages can be run alone:
 
 | Target | Result |
 |---|---|
@@ -230,13 +298,14 @@ database follow. The stages can be run alone:
 | `make check` | floorplan and scan targets of the placed design |
 | `make scan` | scan shift simulation through every chain, in Verilator |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make reset-paths` | paths from `rst_n` to the table SRAM pins in mode `func`, on the synthesized netlist or the one `RESET_NETLIST` names |
 | `make early` | `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-bench` | the same with the placement check and the goals, on the placed database |
-| `make benches` | `make bench` of the three revisions side by side |
+| `make benches` | `make bench` of both revisions side by side |
 | `make drc-extra` | DRC of the final layout with the kit's extra rules, about 100 minutes at `THREADS=3`, outputs in `build/base/drc_extra` |
-| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run of all three revisions: the base and final layouts side by side, then `final_m1` from the final layout, with the base and final sign-off runs at 4 cores beside it |
-| `make signoff-one` | the same for one `REVISION`; the final revision's frozen checks read the base layout, and those of `final_m1` the final layout |
+| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run of both revisions: the base and final layouts side by side, then both sign-off runs at 6 cores each |
+| `make signoff-one` | the same for one `REVISION`; the final revision's frozen checks read the base layout |
 
 `REVISION=final` builds the final revision with the same targets, in
 `build/final`. Make copies `rtl/` and `tb/` there, applies
@@ -248,20 +317,6 @@ stops on any hunk that does not apply without fuzz. It writes
 holds the pins, their order and the outline to the base revision's final
 layout. `make` with the base revision reads and builds exactly what it
 did before.
-
-`REVISION=final_m1` applies `eco/final_m1_rtl.patch` and
-`eco/final_m1_bench.patch` after the final revision's patches, in
-`build/final_m1`. `make synth` synthesizes the patched RTL, which the
-equivalence check reads. `make finish` first builds the final revision
-to `build/final/6_final.odb` and then runs the metal-only stage on it:
-`eco_m1_access.py`, `eco_m1.tcl`, `eco_m1_route.py` and
-`eco_m1_finish.tcl` (design specification, section 7). The stage stops
-when the start's cell digest differs from `eco/final_m1_start.sha256`.
-Its `check`, `scan`, `early`, `views` and `signoff-one` targets take the
-stage's database and netlist. The targets `floorplan` to `eco` stop, since
-`final_m1` has no layout of its own RTL. The sign-off variant is
-`rtr_core-final_m1` (`signoff/final_m1.toml`), frozen against
-`build/final/6_final.odb`.
 
 A stage is redone when the content of one of its inputs changes, not its
 date. Each layout stage runs at its own fixed thread count (4 to the
@@ -324,75 +379,59 @@ Release 1.1 looks every header up as it is received (Table 6). It added
 6,079 cells to the base and 10,278 to the final revision, and the
 outline held at 49.0% and 51.3% (runs r20 and r21). Release 1.2 leaves
 the RTL of both revisions as it was and adds `final_m1` as a patch on
-the final revision's RTL, made in metal on its layout (Table 7).
+the final revision's RTL, made in metal on its layout (Table 7). Release
+1.3 changes the request, route and lookup rules of the input ports, the
+output arbiters' grant slots and the core reset's assertion (Table 8,
+read after its RTL was written), and folds `IN_CTRL.adaptive` into the
+final revision's patch.
 
 ## Open items
 
-What follows is not met, not checked, or holds only in part. All three
-revisions passed every check of their sign-off runs in run r27, and
-`signoff/pending` is empty.
+What follows is not met, not checked, or holds only in part. The items
+on release 1.3 come first.
 
-- The place stage's `optimize_mirroring` does not repeat itself: from
-  the same power grid database at the same thread count, the final
-  revision's placement mirrored 39,190 instances in four runs and
-  39,189 in four others (run record r26). Run r27 gave 39,190, release
-  1.1's layout. A clean build that gives 39,189 stops the ECO stage of
-  `final_m1` at its digest check, and the place stage must then be run
-  again. The cause inside the tool was not found. In the base revision
-  the clock tree stage evens the difference out.
-- The ECO route leaves what its ten passes do not clear to sign-off:
-  six Metal2 spacing violations of the router remained in run r27, two
-  at port 5's group NOR2 between changed nets and held nets over 1.4 mm
-  long, which it does not move, and four at port 2's register logic.
-  Sign-off's DRC and the extra rules found no error there. The stage
-  keeps the last pass's result, though passes 4 and 5 had left three.
-- The ECO stage's route passes move held nets that take part in a
-  violation (51 in run r27, one clock leaf net among them), so "every other wire held" holds for
-  all but those.
-- The route stage's repair step sized one cell in run r25 and has not
-  yet added a buffer; hold repair still runs `repair_timing` in the
-  routing session, which has not been needed since the EST-0104 stops
-  were seen only on setup repair.
-- The extra DRC rules (`make drc-extra`) found nothing on the GDS of
-  runs r20 and r21, which run r27 rebuilt exactly, and on that of
-  `final_m1` from run r27 (862 rules, 90 minutes at `THREADS=6`). The
-  sign-off command notes that they do not check density.
-- The reset nets that the ECO stage chose for the new flip-flops are
-  not named in its reports (run record r27 names them from a scratch
-  query of the finished database).
-- The final revision's setup margin rests on how the detailed router
-  lays out a few long grant nets: the same global route gave +0.171 ns
-  in runs r21 and r27 and, on r25's placement, a miss that the repair
-  step mended.
+- Release 1.3 is not laid out. Its RTL was placed in trials only (run
+  r28): after the place stage's repair, now without buffering in its
+  setup repair, the worst setup slack is -0.00 ns (base) and +0.10 ns
+  (final), against +0.59 ns for release 1.2's RTL on the flow as it was,
+  and -0.095 ns and -0.205 ns after the clock tree stage's repair.
+  The worst paths run through an input port's request logic to its
+  request registers, which now choose among more head-buffer positions
+  and two outputs per VC. No clock tree, route, hand-off
+  view or sign-off run of release 1.3 exists, so every layout, timing,
+  power, DRC and LVS figure of the release is open.
+- The synthesized base netlist has 75,167 cells, against 69,817 for
+  release 1.2's RTL with the same flow; the utilization of the frozen
+  outline has not been measured for it.
+- The core reset's assertion is now a path from its synchronizer through
+  the reset tree and the flip-flops' clear arcs. OpenSTA does not time
+  through clear arcs by default, and whether the sign-off timing check
+  does was not checked.
+- One-word packets whose output changes with every packet run at half
+  rate (interface specification, section 3.3). A table write cut by a
+  core and a ring reset together may have reached one table copy only
+  (section 7.3).
+- The bench's bounds for a stream packet split by a lone packet of the
+  other VC (19 cycles), and for the other VC's packet after a holder's
+  end (16 cycles), are derived from the rules of the design
+  specification, section 3.2, which does not state them as figures.
 
-- A VC that has filled while its output was blocked runs at the rate of
-  a lookup per packet (1,599 words per 1,000 cycles for alternating
-  addresses, measured once with a scratch bench task after a 300-cycle
-  credit stall) until its source pauses and the VC drains (design
-  specification, section 3.1). No bench figure measures it.
-- A lone header can wait behind a table lookup of its port's other VC,
-  which holds the port's lookup slot, as in release 1.0. The figures of
-  the interface specification, section 4.5, leave this case out.
-- With four inputs of a table sending changing addresses at full rate,
-  each register access to that table delays every later lookup of its
-  ports by one cycle until a table cycle goes unused (design
-  specification, section 3.3). The bench's row-write case read 3,992
-  words per 1,000 cycles.
 - A router pass in a new session does not close on a whole routed
   database (runs r08, r09 and r12), so the final revision's ECO stage
-  routes nothing and passes the routed database on. Only the metal-only
-  stage of `final_m1` routes on a finished layout, with the other wires
-  held.
+  routes nothing and passes the routed database on. Only release 1.2's
+  metal-only stage of `final_m1` routed on a finished layout, with the
+  other wires held.
 - The group wait case of the final revision meets its 16-cycle bound
   with no margin (`FIGURE group_wait_cycles` 16). Finding L10 of the
   design review, a group whose placeholder has no credit while its other
   member is held by a stream, has no bench case.
-- Every drawn mutant is caught in the three revisions (run r27, which
-  drew the same mutants of `final_m1` as run r25). No drawn mutant of
-  `final_m1` fell on its `IN_CTRL` lines, so the bench's cases were seen
-  to fail on 15 faults planted by hand in scratch copies of the RTL
-  instead.
-  Three of the catches rest on readings of the documents. The two
+- In the CI rehearsal of commit fa4c2a7 the base revision's mutant check
+  caught 27 of 30 drawn mutants (90%, one proved equivalent) and 20 of
+  20 control mutants. Three survived, all in the new target logic of
+  `in_port`: `next_asked` never reset, one bit of the fresh-packet term
+  stuck at 0, and `took_fast` inverted in the wait counter's clear. They
+  have no better test yet. In release 1.2, three of the catches rested
+  on readings of the documents. The two
   kept-address mutants that cost an extra table lookup are caught by a
   lone header of another port that leaves after 11 cycles, from the
   design specification (section 3.3: a header that takes the kept route
@@ -401,10 +440,6 @@ revisions passed every check of their sign-off runs in run r27, and
   revision is caught by a member change that the interface
   specification (section 4.6, rule 3) requires once a member's state is
   steady, while a change inside its 8-cycle window may go either way.
-- The W2 case's bounds (22 cycles for the other VC's packet with its
-  output free, 16 after the holder's end) were derived for the bench
-  from the rules of the design specification, section 3.2, which does
-  not state them as figures.
 - The bench's header wait check (`test=workload`) holds a header that
   waits behind another input's packet end to 5 cycles after that end,
   the figure of the RTL before the short-packet change. The bound of the
