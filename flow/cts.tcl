@@ -10,6 +10,7 @@ source [file join [file dirname [info script]] spare_check.tcl]
 read_views {slow fast}
 read_db $build_dir/4_place.odb
 read_sdc $sdc_file
+repair_slew_limit
 set_parasitics_model {slow fast}
 
 # Cells that synthesis keeps out stay out of every repair too
@@ -273,6 +274,7 @@ clock_tree_synthesis \
 # The port budgets move to the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+repair_slew_limit
 unset_case_analysis [get_ports scan_en]
 
 detailed_placement
@@ -289,7 +291,10 @@ set summary [report_corners "tree" {slow fast}]
 set hold_margin 0.05
 
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+# Buffering is left out of the setup repair, as at placement: here it
+# left a chain of 25 single-load buffers, 2.8 ns, on a lookup address
+# path of the final revision (run r30).
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

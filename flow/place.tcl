@@ -16,6 +16,7 @@ set sdc_messages [utl::teeStringEnd]
 if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $sdc_messages]} {
   error "place: [file tail $sdc_file] does not read clean"
 }
+repair_slew_limit
 set_parasitics_model
 
 # The functional SDC holds scan_en at 0. Left free here, its net is

@@ -13,6 +13,7 @@ read_views {slow fast}
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+repair_slew_limit
 set_parasitics_model {slow fast}
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
 set_dont_use $dont_use
@@ -52,12 +53,15 @@ set cap_margin  50
 
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair without buffering, as at placement and the clock tree
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
+kit_slew_limit
 
 estimate_parasitics -global_routing
 append summary "\n" [report_corners "repaired" {slow fast}]

@@ -420,6 +420,12 @@ proc extract_checkpoint {odb spef} {
   set ::env(ROUTED_SPEF) $spef
   exec openroad -no_init -exit -threads $::threads -log [file rootname $spef]_extract.log \
     [file join $::root_dir flow extract.tcl] >@ stdout 2>@ stderr
+
+  # The session's last estimate came from a global route that the
+  # detailed router has replaced, and repair_timing -hold then stopped
+  # with EST-0104 (run r30). From a placement estimate it repaired the
+  # same checkpoint's hold in a new session.
+  estimate_parasitics -placement
   read_corner_spefs $spef
 }
 

@@ -373,6 +373,27 @@ set setup_margin       0.60
 # library, and the resizer judges the driver. A 30% margin, and a second
 # pass after timing repair, keep the SRAM pins under their 0.6 ns limit.
 set slew_margin       30
+
+# Slew limit of the repairs before detailed routing, in ns. The kit's
+# cells allow 2.5 ns, and several of its gates come in one size only
+# (o21ai_1, a221oi_1, a22oi_1, nand3_1), so sizing cannot mend one that
+# drives a long route. On the worst routed paths of run r30 such gates,
+# and buffers of the smallest size, drove 0.4 to 1 mm at 0.9 to 2.1 ns
+# of slew.
+# Under this limit repair_design buffers those nets from placement on.
+# The route stage's repair after detailed routing, and sign-off, keep the
+# kit's limit (kit_max_slew, its default_max_transition).
+set repair_max_slew 1.2
+set kit_max_slew    2.5074
+
+proc repair_slew_limit {} {
+  set_max_transition $::repair_max_slew [current_design]
+}
+
+proc kit_slew_limit {} {
+  set_max_transition $::kit_max_slew [current_design]
+}
+
 set func_sdc_file     [env_or SDC_FILE $root_dir/constraints/rtr_core.func.sdc]
 
 # The functional SDC cuts the scan ports, and gives rst_n and ring_rst_n
