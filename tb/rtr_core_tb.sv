@@ -3272,6 +3272,7 @@ module rtr_core_tb;
     check_reset_values();
     reset_end_in_flight();
     reset_during_lookups();
+    reset_behind_requested_header();
     inject_across_resets();
     table_write_across_reset();
   endtask
@@ -3441,6 +3442,17 @@ module rtr_core_tb;
     wait_idle(4000);
   endtask
 
+  // Two-word packets of the paired output on every VC of every input at
+  // full rate for 'steps' times 16 cycles, then a core reset
+  task automatic reset_after_traffic(int addresses, int steps, int delay, real offset_ns);
+    for (int step = 0; step < steps; step++) begin
+      rotating_top_up(addresses, NUM_VC, 4, 1, 4);
+      wait_cycles(16);
+    end
+    wait_cycles(delay);
+    core_reset_pulse(offset_ns);
+  endtask
+
   // Two-word packets on every VC of every input at full rate, headers
   // alternating two rows of the paired output, so lookups are in flight
   // in every cycle when the core reset lands. From the first cycle of
@@ -3453,18 +3465,42 @@ module rtr_core_tb;
     set_rate(100);
     set_downstream(2, 2);
     for (int round = 0; round < 8; round++) begin
-      for (int step = 0; step < 12; step++) begin
-        rotating_top_up(2, NUM_VC, 4, 1, 4);
-        wait_cycles(16);
-      end
-      wait_cycles(round % 4);
-      core_reset_pulse(period_ns * (0.1 * round));
+      reset_after_traffic(2, 12, round % 4, period_ns * (0.1 * round));
       rotating_top_up(2, NUM_VC, 3, 1, 2);
       for (int step = 0; step < 6; step++) begin
         wait_cycles(16);
         rotating_top_up(2, NUM_VC, 3, 1, 2);
       end
       wait_idle(4000);
+    end
+  endtask
+
+  // Two-word packets of one address on every VC of every input at full
+  // rate, so that channels have requested the headers of their next
+  // packets when the core reset lands. After the reset every channel
+  // sends one packet alone and, once that has left, one to another output.
+  task automatic reset_behind_requested_header();
+    rtr_packet alone [$];
+    longint    start;
+    write_direct_rows(0, ALIAS_ROWS[1]);
+    set_rate(100);
+    set_downstream(2, 2);
+    for (int round = 0; round < 16; round++) begin
+      reset_after_traffic(1, 4, round % 4, period_ns * (0.06 * round));
+
+      // One packet per channel, then the next once it has left
+      alone.delete();
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < NUM_VC; v++)
+          alone.push_back(send_packet(p, v, ALIAS_ROWS[1] + (p + 4) % PORTS, 2));
+      start = cycle;
+      while (unstarted(alone) > 0 && cycle - start < 400)
+        wait_cycles(1);
+      wait_cycles(8);
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < NUM_VC; v++)
+          void'(send_packet(p, v, ALIAS_ROWS[1] + (p + 1 + v) % PORTS, 2));
+      wait_idle(2000);
     end
   endtask
 
