@@ -1609,23 +1609,18 @@ module rtr_core_tb;
   // a three-word path packet on the other VC, for an idle output, between
   // the stream's words. The word that leaves in place of its deleted
   // header is due exactly 10 cycles after the header.
-  task automatic lone_header_beside_stream();
-    for (int round = 0; round < 4; round++) begin
-      rtr_packet stream;
-      rtr_packet lone;
-      int        source;
-      int        vc;
-      source = (5 + 3 * round) % PORTS;
-      vc     = (1 + round) % NUM_VC;
-      stream = send_packet(source, vc, 1 + (source + 6) % PORTS, 160);
-      while (stream.header_cycle < 0)
-        wait_cycles(1);
-      wait_cycles(40 + round);
-      lone = send_packet(source, (vc + 1) % NUM_VC, 1 + (source + 7) % PORTS, 3);
-      lone.latency_limit = 10;
-      lone.latency_exact = 1;
-      wait_idle(2000);
-    end
+  task automatic lone_header_beside_stream(int source, int vc, int stream_output, int lone_output, int length,
+                                           int delay);
+    rtr_packet stream;
+    rtr_packet lone;
+    stream = send_packet(source, vc, 1 + stream_output, length);
+    while (stream.header_cycle < 0)
+      wait_cycles(1);
+    wait_cycles(delay);
+    lone = send_packet(source, (vc + 1) % NUM_VC, 1 + lone_output, 3);
+    lone.latency_limit = 10;
+    lone.latency_exact = 1;
+    wait_idle(2000);
   endtask
 
   // The same with the long packet stopped at its output after it has
@@ -1720,8 +1715,16 @@ module rtr_core_tb;
     repeated_lone_headers();
     kept_route_beside_lone_header();
 
-    // Lone headers beside the other VC of their input
-    lone_header_beside_stream();
+    // Lone headers beside the other VC of their input, and from every
+    // input to output 0
+    for (int round = 0; round < 4; round++) begin
+      int source;
+      source = (5 + 3 * round) % PORTS;
+      lone_header_beside_stream(source, (1 + round) % NUM_VC, (source + 6) % PORTS, (source + 7) % PORTS, 160,
+                                40 + round);
+    end
+    for (int source = 0; source < PORTS; source++)
+      lone_header_beside_stream(source, source % NUM_VC, 1 + source % 7, 0, 80, 40);
     lone_header_beside_held_stream();
     path_beside_lookup();
 
