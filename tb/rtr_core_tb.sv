@@ -2253,6 +2253,8 @@ module rtr_core_tb;
 
     target_round_robin();
     stream_beside_other_vc();
+    streams_share_input(0);
+    streams_share_input(4);
   endtask
 
   // An input streams two-word packets with one address on VC 0 to output
@@ -2361,6 +2363,61 @@ module rtr_core_tb;
           fail($sformatf("%s was split by %0d cycles at output %0d while %s waited", stream[k].describe(),
                          stream[k].last_cycle - stream[k].first_cycle, output_a, other.describe()));
       end
+  endtask
+
+  // The four inputs of 'group' each have a long packet on each VC, VC 1
+  // streaming to output B while VC 0 of output A is off the schedule in
+  // slot 5, so the lanes fill the inputs with VC 0 words. The eight
+  // outputs differ. Back in slot 0 both channels of an input stay ready,
+  // and each output keeps the target for at most 16 cycles in which the
+  // other is ready. The last word before an output loses the target leaves
+  // after that cycle, and the next one 6 cycles after the output is
+  // requested again, so GAP_LIMIT is 1 + 16 + 6 = 23 cycles.
+  task automatic streams_share_input(int group);
+    localparam int GAP_LIMIT = 1 + 16 + 6;
+    rtr_packet streams [$];
+    bit        stalled [$];
+    longint    start;
+    int        worst;
+    for (int k = 0; k < 4; k++)
+      reg_write(out_address((group + k + 4) % PORTS, 0, 2), 32'hFFFF_FFDF);
+    time_frame(5);
+    for (int k = 0; k < 4; k++) begin
+      streams.push_back(send_packet(group + k, 0, 1 + (group + k + 4) % PORTS, 400));
+      streams.push_back(send_packet(group + k, 1, 1 + group + (k + 1) % 4, 400));
+    end
+    for (int k = 0; k < 4; k++)
+      while (lane_credit[group + k][0] > 0)
+        wait_cycles(1);
+    wait_cycles(20);
+    foreach (streams[k])
+      if (streams[k].vc == 0 && streams[k].received != 0)
+        fail($sformatf("%s moved in slot 5", streams[k].describe()));
+
+    // Both channels of every input ready
+    time_frame(0);
+    while (unstarted(streams) > 0)
+      wait_cycles(1);
+    start = cycle;
+    worst = 0;
+    foreach (streams[k])
+      stalled.push_back(0);
+    while (cycle < start + 300) begin
+      wait_cycles(1);
+      foreach (streams[k]) begin
+        if (cycle - streams[k].last_cycle > worst)
+          worst = int'(cycle - streams[k].last_cycle);
+        if (!stalled[k] && cycle - streams[k].last_cycle > GAP_LIMIT) begin
+          fail($sformatf("%s sent no word for %0d cycles beside the other VC of its input, bound %0d",
+                         streams[k].describe(), cycle - streams[k].last_cycle, GAP_LIMIT));
+          stalled[k] = 1;
+        end
+      end
+    end
+    $display("BENCH NOTE shared inputs %0d to %0d: longest gap %0d cycles", group, group + 3, worst);
+    wait_idle(4000);
+    for (int k = 0; k < 4; k++)
+      reg_write(out_address((group + k + 4) % PORTS, 0, 2), 32'hFFFF_FFFF);
   endtask
 
   // ----------------------------------------------------------------------
