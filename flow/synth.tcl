@@ -46,6 +46,31 @@ set rtl_files [lassign [exec python3 -c $reader $design] top]
 read_slang --threads $threads --ignore-assertions --top $top {*}$rtl_files
 hierarchy -check -top $top
 
+proc count {args} {
+  set found [tee -q -s result.string select -list {*}$args]
+  return [llength [lsearch -all -inline -not [split $found "\n"] {}]]
+}
+
+# ----------------------------------------------------------------------
+# Status copies
+# ----------------------------------------------------------------------
+
+# Each input port registers the open output VCs and the output enables,
+# and each arbiter the slot and the broadcast sequence bit. The eight
+# copies of each have equal inputs, and flat synthesis merged them into
+# one register that drove the whole core, so the worst request paths of
+# run r31 began with 1.3 ns of wire. The copies are kept apart, so each
+# is placed beside its own unit.
+yosys proc
+yosys flatten
+foreach pattern {*.u_in_port.open_q* *.u_in_port.st_enable_q *.u_out_arbiter.slot_q *.u_out_arbiter.bc_seq_q} {
+  set found [count c:\$driver\$$pattern]
+  if {$found == 0 || $found % 8 != 0} {
+    error "synth: $found status registers match $pattern, not a multiple of 8"
+  }
+  setattr -set keep 1 c:\$driver\$$pattern
+}
+
 # ----------------------------------------------------------------------
 # Generic synthesis
 # ----------------------------------------------------------------------
@@ -99,11 +124,6 @@ foreach lib [list $stdcell_lib {*}$sram_libs] {
   lappend stat_libs -liberty $lib
 }
 tee -o $build_dir/synth_stat.txt stat {*}$stat_libs
-
-proc count {args} {
-  set found [tee -q -s result.string select -list {*}$args]
-  return [llength [lsearch -all -inline -not [split $found "\n"] {}]]
-}
 
 set flops   [count t:sg13g2_dfrbp* t:sg13g2_sdf* t:sg13g2_dlh* t:sg13g2_dll*]
 set buffers [count t:sg13g2_buf_* t:sg13g2_dlygate*]
