@@ -323,8 +323,10 @@ proc database_repairs {block dont_use tag {sizes {}}} {
   if {$resize ne ""} {
     lappend sizes $resize
   }
+  # Split on blanks, not as a Tcl list, which would drop the backslashes
+  # of the database's names (gen_port\[0\]...) and find no cell (run r31).
   foreach resize $sizes {
-    lassign $resize name master_name
+    lassign [regexp -all -inline {\S+} $resize] name master_name
     set inst   [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
