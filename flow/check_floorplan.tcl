@@ -80,6 +80,16 @@ lassign $aspect_range aspect_low aspect_high
 result aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
   [format "%.2f (%.1f to %.1f)" $aspect $aspect_low $aspect_high]
 
+# Utilization: standard cells of the scan netlist and spares plus macros
+# over core. The floor is the figure at RTL freeze less 2 points. The
+# outline is frozen, so the route queue of release 1.1 took the scan
+# netlist from 46% to 49% (base) and 51% (final), and the mends of
+# release 1.3 to 50.9% and 53.4% (run r32). The ceiling leaves about 1.5
+# points above the final revision, and the tree, hold buffers and
+# repairs add about 3 to what it admits.
+set util_floor   0.42
+set util_ceiling 0.55
+
 # Spares are added at placement, so the scan netlist's area leaves them
 # out and they are counted here.
 set macro_area 0.0

@@ -176,14 +176,6 @@ set die_box [list 0 0 \
   [format %.3f [expr {[lindex $core_box 2] + $core_margin_x}]] \
   [format %.3f [expr {[lindex $core_box 3] + $core_margin_y}]]]
 
-# Utilization: standard cells of the scan netlist and spares plus macros
-# over core. The floor is the figure at RTL freeze less 2 points. The
-# outline is frozen, so the route queue of release 1.1 took the scan
-# netlist from 46% to 49% (base) and 51% (final). The ceiling leaves 2
-# points above the final revision, and the tree, hold buffers and repairs
-# add about 3 to what it admits.
-set util_floor        0.42
-set util_ceiling      0.53
 set aspect_range      {3.5 4.5}
 
 # Strips, west to east. A number is the in_port whose SRAM sits there,
