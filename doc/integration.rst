@@ -38,6 +38,13 @@ headers, so every figure taken from the views is the same in both runs.
 Comparisons that were made once in release 1.0 and not repeated keep the
 run that made them.
 
+Release 1.3 changed the RTL of both revisions and laid both out again
+from it, in the same outline and pin placement (run r32), but neither
+revision is signed off (the README gives the figures). The figures of
+these notes, from the views of run r20, have not been taken again from
+release 1.3's views, and the chip must read its timing models, abstract
+and insertion delays from the views of the release it builds with.
+
 1.1 Views
 ---------
 

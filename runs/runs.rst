@@ -365,3 +365,57 @@ unless the record says otherwise. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - r30
+     - 6d7f34a, base
+     - detailed route, stopped in the routed repair (record r30)
+     - -0.422 (extracted)
+     - -3.34 (extracted)
+     - -0.005 (fast, flow, ``scan_en`` free)
+     - 0
+     - 0 (router)
+     - \-
+   * - r30
+     - 6d7f34a, final
+     - detailed route, routed repair cut off (record r30)
+     - -0.789 (extracted)
+     - -5.84 (extracted)
+     - met (fast, flow)
+     - 0
+     - 0 (router)
+     - \-
+   * - r31
+     - ae188e0, base
+     - route stage of make signoff, ended before sign-off (record r31)
+     - -0.192 (route stage)
+     - -0.42 (route stage)
+     - +0.080 (fast, flow)
+     - 0
+     - 0 (router)
+     - \-
+   * - r31
+     - ae188e0, final
+     - detailed route, stopped in the routed repair (record r31)
+     - -0.483 (extracted)
+     - -17.71 (extracted)
+     - met (fast, flow)
+     - 0
+     - 0 (router)
+     - \-
+   * - r32
+     - bcfcebd, base
+     - make signoff, SIGNOFF FAIL (slack, gatesim), record r32
+     - -0.028 (sign-off)
+     - -0.057 (sign-off)
+     - +0.101 (sign-off)
+     - 0
+     - 0 (main rules)
+     - \-
+   * - r32
+     - bcfcebd, final
+     - detailed route, routed repair and sign-off not finished (record r32)
+     - -0.154 (extracted)
+     - -0.75 (extracted)
+     - met (fast, flow)
+     - 0
+     - 0 (router)
+     - \-

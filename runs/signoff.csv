@@ -1,36 +1,38 @@
 name,figure,value
 rtr_core-base,bench_bcast_frames_dropped,63
-rtr_core-base,bench_busy_claim_wait_cycles,17
+rtr_core-base,bench_busy_claim_wait_cycles,13
 rtr_core-base,bench_claim_wait_cycles,13
 rtr_core-base,bench_early_headers_on_new_row,0
 rtr_core-base,bench_header_cycles,13
 rtr_core-base,bench_header_wait_cycles,2
-rtr_core-base,bench_other_vc_release_cycles,6
-rtr_core-base,bench_other_vc_wait_cycles,15
+rtr_core-base,bench_other_vc_release_cycles,5
+rtr_core-base,bench_other_vc_wait_cycles,10
 rtr_core-base,bench_ring_reply_cycles,12
-rtr_core-base,bench_schedule_pass_cycles,7
+rtr_core-base,bench_schedule_pass_cycles,10
 rtr_core-base,bench_steady_end_ns,34772
 rtr_core-base,bench_steady_start_ns,20378
 rtr_core-base,bench_words_per_kcycle,4000
 rtr_core-base,bench_words_per_kcycle_alternating,4000
+rtr_core-base,bench_words_per_kcycle_deleted,4000
 rtr_core-base,bench_words_per_kcycle_four_addresses,4000
 rtr_core-base,bench_words_per_kcycle_rotating,4000
-rtr_core-base,bench_words_per_kcycle_row_writes,3992
+rtr_core-base,bench_words_per_kcycle_rotating_path,4000
+rtr_core-base,bench_words_per_kcycle_row_writes,3990
 rtr_core-base,bench_words_per_kcycle_short,4000
 rtr_core-base,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-base,cell_area_um2,1.6253e+06
+rtr_core-base,cell_area_um2,1.73701e+06
 rtr_core-base,core_area_um2,4.34405e+06
 rtr_core-base,die_area_um2,4.46079e+06
-rtr_core-base,excepted_endpoints,364
+rtr_core-base,excepted_endpoints,362
 rtr_core-base,exceptions,16
-rtr_core-base,hold_slack_ns,0.090271
+rtr_core-base,hold_slack_ns,0.101086
 rtr_core-base,max_delays_ns,7.14
 rtr_core-base,period_ns,7.14
-rtr_core-base,power_mw,139.571
-rtr_core-base,setup_slack_ns,0.078588
-rtr_core-base,synth_cells,69807
-rtr_core-base,timed_endpoints,82606
-rtr_core-base,wire_length_um,6.7766e+06
+rtr_core-base,power_mw,146.852
+rtr_core-base,setup_slack_ns,-0.02792
+rtr_core-base,synth_cells,76230
+rtr_core-base,timed_endpoints,85122
+rtr_core-base,wire_length_um,7.4133e+06
 rtr_core-final,bench_bcast_frames_dropped,63
 rtr_core-final,bench_busy_claim_wait_cycles,17
 rtr_core-final,bench_claim_wait_cycles,13

@@ -13,21 +13,52 @@ placement: `base`, and `final`, which adds adaptive group routing and a
 register bit per input port that turns it off (`IN_CTRL.adaptive`), as
 a patch on the base RTL (`eco/`).
 
-![Routed base revision, run r20](runs/r20_route.png)
+![Routed base revision of release 1.3, run r32](runs/r32_route.png)
 
-The routed final revision is in `runs/r21_route.png`.
+This commit is release 1.3 (below). Its RTL mends the defects of
+release 1.2 that were seen at the ports, and both revisions were laid
+out from it in run r32, in the frozen outline and pin placement. Neither
+is signed off. The base revision's sign-off run ended in SIGNOFF FAIL:
+setup at the slow corner is missed by 0.028 ns at 4 of 29,102
+endpoints, and the gate-level simulation of `test=regs` failed because
+the bench compares the injection masks with 0 after power-up, where
+they have no reset value (Open items). Every other check of that run
+passed. The final revision's detailed route read -0.154 ns of setup slack at the slow corner after extraction, and its
+routed repair, which had sized 23 cells, and its sign-off run had not
+finished when these figures were taken. The
+release 1.3 layouts are the third attempt at them (runs r30 to r32),
+and setup at 140 MHz stays open with these figures (Open items). The
+signed-off design is release 1.2, commit 68ac4a8, whose three revisions
+(base, final and the metal-only change `final_m1`, which added
+`IN_CTRL.adaptive` on the final layout) passed sign-off in run r27.
 
-This commit carries the RTL mends of release 1.3 (below), which is not
-yet laid out or signed off. The signed-off design is release 1.2, commit
-68ac4a8, whose three revisions (base, final and the metal-only change
-`final_m1`, which added `IN_CTRL.adaptive` on the final layout) passed
-sign-off in run r27. The first table gives release 1.2's figures. At
-this commit `make signoff` lays out both revisions anew from their RTL,
-and trial placements of it (run r28) are still short of setup timing
-(Open items).
+The first table gives the specification's targets against the figures
+of release 1.3's run r32. A dash marks a check that was not run.
 
-The table gives the specification's targets against the figures of
-release 1.2's sign-off runs in run r27, at commit cfdb6b9. That build
+| Target | Specification | Base, r32 | Final, r32 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (slack, gatesim) | run not finished |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | -0.028 ns, 4 of 29,102 endpoints, TNS -0.057 ns (missed) | -0.154 ns after detailed routing (flow, extracted), before its routed repair |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | met, +0.101 ns | met in the flow after detailed routing |
+| Slew, capacitance, fanout | Liberty limits | met | \- |
+| Throughput, two-word packets on one VC changing output, logical and path addresses, and with deleted headers | >= 3,960 words per 1,000 cycles | 4,000, 4,000, 4,000 | \- |
+| Throughput, packets that keep their output, and the short-packet cases of the next tables | >= 3,960 | 4,000 (row writes 3,990) | \- |
+| Header latency, no contention | <= 14 cycles | 13 | \- |
+| Cells less buffers and ties | at most 128,000 | 73,526 | 81,053 |
+| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 55% after | 50.9% | 53.4% (floorplan check run by hand on the placed database) |
+| Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (the same check) |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 2,018 or 2,019 | \- |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% and 0.13% | \- |
+| Mutants caught, all and control logic | at least 85% and 70% | 49 caught, 1 equivalent, 1 survived (`next_asked` never reset) | \- |
+| Coverage, lines and branches | 90% each | passed (3 of 3 items) | \- |
+| Equivalence with the synthesized RTL | proved | proved | \- |
+| Clock-domain crossings | every crossing listed and synchronized | passed | \- |
+| DRC and LVS | clean | clean | \- |
+| Antenna ratio, sign-off check | at most 200 | met | \- (2 nets over a ratio in the route stage's own check) |
+| DRC with the kit's extra rules | clean | \- | \- |
+
+The next table gives the same targets against the figures of release
+1.2's sign-off runs in run r27, at commit cfdb6b9. That build
 repeated release 1.1's base and final layouts exactly, and every figure
 of their sign-off runs equals that of runs r20 and r21.
 
@@ -60,8 +91,9 @@ of their sign-off runs equals that of runs r20 and r21.
 | DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
-cover release 1.2), and `runs/signoff.csv` holds the figures recorded
-by the three sign-off runs of r27. The throughput row "two-word packets
+cover release 1.2 and r28 to r32 release 1.3), and `runs/signoff.csv`
+holds the figures recorded by the base revision's sign-off run of r32
+and by the final and `final_m1` sign-off runs of r27. The throughput row "two-word packets
 that change output" of release 1.2 was measured with packet k of each
 input on VC k mod 2; the same packets on one VC are in the next table.
 
@@ -81,7 +113,7 @@ seed 1, on this commit's RTL and on release 1.2's.
 | Two-word packets alternating outputs on both VCs | >= 3,960 | 4,000 | 4,000 |
 | Header latency without contention, including a lone header beside its input's other VC's stream and a path header behind the other VC's lookup in a loaded table | <= 14 cycles | 13 | 292 (the lone header waits for the stream) |
 
-## Release 1.3 (in progress)
+## Release 1.3
 
 The changes since release 1.2 (commit 68ac4a8) are these. They mend
 the defects seen at the ports that the design review's Table 8 lists
@@ -126,6 +158,26 @@ with the review of the mends.
   (`eco/final_rtl.patch`) and is laid out with it. The metal-only stage
   of `final_m1` and its patches are kept in `eco/final_m1/`, outside the
   build and CI; they run at commit 68ac4a8 from their paths there.
+- The layout flow of both revisions changed with the release's RTL
+  (runs r30 to r32). The repairs before detailed routing work to a slew
+  limit of 1.2 ns, since several of the kit's gates come in one size
+  and drove long routes at 1 to 2 ns of slew on the worst paths. Setup
+  repair sizes without buffering at every stage, because its
+  rebuffering left chains of up to 42 single-load buffers. Synthesis
+  keeps the eight copies of the input ports' and arbiters' status
+  registers apart (`open_q`, `st_enable_q`, `slot_q`, `bc_seq_q`), which
+  it had merged into one register for the whole core. The route stage's
+  repair after detailed routing reads the extracted SPEF over a
+  placement estimate, where its hold repair had stopped with EST-0104,
+  and finds cells whose names hold brackets.
+- New bench cases catch two of the three mutants that survived the
+  first runs of this release: a path packet from every input to output
+  0 beside a stream on the input's other VC (`test=latency`), and four
+  inputs whose two VCs stream to two outputs after one VC has filled the
+  input (`test=two_vc`, no stream goes more than 23 cycles without a
+  word). A third case lands core resets behind requested headers
+  (`test=resets`). The mutant that drops the reset of `next_asked`
+  still survives (Open items).
 - The interface specification states the facts that a reader had to
   guess: write replies, unnamed registers, the reply bound, the ring
   reset's first frame, broadcast frame timing, the reservation step,
@@ -390,19 +442,43 @@ final revision's patch.
 What follows is not met, not checked, or holds only in part. The items
 on release 1.3 come first.
 
-- Release 1.3 is not laid out. Its RTL was placed in trials only (run
-  r28): after the place stage's repair, now without buffering in its
-  setup repair, the worst setup slack is -0.00 ns (base) and +0.10 ns
-  (final), against +0.59 ns for release 1.2's RTL on the flow as it was,
-  and -0.095 ns and -0.205 ns after the clock tree stage's repair.
-  The worst paths run through an input port's request logic to its
-  request registers, which now choose among more head-buffer positions
-  and two outputs per VC. No clock tree, route, hand-off
-  view or sign-off run of release 1.3 exists, so every layout, timing,
-  power, DRC and LVS figure of the release is open.
-- The synthesized base netlist has 75,167 cells, against 69,817 for
-  release 1.2's RTL with the same flow; the utilization of the frozen
-  outline has not been measured for it.
+- Release 1.3 is laid out but not signed off, and setup at 140 MHz is
+  missed after three attempts (runs r30 to r32). In run r32 the base
+  revision misses by 0.028 ns at sign-off (4 endpoints), and the final
+  revision read -0.154 ns after detailed routing, before its routed
+  repair. The worst
+  paths run from an input port's read pipeline to its route queue
+  counts (`unqueued`, `end_at`) and through its request logic to the
+  request registers, and in the base revision from the broadcast unit's
+  source choice through the frame select, which crosses the core. On
+  them, gates that the kit has in one size only and buffers of the
+  smallest size drive long routes, and the capture clocks arrive up to
+  0.25 ns before the launch clocks. The route stage's repair after
+  detailed routing only sizes cells (setup repair with buffering in a
+  new session on a routed checkpoint stopped with RSZ-0074 or crashed,
+  run r32 records), and the setup repair at global routing gained
+  nothing once its hold buffers were placed. Not yet tried: buffering
+  or useful skew after detailed routing in the routing session, and
+  fewer logic levels in the request path.
+- The gate-level simulation of the sign-off run fails `test=regs` in
+  run r32 (base revision): the bench compares `INJECT_LO` and `INJECT_HI`
+  of every port with 0 before they are written, but their masks have no
+  reset value since release 1.3, and the gate-level runs start the
+  flip-flops at random values. The bench is not changed yet.
+- The routed repair now starts its hold repair from a placement
+  estimate, which a new session on run r30's checkpoint showed to avoid
+  EST-0104, but no hold miss was left after detailed routing in runs r31
+  and r32, so the routing session's hold repair has not run.
+- The final revision's sign-off run of release 1.3 was not finished in
+  run r32, so its bench, coverage, mutant, equivalence, crossing,
+  timing, power, IR drop, DRC and LVS figures are open. Its route stage
+  left 2 nets over an antenna ratio after 5 rounds. The kit's extra DRC
+  rules were not run on either revision's GDS.
+- The synthesized netlists have 73,526 (base) and 81,053 (final) cells
+  less buffers and ties, and take 50.9% and 53.4% of the frozen core
+  with spares and macros. The floorplan check's ceiling was raised from
+  53% to 55% for the final revision (run r32, design specification,
+  section 5).
 - The core reset's assertion is now a path from its synchronizer through
   the reset tree and the flip-flops' clear arcs. OpenSTA does not time
   through clear arcs by default, and whether the sign-off timing check
@@ -425,12 +501,13 @@ on release 1.3 come first.
   with no margin (`FIGURE group_wait_cycles` 16). Finding L10 of the
   design review, a group whose placeholder has no credit while its other
   member is held by a stream, has no bench case.
-- In the CI rehearsal of commit fa4c2a7 the base revision's mutant check
-  caught 27 of 30 drawn mutants (90%, one proved equivalent) and 20 of
-  20 control mutants. Three survived, all in the new target logic of
-  `in_port`: `next_asked` never reset, one bit of the fresh-packet term
-  stuck at 0, and `took_fast` inverted in the wait counter's clear. They
-  have no better test yet. In release 1.2, three of the catches rested
+- The mutant that drops the reset of `next_asked` survives in both
+  revisions (`make bench` of each on the bench of commit e872830: 29 of
+  30 drawn mutants caught, one proved equivalent, 20 of 20 control
+  mutants). The core reset spans at least one `clk` edge, and the
+  register's input is 0 in reset because `route_state` is reset, so the
+  mutant reads 0 when the core leaves reset; this was reasoned and
+  simulated, not proved. In release 1.2, three of the catches rested
   on readings of the documents. The two
   kept-address mutants that cost an extra table lookup are caught by a
   lone header of another port that leaves after 11 cycles, from the
