@@ -132,3 +132,11 @@ min    = 3960
 [[goal]]
 figure = "bench_words_per_kcycle_four_addresses"
 min    = 3960
+
+# FIGURE words_per_kcycle_rotating_long: logical-address packets of 3 to
+# 6 words that change output with every packet, all packets of an input
+# on one VC, the lowest over the four lengths of the lower of the words
+# in and out
+[[goal]]
+figure = "bench_words_per_kcycle_rotating_long"
+min    = 3960

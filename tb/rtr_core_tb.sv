@@ -1006,6 +1006,7 @@ module rtr_core_tb;
     busy_claimers();
     standing_claims();
     crossed_waits();
+    rotating_long_packets();
   endtask
 
   // Two-word logical-address packets, each input to the output of the
@@ -1167,17 +1168,21 @@ module rtr_core_tb;
     end
   endtask
 
-  // Two-word packets, packet k of input i to output (i + k) mod 8, every
-  // packet of input i on VC i mod NUM_VC. Logical headers are kept, so
-  // the figure is the lower of the words in and out. Path headers are
-  // deleted, so that figure counts the words in. A VC that the core
-  // drains too slowly fills in the warm-up, and the window then sees the
-  // rate at which the core frees its words.
+  // Packets of 'length' words, every packet of input i on VC i mod
+  // NUM_VC. With 'rotate' set packet k of input i goes to output (i + k)
+  // mod 8, and otherwise every packet goes to output (i + 4) mod 8. Path
+  // headers of packets longer than one word are deleted, so that figure
+  // counts the words in, and every other figure is the lower of the words
+  // in and out. A VC that the core drains too slowly fills in the warm-up,
+  // and the window then sees the rate at which the core frees its words.
+  // Each lane keeps 16 words or more in hand, twice what it sends between
+  // two top-ups.
   localparam int RATE_WARMUP = 600;
   localparam int RATE_WINDOW = 1000;
 
-  task automatic rotating_packets(bit path, string figure);
+  task automatic packet_rate(bit path, int length, bit rotate, output longint rate);
     int     sent [PORTS];
+    int     target;
     longint tx_start;
     longint rx_start;
     longint start;
@@ -1187,8 +1192,9 @@ module rtr_core_tb;
       sent[p] = 0;
     for (int step = 0; step < (RATE_WARMUP + RATE_WINDOW) / 16 + 1; step++) begin
       for (int p = 0; p < PORTS; p++)
-        while (lane_backlog(p, p % NUM_VC) < 8) begin
-          void'(send_packet(p, p % NUM_VC, (path ? 1 : 32) + (p + sent[p]) % PORTS, 2));
+        while (lane_backlog(p, p % NUM_VC) * length < 16) begin
+          target = rotate ? (p + sent[p]) % PORTS : (p + 4) % PORTS;
+          void'(send_packet(p, p % NUM_VC, (path ? 1 : 32) + target, length));
           sent[p]++;
         end
       if (step == RATE_WARMUP / 16) begin
@@ -1200,8 +1206,14 @@ module rtr_core_tb;
     end
     words_in  = (rx_words - rx_start) * 1000 / (cycle - start);
     words_out = (tx_words - tx_start) * 1000 / (cycle - start);
-    $display("FIGURE %s %0d", figure, path || words_in < words_out ? words_in : words_out);
+    rate      = (path && length > 1) || words_in < words_out ? words_in : words_out;
     wait_idle(8000);
+  endtask
+
+  task automatic rotating_packets(bit path, string figure);
+    longint rate;
+    packet_rate(path, 2, 1, rate);
+    $display("FIGURE %s %0d", figure, rate);
   endtask
 
   // Two-word packets on one VC whose headers are deleted, each input to
@@ -1528,6 +1540,30 @@ module rtr_core_tb;
       end
       wait_idle(4000);
     end
+  endtask
+
+  // Logical packets of 3 to 6 words that change output with every packet,
+  // the lowest of the four lengths
+  task automatic rotating_long_packets();
+    longint rate;
+    longint lowest;
+    lowest = 4000;
+    for (int length = 3; length <= 6; length++) begin
+      packet_rate(0, length, 1, rate);
+      $display("BENCH NOTE rotating logical packets of %0d words: %0d words per 1,000 cycles", length, rate);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("FIGURE words_per_kcycle_rotating_long %0d", lowest);
+  endtask
+
+  // The rate cases above alone, for a short run. The bench is at its
+  // twelve runs, so the workload run ends with them.
+  task automatic test_rates();
+    write_direct_rows(0);
+    set_rate(100);
+    set_downstream(2, 2);
+    rotating_long_packets();
   endtask
 
   // ----------------------------------------------------------------------
@@ -3760,7 +3796,8 @@ module rtr_core_tb;
       "resets":             watchdog_cycles = 130000;
       "ring_resets":        watchdog_cycles = 100000;
       "random", "two_vc":   watchdog_cycles = 50000;
-      "workload":           watchdog_cycles = 80000;
+      "workload":           watchdog_cycles = 110000;
+      "rates":              watchdog_cycles = 50000;
       "latency":            watchdog_cycles = 40000;
       default:              watchdog_cycles = 30000;
     endcase
@@ -3811,6 +3848,7 @@ module rtr_core_tb;
       "resets":     test_reset_core();
       "ring_resets": test_reset_ring();
       "random":     test_random();
+      "rates":      test_rates();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
