@@ -140,3 +140,10 @@ min    = 3960
 [[goal]]
 figure = "bench_words_per_kcycle_rotating_long"
 min    = 3960
+
+# FIGURE words_per_kcycle_two_outputs: inputs 0 to 3 with logical-address
+# packets of 2 to 8 words on both VCs, each VC of an input to an output
+# of its own, the lower of the words in and out against 2,000 less 1%
+[[goal]]
+figure = "bench_words_per_kcycle_two_outputs"
+min    = 1980

@@ -1007,6 +1007,7 @@ module rtr_core_tb;
     standing_claims();
     crossed_waits();
     rotating_long_packets();
+    two_output_packets();
   endtask
 
   // Two-word logical-address packets, each input to the output of the
@@ -1557,6 +1558,34 @@ module rtr_core_tb;
     $display("FIGURE words_per_kcycle_rotating_long %0d", lowest);
   endtask
 
+  // Inputs 0 to 3 send logical packets of 2 to 8 words on both VCs, VC 0
+  // to output p and VC 1 to output p + 4, and each lane alternates its two
+  // VCs. No other input sends. The figure is the lower of the words in and
+  // out, against 2,000 for four inputs.
+  task automatic two_output_packets();
+    longint tx_start;
+    longint rx_start;
+    longint start;
+    longint words_in;
+    longint words_out;
+    for (int step = 0; step < (RATE_WARMUP + RATE_WINDOW) / 16 + 1; step++) begin
+      for (int p = 0; p < 4; p++)
+        for (int v = 0; v < 2; v++)
+          while (lane_backlog(p, v) < 6)
+            void'(send_packet(p, v, 32 + p + 4 * v, $urandom_range(2, 8)));
+      if (step == RATE_WARMUP / 16) begin
+        start    = cycle;
+        tx_start = tx_words;
+        rx_start = rx_words;
+      end
+      wait_cycles(16);
+    end
+    words_in  = (rx_words - rx_start) * 1000 / (cycle - start);
+    words_out = (tx_words - tx_start) * 1000 / (cycle - start);
+    $display("FIGURE words_per_kcycle_two_outputs %0d", words_in < words_out ? words_in : words_out);
+    wait_idle(8000);
+  endtask
+
   // The rate cases above alone, for a short run. The bench is at its
   // twelve runs, so the workload run ends with them.
   task automatic test_rates();
@@ -1564,6 +1593,7 @@ module rtr_core_tb;
     set_rate(100);
     set_downstream(2, 2);
     rotating_long_packets();
+    two_output_packets();
   endtask
 
   // ----------------------------------------------------------------------
