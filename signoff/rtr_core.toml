@@ -147,3 +147,16 @@ min    = 3960
 [[goal]]
 figure = "bench_words_per_kcycle_two_outputs"
 min    = 1980
+
+# FIGURE words_per_kcycle_one_word_path: one-word path-addressed packets
+# on one VC, each input to an output of its own, the lower of the words
+# in and out
+[[goal]]
+figure = "bench_words_per_kcycle_one_word_path"
+min    = 3960
+
+# FIGURE words_per_kcycle_one_word_rotating: the same packets with a new
+# output for every packet, which run at half rate (2,000 less 1%)
+[[goal]]
+figure = "bench_words_per_kcycle_one_word_rotating"
+min    = 1980

@@ -1008,6 +1008,7 @@ module rtr_core_tb;
     crossed_waits();
     rotating_long_packets();
     two_output_packets();
+    one_word_paths();
   endtask
 
   // Two-word logical-address packets, each input to the output of the
@@ -1586,6 +1587,16 @@ module rtr_core_tb;
     wait_idle(8000);
   endtask
 
+  // One-word path packets, each input to an output of its own, then to a
+  // new output with every packet
+  task automatic one_word_paths();
+    longint rate;
+    packet_rate(1, 1, 0, rate);
+    $display("FIGURE words_per_kcycle_one_word_path %0d", rate);
+    packet_rate(1, 1, 1, rate);
+    $display("FIGURE words_per_kcycle_one_word_rotating %0d", rate);
+  endtask
+
   // The rate cases above alone, for a short run. The bench is at its
   // twelve runs, so the workload run ends with them.
   task automatic test_rates();
@@ -1594,6 +1605,7 @@ module rtr_core_tb;
     set_downstream(2, 2);
     rotating_long_packets();
     two_output_packets();
+    one_word_paths();
   endtask
 
   // ----------------------------------------------------------------------
