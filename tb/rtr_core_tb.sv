@@ -2993,11 +2993,21 @@ module rtr_core_tb;
     set_rate(100);
     set_downstream(2, 2);
 
-    // Reset values
+    // Reset values. The injection masks are unknown after power-up, so
+    // INJECT_HI is judged by its arm bit and unused bits alone, and both
+    // masks are cleared before any check that expects them at 0.
     reg_check(16'h0000);
     reg_check(REG_SLOT);
     for (int p = 0; p < PORTS; p++) begin
       reg_check(out_address(p, 0, 0));
+      reg_check(counter_address(p, 5));
+      reg_read(counter_address(p, 6), data);
+      if (data[31:16] !== 16'h0)
+        fail($sformatf("INJECT_HI of port %0d reads %08h after power-up, expected bits 31:16 at 0", p, data));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(counter_address(p, 5), 32'h0);
+      reg_write(counter_address(p, 6), 32'h0);
       reg_check(counter_address(p, 5));
       reg_check(counter_address(p, 6));
     end

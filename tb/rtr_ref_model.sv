@@ -39,6 +39,8 @@ class rtr_ref_model;
   logic [63:0] schedule [PORTS][VCS];
   logic [31:0] inject_lo [PORTS];
   logic [16:0] inject_hi [PORTS];
+  bit          inject_lo_written [PORTS];
+  bit          inject_hi_written [PORTS];
 
   // Slot history, so words granted around a change are judged fairly
   int          slot;
@@ -148,8 +150,10 @@ class rtr_ref_model;
     end
     table_stage = '0;
     for (int p = 0; p < PORTS; p++) begin
-      inject_lo[p] = '0;
-      inject_hi[p] = '0;
+      inject_lo[p]         = '0;
+      inject_hi[p]         = '0;
+      inject_lo_written[p] = 0;
+      inject_hi_written[p] = 0;
     end
     core_reset();
   endfunction
@@ -235,8 +239,14 @@ class rtr_ref_model;
         2: unroutable[n] = 0;
         3: bad_vc[n]     = 0;
         4: bcast_drop[n] = 0;
-        5: inject_lo[n]  = data;
-        6: inject_hi[n]  = data[16:0];
+        5: begin
+          inject_lo[n]         = data;
+          inject_lo_written[n] = 1;
+        end
+        6: begin
+          inject_hi[n]         = data[16:0];
+          inject_hi_written[n] = 1;
+        end
         default: ;
       endcase
     end else if (address >= 16'h0200 && address <= 16'h02FF) begin
@@ -265,7 +275,7 @@ class rtr_ref_model;
   endfunction
 
   // Returns 0 for an address outside the blocks. A value that the bench
-  // cannot know (a row never written) clears known.
+  // cannot know (a row or an injection mask never written) clears known.
   function bit register_read(logic [15:0] address, output logic [31:0] data, output bit known);
     int n;
     int offset;
@@ -285,8 +295,14 @@ class rtr_ref_model;
         2: data = 32'(unroutable[n]);
         3: data = 32'(bad_vc[n]);
         4: data = 32'(bcast_drop[n]);
-        5: data = inject_lo[n];
-        6: data = {15'b0, inject_hi[n]};
+        5: begin
+          data  = inject_lo[n];
+          known = inject_lo_written[n];
+        end
+        6: begin
+          data  = {15'b0, inject_hi[n]};
+          known = inject_hi_written[n];
+        end
         default: ;
       endcase
       return 1;
