@@ -686,8 +686,10 @@ RTL already applied, and were fixed in the documents.
      - As first written, a committed grant could itself commit the next
        slot, and the slot's word index would then be off by one.
      - serious
-     - A committed grant makes no further commitment (documents and
-       assertion ``commit_single``).
+     - A committed grant commits again only to an end word that
+       follows it, and the input then checks word 0 of its request,
+       which already skips the committed word (documents and assertion
+       ``commit_single``).
      - ``test=workload`` and ``test=random`` with the assertion active
    * - R13-3
      - A grant made while the output is disabled could commit a word

@@ -34,8 +34,8 @@ Every rule below is written for any legal value.
      - ``256 / NUM_VC``, rounded down
      - 64
    * - Head buffer per VC (words)
-     - 4
-     - 4
+     - 5
+     - 5
    * - Input channels seen by one output
      - ``8 * NUM_VC``
      - 32
@@ -328,9 +328,10 @@ input learns of a grant two cycles after it and the next output sees its
 request two cycles after that. Logical-address packets of one word run at half
 rate, because a table serves one lookup a cycle for four inputs. A VC
 whose input has filled it while its output was blocked looks up each
-waiting packet in turn after the block ends, and returns to full rate
-once its source pauses and the VC drains (design specification, section
-3.1).
+waiting packet in turn after the block ends, as soon as the packet's
+header is among the next words to be sent, and returns to the rates
+above once its source pauses and the VC drains (design specification,
+section 3.1).
 
 4 Switching
 ===========
@@ -358,11 +359,13 @@ When an enabled output sends, in a slot of its own choice, the first word
 of a packet of two words or more, or a word whose next word is the
 packet's last and is already waiting at its input, and the output VC
 holds at least two credits, the output commits its next slot to the
-packet's next word. A committed word makes no further commitment. It sends that word two cycles later, whatever
-the schedule, the priorities and the output enable, if the word is then
-waiting at its input and the input has not turned its requests to
-another output meanwhile (design specification, section 3.2). Otherwise
-the slot is arbitrated as usual.
+packet's next word. A committed word commits the slot after it only to
+the packet's last word, when that word is already waiting and the output
+is still enabled. The output sends a committed word two cycles after the
+commitment, whatever the schedule, the priorities and the output enable,
+if the word is then waiting at its input and the input has not turned
+its requests to another output meanwhile (design specification, section
+3.2). Otherwise the slot is arbitrated as usual.
 
 Data words compete per output VC. An output VC takes part when it is
 scheduled in the current slot (its ``SCHED`` bit), holds at least one
@@ -392,8 +395,9 @@ the subtraction are made in one step, and only their result saturates.
 The slot number (0 to 63) is set by time broadcasts (Section 5.2) and is
 0 after reset. Output VC ``v`` of output ``n`` is scheduled in slot ``s``
 when bit ``s`` of its 64-bit schedule is set. A schedule written over
-the ring is in effect by the first word of the write's reply. After
-reset every schedule bit is set.
+the ring is in effect by the first word of the write's reply, except for
+a word to which the output committed before (Section 4.2). After reset
+every schedule bit is set.
 
 4.4 Output disable and cut packets
 ----------------------------------
@@ -548,7 +552,8 @@ A broadcast frame of type 0x01 is a time broadcast. When it is taken for
 sending, bits 13:8 of its first word become the slot number. The new slot
 is in effect by the cycle in which the frame's first word leaves an
 output. Every data word that leaves an output after that cycle is
-scheduled by the new slot. The frame is also forwarded like any other
+scheduled by the new slot, except a word to which the output committed
+before (Section 4.2). The frame is also forwarded like any other
 frame.
 
 6 Register ring
@@ -719,7 +724,7 @@ code over 41 bits. When ``INJECT_HI.arm`` is set, the next code word that
 the port writes into its SRAM is written with the bits given in
 ``INJECT_HI`` and ``INJECT_LO`` inverted, and the arm bit then clears
 itself. A word goes to the SRAM only when its VC already holds 4 words
-that wait to be sent (its head buffer is full) or older words in the SRAM.
+that wait to be sent or older words in the SRAM.
 A bench that holds an output without credit therefore knows which word is
 hit.
 

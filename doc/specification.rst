@@ -129,8 +129,15 @@ the SRAM otherwise. Each VC keeps a write and a read pointer in its
 every two cycles. A read goes first, and a write that meets it waits one
 cycle in a holding register.
 
-Each VC has a head buffer of 4 words. Whenever a VC has words in the SRAM
-and room in its head buffer, the oldest is read, corrected and appended.
+Each VC has a head buffer of 5 words. A word goes to it directly only
+while fewer than 4 words of its VC wait, so the fifth place is filled by
+SRAM reads alone. Whenever a VC has words in the SRAM and room in its
+head buffer, the oldest is read, corrected and appended. The room counts
+the place of a word granted in the cycle of the read and of a committed
+word, whose grant arrives no later than the read data. A VC that the
+SRAM refills as fast as it drains therefore holds its next words early
+enough for an end word to be seen before the grant of the word ahead of
+it (section 3.2).
 Each head-buffer word carries its 36 bits and an end mark, and each VC
 keeps its own packet-start state. Words are sent, deleted and discarded
 only from the head buffer, so the packet end and the route of every
@@ -186,7 +193,10 @@ The rules below are checked in every cycle.
    removes the header as soon as it is at the head of the head buffer.
    Otherwise rule 1 or rule 3 applies next.
 3. A VC at its header starts a head lookup only while its queue is empty
-   and its ``unqueued`` count is not zero. The start decrements the count.
+   and its ``unqueued`` count is not zero. While the head packet has its
+   route, the oldest packet without an entry is looked up as soon as its
+   header is in the head buffer, when that header holds a path or unused
+   address, and takes the next entry. Either start decrements the count.
 4. Every entry is removed when its route is applied.
 
 The returned field decides the target port, deletion or discard. A
@@ -194,10 +204,13 @@ deleted header and the words of a discarded packet are removed at one
 word per cycle and free their credit. An unroutable packet is counted
 once, when its lookup result arrives.
 
-After a backlog the headers counted in ``unqueued`` are looked up at the
-head, and the VC runs at the rate of a lookup per packet until the count
-returns to zero. That needs a pause of the source, because the lane
-controller refills the VC as fast as it drains.
+After a backlog the logical headers counted in ``unqueued`` are looked up
+at the VC's header, and the VC runs at the rate of a lookup per packet
+until the count returns to zero. That needs a pause of the source,
+because the lane controller refills the VC as fast as it drains. Path
+headers are looked up as they reach the head buffer (rule 3), so
+one-word path packets that change output keep half rate in a VC that
+stays full.
 
 3.2 Requests and grants
 -----------------------
@@ -215,7 +228,15 @@ Each input port requests one output at a time, its target. The target is
 chosen by round robin among the outputs for which the port has a ready or
 a waiting channel. A target with a ready channel is kept while that
 channel stays ready, for at most 16 cycles in which another output has a
-ready channel, grants or not. A target with only a waiting channel is
+ready channel, grants or not. A channel also stops holding the target
+in the cycle in which a grant arrives that commits no slot, after which it has
+one word left in the head buffer, or a next word that ends the packet,
+when that word is in the request that the arbiter sees in its next slot
+(the input knows it from its own request, as for a commitment below).
+The port can then move to another output's ready channel without an
+idle slot. If the old target does not grant the word in that slot, the
+channel is requested there again later. A target with only a waiting
+channel is
 kept only while no output has a ready channel. A route that arrives for a
 VC with no packet in progress (a head lookup, or a VC waiting at its
 header for its oldest entry) is requested alone in the cycle it arrives
@@ -246,7 +267,8 @@ sent, whether each ends its packet, and whether each is the first word of
 its packet. It also tells whether the word after word 1 is held and ends
 the packet (the tail bit). Word 1 lies beyond the end of the current
 packet only when it is the header of the next packet, whose route queue
-entry is filled, routable, not deleting and names the same output, and
+entry is filled, routable and names the same output and does not delete
+the header (a one-word packet's header is never deleted), and
 the port has no ready or waiting channel for another output in that
 cycle. Word 1 is a first word exactly when word 0 ends its packet. A
 channel that has requested such a header stays ready when the grant of
@@ -264,17 +286,20 @@ A disabled output gives no data grant, except a committed one (below).
 
 A grant commits the output's next grant slot, two cycles later, to the
 channel's next word when the output is enabled, the output VC holds at
-least two credits, the grant was not itself committed, and the granted
-word is the first word of a packet that it does not end, or the word
-after it is held and ends the packet (word 1 of the request, or the tail
-bit when ``g`` = 1). The committed word is therefore always a word of
-the same packet, never a first word. In that slot the output grants the channel's word ``g`` = 1,
+least two credits, and the granted word is the first word of a packet
+that it does not end, or the word after it is held and ends the packet
+(word 1 of the request, or the tail bit when ``g`` = 1). A committed
+grant commits again only in the second case, so the end word of a
+three-word packet is committed with its second word. The committed word
+is therefore always a word of the same packet, never a first word. In that slot the output grants the channel's word ``g`` = 1,
 ahead of a broadcast, an error end and every other VC, whatever the
 schedule and the enable, provided that slot's request, the input's
 request of two cycles before, holds it. Otherwise the commitment lapses
 and the slot is arbitrated as usual. The grant carries the commitment
 back to the input (``gnt_commit``), which checks the same condition in
-its own request history and so knows two cycles ahead which word will be
+its own request history (word 1 of its request, or word 0 when the
+grant was itself committed, since that request already skips the
+committed word) and so knows two cycles ahead which word will be
 granted in that slot and whether it ends the packet. From then on the
 input counts that word as granted, and when it ends the packet, the
 channel's packet has ended for the target choice and its next packet can

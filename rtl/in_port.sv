@@ -72,6 +72,11 @@ module in_port
   localparam int QUEUE_DEPTH   = 4;
   localparam int WAIT_LIMIT    = 16;
 
+  // A word goes to the SRAM once four words of its VC wait, as the error
+  // injection of the register map counts on. The head buffer holds one
+  // word more, which only SRAM reads fill.
+  localparam int BYPASS_WORDS  = 4;
+
   localparam logic [PORT_BITS-1:0] PORT_ID  = PORT_BITS'(PORT);
   localparam logic [15:0]          REG_BASE = 16'h0100 + 16'(16 * PORT);
 
@@ -90,6 +95,14 @@ module in_port
     ROUTE_SEND    = 2'd2,
     ROUTE_DISCARD = 2'd3
   } route_state_t;
+
+  // Head buffer entry a given number of places after a pointer
+  function automatic logic [HEAD_BITS-1:0] head_place(input logic [HEAD_BITS-1:0] pointer,
+                                                      input logic [HEAD_BITS-1:0] places);
+    logic [HEAD_BITS:0] sum;
+    sum       = pointer + places;
+    head_place = sum >= (HEAD_BITS+1)'(HEAD_DEPTH) ? HEAD_BITS'(sum - (HEAD_BITS+1)'(HEAD_DEPTH)) : HEAD_BITS'(sum);
+  endfunction
 
   function automatic logic [7:0] region_next(input logic [7:0] pointer, input int vc);
     logic [7:0] first;
@@ -159,6 +172,9 @@ module in_port
   logic                 grant_commit_in;
   logic [NUM_VC-1:0]    promised_in;
   logic [NUM_VC-1:0]    promised_end_in;
+  logic [NUM_VC-1:0]    committed;
+  logic [NUM_VC-1:0]    offered_in;
+  logic [NUM_VC-1:0]    offered_end_in;
 
   always_comb begin
     grant_vc_in   = '0;
@@ -188,11 +204,16 @@ module in_port
 
     // The arbiter keeps a commitment only while the request it sees in that
     // slot, this port's request register of now, holds the word, so the
-    // input knows with the grant which word the slot takes.
+    // input knows with the grant which word the slot takes. That request
+    // already skips a committed word, so a commitment made with a committed
+    // grant is to its word 0.
     for (int v = 0; v < NUM_VC; v++) begin
       promised_in[v]     = grant_pop_in[v] && grant_commit_in && req_valid && req_target == grant_from_in
-                           && req_count[2*v+1];
-      promised_end_in[v] = promised_in[v] && req_end[2*v+1];
+                           && (committed[v] ? req_count[2*v] : req_count[2*v+1]);
+      promised_end_in[v] = promised_in[v] && (committed[v] ? req_end[2*v] : req_end[2*v+1]);
+      offered_in[v]      = grant_pop_in[v] && !grant_commit_in && req_valid && req_target == grant_from_in
+                           && (committed[v] ? req_count[2*v] : req_count[2*v+1]);
+      offered_end_in[v]  = offered_in[v] && (committed[v] ? req_end[2*v] : req_end[2*v+1]);
     end
   end
 
@@ -205,6 +226,8 @@ module in_port
   logic [NUM_VC-1:0]    grant_pop;
   logic [NUM_VC-1:0]    promised_now;
   logic [NUM_VC-1:0]    promised_end_now;
+  logic [NUM_VC-1:0]    offered;
+  logic [NUM_VC-1:0]    offered_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -219,6 +242,8 @@ module in_port
       grant_pop        <= '0;
       promised_now     <= '0;
       promised_end_now <= '0;
+      offered          <= '0;
+      offered_end      <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         open_q[o] <= open_in[o];
@@ -231,6 +256,8 @@ module in_port
       grant_pop        <= grant_pop_in;
       promised_now     <= promised_in;
       promised_end_now <= promised_end_in;
+      offered          <= offered_in;
+      offered_end      <= offered_end_in;
     end
   end
 
@@ -251,10 +278,17 @@ module in_port
   logic [VC_BITS-1:0]    read2_vc;
 
   // Bypass or SRAM
+  // A read may start for the place of a word granted now, and of a
+  // committed word, whose grant arrives two cycles after the commitment
+  // is learned and so no later than the read's data. A VC that the SRAM
+  // refills as fast as it drains then holds its next words early enough
+  // for the end word of a short packet to be seen before its
+  // predecessor's grant.
   logic [NUM_VC-1:0] sram_empty;
   logic [NUM_VC-1:0] in_flight;
   logic [NUM_VC-1:0] bypass_open;
   logic [NUM_VC-1:0] read_want;
+  logic [COUNT_BITS-1:0] read_taken [NUM_VC];
   logic [NUM_VC-1:0] push_bypass;
   logic [NUM_VC-1:0] push_sram;
   logic              rx_to_sram;
@@ -263,8 +297,10 @@ module in_port
     for (int v = 0; v < NUM_VC; v++) begin
       sram_empty[v]  = sram_wr_ptr[v] == sram_rd_ptr[v];
       in_flight[v]   = (read1_valid && read1_vc == VC_BITS'(v)) || (read2_valid && read2_vc == VC_BITS'(v));
-      bypass_open[v] = sram_empty[v] && !in_flight[v] && head_count[v] < COUNT_BITS'(HEAD_DEPTH);
-      read_want[v]   = !sram_empty[v] && (head_count[v] + COUNT_BITS'(in_flight[v])) < COUNT_BITS'(HEAD_DEPTH);
+      bypass_open[v] = sram_empty[v] && !in_flight[v] && head_count[v] < COUNT_BITS'(BYPASS_WORDS);
+      read_taken[v]  = grant_pop[v] ? COUNT_BITS'(1) + COUNT_BITS'(promised_now[v]) : COUNT_BITS'(committed[v]);
+      read_want[v]   = !sram_empty[v]
+                       && (head_count[v] + COUNT_BITS'(in_flight[v]) - read_taken[v]) < COUNT_BITS'(HEAD_DEPTH);
       push_bypass[v] = rx_vc_hot[v] && bypass_open[v];
       push_sram[v]   = rx_vc_hot[v] && !bypass_open[v];
     end
@@ -499,10 +535,10 @@ module in_port
         head_count[v] <= pop[v] ? count_popped[v] : count_kept[v];
         head_ends[v]  <= pop[v] ? ends_popped[v] : ends_kept[v];
         if (push[v]) begin
-          head_wr_ptr[v] <= head_wr_ptr[v] + 1'b1;
+          head_wr_ptr[v] <= head_place(head_wr_ptr[v], HEAD_BITS'(1));
         end
         if (pop[v]) begin
-          head_rd_ptr[v] <= head_rd_ptr[v] + 1'b1;
+          head_rd_ptr[v] <= head_place(head_rd_ptr[v], HEAD_BITS'(1));
         end
       end
     end
@@ -577,13 +613,53 @@ module in_port
   assign rx_lookup = (rx_queued & ~rx_copy) != '0;
 
   // Head lookups, for packets without an entry
+  // A VC at its header looks it up when no entry is queued for it. While
+  // the head packet has its route, the oldest packet without an entry is
+  // looked up as soon as its header is in the head buffer when it holds a
+  // path or unused address, which takes no table cycle, and takes the
+  // next entry, so one-word packets that change output keep half rate in
+  // a VC that their source refills as fast as it drains. Logical headers
+  // need the port's table slot and are looked up at the VC's header.
   logic [NUM_VC-1:0]  route_needed;
+  logic [NUM_VC-1:0]  head_needed;
+  logic [NUM_VC-1:0]  next_needed;
+  logic [7:0]         next_address [NUM_VC];
   logic [VC_BITS-1:0] head_vc;
   logic [VC_BITS-1:0] lookup_last;
+  logic [NUM_VC-1:0]  deferred_of;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      route_needed[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && !entry_valid[v][0] && unqueued[v] != '0;
+      logic [2:0]            queued;
+      logic [2:0]            ends;
+      logic [HEAD_BITS-1:0]  index;
+      logic                  found;
+
+      queued = '0;
+      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+        queued = queued + 3'(entry_valid[v][e]);
+      end
+      deferred_of[v] = (deferred_count != 2'd0 && deferred_vc[0] == VC_BITS'(v))
+                       || (deferred_count == 2'd2 && deferred_vc[1] == VC_BITS'(v));
+
+      // Word k heads the packet after the head packet and the queued ones
+      ends  = '0;
+      found = 1'b0;
+      index = '0;
+      for (int k = 1; k < HEAD_DEPTH; k++) begin
+        ends = ends + 3'(end_at[v][k-1]);
+        if (!found && valid_at[v][k] && end_at[v][k-1] && ends == queued + 3'd1) begin
+          found = 1'b1;
+          index = HEAD_BITS'(k);
+        end
+      end
+      next_address[v] = head_entry[v][head_place(head_rd_ptr[v], index)][7:0];
+
+      head_needed[v]  = route_state[v] == ROUTE_IDLE && head_busy[v] && !entry_valid[v][0] && unqueued[v] != '0;
+      next_needed[v]  = (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD) && found
+                        && next_address[v] < 8'd32
+                        && unqueued[v] != '0 && !entry_valid[v][QUEUE_DEPTH-1] && !deferred_of[v];
+      route_needed[v] = head_needed[v] || next_needed[v];
     end
   end
 
@@ -605,6 +681,8 @@ module in_port
   // so the results of each VC keep packet order.
   logic               lookup_start;
   logic               start_head;
+  logic               start_at_head;
+  logic               start_next;
   logic               start_first;
   logic               start_second;
   logic               start_deferred;
@@ -659,12 +737,15 @@ module in_port
   logic [2:0]         candidate_go;
   logic               rx_behind;
   logic               rx_go;
+  logic               head_next;
 
   always_comb begin
     head_address = '0;
+    head_next    = 1'b0;
     for (int v = 0; v < NUM_VC; v++) begin
       if (head_vc == VC_BITS'(v)) begin
-        head_address = head_word[v][7:0];
+        head_address = next_needed[v] ? next_address[v] : head_word[v][7:0];
+        head_next    = next_needed[v];
       end
     end
   end
@@ -701,6 +782,8 @@ module in_port
 
   // One start a cycle, by precedence
   assign start_head     = candidate_go[0];
+  assign start_at_head  = start_head && !head_next;
+  assign start_next     = start_head && head_next;
   assign start_first    = !candidate_go[0] && candidate_go[1];
   assign start_second   = !candidate_go[0] && !candidate_go[1] && candidate_go[2];
   assign start_deferred = start_first || start_second;
@@ -752,7 +835,7 @@ module in_port
         lk_valid <= 1'b1;
         lk_addr  <= lookup_address;
         lk_vc    <= lookup_vc;
-        lk_head  <= start_head;
+        lk_head  <= start_at_head;
       end else if (lk_rsp_valid) begin
         lk_valid <= 1'b0;
       end
@@ -776,7 +859,7 @@ module in_port
       if (!path_stall) begin
         path_valid[0] <= lookup_start && !lookup_logical;
         path_hit[0]   <= lookup_path;
-        path_head[0]  <= start_head;
+        path_head[0]  <= start_at_head;
         path_port[0]  <= PORT_BITS'(lookup_address - 8'd1);
         path_vc[0]    <= lookup_vc;
         for (int stage = 1; stage < 3; stage++) begin
@@ -977,20 +1060,22 @@ module in_port
   // packet is not discarded before that grant arrives if its output is
   // disabled meanwhile. Any other packet starts from its entry or a head
   // lookup.
+  logic [1:0]        entry_same    [NUM_VC];
   logic [1:0]        entry_follows [NUM_VC];
   logic [NUM_VC-1:0] next_ok;
   logic [NUM_VC-1:0] continue_now;
   logic [NUM_VC-1:0] next_taken;
   logic [NUM_VC-1:0] next_asked;
   logic [NUM_VC-1:0] next_held;
-  logic [NUM_VC-1:0] committed;
   logic [NUM_VC-1:0] committed_end;
   logic [NUM_VC-1:0] fresh;
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      entry_follows[v][0] = entry_plain[v][0] && !entry_delete[v][0] && entry_target[v][0] == route_target[v];
-      entry_follows[v][1] = entry_plain[v][1] && !entry_delete[v][1] && entry_target[v][1] == entry_target[v][0];
+      entry_same[v][0]    = entry_plain[v][0] && entry_target[v][0] == route_target[v];
+      entry_same[v][1]    = entry_plain[v][1] && entry_target[v][1] == entry_target[v][0];
+      entry_follows[v][0] = entry_same[v][0] && !entry_delete[v][0];
+      entry_follows[v][1] = entry_same[v][1] && !entry_delete[v][1];
       next_ok[v]          = entry_plain[v][0] && entry_on[v];
       next_held[v]        = next_taken[v] || next_asked[v];
       continue_now[v]     = route_state[v] == ROUTE_SEND && (next_held[v] || next_ok[v]);
@@ -1023,7 +1108,7 @@ module in_port
           route_target[v] <= entry_target[v][0];
         end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]] && !committed[v]) begin
           route_state[v] <= ROUTE_DISCARD;
-        end else if (start_head && lookup_vc == VC_BITS'(v)) begin
+        end else if (start_at_head && lookup_vc == VC_BITS'(v)) begin
           route_state[v] <= ROUTE_WAIT;
         end
         if (pop_end[v]) begin
@@ -1070,6 +1155,7 @@ module in_port
       logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] target_moved;
       logic [QUEUE_DEPTH-1:0]                fill_moved;
       logic [QUEUE_DEPTH-1:0]                take_at;
+      logic                                  next_take;
 
       entry_pop[v] = entry_apply[v] || (result_vc_hot[v] && !result_head) || (pop_end[v] && continue_now[v]);
 
@@ -1085,11 +1171,12 @@ module in_port
       delete_moved   = entry_pop[v] ? entry_delete[v] >> 1 : entry_delete[v];
       target_moved   = entry_pop[v] ? entry_target[v] >> PORT_BITS : entry_target[v];
       fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
-      take_at        = rx_queued[v] ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
+      next_take      = start_next && lookup_vc == VC_BITS'(v);
+      take_at        = rx_queued[v] || next_take ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
 
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         entry_valid_next[v][e]    = valid_moved[e] || take_at[e];
-        entry_filled_next[v][e]   = take_at[e] ? rx_copy[v] : filled_moved[e] || fill_moved[e];
+        entry_filled_next[v][e]   = take_at[e] ? rx_queued[v] && rx_copy[v] : filled_moved[e] || fill_moved[e];
         entry_routable_next[v][e] = take_at[e] || (fill_moved[e] ? reply_routable : routable_moved[e]);
         entry_delete_next[v][e]   = !take_at[e] && (fill_moved[e] ? reply_delete : delete_moved[e]);
         entry_target_next[v][e]   = take_at[e] ? kept_target[v] : (fill_moved[e] ? reply_port : target_moved[e]);
@@ -1176,7 +1263,7 @@ module in_port
   logic [NUM_VC-1:0]    tail_left;
 
   function automatic logic word_at(input logic [HEAD_DEPTH-1:0] words, input logic [2:0] index);
-    word_at = !index[2] && words[index[1:0]];
+    word_at = index < 3'(HEAD_DEPTH) && words[index];
   endfunction
 
   // A channel whose packet end is granted and whose next header is not yet
@@ -1203,10 +1290,11 @@ module in_port
       logic                 usable_here;
       logic                 open_here;
       logic                 enabled_here;
+      logic [1:0]           same_entry;
 
       promised_end   = grant_pop[v] ? promised_end_now[v] : committed_end[v];
       end_promised[v] = promised_end;
-      first          = {1'b0, promised_now[v], (grant_pop[v] && !promised_now[v]) || committed[v] || drop_now[v]};
+      first          = {1'b0, promised_now[v], (grant_pop[v] && !promised_now[v]) || (committed[v] && !grant_pop[v]) || drop_now[v]};
       for (int k = 0; k < 4; k++) begin
         valid_from[k] = word_at(valid_at[v], first + 3'(k));
         end_from[k]   = word_at(end_at[v], first + 3'(k));
@@ -1225,14 +1313,21 @@ module in_port
       second_end[v]  = skip_header ? end_from[2] : end_from[1];
       tail_end[v]    = skip_header ? valid_from[3] && end_from[3] : valid_from[2] && end_from[2];
       word_first[v]  = cur_end[v] || (!grant_pop[v] && !sent_any[v]);
-      next_same[v]   = (cur_end[v] ? entry_follows[v][1] : entry_follows[v][0]) && enabled_here;
+      // A one-word packet keeps its header, whatever its entry's deletion bit.
+      same_entry     = cur_end[v] ? {entry_same[v][1], entry_follows[v][1]} : {entry_same[v][0], entry_follows[v][0]};
+      next_same[v]   = (same_entry[0] || (same_entry[1] && second_end[v])) && enabled_here;
 
       channel_ready[v] = word_ok[v] && usable_here;
       channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
       if (channel_ready[v]) begin
         output_ready = output_ready | target_hot[v];
       end
-      if (channel_ready[v] && (!cur_end[v] || next_held[v])) begin
+      // A word that the arbiter sees in its next slot without a commitment
+      // (offered) and that is the channel's last one in the head buffer or
+      // ends its packet keeps no target, so the port can move to another
+      // output without an idle slot. Unless the arbiter grants it there,
+      // the word is requested again later.
+      if (channel_ready[v] && (!cur_end[v] || next_held[v]) && !(offered[v] && (offered_end[v] || !second_here[v]))) begin
         output_kept = output_kept | target_hot[v];
       end
       if (channel_ready[v] && fresh[v] && !cur_end[v]) begin
@@ -1704,9 +1799,10 @@ module in_port
                                   !grant_pop[v] || !sent_any[v] || grant_from == route_target[v]);
   end
 
-  // A committed word is granted alone: it commits nothing further, and no
+  // A committed word commits only an end word that follows it, and no
   // deleted header is removed in the cycle of a grant.
-  commit_single : assert property (@(posedge clk) disable iff (!rst_n) (grant_pop & committed & promised_now) == '0);
+  commit_single : assert property (@(posedge clk) disable iff (!rst_n)
+                                   (grant_pop & committed & promised_now & ~promised_end_now) == '0);
 
   for (genvar v = 0; v < NUM_VC; v++) begin : g_head_ends
     head_ends_match : assert property (@(posedge clk) disable iff (!rst_n)
@@ -1736,7 +1832,7 @@ module in_port
       oldest_unfilled[v] = entry_valid[v][0] && !entry_filled[v][0];
       entry_waits[v]     = (entry_valid[v] & ~entry_filled[v]) != '0;
       reply_here[v]      = reply_fill && reply_vc == VC_BITS'(v);
-      head_started[v]    = start_head && lookup_vc == VC_BITS'(v);
+      head_started[v]    = start_at_head && lookup_vc == VC_BITS'(v);
       unqueued_zero[v]   = unqueued[v] == '0;
       unqueued_full[v]   = unqueued[v] == '1;
     end

@@ -435,7 +435,9 @@ module out_arbiter
   // Committed words
   // The grant of a packet's first word, or of a word whose next word ends
   // the packet, commits the output's next grant slot, two cycles later, to
-  // the channel's next word when the VC holds credit for both. The input
+  // the channel's next word when the VC holds credit for both. A committed
+  // word commits again only to an end word that follows it, so the end of
+  // a three-word packet is known as early as that of a longer one. The input
   // learns it with the grant and can name its next target as soon as the
   // committed word ends the packet, so a packet that changes output
   // follows without a gap. The committed word goes ahead of broadcasts,
@@ -451,6 +453,8 @@ module out_arbiter
   logic [NUM_VC-1:0] commit_vc;
   logic [PORT_BITS-1:0] commit_port;
   logic              take_commit;
+  logic [NUM_VC-1:0] follows_at_commit;
+  logic              commit_chain;
 
   assign take_commit = commit_due && (commit_vc & has_at_commit) != '0;
 
@@ -461,8 +465,9 @@ module out_arbiter
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      has_at_commit[v]  = has_next[v][commit_port];
-      last_at_commit[v] = next_is_last[v][commit_port];
+      has_at_commit[v]     = has_next[v][commit_port];
+      last_at_commit[v]    = next_is_last[v][commit_port];
+      follows_at_commit[v] = last_follows[v][commit_port];
     end
   end
 
@@ -474,7 +479,9 @@ module out_arbiter
   assign data_last = take_commit ? commit_vc & last_at_commit : pick_last;
   assign debit     = data_vc | (take_eep ? eep_pick : '0);
 
-  assign commit_next = !take_commit && take_data && (win & ~pick_last & (~locked | pick_follow) & credit_two) != '0;
+  assign commit_chain = take_commit && enable && (commit_vc & ~last_at_commit & follows_at_commit & credit_two) != '0;
+  assign commit_next  = commit_chain
+                        || (!take_commit && take_data && (win & ~pick_last & (~locked | pick_follow) & credit_two) != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -485,7 +492,7 @@ module out_arbiter
     end else begin
       commit_wait <= commit_next;
       commit_due  <= commit_wait;
-      if (commit_next) begin
+      if (commit_next && !take_commit) begin
         commit_vc   <= win;
         commit_port <= win_port;
       end
@@ -778,7 +785,7 @@ module out_arbiter
   // ----------------------------------------------------------------------
 
   a_one_word_per_two_cycles : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     !((gnt_valid || bc_ack || gnt_eep) && (prev_data || prev_bcast || prev_eep))
   );
 

@@ -14,7 +14,7 @@ package rtr_pkg;
   localparam int NUM_VC     = 2;
   localparam int VC_BITS    = 3;
   localparam int VC_DEPTH   = 256 / NUM_VC;
-  localparam int HEAD_DEPTH = 4;
+  localparam int HEAD_DEPTH = 5;
   localparam int WORD_BITS  = 36;
   localparam int CODE_BITS  = 48;
   localparam int FIELD_BITS = 10;
