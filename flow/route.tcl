@@ -91,12 +91,25 @@ route_with_antenna_rounds $reports/6_route_drc.rpt $diode_cell
 
 # The step is on unless ROUTE_REPAIR=0. In run r12 its router pass left
 # the nets of a resized cell without a wire, and in run r19 its
-# repair_timing stopped on EST-0104; the step now destroys the wires of
+# repair_timing stopped on EST-0104. The step now destroys the wires of
 # the nets it edits and runs the resizer ahead of its own incremental
 # global route, and it stops the stage if an edited net has no wire.
+#
+# A round that sized for setup is followed by another, which starts from
+# a new extraction of the sized and rerouted nets.
 if {[env_or ROUTE_REPAIR 1] == 1} {
-  append summary "\n" [repair_in_session route $build_dir/6_route_detailed.odb $build_dir/6_route_detailed.spef \
-    $reports/6_route_drc.rpt $diode_cell $dont_use]
+  set previous_worst ""
+  for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    set tag        [expr {$round == 1 ? "route" : "route round $round"}]
+    set checkpoint $build_dir/[expr {$round == 1 ? "6_route_detailed" : "6_route_round$round"}]
+    set result [repair_in_session $tag $checkpoint.odb $checkpoint.spef \
+      $reports/6_route_drc.rpt $diode_cell $dont_use $previous_worst]
+    append summary "\n" [dict get $result line]
+    if {![dict get $result edited] || [dict get $result setup] == 0} {
+      break
+    }
+    set previous_worst [dict get $result worst]
+  }
 } else {
   append summary "\nroute repair: off (ROUTE_REPAIR=0)"
 }

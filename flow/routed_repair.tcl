@@ -274,25 +274,21 @@ set repair_hold_margin  0.08
 set repair_slew_margin  10
 set repair_cap_margin   5
 
-# The resizer's repairs. Each opens its own incremental global route for
-# the nets that it edits, and refuses to start inside one that is already
-# open: in run r19 repair_timing after global_route -start_incremental
-# stopped with EST-0104 (inconsistent parasitics state). They therefore
-# run ahead of it. Setup is repaired by sizing in a session of its own
+# The resizer's repairs of the violations found, with scan_en free. Each
+# opens its own incremental global route for the nets that it edits, and
+# refuses to start inside one that is already open: in run r19
+# repair_timing after global_route -start_incremental stopped with
+# EST-0104 (inconsistent parasitics state). They therefore run ahead of
+# it. Setup is repaired by sizing in a session of its own
 # (sizes_from_new_session), because repair_timing -setup stopped with
-# EST-0104 here in runs r23 and r24 as well. Returns the violations found.
-proc resizer_repairs {tag} {
-  unset_case_analysis [get_ports scan_en]
-  set found [signoff_violations {slow fast}]
-  puts "$tag: sign-off violations [describe_violations $found]"
+# EST-0104 here in runs r23 and r24 as well.
+proc resizer_repairs {found} {
   if {[dict get $found slew] + [dict get $found capacitance] + [dict get $found fanout] > 0} {
     repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
   }
   if {[dict get $found hold] > 0} {
     repair_timing -hold -hold_margin $::repair_hold_margin
   }
-  set_case_analysis 0 [get_ports scan_en]
-  return $found
 }
 
 # Cell sizes that repair_timing -setup finds on the extracted checkpoint
@@ -437,15 +433,54 @@ proc extract_checkpoint {odb spef} {
 # detailed_route in a new session starts from thousands of violations
 # that it does not clear (run record r11). This step therefore runs in
 # the session of the detailed route: extract, repair what sign-off would
-# flag, and route again. Returns a line for the stage's summary.
-proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
+# flag, and route again.
+#
+# A round after the first is given the worst setup slack of the round
+# before (previous_worst, ns at the slow corner). It repairs only while
+# sign-off would still flag setup and the round before gained on that
+# slack, and otherwise leaves the design as its checkpoint has it.
+#
+# Returns a dict: the lines for the stage's summary (line), the
+# checkpoint's worst setup slack (worst), the corners with a setup miss
+# (setup), and whether the round edited the design (edited).
+proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use {previous_worst ""}} {
+  set start  [clock seconds]
   set block  [ord::get_db_block]
   set wires  [wire_signatures $block]
   extract_checkpoint $checkpoint $spef
+  set slack  [report_corners extracted {slow fast}]
+  set worst  [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+
+  # Worst setup paths of the checkpoint at the slow corner
+  set paths [file rootname $checkpoint]
+  report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -format end > ${paths}_endpoints.rpt
+  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -digits 3 \
+    -fields {fanout cap slew input_pins} > ${paths}_paths.rpt
 
   set cells_before [cell_states $block]
   set pins_before  [net_pins $block]
-  set found [resizer_repairs $tag]
+  unset_case_analysis [get_ports scan_en]
+  set found [signoff_violations {slow fast}]
+  puts "$tag: sign-off violations [describe_violations $found]"
+  set result [dict create worst $worst setup [dict get $found setup] edited 0]
+
+  if {$previous_worst ne ""} {
+    set reason ""
+    if {[dict get $found setup] == 0} {
+      set reason "no setup miss"
+    } elseif {$worst <= $previous_worst} {
+      set reason [format "worst setup %.3f ns, no gain on %.3f ns of the round before" $worst $previous_worst]
+    }
+    if {$reason ne ""} {
+      set_case_analysis 0 [get_ports scan_en]
+      set line "$tag repair: not run, $reason"
+      puts $line
+      return [dict merge $result [dict create line "$slack\n$line"]]
+    }
+  }
+
+  resizer_repairs $found
+  set_case_analysis 0 [get_ports scan_en]
   set sizes {}
   if {[dict get $found setup] > 0} {
     set sizes [sizes_from_new_session $checkpoint $spef $tag]
@@ -456,8 +491,9 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
   if {![dict size [dirty_nets $block $cells_before $pins_before]]} {
     global_route -end_incremental
     puts "$tag: nothing to repair"
-    return "$tag repair: nothing to repair"
+    return [dict merge $result [dict create line "$slack\n$tag repair: nothing to repair"]]
   }
+  dict set result edited 1
 
   lassign [legalize_edits $block $cells_before] added resized removed
   set dirty [dirty_nets $block $cells_before $pins_before]
@@ -492,8 +528,9 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
       lappend open $name
     }
   }
-  set line [format "%s repair: %d cells added, %d resized, %d removed, %d nets with changed wires, %d of them untouched by the edits, %d edited nets without a wire" \
-    $tag $added $resized $removed [llength $changed] [llength $others] [llength $open]]
+  set line [format "%s repair: %d cells added, %d resized, %d removed, %d nets with changed wires, %d of them untouched by the edits, %d edited nets without a wire, %d minutes" \
+    $tag $added $resized $removed [llength $changed] [llength $others] [llength $open] \
+    [expr {([clock seconds] - $start + 30) / 60}]]
   puts $line
   if {[llength $open]} {
     error "$tag: [llength $open] edited nets left without a wire, first [lindex $open 0]"
@@ -504,5 +541,5 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use} {
   foreach name [lrange $others 0 19] {
     puts "$tag: untouched net $name has a new wire"
   }
-  return $line
+  return [dict merge $result [dict create line "$slack\n$line"]]
 }

@@ -330,6 +330,9 @@ set strip_closed_layers  {Metal1 Metal2 Metal3 Metal4}
 # Routing blockages over the macros stop this far short of the pin edge
 set pin_access_depth   1.00
 
+# Routed repair rounds at most, since each takes 20 minutes or more (run r32)
+set route_repair_rounds 3
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
