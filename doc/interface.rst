@@ -328,10 +328,11 @@ input learns of a grant two cycles after it and the next output sees its
 request two cycles after that. Logical-address packets of one word run at half
 rate, because a table serves one lookup a cycle for four inputs. A VC
 whose input has filled it while its output was blocked looks up each
-waiting packet in turn after the block ends, as soon as the packet's
-header is among the next words to be sent, and returns to the rates
-above once its source pauses and the VC drains (design specification,
-section 3.1).
+waiting packet with a logical address when the packet reaches the head
+of the VC, and one with a path address once every older packet of
+the VC has its route and the header is among the next words to be sent.
+It returns to the rates above once its source pauses and the VC drains
+(design specification, section 3.1).
 
 4 Switching
 ===========
@@ -360,8 +361,8 @@ of a packet of two words or more, or a word whose next word is the
 packet's last and is already waiting at its input, and the output VC
 holds at least two credits, the output commits its next slot to the
 packet's next word. A committed word commits the slot after it only to
-the packet's last word, when that word is already waiting and the output
-is still enabled. The output sends a committed word two cycles after the
+the packet's last word, when that word is already waiting, the output is
+still enabled and the output VC still holds at least two credits. The output sends a committed word two cycles after the
 commitment, whatever the schedule, the priorities and the output enable,
 if the word is then waiting at its input and the input has not turned
 its requests to another output meanwhile (design specification, section
@@ -724,7 +725,8 @@ code over 41 bits. When ``INJECT_HI.arm`` is set, the next code word that
 the port writes into its SRAM is written with the bits given in
 ``INJECT_HI`` and ``INJECT_LO`` inverted, and the arm bit then clears
 itself. A word goes to the SRAM only when its VC already holds 4 words
-that wait to be sent or older words in the SRAM.
+that wait to be sent or older words in the SRAM, or while a read of the
+VC from the SRAM is in progress.
 A bench that holds an output without credit therefore knows which word is
 hit.
 

@@ -123,15 +123,14 @@ buffers and ties.
 
 A word is registered at the rx pins. It is dropped if its VC is out of
 range. Otherwise it is SEC-DED encoded and goes to its VC's head buffer
-when the VC has no words in the SRAM and its head buffer has room, and to
-the SRAM otherwise. Each VC keeps a write and a read pointer in its
+when the VC has no words in the SRAM or the read pipeline and fewer than
+4 words waiting, and to the SRAM otherwise. Each VC keeps a write and a read pointer in its
 ``VC_DEPTH``-word region. The SRAM takes at most one write and one read
 every two cycles. A read goes first, and a write that meets it waits one
 cycle in a holding register.
 
-Each VC has a head buffer of 5 words. A word goes to it directly only
-while fewer than 4 words of its VC wait, so the fifth place is filled by
-SRAM reads alone. Whenever a VC has words in the SRAM and room in its
+Each VC has a head buffer of 5 words, whose fifth place only SRAM reads
+fill. Whenever a VC has words in the SRAM and room in its
 head buffer, the oldest is read, corrected and appended. The room counts
 the place of a word granted in the cycle of the read and of a committed
 word, whose grant arrives no later than the read data. A VC that the
@@ -156,8 +155,9 @@ head packet's entry is removed when its route is applied, so entry 0
 always belongs to the next packet to start.
 
 Each port starts at most one lookup a cycle, in this order: a head lookup
-of a packet without an entry, a deferred lookup, and the header in the rx
-register. A table lookup needs the port's table slot, which it holds
+of a packet without an entry, a deferred lookup, the header in the rx
+register, and last a lookup of a path header behind the head packet
+(rule 3 below). A table lookup needs the port's table slot, which it holds
 until its reply. Path and unused addresses are decoded in the port and
 take a delay line of three stages, matched to an uncontended table round
 trip, without the slot. No lookup starts ahead of an older lookup of its
@@ -194,9 +194,11 @@ The rules below are checked in every cycle.
    Otherwise rule 1 or rule 3 applies next.
 3. A VC at its header starts a head lookup only while its queue is empty
    and its ``unqueued`` count is not zero. While the head packet has its
-   route, the oldest packet without an entry is looked up as soon as its
-   header is in the head buffer, when that header holds a path or unused
-   address, and takes the next entry. Either start decrements the count.
+   route, the oldest packet without an entry is looked up from the cycle
+   after its header is found in the head buffer, when that header holds a
+   path or unused address, and takes the next entry. The search runs on
+   the registers of the cycle before, and a VC waits a cycle after such a
+   start for the next. Either start decrements the count.
 4. Every entry is removed when its route is applied.
 
 The returned field decides the target port, deletion or discard. A
@@ -207,8 +209,9 @@ once, when its lookup result arrives.
 After a backlog the logical headers counted in ``unqueued`` are looked up
 at the VC's header, and the VC runs at the rate of a lookup per packet
 until the count returns to zero. That needs a pause of the source,
-because the lane controller refills the VC as fast as it drains. Path
-headers are looked up as they reach the head buffer (rule 3), so
+because the lane controller refills the VC as fast as it drains. A
+path header is looked up once every older packet of its VC has a route
+and the header is in the head buffer (rule 3), so
 one-word path packets that change output keep half rate in a VC that
 stays full.
 
@@ -272,7 +275,9 @@ the header (a one-word packet's header is never deleted), and
 the port has no ready or waiting channel for another output in that
 cycle. Word 1 is a first word exactly when word 0 ends its packet. A
 channel that has requested such a header stays ready when the grant of
-its end word arrives, so the port keeps the target for that header.
+its end word arrives, so the port keeps the target for that header,
+unless the header is the word offered in the arbiter's next slot
+(above).
 
 The arbiter sees its own grants of the last three cycles only after they
 reach the request. Since a grant closes the next slot, at most one of
@@ -291,8 +296,9 @@ that it does not end, or the word after it is held and ends the packet
 (word 1 of the request, or the tail bit when ``g`` = 1). A committed
 grant commits again only in the second case, so the end word of a
 three-word packet is committed with its second word. The committed word
-is therefore always a word of the same packet, never a first word. In that slot the output grants the channel's word ``g`` = 1,
-ahead of a broadcast, an error end and every other VC, whatever the
+is therefore always a word of the same packet, never a first word. In
+that slot the output grants the channel's word ``g``, which is 1 after a
+grant of the output's own choice and 0 after a committed grant, ahead of a broadcast, an error end and every other VC, whatever the
 schedule and the enable, provided that slot's request, the input's
 request of two cycles before, holds it. Otherwise the commitment lapses
 and the slot is arbitrated as usual. The grant carries the commitment

@@ -619,11 +619,20 @@ module in_port
   // path or unused address, which takes no table cycle, and takes the
   // next entry, so one-word packets that change output keep half rate in
   // a VC that their source refills as fast as it drains. Logical headers
-  // need the port's table slot and are looked up at the VC's header.
+  // need the port's table slot and are looked up at the VC's header. The
+  // header is found in the head buffer one cycle ahead, from registers,
+  // and the lookup's start checks the VC's state of its own cycle. With
+  // the head packet routed in both cycles, the packet found stays the
+  // oldest without an entry until such a start, so a VC that has just
+  // started one waits a cycle for the next. A VC at its header counts its
+  // own entry among the queued ones, so none is found there.
   logic [NUM_VC-1:0]  route_needed;
-  logic [NUM_VC-1:0]  head_needed;
+  logic [NUM_VC-1:0]  next_found;
+  logic [NUM_VC-1:0]  next_found_q;
   logic [NUM_VC-1:0]  next_needed;
+  logic [7:0]         next_header  [NUM_VC];
   logic [7:0]         next_address [NUM_VC];
+  logic [NUM_VC-1:0]  next_started_q;
   logic [VC_BITS-1:0] head_vc;
   logic [VC_BITS-1:0] lookup_last;
   logic [NUM_VC-1:0]  deferred_of;
@@ -653,13 +662,14 @@ module in_port
           index = HEAD_BITS'(k);
         end
       end
-      next_address[v] = head_entry[v][head_place(head_rd_ptr[v], index)][7:0];
+      next_header[v] = head_entry[v][head_place(head_rd_ptr[v], index)][7:0];
+      next_found[v]  = found && next_header[v] < 8'd32
+                       && (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD);
 
-      head_needed[v]  = route_state[v] == ROUTE_IDLE && head_busy[v] && !entry_valid[v][0] && unqueued[v] != '0;
-      next_needed[v]  = (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD) && found
-                        && next_address[v] < 8'd32
+      route_needed[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && !entry_valid[v][0] && unqueued[v] != '0;
+      next_needed[v]  = next_found_q[v] && !next_started_q[v]
+                        && (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD)
                         && unqueued[v] != '0 && !entry_valid[v][QUEUE_DEPTH-1] && !deferred_of[v];
-      route_needed[v] = head_needed[v] || next_needed[v];
     end
   end
 
@@ -681,7 +691,6 @@ module in_port
   // so the results of each VC keep packet order.
   logic               lookup_start;
   logic               start_head;
-  logic               start_at_head;
   logic               start_next;
   logic               start_first;
   logic               start_second;
@@ -729,7 +738,8 @@ module in_port
 
   // Candidates
   // The head lookup comes first, then the deferred lookups, oldest first,
-  // then the rx header.
+  // then the rx header, and last a lookup of a header behind the head
+  // packet, so that none delays a lone header of the other VC.
   logic [7:0]         head_address;
   logic [2:0]         candidate;
   logic [VC_BITS-1:0] candidate_vc      [3];
@@ -737,15 +747,22 @@ module in_port
   logic [2:0]         candidate_go;
   logic               rx_behind;
   logic               rx_go;
-  logic               head_next;
+  logic               next_go;
+  logic [VC_BITS-1:0] next_vc;
 
   always_comb begin
     head_address = '0;
-    head_next    = 1'b0;
     for (int v = 0; v < NUM_VC; v++) begin
       if (head_vc == VC_BITS'(v)) begin
-        head_address = next_needed[v] ? next_address[v] : head_word[v][7:0];
-        head_next    = next_needed[v];
+        head_address = head_word[v][7:0];
+      end
+    end
+    next_go = 1'b0;
+    next_vc = '0;
+    for (int v = NUM_VC - 1; v >= 0; v--) begin
+      if (next_needed[v] && path_open[v]) begin
+        next_go = 1'b1;
+        next_vc = VC_BITS'(v);
       end
     end
   end
@@ -782,13 +799,12 @@ module in_port
 
   // One start a cycle, by precedence
   assign start_head     = candidate_go[0];
-  assign start_at_head  = start_head && !head_next;
-  assign start_next     = start_head && head_next;
   assign start_first    = !candidate_go[0] && candidate_go[1];
   assign start_second   = !candidate_go[0] && !candidate_go[1] && candidate_go[2];
   assign start_deferred = start_first || start_second;
   assign start_rx       = candidate_go == '0 && rx_go;
-  assign lookup_start   = start_head || start_deferred || start_rx;
+  assign start_next     = candidate_go == '0 && !rx_go && next_go;
+  assign lookup_start   = start_head || start_deferred || start_rx || start_next;
   assign deferred_push  = rx_lookup && !start_rx;
   assign deferred_room  = deferred_count != 2'd2 || start_deferred;
 
@@ -804,6 +820,26 @@ module in_port
     end else if (start_second) begin
       lookup_vc      = deferred_vc[1];
       lookup_address = deferred_address[1];
+    end else if (start_next) begin
+      lookup_vc      = next_vc;
+      lookup_address = next_address[next_vc];
+    end
+  end
+
+  // Header found behind the head packet, for the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_found_q   <= '0;
+      next_started_q <= '0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        next_address[v] <= '0;
+      end
+    end else begin
+      next_found_q <= next_found;
+      for (int v = 0; v < NUM_VC; v++) begin
+        next_address[v]   <= next_header[v];
+        next_started_q[v] <= start_next && next_vc == VC_BITS'(v);
+      end
     end
   end
 
@@ -835,7 +871,7 @@ module in_port
         lk_valid <= 1'b1;
         lk_addr  <= lookup_address;
         lk_vc    <= lookup_vc;
-        lk_head  <= start_at_head;
+        lk_head  <= start_head;
       end else if (lk_rsp_valid) begin
         lk_valid <= 1'b0;
       end
@@ -859,7 +895,7 @@ module in_port
       if (!path_stall) begin
         path_valid[0] <= lookup_start && !lookup_logical;
         path_hit[0]   <= lookup_path;
-        path_head[0]  <= start_at_head;
+        path_head[0]  <= start_head;
         path_port[0]  <= PORT_BITS'(lookup_address - 8'd1);
         path_vc[0]    <= lookup_vc;
         for (int stage = 1; stage < 3; stage++) begin
@@ -1108,7 +1144,7 @@ module in_port
           route_target[v] <= entry_target[v][0];
         end else if (route_state[v] == ROUTE_SEND && !st_enable_q[route_target[v]] && !committed[v]) begin
           route_state[v] <= ROUTE_DISCARD;
-        end else if (start_at_head && lookup_vc == VC_BITS'(v)) begin
+        end else if (start_head && lookup_vc == VC_BITS'(v)) begin
           route_state[v] <= ROUTE_WAIT;
         end
         if (pop_end[v]) begin
@@ -1171,7 +1207,7 @@ module in_port
       delete_moved   = entry_pop[v] ? entry_delete[v] >> 1 : entry_delete[v];
       target_moved   = entry_pop[v] ? entry_target[v] >> PORT_BITS : entry_target[v];
       fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
-      next_take      = start_next && lookup_vc == VC_BITS'(v);
+      next_take      = start_next && next_vc == VC_BITS'(v);
       take_at        = rx_queued[v] || next_take ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
 
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
@@ -1194,7 +1230,7 @@ module in_port
       logic counted;
       logic started;
       counted = rx_header[v] && !rx_queued[v];
-      started = start_head && lookup_vc == VC_BITS'(v);
+      started = (start_head && head_vc == VC_BITS'(v)) || (start_next && next_vc == VC_BITS'(v));
       if (counted && !started) begin
         unqueued_next[v] = unqueued[v] + 1'b1;
       end else if (started && !counted) begin
@@ -1821,6 +1857,7 @@ module in_port
   logic [NUM_VC-1:0] entry_waits;
   logic [NUM_VC-1:0] reply_here;
   logic [NUM_VC-1:0] head_started;
+  logic [NUM_VC-1:0] next_started;
   logic [NUM_VC-1:0] unqueued_zero;
   logic [NUM_VC-1:0] unqueued_full;
 
@@ -1832,7 +1869,8 @@ module in_port
       oldest_unfilled[v] = entry_valid[v][0] && !entry_filled[v][0];
       entry_waits[v]     = (entry_valid[v] & ~entry_filled[v]) != '0;
       reply_here[v]      = reply_fill && reply_vc == VC_BITS'(v);
-      head_started[v]    = start_at_head && lookup_vc == VC_BITS'(v);
+      head_started[v]    = start_head && lookup_vc == VC_BITS'(v);
+      next_started[v]    = start_next && lookup_vc == VC_BITS'(v);
       unqueued_zero[v]   = unqueued[v] == '0;
       unqueued_full[v]   = unqueued[v] == '1;
     end
@@ -1854,7 +1892,7 @@ module in_port
   line_stands : assert property (@(posedge clk) disable iff (!rst_n) !(path_stall && lookup_start && !lookup_logical));
 
   one_start : assert property (@(posedge clk) disable iff (!rst_n)
-                               $onehot0({start_head, start_first, start_second, start_rx}));
+                               $onehot0({start_head, start_first, start_second, start_rx, start_next}));
 
   lookup_order : assert property (@(posedge clk) disable iff (!rst_n)
                                   !(start_second && deferred_vc[1] == deferred_vc[0]) && !(start_rx && rx_behind)
@@ -1879,7 +1917,10 @@ module in_port
 
   head_lookup_alone : assert property (@(posedge clk) disable iff (!rst_n) (head_started & ~queue_empty) == '0);
 
-  unqueued_underflow : assert property (@(posedge clk) disable iff (!rst_n) (head_started & unqueued_zero) == '0);
+  unqueued_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+                                        ((head_started | next_started) & unqueued_zero) == '0);
+
+  next_lookup_room : assert property (@(posedge clk) disable iff (!rst_n) (next_started & queue_full) == '0);
 
   unqueued_overflow : assert property (@(posedge clk) disable iff (!rst_n)
                                        (rx_header & ~rx_queued & unqueued_full) == '0);
