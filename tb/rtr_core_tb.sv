@@ -805,7 +805,7 @@ module rtr_core_tb;
 
   // Waits for every packet and frame to leave and every credit to come
   // home. Frames still waiting after a quiet spell were dropped.
-  task automatic wait_idle(int limit);
+  task automatic wait_idle(int limit, int quiet = 64);
     longint start;
     longint quiet_from;
     longint words_seen;
@@ -820,7 +820,7 @@ module rtr_core_tb;
     end
     quiet_from = cycle;
     words_seen = tx_words;
-    while (cycle - quiet_from < 64) begin
+    while (cycle - quiet_from < quiet) begin
       wait_cycles(1);
       if (tx_words != words_seen) begin
         quiet_from = cycle;
