@@ -1771,6 +1771,53 @@ module rtr_core_tb;
     end
   endtask
 
+  // VC 0 of the source input holds a one-word packet for an output VC
+  // that a paused packet of another input has locked, and behind it
+  // 'backlog' one-word path packets for four other outputs, more than the
+  // route queue takes. Once the lock ends, the headers that have no entry
+  // are looked up as they reach the head buffer, the first about 11 cycles
+  // after the release. When logical_at names a packet, that one is logical
+  // and is looked up at the head of its VC about 25 cycles after the
+  // release, and the four path headers behind it are looked up in the
+  // cycles that follow its reply. A lone one-word path header on VC 1 for
+  // an idle output arrives 'offset' cycles after the release and must
+  // leave after exactly 10 cycles. No table reply of VC 0 can meet its
+  // result, since its lookup starts no earlier than the logical reply.
+  task automatic lone_header_beside_backlog(int backlog, int logical_at, int first_offset, int last_offset);
+    for (int source = 0; source < PORTS; source++)
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        rtr_packet holder;
+        rtr_packet lone;
+        int        blocked;
+        int        target;
+        blocked = (source + 2) % PORTS;
+
+        // Lock and backlog
+        holder = send_packet((source + 1) % PORTS, 0, 1 + blocked, 3);
+        holder.pause_at = 2;
+        while (holder.first_cycle < 0)
+          wait_cycles(1);
+        void'(send_packet(source, 0, 1 + blocked, 1));
+        for (int k = 0; k < backlog; k++) begin
+          target = (source + 3 + k % 4) % PORTS;
+          void'(send_packet(source, 0, k == logical_at ? 32 + target : 1 + target, 1));
+        end
+        while (lane_backlog(source, 0) > 0)
+          wait_cycles(1);
+        wait_cycles(10);
+
+        // Release and lone header
+        holder.pause_at      = -1;
+        lane_release[source] = cycle + offset;
+        lone = send_packet(source, 1 % NUM_VC, 1 + (source + 7) % PORTS, 1);
+        lone.latency_limit = 10;
+        lone.latency_exact = 1;
+
+        // No frames are sent, so a short quiet spell will do
+        wait_idle(2000, 8);
+      end
+  endtask
+
   task automatic test_latency();
     rtr_packet packet;
     write_direct_rows(0);
@@ -1805,6 +1852,10 @@ module rtr_core_tb;
       lone_header_beside_stream(source, source % NUM_VC, 1 + source % 7, 0, 80, 40);
     lone_header_beside_held_stream();
     path_beside_lookup();
+
+    // Lone headers beside a backlogged VC once its block ends
+    lone_header_beside_backlog(6, -1, 9, 14);
+    lone_header_beside_backlog(9, 4, 27, 31);
 
     // Four headers of one table group in one cycle
     for (int round = 0; round < 4; round++) begin
