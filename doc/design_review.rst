@@ -736,3 +736,100 @@ RTL already applied, and were fixed in the documents.
      - moderate
      - Interface 7.3 states it and that software writes the row again.
      - \-
+
+8 Review of the rate mends
+==========================
+
+A later change of release 1.3 lets a committed word commit the end word
+that follows it, gives each VC a head buffer of 5 words that SRAM reads
+fill ahead of granted and committed words, lets a one-word packet's
+header follow an end word in the request, looks up path headers behind a
+VC's head packet once they reach the head buffer, and lets a channel
+whose offered word is its last one release the input's target (design
+specification, sections 3.1 and 3.2, interface specification, sections
+3.3 and 4.2). The RTL change and the changed sections of both
+specifications were read by a reader who had no part in them, after the
+RTL was written, who worked each finding as a concrete case cycle by
+cycle. Table 9 lists the findings.
+
+.. list-table:: Table 9. Findings of the review of the rate mends
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14-1
+     - Port 0, VC 0 holds a one-word logical packet and then several
+       one-word path packets counted without an entry. When the logical
+       packet's reply arrives, the lookups behind it start one a cycle
+       ahead of a lone path header that VC 1 receives in that cycle,
+       which then leaves after up to 14 cycles against 10.
+     - serious
+     - A lookup behind the head packet starts last, after the rx header
+       and the deferred lookups (design specification, section 3.1).
+     - ``test=latency``, ``lone_header_beside_backlog``
+   * - R14-2
+     - The slot committed by a committed grant takes word 0 of the
+       request, while section 3.2 said word ``g`` = 1.
+     - moderate
+     - Section 3.2 says word ``g``, 1 after a grant of the output's own
+       choice and 0 after a committed grant.
+     - \-
+   * - R14-3
+     - With 2 credits a committed word cannot commit the end word, but
+       interface 4.2 gave the chain without the credit condition, so a
+       testbench would expect the end word sent whole after a disable.
+     - moderate
+     - Interface 4.2 states the two credits.
+     - \-
+   * - R14-4
+     - Interface 3.3 and design specification 3.1 said every waiting
+       packet is looked up as its header reaches the next words, while
+       logical headers are looked up at the VC's header and path headers
+       only behind packets that all have a route.
+     - moderate
+     - Both documents state the two cases.
+     - \-
+   * - R14-5
+     - The first paragraph of design specification 3.1 still sent a word
+       to the head buffer whenever it had room, against the rule of 4
+       waiting words.
+     - moderate
+     - The paragraph states the rule.
+     - \-
+   * - R14-6
+     - A channel that requested the next one-word header as word 1 still
+       released the target when that header was offered, against the
+       sentence that it keeps the target.
+     - minor
+     - Section 3.2 states the exception.
+     - \-
+   * - R14-7
+     - A word that arrives while the VC's last SRAM word is read goes to
+       the SRAM with fewer than 4 words waiting, which interface 6.3 did
+       not say.
+     - minor
+     - Interface 6.3 states it.
+     - \-
+   * - R14-8
+     - The assertions ``unqueued_underflow`` and ``head_lookup_alone`` did
+       not see the new lookup starts.
+     - minor
+     - ``unqueued_underflow`` counts them, and ``next_lookup_room``
+       checks that such a start finds the queue not full.
+     - every bench run with assertions
+   * - R14-9
+     - Found while writing the case of R14-1: a lone path header of VC 1
+       whose rx cycle meets the start of a head lookup of VC 0 waited a
+       cycle for it and left after 11 cycles, while interface 4.5 says
+       that a path header does not wait for its port's table lookups.
+     - moderate
+     - A path or unused address in the rx register starts ahead of the
+       head and deferred lookups of the other VC (design specification,
+       section 3.1).
+     - a sweep of ``lone_header_beside_backlog`` over offsets 20 to 38
+       in a copy of the bench (run r33); the bench's own sweep, offsets
+       27 to 31, leaves out offset 24, where the case arises

@@ -154,10 +154,13 @@ the packets with entries, then the packets that the counter counts. The
 head packet's entry is removed when its route is applied, so entry 0
 always belongs to the next packet to start.
 
-Each port starts at most one lookup a cycle, in this order: a head lookup
-of a packet without an entry, a deferred lookup, the header in the rx
-register, and last a lookup of a path header behind the head packet
-(rule 3 below). A table lookup needs the port's table slot, which it holds
+Each port starts at most one lookup a cycle, in this order: a path or
+unused address in the rx register, a head lookup of a packet without an
+entry, a deferred lookup, a logical address in the rx register, and last
+a lookup of a path header behind the head packet (rule 3 below). A rx
+header never goes ahead of a deferred lookup of its own VC, and a head
+lookup is never of the rx header's VC, since that VC's headers are then
+counted. A table lookup needs the port's table slot, which it holds
 until its reply. Path and unused addresses are decoded in the port and
 take a delay line of three stages, matched to an uncontended table round
 trip, without the slot. No lookup starts ahead of an older lookup of its

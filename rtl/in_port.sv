@@ -737,9 +737,11 @@ module in_port
   end
 
   // Candidates
-  // The head lookup comes first, then the deferred lookups, oldest first,
-  // then the rx header, and last a lookup of a header behind the head
-  // packet, so that none delays a lone header of the other VC.
+  // A path or unused address in the rx register comes first, since it
+  // needs no table cycle and a path header must not wait for the port's
+  // table lookups. Then come the head lookup, the deferred lookups, oldest
+  // first, a logical rx header, and last a lookup of a header behind the
+  // head packet, so that none delays a lone header of the other VC.
   logic [7:0]         head_address;
   logic [2:0]         candidate;
   logic [VC_BITS-1:0] candidate_vc      [3];
@@ -747,6 +749,7 @@ module in_port
   logic [2:0]         candidate_go;
   logic               rx_behind;
   logic               rx_go;
+  logic               rx_first;
   logic               next_go;
   logic [VC_BITS-1:0] next_vc;
 
@@ -798,11 +801,12 @@ module in_port
   end
 
   // One start a cycle, by precedence
-  assign start_head     = candidate_go[0];
-  assign start_first    = !candidate_go[0] && candidate_go[1];
-  assign start_second   = !candidate_go[0] && !candidate_go[1] && candidate_go[2];
+  assign rx_first       = rx_go && rx_data_q[7:0] < 8'd32;
+  assign start_head     = !rx_first && candidate_go[0];
+  assign start_first    = !rx_first && !candidate_go[0] && candidate_go[1];
+  assign start_second   = !rx_first && !candidate_go[0] && !candidate_go[1] && candidate_go[2];
   assign start_deferred = start_first || start_second;
-  assign start_rx       = candidate_go == '0 && rx_go;
+  assign start_rx       = rx_go && (rx_first || candidate_go == '0);
   assign start_next     = candidate_go == '0 && !rx_go && next_go;
   assign lookup_start   = start_head || start_deferred || start_rx || start_next;
   assign deferred_push  = rx_lookup && !start_rx;
