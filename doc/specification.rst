@@ -96,7 +96,7 @@ binds both revisions. The ceiling is twice the final revision's corrected
 estimate. The frozen outline, not the ceiling, bounds the area. The
 route queue of release 1.1 took the synthesized netlists to 67,552 cells
 (base) and 74,276 cells (final) in runs r14 and r15, and the mends of
-release 1.3 to 73,526 and 81,053 cells (run r32), counted without
+release 1.3 to 78,050 and 85,327 cells (run r34), counted without
 buffers and ties.
 
 .. list-table:: Table 1a. Size estimates
@@ -760,10 +760,11 @@ synthesized base netlist with scan flip-flops and the ten SRAMs reads
 queue of release 1.1 (section 3.1) and the spare cells of section 5.1
 took the scan netlist to 49.0% of the core in the base revision and
 51.3% in the final revision, and the mends of release 1.3 take it to
-50.9% and 53.4% (run r32). The clock tree, hold buffers and repairs add
-about 3 points to these. The floorplan check accepts 42% to 55% on the
-scan netlist and the spare cells, for either revision, which leaves
-about 1.5 points above the final revision.
+53.0% in the base revision (run r34) and, by an estimate from the
+floorplan's effective utilization, about 55.3% in the final revision.
+The clock tree, hold buffers and repairs add about 3 points to these.
+The floorplan check accepts 42% to 55% on the scan netlist and the
+spare cells, for either revision, which the final revision exceeds.
 
 .. list-table:: Table 5. Outline
    :header-rows: 1

@@ -419,3 +419,30 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - \-
+   * - r33
+     - 8efcca8, base and final
+     - bench only, rates of short packets that move between outputs (record r33)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r34
+     - 1b43f06, base
+     - global route and its repair; detailed route stopped (record r34)
+     - -0.230 (global route)
+     - -2.67 (global route)
+     - +0.132 (fast, flow)
+     - 0
+     - \-
+     - \-
+   * - r34
+     - 1b43f06, final
+     - placement (record r34)
+     - +0.19 (ideal clocks)
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - \-

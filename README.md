@@ -16,9 +16,13 @@ a patch on the base RTL (`eco/`).
 ![Routed base revision of release 1.3, run r32](runs/r32_route.png)
 
 This commit is release 1.3 (below). Its RTL mends the defects of
-release 1.2 that were seen at the ports, and both revisions were laid
-out from it in run r32, in the frozen outline and pin placement. Neither
-is signed off. The base revision's sign-off run ended in SIGNOFF FAIL:
+release 1.2 that were seen at the ports, and the rates of short packets
+whose input's requests move between outputs (run r33). Both revisions
+were laid out in run r32 from commit bcfcebd, in the frozen outline and
+pin placement, before the mends of run r33, and this commit's RTL has
+not been laid out beyond a trial to global routing (run r34). Neither
+revision is signed off. At r32 the base
+revision's sign-off run ended in SIGNOFF FAIL:
 setup at the slow corner is missed by 0.028 ns at 4 of 29,102
 endpoints, and the gate-level simulation of `test=regs` failed because
 the bench compares the injection masks with 0 after power-up, where
@@ -33,7 +37,8 @@ signed-off design is release 1.2, commit 68ac4a8, whose three revisions
 `IN_CTRL.adaptive` on the final layout) passed sign-off in run r27.
 
 The first table gives the specification's targets against the figures
-of release 1.3's run r32. A dash marks a check that was not run.
+of run r32, on the RTL of commit bcfcebd. A dash marks a check that was
+not run.
 
 | Target | Specification | Base, r32 | Final, r32 |
 |---|---|---|---|
@@ -91,27 +96,32 @@ of their sign-off runs equals that of runs r20 and r21.
 | DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
-cover release 1.2 and r28 to r32 release 1.3), and `runs/signoff.csv`
+cover release 1.2 and r28 to r34 release 1.3), and `runs/signoff.csv`
 holds the figures recorded by the base revision's sign-off run of r32
 and by the final and `final_m1` sign-off runs of r27. The throughput row "two-word packets
 that change output" of release 1.2 was measured with packet k of each
 input on VC k mod 2; the same packets on one VC are in the next table.
 
 The next table gives the bench figures of this commit's RTL, which the
-sign-off goals hold, against the same bench on release 1.2's RTL. Both
-columns come from run r29: the bench of this commit, built by Verilator
-from the same files as the sign-off command builds them and run with
-seed 1, on this commit's RTL and on release 1.2's.
+sign-off goals hold, against the same bench on earlier RTL. The figures
+come from runs r29 and r33: the bench built by Verilator from the same
+files as the sign-off command builds them, with seed 1 (r33: seeds 1 to
+3, the lowest figure), on this commit's RTL, on release 1.3 as first
+laid out (commit 14fdf62) and on release 1.2's RTL.
 
-| Figure (bench, base revision) | Specification | This commit | Release 1.2 RTL |
-|---|---|---|---|
-| Two-word logical packets, output changes with every packet, all packets of an input on one VC (lower of words in and out) | >= 3,960 words per 1,000 cycles | 4,000 | 1,597 |
-| The same with path addresses (words in) | >= 3,960 | 4,000 | 2,000 |
-| Two-word packets on one VC with deleted headers, each input to its own output (words in) | >= 3,960 | 4,000 | 2,000 |
-| Two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 |
-| Two-word packets on one VC alternating two, or rotating four, addresses of one output | >= 3,960 | 4,000, 4,000 | 4,000, 4,000 |
-| Two-word packets alternating outputs on both VCs | >= 3,960 | 4,000 | 4,000 |
-| Header latency without contention, including a lone header beside its input's other VC's stream and a path header behind the other VC's lookup in a loaded table | <= 14 cycles | 13 | 292 (the lone header waits for the stream) |
+| Figure (bench, base revision) | Specification | This commit | 14fdf62 | Release 1.2 RTL |
+|---|---|---|---|---|
+| Two-word logical packets, output changes with every packet, all packets of an input on one VC (lower of words in and out) | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 | 1,597 |
+| The same with path addresses (words in) | >= 3,960 | 4,000 | 4,000 | 2,000 |
+| Logical packets of 3 to 6 words on one VC, output changes with every packet (lowest length) | >= 3,960 | 4,000 | 2,000 | \- |
+| Inputs 0 to 3, each VC to an output of its own, packets of 2 to 8 words | >= 1,980 | 1,985 | 1,779 | \- |
+| One-word path packets on one VC, fixed output | >= 3,960 | 4,000 | 1,000 | \- |
+| One-word path packets on one VC, output changes with every packet (half rate) | >= 1,980 | 2,000 | 1,000 | \- |
+| Two-word packets on one VC with deleted headers, each input to its own output (words in) | >= 3,960 | 4,000 | 4,000 | 2,000 |
+| Two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 | 4,000 |
+| Two-word packets on one VC alternating two, or rotating four, addresses of one output | >= 3,960 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
+| Two-word packets alternating outputs on both VCs | >= 3,960 | 4,000 | 4,000 | 4,000 |
+| Header latency without contention, including a lone header beside its input's other VC's stream and a path header behind the other VC's lookup in a loaded table | <= 14 cycles | 13 | 13 | 292 (the lone header waits for the stream) |
 
 ## Release 1.3
 
@@ -142,9 +152,25 @@ with the review of the mends.
   11 when its result meets a table reply (interface specification,
   section 4.5).
 - In the final revision, a group entry applied from the route queue is
-  judged with the output enables of that cycle, so a group whose members
-  are all disabled is discarded without being counted and never names
-  output 0.
+  live only when its lookup found it routable and a member is enabled in
+  that cycle, so a group whose members are all disabled is discarded,
+  counted once when its lookup found no enabled member and uncounted
+  otherwise, and never names output 0.
+- A committed grant commits the next slot again when the word after it
+  is waiting and ends the packet, the head buffer of each VC holds 5
+  words and reads ahead for the places of granted and committed words,
+  a one-word packet's header may follow an end word in the request
+  whatever its entry's deletion bit, path headers of a VC whose source
+  keeps it full are looked up as they reach the head buffer, and a
+  channel whose next word is its last one in the head buffer releases
+  the input's target when that word is offered to the arbiter. Logical
+  packets of 3 to 6 words that change output, inputs whose two VCs send
+  to two outputs, and one-word path packets now reach the rates of
+  interface specification, section 3.3 (run r33). A path header in the
+  rx register starts its lookup ahead of the port's head and deferred
+  lookups, and the lookups that run ahead at a backlogged VC start last,
+  so a lone path header keeps its 10 cycles beside them (design review,
+  Table 9).
 - The core reset is asserted on `clk` edges through its synchronizer as
   well as released, so no register of the core-clock domain and no pin
   of the table SRAMs moves between clock edges when `rst_n` falls
@@ -442,29 +468,43 @@ final revision's patch.
 What follows is not met, not checked, or holds only in part. The items
 on release 1.3 come first.
 
-- Release 1.3 is laid out but not signed off, and setup at 140 MHz is
-  missed after three attempts (runs r30 to r32). In run r32 the base
-  revision misses by 0.028 ns at sign-off (4 endpoints), and the final
-  revision read -0.154 ns after detailed routing, before its routed
-  repair. The worst
-  paths run from an input port's read pipeline to its route queue
-  counts (`unqueued`, `end_at`) and through its request logic to the
-  request registers, and in the base revision from the broadcast unit's
-  source choice through the frame select, which crosses the core. On
-  them, gates that the kit has in one size only and buffers of the
-  smallest size drive long routes, and the capture clocks arrive up to
-  0.25 ns before the launch clocks. The route stage's repair after
-  detailed routing only sizes cells (setup repair with buffering in a
-  new session on a routed checkpoint stopped with RSZ-0074 or crashed,
-  run r32 records), and the setup repair at global routing gained
-  nothing once its hold buffers were placed. Not yet tried: buffering
-  or useful skew after detailed routing in the routing session, and
-  fewer logic levels in the request path.
-- The gate-level simulation of the sign-off run fails `test=regs` in
-  run r32 (base revision): the bench compares `INJECT_LO` and `INJECT_HI`
-  of every port with 0 before they are written, but their masks have no
-  reset value since release 1.3, and the gate-level runs start the
-  flip-flops at random values. The bench is not changed yet.
+- This commit's RTL is not laid out or signed off. Release 1.3 was laid
+  out three times from earlier RTL (runs r30 to r32), and setup at 140
+  MHz was missed each time: in run r32 the base revision by 0.028 ns at
+  sign-off (4 endpoints), and the final revision read -0.154 ns after
+  detailed routing, before its routed repair. The worst paths run from
+  an input port's read pipeline to its route queue counts (`unqueued`,
+  `end_at`) and through its request logic to the request registers, and
+  in the base revision from the broadcast unit's source choice through
+  the frame select, which crosses the core. On them, gates that the kit
+  has in one size only and buffers of the smallest size drive long
+  routes, and the capture clocks arrive up to 0.25 ns before the launch
+  clocks. The route stage now repeats its repair after detailed routing
+  while sign-off would flag setup and a round gains (up to 3 rounds);
+  the repeat has not run on a whole layout to its end. A trial layout
+  of the base RTL of commit 1b43f06 (run r34), which differs from this
+  commit's in the order of the lookup starts only, read +0.24 ns of setup slack after
+  placement with ideal clocks and -0.230 ns after global routing and its
+  repair, against -0.10 and -0.226 ns in run r32.
+- The mends of run r33 add 4,524 cells to the base and 4,274 to the
+  final revision (78,050 and 85,327 cells less buffers and ties, run
+  r34). The base revision's placed scan netlist with spares and macros
+  takes 53.0% of the frozen core. The final revision's floorplan check
+  was not run; scaled from its floorplan's effective utilization it
+  would read about 55.3%, over the check's ceiling of 55%, so the final
+  revision's check in `make signoff` would fail. Whether the final
+  revision routes at that density is not known.
+- `test=regs` no longer compares the injection masks with 0 before
+  they are written, and passed from random initial values in Verilator;
+  the gate-level simulation of the sign-off, which failed in run r32,
+  has not been run on it.
+- The inputs whose two VCs send to two outputs of their own reach 1,982
+  to 1,990 words per 1,000 cycles in seeds 1 to 5 (base) and 1 to 3
+  (final), against 1,980, so the margin is under 1%.
+- The lookups that run ahead at a backlogged VC cover path and unused
+  addresses only. A VC that its source keeps full still looks up each
+  logical header at the VC's header, one packet at a time, as interface
+  specification, section 3.3 states.
 - The routed repair now starts its hold repair from a placement
   estimate, which a new session on run r30's checkpoint showed to avoid
   EST-0104, but no hold miss was left after detailed routing in runs r31
