@@ -21,17 +21,18 @@ whose input's requests move between outputs (run r33). Both revisions
 were laid out in run r32 from commit bcfcebd, in the frozen outline and
 pin placement, before the mends of run r33, and this commit's RTL has
 not been laid out beyond a trial to global routing (run r34). Neither
-revision is signed off. At r32 the base
-revision's sign-off run ended in SIGNOFF FAIL:
-setup at the slow corner is missed by 0.028 ns at 4 of 29,102
-endpoints, and the gate-level simulation of `test=regs` failed because
-the bench compares the injection masks with 0 after power-up, where
-they have no reset value (Open items). Every other check of that run
-passed. The final revision's detailed route read -0.154 ns of setup slack at the slow corner after extraction, and its
-routed repair, which had sized 23 cells, and its sign-off run had not
-finished when these figures were taken. The
-release 1.3 layouts are the third attempt at them (runs r30 to r32),
-and setup at 140 MHz stays open with these figures (Open items). The
+revision is signed off. In run r32 the base revision's sign-off run
+ended in SIGNOFF FAIL: setup at the slow corner was missed by 0.028 ns
+at 4 of 29,102 endpoints, and the gate-level simulation of `test=regs`
+failed because the bench compared the injection masks with 0 after
+power-up, where they have no reset value; the bench has since been
+mended (Open items). Every other check of that run passed. The final
+revision's detailed route read -0.154 ns of setup slack at the slow
+corner after extraction, and its routed repair, which had sized 23
+cells, and its sign-off run had not finished when these figures were
+taken. The release 1.3 layouts are the third attempt at them (runs r30
+to r32), and setup at 140 MHz stays open with these figures (Open
+items). The
 signed-off design is release 1.2, commit 68ac4a8, whose three revisions
 (base, final and the metal-only change `final_m1`, which added
 `IN_CTRL.adaptive` on the final layout) passed sign-off in run r27.
