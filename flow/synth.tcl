@@ -63,6 +63,10 @@ proc count {args} {
 # is placed beside its own unit.
 yosys proc
 yosys flatten
+
+# A combinational loop only warns in the passes that meet it, and one
+# went through a whole placement unnoticed, so it stops synthesis here.
+check -assert
 foreach pattern {*.u_in_port.open_q* *.u_in_port.st_enable_q *.u_out_arbiter.slot_q *.u_out_arbiter.bc_seq_q} {
   set found [count c:\$driver\$$pattern]
   if {$found == 0 || $found % 8 != 0} {

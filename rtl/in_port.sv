@@ -593,7 +593,9 @@ module in_port
   logic [NUM_VC-1:0] vc_active;
   logic [NUM_VC-1:0] rx_header;
   logic [NUM_VC-1:0] rx_copy;
+  logic [NUM_VC-1:0] rx_fits;
   logic [NUM_VC-1:0] rx_queued;
+  logic              rx_first;
   logic              rx_lookup;
   logic              deferred_room;
   logic              slot_free;
@@ -605,8 +607,13 @@ module in_port
       rx_header[v] = rx_vc_hot[v] && write_first[v];
       rx_copy[v]   = vc_active[v] && kept_valid[v] && !table_written && rx_data_q[7:0] == kept_address[v]
                      && st_enable_q[kept_target[v]];
-      rx_queued[v] = rx_header[v] && unqueued[v] == '0 && !entry_valid[v][QUEUE_DEPTH-1]
-                     && (rx_copy[v] || deferred_room);
+      rx_fits[v]   = rx_header[v] && unqueued[v] == '0 && !entry_valid[v][QUEUE_DEPTH-1];
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      rx_queued[v] = rx_fits[v] && (rx_copy[v] || deferred_room || (rx_first && rx_vc_q == VC_BITS'(v)));
     end
   end
 
@@ -749,7 +756,6 @@ module in_port
   logic [2:0]         candidate_go;
   logic               rx_behind;
   logic               rx_go;
-  logic               rx_first;
   logic               next_go;
   logic [VC_BITS-1:0] next_vc;
 
@@ -791,6 +797,18 @@ module in_port
   assign rx_behind = (deferred_count != 2'd0 && deferred_vc[0] == rx_vc_q)
                      || (deferred_count == 2'd2 && deferred_vc[1] == rx_vc_q);
 
+  // A path header that starts first needs no deferred place, so rx_first
+  // is formed without the queue decision, which depends on the deferred
+  // starts.
+  always_comb begin
+    rx_first = 1'b0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (rx_vc_q == VC_BITS'(v)) begin
+        rx_first = rx_fits[v] && !rx_copy[v] && !rx_behind && rx_data_q[7:0] < 8'd32 && path_open[v];
+      end
+    end
+  end
+
   always_comb begin
     rx_go = 1'b0;
     for (int v = 0; v < NUM_VC; v++) begin
@@ -801,7 +819,6 @@ module in_port
   end
 
   // One start a cycle, by precedence
-  assign rx_first       = rx_go && rx_data_q[7:0] < 8'd32;
   assign start_head     = !rx_first && candidate_go[0];
   assign start_first    = !rx_first && !candidate_go[0] && candidate_go[1];
   assign start_second   = !rx_first && !candidate_go[0] && !candidate_go[1] && candidate_go[2];
