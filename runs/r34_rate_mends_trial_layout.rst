@@ -61,6 +61,16 @@ as the lookup start. Its setup repair began at -1.808 ns with 3,394
 violating endpoints, the worst on ``unqueued``, and ended at -1.194 ns.
 The search now runs one cycle ahead from registers (commit 1b43f06).
 
+The CI rehearsal of commit f2301ba, which gave a path header in the rx
+register precedence over the port's other lookups, began its placement's
+setup repair at -2.729 ns with 1,043 violating endpoints. Its synthesis
+log held 40 warnings of a combinational loop: the precedence was formed
+from the rx header's queue decision, which depends on the deferred
+lookups' starts that the precedence gated. Commit 5ad9766 forms the
+precedence without it, and synthesis now stops on a loop
+(``check -assert`` after flattening); its synthesis reports no problem
+there.
+
 Area
 ====
 
