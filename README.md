@@ -196,7 +196,10 @@ with the review of the mends.
   it had merged into one register for the whole core. The route stage's
   repair after detailed routing reads the extracted SPEF over a
   placement estimate, where its hold repair had stopped with EST-0104,
-  and finds cells whose names hold brackets.
+  and finds cells whose names hold brackets. It repeats, on a new
+  extraction each round, while sign-off would flag setup and the round
+  before gained, up to 3 rounds. Synthesis stops on a combinational
+  loop (run r34).
 - New bench cases catch two of the three mutants that survived the
   first runs of this release: a path packet from every input to output
   0 beside a stream on the input's other VC (`test=latency`), and four
