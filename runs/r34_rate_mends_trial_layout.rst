@@ -69,7 +69,8 @@ from the rx header's queue decision, which depends on the deferred
 lookups' starts that the precedence gated. Commit 5ad9766 forms the
 precedence without it, and synthesis now stops on a loop
 (``check -assert`` after flattening); its synthesis reports no problem
-there.
+there, and the placement of its CI rehearsal began the setup repair at
+-0.445 ns (464 endpoints) and ended at +0.126 ns.
 
 Area
 ====

@@ -446,3 +446,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - \-
      - \-
      - \-
+   * - r35
+     - bcfcebd, final (flow of de67ef6)
+     - route stage with repeated routed repair, two rounds (record r35)
+     - -0.186 (extracted)
+     - -0.34 (extracted)
+     - +0.082 (fast, flow)
+     - 0
+     - 0 (router)
+     - \-

@@ -484,8 +484,13 @@ on release 1.3 come first.
   has in one size only and buffers of the smallest size drive long
   routes, and the capture clocks arrive up to 0.25 ns before the launch
   clocks. The route stage now repeats its repair after detailed routing
-  while sign-off would flag setup and a round gains (up to 3 rounds);
-  the repeat has not run on a whole layout to its end. A trial layout
+  while sign-off would flag setup and a round gains (up to 3 rounds). On
+  run r32's final layout (run r35) its first round sized 23 cells and
+  took the worst slack from -0.154 to -0.186 ns (TNS -0.75 to -0.34 ns),
+  since legalization moved the sized cells and their rerouted nets
+  loaded other drivers more, and the second round stopped for lack of
+  gain. The kit's one-size gates (`xor2`, `xnor2`, `nand3`, `o21ai`)
+  leave sizing little to take on the worst paths. A trial layout
   of the base RTL of commit 1b43f06 (run r34), which differs from this
   commit's in the order of the lookup starts only, read +0.24 ns of setup slack after
   placement with ideal clocks and -0.230 ns after global routing and its
