@@ -510,6 +510,13 @@ on release 1.3 come first.
 - The inputs whose two VCs send to two outputs of their own reach 1,982
   to 1,990 words per 1,000 cycles in seeds 1 to 5 (base) and 1 to 3
   (final), against 1,980, so the margin is under 1%.
+- In the CI rehearsal of commit 5ad9766 three mutants of the base
+  revision survived (the mutant check passed): `next_asked` never reset
+  (as before), the rx path header's precedence over the port's other
+  lookups turned off (`rx_first`, whose case the bench's sweep of
+  `lone_header_beside_backlog` does not reach, design review, R14-9),
+  and the deferred-lookup term of the lookup-ahead rule held at 0
+  (`deferred_of`). They need better bench cases.
 - The lookups that run ahead at a backlogged VC cover path and unused
   addresses only. A VC that its source keeps full still looks up each
   logical header at the VC's header, one packet at a time, as interface
