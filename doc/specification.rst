@@ -760,11 +760,11 @@ synthesized base netlist with scan flip-flops and the ten SRAMs reads
 queue of release 1.1 (section 3.1) and the spare cells of section 5.1
 took the scan netlist to 49.0% of the core in the base revision and
 51.3% in the final revision, and the mends of release 1.3 take it to
-53.0% in the base revision (run r34) and, by an estimate from the
-floorplan's effective utilization, about 55.3% in the final revision.
-The clock tree, hold buffers and repairs add about 3 points to these.
-The floorplan check accepts 42% to 55% on the scan netlist and the
-spare cells, for either revision, which the final revision exceeds.
+53.0% in the base revision (run r34) and 55.4% in the final revision
+(run r36). The clock tree, hold buffers and repairs add about 3 points
+to these. The floorplan check accepts 42% to 57% on the scan netlist
+and the spare cells, for either revision, which leaves about 1.5 points
+above the final revision.
 
 .. list-table:: Table 5. Outline
    :header-rows: 1

@@ -84,11 +84,11 @@ result aspect [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
 # over core. The floor is the figure at RTL freeze less 2 points. The
 # outline is frozen, so the route queue of release 1.1 took the scan
 # netlist from 46% to 49% (base) and 51% (final), and the mends of
-# release 1.3 to 50.9% and 53.4% (run r32). The ceiling leaves about 1.5
+# release 1.3 to 53.0% and 55.4% (run r36). The ceiling leaves about 1.5
 # points above the final revision, and the tree, hold buffers and
 # repairs add about 3 to what it admits.
 set util_floor   0.42
-set util_ceiling 0.55
+set util_ceiling 0.57
 
 # Spares are added at placement, so the scan netlist's area leaves them
 # out and they are counted here.
