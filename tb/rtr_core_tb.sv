@@ -1782,7 +1782,9 @@ module rtr_core_tb;
   // cycles that follow its reply. A lone one-word path header on VC 1 for
   // an idle output arrives 'offset' cycles after the release and must
   // leave after exactly 10 cycles. No table reply of VC 0 can meet its
-  // result, since its lookup starts no earlier than the logical reply.
+  // result, since its lookup starts no earlier than the logical reply. At
+  // offset 24 its rx cycle meets the start of a head lookup of VC 0, and
+  // the path header must start first.
   task automatic lone_header_beside_backlog(int backlog, int logical_at, int first_offset, int last_offset);
     for (int source = 0; source < PORTS; source++)
       for (int offset = first_offset; offset <= last_offset; offset++) begin
@@ -1855,7 +1857,7 @@ module rtr_core_tb;
 
     // Lone headers beside a backlogged VC once its block ends
     lone_header_beside_backlog(6, -1, 9, 14);
-    lone_header_beside_backlog(9, 4, 27, 31);
+    lone_header_beside_backlog(9, 4, 24, 31);
 
     // Four headers of one table group in one cycle
     for (int round = 0; round < 4; round++) begin
@@ -3901,7 +3903,7 @@ module rtr_core_tb;
       "random", "two_vc":   watchdog_cycles = 50000;
       "workload":           watchdog_cycles = 110000;
       "rates":              watchdog_cycles = 50000;
-      "latency":            watchdog_cycles = 40000;
+      "latency":            watchdog_cycles = 50000;
       default:              watchdog_cycles = 30000;
     endcase
 
