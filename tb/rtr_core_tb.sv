@@ -1820,6 +1820,49 @@ module rtr_core_tb;
       end
   endtask
 
+  // Input 'source' holds a one-word packet at a blocked output on VC
+  // 'vc', then receives six logical headers on its other VC and behind
+  // them a logical and a path header on 'vc'. Each table lookup holds the
+  // slot for three cycles, so the last other-VC lookup and the logical
+  // header of 'vc' fill both deferred places when the path header arrives,
+  // and the path header is counted. It must not be looked up ahead of the
+  // deferred lookup of its own VC, because a result fills the oldest empty
+  // entry and the two packets would swap routes.
+  task automatic path_header_behind_deferred_lookup();
+    for (int source = 0; source < PORTS; source++) begin
+      rtr_packet holder;
+      rtr_packet last;
+      int        vc;
+      int        blocked;
+      vc      = source % NUM_VC;
+      blocked = (source + 2) % PORTS;
+
+      // Lock and held packet
+      holder = send_packet((source + 1) % PORTS, vc, 1 + blocked, 3);
+      holder.pause_at = 2;
+      while (holder.first_cycle < 0)
+        wait_cycles(1);
+      void'(send_packet(source, vc, 1 + blocked, 1));
+      wait_cycles(30);
+
+      // Other VC's lookups, then a logical and a path header
+      lane_pause[source][vc] = 1;
+      lane_release[source]   = cycle + 4;
+      for (int k = 0; k < 6; k++)
+        last = send_packet(source, (vc + 1) % NUM_VC, 32 + (source + 3 + k) % PORTS, 1);
+      void'(send_packet(source, vc, 32 + (source + 1) % PORTS, 1));
+      void'(send_packet(source, vc, 1 + (source + 3) % PORTS, 1));
+      while (last.header_cycle < 0)
+        wait_cycles(1);
+      lane_pause[source][vc] = 0;
+
+      // Release
+      wait_cycles(60);
+      holder.pause_at = -1;
+      wait_idle(2000, 8);
+    end
+  endtask
+
   task automatic test_latency();
     rtr_packet packet;
     write_direct_rows(0);
@@ -1858,6 +1901,9 @@ module rtr_core_tb;
     // Lone headers beside a backlogged VC once its block ends
     lone_header_beside_backlog(6, -1, 9, 14);
     lone_header_beside_backlog(9, 4, 24, 31);
+
+    // A path header counted behind a deferred lookup of its VC
+    path_header_behind_deferred_lookup();
 
     // Four headers of one table group in one cycle
     for (int round = 0; round < 4; round++) begin
