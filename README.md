@@ -108,7 +108,10 @@ sign-off goals hold, against the same bench on earlier RTL. The figures
 come from runs r29 and r33: the bench built by Verilator from the same
 files as the sign-off command builds them, with seed 1 (r33: seeds 1 to
 3, the lowest figure), on this commit's RTL, on release 1.3 as first
-laid out (commit 14fdf62) and on release 1.2's RTL.
+laid out (commit 14fdf62) and on release 1.2's RTL. The header latency
+of this commit's RTL was read again on the bench whose sweep of
+`lone_header_beside_backlog` starts at offset 24, in seeds 1 to 3 of
+both revisions, and stays at 13 cycles.
 
 | Figure (bench, base revision) | Specification | This commit | 14fdf62 | Release 1.2 RTL |
 |---|---|---|---|---|
@@ -207,7 +210,20 @@ with the review of the mends.
   input (`test=two_vc`, no stream goes more than 23 cycles without a
   word). A third case lands core resets behind requested headers
   (`test=resets`). The mutant that drops the reset of `next_asked`
-  still survives (Open items).
+  still survives, and by a reasoning that was not proved no case at the
+  ports can catch it in functional operation (Open items).
+- `test=latency` catches two of the three mutants that survived the CI
+  rehearsal of commit 5ad9766. The sweep of `lone_header_beside_backlog`
+  with a logical header in the backlog now runs from offset 24, where
+  the lone path header's rx cycle meets the start of a head lookup of
+  the other VC. It catches the mutant that turns off the rx path
+  header's precedence (`rx_first`), with which the header leaves after
+  11 cycles. The new case `path_header_behind_deferred_lookup` counts a
+  path header behind a logical header of its own VC whose lookup waits
+  in a deferred place. It catches the mutant that lets the lookup ahead
+  pass that lookup (`deferred_of`), with which the two packets swap
+  outputs. The test runs about 41,200 cycles, against 37,600, and its
+  watchdog is 50,000 cycles.
 - The interface specification states the facts that a reader had to
   guess: write replies, unnamed registers, the reply bound, the ring
   reset's first frame, broadcast frame timing, the reservation step,
@@ -513,12 +529,13 @@ on release 1.3 come first.
   to 1,990 words per 1,000 cycles in seeds 1 to 5 (base) and 1 to 3
   (final), against 1,980, so the margin is under 1%.
 - In the CI rehearsal of commit 5ad9766 three mutants of the base
-  revision survived (the mutant check passed): `next_asked` never reset
-  (as before), the rx path header's precedence over the port's other
-  lookups turned off (`rx_first`, whose case the bench's sweep of
-  `lone_header_beside_backlog` does not reach, design review, R14-9),
-  and the deferred-lookup term of the lookup-ahead rule held at 0
-  (`deferred_of`). They need better bench cases.
+  revision survived, and the mutant check passed. The bench now catches
+  two of them when they are applied by hand to a copy of the RTL of
+  either revision, in seeds 1 to 3: the rx path header's precedence
+  turned off (`rx_first`) and the deferred-lookup term of the
+  lookup-ahead rule held at 0 (`deferred_of`). The sign-off command's
+  mutant check has not been run on this bench. The third, `next_asked`
+  never reset, is left (below).
 - The lookups that run ahead at a backlogged VC cover path and unused
   addresses only. A VC that its source keeps full still looks up each
   logical header at the VC's header, one packet at a time, as interface
@@ -562,11 +579,24 @@ on release 1.3 come first.
 - The mutant that drops the reset of `next_asked` survives in both
   revisions (`make bench` of each on the bench of commit e872830: 29 of
   30 drawn mutants caught, one proved equivalent, 20 of 20 control
-  mutants). The core reset spans at least one `clk` edge, and the
-  register's input is 0 in reset because `route_state` is reset, so the
-  mutant reads 0 when the core leaves reset; this was reasoned and
-  simulated, not proved. In release 1.2, three of the catches rested
-  on readings of the documents. The two
+  mutants, and the CI rehearsal of commit 5ad9766). No bench case can
+  catch it in functional operation, by the reasoning below, which was
+  not proved. Without its reset the register still takes its input at
+  every `clk` edge, and that input is 0 unless `route_state` is at send,
+  which it is not from the moment the core enters reset. The core reset
+  is asserted and released on `clk` edges, so every core reset holds
+  across at least one edge and the register is 0 when the core leaves
+  reset, as in the design. Until that edge the old value reaches only
+  terms that also need `route_state` at send, and `next_taken`, which
+  the reset holds at 0. Only a core reset without a `clk` edge inside it
+  could keep the old value, with `scan_mode` high to bypass the
+  synchronizer, which the interface specification (sections 7.1 and 8)
+  excludes. With the mutant applied by hand to a copy of the RTL, the
+  register was compared with the design's in every cycle outside reset
+  through `test=resets` (mid-traffic core resets of 4 to 8 cycles, from
+  random start states, seeds 1 to 3 of both revisions) and showed no
+  difference. In release 1.2, three of the catches rested on readings
+  of the documents. The two
   kept-address mutants that cost an extra table lookup are caught by a
   lone header of another port that leaves after 11 cycles, from the
   design specification (section 3.3: a header that takes the kept route
@@ -584,7 +614,12 @@ on release 1.3 come first.
   others) are active in the bench runs of the sign-off command, since
   Verilator 5.046 compiles them by default. The mutant runs simulate the
   synthesis front end's netlist, which has no assertions, so a mutant is
-  caught only by the checks at the ports.
+  caught only by the checks at the ports. Started from random register
+  values (Verilator `+verilator+rand+reset+2`, seed 1), `test=resets`
+  stopped at the first `clk` edge on `a_commit_slot_open` of
+  `out_arbiter`, before the power-on reset had reached the core, since
+  the assertion is disabled only by the core reset, which holds a random
+  value until then. The RTL runs of the sign-off command start from zeros.
 - The hand-off SPEF files take their resistance from the kit's maximum
   and minimum rule sets (Metal2 to Metal5 at 1.182 and 0.838 of nominal)
   and their capacitance from the nominal rules scaled by 1.12 and 0.88,
