@@ -595,8 +595,11 @@ on release 1.3 come first.
   register was compared with the design's in every cycle outside reset
   through `test=resets` (mid-traffic core resets of 4 to 8 cycles, from
   random start states, seeds 1 to 3 of both revisions) and showed no
-  difference. In release 1.2, three of the catches rested on readings
-  of the documents. The two
+  difference. The other reading of a lost reset, a register that keeps
+  its value while the reset holds, is caught at the ports by the same
+  test (base revision, seeds 1 to 3, assertions off), so the survivor is
+  the register clocked through the reset. In release 1.2, three of the
+  catches rested on readings of the documents. The two
   kept-address mutants that cost an extra table lookup are caught by a
   lone header of another port that leaves after 11 cycles, from the
   design specification (section 3.3: a header that takes the kept route
