@@ -830,6 +830,5 @@ cycle. Table 9 lists the findings.
      - A path or unused address in the rx register starts ahead of the
        head and deferred lookups of the other VC (design specification,
        section 3.1).
-     - a sweep of ``lone_header_beside_backlog`` over offsets 20 to 38
-       in a copy of the bench (run r33); the bench's own sweep, offsets
-       27 to 31, leaves out offset 24, where the case arises
+     - ``test=latency``, whose sweep of ``lone_header_beside_backlog``
+       runs offsets 24 to 31; offset 24 is where the case arises
