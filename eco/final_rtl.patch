@@ -344,7 +344,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          unqueued[v]       <= unqueued_next[v];
        end
      end
-@@ -1364,7 +1523,7 @@
+@@ -1359,7 +1518,7 @@
        own_send       = route_state[v] == ROUTE_SEND && (!cur_end[v] || next_held[v] || next_ok[v]);
        skip_header    = cur_end[v] && entry_delete[v][0] && valid_from[0] && !end_from[0];
  
@@ -353,7 +353,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        word_end[v]    = skip_header ? end_from[1] : end_from[0];
        second_here[v] = skip_header ? valid_from[2] : valid_from[1];
        second_end[v]  = skip_header ? end_from[2] : end_from[1];
-@@ -1372,7 +1531,7 @@
+@@ -1367,7 +1526,7 @@
        word_first[v]  = cur_end[v] || (!grant_pop[v] && !sent_any[v]);
        // A one-word packet keeps its header, whatever its entry's deletion bit.
        same_entry     = cur_end[v] ? {entry_same[v][1], entry_follows[v][1]} : {entry_same[v][0], entry_follows[v][0]};
@@ -362,7 +362,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
        channel_ready[v] = word_ok[v] && usable_here;
        channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
-@@ -1810,6 +1969,16 @@
+@@ -1827,6 +1986,16 @@
      end
    end
  
@@ -379,7 +379,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    // Read data
    always_comb begin
      case (reg_addr[3:0])
-@@ -1820,6 +1989,7 @@
+@@ -1837,6 +2006,7 @@
        REG_BCAST_DROP: reg_rdata = {16'h0000, counter[4]};
        REG_INJECT_LO:  reg_rdata = inject_low;
        REG_INJECT_HI:  reg_rdata = {15'h0000, inject_arm, inject_high};

@@ -1309,10 +1309,8 @@ module in_port
   logic [NUM_VC-1:0]    next_same;
   logic [NUM_VC-1:0]    channel_ready;
   logic [NUM_VC-1:0]    channel_wait;
-  logic [NUM_PORTS-1:0] output_ready;
-  logic [NUM_PORTS-1:0] output_wait;
-  logic [NUM_PORTS-1:0] output_kept;
-  logic [NUM_PORTS-1:0] output_fresh;
+  logic [NUM_VC-1:0]    channel_kept;
+  logic [NUM_VC-1:0]    channel_fresh;
   logic [NUM_VC-1:0]    others_busy;
   logic [1:0]           count_left  [NUM_VC];
   logic [1:0]           end_left    [NUM_VC];
@@ -1324,19 +1322,16 @@ module in_port
   endfunction
 
   // A channel whose packet end is granted and whose next header is not yet
-  // requested keeps no target (output_kept), so the port chooses its next
+  // requested keeps no target (channel_kept), so the port chooses its next
   // target by round robin at every packet boundary. Both outputs that a
   // VC can name are looked at in parallel from registers, and the head
   // words with and without a deleted header are read side by side, so
   // the packet end only selects.
-  logic [NUM_PORTS-1:0] target_hot [NUM_VC];
+  logic [PORT_BITS-1:0] channel_target [NUM_VC];
+  logic [NUM_VC-1:0]    same_target    [NUM_VC];
   logic [NUM_VC-1:0]    end_promised;
 
   always_comb begin
-    output_ready = '0;
-    output_wait  = '0;
-    output_kept  = '0;
-    output_fresh = '0;
     for (int v = 0; v < NUM_VC; v++) begin
       logic                 promised_end;
       logic                 own_send;
@@ -1357,7 +1352,7 @@ module in_port
         end_from[k]   = word_at(end_at[v], first + 3'(k));
       end
       cur_end[v]     = (grant_pop[v] && head_end[v]) || promised_end;
-      target_hot[v]  = cur_end[v] ? NUM_PORTS'(1) << entry_target[v][0] : NUM_PORTS'(1) << route_target[v];
+      channel_target[v] = cur_end[v] ? entry_target[v][0] : route_target[v];
       usable_here    = cur_end[v] ? usable[entry_target[v][0]][v] : usable[route_target[v]][v];
       open_here      = cur_end[v] ? open_q[entry_target[v][0]][v] : open_q[route_target[v]][v];
       enabled_here   = cur_end[v] ? entry_on[v] : st_enable_q[route_target[v]];
@@ -1376,28 +1371,25 @@ module in_port
 
       channel_ready[v] = word_ok[v] && usable_here;
       channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
-      if (channel_ready[v]) begin
-        output_ready = output_ready | target_hot[v];
-      end
       // A word that the arbiter sees in its next slot without a commitment
       // (offered) and that is the channel's last one in the head buffer or
       // ends its packet keeps no target, so the port can move to another
       // output without an idle slot. Unless the arbiter grants it there,
       // the word is requested again later.
-      if (channel_ready[v] && (!cur_end[v] || next_held[v]) && !(offered[v] && (offered_end[v] || !second_here[v]))) begin
-        output_kept = output_kept | target_hot[v];
-      end
-      if (channel_ready[v] && fresh[v] && !cur_end[v]) begin
-        output_fresh = output_fresh | target_hot[v];
-      end
-      if (channel_wait[v]) begin
-        output_wait = output_wait | target_hot[v];
+      channel_kept[v]  = channel_ready[v] && (!cur_end[v] || next_held[v])
+                         && !(offered[v] && (offered_end[v] || !second_here[v]));
+      channel_fresh[v] = channel_ready[v] && fresh[v] && !cur_end[v];
+    end
+
+    for (int v = 0; v < NUM_VC; v++) begin
+      for (int w = 0; w < NUM_VC; w++) begin
+        same_target[v][w] = channel_target[v] == channel_target[w];
       end
     end
 
     for (int v = 0; v < NUM_VC; v++) begin
       logic second_ok;
-      others_busy[v] = ((output_ready | output_wait) & ~target_hot[v]) != '0;
+      others_busy[v] = ((channel_ready | channel_wait) & ~same_target[v]) != '0;
       second_ok      = word_ok[v] && second_here[v] && (!word_end[v] || (next_same[v] && !others_busy[v]));
       count_left[v]  = {second_ok, word_ok[v]};
       end_left[v]    = {second_ok && second_end[v], word_ok[v] && word_end[v]};
@@ -1434,9 +1426,11 @@ module in_port
   logic [PORT_BITS-1:0] target;
   logic [PORT_BITS-1:0] target_last;
   logic [4:0]           target_wait;
-  logic [NUM_PORTS-1:0] choice_pool;
+  logic [NUM_VC-1:0]    choice_pool;
+  logic [NUM_VC-1:0]    choice_win;
   logic                 choice_any;
   logic [PORT_BITS-1:0] choice;
+  logic [NUM_VC-1:0]    at_target;
   logic                 target_keep;
   logic                 early_valid;
   logic [PORT_BITS-1:0] early_target;
@@ -1450,17 +1444,40 @@ module in_port
   // Outputs where a first word waits behind another input's lock are
   // chosen like ready ones, so the arbiter sees the waiting word, but such
   // a target is left as soon as any output has a ready channel.
-  assign choice_pool = fresh_other ? output_fresh : output_ready | output_wait;
+  assign choice_pool = fresh_other ? channel_fresh : channel_ready | channel_wait;
+  assign choice_any  = choice_pool != '0;
 
-  in_port_round_robin #(
-    .WIDTH      (NUM_PORTS),
-    .INDEX_BITS (PORT_BITS)
-  ) u_target_choice (
-    .request (choice_pool),
-    .last    (target_last),
-    .any     (choice_any),
-    .winner  (choice)
-  );
+  // Round robin over the outputs after target_last, worked per VC. The
+  // order of the VCs' targets comes from registers, so the late channel
+  // state only gates it, and a VC whose target another VC shares matches
+  // the winner without a decode of the chosen output.
+  always_comb begin
+    choice = '0;
+    for (int v = 0; v < NUM_VC; v++) begin
+      choice_win[v] = choice_pool[v];
+      for (int w = 0; w < NUM_VC; w++) begin
+        logic v_upper;
+        logic w_upper;
+        logic ahead;
+
+        v_upper = channel_target[v] > target_last;
+        w_upper = channel_target[w] > target_last;
+        ahead   = v_upper != w_upper ? v_upper : channel_target[v] < channel_target[w];
+        if (w != v && choice_pool[w] && !ahead && !(same_target[v][w] && v < w)) begin
+          choice_win[v] = 1'b0;
+        end
+      end
+      if (choice_win[v]) begin
+        choice = choice | channel_target[v];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      at_target[v] = channel_target[v] == target;
+    end
+  end
 
   // A new target is requested in the cycle the old one is dropped. The old
   // target's last grant reaches grant_pop three cycles after that cycle at
@@ -1475,11 +1492,11 @@ module in_port
   // another output has had a ready channel, grants or not. The table
   // field arrives late, so a route taken at once restarts the wait count
   // and the round robin in the next cycle, from the target register.
-  assign others_ready = (output_ready & ~(NUM_PORTS'(1) << target)) != '0;
-  assign fresh_other  = target_valid && !output_fresh[target] && (output_fresh & ~(NUM_PORTS'(1) << target)) != '0;
+  assign others_ready = (channel_ready & ~at_target) != '0;
+  assign fresh_other  = target_valid && (channel_fresh & at_target) == '0 && (channel_fresh & ~at_target) != '0;
   assign target_keep  = target_valid && !fresh_other
-                        && ((output_kept[target] && !(target_wait == 5'(WAIT_LIMIT) && others_ready))
-                            || (output_wait[target] && output_ready == '0));
+                        && (((channel_kept & at_target) != '0 && !(target_wait == 5'(WAIT_LIMIT) && others_ready))
+                            || ((channel_wait & at_target) != '0 && channel_ready == '0));
   assign early_valid  = target_keep || choice_any;
   assign early_target = target_keep ? target : choice;
   assign fast_take    = result_valid && result_takeable && routed_words != '0;
@@ -1515,7 +1532,7 @@ module in_port
 
   always_comb begin
     for (int v = 0; v < NUM_VC; v++) begin
-      bound[v] = early_valid && word_ok[v] && target_hot[v][early_target];
+      bound[v] = word_ok[v] && (target_keep ? at_target[v] : (choice_win & same_target[v]) != '0);
     end
   end
 
