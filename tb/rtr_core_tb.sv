@@ -1771,7 +1771,7 @@ module rtr_core_tb;
     end
   endtask
 
-  // VC 0 of the source input holds a one-word packet for an output VC
+  // VC 'vc' of the source input holds a one-word packet for an output VC
   // that a paused packet of another input has locked, and behind it
   // 'backlog' one-word path packets for four other outputs, more than the
   // route queue takes. Once the lock ends, the headers that have no entry
@@ -1779,13 +1779,15 @@ module rtr_core_tb;
   // after the release. When logical_at names a packet, that one is logical
   // and is looked up at the head of its VC about 25 cycles after the
   // release, and the four path headers behind it are looked up in the
-  // cycles that follow its reply. A lone one-word path header on VC 1 for
-  // an idle output arrives 'offset' cycles after the release and must
-  // leave after exactly 10 cycles. No table reply of VC 0 can meet its
-  // result, since its lookup starts no earlier than the logical reply. At
-  // offset 24 its rx cycle meets the start of a head lookup of VC 0, and
-  // the path header must start first.
-  task automatic lone_header_beside_backlog(int backlog, int logical_at, int first_offset, int last_offset);
+  // cycles that follow its reply. A lone one-word path header on the
+  // other VC for an idle output arrives 'offset' cycles after the release
+  // and must leave after exactly 10 cycles. No table reply of the
+  // backlogged VC can meet its result, since its lookup starts no earlier
+  // than the logical reply. At offset 24, with the backlog on either VC,
+  // the lone header's rx cycle meets the start of a head lookup of the
+  // backlogged VC, and the path header must start first.
+  task automatic lone_header_beside_backlog(int vc, int backlog, int logical_at, int first_offset,
+                                            int last_offset);
     for (int source = 0; source < PORTS; source++)
       for (int offset = first_offset; offset <= last_offset; offset++) begin
         rtr_packet holder;
@@ -1795,23 +1797,23 @@ module rtr_core_tb;
         blocked = (source + 2) % PORTS;
 
         // Lock and backlog
-        holder = send_packet((source + 1) % PORTS, 0, 1 + blocked, 3);
+        holder = send_packet((source + 1) % PORTS, vc, 1 + blocked, 3);
         holder.pause_at = 2;
         while (holder.first_cycle < 0)
           wait_cycles(1);
-        void'(send_packet(source, 0, 1 + blocked, 1));
+        void'(send_packet(source, vc, 1 + blocked, 1));
         for (int k = 0; k < backlog; k++) begin
           target = (source + 3 + k % 4) % PORTS;
-          void'(send_packet(source, 0, k == logical_at ? 32 + target : 1 + target, 1));
+          void'(send_packet(source, vc, k == logical_at ? 32 + target : 1 + target, 1));
         end
-        while (lane_backlog(source, 0) > 0)
+        while (lane_backlog(source, vc) > 0)
           wait_cycles(1);
         wait_cycles(10);
 
         // Release and lone header
         holder.pause_at      = -1;
         lane_release[source] = cycle + offset;
-        lone = send_packet(source, 1 % NUM_VC, 1 + (source + 7) % PORTS, 1);
+        lone = send_packet(source, (vc + 1) % NUM_VC, 1 + (source + 7) % PORTS, 1);
         lone.latency_limit = 10;
         lone.latency_exact = 1;
 
@@ -1829,38 +1831,37 @@ module rtr_core_tb;
   // deferred lookup of its own VC, because a result fills the oldest empty
   // entry and the two packets would swap routes.
   task automatic path_header_behind_deferred_lookup();
-    for (int source = 0; source < PORTS; source++) begin
-      rtr_packet holder;
-      rtr_packet last;
-      int        vc;
-      int        blocked;
-      vc      = source % NUM_VC;
-      blocked = (source + 2) % PORTS;
+    for (int source = 0; source < PORTS; source++)
+      for (int vc = 0; vc < NUM_VC; vc++) begin
+        rtr_packet holder;
+        rtr_packet last;
+        int        blocked;
+        blocked = (source + 2) % PORTS;
 
-      // Lock and held packet
-      holder = send_packet((source + 1) % PORTS, vc, 1 + blocked, 3);
-      holder.pause_at = 2;
-      while (holder.first_cycle < 0)
-        wait_cycles(1);
-      void'(send_packet(source, vc, 1 + blocked, 1));
-      wait_cycles(30);
+        // Lock and held packet
+        holder = send_packet((source + 1) % PORTS, vc, 1 + blocked, 3);
+        holder.pause_at = 2;
+        while (holder.first_cycle < 0)
+          wait_cycles(1);
+        void'(send_packet(source, vc, 1 + blocked, 1));
+        wait_cycles(30);
 
-      // Other VC's lookups, then a logical and a path header
-      lane_pause[source][vc] = 1;
-      lane_release[source]   = cycle + 4;
-      for (int k = 0; k < 6; k++)
-        last = send_packet(source, (vc + 1) % NUM_VC, 32 + (source + 3 + k) % PORTS, 1);
-      void'(send_packet(source, vc, 32 + (source + 1) % PORTS, 1));
-      void'(send_packet(source, vc, 1 + (source + 3) % PORTS, 1));
-      while (last.header_cycle < 0)
-        wait_cycles(1);
-      lane_pause[source][vc] = 0;
+        // Other VC's lookups, then a logical and a path header
+        lane_pause[source][vc] = 1;
+        lane_release[source]   = cycle + 4;
+        for (int k = 0; k < 6; k++)
+          last = send_packet(source, (vc + 1) % NUM_VC, 32 + (source + 3 + k) % PORTS, 1);
+        void'(send_packet(source, vc, 32 + (source + 1) % PORTS, 1));
+        void'(send_packet(source, vc, 1 + (source + 3) % PORTS, 1));
+        while (last.header_cycle < 0)
+          wait_cycles(1);
+        lane_pause[source][vc] = 0;
 
-      // Release
-      wait_cycles(60);
-      holder.pause_at = -1;
-      wait_idle(2000, 8);
-    end
+        // Release
+        wait_cycles(60);
+        holder.pause_at = -1;
+        wait_idle(2000, 8);
+      end
   endtask
 
   task automatic test_latency();
@@ -1899,8 +1900,13 @@ module rtr_core_tb;
     path_beside_lookup();
 
     // Lone headers beside a backlogged VC once its block ends
-    lone_header_beside_backlog(6, -1, 9, 14);
-    lone_header_beside_backlog(9, 4, 24, 31);
+    for (int vc = 0; vc < NUM_VC; vc++)
+      lone_header_beside_backlog(vc, 6, -1, 9, 14);
+    lone_header_beside_backlog(0, 9, 4, 24, 31);
+
+    // With the backlog on VC 1 only offset 24 is run, where the lone
+    // header on VC 0 meets a head lookup, to keep the test short
+    lone_header_beside_backlog(1, 9, 4, 24, 24);
 
     // A path header counted behind a deferred lookup of its VC
     path_header_behind_deferred_lookup();
