@@ -212,18 +212,29 @@ with the review of the mends.
   (`test=resets`). The mutant that drops the reset of `next_asked`
   still survives, and by a reasoning that was not proved no case at the
   ports can catch it in functional operation (Open items).
-- `test=latency` catches two of the three mutants that survived the CI
-  rehearsal of commit 5ad9766. The sweep of `lone_header_beside_backlog`
-  with a logical header in the backlog now runs from offset 24, where
-  the lone path header's rx cycle meets the start of a head lookup of
-  the other VC. It catches the mutant that turns off the rx path
-  header's precedence (`rx_first`), with which the header leaves after
-  11 cycles. The new case `path_header_behind_deferred_lookup` counts a
-  path header behind a logical header of its own VC whose lookup waits
-  in a deferred place. It catches the mutant that lets the lookup ahead
-  pass that lookup (`deferred_of`), with which the two packets swap
-  outputs. The test runs about 41,200 cycles, against 37,600, and its
-  watchdog is 50,000 cycles.
+- `test=latency` has cases for two of the three mutants that survived
+  the CI rehearsal of commit 5ad9766. The sweep of
+  `lone_header_beside_backlog` with a logical header in the backlog runs
+  from offset 24, where the lone path header's rx cycle meets the start
+  of a head lookup of the other VC. With the rx path header's precedence
+  turned off (`rx_first`) the header leaves after 11 cycles. The case
+  `path_header_behind_deferred_lookup` counts a path header behind a
+  logical header of its own VC whose lookup waits in a deferred place.
+  When the lookup ahead may pass that lookup (`deferred_of`), the two
+  packets swap outputs. The sign-off command's mutant check of the CI
+  rehearsal of commit e5df54c still reported both mutants as survivors
+  (`rx_first` of input 7, `deferred_of` of input 0), because each case
+  used one VC per input. The check draws its mutants with the loops over
+  VCs unrolled, so a mutant changes one VC of one input. The lone header
+  had always been on VC 1, and input 0 had used only VC 0 for the
+  deferred lookup. Both cases now run on both VCs of every input.
+  `lone_header_beside_backlog` backlogs either VC and sends the lone
+  header on the other. Its sweep without a logical header (offsets 9 to
+  14) runs for both VCs, and its sweep with one runs offsets 24 to 31
+  with the backlog on VC 0 and offset 24 alone with the backlog on VC 1.
+  `path_header_behind_deferred_lookup` runs every input on VC 0 and on
+  VC 1. The test runs about 47,000 cycles, against 41,200, and its
+  watchdog stays at 50,000 cycles.
 - The interface specification states the facts that a reader had to
   guess: write replies, unnamed registers, the reply bound, the ring
   reset's first frame, broadcast frame timing, the reservation step,
@@ -529,13 +540,19 @@ on release 1.3 come first.
   to 1,990 words per 1,000 cycles in seeds 1 to 5 (base) and 1 to 3
   (final), against 1,980, so the margin is under 1%.
 - In the CI rehearsal of commit 5ad9766 three mutants of the base
-  revision survived, and the mutant check passed. The bench now catches
-  two of them when they are applied by hand to a copy of the RTL of
-  either revision, in seeds 1 to 3: the rx path header's precedence
-  turned off (`rx_first`) and the deferred-lookup term of the
-  lookup-ahead rule held at 0 (`deferred_of`). The sign-off command's
-  mutant check has not been run on this bench. The third, `next_asked`
-  never reset, is left (below).
+  revision survived, and the mutant check passed. Two of them, the rx
+  path header's precedence turned off (`rx_first`) and the
+  deferred-lookup term of the lookup-ahead rule held at 0
+  (`deferred_of`), were still reported as survivors by the sign-off
+  command's mutant check of the CI rehearsal of commit e5df54c, in both
+  revisions. Each check mutant changes one VC of one input, and each
+  bench case used one VC per input, so the mutated VC was never
+  exercised. Both cases now run on both VCs of every input. Each mutant
+  was applied by hand to a copy of the RTL of either revision, on one
+  input and one VC, for both VCs of inputs 7 and 2 (`rx_first`) and of
+  inputs 0 and 5 (`deferred_of`), and `test=latency` failed on every
+  copy in seed 1. The sign-off command's mutant check has not been run
+  on this bench. The third, `next_asked` never reset, is left (below).
 - The lookups that run ahead at a backlogged VC cover path and unused
   addresses only. A VC that its source keeps full still looks up each
   logical header at the VC's header, one packet at a time, as interface
