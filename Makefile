@@ -206,6 +206,7 @@ ci-bench: $(BUILD)/4_place.odb $(filter build/%,$(DESIGN))
 BENCH_THREADS := $(shell expr \( $(THREADS) + 1 \) / 2)
 
 benches:
+	@mkdir -p build
 	$(MAKE) -j 2 -O bench-base bench-final THREADS=$(BENCH_THREADS)
 
 bench-base bench-final:

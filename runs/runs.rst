@@ -455,3 +455,12 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - \-
+   * - r36
+     - 5ad9766, base
+     - global route and its repair, analysis sessions (record r36)
+     - -0.160 (global route, second repair)
+     - -1.60 (global route)
+     - \-
+     - 0
+     - \-
+     - \-

@@ -203,6 +203,19 @@ with the review of the mends.
   extraction each round, while sign-off would flag setup and the round
   before gained, up to 3 rounds. Synthesis stops on a combinational
   loop (run r34).
+- The input port's target choice is worked per VC. Each VC's target is
+  compared from registers with the last target, the port's target and
+  the other VCs' targets, the late channel state only gates the result,
+  and a VC binds to the request by matching the winning VC's target, in
+  place of output masks, an 8-way round robin and a decode of the chosen
+  output. The behaviour is unchanged (an equivalence check of `in_port`
+  against the previous RTL, run r36). The request registers, which held
+  every setup violation after global routing, lost about 1 ns of logic
+  (run r36), and the base revision's global route reads +0.323 ns after
+  its repair, where it read -0.230 ns (runs r34 and r37).
+- The floorplan check accepts up to 57% of the frozen core, since the
+  mends take the final revision's scan netlist with spares and macros to
+  55.4% (run r36).
 - New bench cases catch two of the three mutants that survived the
   first runs of this release: a path packet from every input to output
   0 beside a stream on the input's other VC (`test=latency`), and four
