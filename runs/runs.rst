@@ -464,3 +464,21 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - \-
      - \-
+   * - r37
+     - d308ad0, base
+     - make signoff, SIGNOFF PASS (record r37)
+     - +0.152 (sign-off)
+     - 0.00
+     - +0.091 (sign-off)
+     - 0
+     - 0
+     - 1.812 (sign-off cell area)
+   * - r37
+     - d308ad0, final
+     - make signoff, SIGNOFF FAIL (parasitics, 1 net; record r37)
+     - +0.266 (sign-off)
+     - 0.00
+     - +0.122 (sign-off)
+     - 0
+     - 0
+     - 1.934 (sign-off cell area)

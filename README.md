@@ -13,55 +13,57 @@ placement: `base`, and `final`, which adds adaptive group routing and a
 register bit per input port that turns it off (`IN_CTRL.adaptive`), as
 a patch on the base RTL (`eco/`).
 
-![Routed base revision of release 1.3, run r32](runs/r32_route.png)
+![Routed base revision of release 1.3, run r37](runs/r37_route.png)
 
-This commit is release 1.3 (below). Its RTL mends the defects of
-release 1.2 that were seen at the ports, and the rates of short packets
-whose input's requests move between outputs (run r33). Both revisions
-were laid out in run r32 from commit bcfcebd, in the frozen outline and
-pin placement, before the mends of run r33, and this commit's RTL has
-not been laid out beyond a trial to global routing (run r34). Neither
-revision is signed off. In run r32 the base revision's sign-off run
-ended in SIGNOFF FAIL: setup at the slow corner was missed by 0.028 ns
-at 4 of 29,102 endpoints, and the gate-level simulation of `test=regs`
-failed because the bench compared the injection masks with 0 after
-power-up, where they have no reset value; the bench has since been
-mended (Open items). Every other check of that run passed. The final
-revision's detailed route read -0.154 ns of setup slack at the slow
-corner after extraction, and its routed repair, which had sized 23
-cells, and its sign-off run had not finished when these figures were
-taken. The release 1.3 layouts are the third attempt at them (runs r30
-to r32), and setup at 140 MHz stays open with these figures (Open
-items). The
-signed-off design is release 1.2, commit 68ac4a8, whose three revisions
-(base, final and the metal-only change `final_m1`, which added
-`IN_CTRL.adaptive` on the final layout) passed sign-off in run r27.
+This commit is release 1.3 (below). Its RTL mends the defects of release
+1.2 that were seen at the ports and the rates of short packets whose
+input's requests move between outputs (run r33), and its input ports
+choose their target per VC, which took about 1 ns of logic from the
+request path (run r36). Both revisions were laid out and their sign-off
+runs made by one `make signoff` on a clean clone of commit d308ad0, in
+the frozen outline and pin placement (run r37). The base revision is
+signed off: its sign-off run ended in SIGNOFF PASS. The final revision's
+sign-off run ended in SIGNOFF FAIL on one item: the extraction of one
+net of 110,985 (`net37013`) leaves one of its nine pins apart from the
+rest of its wire, although LVS finds the net whole (Open items). Every
+other check of the final revision passed, setup at +0.266 ns among them,
+so the final revision is not signed off. The final revision signed off
+last is release 1.2's (commit 68ac4a8, run r27).
+
+The commits after d308ad0 add two bench cases on the second VC of every
+input, which `make bench` of each revision passed on commit 421d686, and
+records.
 
 The first table gives the specification's targets against the figures
-of run r32, on the RTL of commit bcfcebd. A dash marks a check that was
-not run.
+of run r37, on the RTL of commit d308ad0.
 
-| Target | Specification | Base, r32 | Final, r32 |
+| Target | Specification | Base, r37 | Final, r37 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (slack, gatesim) | run not finished |
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | -0.028 ns, 4 of 29,102 endpoints, TNS -0.057 ns (missed) | -0.154 ns after detailed routing (flow, extracted), before its routed repair |
-| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | met, +0.101 ns | met in the flow after detailed routing |
-| Slew, capacitance, fanout | Liberty limits | met | \- |
-| Throughput, two-word packets on one VC changing output, logical and path addresses, and with deleted headers | >= 3,960 words per 1,000 cycles | 4,000, 4,000, 4,000 | \- |
-| Throughput, packets that keep their output, and the short-packet cases of the next tables | >= 3,960 | 4,000 (row writes 3,990) | \- |
-| Header latency, no contention | <= 14 cycles | 13 | \- |
-| Cells less buffers and ties | at most 128,000 | 73,526 | 81,053 |
-| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 55% after | 50.9% | 53.4% (floorplan check run by hand on the placed database) |
-| Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (the same check) |
-| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 2,018 or 2,019 | \- |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.12% and 0.13% | \- |
-| Mutants caught, all and control logic | at least 85% and 70% | 49 caught, 1 equivalent, 1 survived (`next_asked` never reset) | \- |
-| Coverage, lines and branches | 90% each | passed (3 of 3 items) | \- |
-| Equivalence with the synthesized RTL | proved | proved | \- |
-| Clock-domain crossings | every crossing listed and synchronized | passed | \- |
-| DRC and LVS | clean | clean | \- |
-| Antenna ratio, sign-off check | at most 200 | met | \- (2 nets over a ratio in the route stage's own check) |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (parasitics, 1 net) |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.152 ns, 90,050 endpoints | +0.266 ns, 94,706 endpoints |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.091 ns | +0.122 ns |
+| Slew, capacitance, fanout | Liberty limits | met | met |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.238 ns | 0.294 ns |
+| Throughput, two-word packets on one VC changing output, logical and path addresses, and with deleted headers | >= 3,960 words per 1,000 cycles | 4,000, 4,000, 4,000 | 4,000, 4,000, 4,000 |
+| Throughput, packets that keep their output, and the short-packet cases of the next tables | >= 3,960 | 4,000 (row writes 3,990) | 4,000 (row writes 3,990) |
+| Header latency, no contention | <= 14 cycles | 13 | 13 |
+| Cells less buffers and ties | at most 128,000 | 76,425 | 83,603 |
+| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 57% after | 52.7% | 55.1% |
+| Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check, 0 changes of pins, pin order and outline) |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 2,134 or 2,135 | 136 ring clock, 7 x 2,245 or 2,246 |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.128% | 0.121% |
+| Mutants caught, all and control logic | at least 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Coverage, lines and branches | 90% each | 99.8%, 99.2% | 99.8%, 99.3% |
+| Equivalence with the synthesized RTL | proved | proved | proved |
+| Clock-domain crossings | every crossing listed and synchronized | passed | passed |
+| DRC and LVS | clean | clean | clean |
+| Parasitics, every loaded net extracted whole | every net | 102,331 of 102,331 | 110,984 of 110,985 (missed, `net37013` in part) |
+| Antenna ratio, sign-off check | at most 200 | met | met |
 | DRC with the kit's extra rules | clean | \- | \- |
+
+The mutant figures of run r37 are those of the bench of commit d308ad0.
+On the bench of commit 421d686, `make bench` of each revision left one
+survivor in each (`next_asked` never reset, Open items).
 
 The next table gives the same targets against the figures of release
 1.2's sign-off runs in run r27, at commit cfdb6b9. That build
@@ -97,9 +99,9 @@ of their sign-off runs equals that of runs r20 and r21.
 | DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
-cover release 1.2 and r28 to r34 release 1.3), and `runs/signoff.csv`
-holds the figures recorded by the base revision's sign-off run of r32
-and by the final and `final_m1` sign-off runs of r27. The throughput row "two-word packets
+cover release 1.2 and r28 to r37 release 1.3), and `runs/signoff.csv`
+holds the figures recorded by the base and final sign-off runs of r37
+and by the `final_m1` sign-off run of r27. The throughput row "two-word packets
 that change output" of release 1.2 was measured with packet k of each
 input on VC k mod 2; the same packets on one VC are in the next table.
 
@@ -514,44 +516,29 @@ final revision's patch.
 What follows is not met, not checked, or holds only in part. The items
 on release 1.3 come first.
 
-- This commit's RTL is not laid out or signed off. Release 1.3 was laid
-  out three times from earlier RTL (runs r30 to r32), and setup at 140
-  MHz was missed each time: in run r32 the base revision by 0.028 ns at
-  sign-off (4 endpoints), and the final revision read -0.154 ns after
-  detailed routing, before its routed repair. The worst paths run from
-  an input port's read pipeline to its route queue counts (`unqueued`,
-  `end_at`) and through its request logic to the request registers, and
-  in the base revision from the broadcast unit's source choice through
-  the frame select, which crosses the core. On them, gates that the kit
-  has in one size only and buffers of the smallest size drive long
-  routes, and the capture clocks arrive up to 0.25 ns before the launch
-  clocks. The route stage now repeats its repair after detailed routing
-  while sign-off would flag setup and a round gains (up to 3 rounds). On
-  run r32's final layout (run r35) its first round sized 23 cells and
-  took the worst slack from -0.154 to -0.186 ns (TNS -0.75 to -0.34 ns),
-  since legalization moved the sized cells and their rerouted nets
-  loaded other drivers more, and the second round stopped for lack of
-  gain. The kit's one-size gates (`xor2`, `xnor2`, `nand3`, `o21ai`)
-  leave sizing little to take on the worst paths. A trial layout
-  of the base RTL of commit 1b43f06 (run r34), which differs from this
-  commit's in the order of the lookup starts only, read +0.24 ns of setup slack after
-  placement with ideal clocks and -0.230 ns after global routing and its
-  repair, against -0.10 and -0.226 ns in run r32.
-- The mends of run r33 add 4,524 cells to the base and 4,274 to the
-  final revision (78,050 and 85,327 cells less buffers and ties, run
-  r34). The base revision's placed scan netlist with spares and macros
-  takes 53.0% of the frozen core. The final revision's floorplan check
-  was not run; scaled from its floorplan's effective utilization it
-  would read about 55.3%, over the check's ceiling of 55%, so the final
-  revision's check in `make signoff` would fail. Whether the final
-  revision routes at that density is not known.
-- `test=regs` no longer compares the injection masks with 0 before
-  they are written, and passed from random initial values in Verilator;
-  the gate-level simulation of the sign-off, which failed in run r32,
-  has not been run on it.
+- The final revision is not signed off. In run r37 the sign-off
+  extraction of `net37013`, which a buffer (`place37020`) drives to
+  eight gates, left the pin `_072125_/A2` apart from the rest of the
+  net at every corner, and the parasitics check failed on it (pending
+  row). The route stage's own extraction shows the same two parts. The
+  router's Metal2 path to that pin ends where a vertical Metal2 path of
+  the net ends, and the two paths share no node of the routed wire,
+  while LVS of the same GDS finds the net whole. The path to another pin
+  of the net, `_072135_/A2`, is drawn the same way and was extracted
+  whole, and why the two differ was not found. The route stage looks for router violations,
+  antennas and timing, not for nets that extract in parts, and does not
+  route such a net again. Every other check of the final revision's
+  sign-off run passed.
+- The base revision reads +0.152 ns of setup slack at sign-off and the
+  final revision +0.266 ns (run r37). The route stage's repair after
+  global routing loses about 0.1 ns to the legalization of the cells
+  that it sizes, and a second sizing pass after the legalization took
+  back 0.07 ns on the layout of commit 5ad9766 (run r36); the stage was
+  not changed.
 - The inputs whose two VCs send to two outputs of their own reach 1,982
   to 1,990 words per 1,000 cycles in seeds 1 to 5 (base) and 1 to 3
-  (final), against 1,980, so the margin is under 1%.
+  (final), and 1,988 and 1,982 in the sign-off runs of run r37, against
+  1,980, so the margin is under 1%.
 - In the CI rehearsal of commit 5ad9766 three mutants of the base
   revision survived, and the mutant check passed. Two of them, the rx
   path header's precedence turned off (`rx_first`) and the
@@ -564,8 +551,11 @@ on release 1.3 come first.
   was applied by hand to a copy of the RTL of either revision, on one
   input and one VC, for both VCs of inputs 7 and 2 (`rx_first`) and of
   inputs 0 and 5 (`deferred_of`), and `test=latency` failed on every
-  copy in seed 1. The sign-off command's mutant check has not been run
-  on this bench. The third, `next_asked` never reset, is left (below).
+  copy in seed 1. `make bench` of each revision on a clean clone of
+  commit 421d686, which holds these cases, passed, and its mutant check
+  left one survivor in each revision, `next_asked` never reset (below).
+  The sign-off runs of run r37 used the bench of commit d308ad0 and
+  still list all three.
 - The lookups that run ahead at a backlogged VC cover path and unused
   addresses only. A VC that its source keeps full still looks up each
   logical header at the VC's header, one packet at a time, as interface
@@ -574,16 +564,13 @@ on release 1.3 come first.
   estimate, which a new session on run r30's checkpoint showed to avoid
   EST-0104, but no hold miss was left after detailed routing in runs r31
   and r32, so the routing session's hold repair has not run.
-- The final revision's sign-off run of release 1.3 was not finished in
-  run r32, so its bench, coverage, mutant, equivalence, crossing,
-  timing, power, IR drop, DRC and LVS figures are open. Its route stage
-  left 2 nets over an antenna ratio after 5 rounds. The kit's extra DRC
-  rules were not run on either revision's GDS.
-- The synthesized netlists have 73,526 (base) and 81,053 (final) cells
-  less buffers and ties, and take 50.9% and 53.4% of the frozen core
-  with spares and macros. The floorplan check's ceiling was raised from
-  53% to 55% for the final revision (run r32, design specification,
-  section 5).
+- The kit's extra DRC rules were not run on either revision's GDS of
+  run r37.
+- The synthesized netlists of run r37 have 76,425 (base) and 83,603
+  (final) cells less buffers and ties, and take 52.7% and 55.1% of the
+  frozen core with spares and macros. The floorplan check's ceiling was
+  raised from 55% to 57% for the final revision (run r36, design
+  specification, section 5).
 - The core reset's assertion is now a path from its synchronizer through
   the reset tree and the flip-flops' clear arcs. OpenSTA does not time
   through clear arcs by default, and whether the sign-off timing check
