@@ -463,7 +463,11 @@ minutes for each revision and the route stage about 70 minutes at
 for the final revision at `THREADS=4` to 6. The final revision's run
 was ended by the kernel for lack of memory while both extra-rule DRC
 runs and another route stage ran beside it (run r21), so it is best run
-with no more than one DRC run beside it.
+with no more than one DRC run beside it. In run r37, with both
+revisions side by side, the stages to the clock tree took about 21
+minutes, the route stage 1 hour 43 minutes (base) and 1 hour 53 minutes
+(final) at 7 threads each, the sign-off runs 35 and 52 minutes at 6
+threads, and the whole `make signoff` 3 hours 34 minutes.
 
 ## Tools
 
