@@ -160,3 +160,17 @@ min    = 3960
 [[goal]]
 figure = "bench_words_per_kcycle_one_word_rotating"
 min    = 1980
+
+# FIGURE words_per_kcycle_two_outputs_mixed: the traffic of
+# words_per_kcycle_two_outputs over 20,000 cycles, with inputs 0 and 2
+# sending each packet whole and inputs 1 and 3 choosing the VC of every
+# word at random
+[[goal]]
+figure = "bench_words_per_kcycle_two_outputs_mixed"
+min    = 1980
+
+# FIGURE words_per_kcycle_two_outputs_random: the same with every input
+# choosing the VC of every word at random
+[[goal]]
+figure = "bench_words_per_kcycle_two_outputs_random"
+min    = 1980

@@ -126,6 +126,8 @@ module rtr_core_tb;
   int     resets_seen         = 0;
 
   // Lane controllers, receive side of the core
+  typedef enum {LANE_ALTERNATE, LANE_WHOLE, LANE_RANDOM} lane_order_t;
+
   rtr_packet   lane_packets [PORTS][8][$];
   int          lane_index   [PORTS][8] = '{default: '{default: 0}};
   int          lane_credit  [PORTS][8] = '{default: '{default: 0}};
@@ -137,6 +139,7 @@ module rtr_core_tb;
   int          lane_rate    [PORTS] = '{default: 100};
   int          lane_rr      [PORTS] = '{default: 0};
   longint      lane_release [PORTS] = '{default: 0};
+  lane_order_t lane_order   [PORTS] = '{default: LANE_ALTERNATE};
   int          sequence_number [PORTS][8] = '{default: '{default: 0}};
   int          frame_number    = 0;
   bit          table_reader_on = 0;
@@ -266,6 +269,27 @@ module rtr_core_tb;
     end
   endfunction
 
+  // The VC of the next word, or -1 to send nothing. LANE_WHOLE stays on
+  // the VC of a started packet, even while it has no credit, and takes
+  // turns at packet starts. LANE_RANDOM draws among the VCs that can send.
+  function automatic int lane_pick(int port);
+    int choices [$];
+    for (int v = 0; v < NUM_VC; v++) begin
+      if (lane_order[port] == LANE_WHOLE && lane_index[port][v] > 0)
+        return lane_can_send(port, v) ? v : -1;
+      if (lane_can_send(port, v))
+        choices.push_back(v);
+    end
+    if (choices.size() == 0)
+      return -1;
+    if (lane_order[port] == LANE_RANDOM)
+      return choices[$urandom_range(choices.size() - 1)];
+    foreach (choices[k])
+      if (choices[k] > lane_rr[port])
+        return choices[k];
+    return choices[0];
+  endfunction
+
   function automatic void lane_step(int port);
     int       source;
     rtr_frame frame;
@@ -300,6 +324,16 @@ module rtr_core_tb;
 
     if (cycle < lane_release[port] || $urandom_range(99) >= lane_rate[port])
       return;
+
+    // Interleaving orders, packet words only
+    if (lane_order[port] != LANE_ALTERNATE) begin
+      source = lane_pick(port);
+      if (source >= 0) begin
+        lane_send_word(port, source);
+        lane_rr[port] = source;
+      end
+      return;
+    end
 
     for (int k = 1; k <= NUM_VC + 2; k++) begin
       source = (lane_rr[port] + k) % (NUM_VC + 2);
@@ -1009,6 +1043,7 @@ module rtr_core_tb;
     rotating_long_packets();
     two_output_packets();
     one_word_paths();
+    interleaved_lanes();
   endtask
 
   // Two-word logical-address packets, each input to the output of the
@@ -1560,21 +1595,21 @@ module rtr_core_tb;
   endtask
 
   // Inputs 0 to 3 send logical packets of 2 to 8 words on both VCs, VC 0
-  // to output p and VC 1 to output p + 4, and each lane alternates its two
-  // VCs. No other input sends. The figure is the lower of the words in and
-  // out, against 2,000 for four inputs.
-  task automatic two_output_packets();
+  // to output p and VC 1 to output p + 4, and in the default lane order
+  // each lane alternates its two VCs. No other input sends. The rate is
+  // the lower of the words in and out, against 2,000 for four inputs.
+  task automatic two_output_rate(int warmup, int window, output longint rate);
     longint tx_start;
     longint rx_start;
     longint start;
     longint words_in;
     longint words_out;
-    for (int step = 0; step < (RATE_WARMUP + RATE_WINDOW) / 16 + 1; step++) begin
+    for (int step = 0; step < (warmup + window) / 16 + 1; step++) begin
       for (int p = 0; p < 4; p++)
         for (int v = 0; v < 2; v++)
           while (lane_backlog(p, v) < 6)
             void'(send_packet(p, v, 32 + p + 4 * v, $urandom_range(2, 8)));
-      if (step == RATE_WARMUP / 16) begin
+      if (step == warmup / 16) begin
         start    = cycle;
         tx_start = tx_words;
         rx_start = rx_words;
@@ -1583,8 +1618,37 @@ module rtr_core_tb;
     end
     words_in  = (rx_words - rx_start) * 1000 / (cycle - start);
     words_out = (tx_words - tx_start) * 1000 / (cycle - start);
-    $display("FIGURE words_per_kcycle_two_outputs %0d", words_in < words_out ? words_in : words_out);
+    rate      = words_in < words_out ? words_in : words_out;
     wait_idle(8000);
+  endtask
+
+  task automatic two_output_packets();
+    longint rate;
+    two_output_rate(RATE_WARMUP, RATE_WINDOW, rate);
+    $display("FIGURE words_per_kcycle_two_outputs %0d", rate);
+  endtask
+
+  // The same traffic in other lane orders. Even inputs send whole packets
+  // while odd inputs draw the VC of every word, then all four draw. The
+  // window is long because a lane that sends slightly faster than the
+  // core drains it takes more than 10,000 cycles to fill its two VCs.
+  localparam int INTERLEAVE_WARMUP = 2000;
+  localparam int INTERLEAVE_WINDOW = 20000;
+
+  task automatic interleaved_lanes();
+    longint rate;
+    for (int p = 0; p < 4; p++)
+      lane_order[p] = p % 2 == 0 ? LANE_WHOLE : LANE_RANDOM;
+    two_output_rate(INTERLEAVE_WARMUP, INTERLEAVE_WINDOW, rate);
+    $display("FIGURE words_per_kcycle_two_outputs_mixed %0d", rate);
+
+    for (int p = 0; p < 4; p++)
+      lane_order[p] = LANE_RANDOM;
+    two_output_rate(INTERLEAVE_WARMUP, INTERLEAVE_WINDOW, rate);
+    $display("FIGURE words_per_kcycle_two_outputs_random %0d", rate);
+
+    for (int p = 0; p < 4; p++)
+      lane_order[p] = LANE_ALTERNATE;
   endtask
 
   // One-word path packets, each input to an output of its own, then to a
@@ -1606,6 +1670,7 @@ module rtr_core_tb;
     rotating_long_packets();
     two_output_packets();
     one_word_paths();
+    interleaved_lanes();
   endtask
 
   // ----------------------------------------------------------------------
@@ -3953,8 +4018,8 @@ module rtr_core_tb;
       "resets":             watchdog_cycles = 130000;
       "ring_resets":        watchdog_cycles = 100000;
       "random", "two_vc":   watchdog_cycles = 50000;
-      "workload":           watchdog_cycles = 110000;
-      "rates":              watchdog_cycles = 50000;
+      "workload":           watchdog_cycles = 150000;
+      "rates":              watchdog_cycles = 100000;
       "latency":            watchdog_cycles = 50000;
       default:              watchdog_cycles = 30000;
     endcase
