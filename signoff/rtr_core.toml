@@ -156,10 +156,11 @@ figure = "bench_words_per_kcycle_one_word_path"
 min    = 3960
 
 # FIGURE words_per_kcycle_one_word_rotating: the same packets with a new
-# output for every packet, which run at half rate (2,000 less 1%)
+# output for every packet, packet k of input i to output (i + k) mod 8,
+# held to full rate as with a fixed output
 [[goal]]
 figure = "bench_words_per_kcycle_one_word_rotating"
-min    = 1980
+min    = 3960
 
 # FIGURE words_per_kcycle_two_outputs_mixed: the traffic of
 # words_per_kcycle_two_outputs over 20,000 cycles, with inputs 0 and 2

@@ -1651,8 +1651,10 @@ module rtr_core_tb;
       lane_order[p] = LANE_ALTERNATE;
   endtask
 
-  // One-word path packets, each input to an output of its own, then to a
-  // new output with every packet
+  // One-word path packets on one VC, each input to an output of its own,
+  // then packet k of input i to output (i + k) mod 8. Every lane sends its
+  // packet k in the same cycle, so no two inputs offer a packet to one
+  // output at once, and both figures are held to full rate.
   task automatic one_word_paths();
     longint rate;
     packet_rate(1, 1, 0, rate);
