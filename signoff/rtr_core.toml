@@ -156,7 +156,22 @@ figure = "bench_words_per_kcycle_one_word_path"
 min    = 3960
 
 # FIGURE words_per_kcycle_one_word_rotating: the same packets with a new
-# output for every packet, which run at half rate (2,000 less 1%)
+# output for every packet, packet k of input i to output (i + k) mod 8,
+# held to full rate as with a fixed output
 [[goal]]
 figure = "bench_words_per_kcycle_one_word_rotating"
+min    = 3960
+
+# FIGURE words_per_kcycle_two_outputs_mixed: the traffic of
+# words_per_kcycle_two_outputs over 20,000 cycles, with inputs 0 and 2
+# sending each packet whole and inputs 1 and 3 choosing the VC of every
+# word at random
+[[goal]]
+figure = "bench_words_per_kcycle_two_outputs_mixed"
+min    = 1980
+
+# FIGURE words_per_kcycle_two_outputs_random: the same with every input
+# choosing the VC of every word at random
+[[goal]]
+figure = "bench_words_per_kcycle_two_outputs_random"
 min    = 1980
