@@ -727,9 +727,10 @@ RTL already applied, and were fixed in the documents.
        half rate: the input learns of a grant two cycles after it and the
        next output sees the request two cycles later.
      - moderate
-     - None in the design; interface 3.3 states the half rate. The
-       requirement's rate is met by packets of two words or more.
-     - \-
+     - The input also names the output of the next header, which grants
+       it two or three cycles after another output's grant of the
+       channel (design specification, section 3.2, and Table 10).
+     - bench figure ``words_per_kcycle_one_word_rotating``
    * - R13-8
      - A core and a ring reset together can cut a table write after one
        copy is written, and the repeat is lost with the ring request.
@@ -832,3 +833,41 @@ cycle. Table 9 lists the findings.
        section 3.1).
      - ``test=latency``, whose sweep of ``lone_header_beside_backlog``
        runs offsets 24 to 31; offset 24 is where the case arises
+
+9 Review of the next-header request
+===================================
+
+A change of release 1.3 lets a request that holds one VC alone, whose
+word 0 ends its packet, also name the output of that VC's next header,
+which the output grants only two or three cycles after another output
+has granted the channel. It also lets a channel stop holding the target
+when a grant arrives and the arbiter's next slot holds no further word
+of the channel (design specification, section 3.2). The RTL change and
+the changed sections of both specifications were read by a reader who
+had no part in them, after the RTL was written. The reader worked the
+grant window, the order of grants within a VC, two grants to one input
+in one cycle, chains over two and three outputs, commitments, claims,
+output disable, deleted headers and discards by hand, cycle by cycle,
+and ran a stress case of mixed one-word and longer packets on both VCs,
+written for the review in a copy of the testbench and not kept, over
+320 seeds of the base revision, in which every assertion and the
+reference model held. The final revision's group packets were
+read, not simulated, in that review. Table 10 lists the findings.
+
+.. list-table:: Table 10. Findings of the review of the next-header request
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - ``req_next_tail`` took the tail bit of the word after a one-word
+       next header, which belongs to the packet after it, against its
+       description in Table 4. A header that ends its packet never
+       commits, so no grant changed.
+     - minor
+     - The tail bit is masked when the next header ends its packet.
+     - \-

@@ -322,11 +322,9 @@ once, which is 4,000 words per 1,000 cycles for the core. This holds for
 packets of two words or more whatever their addresses, on one VC or on
 both, whether consecutive packets of a VC keep their output or change it
 and whether their headers are kept or deleted, and for path-addressed
-packets of one word that keep their output. One-word packets whose
-output changes from one packet to the next run at half rate, because an
-input learns of a grant two cycles after it and the next output sees its
-request two cycles after that. Logical-address packets of one word run at half
-rate, because a table serves one lookup a cycle for four inputs. A VC
+packets of one word, whether they keep their output or change it.
+Logical-address packets of one word run at half rate, because a table
+serves one lookup a cycle for four inputs. A VC
 whose input has filled it while its output was blocked looks up each
 waiting packet with a logical address when the packet reaches the head
 of the VC, and one with a path address once every older packet of

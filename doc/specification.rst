@@ -230,15 +230,19 @@ first word and its output VC is open (scheduled, holding credit and
 enabled) but locked to another input. The status vector is one cycle
 old.
 
-Each input port requests one output at a time, its target. The target is
+Each input port requests one output at a time, its target, and names at
+most one more output for the next header of one VC (below). The target is
 chosen by round robin among the outputs for which the port has a ready or
 a waiting channel. A target with a ready channel is kept while that
 channel stays ready, for at most 16 cycles in which another output has a
 ready channel, grants or not. A channel also stops holding the target
-in the cycle in which a grant arrives that commits no slot, after which it has
-one word left in the head buffer, or a next word that ends the packet,
-when that word is in the request that the arbiter sees in its next slot
-(the input knows it from its own request, as for a commitment below).
+in the cycle in which a grant arrives that commits no slot, when the
+request that the arbiter sees in its next slot holds no further word of
+the channel, or holds its next word and that word is its last one in
+the head buffer or ends the packet (the input knows it from its own
+request, as for a commitment below). A channel that its lane feeds
+slower than every second slot therefore does not hold an output while
+another output has ready words of the port's other VC.
 The port can then move to another output's ready channel without an
 idle slot. If the old target does not grant the word in that slot, the
 channel is requested there again later. A target with only a waiting
@@ -254,7 +258,10 @@ data word, say) takes the target from any other output, unless that
 target is itself held by such a packet, as soon as its first word is
 ready. Once the last word of a channel's packet is granted, the channel
 keeps the target only if it has already requested the header of its next
-packet (below), so the port chooses its target again at every packet end.
+packet (below), or if its next packet continues on the same output with
+two words to send while no channel of the port for another output has
+two (a full channel). Otherwise the port chooses its target again at the
+packet end.
 From that cycle the channel is ready with its next packet, on the output
 that the packet's route queue entry names (rule 2 of section 3.1), past
 its header when the header is deleted. The new target is requested in
@@ -267,6 +274,21 @@ a group route can move to another member while no word of its packet is
 granted, and it is then held out of the request for 3 cycles (Section
 3.5).
 
+A request that holds one VC alone, whose word 0 ends its packet, also
+names the output of the next packet of that VC (the next-header request)
+when that packet's header is in the head buffer, its route queue entry
+is filled, routable, not a group and names another enabled output, and
+no word of the VC is granted ahead by commitment. That output may grant
+the header only two or three cycles after another output has granted
+the same input channel, which is then the grant of word 0, and never
+sends word 0. Each arbiter registers the grants of the other seven
+outputs for this. So a one-word packet whose grant commits no slot is
+followed on another output two cycles later, without waiting for the
+input to learn of the grant. Because the request holds no other VC, the
+old target grants this input nothing else in those cycles, so an input
+still receives at most one grant a cycle, and the header is never
+granted ahead of the word before it.
+
 The request names the target and, for each VC bound there, its next two
 words that are not yet granted (word 0 and word 1): whether each can be
 sent, whether each ends its packet, and whether each is the first word of
@@ -275,7 +297,7 @@ the packet (the tail bit). Word 1 lies beyond the end of the current
 packet only when it is the header of the next packet, whose route queue
 entry is filled, routable and names the same output and does not delete
 the header (a one-word packet's header is never deleted), and
-the port has no ready or waiting channel for another output in that
+the port has no full or waiting channel for another output in that
 cycle. Word 1 is a first word exactly when word 0 ends its packet. A
 channel that has requested such a header stays ready when the grant of
 its end word arrives, so the port keeps the target for that header,
@@ -665,6 +687,26 @@ of the cycle in which ``lk_rsp_valid`` is high.
      - 2 per VC
      - in_port register
      - bit ``k``: word ``k`` can be sent and is its packet's first word
+   * - ``req_next_valid``
+     - 1
+     - in_port register
+     - a next-header request to ``req_next_target``
+   * - ``req_next_target``
+     - 3
+     - in_port register
+     - output of the next header
+   * - ``req_next_vc``
+     - 3
+     - in_port register
+     - VC of the next header
+   * - ``req_next_end``
+     - 1
+     - in_port register
+     - the next header ends its packet
+   * - ``req_next_tail``
+     - 1
+     - in_port register
+     - the word after the next header is held and ends the packet
    * - ``gnt_valid``
      - 1
      - out_arbiter register
@@ -698,7 +740,9 @@ of the cycle in which ``lk_rsp_valid`` is high.
      - out_arbiter register
      - output enabled
 
-An input port reduces the status of each output VC on arrival to one
+Every arbiter also receives ``gnt_valid``, ``gnt_port`` and ``gnt_vc``
+of the other seven outputs, registered on arrival, for the next-header
+requests. An input port reduces the status of each output VC on arrival to one
 usable bit (credit, scheduled, enabled, and free or locked by this port,
 since the output VC keeps its VC number) and keeps ``st_enable`` apart for
 the discard of cut packets.

@@ -33,6 +33,11 @@ module in_port
   output logic [2*NUM_VC-1:0]                   req_end,
   output logic [2*NUM_VC-1:0]                   req_first,
   output logic [NUM_VC-1:0]                     req_tail,
+  output logic                                  req_next_valid,
+  output logic [PORT_BITS-1:0]                  req_next_target,
+  output logic [VC_BITS-1:0]                    req_next_vc,
+  output logic                                  req_next_end,
+  output logic                                  req_next_tail,
 
   input  logic [NUM_PORTS-1:0]                  gnt_valid,
   input  logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port,
@@ -175,6 +180,7 @@ module in_port
   logic [NUM_VC-1:0]    committed;
   logic [NUM_VC-1:0]    offered_in;
   logic [NUM_VC-1:0]    offered_end_in;
+  logic [NUM_VC-1:0]    spent_in;
 
   always_comb begin
     grant_vc_in   = '0;
@@ -214,6 +220,7 @@ module in_port
       offered_in[v]      = grant_pop_in[v] && !grant_commit_in && req_valid && req_target == grant_from_in
                            && (committed[v] ? req_count[2*v] : req_count[2*v+1]);
       offered_end_in[v]  = offered_in[v] && (committed[v] ? req_end[2*v] : req_end[2*v+1]);
+      spent_in[v]        = grant_pop_in[v] && !grant_commit_in && !offered_in[v];
     end
   end
 
@@ -228,6 +235,7 @@ module in_port
   logic [NUM_VC-1:0]    promised_end_now;
   logic [NUM_VC-1:0]    offered;
   logic [NUM_VC-1:0]    offered_end;
+  logic [NUM_VC-1:0]    spent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,6 +252,7 @@ module in_port
       promised_end_now <= '0;
       offered          <= '0;
       offered_end      <= '0;
+      spent            <= '0;
     end else begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         open_q[o] <= open_in[o];
@@ -258,6 +267,7 @@ module in_port
       promised_end_now <= promised_end_in;
       offered          <= offered_in;
       offered_end      <= offered_end_in;
+      spent            <= spent_in;
     end
   end
 
@@ -1310,6 +1320,7 @@ module in_port
   logic [NUM_VC-1:0]    channel_ready;
   logic [NUM_VC-1:0]    channel_wait;
   logic [NUM_VC-1:0]    channel_kept;
+  logic [NUM_VC-1:0]    channel_full;
   logic [NUM_VC-1:0]    channel_fresh;
   logic [NUM_VC-1:0]    others_busy;
   logic [1:0]           count_left  [NUM_VC];
@@ -1371,13 +1382,7 @@ module in_port
 
       channel_ready[v] = word_ok[v] && usable_here;
       channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
-      // A word that the arbiter sees in its next slot without a commitment
-      // (offered) and that is the channel's last one in the head buffer or
-      // ends its packet keeps no target, so the port can move to another
-      // output without an idle slot. Unless the arbiter grants it there,
-      // the word is requested again later.
-      channel_kept[v]  = channel_ready[v] && (!cur_end[v] || next_held[v])
-                         && !(offered[v] && (offered_end[v] || !second_here[v]));
+      channel_full[v]  = channel_ready[v] && second_here[v] && !word_end[v];
       channel_fresh[v] = channel_ready[v] && fresh[v] && !cur_end[v];
     end
 
@@ -1387,9 +1392,28 @@ module in_port
       end
     end
 
+    // A word that the arbiter sees in its next slot without a commitment
+    // (offered) and that is the channel's last one in the head buffer or
+    // ends its packet keeps no target, so the port can move to another
+    // output without an idle slot. Unless the arbiter grants it there,
+    // the word is requested again later. A grant that leaves the next
+    // slot with no word of the channel (spent) keeps no target either,
+    // since a channel fed slower than its output would otherwise hold it
+    // while another output has a backlog. At a packet end the channel
+    // keeps the target for its next packet on the same output when it
+    // holds two words and no channel for another output does (full), so
+    // the port does not move to a channel that can fill only every second
+    // slot.
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic others_full;
+      others_full     = (channel_full & ~same_target[v]) != '0;
+      channel_kept[v] = channel_ready[v] && (!cur_end[v] || next_held[v] || (channel_full[v] && !others_full))
+                        && !spent[v] && !(offered[v] && (offered_end[v] || !second_here[v]));
+    end
+
     for (int v = 0; v < NUM_VC; v++) begin
       logic second_ok;
-      others_busy[v] = ((channel_ready | channel_wait) & ~same_target[v]) != '0;
+      others_busy[v] = ((channel_full | channel_wait) & ~same_target[v]) != '0;
       second_ok      = word_ok[v] && second_here[v] && (!word_end[v] || (next_same[v] && !others_busy[v]));
       count_left[v]  = {second_ok, word_ok[v]};
       end_left[v]    = {second_ok && second_end[v], word_ok[v] && word_end[v]};
@@ -1536,6 +1560,33 @@ module in_port
     end
   end
 
+  // Next packet on another output
+  // When the request holds only one VC and its word 0 ends the packet, the
+  // header behind it is also requested from its own output (next_here),
+  // which may grant it only two or three cycles after another output has
+  // granted this VC. The grant of a one-word packet commits no slot, so
+  // the input would otherwise learn of it too late to request the next
+  // output in time. No word ahead may be committed, because the
+  // other output's grant must be the grant of word 0.
+  logic [NUM_VC-1:0]    next_here;
+  logic [PORT_BITS-1:0] next_port [NUM_VC];
+
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      logic entry_ok;
+      logic clear;
+      logic alone;
+
+      entry_ok = cur_end[v] ? entry_plain[v][1] && (!entry_delete[v][1] || second_end[v])
+                            : entry_plain[v][0] && (!entry_delete[v][0] || second_end[v]);
+      next_port[v] = cur_end[v] ? entry_target[v][1] : entry_target[v][0];
+      clear        = !(grant_pop[v] ? promised_now[v] : committed[v]);
+      alone        = (bound & ~(NUM_VC'(1) << v)) == '0;
+      next_here[v] = !fast_take && bound[v] && alone && clear && word_end[v] && second_here[v] && !count_left[v][1]
+                     && entry_ok && next_port[v] != channel_target[v] && st_enable_q[next_port[v]];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid  <= 1'b0;
@@ -1546,9 +1597,23 @@ module in_port
       req_tail   <= '0;
       next_taken <= '0;
       next_asked <= '0;
+      req_next_valid  <= 1'b0;
+      req_next_target <= '0;
+      req_next_vc     <= '0;
+      req_next_end    <= 1'b0;
+      req_next_tail   <= 1'b0;
     end else begin
       req_valid  <= next_valid;
       req_target <= next_target;
+      req_next_valid <= next_here != '0;
+      for (int v = 0; v < NUM_VC; v++) begin
+        if (next_here[v]) begin
+          req_next_target <= next_port[v];
+          req_next_vc     <= VC_BITS'(v);
+          req_next_end    <= second_end[v];
+          req_next_tail   <= !second_end[v] && tail_end[v];
+        end
+      end
       for (int v = 0; v < NUM_VC; v++) begin
         if (fast_take) begin
           req_count[2*v +: 2] <= result_vc_hot[v] ? count_routed[v] : 2'd0;
@@ -1566,7 +1631,7 @@ module in_port
         // (next_held): next_asked is this cycle's request of it, which
         // next_taken holds until the head packet ends. Outside a packet
         // end, word 0 is that header only behind a committed end word.
-        next_asked[v] <= !fast_take && bound[v] && (first_left[v][1] || (end_promised[v] && first_left[v][0]));
+        next_asked[v] <= !fast_take && bound[v] && (first_left[v][1] || (end_promised[v] && first_left[v][0]) || next_here[v]);
         next_taken[v] <= !pop_end[v] && next_held[v];
       end
     end

@@ -18,6 +18,15 @@ module out_arbiter
   input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_end,
   input  logic [NUM_PORTS*2*NUM_VC-1:0]  req_first,
   input  logic [NUM_PORTS*NUM_VC-1:0]    req_tail,
+  input  logic [NUM_PORTS-1:0]           req_next_valid,
+  input  logic [NUM_PORTS*PORT_BITS-1:0] req_next_target,
+  input  logic [NUM_PORTS*VC_BITS-1:0]   req_next_vc,
+  input  logic [NUM_PORTS-1:0]           req_next_end,
+  input  logic [NUM_PORTS-1:0]           req_next_tail,
+
+  input  logic [NUM_PORTS-1:0]           all_gnt_valid,
+  input  logic [NUM_PORTS*PORT_BITS-1:0] all_gnt_port,
+  input  logic [NUM_PORTS*VC_BITS-1:0]   all_gnt_vc,
 
   output logic                           gnt_valid,
   output logic [PORT_BITS-1:0]           gnt_port,
@@ -243,11 +252,17 @@ module out_arbiter
   // would otherwise merge these registers across the eight arbiters and
   // put a chip-long wire in front of the grant. First words of a port
   // other than a claimer are masked here, from the claim register, so the
-  // claim stays off the grant path.
+  // claim stays off the grant path. A request of a port's next header
+  // (req_next) fills word 1 of its VC alone and marks the channel, whose
+  // word 0 waits at another output.
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_count_q;
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_end_q;
   logic [NUM_PORTS*2*NUM_VC-1:0]  req_first_q;
   logic [NUM_PORTS*NUM_VC-1:0]    req_tail_q;
+  logic [NUM_PORTS-1:0]           next_only;
+  logic [NUM_PORTS*NUM_VC-1:0]    elsewhere;
+  logic [NUM_PORTS*NUM_VC-1:0]    elsewhere_q;
+  logic [NUM_PORTS*NUM_VC-1:0]    elsewhere_q2;
   logic [NUM_VC-1:0]              claim_valid;
   logic [NUM_VC-1:0][PORT_BITS-1:0] claim_port;
   logic                           credit_pulse;
@@ -262,6 +277,9 @@ module out_arbiter
       req_end_q    <= '0;
       req_first_q  <= '0;
       req_tail_q   <= '0;
+      next_only    <= '0;
+      elsewhere_q  <= '0;
+      elsewhere_q2 <= '0;
       credit_pulse <= 1'b0;
       credit_vc    <= '0;
       slot_q       <= '0;
@@ -278,17 +296,40 @@ module out_arbiter
                                                 & {2{!claim_valid[v] || claim_port[v] == PORT_BITS'(p)}};
           end
         end else begin
-          req_count_q[p*2*NUM_VC +: 2*NUM_VC] <= '0;
-          req_end_q[p*2*NUM_VC +: 2*NUM_VC]   <= '0;
-          req_first_q[p*2*NUM_VC +: 2*NUM_VC] <= '0;
-          req_tail_q[p*NUM_VC +: NUM_VC]      <= '0;
+          for (int v = 0; v < NUM_VC; v++) begin
+            logic here;
+            here = req_next_valid[p] && req_next_target[p*PORT_BITS +: PORT_BITS] == PORT_BITS'(PORT)
+                   && req_next_vc[p*VC_BITS +: VC_BITS] == VC_BITS'(v);
+            req_count_q[(p*NUM_VC+v)*2 +: 2] <= {here, 1'b0};
+            req_end_q[(p*NUM_VC+v)*2 +: 2]   <= {here && req_next_end[p], 1'b0};
+            req_first_q[(p*NUM_VC+v)*2 +: 2] <= {here && (!claim_valid[v] || claim_port[v] == PORT_BITS'(p)), 1'b0};
+            req_tail_q[p*NUM_VC+v]           <= here && req_next_tail[p];
+          end
         end
+        next_only[p] <= !(req_valid[p] && req_target[p*PORT_BITS +: PORT_BITS] == PORT_BITS'(PORT));
       end
+      elsewhere_q  <= elsewhere;
+      elsewhere_q2 <= elsewhere_q;
       credit_pulse <= tx_credit;
       credit_vc    <= tx_credit_vc;
       slot_q       <= slot;
       bc_req_q     <= bc_req;
       bc_seq_q     <= bc_seq;
+    end
+  end
+
+  // Grants of the other outputs, as the channels they name
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        elsewhere[p*NUM_VC+v] = 1'b0;
+        for (int o = 0; o < NUM_PORTS; o++) begin
+          if (o != PORT && all_gnt_valid[o] && all_gnt_port[o*PORT_BITS +: PORT_BITS] == PORT_BITS'(p)
+              && all_gnt_vc[o*VC_BITS +: VC_BITS] == VC_BITS'(v)) begin
+            elsewhere[p*NUM_VC+v] = 1'b1;
+          end
+        end
+      end
     end
   end
 
@@ -324,7 +365,19 @@ module out_arbiter
   // grant of the previous cycle needs no term, since the slot after any
   // grant is closed, so at most one grant is unseen. A committed grant is
   // in the request from the cycle in which it is made, since the input
-  // learns of it with the grant before.
+  // learns of it with the grant before. A next header request (next_only)
+  // takes word 1 only after another output's grant of the channel two or
+  // three cycles ago, and its word 0 is never sent here.
+  logic [NUM_PORTS*NUM_VC-1:0] skip;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VC; v++) begin
+        skip[p*NUM_VC+v] = recent[p*NUM_VC+v] || (next_only[p] && (elsewhere_q[p*NUM_VC+v] || elsewhere_q2[p*NUM_VC+v]));
+      end
+    end
+  end
+
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_next;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] has_first;
   logic [NUM_VC-1:0][NUM_PORTS-1:0] next_is_last;
@@ -334,10 +387,10 @@ module out_arbiter
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int v = 0; v < NUM_VC; v++) begin
-        has_next[v][p]     = req_count_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
-        has_first[v][p]    = req_first_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
-        next_is_last[v][p] = req_end_q[(p*NUM_VC+v)*2 + recent[p*NUM_VC+v]];
-        last_follows[v][p] = recent[p*NUM_VC+v] ? req_tail_q[p*NUM_VC+v]
+        has_next[v][p]     = req_count_q[(p*NUM_VC+v)*2 + skip[p*NUM_VC+v]];
+        has_first[v][p]    = req_first_q[(p*NUM_VC+v)*2 + skip[p*NUM_VC+v]];
+        next_is_last[v][p] = req_end_q[(p*NUM_VC+v)*2 + skip[p*NUM_VC+v]];
+        last_follows[v][p] = skip[p*NUM_VC+v] ? req_tail_q[p*NUM_VC+v]
                                                 : req_count_q[(p*NUM_VC+v)*2 + 1] && req_end_q[(p*NUM_VC+v)*2 + 1];
       end
     end

@@ -213,6 +213,11 @@ module rtr_core
   logic [NUM_PORTS*2*NUM_VC-1:0]         req_end;
   logic [NUM_PORTS*2*NUM_VC-1:0]         req_first;
   logic [NUM_PORTS*NUM_VC-1:0]           req_tail;
+  logic [NUM_PORTS-1:0]                  req_next_valid;
+  logic [NUM_PORTS*PORT_BITS-1:0]        req_next_target;
+  logic [NUM_PORTS*VC_BITS-1:0]          req_next_vc;
+  logic [NUM_PORTS-1:0]                  req_next_end;
+  logic [NUM_PORTS-1:0]                  req_next_tail;
 
   logic [NUM_PORTS-1:0]                  gnt_valid;
   logic [NUM_PORTS*PORT_BITS-1:0]        gnt_port;
@@ -426,6 +431,11 @@ module rtr_core
       .req_end      (req_end[n*2*NUM_VC +: 2*NUM_VC]),
       .req_first    (req_first[n*2*NUM_VC +: 2*NUM_VC]),
       .req_tail     (req_tail[n*NUM_VC +: NUM_VC]),
+      .req_next_valid  (req_next_valid[n]),
+      .req_next_target (req_next_target[n*PORT_BITS +: PORT_BITS]),
+      .req_next_vc     (req_next_vc[n*VC_BITS +: VC_BITS]),
+      .req_next_end    (req_next_end[n]),
+      .req_next_tail   (req_next_tail[n]),
       .gnt_valid    (gnt_valid),
       .gnt_port     (gnt_port),
       .gnt_vc       (gnt_vc),
@@ -465,6 +475,14 @@ module rtr_core
       .req_end      (req_end),
       .req_first    (req_first),
       .req_tail     (req_tail),
+      .req_next_valid  (req_next_valid),
+      .req_next_target (req_next_target),
+      .req_next_vc     (req_next_vc),
+      .req_next_end    (req_next_end),
+      .req_next_tail   (req_next_tail),
+      .all_gnt_valid   (gnt_valid),
+      .all_gnt_port    (gnt_port),
+      .all_gnt_vc      (gnt_vc),
       .gnt_valid    (gnt_valid[n]),
       .gnt_port     (gnt_port[n*PORT_BITS +: PORT_BITS]),
       .gnt_vc       (gnt_vc[n*VC_BITS +: VC_BITS]),

@@ -2508,7 +2508,7 @@ module rtr_core_tb;
   endtask
 
   // An input streams two-word packets with one address on VC 0 to output
-  // A while a packet of its VC 1 waits for output B. While VC 1 is ready
+  // A while a packet of its VC 1 waits for output B. While VC 1 is full
   // or waiting, the VC 0 channel may not request the header of its next
   // packet, so at the next end word of VC 0 the target round robin moves
   // to B. The rounds of stream_round, first with B free, then with B held
