@@ -1,8 +1,8 @@
-diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
---- a/rtl/in_port.sv
-+++ b/rtl/in_port.sv
-@@ -93,6 +93,7 @@
-   localparam logic [3:0] REG_BCAST_DROP = 4'd4;
+# ----------------------------------------------------------------------
+# final_rtl.patch
+# Adaptive group routing and IN_CTRL of the final revision
+# ----------------------------------------------------------------------
+
 diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
 --- a/rtl/in_port.sv
 +++ b/rtl/in_port.sv
