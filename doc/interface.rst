@@ -326,11 +326,9 @@ packets of one word, whether they keep their output or change it.
 Logical-address packets of one word run at half rate, because a table
 serves one lookup a cycle for four inputs. A VC
 whose input has filled it while its output was blocked looks up each
-waiting packet with a logical address when the packet reaches the head
-of the VC, and one with a path address once every older packet of
-the VC has its route and the header is among the next words to be sent.
-It returns to the rates above once its source pauses and the VC drains
-(design specification, section 3.1).
+waiting packet once every older packet of the VC has its route and the
+header is among the next words to be sent (design specification,
+section 3.1).
 
 4 Switching
 ===========

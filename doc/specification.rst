@@ -198,8 +198,8 @@ The rules below are checked in every cycle.
 3. A VC at its header starts a head lookup only while its queue is empty
    and its ``unqueued`` count is not zero. While the head packet has its
    route, the oldest packet without an entry is looked up from the cycle
-   after its header is found in the head buffer, when that header holds a
-   path or unused address, and takes the next entry. The search runs on
+   after its header is found in the head buffer, and takes the next
+   entry. A logical address then needs the port's table slot. The search runs on
    the registers of the cycle before, and a VC waits a cycle after such a
    start for the next. Either start decrements the count.
 4. Every entry is removed when its route is applied.
@@ -209,14 +209,16 @@ deleted header and the words of a discarded packet are removed at one
 word per cycle and free their credit. An unroutable packet is counted
 once, when its lookup result arrives.
 
-After a backlog the logical headers counted in ``unqueued`` are looked up
-at the VC's header, and the VC runs at the rate of a lookup per packet
-until the count returns to zero. That needs a pause of the source,
-because the lane controller refills the VC as fast as it drains. A
-path header is looked up once every older packet of its VC has a route
-and the header is in the head buffer (rule 3), so
-one-word path packets that change output keep half rate in a VC that
-stays full.
+After a backlog the headers counted in ``unqueued`` are looked up once
+every older packet of their VC has a route and the header is in the
+head buffer (rule 3), which is early enough for a packet of two words or
+more to continue behind its predecessor by rule 2. A header that reaches
+the VC's head without a lookup, because the table slot was taken, is
+looked up there. The count returns to zero only when the source pauses,
+because the lane controller refills the VC as fast as it drains. The lookups behind the head packet start last among the
+port's lookups, so a lone path header of the other VC keeps its
+latency, while a lone logical header of the other VC waits for the
+table slot when such a lookup holds it.
 
 3.2 Requests and grants
 -----------------------

@@ -680,8 +680,7 @@ module in_port
         end
       end
       next_header[v] = head_entry[v][head_place(head_rd_ptr[v], index)][7:0];
-      next_found[v]  = found && next_header[v] < 8'd32
-                       && (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD);
+      next_found[v]  = found && (route_state[v] == ROUTE_SEND || route_state[v] == ROUTE_DISCARD);
 
       route_needed[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && !entry_valid[v][0] && unqueued[v] != '0;
       next_needed[v]  = next_found_q[v] && !next_started_q[v]
@@ -779,7 +778,7 @@ module in_port
     next_go = 1'b0;
     next_vc = '0;
     for (int v = NUM_VC - 1; v >= 0; v--) begin
-      if (next_needed[v] && path_open[v]) begin
+      if (next_needed[v] && (next_address[v] >= 8'd32 ? table_open[v] : path_open[v])) begin
         next_go = 1'b1;
         next_vc = VC_BITS'(v);
       end
