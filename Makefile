@@ -54,7 +54,7 @@ cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/cor
                     flow/spare_check.tcl flow/scan_trace.tcl \
                     constraints/rtr_core.func.sdc
 route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/detail_route.tcl flow/routed_repair.tcl flow/route_sizing.tcl \
-                    flow/extract.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
+                    flow/extract.tcl flow/spef_parts.py flow/corner_report.tcl constraints/rtr_core.func.sdc
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
                     flow/eco.tcl flow/routed_repair.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
 finish_inputs    := $(BUILD)/6_eco.odb flow/settings.tcl flow/finish.tcl flow/spare_check.tcl flow/scan_trace.tcl \

@@ -114,6 +114,14 @@ if {[env_or ROUTE_REPAIR 1] == 1} {
   append summary "\nroute repair: off (ROUTE_REPAIR=0)"
 }
 
+# ----------------------------------------------------------------------
+# Nets extracted in parts
+# ----------------------------------------------------------------------
+
+set parts_attempts 3
+append summary "\n" [reroute_nets_in_parts $build_dir/6_route_connectivity $reports/6_route_drc.rpt \
+  $diode_cell $parts_attempts]
+
 write_db $build_dir/6_route.odb
 
 # ----------------------------------------------------------------------
@@ -128,3 +136,9 @@ set drc_count [router_violations $reports/6_route_drc.rpt]
 puts "route: $drc_count router violations"
 
 report_routed route $build_dir/6_route.spef $summary $reports/6_route_summary.rpt $drc_count
+
+# The ECO stage reads this extraction, so it is checked as well.
+set apart [spef_nets_in_parts $build_dir/6_route.spef]
+if {[llength $apart]} {
+  error "route: [llength $apart] nets in parts in 6_route.spef, first [lindex $apart 0]"
+}

@@ -543,3 +543,81 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use {prev
   }
   return [dict merge $result [dict create line "$slack\n$line"]]
 }
+
+# ----------------------------------------------------------------------
+# Nets extracted in parts
+# ----------------------------------------------------------------------
+
+# Names of the nets whose pins and resistors spef_parts.py finds in more
+# than one part. The script exits non-zero on a file that it cannot read,
+# and exec then stops the stage.
+proc spef_nets_in_parts {spef} {
+  set list [file rootname $spef]_in_parts.txt
+  file delete $list
+  set output [exec python3 [file join $::root_dir flow spef_parts.py] $spef --list $list 2>@ stderr]
+  puts $output
+  if {![regexp -line {^spef_parts: (\d+) of \d+ nets in parts$} $output -> count]} {
+    error "spef_nets_in_parts: no count of nets in parts for $spef"
+  }
+  set input [open $list]
+  set names [lsearch -all -inline -not [split [read $input] "\n"] {}]
+  close $input
+  if {[llength $names] != $count} {
+    error "spef_nets_in_parts: $list names [llength $names] nets, the script counted $count"
+  }
+  return $names
+}
+
+# In run r37 the router's Metal2 path to _072125_/A2 of net37013 ended
+# on the end of another Metal2 path of the net without sharing a node of
+# the wire. LVS found the net whole, but the extractor left the pin apart
+# and sign-off failed on its parasitics. A net in parts on the extracted
+# checkpoint therefore loses its wire and is routed again in this
+# session, and the stage stops if one is still in parts after the last
+# attempt. Returns the line for the stage's summary.
+proc reroute_nets_in_parts {checkpoint drc_report diode_cell attempts} {
+  set block    [ord::get_db_block]
+  set found    [dict create]
+  set rerouted [dict create]
+  for {set attempt 1} {1} {incr attempt} {
+    extract_checkpoint $checkpoint.odb $checkpoint.spef
+    set names [spef_nets_in_parts $checkpoint.spef]
+    foreach name $names {
+      dict set found $name 1
+    }
+    if {![llength $names]} {
+      break
+    }
+    if {$attempt > $attempts} {
+      error "nets in parts: [llength $names] still in parts after $attempts attempts, first [lindex $names 0]"
+    }
+
+    set nets [dict create]
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "nets in parts: no net $name in the database"
+      }
+      dict set nets $name $net
+      dict set rerouted $name 1
+    }
+    puts "nets in parts, attempt $attempt: routing again [join $names {, }]"
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+    route_with_antenna_rounds $drc_report $diode_cell
+    dict for {name net} $nets {
+      if {[$net getWire] eq "NULL"} {
+        error "nets in parts: $name left without a wire"
+      }
+    }
+  }
+
+  set line "nets in parts: 0 found"
+  if {[dict size $found]} {
+    set line [format "nets in parts: %d found, %d routed again, 0 left after attempt %d of %d" \
+      [dict size $found] [dict size $rerouted] [expr {$attempt - 1}] $attempts]
+  }
+  puts $line
+  return $line
+}
