@@ -119,8 +119,9 @@ if {[env_or ROUTE_REPAIR 1] == 1} {
 # ----------------------------------------------------------------------
 
 set parts_attempts 3
+set parts_margin   5
 append summary "\n" [reroute_nets_in_parts $build_dir/6_route_connectivity $reports/6_route_drc.rpt \
-  $diode_cell $parts_attempts]
+  $diode_cell $parts_attempts $parts_margin]
 
 write_db $build_dir/6_route.odb
 

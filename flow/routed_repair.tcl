@@ -568,6 +568,42 @@ proc spef_nets_in_parts {spef} {
   return $names
 }
 
+# Signal nets with a wire on the cells within margin (um) of the pins of
+# the given nets, clock nets left out
+proc nets_near {block nets margin} {
+  set reach [expr {round($margin * [[$block getTech] getDbUnitsPerMicron])}]
+  set boxes {}
+  dict for {name net} $nets {
+    set xs {}
+    set ys {}
+    foreach pin [concat [$net getITerms] [$net getBTerms]] {
+      set box [$pin getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach}] \
+                        [expr {[tcl::mathfunc::max {*}$xs] + $reach}] [expr {[tcl::mathfunc::max {*}$ys] + $reach}]]
+  }
+  set near [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach region $boxes {
+      lassign $region x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+          continue
+        }
+        dict set near [$net getName] $net
+      }
+    }
+  }
+  return $near
+}
+
 # In run r37 the router's Metal2 path to _072125_/A2 of net37013 ended
 # on the end of another Metal2 path of the net without sharing a node of
 # the wire. LVS found the net whole, but the extractor left the pin apart
@@ -575,7 +611,11 @@ proc spef_nets_in_parts {spef} {
 # checkpoint therefore loses its wire and is routed again in this
 # session, and the stage stops if one is still in parts after the last
 # attempt. Returns the line for the stage's summary.
-proc reroute_nets_in_parts {checkpoint drc_report diode_cell attempts} {
+#
+# Routed again alone, net37013 got the same wire three times (run r38),
+# so each later attempt also routes again the nets of the cells within
+# one more margin (um) of its pins.
+proc reroute_nets_in_parts {checkpoint drc_report diode_cell attempts margin} {
   set block    [ord::get_db_block]
   set found    [dict create]
   set rerouted [dict create]
@@ -599,9 +639,17 @@ proc reroute_nets_in_parts {checkpoint drc_report diode_cell attempts} {
         error "nets in parts: no net $name in the database"
       }
       dict set nets $name $net
+    }
+    set reach [expr {($attempt - 1) * $margin}]
+    if {$reach > 0} {
+      set nets [dict merge $nets [nets_near $block $nets $reach]]
+    }
+    foreach name [dict keys $nets] {
       dict set rerouted $name 1
     }
-    puts "nets in parts, attempt $attempt: routing again [join $names {, }]"
+    puts [format "nets in parts, attempt %d: %s, routed again with %d nets within %s um" \
+      $attempt [join $names {, }] [expr {[dict size $nets] - [llength $names]}] $reach]
+
     global_route -start_incremental
     destroy_wires $nets
     global_route -end_incremental
@@ -615,8 +663,8 @@ proc reroute_nets_in_parts {checkpoint drc_report diode_cell attempts} {
 
   set line "nets in parts: 0 found"
   if {[dict size $found]} {
-    set line [format "nets in parts: %d found, %d routed again, 0 left after attempt %d of %d" \
-      [dict size $found] [dict size $rerouted] [expr {$attempt - 1}] $attempts]
+    set line [format "nets in parts: %d found, 0 left after attempt %d of %d, %d nets routed again" \
+      [dict size $found] [expr {$attempt - 1}] $attempts [dict size $rerouted]]
   }
   puts $line
   return $line
