@@ -1931,6 +1931,36 @@ module rtr_core_tb;
       end
   endtask
 
+  // Input 'source' receives six one-word logical headers on one VC for
+  // idle outputs. A table lookup holds the port's slot for 3 cycles and
+  // the headers arrive every 2, so the later ones wait in the deferred
+  // places and start as the slot frees. A lone path header on 'vc' takes
+  // the lane slot after logical header 'position', and the three
+  // positions put its rx cycle at each phase of those starts, one of them
+  // the cycle of a deferred start, where the path header must start
+  // first. No other port uses the table, so each reply takes the
+  // uncontended round trip that the path delay line matches and never
+  // meets the path result. The header must leave after exactly 10 cycles.
+  task automatic path_header_beside_deferred_lookups();
+    for (int source = 0; source < PORTS; source++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        for (int position = 1; position <= 3; position++) begin
+          rtr_packet logical [$];
+          rtr_packet lone;
+          lane_pause[source][vc] = 1;
+          lane_release[source]   = cycle + 4;
+          for (int k = 0; k < 6; k++)
+            logical.push_back(send_packet(source, (vc + 1) % NUM_VC, 32 + (source + 1 + k) % PORTS, 1));
+          lone = send_packet(source, vc, 1 + (source + 7) % PORTS, 1);
+          lone.latency_limit = 10;
+          lone.latency_exact = 1;
+          while (logical[position].header_cycle < 0)
+            wait_cycles(1);
+          lane_pause[source][vc] = 0;
+          wait_idle(2000, 8);
+        end
+  endtask
+
   task automatic test_latency();
     rtr_packet packet;
     write_direct_rows(0);
@@ -1977,6 +2007,9 @@ module rtr_core_tb;
 
     // A path header counted behind a deferred lookup of its VC
     path_header_behind_deferred_lookup();
+
+    // A path header beside deferred lookups of the other VC
+    path_header_beside_deferred_lookups();
 
     // Four headers of one table group in one cycle
     for (int round = 0; round < 4; round++) begin
