@@ -2536,6 +2536,9 @@ module rtr_core_tb;
 
     target_round_robin();
     stream_beside_other_vc();
+    for (int source = 0; source < PORTS; source++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        stream_beside_waiting_vc(source, vc);
     streams_share_input(0);
     streams_share_input(4);
   endtask
@@ -2646,6 +2649,66 @@ module rtr_core_tb;
           fail($sformatf("%s was split by %0d cycles at output %0d while %s waited", stream[k].describe(),
                          stream[k].last_cycle - stream[k].first_cycle, output_a, other.describe()));
       end
+  endtask
+
+  // Both VCs of the source input are bound for output X. A paused packet
+  // of another input holds VC 'other' of X, so the input's own packet on
+  // 'other' waits there, while 'vc' receives one-word path packets for X
+  // at the full input rate. A waiting channel for the same output must
+  // not keep the next header out of word 1 of the request, or each header
+  // waits a further grant slot and the stream halves. The output serves
+  // no other channel, so the stream must leave at the full rate of one
+  // input, 3,960 / 8 = 495 words per 1,000 cycles.
+  task automatic stream_beside_waiting_vc(int source, int vc);
+    localparam int STREAM_RATE = 3960 / 8;
+    localparam int WINDOW      = 200;
+    rtr_packet stream [$];
+    rtr_packet holder;
+    rtr_packet waiter;
+    int        other;
+    int        output_port;
+    int        words;
+    longint    start;
+    other       = (vc + 1) % NUM_VC;
+    output_port = (source + 4) % PORTS;
+
+    // Lock of the other VC and the waiting packet
+    holder = send_packet((source + 5) % PORTS, other, 1 + output_port, 20);
+    holder.pause_at = 4;
+    wait_cycles(60);
+    if (holder.received != 3)
+      fail($sformatf("%s should hold output %0d with 3 words sent", holder.describe(), output_port));
+    waiter = send_packet(source, other, 32 + output_port, 3);
+    while (waiter.end_rx_cycle < 0)
+      wait_cycles(1);
+    wait_cycles(10);
+
+    // Stream in steady state, then the window. The stream starts on an
+    // empty VC, since a backlog beyond the route queue is looked up at
+    // the head and runs slower until the source pauses.
+    for (int step = 0; step < 10; step++) begin
+      while (lane_backlog(source, vc) < 8)
+        stream.push_back(send_packet(source, vc, 1 + output_port, 1));
+      wait_cycles(4);
+    end
+    start = cycle;
+    while (cycle < start + WINDOW) begin
+      while (lane_backlog(source, vc) < 8)
+        stream.push_back(send_packet(source, vc, 1 + output_port, 1));
+      wait_cycles(4);
+    end
+    if (waiter.started)
+      fail($sformatf("%s passed the lock of %s", waiter.describe(), holder.describe()));
+    holder.pause_at = -1;
+    wait_idle(4000);
+
+    words = 0;
+    foreach (stream[k])
+      if (stream[k].first_cycle >= start && stream[k].first_cycle < start + WINDOW)
+        words++;
+    if (words * 1000 < STREAM_RATE * WINDOW)
+      fail($sformatf("input %0d vc %0d: %0d one-word packets left output %0d in %0d cycles beside the waiting vc %0d, expected at least %0d",
+                     source, vc, words, output_port, WINDOW, other, STREAM_RATE * WINDOW / 1000));
   endtask
 
   // The four inputs of 'group' each have a long packet on each VC, VC 1
