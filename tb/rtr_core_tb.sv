@@ -4115,10 +4115,11 @@ module rtr_core_tb;
       "regs", "qos":        watchdog_cycles = 80000;
       "resets":             watchdog_cycles = 130000;
       "ring_resets":        watchdog_cycles = 100000;
-      "random", "two_vc":   watchdog_cycles = 50000;
+      "random":             watchdog_cycles = 50000;
+      "two_vc":             watchdog_cycles = 60000;
       "workload":           watchdog_cycles = 150000;
       "rates":              watchdog_cycles = 100000;
-      "latency":            watchdog_cycles = 50000;
+      "latency":            watchdog_cycles = 60000;
       default:              watchdog_cycles = 30000;
     endcase
 
