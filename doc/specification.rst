@@ -237,7 +237,8 @@ most one more output for the next header of one VC (below). The target is
 chosen by round robin among the outputs for which the port has a ready or
 a waiting channel. A target with a ready channel is kept while that
 channel stays ready, for at most 16 cycles in which another output has a
-ready channel, grants or not. A channel also stops holding the target
+ready or a waiting channel, grants or not, so a first word that waits
+behind another input's lock is requested and claims its output VC. A channel also stops holding the target
 in the cycle in which a grant arrives that commits no slot, when the
 request that the arbiter sees in its next slot holds no further word of
 the channel, or holds its next word and that word is its last one in

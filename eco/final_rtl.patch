@@ -362,7 +362,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
        channel_ready[v] = word_ok[v] && usable_here;
        channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
-@@ -1582,7 +1741,8 @@
+@@ -1585,7 +1744,8 @@
        clear        = !(grant_pop[v] ? promised_now[v] : committed[v]);
        alone        = (bound & ~(NUM_VC'(1) << v)) == '0;
        next_here[v] = !fast_take && bound[v] && alone && clear && word_end[v] && second_here[v] && !count_left[v][1]
@@ -372,7 +372,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
      end
    end
  
-@@ -1891,6 +2051,16 @@
+@@ -1894,6 +2054,16 @@
      end
    end
  
@@ -389,7 +389,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    // Read data
    always_comb begin
      case (reg_addr[3:0])
-@@ -1901,6 +2071,7 @@
+@@ -1904,6 +2074,7 @@
        REG_BCAST_DROP: reg_rdata = {16'h0000, counter[4]};
        REG_INJECT_LO:  reg_rdata = inject_low;
        REG_INJECT_HI:  reg_rdata = {15'h0000, inject_arm, inject_high};

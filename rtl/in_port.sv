@@ -1457,7 +1457,7 @@ module in_port
   logic                 target_keep;
   logic                 early_valid;
   logic [PORT_BITS-1:0] early_target;
-  logic                 others_ready;
+  logic                 others_pending;
   logic                 fresh_other;
   logic                 fast_take;
   logic                 took_fast;
@@ -1511,14 +1511,17 @@ module in_port
   // target too, so a lone header does not wait behind the other VC's
   // packet. For the same reason a packet that started at an idle VC
   // (fresh) takes the target from any other output as soon as its first
-  // word is ready, when that word came after its route. A kept target gives way after 16 cycles in which
-  // another output has had a ready channel, grants or not. The table
-  // field arrives late, so a route taken at once restarts the wait count
-  // and the round robin in the next cycle, from the target register.
-  assign others_ready = (channel_ready & ~at_target) != '0;
+  // word is ready, when that word came after its route. A kept target
+  // gives way after 16 cycles in which another output has had a ready or
+  // waiting channel, grants or not, so a first word that waits behind
+  // another input's lock reaches that arbiter and claims the output VC.
+  // The table field arrives late, so a route taken at once restarts the
+  // wait count and the round robin in the next cycle, from the target
+  // register.
+  assign others_pending = ((channel_ready | channel_wait) & ~at_target) != '0;
   assign fresh_other  = target_valid && (channel_fresh & at_target) == '0 && (channel_fresh & ~at_target) != '0;
   assign target_keep  = target_valid && !fresh_other
-                        && (((channel_kept & at_target) != '0 && !(target_wait == 5'(WAIT_LIMIT) && others_ready))
+                        && (((channel_kept & at_target) != '0 && !(target_wait == 5'(WAIT_LIMIT) && others_pending))
                             || ((channel_wait & at_target) != '0 && channel_ready == '0));
   assign early_valid  = target_keep || choice_any;
   assign early_target = target_keep ? target : choice;
@@ -1542,7 +1545,7 @@ module in_port
       end else if (next_valid && !target_keep) begin
         target_last <= next_target;
       end
-      if (took_fast || !target_keep || !others_ready) begin
+      if (took_fast || !target_keep || !others_pending) begin
         target_wait <= '0;
       end else if (target_wait != 5'(WAIT_LIMIT)) begin
         target_wait <= target_wait + 5'd1;
