@@ -871,3 +871,43 @@ read, not simulated, in that review. Table 10 lists the findings.
      - minor
      - The tail bit is masked when the next header ends its packet.
      - \-
+
+10 Review of the target rules and the lookups behind the head packet
+====================================================================
+
+Two later changes of release 1.3 let a channel with two words to send
+keep the input's target at a packet end, release it after a grant that
+leaves the arbiter's next slot without a word of the channel, and let
+the lookup behind a backlogged VC's head packet take logical addresses
+on the port's table slot (design specification, sections 3.1 and 3.2).
+A reader who had no part in them worked cases through the RTL, cycle by
+cycle, and ran them in a copy of the testbench: starvation beside a
+stream, the latency figures, result order within a VC against deferred
+lookups, path results and table replies, kept addresses and row writes,
+and, by reading, the final revision's group entries. Table 11 lists the
+finding. No fault was found in the lookups behind the head packet.
+
+.. list-table:: Table 11. Findings of the review of the target rules and lookups
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16-1
+     - Input 6, VC 1 streams two-word packets to output 2. Its VC 0
+       holds a one-word packet for output 3 behind a packet of its own,
+       and input 0 streams to output 3. The one-word packet turns ready
+       for two cycles between input 0's packets and back to waiting,
+       which restarts the 16-cycle wait count, and VC 1 keeps the target
+       at every packet end as a full channel. The packet leaves only
+       when the streams stop, 608 cycles after its predecessor's first
+       word, where it left after 8 to 15 cycles before the change.
+     - serious
+     - The wait count runs while another output has a ready or a waiting
+       channel, so the waiting first word is requested after 16 cycles
+       and claims the output VC. The packet leaves after 22 to 40
+       cycles.
+     - the reviewer's case in a copy of the testbench

@@ -264,7 +264,10 @@ with the review of the mends.
   arbiter's next slot without a word of the channel, and keeps it at a
   packet end for its next packet on the same output while it holds two
   words and no channel for another output does. Only such full channels
-  keep the next header out of the request.
+  keep the next header out of the request. A kept target gives way after
+  16 cycles in which another output has a ready or a waiting channel, so
+  a lone first word behind another input's lock is requested and claims
+  its output VC (design review, R16-1).
 - A VC whose route queue is full looks up the logical headers that it
   counts once they reach the head buffer, behind the head packet, as it
   did path headers, on the port's table slot and last among the port's
