@@ -2539,6 +2539,7 @@ module rtr_core_tb;
     for (int source = 0; source < PORTS; source++)
       for (int vc = 0; vc < NUM_VC; vc++)
         stream_beside_waiting_vc(source, vc);
+    waiting_channels_beside_streams();
     streams_share_input(0);
     streams_share_input(4);
   endtask
@@ -2709,6 +2710,109 @@ module rtr_core_tb;
     if (words * 1000 < STREAM_RATE * WINDOW)
       fail($sformatf("input %0d vc %0d: %0d one-word packets left output %0d in %0d cycles beside the waiting vc %0d, expected at least %0d",
                      source, vc, words, output_port, WINDOW, other, STREAM_RATE * WINDOW / 1000));
+  endtask
+
+  // Two-word streams of waiting_channel_beside_stream
+  function automatic void top_up_streams(int streamer, int vc, int output_x, int waiting_port, int other,
+                                         int output_o, ref rtr_packet stream[$]);
+    while (lane_backlog(streamer, vc) < 8)
+      stream.push_back(send_packet(streamer, vc, 32 + output_x, 2));
+    while (lane_backlog(waiting_port, other) < 8)
+      void'(send_packet(waiting_port, other, 32 + output_o, 2));
+  endfunction
+
+  // Input W streams two-word packets on its VC 'other' to output O, while
+  // its VC 'vc' holds a three-word path packet for output L behind the
+  // paused lock of input W + 1 and then a one-word path packet for output
+  // X. Input W + 2 streams two-word packets to X on 'vc'. Once the lock at
+  // L is released and the lead packet has gone, the one-word packet waits
+  // at X beside the ready stream at O. Its channel is never full, so it
+  // takes X only through the 16-cycle limit of the kept target, which
+  // counts cycles with a waiting channel for another output as well as
+  // those with a ready one.
+  //
+  // Counted from the lead's end word at tx, the input learns of that
+  // word's grant 3 cycles earlier and chooses its target again. O can keep
+  // the target for 16 cycles in which X waits and gives it up in the next
+  // one (-3 + 17). The request for X reaches the arbiter a cycle later,
+  // where the waiting first word claims the output VC, and the port has
+  // already gone back to O, since a target with only a waiting channel is
+  // left beside a ready one (+1). The claim stops the stream after its
+  // packet in progress, whose end word is committed 2 cycles after its
+  // header, so X is ready when O gives way again (+17). The word leaves 6
+  // cycles after X is requested. WAIT_BOUND is therefore
+  // -3 + 17 + 1 + 17 + 6 = 38 cycles.
+  task automatic waiting_channel_beside_stream(int waiting_port, int vc, ref int worst);
+    localparam int WAIT_BOUND = -3 + 17 + 1 + 17 + 6;
+    localparam int WINDOW     = 160;
+    rtr_packet stream [$];
+    rtr_packet holder;
+    rtr_packet lead;
+    rtr_packet waiter;
+    int        other;
+    int        streamer;
+    int        output_x;
+    int        output_o;
+    int        output_l;
+    int        busy;
+    int        waited;
+    other    = (vc + 1) % NUM_VC;
+    streamer = (waiting_port + 2) % PORTS;
+    output_o = (waiting_port + 4) % PORTS;
+    output_x = (waiting_port + 5) % PORTS;
+    output_l = (waiting_port + 6) % PORTS;
+
+    // Both streams in steady state
+    for (int step = 0; step < 10; step++) begin
+      top_up_streams(streamer, vc, output_x, waiting_port, other, output_o, stream);
+      wait_cycles(4);
+    end
+
+    // Lock at L, then the lead and the one-word packet
+    holder = send_packet((waiting_port + 1) % PORTS, vc, 1 + output_l, 3);
+    holder.pause_at = 2;
+    while (holder.first_cycle < 0)
+      wait_cycles(1);
+    lead   = send_packet(waiting_port, vc, 1 + output_l, 3);
+    waiter = send_packet(waiting_port, vc, 1 + output_x, 1);
+    for (int step = 0; step < 10; step++) begin
+      top_up_streams(streamer, vc, output_x, waiting_port, other, output_o, stream);
+      wait_cycles(4);
+    end
+    if (lead.started)
+      fail($sformatf("%s passed the lock of %s", lead.describe(), holder.describe()));
+
+    // Release, streams until the one-word packet leaves
+    holder.pause_at = -1;
+    while (waiter.first_cycle < 0 && (lead.received < lead.expected.size() || cycle < lead.last_cycle + WINDOW)) begin
+      top_up_streams(streamer, vc, output_x, waiting_port, other, output_o, stream);
+      wait_cycles(4);
+    end
+    wait_idle(4000);
+
+    busy = 0;
+    foreach (stream[k])
+      if (stream[k].first_cycle >= lead.last_cycle - 8 && stream[k].first_cycle <= lead.last_cycle)
+        busy++;
+    if (busy == 0)
+      fail($sformatf("input %0d sent no packet to output %0d vc %0d as %s ended", streamer, output_x, vc,
+                     lead.describe()));
+    waited = int'(waiter.first_cycle - lead.last_cycle);
+    if (waiter.first_cycle < 0 || waited > WAIT_BOUND)
+      fail($sformatf("%s left %0d cycles after the end of %s while vc %0d streamed to output %0d, bound %0d",
+                     waiter.describe(), waited, lead.describe(), other, output_o, WAIT_BOUND));
+    if (waited > worst)
+      worst = waited;
+  endtask
+
+  // Every input as the waiting one, on both VCs
+  task automatic waiting_channels_beside_streams();
+    int worst;
+    worst = 0;
+    for (int waiting_port = 0; waiting_port < PORTS; waiting_port++)
+      for (int vc = 0; vc < NUM_VC; vc++)
+        waiting_channel_beside_stream(waiting_port, vc, worst);
+    $display("FIGURE waiting_channel_wait_cycles %0d", worst);
   endtask
 
   // The four inputs of 'group' each have a long packet on each VC, VC 1
@@ -4116,7 +4220,7 @@ module rtr_core_tb;
       "resets":             watchdog_cycles = 130000;
       "ring_resets":        watchdog_cycles = 100000;
       "random":             watchdog_cycles = 50000;
-      "two_vc":             watchdog_cycles = 60000;
+      "two_vc":             watchdog_cycles = 70000;
       "workload":           watchdog_cycles = 150000;
       "rates":              watchdog_cycles = 100000;
       "latency":            watchdog_cycles = 60000;
