@@ -910,4 +910,4 @@ finding. No fault was found in the lookups behind the head packet.
        channel, so the waiting first word is requested after 16 cycles
        and claims the output VC. The packet leaves after 22 to 40
        cycles.
-     - the reviewer's case in a copy of the testbench
+     - ``test=two_vc``, ``waiting_channel_beside_stream``
