@@ -580,11 +580,11 @@ on release 1.3 come first.
   seeds 1 and 2 of both revisions, but in the worst case the claim was
   not seen placed, and the word left in a cycle in which the other
   input's lock was off, so the derivation's claim step is not shown.
-- A helper case with a one-word path stream on VC 0 of inputs 4 to 7
-  that starts while the input's other VC's packet goes to the same
-  output ran at about 390 words per 1,000 cycles, and its queue grew.
-  The case that was kept starts the stream on an empty VC, so that start
-  is not checked.
+- A trial bench case, not kept, with a one-word path stream on VC 0 of
+  inputs 4 to 7 that starts while the input's other VC's packet goes to
+  the same output ran at about 390 words per 1,000 cycles, and its queue
+  grew. The case that was kept starts the stream on an empty VC, so that
+  start is not checked.
 - A lone logical header of an input's VC waits for the port's table slot
   while the other VC's lookup behind its head packet holds it, so beside
   a backlogged VC with logical headers it can take more than 10 cycles.
