@@ -2542,6 +2542,7 @@ module rtr_core_tb;
     waiting_channels_beside_streams();
     streams_share_input(0);
     streams_share_input(4);
+    one_word_paths_both_vcs();
   endtask
 
   // An input streams two-word packets with one address on VC 0 to output
@@ -2942,6 +2943,45 @@ module rtr_core_tb;
       fail($sformatf("input %0d: output %0d was taken before output %0d, round robin after output %0d",
                      input_port, (output_port + 1) % PORTS, output_port, (output_port + PORTS - 1) % PORTS));
     wait_idle(2000);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // One-word packets on both VCs
+  // ----------------------------------------------------------------------
+
+  // Every input sends one-word path packets on both VCs, the lane taking
+  // the VCs in turn. Each packet of a VC goes to another output than the
+  // one before it, and the outputs are drawn at random. The channels then
+  // ask for their next headers while the other VC of the input is granted
+  // by other outputs in the same cycles, and word 0 often waits behind
+  // another input. An arbiter that grants a next header after a grant of
+  // the other VC sends a word to the wrong output.
+  task automatic one_word_paths_both_vcs();
+    localparam int STEPS = 100;
+    int     last [PORTS][NUM_VC];
+    int     target;
+    longint start;
+    longint rx_start;
+    for (int p = 0; p < PORTS; p++)
+      for (int v = 0; v < NUM_VC; v++)
+        last[p][v] = -1;
+    start    = cycle;
+    rx_start = rx_words;
+    for (int step = 0; step < STEPS; step++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int v = 0; v < NUM_VC; v++)
+          while (lane_backlog(p, v) < 4) begin
+            do
+              target = $urandom_range(PORTS - 1);
+            while (target == last[p][v]);
+            void'(send_packet(p, v, 1 + target, 1));
+            last[p][v] = target;
+          end
+      wait_cycles(16);
+    end
+    $display("BENCH NOTE one-word paths on both VCs: %0d words in over %0d cycles", rx_words - rx_start,
+             cycle - start);
+    wait_idle(8000);
   endtask
 
   // ----------------------------------------------------------------------
