@@ -147,7 +147,7 @@ Not done
   survivors of the mutant check: ``next_asked`` never reset (known), a
   term of the full-channel rule in ``others_busy`` of input 1, and the rx
   path header's precedence term of input 7. ``make bench`` was not run
-  on 6703be9, whose layout and sign-off run is record r39.
+  on 6703be9, nor on the commits of the layout and sign-off run of record r40.
 - The interleaving cases measure 20,000 cycles. No case has a lone
   logical header beside a backlogged VC with logical headers, where the
   lookup behind the head packet can hold the port's table slot.

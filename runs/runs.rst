@@ -482,3 +482,21 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0
      - 1.934 (sign-off cell area)
+   * - r38
+     - 9ca3f9f to 6703be9, base and final
+     - bench runs of the next-header request, target rules and lookups behind the head packet (record r38)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r39
+     - d308ad0, final (flow of 4486eb1)
+     - route stage from r37's clock tree, net37013 routed again and extracted whole (record r39)
+     - +0.266 (extracted)
+     - 0.00 (extracted)
+     - +0.122 (fast, flow)
+     - 0
+     - 0 (router)
+     - \-

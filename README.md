@@ -100,7 +100,7 @@ of their sign-off runs equals that of runs r20 and r21.
 | DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
 Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
-cover release 1.2 and r28 to r37 release 1.3), and `runs/signoff.csv`
+cover release 1.2 and r28 to r39 release 1.3), and `runs/signoff.csv`
 holds the figures recorded by the base and final sign-off runs of r37
 and by the `final_m1` sign-off run of r27. The throughput row "two-word packets
 that change output" of release 1.2 was measured with packet k of each
@@ -434,7 +434,7 @@ database and the reset path check of the synthesized netlist follow. The stages 
 | `make pdn` | `build/base/3_pdn.odb`, power grid |
 | `make place` | `build/base/4_place.odb`, placement, spare cells, repair, scan chains |
 | `make cts` | `build/base/5_cts.odb`, clock trunk and tree, repair at both corners |
-| `make route` | `build/base/6_route.odb`, global and detailed routing, antenna rounds, and a repair on the extracted parasitics routed again in the same session (`ROUTE_REPAIR=0` leaves it out; `RESIZE_CELL="instance master"` sizes one cell in it) |
+| `make route` | `build/base/6_route.odb`, global and detailed routing, antenna rounds, and a repair on the extracted parasitics routed again in the same session (`ROUTE_REPAIR=0` leaves it out; `RESIZE_CELL="instance master"` sizes one cell in it), then every net whose extraction falls into parts routed again, up to 3 attempts |
 | `make eco` | `build/base/6_eco.odb`, the routed database passed on, with what sign-off would still flag |
 | `make finish` | `build/base/6_final.odb`, fill, DEF, netlist and GDS from the ECO database |
 | `make views` | `build/base/views/rtr_core.gds`, layout for the chip |
@@ -557,10 +557,17 @@ on release 1.3 come first.
   the net ends, and the two paths share no node of the routed wire,
   while LVS of the same GDS finds the net whole. The path to another pin
   of the net, `_072135_/A2`, is drawn the same way and was extracted
-  whole, and why the two differ was not found. The route stage looks for router violations,
-  antennas and timing, not for nets that extract in parts, and does not
-  route such a net again. Every other check of the final revision's
-  sign-off run passed.
+  whole, and why the two differ was not found. Every other check of the
+  final revision's sign-off run passed. The route stage now extracts its
+  last database, lists the nets whose resistors and pins form more than
+  one part (`flow/spef_parts.py`) and routes them again in the routing
+  session, and it stops if a net is still in parts after 3 attempts
+  (run r39). From run r37's clock tree database, `net37013` was still in
+  parts after it was routed again alone and with the 54 nets of the cells
+  within 5 um of its pins, and was extracted whole after the third
+  attempt, which routed it again with the 88 nets within 10 um. The new
+  wire meets the pin in the same end-to-end form, so the cause is still
+  not known, and whether the step mends other such nets is not known.
 - The base revision reads +0.152 ns of setup slack at sign-off and the
   final revision +0.266 ns (run r37). The route stage's repair after
   global routing loses about 0.1 ns to the legalization of the cells
