@@ -632,9 +632,11 @@ proc reroute_nets_in_parts {checkpoint drc_report diode_cell attempts margin} {
       error "nets in parts: [llength $names] still in parts after $attempts attempts, first [lindex $names 0]"
     }
 
+    # SPEF escapes every hierarchy dot of a name, the database only its
+    # brackets (run r40 stopped here on gen_port\[5\]\.u_in_port...).
     set nets [dict create]
     foreach name $names {
-      set net [$block findNet $name]
+      set net [$block findNet [regsub -all {\\([^][])} $name {\1}]]
       if {$net eq "NULL"} {
         error "nets in parts: no net $name in the database"
       }
