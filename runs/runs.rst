@@ -500,3 +500,21 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - \-
+   * - r40
+     - 1730aff, base
+     - route stage, stopped by the step for nets in parts (record r40)
+     - +0.084 (extracted)
+     - 0.00 (extracted)
+     - +0.092 (fast, flow)
+     - 0
+     - 0 (router)
+     - \-
+   * - r40
+     - 1730aff, final
+     - finish to GDS, sign-off checks without the frozen check (record r40)
+     - +0.135 (extracted)
+     - 0.00 (extracted)
+     - +0.121 (fast, flow)
+     - 0
+     - 0 (router)
+     - \-

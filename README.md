@@ -17,23 +17,23 @@ a patch on the base RTL (`eco/`).
 
 This commit is release 1.3 (below). Its RTL mends the defects of release
 1.2 that were seen at the ports and the rates of short packets whose
-input's requests move between outputs (run r33), its input ports
-choose their target per VC, which took about 1 ns of logic from the
-request path (run r36), and an input now also requests the next header
-of a one-word packet from that header's own output, so one-word path
-packets that change output run at full rate (run r38). Both revisions
-were last laid out and their sign-off runs made by one `make signoff` on
-a clean clone of commit d308ad0, in the frozen outline and pin placement
-(run r37), before the request changes of run r38. The base revision of
-d308ad0 is signed off: its sign-off run ended in SIGNOFF PASS. The final
-revision's sign-off run ended in SIGNOFF FAIL on one item: the
-extraction of one net of 110,985 (`net37013`) leaves one of its nine
-pins apart from the rest of its wire, although LVS finds the net whole
-(Open items). The RTL of this commit is not laid out, and inputs whose
-lanes interleave their two VCs at random still fall short of the
-required rate (Open items), so neither revision of this commit is
-signed off. The final revision signed off last is release 1.2's (commit
-68ac4a8, run r27).
+input's requests move between outputs (run r33), its input ports choose
+their target per VC (run r36), an input also requests the next header
+of a one-word packet from that header's own output, and a backlogged VC
+looks up its logical headers behind its head packet (run r38). One-word
+path packets that change output and inputs whose lanes interleave their
+two VCs at random now reach the required rates in the bench. The route
+stage routes again every net whose extraction falls into parts (run
+r39).
+
+Both revisions were last signed off by one `make signoff` on a clean
+clone of commit d308ad0 (run r37), before these changes: the base
+revision ended in SIGNOFF PASS, the final revision in SIGNOFF FAIL on
+the extraction of one net. The layout run of this release's RTL (run
+r40, commit 1730aff) stopped in the base revision's route stage, whose
+step for nets in parts could not find a net by its SPEF name (mended in
+a081b5d), so neither revision of this commit is signed off. The final
+revision signed off last is release 1.2's (commit 68ac4a8, run r27).
 
 The first table gives the specification's targets against the figures
 of run r37, on the RTL of commit d308ad0.
@@ -548,11 +548,22 @@ final revision's patch.
 What follows is not met, not checked, or holds only in part. The items
 on release 1.3 come first.
 
+- Neither revision of this commit is laid out and signed off. In run
+  r40 (commit 1730aff) the base revision's route stage found
+  `gen_port[5].u_in_port.head_count[1]` extracted in parts, seven of its
+  eight loads apart from its driver, and stopped, because the step
+  looked the net up by its SPEF name, which escapes the dots of the
+  hierarchy (mended in a081b5d, not run on a layout). So the base
+  revision has no layout of this RTL, and whether the step mends that
+  net is not known. The base revision's setup slack after global
+  routing was -0.197 ns and after the repair before detailed routing
+  -0.270 ns, on lookup-start paths of input port 3, and +0.084 ns after
+  detailed routing and extraction. The final revision routed at
+  +0.135 ns of setup and +0.121 ns of hold with no net in parts.
 - The final revision is not signed off. In run r37 the sign-off
   extraction of `net37013`, which a buffer (`place37020`) drives to
   eight gates, left the pin `_072125_/A2` apart from the rest of the
-  net at every corner, and the parasitics check failed on it (pending
-  row). The route stage's own extraction shows the same two parts. The
+  net at every corner, and the parasitics check failed on it. The route stage's own extraction shows the same two parts. The
   router's Metal2 path to that pin ends where a vertical Metal2 path of
   the net ends, and the two paths share no node of the routed wire,
   while LVS of the same GDS finds the net whole. The path to another pin
@@ -597,10 +608,13 @@ on release 1.3 come first.
   a backlogged VC with logical headers it can take more than 10 cycles.
   The bench's latency cases (13 cycles at most) have a path header or a
   kept address beside a backlog, not that case.
-- `make bench` of the base revision on commit 645dc82 left three mutant
-  survivors, and the mutant check passed: `next_asked` never reset
-  (below), a term of the full-channel rule in `others_busy` of input 1,
-  and the rx path header's precedence term of input 7.
+- The CI rehearsal of commit e1fbee2 (clean clone, `CI=true`, empty
+  home folder, 42 minutes) passed. Its mutant checks left `next_asked`
+  never reset in both revisions (below), and in the final revision a
+  mutant of one of output 1's compares of the other outputs' grants
+  (`elsewhere`, the VC bit of one source output and one input), which
+  the case `one_word_paths_both_vcs` catches when the mutant covers
+  every compare of output 1 (applied by hand) but not that one alone.
 - In the CI rehearsal of commit 5ad9766 three mutants of the base
   revision survived, and the mutant check passed. Two of them, the rx
   path header's precedence turned off (`rx_first`) and the
