@@ -15,7 +15,8 @@ thread counts, beside other work on the machine. The base revision's
 route stage stopped, so neither sign-off run of ``make signoff`` was
 made (the final revision's needs the base layout for its frozen pins
 and outline). The final revision was finished to GDS, and the sign-off
-command was then run on it without its frozen check (below).
+command was then run on it without its frozen check, which it passed
+in every other check (below).
 
 Stop of the base revision's route stage
 =======================================
@@ -83,10 +84,61 @@ head packet of commit 6703be9 adds a logical address to that
 precedence and to the ``lk_addr`` select. The extraction after
 detailed routing read positive slack on the same database.
 
+Sign-off checks of the final revision
+=====================================
+
+The sign-off command was run on the final revision's finished layout
+with every check but the frozen one, which reads the base revision's
+layout, and without recording (``signoff run signoff/rtr_core.toml -D
+revision=final --only ...``, 12 cores, 36 minutes). Every check that
+ran passed:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 448 s
+   PASS  slack        42 of 42 items passed, 458 s
+   PASS  lvs          11 of 11 items passed, 1217 s
+   PASS  drc          3 of 3 items passed, 1702 s
+   PASS  goals        16 of 16 items passed, 0 s
+   SIGNOFF PARTIAL rtr_core-final (not signed off): 28 passed; not applicable: lock, rebuilt, levels, faults; not run: frozen, record
+
+Table 2 gives its figures beside those of run r37.
+
+.. list-table:: Table 2. Final revision, sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - r37 (d308ad0)
+     - r40 (1730aff)
+   * - setup slack, slow corner
+     - +0.266 ns
+     - +0.135 ns
+   * - hold slack, fast corner
+     - +0.122 ns
+     - +0.121 ns
+   * - port skew of ``clk``
+     - 0.294 ns
+     - 0.241 ns
+   * - static IR drop
+     - 0.121%
+     - 0.131%
+   * - mutants caught, all and control logic
+     - 28 of 30, 19 of 20
+     - 93.3%, 100%
+   * - loaded nets extracted whole
+     - 110,984 of 110,985
+     - every net
+   * - interleaving lanes, words per 1,000 cycles
+     - \-
+     - 1,999 and 1,998
+   * - one-word path packets changing output
+     - 2,000
+     - 4,000
+
 Size
 ====
 
-.. list-table:: Table 2. Synthesis and floorplan check
+.. list-table:: Table 3. Synthesis and floorplan check
    :header-rows: 1
 
    * - Item
@@ -110,7 +162,10 @@ Not done
 
 - Neither revision was signed off by ``make signoff``. The base layout
   stopped in its route stage, and the final revision's frozen check
-  reads the base layout.
+  reads the base layout, so the final revision's pins, pin order and
+  outline were not compared with a base layout of this RTL.
+- A route stage of the base revision with the mend of a081b5d was
+  started after this record was written.
 - The project's scan, four-state and view checks and the hand-off views
   were not run on either layout of this run.
 - The bench of commit 1730aff lacks the later cases of commits 28f20d4

@@ -33,6 +33,10 @@ the extraction of one net. The layout run of this release's RTL (run
 r40, commit 1730aff) stopped in the base revision's route stage, whose
 step for nets in parts could not find a net by its SPEF name (mended in
 a081b5d), so neither revision of this commit is signed off. The final
+revision of that run was finished to GDS and passed every check of the
+sign-off command that ran on it, setup at +0.135 ns and hold at
++0.121 ns among them, all but the frozen check, which reads the base
+layout (run r40). The final
 revision signed off last is release 1.2's (commit 68ac4a8, run r27).
 
 The first table gives the specification's targets against the figures
