@@ -485,9 +485,10 @@ not measured again. `.ci/run` on a clean clone of commit f724825, with
 `CI=true` and an empty home folder, passed in 1,227 seconds at
 `THREADS=8` and the lowest priority, beside an extra-rule DRC run, and
 on a clean clone of commit 5ad9766 in about 55 minutes, beside a route
-stage at 7 threads, and on a clean clone of commit 1997e4f in about 40
+stage at 7 threads, on a clean clone of commit 1997e4f in about 40
 minutes alone, where the mutant checks of both revisions left one
-survivor each (`next_asked` never reset).
+survivor each (`next_asked` never reset), and on a clean clone of commit
+e1fbee2 in 42 minutes beside two route stages.
 
 On this machine (15 cores, 47 GB), the stages to the clock tree took 7
 minutes for each revision and the route stage about 70 minutes at
