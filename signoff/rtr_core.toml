@@ -175,3 +175,12 @@ min    = 1980
 [[goal]]
 figure = "bench_words_per_kcycle_two_outputs_random"
 min    = 1980
+
+# FIGURE words_per_kcycle_stream_behind_packet: one-word path-addressed
+# packets on VC 0 of every input, each to an output of its own, started
+# while a path packet of 8 to 40 words of that input leaves on VC 1 and
+# measured over 3,000 cycles once every such packet has left, the lower
+# of the words in and out
+[[goal]]
+figure = "bench_words_per_kcycle_stream_behind_packet"
+min    = 3960

@@ -1044,6 +1044,7 @@ module rtr_core_tb;
     two_output_packets();
     one_word_paths();
     interleaved_lanes();
+    stream_behind_packet();
   endtask
 
   // Two-word logical-address packets, each input to the output of the
@@ -1663,6 +1664,62 @@ module rtr_core_tb;
     $display("FIGURE words_per_kcycle_one_word_rotating %0d", rate);
   endtask
 
+  // Each input p sends a path packet of 8 to 40 words on VC 1 to output
+  // p + 5, and once two of its words have left, one-word path packets on
+  // VC 0 to the same output. Every lane draws the VC of each word, so the
+  // two VCs interleave until the long packet is in. Credit returns one
+  // cycle after each word, so no output is blocked, and the rate of the
+  // one-word streams is measured once every long packet has left.
+  localparam int BEHIND_WINDOW = 3000;
+
+  task automatic stream_behind_packet();
+    rtr_packet long_packets [PORTS];
+    longint    tx_start;
+    longint    rx_start;
+    longint    start;
+    longint    words_in;
+    longint    words_out;
+    bit        streaming    [PORTS];
+    bit        all_done;
+    set_downstream(1, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      lane_order[p]   = LANE_RANDOM;
+      streaming[p]    = 0;
+      long_packets[p] = send_packet(p, 1, 1 + (p + 5) % PORTS, $urandom_range(8, 40));
+    end
+
+    all_done = 0;
+    start    = -1;
+    while (start < 0 || cycle < start + BEHIND_WINDOW) begin
+      for (int p = 0; p < PORTS; p++) begin
+        streaming[p] = streaming[p] || long_packets[p].received >= 2;
+        if (streaming[p])
+          while (lane_backlog(p, 0) < 16)
+            void'(send_packet(p, 0, 1 + (p + 5) % PORTS, 1));
+      end
+      if (start < 0) begin
+        all_done = 1;
+        foreach (long_packets[p])
+          all_done = all_done && long_packets[p].received == long_packets[p].expected.size();
+        if (all_done) begin
+          start    = cycle;
+          tx_start = tx_words;
+          rx_start = rx_words;
+        end
+      end
+      wait_cycles(8);
+    end
+    words_in  = (rx_words - rx_start) * 1000 / (cycle - start);
+    words_out = (tx_words - tx_start) * 1000 / (cycle - start);
+    $display("BENCH NOTE one-word streams behind a long packet: %0d words in and %0d out per 1,000 cycles",
+             words_in, words_out);
+    $display("FIGURE words_per_kcycle_stream_behind_packet %0d", words_in < words_out ? words_in : words_out);
+    for (int p = 0; p < PORTS; p++)
+      lane_order[p] = LANE_ALTERNATE;
+    set_downstream(2, 2);
+    wait_idle(8000);
+  endtask
+
   // The rate cases above alone, for a short run. The bench is at its
   // twelve runs, so the workload run ends with them.
   task automatic test_rates();
@@ -1673,6 +1730,7 @@ module rtr_core_tb;
     two_output_packets();
     one_word_paths();
     interleaved_lanes();
+    stream_behind_packet();
   endtask
 
   // ----------------------------------------------------------------------
