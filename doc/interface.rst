@@ -328,7 +328,10 @@ serves one lookup a cycle for four inputs. A VC
 whose input has filled it while its output was blocked looks up each
 waiting packet once every older packet of the VC has its route and the
 header is among the next words to be sent (design specification,
-section 3.1).
+section 3.1). Path-addressed packets in such a VC keep full rate. Such a
+VC of logical-address packets runs below full rate until its source
+pauses and the VC drains: 375 words per 1,000 cycles per input for
+packets of two or three words, 400 for 8 and 444 for 16.
 
 4 Switching
 ===========

@@ -157,21 +157,22 @@ always belongs to the next packet to start.
 Each port starts at most one lookup a cycle, in this order: a path or
 unused address in the rx register, a head lookup of a packet without an
 entry, a deferred lookup, a logical address in the rx register, and last
-a lookup of a path header behind the head packet (rule 3 below). A rx
-header never goes ahead of a deferred lookup of its own VC, and a head
-lookup is never of the rx header's VC, since that VC's headers are then
+a lookup of a header behind the head packet (rule 3 below). A rx header
+never goes ahead of a deferred lookup of its own VC, and a head lookup
+is never of the rx header's VC, since that VC's headers are then
 counted. A table lookup needs the port's table slot, which it holds
 until its reply. Path and unused addresses are decoded in the port and
 take a delay line of three stages, matched to an uncontended table round
-trip, without the slot. No lookup starts ahead of an older lookup of its
-own VC, but a path lookup may start ahead of the other VC's table lookup
-in flight or deferred, so results of one VC arrive in packet order. At
-most one result arrives in a cycle: when a path result meets a table
-reply that has waited in the table, the reply takes the cycle, the whole
-delay line holds for one cycle, and no path lookup starts in it. A
-result is applied at once when it answers a head lookup or when
-its VC waits at its header with an empty oldest entry. Any other result
-fills its entry one cycle later from a reply register.
+trip, without the slot, except a path address of an enabled output
+behind the head packet (rule 3). No lookup starts ahead of an older
+lookup of its own VC, but a path lookup may start ahead of the other
+VC's table lookup in flight or deferred, so results of one VC arrive in
+packet order. At most one result arrives in a cycle: when a path result
+meets a table reply that has waited in the table, the reply takes the
+cycle, the whole delay line holds for one cycle, and no path lookup
+enters it then. A result is applied at once when it answers a head
+lookup or when its VC waits at its header with an empty oldest entry.
+Any other result fills its entry one cycle later from a reply register.
 
 Each VC keeps the address and output of its last table reply that names
 a port, does not delete the header and is not a group. A header that
@@ -185,23 +186,24 @@ that read the old row. Entries already filled keep the row they read.
 
 The rules below are checked in every cycle.
 
-1. A VC at its header whose oldest entry is filled applies it. A routable
-   entry whose output is enabled in that cycle sets the route to send, a
-   deleting entry removes the header, and an unroutable entry, or one
-   whose output is disabled in that cycle, sets discard.
-2. When the end word of a packet leaves, the VC stays routed to send, with
-   the route of its oldest entry, when that entry is filled and routable
-   and its output is enabled, whichever output it names, or when the VC
-   has already requested that header (section 3.2). A deleting entry
-   removes the header as soon as it is at the head of the head buffer.
-   Otherwise rule 1 or rule 3 applies next.
+1. A VC at its header whose oldest entry is filled applies it. A
+   routable entry whose output is enabled in that cycle sets the route
+   to send, a deleting entry removes the header, and an unroutable
+   entry, or one whose output is disabled in that cycle, sets discard.
+2. When the end word of a packet leaves, the VC stays routed to send,
+   with the route of its oldest entry, when that entry is filled and
+   routable and its output is enabled, whichever output it names, or
+   when the VC has already requested that header (section 3.2). A
+   deleting entry removes the header as soon as it is at the head of the
+   head buffer. Otherwise rule 1 or rule 3 applies next.
 3. A VC at its header starts a head lookup only while its queue is empty
    and its ``unqueued`` count is not zero. While the head packet has its
-   route, the oldest packet without an entry is looked up from the cycle
-   after its header is found in the head buffer, and takes the next
-   entry. A logical address then needs the port's table slot. The search runs on
-   the registers of the cycle before, and a VC waits a cycle after such a
-   start for the next. Either start decrements the count.
+   route, the oldest packet without an entry takes the next entry from
+   the cycle after its header is found in the head buffer. A path
+   address whose output is enabled fills the entry in that cycle from
+   the header, and any other address is looked up. The search runs on
+   the registers of the cycle before, and a VC waits a cycle after such
+   a start for the next. Either start decrements the count.
 4. Every entry is removed when its route is applied.
 
 The returned field decides the target port, deletion or discard. A
@@ -209,16 +211,20 @@ deleted header and the words of a discarded packet are removed at one
 word per cycle and free their credit. An unroutable packet is counted
 once, when its lookup result arrives.
 
-After a backlog the headers counted in ``unqueued`` are looked up once
-every older packet of their VC has a route and the header is in the
-head buffer (rule 3), which is early enough for a packet of two words or
-more to continue behind its predecessor by rule 2. A header that reaches
-the VC's head without a lookup, because the table slot was taken, is
-looked up there. The count returns to zero only when the source pauses,
-because the lane controller refills the VC as fast as it drains. The lookups behind the head packet start last among the
-port's lookups, so a lone path header of the other VC keeps its
-latency, while a lone logical header of the other VC waits for the
-table slot when such a lookup holds it.
+After a backlog the headers counted in ``unqueued`` take entries once
+every older packet of their VC has a route and the header is in the head
+buffer (rule 3). A path header of an enabled output is then routed early
+enough for its packet to continue behind its predecessor by rule 2,
+whatever its length. A logical header's lookup is not always early
+enough for a packet to continue behind its predecessor by rule 2, so the
+VC runs below full rate (interface specification, section 3.3). A header
+that reaches the VC's head without a lookup, because the table slot was
+taken, is looked up there. The count returns to zero only when the
+source pauses, because the lane controller refills the VC as fast as it
+drains. The lookups behind the head packet start last among the port's
+lookups, so a lone path header of the other VC keeps its latency, while
+a lone logical header of the other VC waits for the table slot when such
+a lookup holds it.
 
 3.2 Requests and grants
 -----------------------

@@ -45,7 +45,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [UNQUEUED_BITS-1:0]              unqueued       [NUM_VC];
  
    // Lookups deferred for the slot
-@@ -945,46 +963,94 @@
+@@ -959,46 +977,94 @@
    logic [VC_BITS-1:0]   result_vc;
    logic [NUM_PORTS-1:0] result_mask;
    logic                 result_delete;
@@ -144,7 +144,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          end
        end
      end
-@@ -996,8 +1062,8 @@
+@@ -1010,8 +1076,8 @@
      end
    end
  
@@ -155,7 +155,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    // Reply register
    logic                 reply_valid;
-@@ -1005,6 +1071,7 @@
+@@ -1019,6 +1085,7 @@
    logic                 reply_routable;
    logic                 reply_delete;
    logic                 reply_plain;
@@ -163,7 +163,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    logic [7:0]           reply_address;
    logic [PORT_BITS-1:0] reply_port;
  
-@@ -1017,6 +1084,7 @@
+@@ -1031,6 +1098,7 @@
        reply_routable <= 1'b0;
        reply_delete   <= 1'b0;
        reply_plain    <= 1'b0;
@@ -171,7 +171,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        reply_address  <= '0;
      end else begin
        reply_valid    <= result_valid;
-@@ -1026,6 +1094,7 @@
+@@ -1040,6 +1108,7 @@
        reply_routable <= result_routable;
        reply_delete   <= result_delete;
        reply_plain    <= !result_delete && !lk_rsp_field[9];
@@ -179,7 +179,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        reply_address  <= lk_addr;
      end
    end
-@@ -1081,9 +1150,9 @@
+@@ -1095,9 +1164,9 @@
    always_comb begin
      for (int v = 0; v < NUM_VC; v++) begin
        entry_apply[v] = route_state[v] == ROUTE_IDLE && head_busy[v] && entry_valid[v][0] && entry_filled[v][0];
@@ -191,7 +191,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        end
      end
    end
-@@ -1117,6 +1186,80 @@
+@@ -1131,6 +1200,80 @@
      end
    end
  
@@ -272,7 +272,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    // Route state
    // When the end word of a packet is granted, the next packet continues
    // at once if its entry is filled with a route that is not a discard and
-@@ -1171,11 +1314,15 @@
+@@ -1185,11 +1328,15 @@
            route_target[v] <= result_port;
          end else if (entry_apply[v]) begin
            route_state[v]  <= entry_live[v] ? ROUTE_SEND : ROUTE_DISCARD;
@@ -290,7 +290,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          end
          if (pop_end[v]) begin
            sent_any[v] <= 1'b0;
-@@ -1210,6 +1357,8 @@
+@@ -1224,6 +1371,8 @@
    logic [QUEUE_DEPTH-1:0]                entry_routable_next [NUM_VC];
    logic [QUEUE_DEPTH-1:0]                entry_delete_next   [NUM_VC];
    logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] entry_target_next   [NUM_VC];
@@ -299,7 +299,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
    always_comb begin
      for (int v = 0; v < NUM_VC; v++) begin
-@@ -1219,6 +1368,8 @@
+@@ -1233,6 +1382,8 @@
        logic [QUEUE_DEPTH-1:0]                routable_moved;
        logic [QUEUE_DEPTH-1:0]                delete_moved;
        logic [QUEUE_DEPTH-1:0][PORT_BITS-1:0] target_moved;
@@ -308,7 +308,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        logic [QUEUE_DEPTH-1:0]                fill_moved;
        logic [QUEUE_DEPTH-1:0]                take_at;
        logic                                  next_take;
-@@ -1236,6 +1387,8 @@
+@@ -1252,6 +1403,8 @@
        routable_moved = entry_pop[v] ? entry_routable[v] >> 1 : entry_routable[v];
        delete_moved   = entry_pop[v] ? entry_delete[v] >> 1 : entry_delete[v];
        target_moved   = entry_pop[v] ? entry_target[v] >> PORT_BITS : entry_target[v];
@@ -317,16 +317,16 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
        next_take      = start_next && next_vc == VC_BITS'(v);
        take_at        = rx_queued[v] || next_take ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
-@@ -1246,6 +1399,8 @@
+@@ -1264,6 +1417,8 @@
          entry_routable_next[v][e] = take_at[e] || (fill_moved[e] ? reply_routable : routable_moved[e]);
-         entry_delete_next[v][e]   = !take_at[e] && (fill_moved[e] ? reply_delete : delete_moved[e]);
-         entry_target_next[v][e]   = take_at[e] ? kept_target[v] : (fill_moved[e] ? reply_port : target_moved[e]);
+         entry_delete_next[v][e]   = take_at[e] ? next_fill[v] : (fill_moved[e] ? reply_delete : delete_moved[e]);
+         entry_target_next[v][e]   = take_at[e] ? take_target : (fill_moved[e] ? reply_port : target_moved[e]);
 +        entry_group_next[v][e]    = !take_at[e] && (fill_moved[e] ? reply_group : group_moved[e]);
 +        entry_mask_next[v][e]     = fill_moved[e] ? reply_mask : mask_moved[e];
        end
      end
    end
-@@ -1280,6 +1435,8 @@
+@@ -1298,6 +1453,8 @@
          entry_delete[v]   <= '0;
          entry_target[v]   <= '0;
          entry_on[v]       <= 1'b0;
@@ -335,7 +335,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          unqueued[v]       <= '0;
        end
      end else begin
-@@ -1290,6 +1447,8 @@
+@@ -1308,6 +1465,8 @@
          entry_delete[v]   <= entry_delete_next[v];
          entry_target[v]   <= entry_target_next[v];
          entry_on[v]       <= st_enable[entry_target_next[v][0]];
@@ -344,7 +344,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
          unqueued[v]       <= unqueued_next[v];
        end
      end
-@@ -1369,7 +1528,7 @@
+@@ -1387,7 +1546,7 @@
        own_send       = route_state[v] == ROUTE_SEND && (!cur_end[v] || next_held[v] || next_ok[v]);
        skip_header    = cur_end[v] && entry_delete[v][0] && valid_from[0] && !end_from[0];
  
@@ -353,7 +353,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
        word_end[v]    = skip_header ? end_from[1] : end_from[0];
        second_here[v] = skip_header ? valid_from[2] : valid_from[1];
        second_end[v]  = skip_header ? end_from[2] : end_from[1];
-@@ -1377,7 +1536,7 @@
+@@ -1395,7 +1554,7 @@
        word_first[v]  = cur_end[v] || (!grant_pop[v] && !sent_any[v]);
        // A one-word packet keeps its header, whatever its entry's deletion bit.
        same_entry     = cur_end[v] ? {entry_same[v][1], entry_follows[v][1]} : {entry_same[v][0], entry_follows[v][0]};
@@ -362,7 +362,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
  
        channel_ready[v] = word_ok[v] && usable_here;
        channel_wait[v]  = word_ok[v] && word_first[v] && open_here && !usable_here;
-@@ -1585,7 +1744,8 @@
+@@ -1603,7 +1762,8 @@
        clear        = !(grant_pop[v] ? promised_now[v] : committed[v]);
        alone        = (bound & ~(NUM_VC'(1) << v)) == '0;
        next_here[v] = !fast_take && bound[v] && alone && clear && word_end[v] && second_here[v] && !count_left[v][1]
@@ -372,7 +372,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
      end
    end
  
-@@ -1894,6 +2054,16 @@
+@@ -1912,6 +2072,16 @@
      end
    end
  
@@ -389,7 +389,7 @@ diff -ru a/rtl/in_port.sv b/rtl/in_port.sv
    // Read data
    always_comb begin
      case (reg_addr[3:0])
-@@ -1904,6 +2074,7 @@
+@@ -1922,6 +2092,7 @@
        REG_BCAST_DROP: reg_rdata = {16'h0000, counter[4]};
        REG_INJECT_LO:  reg_rdata = inject_low;
        REG_INJECT_HI:  reg_rdata = {15'h0000, inject_arm, inject_high};

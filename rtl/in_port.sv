@@ -631,18 +631,19 @@ module in_port
 
   // Head lookups, for packets without an entry
   // A VC at its header looks it up when no entry is queued for it. While
-  // the head packet has its route, the oldest packet without an entry is
-  // looked up as soon as its header is in the head buffer when it holds a
-  // path or unused address, which takes no table cycle, and takes the
-  // next entry, so one-word packets that change output keep half rate in
-  // a VC that their source refills as fast as it drains. Logical headers
-  // need the port's table slot and are looked up at the VC's header. The
-  // header is found in the head buffer one cycle ahead, from registers,
-  // and the lookup's start checks the VC's state of its own cycle. With
-  // the head packet routed in both cycles, the packet found stays the
-  // oldest without an entry until such a start, so a VC that has just
-  // started one waits a cycle for the next. A VC at its header counts its
-  // own entry among the queued ones, so none is found there.
+  // the head packet has its route, the oldest packet without an entry
+  // takes the next entry as soon as its header is in the head buffer. A
+  // path address of an enabled output fills the entry at once from the
+  // header, because a result from the delay line would come too late for
+  // one-word packets to keep half rate in a VC that their source refills
+  // as fast as it drains. Any other address is looked up, so unroutable
+  // packets are still counted at their result. The header is found in the
+  // head buffer one cycle ahead, from registers, and the start checks the
+  // VC's state of its own cycle. With the head packet routed in both
+  // cycles, the packet found stays the oldest without an entry until such
+  // a start, so a VC that has just started one waits a cycle for the next.
+  // A VC at its header counts its own entry among the queued ones, so none
+  // is found there.
   logic [NUM_VC-1:0]  route_needed;
   logic [NUM_VC-1:0]  next_found;
   logic [NUM_VC-1:0]  next_found_q;
@@ -717,6 +718,7 @@ module in_port
   logic [7:0]         lookup_address;
   logic               lookup_logical;
   logic               lookup_path;
+  logic               line_start;
 
   // Slot reply and path delay line
   logic                 lk_head;
@@ -767,6 +769,17 @@ module in_port
   logic               rx_go;
   logic               next_go;
   logic [VC_BITS-1:0] next_vc;
+  logic [NUM_VC-1:0]  next_direct;
+  logic [NUM_VC-1:0]  next_fill;
+
+  // Path headers behind the head packet that need no lookup
+  always_comb begin
+    for (int v = 0; v < NUM_VC; v++) begin
+      next_direct[v] = next_address[v] >= 8'd1 && next_address[v] <= 8'd8
+                       && st_enable_q[PORT_BITS'(next_address[v] - 8'd1)];
+      next_fill[v]   = start_next && next_vc == VC_BITS'(v) && next_direct[v];
+    end
+  end
 
   always_comb begin
     head_address = '0;
@@ -778,7 +791,7 @@ module in_port
     next_go = 1'b0;
     next_vc = '0;
     for (int v = NUM_VC - 1; v >= 0; v--) begin
-      if (next_needed[v] && (next_address[v] >= 8'd32 ? table_open[v] : path_open[v])) begin
+      if (next_needed[v] && (next_address[v] >= 8'd32 ? table_open[v] : next_direct[v] || path_open[v])) begin
         next_go = 1'b1;
         next_vc = VC_BITS'(v);
       end
@@ -875,6 +888,7 @@ module in_port
 
   assign lookup_logical = lookup_address >= 8'd32;
   assign lookup_path    = lookup_address >= 8'd1 && lookup_address <= 8'd8;
+  assign line_start     = lookup_start && !lookup_logical && next_fill == '0;
 
   // Slot, deferred lookups and the path delay line
   always_ff @(posedge clk or negedge rst_n) begin
@@ -923,7 +937,7 @@ module in_port
       deferred_count <= deferred_count + 2'(deferred_push) - 2'(start_deferred);
 
       if (!path_stall) begin
-        path_valid[0] <= lookup_start && !lookup_logical;
+        path_valid[0] <= line_start;
         path_hit[0]   <= lookup_path;
         path_head[0]  <= start_head;
         path_port[0]  <= PORT_BITS'(lookup_address - 8'd1);
@@ -1222,6 +1236,8 @@ module in_port
       logic [QUEUE_DEPTH-1:0]                fill_moved;
       logic [QUEUE_DEPTH-1:0]                take_at;
       logic                                  next_take;
+      logic                                  take_filled;
+      logic [PORT_BITS-1:0]                  take_target;
 
       entry_pop[v] = entry_apply[v] || (result_vc_hot[v] && !result_head) || (pop_end[v] && continue_now[v]);
 
@@ -1239,13 +1255,15 @@ module in_port
       fill_moved     = entry_pop[v] ? fill_at[v] >> 1 : fill_at[v];
       next_take      = start_next && next_vc == VC_BITS'(v);
       take_at        = rx_queued[v] || next_take ? ~valid_moved & {valid_moved[QUEUE_DEPTH-2:0], 1'b1} : '0;
+      take_filled    = (rx_queued[v] && rx_copy[v]) || next_fill[v];
+      take_target    = next_fill[v] ? PORT_BITS'(next_address[v] - 8'd1) : kept_target[v];
 
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
         entry_valid_next[v][e]    = valid_moved[e] || take_at[e];
-        entry_filled_next[v][e]   = take_at[e] ? rx_queued[v] && rx_copy[v] : filled_moved[e] || fill_moved[e];
+        entry_filled_next[v][e]   = take_at[e] ? take_filled : filled_moved[e] || fill_moved[e];
         entry_routable_next[v][e] = take_at[e] || (fill_moved[e] ? reply_routable : routable_moved[e]);
-        entry_delete_next[v][e]   = !take_at[e] && (fill_moved[e] ? reply_delete : delete_moved[e]);
-        entry_target_next[v][e]   = take_at[e] ? kept_target[v] : (fill_moved[e] ? reply_port : target_moved[e]);
+        entry_delete_next[v][e]   = take_at[e] ? next_fill[v] : (fill_moved[e] ? reply_delete : delete_moved[e]);
+        entry_target_next[v][e]   = take_at[e] ? take_target : (fill_moved[e] ? reply_port : target_moved[e]);
       end
     end
   end
@@ -1994,14 +2012,14 @@ module in_port
   // A result held for a table reply goes out alone in the next cycle.
   one_result : assert property (@(posedge clk) disable iff (!rst_n) !(path_stall && $past(path_stall)));
 
-  line_stands : assert property (@(posedge clk) disable iff (!rst_n) !(path_stall && lookup_start && !lookup_logical));
+  line_stands : assert property (@(posedge clk) disable iff (!rst_n) !(path_stall && line_start));
 
   one_start : assert property (@(posedge clk) disable iff (!rst_n)
                                $onehot0({start_head, start_first, start_second, start_rx, start_next}));
 
   lookup_order : assert property (@(posedge clk) disable iff (!rst_n)
                                   !(start_second && deferred_vc[1] == deferred_vc[0]) && !(start_rx && rx_behind)
-                                  && !(lookup_start && !lookup_logical && !slot_free && lk_vc == lookup_vc));
+                                  && !(line_start && !slot_free && lk_vc == lookup_vc));
 
   // A path lookup of the replying VC still in the line would have to be
   // older than the reply, so its entry would fill out of order.
