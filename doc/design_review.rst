@@ -911,3 +911,47 @@ finding. No fault was found in the lookups behind the head packet.
        and claims the output VC. The packet leaves after 22 to 40
        cycles.
      - ``test=two_vc``, ``waiting_channel_beside_stream``
+
+11 Review of the path entries filled behind the head packet
+===========================================================
+
+A change after release 1.3 fills the route queue entry of a path header
+found behind a backlogged VC's head packet from the header's own
+address, when its output is enabled, in place of a lookup through the
+delay line (design specification, section 3.1, rule 3). A reader who
+had no part in it worked cases through the RTL by reading: the order of
+entry fills against older lookups of the VC in the delay line, the
+table slot and the deferred places, a fill in the cycle of a held line,
+a table reply, a result applied at the VC's header or an entry removal,
+output enables changed between the fill and its use, one-word packets
+with the deletion bit, kept addresses, and the assertions of the input
+port. No fault of the RTL was found. Table 12 lists the findings on the
+documents and the counters.
+
+.. list-table:: Table 12. Findings of the review of the path entries
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17-1
+     - The design specification said that unused addresses behind the
+       head packet also fill their entry at once. An entry for address
+       12 fills four cycles after its start, from the delay line.
+     - moderate
+     - The text names path addresses of enabled outputs alone.
+     - \-
+   * - R17-2
+     - A path header fills its entry with its output enabled, and the
+       output is disabled in the next cycle. The packet is discarded
+       when its route is applied and is not counted, where the delay
+       line's result, three cycles later, would have counted it.
+     - minor
+     - None. Such a packet was routed before the disable and had sent
+       no word, which interface specification, section 4.4 discards
+       without a count, as it does a packet whose entry holds a kept
+       address or a result.
+     - \-

@@ -111,30 +111,34 @@ that change output" of release 1.2 was measured with packet k of each
 input on VC k mod 2; the same packets on one VC are in the next table.
 
 The next table gives the bench figures of this commit's RTL against the
-same bench on earlier RTL. The figures of this commit come from run r38:
-the bench built by Verilator from the design's file list and the kit's
-SRAM models, runs `rates` and `workload` with seeds 1 to 3 of the base
-revision and 1 and 2 of the final revision, the lowest figure, or the
-range where it varies. Those of commit e14e89e, whose RTL is that of
-d308ad0 laid out in run r37, are from runs r33 and r38, and those of
+same bench on earlier RTL. The figures of this commit and of commit
+2c84fc4 come from run r41: the bench built by Verilator from the
+design's file list and the kit's SRAM models, runs `rates` and
+`workload` of the base revision with seeds 1 to 3 (2c84fc4: `rates` 1
+to 3 and `workload` 1 and 2), the lowest figure, or the range where it
+varies, and for this commit the sign-off command's bench of the final
+revision (run r41), where it differs. The RTL of 2c84fc4 is that of
+1730aff, laid out in run r40. Those of commit e14e89e, whose RTL is that
+of d308ad0 laid out in run r37, are from runs r33 and r38, and those of
 14fdf62 (release 1.3 as first laid out) and of release 1.2's RTL from
 runs r29 and r33.
 
-| Figure (bench) | Specification | This commit | e14e89e | 14fdf62 | Release 1.2 RTL |
-|---|---|---|---|---|---|
-| Two-word logical packets, output changes with every packet, all packets of an input on one VC (lower of words in and out) | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 | 4,000 | 1,597 |
-| The same with path addresses (words in) | >= 3,960 | 4,000 | 4,000 | 4,000 | 2,000 |
-| Logical packets of 3 to 6 words on one VC, output changes with every packet (lowest length) | >= 3,960 | 4,000 | 4,000 | 2,000 | \- |
-| Inputs 0 to 3, each VC to an output of its own, packets of 2 to 8 words, lanes alternating the VCs | >= 1,980 | 1,994 | 1,985 | 1,779 | \- |
-| The same, inputs 0 and 2 sending whole packets and 1 and 3 drawing the VC of each word at random, 20,000 cycles | >= 1,980 | 1,966 to 1,998 (missed) | 1,944 to 1,971 | \- | \- |
-| The same, all four lanes drawing at random | >= 1,980 | 1,935 to 1,974 (missed) | 1,898 to 1,907 | \- | \- |
-| One-word path packets on one VC, fixed output | >= 3,960 | 4,000 | 4,000 | 1,000 | \- |
-| One-word path packets on one VC, output changes with every packet | >= 3,960 | 4,000 | 2,000 | 1,000 | \- |
-| Two-word packets on one VC with deleted headers, each input to its own output (words in) | >= 3,960 | 4,000 | 4,000 | 4,000 | 2,000 |
-| Two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 | 4,000 | 4,000 |
-| Two-word packets on one VC alternating two, or rotating four, addresses of one output | >= 3,960 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
-| Two-word packets alternating outputs on both VCs | >= 3,960 | 4,000 | 4,000 | 4,000 | 4,000 |
-| Header latency without contention, including a lone header beside its input's other VC's stream and a path header behind the other VC's lookup in a loaded table | <= 14 cycles | 13 | 13 | 13 | 292 (the lone header waits for the stream) |
+| Figure (bench) | Specification | This commit | 2c84fc4 | e14e89e | 14fdf62 | Release 1.2 RTL |
+|---|---|---|---|---|---|---|
+| Two-word logical packets, output changes with every packet, all packets of an input on one VC (lower of words in and out) | >= 3,960 words per 1,000 cycles | 4,000 | 4,000 | 4,000 | 4,000 | 1,597 |
+| The same with path addresses (words in) | >= 3,960 | 4,000 | 4,000 | 4,000 | 4,000 | 2,000 |
+| Logical packets of 3 to 6 words on one VC, output changes with every packet (lowest length) | >= 3,960 | 4,000 | 4,000 | 4,000 | 2,000 | \- |
+| Inputs 0 to 3, each VC to an output of its own, packets of 2 to 8 words, lanes alternating the VCs | >= 1,980 | 1,994 to 1,997 | 1,993 to 1,997 | 1,985 | 1,779 | \- |
+| The same, inputs 0 and 2 sending whole packets and 1 and 3 drawing the VC of each word at random, 20,000 cycles | >= 1,980 | 1,998 to 1,999 | 1,999 | 1,944 to 1,971 | \- | \- |
+| The same, all four lanes drawing at random | >= 1,980 | 1,998 | 1,998 | 1,898 to 1,907 | \- | \- |
+| One-word path packets on one VC, fixed output | >= 3,960 | 4,000 | 4,000 | 4,000 | 1,000 | \- |
+| One-word path packets on one VC, output changes with every packet | >= 3,960 | 4,000 | 4,000 | 2,000 | 1,000 | \- |
+| One-word path packets on VC 0 of every input to an output of its own, started beside a path packet of 8 to 40 words on VC 1 with lanes drawing the VC of each word at random, over 3,000 cycles after the long packets have left | >= 3,960 | 4,000 | 3,653 to 3,884 | \- | \- | \- |
+| Two-word packets on one VC with deleted headers, each input to its own output (words in) | >= 3,960 | 4,000 | 4,000 | 4,000 | 4,000 | 2,000 |
+| Two-word packets on one VC that keep their output and address | >= 3,960 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
+| Two-word packets on one VC alternating two, or rotating four, addresses of one output | >= 3,960 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
+| Two-word packets alternating outputs on both VCs | >= 3,960 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
+| Header latency without contention, including a lone header beside its input's other VC's stream and a path header behind the other VC's lookup in a loaded table | <= 14 cycles | 13 | 13 | 13 | 13 | 292 (the lone header waits for the stream) |
 
 ## Release 1.3
 
@@ -280,6 +284,16 @@ with the review of the mends.
   above, inputs whose lanes draw the VC of each word at random carry
   1,998 words per 1,000 cycles and more, where they carried 1,898 to
   1,907 (run r38).
+- A path header behind a backlogged VC's head packet whose output is
+  enabled fills its route queue entry from its own address as it takes
+  the entry, without the delay line (design specification, section
+  3.1, rule 3). Its entry was still empty when the packet ahead ended,
+  so once a VC had counted headers in `unqueued`, one-word path packets
+  ran at 5 words in 13 cycles for as long as their source kept pace. The
+  bench case `stream_behind_packet` (`test=workload` and `test=rates`)
+  starts such streams beside a long packet of the input's other VC and
+  now carries 4,000 words per 1,000 cycles, where it carried 3,653 to
+  3,884 (run r41, design review, Table 12).
 - The interface specification states the facts that a reader had to
   guess: write replies, unnamed registers, the reply bound, the ring
   reset's first frame, broadcast frame timing, the reservation step,
@@ -591,11 +605,9 @@ on release 1.3 come first.
   back 0.07 ns on the layout of commit 5ad9766 (run r36); the stage was
   not changed.
 - Inputs 0 to 3 whose two VCs send to two outputs of their own reach
-  1,993 words per 1,000 cycles or more when their lanes alternate the
-  VCs and 1,998 when they draw the VC of each word at random, against
-  1,980 (run r38), over windows of 20,000 cycles. One-word path packets
-  that change output in a VC that its source keeps full were not
-  measured.
+  1,994 words per 1,000 cycles or more when their lanes alternate the
+  VCs and 1,998 when they draw the VC of each word at random, the latter
+  over windows of 20,000 cycles, against 1,980 (run r41).
 - The case `waiting_channel_beside_stream` (`test=two_vc`) holds a lone
   first word behind another input's lock to 38 cycles after its
   predecessor's end word, derived from the 16-cycle limit and a claim
@@ -603,11 +615,15 @@ on release 1.3 come first.
   seeds 1 and 2 of both revisions, but in the worst case the claim was
   not seen placed, and the word left in a cycle in which the other
   input's lock was off, so the derivation's claim step is not shown.
-- A trial bench case, not kept, with a one-word path stream on VC 0 of
-  inputs 4 to 7 that starts while the input's other VC's packet goes to
-  the same output ran at about 390 words per 1,000 cycles, and its queue
-  grew. The case that was kept starts the stream on an empty VC, so that
-  start is not checked.
+- A VC that its input filled while its output was blocked runs
+  logical-address packets below full rate until its source pauses
+  (interface specification, section 3.3). A trial case of run r41, not
+  kept, with inputs 0 and 1 alone, each holding its output's credit
+  until its VC was full, gave 375, 374, 400 and 446 words per 1,000
+  cycles per input for packets of 2, 3, 8 and 16 words, and 333 for one
+  word, over 1,500 cycles from 100 cycles after the credit returned.
+  One-word path packets that change output with every packet in such a
+  VC were not measured.
 - A lone logical header of an input's VC waits for the port's table slot
   while the other VC's lookup behind its head packet holds it, so beside
   a backlogged VC with logical headers it can take more than 10 cycles.
