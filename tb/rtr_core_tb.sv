@@ -1954,39 +1954,44 @@ module rtr_core_tb;
   // header of 'vc' fill both deferred places when the path header arrives,
   // and the path header is counted. It must not be looked up ahead of the
   // deferred lookup of its own VC, because a result fills the oldest empty
-  // entry and the two packets would swap routes.
+  // entry and the two packets would swap routes. The same runs with the
+  // unused addresses 0 and 9 in place of the path header, whose packets
+  // take the delay line and must be discarded.
   task automatic path_header_behind_deferred_lookup();
+    int last_address [3];
     for (int source = 0; source < PORTS; source++)
-      for (int vc = 0; vc < NUM_VC; vc++) begin
-        rtr_packet holder;
-        rtr_packet last;
-        int        blocked;
-        blocked = (source + 2) % PORTS;
+      for (int vc = 0; vc < NUM_VC; vc++)
+        for (int kind = 0; kind < 3; kind++) begin
+          rtr_packet holder;
+          rtr_packet last;
+          int        blocked;
+          blocked      = (source + 2) % PORTS;
+          last_address = '{1 + (source + 3) % PORTS, 0, 9};
 
-        // Lock and held packet
-        holder = send_packet((source + 1) % PORTS, vc, 1 + blocked, 3);
-        holder.pause_at = 2;
-        while (holder.first_cycle < 0)
-          wait_cycles(1);
-        void'(send_packet(source, vc, 1 + blocked, 1));
-        wait_cycles(30);
+          // Lock and held packet
+          holder = send_packet((source + 1) % PORTS, vc, 1 + blocked, 3);
+          holder.pause_at = 2;
+          while (holder.first_cycle < 0)
+            wait_cycles(1);
+          void'(send_packet(source, vc, 1 + blocked, 1));
+          wait_cycles(30);
 
-        // Other VC's lookups, then a logical and a path header
-        lane_pause[source][vc] = 1;
-        lane_release[source]   = cycle + 4;
-        for (int k = 0; k < 6; k++)
-          last = send_packet(source, (vc + 1) % NUM_VC, 32 + (source + 3 + k) % PORTS, 1);
-        void'(send_packet(source, vc, 32 + (source + 1) % PORTS, 1));
-        void'(send_packet(source, vc, 1 + (source + 3) % PORTS, 1));
-        while (last.header_cycle < 0)
-          wait_cycles(1);
-        lane_pause[source][vc] = 0;
+          // Other VC's lookups, then a logical header and the last one
+          lane_pause[source][vc] = 1;
+          lane_release[source]   = cycle + 4;
+          for (int k = 0; k < 6; k++)
+            last = send_packet(source, (vc + 1) % NUM_VC, 32 + (source + 3 + k) % PORTS, 1);
+          void'(send_packet(source, vc, 32 + (source + 1) % PORTS, 1));
+          void'(send_packet(source, vc, last_address[kind], 1));
+          while (last.header_cycle < 0)
+            wait_cycles(1);
+          lane_pause[source][vc] = 0;
 
-        // Release
-        wait_cycles(60);
-        holder.pause_at = -1;
-        wait_idle(2000, 8);
-      end
+          // Release
+          wait_cycles(60);
+          holder.pause_at = -1;
+          wait_idle(2000, 8);
+        end
   endtask
 
   // Input 'source' receives six one-word logical headers on one VC for
