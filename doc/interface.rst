@@ -325,7 +325,7 @@ and whether their headers are kept or deleted, and for path-addressed
 packets of one word, whether they keep their output or change it.
 Logical-address packets of one word run at half rate, because a table
 serves one lookup a cycle for four inputs. A VC
-whose input has filled it while its output was blocked looks up each
+whose input has filled it while its output was blocked routes each
 waiting packet once every older packet of the VC has its route and the
 header is among the next words to be sent (design specification,
 section 3.1). Path-addressed packets in such a VC keep full rate. Such a

@@ -518,3 +518,30 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - \-
+   * - r41
+     - 2c84fc4 to b99f2f4, base and final
+     - bench runs of path entries behind the head packet (record r41)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r41
+     - 4564442, base
+     - make signoff, SIGNOFF PASS, outputs lost (record r41)
+     - +0.091 (sign-off)
+     - 0.00
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - \-
+   * - r41
+     - 4564442, final
+     - make signoff, route stage; sign-off run not ended (record r41)
+     - +0.067 (extracted)
+     - 0.00 (extracted)
+     - +0.103 (fast, flow)
+     - 0
+     - 0 (router)
+     - \-

@@ -622,8 +622,10 @@ on release 1.3 come first.
   until its VC was full, gave 375, 374, 400 and 446 words per 1,000
   cycles per input for packets of 2, 3, 8 and 16 words, and 333 for one
   word, over 1,500 cycles from 100 cycles after the credit returned.
-  One-word path packets that change output with every packet in such a
-  VC were not measured.
+  Path packets of one and two words in the same trial, to one output or
+  alternating two, ran at 500 per input, full rate. The trial had two
+  inputs alone, so such a VC beside the table traffic of more inputs was
+  not measured.
 - A lone logical header of an input's VC waits for the port's table slot
   while the other VC's lookup behind its head packet holds it, so beside
   a backlogged VC with logical headers it can take more than 10 cycles.
