@@ -545,3 +545,21 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - \-
+   * - r42
+     - b99f2f4, base
+     - make signoff, SIGNOFF PASS (record r42)
+     - +0.091 (sign-off)
+     - 0.00
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 1.872 (sign-off cell area)
+   * - r42
+     - b99f2f4, final
+     - make signoff, SIGNOFF PASS (record r42)
+     - +0.067 (sign-off)
+     - 0.00
+     - +0.103 (sign-off)
+     - 0
+     - 0
+     - 1.998 (sign-off cell area)

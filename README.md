@@ -13,62 +13,57 @@ placement: `base`, and `final`, which adds adaptive group routing and a
 register bit per input port that turns it off (`IN_CTRL.adaptive`), as
 a patch on the base RTL (`eco/`).
 
-![Routed base revision of release 1.3, run r37](runs/r37_route.png)
+![Routed base revision of release 1.3, run r42](runs/r42_route.png)
 
 This commit is release 1.3 (below). Its RTL mends the defects of release
 1.2 that were seen at the ports and the rates of short packets whose
 input's requests move between outputs (run r33), its input ports choose
 their target per VC (run r36), an input also requests the next header
-of a one-word packet from that header's own output, and a backlogged VC
-looks up its logical headers behind its head packet (run r38). One-word
-path packets that change output and inputs whose lanes interleave their
-two VCs at random now reach the required rates in the bench. The route
-stage routes again every net whose extraction falls into parts (run
-r39).
+of a one-word packet from that header's own output, a backlogged VC
+looks up its logical headers behind its head packet (run r38), and a
+path header behind the head packet fills its route queue entry from its
+own address (run r41). One-word path packets that change output or
+follow a long packet of the input's other VC, and inputs whose lanes
+interleave their two VCs at random, reach the required rates in the
+bench. The route stage routes again every net whose extraction falls
+into parts (run r39).
 
-Both revisions were last signed off by one `make signoff` on a clean
-clone of commit d308ad0 (run r37), before these changes: the base
-revision ended in SIGNOFF PASS, the final revision in SIGNOFF FAIL on
-the extraction of one net. The layout run of this release's RTL (run
-r40, commit 1730aff) stopped in the base revision's route stage, whose
-step for nets in parts could not find a net by its SPEF name (mended in
-a081b5d), so neither revision of this commit is signed off. The final
-revision of that run was finished to GDS and passed every check of the
-sign-off command that ran on it, setup at +0.135 ns and hold at
-+0.121 ns among them, all but the frozen check, which reads the base
-layout (run r40). The final
-revision signed off last is release 1.2's (commit 68ac4a8, run r27).
+Both revisions of this RTL were laid out and signed off by one `make
+signoff` on a clean clone of commit b99f2f4 (run r42), in the frozen
+outline and pin placement: SIGNOFF PASS for the base and for the final
+revision. The commits after b99f2f4 change documents and run records
+only.
 
 The first table gives the specification's targets against the figures
-of run r37, on the RTL of commit d308ad0.
+of run r42, on the RTL of commit b99f2f4.
 
-| Target | Specification | Base, r37 | Final, r37 |
+| Target | Specification | Base, r42 | Final, r42 |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (parasitics, 1 net) |
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.152 ns, 90,050 endpoints | +0.266 ns, 94,706 endpoints |
-| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.091 ns | +0.122 ns |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.091 ns, 92,450 endpoints | +0.067 ns, 97,106 endpoints |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.086 ns | +0.103 ns |
 | Slew, capacitance, fanout | Liberty limits | met | met |
-| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.238 ns | 0.294 ns |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.263 ns | 0.399 ns |
 | Throughput, two-word packets on one VC changing output, logical and path addresses, and with deleted headers | >= 3,960 words per 1,000 cycles | 4,000, 4,000, 4,000 | 4,000, 4,000, 4,000 |
+| Throughput, one-word path packets behind a long packet of the input's other VC | >= 3,960 | 4,000 | 4,000 |
 | Throughput, packets that keep their output, and the short-packet cases of the next tables | >= 3,960 | 4,000 (row writes 3,990) | 4,000 (row writes 3,990) |
 | Header latency, no contention | <= 14 cycles | 13 | 13 |
-| Cells less buffers and ties | at most 128,000 | 76,425 | 83,603 |
-| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 57% after | 52.7% | 55.1% |
+| Cells less buffers and ties | at most 128,000 | 79,516 | 87,136 |
+| Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 57% after | 53.8% | 56.2% |
 | Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check, 0 changes of pins, pin order and outline) |
-| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 2,134 or 2,135 | 136 ring clock, 7 x 2,245 or 2,246 |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.128% | 0.121% |
-| Mutants caught, all and control logic | at least 85% and 70% | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| Coverage, lines and branches | 90% each | 99.8%, 99.2% | 99.8%, 99.3% |
+| Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 2,191 or 2,192 | 136 ring clock, 7 x 2,302 or 2,303 |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.124% | 0.136% |
+| Mutants caught, all and control logic | at least 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Coverage, lines and branches | 90% each | 99.8%, 99.4% | 99.8%, 99.5% |
 | Equivalence with the synthesized RTL | proved | proved | proved |
 | Clock-domain crossings | every crossing listed and synchronized | passed | passed |
 | DRC and LVS | clean | clean | clean |
-| Parasitics, every loaded net extracted whole | every net | 102,331 of 102,331 | 110,984 of 110,985 (missed, `net37013` in part) |
+| Parasitics, every loaded net extracted whole | every net | 106,415 of 106,415 | 115,740 of 115,740 |
 | Antenna ratio, sign-off check | at most 200 | met | met |
 | DRC with the kit's extra rules | clean | \- | \- |
 
-The mutant figures of run r37 are those of the bench of commit d308ad0.
-On the bench of commit 421d686, `make bench` of each revision left one
-survivor in each (`next_asked` never reset, Open items).
+The one mutant that survives in each revision drops the reset of
+`next_asked` (Open items).
 
 The next table gives the same targets against the figures of release
 1.2's sign-off runs in run r27, at commit cfdb6b9. That build
@@ -103,12 +98,13 @@ of their sign-off runs equals that of runs r20 and r21.
 | Antenna ratio, sign-off check | at most 200 | met | met | met |
 | DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
-Run records are in `runs/` (`runs.rst` holds the run table, r24 to r27
-cover release 1.2 and r28 to r39 release 1.3), and `runs/signoff.csv`
-holds the figures recorded by the base and final sign-off runs of r37
-and by the `final_m1` sign-off run of r27. The throughput row "two-word packets
-that change output" of release 1.2 was measured with packet k of each
-input on VC k mod 2; the same packets on one VC are in the next table.
+Run records are in `runs/`, and `runs.rst` holds the run table of runs
+r01 to r42 (r24 to r27 cover release 1.2 and r28 to r42 release 1.3).
+`runs/signoff.csv` holds the figures recorded by the base and final
+sign-off runs of r42 and by the `final_m1` sign-off run of r27. The
+throughput row "two-word packets that change output" of release 1.2 was
+measured with packet k of each input on VC k mod 2; the same packets on
+one VC are in the next table.
 
 The next table gives the bench figures of this commit's RTL against the
 same bench on earlier RTL. The figures of this commit and of commit
@@ -287,13 +283,11 @@ with the review of the mends.
 - A path header behind a backlogged VC's head packet whose output is
   enabled fills its route queue entry from its own address as it takes
   the entry, without the delay line (design specification, section
-  3.1, rule 3). Its entry was still empty when the packet ahead ended,
-  so once a VC had counted headers in `unqueued`, one-word path packets
-  ran at 5 words in 13 cycles for as long as their source kept pace. The
-  bench case `stream_behind_packet` (`test=workload` and `test=rates`)
-  starts such streams beside a long packet of the input's other VC and
-  now carries 4,000 words per 1,000 cycles, where it carried 3,653 to
-  3,884 (run r41, design review, Table 12).
+  3.1, rule 3), so one-word path packets behind a long packet of the
+  input's other VC keep full rate. The bench case `stream_behind_packet`
+  (`test=workload` and `test=rates`) carries 4,000 words per 1,000
+  cycles, where the RTL before carried 3,653 to 3,884 (run r41, design
+  review, Table 12).
 - The interface specification states the facts that a reader had to
   guess: write replies, unnamed registers, the reply bound, the ring
   reset's first frame, broadcast frame timing, the reservation step,
@@ -514,7 +508,11 @@ with no more than one DRC run beside it. In run r37, with both
 revisions side by side, the stages to the clock tree took about 21
 minutes, the route stage 1 hour 43 minutes (base) and 1 hour 53 minutes
 (final) at 7 threads each, the sign-off runs 35 and 52 minutes at 6
-threads, and the whole `make signoff` 3 hours 34 minutes.
+threads, and the whole `make signoff` 3 hours 34 minutes. In run r42,
+with nothing else on the machine but one session at one thread, the
+stages to the clock tree took 19 minutes, the route stage 1 hour 24
+minutes (base) and 1 hour 40 minutes (final), and the whole `make
+signoff` 3 hours 13 minutes.
 
 ## Tools
 
@@ -567,43 +565,26 @@ final revision's patch.
 What follows is not met, not checked, or holds only in part. The items
 on release 1.3 come first.
 
-- Neither revision of this commit is laid out and signed off. In run
-  r40 (commit 1730aff) the base revision's route stage found
-  `gen_port[5].u_in_port.head_count[1]` extracted in parts, seven of its
-  eight loads apart from its driver, and stopped, because the step
-  looked the net up by its SPEF name, which escapes the dots of the
-  hierarchy (mended in a081b5d, not run on a layout). So the base
-  revision has no layout of this RTL, and whether the step mends that
-  net is not known. The base revision's setup slack after global
-  routing was -0.197 ns and after the repair before detailed routing
-  -0.270 ns, on lookup-start paths of input port 3, and +0.084 ns after
-  detailed routing and extraction. The final revision routed at
-  +0.135 ns of setup and +0.121 ns of hold with no net in parts.
-- The final revision is not signed off. In run r37 the sign-off
-  extraction of `net37013`, which a buffer (`place37020`) drives to
-  eight gates, left the pin `_072125_/A2` apart from the rest of the
-  net at every corner, and the parasitics check failed on it. The route stage's own extraction shows the same two parts. The
-  router's Metal2 path to that pin ends where a vertical Metal2 path of
-  the net ends, and the two paths share no node of the routed wire,
-  while LVS of the same GDS finds the net whole. The path to another pin
-  of the net, `_072135_/A2`, is drawn the same way and was extracted
-  whole, and why the two differ was not found. Every other check of the
-  final revision's sign-off run passed. The route stage now extracts its
-  last database, lists the nets whose resistors and pins form more than
-  one part (`flow/spef_parts.py`) and routes them again in the routing
-  session, and it stops if a net is still in parts after 3 attempts
-  (run r39). From run r37's clock tree database, `net37013` was still in
-  parts after it was routed again alone and with the 54 nets of the cells
-  within 5 um of its pins, and was extracted whole after the third
-  attempt, which routed it again with the 88 nets within 10 um. The new
-  wire meets the pin in the same end-to-end form, so the cause is still
-  not known, and whether the step mends other such nets is not known.
-- The base revision reads +0.152 ns of setup slack at sign-off and the
-  final revision +0.266 ns (run r37). The route stage's repair after
-  global routing loses about 0.1 ns to the legalization of the cells
-  that it sizes, and a second sizing pass after the legalization took
-  back 0.07 ns on the layout of commit 5ad9766 (run r36); the stage was
-  not changed.
+- The cause of the nets extracted in parts is not known. In run r37
+  the sign-off extraction of the final revision's `net37013` left one
+  pin apart from the rest of the net, where the router's Metal2 path to
+  that pin ended at the end of another path of the net without a shared
+  node, while LVS of the same GDS found the net whole. The route stage
+  now extracts its last database, lists the nets whose resistors and
+  pins form more than one part (`flow/spef_parts.py`), routes them again
+  in the routing session and stops if a net is still in parts after 3
+  attempts. In run r42 it found one such net in the base revision, the
+  tie net of a spare group, whole after one attempt, and none in the
+  final revision.
+- Setup slack at sign-off is +0.091 ns (base) and +0.067 ns (final) in
+  run r42. After the repair before detailed routing the final revision
+  reads -0.187 ns, on paths of about 28 gates into the `unqueued` count
+  and the lookup-start registers of the input ports, and detailed
+  routing with extraction gains it back (run r42). The route stage's
+  repair after global routing loses about 0.1 ns to the legalization of
+  the cells that it sizes, and a second sizing pass after the
+  legalization took back 0.07 ns on the layout of commit 5ad9766 (run
+  r36); the stage was not changed.
 - Inputs 0 to 3 whose two VCs send to two outputs of their own reach
   1,994 words per 1,000 cycles or more when their lanes alternate the
   VCs and 1,998 when they draw the VC of each word at random, the latter
@@ -638,31 +619,14 @@ on release 1.3 come first.
   (`elsewhere`, the VC bit of one source output and one input), which
   the case `one_word_paths_both_vcs` catches when the mutant covers
   every compare of output 1 (applied by hand) but not that one alone.
-- In the CI rehearsal of commit 5ad9766 three mutants of the base
-  revision survived, and the mutant check passed. Two of them, the rx
-  path header's precedence turned off (`rx_first`) and the
-  deferred-lookup term of the lookup-ahead rule held at 0
-  (`deferred_of`), were still reported as survivors by the sign-off
-  command's mutant check of the CI rehearsal of commit e5df54c, in both
-  revisions. Each check mutant changes one VC of one input, and each
-  bench case used one VC per input, so the mutated VC was never
-  exercised. Both cases now run on both VCs of every input. Each mutant
-  was applied by hand to a copy of the RTL of either revision, on one
-  input and one VC, for both VCs of inputs 7 and 2 (`rx_first`) and of
-  inputs 0 and 5 (`deferred_of`), and `test=latency` failed on every
-  copy in seed 1. `make bench` of each revision on a clean clone of
-  commit 421d686, which holds these cases, passed, and its mutant check
-  left one survivor in each revision, `next_asked` never reset (below).
-  The sign-off runs of run r37 used the bench of commit d308ad0 and
-  still list all three.
 - The routed repair now starts its hold repair from a placement
   estimate, which a new session on run r30's checkpoint showed to avoid
   EST-0104, but no hold miss was left after detailed routing in runs r31
   and r32, so the routing session's hold repair has not run.
 - The kit's extra DRC rules were not run on either revision's GDS of
-  run r37.
-- The synthesized netlists of run r37 have 76,425 (base) and 83,603
-  (final) cells less buffers and ties, and take 52.7% and 55.1% of the
+  run r42.
+- The synthesized netlists of run r42 have 79,516 (base) and 87,136
+  (final) cells less buffers and ties, and take 53.8% and 56.2% of the
   frozen core with spares and macros. The floorplan check's ceiling was
   raised from 55% to 57% for the final revision (run r36, design
   specification, section 5).
