@@ -495,8 +495,9 @@ not measured again. `.ci/run` on a clean clone of commit f724825, with
 on a clean clone of commit 5ad9766 in about 55 minutes, beside a route
 stage at 7 threads, on a clean clone of commit 1997e4f in about 40
 minutes alone, where the mutant checks of both revisions left one
-survivor each (`next_asked` never reset), and on a clean clone of commit
-e1fbee2 in 42 minutes beside two route stages.
+survivor each (`next_asked` never reset), on a clean clone of commit
+e1fbee2 in 42 minutes beside two route stages, and on a clean clone of
+commit 3c0d0f8 in 37 minutes alone.
 
 On this machine (15 cores, 47 GB), the stages to the clock tree took 7
 minutes for each revision and the route stage about 70 minutes at
