@@ -34,7 +34,7 @@ endif
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts route eco finish views readviews feeds check scan early image bench ci-bench reset-paths \
         benches bench-base bench-final ci signoff signoff-one signoff-base signoff-final \
-        layout-base layout-final drc-extra xcheck clean FORCE
+        layout-base layout-final signoff-run antenna-gds drc-extra xcheck clean FORCE
 
 all: place
 
@@ -54,6 +54,7 @@ cts_inputs       := $(BUILD)/4_place.odb flow/settings.tcl flow/cts.tcl flow/cor
                     flow/spare_check.tcl flow/scan_trace.tcl \
                     constraints/rtr_core.func.sdc
 route_inputs     := $(BUILD)/5_cts.odb flow/settings.tcl flow/route.tcl flow/detail_route.tcl flow/routed_repair.tcl flow/route_sizing.tcl \
+                    flow/macro_diodes.tcl \
                     flow/extract.tcl flow/spef_parts.py flow/corner_report.tcl constraints/rtr_core.func.sdc
 eco_inputs       := $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef flow/settings.tcl \
                     flow/eco.tcl flow/routed_repair.tcl flow/corner_report.tcl constraints/rtr_core.func.sdc
@@ -240,6 +241,10 @@ signoff-base signoff-final:
 
 signoff-one: check xcheck scan $(BUILD)/1_synth.v $(BUILD)/6_final.odb views readviews
 	$(MAKE) reset-paths RESET_NETLIST=$(VIEWS)/rtr_core.v
+	$(MAKE) -j 2 -O signoff-run antenna-gds
+
+# The antenna check of the GDS runs beside the sign-off run.
+signoff-run:
 	signoff run $(CONFIG) -D revision=$(REVISION) -j $(THREADS) --record
 
 # DRC of the final layout with the kit's extra rules, which the whole
@@ -248,6 +253,14 @@ drc-extra: $(BUILD)/6_final.odb
 	sed 's/^extra_rules = false/extra_rules = true/' $(CONFIG) > $(BUILD)/drc_extra.toml
 	grep -q '^extra_rules = true' $(BUILD)/drc_extra.toml
 	signoff run $(BUILD)/drc_extra.toml -D revision=$(REVISION) -j $(THREADS) --only drc --out $(BUILD)/drc_extra
+
+# Antenna ratios of the GDS with the metal and gates inside the SRAMs,
+# which the sign-off run's antenna check does not see, by the kit's deck
+# counting a diode or driver only from the metal that joins it. Outputs
+# in build/antenna/REVISION. ANTENNA_ARGS="--plant unprotected" runs it
+# on a small spoiled layout as a self-test. It runs for about an hour.
+antenna-gds: $(BUILD)/6_final.odb
+	tests/antenna/run.sh $(ANTENNA_ARGS)
 
 # Four-state reset check in Icarus, outputs in build/xcheck/REVISION. A
 # plusarg such as XCHECK_ARGS=+plant=no_reset spoils one input as a

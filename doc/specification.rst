@@ -839,6 +839,15 @@ bottom edge face the rows. The south strip holds ports 4, 5, table B, 6
 and 7, mirrored (MX). The gaps between macros carry each port's pins
 beside its own SRAM. Nothing but Metal5 crosses a strip.
 
+Each SRAM input, and each gate that an SRAM output drives, has an
+antenna diode of its own in the rows beside the pin, placed after the
+repairs at global routing (``flow/macro_diodes.tcl``). The SRAMs'
+abstracts leave out most of the metal inside the macro and the layer
+that joins an output's driver, so ``check_antennas`` cannot judge these
+nets. The GDS is checked with the kit's antenna rules, counting a diode
+or driver on a layer only where the metal up to that layer joins it
+(``make antenna-gds``).
+
 Between the strips, port ``n`` and port ``n+4`` share a column. North
 ports' logic fills the north half and south ports' logic the south half.
 The crossbar buses, the broadcast bus and the request and grant lines run

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corner_report.tcl]
 source [file join [file dirname [info script]] detail_route.tcl]
 source [file join [file dirname [info script]] routed_repair.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 diodes_aside_from_fanout
 read_views {slow fast}
@@ -20,6 +21,8 @@ set_dont_use $dont_use
 
 set reports $build_dir/reports
 file mkdir $reports
+
+set diode_cell sg13g2_antennanp
 
 # ----------------------------------------------------------------------
 # Global route
@@ -57,7 +60,11 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Setup repair without buffering, as at placement and the clock tree
 repair_timing -setup -setup_margin $setup_margin -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
+
+# Diodes at the SRAM pins go in after the repairs, which buffer some of
+# the nets into the macros.
 global_route -start_incremental
+macro_diodes [ord::get_db_block] $diode_cell
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repaired.rpt
 set_case_analysis 0 [get_ports scan_en]
@@ -72,8 +79,6 @@ close $output
 # ----------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------
-
-set diode_cell sg13g2_antennanp
 
 repair_antennas $diode_cell -iterations 5 -ratio_margin 10
 check_placement -verbose
@@ -122,6 +127,8 @@ set parts_attempts 3
 set parts_margin   5
 append summary "\n" [reroute_nets_in_parts $build_dir/6_route_connectivity $reports/6_route_drc.rpt \
   $diode_cell $parts_attempts $parts_margin]
+
+append summary "\n" [check_macro_diodes [ord::get_db_block] $diode_cell]
 
 write_db $build_dir/6_route.odb
 

@@ -487,6 +487,7 @@ proc repair_in_session {tag checkpoint spef drc_report diode_cell dont_use {prev
   }
   global_route -start_incremental
   database_repairs $block $dont_use $tag $sizes
+  macro_diodes $block $diode_cell
 
   if {![dict size [dirty_nets $block $cells_before $pins_before]]} {
     global_route -end_incremental

@@ -465,8 +465,9 @@ database and the reset path check of the synthesized netlist follow. The stages 
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make ci-bench` | the same with the placement check and the goals, on the placed database |
 | `make benches` | `make bench` of both revisions side by side |
+| `make antenna-gds` | antenna ratios of the GDS with the metal and gates inside the SRAMs, by the kit's antenna deck counting a diode or driver on a layer only where the metal up to that layer joins it, outputs in `build/antenna/REVISION`; `ANTENNA_ARGS="--plant unprotected"` runs it on a small spoiled layout, which must fail |
 | `make drc-extra` | DRC of the final layout with the kit's extra rules, about 100 minutes at `THREADS=3`, outputs in `build/base/drc_extra` |
-| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run of both revisions: the base and final layouts side by side, then both sign-off runs at 6 cores each |
+| `make signoff` | every stage to GDS, the hand-off views and their chip-level read, the project's checks and the whole sign-off run of both revisions: the base and final layouts side by side, then both sign-off runs at 6 cores each, each beside the antenna check of its GDS |
 | `make signoff-one` | the same for one `REVISION`; the final revision's frozen checks read the base layout |
 
 `REVISION=final` builds the final revision with the same targets, in
@@ -521,7 +522,13 @@ The sign-off is the installed `signoff` command, configured in
 `signoff/rtr_core.toml` with the specification's limits in
 `signoff/rtr_core.limits.toml`. Only its SIGNOFF PASS signs the design
 off. The flow needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus
-Verilog, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
+Verilog, KLayout, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
+
+The sign-off antenna check reads each SRAM by its LEF abstract, which
+leaves out most of the metal inside the macro and the layer that joins
+an output's driver, so it cannot judge the nets across the SRAM edges.
+That item stays open in `signoff/pending` with a reason that starts with
+'tool:', and `make antenna-gds` judges the GDS in its place.
 
 Icarus Verilog 13 cannot read two constructs of the RTL (a variable outer
 index into a multi-dimensional packed array, and a conditional between
