@@ -258,8 +258,9 @@ drc-extra: $(BUILD)/6_final.odb
 # which the sign-off run's antenna check does not see, by the kit's deck
 # counting a diode or driver only from the metal that joins it. Outputs
 # in build/antenna/REVISION. ANTENNA_ARGS="--plant unprotected" runs it
-# on a small spoiled layout as a self-test. It runs for about an hour.
-antenna-gds: $(BUILD)/6_final.odb
+# on a small spoiled layout as a self-test, which needs no layout. It
+# runs for about half an hour (28 and 33 minutes in run r43).
+antenna-gds: $(if $(ANTENNA_ARGS),,$(BUILD)/6_final.odb)
 	tests/antenna/run.sh $(ANTENNA_ARGS)
 
 # Four-state reset check in Icarus, outputs in build/xcheck/REVISION. A

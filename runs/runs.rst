@@ -563,3 +563,21 @@ unless the record says otherwise. A dash means the stage was not reached.
      - 0
      - 0
      - 1.998 (sign-off cell area)
+   * - r43
+     - b99f2f4 with diodes (6463731), base
+     - make signoff, SIGNOFF PASS; GDS antenna check 1 net at 200.55 (record r43)
+     - +0.057 (sign-off)
+     - 0.00
+     - +0.084 (sign-off)
+     - 0
+     - 0
+     - 1.887 (sign-off cell area)
+   * - r43
+     - b99f2f4 with diodes (6463731), final
+     - make signoff, SIGNOFF PASS; GDS antenna check 1 net at 200.28 (record r43)
+     - +0.082 (sign-off)
+     - 0.00
+     - +0.106 (sign-off)
+     - 0
+     - 0
+     - 2.013 (sign-off cell area)

@@ -28,19 +28,19 @@ rtr_core-base,bench_words_per_kcycle_two_outputs,1997
 rtr_core-base,bench_words_per_kcycle_two_outputs_mixed,1998
 rtr_core-base,bench_words_per_kcycle_two_outputs_random,1998
 rtr_core-base,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-base,cell_area_um2,1.87205e+06
+rtr_core-base,cell_area_um2,1.88704e+06
 rtr_core-base,core_area_um2,4.34405e+06
 rtr_core-base,die_area_um2,4.46079e+06
 rtr_core-base,excepted_endpoints,362
 rtr_core-base,exceptions,16
-rtr_core-base,hold_slack_ns,0.08577
+rtr_core-base,hold_slack_ns,0.08408
 rtr_core-base,max_delays_ns,7.14
 rtr_core-base,period_ns,7.14
-rtr_core-base,power_mw,156.875
-rtr_core-base,setup_slack_ns,0.091284
+rtr_core-base,power_mw,156.968
+rtr_core-base,setup_slack_ns,0.057004
 rtr_core-base,synth_cells,82230
 rtr_core-base,timed_endpoints,92450
-rtr_core-base,wire_length_um,7.96346e+06
+rtr_core-base,wire_length_um,7.9838e+06
 rtr_core-final,bench_bcast_frames_dropped,63
 rtr_core-final,bench_busy_claim_wait_cycles,13
 rtr_core-final,bench_claim_wait_cycles,13
@@ -75,19 +75,19 @@ rtr_core-final,bench_words_per_kcycle_two_outputs,1997
 rtr_core-final,bench_words_per_kcycle_two_outputs_mixed,1999
 rtr_core-final,bench_words_per_kcycle_two_outputs_random,1998
 rtr_core-final,bench_words_per_kcycle_two_vc_alternating,4000
-rtr_core-final,cell_area_um2,1.99849e+06
+rtr_core-final,cell_area_um2,2.01339e+06
 rtr_core-final,core_area_um2,4.34405e+06
 rtr_core-final,die_area_um2,4.46079e+06
 rtr_core-final,excepted_endpoints,362
 rtr_core-final,exceptions,16
-rtr_core-final,hold_slack_ns,0.103294
+rtr_core-final,hold_slack_ns,0.105943
 rtr_core-final,max_delays_ns,7.14
 rtr_core-final,period_ns,7.14
-rtr_core-final,power_mw,166.322
-rtr_core-final,setup_slack_ns,0.066784
+rtr_core-final,power_mw,166.431
+rtr_core-final,setup_slack_ns,0.081909
 rtr_core-final,synth_cells,89850
 rtr_core-final,timed_endpoints,97106
-rtr_core-final,wire_length_um,8.64627e+06
+rtr_core-final,wire_length_um,8.67473e+06
 rtr_core-final_m1,bench_bcast_frames_dropped,63
 rtr_core-final_m1,bench_busy_claim_wait_cycles,17
 rtr_core-final_m1,bench_claim_wait_cycles,13

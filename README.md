@@ -13,9 +13,11 @@ placement: `base`, and `final`, which adds adaptive group routing and a
 register bit per input port that turns it off (`IN_CTRL.adaptive`), as
 a patch on the base RTL (`eco/`).
 
-![Routed base revision of release 1.3, run r42](runs/r42_route.png)
+![Routed base revision of release 1.3.1, run r43](runs/r43_route.png)
 
-This commit is release 1.3 (below). Its RTL mends the defects of release
+This commit is release 1.3.1 (below), the RTL of release 1.3 with an
+antenna diode beside every SRAM input and every gate that an SRAM output
+drives. The RTL of release 1.3 mends the defects of release
 1.2 that were seen at the ports and the rates of short packets whose
 input's requests move between outputs (run r33), its input ports choose
 their target per VC (run r36), an input also requests the next header
@@ -28,22 +30,26 @@ interleave their two VCs at random, reach the required rates in the
 bench. The route stage routes again every net whose extraction falls
 into parts (run r39).
 
-Both revisions of this RTL were laid out and signed off by one `make
-signoff` on a clean clone of commit b99f2f4 (run r42), in the frozen
-outline and pin placement: SIGNOFF PASS for the base and for the final
-revision. The commits after b99f2f4 change documents and run records
-only.
+Both revisions were laid out and signed off by one `make signoff` on a
+clean clone of commit 6463731 (run r43), in the frozen outline and pin
+placement: SIGNOFF PASS for the base and SIGNOFF PASS for the final revision. The
+antenna check of the GDS, which the sign-off command cannot make on the
+SRAM nets, found one logic net in each revision just over the limit, 200.55
+(base) and 200.28 (final) against 200, and no SRAM net over it (Open
+items). The commits after 6463731 change documents, run
+records and the self-test prerequisites of `make antenna-gds` only.
 
 The first table gives the specification's targets against the figures
-of run r42, on the RTL of commit b99f2f4.
+of run r43, on the RTL of commit b99f2f4 with the route stage of commit
+6463731.
 
-| Target | Specification | Base, r42 | Final, r42 |
+| Target | Specification | Base, r43 | Final, r43 |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.091 ns, 92,450 endpoints | +0.067 ns, 97,106 endpoints |
-| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.086 ns | +0.103 ns |
+| Setup at 140 MHz, slow corner, 5% OCV, 210 ps | WNS >= 0 | +0.057 ns, 92,450 endpoints | +0.082 ns, 97,106 endpoints |
+| Hold and removal at every corner and mode, 50 ps | WNS >= 0 | +0.084 ns | +0.106 ns |
 | Slew, capacitance, fanout | Liberty limits | met | met |
-| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.263 ns | 0.399 ns |
+| Port skew of `clk` at the port registers, slow | <= 0.5 ns | 0.266 ns | 0.359 ns |
 | Throughput, two-word packets on one VC changing output, logical and path addresses, and with deleted headers | >= 3,960 words per 1,000 cycles | 4,000, 4,000, 4,000 | 4,000, 4,000, 4,000 |
 | Throughput, one-word path packets behind a long packet of the input's other VC | >= 3,960 | 4,000 | 4,000 |
 | Throughput, packets that keep their output, and the short-packet cases of the next tables | >= 3,960 | 4,000 (row writes 3,990) | 4,000 (row writes 3,990) |
@@ -52,7 +58,7 @@ of run r42, on the RTL of commit b99f2f4.
 | Utilization, scan netlist, spares and macros | 44% at RTL freeze, 42% to 57% after | 53.8% | 56.2% |
 | Outline | about 4:1, long edges north and south, frozen | 4,229.76 x 1,054.62 um | the same (frozen check, 0 changes of pins, pin order and outline) |
 | Scan chains | 8, one clock each, core-clock chains within one flip-flop | 136 ring clock, 7 x 2,191 or 2,192 | 136 ring clock, 7 x 2,302 or 2,303 |
-| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.124% | 0.136% |
+| Static IR drop, fed at the chip's strap crossings | <= 3% per rail | 0.125% | 0.137% |
 | Mutants caught, all and control logic | at least 85% and 70% | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | Coverage, lines and branches | 90% each | 99.8%, 99.4% | 99.8%, 99.5% |
 | Equivalence with the synthesized RTL | proved | proved | proved |
@@ -60,6 +66,7 @@ of run r42, on the RTL of commit b99f2f4.
 | DRC and LVS | clean | clean | clean |
 | Parasitics, every loaded net extracted whole | every net | 106,415 of 106,415 | 115,740 of 115,740 |
 | Antenna ratio, sign-off check | at most 200 | met | met |
+| Antenna ratio of the GDS, SRAM metal and gates included (`make antenna-gds`) | at most 200 | 200.55 on one logic net (miss), SRAM nets met | 200.28 on one logic net (miss), SRAM nets met |
 | DRC with the kit's extra rules | clean | \- | \- |
 
 The one mutant that survives in each revision drops the reset of
@@ -99,9 +106,10 @@ of their sign-off runs equals that of runs r20 and r21.
 | DRC with the kit's extra rules | clean | clean, 862 rules (r20 GDS, the same layout) | clean, 862 rules (r21 GDS, the same layout) | clean, 862 rules (`make drc-extra REVISION=final_m1` on the r27 GDS) |
 
 Run records are in `runs/`, and `runs.rst` holds the run table of runs
-r01 to r42 (r24 to r27 cover release 1.2 and r28 to r42 release 1.3).
+r01 to r43 (r24 to r27 cover release 1.2, r28 to r42 release 1.3 and
+r43 release 1.3.1).
 `runs/signoff.csv` holds the figures recorded by the base and final
-sign-off runs of r42 and by the `final_m1` sign-off run of r27. The
+sign-off runs of r43 and by the `final_m1` sign-off run of r27. The
 throughput row "two-word packets that change output" of release 1.2 was
 measured with packet k of each input on VC k mod 2; the same packets on
 one VC are in the next table.
@@ -135,6 +143,25 @@ runs r29 and r33.
 | Two-word packets on one VC alternating two, or rotating four, addresses of one output | >= 3,960 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 | 4,000, 4,000 |
 | Two-word packets alternating outputs on both VCs | >= 3,960 | 4,000 | 4,000 | 4,000 | 4,000 | 4,000 |
 | Header latency without contention, including a lone header beside its input's other VC's stream and a path header behind the other VC's lookup in a loaded table | <= 14 cycles | 13 | 13 | 13 | 13 | 292 (the lone header waits for the stream) |
+
+## Release 1.3.1
+
+The change since release 1.3 (commit 288fc5c) is in the layout flow,
+and the RTL, bench and constraints are those of release 1.3.
+
+- Every SRAM input and every gate that an SRAM output drives, 2,772
+  pins in each revision, has an `sg13g2_antennanp` of its own in the row
+  nearest the pin (`flow/macro_diodes.tcl`, design specification,
+  section 5). The route stage places them after its repairs at global
+  routing, joins a diode again where the repair after detailed routing
+  has buffered its pin onto a new net, and stops unless every such pin
+  has its diode on its own net. The diodes add about 0.015 mm2 of cell
+  area to each revision (run r43).
+- `make antenna-gds` checks each GDS with the kit's antenna deck, changed
+  at run time so that a diode or driver protects a layer only where the
+  metal up to that layer joins it, and with the metal and gates inside
+  the SRAMs. `make signoff` runs it beside each sign-off run. It fails on
+  its planted layout, which the kit's deck as installed passes (run r43).
 
 ## Release 1.3
 
@@ -514,7 +541,8 @@ threads, and the whole `make signoff` 3 hours 34 minutes. In run r42,
 with nothing else on the machine but one session at one thread, the
 stages to the clock tree took 19 minutes, the route stage 1 hour 24
 minutes (base) and 1 hour 40 minutes (final), and the whole `make
-signoff` 3 hours 13 minutes.
+signoff` 3 hours 13 minutes. Run r43 took 3 hours 38 minutes, with the
+antenna check of each GDS (28 and 33 minutes) beside its sign-off run.
 
 ## Tools
 
@@ -571,7 +599,23 @@ final revision's patch.
 ## Open items
 
 What follows is not met, not checked, or holds only in part. The items
-on release 1.3 come first.
+on releases 1.3.1 and 1.3 come first.
+
+- The antenna check of the GDS (`make antenna-gds`) finds one logic net
+  in each revision of run r43 just over the limit on Metal3, whose
+  driver joins the wire only from a higher metal: `bf_data[324]` at the
+  input of `place43401` in the base revision (200.55 against 200) and
+  `_024192_` at input `A1` of `_094654_` in the final revision (200.28).
+  `check_antennas` passed both, and neither has a diode. The sign-off
+  command's closing notes let a ratio up to 220 stand on this deck, but
+  the check fails on any ratio over 200, so both nets stand as misses in
+  `signoff/pending`, and `make signoff` ends with an error. No ECO stage
+  adds a diode to them yet. No SRAM net is over the limit.
+- The sign-off command's antenna check cannot judge the nets across the
+  SRAM edges (Tools), so that item stands in `signoff/pending` as a
+  'tool:' row, with `make antenna-gds` in its place. The check was not
+  run on the layout of commit 288fc5c, on which an SRAM address net of
+  the final revision had been found at 256 on Metal3.
 
 - The cause of the nets extracted in parts is not known. In run r37
   the sign-off extraction of the final revision's `net37013` left one
@@ -581,14 +625,15 @@ on release 1.3 come first.
   now extracts its last database, lists the nets whose resistors and
   pins form more than one part (`flow/spef_parts.py`), routes them again
   in the routing session and stops if a net is still in parts after 3
-  attempts. In run r42 it found one such net in the base revision, the
-  tie net of a spare group, whole after one attempt, and none in the
-  final revision.
-- Setup slack at sign-off is +0.091 ns (base) and +0.067 ns (final) in
-  run r42. After the repair before detailed routing the final revision
-  reads -0.187 ns, on paths of about 28 gates into the `unqueued` count
-  and the lookup-start registers of the input ports, and detailed
-  routing with extraction gains it back (run r42). The route stage's
+  attempts. In runs r42 and r43 it found one such net in the base
+  revision, the tie net of a spare group, whole after one attempt, and
+  none in the final revision.
+- Setup slack at sign-off is +0.057 ns (base) and +0.082 ns (final) in
+  run r43. After the repair before detailed routing the final revision
+  reads -0.179 ns (run r43), on paths of about 28 gates into the
+  `unqueued` count and the lookup-start registers of the input ports
+  (read on run r42's layout at -0.187 ns), and detailed routing with
+  extraction and the repair after it gain it back (run r43). The route stage's
   repair after global routing loses about 0.1 ns to the legalization of
   the cells that it sizes, and a second sizing pass after the
   legalization took back 0.07 ns on the layout of commit 5ad9766 (run
@@ -632,8 +677,8 @@ on release 1.3 come first.
   EST-0104, but no hold miss was left after detailed routing in runs r31
   and r32, so the routing session's hold repair has not run.
 - The kit's extra DRC rules were not run on either revision's GDS of
-  run r42.
-- The synthesized netlists of run r42 have 79,516 (base) and 87,136
+  run r43.
+- The synthesized netlists of runs r42 and r43 have 79,516 (base) and 87,136
   (final) cells less buffers and ties, and take 53.8% and 56.2% of the
   frozen core with spares and macros. The floorplan check's ceiling was
   raised from 55% to 57% for the final revision (run r36, design
