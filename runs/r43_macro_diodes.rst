@@ -29,19 +29,19 @@ revision's GDS beside its sign-off run.
 
 Run r43 is one ``make -k signoff`` on a clean clone of commit 6463731,
 started at 14:29 with nothing else on the machine but short sessions of
-one to four threads.
+one thread.
 
 Diodes
 ======
 
 Both revisions have 2,772 such pins: 2,308 SRAM inputs (data, bit
 mask, BIST and address bits, enables, clock and ``A_DLY``) and 464
-read-data flip-flop inputs. The tied BIST and ``A_DLY`` pins each have
-a tie cell of their own. After the route stage's repairs the farthest
+read-data flip-flop inputs. After the route stage's repairs the farthest
 diode lies 49.3 um (base) and 65.5 um (final) from its pin, a tied BIST
 data input of table B and of port 0. On the base revision's clock-tree
-database the placement step moved no cell but the diodes, at most 28 um
-in legalization.
+database, in a trial session of the placement step alone, legalization
+moved the diodes by up to 28 um and one other cell by 12.8 um, and a
+global route of the result had no overflow.
 
 .. code-block:: text
 
