@@ -524,8 +524,9 @@ on a clean clone of commit 5ad9766 in about 55 minutes, beside a route
 stage at 7 threads, on a clean clone of commit 1997e4f in about 40
 minutes alone, where the mutant checks of both revisions left one
 survivor each (`next_asked` never reset), on a clean clone of commit
-e1fbee2 in 42 minutes beside two route stages, and on a clean clone of
-commit 3c0d0f8 in 37 minutes alone.
+e1fbee2 in 42 minutes beside two route stages, on a clean clone of
+commit 3c0d0f8 in 37 minutes alone, and on a clean clone of commit
+3bc2d6b in 45 minutes alone.
 
 On this machine (15 cores, 47 GB), the stages to the clock tree took 7
 minutes for each revision and the route stage about 70 minutes at
